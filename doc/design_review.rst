@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through
+it and recomputing its budgets, and again in a second review of the plan. The
+table holds every fault that the plan review found, and each case of the second
+review of the plan that held for the plan. Each fix is a rule of the
+specification. The last column names the testbench run, model or flow check
+that covers the case. The table was written before any of them had run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 33 22
+
+   * - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - The block test passes about one random bit offset in 1,100. Chunks ended
+       at the first block candidate past 4 KiB split nearly every 32 KiB log
+       member at a false offset. Each successor then abandons and swallows the
+       next member header, and one lane decodes the whole stream at about
+       3 bytes per cycle.
+     - serious
+     - Chunks end at member headers once ``CHUNK_MIN`` is reached, and at block
+       candidates only after ``BLOCK_SPLIT`` bytes without a member header. A
+       candidate is kept only if its whole header parses with valid codes and
+       an end-of-block code. A lane that abandons retries at the next flagged
+       candidate in its own input.
+     - ``test=workload`` (``FIGURE out_bytes_per_cycle`` at 4.0 or more),
+       ``test=large`` (candidates abandoned), ``test=false_candidates``
+   * - A token-mode lane that fills at 24,576 tokens holds only its own bytes
+       after resolution. A match at distance 26,754 then reads 1,982 bytes
+       before its start, and with 28 KiB blocks a pending token of the next
+       chunk reaches 3,259 bytes before its predecessor's start, which the
+       resolver never reads.
+     - serious
+     - The resolver copies the part of the predecessor's final 32 KB that the
+       successor does not cover ahead of the successor's first byte, so every
+       resolved lane holds a full window.
+     - ``test=large`` (blocks below 32 KiB, matches longer than a chunk's own
+       output), ``make model`` (every confirmed lane holds its window)
+   * - A bit error in the first member makes lane 0 abandon its start. No lane
+       can then be confirmed, the other lanes fill and wait, and
+       ``s_axis_tready`` stays low. ``tlast`` inside a member hangs the same way.
+     - serious
+     - The member is closed with ``tlast`` and ``tuser`` and counted, the lanes
+       holding its later parts are freed, and decoding restarts at the next
+       member header.
+     - ``test=errors`` (flipped bit, CRC32 and ISIZE mismatch, ``tlast`` inside
+       a member, each followed by a member that must decode exactly)
+   * - ``s_axis_tready`` followed the ``rst_n`` pin, so a beat offered at the
+       first edge after release entered logic still in reset and was lost. The
+       first ``reg_ack`` had the same fault.
+     - minor
+     - ``s_axis_tready`` and ``reg_ack`` stay low until the last reset stage
+       releases, and the interface specification gives the edge counts.
+     - ``test=reset_core``, ``test=reset_reg``, ``test=reset_min``
+   * - With the whole input limited to ``SCAN_OFFSETS``/8 bytes per cycle, 4
+       and 5 offsets cap the workload at 3.0 and 3.75 bytes per cycle.
+     - minor
+     - The member test covers a whole word per cycle, and the stream slows to
+       the block test's rate only while a block candidate is sought.
+     - ``test=workload``, ``test=large`` (figure reported)
+   * - In token mode a copy reads and writes one word per cycle at a fixed bank
+       offset, so one distance in four meets the same single-port bank in
+       every cycle and runs at half rate.
+     - minor
+     - A one-word write assembly buffer may slip a cycle, and the history
+       buffer covers the slip.
+     - ``make model`` (store pipeline), ``test=blocks`` (copies at every
+       distance from 1 to 64)
+   * - The locked cell ceilings (34,000 and 26,000) are twice the estimates,
+       so a lane of 51,000 cells would pass the size check and not fit.
+     - serious as reported
+     - None. The ceiling is twice each estimate because synthesis settings
+       alone move the count by half. The estimates are held by the cell count
+       of the first synthesis and the choice of ``SCAN_OFFSETS``, and the area
+       by the outline fixed at RTL freeze.
+     - Cell count of the first synthesis by level and unit, sign-off's size
+       check
+   * - A top grid on TopMetal2 alone cannot reach the top's own cells, because
+       Metal1 rails and TopMetal2 both run east to west and few rails lie under
+       a strap. The west and east regions and the corridor would be unpowered.
+     - serious
+     - Metal1 rails and TopMetal1 straps in the top's own regions and the
+       corridor, TopMetal2 across the strip, and no top signal on TopMetal2.
+     - Floorplan check in CI, sign-off's grid and ir checks at the top
+   * - The lane reaches 52% utilization only with halos of about 20 um or less.
+       With the kit's default halo of 40 um it is at 60%.
+     - minor
+     - The outline is derived at RTL freeze with the halos actually used, and
+       utilization is taken over the core less macros and halos.
+     - Floorplan check in CI
+   * - A member of stored blocks longer than 64 KiB has no usable block start.
+       Lanes 1 to 3 hold continuations, hand their input to lane 0 and become
+       free, and round-robin assignment then picks lane 0, which is still
+       decoding. The dispatcher waits for lane 0 and lane 0 waits for input.
+     - serious
+     - The dispatcher assigns the next free lane and skips busy ones.
+       Predecessor, successor and drain order come only from the chunk table.
+     - ``test=stored_long``, ``make model`` (deadlock)
+   * - The resolver rewrites a token-mode lane's store but not its history
+       buffer. A short copy after resolution reads pending pointers from the
+       buffer and spreads them as data, and a good member fails its CRC.
+     - serious
+     - The lane empties its copy pipeline and assembly buffer before
+       resolution (HALT), and reloads its history buffer from the last resolved
+       bytes on RESUME.
+     - ``test=resolve_short``, ``make model`` (store pipeline)
+   * - On the workload a chunk ended at a member header only while a lane was
+       free. With all lanes busy, the open chunk ran past several headers to
+       16 KiB, the next lanes captured continuations, and one lane decoded
+       alone at about 3 bytes per cycle.
+     - serious
+     - A chunk ends at the first member header after ``CHUNK_MIN`` whether a
+       lane is free or not, and the stream is held there until one is.
+     - ``test=workload``, ``make model`` (chunk protocol)
+   * - A block that uses one distance sends a single one-bit distance code, and
+       a block of literals sends none. Both codes are incomplete, were rejected,
+       and closed a valid member with ``tuser``. zlib never writes such blocks,
+       so the workload does not show it.
+     - serious
+     - A distance code that is empty or holds a single one-bit code is accepted
+       in every lane. An error is reported only when the data uses a missing
+       code.
+     - ``test=blocks`` (blocks with one distance code and with none, from the
+       project's own generator)

@@ -1,0 +1,10 @@
+Onomichi-INFL
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

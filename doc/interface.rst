@@ -1,0 +1,512 @@
+Onomichi-INFL interface specification
+=====================================
+
+You feed ``infl`` one compressed gzip stream on the input stream port and take
+the decompressed members from the output stream port, both on ``clk``. You set
+it up and read its status and counters through the register port on
+``reg_clk``. This document gives what you see at these ports, fully enough to
+verify the block from them. The function behind the ports is given in the
+specification.
+
+Top ports
+---------
+
+All ports are scalars or packed vectors. The parameter ``SCAN_OFFSETS`` (8 by
+default, 4 to 16 accepted) changes no port and no output.
+
+.. list-table:: Ports of ``infl``
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Port
+     - Width
+     - Dir.
+     - Clock
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - Core clock, 85 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - Core reset, active low
+   * - ``reg_clk``
+     - 1
+     - in
+     -
+     - Register-port clock, 25 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - 1
+     - in
+     - async
+     - Register-port reset, active low
+   * - ``s_axis_tdata``
+     - 64
+     - in
+     - ``clk``
+     - Compressed bytes, byte 0 in bits 7 to 0
+   * - ``s_axis_tkeep``
+     - 8
+     - in
+     - ``clk``
+     - Valid bytes of a ``tlast`` beat
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - ``clk``
+     - Last beat of the stream
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - A beat is offered
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - ``clk``
+     - The block takes the beat
+   * - ``m_axis_tdata``
+     - 64
+     - out
+     - ``clk``
+     - Decompressed bytes, byte 0 in bits 7 to 0
+   * - ``m_axis_tkeep``
+     - 8
+     - out
+     - ``clk``
+     - Valid bytes, a run from bit 0
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - ``clk``
+     - Last beat of a member
+   * - ``m_axis_tuser``
+     - 1
+     - out
+     - ``clk``
+     - On the ``tlast`` beat: the member failed
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - ``clk``
+     - A beat is offered
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - ``clk``
+     - The receiver takes the beat
+   * - ``reg_req``
+     - 1
+     - in
+     - ``reg_clk``
+     - Access request, held until ``reg_ack``
+   * - ``reg_we``
+     - 1
+     - in
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - 16
+     - in
+     - ``reg_clk``
+     - Byte address
+   * - ``reg_wdata``
+     - 32
+     - in
+     - ``reg_clk``
+     - Write data
+   * - ``reg_ack``
+     - 1
+     - out
+     - ``reg_clk``
+     - One-cycle pulse that completes the access
+   * - ``reg_rdata``
+     - 32
+     - out
+     - ``reg_clk``
+     - Read data, valid in the ``reg_ack`` cycle only
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - Shift enable of every scan register
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - Opens the clock gates and holds internal resets inactive
+   * - ``scan_in``
+     - 11
+     - in
+     - see text
+     - Chain inputs
+   * - ``scan_out``
+     - 11
+     - out
+     - see text
+     - Chain outputs
+
+Chains 0 to 9 shift on ``clk`` and chain 10 on ``reg_clk``. ``scan_en``,
+``test_mode``, ``scan_in`` and ``scan_out`` must be held low in functional use,
+and ``scan_out`` is driven low until the chains are stitched.
+
+Input stream
+------------
+
+A beat is transferred at a rising edge of ``clk`` at which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. Once you raise ``s_axis_tvalid`` you hold it
+and the beat unchanged until the transfer. ``s_axis_tready`` may rise and fall
+at any edge, whether a beat is offered or not.
+
+Every beat carries eight bytes, except the ``tlast`` beat, whose ``tkeep`` is a
+run of ones from bit 0 with at least one byte. The block reads ``tkeep`` only on
+a ``tlast`` beat. A ``tlast`` beat with ``tkeep`` zero, or with a gap in its run,
+is not allowed, and its outcome is not specified.
+
+``s_axis_tlast`` ends the stream. The next beat starts a new stream, whose first
+byte must begin a gzip member. A stream should end with a member's trailer.
+If it ends inside a member, that member fails.
+
+``s_axis_tready`` is low while the core is in reset, while the enable bit of
+CTRL is clear, and while the block holds the stream. The block holds it when
+its input buffers are full, for example while every lane is busy at a chunk's
+end or while the block test sets the pace. There is no bound on how long it
+stays low, and the STALLS counter counts the cycles in which you offer a beat
+that is not taken.
+
+Output stream
+-------------
+
+A beat is transferred at a rising edge of ``clk`` at which ``m_axis_tvalid`` and
+``m_axis_tready`` are both high. Once the block raises ``m_axis_tvalid`` it holds
+it and the beat unchanged until the transfer. You may hold ``m_axis_tready`` low
+for as long as you like, and no data is lost. The block then stops taking input
+once its stores are full.
+
+Members come out in stream order, and each member ends with exactly one beat
+that has ``m_axis_tlast`` set. Every other beat carries eight bytes. The
+``tlast`` beat carries a run of bytes from bit 0. Bytes whose ``tkeep`` bit is
+clear have no meaning.
+
+``m_axis_tuser`` is 0 on every beat except the ``tlast`` beat of a failed member.
+A member fails when its data cannot be decoded, when its trailer's CRC32 or
+ISIZE does not match, or when the stream ends inside it. Its bytes are those
+decoded before the error, and they may be fewer than or differ from the
+original's. A ``tlast`` beat has ``tkeep`` zero in two cases only: a failed member
+with no byte left to carry ``tlast``, and a good member with no data at all.
+
+Data after a member's trailer that does not begin a valid member header comes
+out as one failed member with no bytes. Decoding then goes on at the next member
+header in the stream.
+
+Register port
+-------------
+
+One access is made at a time. An access starts at the first rising edge of
+``reg_clk`` at which ``reg_req`` is high. You hold ``reg_req``, ``reg_we``,
+``reg_addr`` and ``reg_wdata`` unchanged until the edge at which you see
+``reg_ack`` high. ``reg_ack`` is high for one cycle, and ``reg_rdata`` is valid in
+that cycle only. The port does not sample ``reg_req`` at the edge that ends the
+``reg_ack`` cycle. You may drop ``reg_req`` there, or keep it high and present
+the next access, which starts at the following edge.
+
+While both domains are out of reset, ``reg_ack`` comes within 16 cycles of
+``reg_clk`` after the access starts. Every access, to any address, is
+acknowledged.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits at byte addresses, and every address bit is decoded.
+Any address not listed reads 0 and ignores writes. Bits not listed read 0 and
+ignore writes. Counters wrap at 2\ :sup:`32`.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 10 15 8 14 53
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ID
+     - RO
+     - 0x494E464C
+     - Identifies the block
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0x00000001
+     - Bit 0 enable. Bit 1 clear counters (write 1, reads 0)
+   * - 0x0008
+     - CHUNK_MIN
+     - RW
+     - 4096
+     - Bytes of a chunk before it may end at a member header
+   * - 0x000C
+     - BLOCK_SPLIT
+     - RW
+     - 12288
+     - Bytes of a chunk without a member header before it may end at a block
+       candidate
+   * - 0x0010
+     - STATUS
+     - RO
+     - 0
+     - Bit 0 busy, bits 7 to 4 lane busy, bit 8 seeking a block candidate
+   * - 0x0020
+     - MEMBERS
+     - RO
+     - 0
+     - Members closed, good or failed
+   * - 0x0024
+     - BYTES_OUT
+     - RO
+     - 0
+     - Output bytes
+   * - 0x0028
+     - FAILED
+     - RO
+     - 0
+     - Members closed with ``tuser``
+   * - 0x002C
+     - ABANDONED
+     - RO
+     - 0
+     - Block or member candidates abandoned by the lanes
+   * - 0x0030
+     - STALLS
+     - RO
+     - 0
+     - Cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low
+
+CTRL bit 0 set lets the block take input. When you clear it, ``s_axis_tready``
+goes low after the current beat, and the block goes on decoding and draining
+what it holds. CTRL bit 1 set clears all five counters at once.
+
+CHUNK_MIN and BLOCK_SPLIT hold bits 14 to 3. A written value is clamped to the
+range 1024 to 16376 and then rounded down to a multiple of 8, and reads return
+the value held. They change only how the stream is shared among the lanes,
+never the output.
+
+STATUS bit 0 is high while any lane is busy, any input word is held, or any
+output beat is not yet taken. Bit 4 + *k* is high while lane *k* holds a chunk.
+Bit 8 is high while the dispatcher is seeking a block candidate and the input
+is slowed to the block test's rate.
+
+The counters count at the ports. MEMBERS counts ``tlast`` transfers on
+``m_axis``, FAILED those with ``tuser`` set, and BYTES_OUT the bytes that
+``tkeep`` marks in every ``m_axis`` transfer. ABANDONED counts each start that a
+lane abandons, and STALLS counts ``clk`` cycles.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer. The
+edge counts below start at the first rising edge of the reset's clock after the
+reset pin rises. If the pin rises inside the setup and hold window of that
+clock, release may come one edge later.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 20 33 33
+
+   * - Reset
+     - Minimum length
+     - Release
+     - Alone
+   * - ``rst_n``
+     - 160 ns (4 periods of ``reg_clk``)
+     - ``s_axis_tready`` is low up to and including the 4th edge of ``clk``, may
+       be high after it, and the first beat can be taken at the 5th edge.
+     - The core, the lanes, the settings and the counters go to their reset
+       values. The register port stays up.
+   * - ``reg_rst_n``
+     - 160 ns (4 periods of ``reg_clk``)
+     - ``reg_ack`` is low and ``reg_req`` is not sampled up to and including the
+       2nd edge of ``reg_clk``. A request present before the 3rd edge starts at
+       the 3rd.
+     - Only the ``reg_clk`` side of the register port is reset. The core keeps
+       running, and the settings keep their values.
+
+The minimum length lets the register crossing see the reset on both sides. You
+may assert and release the two resets together or in any order.
+
+While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low. A member
+that was coming out when the reset arrived ends without ``tlast``, and you must
+discard it. SRAM contents survive a reset but are never read before they are
+written again.
+
+An access that starts while the core is in reset is held. Its ``reg_ack`` comes
+within 16 cycles of ``reg_clk`` after the 4th edge of ``clk`` that follows the
+release of ``rst_n``, and it acts on the registers' reset values.
+
+With ``test_mode`` high, neither reset pin has any effect.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes where requests meet on one register or resource
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A counter event in the ``clk`` cycle in which a clear takes effect
+     - The clear wins. The counter reads 0 and counts events from the next
+       cycle.
+   * - A counter or STATUS read while it changes
+     - The read returns all 32 bits from one ``clk`` cycle, before or after the
+       change (order free).
+   * - A write to a read-only register while the core updates it
+     - The write is ignored and the core's value stands. The clear bit of CTRL
+       is the only bit that both the port and the core change.
+   * - CHUNK_MIN or BLOCK_SPLIT written while a chunk is open
+     - The open chunk keeps the old value. A chunk that opens after ``reg_ack``
+       uses the new value, and one that opens during the access uses either
+       (order free). The output is the same in every case.
+   * - CTRL enable cleared while a beat is offered
+     - A beat transferred at or before the edge at which the write takes effect
+       is kept and decoded. From that edge ``s_axis_tready`` is low, and it is
+       low before ``reg_ack``, so no beat is taken after ``reg_ack``. A beat
+       offered but not taken waits for the enable.
+   * - ``rst_n`` asserted during an access
+     - The access completes with ``reg_ack``. A read returns the value before
+       the reset or the reset value, and a write is applied or lost (order
+       free).
+   * - ``reg_rst_n`` asserted during an access
+     - The access may still complete in the core, so a write may be applied,
+       but its ``reg_ack`` is not given. The next access after release works
+       normally.
+   * - A new stream's beats while the previous stream is still decoding
+     - The new stream is decoded behind the old one, and its members come out
+       after the old stream's.
+
+Lane partition ports
+--------------------
+
+The lane ``infl_lane`` has no parameters. Every port except ``rst_n`` is on
+``clk``. The ring ports are named by the edge they lie on, ``w_`` for west and
+``e_`` for east, and their fields are given in the specification, section Ring
+buses. A lane's ring stops take two cycles in each direction.
+
+.. list-table:: Ports of ``infl_lane``
+   :header-rows: 1
+   :widths: 28 8 8 8 48
+
+   * - Port
+     - Width
+     - Dir.
+     - Edge
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - south
+     - Core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - south
+     - Asynchronous reset of every register, from the top's reset pipeline
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     - south
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - 2, 2
+     - in, out
+     - south
+     - The lane's two chains
+   * - ``w_lane_index``
+     - 2
+     - in
+     - west
+     - This lane's number (lane 0's is tied to 0)
+   * - ``e_lane_index``
+     - 2
+     - out
+     - east
+     - ``w_lane_index`` + 1, registered
+   * - ``w_bc_valid``, ``w_bc``
+     - 1, 124
+     - in
+     - west
+     - Broadcast bus from the west
+   * - ``w_bc_stall``
+     - 1
+     - out
+     - west
+     - Broadcast stall to the west
+   * - ``e_bc_valid``, ``e_bc``
+     - 1, 124
+     - out
+     - east
+     - Broadcast bus to the east
+   * - ``e_bc_stall``
+     - 1
+     - in
+     - east
+     - Broadcast stall from the east
+   * - ``w_dr_valid``, ``w_dr``
+     - 1, 73
+     - in
+     - west
+     - Drain bus from the west
+   * - ``w_dr_stall``
+     - 1
+     - out
+     - west
+     - Drain stall to the west
+   * - ``e_dr_valid``, ``e_dr``
+     - 1, 73
+     - out
+     - east
+     - Drain bus to the east
+   * - ``e_dr_stall``
+     - 1
+     - in
+     - east
+     - Drain stall from the east
+   * - ``w_me_valid``, ``w_me``
+     - 1, 130
+     - in
+     - west
+     - Move-east bus from the west
+   * - ``e_me_valid``, ``e_me``
+     - 1, 130
+     - out
+     - east
+     - Move-east bus to the east
+   * - ``e_mw_valid``, ``e_mw``
+     - 1, 70
+     - in
+     - east
+     - Move-west bus from the east
+   * - ``w_mw_valid``, ``w_mw``
+     - 1, 70
+     - out
+     - west
+     - Move-west bus to the west
+   * - ``e_ev_valid``, ``e_ev``
+     - 1, 70
+     - in
+     - east
+     - Event bus from the east
+   * - ``w_ev_valid``, ``w_ev``
+     - 1, 70
+     - out
+     - west
+     - Event bus to the west
+
+``w_bc_stall`` is the lane's own capture stall or ``e_bc_stall``, and
+``w_dr_stall`` is ``e_dr_stall``, each registered once. In the top, lane 3's
+``e_dr_stall`` comes from the merger, and the inputs that face no neighbour
+(lane 0's ``w_dr`` side, lane 3's ``e_bc_stall``, ``e_mw`` and ``e_ev`` sides) are
+tied inactive.

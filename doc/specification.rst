@@ -1,0 +1,920 @@
+Onomichi-INFL specification
+===========================
+
+Design
+------
+
+Onomichi-INFL is the gzip decompressor of the storage controller. It takes one
+compressed stream on a 64-bit AXI4-Stream and returns the decompressed bytes on
+another, in stream order, one gzip member after the other. Four identical decode
+lanes work on different parts of the stream at the same time, so the block
+sustains 4 output bytes per cycle although a single lane decodes about 3. It
+runs at 85 MHz on IHP SG13G2 and has about 81,000 placed instances and 20 SRAM
+macros.
+
+The block is a long strip, and the data flows through it from west to east.
+Compressed words enter at the west end, where the header scanner marks the
+places at which a lane could start decoding and the dispatcher cuts the stream
+into chunks. Each chunk goes east on the broadcast bus to one lane, which
+captures it and decodes it into its own store. A lane that starts in the middle
+of a member cannot know the bytes that the member's back-references reach before
+its start, so it writes a pending token for each of them. Once the lane before
+it has finished, the resolver at the west end replaces those tokens with bytes
+read from the predecessor's store. The lanes then drain their bytes east, in
+stream order, to the CRC combiner and the output merger at the east end, which
+check each member's trailer and drive the output stream. A register port on its
+own clock holds the settings, the status and the counters.
+
+The design is built in two levels. The top level is ``infl``. The lane is the
+partition ``infl_lane``, hardened once and placed four times. What is seen at
+the ports and registers is given in the interface specification, and what chip
+integration needs in the integration notes.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Top level (module, design, sign-off configuration)
+     - ``infl``
+   * - Partition (module, design, sign-off configuration)
+     - ``infl_lane``, placed as ``u_lane0`` to ``u_lane3`` from west to east
+   * - Core clock and reset
+     - ``clk`` (11.76 ns), ``rst_n`` (asserted low, asynchronously)
+   * - Register-port clock and reset
+     - ``reg_clk`` (40 ns, asynchronous to ``clk``), ``reg_rst_n``
+   * - Modes
+     - ``func``, and ``shift`` (both clocks at 40 ns, ``scan_en`` and ``test_mode`` high)
+   * - Sizing parameter of ``infl``
+     - ``SCAN_OFFSETS``, 8 by default, 4 to 16 accepted
+   * - Shared types
+     - package ``infl_pkg``
+   * - Memory wrappers
+     - ``infl_sram_2048x64``, ``infl_sram_512x16``
+   * - Clock gate and synchronizer wrappers
+     - ``infl_clock_gate`` (on ``sg13g2_slgcp_1``), ``infl_sync``
+
+``SCAN_OFFSETS`` sets how many bit offsets the block-header test checks per
+cycle. It changes the size of the scanner and the input rate while a block
+candidate is sought, and never the output. It is set at the first synthesis to
+the value that brings the top level nearest 13,000 cells.
+
+Function and pipeline
+---------------------
+
+A gzip stream is a sequence of members. Each member is a header, a series of
+Deflate blocks and an 8-byte trailer that holds the CRC32 and the length
+(ISIZE) of the member's data. Decoding a Deflate block needs the 32 KB of output
+before it, and a member's back-references never reach into the member before
+it.
+
+Stream positions are counted from the first beat after reset and keep counting
+across ``s_axis_tlast``. A word index counts 8-byte words (29 bits), and a stream
+bit position is the word index with the bit within the word (35 bits). Bits are
+read least significant first, and byte 0 of a word is bits 7 to 0. Positions
+wrap at 2\ :sup:`35` bits. Positions are only ever compared for equality or over
+distances far below the wrap, so the wrap is not seen at the ports.
+
+Ingress and scanner
+~~~~~~~~~~~~~~~~~~~
+
+Input words are accepted into a small FIFO and pass two tests, both feed-forward
+pipelines whose results travel with the words as flags.
+
+The member test checks all eight byte offsets of every word for a gzip member
+header (bytes 1F 8B 08 with the reserved flag bits clear). It keeps up with one
+word per cycle.
+
+The block test checks ``SCAN_OFFSETS`` consecutive bit offsets per cycle for a
+plausible dynamic Huffman block header: BTYPE is 2, HLIT and HDIST are at most
+29, and the code-length code lengths form a complete prefix code. It therefore
+covers ``SCAN_OFFSETS`` stream bits per cycle. About one random bit offset in
+1,100 passes (one false candidate per 140 compressed bytes), so most block
+candidates are false, and the lanes sort them out.
+
+The stream moves at up to one word per cycle. It slows to the block test's rate
+only while the dispatcher is seeking a block candidate, which STATUS shows.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher cuts the stream into chunks and keeps them in a chunk table in
+stream order. Each chunk has a start position and kind, an end position and
+kind, and the lane that holds it. The chunk table alone gives the order of the
+chunks. A chunk's predecessor and successor, the order of confirmation and
+resolution, and the order in which lanes drain are all taken from it, never
+from lane numbers.
+
+A chunk ends at the first of these points:
+
+1. ``s_axis_tlast``. The chunk ends after the beat's last valid byte (STREAM_END)
+   and the next beat starts a new stream.
+2. The first member header at or after ``CHUNK_MIN`` bytes from the chunk's
+   start (SPLIT). The next chunk starts at the header, with the kind MEMBER.
+3. If no member header has come by ``BLOCK_SPLIT`` bytes, the first block
+   candidate after that point (SPLIT). The next chunk starts there, with the
+   kind BLOCK.
+4. If neither has come, the last word boundary at most 16 KiB (2,048 words)
+   after the chunk's start (CUT). The next chunk is a continuation, which a lane
+   holds but does not decode.
+
+The end of a chunk never waits for a free lane. When a chunk ends and no lane is
+free, the dispatcher holds the stream at that point, and ``s_axis_tready`` falls
+once the ingress FIFO is full, until a lane becomes free. A chunk's boundaries
+therefore depend only on the stream and the two settings, except after an error
+(see Errors). A chunk uses the values of ``CHUNK_MIN`` and ``BLOCK_SPLIT``
+held when it opens. Where ``BLOCK_SPLIT`` is below ``CHUNK_MIN``, the dispatcher
+uses ``CHUNK_MIN`` in its place.
+
+The dispatcher gives each new chunk to the next free lane. It searches from the
+lane after the one it assigned last, in the order 0, 1, 2, 3, 0, and skips every
+lane that is not free. A lane counts as free from its FREED event, and all four
+are free after reset.
+
+The first chunk after reset, after ``s_axis_tlast`` or after a resynchronization
+starts with the kind FIRST. It is a member start that is confirmed from the
+start.
+
+On the broadcast bus the dispatcher sends, for each chunk, an ASSIGN command,
+the chunk's words in order and an END command. The word that holds a split
+point is sent twice: as the last word of the old chunk, and after the new
+chunk's ASSIGN as its first word.
+
+Lane
+~~~~
+
+A lane writes its captured words into the input region of its store and reads
+them back through its bit reader. It parses member and block headers, builds the
+code tables, decodes one symbol per cycle and copies matches at up to four bytes
+per cycle into the store. Its decoder starts as soon as words arrive: a FIRST or
+MEMBER start decodes in byte mode, a BLOCK start in token mode, and a
+continuation is not decoded.
+
+A lane that starts inside a member cannot resolve a distance that reaches before
+its start. It writes a pending token for each such byte, and a copy of a pending
+token copies the pointer unchanged. A distance beyond 32,768 bytes is an error.
+For a FIRST or MEMBER start, a distance beyond the bytes decoded since the start
+is an error too.
+
+Every block is decoded by the same code rules, in every lane and for every kind
+of start. A code with over-subscribed lengths is an error. An incomplete code is
+an error, with two exceptions that RFC 1951 (section 3.2.7) allows: a distance
+code that is empty or holds a single one-bit code, and a literal/length code
+that holds a single code. Such a block is an error only if its data uses a code
+that is missing.
+
+A block candidate is kept only if its whole header parses, the codes meet the
+rules above, and the literal/length code holds the end-of-block code. The lane
+keeps a list of the member and block candidates flagged in its own captured
+input after its start (eight entries, further candidates dropped). On any decode
+error before it is confirmed, the lane abandons its start, discards its output
+and restarts at the next listed candidate after the failed one, in byte mode for
+a member candidate and in token mode for a block candidate. With no candidate
+left, it reports that its chunk is a continuation and stops decoding. The input
+before its final start belongs to its predecessor.
+
+A lane decodes only its own captured input, and stops when it reaches its stop
+position, the start of its successor, at the end of a block or member. It sends
+its events west on the event bus.
+
+Resolver
+~~~~~~~~
+
+When a lane that is confirmed and holds only bytes stops exactly at its
+successor's start, the successor is confirmed and the predecessor's window is
+final. Confirmation moves strictly in stream order.
+
+A successor that started at a member header is already in byte mode. It is sent
+CONFIRM and goes on as it is.
+
+A successor in token mode is resolved in these steps:
+
+1. The resolver sends CONFIRM and then HALT. The lane finishes every copy in
+   flight, empties its copy pipeline and its write assembly buffer, and reports
+   HALTED. Nothing in the lane writes its store from then until RESUME.
+2. The resolver reads the successor's tokens, looks up each pending one in the
+   predecessor's store, and writes the resolved bytes back into the successor's
+   store, packed eight to a word.
+3. Ahead of the successor's first byte, it copies the part of the predecessor's
+   final 32 KB that the successor's own output does not cover. Every resolved
+   lane then holds a full window (or all output of the member so far), and every
+   pending token of the next lane is found in one store.
+4. The resolver sends RESUME with the new byte write position. The lane reloads
+   its history buffer from the last 32 resolved bytes in its store and goes on
+   in byte mode.
+
+Captured input that lies before the successor's final start is moved into the
+predecessor's store, and the predecessor continues from there in byte mode. All
+of the successor's input is moved, and the successor is freed, when the
+successor holds a continuation, or when the predecessor passes the successor's
+start inside a block (PASSED), which shows that start to be false. Whenever the
+successor restarts at a later candidate, the resolver moves the predecessor's
+stop to the new start.
+
+Errors
+~~~~~~
+
+Three events end a member in error: a decode error in a confirmed lane, a
+trailer whose CRC32 or ISIZE does not match, and ``s_axis_tlast`` inside a
+member. The merger closes the member with ``tlast`` and ``tuser`` set, and the
+member's bytes are those decoded before the error. The lanes that hold later
+parts of that member are freed, and the first held chunk that starts at a later
+member header is confirmed as a new start. If no such chunk is held, the
+dispatcher resynchronizes at the next member header in the stream, and the input
+before it is discarded. No error leaves a lane waiting.
+
+A member header that does not parse is a decode error of that member, so bytes
+after a trailer that do not begin a valid member give one failed member with no
+bytes. The optional header fields are skipped, and the header CRC16 is not
+checked.
+
+Drain, CRC and merger
+~~~~~~~~~~~~~~~~~~~~~
+
+The top sends DRAIN_GO to the lane of the oldest chunk in the table whose bytes
+are resolved. That lane drains its bytes east on the drain bus, in order and at
+up to 8 bytes per cycle, while it goes on decoding. When it has drained every
+byte up to its stop it reports DRAINED, and only then does the top send
+DRAIN_GO to the lane of the next chunk. Because the drain bus is a single
+eastward pipeline and DRAIN_GO travels the ring after DRAINED, the next lane's
+first beat always enters behind the last beat of the lane before it.
+
+Each lane's CRC32 unit hashes the bytes that the lane drains, one segment for
+each part of a member. A segment that starts a member begins with
+0xFFFFFFFF, any other segment with 0, and no segment gets the final inversion.
+The combiner at the east end folds the segments of a member in order by
+
+``acc = (acc * x^(8*length) mod P) xor crc_segment``
+
+and the member's CRC32 is the inverse of ``acc``. The sum of the segment lengths
+modulo 2\ :sup:`32` is the member's length. The combiner compares both with the
+trailer. The merger packs the bytes into 8-byte beats on ``m_axis_*`` and marks
+each member's end with ``tlast``.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port runs on ``reg_clk``. It carries the settings (enable,
+``CHUNK_MIN`` and ``BLOCK_SPLIT``), the status and five counters (members, bytes
+out, failed members, abandoned candidates and input stall cycles). Every access
+crosses to ``clk`` by a synchronized request and acknowledge with held data, and
+the registers themselves are kept in the ``clk`` domain. The register map and
+the handshake are given in the interface specification.
+
+Store and modes
+---------------
+
+Each lane's store is four RM_IHPSG13_1P_2048x64 banks, 8,192 words of 64 bits.
+The banks are interleaved by word and written with the bit mask for partial
+writes, so any window of four tokens or eight bytes touches at most two banks.
+Within a word, byte address *a* is byte *a* mod 8, and a token's low byte is at
+the lower address.
+
+.. list-table:: Store map of a lane
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Words
+     - Region
+     - Contents
+   * - 0 to 6143
+     - output
+     - Byte addresses 0 to 49151, a ring of 48 KiB. Byte mode: output byte *p*
+       at byte address *p* mod 49152. Token mode: token *i* at byte address
+       2\ *i*, at most 24,576 tokens.
+   * - 6144 to 8191
+     - input
+     - Stream word *w* at word 6144 + (*w* mod 2048).
+
+The word address is 13 bits, the bank is address bits 1 and 0, and the row is
+address bits 12 to 2.
+
+.. list-table:: Token format
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Token
+     - Bit 15
+     - Bits 14 to 0
+   * - Literal
+     - 0
+     - The byte in bits 7 to 0, bits 14 to 8 zero
+   * - Pending
+     - 1
+     - The distance before the chunk start, less one
+
+A lane that starts inside a member works in token mode. Its captured input, at
+most 16 KiB, stays in the store until its start is confirmed, because a false
+start hands that input back to the predecessor. The output region holds 24,576
+tokens. When it is full the lane reports FULL and waits to be resolved.
+
+A lane that starts at a member header, or that has been resolved, holds no
+pending token and works in byte mode, eight bytes to a word. Its 32 KB window
+then takes two thirds of the output ring, which leaves 16 KiB of undrained
+output beside the input region. A confirmed lane in byte mode waits only for the
+output port.
+
+A byte slot is reused only when its byte has been drained and lies more than
+32 KiB back. An input slot is reused only when its word has been consumed and
+the chunk confirmed, or when the word has been handed back by a move.
+
+Writes pass through a one-word assembly buffer, which may slip a cycle when the
+write meets a read on the same bank. This keeps the copy engine at four tokens
+per cycle in token mode. A copy whose distance is shorter than the write-to-read
+turnaround of the store, slip included, would read a slot not yet written, so it
+reads a history buffer in flops that holds the last 32 output bytes (tokens in
+token mode). The history buffer is cleared at every new start and reloaded from
+the store on RESUME.
+
+The table store is one RM_IHPSG13_1P_512x16 per lane. It holds the sorted symbol
+tables of both codes (at most 286 and 30 entries).
+
+Decode loop
+-----------
+
+The decode loop (bit-window shift, canonical compare and pointer advance)
+closes in one cycle, because the next code's position depends on the last
+code's length. It never passes through an SRAM. Its tables are in flops: for
+each code length, the limit code, the index offset and the count of literal
+symbols. A literal is known from its index alone, so literals run at one per
+cycle. For a length or distance code, the symbol, and with it the count of extra
+bits, comes from the table SRAM in the next cycle. A match therefore takes about
+four loop cycles, and the copy of its bytes, at four bytes per cycle, runs
+behind the decoder through a small command FIFO.
+
+Ring buses
+----------
+
+All traffic along the strip passes through the lanes, whose ring stops register
+every bus at the lane's west side and at its east side. A bus therefore takes
+two cycles per lane in each direction, and no top-level wire is longer than a
+channel. The field widths and codes are those of ``infl_pkg``.
+
+.. list-table:: Buses
+   :header-rows: 1
+   :widths: 20 12 40 28
+
+   * - Bus
+     - Direction
+     - Carries
+     - Flow control
+   * - Broadcast (``bc``)
+     - east
+     - Stream words with their index and flags, dispatcher commands
+     - ``bc_stall``, westward
+   * - Drain (``dr``)
+     - east
+     - Resolved bytes, CRC segments, trailers
+     - ``dr_stall``, westward
+   * - Move east (``me``)
+     - east
+     - Resolver reads, writes and commands
+     - none, lanes take every message
+   * - Move west (``mw``)
+     - west
+     - Read data for the resolver
+     - at most 8 reads outstanding per lane
+   * - Event (``ev``)
+     - west
+     - Lane events
+     - none, top takes every event
+
+Flow control
+~~~~~~~~~~~~
+
+The two eastward data buses stop at their source. Each stall bit is registered
+once per lane on its way west, and a ring stop never holds a beat. A lane raises
+the broadcast stall when its own capture buffer is almost full, or passes on the
+stall from its east side. The merger raises the drain stall. A receiver raises
+its stall while fewer than 16 entries of its buffer are free. From the far end,
+lane 3, the stall reaches the west end through four registers, and at most eight
+beats are in the ring stops between, so at most 13 beats arrive after the stall
+rises, dispatcher output register included.
+
+The move-east bus has no stall because a lane accepts every message in the
+cycle it arrives. Store accesses from this bus have priority over the lane's
+own traffic on that bank. The resolver keeps at most 8 reads outstanding per
+lane and has room for every response it has asked for, so the move-west bus
+needs no stall either. The dispatcher and resolver take one event per cycle.
+A lane puts its own events and responses on a westward bus only into empty
+slots, and queues them meanwhile, so nothing is dropped.
+
+Broadcast bus
+~~~~~~~~~~~~~
+
+.. list-table:: Broadcast bus fields (``bc_t``)
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``kind``
+     - 2
+     - WORD, ASSIGN or END
+   * - ``lane``
+     - 2
+     - The lane that takes it
+   * - ``chunk``
+     - 3
+     - Chunk number modulo 8
+   * - ``data``
+     - 64
+     - The word, or the command argument below
+   * - ``keep``
+     - 8
+     - Valid bytes of the word, as ``s_axis_tkeep``
+   * - ``index``
+     - 29
+     - Word index
+   * - ``member_flags``
+     - 8
+     - Bit *b* set: a member header candidate starts at byte *b*
+   * - ``block_valid``, ``block_bit``
+     - 1, 6
+     - The first block candidate in this word and its bit
+   * - ``last``
+     - 1
+     - The word held ``s_axis_tlast``
+
+ASSIGN carries ``{start_kind[1:0], start_pos[34:0]}`` in ``data``, with the
+start kind MEMBER, BLOCK, CONTINUATION or FIRST. END carries
+``{end_kind[1:0], end_pos[34:0]}``. For SPLIT, ``end_pos`` is the successor's
+start. For CUT it is the first bit after the chunk, and for STREAM_END the first
+bit after the last valid byte.
+
+Drain bus
+~~~~~~~~~
+
+.. list-table:: Drain bus fields (``dr_t``)
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``kind``
+     - 2
+     - DATA, SEGMENT or TRAILER
+   * - ``count``
+     - 4
+     - DATA: 1 to 8 bytes, packed from bit 0
+   * - ``data``
+     - 64
+     - Bytes, ``{length[31:0], crc_segment[31:0]}`` for SEGMENT, or
+       ``{isize[31:0], crc[31:0]}`` as read from the stream for TRAILER
+   * - ``member_end``
+     - 1
+     - SEGMENT: the member's last segment
+   * - ``error``
+     - 1
+     - SEGMENT: the member ends here in error, and no TRAILER follows
+   * - ``member_first``
+     - 1
+     - SEGMENT: the segment starts a member
+
+DATA beats come in stream order. A SEGMENT follows each lane's part of a member,
+and a TRAILER follows the last SEGMENT of a member that did not fail.
+
+Move buses
+~~~~~~~~~~
+
+.. list-table:: Move-east fields (``me_t``) and move-west fields (``mw_t``)
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``me.lane``
+     - 2
+     - The lane addressed
+   * - ``me.op``
+     - 4
+     - Operation, below
+   * - ``me.tag``
+     - 4
+     - READ: returned with the response
+   * - ``me.addr``
+     - 13
+     - Store word address
+   * - ``me.data``, ``me.mask``
+     - 64, 8
+     - WRITE: the word and its byte write mask
+   * - ``me.arg``
+     - 35
+     - Argument of a command
+   * - ``mw.lane``, ``mw.tag``, ``mw.data``
+     - 2, 4, 64
+     - The responding lane, the READ's tag, the word read
+
+.. list-table:: Move-east operations
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Operation
+     - Effect in the lane
+   * - READ
+     - Read a word and return it on the move-west bus with the tag
+   * - WRITE
+     - Write the bytes that ``mask`` selects
+   * - CONFIRM
+     - The lane is confirmed. ``arg`` 0: it is in byte mode already, 1: it
+       will be resolved
+   * - HALT
+     - Finish every copy in flight, empty the copy pipeline and the write
+       assembly buffer, report HALTED and hold
+   * - RESUME
+     - Reload the history buffer from the last 32 resolved bytes and continue in
+       byte mode. ``arg[15:0]`` is the new byte write position
+   * - SET_STOP
+     - ``mask[0]`` 1: the stop position becomes ``arg``. ``mask[0]`` 0: no stop
+   * - INPUT_MORE
+     - The moved words up to index ``arg[28:0]`` are now in the input region
+   * - DRAIN_GO
+     - Start draining
+   * - FREE
+     - Drop everything, report FREED and become free
+
+Event bus
+~~~~~~~~~
+
+Each event has ``lane`` (2 bits), ``code`` (4 bits) and ``arg`` (64 bits). An
+argument that needs fewer bits is placed from bit 0, and the rest is zero.
+
+.. list-table:: Events
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Code
+     - Sent when
+     - ``arg``
+   * - START
+     - The decoder begins at a start, the first or a later one
+     - ``{kind[1:0], pos[34:0]}``
+   * - CONTINUATION
+     - No candidate is left, or the chunk is a continuation
+     - none
+   * - ABANDON
+     - A start fails before confirmation
+     - The failed start's position
+   * - STOP
+     - The decoder stops at its stop position at a block or member end
+     - Bits 31 to 0: the position's low 32 bits. Bits 47 to 32: the output
+       ring's byte write position. Bits 63 to 48: the member's bytes before the
+       stop, saturated at 32768
+   * - NEED_INPUT
+     - After END, the decoder waits for a word beyond its captured input
+     - The position it waits at
+   * - PASSED
+     - A block or member end beyond the stop position is seen
+     - That end's position
+   * - FULL
+     - The token store is full
+     - none
+   * - ERROR
+     - A decode error after confirmation
+     - ``{code[3:0], pos[34:0]}``
+   * - CONSUMED
+     - Every 256 input words read
+     - The last word index read
+   * - DRAINED
+     - Every byte up to the stop is drained, with its segment and trailer
+     - none
+   * - CAPTURE_STALL
+     - The lane's own capture drops its stall
+     - Cycles of that stall
+   * - HALTED
+     - After HALT, the copy pipeline and assembly buffer are empty
+     - none
+   * - FREED
+     - After FREE, the lane is free
+     - none
+
+STOP sends only the low 32 bits of its position so that the ring position and
+the byte count fit. The resolver knows the stop it set, and live positions lie
+far closer together than 2\ :sup:`32` bits.
+
+Throughput and timing budgets
+-----------------------------
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The sustained workload is the appliance's own format: a multi-member gzip stream
+of log text in which each 32 KiB segment of the log is one member, compressed by
+zlib at level 6. The testbench's workload run uses 16 such members of synthetic
+log lines from a generator with a fixed seed. It offers input on every cycle,
+holds ``m_axis_tready`` high, and measures throughput as the output bytes
+divided by the cycles from the first input transfer to the last output
+transfer, both included. It prints the result as
+``FIGURE out_bytes_per_cycle N``, and the target is 4.0 or more.
+
+The following figures are estimates from the plan, not from a run. Log text
+compresses by about 5 to 6, so a member is about 6 KB of input, and 4.0 output
+bytes per cycle needs about 0.75 input bytes per cycle. Members start at member
+headers, so the stream moves at up to 8 bytes per cycle and the input does not
+limit the output. One lane gives about 3 bytes per cycle on log text (literals
+at one per cycle, matches at four bytes per cycle). Two lanes must therefore
+decode at once, and the other two leave room for start-up and resolution. The
+drain bus, the merger and the output port each carry 8 bytes per cycle.
+
+A single large member is also measured, without a target, by the run
+``test=large``, which prints ``FIGURE large_out_bytes_per_cycle N``. Its chunks
+start at block candidates, its input is limited to ``SCAN_OFFSETS``/8 bytes per
+cycle while a candidate is sought, and its speculation reaches no further than
+the 24,576 tokens that a token-mode store holds.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The core clock period is 11.76 ns at the slow corner (1.08 V, 125 C), with 5%
+derates on cells and nets. Uncertainty is 0.33 ns for setup and 0.05 ns for
+hold, which leaves 11.43 ns per cycle for setup. Hold is also checked at the
+fast corner.
+
+.. list-table:: Budgets at the slow corner
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Path
+     - Delay
+     - Left of 11.43 ns
+   * - 2048x64 clock to output (9.0 ns, 5% derate)
+     - 9.45 ns
+     - 1.98 ns for the wire, the capture register's setup and clock skew. The
+       output goes straight to a register next to the pins and shares the cycle
+       with nothing.
+   * - 512x16 clock to output (6.3 ns, 5% derate)
+     - 6.6 ns
+     - 4.83 ns for logic and setup
+   * - Decode loop, register to register
+     - one cycle
+     - The whole cycle. This is the planned critical path.
+   * - Lane to lane hop, register to register
+     - under 1 ns
+     - Ample for setup. Hold needs care at the fast corner.
+   * - ``s_axis_*`` port, 4.4 ns outside
+     - 7.03 ns
+     - For the wire to or from the port register
+   * - ``m_axis_*`` port, 5.0 ns outside
+     - 6.43 ns
+     - For the wire to or from the port register
+   * - ``reg_*`` port, 20 ns outside (50% of 40 ns)
+     - 19.67 ns
+     - For the wire and logic to or from the port register
+
+The stream ports are registered next to their pins, with no logic between the
+register and the pin, and ``m_axis_tready`` feeds a two-entry skid buffer. The
+scanner, the CRC combiner and the resolver are pipelined as deeply as they need.
+Long paths are fixed in the RTL before RTL freeze.
+
+Sizes
+~~~~~
+
+.. list-table:: Main sizes
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Item
+     - Size
+     - Reason
+   * - Output ring
+     - 48 KiB
+     - 32 KB window and 16 KiB of undrained output in byte mode
+   * - Token store
+     - 24,576 tokens
+     - 48 KiB of 16-bit tokens
+   * - Input region
+     - 2,048 words
+     - The longest chunk, 16 KiB
+   * - ``CHUNK_MIN``, ``BLOCK_SPLIT``
+     - 4 KiB, 12 KiB
+     - Reset values. A workload member is about 6 KB, so each chunk is one member.
+   * - Candidate list
+     - 8 entries
+     - One false block candidate per 140 bytes, retried in order
+   * - History buffer
+     - 32 bytes
+     - Write-to-read turnaround of the store, slip included
+   * - Stall threshold
+     - 16 free entries
+     - The round trip from lane 3, as in Flow control
+
+Protocol models
+---------------
+
+The chunk protocol (assign, capture, confirm, abandon, resolve, move, drain and
+free) and the lane's store pipeline carry the ordering and replay rules of the
+design. Each is model-checked in Murphi before its RTL is written, at the
+smallest size at which requests collide. You run both with ``make model``, which
+uses the ``rumur`` package, compiles its C with ``-O2 -mcx16`` and leaves idle
+fields undefined. The models are not part of CI.
+
+The chunk protocol model has three lanes and four chunks. It models the messages
+between the dispatcher, the lanes, the resolver and the merger, and treats a
+message that a state does not expect as an error. It includes the assignment of
+the next free lane, chunk ends that wait for a free lane, continuations, false
+starts, the window copy and the error path.
+
+The store pipeline model follows one lane cycle by cycle with short distances
+and two banks. It holds capture, the bit reader, the copy engine with its
+history buffer and write slip, the drain and the resolver's accesses, with all
+their tables and only the stalls and bypasses that this specification states.
+It includes HALT before resolution and the history reload on RESUME.
+
+Both models check the ownership of every store slot, the data, the output order
+and freedom from deadlock. They also check that every confirmed lane holds
+32 KB of history, scaled to the model's size, or all output of the member so
+far. A model that runs longer than five minutes is cut down, and this section
+then says what it leaves out. Each counterexample becomes a testbench case.
+
+Model findings
+~~~~~~~~~~~~~~
+
+The findings of the models, and what their writer had to decide, are listed here
+after the models have run.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+``clk`` drives the lanes and all of the top level except the register port, and
+``reg_clk`` drives the register port. The two are asynchronous. The only
+crossings are the register port's request and acknowledge, with held data, and
+the reset synchronizers, all through ``infl_sync``.
+
+Each unit that idles has one clock gate on ``clk``: the scanner, the resolver,
+and each lane's decoder and copy engine. Every gate is an ``infl_clock_gate``.
+Inside a lane the clock enters on the south edge, and the banks get their clock
+earlier than the registers that capture their outputs, which adds to the
+1.98 ns that the read leaves.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and clears every ``clk`` register of the top
+and the lanes at once. Its release passes a two-stage synchronizer in the top
+and then a two-stage registered pipeline to every unit and lane. ``reg_rst_n``
+resets only the ``reg_clk`` side of the register port, through a two-stage
+synchronizer. SRAM contents are not cleared, and no SRAM word is read before it
+is written. The minimum length of each reset, the cycles after release before
+each port accepts a transfer, and what a reset of one domain alone does are
+given in the interface specification.
+
+Test
+~~~~
+
+The design has full scan with mux-D registers in 11 chains. Chains 0 to 7 run
+through the lanes, two in each lane (lane *k* holds chains 2\ *k* and
+2\ *k* + 1). Chains 8 and 9 hold the top's ``clk`` registers and chain 10 its
+``reg_clk`` registers. Each chain stays in one clock domain and is stitched by
+location, so no lockup latch is needed, and no chain ends on the first stage of
+a synchronizer. The SRAMs are not on the chains, their BIST inputs are tied
+inactive and ``A_DLY`` is tied to 1.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at
+40 ns. ``test_mode`` forces every clock gate open and holds every internal reset
+inactive, so the chains shift whatever the reset pins do. ``scan_en`` selects
+the scan input of every scan register. Capture cycles use the ``func`` paths
+with the gates open, at the shift rate. In ``func`` mode both pins are low.
+
+Partitions and floorplan
+------------------------
+
+The outline estimates below rest on the planned cell counts, 20.5 um\ :sup:`2`
+per cell and 52% utilization. Utilization means standard-cell area over the
+core less macros and their halos. The top outline is fixed at RTL freeze from
+the measured cell area and the halos actually used.
+
+Lane partition
+~~~~~~~~~~~~~~
+
+The four 2048x64 banks form two rows across the lane, two banks to a row. The
+north row is R0 with its pins facing south, and the south row is MX with its
+pins facing north. The logic band runs between the rows across the whole lane,
+with the 512x16 in the band next to the decoder. The ring ports lie on the
+lane's west and east edges at band height, on Metal3 and Metal5, so lane *k*'s
+east outputs meet lane *k* + 1's west inputs straight across the channel. The
+clock, reset, scan and test pins lie on the south edge, on Metal2 and Metal4.
+
+.. list-table:: Lane outline estimate
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Cells, standard-cell area
+     - 17,000, 0.35 mm\ :sup:`2`
+   * - Free area at 52%
+     - 0.67 mm\ :sup:`2`
+   * - Macro area (four 2048x64, one 512x16)
+     - 2.01 mm\ :sup:`2`
+   * - Core margin, gap between banks in a row
+     - 10 um, 20 um
+   * - Halo on the band side of the banks, around the 512x16
+     - 20 um
+   * - Width: 10 + 784.48 + 20 + 784.48 + 10
+     - 1,608.96 um
+   * - Band: (0.67 mm\ :sup:`2` + 512x16 with halo) / 1,588.96 um
+     - 462 um, rounded up to 123 rows (465 um)
+   * - Height: 10 + 626.70 + 20 + 465 + 20 + 626.70 + 10
+     - 1,778 um
+   * - Outline
+     - 1.61 x 1.78 mm
+
+Each lane edge carries 476 ring pins, 238 on each of Metal3 and Metal5. At four
+tracks (1.68 um) apart they take 400 um of the 465 um band.
+
+Top level
+~~~~~~~~~
+
+The core is a strip of about 4:1. The lanes sit in one row from west to east,
+all R0, with plain channels of 40 um between them. Top logic is in a west region
+(ingress, scanner, dispatcher, resolver, register port, reset and clock root)
+and an east region (merger and CRC combiner). A corridor of 30 um along the
+south edge carries the clock trunk and the last stage of the reset pipeline for
+each lane. The input stream's pins are on the west edge, the output stream's on
+the east edge. The register port, clock, reset, scan and test pins are on the
+south edge below the west region.
+
+.. list-table:: Top outline estimate
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Cells, standard-cell area
+     - 13,000, 0.27 mm\ :sup:`2`
+   * - Free area at 52%
+     - 0.51 mm\ :sup:`2`
+   * - Core height: lane 1,778 um + corridor 30 um
+     - 1,808 um
+   * - Width of both regions: 0.51 mm\ :sup:`2` / 1,808 um
+     - 284 um, of which about 44 um east for 2,000 cells
+   * - Lane row: 4 x 1,608.96 + 3 x 40 um, with 20 um halos at its ends
+     - 6,596 um
+   * - Outline with a 10 um core margin
+     - 6.90 x 1.83 mm (3.8:1)
+
+The channels, the halos at the ends of the lane row and the corridor are kept
+for clock, reset and repeater cells, and count as halo in the utilization.
+
+Physical rules
+--------------
+
+.. list-table:: Layers per level
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Signals
+     - Power grid and supply pins
+   * - Lane
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 and TopMetal1 straps, supply pins on TopMetal1
+   * - Top
+     - Metal1 to TopMetal1, never TopMetal2
+     - Metal1 rails and TopMetal1 straps in its own regions and the corridor,
+       TopMetal2 across the strip, supply pins on TopMetal2
+
+In the lane, Metal5 straps run east to west across the banks and join their
+Metal4 supply pins. TopMetal1 straps run north to south over the whole lane.
+
+In the top's own regions and the corridor the grid is Metal1 rails and TopMetal1
+straps. TopMetal2 alone cannot feed them, because Metal1 and TopMetal2 both run
+east to west and too few rails lie under a TopMetal2 strap. TopMetal2 straps run
+the whole strip, join the top's TopMetal1 straps and the lanes' TopMetal1
+supply pins, and carry the block's supply pins.
+
+The static IR drop limit is 1.5% of the supply at each level, so that the sum
+from the block's pins to any cell stays within 3%. Clock trees use only
+``sg13g2_buf`` and ``sg13g2_inv`` cells of drive 2 and above. Delay cells are
+used only to repair hold. Macros and pins lie on the manufacturing grid
+(0.005 um), and rows on the 0.48 x 3.78 um site.
+
+Technology set-up
+-----------------
+
+The flow reads a copy of the installed kit's platform that a script derives at
+build time. The script only tightens or removes, and it sets:
+
+- a don't-use list that keeps the delay cells (``sg13g2_dlygate4sd*``) for hold
+  repair only and the weakest drives (drive 1) off clock nets,
+- the clock-tree cells, the buffer and inverter families of drive 2 and above,
+- the routing-layer limits of each level, as in Physical rules,
+- the per-layer R and C table, and
+- a setup margin for each stage of the flow.
+
+The kit's own don't-use list stays, including the clock gate cell
+``sg13g2_slgcp_1``. ``infl_clock_gate`` instantiates that cell, and the list
+only stops the tools from choosing it themselves.
+
+Two correlation results hold the set-up to the routed block, and both are kept
+in the set-up's correlation record. The per-layer R and C are within 5% of
+OpenRCX extraction on the routed block. For each stage, the slack lost from that
+stage to post-route extraction on the worst 500 endpoints stays within the
+stage's margin.
