@@ -1,0 +1,108 @@
+{
+  "top": "infl",
+  "files": [
+    "rtl/infl_pkg.sv",
+    "rtl/common/infl_clock_gate.sv",
+    "rtl/common/infl_sram_2048x64.sv",
+    "rtl/common/infl_sram_512x16.sv",
+    "rtl/common/infl_sync.sv",
+    "rtl/lane/infl_bit_reader.sv",
+    "rtl/lane/infl_decode_loop.sv",
+    "rtl/lane/infl_decoder.sv",
+    "rtl/lane/infl_lane.sv",
+    "rtl/lane/infl_lane_capture.sv",
+    "rtl/lane/infl_lane_control.sv",
+    "rtl/lane/infl_lane_copy.sv",
+    "rtl/lane/infl_lane_crc32.sv",
+    "rtl/lane/infl_lane_drain.sv",
+    "rtl/lane/infl_lane_fifo.sv",
+    "rtl/lane/infl_lane_input_reader.sv",
+    "rtl/lane/infl_lane_store.sv",
+    "rtl/lane/infl_table_build.sv",
+    "rtl/top/infl.sv",
+    "rtl/top/infl_block_test.sv",
+    "rtl/top/infl_crc_combiner.sv",
+    "rtl/top/infl_dispatcher.sv",
+    "rtl/top/infl_ingress.sv",
+    "rtl/top/infl_merger.sv",
+    "rtl/top/infl_reg_core.sv",
+    "rtl/top/infl_reg_port.sv",
+    "rtl/top/infl_reset.sv",
+    "rtl/top/infl_resolve_engine.sv",
+    "rtl/top/infl_resolver.sv",
+    "rtl/top/infl_scanner.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.76,
+      "target_ns": 11.76
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "infl_tb",
+    "files": [
+      "tb/infl_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=large",
+      "+test=blocks",
+      "+test=false_candidates",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=registers",
+      "+test=stored_long",
+      "+test=resolve_short"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/infl_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "infl_lane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/infl/config.mk",
+    "sdc": [
+      "constraints/infl_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_out_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,498 @@
+// Lane control and events
+
+module infl_lane_control
+  import infl_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // resolver commands for this lane
+  input  logic                    op_valid,
+  input  me_op_t                  op,
+  input  logic [POS_W-1:0]        op_arg,
+
+  // chunk commands and candidates
+  input  logic                    assign_valid,
+  input  start_kind_t             assign_kind,
+  input  logic [POS_W-1:0]        assign_pos,
+  input  logic                    end_valid,
+  input  end_kind_t               end_kind,
+  input  logic [POS_W-1:0]        end_pos,
+  input  logic                    candidate_valid,
+  input  start_kind_t             candidate_kind,
+  input  logic [POS_W-1:0]        candidate_pos,
+  output logic                    candidate_pop,
+  output logic                    lane_free,
+  output logic                    capturing,
+  output logic                    input_ended,
+  output logic                    input_more_valid,
+  output logic [WORD_INDEX_W-1:0] input_more_index,
+
+  // decoder
+  output logic                    start_valid,
+  output logic [1:0]              start_kind,
+  output logic [POS_W-1:0]        start_pos,
+  output logic                    abort,
+  output logic                    stop_valid,
+  output logic [POS_W-1:0]        stop_pos,
+  input  logic [POS_W-1:0]        decoder_pos,
+  input  logic                    decoder_busy,
+  input  logic                    decoder_waiting,
+  input  logic                    decoder_cmd_valid,
+
+  // copy engine
+  output logic                    clear,
+  output logic                    clear_token_mode,
+  output logic                    clear_first,
+  output logic                    hold,
+  output logic                    resume,
+  output logic [15:0]             resume_pos,
+  input  logic                    copy_idle,
+  input  logic                    copy_full,
+  input  logic                    copy_token_mode,
+  input  logic [15:0]             copy_position,
+  input  logic                    marker_valid,
+  input  logic [2:0]              marker_kind,
+  input  logic [POS_W-1:0]        marker_pos,
+  input  logic [31:0]             marker_crc,
+  input  logic [31:0]             marker_isize,
+  input  logic [3:0]              marker_code,
+  input  logic                    marker_stop_hit,
+  input  logic                    marker_passed,
+  input  logic [15:0]             marker_element,
+  output logic                    marker_pop,
+
+  // input reader
+  input  logic                    need_input,
+  input  logic                    consumed_valid,
+  input  logic [WORD_INDEX_W-1:0] consumed_index,
+  output logic                    consumed_ack,
+
+  // capture stall episodes
+  input  logic                    stall_valid,
+  input  logic [31:0]             stall_count,
+  output logic                    stall_ack,
+
+  // drain
+  output logic                    drain_go,
+  input  logic [15:0]             drain_pos,
+  input  logic                    drained,
+  output logic                    boundary_push,
+  output logic [15:0]             boundary_pos,
+  output logic                    boundary_member_end,
+  output logic                    boundary_last,
+  output logic                    boundary_error,
+  output logic [31:0]             boundary_crc,
+  output logic [31:0]             boundary_isize,
+  input  logic                    boundary_ready,
+
+  // events
+  output logic                    event_valid,
+  output ev_code_t                event_code,
+  output logic [63:0]             event_arg,
+  input  logic                    event_ready
+);
+
+  typedef enum logic [1:0] {
+    LANE_FREE,
+    LANE_CAPTURING,
+    LANE_HOLDING
+  } lane_state_t;
+
+  typedef enum logic [2:0] {
+    DECODE_IDLE,
+    DECODE_KILL,
+    DECODE_START,
+    DECODE_RUN,
+    DECODE_SELECT,
+    DECODE_WAIT,
+    DECODE_STOPPED,
+    DECODE_FAILED
+  } decode_state_t;
+
+  localparam logic [POS_W-1:0] STOP_CLEAR = '1;
+  localparam logic [16:0] RING = 17'(OUTPUT_BYTES);
+
+  lane_state_t      lane_state;
+  decode_state_t    decode_state;
+  start_kind_t      current_kind;
+  logic [POS_W-1:0] current_pos;
+  logic             confirmed;
+  logic             halting;
+  logic             full_reported;
+  logic             need_reported;
+  logic [15:0]      member_start;
+  logic [63:0]      marker_arg;
+  logic [38:0]      abandon_arg;
+  logic [POS_W-1:0] need_arg;
+
+  assign lane_free = (lane_state == LANE_FREE);
+  assign capturing = (lane_state == LANE_CAPTURING);
+  assign input_ended = (lane_state == LANE_HOLDING);
+
+  // pending events
+  typedef enum int {
+    P_FREED,
+    P_ABANDON,
+    P_START,
+    P_CONTINUATION,
+    P_STOP,
+    P_PASSED,
+    P_ERROR,
+    P_FULL,
+    P_NEED_INPUT,
+    P_HALTED,
+    P_DRAINED,
+    P_COUNT
+  } pending_t;
+
+  logic [P_COUNT-1:0] pending;
+  logic [P_COUNT-1:0] pending_set;
+  logic [P_COUNT-1:0] pending_sent;
+  logic               marker_events;
+
+  assign marker_events = pending[P_STOP] || pending[P_PASSED] || pending[P_ERROR] || pending[P_ABANDON];
+
+  // count member bytes for the stop report
+  logic [16:0] member_diff;
+  logic [15:0] member_bytes;
+
+  always_comb begin
+    member_diff = {1'b0, marker_element} - {1'b0, member_start};
+    if (!copy_token_mode && member_diff[16]) begin
+      member_diff = member_diff + RING;
+    end
+    member_bytes = (member_diff[15:0] > 16'd32768) ? 16'd32768 : member_diff[15:0];
+  end
+
+  // A decoder fetches ahead, so a request past the captured input counts only after a quiet spell.
+  logic [4:0] quiet_cycles;
+  logic       starved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_cycles <= '0;
+    end else if (!decoder_busy || !decoder_waiting || decoder_cmd_valid) begin
+      quiet_cycles <= '0;
+    end else if (quiet_cycles != '1) begin
+      quiet_cycles <= quiet_cycles + 1'b1;
+    end
+  end
+
+  assign starved = need_input && (quiet_cycles == '1);
+
+  // decide actions
+  logic take_marker;
+  logic marker_needs_boundary;
+  logic candidate_usable;
+
+  assign candidate_usable = candidate_valid && (!stop_valid || (candidate_pos < stop_pos));
+  assign marker_needs_boundary = ((marker_kind == CMD_BLOCK_END) && marker_stop_hit) ||
+                                 (marker_kind == CMD_MEMBER_END) ||
+                                 ((marker_kind == CMD_ERROR) && confirmed);
+  assign take_marker = marker_valid && !marker_events && (!marker_needs_boundary || boundary_ready) &&
+                       (decode_state == DECODE_RUN) && !(op_valid && (op == ME_FREE));
+  assign marker_pop = take_marker;
+
+  assign boundary_push = take_marker && marker_needs_boundary;
+  assign boundary_pos = marker_element;
+  assign boundary_member_end = (marker_kind != CMD_BLOCK_END);
+  assign boundary_last = marker_stop_hit || (marker_kind == CMD_ERROR);
+  assign boundary_error = (marker_kind == CMD_ERROR);
+  assign boundary_crc = marker_crc;
+  assign boundary_isize = marker_isize;
+
+  assign input_more_valid = op_valid && (op == ME_INPUT_MORE);
+  assign input_more_index = op_arg[WORD_INDEX_W-1:0];
+  assign resume = op_valid && (op == ME_RESUME);
+  assign resume_pos = op_arg[15:0];
+
+  assign start_valid = (decode_state == DECODE_START);
+  assign start_kind = (current_kind == START_BLOCK) ? START_BLOCK : START_MEMBER;
+  assign start_pos = current_pos;
+  assign clear_token_mode = (current_kind == START_BLOCK);
+  assign clear_first = (current_kind != START_BLOCK);
+
+  always_comb begin
+    clear = 1'b0;
+    abort = 1'b0;
+    candidate_pop = 1'b0;
+    pending_set = '0;
+    if (op_valid && (op == ME_FREE)) begin
+      clear = 1'b1;
+      abort = 1'b1;
+      pending_set[P_FREED] = 1'b1;
+    end else begin
+      if (assign_valid && (assign_kind == START_CONTINUATION)) begin
+        pending_set[P_CONTINUATION] = 1'b1;
+      end
+      case (decode_state)
+        DECODE_KILL: begin
+          clear = 1'b1;
+          abort = 1'b1;
+        end
+        DECODE_START: begin
+          clear = 1'b1;
+          pending_set[P_START] = 1'b1;
+        end
+        DECODE_RUN: begin
+          if (take_marker && (marker_kind == CMD_ERROR) && !confirmed) begin
+            clear = 1'b1;
+            abort = 1'b1;
+            pending_set[P_ABANDON] = 1'b1;
+          end else if (take_marker && (marker_kind == CMD_ERROR)) begin
+            abort = 1'b1;
+            pending_set[P_ERROR] = 1'b1;
+          end else if (take_marker && marker_stop_hit) begin
+            pending_set[P_STOP] = 1'b1;
+          end else if (take_marker && marker_passed) begin
+            pending_set[P_PASSED] = 1'b1;
+          end
+        end
+        DECODE_SELECT, DECODE_WAIT: begin
+          if (candidate_usable) begin
+            candidate_pop = 1'b1;
+          end else if (lane_state != LANE_CAPTURING) begin
+            pending_set[P_CONTINUATION] = 1'b1;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (copy_full && !full_reported) begin
+        pending_set[P_FULL] = 1'b1;
+      end
+      if (starved && !need_reported) begin
+        pending_set[P_NEED_INPUT] = 1'b1;
+      end
+      if (halting && copy_idle) begin
+        pending_set[P_HALTED] = 1'b1;
+      end
+      if (drained) begin
+        pending_set[P_DRAINED] = 1'b1;
+      end
+    end
+  end
+
+  // lane and decode state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_state <= LANE_FREE;
+      decode_state <= DECODE_IDLE;
+      current_kind <= START_MEMBER;
+      current_pos <= '0;
+      confirmed <= 1'b0;
+      hold <= 1'b0;
+      halting <= 1'b0;
+      drain_go <= 1'b0;
+      stop_valid <= 1'b0;
+      stop_pos <= '0;
+      full_reported <= 1'b0;
+      need_reported <= 1'b0;
+      member_start <= '0;
+      marker_arg <= '0;
+      abandon_arg <= '0;
+      need_arg <= '0;
+    end else if (op_valid && (op == ME_FREE)) begin
+      lane_state <= LANE_FREE;
+      decode_state <= DECODE_IDLE;
+      confirmed <= 1'b0;
+      hold <= 1'b0;
+      halting <= 1'b0;
+      drain_go <= 1'b0;
+      stop_valid <= 1'b0;
+      full_reported <= 1'b0;
+      need_reported <= 1'b0;
+    end else begin
+      // chunk commands
+      if (assign_valid) begin
+        lane_state <= LANE_CAPTURING;
+        current_kind <= assign_kind;
+        current_pos <= assign_pos;
+        confirmed <= (assign_kind == START_FIRST);
+        drain_go <= 1'b0;
+        stop_valid <= 1'b0;
+        member_start <= '0;
+        decode_state <= (assign_kind == START_CONTINUATION) ? DECODE_IDLE : DECODE_KILL;
+      end else if (end_valid) begin
+        lane_state <= LANE_HOLDING;
+        if (end_kind != END_CUT) begin
+          stop_valid <= 1'b1;
+          stop_pos <= end_pos;
+        end
+      end
+
+      // resolver commands
+      if (op_valid) begin
+        case (op)
+          ME_CONFIRM: confirmed <= 1'b1;
+          ME_RESUME: begin
+            hold <= 1'b0;
+            halting <= 1'b0;
+            full_reported <= 1'b0;
+          end
+          ME_SET_STOP: begin
+            stop_valid <= (op_arg != STOP_CLEAR);
+            stop_pos <= op_arg;
+          end
+          ME_INPUT_MORE: need_reported <= 1'b0;
+          ME_DRAIN_GO: drain_go <= 1'b1;
+          ME_HALT: begin
+            hold <= 1'b1;
+            halting <= 1'b1;
+          end
+          default: begin
+          end
+        endcase
+      end
+
+      if (pending_set[P_HALTED]) begin
+        halting <= 1'b0;
+      end
+      if (pending_set[P_FULL]) begin
+        full_reported <= 1'b1;
+      end
+      if (pending_set[P_NEED_INPUT]) begin
+        need_reported <= 1'b1;
+        need_arg <= decoder_pos;
+      end
+
+      // decode sequence
+      case (decode_state)
+        DECODE_KILL: decode_state <= DECODE_START;
+        DECODE_START: begin
+          decode_state <= DECODE_RUN;
+          need_reported <= 1'b0;
+          full_reported <= 1'b0;
+        end
+        DECODE_RUN: begin
+          if (take_marker) begin
+            marker_arg <= {29'd0, marker_pos};
+            case (marker_kind)
+              CMD_ERROR: begin
+                marker_arg <= {25'd0, marker_code, marker_pos};
+                if (confirmed) begin
+                  decode_state <= DECODE_FAILED;
+                end else begin
+                  abandon_arg <= {marker_code, current_pos};
+                  decode_state <= DECODE_SELECT;
+                end
+              end
+              CMD_MEMBER_END: begin
+                member_start <= marker_element;
+              end
+              default: begin
+              end
+            endcase
+            if ((marker_kind != CMD_ERROR) && marker_stop_hit) begin
+              marker_arg <= {member_bytes, marker_element, marker_pos[31:0]};
+              decode_state <= DECODE_STOPPED;
+            end
+          end
+        end
+        DECODE_SELECT, DECODE_WAIT: begin
+          if (candidate_usable) begin
+            current_kind <= candidate_kind;
+            current_pos <= candidate_pos;
+            member_start <= '0;
+            decode_state <= DECODE_KILL;
+          end else if (lane_state == LANE_CAPTURING) begin
+            decode_state <= DECODE_WAIT;
+          end else begin
+            decode_state <= DECODE_IDLE;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // pick one event a cycle
+  always_comb begin
+    event_valid = 1'b0;
+    event_code = EV_FREED;
+    event_arg = '0;
+    pending_sent = '0;
+    consumed_ack = 1'b0;
+    stall_ack = 1'b0;
+    if (pending[P_FREED]) begin
+      event_valid = 1'b1;
+      event_code = EV_FREED;
+      pending_sent[P_FREED] = event_ready;
+    end else if (pending[P_ABANDON]) begin
+      event_valid = 1'b1;
+      event_code = EV_ABANDON;
+      event_arg = {25'd0, abandon_arg};
+      pending_sent[P_ABANDON] = event_ready;
+    end else if (pending[P_START]) begin
+      event_valid = 1'b1;
+      event_code = EV_START;
+      event_arg = {27'd0, current_kind, current_pos};
+      pending_sent[P_START] = event_ready;
+    end else if (pending[P_CONTINUATION]) begin
+      event_valid = 1'b1;
+      event_code = EV_CONTINUATION;
+      event_arg = {29'd0, current_pos};
+      pending_sent[P_CONTINUATION] = event_ready;
+    end else if (pending[P_STOP]) begin
+      event_valid = 1'b1;
+      event_code = EV_STOP;
+      event_arg = marker_arg;
+      pending_sent[P_STOP] = event_ready;
+    end else if (pending[P_PASSED]) begin
+      event_valid = 1'b1;
+      event_code = EV_PASSED;
+      event_arg = marker_arg;
+      pending_sent[P_PASSED] = event_ready;
+    end else if (pending[P_ERROR]) begin
+      event_valid = 1'b1;
+      event_code = EV_ERROR;
+      event_arg = marker_arg;
+      pending_sent[P_ERROR] = event_ready;
+    end else if (pending[P_FULL]) begin
+      event_valid = 1'b1;
+      event_code = EV_FULL;
+      event_arg = {48'd0, copy_position};
+      pending_sent[P_FULL] = event_ready;
+    end else if (pending[P_NEED_INPUT]) begin
+      event_valid = 1'b1;
+      event_code = EV_NEED_INPUT;
+      event_arg = {29'd0, need_arg};
+      pending_sent[P_NEED_INPUT] = event_ready;
+    end else if (pending[P_HALTED]) begin
+      event_valid = 1'b1;
+      event_code = EV_HALTED;
+      event_arg = {47'd0, copy_token_mode, copy_position};
+      pending_sent[P_HALTED] = event_ready;
+    end else if (pending[P_DRAINED]) begin
+      event_valid = 1'b1;
+      event_code = EV_DRAINED;
+      event_arg = {48'd0, drain_pos};
+      pending_sent[P_DRAINED] = event_ready;
+    end else if (consumed_valid) begin
+      event_valid = 1'b1;
+      event_code = EV_CONSUMED;
+      event_arg = {35'd0, consumed_index};
+      consumed_ack = event_ready;
+    end else if (stall_valid) begin
+      event_valid = 1'b1;
+      event_code = EV_CAPTURE_STALL;
+      event_arg = {32'd0, stall_count};
+      stall_ack = event_ready;
+    end
+  end
+
+  // A FREE drops every report still waiting except its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (op_valid && (op == ME_FREE)) begin
+      pending <= '0;
+      pending[P_FREED] <= 1'b1;
+    end else begin
+      pending <= (pending & ~pending_sent) | pending_set;
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+# Onomichi-INFL top level
+include = "signoff/infl.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = "constraints/infl_func.sdc"
+
+[[mode]]
+name = "shift"
+sdc = "constraints/infl_shift.sdc"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "infl_lane"
+lef = "build/infl_lane/infl_lane.lef"
+gds = "build/infl_lane/infl_lane.gds"
+lib = { slow = "build/infl_lane/infl_lane_slow.lib", typical = "build/infl_lane/infl_lane_typical.lib", fast = "build/infl_lane/infl_lane_fast.lib" }
+
+[files]
+synth = "build/infl/synth.v"
+odb = "build/infl/final.odb"
+gds = "build/infl/final.gds"

@@ -1,0 +1,1154 @@
+// Onomichi-INFL top-level testbench
+
+module infl_tb;
+
+  localparam real REG_PERIOD_NS = 40.0;
+  localparam real REG_PHASE_NS = 7.3;
+  localparam real RESET_MIN_NS = 160.0;
+  localparam real SKEW_NS = 1.0;
+  localparam int CORE_RELEASE_EDGES = 4;
+  localparam int REG_RELEASE_EDGES = 2;
+  localparam int STALL_LIMIT = 20000;
+  localparam int REG_ACK_CYCLES = 16;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_CHUNK_MIN = 16'h0008;
+  localparam logic [15:0] ADDR_BLOCK_SPLIT = 16'h000C;
+  localparam logic [15:0] ADDR_STATUS = 16'h0010;
+  localparam logic [15:0] ADDR_MEMBERS = 16'h0020;
+  localparam logic [15:0] ADDR_BYTES_OUT = 16'h0024;
+  localparam logic [15:0] ADDR_FAILED = 16'h0028;
+  localparam logic [15:0] ADDR_ABANDONED = 16'h002C;
+  localparam logic [15:0] ADDR_STALLS = 16'h0030;
+  localparam logic [31:0] ID_VALUE = 32'h494E464C;
+  localparam logic [31:0] CHUNK_MIN_RESET = 32'd4096;
+  localparam logic [31:0] BLOCK_SPLIT_RESET = 32'd12288;
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_RANDOM,
+    READY_BURSTY
+  } ready_mode_t;
+
+  // run settings
+  real clk_period_ns = 11.76;
+  string test_name = "";
+  int unsigned seed = 0;
+  int unsigned random_state = 32'h1234_5678;
+  longint max_cycles = 2000000;
+  int stall_allowance = 0;
+
+  // ports
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic [63:0] s_axis_tdata = '0;
+  logic [7:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic [7:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic m_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [10:0] scan_in = '0;
+  logic [10:0] scan_out;
+
+  infl dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // stream source and expected output
+  logic [75:0] source_queue[$];
+  logic [79:0] expect_queue[$];
+  int expect_stream[$];
+  int expect_beat[$];
+  string stream_names[$];
+  int source_percent = 100;
+  bit source_hold = 1'b0;
+  bit source_offer_in_reset = 1'b0;
+  int source_start_edge = CORE_RELEASE_EDGES;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_percent = 100;
+  int ready_low_left = 0;
+
+  // core-side state seen by the bench
+  longint cycle = 0;
+  realtime last_clk_rise = 0.0;
+  realtime last_reg_rise = 0.0;
+  int core_edges = 0;
+  bit core_was_reset = 1'b0;
+  longint in_beats = 0;
+  longint out_beats = 0;
+  longint out_bytes = 0;
+  longint out_members = 0;
+  longint out_failed = 0;
+  longint stall_cycles = 0;
+  longint first_in_cycle = -1;
+  longint last_out_cycle = -1;
+  longint idle_cycles = 0;
+  longint first_accept_edge = -1;
+  bit stalled_before = 1'b0;
+  logic [63:0] held_tdata = '0;
+  logic [7:0] held_tkeep = '0;
+  logic held_tlast = 1'b0;
+  logic held_tuser = 1'b0;
+
+  // register-side state seen by the bench
+  int reg_edges = 0;
+  bit reg_was_reset = 1'b0;
+  bit reg_pending = 1'b0;
+  bit reg_prev_ack = 1'b0;
+  longint reg_acks = 0;
+
+  // report and stop
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s: %s (time %0.3f ns, cycle %0d)", test_name, message, $realtime, cycle);
+    $display("  input beats accepted %0d, output beats %0d, expected beats left %0d, source beats left %0d",
+             in_beats, out_beats, expect_queue.size(), source_queue.size());
+    $finish;
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic int count_keep(input logic [7:0] keep);
+    int total;
+    total = 0;
+    for (int i = 0; i < 8; i++) begin
+      total += int'(keep[i]);
+    end
+    return total;
+  endfunction
+
+  function automatic logic [63:0] keep_mask(input logic [7:0] keep);
+    logic [63:0] mask;
+    for (int i = 0; i < 8; i++) begin
+      mask[8*i +: 8] = {8{keep[i]}};
+    end
+    return mask;
+  endfunction
+
+  function automatic string beat_text(input logic [3:0] user, input logic [3:0] last, input logic [7:0] keep,
+                                      input logic [63:0] data);
+    return $sformatf("user %0d last %0d keep %02h data %016h", user, last, keep, data);
+  endfunction
+
+  // read one case file into the source or the expected queue
+  task automatic load_case(input string name);
+    int handle;
+    int code;
+    int beats;
+    int stream;
+    logic [75:0] in_word;
+    logic [79:0] out_word;
+
+    handle = $fopen({"tests/cases/", name, ".in.hex"}, "r");
+    if (handle == 0) fail({"cannot open tests/cases/", name, ".in.hex"});
+    beats = 0;
+    forever begin
+      code = $fscanf(handle, "%h\n", in_word);
+      if (code != 1) fail({"no closing line in tests/cases/", name, ".in.hex"});
+      if (in_word == '1) break;
+      source_queue.push_back(in_word);
+      beats++;
+    end
+    $fclose(handle);
+
+    stream = stream_names.size();
+    stream_names.push_back(name);
+    handle = $fopen({"tests/cases/", name, ".out.hex"}, "r");
+    if (handle == 0) fail({"cannot open tests/cases/", name, ".out.hex"});
+    beats = 0;
+    forever begin
+      code = $fscanf(handle, "%h\n", out_word);
+      if (code != 1) fail({"no closing line in tests/cases/", name, ".out.hex"});
+      if (out_word == '1) break;
+      expect_queue.push_back(out_word);
+      expect_stream.push_back(stream);
+      expect_beat.push_back(beats);
+      beats++;
+    end
+    $fclose(handle);
+    $display("[%s] case %s loaded: %0d expected output beats", test_name, name, beats);
+  endtask
+
+  task automatic drop_streams();
+    source_queue.delete();
+    expect_queue.delete();
+    expect_stream.delete();
+    expect_beat.delete();
+  endtask
+
+  task automatic clear_totals();
+    in_beats = 0;
+    out_beats = 0;
+    out_bytes = 0;
+    out_members = 0;
+    out_failed = 0;
+    stall_cycles = 0;
+    first_in_cycle = -1;
+    last_out_cycle = -1;
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(REG_PHASE_NS);
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // check asynchronous reset assertion at the ports
+  // The start-up assignment of the reset pins at time 0 is not an assertion and is skipped.
+  always @(negedge rst_n) begin
+    if ($realtime > 1.0) begin
+      #(0.5);
+      if (!rst_n && s_axis_tready !== 1'b0) fail("s_axis_tready not low after rst_n asserted");
+      if (!rst_n && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not low after rst_n asserted");
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    if ($realtime > 1.0) begin
+      #(0.5);
+      if (!reg_rst_n && reg_ack !== 1'b0) fail("reg_ack not low after reg_rst_n asserted");
+    end
+  end
+
+  // true when a release at this time would meet a rising edge of either clock
+  function automatic bit near_edge(input realtime moment);
+    real clk_phase;
+    real reg_phase;
+    clk_phase = (moment - last_clk_rise) - clk_period_ns * $floor((moment - last_clk_rise) / clk_period_ns);
+    reg_phase = (moment - last_reg_rise) - REG_PERIOD_NS * $floor((moment - last_reg_rise) / REG_PERIOD_NS);
+    return clk_phase < 1.5 || clk_phase > clk_period_ns - 1.5 || reg_phase < 1.5 || reg_phase > REG_PERIOD_NS - 1.5;
+  endfunction
+
+  // delay a reset so that its releases, offset from now, stay clear of the clock edges
+  task automatic clear_of_edges(input real first_release_ns, input real second_release_ns);
+    while (near_edge($realtime + first_release_ns) || near_edge($realtime + second_release_ns)) #(0.7);
+  endtask
+
+  // core clock: sample at the edge, check, then drive after the skew
+  initial begin
+    bit s_fire;
+    bit m_fire;
+    logic [79:0] expected;
+    int stream;
+    int beat;
+
+    forever begin
+      @(posedge clk);
+      cycle++;
+      last_clk_rise = $realtime;
+
+      // tready stays low in reset and up to the stated edge
+      if (core_was_reset && !rst_n && s_axis_tready !== 1'b0) fail("s_axis_tready high while rst_n is low");
+      if (core_was_reset && !rst_n && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high while rst_n is low");
+      if (!rst_n) begin
+        core_edges = 0;
+        core_was_reset = 1'b1;
+        stalled_before = 1'b0;
+      end else begin
+        core_edges++;
+      end
+      if (core_was_reset && rst_n && core_edges <= CORE_RELEASE_EDGES && s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready high at edge %0d after rst_n rose", core_edges));
+
+      // no unknown output after reset
+      if (core_was_reset && rst_n && core_edges > CORE_RELEASE_EDGES) begin
+        if ($isunknown({m_axis_tvalid, m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser, s_axis_tready}))
+          fail("unknown value on m_axis or s_axis_tready after reset");
+      end
+
+      s_fire = core_was_reset && rst_n && s_axis_tvalid && s_axis_tready;
+      m_fire = core_was_reset && rst_n && m_axis_tvalid && m_axis_tready;
+
+      // output held while valid and not ready
+      if (rst_n && stalled_before) begin
+        if (m_axis_tvalid !== 1'b1)
+          fail($sformatf("m_axis_tvalid dropped without tready at output beat %0d", out_beats));
+        if (m_axis_tdata !== held_tdata || m_axis_tkeep !== held_tkeep || m_axis_tlast !== held_tlast ||
+            m_axis_tuser !== held_tuser)
+          fail($sformatf("m_axis beat %0d changed while tready was low: was %s, now %s", out_beats,
+                         beat_text(4'(held_tuser), 4'(held_tlast), held_tkeep, held_tdata),
+                         beat_text(4'(m_axis_tuser), 4'(m_axis_tlast), m_axis_tkeep, m_axis_tdata)));
+      end
+      stalled_before = core_was_reset && rst_n && m_axis_tvalid && !m_axis_tready;
+      held_tdata = m_axis_tdata;
+      held_tkeep = m_axis_tkeep;
+      held_tlast = m_axis_tlast;
+      held_tuser = m_axis_tuser;
+
+      // count input stalls as STALLS does
+      if (core_was_reset && rst_n && core_edges > CORE_RELEASE_EDGES && s_axis_tvalid && !s_axis_tready)
+        stall_cycles++;
+
+      // take an input beat
+      if (s_fire) begin
+        if (source_queue.size() == 0) fail("input beat accepted with nothing offered");
+        void'(source_queue.pop_front());
+        in_beats++;
+        if (first_in_cycle < 0) first_in_cycle = cycle;
+        if (first_accept_edge < 0) first_accept_edge = core_edges;
+      end
+
+      // check an output beat
+      if (m_fire) begin
+        if (expect_queue.size() == 0)
+          fail($sformatf("unexpected output beat %0d: %s", out_beats,
+                         beat_text(4'(m_axis_tuser), 4'(m_axis_tlast), m_axis_tkeep, m_axis_tdata)));
+        expected = expect_queue.pop_front();
+        stream = expect_stream.pop_front();
+        beat = expect_beat.pop_front();
+        if (m_axis_tkeep !== expected[71:64] || m_axis_tlast !== expected[72] || m_axis_tuser !== expected[76] ||
+            ((m_axis_tdata ^ expected[63:0]) & keep_mask(expected[71:64])) !== 64'd0) begin
+          $display("  expected %s", beat_text(expected[79:76], expected[75:72], expected[71:64], expected[63:0]));
+          $display("  seen     %s", beat_text(4'(m_axis_tuser), 4'(m_axis_tlast), m_axis_tkeep, m_axis_tdata));
+          for (int i = 0; i < 2 && i < expect_queue.size(); i++) begin
+            $display("  next expected %s", beat_text(expect_queue[i][79:76], expect_queue[i][75:72],
+                                                      expect_queue[i][71:64], expect_queue[i][63:0]));
+          end
+          fail($sformatf("output beat %0d of case %s (beat %0d of the run) differs", beat, stream_names[stream],
+                         out_beats));
+        end
+        out_beats++;
+        out_bytes += count_keep(m_axis_tkeep);
+        if (m_axis_tlast) out_members++;
+        if (m_axis_tuser) out_failed++;
+        last_out_cycle = cycle;
+      end
+
+      // watch for a stopped stream
+      if (s_fire || m_fire || !rst_n) begin
+        idle_cycles = 0;
+      end else if ((source_queue.size() != 0 || expect_queue.size() != 0) && m_axis_tready) begin
+        idle_cycles++;
+        if (idle_cycles > STALL_LIMIT) fail($sformatf("no transfer for %0d cycles", STALL_LIMIT));
+      end
+      if (cycle > max_cycles) fail($sformatf("run passed its limit of %0d cycles", max_cycles));
+
+      #(SKEW_NS);
+
+      // drive the source
+      if (s_fire || !s_axis_tvalid || !rst_n) begin
+        if (source_queue.size() != 0 && !source_hold && core_was_reset &&
+            ((rst_n && core_edges >= source_start_edge) || source_offer_in_reset) && chance(source_percent)) begin
+          s_axis_tvalid = 1'b1;
+          {s_axis_tlast, s_axis_tkeep, s_axis_tdata} = {source_queue[0][72], source_queue[0][71:0]};
+        end else begin
+          s_axis_tvalid = 1'b0;
+        end
+      end
+
+      // drive the sink
+      case (ready_mode)
+        READY_ALWAYS: m_axis_tready = 1'b1;
+        READY_RANDOM: m_axis_tready = chance(ready_percent);
+        default: begin
+          if (ready_low_left > 0) begin
+            ready_low_left--;
+            m_axis_tready = 1'b0;
+          end else if (random_below(1000) < 2) begin
+            ready_low_left = 200 + random_below(3000);
+            m_axis_tready = 1'b0;
+          end else begin
+            m_axis_tready = chance(ready_percent);
+          end
+        end
+      endcase
+    end
+  end
+
+  // register clock: check the acknowledge
+  initial begin
+    forever begin
+      @(posedge reg_clk);
+      last_reg_rise = $realtime;
+      if (reg_was_reset) begin
+        if ($isunknown(reg_ack)) fail("reg_ack unknown after reset");
+        if (!reg_rst_n && reg_ack) fail("reg_ack high while reg_rst_n is low");
+      end
+      if (!reg_rst_n) begin
+        reg_edges = 0;
+        reg_was_reset = 1'b1;
+      end else begin
+        reg_edges++;
+      end
+      if (reg_was_reset && reg_rst_n) begin
+        if (reg_edges <= REG_RELEASE_EDGES && reg_ack)
+          fail($sformatf("reg_ack high at edge %0d after reg_rst_n rose", reg_edges));
+        if (reg_ack && !reg_req) fail("reg_ack without reg_req");
+        if (reg_ack && !reg_pending) fail("reg_ack with no access outstanding");
+        if (reg_ack && reg_prev_ack) fail("reg_ack longer than one cycle");
+        if (reg_ack && $isunknown(reg_rdata) && !reg_we) fail("reg_rdata unknown at reg_ack");
+        if (reg_ack) reg_acks++;
+      end
+      reg_prev_ack = reg_ack;
+    end
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #(SKEW_NS);
+  endtask
+
+  task automatic reg_cycles(input int count);
+    repeat (count) @(posedge reg_clk);
+    #(SKEW_NS);
+  endtask
+
+  // one register access; an assertion of reg_rst_n abandons it
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output bit acked);
+    acked = 1'b0;
+    result = '0;
+
+    // present the request at once after a release, else just after an edge
+    if (!(reg_was_reset && reg_rst_n && reg_edges == 0)) begin
+      @(posedge reg_clk);
+      #(SKEW_NS);
+    end
+    while (!reg_rst_n) begin
+      @(posedge reg_clk);
+      #(SKEW_NS);
+    end
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 32'(next_random());
+    reg_pending = 1'b1;
+    reg_req = 1'b1;
+    wait_reg_ack(write, address, result, acked);
+    if (!acked) return;
+    #(SKEW_NS);
+    reg_req = 1'b0;
+    reg_pending = 1'b0;
+    reg_we = 1'b0;
+  endtask
+
+  // wait for reg_ack, counting cycles only while both domains may serve the access
+  task automatic wait_reg_ack(input bit write, input logic [15:0] address, output logic [31:0] result,
+                              output bit acked);
+    int waited;
+    acked = 1'b0;
+    result = '0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk or negedge reg_rst_n);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        reg_pending = 1'b0;
+        return;
+      end
+      if (reg_ack) begin
+        result = reg_rdata;
+        acked = 1'b1;
+        return;
+      end
+      if (rst_n && core_edges >= CORE_RELEASE_EDGES && reg_edges > REG_RELEASE_EDGES) begin
+        waited++;
+      end else begin
+        waited = 0;
+      end
+      if (waited > REG_ACK_CYCLES)
+        fail($sformatf("no reg_ack within %0d cycles of reg_clk for an access (write %0d) to 0x%04h",
+                       REG_ACK_CYCLES, write, address));
+    end
+  endtask
+
+  // reads one after another with reg_req kept high between them
+  task automatic reg_read_chain(input logic [15:0] addresses[5], input logic [31:0] expected[5], input string what);
+    logic [31:0] value;
+    bit acked;
+    @(posedge reg_clk);
+    #(SKEW_NS);
+    reg_we = 1'b0;
+    reg_pending = 1'b1;
+    reg_req = 1'b1;
+    foreach (addresses[i]) begin
+      reg_addr = addresses[i];
+      wait_reg_ack(1'b0, addresses[i], value, acked);
+      if (!acked) fail({what, ": chained read abandoned"});
+      if (value !== expected[i])
+        fail($sformatf("%s: chained read %0d of 0x%04h gave 0x%08h, expected 0x%08h", what, i, addresses[i], value,
+                       expected[i]));
+      #(SKEW_NS);
+    end
+    reg_req = 1'b0;
+    reg_pending = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] result);
+    bit acked;
+    reg_access(1'b0, address, '0, result, acked);
+    if (!acked) fail($sformatf("read of 0x%04h abandoned", address));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit acked;
+    reg_access(1'b1, address, data, ignored, acked);
+    if (!acked) fail($sformatf("write of 0x%04h abandoned", address));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  // power-up: both resets for a while, released apart from the clock edges
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(200.0);
+    clear_of_edges(0.0, clk_period_ns / 4.0);
+    reg_rst_n = 1'b1;
+    #(clk_period_ns / 4.0);
+    rst_n = 1'b1;
+    core_cycles(CORE_RELEASE_EDGES + 4);
+  endtask
+
+  // assert rst_n for a length in ns, released clear of the clock edges
+  task automatic core_reset(input real length_ns);
+    clear_of_edges(length_ns, length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(input real length_ns);
+    clear_of_edges(length_ns, length_ns);
+    reg_rst_n = 1'b0;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // assert both resets, the second after a gap, and release them in either order
+  task automatic both_resets(input bit core_first, input real gap_ns, input real length_ns, input real tail_ns);
+    clear_of_edges(length_ns, length_ns + tail_ns);
+    if (core_first) rst_n = 1'b0;
+    else reg_rst_n = 1'b0;
+    #(gap_ns);
+    if (core_first) reg_rst_n = 1'b0;
+    else rst_n = 1'b0;
+    #(length_ns - gap_ns);
+    if (core_first) rst_n = 1'b1;
+    else reg_rst_n = 1'b1;
+    #(tail_ns);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_streams(input string what);
+    longint next_report;
+    next_report = out_beats + 4096;
+    while (source_queue.size() != 0 || expect_queue.size() != 0) begin
+      @(posedge clk);
+      if (out_beats >= next_report) begin
+        $display("[%s] %s: %0d input beats in, %0d output beats out, %0d beats to go", test_name, what, in_beats,
+                 out_beats, expect_queue.size());
+        next_report = out_beats + 4096;
+      end
+    end
+    #(SKEW_NS);
+    $display("[%s] %s: done at cycle %0d, %0d input beats, %0d output beats, %0d members (%0d failed)", test_name,
+             what, cycle, in_beats, out_beats, out_members, out_failed);
+  endtask
+
+  // counters agree with the bench once the core is quiet
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    core_cycles(200);
+    reg_expect(ADDR_MEMBERS, 32'(out_members), {what, ": MEMBERS"});
+    reg_expect(ADDR_BYTES_OUT, 32'(out_bytes), {what, ": BYTES_OUT"});
+    reg_expect(ADDR_FAILED, 32'(out_failed), {what, ": FAILED"});
+    reg_read(ADDR_STALLS, value);
+    if (value < 32'(stall_cycles) || value > 32'(stall_cycles + stall_allowance))
+      fail($sformatf("%s: STALLS reads %0d, the bench counted %0d", what, value, stall_cycles));
+    reg_expect(ADDR_STATUS, 32'd0, {what, ": STATUS when idle"});
+    $display("[%s] %s: counters agree (members %0d, bytes %0d, failed %0d, stalls %0d)", test_name, what,
+             out_members, out_bytes, out_failed, value);
+  endtask
+
+  // one case through the block with the current source and sink settings
+  task automatic run_case(input string name);
+    load_case(name);
+    wait_streams(name);
+  endtask
+
+  // sustained workload and large member with the figures
+  task automatic test_throughput(input string name, input string figure);
+    longint cycles;
+    real rate;
+    logic [31:0] abandoned;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    load_case(name);
+    if (name == "large") begin
+      logic [31:0] status;
+      logic [31:0] seen;
+      seen = '0;
+      fork
+        wait_streams(name);
+        while (expect_queue.size() > 0) begin
+          reg_read(ADDR_STATUS, status);
+          seen |= status;
+        end
+      join
+      $display("[%s] STATUS bits seen while decoding: 0x%03h", test_name, seen);
+      if (seen[0] !== 1'b1 || seen[5:4] !== 2'b11 || seen[8] !== 1'b1)
+        fail($sformatf("STATUS never showed busy, lanes 0 and 1 busy and seeking together (bits seen 0x%03h)", seen));
+    end else begin
+      wait_streams(name);
+    end
+    cycles = last_out_cycle - first_in_cycle + 1;
+    rate = real'(out_bytes) / real'(cycles);
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (name == "workload") $display("FIGURE cycles %0d", cycles);
+    reg_read(ADDR_ABANDONED, abandoned);
+    $display("[%s] %0d output bytes in %0d cycles from the first input beat, %0d candidates abandoned", test_name,
+             out_bytes, cycles, abandoned);
+    check_counters(name);
+  endtask
+
+  // one case with random ready and input gaps
+  task automatic test_case_random(input string name);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60 + random_below(40);
+    source_percent = 70 + random_below(31);
+    $display("[%s] m_axis_tready high %0d%%, s_axis_tvalid offered %0d%%", test_name, ready_percent,
+             source_percent);
+    power_up();
+    run_case(name);
+    check_counters(name);
+  endtask
+
+  // long tready low periods and random ready
+  task automatic test_backpressure();
+    ready_mode = READY_BURSTY;
+    ready_percent = 50;
+    source_percent = 100;
+    power_up();
+    load_case("blocks");
+    load_case("small");
+    wait_streams("blocks and small queued together");
+    ready_mode = READY_RANDOM;
+    ready_percent = 20;
+    run_case("false_candidates");
+    check_counters("backpressure");
+  endtask
+
+  // rst_n for a length, then the first beat in the first cycle allowed and a full stream
+  task automatic restart_after_core_reset(input real length_ns, input int access);
+    logic [31:0] value;
+    logic [31:0] setting;
+    bit acked;
+
+    setting = 32'(1024 + 8 * random_below(1900));
+    if (access != 0) reg_write(ADDR_CHUNK_MIN, setting);
+    source_hold = 1'b1;
+    clear_of_edges(length_ns, length_ns);
+    fork
+      begin
+        rst_n = 1'b0;
+        #(0.1);
+        drop_streams();
+        clear_totals();
+        first_accept_edge = -1;
+        source_percent = 100;
+        load_case("small");
+        source_hold = 1'b0;
+        #(length_ns - 0.1);
+        rst_n = 1'b1;
+      end
+      begin
+
+        // an access that starts in reset is held and sees the reset values
+        if (access != 0) begin
+          #(30.0);
+          reg_access(access == 2, ADDR_CHUNK_MIN, setting, value, acked);
+          if (!acked) fail("access started during rst_n was not acknowledged");
+          if (access == 1 && value !== CHUNK_MIN_RESET)
+            fail($sformatf("CHUNK_MIN read during rst_n gave %0d, not the reset value", value));
+          reg_read(ADDR_CHUNK_MIN, value);
+          if (value !== (access == 2 ? setting : CHUNK_MIN_RESET))
+            fail($sformatf("CHUNK_MIN reads %0d after an access during rst_n", value));
+          $display("[%s] %s during rst_n held and completed", test_name, access == 2 ? "write" : "read");
+        end
+      end
+    join
+    while (first_accept_edge < 0) @(posedge clk);
+    #(SKEW_NS);
+    $display("[%s] first beat after rst_n offered after edge %0d, taken at edge %0d", test_name,
+             CORE_RELEASE_EDGES, first_accept_edge);
+    wait_streams("small after rst_n");
+    check_counters("small after rst_n");
+  endtask
+
+  // rst_n alone in mid-traffic
+  task automatic test_reset_core();
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    source_percent = 90;
+    power_up();
+
+    // reset while input and output both move
+    load_case("blocks");
+    while (out_beats < 40) @(posedge clk);
+    #(random_below(int'(clk_period_ns * 10.0)) * 0.1);
+    $display("[%s] rst_n asserted with %0d input and %0d output beats done", test_name, in_beats, out_beats);
+    restart_after_core_reset(300.0, 1);
+
+    // reset with output held back by tready low
+    ready_mode = READY_RANDOM;
+    source_percent = 90;
+    load_case("blocks");
+    while (out_beats < 20) @(posedge clk);
+    ready_mode = READY_BURSTY;
+    ready_low_left = 1000;
+    core_cycles(200);
+    $display("[%s] rst_n asserted while output is held", test_name);
+    restart_after_core_reset(RESET_MIN_NS + 40.0, 2);
+
+    // reset while only input moves
+    ready_mode = READY_RANDOM;
+    source_percent = 90;
+    load_case("blocks");
+    while (in_beats < 30) @(posedge clk);
+    #(3.3);
+    $display("[%s] rst_n asserted during input", test_name);
+    restart_after_core_reset(RESET_MIN_NS, 0);
+  endtask
+
+  // reg_rst_n alone in mid-traffic and mid-access
+  task automatic test_reset_reg();
+    logic [31:0] value;
+    logic [31:0] previous_setting;
+    logic [31:0] written;
+    bit acked;
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    source_percent = 90;
+    power_up();
+    load_case("blocks");
+
+    for (int round = 0; round < 6; round++) begin
+      int delay;
+      bit write;
+
+      // pick the access and the moment of the reset
+      while (out_beats < (round + 1) * 8 && expect_queue.size() > 0) @(posedge reg_clk);
+      write = 1'(round % 2);
+      delay = random_below(12);
+      reg_read(ADDR_CHUNK_MIN, previous_setting);
+      written = 32'(1024 + 8 * random_below(1000));
+      $display("[%s] reg_rst_n during a %s, %0d cycles into the access", test_name, write ? "write" : "read", delay);
+      fork
+        reg_access(write, write ? ADDR_CHUNK_MIN : ADDR_BYTES_OUT, written, value, acked);
+        begin
+          @(posedge reg_req);
+          repeat (delay) @(posedge reg_clk);
+          #(random_below(400) * 0.1);
+          reg_reset(RESET_MIN_NS + random_below(80));
+        end
+      join
+      if (acked) $display("[%s] the access finished before reg_rst_n", test_name);
+
+      // access in the first cycle allowed after release
+      reg_read(ADDR_ID, value);
+      if (value !== ID_VALUE) fail($sformatf("ID reads 0x%08h after reg_rst_n", value));
+      reg_read(ADDR_CHUNK_MIN, value);
+      if (write && value !== previous_setting && value !== written)
+        fail($sformatf("CHUNK_MIN reads %0d after a write of %0d cut by reg_rst_n (was %0d)", value, written,
+                       previous_setting));
+      if (!write && value !== previous_setting) fail($sformatf("CHUNK_MIN changed to %0d by reg_rst_n", value));
+    end
+
+    wait_streams("blocks");
+    check_counters("blocks under reg_rst_n");
+  endtask
+
+  function automatic string reset_name(input int kind);
+    string name;
+    if (kind == 0) name = "rst_n";
+    else if (kind == 1) name = "reg_rst_n";
+    else name = "both resets";
+    return name;
+  endfunction
+
+  // reset pulses of the stated minimum length around one access
+  task automatic reset_during_access(input int kind, input real delay_ns, input bit write);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit acked;
+    string where;
+
+    where = reset_name(kind);
+    where = $sformatf("%s %0.1f ns after reg_req rose, during a %s", where, delay_ns, write ? "write" : "read.");
+    old_value = 32'(1024 + 8 * random_below(1900));
+    new_value = 32'(1024 + 8 * random_below(1900));
+    reg_write(ADDR_CHUNK_MIN, old_value);
+    fork
+      reg_access(write, ADDR_CHUNK_MIN, new_value, value, acked);
+      begin
+        @(posedge reg_req);
+        #(delay_ns);
+        case (kind)
+          0: core_reset(RESET_MIN_NS);
+          1: reg_reset(RESET_MIN_NS);
+          default: both_resets(1'(random_below(2)), random_below(60) * 1.0, RESET_MIN_NS, random_below(60) * 1.0);
+        endcase
+      end
+    join
+
+    // outcome of the access that met the reset
+    if (kind == 0 && !acked) fail({"access lost its reg_ack: ", where});
+    if (kind == 0 && !write && value !== old_value && value !== CHUNK_MIN_RESET)
+      fail($sformatf("CHUNK_MIN read returned %0d, not %0d or the reset value: %s", value, old_value, where));
+
+    // next access and the setting left behind
+    reg_read(ADDR_CHUNK_MIN, value);
+    if (kind == 1) begin
+      if (write && value !== old_value && value !== new_value)
+        fail($sformatf("CHUNK_MIN %0d after a write of %0d (was %0d): %s", value, new_value, old_value, where));
+      if (!write && value !== old_value) fail($sformatf("CHUNK_MIN %0d, was %0d: %s", value, old_value, where));
+    end else begin
+      if (write && value !== CHUNK_MIN_RESET && value !== new_value)
+        fail($sformatf("CHUNK_MIN %0d after a write of %0d: %s", value, new_value, where));
+      if (!write && value !== CHUNK_MIN_RESET) fail($sformatf("CHUNK_MIN %0d, not the reset value: %s", value, where));
+    end
+    reg_expect(ADDR_ID, ID_VALUE, {"ID after ", where});
+  endtask
+
+  // resets at their minimum length
+  task automatic test_reset_min();
+    logic [31:0] value;
+    real access_ns;
+    realtime started;
+    int steps;
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    source_percent = 100;
+
+    // both together from the power-up state, a beat offered throughout
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    source_offer_in_reset = 1'b1;
+
+    // STALLS may or may not count a beat offered at the edges before s_axis_tready may rise
+    stall_allowance = CORE_RELEASE_EDGES;
+    load_case("small");
+    #(100.0 + random_below(200) * 0.1);
+    clear_of_edges(RESET_MIN_NS, RESET_MIN_NS);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_streams("small after both resets together");
+    check_counters("small after both resets together");
+    source_offer_in_reset = 1'b0;
+    stall_allowance = 0;
+
+    // rst_n alone in mid-traffic
+    load_case("small");
+    while (out_beats < 10) @(posedge clk);
+    #(random_below(100) * 0.1);
+    restart_after_core_reset(RESET_MIN_NS, 0);
+
+    // both in mid-traffic, in either order
+    for (int order = 0; order < 2; order++) begin
+      load_case("small");
+      while (in_beats < 6) @(posedge clk);
+      #(random_below(100) * 0.1);
+      source_hold = 1'b1;
+      both_resets(1'(order), 25.0 + random_below(30), RESET_MIN_NS, 10.0 + random_below(50));
+      drop_streams();
+      clear_totals();
+      source_hold = 1'b0;
+      reg_expect(ADDR_ID, ID_VALUE, "ID after both resets");
+      run_case("small");
+      check_counters("small after both resets");
+    end
+
+    // reg_rst_n alone
+    reg_reset(RESET_MIN_NS);
+    reg_expect(ADDR_CHUNK_MIN, CHUNK_MIN_RESET, "CHUNK_MIN after reg_rst_n alone");
+
+    // measure one access, then a reset in each core cycle of it
+    reg_cycles(1);
+    started = $realtime;
+    reg_read(ADDR_CHUNK_MIN, value);
+    access_ns = $realtime - started + REG_PERIOD_NS;
+    steps = int'($ceil(access_ns / clk_period_ns));
+    $display("[%s] one access takes %0.1f ns; sweeping each reset over %0d core cycles of it", test_name, access_ns,
+             steps);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < steps; step++) begin
+        reset_during_access(kind, step * clk_period_ns, 1'b1);
+        reset_during_access(kind, (step + 0.5) * clk_period_ns, 1'b0);
+      end
+      $display("[%s] %s over every cycle of an access: done", test_name, reset_name(kind));
+    end
+
+    // the core still decodes after the sweep
+    core_reset(RESET_MIN_NS);
+    clear_totals();
+    run_case("small");
+    check_counters("small after the sweep");
+  endtask
+
+  // register values, access rules and accesses that meet core activity
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint bytes_before_clear;
+    longint bytes_after_clear;
+    longint bytes_before_read;
+    longint start_beats;
+    int accepted_after;
+    logic [15:0] unused_addresses[11] = '{16'h0001, 16'h0002, 16'h0007, 16'h0014, 16'h0018, 16'h001C, 16'h0034,
+                                          16'h0100, 16'h1008, 16'h8000, 16'hFFFC};
+    logic [15:0] chain_addresses[5] = '{ADDR_ID, ADDR_CTRL, ADDR_CHUNK_MIN, ADDR_ID, ADDR_BLOCK_SPLIT};
+    logic [31:0] chain_values[5];
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    source_percent = 100;
+    power_up();
+
+    // reset values
+    reg_expect(ADDR_ID, ID_VALUE, "ID reset value");
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL reset value");
+    reg_expect(ADDR_CHUNK_MIN, CHUNK_MIN_RESET, "CHUNK_MIN reset value");
+    reg_expect(ADDR_BLOCK_SPLIT, BLOCK_SPLIT_RESET, "BLOCK_SPLIT reset value");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS reset value");
+    reg_expect(ADDR_MEMBERS, 32'h0, "MEMBERS reset value");
+    reg_expect(ADDR_BYTES_OUT, 32'h0, "BYTES_OUT reset value");
+    reg_expect(ADDR_FAILED, 32'h0, "FAILED reset value");
+    reg_expect(ADDR_ABANDONED, 32'h0, "ABANDONED reset value");
+    reg_expect(ADDR_STALLS, 32'h0, "STALLS reset value");
+    foreach (unused_addresses[i]) reg_expect(unused_addresses[i], 32'h0, "unused address");
+    $display("[%s] reset values checked", test_name);
+
+    // read-only registers and unused addresses ignore writes
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_MEMBERS, 32'h1234);
+    reg_write(ADDR_BYTES_OUT, 32'h1234);
+    reg_write(ADDR_FAILED, 32'h1234);
+    reg_write(ADDR_ABANDONED, 32'h1234);
+    reg_write(ADDR_STALLS, 32'h1234);
+    foreach (unused_addresses[i]) reg_write(unused_addresses[i], 32'hA5A5_A5A5);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after a write");
+    reg_expect(ADDR_MEMBERS, 32'h0, "MEMBERS after a write");
+    reg_expect(ADDR_BYTES_OUT, 32'h0, "BYTES_OUT after a write");
+    reg_expect(ADDR_FAILED, 32'h0, "FAILED after a write");
+    reg_expect(ADDR_ABANDONED, 32'h0, "ABANDONED after a write");
+    reg_expect(ADDR_STALLS, 32'h0, "STALLS after a write");
+    foreach (unused_addresses[i]) reg_expect(unused_addresses[i], 32'h0, "unused address after a write");
+    $display("[%s] read-only registers and unused addresses checked", test_name);
+
+    // settings: encoding and clamp
+    reg_write(ADDR_CHUNK_MIN, 32'd8192);
+    reg_expect(ADDR_CHUNK_MIN, 32'd8192, "CHUNK_MIN written 8192");
+    reg_write(ADDR_CHUNK_MIN, 32'd1000);
+    reg_expect(ADDR_CHUNK_MIN, 32'd1024, "CHUNK_MIN written 1000");
+    reg_write(ADDR_CHUNK_MIN, 32'd0);
+    reg_expect(ADDR_CHUNK_MIN, 32'd1024, "CHUNK_MIN written 0");
+    reg_write(ADDR_CHUNK_MIN, 32'd2047);
+    reg_expect(ADDR_CHUNK_MIN, 32'd2040, "CHUNK_MIN written 2047");
+    reg_write(ADDR_CHUNK_MIN, 32'd16376);
+    reg_expect(ADDR_CHUNK_MIN, 32'd16376, "CHUNK_MIN written 16376");
+    reg_write(ADDR_CHUNK_MIN, 32'd20000);
+    reg_expect(ADDR_CHUNK_MIN, 32'd16376, "CHUNK_MIN written 20000");
+    reg_write(ADDR_CHUNK_MIN, 32'h8000_0000);
+    reg_expect(ADDR_CHUNK_MIN, 32'd16376, "CHUNK_MIN written 0x80000000");
+    reg_write(ADDR_CHUNK_MIN, 32'd5003);
+    reg_expect(ADDR_CHUNK_MIN, 32'd5000, "CHUNK_MIN written 5003");
+    reg_write(ADDR_BLOCK_SPLIT, 32'd2048);
+    reg_expect(ADDR_BLOCK_SPLIT, 32'd2048, "BLOCK_SPLIT written 2048");
+    reg_write(ADDR_BLOCK_SPLIT, 32'd8);
+    reg_expect(ADDR_BLOCK_SPLIT, 32'd1024, "BLOCK_SPLIT written 8");
+    reg_write(ADDR_BLOCK_SPLIT, 32'd16383);
+    reg_expect(ADDR_BLOCK_SPLIT, 32'd16376, "BLOCK_SPLIT written 16383");
+    reg_write(ADDR_BLOCK_SPLIT, 32'hFFFF_FFFF);
+    reg_expect(ADDR_BLOCK_SPLIT, 32'd16376, "BLOCK_SPLIT written 0xFFFFFFFF");
+    reg_write(ADDR_BLOCK_SPLIT, 32'h0001_2000);
+    reg_expect(ADDR_BLOCK_SPLIT, 32'd16376, "BLOCK_SPLIT written 0x12000");
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL written 0");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFD);
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL written with other bits set");
+    $display("[%s] settings checked", test_name);
+
+    // reads back to back with reg_req kept high
+    chain_values = '{ID_VALUE, 32'h1, 32'd5000, ID_VALUE, 32'd16376};
+    reg_read_chain(chain_addresses, chain_values, "back-to-back reads");
+    $display("[%s] back-to-back accesses checked", test_name);
+
+    // counters read while counting lie between the counts at request and acknowledge
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    load_case("false_candidates");
+    previous = 0;
+    while (expect_queue.size() > 40) begin
+      bytes_before_read = out_bytes;
+      reg_read(ADDR_BYTES_OUT, value);
+      if (value < 32'(bytes_before_read) || value > 32'(out_bytes))
+        fail($sformatf("BYTES_OUT read %0d while counting, outside %0d..%0d", value, bytes_before_read, out_bytes));
+      if (value < previous) fail("BYTES_OUT went down");
+      previous = value;
+      reg_read(ADDR_STATUS, value);
+      if (value[0] !== 1'b1 && expect_queue.size() > 40)
+        fail($sformatf("STATUS 0x%08h not busy in mid-stream", value));
+
+      // move CHUNK_MIN while chunks are open
+      reg_write(ADDR_CHUNK_MIN, 32'(1024 + 8 * random_below(1900)));
+    end
+    wait_streams("false_candidates with CHUNK_MIN moving");
+    check_counters("false_candidates");
+
+    // clear counters in mid-stream
+    load_case("small");
+    start_beats = out_beats;
+    while (out_beats < start_beats + 10 && expect_queue.size() > 0) @(posedge clk);
+    bytes_before_clear = out_bytes;
+    reg_write(ADDR_CTRL, 32'h3);
+    bytes_after_clear = out_bytes;
+    bytes_before_read = out_bytes;
+    reg_read(ADDR_BYTES_OUT, value);
+    if (value > 32'(out_bytes - bytes_before_clear) || value < 32'(bytes_before_read - bytes_after_clear))
+      fail($sformatf("BYTES_OUT %0d just after a clear, outside %0d..%0d", value,
+                     bytes_before_read - bytes_after_clear, out_bytes - bytes_before_clear));
+    reg_expect(ADDR_CTRL, 32'h1, "CTRL bit 1 reads 0");
+    wait_streams("small with counters cleared");
+    bytes_before_read = out_bytes;
+    reg_read(ADDR_BYTES_OUT, value);
+    if (value > 32'(out_bytes - bytes_before_clear) || value < 32'(bytes_before_read - bytes_after_clear))
+      fail($sformatf("BYTES_OUT %0d at the end after a clear, outside %0d..%0d", value,
+                     bytes_before_read - bytes_after_clear, out_bytes - bytes_before_clear));
+    $display("[%s] clear in mid-stream checked", test_name);
+
+    // enable low holds the input after the current beat
+    core_cycles(100);
+    clear_totals();
+    reg_write(ADDR_CTRL, 32'h3);
+    reg_write(ADDR_CHUNK_MIN, CHUNK_MIN_RESET);
+    reg_write(ADDR_BLOCK_SPLIT, BLOCK_SPLIT_RESET);
+    source_percent = 100;
+    load_case("blocks");
+    while (in_beats < 20) @(posedge clk);
+    reg_write(ADDR_CTRL, 32'h0);
+    accepted_after = int'(in_beats);
+    core_cycles(600);
+    if (in_beats != accepted_after)
+      fail($sformatf("%0d input beats taken after the reg_ack of a write clearing CTRL enable",
+                     in_beats - accepted_after));
+    reg_read(ADDR_STALLS, value);
+    if (value < 32'd590) fail($sformatf("STALLS reads %0d after the input was held for 600 cycles", value));
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_streams("blocks after enable");
+    check_counters("blocks after enable");
+  endtask
+
+  // run selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = seed;
+    end else begin
+      foreach (test_name[i]) random_state = random_state * 31 + test_name[i];
+    end
+    if (random_state == 0) random_state = 1;
+    #(0.1);
+    $display("[%s] start, clk period %0.2f ns, seed %0d", test_name, clk_period_ns, random_state);
+
+    case (test_name)
+      "workload": test_throughput("workload", "out_bytes_per_cycle");
+      "large": test_throughput("large", "large_out_bytes_per_cycle");
+      "blocks": test_case_random("blocks");
+      "false_candidates": test_case_random("false_candidates");
+      "errors": test_case_random("errors");
+      "stored_long": test_case_random("stored_long");
+      "resolve_short": test_case_random("resolve_short");
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_min": test_reset_min();
+      "registers": test_registers();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    $display("[%s] %0d register accesses acknowledged", test_name, reg_acks);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
