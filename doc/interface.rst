@@ -289,9 +289,9 @@ CTRL bit 0 set lets the block take input. When you clear it, ``s_axis_tready``
 goes low after the current beat, and the block goes on decoding and draining
 what it holds. CTRL bit 1 set clears all five counters at once.
 
-CHUNK_MIN and BLOCK_SPLIT hold bits 14 to 3. A written value is clamped to the
-range 1024 to 16376 and then rounded down to a multiple of 8, and reads return
-the value held. They change only how the stream is shared among the lanes,
+CHUNK_MIN and BLOCK_SPLIT hold bits 14 to 3. The whole 32-bit written value is
+clamped to the range 1024 to 16376 and then rounded down to a multiple of 8, so
+a write of 0x80000000 reads back 16376, and reads return the value held. They change only how the stream is shared among the lanes,
 never the output.
 
 STATUS bit 0 is high while any lane is busy, any input word is held, or any
@@ -302,7 +302,9 @@ is slowed to the block test's rate.
 The counters count at the ports. MEMBERS counts ``tlast`` transfers on
 ``m_axis``, FAILED those with ``tuser`` set, and BYTES_OUT the bytes that
 ``tkeep`` marks in every ``m_axis`` transfer. ABANDONED counts each start that a
-lane abandons, and STALLS counts ``clk`` cycles.
+lane abandons, and STALLS counts ``clk`` cycles from the 5th edge after
+``rst_n`` rises, so a beat offered while the core is still in reset is not
+counted.
 
 Resets
 ------
@@ -322,8 +324,9 @@ clock, release may come one edge later.
      - Alone
    * - ``rst_n``
      - 160 ns (4 periods of ``reg_clk``)
-     - ``s_axis_tready`` is low up to and including the 4th edge of ``clk``, may
-       be high after it, and the first beat can be taken at the 5th edge.
+     - ``s_axis_tready`` is low up to and including the 4th edge of ``clk`` and
+       high after it while CTRL enables input, so a beat offered then is taken at
+       the 5th edge.
      - The core, the lanes, the settings and the counters go to their reset
        values. The register port stays up.
    * - ``reg_rst_n``

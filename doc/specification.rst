@@ -604,7 +604,7 @@ Sustained workload
 
 The sustained workload is the appliance's own format: a multi-member gzip stream
 of log text in which each 32 KiB segment of the log is one member, compressed by
-zlib at level 6. The testbench's workload run uses 16 such members of synthetic
+zlib at level 6. The testbench's workload run uses 8 such members of synthetic
 log lines from a generator with a fixed seed. It offers input on every cycle,
 holds ``m_axis_tready`` high, and measures throughput as the output bytes
 divided by the cycles from the first input transfer to the last output

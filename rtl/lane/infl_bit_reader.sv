@@ -9,15 +9,19 @@ module infl_bit_reader
   input  logic                    start,
   input  logic [POS_W-1:0]        start_pos,
   input  logic                    abort,
+  input  logic                    flush,
   input  logic                    fetch,
 
-  input  logic [4:0]              take_count,
-  input  logic [15:1]             take_length,
-  input  logic                    take_commit,
+  input  logic                    skip_load,
+  input  logic [3:0]              skip_width,
+  input  logic [4:0]              take_width,
   input  logic                    hungry,
 
-  output logic [63:0]             window,
-  output logic [6:0]              window_count,
+  output logic [15:0]             view,
+  output logic [12:0]             window_low,
+  output logic [6:0]              available,
+  output logic                    skip_done,
+  output logic                    drop_empty,
   output logic [POS_W-1:0]        position,
   output logic                    waiting_word,
 
@@ -28,23 +32,28 @@ module infl_bit_reader
   input  logic [63:0]             word_data
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
 
   logic                    running_q;
   logic [WORD_INDEX_W-1:0] index_q;
   logic [2:0]              pending_q;
   logic [2:0]              discard_q;
-  logic [63:0]             fifo_q [DEPTH];
-  logic [1:0]              write_ptr_q;
-  logic [1:0]              read_ptr_q;
-  logic [2:0]              fifo_count_q;
+  logic [63:0]             queue_q [DEPTH];
+  logic                    write_ptr_q;
+  logic                    read_ptr_q;
+  logic [1:0]              queue_count_q;
   logic                    half_q;
   logic [63:0]             window_q;
   logic [6:0]              count_q;
-  logic [5:0]              pos_low_q;
-  logic [WORD_INDEX_W-1:0] pos_high_q;
-  logic                    carry_q;
+  logic [POS_W-1:0]        pos_q;
   logic                    waiting_q;
+
+  // The decode view and the window update each get their own copy of the drop and skip widths,
+  // so the loop's copies drive only the 16-bit view.
+  (* keep *) logic [4:0]   drop_view_q;
+  (* keep *) logic [4:0]   drop_window_q;
+  (* keep *) logic [3:0]   skip_view_q;
+  (* keep *) logic [3:0]   skip_window_q;
 
   logic                    request;
   logic                    arrive_live;
@@ -53,17 +62,15 @@ module infl_bit_reader
   logic                    pop;
   logic [31:0]             fill_half;
   logic [63:0]             filled;
-  logic [63:0]             pre_shifted;
-  logic [63:0]             shifted;
-  logic [3:0]              length;
-  logic [4:0]              taken_count;
-  logic [3:0]              taken_length;
-  logic [6:0]              position_sum;
+  logic [4:0]              shift_view;
+  logic [4:0]              shift_window;
+  logic [31:0]             view_source;
+  logic [7:0]              remain;
   logic [2:0]              pending_after;
   logic [2:0]              discard_after;
 
   // request words while credit remains
-  assign req_valid = running_q && fetch && ({1'b0, fifo_count_q} + {1'b0, pending_q} < 4'(DEPTH));
+  assign req_valid = running_q && fetch && ({1'b0, queue_count_q} + pending_q < 3'(DEPTH));
   assign req_index = index_q;
   assign request = req_valid && req_ready;
 
@@ -71,31 +78,28 @@ module infl_bit_reader
   assign arrive_dropped = word_valid && (discard_q != 3'd0);
   assign arrive_live = word_valid && (discard_q == 3'd0);
 
+  // drop the last field, then the skipped extra bits
+  assign shift_view = drop_view_q | {1'b0, skip_view_q};
+  assign shift_window = drop_window_q | {1'b0, skip_window_q};
+
+  // decode view, fed only by the window register
+  assign view_source = window_q[31:0];
+  assign view = 16'(view_source >> shift_view);
+  assign window_low = window_q[12:0];
+
+  // bits left once the skip is taken; extra bits may still be missing
+  assign remain = {1'b0, count_q} - {3'b000, shift_window};
+  assign skip_done = !remain[7];
+  assign available = remain[7] ? 7'd0 : remain[6:0];
+  assign drop_empty = drop_window_q == 5'd0;
+
   // append a half word when the window runs low
-  assign fill = (count_q <= 7'd32) && (fifo_count_q != 3'd0);
+  assign fill = (count_q <= 7'd32) && (queue_count_q != 2'd0);
   assign pop = fill && half_q;
-  assign fill_half = half_q ? fifo_q[read_ptr_q][63:32] : fifo_q[read_ptr_q][31:0];
+  assign fill_half = half_q ? queue_q[read_ptr_q][63:32] : queue_q[read_ptr_q][31:0];
   assign filled = fill ? (window_q | ({32'd0, fill_half} << count_q[5:0])) : window_q;
 
-  // shift out the fixed part, then the decoded code length
-  assign pre_shifted = filled >> take_count;
-
-  always_comb begin
-    length = 4'd0;
-    for (int i = 1; i <= 15; i++) begin
-      length = length | (4'(i) & {4{take_length[i]}});
-    end
-  end
-
-  assign shifted = pre_shifted >> length;
-
-  // commit arrives late, so it selects between the shifted and the held window
-  assign taken_count = take_commit ? take_count : 5'd0;
-  assign taken_length = take_commit ? length : 4'd0;
-
-  // keep the word part of the position one carry behind the bit part
-  assign position_sum = {1'b0, pos_low_q} + {2'b00, taken_count} + {3'b000, taken_length};
-  assign position = {pos_high_q + WORD_INDEX_W'(carry_q), pos_low_q};
+  assign position = pos_q + POS_W'(drop_window_q);
 
   assign pending_after = pending_q + 3'(request) - 3'(arrive_live);
   assign discard_after = discard_q - 3'(arrive_dropped);
@@ -106,31 +110,41 @@ module infl_bit_reader
       index_q <= '0;
       pending_q <= 3'd0;
       discard_q <= 3'd0;
-      write_ptr_q <= 2'd0;
-      read_ptr_q <= 2'd0;
-      fifo_count_q <= 3'd0;
+      write_ptr_q <= 1'b0;
+      read_ptr_q <= 1'b0;
+      queue_count_q <= 2'd0;
       half_q <= 1'b0;
       window_q <= 64'd0;
       count_q <= 7'd0;
-      pos_low_q <= 6'd0;
-      pos_high_q <= '0;
-      carry_q <= 1'b0;
+      drop_view_q <= 5'd0;
+      drop_window_q <= 5'd0;
+      skip_view_q <= 4'd0;
+      skip_window_q <= 4'd0;
+      pos_q <= '0;
       waiting_q <= 1'b0;
-    end else if (start || abort) begin
+    end else if (start || abort || flush) begin
       running_q <= start;
       index_q <= start_pos[POS_W-1:6];
       pending_q <= 3'd0;
-      discard_q <= discard_after + pending_after;
-      write_ptr_q <= 2'd0;
-      read_ptr_q <= 2'd0;
-      fifo_count_q <= 3'd0;
+      write_ptr_q <= 1'b0;
+      read_ptr_q <= 1'b0;
+      queue_count_q <= 2'd0;
       half_q <= start_pos[5];
       window_q <= 64'd0;
       count_q <= 7'd0;
-      pos_low_q <= {start_pos[5], 5'd0};
-      pos_high_q <= start_pos[POS_W-1:6];
-      carry_q <= 1'b0;
+      drop_view_q <= 5'd0;
+      drop_window_q <= 5'd0;
+      skip_view_q <= 4'd0;
+      skip_window_q <= 4'd0;
+      pos_q <= {start_pos[POS_W-1:5], 5'd0};
       waiting_q <= 1'b0;
+
+      // a flush forgets the words still owed, a start or abort waits for them
+      if (flush) begin
+        discard_q <= 3'd0;
+      end else begin
+        discard_q <= discard_after + pending_after;
+      end
     end else begin
       if (request) begin
         index_q <= index_q + 1'b1;
@@ -140,38 +154,48 @@ module infl_bit_reader
 
       // word queue
       if (arrive_live) begin
-        write_ptr_q <= write_ptr_q + 1'b1;
+        write_ptr_q <= !write_ptr_q;
       end
       if (pop) begin
-        read_ptr_q <= read_ptr_q + 1'b1;
+        read_ptr_q <= !read_ptr_q;
       end
-      fifo_count_q <= fifo_count_q + 3'(arrive_live) - 3'(pop);
+      queue_count_q <= queue_count_q + 2'(arrive_live) - 2'(pop);
       if (fill) begin
         half_q <= ~half_q;
       end
 
-      // bit window
-      window_q <= take_commit ? shifted : filled;
-      count_q <= count_q + (fill ? 7'd32 : 7'd0) - {2'b00, taken_count} - {3'b000, taken_length};
+      // bit window, which drops only when the skipped bits are all present
+      if (skip_done) begin
+        window_q <= filled >> shift_window;
+        count_q <= remain[6:0] + (fill ? 7'd32 : 7'd0);
+        pos_q <= pos_q + POS_W'(shift_window);
+      end else begin
+        window_q <= filled;
+        count_q <= count_q + (fill ? 7'd32 : 7'd0);
+      end
+      drop_view_q <= take_width;
+      drop_window_q <= take_width;
 
-      // stream position
-      pos_low_q <= position_sum[5:0];
-      carry_q <= position_sum[6];
-      pos_high_q <= pos_high_q + WORD_INDEX_W'(carry_q);
+      // extra bits to skip, straight from the table store word
+      if (skip_load) begin
+        skip_view_q <= skip_width;
+        skip_window_q <= skip_width;
+      end else if (skip_done) begin
+        skip_view_q <= 4'd0;
+        skip_window_q <= 4'd0;
+      end
 
-      waiting_q <= hungry && (fifo_count_q == 3'd0);
+      waiting_q <= hungry && (queue_count_q == 2'd0);
     end
   end
 
   // word queue storage
   always_ff @(posedge clk) begin
     if (arrive_live) begin
-      fifo_q[write_ptr_q] <= word_data;
+      queue_q[write_ptr_q] <= word_data;
     end
   end
 
-  assign window = window_q;
-  assign window_count = count_q;
   assign waiting_word = waiting_q;
 
 endmodule

@@ -10,6 +10,7 @@ module infl_decoder
   input  logic [1:0]              start_kind,
   input  logic [POS_W-1:0]        start_pos,
   input  logic                    abort,
+  input  logic                    req_flush,
   input  logic                    stop_valid,
   input  logic [POS_W-1:0]        stop_pos,
 
@@ -35,40 +36,6 @@ module infl_decoder
   output logic [POS_W-1:0]        pos,
   output logic                    waiting_word
 );
-
-  typedef enum logic [4:0] {
-    S_IDLE,
-    S_SKIP,
-    S_MEMBER,
-    S_EXTRA_LENGTH,
-    S_EXTRA,
-    S_NAME,
-    S_COMMENT,
-    S_HEADER_CRC,
-    S_BLOCK,
-    S_STORED_ALIGN,
-    S_STORED_LENGTH,
-    S_STORED_CHECK,
-    S_STORED_DATA,
-    S_FIXED,
-    S_DYNAMIC,
-    S_CODE_LENGTHS,
-    S_COMPUTE,
-    S_CODE_PLACE,
-    S_LENGTHS,
-    S_PLACE_READ,
-    S_PLACE_WAIT,
-    S_PLACE,
-    S_LITLEN,
-    S_LENGTH_WAIT,
-    S_DISTANCE,
-    S_DISTANCE_WAIT,
-    S_BLOCK_END,
-    S_TRAILER_ALIGN,
-    S_TRAILER,
-    S_MEMBER_END,
-    S_ERROR
-  } state_t;
 
   localparam int FIFO_DEPTH = 4;
   localparam logic [8:0] LENGTH_STORE = 9'd320;
@@ -126,7 +93,7 @@ module infl_decoder
     end else if (symbol == 9'd256) begin
       return {ENTRY_END, 14'd0};
     end else if (symbol < 9'd286) begin
-      return {ENTRY_CODE, 1'b0, code[10:8], 2'b00, code[7:0]};
+      return {ENTRY_CODE, 2'b00, code[10:8], 1'b0, code[7:0]};
     end else begin
       return {ENTRY_INVALID, 14'd0};
     end
@@ -198,7 +165,46 @@ module infl_decoder
     return 13'((14'd1 << width) - 14'd1);
   endfunction
 
-  state_t            state_q;
+  // one-hot state positions
+  localparam int S_IDLE = 0;
+  localparam int S_SKIP = 1;
+  localparam int S_MEMBER = 2;
+  localparam int S_EXTRA_LENGTH = 3;
+  localparam int S_EXTRA = 4;
+  localparam int S_NAME = 5;
+  localparam int S_COMMENT = 6;
+  localparam int S_HEADER_CRC = 7;
+  localparam int S_BLOCK = 8;
+  localparam int S_STORED_ALIGN = 9;
+  localparam int S_STORED_LENGTH = 10;
+  localparam int S_STORED_CHECK = 11;
+  localparam int S_STORED_DATA = 12;
+  localparam int S_FIXED = 13;
+  localparam int S_DYNAMIC = 14;
+  localparam int S_CODE_LENGTHS = 15;
+  localparam int S_COMPUTE = 16;
+  localparam int S_CODE_PLACE = 17;
+  localparam int S_LENGTHS = 18;
+  localparam int S_PLACE_READ = 19;
+  localparam int S_PLACE_WAIT = 20;
+  localparam int S_PLACE = 21;
+  localparam int S_LITLEN = 22;
+  localparam int S_LENGTH_WAIT = 23;
+  localparam int S_DISTANCE = 24;
+  localparam int S_DISTANCE_WAIT = 25;
+  localparam int S_BLOCK_END = 26;
+  localparam int S_TRAILER_ALIGN = 27;
+  localparam int S_TRAILER = 28;
+  localparam int S_MEMBER_END = 29;
+  localparam int S_ERROR = 30;
+  localparam int STATES = 31;
+
+  function automatic logic [STATES-1:0] state_bit(input int index);
+    return STATES'(1) << index;
+  endfunction
+
+  logic [STATES-1:0] state_q;
+  logic [STATES-1:0] state_next;
   logic              strict_q;
   logic [4:0]        skip_q;
   logic              skip_to_block_q;
@@ -219,13 +225,14 @@ module infl_decoder
   logic [3:0]        run_value_q;
   logic [3:0]        previous_q;
   logic              previous_valid_q;
-  logic [4:0]        code_symbol_q;
+  logic [4:0]        code_index_q;
   logic              code_fresh_q;
   logic [15:0]       pack_q;
   logic [15:0]       entry_q;
   logic              read_fire_q;
   logic              literal_read_q;
   logic              literal_ready_q;
+  logic              skip_pending_q;
   logic              distance_pending_q;
   logic              match_valid_q;
   logic [8:0]        match_length_q;
@@ -245,23 +252,28 @@ module infl_decoder
   logic              start;
   logic              restart;
 
-  logic [63:0]       window;
-  logic [6:0]        window_count;
-  logic [POS_W-1:0]  position;
-
-  logic [4:0]        pre;
-  logic              commit;
-  logic              loop_enable;
-  logic              use_distance;
-  logic              hungry;
+  logic [15:0]       view;
+  logic [12:0]       window_low;
   logic [6:0]        available;
+  logic              skip_done;
+  logic              drop_empty;
+  logic [POS_W-1:0]  position;
+  logic              skip_load;
+  logic [3:0]        skip_width;
+  logic [4:0]        take_width;
+
+  logic [4:0]        field_width;
+  logic              field_ready;
+  logic              take;
+  logic              loop_enable;
+  logic              hungry;
   logic [15:1]       length_fits;
-  logic [14:0]       loop_bits;
   logic [15:1]       length_onehot;
   logic [8:0]        loop_index;
   logic              loop_literal;
   logic              loop_no_match;
   logic [15:1]       take_length;
+  logic [3:0]        code_width;
   logic              fire;
 
   logic              sram_enable;
@@ -271,6 +283,21 @@ module infl_decoder
   logic [15:0]       sram_read_data;
   logic              read_fire;
 
+  logic              count_load_fixed;
+  logic              count_bump;
+  logic [3:0]        count_length;
+  logic              count_distance;
+  logic              count_nonliteral;
+  logic              count_compute;
+  logic              count_load_fixed_q;
+  logic              count_bump_q;
+  logic [3:0]        count_length_q;
+  logic              count_distance_q;
+  logic              count_nonliteral_q;
+  logic              count_compute_q;
+  logic              pack_write_q;
+  logic [8:0]        pack_address_q;
+  logic [15:0]       pack_data_q;
   logic              table_clear;
   logic              load_fixed;
   logic              bump;
@@ -279,7 +306,6 @@ module infl_decoder
   logic              bump_nonliteral;
   logic [8:0]        place_address;
   logic              code_length_place;
-  logic [4:0]        code_length_symbol;
   logic              compute_start;
   logic              compute_done;
   logic              litlen_complete;
@@ -303,6 +329,9 @@ module infl_decoder
   logic              push_room;
   logic              loop_credit;
 
+  logic              header_error;
+  logic              lengths_error;
+  logic              decode_error;
   logic              error_now;
   logic [3:0]        error_code_now;
   logic              match_error;
@@ -311,7 +340,11 @@ module infl_decoder
   logic [7:0]        byte_value;
   logic [8:0]        total_symbols;
   logic              last_symbol;
+  logic              entry_code;
+  logic              entry_end;
+  logic              entry_invalid;
 
+  logic [4:0]        code_symbol;
   logic [4:0]        code_extra;
   logic [7:0]        run_total;
   logic [3:0]        run_value;
@@ -333,7 +366,11 @@ module infl_decoder
   logic [8:0]        out_bytes_add;
 
   assign start = start_valid;
-  assign restart = start_valid || abort;
+  assign restart = start_valid || abort || req_flush;
+
+  // skip the extra bits of the entry being read ahead of the next code
+  assign skip_load = state_q[S_LENGTH_WAIT] || state_q[S_DISTANCE_WAIT];
+  assign skip_width = sram_read_data[12:9];
 
   infl_bit_reader u_bit_reader (
     .clk(clk),
@@ -341,13 +378,17 @@ module infl_decoder
     .start(start),
     .start_pos(start_pos),
     .abort(abort),
-    .fetch(state_q != S_IDLE),
-    .take_count(pre),
-    .take_length(take_length),
-    .take_commit(commit),
+    .flush(req_flush),
+    .fetch(!state_q[S_IDLE]),
+    .skip_load(skip_load),
+    .skip_width(skip_width),
+    .take_width(take_width),
     .hungry(hungry),
-    .window(window),
-    .window_count(window_count),
+    .view(view),
+    .window_low(window_low),
+    .available(available),
+    .skip_done(skip_done),
+    .drop_empty(drop_empty),
     .position(position),
     .waiting_word(waiting_word),
     .req_valid(req_valid),
@@ -357,19 +398,9 @@ module infl_decoder
     .word_data(word_data)
   );
 
-  // window after the fixed part of this step
-  assign loop_bits = 15'(window[29:0] >> pre[3:0]);
-  assign available = window_count - {2'b00, pre};
-
-  always_comb begin
-    for (int l = 1; l <= 15; l++) begin
-      length_fits[l] = (window_count >= {2'b00, pre}) && (available >= 7'(l));
-    end
-  end
-
   infl_decode_loop u_decode_loop (
-    .bits(loop_bits),
-    .use_distance(use_distance),
+    .bits(view[14:0]),
+    .use_distance(state_q[S_DISTANCE]),
     .litlen_limit(litlen_limit),
     .literal_limit(literal_limit),
     .litlen_offset(litlen_offset),
@@ -381,9 +412,25 @@ module infl_decoder
     .no_match(loop_no_match)
   );
 
-  // decoded lengths only move the window when all their bits are present
+  // a code is taken only when all its bits are present
+  always_comb begin
+    for (int l = 1; l <= 15; l++) begin
+      length_fits[l] = available >= 7'(l);
+    end
+  end
+
   assign take_length = length_onehot & length_fits & {15{loop_enable}};
   assign fire = |take_length;
+
+  always_comb begin
+    code_width = 4'd0;
+    for (int l = 1; l <= 15; l++) begin
+      code_width = code_width | (4'(l) & {4{take_length[l]}});
+    end
+  end
+
+  // the code or the field read now is dropped at the next edge
+  assign take_width = {1'b0, code_width} | (take ? field_width : 5'd0);
 
   infl_table_build u_table_build (
     .clk(clk),
@@ -396,7 +443,7 @@ module infl_decoder
     .bump_nonliteral(bump_nonliteral),
     .place_address(place_address),
     .code_length_place(code_length_place),
-    .code_length_symbol(code_length_symbol),
+    .code_length_symbol(symbol_q[4:0]),
     .compute_start(compute_start),
     .compute_done(compute_done),
     .litlen_complete(litlen_complete),
@@ -423,37 +470,145 @@ module infl_decoder
 
   // shared step values
   assign align = 3'(-position[2:0]);
-  assign byte_value = window[7:0];
+  assign byte_value = view[7:0];
   assign total_symbols = litlen_symbols_q + {3'd0, distance_symbols_q};
   assign last_symbol = (symbol_q == total_symbols - 9'd1);
   assign at_stop = stop_valid && (position == stop_pos);
   assign loop_credit = ({1'b0, fifo_count_q} + 4'(literal_read_q) + 4'(literal_ready_q) + 4'(match_valid_q) + 4'(distance_pending_q)) < 4'(FIFO_DEPTH);
   assign push_room = (fifo_count_q < 3'(FIFO_DEPTH)) && !literal_ready_q && !match_valid_q;
+  assign entry_code = entry_q[15:14] == ENTRY_CODE;
+  assign entry_end = entry_q[15:14] == ENTRY_END;
+  assign entry_invalid = entry_q[15:14] == ENTRY_INVALID;
+
+  // field width of each header state
+  always_comb begin
+    field_width = 5'd0;
+    if (state_q[S_SKIP]) begin
+      field_width = skip_q[4] ? 5'd16 : skip_q;
+    end
+    if (state_q[S_MEMBER] || state_q[S_EXTRA] || state_q[S_NAME] || state_q[S_COMMENT] || state_q[S_STORED_DATA]) begin
+      field_width = 5'd8;
+    end
+    if (state_q[S_EXTRA_LENGTH] || state_q[S_HEADER_CRC] || state_q[S_STORED_LENGTH] || state_q[S_STORED_CHECK] || state_q[S_TRAILER]) begin
+      field_width = 5'd16;
+    end
+    if (state_q[S_BLOCK] || state_q[S_CODE_LENGTHS]) begin
+      field_width = 5'd3;
+    end
+    if (state_q[S_STORED_ALIGN] || state_q[S_TRAILER_ALIGN]) begin
+      field_width = {2'b00, align};
+    end
+    if (state_q[S_DYNAMIC]) begin
+      field_width = 5'd14;
+    end
+    if (state_q[S_LENGTHS] && code_fresh_q) begin
+      field_width = code_extra;
+    end
+  end
+
+  assign field_ready = available >= {2'b00, field_width};
+
+  // take the field when its bits are present and its consumer has room
+  always_comb begin
+    take = 1'b0;
+    if (state_q[S_SKIP] || state_q[S_MEMBER] || state_q[S_EXTRA_LENGTH] || state_q[S_EXTRA] || state_q[S_NAME] || state_q[S_COMMENT] || state_q[S_HEADER_CRC] || state_q[S_BLOCK] || state_q[S_STORED_ALIGN] || state_q[S_STORED_LENGTH] || state_q[S_STORED_CHECK] || state_q[S_DYNAMIC] || state_q[S_CODE_LENGTHS] || state_q[S_TRAILER]) begin
+      take = field_ready;
+    end
+    if (state_q[S_STORED_DATA]) begin
+      take = field_ready && push_room;
+    end
+    if (state_q[S_TRAILER_ALIGN]) begin
+      take = field_ready && (fifo_count_q == 3'd0);
+    end
+    if (state_q[S_LENGTHS] && code_fresh_q) begin
+      take = field_ready;
+    end
+  end
+
+  // header and stored block checks
+  always_comb begin
+    header_error = 1'b0;
+    if (take && state_q[S_MEMBER]) begin
+      if ((header_index_q == 4'd0 && byte_value != 8'h1f) || (header_index_q == 4'd1 && byte_value != 8'h8b) || (header_index_q == 4'd2 && byte_value != 8'h08) || (header_index_q == 4'd3 && byte_value[7:5] != 3'd0)) begin
+        header_error = 1'b1;
+      end
+    end
+    if (take && state_q[S_DYNAMIC] && (view[4:0] > 5'd29 || view[9:5] > 5'd29)) begin
+      header_error = 1'b1;
+    end
+  end
 
   // code length symbol runs
+  assign code_symbol = code_length_table[code_index_q];
+
   always_comb begin
     code_extra = 5'd0;
     run_total = 8'd1;
-    run_value = code_symbol_q[3:0];
-    case (code_symbol_q)
+    run_value = code_symbol[3:0];
+    case (code_symbol)
       5'd16: begin
         code_extra = 5'd2;
-        run_total = 8'd3 + {6'd0, window[1:0]};
+        run_total = 8'd3 + {6'd0, view[1:0]};
         run_value = previous_q;
       end
       5'd17: begin
         code_extra = 5'd3;
-        run_total = 8'd3 + {5'd0, window[2:0]};
+        run_total = 8'd3 + {5'd0, view[2:0]};
         run_value = 4'd0;
       end
       5'd18: begin
         code_extra = 5'd7;
-        run_total = 8'd11 + {1'b0, window[6:0]};
+        run_total = 8'd11 + {1'b0, view[6:0]};
         run_value = 4'd0;
       end
       default: begin
       end
     endcase
+  end
+
+  always_comb begin
+    lengths_error = 1'b0;
+    if (code_fresh_q) begin
+      emit = take;
+      emit_value = run_value;
+      emit_left = run_total - 8'd1;
+      if (take && code_symbol == 5'd16 && !previous_valid_q) begin
+        lengths_error = 1'b1;
+      end
+      if (take && ({1'b0, symbol_q} + {2'b00, run_total} > {1'b0, total_symbols})) begin
+        lengths_error = 1'b1;
+      end
+    end else begin
+      emit = run_q != 8'd0;
+      emit_value = run_value_q;
+      emit_left = run_q - 8'd1;
+    end
+    if (emit && symbol_q == 9'd256 && emit_value == 4'd0) begin
+      lengths_error = 1'b1;
+    end
+    lengths_error = lengths_error && state_q[S_LENGTHS];
+    emit = emit && state_q[S_LENGTHS];
+  end
+
+  // lengths go four to a word into the table store
+  always_comb begin
+    emit_pack = pack_q;
+    emit_pack[4*symbol_q[1:0] +: 4] = emit_value;
+    emit_write = emit && !lengths_error && ((symbol_q[1:0] == 2'd3) || last_symbol);
+  end
+
+  // The length store write goes out a cycle late, so the code length decode stays off the SRAM
+  // pins. Nothing else uses the port until the table is computed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_write_q <= 1'b0;
+      pack_address_q <= 9'd0;
+      pack_data_q <= 16'd0;
+    end else begin
+      pack_write_q <= emit_write && !restart;
+      pack_address_q <= LENGTH_STORE + {2'd0, symbol_q[8:2]};
+      pack_data_q <= emit_pack;
+    end
   end
 
   // placement source
@@ -467,278 +622,214 @@ module infl_decoder
     end
   end
 
-  // match fields
-  assign length_mask = 5'(low_mask({1'b0, entry_q[12:10]}));
-  assign distance_mask = low_mask(entry_q[12:9]);
-  assign length_value = {1'b0, entry_q[7:0]} + 9'd3 + {4'd0, window[4:0] & length_mask};
-  assign distance_value = distance_base(entry_q[4:0]) + {3'd0, window[12:0] & distance_mask};
-  assign match_error = match_valid_q && strict_q && (match_distance_q > out_bytes_q);
-
-  // step control
+  // code length counts, registered on their way to the table build
   always_comb begin
-    pre = 5'd0;
-    commit = 1'b0;
+    count_load_fixed = 1'b0;
+    count_bump = 1'b0;
+    count_length = 4'd0;
+    count_distance = 1'b0;
+    count_nonliteral = 1'b0;
+    count_compute = 1'b0;
+    if (state_q[S_FIXED]) begin
+      count_load_fixed = !fixed_loaded_q;
+      count_compute = !fixed_loaded_q;
+    end
+    if (state_q[S_CODE_LENGTHS]) begin
+      count_bump = take && (view[2:0] != 3'd0);
+      count_length = {1'b0, view[2:0]};
+      count_compute = take && (code_length_index_q == code_length_count_q - 5'd1);
+    end
+    if (state_q[S_LENGTHS]) begin
+      count_bump = emit && (emit_value != 4'd0) && !lengths_error;
+      count_length = emit_value;
+      count_distance = symbol_q >= litlen_symbols_q;
+      count_nonliteral = (symbol_q >= 9'd256) && (symbol_q < litlen_symbols_q);
+      count_compute = emit && !lengths_error && emit_left == 8'd0 && last_symbol;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_load_fixed_q <= 1'b0;
+      count_bump_q <= 1'b0;
+      count_length_q <= 4'd0;
+      count_distance_q <= 1'b0;
+      count_nonliteral_q <= 1'b0;
+      count_compute_q <= 1'b0;
+    end else begin
+      count_load_fixed_q <= count_load_fixed && !restart;
+      count_bump_q <= count_bump && !restart;
+      count_length_q <= count_length;
+      count_distance_q <= count_distance;
+      count_nonliteral_q <= count_nonliteral;
+      count_compute_q <= count_compute && !restart;
+    end
+  end
+
+  // table build control
+  always_comb begin
+    table_clear = 1'b0;
+    load_fixed = count_load_fixed_q;
+    bump = count_bump_q;
+    bump_length = count_length_q;
+    bump_distance = count_distance_q;
+    bump_nonliteral = count_nonliteral_q;
+    code_length_place = 1'b0;
+    compute_start = count_compute_q;
+    if (state_q[S_DYNAMIC]) begin
+      table_clear = take;
+    end
+    if (state_q[S_CODE_PLACE]) begin
+      bump = code_length_q[symbol_q[4:0]] != 3'd0;
+      bump_length = {1'b0, code_length_q[symbol_q[4:0]]};
+      bump_distance = 1'b0;
+      bump_nonliteral = 1'b0;
+      code_length_place = bump;
+      table_clear = symbol_q == 9'd18;
+    end
+    if (state_q[S_PLACE]) begin
+      bump = place_length != 4'd0;
+      bump_length = place_length;
+      bump_distance = !place_litlen;
+      bump_nonliteral = 1'b0;
+    end
+  end
+
+  // decode enable, from registers only
+  always_comb begin
     loop_enable = 1'b0;
-    use_distance = 1'b0;
+    if (state_q[S_LENGTHS]) begin
+      if (code_fresh_q) begin
+        loop_enable = !lengths_error && take && (emit_left == 8'd0) && !last_symbol;
+      end else begin
+        loop_enable = !lengths_error && (!emit || ((emit_left == 8'd0) && !last_symbol));
+      end
+    end
+    if (state_q[S_LITLEN]) begin
+      loop_enable = loop_credit && skip_done && !(distance_pending_q && entry_invalid);
+    end
+    if (state_q[S_DISTANCE]) begin
+      loop_enable = entry_code;
+    end
+  end
+
+  // decode errors and waits
+  always_comb begin
+    decode_error = 1'b0;
     hungry = 1'b0;
-    error_now = 1'b0;
-    error_code_now = ERR_HEADER;
-    fsm_push = 1'b0;
-    fsm_push_kind = CMD_LIT;
-    fsm_push_payload = 40'd0;
+    if (state_q[S_LITLEN] && distance_pending_q && entry_invalid) begin
+      decode_error = 1'b1;
+    end
+    if (state_q[S_DISTANCE] && !entry_code && !entry_end) begin
+      decode_error = 1'b1;
+    end
+    if (loop_enable && loop_no_match && (state_q[S_LITLEN] || state_q[S_DISTANCE])) begin
+      decode_error = 1'b1;
+    end
+    if (field_width != 5'd0 && !field_ready) begin
+      hungry = 1'b1;
+    end
+    if (!skip_done) begin
+      hungry = 1'b1;
+    end
+    if (loop_enable && !fire && !loop_no_match) begin
+      hungry = 1'b1;
+    end
+  end
+
+  // table store port
+  always_comb begin
     sram_enable = 1'b0;
     sram_write = 1'b0;
     sram_address = loop_index;
-    sram_write_data = 16'd0;
+    sram_write_data = pack_data_q;
     read_fire = 1'b0;
-    table_clear = 1'b0;
-    load_fixed = 1'b0;
-    bump = 1'b0;
-    bump_length = 4'd0;
-    bump_distance = 1'b0;
-    bump_nonliteral = 1'b0;
-    code_length_place = 1'b0;
-    code_length_symbol = symbol_q[4:0];
-    compute_start = 1'b0;
-    emit = 1'b0;
-    emit_value = 4'd0;
-    emit_left = 8'd0;
-    emit_write = 1'b0;
-    emit_pack = pack_q;
+    if (pack_write_q) begin
+      sram_enable = 1'b1;
+      sram_write = 1'b1;
+      sram_address = pack_address_q;
+      sram_write_data = pack_data_q;
+    end
+    if (state_q[S_PLACE_READ]) begin
+      sram_enable = 1'b1;
+      sram_address = LENGTH_STORE + {2'd0, symbol_q[8:2]};
+      read_fire = 1'b1;
+    end
+    if (state_q[S_PLACE]) begin
+      sram_enable = bump;
+      sram_write = bump;
+      sram_address = place_address;
+      sram_write_data = place_litlen ? litlen_entry(place_symbol) : distance_entry(place_symbol[4:0]);
+    end
+    if (state_q[S_LITLEN] || state_q[S_DISTANCE]) begin
+      sram_enable = 1'b1;
+      read_fire = fire;
+    end
+  end
 
-    case (state_q)
-      S_SKIP: begin
-        pre = skip_q;
-        commit = window_count >= {2'b00, skip_q};
-        hungry = !commit;
+  // match fields
+  assign length_mask = 5'(low_mask(entry_q[12:9]));
+  assign distance_mask = low_mask(entry_q[12:9]);
+  assign length_value = {1'b0, entry_q[7:0]} + 9'd3 + {4'd0, window_low[4:0] & length_mask};
+  assign distance_value = distance_base(entry_q[4:0]) + {3'd0, window_low[12:0] & distance_mask};
+  assign match_error = match_valid_q && strict_q && (match_distance_q > out_bytes_q);
+
+  // commands from the sequence
+  always_comb begin
+    fsm_push = 1'b0;
+    fsm_push_kind = CMD_LIT;
+    fsm_push_payload = {32'd0, byte_value};
+    if (state_q[S_STORED_DATA]) begin
+      fsm_push = take;
+    end
+    if (state_q[S_BLOCK_END]) begin
+      fsm_push = push_room && drop_empty;
+      fsm_push_kind = CMD_BLOCK_END;
+      fsm_push_payload = {4'd0, final_q, position};
+    end
+    if (state_q[S_MEMBER_END]) begin
+      fsm_push = push_room && drop_empty;
+      fsm_push_kind = CMD_MEMBER_END;
+      fsm_push_payload = {5'd0, position};
+    end
+    if (state_q[S_ERROR]) begin
+      fsm_push = push_room && !literal_read_q && drop_empty;
+      fsm_push_kind = CMD_ERROR;
+      fsm_push_payload = {error_code_q, 1'b0, position};
+    end
+  end
+
+  // pick the error to report; a bad distance comes first, because its match is older than this step
+  always_comb begin
+    error_now = 1'b0;
+    error_code_now = ERR_HEADER;
+    if (header_error) begin
+      error_now = 1'b1;
+    end
+    if (take && state_q[S_STORED_CHECK] && view != ~field_q) begin
+      error_now = 1'b1;
+      error_code_now = ERR_STORED_LENGTH;
+    end
+    if (take && state_q[S_BLOCK] && view[2:1] == 2'b11) begin
+      error_now = 1'b1;
+      error_code_now = ERR_BTYPE;
+    end
+    if (state_q[S_COMPUTE] && compute_done) begin
+      error_code_now = ERR_CODE;
+      if (compute_lengths_q) begin
+        error_now = !litlen_complete;
+      end else begin
+        error_now = !(litlen_complete || litlen_single) || !(distance_complete || distance_single || distance_empty);
       end
-
-      S_MEMBER, S_EXTRA, S_NAME, S_COMMENT: begin
-        pre = 5'd8;
-        commit = window_count >= 7'd8;
-        hungry = !commit;
-        if (commit && state_q == S_MEMBER) begin
-          if ((header_index_q == 4'd0 && byte_value != 8'h1f) || (header_index_q == 4'd1 && byte_value != 8'h8b) || (header_index_q == 4'd2 && byte_value != 8'h08) || (header_index_q == 4'd3 && byte_value[7:5] != 3'd0)) begin
-            error_now = 1'b1;
-            error_code_now = ERR_HEADER;
-          end
-        end
-      end
-
-      S_EXTRA_LENGTH, S_HEADER_CRC, S_STORED_LENGTH, S_STORED_CHECK, S_TRAILER: begin
-        pre = 5'd16;
-        commit = window_count >= 7'd16;
-        hungry = !commit;
-        if (commit && state_q == S_STORED_CHECK && window[15:0] != ~field_q) begin
-          error_now = 1'b1;
-          error_code_now = ERR_STORED_LENGTH;
-        end
-      end
-
-      S_BLOCK: begin
-        pre = 5'd3;
-        commit = window_count >= 7'd3;
-        hungry = !commit;
-        if (commit && window[2:1] == 2'b11) begin
-          error_now = 1'b1;
-          error_code_now = ERR_BTYPE;
-        end
-      end
-
-      S_STORED_ALIGN: begin
-        pre = {2'b00, align};
-        commit = window_count >= {4'd0, align};
-        hungry = !commit;
-      end
-
-      S_TRAILER_ALIGN: begin
-        pre = {2'b00, align};
-        commit = (window_count >= {4'd0, align}) && (fifo_count_q == 3'd0);
-        hungry = !(window_count >= {4'd0, align});
-      end
-
-      S_STORED_DATA: begin
-        pre = 5'd8;
-        commit = (window_count >= 7'd8) && push_room;
-        hungry = !(window_count >= 7'd8);
-        fsm_push = commit;
-        fsm_push_kind = CMD_LIT;
-        fsm_push_payload = {32'd0, byte_value};
-      end
-
-      S_FIXED: begin
-        load_fixed = !fixed_loaded_q;
-        compute_start = !fixed_loaded_q;
-      end
-
-      S_DYNAMIC: begin
-        pre = 5'd14;
-        commit = window_count >= 7'd14;
-        hungry = !commit;
-        table_clear = commit;
-        if (commit && (window[4:0] > 5'd29 || window[9:5] > 5'd29)) begin
-          error_now = 1'b1;
-          error_code_now = ERR_HEADER;
-        end
-      end
-
-      S_CODE_LENGTHS: begin
-        pre = 5'd3;
-        commit = window_count >= 7'd3;
-        hungry = !commit;
-        bump = commit && (window[2:0] != 3'd0);
-        bump_length = {1'b0, window[2:0]};
-        compute_start = commit && (code_length_index_q == code_length_count_q - 5'd1);
-      end
-
-      S_COMPUTE: begin
-        if (compute_done) begin
-          if (compute_lengths_q) begin
-            error_now = !litlen_complete;
-          end else begin
-            error_now = !(litlen_complete || litlen_single) || !(distance_complete || distance_single || distance_empty);
-          end
-          error_code_now = ERR_CODE;
-        end
-      end
-
-      S_CODE_PLACE: begin
-        bump = code_length_q[symbol_q[4:0]] != 3'd0;
-        bump_length = {1'b0, code_length_q[symbol_q[4:0]]};
-        code_length_place = bump;
-        table_clear = symbol_q == 9'd18;
-      end
-
-      S_LENGTHS: begin
-        if (code_fresh_q) begin
-          pre = code_extra;
-          commit = window_count >= {2'b00, code_extra};
-          emit = commit;
-          emit_value = run_value;
-          emit_left = run_total - 8'd1;
-          if (commit && code_symbol_q == 5'd16 && !previous_valid_q) begin
-            error_now = 1'b1;
-          end
-          if (commit && ({1'b0, symbol_q} + {2'b00, run_total} > {1'b0, total_symbols})) begin
-            error_now = 1'b1;
-          end
-        end else begin
-          commit = 1'b1;
-          emit = run_q != 8'd0;
-          emit_value = run_value_q;
-          emit_left = run_q - 8'd1;
-        end
-        error_code_now = ERR_CODE;
-        if (emit && symbol_q == 9'd256 && emit_value == 4'd0) begin
-          error_now = 1'b1;
-        end
-        hungry = code_fresh_q && !commit;
-
-        // lengths go to the histogram and, four to a word, to the table store
-        bump = emit && (emit_value != 4'd0) && !error_now;
-        bump_length = emit_value;
-        bump_distance = symbol_q >= litlen_symbols_q;
-        bump_nonliteral = (symbol_q >= 9'd256) && (symbol_q < litlen_symbols_q);
-        emit_pack = pack_q;
-        emit_pack[4*symbol_q[1:0] +: 4] = emit_value;
-        emit_write = emit && !error_now && ((symbol_q[1:0] == 2'd3) || last_symbol);
-        sram_enable = emit_write;
-        sram_write = emit_write;
-        sram_address = LENGTH_STORE + {2'd0, symbol_q[8:2]};
-        sram_write_data = emit_pack;
-
-        // decode the next symbol once the run is out
-        if (code_fresh_q) begin
-          loop_enable = !error_now && commit && (emit_left == 8'd0) && !last_symbol;
-        end else begin
-          loop_enable = !error_now && (!emit || ((emit_left == 8'd0) && !last_symbol));
-        end
-        compute_start = emit && !error_now && emit_left == 8'd0 && last_symbol;
-      end
-
-      S_PLACE_READ: begin
-        sram_enable = 1'b1;
-        sram_address = LENGTH_STORE + {2'd0, symbol_q[8:2]};
-        read_fire = 1'b1;
-      end
-
-      S_PLACE: begin
-        bump = place_length != 4'd0;
-        bump_length = place_length;
-        bump_distance = !place_litlen;
-        sram_enable = bump;
-        sram_write = bump;
-        sram_address = place_address;
-        sram_write_data = place_litlen ? litlen_entry(place_symbol) : distance_entry(place_symbol[4:0]);
-      end
-
-      S_LITLEN: begin
-        sram_enable = 1'b1;
-        if (distance_pending_q) begin
-          pre = {1'b0, entry_q[12:9]};
-          commit = (window_count >= {3'd0, entry_q[12:9]}) && (entry_q[15:14] != ENTRY_INVALID);
-          loop_enable = commit && loop_credit;
-          hungry = !(window_count >= {3'd0, entry_q[12:9]});
-          if (entry_q[15:14] == ENTRY_INVALID) begin
-            error_now = 1'b1;
-            error_code_now = ERR_SYMBOL;
-          end
-        end else begin
-          loop_enable = loop_credit;
-          commit = fire;
-        end
-        if (loop_enable && loop_no_match) begin
-          error_now = 1'b1;
-          error_code_now = ERR_SYMBOL;
-        end
-        read_fire = fire;
-        if (loop_enable && !fire && !loop_no_match) begin
-          hungry = 1'b1;
-        end
-      end
-
-      S_DISTANCE: begin
-        use_distance = 1'b1;
-        sram_enable = 1'b1;
-        if (entry_q[15:14] == ENTRY_CODE) begin
-          pre = {2'b00, entry_q[12:10]};
-          loop_enable = window_count >= {4'd0, entry_q[12:10]};
-          commit = fire;
-          read_fire = fire;
-          if (loop_enable && loop_no_match) begin
-            error_now = 1'b1;
-            error_code_now = ERR_SYMBOL;
-          end
-          hungry = !fire && !loop_no_match;
-        end else if (entry_q[15:14] != ENTRY_END) begin
-          error_now = 1'b1;
-          error_code_now = ERR_SYMBOL;
-        end
-      end
-
-      S_BLOCK_END: begin
-        fsm_push = push_room;
-        fsm_push_kind = CMD_BLOCK_END;
-        fsm_push_payload = {4'd0, final_q, position};
-      end
-
-      S_MEMBER_END: begin
-        fsm_push = push_room;
-        fsm_push_kind = CMD_MEMBER_END;
-        fsm_push_payload = {5'd0, position};
-      end
-
-      S_ERROR: begin
-        fsm_push = push_room && !literal_read_q;
-        fsm_push_kind = CMD_ERROR;
-        fsm_push_payload = {error_code_q, 1'b0, position};
-      end
-
-      default: begin
-      end
-    endcase
-
-    // report a bad distance first, because its match is older than this step
+    end
+    if (lengths_error) begin
+      error_now = 1'b1;
+      error_code_now = ERR_CODE;
+    end
+    if (decode_error) begin
+      error_now = 1'b1;
+      error_code_now = ERR_SYMBOL;
+    end
     if (match_error) begin
       error_now = 1'b1;
       error_code_now = ERR_DISTANCE;
@@ -823,22 +914,142 @@ module infl_decoder
       if (read_fire_q) begin
         entry_q <= sram_read_data;
       end
-      literal_read_q <= fire && loop_literal && (state_q == S_LITLEN) && !match_error;
+      literal_read_q <= fire && loop_literal && state_q[S_LITLEN] && !match_error;
       literal_ready_q <= literal_read_q && !match_error;
 
       // match stage
       match_valid_q <= 1'b0;
-      if (state_q == S_LITLEN && distance_pending_q && commit && !match_error) begin
+      if (state_q[S_LITLEN] && distance_pending_q && skip_done && !entry_invalid && !match_error) begin
         match_valid_q <= 1'b1;
         match_distance_q <= distance_value;
       end
     end
   end
 
+  // next state
+  always_comb begin
+    state_next = state_q;
+    if (state_q[S_SKIP] && take && !skip_q[4]) begin
+      state_next = skip_to_block_q ? state_bit(S_BLOCK) : state_bit(S_MEMBER);
+    end
+    if (state_q[S_MEMBER] && take && header_index_q == 4'd9) begin
+      state_next = flags_q[2] ? state_bit(S_EXTRA_LENGTH) : flags_q[3] ? state_bit(S_NAME) : flags_q[4] ? state_bit(S_COMMENT) : flags_q[1] ? state_bit(S_HEADER_CRC) : state_bit(S_BLOCK);
+    end
+    if (state_q[S_EXTRA_LENGTH] && take) begin
+      if (view == 16'd0) begin
+        state_next = flags_q[3] ? state_bit(S_NAME) : flags_q[4] ? state_bit(S_COMMENT) : flags_q[1] ? state_bit(S_HEADER_CRC) : state_bit(S_BLOCK);
+      end else begin
+        state_next = state_bit(S_EXTRA);
+      end
+    end
+    if (state_q[S_EXTRA] && take && field_q == 16'd1) begin
+      state_next = flags_q[3] ? state_bit(S_NAME) : flags_q[4] ? state_bit(S_COMMENT) : flags_q[1] ? state_bit(S_HEADER_CRC) : state_bit(S_BLOCK);
+    end
+    if (state_q[S_NAME] && take && byte_value == 8'd0) begin
+      state_next = flags_q[4] ? state_bit(S_COMMENT) : flags_q[1] ? state_bit(S_HEADER_CRC) : state_bit(S_BLOCK);
+    end
+    if (state_q[S_COMMENT] && take && byte_value == 8'd0) begin
+      state_next = flags_q[1] ? state_bit(S_HEADER_CRC) : state_bit(S_BLOCK);
+    end
+    if (state_q[S_HEADER_CRC] && take) begin
+      state_next = state_bit(S_BLOCK);
+    end
+    if (state_q[S_BLOCK] && take) begin
+      case (view[2:1])
+        2'b00: state_next = state_bit(S_STORED_ALIGN);
+        2'b01: state_next = state_bit(S_FIXED);
+        default: state_next = state_bit(S_DYNAMIC);
+      endcase
+    end
+    if (state_q[S_STORED_ALIGN] && take) begin
+      state_next = state_bit(S_STORED_LENGTH);
+    end
+    if (state_q[S_STORED_LENGTH] && take) begin
+      state_next = state_bit(S_STORED_CHECK);
+    end
+    if (state_q[S_STORED_CHECK] && take) begin
+      state_next = (field_q == 16'd0) ? state_bit(S_BLOCK_END) : state_bit(S_STORED_DATA);
+    end
+    if (state_q[S_STORED_DATA] && take && field_q == 16'd1) begin
+      state_next = state_bit(S_BLOCK_END);
+    end
+    if (state_q[S_FIXED]) begin
+      state_next = fixed_loaded_q ? state_bit(S_LITLEN) : state_bit(S_COMPUTE);
+    end
+    if (state_q[S_DYNAMIC] && take) begin
+      state_next = state_bit(S_CODE_LENGTHS);
+    end
+    if (state_q[S_CODE_LENGTHS] && count_compute) begin
+      state_next = state_bit(S_COMPUTE);
+    end
+    if (state_q[S_COMPUTE] && compute_done) begin
+      if (compute_lengths_q) begin
+        state_next = state_bit(S_CODE_PLACE);
+      end else begin
+        state_next = fixed_q ? state_bit(S_PLACE) : state_bit(S_PLACE_READ);
+      end
+    end
+    if (state_q[S_CODE_PLACE] && symbol_q == 9'd18) begin
+      state_next = state_bit(S_LENGTHS);
+    end
+    if (state_q[S_LENGTHS] && count_compute) begin
+      state_next = state_bit(S_COMPUTE);
+    end
+    if (state_q[S_PLACE_READ]) begin
+      state_next = state_bit(S_PLACE_WAIT);
+    end
+    if (state_q[S_PLACE_WAIT]) begin
+      state_next = state_bit(S_PLACE);
+    end
+    if (state_q[S_PLACE]) begin
+      if (last_symbol) begin
+        state_next = state_bit(S_LITLEN);
+      end else if (!fixed_q && symbol_q[1:0] == 2'd3) begin
+        state_next = state_bit(S_PLACE_READ);
+      end
+    end
+    if (state_q[S_LITLEN] && fire && !loop_literal) begin
+      state_next = state_bit(S_LENGTH_WAIT);
+    end
+    if (state_q[S_LENGTH_WAIT]) begin
+      state_next = state_bit(S_DISTANCE);
+    end
+    if (state_q[S_DISTANCE]) begin
+      if (entry_end) begin
+        state_next = state_bit(S_BLOCK_END);
+      end else if (fire) begin
+        state_next = state_bit(S_DISTANCE_WAIT);
+      end
+    end
+    if (state_q[S_DISTANCE_WAIT]) begin
+      state_next = state_bit(S_LITLEN);
+    end
+    if (state_q[S_BLOCK_END] && fsm_push) begin
+      state_next = at_stop ? state_bit(S_IDLE) : final_q ? state_bit(S_TRAILER_ALIGN) : state_bit(S_BLOCK);
+    end
+    if (state_q[S_TRAILER_ALIGN] && take) begin
+      state_next = state_bit(S_TRAILER);
+    end
+    if (state_q[S_TRAILER] && take && trailer_index_q == 2'd3) begin
+      state_next = state_bit(S_MEMBER_END);
+    end
+    if (state_q[S_MEMBER_END] && fsm_push) begin
+      state_next = at_stop ? state_bit(S_IDLE) : state_bit(S_MEMBER);
+    end
+    if (state_q[S_ERROR] && fsm_push) begin
+      state_next = state_bit(S_IDLE);
+    end
+
+    // any error ends the run
+    if (error_now && !state_q[S_IDLE]) begin
+      state_next = state_bit(S_ERROR);
+    end
+  end
+
   // decoder sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= S_IDLE;
+      state_q <= state_bit(S_IDLE);
       strict_q <= 1'b0;
       skip_q <= 5'd0;
       skip_to_block_q <= 1'b0;
@@ -859,9 +1070,10 @@ module infl_decoder
       run_value_q <= 4'd0;
       previous_q <= 4'd0;
       previous_valid_q <= 1'b0;
-      code_symbol_q <= 5'd0;
+      code_index_q <= 5'd0;
       code_fresh_q <= 1'b0;
       pack_q <= 16'd0;
+      skip_pending_q <= 1'b0;
       distance_pending_q <= 1'b0;
       match_length_q <= 9'd0;
       error_code_q <= 4'd0;
@@ -869,293 +1081,144 @@ module infl_decoder
       isize_q <= 32'd0;
       trailer_index_q <= 2'd0;
     end else if (restart) begin
-      state_q <= start ? S_SKIP : S_IDLE;
+      state_q <= start ? state_bit(S_SKIP) : state_bit(S_IDLE);
       strict_q <= start_kind != START_BLOCK;
       skip_q <= start_pos[4:0];
       skip_to_block_q <= start_kind == START_BLOCK;
       header_index_q <= 4'd0;
+      skip_pending_q <= 1'b0;
       distance_pending_q <= 1'b0;
     end else begin
-      case (state_q)
-        S_SKIP: begin
-          if (commit) begin
-            state_q <= skip_to_block_q ? S_BLOCK : S_MEMBER;
+      state_q <= state_next;
+
+      // header fields
+      if (state_q[S_SKIP] && take) begin
+        skip_q <= skip_q - field_width;
+      end
+      if (state_q[S_MEMBER] && take) begin
+        header_index_q <= header_index_q + 4'd1;
+        if (header_index_q == 4'd3) begin
+          flags_q <= byte_value[4:1];
+        end
+      end
+      if ((state_q[S_EXTRA_LENGTH] || state_q[S_STORED_LENGTH]) && take) begin
+        field_q <= view;
+      end
+      if ((state_q[S_EXTRA] || state_q[S_STORED_DATA]) && take) begin
+        field_q <= field_q - 16'd1;
+      end
+      if (state_q[S_BLOCK] && take) begin
+        final_q <= view[0];
+      end
+
+      // block header
+      if (state_q[S_FIXED] && !fixed_loaded_q) begin
+        fixed_q <= 1'b1;
+        compute_lengths_q <= 1'b0;
+        litlen_symbols_q <= 9'd288;
+        distance_symbols_q <= 6'd32;
+      end
+      if (state_q[S_DYNAMIC] && take) begin
+        fixed_loaded_q <= 1'b0;
+        fixed_q <= 1'b0;
+        litlen_symbols_q <= 9'd257 + {4'd0, view[4:0]};
+        distance_symbols_q <= 6'd1 + {1'b0, view[9:5]};
+        code_length_count_q <= 5'd4 + {1'b0, view[13:10]};
+        code_length_index_q <= 5'd0;
+        code_length_q <= '0;
+      end
+      if (state_q[S_CODE_LENGTHS] && take) begin
+        for (int i = 0; i < 19; i++) begin
+          if (code_length_order(code_length_index_q) == 5'(i)) begin
+            code_length_q[i] <= view[2:0];
           end
         end
-
-        S_MEMBER: begin
-          if (commit) begin
-            header_index_q <= header_index_q + 4'd1;
-            if (header_index_q == 4'd3) begin
-              flags_q <= byte_value[4:1];
-            end
-            if (header_index_q == 4'd9) begin
-              state_q <= flags_q[2] ? S_EXTRA_LENGTH : flags_q[3] ? S_NAME : flags_q[4] ? S_COMMENT : flags_q[1] ? S_HEADER_CRC : S_BLOCK;
-            end
-          end
+        code_length_index_q <= code_length_index_q + 5'd1;
+        if (count_compute) begin
+          compute_lengths_q <= 1'b1;
         end
+      end
+      if (state_q[S_COMPUTE] && compute_done) begin
+        symbol_q <= 9'd0;
+      end
 
-        S_EXTRA_LENGTH: begin
-          if (commit) begin
-            field_q <= window[15:0];
-            if (window[15:0] == 16'd0) begin
-              state_q <= flags_q[3] ? S_NAME : flags_q[4] ? S_COMMENT : flags_q[1] ? S_HEADER_CRC : S_BLOCK;
-            end else begin
-              state_q <= S_EXTRA;
-            end
-          end
+      // code length code into the flop table
+      if (state_q[S_CODE_PLACE]) begin
+        symbol_q <= symbol_q + 9'd1;
+        if (symbol_q == 9'd18) begin
+          symbol_q <= 9'd0;
+          run_q <= 8'd0;
+          code_fresh_q <= 1'b0;
+          previous_valid_q <= 1'b0;
+          pack_q <= 16'd0;
         end
+      end
 
-        S_EXTRA: begin
-          if (commit) begin
-            field_q <= field_q - 16'd1;
-            if (field_q == 16'd1) begin
-              state_q <= flags_q[3] ? S_NAME : flags_q[4] ? S_COMMENT : flags_q[1] ? S_HEADER_CRC : S_BLOCK;
-            end
-          end
-        end
-
-        S_NAME: begin
-          if (commit && byte_value == 8'd0) begin
-            state_q <= flags_q[4] ? S_COMMENT : flags_q[1] ? S_HEADER_CRC : S_BLOCK;
-          end
-        end
-
-        S_COMMENT: begin
-          if (commit && byte_value == 8'd0) begin
-            state_q <= flags_q[1] ? S_HEADER_CRC : S_BLOCK;
-          end
-        end
-
-        S_HEADER_CRC: begin
-          if (commit) begin
-            state_q <= S_BLOCK;
-          end
-        end
-
-        S_BLOCK: begin
-          if (commit) begin
-            final_q <= window[0];
-            case (window[2:1])
-              2'b00: state_q <= S_STORED_ALIGN;
-              2'b01: state_q <= S_FIXED;
-              default: state_q <= S_DYNAMIC;
-            endcase
-          end
-        end
-
-        S_STORED_ALIGN: begin
-          if (commit) begin
-            state_q <= S_STORED_LENGTH;
-          end
-        end
-
-        S_STORED_LENGTH: begin
-          if (commit) begin
-            field_q <= window[15:0];
-            state_q <= S_STORED_CHECK;
-          end
-        end
-
-        S_STORED_CHECK: begin
-          if (commit) begin
-            state_q <= (field_q == 16'd0) ? S_BLOCK_END : S_STORED_DATA;
-          end
-        end
-
-        S_STORED_DATA: begin
-          if (commit) begin
-            field_q <= field_q - 16'd1;
-            if (field_q == 16'd1) begin
-              state_q <= S_BLOCK_END;
-            end
-          end
-        end
-
-        S_FIXED: begin
-          if (fixed_loaded_q) begin
-            state_q <= S_LITLEN;
-          end else begin
-            fixed_q <= 1'b1;
-            compute_lengths_q <= 1'b0;
-            litlen_symbols_q <= 9'd288;
-            distance_symbols_q <= 6'd32;
-            state_q <= S_COMPUTE;
-          end
-        end
-
-        S_DYNAMIC: begin
-          if (commit) begin
-            fixed_loaded_q <= 1'b0;
-            fixed_q <= 1'b0;
-            litlen_symbols_q <= 9'd257 + {4'd0, window[4:0]};
-            distance_symbols_q <= 6'd1 + {1'b0, window[9:5]};
-            code_length_count_q <= 5'd4 + {1'b0, window[13:10]};
-            code_length_index_q <= 5'd0;
-            code_length_q <= '0;
-            state_q <= S_CODE_LENGTHS;
-          end
-        end
-
-        S_CODE_LENGTHS: begin
-          if (commit) begin
-            for (int i = 0; i < 19; i++) begin
-              if (code_length_order(code_length_index_q) == 5'(i)) begin
-                code_length_q[i] <= window[2:0];
-              end
-            end
-            code_length_index_q <= code_length_index_q + 5'd1;
-            if (compute_start) begin
-              compute_lengths_q <= 1'b1;
-              state_q <= S_COMPUTE;
-            end
-          end
-        end
-
-        S_COMPUTE: begin
-          if (compute_done) begin
-            symbol_q <= 9'd0;
-            if (compute_lengths_q) begin
-              state_q <= S_CODE_PLACE;
-            end else begin
-              state_q <= fixed_q ? S_PLACE : S_PLACE_READ;
-            end
-          end
-        end
-
-        S_CODE_PLACE: begin
+      // code lengths of both codes
+      if (state_q[S_LENGTHS]) begin
+        if (emit) begin
           symbol_q <= symbol_q + 9'd1;
-          if (symbol_q == 9'd18) begin
-            symbol_q <= 9'd0;
-            run_q <= 8'd0;
-            code_fresh_q <= 1'b0;
-            previous_valid_q <= 1'b0;
-            pack_q <= 16'd0;
-            state_q <= S_LENGTHS;
-          end
+          previous_q <= emit_value;
+          previous_valid_q <= 1'b1;
+          pack_q <= emit_write ? 16'd0 : emit_pack;
+          run_q <= emit_left;
+          run_value_q <= emit_value;
+          code_fresh_q <= 1'b0;
         end
+        if (fire) begin
+          code_index_q <= loop_index[4:0];
+          code_fresh_q <= 1'b1;
+        end
+        if (count_compute) begin
+          compute_lengths_q <= 1'b0;
+        end
+      end
 
-        S_LENGTHS: begin
-          if (emit) begin
-            symbol_q <= symbol_q + 9'd1;
-            previous_q <= emit_value;
-            previous_valid_q <= 1'b1;
-            pack_q <= emit_write ? 16'd0 : emit_pack;
-            run_q <= emit_left;
-            run_value_q <= emit_value;
-            code_fresh_q <= 1'b0;
-          end
-          if (fire) begin
-            code_symbol_q <= code_length_table[loop_index[4:0]];
-            code_fresh_q <= 1'b1;
-          end
-          if (compute_start) begin
-            compute_lengths_q <= 1'b0;
-            state_q <= S_COMPUTE;
-          end
+      // symbol placement
+      if (state_q[S_PLACE]) begin
+        symbol_q <= symbol_q + 9'd1;
+        if (last_symbol) begin
+          fixed_loaded_q <= fixed_q;
         end
+      end
 
-        S_PLACE_READ: begin
-          state_q <= S_PLACE_WAIT;
-        end
+      // extra bits ahead of the distance code and of the next symbol
+      if (state_q[S_LENGTH_WAIT] || state_q[S_DISTANCE_WAIT]) begin
+        skip_pending_q <= 1'b1;
+      end else if (skip_done) begin
+        skip_pending_q <= 1'b0;
+      end
+      if (state_q[S_DISTANCE] && skip_pending_q && skip_done) begin
+        match_length_q <= length_value;
+      end
+      if (state_q[S_DISTANCE_WAIT]) begin
+        distance_pending_q <= 1'b1;
+      end else if (state_q[S_LITLEN] && skip_done) begin
+        distance_pending_q <= 1'b0;
+      end
 
-        S_PLACE_WAIT: begin
-          state_q <= S_PLACE;
-        end
-
-        S_PLACE: begin
-          symbol_q <= symbol_q + 9'd1;
-          if (last_symbol) begin
-            fixed_loaded_q <= fixed_q;
-            state_q <= S_LITLEN;
-          end else if (!fixed_q && symbol_q[1:0] == 2'd3) begin
-            state_q <= S_PLACE_READ;
-          end
-        end
-
-        S_LITLEN: begin
-          if (commit && distance_pending_q) begin
-            distance_pending_q <= 1'b0;
-          end
-          if (fire && !loop_literal) begin
-            state_q <= S_LENGTH_WAIT;
-          end
-        end
-
-        S_LENGTH_WAIT: begin
-          state_q <= S_DISTANCE;
-        end
-
-        S_DISTANCE: begin
-          if (entry_q[15:14] == ENTRY_END) begin
-            state_q <= S_BLOCK_END;
-          end else if (fire) begin
-            match_length_q <= length_value;
-            state_q <= S_DISTANCE_WAIT;
-          end
-        end
-
-        S_DISTANCE_WAIT: begin
-          distance_pending_q <= 1'b1;
-          state_q <= S_LITLEN;
-        end
-
-        S_BLOCK_END: begin
-          if (fsm_push) begin
-            if (at_stop) begin
-              state_q <= S_IDLE;
-            end else if (final_q) begin
-              state_q <= S_TRAILER_ALIGN;
-            end else begin
-              state_q <= S_BLOCK;
-            end
-          end
-        end
-
-        S_TRAILER_ALIGN: begin
-          if (commit) begin
-            trailer_index_q <= 2'd0;
-            state_q <= S_TRAILER;
-          end
-        end
-
-        S_TRAILER: begin
-          if (commit) begin
-            trailer_index_q <= trailer_index_q + 2'd1;
-            case (trailer_index_q)
-              2'd0: crc_q[15:0] <= window[15:0];
-              2'd1: crc_q[31:16] <= window[15:0];
-              2'd2: isize_q[15:0] <= window[15:0];
-              default: isize_q[31:16] <= window[15:0];
-            endcase
-            if (trailer_index_q == 2'd3) begin
-              state_q <= S_MEMBER_END;
-            end
-          end
-        end
-
-        S_MEMBER_END: begin
-          if (fsm_push) begin
-            header_index_q <= 4'd0;
-            strict_q <= 1'b1;
-            state_q <= at_stop ? S_IDLE : S_MEMBER;
-          end
-        end
-
-        S_ERROR: begin
-          if (fsm_push) begin
-            state_q <= S_IDLE;
-          end
-        end
-
-        default: begin
-        end
-      endcase
+      // trailer
+      if (state_q[S_TRAILER_ALIGN] && take) begin
+        trailer_index_q <= 2'd0;
+      end
+      if (state_q[S_TRAILER] && take) begin
+        trailer_index_q <= trailer_index_q + 2'd1;
+        case (trailer_index_q)
+          2'd0: crc_q[15:0] <= view;
+          2'd1: crc_q[31:16] <= view;
+          2'd2: isize_q[15:0] <= view;
+          default: isize_q[31:16] <= view;
+        endcase
+      end
+      if (state_q[S_MEMBER_END] && fsm_push) begin
+        header_index_q <= 4'd0;
+        strict_q <= 1'b1;
+      end
 
       // any error ends the run
-      if (error_now && state_q != S_IDLE) begin
-        state_q <= S_ERROR;
+      if (error_now && !state_q[S_IDLE]) begin
         error_code_q <= error_code_now;
+        skip_pending_q <= 1'b0;
         distance_pending_q <= 1'b0;
       end
     end
@@ -1177,7 +1240,7 @@ module infl_decoder
   assign cmd_isize = isize_q;
 
   // status
-  assign busy = (state_q != S_IDLE) || (fifo_count_q != 3'd0);
+  assign busy = !state_q[S_IDLE] || (fifo_count_q != 3'd0);
   assign pos = position;
 
 endmodule

@@ -3,7 +3,7 @@
 module infl
   import infl_pkg::*;
 #(
-  parameter int SCAN_OFFSETS = 8
+  parameter int SCAN_OFFSETS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

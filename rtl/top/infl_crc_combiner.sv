@@ -32,16 +32,12 @@ module infl_crc_combiner (
   logic [31:0] length_left;
   logic [31:0] pending_crc;
   logic [4:0]  power;
-  logic [1:0]  digit;
-  logic [31:0] product;
+  logic [2:0]  digit;
   logic [31:0] shifted;
-  logic [31:0] factor;
   logic [31:0] power_constant;
+  logic [3:0]  factor;
   logic [31:0] product_next;
   logic [31:0] shifted_next;
-  logic        trailer_held;
-  logic [31:0] held_isize;
-  logic [31:0] held_crc;
 
   // x^(2^(power+3)) mod P, reflected
   always_comb begin
@@ -81,19 +77,21 @@ module infl_crc_combiner (
     endcase
   end
 
-  // multiply by eight bits of the factor each cycle, highest power first
+  // multiply by four bits of the constant each cycle, lowest power first
+  assign factor = power_constant[31 - 4*digit -: 4];
+
   always_comb begin
-    product_next = product;
+    product_next = accumulator;
     shifted_next = shifted;
-    for (int j = 0; j < 8; j++) begin
-      if (factor[31 - 8*digit - j]) begin
+    for (int j = 0; j < 4; j++) begin
+      if (factor[3 - j]) begin
         product_next = product_next ^ shifted_next;
       end
       shifted_next = shifted_next[0] ? ((shifted_next >> 1) ^ POLY) : (shifted_next >> 1);
     end
   end
 
-  assign segment_ready = (state == FOLD_IDLE) && !trailer_held;
+  assign segment_ready = (state == FOLD_IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,19 +102,14 @@ module infl_crc_combiner (
       pending_crc <= '0;
       power <= '0;
       digit <= '0;
-      product <= '0;
       shifted <= '0;
-      factor <= '0;
-      trailer_held <= 1'b0;
-      held_isize <= '0;
-      held_crc <= '0;
       result_valid <= 1'b0;
       result_fail <= 1'b0;
     end else begin
       result_valid <= 1'b0;
       case (state)
         FOLD_IDLE: begin
-          if (segment_valid && segment_ready) begin
+          if (segment_valid) begin
             total <= segment_first ? segment_length : (total + segment_length);
             if (segment_first) begin
               accumulator <= segment_crc;
@@ -137,8 +130,7 @@ module infl_crc_combiner (
             accumulator <= accumulator ^ pending_crc;
             state <= FOLD_IDLE;
           end else if (length_left[0]) begin
-            factor <= power_constant;
-            product <= '0;
+            accumulator <= '0;
             shifted <= accumulator;
             digit <= '0;
             state <= FOLD_MULTIPLY;
@@ -148,12 +140,12 @@ module infl_crc_combiner (
           end
         end
 
+        // the product builds up in the accumulator while the old value shifts
         FOLD_MULTIPLY: begin
-          product <= product_next;
+          accumulator <= product_next;
           shifted <= shifted_next;
-          digit <= digit + 2'd1;
-          if (digit == 2'd3) begin
-            accumulator <= product_next;
+          digit <= digit + 3'd1;
+          if (digit == 3'd7) begin
             length_left <= length_left >> 1;
             power <= power + 5'd1;
             state <= FOLD_SCAN;
@@ -165,16 +157,11 @@ module infl_crc_combiner (
         end
       endcase
 
-      // compare once the last segment is folded
-      if (trailer_valid) begin
-        trailer_held <= 1'b1;
-        held_isize <= trailer_isize;
-        held_crc <= trailer_crc;
-      end
-      if (trailer_held && (state == FOLD_IDLE)) begin
-        trailer_held <= 1'b0;
+      // Compare while the trailer waits at the head of the merger buffer. The merger drops the trailer in the
+      // cycle of the result, so the result is not repeated in that cycle.
+      if (trailer_valid && (state == FOLD_IDLE) && !result_valid) begin
         result_valid <= 1'b1;
-        result_fail <= (held_isize != total) || (held_crc != ~accumulator);
+        result_fail <= (trailer_isize != total) || (trailer_crc != ~accumulator);
       end
     end
   end

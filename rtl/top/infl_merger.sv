@@ -22,8 +22,10 @@ module infl_merger
   output logic [3:0]  bytes_out
 );
 
-  localparam int DEPTH = 20;
-  localparam int STALL_LEVEL = DEPTH - 16;
+  // Up to 14 beats can arrive after the count passes the stall level (one register here, one per lane back west,
+  // the resolver's output register and eight ring stops east), so 16 entries allow a level of one.
+  localparam int DEPTH = 16;
+  localparam int STALL_LEVEL = 1;
 
   typedef enum logic [1:0] {
     MERGE_RUN,
@@ -31,14 +33,23 @@ module infl_merger
     MERGE_CLOSE
   } merge_t;
 
+  // drain beats without the member end flag, which the merger does not use
+  typedef struct packed {
+    dr_kind_t    kind;
+    logic [3:0]  count;
+    logic [63:0] data;
+    logic        error;
+    logic        member_first;
+  } beat_t;
+
   // drain beat buffer, sized for the stall round trip
-  dr_t         fifo [DEPTH];
-  logic [4:0]  write_pointer;
-  logic [4:0]  read_pointer;
+  beat_t       fifo [DEPTH];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
   logic [4:0]  count;
   logic        push;
   logic        pop;
-  dr_t         head;
+  beat_t       head;
   logic        head_valid;
 
   merge_t      state;
@@ -77,7 +88,7 @@ module infl_merger
 
   assign take_data = (state == MERGE_RUN) && head_valid && (head.kind == DR_DATA) && (!pending_valid || out_free);
   assign segment_valid = (state == MERGE_RUN) && head_valid && (head.kind == DR_SEGMENT) && !head.error;
-  assign trailer_valid = (state == MERGE_RUN) && head_valid && (head.kind == DR_TRAILER);
+  assign trailer_valid = head_valid && (head.kind == DR_TRAILER);
 
   always_comb begin
     pop = 1'b0;
@@ -85,8 +96,12 @@ module infl_merger
       case (head.kind)
         DR_DATA: pop = take_data;
         DR_SEGMENT: pop = head.error || segment_ready;
+        DR_TRAILER: pop = 1'b0;
         default: pop = 1'b1;
       endcase
+    end
+    if (state == MERGE_WAIT) begin
+      pop = result_valid;
     end
   end
 
@@ -109,7 +124,8 @@ module infl_merger
   // buffer the drain beats
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo[write_pointer] <= dr;
+      fifo[write_pointer] <= '{kind: dr.kind, count: dr.count, data: dr.data, error: dr.error,
+                              member_first: dr.member_first};
     end
   end
 
@@ -121,10 +137,10 @@ module infl_merger
       dr_stall <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= (write_pointer == 5'(DEPTH - 1)) ? 5'd0 : write_pointer + 5'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 5'(DEPTH - 1)) ? 5'd0 : read_pointer + 5'd1;
+        read_pointer <= read_pointer + 4'd1;
       end
       count <= count + 5'(push) - 5'(pop);
       dr_stall <= (count > 5'(STALL_LEVEL));
@@ -173,7 +189,7 @@ module infl_merger
           end else if (head_valid && (head.kind == DR_SEGMENT) && head.error) begin
             close_fail <= 1'b1;
             state <= MERGE_CLOSE;
-          end else if (trailer_valid) begin
+          end else if (head_valid && (head.kind == DR_TRAILER)) begin
             state <= MERGE_WAIT;
           end
         end

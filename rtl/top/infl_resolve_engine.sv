@@ -25,7 +25,7 @@ module infl_resolve_engine
   input  mw_t                     mw
 );
 
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = 6;
   localparam int ITEM_DEPTH = 16;
   localparam logic [16:0] RING_BYTES = 17'(OUTPUT_BYTES);
 
@@ -108,7 +108,6 @@ module infl_resolve_engine
   logic [7:0]    item_value;
   logic          write_valid;
   logic [12:0]   write_word;
-  logic [63:0]   write_data;
   logic [7:0]    write_mask;
   logic [12:0]   move_word;
   logic [12:0]   move_words_left;
@@ -164,7 +163,7 @@ module infl_resolve_engine
       bus.lane = target;
       bus.op = ME_WRITE;
       bus.addr = write_word;
-      bus.data = write_data;
+      bus.data = pack_data;
       bus.mask = write_mask;
     end else if (move_write) begin
       bus_valid = 1'b1;
@@ -225,7 +224,8 @@ module infl_resolve_engine
     end
   end
 
-  // place the next byte in the word being packed
+  // Place the next byte in the word being packed. A finished word is written from pack_data in the next cycle,
+  // before any later byte reaches it.
   logic [15:0] pack_address;
   logic [63:0] pack_next_data;
   logic [7:0]  pack_next_mask;
@@ -275,7 +275,6 @@ module infl_resolve_engine
       current_look <= '0;
       write_valid <= 1'b0;
       write_word <= '0;
-      write_data <= '0;
       write_mask <= '0;
       move_word <= '0;
       move_words_left <= '0;
@@ -327,27 +326,27 @@ module infl_resolve_engine
       read_inflight <= read_inflight + 4'(read_issue) - 4'(read_push);
       read_fifo_count <= read_fifo_count + 4'(read_push) - 4'(read_pop);
       if (read_push) begin
-        read_fifo_write <= read_fifo_write + 3'd1;
+        read_fifo_write <= (read_fifo_write == 3'(FIFO_DEPTH - 1)) ? 3'd0 : read_fifo_write + 3'd1;
       end
       if (read_pop) begin
-        read_fifo_read <= read_fifo_read + 3'd1;
+        read_fifo_read <= (read_fifo_read == 3'(FIFO_DEPTH - 1)) ? 3'd0 : read_fifo_read + 3'd1;
       end
       look_inflight <= look_inflight + 4'(look_issue) - 4'(look_push);
       look_fifo_count <= look_fifo_count + 4'(look_push) - 4'(look_pop);
       look_queue_count <= look_queue_count + 4'(look_enqueue) - 4'(look_issue);
       if (look_push) begin
-        look_fifo_write <= look_fifo_write + 3'd1;
+        look_fifo_write <= (look_fifo_write == 3'(FIFO_DEPTH - 1)) ? 3'd0 : look_fifo_write + 3'd1;
       end
       if (look_pop) begin
-        look_fifo_read <= look_fifo_read + 3'd1;
+        look_fifo_read <= (look_fifo_read == 3'(FIFO_DEPTH - 1)) ? 3'd0 : look_fifo_read + 3'd1;
       end
       if (look_enqueue) begin
-        look_queue_write <= look_queue_write + 3'd1;
+        look_queue_write <= (look_queue_write == 3'(FIFO_DEPTH - 1)) ? 3'd0 : look_queue_write + 3'd1;
         last_look_valid <= 1'b1;
         last_look_word <= look_address[15:3];
       end
       if (look_issue) begin
-        look_queue_read <= look_queue_read + 3'd1;
+        look_queue_read <= (look_queue_read == 3'(FIFO_DEPTH - 1)) ? 3'd0 : look_queue_read + 3'd1;
       end
 
       // move input words straight across
@@ -394,7 +393,6 @@ module infl_resolve_engine
         if ((pack_address[2:0] == 3'd7) || item_last[item_read]) begin
           write_valid <= 1'b1;
           write_word <= pack_address[15:3];
-          write_data <= pack_next_data;
           write_mask <= pack_next_mask;
           pack_mask <= '0;
         end else begin

@@ -1,7 +1,7 @@
 // Member and block header scanner
 
 module infl_scanner #(
-  parameter int SCAN_OFFSETS = 8
+  parameter int SCAN_OFFSETS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
