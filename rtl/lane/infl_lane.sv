@@ -569,7 +569,8 @@ module infl_lane
   logic [1:0]      read_pipe_valid;
   logic [1:0][3:0] read_pipe_tag;
   logic [1:0][1:0] read_pipe_bank;
-  mw_t             response_in;
+  logic [67:0]     response_in;
+  logic [67:0]     response_head;
   logic            response_full;
   logic [3:0]      response_count;
 
@@ -585,11 +586,13 @@ module infl_lane
     end
   end
 
-  assign response_in = '{lane: lane_index, tag: read_pipe_tag[1], data: bank_data[read_pipe_bank[1]]};
+  // queue the tag and word, the lane number is added on the way out
+  assign response_in = {read_pipe_tag[1], bank_data[read_pipe_bank[1]]};
+  assign response = '{lane: lane_index, tag: response_head[67:64], data: response_head[63:0]};
 
   // The resolver keeps at most eight reads outstanding, so this queue never overflows.
   infl_lane_fifo #(
-    .WIDTH(MW_W),
+    .WIDTH(68),
     .DEPTH(8)
   ) u_responses (
     .clk(clk),
@@ -598,22 +601,24 @@ module infl_lane
     .push(read_pipe_valid[1]),
     .push_data(response_in),
     .pop(response_take),
-    .head(response),
+    .head(response_head),
     .not_empty(response_valid),
     .full(response_full),
     .count(response_count)
   );
 
   // events to the top
-  ev_t        event_in;
-  logic       event_full;
-  logic [2:0] event_count;
+  logic [67:0] event_in;
+  logic [67:0] event_head;
+  logic        event_full;
+  logic [2:0]  event_count;
 
-  assign event_in = '{lane: lane_index, code: event_code, arg: event_arg};
+  assign event_in = {event_code, event_arg};
+  assign event_out = '{lane: lane_index, code: ev_code_t'(event_head[67:64]), arg: event_head[63:0]};
   assign event_ready = !event_full;
 
   infl_lane_fifo #(
-    .WIDTH(EV_W),
+    .WIDTH(68),
     .DEPTH(4)
   ) u_events (
     .clk(clk),
@@ -622,7 +627,7 @@ module infl_lane
     .push(event_valid && event_ready),
     .push_data(event_in),
     .pop(event_take),
-    .head(event_out),
+    .head(event_head),
     .not_empty(event_out_valid),
     .full(event_full),
     .count(event_count)

@@ -44,17 +44,22 @@ module infl_lane_capture
   input  logic                    stall_event_ack
 );
 
-  localparam int DEPTH = 20;
+  // Lane 3 takes up to 12 more words after its stall source rises, because the stall passes
+  // four registers to the dispatcher and eight beats sit in the dispatcher register and the
+  // seven ring stops before this capture. Words wait here only while the move bus holds the bank.
+  localparam int DEPTH = 12;
   localparam int CANDIDATES = 8;
 
-  logic   own;
-  logic   take_word;
+  logic        own;
+  logic        take_word;
   logic [63:0] fifo_head;
   logic [10:0] write_slot;
-  logic   fifo_not_empty;
-  logic   fifo_full;
+  logic        fifo_not_empty;
+  logic        fifo_full;
   logic [$clog2(DEPTH+1)-1:0] fifo_count;
-  logic [POS_W-1:0] chunk_start;
+  logic        fifo_push;
+  logic        first_word;
+  logic [5:0]  start_bit;
 
   assign own = bc_valid && (bc.lane == lane_index);
   assign assign_valid = own && (bc.kind == BC_ASSIGN) && lane_free;
@@ -65,7 +70,12 @@ module infl_lane_capture
   assign end_pos = bc.data[34:0];
   assign take_word = own && (bc.kind == BC_WORD) && capturing;
 
-  // queue captured words for the store
+  // write a word straight through, queue it only while the bank is taken
+  assign write_valid = fifo_not_empty || take_word;
+  assign write_addr = {2'b11, write_slot};
+  assign write_data = fifo_not_empty ? fifo_head : bc.data;
+  assign fifo_push = take_word && (fifo_not_empty || !write_grant);
+
   infl_lane_fifo #(
     .WIDTH(64),
     .DEPTH(DEPTH)
@@ -73,19 +83,17 @@ module infl_lane_capture
     .clk(clk),
     .rst_n(rst_n),
     .clear(clear),
-    .push(take_word),
+    .push(fifo_push),
     .push_data(bc.data),
-    .pop(write_grant),
+    .pop(write_grant && fifo_not_empty),
     .head(fifo_head),
     .not_empty(fifo_not_empty),
     .full(fifo_full),
     .count(fifo_count)
   );
 
-  assign almost_full = (fifo_count > ($clog2(DEPTH+1))'(DEPTH - 16));
-  assign write_valid = fifo_not_empty;
-  assign write_addr = {2'b11, write_slot};
-  assign write_data = fifo_head;
+  // Raise the stall as soon as one word waits, so only the round trip can fill the queue.
+  assign almost_full = fifo_not_empty || fifo_push;
 
   // Words of a chunk arrive in order from the start word, so a counter gives each slot.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,10 +110,8 @@ module infl_lane_capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       avail_index <= '0;
-      chunk_start <= '0;
     end else if (assign_valid) begin
       avail_index <= assign_pos[POS_W-1:6];
-      chunk_start <= assign_pos;
     end else if (more_valid && (more_index >= avail_index)) begin
       avail_index <= more_index + 1'b1;
     end else if (write_grant) begin
@@ -113,96 +119,106 @@ module infl_lane_capture
     end
   end
 
+  // The first word of a chunk holds its start, and every later word lies after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_word <= 1'b0;
+      start_bit <= '0;
+    end else if (assign_valid) begin
+      first_word <= 1'b1;
+      start_bit <= assign_pos[5:0];
+    end else if (take_word) begin
+      first_word <= 1'b0;
+    end
+  end
+
   // find the candidates of a captured word
   logic             member_found;
   logic [2:0]       member_byte;
-  logic [POS_W-1:0] member_pos;
-  logic [POS_W-1:0] block_pos;
+  logic [5:0]       member_bit;
   logic             block_found;
+  logic             block_first;
 
   always_comb begin
     member_found = 1'b0;
     member_byte = '0;
     for (int b = 7; b >= 0; b--) begin
-      if (bc.member_flags[b] && ({bc.index, 3'(b), 3'b000} > chunk_start)) begin
+      if (bc.member_flags[b] && (!first_word || ({3'(b), 3'b000} > start_bit))) begin
         member_found = 1'b1;
         member_byte = 3'(b);
       end
     end
-    member_pos = {bc.index, member_byte, 3'b000};
-    block_pos = {bc.index, bc.block_bit};
-    block_found = bc.block_valid && (block_pos > chunk_start);
+    member_bit = {member_byte, 3'b000};
+    block_found = bc.block_valid && (!first_word || (bc.block_bit > start_bit));
+    block_first = (bc.block_bit < member_bit);
   end
 
   // keep the list in stream order
-  start_kind_t [CANDIDATES-1:0]             list_kind;
-  logic [CANDIDATES-1:0][POS_W-1:0]         list_pos;
-  logic [$clog2(CANDIDATES+1)-1:0]          list_count;
-  start_kind_t [CANDIDATES-1:0]             next_kind;
-  logic [CANDIDATES-1:0][POS_W-1:0]         next_pos;
-  logic [$clog2(CANDIDATES+1)-1:0]          next_count;
-  start_kind_t [1:0]                        new_kind;
-  logic [1:0][POS_W-1:0]                    new_pos;
-  logic [1:0]                               new_valid;
+  localparam int COUNT_W = $clog2(CANDIDATES+1);
 
+  logic [CANDIDATES-1:0]            list_block;
+  logic [CANDIDATES-1:0][POS_W-1:0] list_pos;
+  logic [COUNT_W-1:0]               list_count;
+  logic [COUNT_W-1:0]               kept_count;
+  logic [1:0]                       new_block;
+  logic [1:0][5:0]                  new_bit;
+  logic [1:0]                       new_valid;
+  logic [1:0]                       new_fits;
+
+  // order the two candidates of a word
   always_comb begin
     new_valid = '0;
-    new_kind = {START_MEMBER, START_MEMBER};
-    new_pos = '0;
+    new_block = 2'b00;
+    new_bit = {bc.block_bit, member_bit};
     if (take_word && member_found && block_found) begin
       new_valid = 2'b11;
-      if (block_pos < member_pos) begin
-        new_kind = {START_MEMBER, START_BLOCK};
-        new_pos = {member_pos, block_pos};
+      if (block_first) begin
+        new_block = 2'b01;
+        new_bit = {member_bit, bc.block_bit};
       end else begin
-        new_kind = {START_BLOCK, START_MEMBER};
-        new_pos = {block_pos, member_pos};
+        new_block = 2'b10;
       end
     end else if (take_word && member_found) begin
       new_valid = 2'b01;
-      new_kind[0] = START_MEMBER;
-      new_pos[0] = member_pos;
     end else if (take_word && block_found) begin
       new_valid = 2'b01;
-      new_kind[0] = START_BLOCK;
-      new_pos[0] = block_pos;
+      new_block[0] = 1'b1;
+      new_bit[0] = bc.block_bit;
     end
-
-    next_kind = list_kind;
-    next_pos = list_pos;
-    next_count = list_count;
-    if (candidate_pop && (list_count != 0)) begin
-      for (int i = 0; i < CANDIDATES - 1; i++) begin
-        next_kind[i] = list_kind[i + 1];
-        next_pos[i] = list_pos[i + 1];
-      end
-      next_count = list_count - 1'b1;
-    end
-    for (int n = 0; n < 2; n++) begin
-      if (new_valid[n] && (next_count < ($clog2(CANDIDATES+1))'(CANDIDATES))) begin
-        next_kind[next_count[$clog2(CANDIDATES)-1:0]] = new_kind[n];
-        next_pos[next_count[$clog2(CANDIDATES)-1:0]] = new_pos[n];
-        next_count = next_count + 1'b1;
-      end
-    end
+    kept_count = list_count - COUNT_W'(candidate_pop && (list_count != 0));
+    new_fits[0] = new_valid[0] && (kept_count < COUNT_W'(CANDIDATES));
+    new_fits[1] = new_valid[1] && (kept_count < COUNT_W'(CANDIDATES - 1));
   end
 
+  // Write the new candidates at and above the kept count. Entries past the count are never read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_kind <= {CANDIDATES{START_MEMBER}};
+      list_block <= '0;
       list_pos <= '0;
       list_count <= '0;
     end else if (clear || assign_valid) begin
       list_count <= '0;
     end else begin
-      list_kind <= next_kind;
-      list_pos <= next_pos;
-      list_count <= next_count;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (COUNT_W'(i) < kept_count) begin
+          if (candidate_pop && (i < CANDIDATES - 1)) begin
+            list_block[i] <= list_block[(i < CANDIDATES - 1) ? i + 1 : i];
+            list_pos[i] <= list_pos[(i < CANDIDATES - 1) ? i + 1 : i];
+          end
+        end else if (COUNT_W'(i) == kept_count) begin
+          list_block[i] <= new_block[0];
+          list_pos[i] <= {bc.index, new_bit[0]};
+        end else begin
+          list_block[i] <= new_block[1];
+          list_pos[i] <= {bc.index, new_bit[1]};
+        end
+      end
+      list_count <= kept_count + COUNT_W'(new_fits[0]) + COUNT_W'(new_fits[1]);
     end
   end
 
   assign candidate_valid = (list_count != 0);
-  assign candidate_kind = list_kind[0];
+  assign candidate_kind = list_block[0] ? START_BLOCK : START_MEMBER;
   assign candidate_pos = list_pos[0];
 
   // count each stall episode

@@ -82,7 +82,8 @@ module infl_lane_copy
     logic [2:0] count;
     logic [15:0] pos;
     logic [14:0] pending;
-    logic [3:0][4:0] back;
+    logic [4:0] history_base;
+    logic [3:0][1:0] history_lane;
     logic [7:0] lit;
     logic [12:0] word0;
     logic [12:0] word1;
@@ -96,10 +97,10 @@ module infl_lane_copy
     logic [2:0] count;
     logic [15:0] pos;
     logic [14:0] pending;
-    logic [3:0][4:0] back;
+    logic [4:0] history_base;
+    logic [3:0][1:0] history_lane;
     logic [7:0] lit;
     logic [1:0] bank0;
-    logic [1:0] bank1;
     logic [2:0] offset;
   } late_beat_t;
 
@@ -114,7 +115,6 @@ module infl_lane_copy
     logic [12:0] addr;
     logic [63:0] data;
     logic [7:0] mask;
-    logic [15:0] end_pos;
   } write_t;
 
   function automatic logic [15:0] ring_add(input logic [15:0] a, input logic [15:0] b, input logic tokens);
@@ -287,15 +287,17 @@ module infl_lane_copy
           beat.offset = token_mode ? {1'b0, source[1:0]} : source[2:0];
           beat.need1 = token_mode ? ({1'b0, source[1:0]} + k_match > 3'd4) : ({1'b0, source[2:0]} + {1'b0, k_match} > 4'd8);
           beat.pending = 15'(cur_dist - e - 16'd1);
+          // A distance below four repeats the last elements, read from a window four back.
+          beat.history_base = (cur_dist < 16'd4) ? (e[4:0] - 5'd4) : (e[4:0] - cur_dist[4:0]);
           for (int j = 0; j < 4; j++) begin
             if (cur_dist == 16'd1) begin
-              beat.back[j] = 5'd0;
+              beat.history_lane[j] = beat.history_base[1:0] + 2'd3;
             end else if (cur_dist == 16'd2) begin
-              beat.back[j] = 5'(j[0] ? 0 : 1);
+              beat.history_lane[j] = beat.history_base[1:0] + 2'(j[0] ? 3 : 2);
             end else if (cur_dist == 16'd3) begin
-              beat.back[j] = 5'((j == 3) ? 2 : 2 - j);
+              beat.history_lane[j] = beat.history_base[1:0] + 2'((j == 3) ? 1 : j + 1);
             end else begin
-              beat.back[j] = 5'(cur_dist - 16'd1 - 16'(j));
+              beat.history_lane[j] = beat.history_base[1:0] + 2'(j);
             end
           end
           if (token_mode && source_signed[16]) begin
@@ -375,8 +377,8 @@ module infl_lane_copy
   logic [2:0]  queue_count;
 
   assign unwritten = ring_sub(s1.pos, written_pos, token_mode);
-  assign s1_late = '{kind: s1.kind, count: s1.count, pos: s1.pos, pending: s1.pending, back: s1.back, lit: s1.lit,
-                     bank0: s1.word0[1:0], bank1: s1.word1[1:0], offset: s1.offset};
+  assign s1_late = '{kind: s1.kind, count: s1.count, pos: s1.pos, pending: s1.pending, history_base: s1.history_base,
+                     history_lane: s1.history_lane, lit: s1.lit, bank0: s1.word0[1:0], offset: s1.offset};
   assign s1_reads = s1_valid && ((s1.kind == BEAT_STORE) || (s1.kind == BEAT_RELOAD));
   assign interlock_ok = (s1.kind == BEAT_RELOAD) || ({1'b0, unwritten} + 17'(s1.count) <= {1'b0, s1.distance});
   assign credit_ok = (3'(queue_count) + 3'(s2_valid) + 3'(s3_valid)) <= 3'd3;
@@ -424,8 +426,9 @@ module infl_lane_copy
   end
 
   // produce elements
-  logic [HISTORY-1:0][15:0] history;
-  logic [HISTORY-1:0][15:0] history_next;
+  logic [3:0][7:0][15:0]    history;
+  logic [3:0][15:0]         history_read;
+  logic [3:0][15:0]         history_write;
   logic [127:0]             window;
   logic [3:0][15:0]         value;
   logic [7:0][15:0]         token_lane;
@@ -437,7 +440,6 @@ module infl_lane_copy
   logic [63:0]              second_data;
   logic [7:0]               second_mask;
   logic                     word_complete;
-  logic [15:0]              word_end;
   logic                     s3_elements;
   logic                     s3_writes;
 
@@ -445,15 +447,23 @@ module infl_lane_copy
   logic [63:0] asm_data;
   logic [7:0]  asm_mask;
 
-  assign window = {bank_data[s3.bank1], bank_data[s3.bank0]};
+  // Word 6143 wraps to word 0, so the second word is always on the next bank.
+  assign window = {bank_data[s3.bank0 + 2'd1], bank_data[s3.bank0]};
   assign s3_elements = s3_valid && (s3.kind != BEAT_MARKER);
   assign s3_writes = s3_elements && (s3.kind != BEAT_RELOAD);
+
+  // read four history entries from the element position four back or more
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      history_read[r] = history[r][s3.history_base[4:2] + 3'(r < int'(s3.history_base[1:0]))];
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       case (s3.kind)
         BEAT_LIT: value[j] = {8'h00, s3.lit};
-        BEAT_HISTORY: value[j] = history[s3.back[j]];
+        BEAT_HISTORY: value[j] = history_read[s3.history_lane[j]];
         BEAT_PENDING: value[j] = {1'b1, s3.pending - 15'(j)};
         default: begin
           if (token_mode) begin
@@ -466,14 +476,10 @@ module infl_lane_copy
     end
   end
 
-  // shift the history by the element count
+  // Entry r of row k holds the element at position 4k + r modulo 32.
   always_comb begin
-    for (int i = 0; i < HISTORY; i++) begin
-      if (i < int'(s3.count)) begin
-        history_next[i] = value[int'(s3.count) - 1 - i];
-      end else begin
-        history_next[i] = history[i - int'(s3.count)];
-      end
+    for (int r = 0; r < 4; r++) begin
+      history_write[r] = value[2'(r) - s3.pos[1:0]];
     end
   end
 
@@ -481,7 +487,11 @@ module infl_lane_copy
     if (!rst_n) begin
       history <= '0;
     end else if (s3_elements) begin
-      history <= history_next;
+      for (int r = 0; r < 4; r++) begin
+        if ((2'(r) - s3.pos[1:0]) < s3.count[1:0] || (s3.count == 3'd4)) begin
+          history[r][s3.pos[4:2] + 3'(r < int'(s3.pos[1:0]))] <= history_write[r];
+        end
+      end
     end
   end
 
@@ -501,7 +511,6 @@ module infl_lane_copy
     end
     if (token_mode) begin
       word_complete = ({1'b0, s3.pos[1:0]} + s3.count) >= 3'd4;
-      word_end = ring_add(s3.pos, 16'd4 - 16'(s3.pos[1:0]), 1'b1);
       for (int t = 0; t < 4; t++) begin
         first_data[16 * t +: 16] = token_enable[t] ? token_lane[t] : asm_data[16 * t +: 16];
         first_mask[2 * t +: 2] = {2{token_enable[t]}} | asm_mask[2 * t +: 2];
@@ -510,7 +519,6 @@ module infl_lane_copy
       end
     end else begin
       word_complete = ({1'b0, s3.pos[2:0]} + {1'b0, s3.count}) >= 4'd8;
-      word_end = ring_add(s3.pos, 16'd8 - 16'(s3.pos[2:0]), 1'b0);
       for (int b = 0; b < 8; b++) begin
         first_data[8 * b +: 8] = byte_enable[b] ? byte_lane[b] : asm_data[8 * b +: 8];
         first_mask[b] = byte_enable[b] | asm_mask[b];
@@ -535,13 +543,13 @@ module infl_lane_copy
     queue_in = '0;
     if (s3_writes && word_complete) begin
       queue_push = 1'b1;
-      queue_in = '{addr: word_of(s3.pos, token_mode), data: first_data, mask: first_mask, end_pos: word_end};
+      queue_in = '{addr: word_of(s3.pos, token_mode), data: first_data, mask: first_mask};
     end else if (s3_valid && (s3.kind == BEAT_MARKER) && (asm_mask != 0)) begin
       queue_push = 1'b1;
-      queue_in = '{addr: asm_addr, data: asm_data, mask: asm_mask, end_pos: s3.pos};
+      queue_in = '{addr: asm_addr, data: asm_data, mask: asm_mask};
     end else if (hold_flush) begin
       queue_push = 1'b1;
-      queue_in = '{addr: asm_addr, data: asm_data, mask: asm_mask, end_pos: e};
+      queue_in = '{addr: asm_addr, data: asm_data, mask: asm_mask};
     end
   end
 
@@ -560,6 +568,27 @@ module infl_lane_copy
     .full(queue_full),
     .count(queue_count)
   );
+
+  // The last element of a queued word is its highest mask bit, so the word gives its own end.
+  logic [3:0]  queue_last;
+  logic [16:0] queue_end;
+
+  always_comb begin
+    queue_last = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (queue_head.mask[b]) begin
+        queue_last = 4'(b);
+      end
+    end
+    if (token_mode) begin
+      queue_end = {2'b00, queue_head.addr, 2'b00} + 17'(queue_last[2:1]) + 17'd1;
+    end else begin
+      queue_end = {1'b0, queue_head.addr, 3'b000} + 17'(queue_last[2:0]) + 17'd1;
+      if (queue_end == RING) begin
+        queue_end = '0;
+      end
+    end
+  end
 
   assign write_valid = queue_not_empty;
   assign write_addr = queue_head.addr;
@@ -599,7 +628,7 @@ module infl_lane_copy
         asm_mask <= '0;
       end
       if (write_grant) begin
-        written_pos <= queue_head.end_pos;
+        written_pos <= queue_end[15:0];
       end
       if (s3_valid && (s3.kind == BEAT_MARKER)) begin
         marker_done <= 1'b1;
