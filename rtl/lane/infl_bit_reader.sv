@@ -11,6 +11,8 @@ module infl_bit_reader
   input  logic                    abort,
   input  logic                    flush,
   input  logic                    fetch,
+  input  logic                    end_valid,
+  input  logic [POS_W-1:0]        end_pos,
 
   input  logic                    skip_load,
   input  logic [3:0]              skip_width,
@@ -24,6 +26,7 @@ module infl_bit_reader
   output logic                    drop_empty,
   output logic [POS_W-1:0]        position,
   output logic                    waiting_word,
+  output logic                    exhausted,
 
   output logic                    req_valid,
   output logic [WORD_INDEX_W-1:0] req_index,
@@ -47,6 +50,7 @@ module infl_bit_reader
   logic [6:0]              count_q;
   logic [POS_W-1:0]        pos_q;
   logic                    waiting_q;
+  logic [WORD_INDEX_W-1:0] head_index_q;
 
   // The decode view and the window update each get their own copy of the drop and skip widths,
   // so the loop's copies drive only the 16-bit view.
@@ -68,9 +72,32 @@ module infl_bit_reader
   logic [7:0]              remain;
   logic [2:0]              pending_after;
   logic [2:0]              discard_after;
+  logic [POS_W-1:0]        request_left;
+  logic [POS_W-1:0]        fill_left;
+  logic [POS_W-1:0]        half_left;
+  logic [5:0]              fill_bits;
+  logic [31:0]             fill_mask;
+
+  // Bits past the end of the stream are never fetched or counted, so a member cut by tlast runs dry.
+  assign request_left = end_pos - {index_q, 6'd0};
+  assign fill_left = end_pos - {head_index_q, half_q, 5'd0};
+  assign exhausted = end_valid && (fill_left[POS_W-1] || (fill_left == '0));
+
+  always_comb begin
+    half_left = fill_left;
+    if (!end_valid || (half_left[POS_W-1:5] != '0)) begin
+      half_left = POS_W'(32);
+    end
+    if (exhausted) begin
+      half_left = '0;
+    end
+    fill_bits = half_left[5:0];
+    fill_mask = fill_bits[5] ? 32'hFFFFFFFF : ((32'd1 << fill_bits[4:0]) - 32'd1);
+  end
 
   // request words while credit remains
-  assign req_valid = running_q && fetch && ({1'b0, queue_count_q} + pending_q < 3'(DEPTH));
+  assign req_valid = running_q && fetch && ({1'b0, queue_count_q} + pending_q < 3'(DEPTH))
+                  && !(end_valid && (request_left[POS_W-1] || (request_left == '0)));
   assign req_index = index_q;
   assign request = req_valid && req_ready;
 
@@ -96,7 +123,7 @@ module infl_bit_reader
   // append a half word when the window runs low
   assign fill = (count_q <= 7'd32) && (queue_count_q != 2'd0);
   assign pop = fill && half_q;
-  assign fill_half = half_q ? queue_q[read_ptr_q][63:32] : queue_q[read_ptr_q][31:0];
+  assign fill_half = (half_q ? queue_q[read_ptr_q][63:32] : queue_q[read_ptr_q][31:0]) & fill_mask;
   assign filled = fill ? (window_q | ({32'd0, fill_half} << count_q[5:0])) : window_q;
 
   assign position = pos_q + POS_W'(drop_window_q);
@@ -122,6 +149,7 @@ module infl_bit_reader
       skip_window_q <= 4'd0;
       pos_q <= '0;
       waiting_q <= 1'b0;
+      head_index_q <= '0;
     end else if (start || abort || flush) begin
       running_q <= start;
       index_q <= start_pos[POS_W-1:6];
@@ -138,6 +166,7 @@ module infl_bit_reader
       skip_window_q <= 4'd0;
       pos_q <= {start_pos[POS_W-1:5], 5'd0};
       waiting_q <= 1'b0;
+      head_index_q <= start_pos[POS_W-1:6];
 
       // a flush forgets the words still owed, a start or abort waits for them
       if (flush) begin
@@ -158,6 +187,7 @@ module infl_bit_reader
       end
       if (pop) begin
         read_ptr_q <= !read_ptr_q;
+        head_index_q <= head_index_q + 1'b1;
       end
       queue_count_q <= queue_count_q + 2'(arrive_live) - 2'(pop);
       if (fill) begin
@@ -167,11 +197,11 @@ module infl_bit_reader
       // bit window, which drops only when the skipped bits are all present
       if (skip_done) begin
         window_q <= filled >> shift_window;
-        count_q <= remain[6:0] + (fill ? 7'd32 : 7'd0);
+        count_q <= remain[6:0] + (fill ? {1'b0, fill_bits} : 7'd0);
         pos_q <= pos_q + POS_W'(shift_window);
       end else begin
         window_q <= filled;
-        count_q <= count_q + (fill ? 7'd32 : 7'd0);
+        count_q <= count_q + (fill ? {1'b0, fill_bits} : 7'd0);
       end
       drop_view_q <= take_width;
       drop_window_q <= take_width;

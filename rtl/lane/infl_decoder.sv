@@ -13,6 +13,8 @@ module infl_decoder
   input  logic                    req_flush,
   input  logic                    stop_valid,
   input  logic [POS_W-1:0]        stop_pos,
+  input  logic                    end_valid,
+  input  logic [POS_W-1:0]        end_pos,
 
   output logic                    req_valid,
   output logic [WORD_INDEX_W-1:0] req_index,
@@ -267,6 +269,7 @@ module infl_decoder
   logic              take;
   logic              loop_enable;
   logic              hungry;
+  logic              exhausted;
   logic [15:1]       length_fits;
   logic [15:1]       length_onehot;
   logic [8:0]        loop_index;
@@ -380,6 +383,8 @@ module infl_decoder
     .abort(abort),
     .flush(req_flush),
     .fetch(!state_q[S_IDLE]),
+    .end_valid(end_valid),
+    .end_pos(end_pos),
     .skip_load(skip_load),
     .skip_width(skip_width),
     .take_width(take_width),
@@ -391,6 +396,7 @@ module infl_decoder
     .drop_empty(drop_empty),
     .position(position),
     .waiting_word(waiting_word),
+    .exhausted(exhausted),
     .req_valid(req_valid),
     .req_index(req_index),
     .req_ready(req_ready),
@@ -825,6 +831,10 @@ module infl_decoder
     if (lengths_error) begin
       error_now = 1'b1;
       error_code_now = ERR_CODE;
+    end
+    if (hungry && exhausted && !state_q[S_ERROR]) begin
+      error_now = 1'b1;
+      error_code_now = ERR_TRUNCATED;
     end
     if (decode_error) begin
       error_now = 1'b1;

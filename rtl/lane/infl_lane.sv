@@ -159,6 +159,8 @@ module infl_lane
   logic                    input_more_valid;
   logic [WORD_INDEX_W-1:0] input_more_index;
   logic [WORD_INDEX_W-1:0] avail_index;
+  logic                    stream_end_valid;
+  logic [POS_W-1:0]        stream_end_pos;
   logic                    stall_valid;
   logic [31:0]             stall_count;
   logic                    stall_ack;
@@ -167,6 +169,7 @@ module infl_lane
   logic [1:0]              start_kind;
   logic [POS_W-1:0]        start_pos;
   logic                    abort;
+  logic                    flush;
   logic                    stop_valid;
   logic [POS_W-1:0]        stop_pos;
   logic                    req_valid;
@@ -282,6 +285,10 @@ module infl_lane
     .avail_index(avail_index),
     .more_valid(input_more_valid),
     .more_index(input_more_index),
+    .more_end(me.data[POS_W]),
+    .more_end_pos(me.data[POS_W-1:0]),
+    .stream_end_valid(stream_end_valid),
+    .stream_end_pos(stream_end_pos),
     .candidate_valid(candidate_valid),
     .candidate_kind(candidate_kind),
     .candidate_pos(candidate_pos),
@@ -317,8 +324,11 @@ module infl_lane
     .start_kind(start_kind),
     .start_pos(start_pos),
     .abort(abort),
+    .flush(flush),
     .stop_valid(stop_valid),
     .stop_pos(stop_pos),
+    .stream_end_valid(stream_end_valid),
+    .stream_end_pos(stream_end_pos),
     .decoder_pos(decoder_pos),
     .decoder_busy(decoder_busy),
     .decoder_waiting(decoder_waiting),
@@ -370,16 +380,18 @@ module infl_lane
   // decoder on its own clock gate
   logic decoder_clk;
   logic decoder_enable;
+  logic decoder_activity;
   logic decoder_enable_last;
 
-  assign decoder_enable = decoder_busy || cmd_valid || start_valid || abort || word_valid || input_busy || decoder_enable_last;
+  assign decoder_activity = decoder_busy || cmd_valid || start_valid || abort || flush || word_valid || input_busy;
+  assign decoder_enable = decoder_activity || decoder_enable_last;
 
   // Keep the clock one cycle past the last activity so the decoder settles into idle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decoder_enable_last <= 1'b0;
     end else begin
-      decoder_enable_last <= decoder_busy || cmd_valid || start_valid || abort || word_valid || input_busy;
+      decoder_enable_last <= decoder_activity;
     end
   end
 
@@ -397,8 +409,11 @@ module infl_lane
     .start_kind(start_kind),
     .start_pos(start_pos),
     .abort(abort),
+    .req_flush(flush),
     .stop_valid(stop_valid),
     .stop_pos(stop_pos),
+    .end_valid(stream_end_valid),
+    .end_pos(stream_end_pos),
     .req_valid(req_valid),
     .req_index(req_index),
     .req_ready(req_ready),
@@ -424,7 +439,7 @@ module infl_lane
   infl_lane_input_reader u_input (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(clear),
+    .clear(flush),
     .req_valid(req_valid),
     .req_index(req_index),
     .req_ready(req_ready),

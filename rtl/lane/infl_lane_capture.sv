@@ -31,6 +31,10 @@ module infl_lane_capture
   output logic [WORD_INDEX_W-1:0] avail_index,
   input  logic                    more_valid,
   input  logic [WORD_INDEX_W-1:0] more_index,
+  input  logic                    more_end,
+  input  logic [POS_W-1:0]        more_end_pos,
+  output logic                    stream_end_valid,
+  output logic [POS_W-1:0]        stream_end_pos,
 
   // candidates after the chunk start, oldest first
   output logic                    candidate_valid,
@@ -107,17 +111,59 @@ module infl_lane_capture
   end
 
   // count words held in the store
+  logic [WORD_INDEX_W-1:0] written_index;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      avail_index <= '0;
+      written_index <= '0;
     end else if (assign_valid) begin
-      avail_index <= assign_pos[POS_W-1:6];
-    end else if (more_valid && (more_index >= avail_index)) begin
-      avail_index <= more_index + 1'b1;
+      written_index <= assign_pos[POS_W-1:6];
+    end else if (more_valid && (more_index >= written_index)) begin
+      written_index <= more_index + 1'b1;
     end else if (write_grant) begin
-      avail_index <= avail_index + 1'b1;
+      written_index <= written_index + 1'b1;
     end
   end
+
+  // note where the stream ends
+  logic [3:0]              keep_count;
+  logic                    last_hold;
+  logic [WORD_INDEX_W-1:0] last_index;
+
+  always_comb begin
+    keep_count = '0;
+    for (int b = 0; b < 8; b++) begin
+      keep_count = keep_count + 4'(bc.keep[b]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_end_valid <= 1'b0;
+      stream_end_pos <= '0;
+      last_hold <= 1'b0;
+      last_index <= '0;
+    end else if (clear || assign_valid) begin
+      stream_end_valid <= 1'b0;
+      last_hold <= 1'b0;
+    end else begin
+      if (take_word && bc.last) begin
+        stream_end_valid <= 1'b1;
+        stream_end_pos <= {bc.index, 6'd0} + POS_W'({keep_count, 3'd0});
+        last_hold <= 1'b1;
+        last_index <= bc.index;
+      end else if (more_valid && more_end) begin
+        stream_end_valid <= 1'b1;
+        stream_end_pos <= more_end_pos;
+      end
+      if (end_valid) begin
+        last_hold <= 1'b0;
+      end
+    end
+  end
+
+  // The last word of a stream is read only once its END is in, so the stop is known before the decoder can reach it.
+  assign avail_index = (last_hold && (written_index == last_index + 1'b1)) ? last_index : written_index;
 
   // The first word of a chunk holds its start, and every later word lies after it.
   always_ff @(posedge clk or negedge rst_n) begin

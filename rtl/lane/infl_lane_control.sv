@@ -33,8 +33,11 @@ module infl_lane_control
   output logic [1:0]              start_kind,
   output logic [POS_W-1:0]        start_pos,
   output logic                    abort,
+  output logic                    flush,
   output logic                    stop_valid,
   output logic [POS_W-1:0]        stop_pos,
+  input  logic                    stream_end_valid,
+  input  logic [POS_W-1:0]        stream_end_pos,
   input  logic [POS_W-1:0]        decoder_pos,
   input  logic                    decoder_busy,
   input  logic                    decoder_waiting,
@@ -99,7 +102,7 @@ module infl_lane_control
     LANE_HOLDING
   } lane_state_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     DECODE_IDLE,
     DECODE_KILL,
     DECODE_START,
@@ -107,7 +110,8 @@ module infl_lane_control
     DECODE_SELECT,
     DECODE_WAIT,
     DECODE_STOPPED,
-    DECODE_FAILED
+    DECODE_FAILED,
+    DECODE_RESTART
   } decode_state_t;
 
   localparam logic [POS_W-1:0] STOP_CLEAR = '1;
@@ -118,6 +122,8 @@ module infl_lane_control
   start_kind_t      current_kind;
   logic [POS_W-1:0] current_pos;
   logic             confirmed;
+  logic             stop_set;
+  logic [POS_W-1:0] stop_set_pos;
   logic             halting;
   logic             full_reported;
   logic             need_reported;
@@ -125,6 +131,10 @@ module infl_lane_control
   logic [63:0]      marker_arg;
   logic [38:0]      abandon_arg;
   logic [POS_W-1:0] need_arg;
+
+  // The end of the stream stops the lane when no other stop is set.
+  assign stop_valid = stop_set || stream_end_valid;
+  assign stop_pos = stop_set ? stop_set_pos : stream_end_pos;
 
   assign lane_free = (lane_state == LANE_FREE);
   assign capturing = (lane_state == LANE_CAPTURING);
@@ -155,14 +165,33 @@ module infl_lane_control
 
   // count member bytes for the stop report
   logic [16:0] member_diff;
+  logic [16:0] member_written;
   logic [15:0] member_bytes;
+  logic        member_long;
+  logic        member_restart;
 
   always_comb begin
     member_diff = {1'b0, marker_element} - {1'b0, member_start};
     if (!copy_token_mode && member_diff[16]) begin
       member_diff = member_diff + RING;
     end
-    member_bytes = (member_diff[15:0] > 16'd32768) ? 16'd32768 : member_diff[15:0];
+    member_written = {1'b0, copy_position} - {1'b0, member_start};
+    if (!copy_token_mode && member_written[16]) begin
+      member_written = member_written + RING;
+    end
+    member_bytes = (member_long || (member_diff[15:0] > 16'd32768)) ? 16'd32768 : member_diff[15:0];
+  end
+
+  // The ring offset wraps at 48 KiB, so a member that has once been a window long stays saturated. Only the
+  // first 64 bytes past the window set the flag, because the write position may trail the member start briefly.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      member_long <= 1'b0;
+    end else if (member_restart) begin
+      member_long <= 1'b0;
+    end else if (member_written[16:6] == 11'd512) begin
+      member_long <= 1'b1;
+    end
   end
 
   // A decoder fetches ahead, so a request past the captured input counts only after a quiet spell.
@@ -185,19 +214,34 @@ module infl_lane_control
   logic take_marker;
   logic marker_needs_boundary;
   logic candidate_usable;
+  logic member_failed;
+  logic recover_skip;
+  logic recover_wait;
+  logic recover;
 
   assign candidate_usable = candidate_valid && (!stop_valid || (candidate_pos < stop_pos));
+
+  // A member that fails in a confirmed lane is closed, and decoding goes on at the next member header in the chunk.
+  assign member_failed = marker_valid && (marker_kind == CMD_ERROR) && confirmed;
+  assign recover_skip = candidate_valid && ((candidate_kind == START_BLOCK) || (candidate_pos <= marker_pos));
+  assign recover_wait = !candidate_valid && (lane_state == LANE_CAPTURING);
+  assign recover = member_failed && candidate_usable && !recover_skip;
   assign marker_needs_boundary = ((marker_kind == CMD_BLOCK_END) && marker_stop_hit) ||
                                  (marker_kind == CMD_MEMBER_END) ||
                                  ((marker_kind == CMD_ERROR) && confirmed);
+  assign member_restart = assign_valid ||
+                          ((decode_state == DECODE_RUN) && take_marker && ((marker_kind == CMD_MEMBER_END) || recover)) ||
+                          (((decode_state == DECODE_SELECT) || (decode_state == DECODE_WAIT)) && candidate_usable);
+
   assign take_marker = marker_valid && !marker_events && (!marker_needs_boundary || boundary_ready) &&
-                       (decode_state == DECODE_RUN) && !(op_valid && (op == ME_FREE));
+                       (decode_state == DECODE_RUN) && !(op_valid && (op == ME_FREE)) &&
+                       !(member_failed && (recover_skip || recover_wait));
   assign marker_pop = take_marker;
 
   assign boundary_push = take_marker && marker_needs_boundary;
   assign boundary_pos = marker_element;
   assign boundary_member_end = (marker_kind != CMD_BLOCK_END);
-  assign boundary_last = marker_stop_hit || (marker_kind == CMD_ERROR);
+  assign boundary_last = marker_stop_hit || ((marker_kind == CMD_ERROR) && !recover);
   assign boundary_error = (marker_kind == CMD_ERROR);
   assign boundary_crc = marker_crc;
   assign boundary_isize = marker_isize;
@@ -207,7 +251,7 @@ module infl_lane_control
   assign resume = op_valid && (op == ME_RESUME);
   assign resume_pos = op_arg[15:0];
 
-  assign start_valid = (decode_state == DECODE_START);
+  assign start_valid = (decode_state == DECODE_START) || (decode_state == DECODE_RESTART);
   assign start_kind = (current_kind == START_BLOCK) ? START_BLOCK : START_MEMBER;
   assign start_pos = current_pos;
   assign clear_token_mode = (current_kind == START_BLOCK);
@@ -216,11 +260,13 @@ module infl_lane_control
   always_comb begin
     clear = 1'b0;
     abort = 1'b0;
+    flush = 1'b0;
     candidate_pop = 1'b0;
     pending_set = '0;
     if (op_valid && (op == ME_FREE)) begin
       clear = 1'b1;
       abort = 1'b1;
+      flush = 1'b1;
       pending_set[P_FREED] = 1'b1;
     end else begin
       if (assign_valid && (assign_kind == START_CONTINUATION)) begin
@@ -230,16 +276,30 @@ module infl_lane_control
         DECODE_KILL: begin
           clear = 1'b1;
           abort = 1'b1;
+          flush = 1'b1;
         end
         DECODE_START: begin
           clear = 1'b1;
+          flush = 1'b1;
           pending_set[P_START] = 1'b1;
         end
+        DECODE_RESTART: begin
+          flush = 1'b1;
+        end
         DECODE_RUN: begin
+          if (member_failed && recover_skip && !marker_events) begin
+            candidate_pop = 1'b1;
+          end
           if (take_marker && (marker_kind == CMD_ERROR) && !confirmed) begin
             clear = 1'b1;
             abort = 1'b1;
+            flush = 1'b1;
             pending_set[P_ABANDON] = 1'b1;
+          end else if (take_marker && recover) begin
+            abort = 1'b1;
+            flush = 1'b1;
+            candidate_pop = 1'b1;
+            pending_set[P_ERROR] = 1'b1;
           end else if (take_marker && (marker_kind == CMD_ERROR)) begin
             abort = 1'b1;
             pending_set[P_ERROR] = 1'b1;
@@ -285,8 +345,8 @@ module infl_lane_control
       hold <= 1'b0;
       halting <= 1'b0;
       drain_go <= 1'b0;
-      stop_valid <= 1'b0;
-      stop_pos <= '0;
+      stop_set <= 1'b0;
+      stop_set_pos <= '0;
       full_reported <= 1'b0;
       need_reported <= 1'b0;
       member_start <= '0;
@@ -300,7 +360,7 @@ module infl_lane_control
       hold <= 1'b0;
       halting <= 1'b0;
       drain_go <= 1'b0;
-      stop_valid <= 1'b0;
+      stop_set <= 1'b0;
       full_reported <= 1'b0;
       need_reported <= 1'b0;
     end else begin
@@ -311,14 +371,14 @@ module infl_lane_control
         current_pos <= assign_pos;
         confirmed <= (assign_kind == START_FIRST);
         drain_go <= 1'b0;
-        stop_valid <= 1'b0;
+        stop_set <= 1'b0;
         member_start <= '0;
         decode_state <= (assign_kind == START_CONTINUATION) ? DECODE_IDLE : DECODE_KILL;
       end else if (end_valid) begin
         lane_state <= LANE_HOLDING;
         if (end_kind != END_CUT) begin
-          stop_valid <= 1'b1;
-          stop_pos <= end_pos;
+          stop_set <= 1'b1;
+          stop_set_pos <= end_pos;
         end
       end
 
@@ -332,8 +392,8 @@ module infl_lane_control
             full_reported <= 1'b0;
           end
           ME_SET_STOP: begin
-            stop_valid <= (op_arg != STOP_CLEAR);
-            stop_pos <= op_arg;
+            stop_set <= (op_arg != STOP_CLEAR);
+            stop_set_pos <= op_arg;
           end
           ME_INPUT_MORE: need_reported <= 1'b0;
           ME_DRAIN_GO: drain_go <= 1'b1;
@@ -360,6 +420,7 @@ module infl_lane_control
       // decode sequence
       case (decode_state)
         DECODE_KILL: decode_state <= DECODE_START;
+        DECODE_RESTART: decode_state <= DECODE_RUN;
         DECODE_START: begin
           decode_state <= DECODE_RUN;
           need_reported <= 1'b0;
@@ -370,8 +431,13 @@ module infl_lane_control
             marker_arg <= {29'd0, marker_pos};
             case (marker_kind)
               CMD_ERROR: begin
-                marker_arg <= {25'd0, marker_code, marker_pos};
-                if (confirmed) begin
+                marker_arg <= {24'd0, recover, marker_code, marker_pos};
+                if (recover) begin
+                  current_kind <= START_MEMBER;
+                  current_pos <= candidate_pos;
+                  member_start <= marker_element;
+                  decode_state <= DECODE_RESTART;
+                end else if (confirmed) begin
                   decode_state <= DECODE_FAILED;
                 end else begin
                   abandon_arg <= {marker_code, current_pos};

@@ -202,9 +202,6 @@ module infl
   mw_t   mw;
   logic  ev_valid;
   ev_t   ev;
-  logic  west_dr_valid;
-  dr_t   west_dr;
-  logic  west_dr_stall;
 
   infl_clock_gate u_engine_gate (
     .clk(clk),
@@ -241,9 +238,6 @@ module infl
     .me(me),
     .mw_valid(mw_valid),
     .mw(mw),
-    .dr_valid(west_dr_valid),
-    .dr(west_dr),
-    .dr_stall(west_dr_stall),
     .abandoned(abandoned),
     .lane_busy(lane_busy)
   );
@@ -268,9 +262,8 @@ module infl
   assign ring_bc_valid[0] = bc_valid;
   assign ring_bc[0] = bc;
   assign bc_stall = ring_bc_stall[0];
-  assign ring_dr_valid[0] = west_dr_valid;
-  assign ring_dr[0] = west_dr;
-  assign west_dr_stall = ring_dr_stall[0];
+  assign ring_dr_valid[0] = 1'b0;
+  assign ring_dr[0] = '0;
   assign ring_me_valid[0] = me_valid;
   assign ring_me[0] = me;
   assign mw_valid = ring_mw_valid[0];

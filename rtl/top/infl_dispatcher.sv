@@ -95,6 +95,7 @@ module infl_dispatcher
   logic                    send;
   bc_t                     beat;
   logic [6:0]              quiet [4];
+  logic [11:0]             split_min;
 
   assign word_pos = {index, 6'd0};
   assign can_send = !bc_stall;
@@ -130,8 +131,11 @@ module infl_dispatcher
     end
   end
 
+  // use CHUNK_MIN where BLOCK_SPLIT is below it
+  assign split_min = (block_split < chunk_min) ? chunk_min : block_split;
+
   assign block_split_here = in_block_valid
-                         && (block_offset >= 20'(signed'({2'b0, block_split, 6'd0})))
+                         && (block_offset >= 20'(signed'({2'b0, split_min, 6'd0})))
                          && (block_offset > 20'sd0);
 
   always_comb begin
@@ -458,7 +462,7 @@ module infl_dispatcher
   end
 
   // Scanning also covers the first KiB of a chunk that starts at a block candidate, so its lane has later candidates to retry.
-  assign seek = open && !hunting && (((chunk_words + 12'd4) >= block_split) || (block_start && (chunk_words < RETRY_WORDS)));
+  assign seek = open && !hunting && (((chunk_words + 12'd4) >= split_min) || (block_start && (chunk_words < RETRY_WORDS)));
   assign busy = open || hunting || (step != STEP_DECIDE) || in_valid;
 
 endmodule

@@ -54,9 +54,9 @@ module infl_reg_core (
 
   // clamp a size setting to 1024..16376 bytes
   always_comb begin
-    if (request_data[14:3] < SIZE_LOW) begin
+    if (request_data < {17'd0, SIZE_LOW, 3'd0}) begin
       size_value = SIZE_LOW;
-    end else if (request_data[14:3] > SIZE_HIGH) begin
+    end else if (request_data > {17'd0, SIZE_HIGH, 3'd0}) begin
       size_value = SIZE_HIGH;
     end else begin
       size_value = request_data[14:3];
@@ -85,14 +85,12 @@ module infl_reg_core (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      acknowledge_data <= '0;
       enable <= 1'b1;
       chunk_min <= 12'd512;
       block_split <= 12'd1536;
     end else begin
       if (access) begin
         acknowledge <= 1'b1;
-        acknowledge_data <= read_value;
         if (request_write) begin
           case (request_address)
             16'h0004: enable <= request_data[0];
@@ -105,6 +103,13 @@ module infl_reg_core (
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Hold the read data through a core reset, because the port may still take it while the reset clears acknowledge.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      acknowledge_data <= read_value;
     end
   end
 

@@ -33,9 +33,6 @@ module infl_resolver
   output me_t                     me,
   input  logic                    mw_valid,
   input  mw_t                     mw,
-  output logic                    dr_valid,
-  output dr_t                     dr,
-  input  logic                    dr_stall,
 
   output logic                    abandoned,
   output logic [3:0]              lane_busy
@@ -53,8 +50,7 @@ module infl_resolver
     CONTROL_HALT_WAIT,
     CONTROL_CONFIRM,
     CONTROL_RESOLVE,
-    CONTROL_RESUME,
-    CONTROL_INJECT
+    CONTROL_RESUME
   } control_t;
 
   // chunk table, one entry for each lane
@@ -82,7 +78,6 @@ module infl_resolver
   logic                    entry_stop_dirty [4];
   logic                    entry_error [4];
   logic                    entry_failed [4];
-  logic                    entry_inject [4];
   logic                    entry_halted [4];
   logic [15:0]             entry_tokens [4];
   logic                    entry_drain_go [4];
@@ -96,8 +91,6 @@ module infl_resolver
   logic                    remove;
   logic [1:0]              remove_index;
   logic                    recovering;
-  logic [12:0]             drain_wait;
-  logic                    drain_done;
 
   control_t                control;
   logic [1:0]              pair;
@@ -203,20 +196,6 @@ module infl_resolver
     end
   end
 
-  // A lane cut off by tlast inside a member never stops, so it never reports DRAINED. Its bytes are taken as drained
-  // once the drain bus has run unstalled for longer than a full store takes to drain.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_wait <= '0;
-    end else if ((order_count == 3'd0) || !entry_inject[order[0]] || !entry_drain_go[order[0]] || dr_stall) begin
-      drain_wait <= '0;
-    end else if (drain_wait != '1) begin
-      drain_wait <= drain_wait + 13'd1;
-    end
-  end
-
-  assign drain_done = (drain_wait == '1);
-
   // engine on its own gated clock
   infl_resolve_engine u_engine (
     .clk(engine_clk),
@@ -267,15 +246,12 @@ module infl_resolver
       resync <= 1'b0;
       resync_chunk <= '0;
       recovering <= 1'b0;
-      dr_valid <= 1'b0;
-      dr <= '0;
       moved_to <= '0;
     end else begin
       op_valid <= 1'b0;
       engine_start <= 1'b0;
       remove <= 1'b0;
       resync <= 1'b0;
-      dr_valid <= 1'b0;
       if (assign_valid && recovering && ((assign_kind == START_MEMBER) || (assign_kind == START_FIRST))) begin
         recovering <= 1'b0;
       end
@@ -315,10 +291,6 @@ module infl_resolver
           end else if ((pair == 2'd0) && entry_confirmed[x] && entry_resolved[x] && !entry_drain_go[x]) begin
             op_valid <= 1'b1;
             op <= message(x, ME_DRAIN_GO, '0);
-          end else if (entry_confirmed[x] && entry_need_input[x] && entry_ended[x] && !entry_failed[x]
-                       && (entry_end_kind[x] == END_STREAM)) begin
-            control <= CONTROL_ERROR;
-            pair <= pair;
           end else if (entry_stop_dirty[x]) begin
             op_valid <= 1'b1;
             op <= message(x, ME_SET_STOP, stop_value);
@@ -344,9 +316,6 @@ module infl_resolver
               control <= CONTROL_HALT_WAIT;
               pair <= pair;
             end
-          end else if ((pair == 2'd0) && entry_drain_go[x] && (entry_drained[x] || drain_done) && entry_inject[x]) begin
-            control <= CONTROL_INJECT;
-            pair <= pair;
           end else if ((pair == 2'd0) && entry_drain_go[x] && entry_drained[x]
                        && (has_y ? (entry_confirmed[y] && entry_resolved[y])
                                  : (entry_ended[x] && ((entry_end_kind[x] == END_STREAM) || entry_failed[x])))) begin
@@ -386,10 +355,14 @@ module infl_resolver
           end
         end
 
+        // The batch that reaches the stream's last word also tells where the stream ends.
         CONTROL_MOVE: begin
           if (!engine_start && !engine_busy) begin
             op_valid <= 1'b1;
             op <= message(x, ME_INPUT_MORE, POS_W'(moved_to));
+            if (entry_ended[y] && (entry_end_kind[y] == END_STREAM) && (moved_to == entry_last_word[y])) begin
+              op.data[POS_W:0] <= {1'b1, entry_end_pos[y]};
+            end
             control <= CONTROL_PICK;
           end
         end
@@ -419,17 +392,6 @@ module infl_resolver
           op_valid <= 1'b1;
           op <= message(y, ME_RESUME, POS_W'(entry_tokens[y]));
           control <= CONTROL_PICK;
-        end
-
-        CONTROL_INJECT: begin
-          if (!dr_stall) begin
-            dr_valid <= 1'b1;
-            dr <= '0;
-            dr.kind <= DR_SEGMENT;
-            dr.member_end <= 1'b1;
-            dr.error <= 1'b1;
-            control <= CONTROL_PICK;
-          end
         end
 
         default: begin
@@ -516,7 +478,6 @@ module infl_resolver
         entry_stop_dirty[k] <= 1'b0;
         entry_error[k] <= 1'b0;
         entry_failed[k] <= 1'b0;
-        entry_inject[k] <= 1'b0;
         entry_halted[k] <= 1'b0;
         entry_tokens[k] <= '0;
         entry_drain_go[k] <= 1'b0;
@@ -550,7 +511,6 @@ module infl_resolver
         entry_stop_dirty[assign_lane] <= 1'b0;
         entry_error[assign_lane] <= 1'b0;
         entry_failed[assign_lane] <= 1'b0;
-        entry_inject[assign_lane] <= 1'b0;
         entry_halted[assign_lane] <= 1'b0;
         entry_tokens[assign_lane] <= '0;
         entry_drain_go[assign_lane] <= 1'b0;
@@ -590,11 +550,6 @@ module infl_resolver
           entry_failed[x] <= 1'b1;
         end else if ((pair == 2'd0) && entry_confirmed[x] && entry_resolved[x] && !entry_drain_go[x]) begin
           entry_drain_go[x] <= 1'b1;
-        end else if (entry_confirmed[x] && entry_need_input[x] && entry_ended[x] && !entry_failed[x]
-                     && (entry_end_kind[x] == END_STREAM)) begin
-          entry_failed[x] <= 1'b1;
-          entry_inject[x] <= 1'b1;
-          entry_need_input[x] <= 1'b0;
         end else if (entry_stop_dirty[x]) begin
           entry_stop_dirty[x] <= 1'b0;
         end else if (move_ready) begin
@@ -614,9 +569,6 @@ module infl_resolver
             entry_resolved[y] <= 1'b1;
             entry_confirm_op[y] <= 1'b1;
           end
-        end else if ((pair == 2'd0) && entry_drain_go[x] && (entry_drained[x] || drain_done) && entry_inject[x]) begin
-          entry_inject[x] <= 1'b0;
-          entry_drained[x] <= 1'b1;
         end else if ((pair == 2'd0) && entry_drain_go[x] && entry_drained[x]
                      && (has_y ? (entry_confirmed[y] && entry_resolved[y])
                                : (entry_ended[x] && ((entry_end_kind[x] == END_STREAM) || entry_failed[x])))) begin
@@ -688,7 +640,9 @@ module infl_resolver
             end
           end
           EV_ERROR: begin
-            if (entry_confirmed[ev.lane]) begin
+            if (ev.arg[39]) begin
+              entry_base[ev.lane] <= '0;
+            end else if (entry_confirmed[ev.lane]) begin
               entry_error[ev.lane] <= 1'b1;
             end
           end
