@@ -733,8 +733,76 @@ then says what it leaves out. Each counterexample becomes a testbench case.
 Model findings
 ~~~~~~~~~~~~~~
 
-The findings of the models, and what their writer had to decide, are listed here
-after the models have run.
+Each row below is a counterexample that a model gave, or, where marked, a case
+found by reasoning while the model was written. The rule beside it is part of
+this specification. The models' user guide (Protocol models, Findings) gives
+each sequence step by step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Case
+     - Rule
+     - Checked in the RTL
+   * - A move-east command reaches a lane before its ASSIGN.
+     - A lane answers every ASSIGN with START, and the resolver sends a lane no
+       command before that START.
+     - no
+   * - A lane passes its successor's start before that chunk is assigned.
+     - The chunk table holds every split from END on, and a chunk already passed
+       is assigned as a continuation.
+     - no
+   * - SET_STOP crosses a CONTINUATION.
+     - A lane without a live start ignores SET_STOP, and the resolver ignores
+       decoder events of a start that it has dropped.
+     - no
+   * - The stop from END overwrites a newer SET_STOP.
+     - A lane takes its stop from SET_STOP once one has come.
+     - no
+   * - SET_STOP arrives while the decoder waits exactly at the new stop.
+     - The stop is also checked where the decoder waits for input.
+     - no
+   * - A stop moves after the lane has drained to it, and output leaves order.
+     - A stop is final only when the successor there is confirmed. DRAINED
+       names its stop, and a lane is freed only after its successor is
+       confirmed.
+     - no
+   * - HALT crosses an ERROR and the failed lane is held for good.
+     - An error does not cancel a resolution. The lane is resolved and drained,
+       and the member is then closed with ``tuser``.
+     - no
+   * - CONFIRM crosses an abandon at a truncation, and the bytes before it
+       depend on timing.
+     - An abandoning lane keeps its output until the resolver answers.
+     - no
+   * - One wait for input is reported twice and input is moved twice.
+     - NEED_INPUT names the chunk that it waits for.
+     - no
+   * - (reasoning) A lane east of the previous drainer overtakes its last beats
+       on the drain bus.
+     - DRAIN_GO waits until the previous drainer's final SEGMENT has passed.
+     - no
+   * - (reasoning) Freeing the lanes of a failed member loses the next member's
+       header in a freed chunk.
+     - A lane that holds a member candidate after the failure restarts there as
+       a confirmed start.
+     - partly (a confirmed lane goes on at its next member header)
+   * - Round-robin assignment deadlocks on a long member without block starts.
+     - The next free lane is assigned.
+     - ``test=stored_long``
+   * - RESUME without a history reload copies pending tokens into bytes.
+     - HALT empties the copy pipeline and RESUME reloads the history buffer.
+     - ``test=resolve_short``
+   * - HALT with a store read in flight hangs the lane.
+     - The read in flight completes its token after HALT.
+     - no
+   * - A history buffer of two positions suffices at the model's scale.
+     - None. The RTL keeps 32 positions, because it copies four tokens a cycle.
+     - not applicable
+
+The rows marked no are open. Each becomes a testbench case where the top-level
+ports can provoke it, and otherwise a lane-level assertion.
 
 Clocks, resets and test
 -----------------------

@@ -116,7 +116,8 @@ package infl_pkg;
     EV_DRAINED = 4'd9,
     EV_CAPTURE_STALL = 4'd10,
     EV_HALTED = 4'd11,
-    EV_FREED = 4'd12
+    EV_FREED = 4'd12,
+    EV_CAPTURED = 4'd13
   } ev_code_t;
 
   typedef struct packed {

@@ -41,6 +41,7 @@ module infl_decoder
 
   localparam int FIFO_DEPTH = 4;
   localparam logic [8:0] LENGTH_STORE = 9'd320;
+  localparam logic [8:0] CODE_STORE = 9'd448;
 
   // table store entry kinds
   localparam logic [1:0] ENTRY_LITERAL = 2'b00;
@@ -148,6 +149,31 @@ module infl_decoder
     endcase
   endfunction
 
+  // place of a code length code symbol in the header
+  function automatic logic [4:0] code_length_position(input logic [4:0] symbol);
+    case (symbol)
+      5'd0: return 5'd3;
+      5'd1: return 5'd17;
+      5'd2: return 5'd15;
+      5'd3: return 5'd13;
+      5'd4: return 5'd11;
+      5'd5: return 5'd9;
+      5'd6: return 5'd7;
+      5'd7: return 5'd5;
+      5'd8: return 5'd4;
+      5'd9: return 5'd6;
+      5'd10: return 5'd8;
+      5'd11: return 5'd10;
+      5'd12: return 5'd12;
+      5'd13: return 5'd14;
+      5'd14: return 5'd16;
+      5'd15: return 5'd18;
+      5'd16: return 5'd0;
+      5'd17: return 5'd1;
+      default: return 5'd2;
+    endcase
+  endfunction
+
   // fixed code lengths, literal/length symbols then distance symbols
   function automatic logic [3:0] fixed_length(input logic [8:0] symbol);
     if (symbol < 9'd144) begin
@@ -221,7 +247,6 @@ module infl_decoder
   logic [5:0]        distance_symbols_q;
   logic [4:0]        code_length_count_q;
   logic [4:0]        code_length_index_q;
-  logic [18:0][2:0]  code_length_q;
   logic [8:0]        symbol_q;
   logic [7:0]        run_q;
   logic [3:0]        run_value_q;
@@ -290,13 +315,11 @@ module infl_decoder
   logic              count_bump;
   logic [3:0]        count_length;
   logic              count_distance;
-  logic              count_nonliteral;
   logic              count_compute;
   logic              count_load_fixed_q;
   logic              count_bump_q;
   logic [3:0]        count_length_q;
   logic              count_distance_q;
-  logic              count_nonliteral_q;
   logic              count_compute_q;
   logic              pack_write_q;
   logic [8:0]        pack_address_q;
@@ -304,9 +327,10 @@ module infl_decoder
   logic              table_clear;
   logic              load_fixed;
   logic              bump;
+  logic              bump_place;
   logic [3:0]        bump_length;
   logic              bump_distance;
-  logic              bump_nonliteral;
+  logic              bump_literal;
   logic [8:0]        place_address;
   logic              code_length_place;
   logic              compute_start;
@@ -357,6 +381,8 @@ module infl_decoder
   logic              emit_write;
   logic [15:0]       emit_pack;
 
+  logic [4:0]        code_place_symbol;
+  logic [2:0]        code_place_length;
   logic [3:0]        place_length;
   logic              place_litlen;
   logic [8:0]        place_symbol;
@@ -404,9 +430,11 @@ module infl_decoder
     .word_data(word_data)
   );
 
+  // The code length code is decoded through the distance tables, because the literal/length tables
+  // hold the counts of both codes while the lengths arrive.
   infl_decode_loop u_decode_loop (
     .bits(view[14:0]),
-    .use_distance(state_q[S_DISTANCE]),
+    .use_distance(state_q[S_DISTANCE] || state_q[S_LENGTHS]),
     .litlen_limit(litlen_limit),
     .literal_limit(literal_limit),
     .litlen_offset(litlen_offset),
@@ -444,12 +472,13 @@ module infl_decoder
     .clear(table_clear),
     .load_fixed(load_fixed),
     .bump(bump),
+    .bump_place(bump_place),
     .bump_length(bump_length),
     .bump_distance(bump_distance),
-    .bump_nonliteral(bump_nonliteral),
+    .bump_literal(bump_literal),
     .place_address(place_address),
     .code_length_place(code_length_place),
-    .code_length_symbol(symbol_q[4:0]),
+    .code_length_symbol(code_place_symbol),
     .compute_start(compute_start),
     .compute_done(compute_done),
     .litlen_complete(litlen_complete),
@@ -597,23 +626,39 @@ module infl_decoder
   end
 
   // lengths go four to a word into the table store
+  // The nibble is merged by mask and shift, because Yosys reads a part-select store with a variable base as a
+  // negative shift that simulates as zero in its netlist.
   always_comb begin
-    emit_pack = pack_q;
-    emit_pack[4*symbol_q[1:0] +: 4] = emit_value;
+    emit_pack = (pack_q & ~(16'hf << 4*symbol_q[1:0])) | (16'(emit_value) << 4*symbol_q[1:0]);
     emit_write = emit && !lengths_error && ((symbol_q[1:0] == 2'd3) || last_symbol);
   end
 
   // The length store write goes out a cycle late, so the code length decode stays off the SRAM
-  // pins. Nothing else uses the port until the table is computed.
+  // pins. Nothing else uses the port until the table is computed. Code length code lengths take
+  // the same path, one to a word by symbol.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_write_q <= 1'b0;
       pack_address_q <= 9'd0;
       pack_data_q <= 16'd0;
+    end else if (state_q[S_CODE_LENGTHS]) begin
+      pack_write_q <= take && !restart;
+      pack_address_q <= CODE_STORE + {4'd0, code_length_order(code_length_index_q)};
+      pack_data_q <= {13'd0, view[2:0]};
     end else begin
       pack_write_q <= emit_write && !restart;
       pack_address_q <= LENGTH_STORE + {2'd0, symbol_q[8:2]};
       pack_data_q <= emit_pack;
+    end
+  end
+
+  // Code length code lengths come back two cycles after their read, and a length the header
+  // did not give is zero.
+  always_comb begin
+    code_place_symbol = symbol_q[4:0] - 5'd2;
+    code_place_length = entry_q[2:0];
+    if (symbol_q < 9'd2 || code_length_position(code_place_symbol) >= code_length_count_q) begin
+      code_place_length = 3'd0;
     end
   end
 
@@ -634,7 +679,6 @@ module infl_decoder
     count_bump = 1'b0;
     count_length = 4'd0;
     count_distance = 1'b0;
-    count_nonliteral = 1'b0;
     count_compute = 1'b0;
     if (state_q[S_FIXED]) begin
       count_load_fixed = !fixed_loaded_q;
@@ -643,13 +687,13 @@ module infl_decoder
     if (state_q[S_CODE_LENGTHS]) begin
       count_bump = take && (view[2:0] != 3'd0);
       count_length = {1'b0, view[2:0]};
+      count_distance = 1'b1;
       count_compute = take && (code_length_index_q == code_length_count_q - 5'd1);
     end
     if (state_q[S_LENGTHS]) begin
       count_bump = emit && (emit_value != 4'd0) && !lengths_error;
       count_length = emit_value;
       count_distance = symbol_q >= litlen_symbols_q;
-      count_nonliteral = (symbol_q >= 9'd256) && (symbol_q < litlen_symbols_q);
       count_compute = emit && !lengths_error && emit_left == 8'd0 && last_symbol;
     end
   end
@@ -660,14 +704,12 @@ module infl_decoder
       count_bump_q <= 1'b0;
       count_length_q <= 4'd0;
       count_distance_q <= 1'b0;
-      count_nonliteral_q <= 1'b0;
       count_compute_q <= 1'b0;
     end else begin
       count_load_fixed_q <= count_load_fixed && !restart;
       count_bump_q <= count_bump && !restart;
       count_length_q <= count_length;
       count_distance_q <= count_distance;
-      count_nonliteral_q <= count_nonliteral;
       count_compute_q <= count_compute && !restart;
     end
   end
@@ -677,27 +719,28 @@ module infl_decoder
     table_clear = 1'b0;
     load_fixed = count_load_fixed_q;
     bump = count_bump_q;
+    bump_place = 1'b0;
     bump_length = count_length_q;
     bump_distance = count_distance_q;
-    bump_nonliteral = count_nonliteral_q;
+    bump_literal = 1'b0;
     code_length_place = 1'b0;
     compute_start = count_compute_q;
     if (state_q[S_DYNAMIC]) begin
       table_clear = take;
     end
     if (state_q[S_CODE_PLACE]) begin
-      bump = code_length_q[symbol_q[4:0]] != 3'd0;
-      bump_length = {1'b0, code_length_q[symbol_q[4:0]]};
-      bump_distance = 1'b0;
-      bump_nonliteral = 1'b0;
+      bump = code_place_length != 3'd0;
+      bump_place = 1'b1;
+      bump_length = {1'b0, code_place_length};
+      bump_distance = 1'b1;
       code_length_place = bump;
-      table_clear = symbol_q == 9'd18;
     end
     if (state_q[S_PLACE]) begin
       bump = place_length != 4'd0;
+      bump_place = 1'b1;
       bump_length = place_length;
       bump_distance = !place_litlen;
-      bump_nonliteral = 1'b0;
+      bump_literal = bump && place_litlen && !symbol_q[8];
     end
   end
 
@@ -755,6 +798,11 @@ module infl_decoder
       sram_write = 1'b1;
       sram_address = pack_address_q;
       sram_write_data = pack_data_q;
+    end
+    if (state_q[S_CODE_PLACE] && symbol_q < 9'd19) begin
+      sram_enable = 1'b1;
+      sram_address = CODE_STORE + symbol_q;
+      read_fire = 1'b1;
     end
     if (state_q[S_PLACE_READ]) begin
       sram_enable = 1'b1;
@@ -823,7 +871,7 @@ module infl_decoder
     if (state_q[S_COMPUTE] && compute_done) begin
       error_code_now = ERR_CODE;
       if (compute_lengths_q) begin
-        error_now = !litlen_complete;
+        error_now = !distance_complete;
       end else begin
         error_now = !(litlen_complete || litlen_single) || !(distance_complete || distance_single || distance_empty);
       end
@@ -999,7 +1047,7 @@ module infl_decoder
         state_next = fixed_q ? state_bit(S_PLACE) : state_bit(S_PLACE_READ);
       end
     end
-    if (state_q[S_CODE_PLACE] && symbol_q == 9'd18) begin
+    if (state_q[S_CODE_PLACE] && symbol_q == 9'd20) begin
       state_next = state_bit(S_LENGTHS);
     end
     if (state_q[S_LENGTHS] && count_compute) begin
@@ -1074,7 +1122,6 @@ module infl_decoder
       distance_symbols_q <= 6'd0;
       code_length_count_q <= 5'd0;
       code_length_index_q <= 5'd0;
-      code_length_q <= '0;
       symbol_q <= 9'd0;
       run_q <= 8'd0;
       run_value_q <= 4'd0;
@@ -1135,14 +1182,8 @@ module infl_decoder
         distance_symbols_q <= 6'd1 + {1'b0, view[9:5]};
         code_length_count_q <= 5'd4 + {1'b0, view[13:10]};
         code_length_index_q <= 5'd0;
-        code_length_q <= '0;
-      end
-      if (state_q[S_CODE_LENGTHS] && take) begin
-        for (int i = 0; i < 19; i++) begin
-          if (code_length_order(code_length_index_q) == 5'(i)) begin
-            code_length_q[i] <= view[2:0];
-          end
         end
+      if (state_q[S_CODE_LENGTHS] && take) begin
         code_length_index_q <= code_length_index_q + 5'd1;
         if (count_compute) begin
           compute_lengths_q <= 1'b1;
@@ -1155,7 +1196,7 @@ module infl_decoder
       // code length code into the flop table
       if (state_q[S_CODE_PLACE]) begin
         symbol_q <= symbol_q + 9'd1;
-        if (symbol_q == 9'd18) begin
+        if (symbol_q == 9'd20) begin
           symbol_q <= 9'd0;
           run_q <= 8'd0;
           code_fresh_q <= 1'b0;

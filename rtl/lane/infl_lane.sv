@@ -311,6 +311,7 @@ module infl_lane
     .end_valid(end_valid),
     .end_kind(end_kind),
     .end_pos(end_pos),
+    .capture_pending(capture_write_valid),
     .candidate_valid(candidate_valid),
     .candidate_kind(candidate_kind),
     .candidate_pos(candidate_pos),

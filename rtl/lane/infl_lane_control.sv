@@ -18,6 +18,7 @@ module infl_lane_control
   input  logic                    end_valid,
   input  end_kind_t               end_kind,
   input  logic [POS_W-1:0]        end_pos,
+  input  logic                    capture_pending,
   input  logic                    candidate_valid,
   input  start_kind_t             candidate_kind,
   input  logic [POS_W-1:0]        candidate_pos,
@@ -127,6 +128,7 @@ module infl_lane_control
   logic             halting;
   logic             full_reported;
   logic             need_reported;
+  logic             capture_reported;
   logic [15:0]      member_start;
   logic [63:0]      marker_arg;
   logic [38:0]      abandon_arg;
@@ -153,6 +155,7 @@ module infl_lane_control
     P_NEED_INPUT,
     P_HALTED,
     P_DRAINED,
+    P_CAPTURED,
     P_COUNT
   } pending_t;
 
@@ -331,6 +334,9 @@ module infl_lane_control
       if (drained) begin
         pending_set[P_DRAINED] = 1'b1;
       end
+      if ((lane_state == LANE_HOLDING) && !capture_pending && !capture_reported) begin
+        pending_set[P_CAPTURED] = 1'b1;
+      end
     end
   end
 
@@ -349,6 +355,7 @@ module infl_lane_control
       stop_set_pos <= '0;
       full_reported <= 1'b0;
       need_reported <= 1'b0;
+      capture_reported <= 1'b0;
       member_start <= '0;
       marker_arg <= '0;
       abandon_arg <= '0;
@@ -363,6 +370,7 @@ module infl_lane_control
       stop_set <= 1'b0;
       full_reported <= 1'b0;
       need_reported <= 1'b0;
+      capture_reported <= 1'b0;
     end else begin
       // chunk commands
       if (assign_valid) begin
@@ -372,6 +380,7 @@ module infl_lane_control
         confirmed <= (assign_kind == START_FIRST);
         drain_go <= 1'b0;
         stop_set <= 1'b0;
+        capture_reported <= 1'b0;
         member_start <= '0;
         decode_state <= (assign_kind == START_CONTINUATION) ? DECODE_IDLE : DECODE_KILL;
       end else if (end_valid) begin
@@ -411,6 +420,9 @@ module infl_lane_control
       end
       if (pending_set[P_FULL]) begin
         full_reported <= 1'b1;
+      end
+      if (pending_set[P_CAPTURED]) begin
+        capture_reported <= 1'b1;
       end
       if (pending_set[P_NEED_INPUT]) begin
         need_reported <= 1'b1;
@@ -536,6 +548,10 @@ module infl_lane_control
       event_code = EV_DRAINED;
       event_arg = {48'd0, drain_pos};
       pending_sent[P_DRAINED] = event_ready;
+    end else if (pending[P_CAPTURED]) begin
+      event_valid = 1'b1;
+      event_code = EV_CAPTURED;
+      pending_sent[P_CAPTURED] = event_ready;
     end else if (consumed_valid) begin
       event_valid = 1'b1;
       event_code = EV_CONSUMED;

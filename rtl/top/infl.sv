@@ -148,10 +148,6 @@ module infl
   end_kind_t               end_kind;
   logic [POS_W-1:0]        end_pos;
   logic [WORD_INDEX_W-1:0] end_last_word;
-  logic                    open_valid;
-  logic [1:0]              open_lane;
-  logic [WORD_INDEX_W-1:0] open_last_word;
-  logic [3:0]              lane_settled;
   logic                    bc_valid;
   bc_t                     bc;
   logic                    bc_stall;
@@ -183,10 +179,6 @@ module infl
     .end_kind(end_kind),
     .end_pos(end_pos),
     .end_last_word(end_last_word),
-    .open_valid(open_valid),
-    .open_lane(open_lane),
-    .open_last_word(open_last_word),
-    .lane_settled(lane_settled),
     .bc_valid(bc_valid),
     .bc(bc),
     .bc_stall(bc_stall),
@@ -225,10 +217,6 @@ module infl
     .end_kind(end_kind),
     .end_pos(end_pos),
     .end_last_word(end_last_word),
-    .open_valid(open_valid),
-    .open_lane(open_lane),
-    .open_last_word(open_last_word),
-    .lane_settled(lane_settled),
     .lane_free(lane_free),
     .resync(resync),
     .resync_chunk(resync_chunk),

@@ -33,10 +33,6 @@ module infl_dispatcher
   output end_kind_t               end_kind,
   output logic [POS_W-1:0]        end_pos,
   output logic [WORD_INDEX_W-1:0] end_last_word,
-  output logic                    open_valid,
-  output logic [1:0]              open_lane,
-  output logic [WORD_INDEX_W-1:0] open_last_word,
-  output logic [3:0]              lane_settled,
 
   output logic                    bc_valid,
   output bc_t                     bc,
@@ -94,7 +90,6 @@ module infl_dispatcher
   logic                    can_send;
   logic                    send;
   bc_t                     beat;
-  logic [6:0]              quiet [4];
   logic [11:0]             split_min;
 
   assign word_pos = {index, 6'd0};
@@ -403,7 +398,6 @@ module infl_dispatcher
       end_kind <= END_SPLIT;
       end_pos <= '0;
       end_last_word <= '0;
-      open_last_word <= '0;
     end else begin
       assign_valid <= send && (step == STEP_ASSIGN);
       if (send && (step == STEP_ASSIGN)) begin
@@ -429,35 +423,6 @@ module infl_dispatcher
         end_pos <= word_pos + POS_W'({keep_count, 3'd0});
         end_last_word <= index;
       end
-      if (send && (beat.kind == BC_WORD)) begin
-        open_last_word <= index;
-      end
-    end
-  end
-
-  assign open_valid = open;
-  assign open_lane = lane;
-
-  // count quiet cycles since each lane last got a beat
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        quiet[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (send && (beat.lane == 2'(k))) begin
-          quiet[k] <= '0;
-        end else if (quiet[k] != 7'h7F) begin
-          quiet[k] <= quiet[k] + 7'd1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      lane_settled[k] = (quiet[k] == 7'h7F);
     end
   end
 

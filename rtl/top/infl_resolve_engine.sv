@@ -25,9 +25,16 @@ module infl_resolve_engine
   input  mw_t                     mw
 );
 
-  localparam int FIFO_DEPTH = 6;
-  localparam int ITEM_DEPTH = 16;
+  localparam int TOKEN_DEPTH = 8;
+  localparam int LOOK_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int ITEM_DEPTH = 8;
+  localparam int TOKEN_POINTER_W = $clog2(TOKEN_DEPTH);
+  localparam int QUEUE_POINTER_W = $clog2(QUEUE_DEPTH);
+  localparam int ITEM_POINTER_W = $clog2(ITEM_DEPTH);
+  localparam int LOOK_POINTER_W = $clog2(LOOK_DEPTH);
   localparam logic [16:0] RING_BYTES = 17'(OUTPUT_BYTES);
+  localparam logic [16:0] LAST_WINDOW_OFFSET = -17'sd4;
 
   typedef enum logic [1:0] {
     ENGINE_IDLE,
@@ -36,6 +43,18 @@ module infl_resolve_engine
     ENGINE_WINDOW
   } engine_state_t;
 
+  // byte slots of a half word
+  typedef struct packed {
+    logic [3:0]      mask;
+    logic [3:0]      literal;
+    logic [3:0][7:0] data;
+    logic            new_valid;
+    logic [1:0]      new_slot;
+    logic            group_done;
+    logic            flush;
+    logic            jump;
+  } item_t;
+
   engine_state_t state;
   logic          producing;
   logic [1:0]    source;
@@ -43,32 +62,34 @@ module infl_resolve_engine
   logic [1:0]    window_source;
   logic [15:0]   end_pointer;
   logic [15:0]   tokens_left;
-  logic [15:0]   window_left;
   logic [15:0]   window_total;
-  logic [1:0]    token_slot;
+  logic [16:0]   window_offset;
+  logic [13:0]   window_group;
+  logic          window_first;
+  logic [1:0]    group_slot;
 
-  // source word reads
+  // token and input word reads
   logic [12:0]   read_word;
   logic [12:0]   read_words_left;
-  logic [3:0]    read_inflight;
-  logic [63:0]   read_fifo [FIFO_DEPTH];
-  logic [2:0]    read_fifo_write;
-  logic [2:0]    read_fifo_read;
-  logic [3:0]    read_fifo_count;
+  logic [TOKEN_POINTER_W:0]   read_inflight;
+  logic [63:0]   token_fifo [TOKEN_DEPTH];
+  logic [TOKEN_POINTER_W-1:0] token_write;
+  logic [TOKEN_POINTER_W-1:0] token_read;
+  logic [TOKEN_POINTER_W:0]   token_count_held;
   logic          read_issue;
   logic          read_push;
   logic          read_pop;
 
-  // window word reads
-  logic [12:0]   look_queue [FIFO_DEPTH];
-  logic [2:0]    look_queue_write;
-  logic [2:0]    look_queue_read;
-  logic [3:0]    look_queue_count;
-  logic [3:0]    look_inflight;
-  logic [63:0]   look_fifo [FIFO_DEPTH];
-  logic [2:0]    look_fifo_write;
-  logic [2:0]    look_fifo_read;
-  logic [3:0]    look_fifo_count;
+  // predecessor word reads
+  logic [12:0]   look_queue [QUEUE_DEPTH];
+  logic [QUEUE_POINTER_W-1:0] look_queue_write;
+  logic [QUEUE_POINTER_W-1:0] look_queue_read;
+  logic [QUEUE_POINTER_W:0]   look_queue_count;
+  logic [LOOK_POINTER_W:0]   look_inflight;
+  logic [63:0]   look_fifo [LOOK_DEPTH];
+  logic [LOOK_POINTER_W-1:0] look_fifo_write;
+  logic [LOOK_POINTER_W-1:0] look_fifo_read;
+  logic [LOOK_POINTER_W:0]   look_fifo_count;
   logic          look_issue;
   logic          look_push;
   logic          look_pop;
@@ -76,83 +97,133 @@ module infl_resolve_engine
   logic          last_look_valid;
   logic [12:0]   last_look_word;
 
-  // byte items in order
-  logic [7:0]    item_byte [ITEM_DEPTH];
-  logic          item_literal [ITEM_DEPTH];
-  logic          item_new_word [ITEM_DEPTH];
-  logic          item_first [ITEM_DEPTH];
-  logic          item_last [ITEM_DEPTH];
-  logic [3:0]    item_write;
-  logic [3:0]    item_read;
-  logic [4:0]    item_count;
+  // half words of byte slots in order
+  item_t         item_fifo [ITEM_DEPTH];
+  logic [ITEM_POINTER_W-1:0] item_write;
+  logic [ITEM_POINTER_W-1:0] item_read;
+  logic [ITEM_POINTER_W:0]   item_count;
   logic          item_push;
   logic          item_pop;
+  item_t         item_new;
+  item_t         item_head;
 
-  // producer view of the next item
-  logic [15:0]   token;
-  logic          token_literal;
-  logic [15:0]   distance;
-  logic [16:0]   look_address_raw;
-  logic [15:0]   look_address;
-  logic          look_needed;
-  logic          produce;
-  logic          produce_first;
-  logic          produce_last;
-  logic [3:0]    tag_count;
+  // producer view of the current group
+  logic [63:0]      token_word;
+  logic [3:0]       slot_active;
+  logic [3:0]       slot_pending;
+  logic [3:0][15:0] slot_address;
+  logic [3:0]       slot_fresh;
+  logic [4:0][12:0] chain_word;
+  logic [4:0]       chain_valid;
+  logic             first_found;
+  logic [1:0]       first_slot;
+  logic             second_found;
+  logic [2:0]       group_end;
+  logic [3:0]       slot_take;
+  logic             group_last;
+  logic             produce;
 
   // packer
-  logic [15:0]   write_address;
+  logic [13:0]   pack_group;
   logic [63:0]   pack_data;
   logic [7:0]    pack_mask;
   logic [63:0]   current_look;
-  logic [7:0]    item_value;
   logic          write_valid;
   logic [12:0]   write_word;
   logic [7:0]    write_mask;
   logic [12:0]   move_word;
   logic [12:0]   move_words_left;
   logic          move_write;
+  logic [3:0]    tag_count;
 
-  assign token = read_fifo[read_fifo_read][16*token_slot +: 16];
-  assign token_literal = (state == ENGINE_TOKENS) && !token[15];
-  assign distance = (state == ENGINE_TOKENS) ? ({1'b0, token[14:0]} + 16'd1) : window_left;
+  assign token_word = token_fifo[token_read];
 
-  // find the window byte a pending token or window position refers to
+  // find the window byte of each slot
   always_comb begin
-    look_address_raw = {1'b0, end_pointer} - {1'b0, distance};
-    if (look_address_raw[16]) begin
-      look_address_raw = look_address_raw + RING_BYTES;
+    for (int j = 0; j < 4; j++) begin
+      logic [16:0] offset;
+      logic [16:0] sum;
+      if (state == ENGINE_TOKENS) begin
+        slot_active[j] = (2'(j) >= group_slot) && (16'(j) < tokens_left);
+        slot_pending[j] = token_word[16*j+15];
+        offset = {2'b11, ~token_word[16*j +: 15]};
+      end else begin
+        slot_active[j] = (2'(j) >= group_slot);
+        slot_pending[j] = 1'b1;
+        offset = {window_offset[16:2], 2'(j)};
+      end
+      sum = {1'b0, end_pointer} + offset;
+      slot_address[j] = sum[16] ? {2'(sum[15:14] + 2'b11), sum[13:0]} : sum[15:0];
     end
-    look_address = look_address_raw[15:0];
-    look_needed = !token_literal && !(last_look_valid && (last_look_word == look_address[15:3]));
   end
 
-  // produce one byte item a cycle while the queues have room
+  // mark slots whose predecessor word differs from the one before
   always_comb begin
-    produce = 1'b0;
-    produce_first = 1'b0;
-    produce_last = 1'b0;
-    if (producing && (item_count < 5'(ITEM_DEPTH)) && (!look_needed || (look_queue_count < 4'(FIFO_DEPTH)))) begin
-      if (state == ENGINE_TOKENS) begin
-        produce = (read_fifo_count != 4'd0);
-        produce_last = (tokens_left == 16'd1);
-      end else if (state == ENGINE_WINDOW) begin
-        produce = 1'b1;
-        produce_first = (window_left == window_total);
-        produce_last = (window_left == 16'd1);
+    chain_word[0] = last_look_word;
+    chain_valid[0] = last_look_valid;
+    for (int j = 0; j < 4; j++) begin
+      slot_fresh[j] = slot_active[j] && slot_pending[j]
+                   && (!chain_valid[j] || (chain_word[j] != slot_address[j][15:3]));
+      if (slot_active[j] && slot_pending[j]) begin
+        chain_word[j + 1] = slot_address[j][15:3];
+        chain_valid[j + 1] = 1'b1;
+      end else begin
+        chain_word[j + 1] = chain_word[j];
+        chain_valid[j + 1] = chain_valid[j];
       end
     end
   end
 
+  // A slot that needs a second new word goes into the next item, so the packer pops one word at most.
+  always_comb begin
+    first_found = 1'b0;
+    first_slot = '0;
+    second_found = 1'b0;
+    group_end = 3'd4;
+    for (int j = 3; j >= 0; j--) begin
+      if (slot_fresh[j]) begin
+        second_found = first_found;
+        group_end = 3'(first_slot);
+        first_found = 1'b1;
+        first_slot = 2'(j);
+      end
+    end
+    if (!second_found) begin
+      group_end = 3'd4;
+    end
+    for (int j = 0; j < 4; j++) begin
+      slot_take[j] = slot_active[j] && (3'(j) < group_end);
+    end
+    group_last = (state == ENGINE_TOKENS) ? (tokens_left <= 16'd4) : (window_offset == LAST_WINDOW_OFFSET);
+  end
+
+  // build the item
+  always_comb begin
+    item_new.mask = slot_take;
+    item_new.literal = ~slot_pending;
+    for (int j = 0; j < 4; j++) begin
+      item_new.data[j] = slot_pending[j] ? {5'd0, slot_address[j][2:0]} : token_word[16*j +: 8];
+    end
+    item_new.new_valid = first_found;
+    item_new.new_slot = first_slot;
+    item_new.group_done = !second_found;
+    item_new.flush = !second_found && group_last;
+    item_new.jump = window_first;
+  end
+
+  // produce one item a cycle while the queues have room
+  assign produce = producing && (item_count < (ITEM_POINTER_W+1)'(ITEM_DEPTH))
+                && (!first_found || (look_queue_count < (QUEUE_POINTER_W+1)'(QUEUE_DEPTH)))
+                && ((state == ENGINE_WINDOW) || (token_count_held != '0));
   assign item_push = produce;
-  assign look_enqueue = produce && look_needed;
+  assign look_enqueue = produce && first_found;
 
   // issue reads and writes, writes first
+  assign move_write = (state == ENGINE_MOVE) && (token_count_held != '0);
+  assign look_issue = !write_valid && !move_write && (look_queue_count != '0)
+                   && ((look_inflight + look_fifo_count) < (LOOK_POINTER_W+1)'(LOOK_DEPTH));
   assign read_issue = !write_valid && !move_write && !look_issue && (read_words_left != '0)
-                   && ((read_inflight + read_fifo_count) < 4'(FIFO_DEPTH));
-  assign look_issue = !write_valid && !move_write && (look_queue_count != 4'd0)
-                   && ((look_inflight + look_fifo_count) < 4'(FIFO_DEPTH));
-  assign move_write = (state == ENGINE_MOVE) && (read_fifo_count != 4'd0);
+                   && ((read_inflight + token_count_held) < (TOKEN_POINTER_W+1)'(TOKEN_DEPTH));
 
   always_comb begin
     bus = '0;
@@ -170,7 +241,7 @@ module infl_resolve_engine
       bus.lane = target;
       bus.op = ME_WRITE;
       bus.addr = move_word;
-      bus.data = read_fifo[read_fifo_read];
+      bus.data = token_word;
       bus.mask = 8'hFF;
     end else if (look_issue) begin
       bus_valid = 1'b1;
@@ -188,54 +259,47 @@ module infl_resolve_engine
   // route read responses by lane
   assign read_push = mw_valid && (mw.lane == source) && (state != ENGINE_IDLE);
   assign look_push = mw_valid && (mw.lane == window_source) && (mw.lane != source) && (state != ENGINE_IDLE);
-  assign read_pop = move_write || (produce && (state == ENGINE_TOKENS) && ((token_slot == 2'd3) || produce_last));
+  assign read_pop = move_write || (produce && (state == ENGINE_TOKENS) && !second_found);
 
   always_ff @(posedge clk) begin
     if (read_push) begin
-      read_fifo[read_fifo_write] <= mw.data;
+      token_fifo[token_write] <= mw.data;
     end
     if (look_push) begin
       look_fifo[look_fifo_write] <= mw.data;
     end
     if (look_enqueue) begin
-      look_queue[look_queue_write] <= look_address[15:3];
+      look_queue[look_queue_write] <= slot_address[first_slot][15:3];
     end
     if (item_push) begin
-      item_byte[item_write] <= token_literal ? token[7:0] : {5'd0, look_address[2:0]};
-      item_literal[item_write] <= token_literal;
-      item_new_word[item_write] <= look_needed;
-      item_first[item_write] <= produce_first;
-      item_last[item_write] <= produce_last;
+      item_fifo[item_write] <= item_new;
     end
   end
 
-  // consume items in order
-  assign item_pop = (item_count != 5'd0)
-                 && (item_literal[item_read] || !item_new_word[item_read] || (look_fifo_count != 4'd0));
-  assign look_pop = item_pop && !item_literal[item_read] && item_new_word[item_read];
+  // consume items in order, popping a new predecessor word where one starts
+  assign item_head = item_fifo[item_read];
+  assign item_pop = (item_count != '0) && (!item_head.new_valid || (look_fifo_count != '0));
+  assign look_pop = item_pop && item_head.new_valid;
 
-  always_comb begin
-    if (item_literal[item_read]) begin
-      item_value = item_byte[item_read];
-    end else if (item_new_word[item_read]) begin
-      item_value = look_fifo[look_fifo_read][8*item_byte[item_read][2:0] +: 8];
-    end else begin
-      item_value = current_look[8*item_byte[item_read][2:0] +: 8];
-    end
-  end
-
-  // Place the next byte in the word being packed. A finished word is written from pack_data in the next cycle,
-  // before any later byte reaches it.
-  logic [15:0] pack_address;
+  // place the slots in their half of the word being packed
+  logic [13:0] item_group;
   logic [63:0] pack_next_data;
   logic [7:0]  pack_next_mask;
 
   always_comb begin
-    pack_address = item_first[item_read] ? 16'(RING_BYTES - 17'(window_total)) : write_address;
+    item_group = item_head.jump ? window_group : pack_group;
     pack_next_data = pack_data;
-    pack_next_mask = item_first[item_read] ? 8'd0 : pack_mask;
-    pack_next_data[8*pack_address[2:0] +: 8] = item_value;
-    pack_next_mask[pack_address[2:0]] = 1'b1;
+    pack_next_mask = pack_mask;
+    for (int j = 0; j < 4; j++) begin
+      logic [63:0] look_word;
+      logic [7:0]  value;
+      look_word = (item_head.new_valid && (2'(j) >= item_head.new_slot)) ? look_fifo[look_fifo_read] : current_look;
+      value = item_head.literal[j] ? item_head.data[j] : look_word[8*item_head.data[j][2:0] +: 8];
+      if (item_head.mask[j]) begin
+        pack_next_data[32*item_group[0] + 8*j +: 8] = value;
+        pack_next_mask[4*item_group[0] + j] = 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -247,15 +311,17 @@ module infl_resolve_engine
       window_source <= '0;
       end_pointer <= '0;
       tokens_left <= '0;
-      window_left <= '0;
       window_total <= '0;
-      token_slot <= '0;
+      window_offset <= '0;
+      window_group <= '0;
+      window_first <= 1'b0;
+      group_slot <= '0;
       read_word <= '0;
       read_words_left <= '0;
       read_inflight <= '0;
-      read_fifo_write <= '0;
-      read_fifo_read <= '0;
-      read_fifo_count <= '0;
+      token_write <= '0;
+      token_read <= '0;
+      token_count_held <= '0;
       look_queue_write <= '0;
       look_queue_read <= '0;
       look_queue_count <= '0;
@@ -269,7 +335,7 @@ module infl_resolve_engine
       item_read <= '0;
       item_count <= '0;
       tag_count <= '0;
-      write_address <= '0;
+      pack_group <= '0;
       pack_data <= '0;
       pack_mask <= '0;
       current_look <= '0;
@@ -285,12 +351,12 @@ module infl_resolve_engine
         target <= target_lane;
         window_source <= window_lane;
         end_pointer <= window_end;
-        window_left <= window_count;
-        window_total <= window_count;
         tokens_left <= token_count;
-        token_slot <= '0;
+        window_total <= window_count;
+        window_offset <= (17'({1'b0, 16'(RING_BYTES) - window_count}) & 17'h1FFFC) - RING_BYTES;
+        window_group <= 14'((16'(RING_BYTES) - window_count) >> 2);
         last_look_valid <= 1'b0;
-        write_address <= '0;
+        pack_group <= '0;
         pack_mask <= '0;
         if (start_move) begin
           state <= ENGINE_MOVE;
@@ -302,11 +368,15 @@ module infl_resolve_engine
         end else if (token_count != 16'd0) begin
           state <= ENGINE_TOKENS;
           producing <= 1'b1;
+          window_first <= 1'b0;
+          group_slot <= '0;
           read_word <= '0;
           read_words_left <= 13'((token_count + 16'd3) >> 2);
         end else if (window_count != 16'd0) begin
           state <= ENGINE_WINDOW;
           producing <= 1'b1;
+          window_first <= 1'b1;
+          group_slot <= 2'(-window_count);
           read_words_left <= '0;
         end
       end
@@ -323,30 +393,28 @@ module infl_resolve_engine
           read_word <= read_word + 13'd1;
         end
       end
-      read_inflight <= read_inflight + 4'(read_issue) - 4'(read_push);
-      read_fifo_count <= read_fifo_count + 4'(read_push) - 4'(read_pop);
+      read_inflight <= read_inflight + (TOKEN_POINTER_W+1)'(read_issue) - (TOKEN_POINTER_W+1)'(read_push);
+      token_count_held <= token_count_held + (TOKEN_POINTER_W+1)'(read_push) - (TOKEN_POINTER_W+1)'(read_pop);
       if (read_push) begin
-        read_fifo_write <= (read_fifo_write == 3'(FIFO_DEPTH - 1)) ? 3'd0 : read_fifo_write + 3'd1;
+        token_write <= token_write + 1'b1;
       end
       if (read_pop) begin
-        read_fifo_read <= (read_fifo_read == 3'(FIFO_DEPTH - 1)) ? 3'd0 : read_fifo_read + 3'd1;
+        token_read <= token_read + 1'b1;
       end
-      look_inflight <= look_inflight + 4'(look_issue) - 4'(look_push);
-      look_fifo_count <= look_fifo_count + 4'(look_push) - 4'(look_pop);
-      look_queue_count <= look_queue_count + 4'(look_enqueue) - 4'(look_issue);
+      look_inflight <= look_inflight + (LOOK_POINTER_W+1)'(look_issue) - (LOOK_POINTER_W+1)'(look_push);
+      look_fifo_count <= look_fifo_count + (LOOK_POINTER_W+1)'(look_push) - (LOOK_POINTER_W+1)'(look_pop);
+      look_queue_count <= look_queue_count + (QUEUE_POINTER_W+1)'(look_enqueue) - (QUEUE_POINTER_W+1)'(look_issue);
       if (look_push) begin
-        look_fifo_write <= (look_fifo_write == 3'(FIFO_DEPTH - 1)) ? 3'd0 : look_fifo_write + 3'd1;
+        look_fifo_write <= look_fifo_write + 1'b1;
       end
       if (look_pop) begin
-        look_fifo_read <= (look_fifo_read == 3'(FIFO_DEPTH - 1)) ? 3'd0 : look_fifo_read + 3'd1;
+        look_fifo_read <= look_fifo_read + 1'b1;
       end
       if (look_enqueue) begin
-        look_queue_write <= (look_queue_write == 3'(FIFO_DEPTH - 1)) ? 3'd0 : look_queue_write + 3'd1;
-        last_look_valid <= 1'b1;
-        last_look_word <= look_address[15:3];
+        look_queue_write <= look_queue_write + 1'b1;
       end
       if (look_issue) begin
-        look_queue_read <= (look_queue_read == 3'(FIFO_DEPTH - 1)) ? 3'd0 : look_queue_read + 3'd1;
+        look_queue_read <= look_queue_read + 1'b1;
       end
 
       // move input words straight across
@@ -358,53 +426,64 @@ module infl_resolve_engine
         end
       end
 
-      // advance the producer
+      // advance the producer by an item
       if (produce) begin
-        if (state == ENGINE_TOKENS) begin
-          token_slot <= token_slot + 2'd1;
-          tokens_left <= tokens_left - 16'd1;
-          if (produce_last) begin
-            token_slot <= '0;
-            if (window_left != 16'd0) begin
-              state <= ENGINE_WINDOW;
-            end else begin
+        window_first <= 1'b0;
+        if (chain_valid[group_end]) begin
+          last_look_valid <= 1'b1;
+          last_look_word <= chain_word[group_end];
+        end
+        if (second_found) begin
+          group_slot <= group_end[1:0];
+        end else begin
+          group_slot <= '0;
+          if (state == ENGINE_TOKENS) begin
+            tokens_left <= tokens_left - 16'd4;
+            if (group_last) begin
+              if (window_total != 16'd0) begin
+                state <= ENGINE_WINDOW;
+                window_first <= 1'b1;
+                group_slot <= 2'(-window_total);
+              end else begin
+                producing <= 1'b0;
+              end
+            end
+          end else begin
+            window_offset <= window_offset + 17'd4;
+            if (group_last) begin
               producing <= 1'b0;
             end
           end
-        end else begin
-          window_left <= window_left - 16'd1;
-          if (produce_last) begin
-            producing <= 1'b0;
-          end
         end
       end
-      item_count <= item_count + 5'(item_push) - 5'(item_pop);
+      item_count <= item_count + (ITEM_POINTER_W+1)'(item_push) - (ITEM_POINTER_W+1)'(item_pop);
       if (item_push) begin
-        item_write <= item_write + 4'd1;
+        item_write <= item_write + 1'b1;
       end
 
-      // pack bytes into store words and write them
+      // Write each word once its bytes are packed. Byte i of the result never lies above token i, so every token
+      // word it overwrites has already been read.
       write_valid <= 1'b0;
       if (item_pop) begin
-        item_read <= item_read + 4'd1;
+        item_read <= item_read + 1'b1;
         if (look_pop) begin
           current_look <= look_fifo[look_fifo_read];
         end
-        if ((pack_address[2:0] == 3'd7) || item_last[item_read]) begin
+        pack_group <= item_head.group_done ? item_group + 14'd1 : item_group;
+        if ((item_head.group_done && item_group[0]) || item_head.flush) begin
           write_valid <= 1'b1;
-          write_word <= pack_address[15:3];
+          write_word <= item_group[13:1];
           write_mask <= pack_next_mask;
           pack_mask <= '0;
         end else begin
           pack_mask <= pack_next_mask;
         end
         pack_data <= pack_next_data;
-        write_address <= pack_address + 16'd1;
       end
 
       // finish once the last write has gone out
-      if ((state == ENGINE_TOKENS || state == ENGINE_WINDOW) && !producing && (item_count == 5'd0)
-          && !item_push && !write_valid && (look_inflight == 4'd0) && (look_fifo_count == 4'd0)) begin
+      if ((state == ENGINE_TOKENS || state == ENGINE_WINDOW) && !producing && (item_count == '0)
+          && !write_valid && (look_inflight == '0) && (look_fifo_count == '0)) begin
         state <= ENGINE_IDLE;
       end
     end

@@ -18,10 +18,6 @@ module infl_resolver
   input  end_kind_t               end_kind,
   input  logic [POS_W-1:0]        end_pos,
   input  logic [WORD_INDEX_W-1:0] end_last_word,
-  input  logic                    open_valid,
-  input  logic [1:0]              open_lane,
-  input  logic [WORD_INDEX_W-1:0] open_last_word,
-  input  logic [3:0]              lane_settled,
 
   output logic [3:0]              lane_free,
   output logic                    resync,
@@ -73,6 +69,7 @@ module infl_resolver
   logic [15:0]             entry_bytes [4];
   logic [15:0]             entry_base [4];
   logic                    entry_need_input [4];
+  logic                    entry_captured [4];
   logic [WORD_INDEX_W-1:0] entry_need_word [4];
   logic                    entry_continuation [4];
   logic                    entry_stop_dirty [4];
@@ -147,12 +144,10 @@ module infl_resolver
 
   // pair under evaluation
   logic                    move_ready;
-  logic [WORD_INDEX_W-1:0] y_available;
   logic [WORD_INDEX_W-1:0] move_limit;
   logic [WORD_INDEX_W-1:0] move_batch;
   logic [POS_W-1:0]        stop_value;
   logic [16:0]             bytes_sum;
-  logic                    y_open;
 
   always_comb begin
     bytes_sum = {1'b0, entry_base[x]} + {1'b0, entry_bytes[x]};
@@ -165,12 +160,10 @@ module infl_resolver
       window_count = x_bytes;
     end
 
-    y_open = open_valid && (open_lane == y) && !entry_ended[y];
-    y_available = entry_ended[y] ? entry_last_word[y] : open_last_word;
     move_from = entry_input_high[x] + 1'b1;
     move_limit = (entry_confirmed[x] ? entry_need_word[x] : entry_first_word[x]) + WORD_INDEX_W'(2040);
     move_batch = move_from + WORD_INDEX_W'(255);
-    move_to = y_available;
+    move_to = entry_last_word[y];
     if (move_limit < move_to) begin
       move_to = move_limit;
     end
@@ -178,8 +171,7 @@ module infl_resolver
       move_to = move_batch;
     end
     move_ready = has_y && entry_need_input[x] && entry_ended[x] && !entry_failed[x]
-              && (entry_end_kind[x] != END_STREAM) && lane_settled[y]
-              && (entry_ended[y] || y_open) && (move_from <= move_to);
+              && (entry_end_kind[x] != END_STREAM) && entry_captured[y] && (move_from <= move_to);
 
     if (entry_ended[x] && (entry_end_kind[x] == END_STREAM)) begin
       stop_value = entry_end_pos[x];
@@ -473,6 +465,7 @@ module infl_resolver
         entry_bytes[k] <= '0;
         entry_base[k] <= '0;
         entry_need_input[k] <= 1'b0;
+        entry_captured[k] <= 1'b0;
         entry_need_word[k] <= '0;
         entry_continuation[k] <= 1'b0;
         entry_stop_dirty[k] <= 1'b0;
@@ -507,6 +500,7 @@ module infl_resolver
         entry_bytes[assign_lane] <= '0;
         entry_base[assign_lane] <= '0;
         entry_need_input[assign_lane] <= 1'b0;
+        entry_captured[assign_lane] <= 1'b0;
         entry_continuation[assign_lane] <= (assign_kind == START_CONTINUATION);
         entry_stop_dirty[assign_lane] <= 1'b0;
         entry_error[assign_lane] <= 1'b0;
@@ -648,6 +642,9 @@ module infl_resolver
           end
           EV_DRAINED: begin
             entry_drained[ev.lane] <= 1'b1;
+          end
+          EV_CAPTURED: begin
+            entry_captured[ev.lane] <= 1'b1;
           end
           EV_HALTED: begin
             entry_halted[ev.lane] <= 1'b1;
