@@ -22,6 +22,12 @@ lef = "build/infl_lane/infl_lane.lef"
 gds = "build/infl_lane/infl_lane.gds"
 lib = { slow = "build/infl_lane/infl_lane_slow.lib", typical = "build/infl_lane/infl_lane_typical.lib", fast = "build/infl_lane/infl_lane_fast.lib" }
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
 [files]
 synth = "build/infl/synth.v"
 odb = "build/infl/final.odb"

@@ -296,8 +296,10 @@ module infl_resolve_engine
       look_word = (item_head.new_valid && (2'(j) >= item_head.new_slot)) ? look_fifo[look_fifo_read] : current_look;
       value = item_head.literal[j] ? item_head.data[j] : look_word[8*item_head.data[j][2:0] +: 8];
       if (item_head.mask[j]) begin
-        pack_next_data[32*item_group[0] + 8*j +: 8] = value;
-        pack_next_mask[4*item_group[0] + j] = 1'b1;
+        // Write the byte through a mask rather than a variable part-select, which
+        // Yosys turns into a select with a negative base.
+        pack_next_data = (pack_next_data & ~(64'hff << (32*item_group[0] + 8*j))) | (64'(value) << (32*item_group[0] + 8*j));
+        pack_next_mask = pack_next_mask | (8'd1 << (4*item_group[0] + j));
       end
     end
   end
