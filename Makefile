@@ -1,0 +1,57 @@
+# Onomichi-INFL build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+INFL_ROOT := $(abspath .)
+INFL_BUILD := $(INFL_ROOT)/build
+SIGNOFF_CORES ?= 8
+export TMPDIR := /tmp
+
+include flow/flow.mk
+
+.PHONY: help test ci cases check-model model function lane-function mutants early early-lane early-top
+
+help:
+	@echo "make test         checks that CI runs on every landing"
+	@echo "make cases        regenerate the bench inputs in tests/cases"
+	@echo "make check-model  reference model against every case and zlib"
+	@echo "make model        Murphi models of the chunk protocol and store pipeline"
+	@echo "make function     sign-off function checks of both levels"
+	@echo "make lane-place   lane partition through detailed placement"
+	@echo "make top-place    top level through detailed placement"
+	@echo "make early        sign-off constraint checks on the placed lane and the synthesized top"
+
+# bench inputs
+cases:
+	python3 tests/gen_cases.py
+
+check-model:
+	python3 model/check_model.py
+
+model:
+	bash model/run_models.sh
+
+# function checks
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	signoff lock
+	signoff run signoff/infl.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff-function/infl
+	signoff run signoff/infl_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function/infl_lane
+
+# early constraint checks
+early: early-lane early-top
+
+early-lane: lane-place
+	signoff run signoff/infl_lane.toml -j $(SIGNOFF_CORES) --early build/infl_lane/placed.odb --out build/signoff-early/infl_lane
+
+early-top: top-synth
+	signoff run signoff/infl.toml -j $(SIGNOFF_CORES) --early build/infl/synth.v --out build/signoff-early/infl
+
+# landing checks
+test: check-model function early
+	python3 flow/check_floorplan.py --level infl_lane --build $(INFL_BUILD)
+	@echo "make test: all steps passed"
+
+ci: test

@@ -1,0 +1,196 @@
+Implementation flow
+===================
+
+Onomichi-INFL is built in two levels with OpenROAD-flow-scripts (ORFS). The lane
+partition ``infl_lane`` is hardened on its own and placed four times in the top
+level ``infl``, which reads the lane's abstract (LEF and one Liberty view for
+each corner). Every generated file lands under ``build/``, and ORFS keeps its
+results there, so make restarts each level from the first stage whose inputs
+changed.
+
+Running the flow
+----------------
+
+The targets below are defined in ``flow/flow.mk``, which the top-level
+``Makefile`` includes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Target
+     - What it does
+   * - ``platform``
+     - Derives the technology set-up under ``build/platform/ihp-sg13g2``.
+   * - ``lane-synth``
+     - Synthesizes the lane (``build/infl_lane/synth.v``).
+   * - ``lane-place``
+     - Sizes the lane's outline, then runs floorplan, scan, power grid and
+       placement, and runs the floorplan check.
+   * - ``lane-abstract``
+     - Writes the lane's LEF and its slow, fast and typical Liberty views from
+       the placed lane (``flow/scripts/lane_abstract.tcl``), one corner per
+       run. Before the clock tree the lane's clock and gated clock nets are
+       unbuffered, so the views are written with an ideal clock, and the top's
+       timing on them is an estimate until the lane's tree is built.
+   * - ``top-synth``
+     - Synthesizes the top with the lane as a black box.
+   * - ``top-place``
+     - Places the top on the lane's abstract, and runs the floorplan check.
+   * - ``check-floorplan``
+     - Runs ``flow/check_floorplan.py`` on both placed levels.
+
+Each level runs OpenROAD with three threads (``LANE_CORES`` and ``TOP_CORES``),
+so both levels together stay within six. A placed level's picture is drawn by
+``flow/layout_image.py`` with the klayout Python::
+
+    $PYTHON_EXE flow/layout_image.py build/infl_lane/results/ihp-sg13g2/infl_lane/base/3_place.odb runs/infl_lane_place.png
+
+Technology set-up
+-----------------
+
+``flow/platform/derive_platform.py`` derives a copy of the ORFS ``ihp-sg13g2``
+platform from the installed kit each time the flow is built. The stock files
+are linked unchanged, and the kit's SRAM views that the stock platform lacks
+(the 512x16 among them) are linked beside them. The copy only tightens or
+removes what the stock platform allows, with the exceptions noted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Setting
+     - Derivation
+   * - Don't-use list
+     - The stock list, plus every ``sg13g2_dlygate*`` cell found in the slow
+       Liberty. Hold repair lifts the bar for its own step only.
+   * - Clock-tree cells
+     - ``sg13g2_buf`` and ``sg13g2_inv`` of drive 2 and above, found in the
+       Liberty. The drive-1 cells never reach a clock net, since only these
+       build the tree. The clock gates are ``sg13g2_slgcp_1``, the kit's only
+       gate with a test enable, instantiated in the RTL.
+   * - Routing layers
+     - ``Metal2`` to ``Metal5`` for the lane, with its grid on ``Metal5`` and
+       ``TopMetal1``. ``Metal2`` to ``TopMetal1`` for the top, with
+       ``TopMetal2`` for supply only.
+   * - RC table
+     - ``Metal2`` to ``Metal5`` keep the stock platform's values, which come
+       from its correlation against OpenRCX. ``Metal1`` keeps the stock
+       resistance, but its stock capacitance is a placeholder, so it takes the
+       technology LEF's area and edge capacitance at minimum width.
+       ``TopMetal1`` and ``TopMetal2`` are absent from the stock table and take
+       the LEF's values alike. ``rc_table.csv`` beside the platform lists the
+       source of each row. None of it is correlated on this design yet.
+   * - Tracks
+     - ``Metal1`` to ``Metal5`` carry tracks on the cells' grid in both
+       directions (0.48 um by 0.42 um, from the site and the LEF pitches), in
+       place of the stock tracks, which miss the pins.
+   * - Stage margins
+     - Setup margins of 0.30 ns at placement, 0.15 ns after the clock tree and
+       0.05 ns at global routing. Each is the slack that its stage may still
+       lose before extraction after routing, so repair at that stage works to
+       it.
+   * - SRAM Liberty
+     - About a third of the kit's SRAM views give the output capacitance limit
+       as ``6.4e-14`` under a picofarad unit, which reads as zero and stops the
+       resizer. The copy restates it as 0.064 pF, the value that the other
+       views of the same macros carry.
+
+Constraints
+-----------
+
+Each level has one SDC file per mode (``func`` and ``shift``) under
+``constraints/``. Port budgets count from the mean clock arrival at the
+registers (``at_mean_arrival``). The flow reads the functional file with
+``scan_en`` free again (``flow/<level>/flow.sdc``), so that hold repair also
+sees the shift paths. Setup from ``scan_en`` itself is dropped there, because
+it is judged in ``shift`` at 40 ns.
+
+Every lane port on the ring is registered inside the lane, and the lane on the
+other side of a 40 um channel registers it again. A hop therefore has the whole
+period less uncertainty (11.76 - 0.33 = 11.43 ns) for two lane-internal halves
+and the channel. The lane gives its ring ports an input and output delay of
+6.0 ns, which leaves each half 5.43 ns and the channel 2 x 6.0 - 11.43 =
+0.57 ns, several times what a 40 um wire and the port buffers need. The
+minimum input delay of 0.1 ns is the least clock-to-port delay that a lane
+presents, and covers skew between neighbouring lanes at the fast corner. The
+reset from the top's reset pipeline and the scan ports get
+the ring's budget in ``func``, and every port gets half the shift period in ``shift``.
+
+Floorplan
+---------
+
+``flow/floorplan/lane.py`` and ``flow/floorplan/top.py`` size each outline from
+the synthesized cell area and write the outline (``floorplan.mk``) and the
+geometry (``floorplan.tcl``) that the Tcl hooks read. The hooks find macros,
+ports and flops by query.
+
+In the lane, the four 2048x64 banks form two rows. The north row is upright
+with its pins facing south, and the south row is mirrored (MX) with its pins
+facing north, so that both face the logic band between them. The 512x16 sits in
+the band against the north row. Keep-outs of 20 um lie on the band side of
+every macro, and the strips beside the banks are blocked, so utilization counts
+over the band less the table SRAM's keep-out. The band is sized for 52% of it.
+Ring ports are on the west (``w_*``) and east (``e_*``) edges at band height,
+grouped by bus and alternating between ``Metal3`` and ``Metal5``, with each bit
+at the same height on both edges, so that the next lane's input lies straight
+across the channel. Clock, reset and test ports are on the south edge, in the
+gap between the south banks.
+
+The lane's power grid has ``Metal1`` rails under ``TopMetal1`` straps in the
+band, and ``Metal5`` straps across the SRAMs' upright ``Metal4`` supply pins,
+joined to ``TopMetal1``. The ``TopMetal1`` straps are the lane's supply pins.
+
+In the top, the four lanes stand upright in one row, west to east, with 40 um
+channels that hold soft keep-outs, so that only repair buffers go there. The
+west region holds ingress, scanner, dispatcher, resolver, register port,
+resets and clock root, and the east region the merger and CRC combiner. A 30 um
+corridor runs under the lanes along the south edge for the clock trunk. The
+input stream's ports are on the west edge, the output stream's on the east
+edge, and the register port, clocks, resets and test ports on the south edge
+under the west region. The grid has ``Metal1`` rails and ``TopMetal1`` straps
+in the top's own regions, and ``TopMetal2`` straps along the whole strip, which
+join the lanes' ``TopMetal1`` pins and carry the supply pins. No top signal
+uses ``TopMetal2``.
+
+Scan
+----
+
+``flow/scripts/scan_swap.tcl`` replaces every flop with its scan twin right
+after the floorplan, before the power grid, and connects its scan enable.
+``flow/scripts/scan_stitch.tcl`` stitches the chains after global placement,
+along a serpentine over 50 um strips, with one clock domain to a chain. A
+synchronizer's first stage is always followed by its own second stage, so that
+no chain ends on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Chains
+     - Contents
+   * - ``infl_lane``
+     - 0, 1
+     - The lane's flops, in two halves of equal length.
+   * - ``infl``
+     - 0 to 7
+     - Lane k carries chains 2k and 2k+1, wired from its ``scan_out`` to the
+       top's.
+   * - ``infl``
+     - 8, 9
+     - The top's ``clk`` flops.
+   * - ``infl``
+     - 10
+     - The top's ``reg_clk`` flops.
+
+Floorplan check
+---------------
+
+``flow/check_floorplan.py --level LEVEL`` holds a placed level and the flow's
+settings to the targets above: utilization at the floorplan (52%, within two
+points), keep-outs and cells inside them, pin edges and layers, macro
+orientation, lane order and channel width, chains from each ``scan_in`` to its
+``scan_out`` on one clock, and the routing and supply layers. It prints one line
+per item and ends with ``N passed, N failed``, and exits non-zero on any
+failure or on anything it can't read.

@@ -1,0 +1,446 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+"""Hold a placed level and the flow's settings to the floorplan and scan targets.
+
+Run with python3; the script starts itself again under 'openroad -python' to read
+the database. Exits non-zero on any failure or on anything it can't read.
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    odb = None
+
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+# Targets of each level
+TARGETS = {
+    "infl_lane": {
+        "top_layer": "Metal5",
+        "supply_layer": "TopMetal1",
+        "utilization": (0.50, 0.54),
+        "halo": 19.9,
+        "chains": {0: "clk", 1: "clk"},
+    },
+    "infl": {
+        "top_layer": "TopMetal1",
+        "supply_layer": "TopMetal2",
+        "channel": (39.0, 40.0),
+        "lanes": 4,
+        "chains": {8: "clk", 9: "clk", 10: "reg_clk"},
+        "lane_chains": 8,
+    },
+}
+
+
+class Check:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, name, ok, detail=""):
+        status = "PASS" if ok else "FAIL"
+        print(f"{status} {name}{': ' + detail if detail else ''}", flush=True)
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def union_area(core, rects):
+    xs = sorted({core[0], core[2]} | {min(max(r[i], core[0]), core[2]) for r in rects for i in (0, 2)})
+    ys = sorted({core[1], core[3]} | {min(max(r[i], core[1]), core[3]) for r in rects for i in (1, 3)})
+    covered = 0.0
+    for i in range(len(xs) - 1):
+        for j in range(len(ys) - 1):
+            cx = (xs[i] + xs[i + 1]) / 2
+            cy = (ys[j] + ys[j + 1]) / 2
+            if any(r[0] <= cx <= r[2] and r[1] <= cy <= r[3] for r in rects):
+                covered += (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
+    return covered
+
+
+def box(block, b):
+    return (microns(block, b.xMin()), microns(block, b.yMin()), microns(block, b.xMax()), microns(block, b.yMax()))
+
+
+def covered(rect, rects):
+    """Whether rect lies wholly inside the union of rects."""
+    inside = [(max(r[0], rect[0]), max(r[1], rect[1]), min(r[2], rect[2]), min(r[3], rect[3]))
+              for r in rects if r[0] < rect[2] and r[2] > rect[0] and r[1] < rect[3] and r[3] > rect[1]]
+    area = (rect[2] - rect[0]) * (rect[3] - rect[1])
+    return abs(union_area(rect, inside) - area) < 1e-3 * area
+
+
+def load(path, platform, extra_lefs):
+    db = odb.dbDatabase.create()
+    if path.suffix == ".odb":
+        odb.read_db(db, str(path))
+    else:
+        raise SystemExit(f"check_floorplan: {path} is not an .odb")
+    return db
+
+
+def std_area(block):
+    total = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        total += microns(block, master.getWidth()) * microns(block, master.getHeight())
+    return total
+
+
+def free_area(block):
+    core = box(block, block.getCoreArea())
+    blocked = [box(block, inst.getBBox()) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    blocked += [box(block, b.getBBox()) for b in block.getBlockages() if not b.isSoft()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return core_area - union_area(core, blocked), blocked
+
+
+def pin_rects(block, bterm):
+    rects = []
+    for pin in bterm.getBPins():
+        for shape in pin.getBoxes():
+            rects.append((shape.getTechLayer().getName(), box(block, shape)))
+    return rects
+
+
+def scan_sinks(net, depth=0):
+    """Scan inputs, block scan pins and scan output ports that a net reaches through buffers."""
+    found = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        pin = iterm.getMTerm().getName()
+        if pin == "SCD" and master.getName().startswith("sg13g2_sdfrb"):
+            found.append(("flop", inst))
+        elif master.isBlock() and pin.startswith("scan_in"):
+            found.append(("block", f"{inst.getName()}/{pin}"))
+        elif pin == "A" and re.match(r"sg13g2_buf_\d+$", master.getName()) and depth < 16:
+            out = inst.findITerm("X").getNet()
+            if out is not None:
+                found += scan_sinks(out, depth + 1)
+    for bterm in net.getBTerms():
+        if bterm.getName().startswith("scan_out"):
+            found.append(("port", bterm.getName()))
+    return found
+
+
+def trace_chain(block, port):
+    """Follow a chain from its scan input port; returns (flops, where it ends)."""
+    bterm = block.findBTerm(port)
+    if bterm is None or bterm.getNet() is None:
+        return None, f"{port} missing or open"
+    net = bterm.getNet()
+    flops = []
+    seen = set()
+    while True:
+        sinks = scan_sinks(net)
+        if len(sinks) != 1:
+            return flops, "open" if not sinks else f"a fork to {len(sinks)} scan inputs"
+        kind, target = sinks[0]
+        if kind != "flop":
+            return flops, target
+        if target.getName() in seen:
+            return flops, "loop"
+        seen.add(target.getName())
+        flops.append(target)
+        net = target.findITerm("Q").getNet()
+        if net is None:
+            return flops, "open"
+
+
+def check_settings(check, level, build):
+    config = build / "platform" / "ihp-sg13g2" / "config.mk"
+    if not config.exists():
+        check.item("settings: derived platform", False, f"{config} missing")
+        return
+    text = config.read_text()
+    found = re.search(rf"\(\$\(DESIGN_NAME\),{level}\)\s*\nexport MAX_ROUTING_LAYER = (\S+)\s*\nexport INFL_SUPPLY_LAYER = (\S+)", text)
+    top, supply = (found.group(1), found.group(2)) if found else (None, None)
+    check.item("settings: top routing layer", top == TARGETS[level]["top_layer"], f"{top}")
+    check.item("settings: supply layer", supply == TARGETS[level]["supply_layer"], f"{supply}")
+    dont_use = re.search(r"INFL_DELAY_CELLS = (.*)", text)
+    check.item("settings: delay cells barred outside hold repair",
+               bool(dont_use) and "dlygate" in dont_use.group(1) and "$(INFL_DELAY_CELLS)" in text)
+    buffers = re.search(r"CTS_BUF_LIST = (.*)", text)
+    ok = bool(buffers) and all(re.fullmatch(r"sg13g2_buf_(\d+)", c) and int(c.split("_")[-1]) >= 2
+                               for c in buffers.group(1).split())
+    check.item("settings: clock buffers of drive 2 and above", ok, buffers.group(1) if buffers else "missing")
+
+
+def check_layers(check, level, block):
+    top = LAYERS.index(TARGETS[level]["top_layer"])
+    supply = TARGETS[level]["supply_layer"]
+    high = []
+    supply_ok = True
+    supply_seen = 0
+    for bterm in block.getBTerms():
+        rects = pin_rects(block, bterm)
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            supply_seen += len(rects)
+            supply_ok &= all(layer == supply for layer, _ in rects)
+        else:
+            high += [bterm.getName() for layer, _ in rects if layer in LAYERS and LAYERS.index(layer) > top]
+    check.item("layers: signal pins within the top routing layer", not high, ", ".join(high[:5]))
+    check.item(f"layers: supply pins on {supply}", supply_ok and supply_seen > 0, f"{supply_seen} shapes")
+    wires = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
+            if not shape.isVia() and LAYERS.index(shape.getTechLayer().getName()) > top:
+                wires.append(net.getName())
+                break
+    check.item("layers: no signal wire above the top routing layer", not wires, ", ".join(wires[:5]))
+
+
+def check_chains(check, level, block):
+    targets = TARGETS[level]
+    scan_flops = {i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("sg13g2_sdfrb")}
+    plain = [i.getName() for i in block.getInsts()
+             if i.getMaster().isSequential() and not i.getMaster().getName().startswith(("sg13g2_s", "RM_"))
+             and not i.getMaster().isBlock()]
+    check.item("scan: every flop is a scan flop", not plain and bool(scan_flops),
+               f"{len(scan_flops)} scan flops, {len(plain)} plain")
+    chained = set()
+    for index, clock in targets["chains"].items():
+        flops, end = trace_chain(block, f"scan_in[{index}]")
+        if flops is None:
+            check.item(f"scan: chain {index}", False, end)
+            continue
+        names = [f.getName() for f in flops]
+        chained.update(names)
+        ok = end == f"scan_out[{index}]" and len(flops) > 0
+        check.item(f"scan: chain {index} from scan_in to scan_out", ok, f"{len(flops)} flops, ends at {end}")
+        last = names[-1] if names else ""
+        check.item(f"scan: chain {index} does not end on a synchronizer's first stage",
+                   not re.search(r"(^|[./])meta(\\?\[|_|\$|$)", last), last)
+        roots = {clock_root(f.findITerm("CLK")) for f in flops}
+        check.item(f"scan: chain {index} stays on {clock}", roots == {clock}, ", ".join(sorted(r or "?" for r in roots)))
+    missing = scan_flops - chained
+    check.item("scan: every scan flop is on a chain", not missing, f"{len(missing)} left out")
+    for index in range(targets.get("lane_chains", 0)):
+        flops, end = trace_chain(block, f"scan_in[{index}]")
+        lane = f"u_lane{index // 2}/scan_in[{index % 2}]"
+        check.item(f"scan: chain {index} enters {lane}", end == lane and flops == [], f"reaches {end}")
+
+
+def clock_root(iterm):
+    for _ in range(32):
+        net = iterm.getNet() if iterm else None
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = next((i for i in net.getITerms() if i.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if re.match(r"sg13g2_(buf|inv)_", master):
+            iterm = inst.findITerm("A")
+        elif "gcp" in master:
+            iterm = inst.findITerm("CLK")
+        else:
+            return None
+    return None
+
+
+def check_lane(check, block, floorplan_block):
+    targets = TARGETS["infl_lane"]
+    die = box(block, block.getDieArea())
+    macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
+    banks = [m for m in macros if "2048x64" in m.getMaster().getName()]
+    tables = [m for m in macros if "512x16" in m.getMaster().getName()]
+    check.item("macros: four banks and one table SRAM", len(banks) == 4 and len(tables) == 1,
+               f"{len(banks)} banks, {len(tables)} tables")
+    if len(banks) != 4 or len(tables) != 1:
+        return
+    boxes = {m.getName(): box(block, m.getBBox()) for m in macros}
+    middle = (die[1] + die[3]) / 2
+    north = [m for m in banks if boxes[m.getName()][1] > middle]
+    south = [m for m in banks if boxes[m.getName()][1] < middle]
+    check.item("macros: two banks in each row", len(north) == 2 and len(south) == 2)
+    check.item("macros: north row upright (R0)", all(m.getOrient() == "R0" for m in north),
+               ", ".join(m.getOrient() for m in north))
+    check.item("macros: south row mirrored (MX)", all(m.getOrient() == "MX" for m in south),
+               ", ".join(m.getOrient() for m in south))
+    for m in macros:
+        check.item(f"macros: {m.getName()} fixed", m.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
+                   m.getPlacementStatus())
+    band_y0 = max(boxes[m.getName()][3] for m in south)
+    band_y1 = min(boxes[m.getName()][1] for m in north)
+    table = boxes[tables[0].getName()]
+    check.item("macros: table SRAM in the band, upright", band_y0 < table[1] and table[3] <= band_y1
+               and tables[0].getOrient() == "R0", f"{table[1]:.1f} to {table[3]:.1f}, {tables[0].getOrient()}")
+
+    # Keep-outs on the band side of every macro
+    blockages = [box(block, b.getBBox()) for b in block.getBlockages() if not b.isSoft()]
+    halo = targets["halo"]
+    for m in banks:
+        b = boxes[m.getName()]
+        strip = (b[0], b[3], b[2], b[3] + halo) if m in south else (b[0], b[1] - halo, b[2], b[1])
+        check.item(f"keep-outs: {halo:.0f} um on the band side of {m.getName()}", covered(strip, blockages))
+    strip = (table[0] - halo, table[1] - halo, table[2] + halo, table[1])
+    check.item(f"keep-outs: {halo:.0f} um around the table SRAM", covered(strip, blockages))
+    intruders = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        b = box(block, inst.getBBox())
+        for k in blockages:
+            if b[0] < k[2] - 1e-3 and b[2] > k[0] + 1e-3 and b[1] < k[3] - 1e-3 and b[3] > k[1] + 1e-3:
+                intruders += 1
+                break
+    check.item("keep-outs: no cell inside a keep-out", intruders == 0, f"{intruders} cells")
+
+    # Utilization over the core less macros and keep-outs, at the floorplan
+    low, high = targets["utilization"]
+    for label, source in (("floorplan", floorplan_block), ("placed", block)):
+        if source is None:
+            check.item(f"utilization: {label}", False, "database missing")
+            continue
+        free, _ = free_area(source)
+        value = std_area(source) / free
+        if label == "floorplan":
+            check.item(f"utilization: {label} within {low:.2f} to {high:.2f}", low <= value <= high, f"{value:.3f}")
+        else:
+            print(f"INFO utilization: placed {value:.3f} (repair buffers included)")
+
+    # Ring pins on the west and east edges at band height, on Metal3 and Metal5
+    bad_side = []
+    bad_layer = []
+    heights = {}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if not re.match(r"[we]_", name):
+            continue
+        for layer, r in pin_rects(block, bterm):
+            edge = die[0] if name.startswith("w_") else die[2]
+            if abs(r[0] - edge) > 0.01 and abs(r[2] - edge) > 0.01 or not band_y0 <= r[1] <= band_y1:
+                bad_side.append(name)
+            if layer not in ("Metal3", "Metal5"):
+                bad_layer.append(name)
+            heights[name] = ((r[1] + r[3]) / 2, layer)
+    check.item("pins: ring ports on their own edge at band height", not bad_side and bool(heights),
+               f"{len(heights)} ports, {len(bad_side)} misplaced")
+    check.item("pins: ring ports on Metal3 and Metal5", not bad_layer, ", ".join(bad_layer[:5]))
+    unmatched = [n for n in heights if n.startswith("w_") and "e_" + n[2:] in heights
+                 and heights[n] != heights["e_" + n[2:]]]
+    check.item("pins: each bus bit at one height and layer on both edges", not unmatched, ", ".join(unmatched[:5]))
+    clock = block.findBTerm("clk")
+    rects = pin_rects(block, clock) if clock else []
+    check.item("pins: clock on the south edge", bool(rects) and all(abs(r[1] - die[1]) < 0.01 for _, r in rects))
+
+
+def check_top(check, block):
+    targets = TARGETS["infl"]
+    die = box(block, block.getDieArea())
+    lanes = sorted((i for i in block.getInsts() if i.getMaster().getName() == "infl_lane"),
+                   key=lambda i: i.getBBox().xMin())
+    names = [i.getName() for i in lanes]
+    check.item("macros: four lanes west to east in order", names == [f"u_lane{k}" for k in range(targets["lanes"])],
+               " ".join(names))
+    check.item("macros: lanes upright (R0)", all(i.getOrient() == "R0" for i in lanes) and bool(lanes))
+    boxes = [box(block, i.getBBox()) for i in lanes]
+    check.item("macros: lanes in one row", len({round(b[1], 2) for b in boxes}) == 1)
+    low, high = targets["channel"]
+    gaps = [boxes[k + 1][0] - boxes[k][2] for k in range(len(boxes) - 1)]
+    check.item(f"channels: {low:.0f} to {high:.0f} um between lanes", bool(gaps) and all(low <= g <= high for g in gaps),
+               " ".join(f"{g:.2f}" for g in gaps))
+    sides = {"s_axis_": 0, "m_axis_": 2, "reg_": 1}
+    for prefix, side in sides.items():
+        bad = []
+        count = 0
+        for bterm in block.getBTerms():
+            if not bterm.getName().startswith(prefix):
+                continue
+            for _, r in pin_rects(block, bterm):
+                count += 1
+                if side == 1 and abs(r[1] - die[1]) > 0.01:
+                    bad.append(bterm.getName())
+                if side in (0, 2) and abs(r[side] - die[side]) > 0.01:
+                    bad.append(bterm.getName())
+        edge = {0: "west", 1: "south", 2: "east"}[side]
+        check.item(f"pins: {prefix}* on the {edge} edge", count > 0 and not bad, f"{count} pins, {len(bad)} off")
+
+
+def run(arguments):
+    check = Check()
+    level = arguments.level
+    build = arguments.build
+    results = build / level / "results" / "ihp-sg13g2" / level / "base"
+    placed = arguments.odb or results / "3_place.odb"
+    floorplan = results / "2_floorplan.odb"
+    print(f"check_floorplan: {level}, {placed}", flush=True)
+
+    check_settings(check, level, build)
+    if not placed.exists():
+        check.item("database: placed level", False, f"{placed} missing")
+    else:
+        db = load(placed, None, None)
+        block = db.getChip().getBlock()
+        check.item("database: placed level", block is not None, block.getName() if block else "")
+        floorplan_block = None
+        if level == "infl_lane" and floorplan.exists() and not arguments.odb:
+            floorplan_block = load(floorplan, None, None).getChip().getBlock()
+        elif level == "infl_lane":
+            floorplan_block = block
+        check_layers(check, level, block)
+        if level == "infl_lane":
+            check_lane(check, block, floorplan_block)
+        else:
+            check_top(check, block)
+        check_chains(check, level, block)
+
+    print(f"{check.passed} passed, {check.failed} failed", flush=True)
+    return 1 if check.failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="floorplan and scan check")
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--build", type=Path, default=Path(__file__).resolve().parents[1] / "build")
+    parser.add_argument("--odb", type=Path, help="a placed database in place of the flow's")
+    arguments = parser.parse_args()
+
+    if odb is None:
+        command = ["openroad", "-python", "-no_init", "-exit", os.path.abspath(__file__)] + sys.argv[1:]
+        # openroad does not pass the script's exit code on, so judge by the closing line
+        try:
+            result = subprocess.run(command, stdout=subprocess.PIPE, text=True)
+        except FileNotFoundError:
+            print("check_floorplan: openroad not found\n0 passed, 1 failed")
+            return 1
+        print(result.stdout, end="")
+        closing = re.findall(r"^(\d+) passed, (\d+) failed$", result.stdout, re.M)
+        if result.returncode or not closing or int(closing[-1][1]) > 0:
+            return 1
+        return 0
+    try:
+        return run(arguments)
+    except Exception as error:  # a crash is a failure, never a pass
+        print(f"FAIL check_floorplan crashed: {error!r}\n0 passed, 1 failed", flush=True)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

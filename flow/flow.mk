@@ -1,0 +1,94 @@
+# Implementation flow targets
+
+INFL_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+INFL_BUILD ?= $(INFL_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+INFL_PYTHON ?= python3
+
+# Threads of each level's OpenROAD runs, pinned so that runs repeat exactly
+LANE_CORES ?= 4
+TOP_CORES ?= 4
+
+INFL_PLATFORM = $(INFL_BUILD)/platform/ihp-sg13g2
+LANE_BUILD = $(INFL_BUILD)/infl_lane
+TOP_BUILD = $(INFL_BUILD)/infl
+LANE_RESULTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/base
+TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/infl/base
+
+ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
+LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl_lane/config.mk NUM_CORES=$(LANE_CORES)
+TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl/config.mk NUM_CORES=$(TOP_CORES)
+
+.PHONY: platform lane-synth lane-place lane-abstract top-synth top-place check-floorplan
+
+# derived platform
+platform: $(INFL_PLATFORM)/config.mk
+
+$(INFL_PLATFORM)/config.mk: $(INFL_ROOT)/flow/platform/derive_platform.py
+	$(INFL_PYTHON) $< --out $(INFL_PLATFORM)
+
+# lane partition
+# Link each level's views where the sign-off configuration reads them
+lane-synth: platform
+	$(LANE_MAKE) synth
+	ln -sfn results/ihp-sg13g2/infl_lane/base/1_2_yosys.v $(LANE_BUILD)/synth.v
+
+$(LANE_BUILD)/floorplan.mk: $(LANE_RESULTS)/1_synth.odb $(INFL_ROOT)/flow/floorplan/lane.py
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/floorplan/lane.py --platform $(INFL_PLATFORM) \
+	  --synth-stat $(LANE_BUILD)/reports/ihp-sg13g2/infl_lane/base/synth_stat.txt --out $(LANE_BUILD)
+
+lane-place: lane-synth
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_BUILD)/floorplan.mk
+	$(LANE_MAKE) place
+	ln -sfn results/ihp-sg13g2/infl_lane/base/3_place.odb $(LANE_BUILD)/placed.odb
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/check_floorplan.py --level infl_lane --build $(INFL_BUILD)
+
+# Write the lane's abstract from its placed database, one corner per run, because with
+# both corners loaded the fast view gets the slow clock-to-output. The stock abstract
+# step counts the unbuffered clock net before the tree, so the flow's own script is used.
+LANE_ABSTRACT_SOURCE ?= 3_place
+LANE_VIEW_LIBS = $(INFL_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+                 $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$(2).lib \
+                 $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$(2).lib
+LANE_ABSTRACT = env INFL_ROOT=$(INFL_ROOT) PLATFORM_DIR=$(INFL_PLATFORM) INFL_ABSTRACT_DIR=$(LANE_RESULTS) \
+                INFL_ABSTRACT_ODB=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb \
+                INFL_ABSTRACT_SDC=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
+
+lane-abstract: lane-place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_RESULTS)/infl_lane.lef
+
+$(LANE_RESULTS)/infl_lane.lef: $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
+	$(LANE_ABSTRACT) INFL_ABSTRACT_CORNER=slow \
+	  INFL_ABSTRACT_LIBS="$(call LANE_VIEW_LIBS,slow_1p08V_125C,slow_1p08V_125C)" \
+	  openroad -threads $(LANE_CORES) -no_init -exit $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
+	$(LANE_ABSTRACT) INFL_ABSTRACT_CORNER=fast \
+	  INFL_ABSTRACT_LIBS="$(call LANE_VIEW_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)" \
+	  openroad -threads $(LANE_CORES) -no_init -exit $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
+	$(LANE_ABSTRACT) INFL_ABSTRACT_CORNER=typ \
+	  INFL_ABSTRACT_LIBS="$(call LANE_VIEW_LIBS,typ_1p20V_25C,typ_1p20V_25C)" \
+	  openroad -threads $(LANE_CORES) -no_init -exit $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
+	for view in infl_lane.lef infl_lane_slow.lib infl_lane_fast.lib; do \
+	  ln -sfn results/ihp-sg13g2/infl_lane/base/$$view $(LANE_BUILD)/$$view; done
+	ln -sfn results/ihp-sg13g2/infl_lane/base/infl_lane_typ.lib $(LANE_BUILD)/infl_lane_typical.lib
+
+# top level
+# The top's netlist needs no lane abstract; linking it into a database does.
+top-synth: platform
+	$(TOP_MAKE) $(TOP_RESULTS)/1_2_yosys.v
+	ln -sfn results/ihp-sg13g2/infl/base/1_2_yosys.v $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/infl_lane.lef $(INFL_ROOT)/flow/floorplan/top.py
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/floorplan/top.py --platform $(INFL_PLATFORM) \
+	  --lane-lef $(LANE_RESULTS)/infl_lane.lef \
+	  --synth-stat $(TOP_BUILD)/reports/ihp-sg13g2/infl/base/synth_stat.txt --out $(TOP_BUILD)
+
+top-place: top-synth lane-abstract
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_BUILD)/floorplan.mk
+	$(TOP_MAKE) place
+	ln -sfn results/ihp-sg13g2/infl/base/3_place.odb $(TOP_BUILD)/placed.odb
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/check_floorplan.py --level infl --build $(INFL_BUILD)
+
+# own floorplan and scan check on both placed levels
+check-floorplan:
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/check_floorplan.py --level infl_lane --build $(INFL_BUILD)
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/check_floorplan.py --level infl --build $(INFL_BUILD)

@@ -1,0 +1,78 @@
+# Top level flow settings
+
+export INFL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export INFL_BUILD ?= $(INFL_ROOT)/build
+export INFL_FLOW = $(INFL_ROOT)/flow
+export INFL_LEVEL_BUILD = $(INFL_BUILD)/infl
+
+export DESIGN_NAME = infl
+export DESIGN_NICKNAME = infl
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(INFL_BUILD)/platform/ihp-sg13g2
+export WORK_HOME = $(INFL_LEVEL_BUILD)
+export FLOW_VARIANT = base
+export NUM_CORES ?= 3
+
+# lane partition, from the lane's own run
+INFL_LANE_RESULTS = $(INFL_BUILD)/infl_lane/results/ihp-sg13g2/infl_lane/base
+export ADDITIONAL_LEFS = $(INFL_LANE_RESULTS)/infl_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(INFL_LANE_RESULTS)/infl_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(INFL_LANE_RESULTS)/infl_lane_fast.lib
+export ADDITIONAL_GDS = $(INFL_BUILD)/infl_lane/results/ihp-sg13g2/infl_lane/base/6_final.gds
+
+# Give synthesis the lane's SRAMs as black boxes too, because it reads the lane's
+# RTL to find the block's ports.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib \
+                         $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+
+# corners
+export CORNERS = slow fast
+
+# Synthesis reads only the cells, so that it can run before the lane's abstract exists
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(INFL_ROOT)/rtl/infl_pkg.sv \
+                       $(sort $(wildcard $(INFL_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(INFL_ROOT)/rtl/lane/*.sv)) \
+                       $(sort $(wildcard $(INFL_ROOT)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES = infl_lane
+export SDC_FILE = $(INFL_FLOW)/infl/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 11760
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 1
+
+# floorplan
+-include $(INFL_LEVEL_BUILD)/floorplan.mk
+export INFL_FLOORPLAN_TCL = $(INFL_LEVEL_BUILD)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(INFL_FLOW)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(INFL_FLOW)/scripts/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(INFL_FLOW)/scripts/top_macros.tcl
+# The lanes need no halo, and the macro placer's default one does not fit the core.
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(INFL_FLOW)/scripts/tapcell.tcl
+export INFL_HALO = 0
+export PDN_TCL = $(INFL_FLOW)/scripts/top_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(INFL_FLOW)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(INFL_FLOW)/scripts/place_repair.tcl
+export INFL_SCAN_CHAINS = 8 clk 9 clk 10 reg_clk
+export INFL_LANE_MASTER = infl_lane
+export INFL_BLOCK_CHAINS = $(INFL_LANE_MASTER) 2
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+
+# stage inputs that ORFS does not track
+INFL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOORPLAN_TCL) \
+    $(INFL_FLOW)/scripts/scan_swap.tcl $(INFL_FLOW)/scripts/top_pins.tcl $(PLATFORM_DIR)/config.mk
+$(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl
+$(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(PLATFORM_DIR)/setRC.tcl

@@ -1,0 +1,67 @@
+# Lane partition flow settings
+
+export INFL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export INFL_BUILD ?= $(INFL_ROOT)/build
+export INFL_FLOW = $(INFL_ROOT)/flow
+export INFL_LEVEL_BUILD = $(INFL_BUILD)/infl_lane
+
+export DESIGN_NAME = infl_lane
+export DESIGN_NICKNAME = infl_lane
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(INFL_BUILD)/platform/ihp-sg13g2
+export WORK_HOME = $(INFL_LEVEL_BUILD)
+export FLOW_VARIANT = base
+export NUM_CORES ?= 3
+
+# macros
+export INFL_MACROS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(INFL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(INFL_MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(INFL_MACROS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(INFL_MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(INFL_MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(INFL_ROOT)/rtl/infl_pkg.sv \
+                       $(sort $(wildcard $(INFL_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(INFL_ROOT)/rtl/lane/*.sv))
+export SDC_FILE = $(INFL_FLOW)/infl_lane/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 11760
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 1
+
+# floorplan
+-include $(INFL_LEVEL_BUILD)/floorplan.mk
+export INFL_FLOORPLAN_TCL = $(INFL_LEVEL_BUILD)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(INFL_FLOW)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(INFL_FLOW)/scripts/lane_pins.tcl
+export MACRO_PLACEMENT_TCL = $(INFL_FLOW)/scripts/lane_macros.tcl
+export TAPCELL_TCL = $(INFL_FLOW)/scripts/tapcell.tcl
+export INFL_HALO = 20
+export PDN_TCL = $(INFL_FLOW)/scripts/lane_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(INFL_FLOW)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(INFL_FLOW)/scripts/place_repair.tcl
+export INFL_SCAN_CHAINS = 0 clk 1 clk
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+
+# stage inputs that ORFS does not track
+INFL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOORPLAN_TCL) \
+    $(INFL_FLOW)/scripts/scan_swap.tcl $(INFL_FLOW)/scripts/lane_pins.tcl $(PLATFORM_DIR)/config.mk
+$(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl
+$(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(PLATFORM_DIR)/setRC.tcl

@@ -1,0 +1,334 @@
+#!/usr/bin/env python3
+# Derived ihp-sg13g2 platform
+"""Derive the project's copy of the ORFS ihp-sg13g2 platform.
+
+The copy lives under build/platform/ihp-sg13g2. Every stock file is linked
+unchanged, and the kit's SRAM views that the stock platform lacks are linked
+beside them. Four files are written afresh, and each only tightens or removes
+what the stock platform allows:
+
+RM_*.lib        SRAM timing views whose output capacitance limit is written in
+                farads under a picofarad unit (6.4e-14), restated as 0.064 pF,
+                the value that the kit's other SRAM views carry
+config.mk       includes the stock config.mk, then adds the don't-use list,
+                the clock-tree cell lists, the routing-layer limit of each
+                level and the setup margin of each stage
+setRC.tcl       the layer RC table, also written as rc_table.csv
+make_tracks.tcl tracks on the standard cells' grid
+fastroute.tcl   routing layers of the level and a uniform adjustment
+
+Cell lists are found by querying the slow Liberty, and layer data by reading
+the technology LEF, so that a new kit release is picked up as it stands.
+"""
+
+import argparse
+import csv
+import os
+import re
+import sys
+from pathlib import Path
+
+# Margin that timing repair keeps in hand at each stage, in ns. Each is the
+# slack that the stage may still lose before extraction after routing, so
+# repair at that stage aims for this much positive slack.
+SETUP_MARGINS = {
+    "place": 0.30,
+    "cts": 0.15,
+    "grt": 0.05,
+}
+
+# Top routing layer of each level, and the supply layer above it
+LEVEL_LAYERS = {
+    "infl_lane": ("Metal5", "TopMetal1"),
+    "infl": ("TopMetal1", "TopMetal2"),
+}
+
+# Files written here, never linked from the stock platform
+WRITTEN = {"config.mk", "setRC.tcl", "make_tracks.tcl", "fastroute.tcl"}
+
+# View folders that receive the kit's extra SRAM views
+VIEW_KINDS = {"lef": ".lef", "lib": ".lib", "gds": ".gds", "verilog": ".v", "cdl": ".cdl"}
+
+
+def report(message):
+    print(f"derive_platform: {message}", flush=True)
+
+
+def fail(message):
+    print(f"derive_platform: error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def liberty_cells(path):
+    names = re.findall(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", path.read_text(), re.M)
+    if not names:
+        fail(f"no cells read from {path}")
+    return names
+
+
+def drive(name):
+    match = re.search(r"_(\d+)$", name)
+    return int(match.group(1)) if match else 0
+
+
+def lef_layers(path):
+    layers = {}
+    text = path.read_text()
+    for block in re.finditer(r"^LAYER\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+        name, body = block.group(1), block.group(2)
+        if not re.search(r"TYPE\s+ROUTING", body):
+            continue
+        values = {}
+        for key, pattern in [
+            ("direction", r"DIRECTION\s+(\S+)"),
+            ("pitch", r"PITCH\s+([\d.]+)"),
+            ("width", r"^\s*WIDTH\s+([\d.]+)\s*;"),
+            ("rpersq", r"RESISTANCE\s+RPERSQ\s+([\d.Ee+-]+)"),
+            ("cpersq", r"CPERSQDIST\s+([\d.Ee+-]+)"),
+            ("edge", r"EDGECAPACITANCE\s+([\d.Ee+-]+)"),
+        ]:
+            found = re.search(pattern, body, re.M)
+            if found is None:
+                fail(f"{path}: layer {name} has no {key}")
+            values[key] = found.group(1) if key == "direction" else float(found.group(1))
+        layers[name] = values
+    if not layers:
+        fail(f"no routing layers read from {path}")
+    return layers
+
+
+def site_size(path, site):
+    found = re.search(rf"SITE\s+{site}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", path.read_text(), re.S)
+    if found is None:
+        fail(f"site {site} not found in {path}")
+    return float(found.group(1)), float(found.group(2))
+
+
+def stock_rc(path):
+    layers = {}
+    wires = {}
+    text = path.read_text()
+    for name, res, cap in re.findall(
+            r"set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", text):
+        layers[name] = (float(res), float(cap))
+    for kind, res, cap in re.findall(
+            r"set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", text):
+        wires[kind] = (float(res), float(cap))
+    vias = re.findall(r"set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)", text)
+    if not layers or len(wires) != 2:
+        fail(f"stock RC table not read from {path}")
+    return layers, wires, vias
+
+
+def link_tree(stock, out, kit_sram):
+    for entry in sorted(stock.iterdir()):
+        target = out / entry.name
+        if entry.name in WRITTEN:
+            continue
+        if entry.is_dir() and entry.name in VIEW_KINDS:
+            target.mkdir(exist_ok=True)
+            for item in sorted(entry.iterdir()):
+                link(item, target / item.name)
+        else:
+            link(entry, target)
+
+    # Add the kit's SRAM views that the stock platform does not carry
+    added = 0
+    for kind, suffix in VIEW_KINDS.items():
+        source = kit_sram / kind
+        if not source.is_dir():
+            fail(f"kit SRAM folder {source} missing")
+        (out / kind).mkdir(exist_ok=True)
+        for item in sorted(source.iterdir()):
+            if item.name.endswith(suffix) and not (out / kind / item.name).exists():
+                link(item, out / kind / item.name)
+                added += 1
+    report(f"linked stock platform and {added} kit SRAM views")
+
+    # Restate SRAM capacitance limits written in farads, which read as zero and stop
+    # the resizer (RSZ-0169)
+    restated = 0
+    for view in sorted((out / "lib").glob("RM_*.lib")):
+        text = view.read_text()
+        fixed = re.sub(r'max_capacitance(\s*):(\s*)"?([0-9.]+[eE]-1[0-9])"?',
+                       lambda m: f"max_capacitance{m.group(1)}:{m.group(2)}{float(m.group(3)) * 1e12:g}", text)
+        if fixed != text:
+            real = view.resolve()
+            view.unlink()
+            view.write_text(fixed)
+            restated += 1
+            report(f"restated capacitance limit of {real.name}")
+    report(f"{restated} SRAM views restated")
+
+
+def link(source, target):
+    if target.is_symlink() or target.exists():
+        if target.is_symlink() and os.readlink(target) == str(source):
+            return
+        target.unlink()
+    target.symlink_to(source)
+
+
+def write_config(out, cells):
+    delay = sorted(c for c in cells if c.startswith("sg13g2_dlygate"))
+    clock_buffers = sorted((c for c in cells if re.fullmatch(r"sg13g2_buf_\d+", c) and drive(c) >= 2), key=drive)
+    clock_inverters = sorted((c for c in cells if re.fullmatch(r"sg13g2_inv_\d+", c) and drive(c) >= 2), key=drive)
+    if not delay or not clock_buffers or not clock_inverters:
+        fail("delay, clock buffer or clock inverter cells missing from the Liberty")
+    lines = [
+        "# Derived ihp-sg13g2 platform, written by flow/platform/derive_platform.py",
+        "",
+        "include $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk",
+        "",
+        "# Delay cells serve hold repair only, which lifts this for its own step",
+        f"export INFL_DELAY_CELLS = {' '.join(delay)}",
+        "export DONT_USE_CELLS += $(INFL_DELAY_CELLS)",
+        "",
+        "# Clock trees on buffers and inverters of drive 2 and above",
+        f"export CTS_BUF_LIST = {' '.join(clock_buffers)}",
+        f"export INFL_CLOCK_INVERTERS = {' '.join(clock_inverters)}",
+        f"export CTS_BUF_CELL = {clock_buffers[0]}",
+        "",
+        "# Routing layers of each level",
+        "export MIN_ROUTING_LAYER = Metal2",
+    ]
+    for index, (level, (top, supply)) in enumerate(LEVEL_LAYERS.items()):
+        keyword = "ifeq" if index == 0 else "else ifeq"
+        lines += [
+            f"{keyword} ($(DESIGN_NAME),{level})",
+            f"export MAX_ROUTING_LAYER = {top}",
+            f"export INFL_SUPPLY_LAYER = {supply}",
+        ]
+    lines += [
+        "else",
+        "$(error derived platform: no routing-layer limit for design $(DESIGN_NAME))",
+        "endif",
+        "",
+        "# Setup margin of each stage in ns",
+    ]
+    for stage, margin in SETUP_MARGINS.items():
+        lines.append(f"export INFL_SETUP_MARGIN_{stage.upper()} = {margin:.2f}")
+    lines.append("")
+    (out / "config.mk").write_text("\n".join(lines))
+    report(f"don't-use adds {len(delay)} delay cells; clock buffers {' '.join(clock_buffers)}")
+
+
+def write_rc(out, layers, stock_layers, wires, vias):
+    rows = []
+    for name, data in layers.items():
+        width = data["width"]
+        # Per unit length from the LEF: sheet resistance over width, and area
+        # plus both edges' capacitance to substrate (coupling left out)
+        lef_res = data["rpersq"] / width / 1000.0
+        lef_cap = data["cpersq"] * width + 2.0 * data["edge"]
+        if name in stock_layers and stock_layers[name][1] > 1e-6:
+            res, cap = stock_layers[name]
+            source = "stock platform correlation (aes, gcd, ibex, riscv32i, spi)"
+        elif name in stock_layers:
+            res, cap = stock_layers[name][0], lef_cap
+            source = "stock correlation resistance, LEF capacitance (stock value is a placeholder)"
+        else:
+            res, cap = lef_res, lef_cap
+            source = "technology LEF at minimum width"
+        rows.append((name, res, cap, lef_res, lef_cap, source))
+
+    with open(out / "rc_table.csv", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["layer", "r_kohm_per_um", "c_pf_per_um", "lef_r_kohm_per_um", "lef_c_pf_per_um", "source"])
+        for row in rows:
+            writer.writerow([row[0], f"{row[1]:.6E}", f"{row[2]:.6E}", f"{row[3]:.6E}", f"{row[4]:.6E}", row[5]])
+
+    lines = ["# Layer RC, written by flow/platform/derive_platform.py (sources in rc_table.csv)", ""]
+    for name, res, cap, _, _, source in rows:
+        lines.append(f"# {source}")
+        lines.append(f"set_layer_rc -layer {name} -resistance {res:.6E} -capacitance {cap:.6E}")
+    lines += [
+        "",
+        "# Wire estimates before layers are assigned",
+        f"set_wire_rc -signal -resistance {wires['signal'][0]:.6E} -capacitance {wires['signal'][1]:.6E}",
+        f"set_wire_rc -clock -resistance {wires['clock'][0]:.6E} -capacitance {wires['clock'][1]:.6E}",
+        "",
+        "# Via resistance",
+    ]
+    for via, res in vias:
+        lines.append(f"set_layer_rc -via {via} -resistance {res}")
+    lines.append("")
+    (out / "setRC.tcl").write_text("\n".join(lines))
+    report(f"RC table for {len(rows)} layers")
+
+
+def write_tracks(out, layers, site):
+    site_width, row_height = site
+    vertical = [d["pitch"] for d in layers.values() if d["direction"] == "VERTICAL" and not d["pitch"] > 1]
+    horizontal = [d["pitch"] for d in layers.values() if d["direction"] == "HORIZONTAL" and not d["pitch"] > 1]
+    x_pitch = min(vertical)
+    y_pitch = min(horizontal)
+    if abs(site_width / x_pitch - round(site_width / x_pitch)) > 1e-6:
+        fail(f"site width {site_width} is not a multiple of the x pitch {x_pitch}")
+    if abs(row_height / y_pitch - round(row_height / y_pitch)) > 1e-6:
+        fail(f"row height {row_height} is not a multiple of the y pitch {y_pitch}")
+    lines = [
+        "# Routing tracks, written by flow/platform/derive_platform.py",
+        "",
+        "# Put the thin layers on the cells' grid in both directions, because the stock",
+        "# tracks miss the pins and the router then spends its time on off-grid access.",
+    ]
+    for name, data in layers.items():
+        if data["pitch"] > 1:
+            continue
+        lines.append(f"make_tracks {name} -x_offset 0.0 -x_pitch {x_pitch} -y_offset 0.0 -y_pitch {y_pitch}")
+    lines += [
+        "",
+        "# Keep the stock tracks on the thick layers",
+        "make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28",
+        "make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0",
+        "",
+    ]
+    (out / "make_tracks.tcl").write_text("\n".join(lines))
+    report(f"tracks at {x_pitch} x {y_pitch} um on the thin layers")
+
+
+def write_fastroute(out):
+    lines = [
+        "# Global routing layers, written by flow/platform/derive_platform.py",
+        "",
+        "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)",
+        "set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3",
+        "",
+    ]
+    (out / "fastroute.tcl").write_text("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", required=True, type=Path)
+    arguments = parser.parse_args()
+
+    flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    pdk_root = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+    stock = flow_home / "platforms" / "ihp-sg13g2"
+    kit_sram = pdk_root / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
+    for path in (stock / "config.mk", stock / "setRC.tcl", kit_sram):
+        if not path.exists():
+            fail(f"{path} not found")
+    report(f"stock platform {stock}")
+    report(f"kit {kit_sram.parent}")
+
+    out = arguments.out
+    out.mkdir(parents=True, exist_ok=True)
+    link_tree(stock, out, kit_sram)
+
+    cells = liberty_cells(stock / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib")
+    layers = lef_layers(stock / "lef" / "sg13g2_tech.lef")
+    site = site_size(stock / "lef" / "sg13g2_stdcell.lef", "CoreSite")
+    stock_layers, wires, vias = stock_rc(stock / "setRC.tcl")
+
+    write_config(out, cells)
+    write_rc(out, layers, stock_layers, wires, vias)
+    write_tracks(out, layers, site)
+    write_fastroute(out)
+    report(f"platform written to {out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,45 @@
+# Lane abstract views
+
+# Write one Liberty view of the lane for the corner in INFL_ABSTRACT_CORNER, and its LEF,
+# from the database in INFL_ABSTRACT_ODB. Before the clock tree the lane's clock net is one
+# unbuffered net of some 8,000 pins, so the view is written with an ideal clock: the
+# port's driving cell is dropped and clock wires carry no RC. Otherwise the view holds about
+# 13 ns of false insertion delay. One corner per session, since with several loaded the
+# fast view gets the slow corner's clock-to-output.
+set corner $::env(INFL_ABSTRACT_CORNER)
+set out $::env(INFL_ABSTRACT_DIR)
+foreach lib $::env(INFL_ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(INFL_ABSTRACT_ODB)
+
+# Read the constraints without port drivers
+set source [open $::env(INFL_ABSTRACT_SDC)]
+set lines [split [read $source] "\n"]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}]
+set copy [file join $out infl_lane_abstract_$corner.sdc]
+set sink [open $copy w]
+puts $sink [join $kept "\n"]
+close $sink
+read_sdc $copy
+
+# Estimate wires, with the clock ideal
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -resistance 0.0 -capacitance 0.0
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# Take the clock gates as ideal too: unbuffered, each drives thousands of flops
+foreach gate [get_cells -hierarchical -filter "ref_name =~ *gcp*"] {
+  set name [get_full_name $gate]
+  set_assigned_delay -cell -from [get_pins $name/CLK] -to [get_pins $name/GCLK] 0.0
+  set_assigned_transition 0.15 [get_pins $name/GCLK]
+}
+
+write_timing_model -library_name infl_lane_$corner $out/infl_lane_$corner.lib
+puts "Wrote $out/infl_lane_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/infl_lane.lef
+  puts "Wrote $out/infl_lane.lef"
+}

@@ -1,0 +1,23 @@
+# Placement timing repair
+
+# Repair setup to the placement stage's margin, then legalize again. Delay cells stay
+# barred here, because they serve hold repair only.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(INFL_SETUP_MARGIN_PLACE) -repair_tns 100 \
+  -skip_last_gasp
+detailed_placement
+optimize_mirroring
+utl::info FLW 930 "Placement violations [check_placement -verbose]."
+estimate_parasitics -placement
+
+# Report the placed timing, worst over both corners (setup binds at the slow one)
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} \
+  -format full_clock_expanded >> $report
+report_design_area >> $report
+puts "Placed timing written to $report"
+report_worst_slack -max
+report_tns

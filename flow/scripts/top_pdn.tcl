@@ -1,0 +1,20 @@
+# Top power grid
+
+# Connect cell supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Own regions: Metal1 rails under TopMetal1 straps; TopMetal2 straps along the whole
+# strip carry the supply pins. The lanes' obstructions cut the TopMetal1 straps over them.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Lanes: their TopMetal1 supply pins join the TopMetal2 straps
+define_pdn_grid -macro -name lanes -cells $::env(INFL_LANE_MASTER) -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
