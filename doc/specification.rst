@@ -529,9 +529,11 @@ Move buses
      - Reload the history buffer from the last 32 resolved bytes and continue in
        byte mode. ``arg[15:0]`` is the new byte write position
    * - SET_STOP
-     - ``mask[0]`` 1: the stop position becomes ``arg``. ``mask[0]`` 0: no stop
+     - The stop position becomes ``arg``. An ``arg`` of all ones clears the stop
    * - INPUT_MORE
-     - The moved words up to index ``arg[28:0]`` are now in the input region
+     - The moved words up to index ``arg[28:0]`` are now in the input region.
+       On the last move of a stream, ``data[35]`` is set and ``data[34:0]`` is
+       the stream's end position
    * - DRAIN_GO
      - Start draining
    * - FREE
@@ -575,7 +577,8 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
      - none
    * - ERROR
      - A decode error after confirmation
-     - ``{code[3:0], pos[34:0]}``
+     - ``{code[3:0], pos[34:0]}``, and bit 39 set when the lane closes the
+       member itself and goes on at the next member header in its own chunk
    * - CONSUMED
      - Every 256 input words read
      - The last word index read
@@ -587,9 +590,13 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
      - Cycles of that stall
    * - HALTED
      - After HALT, the copy pipeline and assembly buffer are empty
-     - none
+     - Bits 15 to 0: the tokens held
    * - FREED
      - After FREE, the lane is free
+     - none
+   * - CAPTURED
+     - Once per chunk, when END has been taken and every captured word is
+       written to the store. The resolver moves a lane's input only after it.
      - none
 
 STOP sends only the low 32 bits of its position so that the ring position and

@@ -110,30 +110,33 @@ module infl_lane_capture
     end
   end
 
-  // count words held in the store
-  logic [WORD_INDEX_W-1:0] written_index;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written_index <= '0;
-    end else if (assign_valid) begin
-      written_index <= assign_pos[POS_W-1:6];
-    end else if (more_valid && (more_index >= written_index)) begin
-      written_index <= more_index + 1'b1;
-    end else if (write_grant) begin
-      written_index <= written_index + 1'b1;
-    end
-  end
-
   // note where the stream ends
   logic [3:0]              keep_count;
   logic                    last_hold;
   logic [WORD_INDEX_W-1:0] last_index;
+  logic                    last_hold_next;
+  logic [WORD_INDEX_W-1:0] last_index_next;
 
   always_comb begin
     keep_count = '0;
     for (int b = 0; b < 8; b++) begin
       keep_count = keep_count + 4'(bc.keep[b]);
+    end
+  end
+
+  always_comb begin
+    last_hold_next = last_hold;
+    last_index_next = last_index;
+    if (clear || assign_valid) begin
+      last_hold_next = 1'b0;
+    end else begin
+      if (take_word && bc.last) begin
+        last_hold_next = 1'b1;
+        last_index_next = bc.index;
+      end
+      if (end_valid) begin
+        last_hold_next = 1'b0;
+      end
     end
   end
 
@@ -143,27 +146,52 @@ module infl_lane_capture
       stream_end_pos <= '0;
       last_hold <= 1'b0;
       last_index <= '0;
-    end else if (clear || assign_valid) begin
-      stream_end_valid <= 1'b0;
-      last_hold <= 1'b0;
     end else begin
-      if (take_word && bc.last) begin
+      last_hold <= last_hold_next;
+      last_index <= last_index_next;
+      if (clear || assign_valid) begin
+        stream_end_valid <= 1'b0;
+      end else if (take_word && bc.last) begin
         stream_end_valid <= 1'b1;
         stream_end_pos <= {bc.index, 6'd0} + POS_W'({keep_count, 3'd0});
-        last_hold <= 1'b1;
-        last_index <= bc.index;
       end else if (more_valid && more_end) begin
         stream_end_valid <= 1'b1;
         stream_end_pos <= more_end_pos;
       end
-      if (end_valid) begin
-        last_hold <= 1'b0;
-      end
+    end
+  end
+
+  // count words held in the store
+  logic [WORD_INDEX_W-1:0] written_index;
+  logic [WORD_INDEX_W-1:0] written_next;
+  logic                    written_at_last;
+
+  // Compare each choice of the next count with the last word ahead of the grant, so only the final select waits for the bank.
+  always_comb begin
+    written_next = written_index;
+    written_at_last = (written_index == last_index_next + 1'b1);
+    if (assign_valid) begin
+      written_next = assign_pos[POS_W-1:6];
+      written_at_last = 1'b0;
+    end else if (more_valid && (more_index >= written_index)) begin
+      written_next = more_index + 1'b1;
+      written_at_last = (more_index == last_index_next);
+    end else if (write_grant) begin
+      written_next = written_index + 1'b1;
+      written_at_last = (written_index == last_index_next);
     end
   end
 
   // The last word of a stream is read only once its END is in, so the stop is known before the decoder can reach it.
-  assign avail_index = (last_hold && (written_index == last_index + 1'b1)) ? last_index : written_index;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_index <= '0;
+      avail_index <= '0;
+    end else begin
+      written_index <= written_next;
+      avail_index <= (last_hold_next && written_at_last) ? last_index_next : written_next;
+    end
+  end
 
   // The first word of a chunk holds its start, and every later word lies after it.
   always_ff @(posedge clk or negedge rst_n) begin

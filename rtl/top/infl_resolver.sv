@@ -39,6 +39,7 @@ module infl_resolver
 
   typedef enum logic [3:0] {
     CONTROL_PICK,
+    CONTROL_LOAD,
     CONTROL_EVALUATE,
     CONTROL_ERROR,
     CONTROL_MOVE,
@@ -96,7 +97,12 @@ module infl_resolver
   logic                    has_y;
   logic [WORD_INDEX_W-1:0] move_from;
   logic [WORD_INDEX_W-1:0] move_to;
+  logic [WORD_INDEX_W-1:0] moved_from;
   logic [WORD_INDEX_W-1:0] moved_to;
+  logic                    load_stale;
+  logic                    pair_move_ready;
+  logic                    pair_input_covered;
+  logic                    pair_stop_met;
 
   logic                    op_valid;
   me_t                     op;
@@ -106,6 +112,7 @@ module infl_resolver
   logic                    engine_bus_valid;
   me_t                     engine_bus;
   logic [15:0]             window_count;
+  logic [15:0]             window_held;
   logic [15:0]             x_bytes;
 
   // event arguments
@@ -146,6 +153,9 @@ module infl_resolver
   logic                    move_ready;
   logic [WORD_INDEX_W-1:0] move_limit;
   logic [WORD_INDEX_W-1:0] move_batch;
+  logic [WORD_INDEX_W-1:0] move_end;
+  logic                    limit_first;
+  logic                    batch_first;
   logic [POS_W-1:0]        stop_value;
   logic [16:0]             bytes_sum;
 
@@ -160,18 +170,23 @@ module infl_resolver
       window_count = x_bytes;
     end
 
+    // Take the least of the three bounds with compares side by side, so no compare waits for another.
     move_from = entry_input_high[x] + 1'b1;
     move_limit = (entry_confirmed[x] ? entry_need_word[x] : entry_first_word[x]) + WORD_INDEX_W'(2040);
-    move_batch = move_from + WORD_INDEX_W'(255);
-    move_to = entry_last_word[y];
-    if (move_limit < move_to) begin
-      move_to = move_limit;
-    end
-    if (move_batch < move_to) begin
+    move_batch = entry_input_high[x] + WORD_INDEX_W'(256);
+    move_end = entry_last_word[y];
+    limit_first = (move_limit < move_end);
+    batch_first = limit_first ? (move_batch < move_limit) : (move_batch < move_end);
+    if (batch_first) begin
       move_to = move_batch;
+    end else if (limit_first) begin
+      move_to = move_limit;
+    end else begin
+      move_to = move_end;
     end
     move_ready = has_y && entry_need_input[x] && entry_ended[x] && !entry_failed[x]
-              && (entry_end_kind[x] != END_STREAM) && entry_captured[y] && (move_from <= move_to);
+              && (entry_end_kind[x] != END_STREAM) && entry_captured[y]
+              && (move_from <= move_end) && (move_from <= move_limit) && (move_from <= move_batch);
 
     if (entry_ended[x] && (entry_end_kind[x] == END_STREAM)) begin
       stop_value = entry_end_pos[x];
@@ -197,11 +212,11 @@ module infl_resolver
     .source_lane(y),
     .target_lane(engine_start_move ? x : y),
     .window_lane(x),
-    .move_first(move_from),
-    .move_last(move_to),
+    .move_first(moved_from),
+    .move_last(moved_to),
     .token_count(entry_tokens[y]),
     .window_end(entry_end_pointer[x]),
-    .window_count(window_count),
+    .window_count(window_held),
     .busy(engine_busy),
     .bus_valid(engine_bus_valid),
     .bus(engine_bus),
@@ -238,7 +253,13 @@ module infl_resolver
       resync <= 1'b0;
       resync_chunk <= '0;
       recovering <= 1'b0;
+      moved_from <= '0;
       moved_to <= '0;
+      load_stale <= 1'b0;
+      pair_move_ready <= 1'b0;
+      pair_input_covered <= 1'b0;
+      pair_stop_met <= 1'b0;
+      window_held <= '0;
     end else begin
       op_valid <= 1'b0;
       engine_start <= 1'b0;
@@ -257,15 +278,26 @@ module infl_resolver
               x <= order[pair];
               y <= order[2'(pair + 2'd1)];
               has_y <= (3'(pair) + 3'd1) < order_count;
-              control <= CONTROL_EVALUATE;
+              control <= CONTROL_LOAD;
             end
           end
+        end
+
+        // Register the wide compares of the pair a cycle ahead. A table change in that cycle makes them stale.
+        CONTROL_LOAD: begin
+          moved_from <= move_from;
+          moved_to <= move_to;
+          pair_move_ready <= move_ready;
+          pair_input_covered <= (entry_input_high[x] >= entry_last_word[y]);
+          pair_stop_met <= (entry_stop_pos[x] == entry_start[y][31:0]);
+          load_stale <= assign_valid || end_valid || ev_valid;
+          control <= CONTROL_EVALUATE;
         end
 
         CONTROL_EVALUATE: begin
           control <= CONTROL_PICK;
           pair <= pair + 2'd1;
-          if (assign_valid || end_valid) begin
+          if (assign_valid || end_valid || load_stale) begin
             // look again once the table has settled
             pair <= pair;
           end else if (entry_kill[x]) begin
@@ -286,14 +318,13 @@ module infl_resolver
           end else if (entry_stop_dirty[x]) begin
             op_valid <= 1'b1;
             op <= message(x, ME_SET_STOP, stop_value);
-          end else if (move_ready) begin
+          end else if (pair_move_ready) begin
             engine_start <= 1'b1;
             engine_start_move <= 1'b1;
-            moved_to <= move_to;
             control <= CONTROL_MOVE;
             pair <= pair;
           end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y]
-                       && (entry_input_high[x] >= entry_last_word[y])) begin
+                       && pair_input_covered) begin
             op_valid <= 1'b1;
             op <= message(y, ME_FREE, '0);
             remove <= 1'b1;
@@ -301,7 +332,7 @@ module infl_resolver
             pair <= pair;
           end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
                        && !entry_confirmed[y] && !entry_continuation[y]
-                       && (entry_stop_pos[x] == entry_start[y][31:0])) begin
+                       && pair_stop_met) begin
             if (entry_kind[y] == START_BLOCK) begin
               op_valid <= 1'b1;
               op <= message(y, ME_HALT, '0);
@@ -369,6 +400,7 @@ module infl_resolver
 
         // start the engine a cycle after the confirm so the message keeps its slot
         CONTROL_CONFIRM: begin
+          window_held <= window_count;
           engine_start <= 1'b1;
           engine_start_move <= 1'b0;
           control <= CONTROL_RESOLVE;
@@ -533,7 +565,7 @@ module infl_resolver
       end
 
       // control actions
-      if (control == CONTROL_EVALUATE && !assign_valid && !end_valid) begin
+      if (control == CONTROL_EVALUATE && !assign_valid && !end_valid && !load_stale) begin
         if (entry_kill[x]) begin
           entry_kill[x] <= 1'b0;
           entry_freeing[x] <= 1'b1;
@@ -546,10 +578,10 @@ module infl_resolver
           entry_drain_go[x] <= 1'b1;
         end else if (entry_stop_dirty[x]) begin
           entry_stop_dirty[x] <= 1'b0;
-        end else if (move_ready) begin
+        end else if (pair_move_ready) begin
           entry_need_input[x] <= 1'b0;
         end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y]
-                     && (entry_input_high[x] >= entry_last_word[y])) begin
+                     && pair_input_covered) begin
           entry_freeing[y] <= 1'b1;
           entry_end_kind[x] <= entry_end_kind[y];
           entry_end_pos[x] <= entry_end_pos[y];
@@ -557,7 +589,7 @@ module infl_resolver
           entry_stop_dirty[x] <= 1'b1;
         end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
                      && !entry_confirmed[y] && !entry_continuation[y]
-                     && (entry_stop_pos[x] == entry_start[y][31:0])) begin
+                     && pair_stop_met) begin
           if (entry_kind[y] != START_BLOCK) begin
             entry_confirmed[y] <= 1'b1;
             entry_resolved[y] <= 1'b1;
