@@ -301,8 +301,9 @@ is slowed to the block test's rate.
 
 The counters count at the ports. MEMBERS counts ``tlast`` transfers on
 ``m_axis``, FAILED those with ``tuser`` set, and BYTES_OUT the bytes that
-``tkeep`` marks in every ``m_axis`` transfer. ABANDONED counts each start that a
-lane abandons, and STALLS counts ``clk`` cycles from the 5th edge after
+``tkeep`` marks in every ``m_axis`` transfer. ABANDONED counts each start that
+fails in its lane before it is confirmed (a start that the lane before it
+passes is freed without a count), and STALLS counts ``clk`` cycles from the 5th edge after
 ``rst_n`` rises, so a beat offered while the core is still in reset is not
 counted.
 

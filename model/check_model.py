@@ -240,7 +240,9 @@ def main():
         "strict_codes": arguments.strict_codes,
         "split_needs_free_lane": arguments.split_needs_free_lane,
     }
-    names = arguments.names or CASE_ORDER
+    # check every case on disk, the listed ones first
+    found = sorted(name[:-len(".in.hex")] for name in os.listdir(CASES_DIR) if name.endswith(".in.hex"))
+    names = arguments.names or CASE_ORDER + [name for name in found if name not in CASE_ORDER]
     passed = failed = 0
     for name in names:
         print("case %s: running" % name, flush=True)

@@ -3,7 +3,8 @@
 #
 # Usage: scripts/count_cells.sh OUTDIR [SCAN_OFFSETS...]
 # Maps each level to the slow library with Yosys and writes one stat report a
-# level (the top with the lane as a black box) and a table of cells by unit.
+# level and a table of cells by unit. The top's own total leaves out the lane
+# instances, which are counted at their own level.
 set -euo pipefail
 
 out=${1:?usage: count_cells.sh OUTDIR [SCAN_OFFSETS...]}
@@ -23,13 +24,12 @@ top=$(echo $(ls "$root"/rtl/top/*.sv))
 
 # map one level and report its units
 map_level() {
-  local name=$1 top_module=$2 options=$3 files=$4 box=$5
+  local name=$1 top_module=$2 options=$3 files=$4
   echo "count_cells: mapping $name"
   yosys -q -l "$out/$name.log" -p "
     read_liberty -lib $liberty $macros
     read_slang --keep-hierarchy --top $top_module $options $files
     hierarchy -top $top_module
-    $box
     synth -top $top_module
     dfflibmap -liberty $liberty
     abc -D 11430 -liberty $liberty
@@ -40,11 +40,12 @@ map_level() {
 import re
 import sys
 
-text = open(sys.argv[1]).read()
+text = open(sys.argv[1]).read().split("=== design hierarchy ===")[0]
 blocks = re.split(r"^=== (\S+) ===$", text, flags=re.M)
 if len(blocks) < 3:
     sys.exit("count_cells: no module sections in " + sys.argv[1])
 print(f"  {'module':40s} {'cells':>8s} {'flops':>7s}")
+totals = {"lane": [0, 0], "own": [0, 0]}
 for name, body in zip(blocks[1::2], blocks[2::2]):
     cells = re.search(r"^\s+(\d+)\s+[0-9.E+]*\s*cells$", body, re.M)
     if cells is None:
@@ -53,11 +54,17 @@ for name, body in zip(blocks[1::2], blocks[2::2]):
     if cells is None:
         continue
     print(f"  {name:40s} {int(cells.group(1)):8d} {flops:7d}")
+    share = "lane" if ".u_lane" in name else "own"
+    totals[share][0] += int(cells.group(1))
+    totals[share][1] += flops
+print(f"  {'total without lane instances':40s} {totals['own'][0]:8d} {totals['own'][1]:7d}")
+if totals["lane"][0]:
+    print(f"  {'four lane instances':40s} {totals['lane'][0]:8d} {totals['lane'][1]:7d}")
 PYTHON
 }
 
-map_level infl_lane infl_lane "" "$package $common $lane" ""
+map_level infl_lane infl_lane "" "$package $common $lane"
 for scan in "${offsets[@]}"; do
-  map_level "infl_scan$scan" infl "-G SCAN_OFFSETS=$scan" "$package $common $lane $top" "blackbox infl_lane"
+  map_level "infl_scan$scan" infl "-G SCAN_OFFSETS=$scan" "$package $common $lane $top"
 done
 echo "count_cells: reports in $out"

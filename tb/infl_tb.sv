@@ -10,6 +10,7 @@ module infl_tb;
   localparam int REG_RELEASE_EDGES = 2;
   localparam int STALL_LIMIT = 20000;
   localparam int REG_ACK_CYCLES = 16;
+  localparam logic [31:0] FALSE_HEADER_STARTS = 32'd20;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -137,8 +138,12 @@ module infl_tb;
   bit reg_prev_ack = 1'b0;
   longint reg_acks = 0;
 
+  // set by the first failure, so that a run that goes on before $finish takes effect never ends in a pass
+  bit bench_failed = 1'b0;
+
   // report and stop
   function automatic void fail(input string message);
+    bench_failed = 1'b1;
     $display("BENCH FAIL %s: %s (time %0.3f ns, cycle %0d)", test_name, message, $realtime, cycle);
     $display("  input beats accepted %0d, output beats %0d, expected beats left %0d, source beats left %0d",
              in_beats, out_beats, expect_queue.size(), source_queue.size());
@@ -685,6 +690,30 @@ module infl_tb;
     check_counters(name);
   endtask
 
+  // false member headers, then false block candidates
+  task automatic test_false_candidates();
+    logic [31:0] abandoned;
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 60 + random_below(40);
+    source_percent = 70 + random_below(31);
+    $display("[%s] m_axis_tready high %0d%%, s_axis_tvalid offered %0d%%", test_name, ready_percent,
+             source_percent);
+    power_up();
+    run_case("false_headers");
+    check_counters("false_headers");
+
+    // Each of five chunks starts at a false header and lists three more ahead of the real one, all four
+    // fail before confirmation, and a header with reserved flag bits set starts no chunk.
+    reg_read(ADDR_ABANDONED, abandoned);
+    if (abandoned !== FALSE_HEADER_STARTS)
+      fail($sformatf("false_headers: ABANDONED reads %0d, expected %0d", abandoned, FALSE_HEADER_STARTS));
+    $display("[%s] false_headers: %0d starts abandoned", test_name, abandoned);
+
+    run_case("false_candidates");
+    check_counters("false_candidates");
+  endtask
+
   // long tready low periods and random ready
   task automatic test_backpressure();
     ready_mode = READY_BURSTY;
@@ -1134,7 +1163,7 @@ module infl_tb;
       "workload": test_throughput("workload", "out_bytes_per_cycle");
       "large": test_throughput("large", "large_out_bytes_per_cycle");
       "blocks": test_case_random("blocks");
-      "false_candidates": test_case_random("false_candidates");
+      "false_candidates": test_false_candidates();
       "errors": test_case_random("errors");
       "stored_long": test_case_random("stored_long");
       "resolve_short": test_case_random("resolve_short");
@@ -1147,7 +1176,7 @@ module infl_tb;
     endcase
 
     $display("[%s] %0d register accesses acknowledged", test_name, reg_acks);
-    $display("BENCH PASS");
+    if (!bench_failed) $display("BENCH PASS");
     $finish;
   end
 

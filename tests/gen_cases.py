@@ -631,11 +631,71 @@ def case_small():
     text = writer.text(200)
     data, result = own_member([("fixed", match_tokens(b"", text))])
     case.add(data, result)
+
+    # a dynamic block, one whose literal/length code holds only end-of-block, then a fixed block
+    text = writer.text(600)
+    data, result = own_member([("dynamic", match_tokens(b"", text[:300])), ("dynamic", []),
+                               ("fixed", match_tokens(text[:300], text[300:]))])
+    case.add(data, result)
+    return case
+
+
+def case_false_headers():
+    case = Case("false_headers", "false member headers that fail to parse ahead of a real one in the same chunk, "
+                                 "then members that carry headers with reserved flag bits set")
+    writer = LogWriter(909)
+    flags = (0x20, 0x40, 0x80)
+    bad_block = b"\x07\x07"
+
+    # Four parsable headers past CHUNK_MIN, then the real header of the next member less than CHUNK_MIN
+    # after the first of them. The first false member opens with a stored block that runs into the next
+    # member's data, where its next block has the reserved type, so that it fails only once the lane has
+    # listed the other four headers. The other three fail at their first block. A block of long matches
+    # ahead of them keeps the lane before them about 2,500 cycles behind the input, so that the lane that
+    # starts there fails at all four before its predecessor passes them. Five such members give every lane
+    # a chunk that starts at a false header.
+    stream_offset = 0
+    for number in range(5):
+        head = bytearray(writer.text(4400))
+        if number > 0:
+            head[100] = 0x07
+        tail = bytearray(writer.text(3600))
+        for offset in (700, 1300, 1900):
+            later_false = gzip_header() + bad_block
+            tail[offset:offset + len(later_false)] = later_false
+        for stored_length in (0, None):
+            if stored_length is None:
+                stored_length = next_start + 15 + 100 - (first_false + 15)
+            first_false_header = gzip_header() + b"\x00" + struct.pack("<HH", stored_length,
+                                                                        stored_length ^ 0xFFFF)
+            tail[100:100 + len(first_false_header)] = first_false_header
+            data, result = own_member([("stored", bytes(head)), ("fixed", [(258, 1)] * 40),
+                                       ("stored", bytes(tail))])
+            first_false = stream_offset + data.find(b"\x1f\x8b\x08", 1)
+            next_start = stream_offset + len(data)
+        case.add(data, result)
+        stream_offset += len(data)
+
+    # eight headers with reserved flag bits per member past CHUNK_MIN, one at each byte of a word, each
+    # followed by a block of the reserved type so that a start there fails at once even if the flags were ignored
+    for number in range(6):
+        plain = bytearray(writer.text(6000))
+        if number == 0:
+            plain[100] = 0x07
+        data_offset = stream_offset + len(gzip_header()) + 5
+        for k in range(8):
+            offset = 4300 + 80 * k
+            offset += (k - (data_offset + offset)) % 8
+            flag = flags[(number + k) % 3] | (0xE0 if k == 7 and number == 5 else 0)
+            plain[offset:offset + 12] = b"\x1f\x8b\x08" + bytes([flag]) + b"\x00" * 6 + bad_block
+        data, result = own_member([("stored", bytes(plain))])
+        case.add(data, result)
+        stream_offset += len(data)
     return case
 
 
 CASES = [case_workload, case_large, case_blocks, case_false_candidates, case_errors, case_stored_long,
-         case_resolve_short, case_small]
+         case_resolve_short, case_small, case_false_headers]
 
 
 def write_case(case):

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row a run. Slack is at the slow corner with ideal clocks and placement
+parasitics until the clock tree is built, so every figure here is an estimate.
+Area is the standard-cell area with repair buffers, and for the top the area of
+the whole die including the lanes. A record of each run that decided something
+is beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 9 9 8 9 8 13 10
+
+   * - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 47247fd
+     - lane
+     - detailed placement
+     - -2.14
+     - -654.6
+     - not run
+     - not run
+     - not run
+     - 0.93 mm2, 57.8%
+     - trial_placement
+   * - 47247fd
+     - top
+     - detailed placement
+     - -4.86
+     - -708.1
+     - not run
+     - not run
+     - not run
+     - die 17.2 mm2
+     - trial_placement
+   * - 48ce90d
+     - lane
+     - detailed placement
+     - +0.04
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.93 mm2, 57.0%
+     - trial_placement
+
+The first synthesis, with cell counts by unit and the choice of
+``SCAN_OFFSETS``, is recorded in first_synthesis.
