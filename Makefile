@@ -46,7 +46,9 @@ early: early-lane early-top
 early-lane: lane-place
 	signoff run signoff/infl_lane.toml -j $(SIGNOFF_CORES) --early build/infl_lane/placed.odb --out build/signoff-early/infl_lane
 
-early-top: top-synth
+# The top is judged with the placed lane's timing views, so its paths into and
+# out of the lanes are checked too.
+early-top: top-synth lane-abstract
 	signoff run signoff/infl.toml -j $(SIGNOFF_CORES) --early build/infl/synth.v --out build/signoff-early/infl
 
 # landing checks
