@@ -52,8 +52,10 @@ early-top: top-synth lane-abstract
 	signoff run signoff/infl.toml -j $(SIGNOFF_CORES) --early build/infl/synth.v --out build/signoff-early/infl
 
 # landing checks
+# Make stops at the first step that fails, so reaching the count means all six
+# steps (model, two function runs, two early runs, floorplan check) passed.
 test: check-model function early
 	python3 flow/check_floorplan.py --level infl_lane --build $(INFL_BUILD)
-	@echo "make test: all steps passed"
+	@echo "test: 6 passed, 0 failed"
 
 ci: test
