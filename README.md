@@ -12,35 +12,40 @@ Settings and status go through a request/acknowledge register port on its own
 
 ![Top level after detailed placement](runs/infl_place.png)
 
-The picture shows the top level `infl` after detailed placement (trial run of
-`runs/trial_placement.rst`): the four lanes in one row with 40 um channels, the
-west region with the scanner, dispatcher and resolver, and the narrow east region
-with the merger.
+The picture shows the top level `infl` after detailed placement (commit
+47247fd, run recorded in `runs/trial_placement.rst`): the
+four lanes in one row with 40 um channels, the west region with the scanner,
+dispatcher and resolver, and the narrow east region with the merger.
 
-**Status: not signed off.** The RTL of both levels is complete and passes the
-top-level bench. Both levels have been placed at the real clock, and neither has
-met placed timing yet. Clock trees, routing, GDS and the full sign-off run are the
-next work.
+**Status: not signed off.** The RTL of both levels is complete and passes every
+run of the top-level bench. The lane meets setup after detailed placement at the
+real clock, and the top does not yet. Clock trees, routing, GDS and the full
+sign-off run are the next work.
 
 ## Targets and results
 
 | Target | Required | Measured | Commit and run |
 |---|---|---|---|
-| Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.163 | d149a19, `make function` (bench run `test=workload`) |
-| One large member (reported, no target) | none | 2.691 bytes a cycle | d149a19, bench run `test=large` |
-| Bench | every run passes | 12 of 12 | b1eb477, `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control | see `signoff/pending` | RESULT_MUTANTS |
-| Lane cells (estimate 17,000; ceiling 1.5 x 34,000) | | 35,164 (Yosys map), 55,289 (flow synthesis) | b1eb477, `runs/first_synthesis.rst` |
-| Top cells without lanes (estimate 13,000; ceiling 1.5 x 26,000) | | 32,015 at `SCAN_OFFSETS` = 4 | b1eb477, `runs/first_synthesis.rst` |
-| Lane setup at the slow corner after placement | within 5% of 11.76 ns (WNS -0.59 ns or better) | RESULT_LANE_WNS | RESULT_LANE_RUN |
-| Top setup at the slow corner after placement | within 5% of 11.76 ns | RESULT_TOP_WNS (estimate, lane views before the clock tree) | RESULT_TOP_RUN |
-| Lane utilization at the floorplan | 52% of the core less macros and halos | RESULT_LANE_UTIL | RESULT_LANE_RUN |
-| Outline | about 4:1 | lane RESULT_LANE_DIE, top RESULT_TOP_DIE | RESULT_TOP_RUN |
-| Channels between lanes | 40 um at most | 39.84 um | RESULT_TOP_RUN |
+| Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | 0eff7db, `make function`, bench run `test=workload` |
+| One large member (reported, no target) | none | 2.691 bytes a cycle | 0eff7db, bench run `test=large` |
+| Bench | every run passes | 12 of 12 | 0eff7db, `make function` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | 0eff7db, `make function` |
+| Lane cells | estimate 17,000 | 35,164 (Yosys map), 55,289 (flow synthesis) | b1eb477, `runs/first_synthesis.rst` |
+| Top cells without lanes | estimate 13,000 | 32,015 at `SCAN_OFFSETS` = 4 | b1eb477, `runs/first_synthesis.rst` |
+| Lane setup at the slow corner after placement | WNS -0.59 ns or better (5% of 11.76 ns) | +0.04 ns (estimate, ideal clock) | 48ce90d, `runs/trial_placement.rst` |
+| Top setup at the slow corner after placement | WNS -0.59 ns or better | -4.86 ns (estimate, lane views before the clock tree) | 47247fd, `runs/trial_placement.rst` |
+| Lane utilization at the floorplan | 52% of the core less macros and halos | 52.2% | 48ce90d, `runs/trial_placement.rst` |
+| Outline | about 4:1 | lane 1.63 x 2.34 mm, top 7.23 x 2.37 mm (3.0:1) | 47247fd and 48ce90d, `runs/trial_placement.rst` |
+| Channels between lanes | 40 um at most | 39.84 um | 47247fd, `runs/trial_placement.rst` |
+| Protocol models | no error within five minutes | every configuration passes | 47247fd, `make model` |
 | Hold at the fast corner, IR drop, layer RC, stage margins, DRC, LVS | as the specification | not run yet | |
 
-Every figure that rests on placement parasitics or on lane views written before
-the lane's clock tree is an estimate.
+Both levels are well above their cell estimates, so both outlines are larger
+than planned and the strip is 3:1 rather than 4:1. The top outline is fixed at
+RTL freeze from the measured area. The lane's flow synthesis (55,289 cells)
+exceeds sign-off's size bar of 1.5 times the locked 34,000. Sign-off's size
+check has not been run yet, so this stands as an expected miss rather than a
+pending row.
 
 ## Using the repository
 
@@ -77,6 +82,18 @@ the synthesized top, and the floorplan check.
 - `doc/flow.rst`: the implementation flow and the technology set-up
 - `runs/`: the runs table and a record of each run that decided something
 
+## Own checks
+
+The project's own checks cover what the sign-off command does not: the reference
+model against zlib (`model/check_model.py`, seen to fail with `--corrupt`), the
+floorplan and scan check (`flow/check_floorplan.py`, seen to fail on an
+unstitched database and on a bank turned the wrong way), and the Murphi models
+(`make model`, whose `--broken` variants give their counterexamples). The scan
+shift simulation, the four-state Icarus run, flat timing across the hierarchy,
+the layer RC correlation and the stage-margin check are not written yet.
+
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause.
+A miss of a check that has run stands in `signoff/pending` with its figure and
+cause; none is open at this commit. The checks that have not run yet are listed
+in the table above.
