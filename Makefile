@@ -10,7 +10,8 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 
-.PHONY: help test ci cases check-model model function lane-function mutants early early-lane early-top
+.PHONY: help test ci cases check-model model function lane-function mutants early early-lane early-top \
+        signoff signoff-lane signoff-top handoff
 
 help:
 	@echo "make test         checks that CI runs on every landing"
@@ -21,6 +22,9 @@ help:
 	@echo "make lane-place   lane partition through detailed placement"
 	@echo "make top-place    top level through detailed placement"
 	@echo "make early        sign-off constraint checks on the placed lane and the synthesized top"
+	@echo "make lane-route   lane partition to GDS, top-route the top level to GDS"
+	@echo "make signoff      both levels to GDS, the sign-off command on each, and the own checks"
+	@echo "make handoff      hand-off views of both levels in build/handoff"
 
 # bench inputs
 cases:
@@ -59,3 +63,27 @@ test: check-model function early
 	@echo "test: 6 passed, 0 failed"
 
 ci: test
+
+# full sign-off
+# Each level runs whole into its default folder, where the top's levels check finds the
+# lane's report.
+signoff: signoff-lane signoff-top
+
+signoff-lane: lane-route
+	signoff run signoff/infl_lane.toml -j $(SIGNOFF_CORES)
+
+signoff-top: top-route signoff-lane
+	signoff run signoff/infl.toml -j $(SIGNOFF_CORES)
+
+# hand-off views
+HANDOFF = $(INFL_BUILD)/handoff
+
+handoff: lane-abstract top-route
+	mkdir -p $(HANDOFF)/infl_lane $(HANDOFF)/infl
+	cp -L $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
+	  $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/infl_lane.lef $(LANE_RESULTS)/infl_lane_*.lib $(HANDOFF)/infl_lane/
+	cp -L $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/infl/
+	cp constraints/infl_lane_func.sdc constraints/infl_lane_shift.sdc $(HANDOFF)/infl_lane/
+	cp constraints/infl_func.sdc constraints/infl_shift.sdc $(HANDOFF)/infl/
+	@echo "hand-off views in $(HANDOFF)"

@@ -6,8 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 INFL_PYTHON ?= python3
 
 # Threads of each level's OpenROAD runs, pinned so that runs repeat exactly
-LANE_CORES ?= 4
-TOP_CORES ?= 4
+LANE_CORES ?= 8
+TOP_CORES ?= 8
 
 INFL_PLATFORM = $(INFL_BUILD)/platform/ihp-sg13g2
 LANE_BUILD = $(INFL_BUILD)/infl_lane
@@ -19,7 +19,7 @@ ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl_lane/config.mk NUM_CORES=$(LANE_CORES)
 TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl/config.mk NUM_CORES=$(TOP_CORES)
 
-.PHONY: platform lane-synth lane-place lane-abstract top-synth top-place check-floorplan
+.PHONY: platform lane-synth lane-place lane-route lane-abstract top-synth top-place top-route check-floorplan
 
 # derived platform
 platform: $(INFL_PLATFORM)/config.mk
@@ -43,18 +43,27 @@ lane-place: lane-synth
 	ln -sfn results/ihp-sg13g2/infl_lane/base/3_place.odb $(LANE_BUILD)/placed.odb
 	$(INFL_PYTHON) $(INFL_ROOT)/flow/check_floorplan.py --level infl_lane --build $(INFL_BUILD)
 
-# Write the lane's abstract from its placed database, one corner per run, because with
-# both corners loaded the fast view gets the slow clock-to-output. The stock abstract
-# step counts the unbuffered clock net before the tree, so the flow's own script is used.
-LANE_ABSTRACT_SOURCE ?= 3_place
+# Clock tree, routing, filler and GDS. ORFS tracks these stages by date.
+lane-route: lane-place
+	$(LANE_MAKE) finish
+	ln -sfn results/ihp-sg13g2/infl_lane/base/6_final.odb $(LANE_BUILD)/final.odb
+	ln -sfn results/ihp-sg13g2/infl_lane/base/6_final.gds $(LANE_BUILD)/final.gds
+	ln -sfn results/ihp-sg13g2/infl_lane/base/6_final.gds $(LANE_BUILD)/infl_lane.gds
+
+# Write the lane's abstract from its routed database and extracted wires, one corner per
+# run, because with both corners loaded the fast view gets the slow clock-to-output. The
+# flow's own script leaves out the port drivers, which write_timing_model would count
+# into every arc. Set LANE_ABSTRACT_SOURCE=3_place for views before routing.
+LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_VIEW_LIBS = $(INFL_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
                  $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$(2).lib \
                  $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$(2).lib
 LANE_ABSTRACT = env INFL_ROOT=$(INFL_ROOT) PLATFORM_DIR=$(INFL_PLATFORM) INFL_ABSTRACT_DIR=$(LANE_RESULTS) \
                 INFL_ABSTRACT_ODB=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb \
-                INFL_ABSTRACT_SDC=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc
+                INFL_ABSTRACT_SDC=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc \
+                INFL_ABSTRACT_SPEF=$(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_RESULTS)/6_final.spef)
 
-lane-abstract: lane-place
+lane-abstract: lane-route
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_RESULTS)/infl_lane.lef
 
 $(LANE_RESULTS)/infl_lane.lef: $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
@@ -87,6 +96,11 @@ top-place: top-synth lane-abstract
 	$(TOP_MAKE) place
 	ln -sfn results/ihp-sg13g2/infl/base/3_place.odb $(TOP_BUILD)/placed.odb
 	$(INFL_PYTHON) $(INFL_ROOT)/flow/check_floorplan.py --level infl --build $(INFL_BUILD)
+
+top-route: top-place
+	$(TOP_MAKE) finish
+	ln -sfn results/ihp-sg13g2/infl/base/6_final.odb $(TOP_BUILD)/final.odb
+	ln -sfn results/ihp-sg13g2/infl/base/6_final.gds $(TOP_BUILD)/final.gds
 
 # own floorplan and scan check on both placed levels
 check-floorplan:

@@ -57,11 +57,23 @@ export INFL_SCAN_CHAINS = 0 clk 1 clk
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(INFL_FLOW)/scripts/cts_repair.tcl
+export INFL_SDC_FILE := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+# Repair at global route aims for that stage's margin
+export SETUP_SLACK_MARGIN = $(INFL_SETUP_MARGIN_GRT)
+
+# routing and finishing
+# Filler without decap, since decap cells as filler after routing break Metal1 rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1
 
 # stage inputs that ORFS does not track
 INFL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOORPLAN_TCL) \
     $(INFL_FLOW)/scripts/scan_swap.tcl $(INFL_FLOW)/scripts/lane_pins.tcl $(PLATFORM_DIR)/config.mk
 $(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl
-$(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(PLATFORM_DIR)/setRC.tcl
+$(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
+    $(PLATFORM_DIR)/setRC.tcl
+$(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(SDC_FILE)
+$(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl

@@ -37,6 +37,17 @@ SETUP_MARGINS = {
     "grt": 0.05,
 }
 
+# Share of each layer's global-routing capacity kept back for the detailed router
+ROUTE_ADJUSTMENTS = {
+    "Metal1": 0.65,
+    "Metal2": 0.65,
+    "Metal3": 0.5,
+    "Metal4": 0.15,
+    "Metal5": 0.15,
+    "TopMetal1": 0.15,
+    "TopMetal2": 0.15,
+}
+
 # Top routing layer of each level, and the supply layer above it
 LEVEL_LAYERS = {
     "infl_lane": ("Metal5", "TopMetal1"),
@@ -121,44 +132,54 @@ def stock_rc(path):
 
 
 def link_tree(stock, out, kit_sram):
+    # The stock platform first, then the kit's SRAM views that it does not carry
+    views = {}
     for entry in sorted(stock.iterdir()):
-        target = out / entry.name
         if entry.name in WRITTEN:
             continue
         if entry.is_dir() and entry.name in VIEW_KINDS:
-            target.mkdir(exist_ok=True)
             for item in sorted(entry.iterdir()):
-                link(item, target / item.name)
+                views[(entry.name, item.name)] = item
         else:
-            link(entry, target)
-
-    # Add the kit's SRAM views that the stock platform does not carry
+            link(entry, out / entry.name)
     added = 0
     for kind, suffix in VIEW_KINDS.items():
         source = kit_sram / kind
         if not source.is_dir():
             fail(f"kit SRAM folder {source} missing")
-        (out / kind).mkdir(exist_ok=True)
         for item in sorted(source.iterdir()):
-            if item.name.endswith(suffix) and not (out / kind / item.name).exists():
-                link(item, out / kind / item.name)
+            if item.name.endswith(suffix) and (kind, item.name) not in views:
+                views[(kind, item.name)] = item
                 added += 1
-    report(f"linked stock platform and {added} kit SRAM views")
 
     # Restate SRAM capacitance limits written in farads, which read as zero and stop
-    # the resizer (RSZ-0169)
+    # the resizer (RSZ-0169); link every other view unchanged
     restated = 0
-    for view in sorted((out / "lib").glob("RM_*.lib")):
-        text = view.read_text()
-        fixed = re.sub(r'max_capacitance(\s*):(\s*)"?([0-9.]+[eE]-1[0-9])"?',
-                       lambda m: f"max_capacitance{m.group(1)}:{m.group(2)}{float(m.group(3)) * 1e12:g}", text)
-        if fixed != text:
-            real = view.resolve()
-            view.unlink()
-            view.write_text(fixed)
-            restated += 1
-            report(f"restated capacitance limit of {real.name}")
+    for (kind, name), source in sorted(views.items()):
+        (out / kind).mkdir(exist_ok=True)
+        target = out / kind / name
+        if kind == "lib" and name.startswith("RM_") and name.endswith(".lib"):
+            text = source.read_text()
+            fixed = re.sub(r'max_capacitance(\s*):(\s*)"?([0-9.]+[eE]-1[0-9])"?',
+                           lambda m: f"max_capacitance{m.group(1)}:{m.group(2)}{float(m.group(3)) * 1e12:g}", text)
+            if fixed != text:
+                write_text(target, fixed)
+                restated += 1
+                report(f"restated capacitance limit of {name}")
+                continue
+        link(source, target)
+    report(f"linked stock platform and {added} kit SRAM views")
     report(f"{restated} SRAM views restated")
+
+
+def write_text(path, text):
+    """Write a file only when its content changes, so that make redoes only the
+    stages whose inputs changed."""
+    if path.is_symlink():
+        path.unlink()
+    if path.exists() and path.read_text() == text:
+        return
+    path.write_text(text)
 
 
 def link(source, target):
@@ -209,7 +230,7 @@ def write_config(out, cells):
     for stage, margin in SETUP_MARGINS.items():
         lines.append(f"export INFL_SETUP_MARGIN_{stage.upper()} = {margin:.2f}")
     lines.append("")
-    (out / "config.mk").write_text("\n".join(lines))
+    write_text(out / "config.mk", "\n".join(lines))
     report(f"don't-use adds {len(delay)} delay cells; clock buffers {' '.join(clock_buffers)}")
 
 
@@ -253,7 +274,7 @@ def write_rc(out, layers, stock_layers, wires, vias):
     for via, res in vias:
         lines.append(f"set_layer_rc -via {via} -resistance {res}")
     lines.append("")
-    (out / "setRC.tcl").write_text("\n".join(lines))
+    write_text(out / "setRC.tcl", "\n".join(lines))
     report(f"RC table for {len(rows)} layers")
 
 
@@ -284,19 +305,28 @@ def write_tracks(out, layers, site):
         "make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0",
         "",
     ]
-    (out / "make_tracks.tcl").write_text("\n".join(lines))
+    write_text(out / "make_tracks.tcl", "\n".join(lines))
     report(f"tracks at {x_pitch} x {y_pitch} um on the thin layers")
 
 
-def write_fastroute(out):
+def write_fastroute(out, layers):
     lines = [
         "# Global routing layers, written by flow/platform/derive_platform.py",
         "",
         "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)",
-        "set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3",
+        "",
+        "# Reserve more of the crowded thin layers for the detailed router, whose time",
+        "# goes mostly into Metal2 and Metal3 pin access; less above.",
+        "set infl_layers [list " + " ".join(layers) + "]",
+        "set infl_lowest [lsearch $infl_layers $::env(MIN_ROUTING_LAYER)]",
+        "set infl_highest [lsearch $infl_layers $::env(MAX_ROUTING_LAYER)]",
+        "foreach layer [lrange $infl_layers $infl_lowest $infl_highest] {",
+        "  set adjustment [dict get {" + " ".join(f"{k} {v}" for k, v in ROUTE_ADJUSTMENTS.items()) + "} $layer]",
+        "  set_global_routing_layer_adjustment $layer $adjustment",
+        "}",
         "",
     ]
-    (out / "fastroute.tcl").write_text("\n".join(lines))
+    write_text(out / "fastroute.tcl", "\n".join(lines))
 
 
 def main():
@@ -326,7 +356,7 @@ def main():
     write_config(out, cells)
     write_rc(out, layers, stock_layers, wires, vias)
     write_tracks(out, layers, site)
-    write_fastroute(out)
+    write_fastroute(out, layers)
     report(f"platform written to {out}")
 
 

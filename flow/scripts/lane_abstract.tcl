@@ -1,19 +1,25 @@
 # Lane abstract views
 
 # Write one Liberty view of the lane for the corner in INFL_ABSTRACT_CORNER, and its LEF,
-# from the database in INFL_ABSTRACT_ODB. Before the clock tree the lane's clock net is one
-# unbuffered net of some 8,000 pins, so the view is written with an ideal clock: the
-# port's driving cell is dropped and clock wires carry no RC. Otherwise the view holds about
-# 13 ns of false insertion delay. One corner per session, since with several loaded the
-# fast view gets the slow corner's clock-to-output.
+# from the database in INFL_ABSTRACT_ODB. One corner per session, since with several
+# loaded the fast view gets the slow corner's clock-to-output.
 set corner $::env(INFL_ABSTRACT_CORNER)
 set out $::env(INFL_ABSTRACT_DIR)
 foreach lib $::env(INFL_ABSTRACT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(INFL_ABSTRACT_ODB)
+set routed [expr {[info exists ::env(INFL_ABSTRACT_SPEF)] && $::env(INFL_ABSTRACT_SPEF) ne ""}]
 
-# Read the constraints without port drivers
+# Read the routed block's extracted wires before the constraints, because port budgets
+# count from the measured clock arrival
+if {$routed} {
+  read_spef $::env(INFL_ABSTRACT_SPEF)
+  set ::clock_tree_built 1
+}
+
+# Read the constraints without port drivers, because write_timing_model counts the
+# clock port's driving cell into every arc
 set source [open $::env(INFL_ABSTRACT_SDC)]
 set lines [split [read $source] "\n"]
 close $source
@@ -24,17 +30,22 @@ puts $sink [join $kept "\n"]
 close $sink
 read_sdc $copy
 
-# Estimate wires, with the clock ideal
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -resistance 0.0 -capacitance 0.0
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
-
-# Take the clock gates as ideal too: unbuffered, each drives thousands of flops
-foreach gate [get_cells -hierarchical -filter "ref_name =~ *gcp*"] {
-  set name [get_full_name $gate]
-  set_assigned_delay -cell -from [get_pins $name/CLK] -to [get_pins $name/GCLK] 0.0
-  set_assigned_transition 0.15 [get_pins $name/GCLK]
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
+  # Before the tree the lane's clock net is one unbuffered net of some 8,000 pins, so the
+  # view is written with an ideal clock: clock wires carry no RC and the clock gates,
+  # each driving thousands of flops, no delay. Otherwise the view holds about 13 ns of
+  # false insertion delay.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -resistance 0.0 -capacitance 0.0
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ *gcp*"] {
+    set name [get_full_name $gate]
+    set_assigned_delay -cell -from [get_pins $name/CLK] -to [get_pins $name/GCLK] 0.0
+    set_assigned_transition 0.15 [get_pins $name/GCLK]
+  }
 }
 
 write_timing_model -library_name infl_lane_$corner $out/infl_lane_$corner.lib

@@ -3,9 +3,16 @@
 # Repair setup to the placement stage's margin, then legalize again. Delay cells stay
 # barred here, because they serve hold repair only.
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(INFL_FLOW)/scripts/repair_chains.tcl
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(INFL_SETUP_MARGIN_PLACE) -repair_tns 100 \
   -skip_last_gasp
+
+# Take out series buffers, then repair again without new buffers
+infl_remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(INFL_SETUP_MARGIN_PLACE) -repair_tns 100 \
+  -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split"
 detailed_placement
 optimize_mirroring
 utl::info FLW 930 "Placement violations [check_placement -verbose]."

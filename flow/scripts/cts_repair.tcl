@@ -1,0 +1,41 @@
+# Timing repair after the clock tree
+
+# Port budgets count from the mean clock arrival at the registers, which is known only
+# once the tree is built: read the constraints again with the built tree, so that
+# at_mean_arrival adds its reference pin, then repair setup to the tree stage's margin
+# and hold to the flow's hold margin. ORFS has unset SDC_FILE by this stage, so the
+# path comes under the project's own name.
+set ::clock_tree_built 1
+source $::env(INFL_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup first, with the delay cells barred; then hold, with them free, since they
+# serve hold repair only.
+set saved_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(INFL_SETUP_MARGIN_CTS)
+repair_timing_helper -setup
+source $::env(INFL_FLOW)/scripts/repair_chains.tcl
+infl_remove_buffer_chains
+estimate_parasitics -placement
+repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone,split"
+set ::env(SETUP_SLACK_MARGIN) $saved_margin
+unset_dont_use $::env(INFL_DELAY_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(INFL_DELAY_CELLS)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/4_cts_timing.rpt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} \
+  -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_clock_skew >> $report
+puts "Tree-stage timing written to $report"
+report_worst_slack -max
+report_worst_slack -min
