@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 
 .PHONY: help test ci cases check-model model function lane-function mutants early early-lane early-top \
-        signoff signoff-lane signoff-top handoff
+        signoff signoff-lane signoff-top handoff coverage xcheck scan-shift own-checks
 
 help:
 	@echo "make test         checks that CI runs on every landing"
@@ -25,6 +25,9 @@ help:
 	@echo "make lane-route   lane partition to GDS, top-route the top level to GDS"
 	@echo "make signoff      both levels to GDS, the sign-off command on each, and the own checks"
 	@echo "make handoff      hand-off views of both levels in build/handoff"
+	@echo "make coverage     line and branch coverage of the bench"
+	@echo "make xcheck       four-state run: no control output unknown after reset"
+	@echo "make scan-shift   shift a pattern through every scan chain of both routed levels"
 
 # bench inputs
 cases:
@@ -37,12 +40,20 @@ model:
 	bash model/run_models.sh
 
 # function checks
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
 	signoff lock
 	signoff run signoff/infl.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff-function/infl
 	signoff run signoff/infl_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-function/infl_lane
+
+# coverage of the bench over all runs
+coverage:
+	signoff run signoff/infl.toml -j $(SIGNOFF_CORES) --only lock,design,coverage --out build/signoff-coverage/infl
+
+# four-state run of the top after reset
+xcheck:
+	bash scripts/xcheck.sh
 
 # early constraint checks
 early: early-lane early-top
@@ -69,21 +80,26 @@ ci: test
 # lane's report.
 signoff: signoff-lane signoff-top
 
-signoff-lane: lane-route
+signoff-lane: lane-eco
 	signoff run signoff/infl_lane.toml -j $(SIGNOFF_CORES)
 
-signoff-top: top-route signoff-lane
+signoff-top: top-eco signoff-lane
 	signoff run signoff/infl.toml -j $(SIGNOFF_CORES)
+
+# scan shift through every chain of both routed levels
+scan-shift:
+	python3 scripts/scan_shift.py --level infl_lane --db $(LANE_FINAL)/6_final.odb
+	python3 scripts/scan_shift.py --level infl --db $(TOP_FINAL)/6_final.odb --lane-db $(LANE_FINAL)/6_final.odb
 
 # hand-off views
 HANDOFF = $(INFL_BUILD)/handoff
 
-handoff: lane-abstract top-route
+handoff: lane-abstract top-eco
 	mkdir -p $(HANDOFF)/infl_lane $(HANDOFF)/infl
-	cp -L $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
-	  $(LANE_RESULTS)/6_final.sdc $(LANE_RESULTS)/infl_lane.lef $(LANE_RESULTS)/infl_lane_*.lib $(HANDOFF)/infl_lane/
-	cp -L $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/infl/
+	cp -L $(LANE_FINAL)/6_final.gds $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef \
+	  $(LANE_FINAL)/6_final.sdc $(LANE_FINAL)/infl_lane.lef $(LANE_FINAL)/infl_lane_*.lib $(HANDOFF)/infl_lane/
+	cp -L $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
+	  $(TOP_FINAL)/6_final.sdc $(HANDOFF)/infl/
 	cp constraints/infl_lane_func.sdc constraints/infl_lane_shift.sdc $(HANDOFF)/infl_lane/
 	cp constraints/infl_func.sdc constraints/infl_shift.sdc $(HANDOFF)/infl/
 	@echo "hand-off views in $(HANDOFF)"

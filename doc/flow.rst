@@ -27,21 +27,26 @@ The targets below are defined in ``flow/flow.mk``, which the top-level
    * - ``lane-place``
      - Sizes the lane's outline, then runs floorplan, scan, power grid and
        placement, and runs the floorplan check.
+   * - ``lane-route``
+     - Builds the lane's clock tree, routes it, repairs antennas, adds filler
+       and streams the GDS (``build/infl_lane/final.odb``, ``final.gds``).
    * - ``lane-abstract``
      - Writes the lane's LEF and its slow, fast and typical Liberty views from
-       the placed lane (``flow/scripts/lane_abstract.tcl``), one corner per
-       run. Before the clock tree the lane's clock and gated clock nets are
-       unbuffered, so the views are written with an ideal clock, and the top's
-       timing on them is an estimate until the lane's tree is built.
+       the routed lane and its extracted wires (``flow/scripts/lane_abstract.tcl``),
+       one corner per run. ``LANE_ABSTRACT_SOURCE=3_place`` writes them from the
+       placed lane with an ideal clock instead, for a top that starts early; the
+       top's timing on those views is an estimate.
    * - ``top-synth``
      - Synthesizes the top with the lane as a black box.
    * - ``top-place``
      - Places the top on the lane's abstract, and runs the floorplan check.
+   * - ``top-route``
+     - Takes the top through clock tree, routing, filler and GDS.
    * - ``check-floorplan``
      - Runs ``flow/check_floorplan.py`` on both placed levels.
 
-Each level runs OpenROAD with three threads (``LANE_CORES`` and ``TOP_CORES``),
-so both levels together stay within six. A placed level's picture is drawn by
+Each level runs OpenROAD with eight threads (``LANE_CORES`` and ``TOP_CORES``).
+Keep the count fixed, since runs repeat exactly only at one thread count. A placed level's picture is drawn by
 ``flow/layout_image.py`` with the klayout Python::
 
     $PYTHON_EXE flow/layout_image.py build/infl_lane/results/ihp-sg13g2/infl_lane/base/3_place.odb runs/infl_lane_place.png
@@ -96,6 +101,28 @@ removes what the stock platform allows, with the exceptions noted below.
        resizer. The copy restates it as 0.064 pF, the value that the other
        views of the same macros carry.
 
+Repair and routing stages
+-------------------------
+
+Placement repairs setup to the placement margin (``flow/scripts/place_repair.tcl``).
+After the clock tree, ``flow/scripts/cts_repair.tcl`` reads the constraints again
+with the tree built, so that port budgets count from the measured mean clock
+arrival, repairs setup to the tree stage's margin, and then repairs hold with the
+delay cells freed. Global routing repairs to its own margin with the stock ORFS
+step.
+
+Both repair hooks take out repair buffers that ``repair_timing`` strings in
+series. A rebuffer cell whose input net feeds nothing else isolates no load, and
+this OpenROAD release can string thirty of them on one path (3 to 4 ns).
+``flow/scripts/repair_chains.tcl`` removes them, and repair runs again without
+the buffer move.
+
+Global routing reserves 65% of ``Metal2``, 50% of ``Metal3`` and 15% of the
+layers above for the detailed router, which spends most of its time on pin
+access in the two lower layers. Filler uses ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` only, since decap cells placed as filler after routing break
+``Metal1`` rules.
+
 Constraints
 -----------
 
@@ -148,7 +175,10 @@ resets and clock root, and the east region the merger and CRC combiner. A 30 um
 corridor runs under the lanes along the south edge for the clock trunk. The
 input stream's ports are on the west edge, the output stream's on the east
 edge, and the register port, clocks, resets and test ports on the south edge
-under the west region. The grid has ``Metal1`` rails and ``TopMetal1`` straps
+under the west region. Each lane's own scan ports are the exception: they lie on
+the south edge straight below the lane's scan pins, because under the west region
+the east lanes' chains would cross the die (about 6 mm, which cost 4.6 ns in the
+functional mode at placement). The grid has ``Metal1`` rails and ``TopMetal1`` straps
 in the top's own regions, and ``TopMetal2`` straps along the whole strip, which
 join the lanes' ``TopMetal1`` pins and carry the supply pins. No top signal
 uses ``TopMetal2``.

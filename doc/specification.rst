@@ -139,7 +139,9 @@ start.
 On the broadcast bus the dispatcher sends, for each chunk, an ASSIGN command,
 the chunk's words in order and an END command. The word that holds a split
 point is sent twice: as the last word of the old chunk, and after the new
-chunk's ASSIGN as its first word.
+chunk's ASSIGN as its first word. In the old chunk's copy the member and block
+candidate flags at and after the split are cleared. A lane that has used up its
+own candidates would otherwise start at its own end before END reaches it.
 
 Lane
 ~~~~
@@ -207,10 +209,17 @@ A successor in token mode is resolved in these steps:
 Captured input that lies before the successor's final start is moved into the
 predecessor's store, and the predecessor continues from there in byte mode. All
 of the successor's input is moved, and the successor is freed, when the
-successor holds a continuation, or when the predecessor passes the successor's
-start inside a block (PASSED), which shows that start to be false. Whenever the
-successor restarts at a later candidate, the resolver moves the predecessor's
-stop to the new start.
+successor holds a continuation, or when a confirmed predecessor has passed the
+successor's start, which shows that start to be false. The predecessor has
+passed it when it reports a block end beyond it (PASSED), or when it waits for
+input at a position beyond it (NEED_INPUT), as it does when the start lies in a
+block that runs past the end of the successor's input. The resolver keeps the
+last position that each lane reports and compares it with the successor's
+current start only once the lane is confirmed, because a lane that is not
+confirmed may itself hold a false start. A lane whose start has been dropped
+may go on decoding until it is freed, and the resolver ignores its STOP, PASSED
+and NEED_INPUT. Whenever the successor restarts at a later candidate, the
+resolver moves the predecessor's stop to the new start.
 
 Errors
 ~~~~~~
@@ -741,9 +750,9 @@ Model findings
 ~~~~~~~~~~~~~~
 
 Each row below is a counterexample that a model gave, or, where marked, a case
-found by reasoning while the model was written. The rule beside it is part of
-this specification. The models' user guide (Protocol models, Findings) gives
-each sequence step by step.
+found by reasoning while the model was written or found in simulation. The rule
+beside it is part of this specification. The models' user guide (Protocol
+models, Findings) gives each sequence step by step.
 
 .. list-table::
    :header-rows: 1
@@ -795,6 +804,18 @@ each sequence step by step.
      - A lane that holds a member candidate after the failure restarts there as
        a confirmed start.
      - partly (a confirmed lane goes on at its next member header)
+   * - (simulation) A lane on a false start passes its successor's start. The
+       successor is dropped but decodes on and takes over the chunk after it,
+       so the lane before it stops for good at the old end.
+     - A reported position drops the successor's start only once its lane is
+       confirmed, and a NEED_INPUT beyond that start counts as a pass. The
+       resolver ignores the decoder reports of a dropped start.
+     - no
+   * - (simulation) A lane with no candidate left starts at the split in its
+       own last word before END arrives, at its successor's start.
+     - The old chunk's copy of a split word carries no candidate at or after
+       the split.
+     - no
    * - Round-robin assignment deadlocks on a long member without block starts.
      - The next free lane is assigned.
      - ``test=stored_long``
@@ -914,7 +935,8 @@ and an east region (merger and CRC combiner). A corridor of 30 um along the
 south edge carries the clock trunk and the last stage of the reset pipeline for
 each lane. The input stream's pins are on the west edge, the output stream's on
 the east edge. The register port, clock, reset, scan and test pins are on the
-south edge below the west region.
+south edge below the west region, except each lane's scan ports, which lie on the
+south edge below that lane.
 
 .. list-table:: Top outline estimate
    :header-rows: 1

@@ -381,6 +381,19 @@ def check_top(check, block):
                     bad.append(bterm.getName())
         edge = {0: "west", 1: "south", 2: "east"}[side]
         check.item(f"pins: {prefix}* on the {edge} edge", count > 0 and not bad, f"{count} pins, {len(bad)} off")
+    lane_chains = targets["lane_chains"] // targets["lanes"]
+    misplaced = []
+    for k, lane_box in enumerate(boxes):
+        for chain in range(lane_chains):
+            for kind in ("scan_in", "scan_out"):
+                name = f"{kind}[{k * lane_chains + chain}]"
+                bterm = block.findBTerm(name)
+                rects = pin_rects(block, bterm) if bterm else []
+                if not rects or not all(lane_box[0] <= (r[0] + r[2]) / 2 <= lane_box[2] and abs(r[1] - die[1]) < 0.01
+                                        for _, r in rects):
+                    misplaced.append(name)
+    check.item("pins: each lane's scan ports on the south edge below the lane", bool(boxes) and not misplaced,
+               ", ".join(misplaced[:5]))
 
 
 def run(arguments):

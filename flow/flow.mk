@@ -14,12 +14,14 @@ LANE_BUILD = $(INFL_BUILD)/infl_lane
 TOP_BUILD = $(INFL_BUILD)/infl
 LANE_RESULTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/infl/base
+LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco
+TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco
 
 ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl_lane/config.mk NUM_CORES=$(LANE_CORES)
 TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl/config.mk NUM_CORES=$(TOP_CORES)
 
-.PHONY: platform lane-synth lane-place lane-route lane-abstract top-synth top-place top-route check-floorplan
+.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract top-synth top-place top-route top-eco check-floorplan
 
 # derived platform
 platform: $(INFL_PLATFORM)/config.mk
@@ -48,7 +50,28 @@ lane-route: lane-place
 	$(LANE_MAKE) finish
 	ln -sfn results/ihp-sg13g2/infl_lane/base/6_final.odb $(LANE_BUILD)/final.odb
 	ln -sfn results/ihp-sg13g2/infl_lane/base/6_final.gds $(LANE_BUILD)/final.gds
-	ln -sfn results/ihp-sg13g2/infl_lane/base/6_final.gds $(LANE_BUILD)/infl_lane.gds
+
+# Timing ECO on the routed level, timed with the sign-off command's own extraction at its
+# slow and fast corners (flow/scripts/eco.tcl), then the ORFS report and GDS steps of the
+# eco variant. The level's final views are the eco variant's.
+ECO_LIBS = $(INFL_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+           $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$(2).lib \
+           $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$(2).lib
+ECO_SETTINGS = INFL_ECO_SETUP_MARGIN=0.05 INFL_ECO_HOLD_MARGIN=0.05
+
+lane-eco: lane-route
+	signoff run signoff/infl_lane.toml -j $(LANE_CORES) --only parasitics --out $(INFL_BUILD)/eco/infl_lane
+	rm -f $(LANE_FINAL)/6_1_fill.odb
+	env $(ECO_SETTINGS) INFL_ECO_IN=$(LANE_RESULTS) INFL_ECO_OUT=$(LANE_FINAL) \
+	  INFL_ECO_SPEF=$(INFL_BUILD)/eco/infl_lane/parasitics INFL_ECO_SDC=$(INFL_ROOT)/flow/infl_lane/flow.sdc \
+	  INFL_ECO_SLOW_LIBS="$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)" \
+	  INFL_ECO_FAST_LIBS="$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)" \
+	  $(LANE_MAKE) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(INFL_ROOT)/flow/scripts/eco.tcl
+	test -f $(LANE_FINAL)/6_1_fill.odb
+	$(LANE_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	ln -sfn results/ihp-sg13g2/infl_lane/eco/6_final.odb $(LANE_BUILD)/final.odb
+	ln -sfn results/ihp-sg13g2/infl_lane/eco/6_final.gds $(LANE_BUILD)/final.gds
+	ln -sfn results/ihp-sg13g2/infl_lane/eco/6_final.gds $(LANE_BUILD)/infl_lane.gds
 
 # Write the lane's abstract from its routed database and extracted wires, one corner per
 # run, because with both corners loaded the fast view gets the slow clock-to-output. The
@@ -58,15 +81,16 @@ LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_VIEW_LIBS = $(INFL_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
                  $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$(2).lib \
                  $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$(2).lib
-LANE_ABSTRACT = env INFL_ROOT=$(INFL_ROOT) PLATFORM_DIR=$(INFL_PLATFORM) INFL_ABSTRACT_DIR=$(LANE_RESULTS) \
-                INFL_ABSTRACT_ODB=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb \
-                INFL_ABSTRACT_SDC=$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc \
-                INFL_ABSTRACT_SPEF=$(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_RESULTS)/6_final.spef)
+LANE_ABSTRACT_RESULTS = $(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL),$(LANE_RESULTS))
+LANE_ABSTRACT = env INFL_ROOT=$(INFL_ROOT) PLATFORM_DIR=$(INFL_PLATFORM) INFL_ABSTRACT_DIR=$(LANE_ABSTRACT_RESULTS) \
+                INFL_ABSTRACT_ODB=$(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb \
+                INFL_ABSTRACT_SDC=$(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc \
+                INFL_ABSTRACT_SPEF=$(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL)/6_final.spef)
 
-lane-abstract: lane-route
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_RESULTS)/infl_lane.lef
+lane-abstract: lane-eco
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_ABSTRACT_RESULTS)/infl_lane.lef
 
-$(LANE_RESULTS)/infl_lane.lef: $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
+$(LANE_ABSTRACT_RESULTS)/infl_lane.lef: $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
 	$(LANE_ABSTRACT) INFL_ABSTRACT_CORNER=slow \
 	  INFL_ABSTRACT_LIBS="$(call LANE_VIEW_LIBS,slow_1p08V_125C,slow_1p08V_125C)" \
 	  openroad -threads $(LANE_CORES) -no_init -exit $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
@@ -77,8 +101,8 @@ $(LANE_RESULTS)/infl_lane.lef: $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(INF
 	  INFL_ABSTRACT_LIBS="$(call LANE_VIEW_LIBS,typ_1p20V_25C,typ_1p20V_25C)" \
 	  openroad -threads $(LANE_CORES) -no_init -exit $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
 	for view in infl_lane.lef infl_lane_slow.lib infl_lane_fast.lib; do \
-	  ln -sfn results/ihp-sg13g2/infl_lane/base/$$view $(LANE_BUILD)/$$view; done
-	ln -sfn results/ihp-sg13g2/infl_lane/base/infl_lane_typ.lib $(LANE_BUILD)/infl_lane_typical.lib
+	  ln -sfn $(LANE_ABSTRACT_RESULTS)/$$view $(LANE_BUILD)/$$view; done
+	ln -sfn $(LANE_ABSTRACT_RESULTS)/infl_lane_typ.lib $(LANE_BUILD)/infl_lane_typical.lib
 
 # top level
 # The top's netlist needs no lane abstract; linking it into a database does.
@@ -86,9 +110,9 @@ top-synth: platform
 	$(TOP_MAKE) $(TOP_RESULTS)/1_2_yosys.v
 	ln -sfn results/ihp-sg13g2/infl/base/1_2_yosys.v $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/infl_lane.lef $(INFL_ROOT)/flow/floorplan/top.py
+$(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_BUILD)/infl_lane.lef $(INFL_ROOT)/flow/floorplan/top.py
 	$(INFL_PYTHON) $(INFL_ROOT)/flow/floorplan/top.py --platform $(INFL_PLATFORM) \
-	  --lane-lef $(LANE_RESULTS)/infl_lane.lef \
+	  --lane-lef $(LANE_BUILD)/infl_lane.lef \
 	  --synth-stat $(TOP_BUILD)/reports/ihp-sg13g2/infl/base/synth_stat.txt --out $(TOP_BUILD)
 
 top-place: top-synth lane-abstract
@@ -101,6 +125,19 @@ top-route: top-place
 	$(TOP_MAKE) finish
 	ln -sfn results/ihp-sg13g2/infl/base/6_final.odb $(TOP_BUILD)/final.odb
 	ln -sfn results/ihp-sg13g2/infl/base/6_final.gds $(TOP_BUILD)/final.gds
+
+top-eco: top-route
+	signoff run signoff/infl.toml -j $(TOP_CORES) --only parasitics --out $(INFL_BUILD)/eco/infl
+	rm -f $(TOP_FINAL)/6_1_fill.odb
+	env $(ECO_SETTINGS) INFL_ECO_IN=$(TOP_RESULTS) INFL_ECO_OUT=$(TOP_FINAL) \
+	  INFL_ECO_SPEF=$(INFL_BUILD)/eco/infl/parasitics INFL_ECO_SDC=$(INFL_ROOT)/flow/infl/flow.sdc \
+	  INFL_ECO_SLOW_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_BUILD)/infl_lane_slow.lib" \
+	  INFL_ECO_FAST_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_BUILD)/infl_lane_fast.lib" \
+	  $(TOP_MAKE) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(INFL_ROOT)/flow/scripts/eco.tcl
+	test -f $(TOP_FINAL)/6_1_fill.odb
+	$(TOP_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	ln -sfn results/ihp-sg13g2/infl/eco/6_final.odb $(TOP_BUILD)/final.odb
+	ln -sfn results/ihp-sg13g2/infl/eco/6_final.gds $(TOP_BUILD)/final.gds
 
 # own floorplan and scan check on both placed levels
 check-floorplan:

@@ -32,3 +32,24 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 synth = "build/infl/synth.v"
 odb = "build/infl/final.odb"
 gds = "build/infl/final.gds"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "infl_crc_combiner"
+text = ["default: begin"]
+reason = "the fold state has three codes in two bits and no transition writes the fourth"
+
+[[coverage.exclude]]
+module = "infl_merger"
+text = ["default: begin"]
+reason = "the merge state has three codes in two bits and no transition writes the fourth"
+
+[[coverage.exclude]]
+module = "infl_reg_port"
+text = ["default: begin"]
+reason = "the port state has three codes in two bits and no transition writes the fourth"
+
+[[coverage.exclude]]
+module = "infl_resolver"
+text = ["if (entry_tokens[y] >= WINDOW) begin"]
+reason = "a token-mode store holds at most 24,576 tokens, which is less than the 32 KiB window"

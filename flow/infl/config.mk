@@ -14,11 +14,11 @@ export FLOW_VARIANT = base
 export NUM_CORES ?= 3
 
 # lane partition, from the lane's own run
-INFL_LANE_RESULTS = $(INFL_BUILD)/infl_lane/results/ihp-sg13g2/infl_lane/base
-export ADDITIONAL_LEFS = $(INFL_LANE_RESULTS)/infl_lane.lef
-export ADDITIONAL_SLOW_LIBS = $(INFL_LANE_RESULTS)/infl_lane_slow.lib
-export ADDITIONAL_FAST_LIBS = $(INFL_LANE_RESULTS)/infl_lane_fast.lib
-export ADDITIONAL_GDS = $(INFL_BUILD)/infl_lane/results/ihp-sg13g2/infl_lane/base/6_final.gds
+INFL_LANE_VIEWS = $(INFL_BUILD)/infl_lane
+export ADDITIONAL_LEFS = $(INFL_LANE_VIEWS)/infl_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(INFL_LANE_VIEWS)/infl_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(INFL_LANE_VIEWS)/infl_lane_fast.lib
+export ADDITIONAL_GDS = $(INFL_LANE_VIEWS)/infl_lane.gds
 
 # Give synthesis the lane's SRAMs as black boxes too, because it reads the lane's
 # RTL to find the block's ports.
@@ -57,6 +57,11 @@ export INFL_HALO = 0
 export PDN_TCL = $(INFL_FLOW)/scripts/top_pdn.tcl
 
 # placement
+# Repair electrical limits with room for sign-off's 1.12 times nominal capacitance at
+# the slow corner
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(INFL_FLOW)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(INFL_FLOW)/scripts/place_repair.tcl
@@ -70,7 +75,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(INFL_FLOW)/scripts/cts_repair.tcl
 export INFL_SDC_FILE := $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.10
 # Repair at global route aims for that stage's margin
 export SETUP_SLACK_MARGIN = $(INFL_SETUP_MARGIN_GRT)
 
@@ -82,8 +87,9 @@ export SKIP_REPORT_METRICS = 1
 # stage inputs that ORFS does not track
 INFL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOORPLAN_TCL) \
-    $(INFL_FLOW)/scripts/scan_swap.tcl $(INFL_FLOW)/scripts/top_pins.tcl $(PLATFORM_DIR)/config.mk
-$(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl
+    $(INFL_FLOW)/scripts/scan_swap.tcl $(INFL_FLOW)/scripts/top_pins.tcl $(INFL_FLOW)/scripts/top_macros.tcl \
+    $(PLATFORM_DIR)/config.mk
+$(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
     $(PLATFORM_DIR)/setRC.tcl
 $(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(SDC_FILE)

@@ -48,6 +48,11 @@ export INFL_HALO = 20
 export PDN_TCL = $(INFL_FLOW)/scripts/lane_pdn.tcl
 
 # placement
+# Repair electrical limits with room for sign-off's 1.12 times nominal capacitance at
+# the slow corner
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(INFL_FLOW)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(INFL_FLOW)/scripts/place_repair.tcl
@@ -59,7 +64,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(INFL_FLOW)/scripts/cts_repair.tcl
 export INFL_SDC_FILE := $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.10
 # Repair at global route aims for that stage's margin
 export SETUP_SLACK_MARGIN = $(INFL_SETUP_MARGIN_GRT)
 
@@ -72,7 +77,7 @@ export SKIP_REPORT_METRICS = 1
 INFL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOORPLAN_TCL) \
     $(INFL_FLOW)/scripts/scan_swap.tcl $(INFL_FLOW)/scripts/lane_pins.tcl $(PLATFORM_DIR)/config.mk
-$(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl
+$(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
     $(PLATFORM_DIR)/setRC.tcl
 $(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(SDC_FILE)

@@ -7,3 +7,7 @@ source $::env(INFL_ROOT)/constraints/infl_lane_func.sdc
 # test_mode stays held, since it is constant in both modes.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# Repair hold against the shift mode's minimum input delay of 0.0 ns, the smaller of the
+# two modes', because the functional 0.1 ns left shift-mode hold misses at the ring inputs.
+set_input_delay {*}$outside -min 0.0 [concat $ring_inputs $other_inputs]

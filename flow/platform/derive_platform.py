@@ -30,11 +30,14 @@ from pathlib import Path
 
 # Margin that timing repair keeps in hand at each stage, in ns. Each is the
 # slack that the stage may still lose before extraction after routing, so
-# repair at that stage aims for this much positive slack.
+# repair at that stage aims for this much positive slack. Sign-off extracts at
+# the slow corner with 1.12 times the rules' nominal capacitance, where the
+# flow's estimates are nominal: the first routed lane, repaired to 0.05 ns at
+# global routing, missed setup there by 0.61 ns.
 SETUP_MARGINS = {
-    "place": 0.30,
-    "cts": 0.15,
-    "grt": 0.05,
+    "place": 0.60,
+    "cts": 0.45,
+    "grt": 0.35,
 }
 
 # Share of each layer's global-routing capacity kept back for the detailed router

@@ -1,8 +1,8 @@
 # Scan chain stitching
 
 # INFL_SCAN_CHAINS lists each chain of this level with its clock port, for example
-# {0 clk 1 clk}. Flops are ordered along a serpentine over the placed rows and cut
-# into chains of equal length, one clock domain to a chain.
+# {0 clk 1 clk}. Flops are ordered along a serpentine over the placed rows, region by
+# region, and cut into chains of equal length, one clock domain to a chain.
 set ::scan_block [ord::get_db_block]
 set ::scan_strip 50.0
 set dbu [$::scan_block getDbUnitsPerMicron]
@@ -122,9 +122,33 @@ dict for {name root} $flops {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set strip [expr {int($y / $::scan_strip)}]
-  set key [expr {$strip % 2 ? -$x : $x}]
-  dict lappend units $root [list $strip $key $members]
+  dict lappend units $root [list $x $y $members]
+}
+
+# Order each domain's flops along a serpentine, region by region. Flops that lie apart
+# across a macro (more than scan_gap in x, as the top's west and east regions do) form
+# separate regions, so a chain crosses between them once and not on every strip.
+set ::scan_gap 200.0
+proc scan_order {placed} {
+  set xs [lsort -real [lmap unit $placed {lindex $unit 0}]]
+  set edges {}
+  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    if {$right - $left > $::scan_gap} { lappend edges [expr {($left + $right) / 2}] }
+  }
+  set keyed {}
+  foreach unit $placed {
+    lassign $unit x y members
+    set region 0
+    foreach edge $edges {
+      if {$x > $edge} { incr region }
+    }
+    set strip [expr {int($y / $::scan_strip)}]
+    set key [expr {$strip % 2 ? -$x : $x}]
+    lappend keyed [list $region $strip $key $members]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]]
+  puts "Scan order: [expr {[llength $edges] + 1}] regions"
+  return [lmap unit $ordered {list 0 0 [lindex $unit 3]}]
 }
 
 # Stitch each domain's chains
@@ -135,7 +159,7 @@ foreach root [lsort -unique [dict values $chains]] {
     if {$clock eq $root} { lappend indices $index }
   }
   if {![dict exists $units $root]} { utl::error FLW 925 "no flops on clock $root" }
-  set ordered [lsort -integer -index 0 [lsort -real -index 1 [dict get $units $root]]]
+  set ordered [scan_order [dict get $units $root]]
   set total 0
   foreach unit $ordered { incr total [llength [lindex $unit 2]] }
   set per_chain [expr {double($total) / [llength $indices]}]
@@ -186,3 +210,7 @@ if {[info exists ::env(INFL_BLOCK_CHAINS)] && $::env(INFL_BLOCK_CHAINS) ne ""} {
     }
   }
 }
+
+# Buffer the scan ports
+source $::env(INFL_FLOW)/scripts/port_buffers.tcl
+infl_buffer_scan_ports $::scan_block

@@ -28,3 +28,15 @@ foreach channel $::infl_fp(channels) {
   $blockage setSoft
   puts "Channel ($x0, $y0) to ($x1, $y1) kept for repeaters"
 }
+
+# Keep logic out of the corridor under the lanes in the same way, so that the clock trunk,
+# the reset stages and repair buffers find room there. Filled with logic, it left 73
+# clock buffers and flops without a legal site after the clock tree.
+lassign $::infl_fp(corridor) x0 y0 x1 y1
+set west_x1 [lindex $::infl_fp(west) 2]
+set east_x0 [lindex $::infl_fp(east) 0]
+set blockage [odb::dbBlockage_create $block \
+  [expr {round($west_x1 * $dbu)}] [expr {round($y0 * $dbu)}] \
+  [expr {round($east_x0 * $dbu)}] [expr {round($y1 * $dbu)}]]
+$blockage setSoft
+puts "Corridor ($west_x1, $y0) to ($east_x0, $y1) kept for the clock trunk and repeaters"

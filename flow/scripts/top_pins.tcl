@@ -29,13 +29,39 @@ proc spread_pins {names edge from to layers} {
   puts "[llength $names] pins on the $edge edge from $from to $to"
 }
 
-# Sort the ports by edge
+# Place each lane's scan ports on the south edge straight below the lane's own scan pins.
+# Under the west region, the east lanes' chains would cross the die, some 6 mm, which
+# cost 4.6 ns at placement in the functional mode.
+lassign $::env(INFL_BLOCK_CHAINS) lane_master lane_chains
+set master [[$block getDataBase] findMaster $lane_master]
+set lane_ports {}
+foreach slot $::infl_fp(lane_slots) {
+  lassign $slot lane slot_x slot_y orient
+  for {set chain 0} {$chain < $lane_chains} {incr chain} {
+    set port_index [expr {$lane * $lane_chains + $chain}]
+    foreach kind {scan_in scan_out} {
+      set mterm [$master findMTerm "$kind\[$chain\]"]
+      if {$mterm eq "NULL"} { utl::error FLW 942 "$lane_master has no pin $kind\[$chain\]" }
+      set pin_box [[lindex [$mterm getMPins] 0] getBBox]
+      set pin_x [expr {$slot_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+      set name "$kind\[$port_index\]"
+      place_pin -pin_name $name -layer $layer -location [list $pin_x 0] -pin_size {0.28 0.6} \
+        -force_to_die_boundary
+      lappend lane_ports $name
+    }
+  }
+}
+puts "[llength $lane_ports] lane scan pins below their lanes"
+
+# Sort the remaining ports by edge
 set west {}
 set east {}
 set south {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {$name in $lane_ports} continue
   if {[string match s_axis_* $name]} {
     lappend west $name
   } elseif {[string match m_axis_* $name]} {

@@ -1,0 +1,89 @@
+# Timing ECO on the routed block
+
+# Repair the last setup, hold and electrical misses on the routed database, timed with
+# the sign-off command's own parasitics at its slow and fast corners, then route the
+# changed nets again and refill. Every setting comes from the environment that
+# flow/flow.mk passes.
+source $::env(INFL_FLOW)/scripts/repair_chains.tcl
+
+# corners and libraries
+define_corners slow fast
+foreach lib $::env(INFL_ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(INFL_ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(INFL_ECO_IN)/6_final.odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the extracted wires before the constraints, because port budgets count from the
+# measured clock arrival
+read_spef -corner slow $::env(INFL_ECO_SPEF)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(INFL_ECO_SPEF)/fast_1p32V_m40C.spef
+set ::clock_tree_built 1
+source $::env(INFL_ECO_SDC)
+set_propagated_clock [all_clocks]
+
+proc eco_report {label} {
+  puts "ECO $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+eco_report before
+
+# Note each cell's master and place, to find the nets that the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# repair
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(INFL_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+infl_remove_buffer_chains
+repair_timing -setup -setup_margin $::env(INFL_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
+  -sequence "unbuffer,sizeup,swap,clone,split"
+unset_dont_use $::env(INFL_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(INFL_ECO_HOLD_MARGIN)
+set_dont_use $::env(INFL_DELAY_CELLS)
+detailed_placement
+check_placement -verbose
+eco_report "after repair"
+
+# Drop the wires of every net whose pins were added, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::info FLW 940 "ECO reroutes [dict size $touched] nets."
+
+# Route the changed nets. Incremental global routing can't start from this database
+# (GRT-0703), so global routing runs whole for fresh guides, and the detailed router
+# keeps every wire that is left and routes only the nets without one.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route
+detailed_route -verbose 0
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+file mkdir $::env(INFL_ECO_OUT)
+write_db $::env(INFL_ECO_OUT)/6_1_fill.odb
+write_sdc -no_timestamp $::env(INFL_ECO_OUT)/6_1_fill.sdc
+puts "Wrote $::env(INFL_ECO_OUT)/6_1_fill.odb"

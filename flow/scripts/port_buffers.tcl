@@ -1,0 +1,46 @@
+# Scan port buffers
+
+# Put a buffer between each scan port and its logic. The flow buffers the ports at
+# synthesis, when the scan ports were still open or tied, so these are added after
+# stitching. A scan output's buffer hangs off the flop's output net alone, so the
+# functional loads keep the flop's own drive.
+proc infl_buffer_scan_ports {block} {
+  set master [[$block getDataBase] findMaster sg13g2_buf_4]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    }
+    if {$buffered} continue
+
+    regsub -all {[^A-Za-z0-9_]} $name _ label
+    set inst [odb::dbInst_create $block $master "${label}_port_buffer"]
+    set port_net [odb::dbNet_create $block "${label}_port"]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $port_net
+      [$inst findITerm X] connect $net
+    } else {
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $port_net
+    }
+
+    # Start the buffer at the port and let legalization move it into a row
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 932 "Added $added scan port buffers."
+  return $added
+}
