@@ -22,6 +22,11 @@ LANES = 4
 CHANNEL = 40.0
 CORRIDOR = 30.0
 UTILIZATION = 0.52
+# Movable area at global placement over the area estimated from synthesis: tie cells on
+# the scan flops' unused resets, port and scan buffers and the placer's first repair.
+# Measured at 818,573 um2 against 721,606 um2 (top at commit fd1594e); without it the
+# regions filled to 59% and the routability-driven placer did not converge.
+PLACEMENT_GROWTH = 1.134
 MIN_REGION = 60.0
 DIE_MARGIN_X = 4.80
 DIE_MARGIN_Y = 3.78
@@ -54,6 +59,8 @@ def main():
     site_w, row_h = geometry.site_size(arguments.platform / "lef" / "sg13g2_stdcell.lef")
     cell_area, detail = geometry.placed_cell_area(arguments.synth_stat, arguments.platform)
     print(f"top.py: {detail}")
+    cell_area *= PLACEMENT_GROWTH
+    print(f"top.py: {cell_area:.0f} um2 expected at placement")
 
     # Split the top's area between the regions by unit
     units = unit_areas(arguments.synth_stat)

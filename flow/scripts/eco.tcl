@@ -34,10 +34,20 @@ proc eco_report {label} {
 }
 eco_report before
 
-# Note each cell's master and place, to find the nets that the repair touches
+# Note each net's pins with their cells' masters and places, to find the nets that the
+# repair touches: added, resized or moved cells, and nets joined by a removed buffer
+proc eco_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
 set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set before [$net getName] [eco_signature $net] }
 }
 
 # repair
@@ -55,22 +65,17 @@ detailed_placement
 check_placement -verbose
 eco_report "after repair"
 
-# Drop the wires of every net whose pins were added, resized or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-dict for {name net} $touched {
+# Drop the wires of every net whose pins changed
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
 }
-utl::info FLW 940 "ECO reroutes [dict size $touched] nets."
+utl::info FLW 940 "ECO reroutes $touched nets."
 
 # Route the changed nets. Incremental global routing can't start from this database
 # (GRT-0703), so global routing runs whole for fresh guides, and the detailed router
