@@ -80,6 +80,7 @@ export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = $(INFL_SETUP_MARGIN_GRT)
 
 # routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(PLATFORM_DIR)/route_adjustments.tcl
 # Filler without decap, since decap cells as filler after routing break Metal1 rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

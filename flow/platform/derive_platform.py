@@ -16,6 +16,7 @@ config.mk       includes the stock config.mk, then adds the don't-use list,
 setRC.tcl       the layer RC table, also written as rc_table.csv
 make_tracks.tcl tracks on the standard cells' grid
 fastroute.tcl   routing layers of the level and a uniform adjustment
+route_adjustments.tcl  heavier adjustments on the thin layers, for global routing only
 
 Cell lists are found by querying the slow Liberty, and layer data by reading
 the technology LEF, so that a new kit release is picked up as it stands.
@@ -58,7 +59,7 @@ LEVEL_LAYERS = {
 }
 
 # Files written here, never linked from the stock platform
-WRITTEN = {"config.mk", "setRC.tcl", "make_tracks.tcl", "fastroute.tcl"}
+WRITTEN = {"config.mk", "setRC.tcl", "make_tracks.tcl", "fastroute.tcl", "route_adjustments.tcl"}
 
 # View folders that receive the kit's extra SRAM views
 VIEW_KINDS = {"lef": ".lef", "lib": ".lib", "gds": ".gds", "verilog": ".v", "cdl": ".cdl"}
@@ -317,6 +318,16 @@ def write_fastroute(out, layers):
         "# Global routing layers, written by flow/platform/derive_platform.py",
         "",
         "set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)",
+        "set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3",
+        "",
+    ]
+    write_text(out / "fastroute.tcl", "\n".join(lines))
+
+    # The routability-driven placer reads fastroute.tcl too, and with the heavier
+    # adjustments the top's placement did not converge, so global routing alone
+    # takes them, from a hook of its own.
+    lines = [
+        "# Global routing adjustments, written by flow/platform/derive_platform.py",
         "",
         "# Reserve more of the crowded thin layers for the detailed router, whose time",
         "# goes mostly into Metal2 and Metal3 pin access; less above.",
@@ -329,7 +340,7 @@ def write_fastroute(out, layers):
         "}",
         "",
     ]
-    write_text(out / "fastroute.tcl", "\n".join(lines))
+    write_text(out / "route_adjustments.tcl", "\n".join(lines))
 
 
 def main():

@@ -5,6 +5,7 @@
 # changed nets again and refill. Every setting comes from the environment that
 # flow/flow.mk passes.
 source $::env(INFL_FLOW)/scripts/repair_chains.tcl
+source $::env(INFL_FLOW)/scripts/port_buffers.tcl
 
 # corners and libraries
 define_corners slow fast
@@ -16,6 +17,7 @@ foreach lib $::env(INFL_ECO_FAST_LIBS) {
 }
 read_db $::env(INFL_ECO_IN)/6_final.odb
 set block [ord::get_db_block]
+infl_name_port_nets $block
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the extracted wires before the constraints, because port budgets count from the
@@ -81,9 +83,20 @@ utl::info FLW 940 "ECO reroutes $touched nets."
 # (GRT-0703), so global routing runs whole for fresh guides, and the detailed router
 # keeps every wire that is left and routes only the nets without one.
 source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(PLATFORM_DIR)/route_adjustments.tcl
 global_route
 detailed_route -verbose 0
-check_antennas
+
+# Rerouted nets can break antenna rules again: repair and route again, as ORFS does
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -verbose 0
+  incr rounds
+}
+if {[check_antennas]} {
+  utl::warn FLW 941 "ECO leaves antenna violations after $rounds rounds."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -19,9 +19,12 @@ proc infl_buffer_scan_ports {block} {
     }
     if {$buffered} continue
 
+    # The port's own net keeps the port's name, or the netlist writer joins the name to
+    # the buffer's other side
     regsub -all {[^A-Za-z0-9_]} $name _ label
     set inst [odb::dbInst_create $block $master "${label}_port_buffer"]
-    set port_net [odb::dbNet_create $block "${label}_port"]
+    $net rename "${label}_buffered"
+    set port_net [odb::dbNet_create $block $name]
     $bterm disconnect
     $bterm connect $port_net
     if {[$bterm getIoType] eq "INPUT"} {
@@ -43,4 +46,23 @@ proc infl_buffer_scan_ports {block} {
   }
   utl::info FLW 932 "Added $added scan port buffers."
   return $added
+}
+
+# Give each port's net the port's name where an earlier run of the buffering left the
+# name on the buffer's other side
+proc infl_name_port_nets {block} {
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq $name} continue
+    set other [$block findNet $name]
+    if {$other eq "NULL" || [llength [$other getBTerms]] > 0} continue
+    regsub -all {[^A-Za-z0-9_]} $name _ label
+    $other rename "${label}_buffered"
+    $net rename $name
+    incr renamed
+  }
+  utl::info FLW 933 "Renamed $renamed port nets."
+  return $renamed
 }

@@ -91,6 +91,8 @@ module infl_dispatcher
   logic                    send;
   bc_t                     beat;
   logic [11:0]             split_min;
+  logic [7:0]              old_member_flags;
+  logic                    old_block_valid;
 
   assign word_pos = {index, 6'd0};
   assign can_send = !bc_stall;
@@ -152,6 +154,30 @@ module infl_dispatcher
     end
   end
 
+  // The old chunk's copy of a split word carries no candidate at or after the split. A lane that has run out
+  // of candidates would otherwise start at its own end before END reaches it.
+  always_comb begin
+    old_member_flags = in_member_flags;
+    old_block_valid = in_block_valid;
+    if (!in_last && member_split) begin
+      for (int b = 0; b < 8; b++) begin
+        if (3'(b) >= member_byte) begin
+          old_member_flags[b] = 1'b0;
+        end
+      end
+      if (in_block_bit >= {member_byte, 3'd0}) begin
+        old_block_valid = 1'b0;
+      end
+    end else if (!in_last && block_split_here) begin
+      for (int b = 0; b < 8; b++) begin
+        if (6'(8 * b) >= in_block_bit) begin
+          old_member_flags[b] = 1'b0;
+        end
+      end
+      old_block_valid = 1'b0;
+    end
+  end
+
   // build the beat for the current step
   always_comb begin
     beat = '0;
@@ -168,6 +194,8 @@ module infl_dispatcher
     send = 1'b0;
     case (step)
       STEP_DECIDE: begin
+        beat.member_flags = old_member_flags;
+        beat.block_valid = old_block_valid;
         send = in_valid && open && !hunting && !kill_pending && (chunk_words != CHUNK_WORDS) && can_send;
       end
       STEP_CUT, STEP_KILL: begin

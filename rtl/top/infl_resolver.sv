@@ -82,6 +82,7 @@ module infl_resolver
   logic                    entry_drained [4];
   logic                    entry_confirm_op [4];
   logic                    entry_kill [4];
+  logic [POS_W-1:0]        entry_reached [4];
 
   // lanes in stream order
   logic [1:0]              order [4];
@@ -103,6 +104,7 @@ module infl_resolver
   logic                    pair_move_ready;
   logic                    pair_input_covered;
   logic                    pair_stop_met;
+  logic                    pair_passed;
 
   logic                    op_valid;
   me_t                     op;
@@ -123,9 +125,7 @@ module infl_resolver
   logic [15:0]             ev_tokens;
   logic [1:0]              ev_index;
   logic                    ev_has_pred;
-  logic                    ev_has_succ;
   logic [1:0]              ev_pred;
-  logic [1:0]              ev_succ;
   logic                    ev_live;
 
   assign ev_pos = ev.arg[POS_W-1:0];
@@ -144,8 +144,6 @@ module infl_resolver
     end
     ev_has_pred = (ev_index != 2'd0);
     ev_pred = order[2'(ev_index - 2'd1)];
-    ev_has_succ = (3'(ev_index) + 3'd1) < order_count;
-    ev_succ = order[2'(ev_index + 2'd1)];
     ev_live = ev_valid && entry_valid[ev.lane] && !entry_freeing[ev.lane];
   end
 
@@ -184,7 +182,7 @@ module infl_resolver
     end else begin
       move_to = move_end;
     end
-    move_ready = has_y && entry_need_input[x] && entry_ended[x] && !entry_failed[x]
+    move_ready = has_y && entry_need_input[x] && !entry_continuation[x] && entry_ended[x] && !entry_failed[x]
               && (entry_end_kind[x] != END_STREAM) && entry_captured[y]
               && (move_from <= move_end) && (move_from <= move_limit) && (move_from <= move_batch);
 
@@ -259,6 +257,7 @@ module infl_resolver
       pair_move_ready <= 1'b0;
       pair_input_covered <= 1'b0;
       pair_stop_met <= 1'b0;
+      pair_passed <= 1'b0;
       window_held <= '0;
     end else begin
       op_valid <= 1'b0;
@@ -290,6 +289,7 @@ module infl_resolver
           pair_move_ready <= move_ready;
           pair_input_covered <= (entry_input_high[x] >= entry_last_word[y]);
           pair_stop_met <= (entry_stop_pos[x] == entry_start[y][31:0]);
+          pair_passed <= (entry_reached[x] > entry_start[y]);
           load_stale <= assign_valid || end_valid || ev_valid;
           control <= CONTROL_EVALUATE;
         end
@@ -318,13 +318,16 @@ module infl_resolver
           end else if (entry_stop_dirty[x]) begin
             op_valid <= 1'b1;
             op <= message(x, ME_SET_STOP, stop_value);
+          end else if (has_y && entry_confirmed[x] && !entry_failed[x] && !entry_confirmed[y] && !entry_continuation[y]
+                       && pair_passed) begin
+            // drop the passed start in the table and send the new stop on the next visit
           end else if (pair_move_ready) begin
             engine_start <= 1'b1;
             engine_start_move <= 1'b1;
             control <= CONTROL_MOVE;
             pair <= pair;
           end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y]
-                       && pair_input_covered) begin
+                       && !entry_continuation[x] && pair_input_covered) begin
             op_valid <= 1'b1;
             op <= message(y, ME_FREE, '0);
             remove <= 1'b1;
@@ -509,6 +512,7 @@ module infl_resolver
         entry_drained[k] <= 1'b0;
         entry_confirm_op[k] <= 1'b0;
         entry_kill[k] <= 1'b0;
+        entry_reached[k] <= '0;
       end
       abandoned <= 1'b0;
     end else begin
@@ -541,6 +545,7 @@ module infl_resolver
         entry_tokens[assign_lane] <= '0;
         entry_drain_go[assign_lane] <= 1'b0;
         entry_drained[assign_lane] <= 1'b0;
+        entry_reached[assign_lane] <= '0;
         if ((order_count != 3'd0) && (assign_kind == START_CONTINUATION)) begin
           entry_stop_dirty[order[2'(order_count - 3'd1)]] <= 1'b1;
         end
@@ -578,10 +583,14 @@ module infl_resolver
           entry_drain_go[x] <= 1'b1;
         end else if (entry_stop_dirty[x]) begin
           entry_stop_dirty[x] <= 1'b0;
+        end else if (has_y && entry_confirmed[x] && !entry_failed[x] && !entry_confirmed[y] && !entry_continuation[y]
+                     && pair_passed) begin
+          entry_continuation[y] <= 1'b1;
+          entry_stop_dirty[x] <= 1'b1;
         end else if (pair_move_ready) begin
           entry_need_input[x] <= 1'b0;
         end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y]
-                     && pair_input_covered) begin
+                     && !entry_continuation[x] && pair_input_covered) begin
           entry_freeing[y] <= 1'b1;
           entry_end_kind[x] <= entry_end_kind[y];
           entry_end_pos[x] <= entry_end_pos[y];
@@ -636,6 +645,7 @@ module infl_resolver
             entry_kind[ev.lane] <= ev_kind;
             entry_stopped[ev.lane] <= 1'b0;
             entry_halted[ev.lane] <= 1'b0;
+            entry_reached[ev.lane] <= '0;
             if (ev_has_pred) begin
               entry_stop_dirty[ev_pred] <= 1'b1;
             end
@@ -649,20 +659,27 @@ module infl_resolver
           EV_ABANDON: begin
             abandoned <= 1'b1;
           end
+          // A lane whose own start has been dropped goes on decoding, and its decoder reports are ignored.
           EV_STOP: begin
-            entry_stopped[ev.lane] <= 1'b1;
-            entry_stop_pos[ev.lane] <= ev_pos[31:0];
-            entry_end_pointer[ev.lane] <= ev_pointer;
-            entry_bytes[ev.lane] <= ev_bytes;
+            if (!entry_continuation[ev.lane]) begin
+              entry_stopped[ev.lane] <= 1'b1;
+              entry_stop_pos[ev.lane] <= ev_pos[31:0];
+              entry_end_pointer[ev.lane] <= ev_pointer;
+              entry_bytes[ev.lane] <= ev_bytes;
+            end
           end
+          // Keep the last position that a lane reports. Beyond the successor's start it drops that start, but
+          // only once the lane is confirmed, because a lane on a false start proves nothing.
           EV_NEED_INPUT: begin
-            entry_need_input[ev.lane] <= 1'b1;
-            entry_need_word[ev.lane] <= ev_pos[POS_W-1:6];
+            if (!entry_continuation[ev.lane]) begin
+              entry_need_input[ev.lane] <= 1'b1;
+              entry_need_word[ev.lane] <= ev_pos[POS_W-1:6];
+              entry_reached[ev.lane] <= ev_pos;
+            end
           end
           EV_PASSED: begin
-            if (ev_has_succ) begin
-              entry_continuation[ev_succ] <= 1'b1;
-              entry_stop_dirty[ev.lane] <= 1'b1;
+            if (!entry_continuation[ev.lane]) begin
+              entry_reached[ev.lane] <= ev_pos;
             end
           end
           EV_ERROR: begin
