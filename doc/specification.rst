@@ -176,6 +176,16 @@ a member candidate and in token mode for a block candidate. With no candidate
 left, it reports that its chunk is a continuation and stops decoding. The input
 before its final start belongs to its predecessor.
 
+Once a lane is confirmed, it removes from the list every candidate that its
+decoder has read past, and after a member error it goes on at the next listed
+member header. A lane whose chunk starts confirmed (FIRST) lists member
+candidates only and drops none. While eight are listed and the chunk is still
+being captured, it raises the broadcast stall, and twelve further entries take
+the words already on their way (see Flow control). A lane that is confirmed
+later keeps the rule of eight entries. A member header that it dropped before
+its confirmation is not found after a failed member, and the members from there
+to its next listed header, or to the end of its chunk, are lost.
+
 A lane decodes only its own captured input, and stops when it reaches its stop
 position, the start of its successor, at the end of a block or member. It sends
 its events west on the event bus.
@@ -394,8 +404,9 @@ Flow control
 
 The two eastward data buses stop at their source. Each stall bit is registered
 once per lane on its way west, and a ring stop never holds a beat. A lane raises
-the broadcast stall when its own capture buffer is almost full, or passes on the
-stall from its east side. The merger raises the drain stall. A receiver raises
+the broadcast stall when its own capture buffer is almost full, when its chunk
+started confirmed and eight candidates are listed, or passes on the stall from
+its east side. The merger raises the drain stall. A receiver raises
 its stall while fewer than 16 entries of its buffer are free. From the far end,
 lane 3, the stall reaches the west end through four registers, and at most eight
 beats are in the ring stops between, so at most 13 beats arrive after the stall
@@ -709,8 +720,10 @@ Sizes
      - 4 KiB, 12 KiB
      - Reset values. A workload member is about 6 KB, so each chunk is one member.
    * - Candidate list
-     - 8 entries
-     - One false block candidate per 140 bytes, retried in order
+     - 8 entries, 20 for a FIRST start
+     - One false block candidate per 140 bytes, retried in order. A FIRST
+       start adds an entry for each of the 12 words that can reach lane 3
+       from the cycle its stall source rises.
    * - History buffer
      - 32 bytes
      - Write-to-read turnaround of the store, slip included

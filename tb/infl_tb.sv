@@ -105,6 +105,8 @@ module infl_tb;
   bit source_hold = 1'b0;
   bit source_offer_in_reset = 1'b0;
   int source_start_edge = CORE_RELEASE_EDGES;
+  int pause_after_last = 0;
+  int pause_left = 0;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   int ready_low_left = 0;
@@ -233,6 +235,131 @@ module infl_tb;
     expect_beat.delete();
   endtask
 
+  // streams built by the bench
+  typedef logic [7:0] byte_list_t[$];
+
+  logic [63:0] build_bits = '0;
+  int build_bit_count = 0;
+  int built_beats = 0;
+
+  function automatic logic [31:0] crc32(input byte_list_t data);
+    logic [31:0] crc;
+    crc = '1;
+    foreach (data[i]) begin
+      crc ^= 32'(data[i]);
+      repeat (8) crc = crc[0] ? ((crc >> 1) ^ 32'hEDB88320) : (crc >> 1);
+    end
+    return ~crc;
+  endfunction
+
+  function automatic void append_word(ref byte_list_t data, input logic [31:0] value, input int bytes);
+    for (int i = 0; i < bytes; i++) data.push_back(value[8*i +: 8]);
+  endfunction
+
+  // printable text, which holds no member header
+  function automatic byte_list_t text_bytes(input int length);
+    byte_list_t text;
+    for (int i = 0; i < length; i++) text.push_back(8'(32 + random_below(95)));
+    return text;
+  endfunction
+
+  // gzip header with an optional extra field, name, comment and header CRC
+  function automatic byte_list_t gzip_header(input logic [7:0] flags, input int extra_length);
+    byte_list_t header;
+    header = '{8'h1F, 8'h8B, 8'h08, flags, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hFF};
+    if (flags[2]) begin
+      append_word(header, 32'(extra_length), 2);
+      for (int i = 0; i < extra_length; i++) header.push_back(8'(8'h41 + i));
+    end
+    if (flags[3]) header = {header, 8'h6E, 8'h2E, 8'h6C, 8'h6F, 8'h67, 8'h00};
+    if (flags[4]) header = {header, 8'h63, 8'h00};
+    if (flags[1]) append_word(header, crc32(header), 2);
+    return header;
+  endfunction
+
+  function automatic byte_list_t gzip_trailer(input byte_list_t plain);
+    byte_list_t trailer;
+    append_word(trailer, crc32(plain), 4);
+    append_word(trailer, 32'(plain.size()), 4);
+    return trailer;
+  endfunction
+
+  // one final stored block of less than 64 KiB
+  function automatic byte_list_t stored_member(input byte_list_t header, input byte_list_t plain);
+    byte_list_t member;
+    member = {header, 8'h01};
+    append_word(member, {~16'(plain.size()), 16'(plain.size())}, 4);
+    member = {member, plain, gzip_trailer(plain)};
+    return member;
+  endfunction
+
+  // Deflate bits go out from bit 0 and Huffman codes from their top bit.
+  function automatic void put_bits(ref byte_list_t data, input int value, input int count);
+    for (int i = 0; i < count; i++) begin
+      build_bits[build_bit_count] = 1'(value >> i);
+      build_bit_count++;
+      if (build_bit_count == 8) begin
+        data.push_back(build_bits[7:0]);
+        build_bit_count = 0;
+      end
+    end
+  endfunction
+
+  function automatic void put_code(ref byte_list_t data, input int code, input int length);
+    for (int i = length - 1; i >= 0; i--) put_bits(data, code >> i, 1);
+  endfunction
+
+  function automatic void flush_bits(ref byte_list_t data);
+    while (build_bit_count != 0) put_bits(data, 0, 1);
+  endfunction
+
+  // fixed Huffman literal/length symbol
+  function automatic void put_fixed(ref byte_list_t data, input int symbol);
+    if (symbol < 144) put_code(data, 'h30 + symbol, 8);
+    else if (symbol < 256) put_code(data, 'h190 + symbol - 144, 9);
+    else if (symbol < 280) put_code(data, symbol - 256, 7);
+    else put_code(data, 'hC0 + symbol - 280, 8);
+  endfunction
+
+  // offer bytes as one stream, with tlast on its last beat
+  task automatic push_stream(input byte_list_t data);
+    logic [75:0] word;
+    for (int i = 0; i < data.size(); i += 8) begin
+      word = '0;
+      for (int b = 0; b < 8 && i + b < data.size(); b++) begin
+        word[8*b +: 8] = data[i + b];
+        word[64 + b] = 1'b1;
+      end
+      word[72] = (i + 8 >= data.size());
+      source_queue.push_back(word);
+    end
+  endtask
+
+  task automatic name_stream(input string name);
+    stream_names.push_back(name);
+    built_beats = 0;
+  endtask
+
+  // expected beats of one member, a single empty beat when nothing is decoded
+  task automatic expect_member(input byte_list_t plain, input bit failed);
+    logic [79:0] word;
+    int i;
+    i = 0;
+    do begin
+      word = '0;
+      for (int b = 0; b < 8 && i + b < plain.size(); b++) begin
+        word[8*b +: 8] = plain[i + b];
+        word[64 + b] = 1'b1;
+      end
+      i += 8;
+      if (i >= plain.size()) word[79:72] = {3'd0, failed, 4'd1};
+      expect_queue.push_back(word);
+      expect_stream.push_back(stream_names.size() - 1);
+      expect_beat.push_back(built_beats);
+      built_beats++;
+    end while (i < plain.size());
+  endtask
+
   task automatic clear_totals();
     in_beats = 0;
     out_beats = 0;
@@ -354,6 +481,9 @@ module infl_tb;
         in_beats++;
         if (first_in_cycle < 0) first_in_cycle = cycle;
         if (first_accept_edge < 0) first_accept_edge = core_edges;
+        if (s_axis_tlast) pause_left = pause_after_last;
+      end else if (pause_left > 0) begin
+        pause_left--;
       end
 
       // check an output beat
@@ -395,7 +525,7 @@ module infl_tb;
 
       // drive the source
       if (s_fire || !s_axis_tvalid || !rst_n) begin
-        if (source_queue.size() != 0 && !source_hold && core_was_reset &&
+        if (source_queue.size() != 0 && !source_hold && pause_left == 0 && core_was_reset &&
             ((rst_n && core_edges >= source_start_edge) || source_offer_in_reset) && chance(source_percent)) begin
           s_axis_tvalid = 1'b1;
           {s_axis_tlast, s_axis_tkeep, s_axis_tdata} = {source_queue[0][72], source_queue[0][71:0]};
@@ -676,6 +806,14 @@ module infl_tb;
     $display("[%s] %0d output bytes in %0d cycles from the first input beat, %0d candidates abandoned", test_name,
              out_bytes, cycles, abandoned);
     check_counters(name);
+
+    // the large member again in chunks of 1 KiB, which end at the first block candidate
+    if (name == "large") begin
+      reg_write(ADDR_CHUNK_MIN, 32'd1024);
+      reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+      run_case(name);
+      check_counters("large in 1 KiB chunks");
+    end
   endtask
 
   // one case with random ready and input gaps
@@ -688,6 +826,273 @@ module infl_tb;
     power_up();
     run_case(name);
     check_counters(name);
+  endtask
+
+  // load a case and give chosen members a first block of the reserved type, so that each fails with no byte out
+  task automatic load_case_broken(input string name, input int broken[$]);
+    int first_beat;
+    int first_expect;
+    int starts[$];
+    int member;
+    int position;
+    bit found;
+    bit hit;
+    logic [75:0] word;
+    logic [79:0] beats[$];
+    int beat_streams[$];
+    int beat_numbers[$];
+    logic [7:0] header[9] = '{8'h1F, 8'h8B, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+
+    first_beat = source_queue.size();
+    first_expect = expect_queue.size();
+    load_case(name);
+
+    // find the member headers
+    for (int p = 8 * first_beat; p + 10 <= 8 * source_queue.size(); p++) begin
+      found = 1'b1;
+      for (int i = 0; i < 9 && found; i++) found = (source_queue[(p + i) / 8][8 * ((p + i) % 8) +: 8] == header[i]);
+      if (found) starts.push_back(p);
+    end
+    member = 0;
+    for (int i = first_expect; i < expect_queue.size(); i++) member += int'(expect_queue[i][72]);
+    if (starts.size() != member)
+      fail($sformatf("case %s: %0d plain member headers for %0d members", name, starts.size(), member));
+
+    // set BTYPE of each chosen member's first block to 3
+    foreach (broken[k]) begin
+      position = starts[broken[k]] + 10;
+      word = source_queue[position / 8];
+      word[8 * (position % 8) + 1 +: 2] = 2'b11;
+      source_queue[position / 8] = word;
+    end
+
+    // expect one empty failed beat in place of each chosen member
+    member = 0;
+    for (int i = first_expect; i < expect_queue.size(); i++) begin
+      hit = 1'b0;
+      foreach (broken[k]) hit |= (broken[k] == member);
+      if (!hit) begin
+        beats.push_back(expect_queue[i]);
+        beat_streams.push_back(expect_stream[i]);
+        beat_numbers.push_back(expect_beat[i]);
+      end else if (expect_queue[i][72]) begin
+        beats.push_back({4'h1, 4'h1, 72'd0});
+        beat_streams.push_back(expect_stream[i]);
+        beat_numbers.push_back(expect_beat[i]);
+      end
+      member += int'(expect_queue[i][72]);
+    end
+    while (expect_queue.size() > first_expect) begin
+      void'(expect_queue.pop_back());
+      void'(expect_stream.pop_back());
+      void'(expect_beat.pop_back());
+    end
+    foreach (beats[i]) begin
+      expect_queue.push_back(beats[i]);
+      expect_stream.push_back(beat_streams[i]);
+      expect_beat.push_back(beat_numbers[i]);
+    end
+    $display("[%s] case %s: %0d of %0d members broken at their first block", test_name, name, broken.size(),
+             starts.size());
+  endtask
+
+  // members with each mix of optional header fields
+  task automatic load_header_fields();
+    byte_list_t stream;
+    byte_list_t plain;
+    logic [7:0] flags[13] = '{8'h04, 8'h04, 8'h14, 8'h06, 8'h0C, 8'h04, 8'h06, 8'h10, 8'h02, 8'h0A, 8'h14, 8'h0C,
+                               8'h12};
+    int extra[13] = '{0, 2, 4, 0, 0, 3, 3, 0, 0, 0, 0, 5, 0};
+
+    name_stream("built header fields");
+    foreach (flags[i]) begin
+      plain = text_bytes((i == 5) ? 0 : 5 + random_below(60));
+      stream = {stream, stored_member(gzip_header(flags[i], extra[i]), plain)};
+      expect_member(plain, 1'b0);
+    end
+    push_stream(stream);
+    $display("[%s] %0d members with header fields loaded", test_name, $size(flags));
+  endtask
+
+  // a member that fails at its block header or at a code
+  function automatic byte_list_t failing_member(input int kind);
+    byte_list_t body;
+    case (kind)
+      0: body = '{8'hF5, 8'h00, 8'h00};
+      1: body = '{8'h05, 8'h1F, 8'h00};
+      default: begin
+        put_bits(body, 1, 1);
+        put_bits(body, 1, 2);
+        put_fixed(body, 'h78);
+        put_fixed(body, (kind == 2) ? 286 : 257);
+        if (kind == 3) put_code(body, 30, 5);
+        put_bits(body, 0, 16);
+        flush_bits(body);
+      end
+    endcase
+    append_word(body, 32'd0, 4);
+    append_word(body, 32'd0, 4);
+    return {gzip_header(8'h00, 0), body};
+  endfunction
+
+  // HLIT of 30, HDIST of 31, length symbol 286 and distance symbol 30, each followed by a good member
+  task automatic load_failing_members();
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t none;
+    byte_list_t literal = '{8'h78};
+
+    name_stream("built failing members");
+    for (int kind = 0; kind < 4; kind++) begin
+      stream = {stream, failing_member(kind)};
+      expect_member((kind < 2) ? none : literal, 1'b1);
+      plain = text_bytes(24 + random_below(40));
+      stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+      expect_member(plain, 1'b0);
+    end
+    push_stream(stream);
+    $display("[%s] 4 failing members loaded, each followed by a good one", test_name);
+  endtask
+
+  // streams that end inside a member header, past CHUNK_MIN and in their first word
+  task automatic load_cut_headers();
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t none;
+    byte_list_t header;
+
+    name_stream("built header cut by tlast");
+    header = '{8'h1F, 8'h8B, 8'h08, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    plain = text_bytes(4201);
+    stream = {stored_member(gzip_header(8'h00, 0), plain), header};
+    expect_member(plain, 1'b0);
+    expect_member(none, 1'b1);
+    push_stream(stream);
+    push_stream(header);
+    expect_member(none, 1'b1);
+    $display("[%s] member headers cut by tlast loaded", test_name);
+  endtask
+
+  // Three members fill three lanes while the output is held, and the member in the fourth lane fails at its
+  // second stored block. Its chunk ends past 12 KiB with no lane free for the next, so the dispatcher drops that
+  // chunk and looks for the next member header, in the same stream or after tlast. A short first block fails
+  // before the fourth lane is confirmed instead, and the lane before it meets the error.
+  task automatic run_failure_without_free_lane(input bit same_stream, input int first_length, input int hold_cycles);
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t first;
+    byte_list_t second;
+    string what;
+
+    what = $sformatf("failure %0d bytes in with no free lane, next member ", first_length);
+    what = {what, same_stream ? "in the stream" : "after tlast"};
+    name_stream(what);
+    for (int i = 0; i < 3; i++) begin
+      plain = text_bytes(5000);
+      stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+      expect_member(plain, 1'b0);
+    end
+
+    // NLEN of the second block equals LEN instead of its complement
+    first = text_bytes(first_length);
+    second = text_bytes(20000 - first_length);
+    stream = {stream, gzip_header(8'h00, 0), 8'h00};
+    append_word(stream, {~16'(first_length), 16'(first_length)}, 4);
+    stream = {stream, first, 8'h01};
+    append_word(stream, {16'(20000 - first_length), 16'(20000 - first_length)}, 4);
+    stream = {stream, second, gzip_trailer({first, second})};
+    expect_member(first, 1'b1);
+    if (!same_stream) begin
+      push_stream(stream);
+      stream.delete();
+    end
+    plain = text_bytes(3000);
+    stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+    expect_member(plain, 1'b0);
+    push_stream(stream);
+
+    ready_mode = READY_BURSTY;
+    ready_percent = 100;
+    ready_low_left = hold_cycles;
+    fork
+      wait_streams(what);
+      begin
+        while (ready_low_left > 0) @(posedge clk);
+        ready_mode = READY_ALWAYS;
+      end
+    join
+    check_counters(what);
+  endtask
+
+  // more member headers ahead of a failed member than the candidate list holds, all in the first chunk
+  task automatic load_full_candidate_list();
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t none;
+
+    name_stream("built failed member after nine");
+    for (int i = 0; i < 9; i++) begin
+      plain = text_bytes(16 + random_below(40));
+      stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+      expect_member(plain, 1'b0);
+    end
+    stream = {stream, failing_member(0)};
+    expect_member(none, 1'b1);
+    plain = text_bytes(40);
+    stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+    expect_member(plain, 1'b0);
+    push_stream(stream);
+    $display("[%s] nine members, a failed one and a good one loaded in one chunk", test_name);
+  endtask
+
+  // errors as a case, then with the input held after each tlast, bench-built errors and broken members
+  task automatic test_errors();
+    int broken[$] = '{0, 3, 7};
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 60 + random_below(40);
+    source_percent = 70 + random_below(31);
+    $display("[%s] m_axis_tready high %0d%%, s_axis_tvalid offered %0d%%", test_name, ready_percent,
+             source_percent);
+    power_up();
+    run_case("errors");
+    check_counters("errors");
+
+    // Hold the input after each tlast, so that a failed last member finds no later chunk.
+    pause_after_last = 3000;
+    run_case("errors");
+    check_counters("errors with a pause after tlast");
+
+    load_header_fields();
+    load_failing_members();
+    load_cut_headers();
+    wait_streams("built members");
+    check_counters("built members");
+    pause_after_last = 0;
+
+    load_case_broken("workload", broken);
+    wait_streams("workload with broken members");
+    check_counters("workload with broken members");
+    run_failure_without_free_lane(1'b1, 6000, 12000);
+    run_failure_without_free_lane(1'b0, 6000, 12000);
+    run_failure_without_free_lane(1'b1, 2000, 8000);
+    run_failure_without_free_lane(1'b1, 2000, 12000);
+
+    // Decoding must go on at the next member header after a failed member, however many headers came before it.
+    load_full_candidate_list();
+    wait_streams("failed member after nine");
+    check_counters("failed member after nine");
+  endtask
+
+  // stored blocks as a case, then in chunks cut at 16 KiB
+  task automatic test_stored_long();
+    test_case_random("stored_long");
+
+    // Block candidates count only in the last word of a full chunk, so most chunks are cut there.
+    reg_write(ADDR_CHUNK_MIN, 32'd16376);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd16376);
+    run_case("stored_long");
+    check_counters("stored_long in cut chunks");
   endtask
 
   // false member headers, then false block candidates
@@ -1164,8 +1569,8 @@ module infl_tb;
       "large": test_throughput("large", "large_out_bytes_per_cycle");
       "blocks": test_case_random("blocks");
       "false_candidates": test_false_candidates();
-      "errors": test_case_random("errors");
-      "stored_long": test_case_random("stored_long");
+      "errors": test_errors();
+      "stored_long": test_stored_long();
       "resolve_short": test_case_random("resolve_short");
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();

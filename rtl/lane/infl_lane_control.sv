@@ -217,12 +217,24 @@ module infl_lane_control
   logic take_marker;
   logic marker_needs_boundary;
   logic candidate_usable;
+  logic candidate_passed;
   logic member_failed;
   logic recover_skip;
   logic recover_wait;
   logic recover;
 
   assign candidate_usable = candidate_valid && (!stop_valid || (candidate_pos < stop_pos));
+
+  // Pop the candidates that a confirmed decoder has read past, because the lane restarts only after a member
+  // error, which lies beyond them. The compare is registered and skips the cycle after each pop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_passed <= 1'b0;
+    end else begin
+      candidate_passed <= confirmed && ((decode_state == DECODE_RUN) || (decode_state == DECODE_STOPPED)) &&
+                          candidate_valid && !candidate_pop && (candidate_pos < decoder_pos);
+    end
+  end
 
   // A member that fails in a confirmed lane is closed, and decoding goes on at the next member header in the chunk.
   assign member_failed = marker_valid && (marker_kind == CMD_ERROR) && confirmed;
@@ -290,6 +302,9 @@ module infl_lane_control
           flush = 1'b1;
         end
         DECODE_RUN: begin
+          if (candidate_passed) begin
+            candidate_pop = 1'b1;
+          end
           if (member_failed && recover_skip && !marker_events) begin
             candidate_pop = 1'b1;
           end
@@ -317,6 +332,11 @@ module infl_lane_control
             candidate_pop = 1'b1;
           end else if (lane_state != LANE_CAPTURING) begin
             pending_set[P_CONTINUATION] = 1'b1;
+          end
+        end
+        DECODE_STOPPED: begin
+          if (candidate_passed) begin
+            candidate_pop = 1'b1;
           end
         end
         default: begin
