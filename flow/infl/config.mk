@@ -72,6 +72,10 @@ export INFL_BLOCK_CHAINS = $(INFL_LANE_MASTER) 2
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# CTS_ARGS replaces the two settings above, so they are repeated. Without dummy loads,
+# since the tree builder takes sg13g2_inv_1 for them (120 on the lane's clock nets).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list "$(CTS_BUF_LIST)" -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(INFL_FLOW)/scripts/cts_repair.tcl
 export INFL_SDC_FILE := $(SDC_FILE)

@@ -13,7 +13,8 @@ RM_*.lib        SRAM timing views whose output capacitance limit is written in
 config.mk       includes the stock config.mk, then adds the don't-use list,
                 the clock-tree cell lists, the routing-layer limit of each
                 level and the setup margin of each stage
-setRC.tcl       the layer RC table, also written as rc_table.csv
+setRC.tcl       the layer RC table, also written as rc_table.csv, correlated to
+                OpenRCX on the routed lane
 make_tracks.tcl tracks on the standard cells' grid
 fastroute.tcl   routing layers of the level and a uniform adjustment
 route_adjustments.tcl  heavier adjustments on the thin layers, for global routing only
@@ -39,6 +40,18 @@ SETUP_MARGINS = {
     "place": 0.60,
     "cts": 0.45,
     "grt": 0.35,
+}
+
+# Layer R (kohm/um) and C (pF/um) fitted to OpenRCX extraction of the routed lane by
+# scripts/rc_correlation.py, over 0.9 to 1.2 m of wire a layer. The stock table was
+# 1.5 to 5.8 times the extracted resistance on Metal2 to Metal5 and half the
+# capacitance on Metal5. These replace it, since estimates must follow extraction
+# within 5%; TopMetal1 and TopMetal2 carry no lane wires and keep the LEF's values.
+CORRELATED = {
+    "Metal2": (4.391e-04, 1.519e-04),
+    "Metal3": (4.406e-04, 1.678e-04),
+    "Metal4": (4.355e-04, 1.714e-04),
+    "Metal5": (4.394e-04, 1.745e-04),
 }
 
 # Share of each layer's global-routing capacity kept back for the detailed router
@@ -246,7 +259,10 @@ def write_rc(out, layers, stock_layers, wires, vias):
         # plus both edges' capacitance to substrate (coupling left out)
         lef_res = data["rpersq"] / width / 1000.0
         lef_cap = data["cpersq"] * width + 2.0 * data["edge"]
-        if name in stock_layers and stock_layers[name][1] > 1e-6:
+        if name in CORRELATED:
+            res, cap = CORRELATED[name]
+            source = "OpenRCX on the routed lane (scripts/rc_correlation.py)"
+        elif name in stock_layers and stock_layers[name][1] > 1e-6:
             res, cap = stock_layers[name]
             source = "stock platform correlation (aes, gcd, ibex, riscv32i, spi)"
         elif name in stock_layers:
