@@ -76,7 +76,9 @@ lane-eco: lane-route
 # Write the lane's abstract from its routed database and extracted wires, one corner per
 # run, because with both corners loaded the fast view gets the slow clock-to-output. The
 # flow's own script leaves out the port drivers, which write_timing_model would count
-# into every arc. Set LANE_ABSTRACT_SOURCE=3_place for views before routing.
+# into every arc. LANE_ABSTRACT_SOURCE=4_1_cts writes views from the tree stage, with
+# estimated wires, so that the top can start before the lane is routed, and
+# LANE_ABSTRACT_SOURCE=3_place writes them from placement with an ideal clock.
 LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_VIEW_LIBS = $(INFL_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
                  $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$(2).lib \

@@ -10,11 +10,18 @@ foreach lib $::env(INFL_ABSTRACT_LIBS) {
 }
 read_db $::env(INFL_ABSTRACT_ODB)
 set routed [expr {[info exists ::env(INFL_ABSTRACT_SPEF)] && $::env(INFL_ABSTRACT_SPEF) ne ""}]
+set tree [string match "*4_cts*" [file tail $::env(INFL_ABSTRACT_ODB)]]
 
-# Read the routed block's extracted wires before the constraints, because port budgets
-# count from the measured clock arrival
+# Read the routed block's extracted wires, or estimate them after the tree, before the
+# constraints, because port budgets count from the measured clock arrival. Views from
+# the tree stage let the top build its own tree before the lane is routed; their
+# latency is an estimate.
 if {$routed} {
   read_spef $::env(INFL_ABSTRACT_SPEF)
+  set ::clock_tree_built 1
+} elseif {$tree} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
   set ::clock_tree_built 1
 }
 
@@ -30,7 +37,7 @@ puts $sink [join $kept "\n"]
 close $sink
 read_sdc $copy
 
-if {$routed} {
+if {$routed || $tree} {
   set_propagated_clock [all_clocks]
 } else {
   # Before the tree the lane's clock net is one unbuffered net of some 8,000 pins, so the
