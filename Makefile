@@ -11,7 +11,8 @@ export TMPDIR := /tmp
 include flow/flow.mk
 
 .PHONY: help test ci cases check-model model function lane-function mutants early early-lane early-top \
-        signoff signoff-lane signoff-top handoff coverage xcheck scan-shift own-checks
+        signoff signoff-lane signoff-top handoff coverage xcheck scan-shift own-checks \
+        physical-lane physical-top flat-timing
 
 help:
 	@echo "make test         checks that CI runs on every landing"
@@ -28,6 +29,7 @@ help:
 	@echo "make coverage     line and branch coverage of the bench"
 	@echo "make xcheck       four-state run: no control output unknown after reset"
 	@echo "make scan-shift   shift a pattern through every scan chain of both routed levels"
+	@echo "make own-checks   scan shift, clock trees, RC correlation, stage margins, flat timing, X check"
 
 # bench inputs
 cases:
@@ -79,6 +81,7 @@ ci: test
 # Each level runs whole into its default folder, where the top's levels check finds the
 # lane's report.
 signoff: signoff-lane signoff-top
+	$(MAKE) own-checks
 
 signoff-lane: lane-eco
 	signoff run signoff/infl_lane.toml -j $(SIGNOFF_CORES)
@@ -90,6 +93,28 @@ signoff-top: top-eco signoff-lane
 scan-shift:
 	python3 scripts/scan_shift.py --level infl_lane --db $(LANE_FINAL)/6_final.odb
 	python3 scripts/scan_shift.py --level infl --db $(TOP_FINAL)/6_final.odb --lane-db $(LANE_FINAL)/6_final.odb
+
+# clock trees, RC correlation and stage margins of each routed level
+physical-lane:
+	python3 scripts/clock_tree.py --level infl_lane --odb $(LANE_FINAL)/6_final.odb --parasitics rcx \
+	  --out build/physical/infl_lane/clock_tree
+	python3 scripts/rc_correlation.py --level infl_lane --odb $(LANE_FINAL)/6_final.odb
+	python3 scripts/stage_margins.py --level infl_lane
+
+physical-top:
+	python3 scripts/clock_tree.py --level infl --odb $(TOP_FINAL)/6_final.odb --parasitics rcx \
+	  --out build/physical/infl/clock_tree
+	python3 scripts/rc_correlation.py --level infl --odb $(TOP_FINAL)/6_final.odb
+	python3 scripts/stage_margins.py --level infl
+
+# the top timed flat with each lane copy's netlist and parasitics
+flat-timing:
+	python3 scripts/flat_timing.py --lane-odb $(LANE_FINAL)/6_final.odb --top-odb $(TOP_FINAL)/6_final.odb \
+	  --lane-views $(LANE_BUILD) --out $(INFL_BUILD)/flat_timing
+
+# own checks after routing; -k runs every one after a failure
+own-checks:
+	$(MAKE) -k scan-shift physical-lane physical-top flat-timing xcheck
 
 # hand-off views
 HANDOFF = $(INFL_BUILD)/handoff
