@@ -77,6 +77,7 @@ export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list "$(CTS_BUF_LIST)" -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(INFL_FLOW)/scripts/top_clock.tcl
 export POST_CTS_TCL = $(INFL_FLOW)/scripts/cts_repair.tcl
 export INFL_SDC_FILE := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.10
@@ -97,5 +98,5 @@ $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOOR
 $(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
     $(PLATFORM_DIR)/setRC.tcl
-$(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(SDC_FILE)
+$(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/top_clock.tcl $(SDC_FILE)
 $(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl
