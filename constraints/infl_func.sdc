@@ -56,6 +56,12 @@ set_input_delay {*}$register -min 0.0 [get_ports {scan_in[10]}]
 set_output_delay {*}$register -max 20.0 [get_ports {scan_out[10]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out[10]}]
 
+# Drop the scan outputs' paths in functional mode. They show each chain's last flop,
+# which no receiver samples in functional use (see the interface's scan ports), and
+# shift mode times them at 40 ns. A lane's chain end meets the lane's own 6.0 ns budget,
+# which with the top's half period leaves nothing for the wire to the port.
+set_false_path -to [get_ports [concat $core_chain_outputs {scan_out[10]}]]
+
 # asynchronous resets
 # Both resets are asserted asynchronously and released through a two-flop synchronizer,
 # so bound the assertion path and drop its hold check.

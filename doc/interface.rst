@@ -150,8 +150,10 @@ default, 4 to 16 accepted) changes no port and no output.
      - Chain outputs
 
 Chains 0 to 9 shift on ``clk`` and chain 10 on ``reg_clk``. ``scan_en``,
-``test_mode``, ``scan_in`` and ``scan_out`` must be held low in functional use,
-and ``scan_out`` is driven low until the chains are stitched.
+``test_mode`` and ``scan_in`` must be held low in functional use. ``scan_out``
+shows the last flop of each chain, so in functional use it carries no defined
+value and must not be sampled. It is defined only in shift mode, where it is
+timed at the 40 ns shift period. Chains 0 to 7 run through the lanes, two a lane.
 
 Input stream
 ------------

@@ -973,6 +973,52 @@ south edge below that lane.
 The channels, the halos at the ends of the lane row and the corridor are kept
 for clock, reset and repeater cells, and count as halo in the utilization.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit df41604. Later changes to ``rtl/`` need a reason
+from a failing test, a review or a report, and a new run of both layouts.
+
+The outlines below are derived from the frozen RTL as the flow synthesizes it,
+at 52% utilization of the core less macros and halos. The lane's core is
+sized so that its band holds its cells at 52%. The top's regions are sized for
+the area that placement finds, which is 13.4% above the area estimated from
+synthesis (tie cells on the scan flops' unused resets, port and scan buffers,
+and the placer's first repair). The channels are 39.84 um, on the site grid
+below 40 um.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Lane ``infl_lane``
+     - Top ``infl``
+   * - Cells without synthesis buffers
+     - 51,111, of which 7,850 flops
+     - 44,381, of which 6,494 flops
+   * - Standard-cell area with scan, from synthesis
+     - 0.885 mm\ :sup:`2`
+     - 0.740 mm\ :sup:`2` (0.840 mm\ :sup:`2` expected at placement)
+   * - Die
+     - 1,628.64 x 2,388.96 um
+     - 7,311.84 x 2,426.76 um
+   * - Die area
+     - 3,890,756 um\ :sup:`2`
+     - 17,744,081 um\ :sup:`2`
+   * - West and east regions
+     -
+     - 523.2 um and 145.0 um wide
+   * - Aspect ratio
+     - 0.68:1
+     - 3.0:1
+
+The top is a 3.0:1 strip, not the planned 4:1. The strip's height is the lane's
+height, which four 2048x64 banks in two rows and a band for 51,000 cells set at
+2.39 mm, and its length is four lanes and the two regions. A 4:1 strip would
+need either a lane with all four banks in one row, which the lane's pin and
+band plan does not allow, or regions larger than the logic needs at 52%.
+
 Physical rules
 --------------
 
