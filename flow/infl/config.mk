@@ -53,6 +53,7 @@ export MACRO_PLACEMENT_TCL = $(INFL_FLOW)/scripts/top_macros.tcl
 # The lanes need no halo, and the macro placer's default one does not fit the core.
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(INFL_FLOW)/scripts/tapcell.tcl
+export INFL_ROW_MIN_WIDTH = 10
 export INFL_HALO = 0
 export PDN_TCL = $(INFL_FLOW)/scripts/top_pdn.tcl
 

@@ -44,6 +44,7 @@ export POST_FLOORPLAN_TCL = $(INFL_FLOW)/scripts/scan_swap.tcl
 export IO_CONSTRAINTS = $(INFL_FLOW)/scripts/lane_pins.tcl
 export MACRO_PLACEMENT_TCL = $(INFL_FLOW)/scripts/lane_macros.tcl
 export TAPCELL_TCL = $(INFL_FLOW)/scripts/tapcell.tcl
+export INFL_ROW_MIN_WIDTH = 40
 export INFL_HALO = 20
 export PDN_TCL = $(INFL_FLOW)/scripts/lane_pdn.tcl
 

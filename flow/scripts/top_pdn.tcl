@@ -11,6 +11,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+# One more TopMetal1 strap down the middle of each channel, at the lanes' pitch, so
+# that the channels' rows have a supply
+source $::env(INFL_FLOORPLAN_TCL)
+set core_x0 [lindex $::infl_fp(core) 0]
+lassign [lindex $::infl_fp(channels) 0] channel_x0 - channel_x1
+lassign [lindex $::infl_fp(lane_slots) 1] - next_lane_x
+lassign [lindex $::infl_fp(lane_slots) 0] - lane_x
+set channel_pitch [expr {$next_lane_x - $lane_x}]
+set channel_offset [expr {($channel_x0 + $channel_x1) / 2.0 - 1.1 - $core_x0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $channel_pitch -offset $channel_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
