@@ -14,8 +14,8 @@ LANE_BUILD = $(INFL_BUILD)/infl_lane
 TOP_BUILD = $(INFL_BUILD)/infl
 LANE_RESULTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/infl/base
-LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco
-TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco
+LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco2
+TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco2
 
 ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl_lane/config.mk NUM_CORES=$(LANE_CORES)
@@ -53,25 +53,39 @@ lane-route: lane-place
 
 # Timing ECO on the routed level, timed with the sign-off command's own extraction at its
 # slow and fast corners (flow/scripts/eco.tcl), then the ORFS report and GDS steps of the
-# eco variant. The level's final views are the eco variant's.
+# round's variant. Two rounds: the first reroutes the nets that it changes, which costs
+# slack that the second, on the new extraction, wins back. The level's final views are
+# the second round's.
 ECO_LIBS = $(INFL_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
            $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$(2).lib \
            $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$(2).lib
-ECO_SETTINGS = INFL_ECO_SETUP_MARGIN=0.05 INFL_ECO_HOLD_MARGIN=0.05
+LANE_ECO_LIBS = INFL_ECO_SLOW_LIBS="$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)" \
+                INFL_ECO_FAST_LIBS="$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)"
+TOP_ECO_LIBS = INFL_ECO_SLOW_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_BUILD)/infl_lane_slow.lib" \
+               INFL_ECO_FAST_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_BUILD)/infl_lane_fast.lib"
+
+# One round: $(1) level, $(2) its ORFS make, $(3) its libraries, $(4) input variant,
+# $(5) output variant, $(6) setup margin
+define ECO_ROUND
+	ln -sfn results/ihp-sg13g2/$(1)/$(4)/6_final.odb $(INFL_BUILD)/$(1)/final.odb
+	signoff run signoff/$(1).toml -j 8 --only parasitics --out $(INFL_BUILD)/eco/$(1)-$(5)
+	rm -f $(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5)/6_1_fill.odb
+	env INFL_ECO_SETUP_MARGIN=$(6) INFL_ECO_HOLD_MARGIN=0.05 $(3) \
+	  INFL_ECO_IN=$(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4) \
+	  INFL_ECO_OUT=$(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5) \
+	  INFL_ECO_SPEF=$(INFL_BUILD)/eco/$(1)-$(5)/parasitics INFL_ECO_SDC=$(INFL_ROOT)/flow/$(1)/flow.sdc \
+	  $(2) FLOW_VARIANT=$(5) RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(INFL_ROOT)/flow/scripts/eco.tcl
+	test -f $(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5)/6_1_fill.odb
+	$(2) FLOW_VARIANT=$(5) do-6_report do-gds
+	cp $(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5)/6_1_fill.sdc $(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5)/6_final.sdc
+	ln -sfn results/ihp-sg13g2/$(1)/$(5)/6_final.odb $(INFL_BUILD)/$(1)/final.odb
+	ln -sfn results/ihp-sg13g2/$(1)/$(5)/6_final.gds $(INFL_BUILD)/$(1)/final.gds
+endef
 
 lane-eco: lane-route
-	signoff run signoff/infl_lane.toml -j $(LANE_CORES) --only parasitics --out $(INFL_BUILD)/eco/infl_lane
-	rm -f $(LANE_FINAL)/6_1_fill.odb
-	env $(ECO_SETTINGS) INFL_ECO_IN=$(LANE_RESULTS) INFL_ECO_OUT=$(LANE_FINAL) \
-	  INFL_ECO_SPEF=$(INFL_BUILD)/eco/infl_lane/parasitics INFL_ECO_SDC=$(INFL_ROOT)/flow/infl_lane/flow.sdc \
-	  INFL_ECO_SLOW_LIBS="$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)" \
-	  INFL_ECO_FAST_LIBS="$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)" \
-	  $(LANE_MAKE) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(INFL_ROOT)/flow/scripts/eco.tcl
-	test -f $(LANE_FINAL)/6_1_fill.odb
-	$(LANE_MAKE) FLOW_VARIANT=eco do-6_report do-gds
-	ln -sfn results/ihp-sg13g2/infl_lane/eco/6_final.odb $(LANE_BUILD)/final.odb
-	ln -sfn results/ihp-sg13g2/infl_lane/eco/6_final.gds $(LANE_BUILD)/final.gds
-	ln -sfn results/ihp-sg13g2/infl_lane/eco/6_final.gds $(LANE_BUILD)/infl_lane.gds
+	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),base,eco,0.05)
+	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco,eco2,0.2)
+	ln -sfn results/ihp-sg13g2/infl_lane/eco2/6_final.gds $(LANE_BUILD)/infl_lane.gds
 
 # Write the lane's abstract from its routed database and extracted wires, one corner per
 # run, because with both corners loaded the fast view gets the slow clock-to-output. The
@@ -129,17 +143,8 @@ top-route: top-place
 	ln -sfn results/ihp-sg13g2/infl/base/6_final.gds $(TOP_BUILD)/final.gds
 
 top-eco: top-route
-	signoff run signoff/infl.toml -j $(TOP_CORES) --only parasitics --out $(INFL_BUILD)/eco/infl
-	rm -f $(TOP_FINAL)/6_1_fill.odb
-	env $(ECO_SETTINGS) INFL_ECO_IN=$(TOP_RESULTS) INFL_ECO_OUT=$(TOP_FINAL) \
-	  INFL_ECO_SPEF=$(INFL_BUILD)/eco/infl/parasitics INFL_ECO_SDC=$(INFL_ROOT)/flow/infl/flow.sdc \
-	  INFL_ECO_SLOW_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_BUILD)/infl_lane_slow.lib" \
-	  INFL_ECO_FAST_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_BUILD)/infl_lane_fast.lib" \
-	  $(TOP_MAKE) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_0_eco run RUN_SCRIPT=$(INFL_ROOT)/flow/scripts/eco.tcl
-	test -f $(TOP_FINAL)/6_1_fill.odb
-	$(TOP_MAKE) FLOW_VARIANT=eco do-6_report do-gds
-	ln -sfn results/ihp-sg13g2/infl/eco/6_final.odb $(TOP_BUILD)/final.odb
-	ln -sfn results/ihp-sg13g2/infl/eco/6_final.gds $(TOP_BUILD)/final.gds
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.05)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco,eco2,0.2)
 
 # own floorplan and scan check on both placed levels
 check-floorplan:
