@@ -18,6 +18,16 @@ foreach lib $::env(INFL_ECO_FAST_LIBS) {
 read_db $::env(INFL_ECO_IN)/6_final.odb
 set block [ord::get_db_block]
 infl_name_port_nets $block
+
+# Rename any cell that shares its name with a net, which a netlist can't hold and which
+# left those nets without parasitics in sign-off (the top's first clock roots)
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename "${name}_root"
+    utl::info FLW 942 "Renamed cell $name to ${name}_root."
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the extracted wires before the constraints, because port budgets count from the

@@ -22,7 +22,7 @@ set ::clock_block $block
 set ::clock_buffer $buffer
 set ::clock_root_net $root_net
 proc clock_root {name x y} {
-  set inst [odb::dbInst_create $::clock_block $::clock_buffer $name]
+  set inst [odb::dbInst_create $::clock_block $::clock_buffer "${name}_root"]
   set net [odb::dbNet_create $::clock_block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $::clock_root_net
