@@ -64,8 +64,8 @@ early-lane: lane-place
 	signoff run signoff/infl_lane.toml -j $(SIGNOFF_CORES) --early build/infl_lane/placed.odb --out build/signoff-early/infl_lane
 
 # The top is judged with the placed lane's timing views, so its paths into and
-# out of the lanes are checked too.
-early-top: top-synth lane-abstract
+# out of the lanes are checked too, without routing the lane.
+early-top: top-synth lane-views-placed
 	signoff run signoff/infl.toml -j $(SIGNOFF_CORES) --early build/infl/synth.v --out build/signoff-early/infl
 
 # landing checks

@@ -21,7 +21,7 @@ ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl_lane/config.mk NUM_CORES=$(LANE_CORES)
 TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl/config.mk NUM_CORES=$(TOP_CORES)
 
-.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract top-synth top-place top-route top-eco check-floorplan
+.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract lane-views-placed top-synth top-place top-route top-eco check-floorplan
 
 # derived platform
 platform: $(INFL_PLATFORM)/config.mk
@@ -119,6 +119,10 @@ $(LANE_ABSTRACT_RESULTS)/infl_lane.lef: $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT
 	for view in infl_lane.lef infl_lane_slow.lib infl_lane_fast.lib; do \
 	  ln -sfn $(LANE_ABSTRACT_RESULTS)/$$view $(LANE_BUILD)/$$view; done
 	ln -sfn $(LANE_ABSTRACT_RESULTS)/infl_lane_typ.lib $(LANE_BUILD)/infl_lane_typical.lib
+
+# Views from the placed lane, for the top's early checks in CI
+lane-views-placed: lane-place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LANE_ABSTRACT_SOURCE=3_place $(LANE_RESULTS)/infl_lane.lef
 
 # top level
 # The top's netlist needs no lane abstract; linking it into a database does.

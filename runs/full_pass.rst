@@ -1,0 +1,98 @@
+First full pass to GDS
+======================
+
+Both levels were taken from placement through clock tree, routing, filler, GDS
+and the timing ECO, and the sign-off command ran on each. The runs below each
+decided something about the flow. All ran at eight threads a level. Slack is at
+the slow corner unless a row says otherwise.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Run
+     - Commits (RTL, flow)
+     - Result and what it decided
+   * - Lane 1
+     - 7506bae, 31c0bfd
+     - Routed clean (0 DRC, 0 antenna). Tree stage +0.12 / +0.05 ns, global
+       route +0.01 ns. Sign-off: setup -0.61 ns (35 endpoints) at the slow
+       corner, where sign-off extracts with 1.12 times the nominal
+       capacitance; hold -0.02 ns at the SRAM address (fast) and to -0.06 ns at
+       the ring inputs in shift mode, whose minimum input delay is 0.0 ns;
+       25 capacitance limits; four scan ports without a buffer. Stage margins
+       went to 0.60, 0.45 and 0.35 ns, cap and slew margins to 20%, hold
+       margin to 0.10 ns and hold repair to the shift mode's input delay; scan
+       ports get buffers; the timing ECO stage was written (fd1594e).
+   * - ECO trial on lane 1
+     - same
+     - Repair on sign-off's parasitics took -0.61 / -0.05 ns to +0.05 /
+       +0.05 ns. Incremental global routing can't start from the routed
+       database (GRT-0703), so the ECO routes globally whole and the detailed
+       router keeps every wire left; nets joined by a removed buffer broke the
+       router (DRT-0206) until touched nets were found by their pins.
+   * - Lane 2
+     - 3242f0d, fd1594e
+     - +0.14 / -0.08 ns on sign-off's parasitics before the ECO, +0.14 /
+       +0.05 ns after its repair. The own checks on it found the layer RC
+       table 1.5 to 5.8 times the extracted resistance (corrected, 85796e2),
+       120 ``sg13g2_inv_1`` dummy loads on clock nets (removed, same commit)
+       and the SRAMs clocked 23 to 41 ps after their capture flops.
+   * - Lane 3 (final)
+     - df41604, 85796e2
+     - Tree stage +0.36 / +0.10 ns, global route +0.18 ns, no overflow,
+       routed with 0 DRC and 0 antenna violations. Sign-off's parasitics:
+       -0.33 / +0.05 ns. ECO round 1 repaired to +0.15 ns, but after
+       rerouting its nets the sign-off run read -0.66 ns (188 endpoints),
+       because new nets were repaired on estimates. Round 2 on the new
+       extraction repaired to +0.22 ns. Two rounds are now the flow
+       (27fa245).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Run
+     - Commits
+     - Result and what it decided
+   * - Top 1
+     - fd1594e
+     - Placement -1.24 ns on scan paths: chains stitched along strips over
+       the whole strip crossed 6.6 mm between the west and east regions on
+       every strip. Chains now cross once (scan_stitch orders by region).
+   * - Top 1, tree
+     - same
+     - 73 clock buffers and flops found no legal site: placement had filled
+       the 30 um corridor with logic. A soft blockage now keeps logic out.
+   * - Top 2
+     - 373021e
+     - Global placement stopped converging (overflow 0.5 after 7,500
+       iterations): the routability-driven placer read the heavy Metal2 and
+       Metal3 adjustments. Placement keeps a uniform 0.3, global routing
+       takes the per-layer values (3242f0d). The regions were also sized
+       for the area at placement, 13.4% above synthesis.
+   * - Top 3, tree
+     - 3878795
+     - One tree from a root mid-strip: 11.1 to 14.9 ns latency, 3.7 ns skew.
+       Three roots (lanes, west, east) below the port: 4.8 to 5.4 ns and
+       0.5 ns skew (29c031b).
+   * - Top 3, route
+     - 29c031b
+     - Global routing overflowed 46,397 times across the lanes: the 39.84 um
+       channels had no rows, so hold repair put 470 buffers on ring nets in
+       the corridor and the west region, up to 1.7 mm from their pins. Rows
+       and a supply strap now stay in the channels (743ec06).
+   * - Top 4 (final)
+     - 27fa245 and earlier
+     - Placement +0.41 ns (the 5% goal is -0.59 ns), tree stage +0.89 /
+       -0.50 ns (hold on the lane scan inputs), global route with no
+       overflow, detailed route with 0 violations.
+
+The final figures of both levels, after the ECO and the sign-off run, are in
+``runs/signoff.csv`` and the README.

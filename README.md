@@ -10,42 +10,38 @@ merger returns the bytes in stream order on a 64-bit AXI4-Stream at the east end
 Settings and status go through a request/acknowledge register port on its own
 25 MHz clock.
 
-![Top level after detailed placement](runs/infl_place.png)
+![Lane after routing](runs/infl_lane_route.png)
 
-The picture shows the top level `infl` after detailed placement (commit
-47247fd, run recorded in `runs/trial_placement.rst`): the
-four lanes in one row with 40 um channels, the west region with the scanner,
-dispatcher and resolver, and the narrow east region with the merger.
+The picture shows the lane `infl_lane` after routing and filler (RTL df41604, flow
+27fa245, run "Lane 3" in `runs/full_pass.rst`): the four 2048x64 banks in two
+rows, the logic band between them with the 512x16, and the ring pins on the west
+and east edges.
 
-**Status: not signed off.** The RTL of both levels is complete and passes every
-run of the top-level bench. The lane meets setup after detailed placement at the
-real clock, and the top does not yet. Clock trees, routing, GDS and the full
-sign-off run are the next work.
+**Status: not signed off.** Both levels are routed to GDS with no router
+violations, and the sign-off command has run on both. The misses are listed in
+`signoff/pending` with their figures and causes. The RTL is frozen at df41604.
 
 ## Targets and results
 
 | Target | Required | Measured | Commit and run |
 |---|---|---|---|
-| Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | 0eff7db, `make function`, bench run `test=workload` |
-| One large member (reported, no target) | none | 2.691 bytes a cycle | 0eff7db, bench run `test=large` |
-| Bench | every run passes | 12 of 12 | 0eff7db, `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | 0eff7db, `make function` |
-| Lane cells | estimate 17,000 | 35,164 (Yosys map), 55,289 (flow synthesis) | b1eb477, `runs/first_synthesis.rst` |
-| Top cells without lanes | estimate 13,000 | 32,015 at `SCAN_OFFSETS` = 4 | b1eb477, `runs/first_synthesis.rst` |
-| Lane setup at the slow corner after placement | WNS -0.59 ns or better (5% of 11.76 ns) | +0.04 ns (estimate, ideal clock) | 48ce90d, `runs/trial_placement.rst` |
-| Top setup at the slow corner after placement | WNS -0.59 ns or better | -4.86 ns (estimate, lane views before the clock tree) | 47247fd, `runs/trial_placement.rst` |
-| Lane utilization at the floorplan | 52% of the core less macros and halos | 52.2% | 48ce90d, `runs/trial_placement.rst` |
-| Outline | about 4:1 | lane 1.63 x 2.34 mm, top 7.23 x 2.37 mm (3.0:1) | 47247fd and 48ce90d, `runs/trial_placement.rst` |
-| Channels between lanes | 40 um at most | 39.84 um | 47247fd, `runs/trial_placement.rst` |
+| Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | df41604, `make function`, bench run `test=workload` |
+| One large member (reported, no target) | none | 2.691 bytes a cycle | df41604, bench run `test=large` |
+| Bench | every run passes | 12 of 12 | df41604, `make function` |
+| Coverage of lines and branches, all runs | 90% each | 97.4% and 96.1% (without exclusions) | df41604, coverage check |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 25 of 30, 15 of 20 | df41604, mutants check (miss, pending) |
+| Mutants caught, lane | 85% of 30 | 23 of 30 | df41604, lane sign-off run (miss, pending) |
+| Lane cells | at most 1.5 x 34,000 | 51,091 | df41604, lane sign-off size check (miss, pending) |
+| Top cells without lanes | at most 1.5 x 26,000 | 44,381 (synthesis) | df41604, `runs/full_pass.rst` |
+| Lane setup after placement | WNS -0.59 ns or better | +0.57 ns (estimate) | df41604, run "Lane 3" |
+| Top setup after placement | WNS -0.59 ns or better | +0.41 ns (estimate, lane views from the tree stage) | run "Top 4" |
+| Lane routing | no violations | 0 DRC, 0 antenna, no overflow | run "Lane 3" |
+| Top routing | no violations | 0 DRC, no overflow | run "Top 4" |
+| Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,628.64 x 2,388.96 um; top 7,311.84 x 2,426.76 um (17,744,081 um2, 3.0:1); channels 39.84 um | df41604, specification "RTL freeze and outline" |
 | Protocol models | no error within five minutes | every configuration passes | 47247fd, `make model` |
-| Hold at the fast corner, IR drop, layer RC, stage margins, DRC, LVS | as the specification | not run yet | |
 
-Both levels are well above their cell estimates, so both outlines are larger
-than planned and the strip is 3:1 rather than 4:1. The top outline is fixed at
-RTL freeze from the measured area. The lane's flow synthesis (55,289 cells)
-exceeds sign-off's size bar of 1.5 times the locked 34,000. Sign-off's size
-check has not been run yet, so this stands as an expected miss rather than a
-pending row.
+The sign-off figures of the final runs are in `runs/signoff.csv`, and the runs
+that decided the flow are recorded in `runs/full_pass.rst`.
 
 ## Using the repository
 
@@ -60,9 +56,10 @@ The test command, which CI runs on every landing, is:
     make test
 
 It runs the reference model against every case, the sign-off command's lock,
-design, bench and mutants checks on both levels, the lane flow through detailed
-placement, the sign-off command's early constraint checks on the placed lane and
-the synthesized top, and the floorplan check.
+design, bench, mutants and coverage checks on the top and lock, design and bench
+on the lane, the lane flow through detailed placement, the sign-off command's
+early constraint checks on the placed lane and the synthesized top, and the
+floorplan check. It takes about half an hour on eight cores.
 
 | Target | What it does |
 |---|---|
@@ -71,7 +68,14 @@ the synthesized top, and the floorplan check.
 | `make model` | Runs the Murphi models of the chunk protocol and the store pipeline (not in CI) |
 | `make function` | Sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | Each level through detailed placement |
+| `make lane-route`, `make top-route` | Each level through clock tree, routing, filler and GDS |
+| `make lane-eco`, `make top-eco` | Two timing ECO rounds on sign-off's extraction; the level's final views |
+| `make lane-abstract` | The lane's LEF and Liberty views from its final database, one corner a run |
 | `make early` | Sign-off's early constraint checks of both levels |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then the own checks |
+| `make own-checks` | Scan shift, clock trees, RC correlation, stage margins, flat timing, four-state run |
+| `make coverage`, `make xcheck`, `make scan-shift`, `make flat-timing` | Each own check alone |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 
 ## Documents
 
@@ -80,17 +84,27 @@ the synthesized top, and the floorplan check.
 - `doc/integration.rst`: integration notes
 - `doc/design_review.rst`: the plan review and the cases it found
 - `doc/flow.rst`: the implementation flow and the technology set-up
-- `runs/`: the runs table and a record of each run that decided something
+- `runs/`: the runs table, a record of each run that decided something, and
+  `runs/signoff.csv` with the sign-off figures (written by `scripts/signoff_figures.py`)
 
 ## Own checks
 
-The project's own checks cover what the sign-off command does not: the reference
-model against zlib (`model/check_model.py`, seen to fail with `--corrupt`), the
-floorplan and scan check (`flow/check_floorplan.py`, seen to fail on an
-unstitched database and on a bank turned the wrong way), and the Murphi models
-(`make model`, whose `--broken` variants give their counterexamples). The scan
-shift simulation, the four-state Icarus run, flat timing across the hierarchy,
-the layer RC correlation and the stage-margin check are not written yet.
+The project's own checks cover what the sign-off command does not. Each was seen
+to fail once on a bad input.
+
+| Check | Script | Seen to fail on |
+|---|---|---|
+| Reference model against zlib | `model/check_model.py` | `--corrupt` |
+| Floorplan and scan targets of a placed level | `flow/check_floorplan.py` | an unstitched database, a bank turned the wrong way, scan ports away from their lane |
+| Four-state run, no control output unknown after reset | `scripts/xcheck.sh` (`make xcheck`) | `--skip-reset`, `--x-input` |
+| Scan shift through every chain of both levels | `scripts/scan_shift.py` (`make scan-shift`) | `--break-chain`, an unstitched database |
+| Clock trees: insertion, skew, port registers, tree cells | `scripts/clock_tree.py` | a database without a tree, dummy loads |
+| Layer RC table against OpenRCX | `scripts/rc_correlation.py` | a table with Metal3 C raised 6% |
+| Slack lost from each stage to extraction | `scripts/stage_margins.py` | the real margins on an earlier run |
+| Flat timing across the hierarchy | `scripts/flat_timing.py` (`make flat-timing`) | a SPEF of the wrong block, a missing lane netlist |
+
+`make own-checks` runs the scripts on the routed levels, and `make signoff`
+runs them after the sign-off command.
 
 ## Open items
 
