@@ -321,6 +321,257 @@ module infl_tb;
     else put_code(data, 'hC0 + symbol - 280, 8);
   endfunction
 
+  // length and distance codes
+  localparam int LENGTH_BASE[29] = '{3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 15, 17, 19, 23, 27, 31, 35, 43, 51, 59, 67, 83,
+                                     99, 115, 131, 163, 195, 227, 258};
+  localparam int LENGTH_EXTRA[29] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4, 5, 5, 5,
+                                      5, 0};
+  localparam int DISTANCE_BASE[30] = '{1, 2, 3, 4, 5, 7, 9, 13, 17, 25, 33, 49, 65, 97, 129, 193, 257, 385, 513, 769,
+                                       1025, 1537, 2049, 3073, 4097, 6145, 8193, 12289, 16385, 24577};
+  localparam int DISTANCE_EXTRA[30] = '{0, 0, 0, 0, 1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7, 8, 8, 9, 9, 10, 10, 11,
+                                        11, 12, 12, 13, 13};
+  localparam int CODE_LENGTH_ORDER[19] = '{16, 17, 18, 0, 8, 7, 9, 6, 10, 5, 11, 4, 12, 3, 13, 2, 14, 1, 15};
+
+  typedef int int_list_t[$];
+
+  // a literal (length 0, value the byte) or a match (value the distance)
+  typedef struct packed {
+    logic [8:0]  length;
+    logic [15:0] value;
+  } lz_t;
+
+  typedef lz_t lz_list_t[$];
+
+  function automatic int length_symbol(input int length);
+    int symbol;
+    symbol = 0;
+    for (int i = 0; i < 29; i++) begin
+      if (LENGTH_BASE[i] <= length) symbol = i;
+    end
+    return symbol;
+  endfunction
+
+  function automatic int distance_symbol(input int distance);
+    int symbol;
+    symbol = 0;
+    for (int i = 0; i < 30; i++) begin
+      if (DISTANCE_BASE[i] <= distance) symbol = i;
+    end
+    return symbol;
+  endfunction
+
+  // a complete prefix code over the used symbols, the most frequent ones a bit shorter than the rest
+  function automatic int_list_t complete_lengths(input int_list_t counts);
+    int_list_t lengths;
+    int used;
+    int bits;
+    int best;
+    used = 0;
+    foreach (counts[i]) begin
+      lengths.push_back(0);
+      if (counts[i] != 0) used++;
+    end
+    if (used < 2) fail("bench error: a built code needs two symbols or more");
+    bits = 1;
+    while ((1 << bits) < used) bits++;
+    foreach (counts[i]) begin
+      if (counts[i] != 0) lengths[i] = bits;
+    end
+    repeat ((1 << bits) - used) begin
+      best = -1;
+      foreach (counts[i]) begin
+        if (lengths[i] == bits && (best < 0 || counts[i] > counts[best])) best = i;
+      end
+      lengths[best] = bits - 1;
+    end
+    return lengths;
+  endfunction
+
+  function automatic int_list_t canonical_codes(input int_list_t lengths);
+    int count[16];
+    int next[16];
+    int code;
+    int_list_t codes;
+    count = '{default: 0};
+    foreach (lengths[i]) begin
+      if (lengths[i] != 0) count[lengths[i]]++;
+    end
+    code = 0;
+    next[0] = 0;
+    for (int l = 1; l < 16; l++) begin
+      code = (code + count[l - 1]) << 1;
+      next[l] = code;
+    end
+    foreach (lengths[i]) begin
+      codes.push_back(next[lengths[i]]);
+      if (lengths[i] != 0) next[lengths[i]]++;
+    end
+    return codes;
+  endfunction
+
+  // code lengths as code length symbols: zero runs as 17 and 18, other runs as the value then 16
+  function automatic void run_lengths(ref int_list_t symbols, ref int_list_t extras, input int_list_t lengths);
+    int i;
+    int run;
+    int left;
+    i = 0;
+    while (i < lengths.size()) begin
+      run = 1;
+      while (i + run < lengths.size() && lengths[i + run] == lengths[i]) run++;
+      if (lengths[i] == 0 && run >= 11) begin
+        if (run > 138) run = 138;
+        symbols.push_back(18);
+        extras.push_back(run - 11);
+      end else if (lengths[i] == 0 && run >= 3) begin
+        if (run > 10) run = 10;
+        symbols.push_back(17);
+        extras.push_back(run - 3);
+      end else if (lengths[i] != 0 && run >= 4) begin
+        symbols.push_back(lengths[i]);
+        extras.push_back(0);
+        left = run - 1;
+        while (left >= 3) begin
+          symbols.push_back(16);
+          extras.push_back(((left > 6) ? 6 : left) - 3);
+          left -= (left > 6) ? 6 : left;
+        end
+        run -= left;
+      end else begin
+        run = 1;
+        symbols.push_back(lengths[i]);
+        extras.push_back(0);
+      end
+      i += run;
+    end
+  endfunction
+
+  // one dynamic Huffman block, its codes built from the items it carries
+  function automatic void put_dynamic(ref byte_list_t data, input lz_list_t items, input bit final_block);
+    int_list_t litlen_count;
+    int_list_t distance_count;
+    int_list_t litlen_length;
+    int_list_t distance_length;
+    int_list_t litlen_code;
+    int_list_t distance_code;
+    int_list_t litlen_part;
+    int_list_t distance_part;
+    int_list_t symbols;
+    int_list_t extras;
+    int_list_t clen_count;
+    int_list_t clen_length;
+    int_list_t clen_code;
+    int litlen_total;
+    int distance_total;
+    int clen_total;
+    int used;
+    int symbol;
+    int distance;
+
+    // count the symbols, with at least two distance codes
+    for (int i = 0; i < 286; i++) litlen_count.push_back(0);
+    for (int i = 0; i < 30; i++) distance_count.push_back(0);
+    for (int i = 0; i < 19; i++) clen_count.push_back(0);
+    foreach (items[i]) begin
+      if (items[i].length == 0) begin
+        symbol = int'(items[i].value[7:0]);
+      end else begin
+        symbol = 257 + length_symbol(int'(items[i].length));
+        distance = distance_symbol(int'(items[i].value));
+        distance_count[distance] = distance_count[distance] + 1;
+      end
+      litlen_count[symbol] = litlen_count[symbol] + 1;
+    end
+    litlen_count[256] = litlen_count[256] + 1;
+    used = 0;
+    foreach (distance_count[i]) used += int'(distance_count[i] != 0);
+    for (int i = 0; i < 30 && used < 2; i++) begin
+      if (distance_count[i] == 0) begin
+        distance_count[i] = 1;
+        used++;
+      end
+    end
+
+    // both codes and the code length code
+    litlen_length = complete_lengths(litlen_count);
+    distance_length = complete_lengths(distance_count);
+    litlen_code = canonical_codes(litlen_length);
+    distance_code = canonical_codes(distance_length);
+    litlen_total = 257;
+    foreach (litlen_length[i]) begin
+      if (litlen_length[i] != 0 && i >= litlen_total) litlen_total = i + 1;
+    end
+    distance_total = 1;
+    foreach (distance_length[i]) begin
+      if (distance_length[i] != 0 && i >= distance_total) distance_total = i + 1;
+    end
+    for (int i = 0; i < litlen_total; i++) litlen_part.push_back(litlen_length[i]);
+    for (int i = 0; i < distance_total; i++) distance_part.push_back(distance_length[i]);
+    run_lengths(symbols, extras, litlen_part);
+    run_lengths(symbols, extras, distance_part);
+    foreach (symbols[i]) begin
+      symbol = symbols[i];
+      clen_count[symbol] = clen_count[symbol] + 1;
+    end
+    clen_length = complete_lengths(clen_count);
+    clen_code = canonical_codes(clen_length);
+    clen_total = 4;
+    for (int i = 0; i < 19; i++) begin
+      if (clen_length[CODE_LENGTH_ORDER[i]] != 0 && i >= clen_total) clen_total = i + 1;
+    end
+
+    // header
+    put_bits(data, int'(final_block), 1);
+    put_bits(data, 2, 2);
+    put_bits(data, litlen_total - 257, 5);
+    put_bits(data, distance_total - 1, 5);
+    put_bits(data, clen_total - 4, 4);
+    for (int i = 0; i < clen_total; i++) put_bits(data, clen_length[CODE_LENGTH_ORDER[i]], 3);
+    foreach (symbols[i]) begin
+      put_code(data, clen_code[symbols[i]], clen_length[symbols[i]]);
+      if (symbols[i] == 16) put_bits(data, extras[i], 2);
+      if (symbols[i] == 17) put_bits(data, extras[i], 3);
+      if (symbols[i] == 18) put_bits(data, extras[i], 7);
+    end
+
+    // data and end of block
+    foreach (items[i]) begin
+      if (items[i].length == 0) begin
+        symbol = int'(items[i].value[7:0]);
+        put_code(data, litlen_code[symbol], litlen_length[symbol]);
+      end else begin
+        symbol = length_symbol(int'(items[i].length));
+        put_code(data, litlen_code[257 + symbol], litlen_length[257 + symbol]);
+        put_bits(data, int'(items[i].length) - LENGTH_BASE[symbol], LENGTH_EXTRA[symbol]);
+        symbol = distance_symbol(int'(items[i].value));
+        put_code(data, distance_code[symbol], distance_length[symbol]);
+        put_bits(data, int'(items[i].value) - DISTANCE_BASE[symbol], DISTANCE_EXTRA[symbol]);
+      end
+    end
+    put_code(data, litlen_code[256], litlen_length[256]);
+    if (final_block) flush_bits(data);
+  endfunction
+
+  // add a literal or a match to a block and its text, a byte at a time so that a match may overlap itself
+  function automatic void add_literal(ref lz_list_t items, ref byte_list_t plain, input logic [7:0] value);
+    items.push_back('{length: 9'd0, value: 16'(value)});
+    plain.push_back(value);
+  endfunction
+
+  function automatic void add_match(ref lz_list_t items, ref byte_list_t plain, input int length, input int distance);
+    int from;
+    items.push_back('{length: 9'(length), value: 16'(distance)});
+    from = plain.size() - distance;
+    for (int i = 0; i < length; i++) plain.push_back(plain[from + i]);
+  endfunction
+
+  // true when the bytes hold a member header anywhere but at their start
+  function automatic bit holds_false_header(input byte_list_t data);
+    for (int p = 1; p + 4 <= data.size(); p++) begin
+      if (data[p] == 8'h1F && data[p + 1] == 8'h8B && data[p + 2] == 8'h08 && data[p + 3][7:5] == 3'd0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // offer bytes as one stream, with tlast on its last beat
   task automatic push_stream(input byte_list_t data);
     logic [75:0] word;
@@ -1024,6 +1275,117 @@ module infl_tb;
     check_counters(what);
   endtask
 
+  // Members of two dynamic blocks each, one to a chunk at a CHUNK_MIN of 1 KiB, so that every lane builds codes
+  // whose code length code has 2-bit codes and repeat codes. The first block keeps to distances 1 to 4, which
+  // gives a distance code of 2-bit codes.
+  task automatic load_dynamic_members(input int count);
+    byte_list_t stream;
+    byte_list_t member;
+    byte_list_t plain;
+    lz_list_t items;
+    int reach;
+
+    name_stream("built dynamic members");
+    for (int m = 0; m < count; m++) begin
+      do begin
+        member = gzip_header(8'h00, 0);
+        plain.delete();
+        for (int b = 0; b < 2; b++) begin
+          items.delete();
+          for (int i = 0; i < 700; i++) begin
+            reach = (b == 0) ? 4 : ((plain.size() < 2000) ? plain.size() : 2000);
+            if (plain.size() > 4 && chance(10)) add_match(items, plain, 3 + random_below(30), 1 + random_below(reach));
+            else add_literal(items, plain, 8'(32 + random_below(95)));
+          end
+          put_dynamic(member, items, b == 1);
+        end
+        member = {member, gzip_trailer(plain)};
+      end while (holds_false_header(member));
+      stream = {stream, member};
+      expect_member(plain, 1'b0);
+    end
+    push_stream(stream);
+    $display("[%s] %0d members of dynamic blocks loaded, %0d bytes", test_name, count, stream.size());
+  endtask
+
+  // One member whose later blocks copy, at distances up to 24, matches that reach 24 KiB or more back. A chunk
+  // that starts at one of these blocks holds pending tokens with bit 14 of the distance set, and its lane copies
+  // them through the history buffer. The text repeats every 3001 bytes, so a pending distance 16 KiB off finds
+  // another byte.
+  task automatic load_far_copies(input int blocks);
+    byte_list_t member;
+    byte_list_t plain;
+    lz_list_t items;
+    int far_length;
+    int far_reach;
+
+    name_stream("built far copies");
+    do begin
+      member = gzip_header(8'h00, 0);
+      plain.delete();
+      items.delete();
+      for (int i = 0; i < 3001; i++) add_literal(items, plain, 8'(32 + random_below(95)));
+      while (plain.size() < 30000) add_match(items, plain, 258, 3001);
+      put_dynamic(member, items, 1'b0);
+      for (int b = 1; b <= blocks; b++) begin
+        items.delete();
+        for (int i = 0; i < 60; i++) begin
+          repeat (1 + random_below(6)) add_literal(items, plain, 8'(32 + random_below(95)));
+          far_length = 4 + random_below(21);
+          far_reach = (plain.size() < 32768) ? plain.size() : 32768;
+          add_match(items, plain, far_length, 24000 + random_below(far_reach - 24000 + 1));
+          add_match(items, plain, 3 + random_below(38), 1 + random_below(far_length));
+        end
+        put_dynamic(member, items, b == blocks);
+      end
+      member = {member, gzip_trailer(plain)};
+    end while (holds_false_header(member));
+    push_stream(member);
+    expect_member(plain, 1'b0);
+    $display("[%s] member of %0d blocks with far copies loaded, %0d bytes in, %0d out", test_name, blocks + 1,
+             member.size(), plain.size());
+  endtask
+
+  // Five members of one dynamic block each, one to a chunk at a CHUNK_MIN of 1 KiB, with the input slow. The third
+  // fails at its block header, so its lane abandons the start at once and then waits for the rest of its chunk.
+  // The second ends in long matches, so its lane reaches the failed member's header while that chunk still comes.
+  task automatic run_failure_behind_long_copies();
+    byte_list_t stream;
+    byte_list_t member;
+    byte_list_t plain;
+    byte_list_t none;
+    lz_list_t items;
+
+    name_stream("built failed member behind long copies");
+    for (int m = 0; m < 5; m++) begin
+      do begin
+        member = gzip_header(8'h00, 0);
+        plain.delete();
+        items.delete();
+        for (int i = 0; i < 1500; i++) add_literal(items, plain, 8'(32 + random_below(95)));
+        if (m == 1) begin
+          repeat (40) add_match(items, plain, 258, 1 + random_below(1000));
+        end
+        put_dynamic(member, items, 1'b1);
+        member = {member, gzip_trailer(plain)};
+      end while (holds_false_header(member));
+
+      // set the type of the third member's block to the reserved value
+      if (m == 2) begin
+        member[10][2:1] = 2'b11;
+        expect_member(none, 1'b1);
+      end else begin
+        expect_member(plain, 1'b0);
+      end
+      stream = {stream, member};
+    end
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    source_percent = 4;
+    push_stream(stream);
+    wait_streams("failed member behind long copies");
+    check_counters("failed member behind long copies");
+  endtask
+
   // more member headers ahead of a failed member than the candidate list holds, all in the first chunk
   task automatic load_full_candidate_list();
     byte_list_t stream;
@@ -1082,6 +1444,8 @@ module infl_tb;
     load_full_candidate_list();
     wait_streams("failed member after nine");
     check_counters("failed member after nine");
+
+    run_failure_behind_long_copies();
   endtask
 
   // stored blocks as a case, then in chunks cut at 16 KiB
@@ -1117,6 +1481,41 @@ module infl_tb;
 
     run_case("false_candidates");
     check_counters("false_candidates");
+
+    // A CHUNK_MIN of 1 KiB once left a lane waiting for ever on this case.
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    run_case("false_headers");
+    check_counters("false_headers with CHUNK_MIN 1024");
+  endtask
+
+  // the blocks case, then dynamic members in every lane with input slow enough that the decoders wait for words
+  task automatic test_blocks();
+    logic [31:0] abandoned;
+    logic [31:0] abandoned_before;
+
+    test_case_random("blocks");
+    reg_read(ADDR_ABANDONED, abandoned_before);
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    source_percent = 4;
+    load_dynamic_members(8);
+    wait_streams("dynamic members");
+    check_counters("dynamic members");
+
+    // Every start is a true member header, so a start that fails shows a fault in a lane.
+    reg_read(ADDR_ABANDONED, abandoned);
+    if (abandoned !== abandoned_before)
+      fail($sformatf("dynamic members: %0d starts abandoned at true member headers", abandoned - abandoned_before));
+    $display("[%s] dynamic members: no start abandoned", test_name);
+  endtask
+
+  // the resolve_short case, then far copies in chunks of 1 KiB
+  task automatic test_resolve_short();
+    test_case_random("resolve_short");
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    load_far_copies(16);
+    wait_streams("far copies");
+    check_counters("far copies in 1 KiB chunks");
   endtask
 
   // long tready low periods and random ready
@@ -1397,6 +1796,48 @@ module infl_tb;
     check_counters("small after the sweep");
   endtask
 
+  // A STATUS read that meets the first beat of a stream in an idle block shows busy. The request crosses to clk
+  // through two flops, so the read samples no earlier than the state after the second clk edge that follows the
+  // reg_clk edge starting the access. A beat taken at that edge is held in the block when the read samples.
+  task automatic status_at_first_beat();
+    logic [31:0] value;
+    longint offer_cycle;
+    longint taken_cycle;
+    longint taken_before;
+    byte_list_t plain;
+
+    name_stream("built member for a STATUS read");
+    plain = text_bytes(40);
+    source_hold = 1'b1;
+    source_percent = 100;
+    push_stream(stored_member(gzip_header(8'h00, 0), plain));
+    expect_member(plain, 1'b0);
+    taken_before = in_beats;
+    fork
+      reg_read(ADDR_STATUS, value);
+
+      // offer the first beat just after the first clk edge of the access
+      begin
+        @(posedge reg_req);
+        @(posedge reg_clk);
+        @(posedge clk);
+        #(SKEW_NS / 2.0);
+        offer_cycle = cycle;
+        source_hold = 1'b0;
+      end
+      begin
+        wait (in_beats > taken_before);
+        taken_cycle = cycle;
+      end
+    join
+    if (taken_cycle != offer_cycle + 1)
+      fail($sformatf("bench error: first beat taken at cycle %0d, offered for cycle %0d", taken_cycle,
+                     offer_cycle + 1));
+    if (value[0] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h not busy with the first beat taken at the second clk edge of the read", value));
+    wait_streams("member for a STATUS read");
+  endtask
+
   // register values, access rules and accesses that meet core activity
   task automatic test_registers();
     logic [31:0] value;
@@ -1487,6 +1928,10 @@ module infl_tb;
     reg_read_chain(chain_addresses, chain_values, "back-to-back reads");
     $display("[%s] back-to-back accesses checked", test_name);
 
+    // busy from the edge at which the block takes a beat
+    for (int round = 0; round < 3; round++) status_at_first_beat();
+    $display("[%s] STATUS busy at the first beat of a stream checked", test_name);
+
     // counters read while counting lie between the counts at request and acknowledge
     reg_write(ADDR_CHUNK_MIN, 32'd1024);
     reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
@@ -1567,11 +2012,11 @@ module infl_tb;
     case (test_name)
       "workload": test_throughput("workload", "out_bytes_per_cycle");
       "large": test_throughput("large", "large_out_bytes_per_cycle");
-      "blocks": test_case_random("blocks");
+      "blocks": test_blocks();
       "false_candidates": test_false_candidates();
       "errors": test_errors();
       "stored_long": test_stored_long();
-      "resolve_short": test_case_random("resolve_short");
+      "resolve_short": test_resolve_short();
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
