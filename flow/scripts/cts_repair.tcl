@@ -5,6 +5,11 @@
 # at_mean_arrival adds its reference pin, then repair setup to the tree stage's margin
 # and hold to the flow's hold margin. ORFS has unset SDC_FILE by this stage, so the
 # path comes under the project's own name.
+# Join the top's clock roots that the tree builder left open
+if {[info commands infl_join_clock_roots] ne ""} {
+  infl_join_clock_roots [ord::get_db_block]
+}
+
 set ::clock_tree_built 1
 source $::env(INFL_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -28,6 +28,12 @@ foreach inst [$block getInsts] {
     utl::info FLW 942 "Renamed cell $name to ${name}_root."
   }
 }
+
+# Join the top's clock roots that the tree builder left open
+source $::env(INFL_FLOW)/scripts/top_clock_join.tcl
+if {[$block findBTerm clk] ne "NULL"} {
+  infl_join_clock_roots $block
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the extracted wires before the constraints, because port budgets count from the

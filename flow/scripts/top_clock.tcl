@@ -59,3 +59,7 @@ foreach {net sinks} [list $lane_net $lane_sinks $west_net $west_sinks $east_net 
   }
   puts "Clock root [$net getName]: [llength $sinks] sinks"
 }
+
+
+# Reconnected after the tree by flow/scripts/cts_repair.tcl
+source $::env(INFL_FLOW)/scripts/top_clock_join.tcl
