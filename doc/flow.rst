@@ -123,6 +123,29 @@ access in the two lower layers. Filler uses ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` only, since decap cells placed as filler after routing break
 ``Metal1`` rules.
 
+Timing ECO
+----------
+
+``flow/scripts/eco.tcl`` repairs a routed level on the sign-off command's own
+extraction at its slow and fast corners (``signoff run --only parasitics``),
+routes again every net whose pins changed, repairs antennas and refills. The
+first round reroutes the nets that it adds, whose parasitics it only estimated,
+so a second round on the new extraction follows. ``make lane-eco`` and
+``make top-eco`` run both rounds as the ``eco`` and ``eco2`` variants, and the
+level's final views are the second round's.
+
+Top clock
+---------
+
+The top's clock splits below its port into three roots before the tree is
+built (``flow/scripts/top_clock.tcl``): the lanes' clock pins, the west region
+and the east region. Built as one tree, the clock spanned the whole strip from a
+root in the middle of the lane row, with 11.1 to 14.9 ns of latency and 3.7 ns
+of skew. The tree builder takes the roots as sinks of the port's net, and in
+this release it leaves some of their inputs open; ``cts_repair.tcl`` joins them
+to the port again (``flow/scripts/top_clock_join.tcl``). The regions' trees are
+not yet balanced to the lanes' latency once joined, which is open.
+
 Constraints
 -----------
 

@@ -976,8 +976,14 @@ for clock, reset and repeater cells, and count as halo in the utilization.
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit df41604. Later changes to ``rtl/`` need a reason
-from a failing test, a review or a report, and a new run of both layouts.
+The first full pass to GDS ran on the RTL of commit df41604, which was declared
+frozen for it. Any later change to ``rtl/`` needs a reason from a failing test, a
+review or a report, and a new run of both layouts. Two defects found by the bench
+after that commit need such a change, so the freeze does not hold yet: a
+deadlock in the error path, where the resolver confirms a lane that has already
+abandoned its start and cannot free it once it reports a continuation, and the
+STATUS busy bit, which reads 0 while output beats wait on ``m_axis_tready``,
+against the register's definition.
 
 The outlines below are derived from the frozen RTL as the flow synthesizes it,
 at 52% utilization of the core less macros and halos. The lane's core is

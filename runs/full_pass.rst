@@ -94,5 +94,20 @@ Top
        -0.50 ns (hold on the lane scan inputs), global route with no
        overflow, detailed route with 0 violations.
 
-The final figures of both levels, after the ECO and the sign-off run, are in
-``runs/signoff.csv`` and the README.
+   * - Top 4, sign-off
+     - 41154aa and earlier
+     - On sign-off's parasitics before the ECO: +0.34 / +0.08 ns. The full
+       sign-off run then found that the tree builder had left the west and
+       east roots' inputs open: 6,387 registers had no clock, so structure,
+       equivalence, crossings, power and IR fail and the slack figures leave
+       those registers out. It also found four shorts between the corridor's
+       top Metal1 rail and the lanes' obstructions.
+   * - Top 5, tree only
+     - 0efb5f3
+     - With the roots joined after the tree: -6.11 ns setup and -8.51 ns hold
+       after the tree stage, because the regions' trees are not balanced to the
+       lanes once joined. Stopped there.
+
+The lane's final figures, after two ECO rounds, are in its sign-off run
+(``runs/signoff.csv``): slack passes in both modes at every corner.
+

@@ -2,7 +2,9 @@ Runs
 ====
 
 One row a run. Slack is at the slow corner with ideal clocks and placement
-parasitics until the clock tree is built, so every figure here is an estimate.
+parasitics until the clock tree is built, so every figure of a run before the tree
+is an estimate. Rows after routing give sign-off's figures on its own
+extraction.
 Area is the standard-cell area with repair buffers, and for the top the area of
 the whole die including the lanes. A record of each run that decided something
 is beside this table.
@@ -51,6 +53,27 @@ is beside this table.
      - not run
      - 0.93 mm2, 57.0%
      - trial_placement
+
+   * - df41604
+     - lane
+     - sign-off, after two ECO rounds
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0 (router)
+     - 3.08 mm2 of cells and macros, 80%
+     - full_pass
+   * - 41154aa
+     - top
+     - sign-off, after one ECO round
+     - +0.34 (6,387 registers unclocked)
+     - 0
+     - +0.08
+     - 0
+     - 4 rail shorts
+     - 16.4 mm2 of cells and lanes, 93%
+     - full_pass
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

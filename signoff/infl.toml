@@ -53,3 +53,10 @@ reason = "the port state has three codes in two bits and no transition writes th
 module = "infl_resolver"
 text = ["if (entry_tokens[y] >= WINDOW) begin"]
 reason = "a token-mode store holds at most 24,576 tokens, which is less than the 32 KiB window"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "the register port's reset is asserted asynchronously and released through its own two-flop synchronizer"

@@ -19,7 +19,9 @@ and east edges.
 
 **Status: not signed off.** Both levels are routed to GDS with no router
 violations, and the sign-off command has run on both. The misses are listed in
-`signoff/pending` with their figures and causes. The RTL is frozen at df41604.
+`signoff/pending` with their figures and causes. The full pass ran on the RTL of
+df41604, declared frozen for it, but two defects found afterwards need RTL
+changes, so the freeze does not hold yet (see Open items).
 
 ## Targets and results
 
@@ -35,8 +37,16 @@ violations, and the sign-off command has run on both. The misses are listed in
 | Top cells without lanes | at most 1.5 x 26,000 | 44,381 (synthesis) | df41604, `runs/full_pass.rst` |
 | Lane setup after placement | WNS -0.59 ns or better | +0.57 ns (estimate) | df41604, run "Lane 3" |
 | Top setup after placement | WNS -0.59 ns or better | +0.41 ns (estimate, lane views from the tree stage) | run "Top 4" |
-| Lane routing | no violations | 0 DRC, 0 antenna, no overflow | run "Lane 3" |
-| Top routing | no violations | 0 DRC, no overflow | run "Top 4" |
+| Lane routing | no violations | 0 DRC, 0 antenna, no overflow; sign-off routing check passes | run "Lane 3" and ECO round 2 |
+| Lane setup and hold at sign-off, both modes, all corners | no negative slack | pass (42 of 42 items) | final lane (eco2), lane sign-off run |
+| Lane LVS, IR drop, equivalence, gate-level simulation | pass | pass | final lane, lane sign-off run |
+| Lane clock tree (own check) | skew and port registers within sign-off's bars; no drive-1 cells | skew 0.44 ns, port registers within 0.13 ns; banks 27 to 65 ps ahead of their capture flops | final lane, `scripts/clock_tree.py` |
+| Layer RC against OpenRCX (own check) | within 5% | Metal2 to Metal5 within 2.1% | final lane, `scripts/rc_correlation.py` |
+| Stage margins (own check) | loss within each stage's margin | placement, tree and global route within | final lane, `scripts/stage_margins.py` |
+| Scan shift (own check) | every chain passes | lane: 2 of 2; top: not run on its final layout | final lane, `scripts/scan_shift.py` |
+| Top routing | no violations | 0 router violations, no overflow; sign-off finds 4 rail shorts to the lanes' obstruction | run "Top 4", ECO round 1 |
+| Top clocks | every register clocked | 6,387 registers without a clock: the tree builder left two of three roots open (fixed in the flow, not re-run) | top sign-off run |
+| Flat timing (own check) | no negative slack | -4.99 ns on the top whose region clocks were open; to run again | `scripts/flat_timing.py` |
 | Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,628.64 x 2,388.96 um; top 7,311.84 x 2,426.76 um (17,744,081 um2, 3.0:1); channels 39.84 um | df41604, specification "RTL freeze and outline" |
 | Protocol models | no error within five minutes | every configuration passes | 47247fd, `make model` |
 
@@ -108,6 +118,36 @@ runs them after the sign-off command.
 
 ## Open items
 
-A miss of a check that has run stands in `signoff/pending` with its figure and
-cause; none is open at this commit. The checks that have not run yet are listed
-in the table above.
+Every miss of a check that has run stands in `signoff/pending` with its figure
+and cause. The main ones:
+
+- A deadlock in the error path, found by the bench's last errors step: the
+  resolver confirms a lane that has already abandoned its start, and no rule frees
+  it once it reports a continuation. The test stays in and fails, so the checks
+  that need every run to pass (mutants, coverage) cannot run until the RTL is
+  fixed.
+- The STATUS busy bit reads 0 while output beats wait on `m_axis_tready`,
+  against its definition in `doc/interface.rst`. A probe found it; no bench test
+  covers it yet.
+- A lane confirmed after its start still drops member headers past eight before
+  its confirmation, so a good member after a failed one can be lost in that case
+  (specification, Lane).
+- The lane is at 51,091 cells against sign-off's 51,000, and three bank outputs
+  exceed the SRAM's 64 fF load limit by up to 5.4 fF.
+- The lane's mutants check caught 23 of 30 (bar 85%); its survivors in the table
+  build and the candidate list need tests of their own.
+- The strip is 3.0:1, not the planned 4:1, because the lane's height follows
+  from its banks and the area at 52% (specification, RTL freeze and outline).
+- The top's clock: the tree builder left the west and east roots' inputs open,
+  so 6,387 of the top's registers had no clock in the routed top, which fails
+  sign-off's structure, equivalence, crossings, power and IR checks and makes
+  its passing slack figures meaningless for those registers. The flow now joins
+  the roots after the tree (`flow/scripts/top_clock_join.tcl`), but a trial run
+  from placement with the fix gave -6.11 ns setup and -8.51 ns hold after the
+  tree, because the regions' trees were then not balanced to the lanes. The
+  regions need their latency matched to the lanes' before the top is routed
+  again.
+- The top's Metal1 supply rails in the corridor reach 0.11 um into each lane's
+  obstruction (4 shorts).
+- The top's second ECO round was not run. Flat timing and the scan shift were
+  not run again on a top with every register clocked.
