@@ -57,11 +57,11 @@ is beside this table.
    * - df41604
      - lane
      - sign-off, after two ECO rounds
-     - pass
+     - +0.163
      - 0
-     - pass
+     - +0.045
      - 0
-     - 0 (router)
+     - 0 (deck)
      - 3.08 mm2 of cells and macros, 80%
      - full_pass
    * - 41154aa

@@ -38,7 +38,8 @@ changes, so the freeze does not hold yet (see Open items).
 | Lane setup after placement | WNS -0.59 ns or better | +0.57 ns (estimate) | df41604, run "Lane 3" |
 | Top setup after placement | WNS -0.59 ns or better | +0.41 ns (estimate, lane views from the tree stage) | run "Top 4" |
 | Lane routing | no violations | 0 DRC, 0 antenna, no overflow; sign-off routing check passes | run "Lane 3" and ECO round 2 |
-| Lane setup and hold at sign-off, both modes, all corners | no negative slack | pass (42 of 42 items) | final lane (eco2), lane sign-off run |
+| Lane setup and hold at sign-off, both modes, all corners | no negative slack | +0.163 ns setup, +0.045 ns hold (42 of 42 items) | final lane (eco2), lane sign-off run, `runs/signoff.csv` |
+| Lane power on the sustained workload | reported | 66.2 mW | final lane, lane sign-off run |
 | Lane LVS, IR drop, equivalence, gate-level simulation | pass | pass | final lane, lane sign-off run |
 | Lane clock tree (own check) | skew and port registers within sign-off's bars; no drive-1 cells | skew 0.44 ns, port registers within 0.13 ns; banks 27 to 65 ps ahead of their capture flops | final lane, `scripts/clock_tree.py` |
 | Layer RC against OpenRCX (own check) | within 5% | Metal2 to Metal5 within 2.1% | final lane, `scripts/rc_correlation.py` |
@@ -50,8 +51,12 @@ changes, so the freeze does not hold yet (see Open items).
 | Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,628.64 x 2,388.96 um; top 7,311.84 x 2,426.76 um (17,744,081 um2, 3.0:1); channels 39.84 um | df41604, specification "RTL freeze and outline" |
 | Protocol models | no error within five minutes | every configuration passes | 47247fd, `make model` |
 
-The sign-off figures of the final runs are in `runs/signoff.csv`, and the runs
-that decided the flow are recorded in `runs/full_pass.rst`.
+The lane's sign-off figures are recorded in `runs/signoff.csv`; the top's are not,
+since its layout is not final. The runs that decided the flow are recorded in
+`runs/full_pass.rst`. The top after routing (run "Top 4", before its clock roots
+were found open):
+
+![Top level after routing](runs/infl_route.png)
 
 ## Using the repository
 
@@ -95,7 +100,8 @@ floorplan check. It takes about half an hour on eight cores.
 - `doc/design_review.rst`: the plan review and the cases it found
 - `doc/flow.rst`: the implementation flow and the technology set-up
 - `runs/`: the runs table, a record of each run that decided something, and
-  `runs/signoff.csv` with the sign-off figures (written by `scripts/signoff_figures.py`)
+  `runs/signoff.csv`, the sign-off command's own record of its main figures
+  (`signoff run ... --record`)
 
 ## Own checks
 
