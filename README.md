@@ -17,8 +17,9 @@ The picture shows the lane `infl_lane` after routing and filler (RTL df41604, fl
 rows, the logic band between them with the 512x16, and the ring pins on the west
 and east edges.
 
-**Status: not signed off.** Both levels are routed to GDS with no router
-violations, and the sign-off command has run on both. The misses are listed in
+**Status: not signed off.** Both levels are routed to GDS with no violations from
+the router (sign-off finds four rail shorts at the top), and the sign-off command
+has run on both. The misses are listed in
 `signoff/pending` with their figures and causes. The full pass ran on the RTL of
 df41604, declared frozen for it, but two defects found afterwards need RTL
 changes, so the freeze does not hold yet (see Open items).
