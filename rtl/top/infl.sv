@@ -64,6 +64,7 @@ module infl
   logic [3:0]  lane_busy;
   logic        member_closed;
   logic        member_failed;
+  logic        merger_busy;
   logic [3:0]  bytes_out;
 
   // ingress
@@ -202,6 +203,10 @@ module infl
     .gated_clk(engine_clk)
   );
 
+  logic close_valid;
+  dr_t  close_beat;
+  logic close_stall;
+
   infl_resolver u_resolver (
     .clk(clk),
     .rst_n(west_rst_n),
@@ -226,6 +231,9 @@ module infl
     .me(me),
     .mw_valid(mw_valid),
     .mw(mw),
+    .close_valid(close_valid),
+    .close(close_beat),
+    .close_stall(close_stall),
     .abandoned(abandoned),
     .lane_busy(lane_busy)
   );
@@ -247,11 +255,12 @@ module infl
   logic            east_dr_stall;
 
   assign ring_index[0] = 2'd0;
+  assign ring_dr_valid[0] = close_valid;
+  assign ring_dr[0] = close_beat;
+  assign close_stall = ring_dr_stall[0];
   assign ring_bc_valid[0] = bc_valid;
   assign ring_bc[0] = bc;
   assign bc_stall = ring_bc_stall[0];
-  assign ring_dr_valid[0] = 1'b0;
-  assign ring_dr[0] = '0;
   assign ring_me_valid[0] = me_valid;
   assign ring_me[0] = me;
   assign mw_valid = ring_mw_valid[0];
@@ -421,13 +430,15 @@ module infl
     .m_axis_tready(m_axis_tready),
     .member_closed(member_closed),
     .member_failed(member_failed),
-    .bytes_out(bytes_out)
+    .bytes_out(bytes_out),
+    .busy(merger_busy)
   );
 
   // carry the east counts west through two registers
   logic       closed_west [2];
   logic       failed_west [2];
   logic [3:0] bytes_west [2];
+  logic       busy_west [2];
 
   always_ff @(posedge clk or negedge west_rst_n) begin
     if (!west_rst_n) begin
@@ -435,6 +446,7 @@ module infl
         closed_west[i] <= 1'b0;
         failed_west[i] <= 1'b0;
         bytes_west[i] <= '0;
+        busy_west[i] <= 1'b0;
       end
     end else begin
       closed_west[0] <= member_closed;
@@ -443,6 +455,8 @@ module infl
       closed_west[1] <= closed_west[0];
       failed_west[1] <= failed_west[0];
       bytes_west[1] <= bytes_west[0];
+      busy_west[0] <= merger_busy;
+      busy_west[1] <= busy_west[0];
     end
   end
 
@@ -484,7 +498,7 @@ module infl
     .enable(enable),
     .chunk_min(chunk_min),
     .block_split(block_split),
-    .busy(dispatcher_busy || scanner_busy || ingress_valid || (lane_busy != 4'd0)),
+    .busy(dispatcher_busy || scanner_busy || ingress_valid || (lane_busy != 4'd0) || busy_west[1]),
     .lane_busy(lane_busy),
     .seeking(seek),
     .member_closed(closed_west[1]),

@@ -19,7 +19,8 @@ module infl_merger
 
   output logic        member_closed,
   output logic        member_failed,
-  output logic [3:0]  bytes_out
+  output logic [3:0]  bytes_out,
+  output logic        busy
 );
 
   // Up to 14 beats can arrive after the count passes the stall level (one register here, one per lane back west,
@@ -241,10 +242,13 @@ module infl_merger
       member_closed <= 1'b0;
       member_failed <= 1'b0;
       bytes_out <= '0;
+      busy <= 1'b0;
     end else begin
       member_closed <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
       member_failed <= m_axis_tvalid && m_axis_tready && m_axis_tlast && m_axis_tuser;
       bytes_out <= (m_axis_tvalid && m_axis_tready) ? bytes_out_next : 4'd0;
+      busy <= head_valid || pending_valid || (carry_count != 3'd0) || (state != MERGE_RUN) ||
+              (m_axis_tvalid && !m_axis_tready);
     end
   end
 

@@ -30,6 +30,10 @@ module infl_resolver
   input  logic                    mw_valid,
   input  mw_t                     mw,
 
+  output logic                    close_valid,
+  output dr_t                     close,
+  input  logic                    close_stall,
+
   output logic                    abandoned,
   output logic [3:0]              lane_busy
 );
@@ -47,7 +51,8 @@ module infl_resolver
     CONTROL_HALT_WAIT,
     CONTROL_CONFIRM,
     CONTROL_RESOLVE,
-    CONTROL_RESUME
+    CONTROL_RESUME,
+    CONTROL_CLOSE
   } control_t;
 
   // chunk table, one entry for each lane
@@ -83,6 +88,9 @@ module infl_resolver
   logic                    entry_confirm_op [4];
   logic                    entry_kill [4];
   logic [POS_W-1:0]        entry_reached [4];
+  logic                    entry_abandoned [4];
+  logic                    entry_searching [4];
+  logic                    entry_close_failed [4];
 
   // lanes in stream order
   logic [1:0]              order [4];
@@ -259,11 +267,14 @@ module infl_resolver
       pair_stop_met <= 1'b0;
       pair_passed <= 1'b0;
       window_held <= '0;
+      close_valid <= 1'b0;
+      close <= '0;
     end else begin
       op_valid <= 1'b0;
       engine_start <= 1'b0;
       remove <= 1'b0;
       resync <= 1'b0;
+      close_valid <= 1'b0;
       if (assign_valid && recovering && ((assign_kind == START_MEMBER) || (assign_kind == START_FIRST))) begin
         recovering <= 1'b0;
       end
@@ -315,12 +326,20 @@ module infl_resolver
           end else if ((pair == 2'd0) && entry_confirmed[x] && entry_resolved[x] && !entry_drain_go[x]) begin
             op_valid <= 1'b1;
             op <= message(x, ME_DRAIN_GO, '0);
+          end else if ((pair == 2'd0) && entry_close_failed[x] && entry_drain_go[x] && entry_drained[x]) begin
+            control <= CONTROL_CLOSE;
+            pair <= pair;
           end else if (entry_stop_dirty[x]) begin
             op_valid <= 1'b1;
             op <= message(x, ME_SET_STOP, stop_value);
           end else if (has_y && entry_confirmed[x] && !entry_failed[x] && !entry_confirmed[y] && !entry_continuation[y]
                        && pair_passed) begin
             // drop the passed start in the table and send the new stop on the next visit
+          end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
+                       && !entry_close_failed[x] && !entry_confirmed[y] && !entry_continuation[y] && entry_abandoned[y]
+                       && (entry_searching[y] || !pair_stop_met)) begin
+            // The successor has abandoned the start where this lane stopped, so the member there failed. Close
+            // it after this lane's drain and go on at the next member start.
           end else if (pair_move_ready) begin
             engine_start <= 1'b1;
             engine_start_move <= 1'b1;
@@ -365,6 +384,8 @@ module infl_resolver
                 recovering <= 1'b1;
                 control <= CONTROL_PICK;
               end
+            end else if (entry_searching[y]) begin
+              // wait for the lane to report its next start or that it has none
             end else if (!entry_continuation[y] && (entry_kind[y] == START_FIRST)) begin
               control <= CONTROL_PICK;
             end else if (!entry_continuation[y] && (entry_kind[y] == START_MEMBER)) begin
@@ -412,6 +433,17 @@ module infl_resolver
         CONTROL_RESOLVE: begin
           if (!engine_start && !engine_busy) begin
             control <= CONTROL_RESUME;
+          end
+        end
+
+        // Close the failed member with an error segment ahead of the ring. Lanes pass a beat from the west on
+        // at once and send their own only into empty slots, and the next drain order leaves after this beat
+        // on a ring as fast, so the segment reaches the merger ahead of the next lane's beats.
+        CONTROL_CLOSE: begin
+          if (!close_stall) begin
+            close_valid <= 1'b1;
+            close <= '{kind: DR_SEGMENT, count: 4'd0, data: 64'd0, member_end: 1'b1, error: 1'b1, member_first: 1'b1};
+            control <= CONTROL_PICK;
           end
         end
 
@@ -513,6 +545,9 @@ module infl_resolver
         entry_confirm_op[k] <= 1'b0;
         entry_kill[k] <= 1'b0;
         entry_reached[k] <= '0;
+        entry_abandoned[k] <= 1'b0;
+        entry_searching[k] <= 1'b0;
+        entry_close_failed[k] <= 1'b0;
       end
       abandoned <= 1'b0;
     end else begin
@@ -546,6 +581,9 @@ module infl_resolver
         entry_drain_go[assign_lane] <= 1'b0;
         entry_drained[assign_lane] <= 1'b0;
         entry_reached[assign_lane] <= '0;
+        entry_abandoned[assign_lane] <= 1'b0;
+        entry_searching[assign_lane] <= 1'b0;
+        entry_close_failed[assign_lane] <= 1'b0;
         if ((order_count != 3'd0) && (assign_kind == START_CONTINUATION)) begin
           entry_stop_dirty[order[2'(order_count - 3'd1)]] <= 1'b1;
         end
@@ -581,12 +619,17 @@ module infl_resolver
           entry_failed[x] <= 1'b1;
         end else if ((pair == 2'd0) && entry_confirmed[x] && entry_resolved[x] && !entry_drain_go[x]) begin
           entry_drain_go[x] <= 1'b1;
+        end else if ((pair == 2'd0) && entry_close_failed[x] && entry_drain_go[x] && entry_drained[x]) begin
         end else if (entry_stop_dirty[x]) begin
           entry_stop_dirty[x] <= 1'b0;
         end else if (has_y && entry_confirmed[x] && !entry_failed[x] && !entry_confirmed[y] && !entry_continuation[y]
                      && pair_passed) begin
           entry_continuation[y] <= 1'b1;
           entry_stop_dirty[x] <= 1'b1;
+        end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
+                     && !entry_close_failed[x] && !entry_confirmed[y] && !entry_continuation[y] && entry_abandoned[y]
+                     && (entry_searching[y] || !pair_stop_met)) begin
+          entry_close_failed[x] <= 1'b1;
         end else if (pair_move_ready) begin
           entry_need_input[x] <= 1'b0;
         end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y]
@@ -610,7 +653,11 @@ module infl_resolver
           entry_freeing[x] <= 1'b1;
         end
       end
-      if (control == CONTROL_ERROR && !remove && !assign_valid && has_y) begin
+      if (control == CONTROL_CLOSE && !close_stall) begin
+        entry_close_failed[x] <= 1'b0;
+        entry_error[x] <= 1'b1;
+      end
+      if (control == CONTROL_ERROR && !remove && !assign_valid && has_y && !entry_searching[y]) begin
         if (!entry_continuation[y] && (entry_kind[y] == START_MEMBER)) begin
           entry_confirmed[y] <= 1'b1;
           entry_resolved[y] <= 1'b1;
@@ -641,6 +688,7 @@ module infl_resolver
       if (ev_live) begin
         case (ev.code)
           EV_START: begin
+            entry_searching[ev.lane] <= 1'b0;
             entry_start[ev.lane] <= ev_pos;
             entry_kind[ev.lane] <= ev_kind;
             entry_stopped[ev.lane] <= 1'b0;
@@ -651,6 +699,7 @@ module infl_resolver
             end
           end
           EV_CONTINUATION: begin
+            entry_searching[ev.lane] <= 1'b0;
             entry_continuation[ev.lane] <= 1'b1;
             if (ev_has_pred) begin
               entry_stop_dirty[ev_pred] <= 1'b1;
@@ -658,6 +707,8 @@ module infl_resolver
           end
           EV_ABANDON: begin
             abandoned <= 1'b1;
+            entry_abandoned[ev.lane] <= 1'b1;
+            entry_searching[ev.lane] <= 1'b1;
           end
           // A lane whose own start has been dropped goes on decoding, and its decoder reports are ignored.
           EV_STOP: begin
