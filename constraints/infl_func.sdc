@@ -64,10 +64,12 @@ set_false_path -to [get_ports [concat $core_chain_outputs {scan_out[10]}]]
 
 # asynchronous resets
 # Both resets are asserted asynchronously and released through a two-flop synchronizer,
-# so bound the assertion path and drop its hold check.
+# so bound the assertion path and drop its hold check. The bound counts from the mean
+# clock arrival, as the port's delay does, which the lanes' latency puts well after the
+# edge. One core period is far inside the resets' 160 ns minimum length.
 set_input_delay {*}$core -max 0.0 [get_ports rst_n]
 set_input_delay {*}$register -max 0.0 [get_ports reg_rst_n]
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 11.76 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # register port crossings

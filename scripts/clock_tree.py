@@ -11,7 +11,9 @@ import physical_session as session
 from physical_session import CheckError, number
 
 SCRIPT = Path(__file__).resolve().parent / "clock_tree.tcl"
-RECORDS = {"clock": 2, "sink": 5, "other": 1, "port": 2, "capture": 2, "net": 5, "end": 0}
+RECORDS = {"clock": 2, "sink": 5, "macro": 2, "other": 1, "port": 2, "capture": 2, "net": 5, "end": 0}
+TREE_PATH = re.compile(r'timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*'
+                       r'values\s*\(\s*"([-0-9.eE+]+)"')
 
 # Port registers must lie this near the mean flop arrival: the larger of a share
 # of the period and a fixed time, looser where the level holds macros.
@@ -54,17 +56,41 @@ def measure_corner(args, corner, out):
     return records
 
 
-def summarize(corner, records, out):
+def tree_paths(corner, platform):
+    """Clock tree path inside each macro of the corner's views, the mean of early and late, in ns.
+
+    A hardened block's view gives the latency from its clock pin to its own registers, so its
+    registers see the pin's latency plus this. Views without one (the SRAMs) add nothing."""
+    paths = {}
+    for view in corner_views(corner, platform):
+        text = Path(view).read_text()
+        for cell in re.finditer(r'cell\s*\(\s*"?(\w+)"?\s*\)', text):
+            found = dict((kind, float(value)) for kind, value in TREE_PATH.findall(text[cell.end():]))
+            if found:
+                if set(found) != {"min", "max"}:
+                    raise CheckError(f"{view}: {cell.group(1)} has only a {list(found)[0]} clock tree path")
+                paths[cell.group(1)] = (found["min"] + found["max"]) / 2
+            break
+    return paths
+
+
+def corner_views(corner, platform):
+    return session.corner_libraries(corner, platform)[1]
+
+
+def summarize(corner, records, out, paths):
     """Rows of the summary, per clock, and the misses found."""
     periods = {name: number(period, "clock period") for name, period in records["clock"]}
     if not periods:
         raise CheckError(f"{corner}: no clock in the constraints")
     latencies = {}
     kinds = {}
+    masters = dict(records["macro"])
     for clock, pin, kind, early, late in records["sink"]:
         if clock not in periods:
             raise CheckError(f"{corner}: sink {pin} of unknown clock {clock}")
-        latencies.setdefault(clock, {})[pin] = (number(early, pin) + number(late, pin)) / 2
+        inside = paths.get(masters.get(pin), 0.0) if kind == "macro" else 0.0
+        latencies.setdefault(clock, {})[pin] = (number(early, pin) + number(late, pin)) / 2 + inside
         kinds[pin] = kind
     ports = {}
     for side, pin in records["port"]:
@@ -157,7 +183,7 @@ def main():
         rows, macro_rows, misses, cell_rows = [], [], [], []
         for corner in args.corners:
             records = measure_corner(args, corner, out)
-            clock_rows, corner_macros, corner_misses = summarize(corner, records, out)
+            clock_rows, corner_macros, corner_misses = summarize(corner, records, out, tree_paths(corner, args.platform))
             rows += clock_rows
             macro_rows += corner_macros
             misses += corner_misses
@@ -182,7 +208,8 @@ def main():
               "".join(f"{v:>11.3f}" for v in row[4:8]) + f"{row[8]:>11}{row[9]:>+11.3f}{row[10]:>11.3f}")
     if macro_rows:
         print()
-        print("Macro clock pins (lead: macro latency minus the mean of its capture flops)")
+        print("Macro clock pins (latency: at the pin plus the macro's own clock tree path; "
+              "lead: macro latency minus the mean of its capture flops)")
         print(f"{'corner':>7} {'latency':>8} {'-mean':>8} {'capture':>8} {'lead':>8}  pin")
         for corner, clock, pin, value, offset, count, lead, port in macro_rows:
             print(f"{corner:>7} {value:>8.3f} {offset:>+8.3f} {count:>8} {lead or '-':>8}  {pin}")

@@ -113,7 +113,10 @@ dict for {name vertex} $sink_pins {
     continue
   }
   set inst [get_full_name [$pin instance]]
-  if {$kind eq "macro"} { dict set macros $inst [$pin instance] }
+  if {$kind eq "macro"} {
+    dict set macros $inst [$pin instance]
+    puts $records "macro\t$name\t[get_name [[$pin instance] liberty_cell]]"
+  }
   dict set sinks $inst $name
   dict for {clock sides} [latency $vertex $edge] {
     if {![dict exists $sides min] || ![dict exists $sides max]} {

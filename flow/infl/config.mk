@@ -55,6 +55,9 @@ export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(INFL_FLOW)/scripts/tapcell.tcl
 export INFL_ROW_MIN_WIDTH = 10
 export INFL_HALO = 0
+# Drop the corridor row under each lane, whose top Metal1 rail would reach 0.11 um into
+# the lane's Metal1 obstruction at its south edge
+export INFL_HALO_Y = 0.5
 export PDN_TCL = $(INFL_FLOW)/scripts/top_pdn.tcl
 
 # placement
@@ -77,6 +80,11 @@ export CTS_BUF_DISTANCE = 100
 # since the tree builder takes sg13g2_inv_1 for them (120 on the lane's clock nets).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list "$(CTS_BUF_LIST)" -dont_use_dummy_load
+# The spine's repeaters in the corridor, and the cells that delay the regions' roots
+export INFL_CLOCK_SPINE_CELL = sg13g2_buf_16
+export INFL_CLOCK_STEP = 550
+export INFL_CLOCK_DELAY_CELL = sg13g2_buf_4
+export INFL_CLOCK_GATE_CELL = sg13g2_slgcp_1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(INFL_FLOW)/scripts/top_clock.tcl
 export POST_CTS_TCL = $(INFL_FLOW)/scripts/cts_repair.tcl
@@ -99,5 +107,6 @@ $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOOR
 $(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
     $(PLATFORM_DIR)/setRC.tcl
-$(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/top_clock.tcl $(SDC_FILE)
+$(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/top_clock.tcl \
+    $(INFL_FLOW)/scripts/top_clock_balance.tcl $(SDC_FILE)
 $(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl

@@ -46,6 +46,7 @@ export MACRO_PLACEMENT_TCL = $(INFL_FLOW)/scripts/lane_macros.tcl
 export TAPCELL_TCL = $(INFL_FLOW)/scripts/tapcell.tcl
 export INFL_ROW_MIN_WIDTH = 40
 export INFL_HALO = 20
+export INFL_HALO_Y = $(INFL_HALO)
 export PDN_TCL = $(INFL_FLOW)/scripts/lane_pdn.tcl
 
 # placement

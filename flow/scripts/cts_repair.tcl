@@ -5,15 +5,15 @@
 # at_mean_arrival adds its reference pin, then repair setup to the tree stage's margin
 # and hold to the flow's hold margin. ORFS has unset SDC_FILE by this stage, so the
 # path comes under the project's own name.
-# Join the top's clock roots that the tree builder left open
-if {[info commands infl_join_clock_roots] ne ""} {
-  infl_join_clock_roots [ord::get_db_block]
-}
-
 set ::clock_tree_built 1
 source $::env(INFL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay the top's region roots to the lanes' latency
+if {[info commands infl_balance_top_clock] ne ""} {
+  infl_balance_top_clock
+}
 
 # Setup first, with the delay cells barred; then hold, with them free, since they
 # serve hold repair only.

@@ -29,11 +29,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Join the top's clock roots that the tree builder left open
-source $::env(INFL_FLOW)/scripts/top_clock_join.tcl
-if {[$block findBTerm clk] ne "NULL"} {
-  infl_join_clock_roots $block
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the extracted wires before the constraints, because port budgets count from the
