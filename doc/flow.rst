@@ -137,14 +137,31 @@ level's final views are the second round's.
 Top clock
 ---------
 
-The top's clock splits below its port into three roots before the tree is
-built (``flow/scripts/top_clock.tcl``): the lanes' clock pins, the west region
-and the east region. Built as one tree, the clock spanned the whole strip from a
-root in the middle of the lane row, with 11.1 to 14.9 ns of latency and 3.7 ns
-of skew. The tree builder takes the roots as sinks of the port's net, and in
-this release it leaves some of their inputs open; ``cts_repair.tcl`` joins them
-to the port again (``flow/scripts/top_clock_join.tcl``). The regions' trees are
-not yet balanced to the lanes' latency once joined, which is open.
+``flow/scripts/top_clock.tcl`` builds the top's clock before the tree stage. A
+spine of ``sg13g2_buf_16`` repeaters, at most ``INFL_CLOCK_STEP`` (550 um)
+apart, runs from the clock pin along the corridor to the middle of the lane row,
+splits there, and splits again between each pair of lanes, so every lane pin is
+the same length and the same number of repeaters from the pin. The west root is
+fed by a line of the same repeaters and the same length as a lane's, out along
+the corridor and back and then up to the middle of the region, so that the
+region's latency follows the lanes' at the slow and the fast corner alike. A
+chain of small delay buffers scales with the cells alone and left the west
+region 0.5 ns ahead of the lanes at the fast corner. The east root is fed from
+the east split along the corridor and up to the middle of the east region.
+
+The tree builder then makes only the trees below the two region roots, the clock
+gates and ``reg_clk`` (``-clk_nets``, set by the same script), and leaves the
+spine alone. After the tree, ``flow/scripts/top_clock_balance.tcl`` compares each
+region's mean register latency at the slow corner with the lanes' registers,
+which see the pin's latency plus the lane's own clock tree path from its Liberty
+view, and puts ``sg13g2_buf_4`` delay buffers in front of a region root that
+arrives earlier.
+
+Built as one tree by the tree builder, the clock spanned the strip from a root
+in the middle of the lane row, with 11.1 to 14.9 ns of latency and 3.7 ns of
+skew. Split into three roots with stock settings, the lanes' pins were reached
+through unrepeated wires of 2.5 mm (9.8 to 28 ns), and the builder left two
+region roots without an input.
 
 Constraints
 -----------

@@ -243,6 +243,17 @@ member header is confirmed as a new start. If no such chunk is held, the
 dispatcher resynchronizes at the next member header in the stream, and the input
 before it is discarded. No error leaves a lane waiting.
 
+A lane that is not confirmed abandons its start at a decode error and looks for
+its next candidate, since the start may be false. If the predecessor later stops
+exactly at that abandoned start, the start was true and the member there failed.
+Once the predecessor has drained, the resolver sends one error segment into the
+drain ring ahead of lane 0, and the merger closes that member with no bytes.
+Lanes pass a beat from the west on at once and send their own beats only into
+empty slots, and the next lane's drain order leaves after the segment on a ring
+that is as fast, so the segment reaches the merger ahead of the next member's
+bytes. The resolver then waits until the searching lane reports its next start
+or that it has none, and frees or confirms it by the rule above.
+
 A member header that does not parse is a decode error of that member, so bytes
 after a trailer that do not begin a valid member give one failed member with no
 bytes. The optional header fields are skipped, and the header CRC16 is not
@@ -861,6 +872,20 @@ and each lane's decoder and copy engine. Every gate is an ``infl_clock_gate``.
 Inside a lane the clock enters on the south edge, and the banks get their clock
 earlier than the registers that capture their outputs, which adds to the
 1.98 ns that the read leaves.
+
+In the top, ``clk`` runs from its pin on the south edge through a spine of
+``sg13g2_buf_16`` repeaters, at most 550 um apart, along the corridor. The spine
+splits in the middle of the lane row and again between each pair of lanes, so
+every lane's clock pin is the same wire length and the same number of repeaters
+from the pin. Each lane then adds its own tree, which its Liberty view gives as
+its clock tree path (2.06 ns at the slow corner, the mean of early and late).
+The west region's tree hangs from a line of the same repeaters and the same
+length as a lane's, run out along the corridor and back, so that its latency
+follows the lanes' at both corners. The east region's tree hangs from the spine
+beyond the east split, in the middle of the region. A region whose registers
+would arrive before the lanes' registers gets delay buffers at its root. The
+west region talks to lane 0 and the east region to lane 3 in one cycle each way,
+so the regions' registers must arrive with the lanes' own.
 
 Resets
 ~~~~~~

@@ -107,6 +107,20 @@ Top
      - With the roots joined after the tree: -6.11 ns setup and -8.51 ns hold
        after the tree stage, because the regions' trees are not balanced to the
        lanes once joined. Stopped there.
+   * - Top 6, tree only
+     - 6776563 (before the west line), placement of Top 5
+     - Spine in the corridor with balanced lane legs: lane pins 3.16 ns, lane
+       registers 5.22 ns (slow). The west root took 22 ``sg13g2_buf_4`` delay
+       buffers to reach 5.23 ns, but at the fast corner it stayed 0.5 ns ahead
+       of the lanes, and an east port register was 565 ps from the mean
+       (bar 500 ps). Setup -0.89 ns on the reset port's bound, which counted
+       from the mean clock arrival against a fixed 5.0 ns.
+   * - Top 7, tree only
+     - 6776563, placement of Top 5
+     - West root fed by a line of spine repeaters as long as a lane's: skew
+       0.53 ns (slow) and 0.30 ns (fast), lanes and port registers within
+       0.28 ns of the mean at both corners (``scripts/clock_tree.py``).
+       Setup +0.53 ns and hold +0.10 ns after repair, with 165 hold buffers.
 
 The lane's final figures, after two ECO rounds, are in its sign-off run
 (``runs/signoff.csv``): slack passes in both modes at every corner.
