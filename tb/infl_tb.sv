@@ -8,7 +8,9 @@ module infl_tb;
   localparam real SKEW_NS = 1.0;
   localparam int CORE_RELEASE_EDGES = 4;
   localparam int REG_RELEASE_EDGES = 2;
-  localparam int STALL_LIMIT = 20000;
+  // A resolution whose predecessor is lane 3 keeps the output quiet for about 34,000 cycles, because every read
+  // crosses the whole ring, so the watchdog waits longer than that.
+  localparam int STALL_LIMIT = 60000;
   localparam int REG_ACK_CYCLES = 16;
   localparam logic [31:0] FALSE_HEADER_STARTS = 32'd20;
 
@@ -1407,6 +1409,47 @@ module infl_tb;
     $display("[%s] nine members, a failed one and a good one loaded in one chunk", test_name);
   endtask
 
+  // Three short streams after a reset put the first chunk of the fourth in lane 3, which takes the most words
+  // after its stall rises. That member holds sixteen false headers, one at the start of each word in a row,
+  // and fails at its next block, so the lane lists seventeen headers when it passes the first. It must go on
+  // at the seventeenth, the member after the failure.
+  task automatic run_failure_after_dense_headers();
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t data;
+
+    core_reset(RESET_MIN_NS);
+    clear_totals();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+
+    // give lanes 0 to 2 one short stream each
+    name_stream("built short streams for lanes 0 to 2");
+    for (int i = 0; i < 3; i++) begin
+      plain = text_bytes(16 + random_below(32));
+      push_stream(stored_member(gzip_header(8'h00, 0), plain));
+      expect_member(plain, 1'b0);
+    end
+
+    // The member's data begins 15 bytes into the stream, so the false headers start on a word boundary after
+    // 601 bytes of text.
+    name_stream("built failed member after dense headers");
+    data = text_bytes(601);
+    for (int i = 0; i < 16; i++) data = {data, 8'h1F, 8'h8B, 8'h08, 8'h00, text_bytes(4)};
+    stream = {gzip_header(8'h00, 0), 8'h00};
+    append_word(stream, {~16'(data.size()), 16'(data.size())}, 4);
+    stream = {stream, data, 8'h07};
+    expect_member(data, 1'b1);
+    plain = text_bytes(40);
+    stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+    expect_member(plain, 1'b0);
+    push_stream(stream);
+    $display("[%s] failed member after sixteen false headers loaded for lane 3", test_name);
+    wait_streams("failed member after dense headers");
+    check_counters("failed member after dense headers");
+    reg_expect(ADDR_ABANDONED, 32'd0, "ABANDONED after first chunks only");
+  endtask
+
   // errors as a case, then with the input held after each tlast, bench-built errors and broken members
   task automatic test_errors();
     int broken[$] = '{0, 3, 7};
@@ -1486,6 +1529,8 @@ module infl_tb;
     reg_write(ADDR_CHUNK_MIN, 32'd1024);
     run_case("false_headers");
     check_counters("false_headers with CHUNK_MIN 1024");
+
+    run_failure_after_dense_headers();
   endtask
 
   // the blocks case, then dynamic members in every lane with input slow enough that the decoders wait for words
@@ -1511,6 +1556,11 @@ module infl_tb;
   // the resolve_short case, then far copies in chunks of 1 KiB
   task automatic test_resolve_short();
     test_case_random("resolve_short");
+
+    // Run the case again. Its block start then falls to lane 0, which ended its last chunk at a stop and
+    // resumes behind lane 3 in the middle of a block.
+    run_case("resolve_short");
+    check_counters("resolve_short again");
     reg_write(ADDR_CHUNK_MIN, 32'd1024);
     reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
     load_far_copies(16);

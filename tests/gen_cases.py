@@ -558,8 +558,9 @@ def case_stored_long():
 
 def case_resolve_short():
     case = Case("resolve_short", "a speculative block start that fills its tokens, is resolved "
-                                 "and resumes with a distance-8 match")
+                                 "and resumes with a distance-8 match inside a long block")
     writer = LogWriter(707)
+    tail_writer = LogWriter(708)
     header = gzip_header()
     split_byte = model.BLOCK_SPLIT
 
@@ -595,6 +596,9 @@ def case_resolve_short():
         fill = model.TOKEN_LIMIT - count
         kept.append((fill, count + 1000))
         kept.append((20, 8))
+
+        # Keep the block going well past the fill, so that no block end waits in the lane when it resumes.
+        kept.extend(match_tokens(apply_tokens(bytearray(plain), kept), tail_writer.text(3000)))
         after = apply_tokens(bytearray(plain), kept)
         rest = match_tokens(after, writer.text(6000))
         data, result = own_member([("fixed", first), ("dynamic", kept), ("dynamic", rest)], header)
