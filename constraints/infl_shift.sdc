@@ -25,7 +25,7 @@ set_load 0.010 [all_outputs]
 
 # core ports, half the shift period
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {s_axis_* m_axis_tready rst_n scan_en test_mode} -filter "direction == input"]
+set core_inputs [get_ports {s_axis_* m_axis_tready scan_en test_mode} -filter "direction == input"]
 set core_outputs [get_ports {s_axis_tready m_axis_*} -filter "direction == output"]
 set_input_delay {*}$core -max 20.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
@@ -34,7 +34,7 @@ set_output_delay {*}$core -min 0.0 $core_outputs
 
 # register port, half the shift period
 set register [at_mean_arrival reg_clk]
-set register_inputs [get_ports reg_* -filter "direction == input && name != reg_clk"]
+set register_inputs [get_ports reg_* -filter "direction == input && name != reg_clk && name != reg_rst_n"]
 set_input_delay {*}$register -max 20.0 $register_inputs
 set_input_delay {*}$register -min 0.0 $register_inputs
 set_output_delay {*}$register -max 20.0 [get_ports reg_* -filter "direction == output"]
@@ -50,6 +50,15 @@ set_input_delay {*}$register -max 20.0 [get_ports {scan_in[10]}]
 set_input_delay {*}$register -min 0.0 [get_ports {scan_in[10]}]
 set_output_delay {*}$register -max 20.0 [get_ports {scan_out[10]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out[10]}]
+
+# asynchronous resets
+# Both resets stay asynchronous in shift, as in the functional mode. They reach only the
+# synchronizers' registers there, whose release is synchronized, so bound the assertion
+# path and drop its removal check.
+set_input_delay {*}$core -max 0.0 [get_ports rst_n]
+set_input_delay {*}$register -max 0.0 [get_ports reg_rst_n]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # clock crossings
 # The two clocks come from separate tester pins with no phase relation, and every chain

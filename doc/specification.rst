@@ -1001,14 +1001,14 @@ for clock, reset and repeater cells, and count as halo in the utilization.
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The first full pass to GDS ran on the RTL of commit df41604, which was declared
-frozen for it. Any later change to ``rtl/`` needs a reason from a failing test, a
-review or a report, and a new run of both layouts. Two defects found by the bench
-after that commit need such a change, so the freeze does not hold yet: a
-deadlock in the error path, where the resolver confirms a lane that has already
-abandoned its start and cannot free it once it reports a continuation, and the
-STATUS busy bit, which reads 0 while output beats wait on ``m_axis_tready``,
-against the register's definition.
+The RTL is frozen at commit 9121e6d. Any later change to ``rtl/`` needs a reason
+from a failing test, a review or a report, and a new run of the layouts that it
+touches. The first full pass ran on the RTL of commit df41604. The bench then
+found two defects in the top, which 9121e6d fixes: a deadlock in the error path,
+where the resolver confirmed a lane that had already abandoned its start (see
+Errors), and the STATUS busy bit, which read 0 while output beats waited on
+``m_axis_tready``. The lane's RTL is the same at both commits, so its layout
+stands, and the top was built again from synthesis.
 
 The outlines below are derived from the frozen RTL as the flow synthesizes it,
 at 52% utilization of the core less macros and halos. The lane's core is
@@ -1027,19 +1027,19 @@ below 40 um.
      - Top ``infl``
    * - Cells without synthesis buffers
      - 51,111, of which 7,850 flops
-     - 44,381, of which 6,494 flops
+     - 44,691, of which 6,511 flops
    * - Standard-cell area with scan, from synthesis
      - 0.885 mm\ :sup:`2`
-     - 0.740 mm\ :sup:`2` (0.840 mm\ :sup:`2` expected at placement)
+     - 0.743 mm\ :sup:`2` (0.842 mm\ :sup:`2` expected at placement)
    * - Die
      - 1,628.64 x 2,388.96 um
-     - 7,311.84 x 2,426.76 um
+     - 7,313.76 x 2,426.76 um
    * - Die area
      - 3,890,756 um\ :sup:`2`
-     - 17,744,081 um\ :sup:`2`
+     - 17,748,740 um\ :sup:`2`
    * - West and east regions
      -
-     - 523.2 um and 145.0 um wide
+     - 523.7 um and 146.4 um wide
    * - Aspect ratio
      - 0.68:1
      - 3.0:1

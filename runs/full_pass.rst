@@ -121,7 +121,39 @@ Top
        0.53 ns (slow) and 0.30 ns (fast), lanes and port registers within
        0.28 ns of the mean at both corners (``scripts/clock_tree.py``).
        Setup +0.53 ns and hold +0.10 ns after repair, with 165 hold buffers.
+   * - Top 8 (final)
+     - RTL 9121e6d, flow 6776563
+     - From synthesis with the fixed error path, the spine and the west line,
+       the corridor rows under the lanes dropped and test_mode buffered.
+       Placement +0.68 ns, tree stage +0.55 / +0.10 ns, global route without
+       overflow, detailed route with 0 violations. On sign-off's extraction
+       +0.22 / +0.08 ns, so neither ECO round changed timing (round 1 rerouted
+       11 nets). The full sign-off run passed every check but size (44,680
+       cells), levels (the lane is open) and two it called for fixes of:
+       removal from rst_n in shift (-0.067 ns at the fast corner), now an
+       asynchronous bound as in the functional mode, and four register-port
+       crossings, now listed. A second run of the timing and crossing checks
+       then passed: +0.223 / +0.083 ns, 39 of 39 slack items.
 
 The lane's final figures, after two ECO rounds, are in its sign-off run
 (``runs/signoff.csv``): slack passes in both modes at every corner.
 
+
+Own checks on run "Top 8"
+-------------------------
+
+- Clock tree (rcx): skew 0.40 ns slow, 0.19 ns fast, 0.26 ns typical; port
+  registers and lanes within 0.26 ns of the mean. Passes.
+- Flat timing with the final lane's netlist and parasitics in every copy: slow
+  +0.434 / +0.219 ns, fast +4.086 / +0.074 ns. Passes. The abstract is up to
+  0.50 ns optimistic at the lanes' scan inputs.
+- Scan shift: 11 of 11 chains, on the routed top before its ECO rounds.
+- Layer RC against OpenRCX: fails. The platform's table, correlated on the
+  dense lane, is 12.8% (Metal2), 21.0% (Metal3) and 46.8% (Metal5) above the
+  top's sparse wires in capacitance, and TopMetal1 is off in R and C. The
+  table is pessimistic for the top, and sign-off uses its own extraction, but a
+  table per level is needed.
+- Stage margins: fails. Placement lost up to 0.848 ns to the final
+  extraction (47 of the worst 500 endpoints beyond its 0.60 ns margin, on the
+  resolver's event inputs from lane 0); the tree and global route stages lie
+  within their margins.

@@ -74,6 +74,16 @@ is beside this table.
      - 4 rail shorts
      - 16.4 mm2 of cells and lanes, 93%
      - full_pass
+   * - 6776563 (RTL 9121e6d)
+     - top
+     - sign-off, after two ECO rounds
+     - +0.223
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 0.88 mm2 of cells; 17.7 mm2 die with the lanes
+     - full_pass
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

@@ -60,3 +60,27 @@ scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
 reason = "the register port's reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the top's two-flop synchronizer before its pipeline"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.acknowledge", "u_reg_port.request"]
+modes = ["func"]
+reason = "the register port's request and acknowledge are level toggles, each through a two-flop synchronizer on the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_address", "u_reg_port.request_data", "u_reg_port.request_write"]
+modes = ["func"]
+reason = "the request's address, data and direction are held from before the request toggles until it is acknowledged, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.acknowledge_data"]
+modes = ["func"]
+reason = "the read data is held from before the acknowledge toggles until the next request, and the port takes it on the synchronized acknowledge"

@@ -17,47 +17,59 @@ The picture shows the lane `infl_lane` after routing and filler (RTL df41604, fl
 rows, the logic band between them with the 512x16, and the ring pins on the west
 and east edges.
 
-**Status: not signed off.** Both levels are routed to GDS with no violations from
-the router (sign-off finds four rail shorts at the top), and the sign-off command
-has run on both. The misses are listed in
-`signoff/pending` with their figures and causes. The full pass ran on the RTL of
-df41604, declared frozen for it, but two defects found afterwards need RTL
-changes, so the freeze does not hold yet (see Open items).
+**Status: not signed off.** Both levels are routed to GDS, and the sign-off
+command has run whole on both. The top passes every check but two: its size
+(44,680 cells against 39,000) and the levels check, which needs the lane to pass
+its own run. The lane misses its size by 91 cells, three bank outputs exceed the
+SRAM's load limit, and its mutants check catches 25 of 30 against 26. Every miss
+is listed in `signoff/pending` with its figure and cause. The RTL is frozen at
+9121e6d (specification, RTL freeze and outline).
 
 ## Targets and results
 
+The top's figures come from run "Top 8" in `runs/full_pass.rst`: RTL 9121e6d,
+flow 6776563, two ECO rounds, and the full sign-off run. Its timing figures are
+from a second sign-off run of the timing and crossing checks after two
+constraint fixes that the full run called for (f463fd1 and later). The lane's
+come from its full sign-off run on its final layout (RTL df41604, which equals
+9121e6d in `rtl/lane` and `rtl/common`), with the bench of f463fd1.
+
 | Target | Required | Measured | Commit and run |
 |---|---|---|---|
-| Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | df41604, `make function`, bench run `test=workload` |
-| One large member (reported, no target) | none | 2.691 bytes a cycle | df41604, bench run `test=large` |
-| Bench | every run passes | 12 of 12 | df41604, `make function` |
-| Coverage of lines and branches, all runs | 90% each | 97.4% and 96.1% (without exclusions) | df41604, coverage check |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 25 of 30, 15 of 20 | df41604, mutants check (miss, pending) |
-| Mutants caught, lane | 85% of 30 | 23 of 30 | df41604, lane sign-off run (miss, pending) |
-| Lane cells | at most 1.5 x 34,000 | 51,091 | df41604, lane sign-off size check (miss, pending) |
-| Top cells without lanes | at most 1.5 x 26,000 | 44,381 (synthesis) | df41604, `runs/full_pass.rst` |
+| Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | f463fd1, bench run `test=workload` |
+| One large member (reported, no target) | none | 2.691 bytes a cycle | f463fd1, bench run `test=large` |
+| Bench | every run passes | 12 of 12 | f463fd1, top and lane sign-off runs |
+| Coverage of lines and branches, all runs | 90% each | top 98.3% and 97.0%; lane 99.4% and 99.3% | f463fd1, sign-off coverage checks |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 27 of 30 (2 proved equivalent), 17 of 20 | top sign-off run |
+| Mutants caught, lane | 85% of 30 | 25 of 30 (miss, pending) | lane sign-off run |
+| Lane cells | at most 1.5 x 34,000 | 51,091 (miss, pending) | lane sign-off run |
+| Top cells without lanes | at most 1.5 x 26,000 | 44,680 (miss, pending) | top sign-off run |
 | Lane setup after placement | WNS -0.59 ns or better | +0.57 ns (estimate) | df41604, run "Lane 3" |
-| Top setup after placement | WNS -0.59 ns or better | +0.41 ns (estimate, lane views from the tree stage) | run "Top 4" |
-| Lane routing | no violations | 0 DRC, 0 antenna, no overflow; sign-off routing check passes | run "Lane 3" and ECO round 2 |
-| Lane setup and hold at sign-off, both modes, all corners | no negative slack | +0.163 ns setup, +0.045 ns hold (42 of 42 items) | final lane (eco2), lane sign-off run, `runs/signoff.csv` |
-| Lane power on the sustained workload | reported | 66.2 mW | final lane, lane sign-off run |
-| Lane LVS, IR drop, equivalence, gate-level simulation | pass | pass | final lane, lane sign-off run |
-| Lane clock tree (own check) | skew and port registers within sign-off's bars; no drive-1 cells | skew 0.44 ns, port registers within 0.13 ns; banks 27 to 65 ps ahead of their capture flops | final lane, `scripts/clock_tree.py` |
-| Layer RC against OpenRCX (own check) | within 5% | Metal2 to Metal5 within 2.1% | final lane, `scripts/rc_correlation.py` |
-| Stage margins (own check) | loss within each stage's margin | placement, tree and global route within | final lane, `scripts/stage_margins.py` |
-| Scan shift (own check) | every chain passes | lane: 2 of 2; top: not run on its final layout | final lane, `scripts/scan_shift.py` |
-| Top routing | no violations | 0 router violations, no overflow; sign-off finds 4 rail shorts to the lanes' obstruction | run "Top 4", ECO round 1 |
-| Top clocks | every register clocked | 6,387 registers without a clock: the tree builder left two of three roots open (fixed in the flow, not re-run) | top sign-off run |
-| Flat timing (own check) | no negative slack | -4.99 ns on the top whose region clocks were open; to run again | `scripts/flat_timing.py` |
-| Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,628.64 x 2,388.96 um; top 7,311.84 x 2,426.76 um (17,744,081 um2, 3.0:1); channels 39.84 um | df41604, specification "RTL freeze and outline" |
+| Top setup after placement | WNS -0.59 ns or better | +0.68 ns | run "Top 8" |
+| Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.163 / +0.045 ns; top +0.223 / +0.083 ns | both sign-off runs, `runs/signoff.csv` |
+| Routing, DRC, LVS, antennas | no violations | pass at both levels | both sign-off runs |
+| IR drop (static) | 1.5% each level | lane 0.14%, top 0.19% | both sign-off runs |
+| Power on the sustained workload | reported | lane 66.2 mW; top 301.7 mW with four lanes | both sign-off runs (typical corner) |
+| Equivalence, RTL, gate-level simulation, crossings, clocks | pass | pass at both levels | both sign-off runs |
+| Top clock tree (own check) | skew and port registers within sign-off's bars | skew 0.40 ns (slow), 0.19 ns (fast); port registers and lanes within 0.26 ns of the mean | run "Top 8", `scripts/clock_tree.py` |
+| Lane clock tree (own check) | the same; no drive-1 cells | skew 0.44 ns, port registers within 0.13 ns; banks 27 to 65 ps ahead of their capture flops | final lane, `scripts/clock_tree.py` |
+| Flat timing (own check) | no negative slack | slow +0.434 / +0.219 ns, fast +4.086 / +0.074 ns (setup / hold) | run "Top 8" with the final lane, `scripts/flat_timing.py` |
+| Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 (routed top before its ECO rounds) | `scripts/scan_shift.py` |
+| Four-state run (own check) | no control output unknown after reset | pass | 9121e6d, `make xcheck` |
+| Layer RC against OpenRCX (own check) | within 5% | lane: Metal2 to Metal5 within 2.1%; top: C up to 46.8% off (miss) | final lane and run "Top 8", `scripts/rc_correlation.py` |
+| Stage margins (own check) | loss within each stage's margin | lane: within; top: placement lost 0.848 ns against 0.60 ns (miss) | final lane and run "Top 8", `scripts/stage_margins.py` |
+| Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,628.64 x 2,388.96 um; top 7,313.76 x 2,426.76 um (17,748,740 um2, 3.0:1); channels 39.84 um | 9121e6d, specification "RTL freeze and outline" |
 | Protocol models | no error within five minutes | every configuration passes | 47247fd, `make model` |
 
-The lane's sign-off figures are recorded in `runs/signoff.csv`; the top's are not,
-since its layout is not final. The runs that decided the flow are recorded in
-`runs/full_pass.rst`. The top after routing (run "Top 4", before its clock roots
-were found open):
+Both levels' figures are recorded in `runs/signoff.csv` by the sign-off command
+(`--record`). The top after routing (run "Top 8"), with the lanes, the west and
+east regions and the clock spine in the corridor along the south edge:
 
 ![Top level after routing](runs/infl_route.png)
+
+The top's clock at the slow corner, coloured by latency (run "Top 8"):
+
+![Top clock](runs/infl_clock.png)
 
 ## Using the repository
 
@@ -128,33 +140,29 @@ runs them after the sign-off command.
 Every miss of a check that has run stands in `signoff/pending` with its figure
 and cause. The main ones:
 
-- A deadlock in the error path, found by the bench's last errors step: the
-  resolver confirms a lane that has already abandoned its start, and no rule frees
-  it once it reports a continuation. The test stays in and fails, so the checks
-  that need every run to pass (mutants, coverage) cannot run until the RTL is
-  fixed.
-- The STATUS busy bit reads 0 while output beats wait on `m_axis_tready`,
-  against its definition in `doc/interface.rst`. A probe found it; no bench test
-  covers it yet.
+- The lane is at 51,091 cells against sign-off's 51,000, and three bank outputs
+  exceed the SRAM's 64 fF load limit by up to 5.4 fF. Both need the lane built
+  again; the flow's repair did not buffer those macro outputs.
+- The lane's mutants check caught 25 of 30 (bar 85%). Survivors 0 and 7 were
+  shown equivalent outside sign-off, and 14, 20 and 25 are argued unobservable at
+  the ports (the pending row gives each reason), so tests alone cannot reach the
+  bar with this draw.
+- The top is at 44,680 cells against 39,000, because its units synthesize to
+  about 1.7 times their estimate.
+- The top's levels check fails until the lane passes its own run.
+- The top's mutants survivors 4, 6 and 8 (all modules) and 93, 101 and 104
+  (control) have no test that catches them yet, though the check passes.
 - A lane confirmed after its start still drops member headers past eight before
   its confirmation, so a good member after a failed one can be lost in that case
   (specification, Lane).
-- The lane is at 51,091 cells against sign-off's 51,000, and three bank outputs
-  exceed the SRAM's 64 fF load limit by up to 5.4 fF.
-- The lane's mutants check caught 23 of 30 (bar 85%); its survivors in the table
-  build and the candidate list need tests of their own.
+- Two races in the error path are argued, not tested: a confirmation that
+  crosses a lane's abandon of the same start, and a lane that abandons its start
+  while a HALT is on its way to it. Either can leave a member's failure without
+  its closing beat.
 - The strip is 3.0:1, not the planned 4:1, because the lane's height follows
   from its banks and the area at 52% (specification, RTL freeze and outline).
-- The top's clock: the tree builder left the west and east roots' inputs open,
-  so 6,387 of the top's registers had no clock in the routed top, which fails
-  sign-off's structure, equivalence, crossings, power and IR checks and makes
-  its passing slack figures meaningless for those registers. The flow now joins
-  the roots after the tree (`flow/scripts/top_clock_join.tcl`), but a trial run
-  from placement with the fix gave -6.11 ns setup and -8.51 ns hold after the
-  tree, because the regions' trees were then not balanced to the lanes. The
-  regions need their latency matched to the lanes' before the top is routed
-  again.
-- The top's Metal1 supply rails in the corridor reach 0.11 um into each lane's
-  obstruction (4 shorts).
-- The top's second ECO round was not run. Flat timing and the scan shift were
-  not run again on a top with every register clocked.
+- The top's own layer RC check fails: the platform's table, correlated on the
+  lane, is up to 46.8% above the top's sparse Metal5 wires in capacitance. Its
+  stage-margin check fails too: placement lost up to 0.848 ns against its
+  0.60 ns margin on 47 endpoints (`runs/full_pass.rst`, run "Top 8").
+
