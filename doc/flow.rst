@@ -45,7 +45,8 @@ The targets below are defined in ``flow/flow.mk``, which the top-level
    * - ``check-floorplan``
      - Runs ``flow/check_floorplan.py`` on both placed levels.
 
-Each level runs OpenROAD with eight threads (``LANE_CORES`` and ``TOP_CORES``).
+Each level runs OpenROAD with seven threads (``LANE_CORES`` and ``TOP_CORES``), so that both
+levels can run side by side on a 15-core machine.
 Keep the count fixed, since runs repeat exactly only at one thread count. A placed level's picture is drawn by
 ``flow/layout_image.py`` with the klayout Python::
 
@@ -79,13 +80,19 @@ removes what the stock platform allows, with the exceptions noted below.
        ``TopMetal1``. ``Metal2`` to ``TopMetal1`` for the top, with
        ``TopMetal2`` for supply only.
    * - RC table
-     - ``Metal2`` to ``Metal5`` keep the stock platform's values, which come
-       from its correlation against OpenRCX. ``Metal1`` keeps the stock
-       resistance, but its stock capacitance is a placeholder, so it takes the
-       technology LEF's area and edge capacitance at minimum width.
-       ``TopMetal1`` and ``TopMetal2`` are absent from the stock table and take
-       the LEF's values alike. ``rc_table.csv`` beside the platform lists the
-       source of each row. None of it is correlated on this design yet.
+     - Each level has its own table, which ``setRC.tcl`` chooses by
+       ``DESIGN_NAME``. ``Metal2`` to ``Metal5`` of the lane, and ``Metal2``
+       to ``TopMetal1`` of the top, take the R and C that
+       ``scripts/rc_correlation.py`` fitted to OpenRCX extraction of that
+       level's routed block (the lane's final run and run "Top 8"). The
+       lane's dense wiring carries 13% to 47% more capacitance a micron than
+       the top's sparse wires on ``Metal2``, ``Metal3`` and ``Metal5``, so one
+       table can't serve both. ``Metal1`` keeps the stock resistance with the
+       technology LEF's area and edge capacitance at minimum width, and
+       layers that a level does not route on keep the LEF's values.
+       ``rc_table.csv`` beside the platform lists the source of each row, and
+       ``rc_LEVEL.tcl`` holds each level's table alone, which make tracks, so
+       that a change to one level's values redoes only that level.
    * - Tracks
      - ``Metal1`` to ``Metal5`` carry tracks on the cells' grid in both
        directions (0.48 um by 0.42 um, from the site and the LEF pitches), in
@@ -133,6 +140,13 @@ first round reroutes the nets that it adds, whose parasitics it only estimated,
 so a second round on the new extraction follows. ``make lane-eco`` and
 ``make top-eco`` run both rounds as the ``eco`` and ``eco2`` variants, and the
 level's final views are the second round's.
+
+Before repair, the round buffers every SRAM output whose extracted load at the
+slow corner passes 51.2 fF, the SRAM's 64 fF limit less the 20% repair margin.
+``repair_design`` leaves these nets alone, because it judges them by its own
+wire estimate, which puts a long bank output under the limit that extraction
+shows it over. The buffer is placed at the SRAM pin and drives the rest of the
+net.
 
 Top clock
 ---------
@@ -190,7 +204,12 @@ Floorplan
 ``flow/floorplan/lane.py`` and ``flow/floorplan/top.py`` size each outline from
 the synthesized cell area and write the outline (``floorplan.mk``) and the
 geometry (``floorplan.tcl``) that the Tcl hooks read. The hooks find macros,
-ports and flops by query.
+ports and flops by query. Since RTL freeze the outlines are fixed at the
+declared figures (specification, RTL freeze and outline): ``flow/flow.mk``
+passes the lane's die height and the top's die width, and the scripts fit the
+lane's band and the top's two regions into them. A later synthesis then moves
+utilization, not the outline, and the floorplan check still holds it within
+50% to 54%.
 
 In the lane, the four 2048x64 banks form two rows. The north row is upright
 with its pins facing south, and the south row is mirrored (MX) with its pins

@@ -5,16 +5,22 @@ INFL_BUILD ?= $(INFL_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 INFL_PYTHON ?= python3
 
+# The outlines declared at RTL freeze (specification, RTL freeze and outline). The
+# floorplan scripts derived them from the synthesized area at 52% utilization; a later
+# synthesis keeps them, and the band and regions take what they leave.
+INFL_LANE_DIE_HEIGHT = 2388.96
+INFL_TOP_DIE_WIDTH = 7313.76
+
 # Threads of each level's OpenROAD runs, pinned so that runs repeat exactly
-LANE_CORES ?= 8
-TOP_CORES ?= 8
+LANE_CORES ?= 7
+TOP_CORES ?= 7
 
 INFL_PLATFORM = $(INFL_BUILD)/platform/ihp-sg13g2
 LANE_BUILD = $(INFL_BUILD)/infl_lane
 TOP_BUILD = $(INFL_BUILD)/infl
 LANE_RESULTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/infl/base
-LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco2
+LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco3
 TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco2
 
 ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
@@ -37,7 +43,8 @@ lane-synth: platform
 
 $(LANE_BUILD)/floorplan.mk: $(LANE_RESULTS)/1_synth.odb $(INFL_ROOT)/flow/floorplan/lane.py
 	$(INFL_PYTHON) $(INFL_ROOT)/flow/floorplan/lane.py --platform $(INFL_PLATFORM) \
-	  --synth-stat $(LANE_BUILD)/reports/ihp-sg13g2/infl_lane/base/synth_stat.txt --out $(LANE_BUILD)
+	  --synth-stat $(LANE_BUILD)/reports/ihp-sg13g2/infl_lane/base/synth_stat.txt --out $(LANE_BUILD) \
+	  --die-height $(INFL_LANE_DIE_HEIGHT)
 
 lane-place: lane-synth
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_BUILD)/floorplan.mk
@@ -82,10 +89,26 @@ define ECO_ROUND
 	ln -sfn results/ihp-sg13g2/$(1)/$(5)/6_final.gds $(INFL_BUILD)/$(1)/final.gds
 endef
 
+# The lane takes a third round with no setup margin, which repairs only what the second
+# round's rerouting left, so that it changes as few nets as it can.
+LANE_VARIANTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane
+TOP_VARIANTS = $(TOP_BUILD)/results/ihp-sg13g2/infl
+ECO_SCRIPT = $(INFL_ROOT)/flow/scripts/eco.tcl
+
 lane-eco: lane-route
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_FINAL)/6_final.odb
+	ln -sfn results/ihp-sg13g2/infl_lane/eco3/6_final.odb $(LANE_BUILD)/final.odb
+	ln -sfn results/ihp-sg13g2/infl_lane/eco3/6_final.gds $(LANE_BUILD)/final.gds
+	ln -sfn results/ihp-sg13g2/infl_lane/eco3/6_final.gds $(LANE_BUILD)/infl_lane.gds
+
+$(LANE_VARIANTS)/eco/6_final.odb: $(LANE_RESULTS)/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),base,eco,0.05)
+
+$(LANE_VARIANTS)/eco2/6_final.odb: $(LANE_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco,eco2,0.2)
-	ln -sfn results/ihp-sg13g2/infl_lane/eco2/6_final.gds $(LANE_BUILD)/infl_lane.gds
+
+$(LANE_VARIANTS)/eco3/6_final.odb: $(LANE_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
+	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco2,eco3,0.0)
 
 # Write the lane's abstract from its routed database and extracted wires, one corner per
 # run, because with both corners loaded the fast view gets the slow clock-to-output. The
@@ -133,7 +156,8 @@ top-synth: platform
 $(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_BUILD)/infl_lane.lef $(INFL_ROOT)/flow/floorplan/top.py
 	$(INFL_PYTHON) $(INFL_ROOT)/flow/floorplan/top.py --platform $(INFL_PLATFORM) \
 	  --lane-lef $(LANE_BUILD)/infl_lane.lef \
-	  --synth-stat $(TOP_BUILD)/reports/ihp-sg13g2/infl/base/synth_stat.txt --out $(TOP_BUILD)
+	  --synth-stat $(TOP_BUILD)/reports/ihp-sg13g2/infl/base/synth_stat.txt --out $(TOP_BUILD) \
+	  --die-width $(INFL_TOP_DIE_WIDTH)
 
 top-place: top-synth lane-abstract
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_BUILD)/floorplan.mk
@@ -147,7 +171,14 @@ top-route: top-place
 	ln -sfn results/ihp-sg13g2/infl/base/6_final.gds $(TOP_BUILD)/final.gds
 
 top-eco: top-route
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_FINAL)/6_final.odb
+	ln -sfn results/ihp-sg13g2/infl/eco2/6_final.odb $(TOP_BUILD)/final.odb
+	ln -sfn results/ihp-sg13g2/infl/eco2/6_final.gds $(TOP_BUILD)/final.gds
+
+$(TOP_VARIANTS)/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.05)
+
+$(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco,eco2,0.2)
 
 # own floorplan and scan check on both placed levels

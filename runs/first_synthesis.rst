@@ -81,3 +81,34 @@ that the ring buses need at each lane. The locked ceilings (34,000 lane and
 26,000 top, with sign-off's size check at 1.5 times) still hold for these
 counts, but the flow's own synthesis of the lane reads higher (see the trial
 placement record), and the outlines grow with the area.
+
+Mapping script
+--------------
+
+The flow's synthesis first used the ORFS area script (``ABC_AREA = 1``), which
+maps for delay and leaves 1.4 times the cells of the count above. On the frozen
+RTL (9121e6d) the two scripts give these logic cells, buffers and ties aside,
+from ``synth_stat.txt`` of each flow synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Area script
+     - Speed script
+     - Size limit
+   * - Lane ``infl_lane``
+     - 51,091
+     - 40,028
+     - 51,000
+   * - Top ``infl`` without the lanes
+     - 44,680
+     - 33,895
+     - 39,000
+
+Cell area moved by under 2% (lane 2,845,000 and 2,854,000 um2 with the SRAMs,
+top 693,000 and 708,000 um2), and both levels placed with positive setup slack
+with the speed script (lane +0.59 ns, top +0.65 ns on the earlier lane views,
+run "Top 9" in ``runs/full_pass.rst``). The flow uses the speed script
+(``ABC_AREA = 0``) from then on.

@@ -94,7 +94,7 @@ def run(command, environment, log, what):
 
 # Netlist and parasitics of each level
 
-def write_level(level, odb, arguments, corner_libs):
+def write_level(level, design, odb, arguments, corner_libs):
     need_file(odb, f"{level} database")
     for stale in (arguments.out / f"{level}.v", arguments.out / f"{level}.spef"):
         stale.unlink(missing_ok=True)
@@ -105,6 +105,7 @@ def write_level(level, odb, arguments, corner_libs):
         "FLAT_ODB": str(odb),
         "FLAT_RCX_RULES": str(need_file(arguments.platform / "rcx_patterns.rules", "RCX rules")),
         "FLAT_PLATFORM": str(arguments.platform),
+        "DESIGN_NAME": design,
     }
     command = [need_tool("openroad"), "-no_init", "-threads", str(arguments.threads), "-exit",
                str(SCRIPTS / "flat_timing_write.tcl")]
@@ -456,7 +457,7 @@ def main():
         odb = getattr(arguments, f"{level}_odb")
         if odb:
             print(f"flat_timing: writing the {level} netlist and parasitics from {odb}", flush=True)
-            facts = write_level(level, odb.resolve(), arguments, corner_libs)
+            facts = write_level(level, design, odb.resolve(), arguments, corner_libs)
             if facts["design"] != design:
                 raise Failure(f"{odb} holds {facts['design']}, not {design}")
             print(f"flat_timing: {level} {'routed' if facts['routed'] else 'placed'}, parasitics "

@@ -21,6 +21,9 @@ CORNERS = {
     "typ": ("sg13g2_stdcell_typ_1p20V_25C.lib", "typ_1p20V_25C", "typical"),
 }
 
+# Levels that the layer RC table has a branch for, chosen by DESIGN_NAME
+LEVELS = ("infl_lane", "infl")
+
 STAGES = {
     "place": "3_place.odb",
     "cts": "4_1_cts.odb",
@@ -46,6 +49,14 @@ def require(path, what):
     if not path.is_file():
         raise CheckError(f"missing {what}: {path}")
     return path
+
+
+def level_of(odb):
+    """Level of a database in the flow's results (build/LEVEL/results/ihp-sg13g2/LEVEL/VARIANT/NAME.odb)."""
+    parts = Path(odb).resolve().parts
+    if len(parts) >= 4 and parts[-4] == "ihp-sg13g2" and parts[-3] in LEVELS:
+        return parts[-3]
+    raise CheckError(f"can't tell the level of {odb} from its folder: give the level")
 
 
 def parasitics_for(odb):
@@ -74,11 +85,18 @@ def corner_libraries(corner, platform=PLATFORM):
 
 
 def session_environment(odb, sdc, corner, parasitics, records, platform=PLATFORM,
-                        tree=True, spef=None, fresh=True):
-    """Environment of one stage session (read by physical_load.tcl); fresh=False reuses spef."""
+                        tree=True, spef=None, fresh=True, level=None):
+    """Environment of one stage session (read by physical_load.tcl); fresh=False reuses spef.
+
+    DESIGN_NAME chooses the level's branch of the layer RC table. Without a level it
+    is taken from the database's folder in the flow's results."""
+    level = level or level_of(odb)
+    if level not in LEVELS:
+        raise CheckError(f"no layer RC table for level {level}")
     cell_lib, macros = corner_libraries(corner, platform)
     env = {
         "INFL_ROOT": str(ROOT),
+        "DESIGN_NAME": level,
         "PHYSICAL_ODB": str(require(odb, "database")),
         "PHYSICAL_SDC": str(require(sdc, "constraints")),
         "PHYSICAL_CELL_LIB": str(cell_lib),

@@ -46,29 +46,69 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def read_table(path):
-    """set_layer_rc values: layers in kohm/um and pF/um; vias in kohm and set_wire_rc by 'wire KIND'."""
+def read_table(path, level):
+    """set_layer_rc values of one level: layers in kohm/um and pF/um; vias in kohm and set_wire_rc by 'wire KIND'.
+
+    The table may choose its values by DESIGN_NAME in a switch of one branch a level.
+    Lines outside the switch apply to every level."""
     table, vias = {}, {}
     wire_line = re.compile(r"^set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)$")
     layer_line = re.compile(r"^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)$")
     via_line = re.compile(r"^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)$")
+    switch_line = re.compile(r"^switch\s+-exact\s+--\s+\$::env\(DESIGN_NAME\)\s+\{$")
+    branch_line = re.compile(r"^(\S+)\s+\{$")
+    blocks, branches = [], []
     for line_number, line in enumerate(session.require(path, "layer RC table").read_text().splitlines(), 1):
         line = line.strip()
+        where = f"{path}:{line_number}"
+
+        # follow the blocks of the level switch
+        if not line or line.startswith("#"):
+            continue
+        if line == "}":
+            if not blocks:
+                raise CheckError(f"{where}: unmatched '}}'")
+            blocks.pop()
+            continue
+        if switch_line.match(line):
+            if blocks:
+                raise CheckError(f"{where}: a level switch inside another block")
+            blocks.append("switch")
+            continue
+        branch_match = branch_line.match(line)
+        if blocks and blocks[-1] == "switch":
+            if not branch_match:
+                raise CheckError(f"{where}: can't parse '{line}' in the level switch")
+            blocks.append("branch " + branch_match.group(1))
+            branches.append(branch_match.group(1))
+            continue
+        if line.startswith("if ") and line.endswith("{"):
+            blocks.append("if")
+            continue
+        if not line.startswith(("set_layer_rc", "set_wire_rc")):
+            continue
+
+        # keep the values of this level
+        if blocks and blocks[-1] != "branch " + level:
+            if blocks[-1].startswith("branch "):
+                continue
+            raise CheckError(f"{where}: '{line}' is inside a block that is not a level's branch")
         wire_match = wire_line.match(line)
+        layer_match, via_match = layer_line.match(line), via_line.match(line)
         if wire_match:
             vias["wire " + wire_match.group(1)] = (number(wire_match.group(2), line), number(wire_match.group(3), line))
-            continue
-        if not line.startswith("set_layer_rc"):
-            continue
-        layer_match, via_match = layer_line.match(line), via_line.match(line)
-        if layer_match:
+        elif layer_match:
             table[layer_match.group(1)] = (number(layer_match.group(2), line), number(layer_match.group(3), line))
         elif via_match:
             vias[via_match.group(1)] = number(via_match.group(2), line)
         else:
-            raise CheckError(f"{path}:{line_number}: can't parse '{line}'")
+            raise CheckError(f"{where}: can't parse '{line}'")
+    if blocks:
+        raise CheckError(f"{path}: {len(blocks)} blocks are not closed")
+    if branches and level not in branches:
+        raise CheckError(f"{path} has no layer RC for {level} (levels: {' '.join(branches)})")
     if not table:
-        raise CheckError(f"{path} sets no layer RC")
+        raise CheckError(f"{path} sets no layer RC for {level}")
     return table, vias
 
 
@@ -158,7 +198,7 @@ def main():
         out = Path(args.out or session.BUILD / "physical" / args.level / "rc_correlation")
         out.mkdir(parents=True, exist_ok=True)
         platform = Path(args.platform)
-        table, via_table = read_table(platform / "setRC.tcl")
+        table, via_table = read_table(platform / "setRC.tcl", args.level)
 
         # extract and dump
         records_path = out / "nets.records"
@@ -169,8 +209,10 @@ def main():
             "PHYSICAL_SET_RC": str(platform / "setRC.tcl"),
             "PHYSICAL_RCX_RULES": str(session.require(platform / "rcx_patterns.rules", "OpenRCX rules")),
             "PHYSICAL_RECORDS": str(records_path),
+            "DESIGN_NAME": args.level,
         }
-        print(f"rc_correlation: extracting {odb.name} with {platform / 'rcx_patterns.rules'}", flush=True)
+        print(f"rc_correlation: extracting {odb.name} with {platform / 'rcx_patterns.rules'}, "
+              f"table of {args.level}", flush=True)
         log, seconds = session.run_session(SCRIPT, env, out / "extract.log", threads=args.threads)
         print(f"rc_correlation: session took {seconds:.0f} s", flush=True)
         check_units(log, table)
@@ -216,7 +258,7 @@ def main():
     total = sum(length.values())
     misses, csv_rows = [], []
     print()
-    print(f"Layer RC of {args.level}, {odb.name}: OpenRCX fit against setRC.tcl")
+    print(f"Layer RC of {args.level}, {odb.name}: OpenRCX fit against the {args.level} table of setRC.tcl")
     print(f"{'layer':>10} {'length um':>11} {'share':>6} {'R fit':>9} {'R table':>9} {'R diff':>7} "
           f"{'C fit':>9} {'C table':>9} {'C diff':>7} {'C mostly':>9}  judged")
     print(f"{'':>10} {'':>11} {'':>6} {'ohm/um':>9} {'ohm/um':>9} {'':>7} {'fF/um':>9} {'fF/um':>9} "

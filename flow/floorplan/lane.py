@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--synth-stat", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--cell-area", type=float, help="standard-cell area in um2, in place of the report's")
+    parser.add_argument("--die-height", type=float,
+                        help="the outline declared at RTL freeze: keep this die height, and size the band from it")
     arguments = parser.parse_args()
 
     bank_w, bank_h = geometry.macro_size(arguments.platform / "lef" / f"{BANK}.lef", BANK)
@@ -57,6 +59,13 @@ def main():
     band_free = cell_area / UTILIZATION
     band_h = (band_free + table_keepout) / core_w
     core_h = geometry.snap_up(2 * bank_h + 2 * HALO + band_h, row_h)
+    if arguments.die_height:
+        # The outline is frozen: the band takes what the declared die leaves
+        derived = core_h
+        core_h = round(arguments.die_height - 2 * DIE_MARGIN_Y, 2)
+        if abs(core_h / row_h - round(core_h / row_h)) > 1e-6:
+            sys.exit(f"lane.py: die height {arguments.die_height} leaves a core off the row grid")
+        print(f"lane.py: core height {core_h:.2f} um as declared (the area alone gives {derived:.2f})")
     band_h = core_h - 2 * bank_h - 2 * HALO
     print(f"lane.py: core {core_w:.2f} x {core_h:.2f} um, band {band_h:.1f} um tall")
 

@@ -53,6 +53,9 @@ def main():
     parser.add_argument("--lane-lef", required=True, type=Path)
     parser.add_argument("--synth-stat", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--die-width", type=float,
+                        help="the outline declared at RTL freeze: keep this die width, and share the regions' "
+                             "width in the proportion that their areas give")
     arguments = parser.parse_args()
 
     lane_w, lane_h = geometry.macro_size(arguments.lane_lef, "infl_lane")
@@ -74,6 +77,13 @@ def main():
     channel = geometry.snap(CHANNEL - site_w / 2, site_w)
     row_w = LANES * lane_w + (LANES - 1) * channel
     core_w = geometry.snap_up(west_w + row_w + east_w, site_w)
+    if arguments.die_width:
+        # The outline is frozen: the regions share what the declared die leaves
+        derived = core_w
+        core_w = round(arguments.die_width - 2 * DIE_MARGIN_X, 2)
+        regions = core_w - row_w
+        west_w = geometry.snap(regions * west_w / (west_w + east_w), site_w)
+        print(f"top.py: core width {core_w:.2f} um as declared (the area alone gives {derived:.2f})")
     east_w = core_w - west_w - row_w
 
     core_x0, core_y0 = DIE_MARGIN_X, DIE_MARGIN_Y

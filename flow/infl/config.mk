@@ -40,7 +40,10 @@ export VERILOG_FILES = $(INFL_ROOT)/rtl/infl_pkg.sv \
 export SYNTH_BLACKBOXES = infl_lane
 export SDC_FILE = $(INFL_FLOW)/infl/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 11760
-export ABC_AREA = 1
+# The flow's speed script (ABC_AREA = 0): on the frozen RTL it maps each level to about
+# a fifth fewer logic cells than the area script (which maps for delay), at the same
+# cell area (runs/first_synthesis.rst, "Mapping script")
+export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 1
 
@@ -106,7 +109,7 @@ $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOOR
     $(PLATFORM_DIR)/config.mk
 $(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
-    $(PLATFORM_DIR)/setRC.tcl
+    $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
 $(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/top_clock.tcl \
     $(INFL_FLOW)/scripts/top_clock_balance.tcl $(SDC_FILE)
 $(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl

@@ -33,7 +33,10 @@ export VERILOG_FILES = $(INFL_ROOT)/rtl/infl_pkg.sv \
                        $(sort $(wildcard $(INFL_ROOT)/rtl/lane/*.sv))
 export SDC_FILE = $(INFL_FLOW)/infl_lane/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 11760
-export ABC_AREA = 1
+# The flow's speed script (ABC_AREA = 0): on the frozen RTL it maps each level to about
+# a fifth fewer logic cells than the area script (which maps for delay), at the same
+# cell area (runs/first_synthesis.rst, "Mapping script")
+export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 1
 
@@ -53,6 +56,14 @@ export PDN_TCL = $(INFL_FLOW)/scripts/lane_pdn.tcl
 # Repair electrical limits with room for sign-off's 1.12 times nominal capacitance at
 # the slow corner
 export CAP_MARGIN = 20
+# The ECO buffers an SRAM output whose extracted slow-corner load passes its 64 fF limit
+# less that margin, and strengthens the driver of an SRAM input whose slew passes its
+# 0.5952 ns limit less the slew margin, since repair_design judges these nets by its
+# own wire estimate (flow/scripts/eco.tcl)
+export INFL_ECO_MACROS = $(INFL_MACROS)
+export INFL_ECO_MACRO_LOAD = 0.0512
+export INFL_ECO_MACRO_BUFFER = sg13g2_buf_4
+export INFL_ECO_MACRO_SLEW = 0.476
 export SLEW_MARGIN = 20
 
 export PLACE_DENSITY = 0.62
@@ -86,6 +97,6 @@ $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOOR
     $(INFL_FLOW)/scripts/scan_swap.tcl $(INFL_FLOW)/scripts/lane_pins.tcl $(PLATFORM_DIR)/config.mk
 $(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
-    $(PLATFORM_DIR)/setRC.tcl
+    $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
 $(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(SDC_FILE)
 $(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl

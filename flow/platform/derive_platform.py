@@ -13,8 +13,9 @@ RM_*.lib        SRAM timing views whose output capacitance limit is written in
 config.mk       includes the stock config.mk, then adds the don't-use list,
                 the clock-tree cell lists, the routing-layer limit of each
                 level and the setup margin of each stage
-setRC.tcl       the layer RC table, also written as rc_table.csv, correlated to
-                OpenRCX on the routed lane
+setRC.tcl       the layer RC table of each level, chosen by DESIGN_NAME, also
+                written as rc_table.csv, correlated to OpenRCX on that level's
+                routed block
 make_tracks.tcl tracks on the standard cells' grid
 fastroute.tcl   routing layers of the level and a uniform adjustment
 route_adjustments.tcl  heavier adjustments on the thin layers, for global routing only
@@ -42,16 +43,33 @@ SETUP_MARGINS = {
     "grt": 0.35,
 }
 
-# Layer R (kohm/um) and C (pF/um) fitted to OpenRCX extraction of the routed lane by
-# scripts/rc_correlation.py, over 0.9 to 1.2 m of wire a layer. The stock table was
-# 1.5 to 5.8 times the extracted resistance on Metal2 to Metal5 and half the
-# capacitance on Metal5. These replace it, since estimates must follow extraction
-# within 5%; TopMetal1 and TopMetal2 carry no lane wires and keep the LEF's values.
+# Layer R (kohm/um) and C (pF/um) of each level, fitted by scripts/rc_correlation.py to
+# OpenRCX extraction of that level's routed block. The stock table was 1.5 to 5.8 times
+# the lane's extracted resistance on Metal2 to Metal5 and half its capacitance on
+# Metal5. The lane's dense wiring then put the table's capacitance 13% to 47% above the
+# top's sparse wires on Metal2, Metal3 and Metal5, so each level has its own values.
+# Layers that a level does not route on keep the LEF's values.
 CORRELATED = {
-    "Metal2": (4.391e-04, 1.519e-04),
-    "Metal3": (4.406e-04, 1.678e-04),
-    "Metal4": (4.355e-04, 1.714e-04),
-    "Metal5": (4.394e-04, 1.745e-04),
+    "infl_lane": {
+        "source": "OpenRCX on the routed lane, 0.9 to 1.2 m of wire a layer (scripts/rc_correlation.py)",
+        "layers": {
+            "Metal2": (4.391e-04, 1.519e-04),
+            "Metal3": (4.406e-04, 1.678e-04),
+            "Metal4": (4.355e-04, 1.714e-04),
+            "Metal5": (4.394e-04, 1.745e-04),
+        },
+    },
+    "infl": {
+        "source": "OpenRCX on the routed top of run Top 8, eco2 database (scripts/rc_correlation.py)",
+        "layers": {
+            "Metal2": (4.380e-04, 1.347e-04),
+            "Metal3": (4.387e-04, 1.387e-04),
+            "Metal4": (4.367e-04, 1.673e-04),
+            "Metal5": (4.402e-04, 1.188e-04),
+            # Only 21 mm of wire on 101 nets, so the fit gives R to 4% (one standard error)
+            "TopMetal1": (9.940e-06, 1.264e-04),
+        },
+    },
 }
 
 # Share of each layer's global-routing capacity kept back for the detailed router
@@ -251,17 +269,18 @@ def write_config(out, cells):
     report(f"don't-use adds {len(delay)} delay cells; clock buffers {' '.join(clock_buffers)}")
 
 
-def write_rc(out, layers, stock_layers, wires, vias):
+def level_rows(level, layers, stock_layers):
     rows = []
+    fitted = CORRELATED[level]
     for name, data in layers.items():
         width = data["width"]
         # Per unit length from the LEF: sheet resistance over width, and area
         # plus both edges' capacitance to substrate (coupling left out)
         lef_res = data["rpersq"] / width / 1000.0
         lef_cap = data["cpersq"] * width + 2.0 * data["edge"]
-        if name in CORRELATED:
-            res, cap = CORRELATED[name]
-            source = "OpenRCX on the routed lane (scripts/rc_correlation.py)"
+        if name in fitted["layers"]:
+            res, cap = fitted["layers"][name]
+            source = fitted["source"]
         elif name in stock_layers and stock_layers[name][1] > 1e-6:
             res, cap = stock_layers[name]
             source = "stock platform correlation (aes, gcd, ibex, riscv32i, spi)"
@@ -272,22 +291,50 @@ def write_rc(out, layers, stock_layers, wires, vias):
             res, cap = lef_res, lef_cap
             source = "technology LEF at minimum width"
         rows.append((name, res, cap, lef_res, lef_cap, source))
+    return rows
+
+
+def write_rc(out, layers, stock_layers, wires, vias):
+    if set(CORRELATED) != set(LEVEL_LAYERS):
+        fail(f"RC tables for {sorted(CORRELATED)} but routing layers for {sorted(LEVEL_LAYERS)}")
+    tables = {level: level_rows(level, layers, stock_layers) for level in LEVEL_LAYERS}
 
     with open(out / "rc_table.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["layer", "r_kohm_per_um", "c_pf_per_um", "lef_r_kohm_per_um", "lef_c_pf_per_um", "source"])
-        for row in rows:
-            writer.writerow([row[0], f"{row[1]:.6E}", f"{row[2]:.6E}", f"{row[3]:.6E}", f"{row[4]:.6E}", row[5]])
+        writer.writerow(["level", "layer", "r_kohm_per_um", "c_pf_per_um", "lef_r_kohm_per_um", "lef_c_pf_per_um",
+                         "source"])
+        for level, rows in tables.items():
+            for row in rows:
+                writer.writerow([level, row[0], f"{row[1]:.6E}", f"{row[2]:.6E}", f"{row[3]:.6E}", f"{row[4]:.6E}",
+                                 row[5]])
 
-    lines = ["# Layer RC, written by flow/platform/derive_platform.py (sources in rc_table.csv)", ""]
-    for name, res, cap, _, _, source in rows:
-        lines.append(f"# {source}")
-        lines.append(f"set_layer_rc -layer {name} -resistance {res:.6E} -capacitance {cap:.6E}")
-    lines += [
+    # Both levels keep the stock wire estimates, since the stage margins were measured with them
+    lines = [
+        "# Layer RC, written by flow/platform/derive_platform.py (sources in rc_table.csv)",
         "",
-        "# Wire estimates before layers are assigned",
-        f"set_wire_rc -signal -resistance {wires['signal'][0]:.6E} -capacitance {wires['signal'][1]:.6E}",
-        f"set_wire_rc -clock -resistance {wires['clock'][0]:.6E} -capacitance {wires['clock'][1]:.6E}",
+        "# Choose the table of the level",
+        "if {![info exists ::env(DESIGN_NAME)]} {",
+        "  error \"setRC.tcl: DESIGN_NAME is not set, so the level's layer RC is not known\"",
+        "}",
+        "switch -exact -- $::env(DESIGN_NAME) {",
+    ]
+    for level, rows in tables.items():
+        lines.append(f"  {level} {{")
+        for name, res, cap, _, _, source in rows:
+            lines.append(f"    # {source}")
+            lines.append(f"    set_layer_rc -layer {name} -resistance {res:.6E} -capacitance {cap:.6E}")
+        lines += [
+            "",
+            "    # Wire estimates before layers are assigned",
+            f"    set_wire_rc -signal -resistance {wires['signal'][0]:.6E} -capacitance {wires['signal'][1]:.6E}",
+            f"    set_wire_rc -clock -resistance {wires['clock'][0]:.6E} -capacitance {wires['clock'][1]:.6E}",
+            "  }",
+        ]
+    lines += [
+        "  default {",
+        "    error \"setRC.tcl: no layer RC table for design $::env(DESIGN_NAME)\"",
+        "  }",
+        "}",
         "",
         "# Via resistance",
     ]
@@ -295,7 +342,16 @@ def write_rc(out, layers, stock_layers, wires, vias):
         lines.append(f"set_layer_rc -via {via} -resistance {res}")
     lines.append("")
     write_text(out / "setRC.tcl", "\n".join(lines))
-    report(f"RC table for {len(rows)} layers")
+
+    # Copy each level's table on its own, for make to track, so that a change to one
+    # level's values redoes only that level's stages
+    for level, rows in tables.items():
+        copy = [f"# Layer RC of {level}, as setRC.tcl sets it", ""]
+        copy += [f"set_layer_rc -layer {name} -resistance {res:.6E} -capacitance {cap:.6E}"
+                 for name, res, cap, _, _, _ in rows]
+        copy += [f"set_layer_rc -via {via} -resistance {res}" for via, res in vias]
+        write_text(out / f"rc_{level}.tcl", "\n".join(copy) + "\n")
+    report(f"RC tables for {', '.join(tables)}, {len(layers)} layers each")
 
 
 def write_tracks(out, layers, site):

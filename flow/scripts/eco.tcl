@@ -63,9 +63,71 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set before [$net getName] [eco_signature $net] }
 }
 
+# Buffer each output of the listed macros whose extracted load passes the given bound.
+# repair_design leaves such nets alone here: it judges loads from its own wire estimate,
+# which puts a long macro output net under the limit that extraction shows it over. The
+# buffer goes at the pin and drives the rest of the net.
+proc infl_buffer_macro_outputs {block masters bound cell prefix} {
+  set scene [sta::cmd_scene]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set net [get_nets -of_objects $pin]
+      set load [expr {[$net capacitance $scene max] * 1e12}]
+      if {$load <= $bound} continue
+      lassign [$iterm getAvgXY] ok x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $cell -net [get_full_name $net] -buffer_name "${prefix}_$count" \
+        -net_name "${prefix}_$count" -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      utl::info FLW 943 "Buffered [get_full_name $pin], [format %.1f [expr {$load * 1000}]] fF."
+      incr count
+    }
+  }
+  utl::info FLW 944 "Buffered $count macro outputs over [expr {$bound * 1000}] fF."
+}
+
+# Strengthen the driver of each input of the listed macros whose extracted slew passes
+# the given bound: a buffer is sized up in place, and any other driver gets a buffer at
+# the pin. repair_design misses these for the same reason as the outputs above.
+proc infl_strengthen_macro_inputs {block masters bound cell prefix} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $bound} continue
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      set driver_cell [get_cells -of_objects $driver]
+      if {[string match "sg13g2_buf_*" [get_property $driver_cell ref_name]]} {
+        replace_cell $driver_cell $cell
+      } else {
+        lassign [$iterm getAvgXY] ok x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name "${prefix}_$count" \
+          -net_name "${prefix}_$count" -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+      utl::info FLW 945 "Strengthened the driver of [get_full_name $pin], [format %.3f $slew] ns."
+      incr count
+    }
+  }
+  utl::info FLW 946 "Strengthened $count macro input drivers over $bound ns."
+}
+
 # repair
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(INFL_ECO_MACROS)]} {
+  infl_buffer_macro_outputs $block $::env(INFL_ECO_MACROS) $::env(INFL_ECO_MACRO_LOAD) \
+    $::env(INFL_ECO_MACRO_BUFFER) "[file tail $::env(INFL_ECO_OUT)]_macro_out"
+  infl_strengthen_macro_inputs $block $::env(INFL_ECO_MACROS) $::env(INFL_ECO_MACRO_SLEW) \
+    $::env(INFL_ECO_MACRO_BUFFER) "[file tail $::env(INFL_ECO_OUT)]_macro_in"
+}
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(INFL_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 infl_remove_buffer_chains

@@ -9,6 +9,10 @@ foreach lib $::env(INFL_ABSTRACT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(INFL_ABSTRACT_ODB)
+
+# Choose the lane's layer RC table, since make runs this outside ORFS without DESIGN_NAME
+set ::env(DESIGN_NAME) infl_lane
+
 set routed [expr {[info exists ::env(INFL_ABSTRACT_SPEF)] && $::env(INFL_ABSTRACT_SPEF) ne ""}]
 set tree [string match "*4_cts*" [file tail $::env(INFL_ABSTRACT_ODB)]]
 
