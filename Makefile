@@ -12,7 +12,7 @@ include flow/flow.mk
 
 .PHONY: help test ci cases check-model model function lane-function mutants early early-lane early-top \
         signoff signoff-lane signoff-top handoff coverage xcheck scan-shift own-checks \
-        physical-lane physical-top flat-timing
+        physical-lane physical-top flat-timing mutant-proofs
 
 help:
 	@echo "make test         checks that CI runs on every landing"
@@ -57,6 +57,10 @@ coverage:
 xcheck:
 	bash scripts/xcheck.sh
 
+# equivalence proofs of the lane mutants that no test can catch
+mutant-proofs:
+	python3 tests/proofs/run_proofs.py --build $(INFL_BUILD)/mutant_proofs
+
 # early constraint checks
 early: early-lane early-top
 
@@ -71,9 +75,9 @@ early-top: top-synth lane-views-placed
 # landing checks
 # Make stops at the first step that fails, so reaching the count means all six
 # steps (model, two function runs, two early runs, floorplan check) passed.
-test: check-model function early
+test: check-model function early mutant-proofs
 	python3 flow/check_floorplan.py --level infl_lane --build $(INFL_BUILD)
-	@echo "test: 6 passed, 0 failed"
+	@echo "test: 7 passed, 0 failed"
 
 ci: test
 
