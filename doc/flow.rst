@@ -137,9 +137,18 @@ Timing ECO
 extraction at its slow and fast corners (``signoff run --only parasitics``),
 routes again every net whose pins changed, repairs antennas and refills. The
 first round reroutes the nets that it adds, whose parasitics it only estimated,
-so a second round on the new extraction follows. ``make lane-eco`` and
-``make top-eco`` run both rounds as the ``eco`` and ``eco2`` variants, and the
-level's final views are the second round's.
+so a second round on the new extraction follows, and a third with no setup
+margin repairs only what the second round's rerouting left. ``make lane-eco``
+and ``make top-eco`` run the rounds as the ``eco``, ``eco2`` and ``eco3``
+variants, each a file target of its own, and the level's final views are the
+third round's.
+
+In the ECO, ``repair_design`` sizes the buffers that it adds on wire-load
+models (EST-0027), which see no wire, and it put a drive-1 buffer on 6 mm of a
+merger net of the top (run "Top 9"). The third round therefore leaves it out
+and mends such nets by ``repair_timing``, which sizes on the extraction. Every
+cell on a port net is held out of the repair, and a missing scan port buffer
+is put back first.
 
 Before repair, the round buffers every SRAM output whose extracted load at the
 slow corner passes 51.2 fF, the SRAM's 64 fF limit less the 20% repair margin.

@@ -21,7 +21,7 @@ TOP_BUILD = $(INFL_BUILD)/infl
 LANE_RESULTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/infl/base
 LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco3
-TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco2
+TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco3
 
 ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl_lane/config.mk NUM_CORES=$(LANE_CORES)
@@ -60,9 +60,9 @@ lane-route: lane-place
 
 # Timing ECO on the routed level, timed with the sign-off command's own extraction at its
 # slow and fast corners (flow/scripts/eco.tcl), then the ORFS report and GDS steps of the
-# round's variant. Two rounds: the first reroutes the nets that it changes, which costs
-# slack that the second, on the new extraction, wins back. The level's final views are
-# the second round's.
+# round's variant. Three rounds: the first reroutes the nets that it changes, which costs
+# slack that the second, on the new extraction, wins back, and the third repairs what
+# is left with no setup margin. The level's final views are the third round's.
 ECO_LIBS = $(INFL_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
            $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$(2).lib \
            $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$(2).lib
@@ -72,12 +72,12 @@ TOP_ECO_LIBS = INFL_ECO_SLOW_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08
                INFL_ECO_FAST_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_BUILD)/infl_lane_fast.lib"
 
 # One round: $(1) level, $(2) its ORFS make, $(3) its libraries, $(4) input variant,
-# $(5) output variant, $(6) setup margin
+# $(5) output variant, $(6) setup margin, $(7) 0 to leave out repair_design
 define ECO_ROUND
 	ln -sfn results/ihp-sg13g2/$(1)/$(4)/6_final.odb $(INFL_BUILD)/$(1)/final.odb
 	signoff run signoff/$(1).toml -j 8 --only parasitics --out $(INFL_BUILD)/eco/$(1)-$(5)
 	rm -f $(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5)/6_1_fill.odb
-	env INFL_ECO_SETUP_MARGIN=$(6) INFL_ECO_HOLD_MARGIN=0.05 $(3) \
+	env INFL_ECO_SETUP_MARGIN=$(6) INFL_ECO_HOLD_MARGIN=0.05 INFL_ECO_REPAIR_DESIGN=$(if $(7),$(7),1) $(3) \
 	  INFL_ECO_IN=$(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4) \
 	  INFL_ECO_OUT=$(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5) \
 	  INFL_ECO_SPEF=$(INFL_BUILD)/eco/$(1)-$(5)/parasitics INFL_ECO_SDC=$(INFL_ROOT)/flow/$(1)/flow.sdc \
@@ -89,8 +89,8 @@ define ECO_ROUND
 	ln -sfn results/ihp-sg13g2/$(1)/$(5)/6_final.gds $(INFL_BUILD)/$(1)/final.gds
 endef
 
-# The lane takes a third round with no setup margin, which repairs only what the second
-# round's rerouting left, so that it changes as few nets as it can.
+# A third round with no setup margin repairs only what the second round's rerouting
+# left, so that it changes as few nets as it can.
 LANE_VARIANTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane
 TOP_VARIANTS = $(TOP_BUILD)/results/ihp-sg13g2/infl
 ECO_SCRIPT = $(INFL_ROOT)/flow/scripts/eco.tcl
@@ -108,7 +108,7 @@ $(LANE_VARIANTS)/eco2/6_final.odb: $(LANE_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT
 	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco,eco2,0.2)
 
 $(LANE_VARIANTS)/eco3/6_final.odb: $(LANE_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco2,eco3,0.0)
+	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco2,eco3,0.0,0)
 
 # Write the lane's abstract from its routed database and extracted wires, one corner per
 # run, because with both corners loaded the fast view gets the slow clock-to-output. The
@@ -172,14 +172,17 @@ top-route: top-place
 
 top-eco: top-route
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_FINAL)/6_final.odb
-	ln -sfn results/ihp-sg13g2/infl/eco2/6_final.odb $(TOP_BUILD)/final.odb
-	ln -sfn results/ihp-sg13g2/infl/eco2/6_final.gds $(TOP_BUILD)/final.gds
+	ln -sfn results/ihp-sg13g2/infl/eco3/6_final.odb $(TOP_BUILD)/final.odb
+	ln -sfn results/ihp-sg13g2/infl/eco3/6_final.gds $(TOP_BUILD)/final.gds
 
 $(TOP_VARIANTS)/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.05)
 
 $(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco,eco2,0.2)
+
+$(TOP_VARIANTS)/eco3/6_final.odb: $(TOP_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco2,eco3,0.0,0)
 
 # own floorplan and scan check on both placed levels
 check-floorplan:

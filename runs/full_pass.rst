@@ -3,7 +3,8 @@ First full pass to GDS
 
 Both levels were taken from placement through clock tree, routing, filler, GDS
 and the timing ECO, and the sign-off command ran on each. The runs below each
-decided something about the flow. All ran at eight threads a level. Slack is at
+decided something about the flow. Runs up to Top 8 ran at eight threads a
+level, and later runs at seven. Slack is at
 the slow corner unless a row says otherwise.
 
 Lane
@@ -50,6 +51,16 @@ Lane
        because new nets were repaired on estimates. Round 2 on the new
        extraction repaired to +0.22 ns. Two rounds are now the flow
        (27fa245).
+   * - Lane 4 (final)
+     - 9121e6d, 6e31748
+     - From synthesis with the speed script (40,028 logic cells) in the
+       frozen outline. Placement +0.59 ns, tree stage +0.45 / +0.10 ns,
+       global route +0.34 ns without overflow, detailed route with 0
+       violations. Sign-off's parasitics: -0.41 / -0.04 ns. Round 1 buffered
+       nine SRAM outputs over 51.2 fF, and its rerouted nets read -0.72 ns;
+       round 2 repaired to +0.011 / +0.053 ns on the next extraction, with one
+       table SRAM input 3 ps over its slew limit, so round 3 (no setup margin)
+       strengthened three SRAM input drivers and rerouted 10 nets.
 
 Top
 ---

@@ -18,15 +18,15 @@ infl,wire_length_um,2.90909e+06
 infl_lane,bench_cycles,42542
 infl_lane,bench_large_out_bytes_per_cycle,2.691
 infl_lane,bench_out_bytes_per_cycle,6.162
-infl_lane,cell_area_um2,1.06959e+06
+infl_lane,cell_area_um2,1.08054e+06
 infl_lane,core_area_um2,3.85558e+06
 infl_lane,die_area_um2,3.89076e+06
 infl_lane,excepted_endpoints,0
 infl_lane,exceptions,4
-infl_lane,hold_slack_ns,0.045364
+infl_lane,hold_slack_ns,0.044193
 infl_lane,period_ns,11.76
-infl_lane,power_mw,66.1693
-infl_lane,setup_slack_ns,0.162738
-infl_lane,synth_cells,56421
+infl_lane,power_mw,66.9377
+infl_lane,setup_slack_ns,0.011013
+infl_lane,synth_cells,46194
 infl_lane,timed_endpoints,48642
-infl_lane,wire_length_um,4.32182e+06
+infl_lane,wire_length_um,4.35432e+06

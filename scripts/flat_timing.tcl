@@ -29,9 +29,19 @@ foreach line [split [read $source] "\n"] {
   set name [string trim $line]
   if {![regexp {^ \S} $line]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] == 1} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] == 1} {
+      puts "flat: unloaded $name"
+    }
+    continue
+  }
+
+  # An input port that synthesis left without loads (reg_wdata[2])
+  set port [get_ports -quiet $name]
+  if {$port eq ""} continue
+  set net [get_nets -quiet -of_objects $port]
+  if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] == 0} {
     puts "flat: unloaded $name"
   }
 }

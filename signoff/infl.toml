@@ -54,6 +54,12 @@ module = "infl_resolver"
 text = ["if (entry_tokens[y] >= WINDOW) begin"]
 reason = "a token-mode store holds at most 24,576 tokens, which is less than the 32 KiB window"
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]"]
+reason = "CHUNK_MIN and BLOCK_SPLIT hold bits 14 to 3 of a write clamped to 1024 to 16376, and CTRL reads bits 0 and 1, so bit 2 never changes a register; synthesis removes its request flop"
+
 # crossings
 [[crossing]]
 scheme = "reset"

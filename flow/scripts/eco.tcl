@@ -122,13 +122,34 @@ proc infl_strengthen_macro_inputs {block masters bound cell prefix} {
 # repair
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Put back any missing scan port buffer, and keep every cell on a port net out of the
+# repair, so that no move takes a port buffer away
+infl_buffer_scan_ports $block
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} { lappend port_cells $inst }
+  }
+}
+set port_cells [lsort -unique $port_cells]
+foreach inst $port_cells { $inst setDoNotTouch 1 }
+utl::info FLW 947 "Holding [llength $port_cells] port cells."
 if {[info exists ::env(INFL_ECO_MACROS)]} {
   infl_buffer_macro_outputs $block $::env(INFL_ECO_MACROS) $::env(INFL_ECO_MACRO_LOAD) \
     $::env(INFL_ECO_MACRO_BUFFER) "[file tail $::env(INFL_ECO_OUT)]_macro_out"
   infl_strengthen_macro_inputs $block $::env(INFL_ECO_MACROS) $::env(INFL_ECO_MACRO_SLEW) \
     $::env(INFL_ECO_MACRO_BUFFER) "[file tail $::env(INFL_ECO_OUT)]_macro_in"
 }
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+# repair_design sizes the buffers that it adds on wire-load models here (EST-0027), which
+# see no wire: it put a drive-1 buffer on 6 mm of a merger net of the top (run "Top 9").
+# The last round leaves it out and mends such a net by sizing on the extraction.
+if {$::env(INFL_ECO_REPAIR_DESIGN)} {
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(INFL_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 infl_remove_buffer_chains
 repair_timing -setup -setup_margin $::env(INFL_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
@@ -136,6 +157,7 @@ repair_timing -setup -setup_margin $::env(INFL_ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $::env(INFL_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(INFL_ECO_HOLD_MARGIN)
 set_dont_use $::env(INFL_DELAY_CELLS)
+foreach inst $port_cells { $inst setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose
 eco_report "after repair"

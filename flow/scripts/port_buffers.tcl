@@ -13,11 +13,14 @@ proc infl_buffer_scan_ports {block} {
     if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set buffered 0
-    foreach iterm [$net getITerms] {
-      if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+    # A port is buffered when its net holds only the port and one buffer or hold delay
+    # cell. A repair buffer among a flop's loads does not count (scan_out[10] of run
+    # "Top 9").
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1} {
+      set only [[[[lindex $iterms 0] getInst] getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $only]} continue
     }
-    if {$buffered} continue
 
     # The port's own net keeps the port's name, or the netlist writer joins the name to
     # the buffer's other side

@@ -75,7 +75,7 @@ The top's clock at the slow corner, coloured by latency (run "Top 8"):
 
 The project needs the tools installed on the build machine: Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
-KLayout, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and the `signoff` command,
+KLayout, SymbiYosys (`sby`, with its `abc pdr` engine), the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and the `signoff` command,
 which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as
 signed off. `make model` also needs Debian's `rumur`.
 
@@ -86,8 +86,9 @@ The test command, which CI runs on every landing, is:
 It runs the reference model against every case, the sign-off command's lock,
 design, bench, mutants and coverage checks on the top and lock, design and bench
 on the lane, the lane flow through detailed placement, the sign-off command's
-early constraint checks on the placed lane and the synthesized top, and the
-floorplan check. It takes about half an hour on eight cores.
+early constraint checks on the placed lane and the synthesized top, the
+floorplan check and the equivalence proofs of two lane mutants. It takes about
+half an hour on seven cores.
 
 | Target | What it does |
 |---|---|
@@ -102,7 +103,7 @@ floorplan check. It takes about half an hour on eight cores.
 | `make early` | Sign-off's early constraint checks of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then the own checks |
 | `make own-checks` | Scan shift, clock trees, RC correlation, stage margins, flat timing, four-state run |
-| `make coverage`, `make xcheck`, `make scan-shift`, `make flat-timing` | Each own check alone |
+| `make coverage`, `make xcheck`, `make scan-shift`, `make flat-timing`, `make mutant-proofs` | Each own check alone |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 
 ## Documents
@@ -131,6 +132,7 @@ to fail once on a bad input.
 | Layer RC table against OpenRCX | `scripts/rc_correlation.py` | a table with Metal3 C raised 6% |
 | Slack lost from each stage to extraction | `scripts/stage_margins.py` | the real margins on an earlier run |
 | Flat timing across the hierarchy | `scripts/flat_timing.py` (`make flat-timing`) | a SPEF of the wrong block, a missing lane netlist |
+| Equivalence of the lane mutants 0 and 7, which the sign-off command's prover leaves undecided | `tests/proofs/run_proofs.py` (`make mutant-proofs`) | its two negative controls on every run, a wrong substitution, a time-out, missing tools |
 
 `make own-checks` runs the scripts on the routed levels, and `make signoff`
 runs them after the sign-off command.
