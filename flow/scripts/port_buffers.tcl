@@ -14,18 +14,22 @@ proc infl_buffer_scan_ports {block} {
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     # A port is buffered when its net holds only the port and one buffer or hold delay
-    # cell. A repair buffer among a flop's loads does not count (scan_out[10] of run
-    # "Top 9").
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1} {
-      set only [[[[lindex $iterms 0] getInst] getMaster] getName]
-      if {[regexp {^sg13g2_(buf|dlygate)} $only]} continue
+    # cell, besides antenna diodes. A repair buffer among a flop's loads does not count
+    # (scan_out[10] of run "Top 9").
+    set masters {}
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {![string match sg13g2_antenna* $cell]} { lappend masters $cell }
     }
+    if {[llength $masters] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $masters 0]]} continue
 
     # The port's own net keeps the port's name, or the netlist writer joins the name to
     # the buffer's other side
     regsub -all {[^A-Za-z0-9_]} $name _ label
     set inst [odb::dbInst_create $block $master "${label}_port_buffer"]
+    if {$inst eq "NULL"} {
+      utl::error FLW 934 "Cannot add ${label}_port_buffer on $name: the name is taken."
+    }
     $net rename "${label}_buffered"
     set port_net [odb::dbNet_create $block $name]
     $bterm disconnect
