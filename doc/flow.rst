@@ -30,20 +30,37 @@ The targets below are defined in ``flow/flow.mk``, which the top-level
    * - ``lane-route``
      - Builds the lane's clock tree, routes it, repairs antennas, adds filler
        and streams the GDS (``build/infl_lane/final.odb``, ``final.gds``).
+   * - ``lane-eco``
+     - Runs the lane's three timing ECO rounds (Timing ECO below); its final
+       views are the third round's.
    * - ``lane-abstract``
      - Writes the lane's LEF and its slow, fast and typical Liberty views from
-       the routed lane and its extracted wires (``flow/scripts/lane_abstract.tcl``),
+       the final lane and its extracted wires (``flow/scripts/lane_abstract.tcl``),
        one corner per run. ``LANE_ABSTRACT_SOURCE=3_place`` writes them from the
-       placed lane with an ideal clock instead, for a top that starts early; the
+       placed lane with an ideal clock instead, for the top's early checks; the
        top's timing on those views is an estimate.
+   * - ``lane-views-routed``
+     - Writes the same views from the routed lane before its ECO rounds, into
+       ``build/infl_lane/routed``.
    * - ``top-synth``
      - Synthesizes the top with the lane as a black box.
    * - ``top-place``
-     - Places the top on the lane's abstract, and runs the floorplan check.
+     - Places the top on the routed lane's views, and runs the floorplan check.
    * - ``top-route``
-     - Takes the top through clock tree, routing, filler and GDS.
+     - Takes the top through clock tree, routing, filler and GDS, on the same
+       views.
+   * - ``top-eco``
+     - Runs the top's three ECO rounds on the lane's final views, and streams
+       the top's GDS with the final lane's GDS.
    * - ``check-floorplan``
      - Runs ``flow/check_floorplan.py`` on both placed levels.
+
+The top's placement, tree and routing read the lane's views from before its
+ECO rounds, so that they run beside the lane's rounds. The rounds touch no
+clock net and keep every cell on a lane port net as it is, so the lane's clock
+latency is the same in both sets of views and its port timing moves little;
+what the rounds changed reaches the top's own ECO rounds, which read the final views,
+and the sign-off command, which reads them too.
 
 Each level runs OpenROAD with seven threads (``LANE_CORES`` and ``TOP_CORES``), so that both
 levels can run side by side on a 15-core machine.

@@ -26,8 +26,10 @@ TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco3
 ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl_lane/config.mk NUM_CORES=$(LANE_CORES)
 TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl/config.mk NUM_CORES=$(TOP_CORES)
+# the top's stages up to routing, on the routed lane's views (lane-views-routed)
+TOP_MAKE_ROUTED = $(TOP_MAKE) INFL_LANE_VIEWS=$(INFL_BUILD)/infl_lane/routed
 
-.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract lane-views-placed top-synth top-place top-route top-eco check-floorplan
+.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract lane-views-routed lane-views-placed top-synth top-place top-route top-eco check-floorplan
 
 # derived platform
 platform: $(INFL_PLATFORM)/config.mk
@@ -117,31 +119,44 @@ $(LANE_VARIANTS)/eco3/6_final.odb: $(LANE_VARIANTS)/eco2/6_final.odb $(ECO_SCRIP
 # estimated wires, so that the top can start before the lane is routed, and
 # LANE_ABSTRACT_SOURCE=3_place writes them from placement with an ideal clock.
 LANE_ABSTRACT_SOURCE ?= 6_final
-LANE_VIEW_LIBS = $(INFL_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
-                 $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$(2).lib \
-                 $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$(2).lib
 LANE_ABSTRACT_RESULTS = $(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL),$(LANE_RESULTS))
-LANE_ABSTRACT = env INFL_ROOT=$(INFL_ROOT) PLATFORM_DIR=$(INFL_PLATFORM) INFL_ABSTRACT_DIR=$(LANE_ABSTRACT_RESULTS) \
-                INFL_ABSTRACT_ODB=$(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb \
-                INFL_ABSTRACT_SDC=$(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).sdc \
-                INFL_ABSTRACT_SPEF=$(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL)/6_final.spef)
+LANE_ABSTRACT_SPEF = $(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL)/6_final.spef)
+
+# The three corner views and the LEF: $(1) folder of the database, $(2) its stage,
+# $(3) its SPEF (empty before routing), $(4) output folder
+define LANE_VIEWS
+	for corner in "slow slow_1p08V_125C slow_1p08V_125C" "fast fast_1p32V_m40C fast_1p32V_m55C" \
+	              "typ typ_1p20V_25C typ_1p20V_25C"; do set -- $$corner; \
+	  env INFL_ROOT=$(INFL_ROOT) PLATFORM_DIR=$(INFL_PLATFORM) INFL_ABSTRACT_DIR=$(4) \
+	    INFL_ABSTRACT_ODB=$(1)/$(2).odb INFL_ABSTRACT_SDC=$(1)/$(2).sdc INFL_ABSTRACT_SPEF=$(3) \
+	    INFL_ABSTRACT_CORNER=$$1 \
+	    INFL_ABSTRACT_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_$$2.lib $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$$3.lib $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$$3.lib" \
+	    openroad -threads $(LANE_CORES) -no_init -exit $(INFL_ROOT)/flow/scripts/lane_abstract.tcl || exit 1; \
+	done
+endef
 
 lane-abstract: lane-eco
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_ABSTRACT_RESULTS)/infl_lane.lef
 
 $(LANE_ABSTRACT_RESULTS)/infl_lane.lef: $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
-	$(LANE_ABSTRACT) INFL_ABSTRACT_CORNER=slow \
-	  INFL_ABSTRACT_LIBS="$(call LANE_VIEW_LIBS,slow_1p08V_125C,slow_1p08V_125C)" \
-	  openroad -threads $(LANE_CORES) -no_init -exit $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
-	$(LANE_ABSTRACT) INFL_ABSTRACT_CORNER=fast \
-	  INFL_ABSTRACT_LIBS="$(call LANE_VIEW_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)" \
-	  openroad -threads $(LANE_CORES) -no_init -exit $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
-	$(LANE_ABSTRACT) INFL_ABSTRACT_CORNER=typ \
-	  INFL_ABSTRACT_LIBS="$(call LANE_VIEW_LIBS,typ_1p20V_25C,typ_1p20V_25C)" \
-	  openroad -threads $(LANE_CORES) -no_init -exit $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
+	$(call LANE_VIEWS,$(LANE_ABSTRACT_RESULTS),$(LANE_ABSTRACT_SOURCE),$(LANE_ABSTRACT_SPEF),$(LANE_ABSTRACT_RESULTS))
 	for view in infl_lane.lef infl_lane_slow.lib infl_lane_fast.lib; do \
 	  ln -sfn $(LANE_ABSTRACT_RESULTS)/$$view $(LANE_BUILD)/$$view; done
 	ln -sfn $(LANE_ABSTRACT_RESULTS)/infl_lane_typ.lib $(LANE_BUILD)/infl_lane_typical.lib
+
+# Views of the routed lane before its ECO rounds, in a folder of their own. The top's
+# placement, tree and routing read these, so that they run beside the lane's ECO rounds;
+# the top's ECO rounds, its GDS and its sign-off read the final views, so that what the
+# rounds changed inside the lane is repaired and judged there. The rounds touch no clock
+# net and hold every cell on a port net.
+LANE_ROUTED_VIEWS = $(LANE_BUILD)/routed
+lane-views-routed: lane-route
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_ROUTED_VIEWS)/infl_lane.lef
+
+$(LANE_ROUTED_VIEWS)/infl_lane.lef: $(LANE_RESULTS)/6_final.odb $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
+	mkdir -p $(LANE_ROUTED_VIEWS)
+	$(call LANE_VIEWS,$(LANE_RESULTS),6_final,$(LANE_RESULTS)/6_final.spef,$(LANE_ROUTED_VIEWS))
+	ln -sfn $(LANE_RESULTS)/6_final.gds $(LANE_ROUTED_VIEWS)/infl_lane.gds
 
 # Views from the placed lane, for the top's early checks in CI
 lane-views-placed: lane-place
@@ -153,24 +168,24 @@ top-synth: platform
 	$(TOP_MAKE) $(TOP_RESULTS)/1_2_yosys.v
 	ln -sfn results/ihp-sg13g2/infl/base/1_2_yosys.v $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_BUILD)/infl_lane.lef $(INFL_ROOT)/flow/floorplan/top.py
+$(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_ROUTED_VIEWS)/infl_lane.lef $(INFL_ROOT)/flow/floorplan/top.py
 	$(INFL_PYTHON) $(INFL_ROOT)/flow/floorplan/top.py --platform $(INFL_PLATFORM) \
-	  --lane-lef $(LANE_BUILD)/infl_lane.lef \
+	  --lane-lef $(LANE_ROUTED_VIEWS)/infl_lane.lef \
 	  --synth-stat $(TOP_BUILD)/reports/ihp-sg13g2/infl/base/synth_stat.txt --out $(TOP_BUILD) \
 	  --die-width $(INFL_TOP_DIE_WIDTH)
 
-top-place: top-synth lane-abstract
+top-place: top-synth lane-views-routed
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_BUILD)/floorplan.mk
-	$(TOP_MAKE) place
+	$(TOP_MAKE_ROUTED) place
 	ln -sfn results/ihp-sg13g2/infl/base/3_place.odb $(TOP_BUILD)/placed.odb
 	$(INFL_PYTHON) $(INFL_ROOT)/flow/check_floorplan.py --level infl --build $(INFL_BUILD)
 
 top-route: top-place
-	$(TOP_MAKE) finish
+	$(TOP_MAKE_ROUTED) finish
 	ln -sfn results/ihp-sg13g2/infl/base/6_final.odb $(TOP_BUILD)/final.odb
 	ln -sfn results/ihp-sg13g2/infl/base/6_final.gds $(TOP_BUILD)/final.gds
 
-top-eco: top-route
+top-eco: top-route lane-abstract
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_FINAL)/6_final.odb
 	ln -sfn results/ihp-sg13g2/infl/eco3/6_final.odb $(TOP_BUILD)/final.odb
 	ln -sfn results/ihp-sg13g2/infl/eco3/6_final.gds $(TOP_BUILD)/final.gds

@@ -14,7 +14,7 @@ export FLOW_VARIANT = base
 export NUM_CORES ?= 3
 
 # lane partition, from the lane's own run
-INFL_LANE_VIEWS = $(INFL_BUILD)/infl_lane
+INFL_LANE_VIEWS ?= $(INFL_BUILD)/infl_lane
 export ADDITIONAL_LEFS = $(INFL_LANE_VIEWS)/infl_lane.lef
 export ADDITIONAL_SLOW_LIBS = $(INFL_LANE_VIEWS)/infl_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(INFL_LANE_VIEWS)/infl_lane_fast.lib
