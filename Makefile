@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 
 .PHONY: help test ci cases check-model model function lane-function mutants early early-lane early-top \
-        signoff signoff-lane signoff-top handoff coverage xcheck scan-shift own-checks \
+        signoff signoff-lane signoff-top handoff coverage xcheck scan-shift own-checks antenna-strict \
         physical-lane physical-top flat-timing mutant-proofs
 
 help:
@@ -29,7 +29,7 @@ help:
 	@echo "make coverage     line and branch coverage of the bench"
 	@echo "make xcheck       four-state run: no control output unknown after reset"
 	@echo "make scan-shift   shift a pattern through every scan chain of both routed levels"
-	@echo "make own-checks   scan shift, clock trees, RC correlation, stage margins, flat timing, X check"
+	@echo "make own-checks   scan shift, clock trees, RC correlation, stage margins, flat timing, X check, strict antennas"
 
 # bench inputs
 cases:
@@ -98,27 +98,36 @@ scan-shift:
 	python3 scripts/scan_shift.py --level infl_lane --db $(LANE_FINAL)/6_final.odb
 	python3 scripts/scan_shift.py --level infl --db $(TOP_FINAL)/6_final.odb --lane-db $(LANE_FINAL)/6_final.odb
 
-# clock trees, RC correlation and stage margins of each routed level
+# clock trees, RC correlation and stage margins of each routed level; each script runs
+# whatever an earlier one found, and the target fails if any failed
 physical-lane:
+	status=0; \
 	python3 scripts/clock_tree.py --level infl_lane --odb $(LANE_FINAL)/6_final.odb --parasitics rcx \
-	  --out build/physical/infl_lane/clock_tree
-	python3 scripts/rc_correlation.py --level infl_lane --odb $(LANE_FINAL)/6_final.odb
-	python3 scripts/stage_margins.py --level infl_lane
+	  --out build/physical/infl_lane/clock_tree || status=1; \
+	python3 scripts/rc_correlation.py --level infl_lane --odb $(LANE_FINAL)/6_final.odb || status=1; \
+	python3 scripts/stage_margins.py --level infl_lane || status=1; \
+	exit $$status
 
 physical-top:
+	status=0; \
 	python3 scripts/clock_tree.py --level infl --odb $(TOP_FINAL)/6_final.odb --parasitics rcx \
-	  --out build/physical/infl/clock_tree
-	python3 scripts/rc_correlation.py --level infl --odb $(TOP_FINAL)/6_final.odb
-	python3 scripts/stage_margins.py --level infl
+	  --out build/physical/infl/clock_tree || status=1; \
+	python3 scripts/rc_correlation.py --level infl --odb $(TOP_FINAL)/6_final.odb || status=1; \
+	python3 scripts/stage_margins.py --level infl || status=1; \
+	exit $$status
 
 # the top timed flat with each lane copy's netlist and parasitics
 flat-timing:
 	python3 scripts/flat_timing.py --lane-odb $(LANE_FINAL)/6_final.odb --top-odb $(TOP_FINAL)/6_final.odb \
 	  --lane-views $(LANE_BUILD) --out $(INFL_BUILD)/flat_timing
 
+# antenna ratios across the lane's edge, on the top's flat GDS (about 45 minutes)
+antenna-strict:
+	python3 scripts/antenna_strict.py --gds $(TOP_FINAL)/6_final.gds --out $(INFL_BUILD)/antenna_strict
+
 # own checks after routing; -k runs every one after a failure
 own-checks:
-	$(MAKE) -k scan-shift physical-lane physical-top flat-timing xcheck
+	$(MAKE) -k scan-shift physical-lane physical-top flat-timing xcheck antenna-strict
 
 # hand-off views
 HANDOFF = $(INFL_BUILD)/handoff

@@ -40,8 +40,8 @@ foreach line [split [read $source] "\n"] {
   # An input port that synthesis left without loads (reg_wdata[2])
   set port [get_ports -quiet $name]
   if {$port eq ""} continue
-  set net [get_nets -quiet -of_objects $port]
-  if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] == 0} {
+  set net [get_nets -quiet $name]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
     puts "flat: unloaded $name"
   }
 }
