@@ -101,7 +101,7 @@ removes what the stock platform allows, with the exceptions noted below.
        ``DESIGN_NAME``. ``Metal2`` to ``Metal5`` of the lane, and ``Metal2``
        to ``TopMetal1`` of the top, take the R and C that
        ``scripts/rc_correlation.py`` fitted to OpenRCX extraction of that
-       level's routed block (the lane's final run and run "Top 8"). The
+       level's routed block (an earlier routed lane, and run "Top 8"). The
        lane's dense wiring carries 13% to 47% more capacitance a micron than
        the top's sparse wires on ``Metal2``, ``Metal3`` and ``Metal5``, so one
        table can't serve both. ``Metal1`` keeps the stock resistance with the

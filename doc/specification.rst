@@ -869,9 +869,12 @@ the reset synchronizers, all through ``infl_sync``.
 
 Each unit that idles has one clock gate on ``clk``: the scanner, the resolver,
 and each lane's decoder and copy engine. Every gate is an ``infl_clock_gate``.
-Inside a lane the clock enters on the south edge, and the banks get their clock
-earlier than the registers that capture their outputs, which adds to the
-1.98 ns that the read leaves.
+Inside a lane the clock enters on the south edge. The plan clocks the banks
+earlier than the registers that capture their outputs, which would add to the
+1.98 ns that the read leaves; the tree builder balances them instead, and with
+the SRAM's own clock path the banks are 29 to 69 ps later than their capture
+registers (run "Lane 5", own clock tree check). The read path meets timing
+without the early clock, and the early clock is an open item.
 
 In the top, ``clk`` runs from its pin on the south edge through a spine of
 ``sg13g2_buf_16`` repeaters, at most 550 um apart, along the corridor. The spine

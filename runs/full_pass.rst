@@ -42,7 +42,7 @@ Lane
        table 1.5 to 5.8 times the extracted resistance (corrected, 85796e2),
        120 ``sg13g2_inv_1`` dummy loads on clock nets (removed, same commit)
        and the SRAMs clocked 23 to 41 ps after their capture flops.
-   * - Lane 3 (final)
+   * - Lane 3
      - df41604, 85796e2
      - Tree stage +0.36 / +0.10 ns, global route +0.18 ns, no overflow,
        routed with 0 DRC and 0 antenna violations. Sign-off's parasitics:
@@ -51,7 +51,7 @@ Lane
        because new nets were repaired on estimates. Round 2 on the new
        extraction repaired to +0.22 ns. Two rounds are now the flow
        (27fa245).
-   * - Lane 4 (final)
+   * - Lane 4
      - 9121e6d, 6e31748
      - From synthesis with the speed script (40,028 logic cells) in the
        frozen outline. Placement +0.59 ns, tree stage +0.45 / +0.10 ns,
@@ -61,6 +61,21 @@ Lane
        round 2 repaired to +0.011 / +0.053 ns on the next extraction, with one
        table SRAM input 3 ps over its slew limit, so round 3 (no setup margin)
        strengthened three SRAM input drivers and rerouted 10 nets.
+       Sign-off: every check passed but mutants, with setup +0.011 ns.
+   * - Lane 5 (final)
+     - 9121e6d, f11e58a
+     - The same flow on a new machine, with the third round's
+       ``repair_design`` left out and every cell on a port net held in the
+       rounds. The first round stopped at ``scan_in[0]``, whose net holds its
+       port buffer and an antenna diode, so that the port counted as
+       unbuffered (fixed in 95ebb10). Placement, tree and routing repeated
+       Lane 4 exactly (same figures, 0 routing violations). Sign-off's
+       parasitics: -0.41 / -0.04 ns. Round 1 buffered nine SRAM outputs,
+       strengthened four table SRAM input drivers, removed 28 series repair
+       buffers and rerouted 258 nets (-0.60 / +0.03 ns on the next
+       extraction); round 2 repaired to +0.21 ns and rerouted 168 nets;
+       round 3 found nothing to repair. Sign-off: every check passes but
+       mutants (the pending row), setup +0.002 ns and hold +0.050 ns.
 
 Top
 ---
@@ -132,7 +147,7 @@ Top
        0.53 ns (slow) and 0.30 ns (fast), lanes and port registers within
        0.28 ns of the mean at both corners (``scripts/clock_tree.py``).
        Setup +0.53 ns and hold +0.10 ns after repair, with 165 hold buffers.
-   * - Top 8 (final)
+   * - Top 8
      - RTL 9121e6d, flow 6776563
      - From synthesis with the fixed error path, the spine and the west line,
        the corridor rows under the lanes dropped and test_mode buffered.
@@ -145,10 +160,66 @@ Top
        asynchronous bound as in the functional mode, and four register-port
        crossings, now listed. A second run of the timing and crossing checks
        then passed: +0.223 / +0.083 ns, 39 of 39 slack items.
+   * - Top 9
+     - 9121e6d, 6e31748
+     - From synthesis with the speed script (33,895 logic cells) in the frozen
+       outline, on the views of the lane after its ECO rounds (Lane 4).
+       Placement +0.64 ns, tree stage -0.04 / +0.10 ns, global route without
+       overflow, detailed route with 0 violations. ECO round 1's
+       ``repair_design`` put a drive-1 buffer sized on wire-load models
+       (EST-0027) on 6 mm of a merger net: the sign-off run after round 2 read
+       -2.39 ns from ``m_axis_tready`` to ``u_merger``'s member state through
+       that buffer (649 fF), with capacitance and slew misses on the same net.
+       ``scan_out[10]`` had lost its port buffer, because a repair buffer among
+       the flop's loads counted as one, and ``reg_wdata[2]`` had no load. The
+       third round now leaves ``repair_design`` out and holds every cell on a
+       port net, the port buffer test counts only a buffer alone on its net,
+       and the unread input is listed with its reason (85dcf72). The third
+       round repaired that net to +0.11 ns on estimates; the machine was
+       replaced before its sign-off run.
+   * - Top 10 (final)
+     - 9121e6d, f11e58a
+     - The same synthesis, placed, clocked and routed on the views of the
+       routed lane before its ECO rounds (``lane-views-routed``), beside the
+       lane's rounds. Placement +0.61 ns, tree stage +0.47 / +0.10 ns, global
+       route without overflow, detailed route with 0 violations. On sign-off's
+       extraction with the final lane views: +0.24 / +0.07 ns before any
+       repair; round 1 rerouted 2 nets, rounds 2 and 3 changed nothing. The
+       first whole sign-off run passed every check but levels, LVS and DRC:
+       it started while the lane's run was still writing its report, so LVS
+       found no report for the lane's GDS, and a DRC deck was killed when the
+       machine ran out of memory (27 GB for that deck beside the own checks).
+       A second whole run, alone on the machine, passed every check up to DRC, LVS included, and was still in one DRC deck after an hour when the session closed, so this layout has no DRC verdict. Setup
+       +0.245 ns, hold +0.067 ns, 27 of 30 and 17 of 20
+       mutants, 33,891 logic cells.
 
-The lane's final figures, after two ECO rounds, are in its sign-off run
+The final figures of both levels are in their sign-off runs
 (``runs/signoff.csv``): slack passes in both modes at every corner.
 
+
+Own checks on runs "Lane 5" and "Top 10"
+---------------------------------------
+
+- Clock trees (rcx): lane skew 0.56 ns slow and 0.28 ns fast, port registers
+  within 0.16 ns of the mean, only ``sg13g2_buf_16`` in the tree; top skew
+  0.57 ns slow and 0.25 ns fast, port registers within 0.38 ns (bar 0.50).
+  Both pass. The banks, with their own clock path, are 29 to 69 ps after their
+  capture flops at every corner.
+- Flat timing with the final lane's netlist and parasitics in every copy: slow
+  +0.307 / +0.176 ns, fast +2.554 / +0.030 ns. Passes. The worst flat path is
+  ``m_axis_tready`` to the merger's member state; the abstract reads 0.31 ns
+  better at the slow corner and 0.05 ns better in hold at the fast one.
+- Scan shift: lane 2 of 2, top 11 of 11 chains, on the final databases.
+- Four-state run: passes.
+- Strict antennas on the top's GDS: 34 markers on 8 gate shapes in lane 0,
+  cumulative ratio 200.6 to 203.9, under the bar of 220 (44 minutes, 6 GB).
+- Layer RC against OpenRCX: fails. Lane Metal5 C -6.4%; top Metal2 C -5.6%,
+  Metal3 C -9.0%, TopMetal1 C -7.1% and its R not resolved. The tables were
+  fitted on runs before the speed script.
+- Stage margins: fails. Lane placement lost up to 1.468 ns (26 endpoints over
+  0.60 ns, worst ``u_copy/marker_isize[6]``) and the tree 0.594 ns (6 over
+  0.45 ns); top placement 1.109 ns (66 over 0.60 ns, worst in the merger),
+  tree 0.785 ns and global route 0.854 ns (2 endpoints each).
 
 Own checks on run "Top 8"
 -------------------------

@@ -84,6 +84,26 @@ is beside this table.
      - 0
      - 0.88 mm2 of cells; 17.7 mm2 die with the lanes
      - full_pass
+   * - f11e58a (RTL 9121e6d)
+     - lane
+     - sign-off, after three ECO rounds (run "Lane 5")
+     - +0.002
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1.08 mm2 of cells and 2.01 mm2 of macros, 80%
+     - full_pass
+   * - f11e58a (RTL 9121e6d)
+     - top
+     - sign-off, after three ECO rounds (run "Top 10")
+     - +0.245
+     - 0
+     - +0.067
+     - 0
+     - not ended
+     - 0.89 mm2 of cells; 17.7 mm2 die with the lanes
+     - full_pass
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

@@ -12,62 +12,70 @@ Settings and status go through a request/acknowledge register port on its own
 
 ![Lane after routing](runs/infl_lane_route.png)
 
-The picture shows the lane `infl_lane` after routing and filler (RTL df41604, flow
-27fa245, run "Lane 3" in `runs/full_pass.rst`): the four 2048x64 banks in two
-rows, the logic band between them with the 512x16, and the ring pins on the west
-and east edges.
+The picture shows the lane `infl_lane` after routing, filler and its timing ECO
+(RTL 9121e6d, flow f11e58a, run "Lane 5" in `runs/full_pass.rst`): the four
+2048x64 banks in two rows, the logic band between them with the 512x16, and the
+ring pins on the west and east edges.
 
 **Status: not signed off.** Both levels are routed to GDS, and the sign-off
-command has run whole on both. The top passes every check but two: its size
-(44,680 cells against 39,000) and the levels check, which needs the lane to pass
-its own run. The lane misses its size by 91 cells, three bank outputs exceed the
-SRAM's load limit, and its mutants check catches 25 of 30 against 26. Every miss
-is listed in `signoff/pending` with its figure and cause. The RTL is frozen at
+command has run whole on both (runs "Lane 5" and "Top 10"). Every check of the
+lane passes but mutants, where the command's prover leaves two survivors
+undecided that the project's own proofs show equivalent (25 of 30 caught, bar
+85%; a `tool:` row in `signoff/pending`). Every check of the top passes but
+levels, which waits for the lane to pass, and DRC, which has no verdict yet. The top's first whole run lost two
+checks to the machine rather than the design: it started while the lane's run
+was still writing its report, so LVS found no report for the lane's GDS, and a
+DRC deck was killed when the machine ran out of memory beside the own checks.
+A second whole run, alone on the machine, passed every check up to DRC, LVS
+included, and was still in one DRC deck after an hour when the session had to
+close, so the top's final layout has no DRC verdict yet; the top's layout of run
+"Top 8" passed DRC. The RTL is frozen at
 9121e6d (specification, RTL freeze and outline).
 
 ## Targets and results
 
-The top's figures come from run "Top 8" in `runs/full_pass.rst`: RTL 9121e6d,
-flow 6776563, two ECO rounds, and the full sign-off run. Its timing figures are
-from a second sign-off run of the timing and crossing checks after two
-constraint fixes that the full run called for (f463fd1 and later). The lane's
-come from its full sign-off run on its final layout (RTL df41604, which equals
-9121e6d in `rtl/lane` and `rtl/common`), with the bench of f463fd1.
+The lane's figures come from its whole sign-off run on run "Lane 5" (RTL
+9121e6d, flow f11e58a, three ECO rounds), and the top's from its first whole
+run on run "Top 10" (RTL 9121e6d, flow f11e58a, three ECO rounds), with LVS and
+levels from a run of those two checks after the lane's run, and power from a run
+of power and IR after it, so that each lane counts at its own run's power. Both are
+recorded by the sign-off command in `runs/signoff.csv` (`--record`).
 
 | Target | Required | Measured | Commit and run |
 |---|---|---|---|
-| Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | f463fd1, bench run `test=workload` |
-| One large member (reported, no target) | none | 2.691 bytes a cycle | f463fd1, bench run `test=large` |
-| Bench | every run passes | 12 of 12 | f463fd1, top and lane sign-off runs |
-| Coverage of lines and branches, all runs | 90% each | top 98.3% and 97.0%; lane 99.4% and 99.3% | f463fd1, sign-off coverage checks |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 27 of 30 (2 proved equivalent), 17 of 20 | top sign-off run |
-| Mutants caught, lane | 85% of 30 | 25 of 30 (miss, pending) | lane sign-off run |
-| Lane cells | at most 1.5 x 34,000 | 51,091 (miss, pending) | lane sign-off run |
-| Top cells without lanes | at most 1.5 x 26,000 | 44,680 (miss, pending) | top sign-off run |
-| Lane setup after placement | WNS -0.59 ns or better | +0.57 ns (estimate) | df41604, run "Lane 3" |
-| Top setup after placement | WNS -0.59 ns or better | +0.68 ns | run "Top 8" |
-| Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.163 / +0.045 ns; top +0.223 / +0.083 ns | both sign-off runs, `runs/signoff.csv` |
-| Routing, DRC, LVS, antennas | no violations | pass at both levels | both sign-off runs |
-| IR drop (static) | 1.5% each level | lane 0.14%, top 0.19% | both sign-off runs |
-| Power on the sustained workload | reported | lane 66.2 mW; top 301.7 mW with four lanes | both sign-off runs (typical corner) |
-| Equivalence, RTL, gate-level simulation, crossings, clocks | pass | pass at both levels | both sign-off runs |
-| Top clock tree (own check) | skew and port registers within sign-off's bars | skew 0.40 ns (slow), 0.19 ns (fast); port registers and lanes within 0.26 ns of the mean | run "Top 8", `scripts/clock_tree.py` |
-| Lane clock tree (own check) | the same; no drive-1 cells | skew 0.44 ns, port registers within 0.13 ns; banks 27 to 65 ps ahead of their capture flops | final lane, `scripts/clock_tree.py` |
-| Flat timing (own check) | no negative slack | slow +0.434 / +0.219 ns, fast +4.086 / +0.074 ns (setup / hold) | run "Top 8" with the final lane, `scripts/flat_timing.py` |
-| Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 (routed top before its ECO rounds) | `scripts/scan_shift.py` |
+| Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | 9121e6d, bench run `test=workload` in both sign-off runs |
+| One large member (reported, no target) | none | 2.691 bytes a cycle | same, `test=large` |
+| Bench | every run passes | 12 of 12 | both sign-off runs |
+| Coverage of lines and branches, all runs | 90% each | top 98.3% and 97.1%; lane 99.4% and 99.3% | both sign-off runs |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | "Top 10" sign-off run |
+| Mutants caught, lane | 85% of 30 | 25 of 30 (83.3%; miss, `tool:` row), 20 of 20 in control | "Lane 5" sign-off run |
+| Lane logic cells | at most 1.5 x 34,000 | 40,023 | "Lane 5" sign-off run |
+| Top logic cells without lanes | at most 1.5 x 26,000 | 33,891 | "Top 10" sign-off run |
+| Lane setup after placement | WNS -0.59 ns or better | +0.59 ns (estimate) | run "Lane 5" |
+| Top setup after placement | WNS -0.59 ns or better | +0.61 ns (estimate) | run "Top 10" |
+| Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.002 / +0.050 ns; top +0.245 / +0.067 ns | both sign-off runs |
+| Routing, LVS, antennas | no violations | pass at both levels | both sign-off runs; the top's LVS run again after the lane's run |
+| DRC | no violations | lane 0; top not judged on its final layout (run "Top 10": one run lost a deck for memory, the other did not end before the session closed); 0 on run "Top 8" | "Lane 5" sign-off run |
+| IR drop (static) | 1.5% each level | lane 0.118%; top 0.29% | both sign-off runs |
+| Power on the sustained workload | reported | lane 66.9 mW; top 305.2 mW with four lanes, each counted at its own run's 66.9 mW | both sign-off runs, the top's power run again after the lane's run (typical corner) |
+| Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | both sign-off runs |
+| Top clock tree (own check) | port registers within sign-off's bar | skew 0.57 ns (slow), 0.25 ns (fast); port registers within 0.38 ns of the mean (bar 0.50 ns) | run "Top 10", `scripts/clock_tree.py` |
+| Lane clock tree (own check) | the same; no drive-1 cells | skew 0.56 ns (slow), 0.28 ns (fast); port registers within 0.16 ns; banks, with their own clock path, 29 to 69 ps after their capture flops (open: the plan clocks them early) | run "Lane 5", `scripts/clock_tree.py` |
+| Flat timing (own check) | no negative slack | slow +0.307 / +0.176 ns, fast +2.554 / +0.030 ns (setup / hold) | runs "Top 10" and "Lane 5", `scripts/flat_timing.py` |
+| Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | runs "Lane 5" and "Top 10", `scripts/scan_shift.py` |
 | Four-state run (own check) | no control output unknown after reset | pass | 9121e6d, `make xcheck` |
-| Layer RC against OpenRCX (own check) | within 5% | lane: Metal2 to Metal5 within 2.1%; top: C up to 46.8% off (miss) | final lane and run "Top 8", `scripts/rc_correlation.py` |
-| Stage margins (own check) | loss within each stage's margin | lane: within; top: placement lost 0.848 ns against 0.60 ns (miss) | final lane and run "Top 8", `scripts/stage_margins.py` |
+| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 203.9; 8 gate shapes over the kit's 200 | run "Top 10", `scripts/antenna_strict.py` |
+| Layer RC against OpenRCX (own check) | within 5% | lane: Metal5 C -6.4% (miss); top: Metal2 C -5.6%, Metal3 C -9.0%, TopMetal1 C -7.1% and R unresolved (miss) | runs "Lane 5" and "Top 10", `scripts/rc_correlation.py` |
+| Stage margins (own check) | loss within each stage's margin | lane: placement lost up to 1.468 ns (margin 0.60), tree 0.594 ns (0.45); top: placement 1.109 ns, tree 0.785 ns, global route 0.854 ns (misses) | runs "Lane 5" and "Top 10", `scripts/stage_margins.py` |
 | Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,628.64 x 2,388.96 um; top 7,313.76 x 2,426.76 um (17,748,740 um2, 3.0:1); channels 39.84 um | 9121e6d, specification "RTL freeze and outline" |
 | Protocol models | no error within five minutes | every configuration passes | 47247fd, `make model` |
 
-Both levels' figures are recorded in `runs/signoff.csv` by the sign-off command
-(`--record`). The top after routing (run "Top 8"), with the lanes, the west and
-east regions and the clock spine in the corridor along the south edge:
+The top after routing (run "Top 10"), with the lanes, the west and east
+regions and the clock spine in the corridor along the south edge:
 
 ![Top level after routing](runs/infl_route.png)
 
-The top's clock at the slow corner, coloured by latency (run "Top 8"):
+The top's clock at the slow corner, coloured by latency (run "Top 10"):
 
 ![Top clock](runs/infl_clock.png)
 
@@ -102,8 +110,8 @@ half an hour on seven cores.
 | `make lane-abstract` | The lane's LEF and Liberty views from its final database, one corner a run |
 | `make early` | Sign-off's early constraint checks of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then the own checks |
-| `make own-checks` | Scan shift, clock trees, RC correlation, stage margins, flat timing, four-state run |
-| `make coverage`, `make xcheck`, `make scan-shift`, `make flat-timing`, `make mutant-proofs` | Each own check alone |
+| `make own-checks` | Scan shift, clock trees, RC correlation, stage margins, flat timing, four-state run, strict antennas |
+| `make coverage`, `make xcheck`, `make scan-shift`, `make flat-timing`, `make antenna-strict`, `make mutant-proofs` | Each own check alone |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 
 ## Documents
@@ -132,6 +140,7 @@ to fail once on a bad input.
 | Layer RC table against OpenRCX | `scripts/rc_correlation.py` | a table with Metal3 C raised 6% |
 | Slack lost from each stage to extraction | `scripts/stage_margins.py` | the real margins on an earlier run |
 | Flat timing across the hierarchy | `scripts/flat_timing.py` (`make flat-timing`) | a SPEF of the wrong block, a missing lane netlist |
+| Antenna ratios of the top's flat GDS with no diode counted, which shows nets across the lane's edge that neither level's router check sees | `scripts/antenna_strict.py` (`make antenna-strict`) | the kit's bar of 200 on run "Top 10"'s report (8 gate shapes over it), a missing GDS |
 | Equivalence of the lane mutants 0 and 7, which the sign-off command's prover leaves undecided | `tests/proofs/run_proofs.py` (`make mutant-proofs`) | its two negative controls on every run, a wrong substitution, a time-out, missing tools |
 
 `make own-checks` runs the scripts on the routed levels, and `make signoff`
@@ -139,19 +148,32 @@ runs them after the sign-off command.
 
 ## Open items
 
-Every miss of a check that has run stands in `signoff/pending` with its figure
-and cause. The main ones:
+Every miss of a sign-off check that has run stands in `signoff/pending` with its
+figure and cause. The main open items:
 
-- The lane is at 51,091 cells against sign-off's 51,000, and three bank outputs
-  exceed the SRAM's 64 fF load limit by up to 5.4 fF. Both need the lane built
-  again; the flow's repair did not buffer those macro outputs.
-- The lane's mutants check caught 25 of 30 (bar 85%). Survivors 0 and 7 were
-  shown equivalent outside sign-off, and 14, 20 and 25 are argued unobservable at
-  the ports (the pending row gives each reason), so tests alone cannot reach the
-  bar with this draw.
-- The top is at 44,680 cells against 39,000, because its units synthesize to
-  about 1.7 times their estimate.
-- The top's levels check fails until the lane passes its own run.
+- The lane's mutants check caught 25 of 30 (bar 85%). The command's prover
+  leaves survivors 0 and 7 undecided; `make mutant-proofs` proves both
+  equivalent. Survivors 14, 20 and 25 are argued unobservable at the ports (the
+  pending row gives each reason), not proved, and no test catches them.
+- The top's levels check stays open until the lane passes its own run.
+- The top's final layout (run "Top 10") has no DRC verdict: the first whole run
+  lost a deck when the machine ran out of memory, and the second did not end
+  before the session closed. `make signoff-top`, or `signoff run
+  signoff/infl.toml` after the lane's run, gives it; nothing else should run
+  beside it, since one deck took 27 GB.
+- The banks are not clocked ahead of their capture flops as the plan has it:
+  the tree builder balances them, and with the SRAM's own clock path they are
+  29 to 69 ps late (run "Lane 5"). The lane meets timing without it, with
+  +0.002 ns of setup slack at sign-off.
+- The layer RC check fails at both levels: the table was fitted on earlier
+  runs, and the fit moves by more than 5% from run to run (lane Metal5 C
+  -6.4%, top Metal2 C -5.6%, Metal3 C -9.0%, TopMetal1 C -7.1%). Sign-off and
+  the ECO rounds use extraction, so only the flow's estimates carry the error.
+- The stage-margin check fails at both levels: placement loses up to 1.47 ns
+  (lane) and 1.11 ns (top) to the final extraction against a 0.60 ns margin,
+  and the tree and global-route stages lose up to 0.85 ns on a few endpoints.
+  The ECO rounds recover it, but the margins and the wire estimates do not yet
+  predict it.
 - The top's mutants survivors 4, 6 and 8 (all modules) and 93, 101 and 104
   (control) have no test that catches them yet, though the check passes.
 - A lane confirmed after its start still drops member headers past eight before
@@ -163,8 +185,7 @@ and cause. The main ones:
   its closing beat.
 - The strip is 3.0:1, not the planned 4:1, because the lane's height follows
   from its banks and the area at 52% (specification, RTL freeze and outline).
-- The top's own layer RC check fails: the platform's table, correlated on the
-  lane, is up to 46.8% above the top's sparse Metal5 wires in capacitance. Its
-  stage-margin check fails too: placement lost up to 0.848 ns against its
-  0.60 ns margin on 47 endpoints (`runs/full_pass.rst`, run "Top 8").
-
+- The top was placed, clocked and routed on the lane's views from before its
+  ECO rounds (`lane-views-routed`); the top's own ECO rounds and sign-off read
+  the final views. On run "Lane 5" the two sets differ by up to 0.89 ns in
+  `rst_n`'s setup and 0.31 ns elsewhere.
