@@ -100,25 +100,35 @@ removes what the stock platform allows, with the exceptions noted below.
      - Each level has its own table, which ``setRC.tcl`` chooses by
        ``DESIGN_NAME``. ``Metal2`` to ``Metal5`` of the lane, and ``Metal2``
        to ``TopMetal1`` of the top, take the R and C that
-       ``scripts/rc_correlation.py`` fitted to OpenRCX extraction of that
-       level's routed block (an earlier routed lane, and run "Top 8"). The
-       lane's dense wiring carries 13% to 47% more capacitance a micron than
-       the top's sparse wires on ``Metal2``, ``Metal3`` and ``Metal5``, so one
+       ``scripts/rc_correlation.py`` measured against OpenRCX extraction of
+       that level's routed block on runs "Lane 5" and "Top 10". The lane's
+       dense wiring carries 6% to 52% more capacitance a micron than the
+       top's sparse wires on ``Metal2``, ``Metal3`` and ``Metal5``, so one
        table can't serve both. ``Metal1`` keeps the stock resistance with the
        technology LEF's area and edge capacitance at minimum width, and
        layers that a level does not route on keep the LEF's values.
-       ``rc_table.csv`` beside the platform lists the source of each row, and
-       ``rc_LEVEL.tcl`` holds each level's table alone, which make tracks, so
-       that a change to one level's values redoes only that level.
+       ``rc_table.csv`` beside the platform lists the source of each row.
    * - Tracks
      - ``Metal1`` to ``Metal5`` carry tracks on the cells' grid in both
        directions (0.48 um by 0.42 um, from the site and the LEF pitches), in
        place of the stock tracks, which miss the pins.
    * - Stage margins
-     - Setup margins of 0.30 ns at placement, 0.15 ns after the clock tree and
-       0.05 ns at global routing. Each is the slack that its stage may still
-       lose before extraction after routing, so repair at that stage works to
-       it.
+     - Setup margins of each level, in ns:
+
+       ========  =========  ==========  ==============
+       Level     Placement  Clock tree  Global routing
+       ========  =========  ==========  ==============
+       Lane      1.55       0.70        0.35
+       Top       1.20       0.90        0.95
+       ========  =========  ==========  ==============
+
+       Each is the slack that its stage may still lose before extraction
+       after routing, so repair at that stage works to it. Each is the worst
+       loss over the 500 worst endpoints of runs "Lane 5" and "Top 10"
+       (``scripts/stage_margins.py``), rounded up with about 0.1 ns to spare.
+       Placement loses most, because the tree's skew and the hold repair's
+       delay cells come after it. On the top, the long wires that cross the
+       strip lose up to 0.85 ns between global and detailed routing.
    * - SRAM Liberty
      - About a third of the kit's SRAM views give the output capacitance limit
        as ``6.4e-14`` under a picofarad unit, which reads as zero and stops the
@@ -132,7 +142,13 @@ Placement repairs setup to the placement margin (``flow/scripts/place_repair.tcl
 After the clock tree, ``flow/scripts/cts_repair.tcl`` reads the constraints again
 with the tree built, so that port budgets count from the measured mean clock
 arrival, repairs setup to the tree stage's margin, and then repairs hold with the
-delay cells freed. Global routing repairs to its own margin with the stock ORFS
+delay cells freed. In the lane, it first moves each bank's clock pin up the chain of
+buffers that the tree builder added to delay it, to the first tap that arrives
+``INFL_BANK_CLOCK_LEAD`` (0.25 ns) ahead of the mean of the registers that capture
+the bank's read data, at the slow corner with estimated wires, and removes the
+buffers below the tap (``flow/scripts/bank_clock.tcl``). The read then gains the
+lead, and the bank's address and data inputs, which have about 5 ns to spare, lose
+it. Global routing repairs to its own margin with the stock ORFS
 step.
 
 Both repair hooks take out repair buffers that ``repair_timing`` strings in

@@ -22,6 +22,9 @@ MAX_CLOCK_FANOUT = 8
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_(\d+)$")
 CLOCK_GATES = {"sg13g2_slgcp_1"}
 
+# Macros clocked ahead of the registers that capture their outputs (the banks)
+EARLY_MACROS = re.compile(r"^RM_IHPSG13_1P_2048x64")
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Insertion delay, skew, port-register spread and cells of the clock tree.")
@@ -126,6 +129,12 @@ def summarize(corner, records, out, paths):
                 continue
             captured = [pins[register] for register in captures.get(pin, ()) if register in pins]
             lead = value - mean(captured) if captured else None
+            if EARLY_MACROS.match(masters.get(pin, "")):
+                if lead is None:
+                    misses.append(f"{corner} {clock}: bank {pin} has no capture register")
+                elif lead >= 0.0:
+                    misses.append(f"{corner} {clock}: bank {pin} is clocked {lead * 1000:.0f} ps after "
+                                  f"its capture registers")
             macro_rows.append([corner, clock, pin, value, value - average, len(captured),
                                "" if lead is None else f"{lead:.4f}", "+".join(sorted(ports.get(pin, ())))])
 

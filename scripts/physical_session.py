@@ -184,13 +184,37 @@ def percentile(values, fraction):
     return ordered[int(rank) - 1]
 
 
-def platform_setting(name, platform=PLATFORM):
-    """A plain 'export NAME = VALUE' of the derived platform's config.mk."""
+def platform_setting(name, platform=PLATFORM, level=None):
+    """A plain 'export NAME = VALUE' of the derived platform's config.mk.
+
+    With a level, a setting inside that level's 'ifeq ($(DESIGN_NAME),LEVEL)' branch
+    wins over one outside every branch."""
     text = require(Path(platform) / "config.mk", "platform config").read_text()
-    match = re.search(rf"^export {name}\s*=\s*(\S+)\s*$", text, re.M)
-    if not match:
+    pattern = rf"^export {name}\s*=\s*(\S+)\s*$"
+    outside, branches, current = [], {}, None
+    for line in text.splitlines():
+        branch = re.match(r"^(?:else )?ifeq \(\$\(DESIGN_NAME\),(\S+)\)$", line)
+        if branch:
+            current = branch.group(1)
+            continue
+        if line.strip() in ("else", "endif"):
+            current = None if line.strip() == "endif" else "else"
+            continue
+        match = re.match(pattern, line)
+        if match:
+            if current is None:
+                outside.append(match.group(1))
+            else:
+                branches.setdefault(current, []).append(match.group(1))
+    if level is not None and level in branches:
+        return branches[level][0]
+    if any(key != level for key in branches):
+        if level is None:
+            raise CheckError(f"{name} is set by level in {platform}/config.mk: give the level")
+        raise CheckError(f"{name} has no branch for {level} in {platform}/config.mk")
+    if not outside:
         raise CheckError(f"{name} is not set in {platform}/config.mk")
-    return match.group(1)
+    return outside[0]
 
 
 def write_csv(path, header, rows):

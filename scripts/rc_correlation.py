@@ -2,14 +2,18 @@
 # Layer RC correlation against OpenRCX
 #
 # The flow estimates a net as R = sum(r_layer * length) + sum(r_via * vias) and
-# C = sum(c_layer * length). The same two sums are fitted by least squares to the
-# extracted R and C (ground plus coupling) of every routed net, with the lengths
-# and vias of its detailed route, so that each fitted r_layer and c_layer is the
-# value that would make the flow's own estimate match the extraction. C gets no
-# via term because the estimate has none, and so the fitted C carries the vias'
-# share. Nets with a non-default rule or a virtual wire are left out, since the
-# table holds default-width wires. As a cross-check, the ratio of total C to
-# total length over nets that run mostly on one layer is printed, not judged.
+# C = sum(c_layer * length). The judged r_layer is measured on OpenRCX's own RC
+# segments, from a second extraction with one segment a shape: their resistance
+# over their centerline length, summed over the segments that lie on that layer
+# alone. Via segments, segments over more than one layer and segments that
+# can't be traced to their shapes are left out and counted. c_layer is fitted by
+# least squares to the extracted C (ground plus coupling) of every routed net,
+# with the lengths of its detailed route. C gets no via term because the
+# estimate has none, and so the fitted C carries the vias' share. Nets with a
+# non-default rule or a virtual wire are left out, since the table holds
+# default-width wires. As cross-checks, not judged, R is also fitted over whole
+# nets with a via term, and the ratio of total C to total length is printed
+# over nets that run mostly on one layer.
 
 import argparse
 import math
@@ -22,11 +26,14 @@ import physical_session as session
 from physical_session import CheckError, number
 
 SCRIPT = Path(__file__).resolve().parent / "rc_correlation.tcl"
-RECORDS = {"layer": 2, "net": 7, "end": 0}
+RECORDS = {"layer": 2, "net": 7, "segments": 6, "end": 0}
 TOLERANCE = 0.05
 
 # Each judged coefficient must be known to a fifth of the tolerance
 MAX_STANDARD_ERROR = 0.01
+
+# Share of a judged layer's routed length that its own RC segments must cover
+MIN_COVERAGE = 0.99
 
 # Layers whose table values the flow's estimates use on each level
 JUDGED = {
@@ -187,6 +194,66 @@ def single_layer_ratios(nets, layers, share=0.8, shortest=50.0):
     return {layer: (c / l if l else math.nan, n) for layer, (c, l, n) in sums.items()}
 
 
+def read_sums(field, width, where, names):
+    """A field 'KEY=v1,v2;KEY=...' as {KEY: [width numbers]}, KEY one of names."""
+    sums = {}
+    for item in filter(None, field.split(";")):
+        key, _, values = item.partition("=")
+        values = values.split(",")
+        if key not in names or key in sums or len(values) != width:
+            raise CheckError(f"{where}: can't parse '{item}'")
+        sums[key] = [number(value, where) for value in values]
+    return sums
+
+
+def read_totals(field, width, where):
+    """A field 'v1,v2' of width numbers."""
+    values = field.split(",")
+    if len(values) != width:
+        raise CheckError(f"{where}: can't parse '{field}'")
+    return [number(value, where) for value in values]
+
+
+def segment_sums(records, nets, routing, cuts):
+    """RC segments of the fitted nets, summed over the nets.
+
+    Returns the sums on each layer alone (count, R, length, R*R, R*length,
+    length*length), via segments by cut layer (count, R), segments over more
+    than one layer (count, R, and length by layer) and untraced ones (count, R)."""
+    by_name = {}
+    for name, wires, vias, mixed, mixed_lengths, untraced in records:
+        if name in by_name:
+            raise CheckError(f"net {name} has two RC segment records")
+        by_name[name] = (wires, vias, mixed, mixed_lengths, untraced)
+    layers = {layer: [0.0] * 6 for layer in routing}
+    via_sums = {cut: [0.0] * 2 for cut in cuts}
+    mixed_sums, mixed_lengths, untraced_sums = [0.0] * 2, {layer: 0.0 for layer in routing}, [0.0] * 2
+    for name, *_ in nets:
+        if name not in by_name:
+            raise CheckError(f"net {name} has no RC segment record")
+        wires, vias, mixed, lengths, untraced = by_name[name]
+        where = f"RC segments of {name}"
+        for layer, values in read_sums(wires, 6, where, routing).items():
+            layers[layer] = [a + b for a, b in zip(layers[layer], values)]
+        for cut, values in read_sums(vias, 2, where, cuts).items():
+            via_sums[cut] = [a + b for a, b in zip(via_sums[cut], values)]
+        mixed_sums = [a + b for a, b in zip(mixed_sums, read_totals(mixed, 2, where))]
+        for layer, values in read_sums(lengths, 1, where, routing).items():
+            mixed_lengths[layer] += values[0]
+        untraced_sums = [a + b for a, b in zip(untraced_sums, read_totals(untraced, 2, where))]
+    return layers, via_sums, (mixed_sums, mixed_lengths), untraced_sums
+
+
+def ratio(sums):
+    """R over length of a layer's segments and its standard error, by the ratio estimator."""
+    count, resistance, length, square, product, length_square = sums
+    if count < 2 or length <= 0:
+        return math.nan, math.inf
+    value = resistance / length
+    residual = max(0.0, square - 2 * value * product + value * value * length_square)
+    return value, math.sqrt(count / (count - 1) * residual) / length
+
+
 def main():
     args = parse_arguments()
     started = time.monotonic()
@@ -249,6 +316,19 @@ def main():
         r_fit, r_error, r_residual = fit(rows, [net[1] for net in nets], names)
         c_fit, c_error, c_residual = fit([row[:len(layers)] for row in rows], [net[2] for net in nets], layers)
         mostly = single_layer_ratios(nets, layers)
+
+        # measure R on the RC segments of the same nets
+        segments, via_segments, (mixed, mixed_lengths), untraced = segment_sums(
+            records["segments"], nets, routing, cuts)
+        r_segment = {layer: ratio(segments[layer]) for layer in routing}
+        segment_r = (sum(values[1] for values in segments.values())
+                     + sum(values[1] for values in via_segments.values()) + mixed[1] + untraced[1])
+        net_r = sum(net[1] for net in nets)
+
+        # check that both extractions hold the same resistance
+        print(f"rc_correlation: RC segments hold {segment_r:.0f} ohm, the nets' totals {net_r:.0f} ohm", flush=True)
+        if abs(segment_r - net_r) > 0.001 * net_r:
+            raise CheckError("the RC segments' resistance does not add up to the nets' total resistance")
     except CheckError as error:
         print(f"rc_correlation: ERROR {error}")
         print("rc_correlation: FAIL (the check could not run)")
@@ -258,40 +338,57 @@ def main():
     total = sum(length.values())
     misses, csv_rows = [], []
     print()
-    print(f"Layer RC of {args.level}, {odb.name}: OpenRCX fit against the {args.level} table of setRC.tcl")
-    print(f"{'layer':>10} {'length um':>11} {'share':>6} {'R fit':>9} {'R table':>9} {'R diff':>7} "
-          f"{'C fit':>9} {'C table':>9} {'C diff':>7} {'C mostly':>9}  judged")
-    print(f"{'':>10} {'':>11} {'':>6} {'ohm/um':>9} {'ohm/um':>9} {'':>7} {'fF/um':>9} {'fF/um':>9} "
-          f"{'':>7} {'fF/um':>9}")
+    print(f"Layer RC of {args.level}, {odb.name}: OpenRCX against the {args.level} table of setRC.tcl")
+    print(f"{'layer':>10} {'length um':>11} {'share':>6} {'covered':>7} {'R segment':>10} {'error':>6} "
+          f"{'R fit':>9} {'R table':>9} {'R diff':>7} {'C fit':>9} {'C table':>9} {'C diff':>7} {'C mostly':>9}  "
+          f"judged")
+    print(f"{'':>10} {'':>11} {'':>6} {'':>7} {'ohm/um':>10} {'':>6} {'ohm/um':>9} {'ohm/um':>9} {'':>7} "
+          f"{'fF/um':>9} {'fF/um':>9} {'':>7} {'fF/um':>9}")
     for i, layer in enumerate(layers):
-        r, c = r_fit[i], c_fit[i]
+        r, r_standard_error = r_segment[layer]
+        c = c_fit[i]
+        measured = segments[layer][2]
+        covered = measured / length[layer]
         r_table, c_table = (value * 1000.0 for value in table.get(layer, (math.nan, math.nan)))
         r_diff = r_table / r - 1 if r > 0 else math.inf
         c_diff = c_table / c - 1 if c > 0 else math.inf
         is_judged = layer in judged
-        print(f"{layer:>10} {length[layer]:>11.0f} {length[layer] / total:>6.1%} {r:>9.4f} {r_table:>9.4f} "
-              f"{r_diff:>+7.1%} {c:>9.4f} {c_table:>9.4f} {c_diff:>+7.1%} {mostly[layer][0]:>9.4f}  "
-              f"{'yes' if is_judged else 'no'}")
-        csv_rows.append([layer, f"{length[layer]:.1f}", f"{r:.6f}", f"{r_error[i]:.6f}", f"{r_table:.6f}",
+        print(f"{layer:>10} {length[layer]:>11.0f} {length[layer] / total:>6.1%} {covered:>7.1%} {r:>10.5f} "
+              f"{r_standard_error / r if r > 0 else math.inf:>6.2%} {r_fit[i]:>9.5f} {r_table:>9.5f} {r_diff:>+7.1%} "
+              f"{c:>9.4f} {c_table:>9.4f} {c_diff:>+7.1%} {mostly[layer][0]:>9.4f}  {'yes' if is_judged else 'no'}")
+        csv_rows.append([layer, f"{length[layer]:.1f}", f"{r_fit[i]:.6f}", f"{r_error[i]:.6f}", f"{r_table:.6f}",
                          f"{r_diff:.4f}", f"{c:.6f}", f"{c_error[i]:.6f}", f"{c_table:.6f}", f"{c_diff:.4f}",
-                         f"{mostly[layer][0]:.6f}", mostly[layer][1], "yes" if is_judged else "no"])
+                         f"{mostly[layer][0]:.6f}", mostly[layer][1], "yes" if is_judged else "no",
+                         f"{r:.6f}", f"{r_standard_error:.6f}", f"{measured:.1f}", int(segments[layer][0])])
         if not is_judged:
             continue
-        for what, value, error in (("R", r, r_error[i]), ("C", c, c_error[i])):
-            if value <= 0 or error > MAX_STANDARD_ERROR * value:
-                misses.append(f"{layer} {what}: the fit can't resolve it ({value:.4g} +- {error:.2g})")
-        if abs(r_diff) > TOLERANCE:
-            misses.append(f"{layer} R: table {r_table:.4f} ohm/um is {r_diff:+.1%} from OpenRCX {r:.4f}")
-        if abs(c_diff) > TOLERANCE:
+        if not segments[layer][0]:
+            misses.append(f"{layer} R: no RC segment lies on this layer alone")
+        elif covered < MIN_COVERAGE:
+            misses.append(f"{layer} R: its own RC segments cover only {covered:.1%} of its routed length")
+        for what, value, error in (("R", r, r_standard_error), ("C", c, c_error[i])):
+            if not value > 0 or error > MAX_STANDARD_ERROR * value:
+                misses.append(f"{layer} {what}: the measurement can't resolve it ({value:.4g} +- {error:.2g})")
+        if not abs(r_diff) <= TOLERANCE:
+            misses.append(f"{layer} R: table {r_table:.5f} ohm/um is {r_diff:+.1%} from OpenRCX {r:.5f}")
+        if not abs(c_diff) <= TOLERANCE:
             misses.append(f"{layer} C: table {c_table:.4f} fF/um is {c_diff:+.1%} from OpenRCX {c:.4f}")
     for layer in judged:
         if layer not in layers:
             misses.append(f"{layer}: no routed wire to measure")
     print()
-    print("Via R, not judged (fit, table): " +
-          ", ".join(f"{name} {r_fit[i]:.2f}, {via_table.get(name, math.nan) * 1000:.2f} ohm"
+    on_layer = [sum(values[i] for values in segments.values()) for i in range(3)]
+    via_count = sum(values[0] for values in via_segments.values())
+    via_r = sum(values[1] for values in via_segments.values())
+    print(f"RC segments on one layer: {on_layer[0]:.0f}, {on_layer[1]:.0f} ohm over {on_layer[2]:.0f} um")
+    print(f"Left out: {via_count:.0f} via segments ({via_r:.0f} ohm), {mixed[0]:.0f} over more than one layer "
+          f"({mixed[1]:.0f} ohm, {sum(mixed_lengths.values()):.0f} um), {untraced[0]:.0f} untraced "
+          f"({untraced[1]:.0f} ohm)")
+    via_mean = {cut: r / n if n else math.nan for cut, (n, r) in via_segments.items()}
+    print("Via R, not judged (fit, segments, table): " +
+          ", ".join(f"{name} {r_fit[i]:.2f}, {via_mean[name]:.2f}, {via_table.get(name, math.nan) * 1000:.2f} ohm"
                     for i, name in enumerate(names) if name in cuts))
-    average_r = sum(r_fit[i] * length[layer] for i, layer in enumerate(layers)) / total
+    average_r = sum(r_segment[layer][0] * length[layer] for layer in layers) / total
     average_c = sum(c_fit[i] * length[layer] for i, layer in enumerate(layers)) / total
     signal = via_table.get("wire signal")
     if signal:
@@ -301,7 +398,8 @@ def main():
     session.write_csv(out / "rc_correlation.csv",
                       ["layer", "length_um", "r_fit_ohm_per_um", "r_error", "r_table_ohm_per_um", "r_diff",
                        "c_fit_ff_per_um", "c_error", "c_table_ff_per_um", "c_diff", "c_mostly_ff_per_um",
-                       "mostly_nets", "judged"], csv_rows)
+                       "mostly_nets", "judged", "r_segment_ohm_per_um", "r_segment_error",
+                       "r_segment_length_um", "r_segments"], csv_rows)
     print(f"rc_correlation: wrote {out / 'rc_correlation.csv'}")
     for miss in misses:
         print(f"rc_correlation: MISS {miss}")

@@ -90,6 +90,166 @@ foreach net [$block getNets] {
     [$net getTotalCouplingCap] [join $length_field ";"] [join $via_field ";"] [join [dict keys $flags] ";"]] "\t"]
   incr count
 }
+puts "rc_correlation: $count routed nets written"
+
+# Extract again with one RC segment a shape. By default OpenRCX merges a via
+# into the wire after it, and wires in series up to 50 ohm, so that few of its
+# segments lie on one layer. Resistance is computed shape by shape either way.
+extract_parasitics -ext_model_file $::env(PHYSICAL_RCX_RULES) -max_res 0 -no_merge_via_res
+puts "rc_correlation: extracted again with one RC segment a shape"
+
+# Shapes of a wire by junction id: kind, layer, centerline length and the
+# junction before it on its path. A path begins at its first point, or at the
+# junction that a branch or short names, which then stands for that point.
+proc wire_shapes {wire} {
+  global decoder
+  set shapes {}
+  set aliases {}
+  $decoder begin $wire
+  set start 0
+  set named {}
+  while 1 {
+    set op [$decoder next]
+    switch $op {
+      0 {
+        set start 1
+        set named {}
+      }
+      1 - 2 - 3 {
+        set start 1
+        set named [$decoder getJunctionValue]
+      }
+      4 - 5 {
+        lassign [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+        set junction [$decoder getJunctionId]
+        if {$start} {
+          set start 0
+          if {$named ne {}} { dict set aliases $junction $named }
+        } elseif {$op == 5 && $x == $px && $y == $py} {
+          continue
+        } else {
+          dict set shapes $junction [list wire [[$decoder getLayer] getName] \
+            [expr {abs($x - $px) + abs($y - $py)}] $previous]
+        }
+        set previous $junction
+        set px $x
+        set py $y
+      }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        set junction [$decoder getJunctionId]
+        dict set shapes $junction [list via [cut_above [$via getBottomLayer]] 0 $previous]
+        set previous $junction
+      }
+      12 {
+        break
+      }
+    }
+  }
+  return [list $shapes $aliases]
+}
+
+# Shapes that one RC segment spans, from its target back to its source
+proc segment_span {shapes aliases source target} {
+  set span {}
+  set junction $target
+  while {[dict exists $shapes $junction] && [llength $span] <= [dict size $shapes]} {
+    lappend span $junction
+    set previous [lindex [dict get $shapes $junction] 3]
+    if {$previous == $source} { return $span }
+    if {[dict exists $aliases $previous] && [dict get $aliases $previous] == $source} { return $span }
+    set junction $previous
+  }
+  return {}
+}
+
+# Add one value set to a dict of comma-joined sums
+proc add_sums {sums key values} {
+  upvar $sums table
+  if {![dict exists $table $key]} {
+    dict set table $key [lrepeat [llength $values] 0]
+  }
+  set total {}
+  foreach old [dict get $table $key] new $values { lappend total [expr {$old + $new}] }
+  dict set table $key $total
+}
+
+proc join_sums {table} {
+  set fields {}
+  dict for {key values} $table { lappend fields "$key=[join $values ,]" }
+  return [join $fields ";"]
+}
+
+# One record of RC segments a routed signal net: sums on each layer (count, R,
+# length, R*R, R*length, length*length), via segments by cut layer (count, R),
+# segments over more than one layer (count, R, and length by layer), and
+# segments whose shapes can't be traced (count, R).
+set count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  lassign [wire_shapes $wire] shapes aliases
+  set wires {}
+  set vias {}
+  set mixed {0 0}
+  set mixed_lengths {}
+  set untraced {0 0}
+  foreach rseg [$net getRSegs] {
+    set resistance [$rseg getResistance 0]
+    set source [$rseg getSourceCapNode]
+    if {$source eq "NULL" && $resistance == 0} continue
+    set span {}
+    if {$source ne "NULL"} {
+      set span [segment_span $shapes $aliases [$source getShapeId] [$rseg getShapeId]]
+    }
+    if {![llength $span]} {
+      set untraced [list [expr {[lindex $untraced 0] + 1}] [expr {[lindex $untraced 1] + $resistance}]]
+      continue
+    }
+
+    # check the target against the wire's own shape
+    set shape [$wire getShape [lindex $span 0]]
+    lassign [dict get $shapes [lindex $span 0]] kind layer
+    set same [expr {[$shape isVia] == ($kind eq "via")}]
+    if {$same && $kind eq "wire"} {
+      set same [expr {[[$shape getTechLayer] getName] eq $layer}]
+    }
+    odb::delete_dbShape $shape
+    if {!$same} {
+      error "net [$net getName]: shape [lindex $span 0] is not the $kind on $layer that the wire decodes"
+    }
+
+    # sort by what the segment spans
+    set layers {}
+    set length 0
+    set cuts {}
+    foreach junction $span {
+      lassign [dict get $shapes $junction] kind layer shape_length
+      if {$kind eq "via"} {
+        lappend cuts $layer
+      } else {
+        dict incr layers $layer $shape_length
+        incr length $shape_length
+      }
+    }
+    if {[dict size $layers] == 1 && ![llength $cuts]} {
+      set micron [expr {double($length) / $units}]
+      add_sums wires [lindex [dict keys $layers] 0] [list 1 $resistance $micron \
+        [expr {$resistance * $resistance}] [expr {$resistance * $micron}] [expr {$micron * $micron}]]
+    } elseif {[llength $span] == 1} {
+      add_sums vias [lindex $cuts 0] [list 1 $resistance]
+    } else {
+      set mixed [list [expr {[lindex $mixed 0] + 1}] [expr {[lindex $mixed 1] + $resistance}]]
+      dict for {layer shape_length} $layers {
+        add_sums mixed_lengths $layer [list [expr {double($shape_length) / $units}]]
+      }
+    }
+  }
+  puts $records [join [list segments [$net getName] [join_sums $wires] [join_sums $vias] [join $mixed ,] \
+    [join_sums $mixed_lengths] [join $untraced ,]] "\t"]
+  incr count
+}
 puts $records end
 close $records
-puts "rc_correlation: $count routed nets written"
+puts "rc_correlation: RC segments of $count routed nets written"

@@ -76,7 +76,7 @@ def main():
         args.sdc = args.sdc or str(session.default_sdc(args.level))
         out = Path(args.out or session.BUILD / "physical" / args.level / "stage_margins")
         out.mkdir(parents=True, exist_ok=True)
-        margins = {stage: number(session.platform_setting(name, args.platform), name)
+        margins = {stage: number(session.platform_setting(name, args.platform, args.level), name)
                    for stage, _, _, _, name in STAGES}
         check_one_run(results)
 

@@ -31,43 +31,45 @@ import re
 import sys
 from pathlib import Path
 
-# Margin that timing repair keeps in hand at each stage, in ns. Each is the
-# slack that the stage may still lose before extraction after routing, so
-# repair at that stage aims for this much positive slack. Sign-off extracts at
-# the slow corner with 1.12 times the rules' nominal capacitance, where the
-# flow's estimates are nominal: the first routed lane, repaired to 0.05 ns at
-# global routing, missed setup there by 0.61 ns.
+# Margin that timing repair keeps in hand at each stage of each level, in ns. Each
+# is the setup slack that the stage may still lose before extraction after routing,
+# so repair at that stage aims for this much positive slack. The values are the worst
+# loss over the 500 worst endpoints of runs "Lane 5" and "Top 10"
+# (scripts/stage_margins.py), rounded up with about 0.1 ns to spare. Placement loses
+# most, because the tree's skew and the hold repair's delay cells come after it.
+# The top's long wires across the strip lose up to 0.85 ns between global and
+# detailed routing.
 SETUP_MARGINS = {
-    "place": 0.60,
-    "cts": 0.45,
-    "grt": 0.35,
+    "infl_lane": {"place": 1.55, "cts": 0.70, "grt": 0.35},
+    "infl": {"place": 1.20, "cts": 0.90, "grt": 0.95},
 }
 
-# Layer R (kohm/um) and C (pF/um) of each level, fitted by scripts/rc_correlation.py to
-# OpenRCX extraction of that level's routed block. The stock table was 1.5 to 5.8 times
-# the lane's extracted resistance on Metal2 to Metal5 and half its capacitance on
-# Metal5. The lane's dense wiring then put the table's capacitance 13% to 47% above the
-# top's sparse wires on Metal2, Metal3 and Metal5, so each level has its own values.
-# Layers that a level does not route on keep the LEF's values.
+# Layer R (kohm/um) and C (pF/um) of each level, measured by scripts/rc_correlation.py
+# against OpenRCX extraction of that level's routed block: C fitted over every net's
+# total, R summed over OpenRCX's segments on each layer. The stock table was 1.5 to
+# 5.8 times the lane's extracted resistance on Metal2 to Metal5 and half its
+# capacitance on Metal5. The lane's dense wiring puts its capacitance 6% to 52% above
+# the top's sparse wires on Metal2, Metal3 and Metal5, so each level has its own
+# values. Layers that a level does not route on keep the LEF's values.
 CORRELATED = {
     "infl_lane": {
-        "source": "OpenRCX on the routed lane, 0.9 to 1.2 m of wire a layer (scripts/rc_correlation.py)",
+        # R from the net fit, which lies within 4% of the segment sums
+        "source": "OpenRCX on the routed lane of run Lane 5, eco3 database, 0.9 to 1.2 m of wire a layer (scripts/rc_correlation.py)",
         "layers": {
-            "Metal2": (4.391e-04, 1.519e-04),
-            "Metal3": (4.406e-04, 1.678e-04),
-            "Metal4": (4.355e-04, 1.714e-04),
-            "Metal5": (4.394e-04, 1.745e-04),
+            "Metal2": (4.390e-04, 1.510e-04),
+            "Metal3": (4.404e-04, 1.700e-04),
+            "Metal4": (4.349e-04, 1.688e-04),
+            "Metal5": (4.396e-04, 1.864e-04),
         },
     },
     "infl": {
-        "source": "OpenRCX on the routed top of run Top 8, eco2 database (scripts/rc_correlation.py)",
+        "source": "OpenRCX on the routed top of run Top 10, eco3 database (scripts/rc_correlation.py)",
         "layers": {
-            "Metal2": (4.380e-04, 1.347e-04),
-            "Metal3": (4.387e-04, 1.387e-04),
-            "Metal4": (4.367e-04, 1.673e-04),
-            "Metal5": (4.402e-04, 1.188e-04),
-            # Only 21 mm of wire on 101 nets, so the fit gives R to 4% (one standard error)
-            "TopMetal1": (9.940e-06, 1.264e-04),
+            "Metal2": (4.549e-04, 1.427e-04),
+            "Metal3": (4.508e-04, 1.524e-04),
+            "Metal4": (4.377e-04, 1.684e-04),
+            "Metal5": (4.423e-04, 1.224e-04),
+            "TopMetal1": (1.107e-05, 1.360e-04),
         },
     },
 }
@@ -262,9 +264,16 @@ def write_config(out, cells):
         "",
         "# Setup margin of each stage in ns",
     ]
-    for stage, margin in SETUP_MARGINS.items():
-        lines.append(f"export INFL_SETUP_MARGIN_{stage.upper()} = {margin:.2f}")
-    lines.append("")
+    for index, (level, margins) in enumerate(SETUP_MARGINS.items()):
+        lines.append(f"{'ifeq' if index == 0 else 'else ifeq'} ($(DESIGN_NAME),{level})")
+        for stage, margin in margins.items():
+            lines.append(f"export INFL_SETUP_MARGIN_{stage.upper()} = {margin:.2f}")
+    lines += [
+        "else",
+        "$(error derived platform: no setup margins for design $(DESIGN_NAME))",
+        "endif",
+        "",
+    ]
     write_text(out / "config.mk", "\n".join(lines))
     report(f"don't-use adds {len(delay)} delay cells; clock buffers {' '.join(clock_buffers)}")
 

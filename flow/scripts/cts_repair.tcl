@@ -10,6 +10,11 @@ source $::env(INFL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock the lane's banks ahead of their capture registers
+if {[info exists ::env(INFL_BANK_CLOCK_LEAD)]} {
+  source $::env(INFL_FLOW)/scripts/bank_clock.tcl
+}
+
 # Delay the top's region roots to the lanes' latency
 if {[info commands infl_balance_top_clock] ne ""} {
   infl_balance_top_clock

@@ -127,9 +127,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # repair, so that no move takes a port buffer away
 infl_buffer_scan_ports $block
 set port_cells {}
+set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial]} continue
+  lappend port_nets $net
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} { lappend port_cells $inst }
@@ -154,10 +156,16 @@ repair_timing -setup -setup_margin $::env(INFL_ECO_SETUP_MARGIN) -repair_tns 100
 infl_remove_buffer_chains
 repair_timing -setup -setup_margin $::env(INFL_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
   -sequence "unbuffer,sizeup,swap,clone,split"
+# Hold repair only adds cells. It runs with the port cells free and the port nets held
+# instead, so that a delay cell can follow a port buffer but never come between the
+# port and its buffer. With the buffer held, it tried to buffer the port itself and
+# stopped (RSZ-3009 on scan_in[0], run "Lane 6").
+foreach inst $port_cells { $inst setDoNotTouch 0 }
+foreach net $port_nets { $net setDoNotTouch 1 }
 unset_dont_use $::env(INFL_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(INFL_ECO_HOLD_MARGIN)
 set_dont_use $::env(INFL_DELAY_CELLS)
-foreach inst $port_cells { $inst setDoNotTouch 0 }
+foreach net $port_nets { $net setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose
 eco_report "after repair"
