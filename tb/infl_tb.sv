@@ -1630,6 +1630,78 @@ module infl_tb;
     check_counters("small after rst_n");
   endtask
 
+  // Lane 3 abandons a member start that fails at its first block and, with its chunk still open, waits for a
+  // candidate while the resolver waits for its report. rst_n then meets that state, and three short streams
+  // give lane 3 the fourth chunk as early as the ports allow.
+  task automatic reset_with_lane_waiting();
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t member;
+    byte_list_t none;
+    logic [75:0] word;
+    logic [31:0] abandoned;
+    int sent;
+
+    // keep the assertion as well as the release clear of the clock edges
+    core_cycles(1);
+    while (near_edge($realtime) || near_edge($realtime + RESET_MIN_NS)) #(0.7);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    drop_streams();
+    clear_totals();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+
+    // three members of one chunk each, then a member whose stored block has the reserved type
+    name_stream("built members ahead of a start abandoned in lane 3");
+    for (int i = 0; i < 3; i++) begin
+      plain = text_bytes(1100);
+      stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+      expect_member(plain, 1'b0);
+    end
+    member = stored_member(gzip_header(8'h00, 0), text_bytes(1100));
+    member[10][2:1] = 2'b11;
+    stream = {stream, member};
+    expect_member(none, 1'b1);
+
+    // offer the stream up to a few words into the failed member, with no tlast, so its chunk stays open
+    sent = (stream.size() - member.size() + 40) / 8;
+    for (int i = 0; i < sent; i++) begin
+      word = '0;
+      for (int b = 0; b < 8; b++) word[8*b +: 8] = stream[8*i + b];
+      word[71:64] = 8'hFF;
+      source_queue.push_back(word);
+    end
+    wait_streams("members ahead of a start abandoned in lane 3");
+    core_cycles(300);
+    reg_read(ADDR_ABANDONED, abandoned);
+    if (abandoned !== 32'd1)
+      fail($sformatf("ABANDONED reads %0d with the start of the failed member abandoned once", abandoned));
+    $display("[%s] lane 3 abandoned its start and waits with its chunk open", test_name);
+
+    // reset in that state, with the next streams offered from the first edge allowed
+    core_cycles(1);
+    while (near_edge($realtime) || near_edge($realtime + RESET_MIN_NS)) #(0.7);
+    rst_n = 1'b0;
+    #(0.1);
+    drop_streams();
+    clear_totals();
+    name_stream("built short streams after a reset with lane 3 waiting");
+    for (int i = 0; i < 4; i++) begin
+      plain = text_bytes(16 + random_below(32));
+      push_stream(stored_member(gzip_header(8'h00, 0), plain));
+      expect_member(plain, 1'b0);
+    end
+    #(RESET_MIN_NS - 0.1);
+    rst_n = 1'b1;
+    wait_streams("short streams after a reset with lane 3 waiting");
+    check_counters("short streams after a reset with lane 3 waiting");
+    reg_expect(ADDR_ABANDONED, 32'd0, "ABANDONED after a reset with lane 3 waiting");
+    reg_expect(ADDR_CHUNK_MIN, CHUNK_MIN_RESET, "CHUNK_MIN after a reset with lane 3 waiting");
+  endtask
+
   // rst_n alone in mid-traffic
   task automatic test_reset_core();
     ready_mode = READY_RANDOM;
@@ -1663,6 +1735,8 @@ module infl_tb;
     #(3.3);
     $display("[%s] rst_n asserted during input", test_name);
     restart_after_core_reset(RESET_MIN_NS, 0);
+
+    reset_with_lane_waiting();
   endtask
 
   // reg_rst_n alone in mid-traffic and mid-access
