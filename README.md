@@ -174,8 +174,36 @@ figure and cause. The main open items:
   and the tree and global-route stages lose up to 0.85 ns on a few endpoints.
   The ECO rounds recover it, but the margins and the wire estimates do not yet
   predict it.
-- The top's mutants survivors 4, 6 and 8 (all modules) and 93, 101 and 104
-  (control) have no test that catches them yet, though the check passes.
+- No test catches the top's six mutants survivors, although the check passes.
+  Read against the RTL (argued, not proved), five of them change no output in
+  any cycle, and one changes only the output's timing:
+  - 6, the resolver's item mask without its group end: an item then also takes
+    the slots behind a second new predecessor word, with bytes of the first
+    word, but the next item of the same group writes those slots again before
+    the packed word is sent.
+  - 8, lane 3's decode state kept through `rst_n`: the kept state can only
+    raise START or CONTINUATION in the first cycles after release, which the
+    resolver drops while lane 3 holds no chunk, and start the decoder at
+    position 0, where it waits for a word that lane 3 has not captured. Lane 3
+    gets its first chunk at least three chunks later (42 cycles after `rst_n`
+    rises in `test=reset_core`), and its ASSIGN sets the state again. That run
+    now resets with lane 3 waiting for a candidate after an abandoned start,
+    and passes with the mutant.
+  - 93, the dispatcher's `assign_pos` loaded outside its ASSIGN cycle: a FIRST
+    chunk sent in the first cycle of its ASSIGN step is entered with the previous
+    chunk's start. The lane's START replaces it a few cycles later, and in between
+    it is read only as the stop of a predecessor that holds a failed member and
+    by confirmation rules that skip a confirmed chunk.
+  - 101, the dispatcher's `bc` without reset: `bc` is loaded with every beat
+    sent, and the lanes read it only with `bc_valid`.
+  - 104, lane 0's `fixed_q` set at a restart: every block header writes it
+    before the table placement reads it, as for the lane's survivor 20.
+  - 4, lane 2's copy engine idle without its three stages: HALTED can leave a
+    few cycles early, but the resolver's first read reaches the lane at least
+    nine cycles after HALTED is raised, when the stages have written the store,
+    so only the output's timing moves, which the specification leaves free. The
+    data differs only if a decode error is in the copy pipeline as HALT arrives,
+    the race of HALT and abandon below, which no run reaches.
 - A lane confirmed after its start still drops member headers past eight before
   its confirmation, so a good member after a failed one can be lost in that case
   (specification, Lane).
