@@ -199,9 +199,10 @@ figure and cause. The main open items:
   - 104, lane 0's `fixed_q` set at a restart: every block header writes it
     before the table placement reads it, as for the lane's survivor 20.
   - 4, lane 2's copy engine idle without its three stages: HALTED can leave a
-    few cycles early, but the resolver's first read reaches the lane at least
-    nine cycles after HALTED is raised, when the stages have written the store,
-    so only the output's timing moves, which the specification leaves free. The
+    few cycles early, but the resolver's first read reaches lane 2 17 cycles
+    after HALTED is raised (9 cycles for lane 0, 4 more for each lane east, in
+    `test=resolve_short`), when the stages have written the store, so only the
+    output's timing moves, which the specification leaves free. The
     data differs only if a decode error is in the copy pipeline as HALT arrives,
     the race of HALT and abandon below, which no run reaches.
 - A lane confirmed after its start still drops member headers past eight before
