@@ -50,7 +50,7 @@ The targets below are defined in ``flow/flow.mk``, which the top-level
      - Takes the top through clock tree, routing, filler and GDS, on the same
        views.
    * - ``top-eco``
-     - Runs the top's three ECO rounds on the lane's final views, and streams
+     - Runs the top's four ECO rounds on the lane's final views, and streams
        the top's GDS with the final lane's GDS.
    * - ``check-floorplan``
      - Runs ``flow/check_floorplan.py`` on both placed levels.
@@ -147,9 +147,8 @@ buffers that the tree builder added to delay it, to the first tap that arrives
 ``INFL_BANK_CLOCK_LEAD`` (0.25 ns) ahead of the mean of the registers that capture
 the bank's read data, at the slow corner with estimated wires, and removes the
 buffers below the tap (``flow/scripts/bank_clock.tcl``). The read then gains the
-lead, and the bank's address and data inputs, which have about 5 ns to spare, lose
-it. Global routing repairs to its own margin with the stock ORFS
-step.
+lead, and the bank's inputs, which keep at least 1.45 ns on run "Lane 6", lose it.
+Global routing repairs to its own margin with the stock ORFS step.
 
 Both repair hooks take out repair buffers that ``repair_timing`` strings in
 series. A rebuffer cell whose input net feeds nothing else isolates no load, and
@@ -173,15 +172,27 @@ first round reroutes the nets that it adds, whose parasitics it only estimated,
 so a second round on the new extraction follows, and a third with no setup
 margin repairs only what the second round's rerouting left. ``make lane-eco``
 and ``make top-eco`` run the rounds as the ``eco``, ``eco2`` and ``eco3``
-variants, each a file target of its own, and the level's final views are the
+variants, each a file target of its own, and the lane's final views are the
 third round's.
+
+The top has a fourth round, ``eco4``, for the clock of registers that arrive
+more than 0.40 ns after the mean of the top's registers, since sign-off holds
+port registers to 0.50 ns. On each such register's clock path, the wire with
+the most delay gets a repeater at its middle, and the buffer that drives the
+wire moves one level up the tree where that net has fewer than seven loads.
+On run "Top 11" this was needed for a few registers in the channel between
+lanes 0 and 1, which hang from the west region's tree by 1.3 mm of wire, and
+``u_merger/bytes_out[2]`` reached sign-off 0.525 ns after the mean.
 
 In the ECO, ``repair_design`` sizes the buffers that it adds on wire-load
 models (EST-0027), which see no wire, and it put a drive-1 buffer on 6 mm of a
 merger net of the top (run "Top 9"). The third round therefore leaves it out
 and mends such nets by ``repair_timing``, which sizes on the extraction. Every
-cell on a port net is held out of the repair, and a missing scan port buffer
-is put back first.
+cell on a port net is held out of the setup and electrical repair, and a
+missing scan port buffer is put back first. Hold repair, which only adds cells,
+runs with the port cells free and the port nets held instead, because with a
+port buffer held it tried to buffer the port itself and stopped (RSZ-3009 on
+``scan_in[0]``, run "Lane 6").
 
 Before repair, the round buffers every SRAM output whose extracted load at the
 slow corner passes 51.2 fF, the SRAM's 64 fF limit less the 20% repair margin.

@@ -869,12 +869,16 @@ the reset synchronizers, all through ``infl_sync``.
 
 Each unit that idles has one clock gate on ``clk``: the scanner, the resolver,
 and each lane's decoder and copy engine. Every gate is an ``infl_clock_gate``.
-Inside a lane the clock enters on the south edge. The plan clocks the banks
-earlier than the registers that capture their outputs, which would add to the
-1.98 ns that the read leaves; the tree builder balances them instead, and with
-the SRAM's own clock path the banks are 29 to 69 ps later than their capture
-registers (run "Lane 5", own clock tree check). The read path meets timing
-without the early clock, and the early clock is an open item.
+Inside a lane the clock enters on the south edge. The banks are clocked earlier
+than the registers that capture their read data, which adds to the 1.98 ns that
+the read leaves. The tree builder delays each bank down a chain of buffers until
+it arrives with the registers, and the flow then hangs the bank from that chain
+0.25 ns higher, by the estimate after the tree. After routing the banks lead their
+capture registers by 147 to 277 ps at the slow corner and 82 to 131 ps at the
+fast one (run "Lane 6", own clock tree check). On that run's extraction at the
+slow corner the worst read path has 0.99 ns of setup slack (0.58 ns on run
+"Lane 5"), and the banks' inputs keep at least 1.45 ns (address) and 2.85 ns
+(write data).
 
 In the top, ``clk`` runs from its pin on the south edge through a spine of
 ``sg13g2_buf_16`` repeaters, at most 550 um apart, along the corridor. The spine
