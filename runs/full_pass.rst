@@ -62,7 +62,7 @@ Lane
        table SRAM input 3 ps over its slew limit, so round 3 (no setup margin)
        strengthened three SRAM input drivers and rerouted 10 nets.
        Sign-off: every check passed but mutants, with setup +0.011 ns.
-   * - Lane 5 (final)
+   * - Lane 5
      - 9121e6d, f11e58a
      - The same flow on a new machine, with the third round's
        ``repair_design`` left out and every cell on a port net held in the
@@ -76,6 +76,24 @@ Lane
        extraction); round 2 repaired to +0.21 ns and rerouted 168 nets;
        round 3 found nothing to repair. Sign-off: every check passes but
        mutants (the pending row), setup +0.002 ns and hold +0.050 ns.
+   * - Lane 6 (final)
+     - 9121e6d, 4b8cc5f
+     - From placement, with the banks hung 0.25 ns up their delay chains
+       after the tree (``bank_clock.tcl``), the layer RC table and stage
+       margins refitted on Lane 5, and hold repair in the rounds with the
+       port nets held in place of the port cells. The first round stopped
+       with ``[ERROR RSZ-3009] insert_buffer failed on drvr_pin
+       'scan_in[0]'``: a scan-in path was 15 ps inside the hold margin, and
+       with its port buffer held the repair tried to buffer the port itself.
+       Placement +0.99 ns (margin 1.55), tree stage +0.79 / +0.10 ns, global
+       route +0.355 ns without overflow, detailed route with 0 violations
+       (24 minutes). Sign-off's parasitics: -0.07 / +0.03 ns. Round 1
+       buffered nine SRAM outputs, strengthened two table SRAM input drivers
+       and rerouted 175 nets (-0.02 / +0.05 ns on the next extraction); round
+       2 repaired to +0.21 ns and rerouted 36 nets; round 3 found nothing to
+       repair (+0.07 / +0.05 ns). Sign-off: every check passes but mutants
+       (the same pending row), setup +0.067 ns and hold +0.054 ns, DRC 0 in
+       54 minutes.
 
 Top
 ---
@@ -177,7 +195,7 @@ Top
        and the unread input is listed with its reason (85dcf72). The third
        round repaired that net to +0.11 ns on estimates; the machine was
        replaced before its sign-off run.
-   * - Top 10 (final)
+   * - Top 10
      - 9121e6d, f11e58a
      - The same synthesis, placed, clocked and routed on the views of the
        routed lane before its ECO rounds (``lane-views-routed``), beside the
@@ -189,13 +207,78 @@ Top
        it started while the lane's run was still writing its report, so LVS
        found no report for the lane's GDS, and a DRC deck was killed when the
        machine ran out of memory (27 GB for that deck beside the own checks).
-       A second whole run, alone on the machine, passed every check up to DRC, LVS included, and was still in one DRC deck after an hour when the session closed, so this layout has no DRC verdict. Setup
-       +0.245 ns, hold +0.067 ns, 27 of 30 and 17 of 20
-       mutants, 33,891 logic cells.
+       A second whole run, alone on the machine, passed every check up to
+       DRC, LVS included, and was still in one DRC deck after an hour when
+       the session closed. A third whole run passed every check but levels
+       (SIGNOFF OPEN), DRC included after 109 minutes, most of them in one
+       deck. Setup +0.245 ns, hold +0.067 ns, 27 of 30 and 17 of 20 mutants,
+       33,891 logic cells.
+   * - Top 11 (final)
+     - 9121e6d, 4b8cc5f and 60bc21d
+     - The same synthesis, from placement, with the top's own RC table and
+       stage margins refitted on Top 10, on the views of Lane 6. Placement
+       +1.12 ns (margin 1.20), tree stage +0.70 / +0.10 ns, global route
+       without overflow, detailed route with 0 violations (18 minutes). On
+       sign-off's extraction with the final lane views: +0.42 / +0.02 ns
+       before repair; round 1 repaired hold to +0.06 ns and rerouted 16 nets, and rounds 2 and 3
+       rerouted nothing (+0.48 / +0.06 ns). The first whole sign-off run
+       failed one item, and was stopped there:
+       ``port_skew/func/slow_1p08V_125C/clk: 0.52489 ns (at most 0.5)``, at
+       ``u_merger/bytes_out[2]``, one of a few registers in the channel
+       between lanes 0 and 1 that the west region's tree reaches by 1.3 mm
+       of wire. A fourth round (60bc21d) put a repeater on that wire and moved
+       its driver one level up the tree, and rerouted 4 nets. The second whole run, after the lane's, passed every check but levels
+       (SIGNOFF OPEN), DRC in 132 minutes: setup +0.484 ns, hold +0.060 ns,
+       27 of 30 and 17 of 20 mutants, 33,891 logic cells, IR 0.24%,
+       306.1 mW.
 
 The final figures of both levels are in their sign-off runs
 (``runs/signoff.csv``): slack passes in both modes at every corner.
 
+
+Own checks on runs "Lane 6" and "Top 11"
+---------------------------------------
+
+- Clock trees (rcx): lane skew 0.57 ns slow and 0.30 ns fast, port registers
+  within 0.18 ns of the mean, only ``sg13g2_buf_16`` in the tree, and the banks
+  147 to 277 ps ahead of their capture registers at the slow corner (82 to
+  131 ps fast). Bank 2 leads least, since its new tap lies 630 um from its
+  clock pin. Top skew 0.71 ns slow and 0.37 ns fast after the fourth ECO round,
+  port registers within 0.38 ns (bar 0.50). Both pass. Before that round the
+  top's worst port register was 0.495 ns from the mean, and sign-off, which
+  extracts with 1.12 times the capacitance, read 0.525 ns:
+
+  .. code-block:: text
+
+     fail port_skew/func/slow_1p08V_125C/clk: 0.52489 ns (at most 0.5),
+     u_merger/bytes_out[2]$_DFF_PN0_/CLK at 4.753, mean 4.228; 1 of 527 port registers over
+     [INFO FLW-0965] Clock of busy_west[0]$_DFF_PN0_/CLK 551 ps late: repeater eco4_clock_0
+     on 184 ps of wire to clkbuf_leaf_361_clk_west_regs/A; wire20337 moves to
+     clknet_5_17_0_clk_west_regs
+
+- Flat timing with the final lane's netlist and parasitics in every copy: slow
+  +0.608 / +0.199 ns, fast +2.997 / +0.075 ns. Passes. The worst flat path is
+  inside each lane (``u_capture/stream_end_pos[22]`` to the bit reader's
+  window); across the lanes' edges the abstract reads up to 0.51 ns better at
+  the lanes' scan inputs, as on run "Top 8".
+- Scan shift: lane 2 of 2, top 11 of 11 chains, on the final databases.
+- Four-state run: passes.
+- Strict antennas on the GDS of the top's third ECO round: 58 markers, 12
+  gate shapes over 200 and 4 over the bar of 220 (worst 228.8), all in lane 0:
+  an input gate of bank 2 by ``A_DIN[52]`` and ``A_BM[53]``, and the hold
+  delay cell at the west input ``w_me[124]``. Fails (47 minutes). Not run
+  again on the fourth round's GDS.
+- Layer RC against OpenRCX, now with R summed over OpenRCX's own segments (a
+  second extraction with one segment a shape, 0.13% standard error on the
+  top's TopMetal1, against 3.7% for the old net fit): the lane passes (every
+  layer within 3.7%); the top fails on Metal2 C (-6.0%) and Metal5 C (+5.1%),
+  with R within 0.1% on every layer. The top's C fit moved by 6.3% on Metal2
+  and 4.8% on Metal5 from run "Top 10" to this run.
+- Stage margins: lane placement lost up to 1.225 ns (margin 1.55, passes), the
+  tree 0.976 ns (0.70, 31 endpoints over) and global routing 0.716 ns (0.35, 8
+  over), worst at ``u_copy/u_writes/entries[134]``, final slack 1.18 ns; top
+  placement 1.289 ns (1.20, 10 over, the merger's ``m_axis_tdata``
+  registers), tree 0.282 ns and global routing 0.457 ns (both pass).
 
 Own checks on runs "Lane 5" and "Top 10"
 ---------------------------------------

@@ -101,8 +101,28 @@ is beside this table.
      - 0
      - +0.067
      - 0
-     - not ended
+     - 0
      - 0.89 mm2 of cells; 17.7 mm2 die with the lanes
+     - full_pass
+   * - 3bf91f8 (RTL 9121e6d, flow 4b8cc5f)
+     - lane
+     - sign-off, after three ECO rounds (run "Lane 6")
+     - +0.067
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 1.08 mm2 of cells and 2.01 mm2 of macros, 80%
+     - full_pass
+   * - 60bc21d (RTL 9121e6d)
+     - top
+     - sign-off, after four ECO rounds (run "Top 11")
+     - +0.484
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 0.90 mm2 of cells; 17.7 mm2 die with the lanes
      - full_pass
 
 The first synthesis, with cell counts by unit and the choice of

@@ -2,31 +2,31 @@ name,figure,value
 infl,bench_cycles,42542
 infl,bench_large_out_bytes_per_cycle,2.691
 infl,bench_out_bytes_per_cycle,6.162
-infl,cell_area_um2,886416
+infl,cell_area_um2,895238
 infl,core_area_um2,1.76702e+07
 infl,die_area_um2,1.77487e+07
 infl,excepted_endpoints,1031
 infl,exceptions,17
-infl,hold_slack_ns,0.06719
+infl,hold_slack_ns,0.060372
 infl,max_delays_ns,51.76
 infl,period_ns,11.76
-infl,power_mw,305.225
-infl,setup_slack_ns,0.244691
+infl,power_mw,306.093
+infl,setup_slack_ns,0.483606
 infl,synth_cells,39065
 infl,timed_endpoints,33084
-infl,wire_length_um,2.7668e+06
+infl,wire_length_um,2.78349e+06
 infl_lane,bench_cycles,42542
 infl_lane,bench_large_out_bytes_per_cycle,2.691
 infl_lane,bench_out_bytes_per_cycle,6.162
-infl_lane,cell_area_um2,1.08055e+06
+infl_lane,cell_area_um2,1.08135e+06
 infl_lane,core_area_um2,3.85558e+06
 infl_lane,die_area_um2,3.89076e+06
 infl_lane,excepted_endpoints,0
 infl_lane,exceptions,4
-infl_lane,hold_slack_ns,0.05015
+infl_lane,hold_slack_ns,0.053706
 infl_lane,period_ns,11.76
-infl_lane,power_mw,66.937
-infl_lane,setup_slack_ns,0.002113
+infl_lane,power_mw,66.8798
+infl_lane,setup_slack_ns,0.066961
 infl_lane,synth_cells,46194
 infl_lane,timed_endpoints,48642
-infl_lane,wire_length_um,4.35434e+06
+infl_lane,wire_length_um,4.35046e+06
