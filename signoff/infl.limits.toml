@@ -71,3 +71,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_out_bytes_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: a strip of about 4:1, sized from 52% utilization in the
+# lanes, with room for lanes that are wider than they are tall
+[[goal]]
+figure = "die_area_um2"
+max = 18200000

@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.33]
+
+# Outline at RTL freeze: 52% utilization of the core less macros and halos
+[[goal]]
+figure = "die_area_um2"
+max = 4000000
