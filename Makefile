@@ -12,7 +12,7 @@ include flow/flow.mk
 
 .PHONY: help test ci cases check-model model function lane-function mutants early early-lane early-top \
         signoff signoff-lane signoff-top handoff coverage xcheck scan-shift own-checks antenna-strict \
-        physical-lane physical-top flat-timing mutant-proofs
+        physical-lane physical-top flat-timing mutant-proofs rc-fit
 
 help:
 	@echo "make test         checks that CI runs on every landing"
@@ -30,6 +30,7 @@ help:
 	@echo "make xcheck       four-state run: no control output unknown after reset"
 	@echo "make scan-shift   shift a pattern through every scan chain of both routed levels"
 	@echo "make own-checks   scan shift, clock trees, RC correlation, stage margins, flat timing, X check, strict antennas"
+	@echo "make rc-fit       refit a level's layer RC table on routed databases (RC_LEVEL, RC_ODBS, RC_RUNS)"
 
 # bench inputs
 cases:
@@ -115,6 +116,15 @@ physical-top:
 	python3 scripts/rc_correlation.py --level infl --odb $(TOP_FINAL)/6_final.odb || status=1; \
 	python3 scripts/stage_margins.py --level infl || status=1; \
 	exit $$status
+
+# refit one level's layer RC table on its routed databases and derive the platform again,
+# for example: make rc-fit RC_LEVEL=infl RC_RUNS="runs Top 10 and Top 11" RC_ODBS="a/6_final.odb b/6_final.odb"
+rc-fit:
+	@test -n "$(RC_LEVEL)" -a -n "$(RC_ODBS)" -a -n "$(RC_RUNS)" || \
+	  { echo "rc-fit needs RC_LEVEL, RC_ODBS and RC_RUNS"; exit 1; }
+	python3 scripts/rc_correlation.py --level $(RC_LEVEL) --odb $(RC_ODBS) --refit "$(RC_RUNS)" \
+	  --out build/physical/$(RC_LEVEL)/rc_fit
+	$(MAKE) platform
 
 # the top timed flat with each lane copy's netlist and parasitics
 flat-timing:

@@ -94,7 +94,8 @@ puts "rc_correlation: $count routed nets written"
 
 # Extract again with one RC segment a shape. By default OpenRCX merges a via
 # into the wire after it, and wires in series up to 50 ohm, so that few of its
-# segments lie on one layer. Resistance is computed shape by shape either way.
+# segments lie on one layer. Resistance and capacitance are computed shape by
+# shape either way, so the nets' totals do not change.
 extract_parasitics -ext_model_file $::env(PHYSICAL_RCX_RULES) -max_res 0 -no_merge_via_res
 puts "rc_correlation: extracted again with one RC segment a shape"
 
@@ -163,48 +164,29 @@ proc segment_span {shapes aliases source target} {
   return {}
 }
 
-# Add one value set to a dict of comma-joined sums
-proc add_sums {sums key values} {
-  upvar $sums table
-  if {![dict exists $table $key]} {
-    dict set table $key [lrepeat [llength $values] 0]
-  }
-  set total {}
-  foreach old [dict get $table $key] new $values { lappend total [expr {$old + $new}] }
-  dict set table $key $total
-}
-
-proc join_sums {table} {
-  set fields {}
-  dict for {key values} $table { lappend fields "$key=[join $values ,]" }
-  return [join $fields ";"]
-}
-
-# One record of RC segments a routed signal net: sums on each layer (count, R,
-# length, R*R, R*length, length*length), via segments by cut layer (count, R),
-# segments over more than one layer (count, R, and length by layer), and
-# segments whose shapes can't be traced (count, R).
+# One record a RC segment of a routed signal net: what it spans (a wire on one
+# layer, one via, more than one shape, or shapes that can't be traced), the
+# layer or cut, its centerline length, its resistance, and its capacitance with
+# coupling counted in full and to ground alone.
 set count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   lassign [wire_shapes $wire] shapes aliases
-  set wires {}
-  set vias {}
-  set mixed {0 0}
-  set mixed_lengths {}
-  set untraced {0 0}
+  set name [$net getName]
   foreach rseg [$net getRSegs] {
     set resistance [$rseg getResistance 0]
     set source [$rseg getSourceCapNode]
     if {$source eq "NULL" && $resistance == 0} continue
+    set capacitance [$rseg getCapacitance 0 1.0]
+    set ground [$rseg getCapacitance 0 0.0]
     set span {}
     if {$source ne "NULL"} {
       set span [segment_span $shapes $aliases [$source getShapeId] [$rseg getShapeId]]
     }
     if {![llength $span]} {
-      set untraced [list [expr {[lindex $untraced 0] + 1}] [expr {[lindex $untraced 1] + $resistance}]]
+      puts $records [join [list segment $name untraced - 0 $resistance $capacitance $ground] "\t"]
       continue
     }
 
@@ -217,7 +199,7 @@ foreach net [$block getNets] {
     }
     odb::delete_dbShape $shape
     if {!$same} {
-      error "net [$net getName]: shape [lindex $span 0] is not the $kind on $layer that the wire decodes"
+      error "net $name: shape [lindex $span 0] is not the $kind on $layer that the wire decodes"
     }
 
     # sort by what the segment spans
@@ -229,25 +211,20 @@ foreach net [$block getNets] {
       if {$kind eq "via"} {
         lappend cuts $layer
       } else {
-        dict incr layers $layer $shape_length
+        dict set layers $layer 1
         incr length $shape_length
       }
     }
+    set micron [expr {double($length) / $units}]
     if {[dict size $layers] == 1 && ![llength $cuts]} {
-      set micron [expr {double($length) / $units}]
-      add_sums wires [lindex [dict keys $layers] 0] [list 1 $resistance $micron \
-        [expr {$resistance * $resistance}] [expr {$resistance * $micron}] [expr {$micron * $micron}]]
+      set record [list wire [lindex [dict keys $layers] 0] $micron]
     } elseif {[llength $span] == 1} {
-      add_sums vias [lindex $cuts 0] [list 1 $resistance]
+      set record [list via [lindex $cuts 0] 0]
     } else {
-      set mixed [list [expr {[lindex $mixed 0] + 1}] [expr {[lindex $mixed 1] + $resistance}]]
-      dict for {layer shape_length} $layers {
-        add_sums mixed_lengths $layer [list [expr {double($shape_length) / $units}]]
-      }
+      set record [list mixed - $micron]
     }
+    puts $records [join [list segment $name {*}$record $resistance $capacitance $ground] "\t"]
   }
-  puts $records [join [list segments [$net getName] [join_sums $wires] [join_sums $vias] [join $mixed ,] \
-    [join_sums $mixed_lengths] [join $untraced ,]] "\t"]
   incr count
 }
 puts $records end
