@@ -44,12 +44,12 @@ SETUP_MARGINS = {
     "infl": {"place": 1.20, "cts": 0.90, "grt": 0.95},
 }
 
-# Layer R (kohm/um) and C (pF/um) of each level, measured by scripts/rc_correlation.py
-# against OpenRCX extraction of that level's routed block: C fitted over every net's
-# total, R summed over OpenRCX's segments on each layer. The stock table was 1.5 to
-# 5.8 times the lane's extracted resistance on Metal2 to Metal5 and half its
-# capacitance on Metal5. The lane's dense wiring puts its capacitance 6% to 52% above
-# the top's sparse wires on Metal2, Metal3 and Metal5, so each level has its own
+# Layer R (kohm/um) and C (pF/um) of each level: OpenRCX's RC segments on each layer
+# of that level's routed block, their resistance and capacitance summed over the
+# databases that the entry names and divided by their length (scripts/rc_correlation.py).
+# make rc-fit writes each entry. The stock table was 1.5 to 5.8 times the lane's
+# extracted resistance on Metal2 to Metal5. The lane's dense wiring carries about half
+# as much again capacitance a micron as the top's on Metal5, so each level has its own
 # values. Layers that a level does not route on keep the LEF's values.
 CORRELATED = {
     "infl_lane": {
@@ -63,13 +63,14 @@ CORRELATED = {
         },
     },
     "infl": {
-        "source": "OpenRCX on the routed top of run Top 10, eco3 database (scripts/rc_correlation.py)",
+        # Written by scripts/rc_correlation.py --refit (make rc-fit)
+        "source": "OpenRCX segments of routed infl, runs Top 10 and Top 11 (final databases), 0.04 to 1.91 m of wire a layer (make rc-fit)",
         "layers": {
-            "Metal2": (4.549e-04, 1.427e-04),
-            "Metal3": (4.508e-04, 1.524e-04),
-            "Metal4": (4.377e-04, 1.684e-04),
-            "Metal5": (4.423e-04, 1.224e-04),
-            "TopMetal1": (1.107e-05, 1.360e-04),
+            "Metal2": (4.549e-04, 1.459e-04),
+            "Metal3": (4.507e-04, 1.699e-04),
+            "Metal4": (4.378e-04, 1.563e-04),
+            "Metal5": (4.423e-04, 1.243e-04),
+            "TopMetal1": (1.107e-05, 1.312e-04),
         },
     },
 }
