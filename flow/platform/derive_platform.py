@@ -53,13 +53,13 @@ SETUP_MARGINS = {
 # values. Layers that a level does not route on keep the LEF's values.
 CORRELATED = {
     "infl_lane": {
-        # R from the net fit, which lies within 4% of the segment sums
-        "source": "OpenRCX on the routed lane of run Lane 5, eco3 database, 0.9 to 1.2 m of wire a layer (scripts/rc_correlation.py)",
+        # Written by scripts/rc_correlation.py --refit (make rc-fit)
+        "source": "OpenRCX segments of routed infl_lane, runs Lane 5 and Lane 6 (final databases), 1.80 to 2.46 m of wire a layer (make rc-fit)",
         "layers": {
-            "Metal2": (4.390e-04, 1.510e-04),
-            "Metal3": (4.404e-04, 1.700e-04),
-            "Metal4": (4.349e-04, 1.688e-04),
-            "Metal5": (4.396e-04, 1.864e-04),
+            "Metal2": (4.558e-04, 1.481e-04),
+            "Metal3": (4.500e-04, 1.766e-04),
+            "Metal4": (4.380e-04, 1.704e-04),
+            "Metal5": (4.409e-04, 1.843e-04),
         },
     },
     "infl": {
