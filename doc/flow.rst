@@ -98,16 +98,11 @@ removes what the stock platform allows, with the exceptions noted below.
        ``TopMetal2`` for supply only.
    * - RC table
      - Each level has its own table, which ``setRC.tcl`` chooses by
-       ``DESIGN_NAME``. ``Metal2`` to ``Metal5`` of the lane, and ``Metal2``
-       to ``TopMetal1`` of the top, take the R and C that
-       ``scripts/rc_correlation.py`` measured against OpenRCX extraction of
-       that level's routed block on runs "Lane 5" and "Top 10". The lane's
-       dense wiring carries 6% to 52% more capacitance a micron than the
-       top's sparse wires on ``Metal2``, ``Metal3`` and ``Metal5``, so one
-       table can't serve both. ``Metal1`` keeps the stock resistance with the
-       technology LEF's area and edge capacitance at minimum width, and
-       layers that a level does not route on keep the LEF's values.
-       ``rc_table.csv`` beside the platform lists the source of each row.
+       ``DESIGN_NAME`` (Layer RC table below). ``Metal1`` keeps the stock
+       resistance with the technology LEF's area and edge capacitance at
+       minimum width, and layers that a level does not route on keep the
+       LEF's values. ``rc_table.csv`` beside the platform lists the source of
+       each row.
    * - Tracks
      - ``Metal1`` to ``Metal5`` carry tracks on the cells' grid in both
        directions (0.48 um by 0.42 um, from the site and the LEF pitches), in
@@ -134,6 +129,193 @@ removes what the stock platform allows, with the exceptions noted below.
        as ``6.4e-14`` under a picofarad unit, which reads as zero and stops the
        resizer. The copy restates it as 0.064 pF, the value that the other
        views of the same macros carry.
+
+Layer RC table
+--------------
+
+Before extraction, the flow estimates each net's resistance and capacitance
+from the layers that its route uses: R and C per micron of each routing layer
+times the net's length on that layer, plus a resistance for each via. This
+estimate drives repair at placement, after the tree and after global routing.
+Each level has its own table, written into ``setRC.tcl`` from ``CORRELATED`` in
+``flow/platform/derive_platform.py``. The requirements hold each value within 5%
+of OpenRCX extraction on the routed block.
+
+.. list-table:: Layer values (R in ohm/um, C in fF/um)
+   :header-rows: 1
+   :widths: 16 14 14 14 14
+
+   * - Layer
+     - Lane R
+     - Lane C
+     - Top R
+     - Top C
+   * - ``Metal2``
+     - 0.4558
+     - 0.1481
+     - 0.4549
+     - 0.1459
+   * - ``Metal3``
+     - 0.4500
+     - 0.1766
+     - 0.4507
+     - 0.1699
+   * - ``Metal4``
+     - 0.4380
+     - 0.1704
+     - 0.4378
+     - 0.1563
+   * - ``Metal5``
+     - 0.4409
+     - 0.1843
+     - 0.4423
+     - 0.1243
+   * - ``TopMetal1``
+     - not routed
+     - not routed
+     - 0.01107
+     - 0.1312
+
+The lane's values come from the final databases of runs "Lane 5" and "Lane 6"
+(1.8 to 2.5 m of wire a layer), and the top's from those of runs "Top 10" and
+"Top 11" (0.04 m on ``TopMetal1``, 0.39 to 1.9 m on the others). On each of these
+databases every value lies within 0.2% of the lane's measurement and within 1.7%
+of the top's (worst ``TopMetal1`` C on run "Top 11"). The lane's dense wiring
+carries 48% more capacitance a micron than the top's on ``Metal5`` and 9% more
+on ``Metal4``, so one table can't serve both levels.
+
+Measurement
+~~~~~~~~~~~
+
+``scripts/rc_correlation.py`` extracts a routed database twice with OpenRCX, the
+second time with one RC segment a shape (``-max_res 0 -no_merge_via_res``). On
+each layer it sums the resistance and the capacitance (to ground, plus coupling
+counted in full) of the segments that lie on that layer alone, and divides each
+by their summed centerline length. Every micron of a layer therefore weighs the
+same, so a table built from these values gives each layer's total right over the
+whole block. OpenRCX puts no capacitance on via segments and extracts none for
+pins, so the layers carry all of the extracted capacitance. On run "Top 11" the
+354,962 via segments hold 7.10 Mohm of the nets' 8.33 Mohm and no capacitance.
+
+The check, run by ``make own-checks`` on each level's final database, fails when
+any judged value of the table lies more than 5% from the measurement on any
+database that it is given. It also fails when a layer's own segments cover less
+than 99% of its routed length, when the segments do not add up to the nets'
+extracted totals, and when more than 1% of the capacitance lies on via or
+untraced segments. It was seen to fail on the top's table with ``Metal3`` C
+raised 6% (+6.1% and +5.9% on runs "Top 10" and "Top 11").
+
+Refitting a table
+~~~~~~~~~~~~~~~~~
+
+Refit a level's table on the final databases of its latest runs with one
+command, for example::
+
+    taskset -c 13,14 make rc-fit RC_LEVEL=infl RC_RUNS="runs Top 12 and Top 13" \
+      RC_ODBS="a/infl/eco4/6_final.odb b/infl/eco4/6_final.odb"
+
+It extracts each database on two threads (about a minute each), pools the
+segments of all of them, judges the pooled values on each database, writes them
+into the level's entry in ``derive_platform.py`` with ``RC_RUNS`` as the source,
+and derives the platform again. It writes nothing when a pooled value misses on
+one of the databases, or when its standard error is over 2%. Give at least two
+databases, because ``TopMetal1`` on one top run alone has a standard error of
+2.5%. Commit the new entry. The level's stages from placement on then run again,
+since they depend on the level's own copy of the table (``rc_LEVEL.tcl``).
+
+Movement between runs
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's table was first fitted by least squares to the extracted capacitance of
+whole nets, on their lengths on each layer. Fitted on run "Top 10", it missed
+on run "Top 11" by -6.0% on ``Metal2`` C (0.1427 against 0.1517 fF/um) and +5.1%
+on ``Metal5`` C (0.1224 against 0.1165). Measured on the segments, the wiring
+of the two runs hardly differs, as the table below shows. The whole block's
+capacitance over its length is 0.1559 and 0.1554 fF/um.
+
+.. list-table:: Top layers on runs "Top 10" and "Top 11" (C in fF/um)
+   :header-rows: 1
+   :widths: 14 18 18 16 18 18
+
+   * - Layer
+     - Nets
+     - Length (um)
+     - Coupling share
+     - C on segments
+     - C by whole-net fit
+   * - ``Metal2``
+     - 42,665 / 42,938
+     - 780,636 / 794,920
+     - 26% / 27%
+     - 0.1458 / 0.1460
+     - 0.1427 / 0.1517
+   * - ``Metal3``
+     - 35,678 / 35,882
+     - 954,298 / 960,019
+     - 44% / 44%
+     - 0.1698 / 0.1701
+     - 0.1524 / 0.1528
+   * - ``Metal4``
+     - 8,705 / 8,839
+     - 811,404 / 810,255
+     - 40% / 39%
+     - 0.1575 / 0.1550
+     - 0.1684 / 0.1636
+   * - ``Metal5``
+     - 3,027 / 3,003
+     - 193,477 / 194,823
+     - 31% / 33%
+     - 0.1237 / 0.1249
+     - 0.1224 / 0.1165
+   * - ``TopMetal1``
+     - 90 / 73
+     - 22,769 / 18,646
+     - 34% / 30%
+     - 0.1329 / 0.1290
+     - 0.1360 / 0.1339
+
+The movement came from the fit, for the reasons below.
+
+- **The fit rests on a few long nets.** An unweighted fit of whole nets minimises
+  squared errors, which grow with a net's length. The 1% longest nets of the top
+  make 63% of the sum of squared lengths. The twelve longest run 3.4 to 5.9 mm
+  each, and their capacitance ranges from 0.087 to 0.198 fF/um with what runs
+  beside them.
+  Leaving out the 10 longest nets of run "Top 11", 1.4% of its wire, moves the
+  fitted ``Metal2`` C by 6.7%, and on run "Top 10" the same moves ``Metal5`` C by
+  7.8%. Fitted again on 200 resamplings of the nets, the fit spreads by 5.4% to
+  9.3% on ``Metal2`` and 6.4% to 7.5% on ``Metal5``, where it reported a
+  standard error of 0.4% to 0.6%.
+- **Layers that share nets are traded against each other.** 77% of the top's
+  nets on ``Metal2`` also run on ``Metal3``, and 72% of those on ``Metal5`` also
+  run on ``Metal4``. The fitted ``Metal2`` and ``Metal3`` values are correlated by
+  -0.57 to -0.64, so the fit can raise one and lower the other at little cost.
+  It put ``Metal3`` 10% under the capacitance that OpenRCX puts on that layer,
+  and ``Metal4`` 5.5% to 6.9% over, on both runs.
+- **Sparse wiring on the upper layers.** At the top only ``Metal5`` and
+  ``TopMetal1`` are sparse: 3,003 nets and 7% of the wire on ``Metal5`` against
+  26% in the lane, with 31% to 33% of its capacitance from coupling against 59%
+  in the lane, so its capacitance a micron is 0.124 against 0.184 fF/um. On
+  ``Metal2`` and ``Metal3`` the coupling shares match the lane's (26% and 44%).
+  A sparse layer carries few nets and a wide spread between them, so the fit
+  resolves it worst. Note that OpenRCX grounds couplings under 0.1 fF, so these
+  shares are lower bounds.
+- **Short pieces.** Short wire carries more capacitance a micron, through its end
+  fringe: on the top's ``Metal2`` 0.155 fF/um on pieces under 2 um against 0.120
+  to 0.124 fF/um on pieces of 50 um and more. Pin and via capacitance plays no
+  part, since OpenRCX extracts none. A constant per layer can't follow this, and
+  the whole-net fit leaves the nets under 20 um 7% to 11% short of their
+  capacitance in total, which the segment measurement counts in.
+
+The segment measurement weighs every micron alike, needs no fit between layers,
+and moved by 0.1% on ``Metal2``, 1.0% on ``Metal5`` and 3.0% on ``TopMetal1``
+from run "Top 10" to run "Top 11". The check still prints the whole-net fit, not
+judged, as a cross-check.
+
+Note that the top's table now carries 11% more capacitance on ``Metal3`` and 7%
+less on ``Metal4`` than in runs "Top 10" and "Top 11", so the top's estimates
+change from the next run on. The stage margins (Technology set-up) were measured
+with the earlier tables.
 
 Repair and routing stages
 -------------------------

@@ -201,7 +201,7 @@ def fit(rows, targets, names):
 
 
 def ratio(sums):
-    """R over length of a layer's segments and its standard error, by the ratio estimator."""
+    """A sum over the summed length of a layer's segments, and its standard error, by the ratio estimator."""
     count, resistance, length, square, product, length_square = sums
     if count < 2 or length <= 0:
         return math.nan, math.inf
@@ -211,7 +211,7 @@ def ratio(sums):
 
 
 def read_nets(records, routing, cuts):
-    """Fitted nets as (name, R, C, lengths and vias by layer); also the count left out."""
+    """Measured nets as (name, R, C, lengths and vias by layer); also the count left out."""
     nets, skipped = [], 0
     for name, resistance, ground, coupling, lengths, vias, flags in records:
         if flags:
@@ -226,12 +226,12 @@ def read_nets(records, routing, cuts):
         if shape:
             nets.append((name, number(resistance, name), number(ground, name) + number(coupling, name), shape))
     if not nets:
-        raise CheckError("no routed net to fit")
+        raise CheckError("no routed net to measure")
     return nets, skipped
 
 
 def segment_sums(records, nets, routing, cuts):
-    """RC segments of the fitted nets, summed by what they span.
+    """RC segments of the measured nets, summed by what they span.
 
     Wires on one layer: count, R, length, C, ground C, R*R, R*length, length*length,
     C*C, C*length, and length and C by length class. Vias by cut layer, segments
@@ -315,7 +315,6 @@ def measure(odb, level, platform, out, threads):
         "odb": odb,
         "log": log,
         "layers": layers,
-        "cuts": cuts,
         "length": length,
         "nets": {layer: sum(1 for net in nets if net[3].get(layer, 0.0) > 0) for layer in layers},
         "capacitance": sum(net[2] for net in nets),
@@ -481,7 +480,8 @@ def main():
         out = Path(args.out or session.BUILD / "physical" / args.level / "rc_correlation")
         platform = Path(args.platform)
         table, via_table = read_table(platform / "setRC.tcl", args.level)
-        print(f"rc_correlation: {len(odbs)} databases of {args.level}, table of {platform / 'setRC.tcl'}", flush=True)
+        print(f"rc_correlation: {len(odbs)} routed databases of {args.level}, table of {platform / 'setRC.tcl'}",
+              flush=True)
 
         # extract every database
         measurements = []
@@ -528,8 +528,8 @@ def main():
             print("rc_correlation: the pooled table was not written")
         print(f"rc_correlation: FAIL ({len(misses)} misses, {elapsed:.0f} s)")
         return 1
-    print(f"rc_correlation: PASS ({len(judged)} layers within {TOLERANCE:.0%} on {len(measurements)} databases, "
-          f"{elapsed:.0f} s)")
+    databases = f"{len(measurements)} database{'s' if len(measurements) > 1 else ''}"
+    print(f"rc_correlation: PASS ({len(judged)} layers within {TOLERANCE:.0%} on {databases}, {elapsed:.0f} s)")
     return 0
 
 
