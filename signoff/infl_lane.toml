@@ -1,4 +1,7 @@
 # Onomichi-INFL lane partition
+# The prover of the mutants check stops at its own conflict limit, which this
+# does not raise (signoff/pending, infl_lane:mutants)
+patience = 20
 include = "signoff/infl_lane.limits.toml"
 design = "designs/infl_lane.json"
 
