@@ -73,11 +73,12 @@ early-top: top-synth lane-views-placed
 	signoff run signoff/infl.toml -j $(SIGNOFF_CORES) --early build/infl/synth.v --out build/signoff-early/infl
 
 # landing checks
-# Make stops at the first step that fails, so reaching the count means all six
-# steps (model, two function runs, two early runs, floorplan check) passed.
-test: check-model function early mutant-proofs
+# Make stops at the first step that fails, so reaching the count means all eight
+# steps (model, two function runs, two early runs, mutant proofs, the lane's floorplan
+# check and the top's outline check) passed.
+test: check-model function early mutant-proofs top-outline
 	python3 flow/check_floorplan.py --level infl_lane --build $(INFL_BUILD)
-	@echo "test: 7 passed, 0 failed"
+	@echo "test: 8 passed, 0 failed"
 
 ci: test
 

@@ -126,3 +126,46 @@ that covers the case. The table was written before any of them had run.
        code.
      - ``test=blocks`` (blocks with one distance code and with none, from the
        project's own generator)
+   * - Ring pins spread along the columns beside the banks would put about 302
+       of the 476 pins of an edge beside a bank row. Each such net gains up to
+       650 um of wire down a 120 um column that has about 300 usable upright
+       tracks, half of them taken by ring nets. The band holds all 476 pins at
+       3.1 um between pins of one layer, so spreading gains nothing.
+     - serious
+     - The ring pins stay at band height. The columns take placement and
+       routing only.
+     - Floorplan check (ring ports at band height), the lane's congestion at
+       global routing
+   * - The scan stitcher splits regions only at x gaps over 200 um. In the
+       reshaped lane the flops beside the bank rows sit only in the two
+       columns, so each 50 um strip hops over a bank: 26 hops of about 1.64 mm a
+       lane, each 0.31 pF on a drive-1 scan flop output, whose limit is
+       0.30 pF.
+     - serious
+     - Chains are stitched by region: the band, and each column beside each
+       bank row, each entered and left once.
+     - Floorplan check (no scan net between flops spans a bank, longest scan
+       net between flops within 500 um), scan-shift check of the lane
+   * - Nothing checks the aspect ratio. The die-area limits pass the frozen
+       3.0:1 outline and a 4.4:1 one alike.
+     - serious
+     - The floorplan check holds the top's die to 3.8:1 to 4.2:1, and fails on
+       the frozen outline (3.01:1).
+     - Floorplan check in CI (``make top-outline``)
+   * - A die 2,068 um tall leaves the lane's core off the 3.78 um row grid, and
+       the frozen band is 1,088 um, not 1,095 um. The strip grows longer, not
+       shorter.
+     - minor
+     - The lane floorplan script derives the band from the area and rounds the
+       core up to the row grid, and stops on a declared die height off the
+       grid.
+     - Lane floorplan script (specification, Outline at closure)
+   * - The channel between lanes 0 and 1 moves east by about 350 um, so the
+       fourth ECO round's clock repeater for the top registers there no longer
+       fits, and the layer tables and stage margins fitted on the frozen
+       outline no longer apply.
+     - minor
+     - The top's tree script gives registers outside the west and east regions
+       a root in the nearest channel, fed from the spine. The layer table and
+       the stage margins are fitted again on the reshaped layout.
+     - Clock-tree, layer RC and stage-margin checks on the final run

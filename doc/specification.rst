@@ -937,7 +937,9 @@ Lane partition
 The four 2048x64 banks form two rows across the lane, two banks to a row. The
 north row is R0 with its pins facing south, and the south row is MX with its
 pins facing north. The logic band runs between the rows across the whole lane,
-with the 512x16 in the band next to the decoder. The ring ports lie on the
+with the 512x16 in the band next to the decoder. A column of rows beside the
+banks on the west and east edges joins the band (see Outline at closure). The
+ring ports lie on the
 lane's west and east edges at band height, on Metal3 and Metal5, so lane *k*'s
 east outputs meet lane *k* + 1's west inputs straight across the channel. The
 clock, reset, scan and test pins lie on the south edge, on Metal2 and Metal4.
@@ -1051,11 +1053,67 @@ below 40 um.
      - 0.68:1
      - 3.0:1
 
-The top is a 3.0:1 strip, not the planned 4:1. The strip's height is the lane's
-height, which four 2048x64 banks in two rows and a band for 51,000 cells set at
-2.39 mm, and its length is four lanes and the two regions. A 4:1 strip would
-need either a lane with all four banks in one row, which the lane's pin and
-band plan does not allow, or regions larger than the logic needs at 52%.
+The frozen outline made the top a 3.0:1 strip, not the planned 4:1. Its lane
+was exactly two banks wide, so its band had to grow to about 1,088 um to hold
+51,000 cells at 52%, and the strip's height followed the lane.
+
+Outline at closure
+~~~~~~~~~~~~~~~~~~
+
+The lane now has a column of standard-cell rows, 122 um wide, beside its banks
+on the west and east edges, joined to the band at both ends. The columns take
+placement and the routing that the banks block on Metal1 to Metal4, so the band
+needs less height and the lane becomes nearly square. The banks keep their two
+rows and orientations, the table SRAM stays in the band, and the ring pins stay
+at band height, since the band holds all 476 pins of an edge at 3.1 um between
+pins of one layer. A 20 um keep-out separates each column from its bank. The
+lane's scan chains are stitched by region: the band in upright strips from west
+to east, and each column as a pocket of the band's end strip, entered and left
+once, so that no chain passes over a bank.
+
+The band's height is derived as before, from the synthesized area at 52% of the
+free area, with the columns counted as free area, and rounded up to the row
+grid. The top follows from the lane and the regions' areas, and its width is
+declared with the lane's height in the flow, so that a later synthesis keeps
+the outline.
+
+.. list-table:: Outlines at closure
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Lane ``infl_lane``
+     - Top ``infl``
+   * - Standard-cell area with scan, from synthesis
+     - 0.894 mm\ :sup:`2`
+     - 0.753 mm\ :sup:`2` (0.854 mm\ :sup:`2` expected at placement)
+   * - Core width: 2 x (122 + 20) + 2 x 784.48 + 30 um
+     - 1,883.04 um
+     -
+   * - Band height
+     - 785.6 um
+     -
+   * - Utilization of the free area at the floorplan
+     - 51.8%
+     - 52% in the regions
+   * - Die
+     - 1,892.64 x 2,086.56 um (550 rows)
+     - 8,475.84 x 2,124.36 um
+   * - Die area (limit)
+     - 3,949,107 um\ :sup:`2` (4.0 mm\ :sup:`2`)
+     - 18,005,735 um\ :sup:`2` (18.2 mm\ :sup:`2`)
+   * - West and east regions
+     -
+     - 608.2 um and 168.0 um wide
+   * - Channels
+     -
+     - 39.84 um
+   * - Aspect ratio (target)
+     - 0.91:1
+     - 3.99:1 (3.8:1 to 4.2:1)
+
+The project's floorplan check holds the top's aspect ratio to 3.8:1 to 4.2:1 and
+both dies to their limits, besides the lane's utilization and the channels.
 
 Physical rules
 --------------

@@ -28,6 +28,9 @@ TARGETS = {
         "utilization": (0.50, 0.54),
         "halo": 19.9,
         "chains": {0: "clk", 1: "clk"},
+        "die_area": 4.0e6,
+        # A third of the wire that takes a drive-1 scan flop's output to its 0.30 pF limit
+        "scan_net": 500.0,
     },
     "infl": {
         "top_layer": "TopMetal1",
@@ -36,6 +39,8 @@ TARGETS = {
         "lanes": 4,
         "chains": {8: "clk", 9: "clk", 10: "reg_clk"},
         "lane_chains": 8,
+        "die_area": 18.2e6,
+        "aspect": (3.8, 4.2),
     },
 }
 
@@ -211,6 +216,40 @@ def check_layers(check, level, block):
     check.item("layers: no signal wire above the top routing layer", not wires, ", ".join(wires[:5]))
 
 
+def check_outline(check, level, block=None, die=None):
+    targets = TARGETS[level]
+    die = die or box(block, block.getDieArea())
+    width, height = die[2] - die[0], die[3] - die[1]
+    area = width * height
+    check.item(f"outline: die area within {targets['die_area'] / 1e6:.1f} mm2", area <= targets["die_area"],
+               f"{width:.2f} x {height:.2f} um, {area / 1e6:.3f} mm2")
+    if "aspect" in targets:
+        low, high = targets["aspect"]
+        ratio = max(width, height) / min(width, height)
+        check.item(f"outline: aspect ratio within {low:.1f} to {high:.1f}", low <= ratio <= high, f"{ratio:.2f}:1")
+
+
+def scan_hops(check, level, block, chains):
+    """Flop-to-flop scan nets: none may pass over a bank, and the longest is held to a bar."""
+    banks = [box(block, i.getBBox()) for i in block.getInsts() if "2048x64" in i.getMaster().getName()]
+    longest, where, crossing = 0.0, "", []
+    for flops in chains:
+        for source, sink in zip(flops, flops[1:]):
+            a, b = box(block, source.getBBox()), box(block, sink.getBBox())
+            ax, ay, bx, by = (a[0] + a[2]) / 2, (a[1] + a[3]) / 2, (b[0] + b[2]) / 2, (b[1] + b[3]) / 2
+            length = abs(ax - bx) + abs(ay - by)
+            if length > longest:
+                longest, where = length, f"{source.getName()} to {sink.getName()}"
+            span = (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
+            if any(span[0] < k[2] and span[2] > k[0] and span[1] < k[3] and span[3] > k[1] for k in banks):
+                crossing.append(sink.getName())
+    bar = TARGETS[level]["scan_net"]
+    check.item("scan: no scan net between flops spans a bank", not crossing,
+               f"{len(crossing)} nets{', first at ' + crossing[0] if crossing else ''}")
+    check.item(f"scan: longest scan net between flops within {bar:.0f} um", 0 < longest <= bar,
+               f"{longest:.1f} um, {where}")
+
+
 def check_chains(check, level, block):
     targets = TARGETS[level]
     scan_flops = {i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("sg13g2_sdfrb")}
@@ -220,6 +259,7 @@ def check_chains(check, level, block):
     check.item("scan: every flop is a scan flop", not plain and bool(scan_flops),
                f"{len(scan_flops)} scan flops, {len(plain)} plain")
     chained = set()
+    traced = []
     for index, clock in targets["chains"].items():
         flops, end = trace_chain(block, f"scan_in[{index}]")
         if flops is None:
@@ -227,6 +267,7 @@ def check_chains(check, level, block):
             continue
         names = [f.getName() for f in flops]
         chained.update(names)
+        traced.append(flops)
         ok = end == f"scan_out[{index}]" and len(flops) > 0
         check.item(f"scan: chain {index} from scan_in to scan_out", ok, f"{len(flops)} flops, ends at {end}")
         last = names[-1] if names else ""
@@ -236,6 +277,8 @@ def check_chains(check, level, block):
         check.item(f"scan: chain {index} stays on {clock}", roots == {clock}, ", ".join(sorted(r or "?" for r in roots)))
     missing = scan_flops - chained
     check.item("scan: every scan flop is on a chain", not missing, f"{len(missing)} left out")
+    if "scan_net" in targets:
+        scan_hops(check, level, block, traced)
     for index in range(targets.get("lane_chains", 0)):
         flops, end = trace_chain(block, f"scan_in[{index}]")
         lane = f"u_lane{index // 2}/scan_in[{index % 2}]"
@@ -396,6 +439,18 @@ def check_top(check, block):
                ", ".join(misplaced[:5]))
 
 
+def run_outline(arguments):
+    """Outline items alone, from a floorplan script's floorplan.mk, before any database."""
+    check = Check()
+    text = arguments.outline.read_text() if arguments.outline.exists() else ""
+    found = re.search(r"^export DIE_AREA = ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)\s*$", text, re.M)
+    check.item(f"outline: die area in {arguments.outline}", bool(found))
+    if found:
+        check_outline(check, arguments.level, die=tuple(float(v) for v in found.groups()))
+    print(f"{check.passed} passed, {check.failed} failed", flush=True)
+    return 1 if check.failed else 0
+
+
 def run(arguments):
     check = Check()
     level = arguments.level
@@ -418,6 +473,7 @@ def run(arguments):
         elif level == "infl_lane":
             floorplan_block = block
         check_layers(check, level, block)
+        check_outline(check, level, block)
         if level == "infl_lane":
             check_lane(check, block, floorplan_block)
         else:
@@ -433,7 +489,10 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--build", type=Path, default=Path(__file__).resolve().parents[1] / "build")
     parser.add_argument("--odb", type=Path, help="a placed database in place of the flow's")
+    parser.add_argument("--outline", type=Path, help="check only the outline in this floorplan.mk")
     arguments = parser.parse_args()
+    if arguments.outline:
+        return run_outline(arguments)
 
     if odb is None:
         command = ["openroad", "-python", "-no_init", "-exit", os.path.abspath(__file__)] + sys.argv[1:]

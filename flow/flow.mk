@@ -5,11 +5,12 @@ INFL_BUILD ?= $(INFL_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 INFL_PYTHON ?= python3
 
-# The outlines declared at RTL freeze (specification, RTL freeze and outline). The
-# floorplan scripts derived them from the synthesized area at 52% utilization; a later
-# synthesis keeps them, and the band and regions take what they leave.
-INFL_LANE_DIE_HEIGHT = 2388.96
-INFL_TOP_DIE_WIDTH = 7313.76
+# The outlines declared at closure (specification, RTL freeze and outline). The
+# floorplan scripts derived them from the frozen RTL's synthesized area at 52%
+# utilization, with the lane's columns beside its banks; a later synthesis keeps them,
+# and the band and regions take what they leave.
+INFL_LANE_DIE_HEIGHT = 2086.56
+INFL_TOP_DIE_WIDTH = 8475.84
 
 # Threads of each level's OpenROAD runs, pinned so that runs repeat exactly
 LANE_CORES ?= 7
@@ -29,7 +30,7 @@ TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl/config.mk NUM_CORES=$(TO
 # the top's stages up to routing, on the routed lane's views (lane-views-routed)
 TOP_MAKE_ROUTED = $(TOP_MAKE) INFL_LANE_VIEWS=$(INFL_BUILD)/infl_lane/routed
 
-.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract lane-views-routed lane-views-placed top-synth top-place top-route top-eco check-floorplan
+.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract lane-views-routed lane-views-placed top-synth top-outline top-place top-route top-eco check-floorplan
 
 # derived platform
 platform: $(INFL_PLATFORM)/config.mk
@@ -116,7 +117,7 @@ $(LANE_VARIANTS)/eco3/6_final.odb: $(LANE_VARIANTS)/eco2/6_final.odb $(ECO_SCRIP
 # Write the lane's abstract from its routed database and extracted wires, one corner per
 # run, because with both corners loaded the fast view gets the slow clock-to-output. The
 # flow's own script leaves out the port drivers, which write_timing_model would count
-# into every arc. LANE_ABSTRACT_SOURCE=4_1_cts writes views from the tree stage, with
+# into every arc. LANE_ABSTRACT_SOURCE=4_cts writes views from the tree stage, with
 # estimated wires, so that the top can start before the lane is routed, and
 # LANE_ABSTRACT_SOURCE=3_place writes them from placement with an ideal clock.
 LANE_ABSTRACT_SOURCE ?= 6_final
@@ -174,6 +175,14 @@ $(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_ROUTED_VIEWS)/infl_
 	  --lane-lef $(LANE_ROUTED_VIEWS)/infl_lane.lef \
 	  --synth-stat $(TOP_BUILD)/reports/ihp-sg13g2/infl/base/synth_stat.txt --out $(TOP_BUILD) \
 	  --die-width $(INFL_TOP_DIE_WIDTH)
+
+# The top's outline from the placed lane's views, checked before any top database
+top-outline: top-synth lane-views-placed
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/floorplan/top.py --platform $(INFL_PLATFORM) \
+	  --lane-lef $(LANE_RESULTS)/infl_lane.lef \
+	  --synth-stat $(TOP_BUILD)/reports/ihp-sg13g2/infl/base/synth_stat.txt --out $(INFL_BUILD)/outline \
+	  --die-width $(INFL_TOP_DIE_WIDTH)
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/check_floorplan.py --level infl --outline $(INFL_BUILD)/outline/floorplan.mk
 
 top-place: top-synth lane-views-routed
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_BUILD)/floorplan.mk

@@ -5,10 +5,12 @@
 Four store banks sit in two rows, the north row upright with its pins facing
 south and the south row mirrored with its pins facing north. The logic band
 runs between them across the full width, and the table SRAM sits in the band
-against the north row. The band is made tall enough to put the synthesized
-standard cells, with their scan flops, at the target utilization of the core
-less macros and halos. Writes floorplan.mk (die and core) and floorplan.tcl
-(the slots, keep-outs and pin windows that the Tcl hooks use).
+against the north row. A column of rows beside each bank, on the west and east
+edges, joins the band and widens the lane towards a square. The band is made
+tall enough to put the synthesized standard cells, with their scan flops, at the
+target utilization of the core less macros and halos. Writes floorplan.mk (die
+and core) and floorplan.tcl (the slots, keep-outs, scan regions and pin windows
+that the Tcl hooks use).
 """
 
 import argparse
@@ -25,7 +27,8 @@ TABLE = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 UTILIZATION = 0.52
 HALO = 20.0          # keep-out on the band side of every macro
 BANK_GAP = 30.0      # between the two banks of a row; the south pins enter here
-SIDE = 10.0          # between a bank and the core's west or east edge
+COLUMN = 122.0       # rows beside each bank, on the west and east edges
+SCAN_STRIP = 50.0    # width of the scan serpentine's strips in the band
 DIE_MARGIN_X = 4.80  # die to core, ten sites
 DIE_MARGIN_Y = 3.78  # die to core, one row
 PIN_INSET = 10.0     # ring pins keep this far inside the band
@@ -54,9 +57,11 @@ def main():
         print(f"lane.py: {detail}")
 
     # Size the band for the target utilization
-    core_w = geometry.snap_up(2 * bank_w + BANK_GAP + 2 * SIDE, site_w)
+    side = COLUMN + HALO
+    core_w = geometry.snap_up(2 * bank_w + BANK_GAP + 2 * side, site_w)
     table_keepout = (table_w + 2 * HALO) * (table_h + HALO)
-    band_free = cell_area / UTILIZATION
+    columns = 4 * COLUMN * bank_h
+    band_free = cell_area / UTILIZATION - columns
     band_h = (band_free + table_keepout) / core_w
     core_h = geometry.snap_up(2 * bank_h + 2 * HALO + band_h, row_h)
     if arguments.die_height:
@@ -77,8 +82,8 @@ def main():
     die_h = core_y1 + DIE_MARGIN_Y
 
     # Banks: south row mirrored, north row upright, both flush with the core
-    west_x = geometry.snap(core_x0 + SIDE, site_w)
-    east_x = geometry.snap(core_x1 - SIDE - bank_w, site_w)
+    west_x = geometry.snap(core_x0 + side, site_w)
+    east_x = geometry.snap(core_x1 - side - bank_w, site_w)
     south_y = core_y0
     north_y = geometry.snap(core_y1 - bank_h, 0.01)
     banks = [
@@ -94,18 +99,32 @@ def main():
     table_x = geometry.snap(core_x0 + (core_w - table_w) / 2, site_w)
     table_y = geometry.snap(band_y1 - table_h, 0.01)
 
-    # Keep-outs: halos on the band side, and everything beside the banks
+    # Keep-outs: halos on the band side and between each bank and its column, and
+    # the gap between the banks of a row. The halo strips across the columns stay
+    # open, so that each column joins the band.
+    west_column = core_x0 + COLUMN
+    east_column = core_x1 - COLUMN
     keepouts = [
-        ("halo_south", core_x0, south_y + bank_h, core_x1, band_y0),
-        ("halo_north", core_x0, band_y1, core_x1, north_y),
+        ("halo_south", west_column, south_y + bank_h, east_column, band_y0),
+        ("halo_north", west_column, band_y1, east_column, north_y),
         ("halo_table", table_x - HALO, table_y - HALO, table_x + table_w + HALO, band_y1),
     ]
     for row, y0, y1 in (("south", core_y0, south_y + bank_h), ("north", north_y, core_y1)):
         keepouts += [
-            (f"side_{row}_west", core_x0, y0, west_x, y1),
+            (f"side_{row}_west", west_column, y0, west_x, y1),
             (f"gap_{row}", west_x + bank_w, y0, east_x, y1),
-            (f"side_{row}_east", east_x + bank_w, y0, core_x1, y1),
+            (f"side_{row}_east", east_x + bank_w, y0, east_column, y1),
         ]
+
+    # Scan regions, in chain order: the band in upright strips from west to east,
+    # with each column visited from the band's end strip beside it
+    strips = max(1, round((core_x1 - core_x0) / SCAN_STRIP))
+    scan_regions = [
+        ("column_south_west", core_x0, core_y0, west_column, band_y0, "south", 0),
+        ("column_north_west", core_x0, band_y1, west_column, core_y1, "north", 0),
+        ("column_south_east", east_column, core_y0, core_x1, band_y0, "south", strips - 1),
+        ("column_north_east", east_column, band_y1, core_x1, core_y1, "north", strips - 1),
+    ]
 
     free = geometry.free_area((core_x0, core_y0, core_x1, core_y1),
                               [(x, y, x + bank_w, y + bank_h) for _, x, y, _ in banks]
@@ -151,8 +170,12 @@ def main():
         "set ::infl_fp(ring_layers) {Metal3 Metal5}",
         f"set ::infl_fp(south_pins) {{{west_x + bank_w + 2:.2f} {east_x - 2:.2f}}}",
         "set ::infl_fp(south_layers) {Metal4}",
-        "",
+        f"set ::infl_fp(scan_band) {{{core_x0:.2f} {band_y0:.2f} {core_x1:.2f} {band_y1:.2f} {strips}}}",
+        "set ::infl_fp(scan_columns) {",
     ]
+    for name, x0, y0, x1, y1, side_name, strip in scan_regions:
+        tcl.append(f"  {{{name} {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f} {side_name} {strip}}}")
+    tcl += ["}", ""]
 
     geometry.write_if_changed(arguments.out / "floorplan.mk", "\n".join(makefile))
     geometry.write_if_changed(arguments.out / "floorplan.tcl", "\n".join(tcl))

@@ -151,7 +151,68 @@ proc scan_order {placed} {
   return [lmap unit $ordered {list 0 0 [lindex $unit 3]}]
 }
 
+# Order a lane's flops by region: the band in upright strips from west to east, and
+# each column beside a bank as a pocket of the band's end strip, entered and left
+# once from the band, down its outer half and back up its inner half (or up and down
+# in the north). No chain then hops over a bank.
+proc scan_order_regions {placed} {
+  lassign $::infl_fp(scan_band) x0 y0 x1 y1 strips
+  set width [expr {($x1 - $x0) / $strips}]
+  set keyed {}
+  foreach unit $placed {
+    lassign $unit x y members
+    set column ""
+    foreach candidate $::infl_fp(scan_columns) {
+      lassign $candidate name cx0 cy0 cx1 cy1 side strip
+      if {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1} {
+        set column $candidate
+        break
+      }
+    }
+    if {$column eq ""} {
+      set strip [expr {min($strips - 1, max(0, int(($x - $x0) / $width)))}]
+      lappend keyed [list $strip 1 0 [expr {$strip % 2 ? -$y : $y}] $members]
+      continue
+    }
+    lassign $column name cx0 cy0 cx1 cy1 side strip
+    set upward [expr {$strip % 2 == 0}]
+    set away [expr {$side eq "south" ? -$y : $y}]
+    set outer [expr {($x < ($cx0 + $cx1) / 2) == ($strip == 0)}]
+    set part [expr {($side eq "south") == $upward ? 0 : 2}]
+    lappend keyed [list $strip $part [expr {$outer ? 0 : 1}] [expr {$outer ? $away : -$away}] $members]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 \
+    [lsort -real -index 3 $keyed]]]]
+  puts "Scan order: band in $strips strips, [llength $::infl_fp(scan_columns)] columns"
+  return [lmap unit $ordered {list 0 0 [lindex $unit 4]}]
+}
+
+# Report the longest scan net between flops, and between a port buffer and its flop
+proc scan_report_lengths {} {
+  set longest {0 ""}
+  foreach inst [$::scan_block getInsts] {
+    if {![regexp {^sg13g2_sdfrb} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SCD] getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok dx dy
+    lassign [[$inst findITerm SCD] getAvgXY] ok sx sy
+    set length [expr {(abs($dx - $sx) + abs($dy - $sy)) / double([$::scan_block getDbUnitsPerMicron])}]
+    if {$length > [lindex $longest 0]} {
+      set longest [list $length "[[$driver getInst] getName] to [$inst getName]"]
+    }
+  }
+  puts [format "Longest scan net: %.1f um, %s" {*}$longest]
+}
+
 # Stitch each domain's chains
+if {[info exists ::env(INFL_FLOORPLAN_TCL)]} {
+  source $::env(INFL_FLOORPLAN_TCL)
+}
 set chains $::env(INFL_SCAN_CHAINS)
 foreach root [lsort -unique [dict values $chains]] {
   set indices {}
@@ -159,7 +220,11 @@ foreach root [lsort -unique [dict values $chains]] {
     if {$clock eq $root} { lappend indices $index }
   }
   if {![dict exists $units $root]} { utl::error FLW 925 "no flops on clock $root" }
-  set ordered [scan_order [dict get $units $root]]
+  if {[info exists ::infl_fp(scan_band)]} {
+    set ordered [scan_order_regions [dict get $units $root]]
+  } else {
+    set ordered [scan_order [dict get $units $root]]
+  }
   set total 0
   foreach unit $ordered { incr total [llength [lindex $unit 2]] }
   set per_chain [expr {double($total) / [llength $indices]}]
@@ -190,6 +255,8 @@ foreach root [lsort -unique [dict values $chains]] {
     set start $end
   }
 }
+
+scan_report_lengths
 
 # Wire the chains of hardened blocks through to the level's ports. INFL_BLOCK_CHAINS
 # names the block's master and its chain count; copies take the ports in name order.
