@@ -89,7 +89,9 @@ export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = $(INFL_SETUP_MARGIN_GRT)
 
 # routing and finishing
-export PRE_GLOBAL_ROUTE_TCL = $(PLATFORM_DIR)/route_adjustments.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(INFL_FLOW)/scripts/pre_global_route.tcl
+export INFL_EDGE_DIODE_CELL = sg13g2_antennanp
+export INFL_EDGE_DIODE_SKIP = clk reg_clk
 # Filler without decap, since decap cells as filler after routing break Metal1 rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
@@ -102,4 +104,5 @@ $(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FL
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
     $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
 $(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(SDC_FILE)
-$(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl
+$(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl $(INFL_FLOW)/scripts/pre_global_route.tcl \
+    $(INFL_FLOW)/scripts/edge_diodes.tcl
