@@ -3,8 +3,10 @@
 # The lanes' clock comes from the port through a repeated spine in the south corridor,
 # split at the middle of the lane row and again between each pair of lanes, so every
 # lane pin is the same wire length and the same number of repeaters from the port. The
-# west and east regions each get a root buffer whose tree the tree builder makes. Their
-# roots are delayed after the tree to the lanes' latency (top_clock_balance.tcl).
+# west and east regions each get a root buffer whose tree the tree builder makes.
+# Registers that the placer puts between the regions, in the channels or the corridor,
+# get a root of their own in the nearest channel, fed from the spine's split below it.
+# Every root is delayed after the tree to the lanes' latency (top_clock_balance.tcl).
 source $::env(INFL_FLOORPLAN_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,22 +55,36 @@ proc clock_chain {name input x0 y0 x1 y1} {
 set lane_pins {}
 set west_sinks {}
 set east_sinks {}
+set channel_sinks [lrepeat [llength $::infl_fp(channels)] {}]
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
   if {[[$inst getMaster] isBlock]} {
     set box [$iterm getBBox]
     lappend lane_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
-  } elseif {[[$inst getBBox] xMin] >= $east_x0} {
+  } elseif {$x >= $east_x0} {
     lappend east_sinks $iterm
-  } else {
+  } elseif {$x < $west_x1} {
     lappend west_sinks $iterm
+  } else {
+    set nearest 0
+    set best 1e18
+    foreach channel $::infl_fp(channels) {
+      set middle [expr {([lindex $channel 0] + [lindex $channel 2]) / 2.0 * $dbu}]
+      if {abs($x - $middle) < $best} {
+        set best [expr {abs($x - $middle)}]
+        set nearest [lsearch -exact $::infl_fp(channels) $channel]
+      }
+    }
+    lset channel_sinks $nearest [concat [lindex $channel_sinks $nearest] [list $iterm]]
   }
 }
 if {[llength $lane_pins] != 4} {
   utl::error FLW 944 "expected four lane clock pins on the port's net, found [llength $lane_pins]"
 }
-foreach iterm [concat $west_sinks $east_sinks] {
+foreach iterm [concat $west_sinks $east_sinks {*}$channel_sinks] {
   $iterm disconnect
 }
 foreach entry $lane_pins {
@@ -117,16 +133,34 @@ set east_y [expr {($corridor_y1 + round([lindex $::infl_fp(east) 3] * $dbu)) / 2
 set east_along [clock_chain clk_east_feed [lindex $pair_nets 1] $pair_east_x $spine_y $east_x $spine_y]
 set east_up [clock_chain clk_east_up $east_along $east_x $spine_y $east_x $east_y]
 set east_net [clock_buffer clk_east_root clk_east $east_up $east_x $east_y]
-foreach {net sinks} [list $west_net $west_sinks $east_net $east_sinks] {
+set roots [list $west_net $west_sinks $east_net $east_sinks]
+
+# Feed each channel's root from the spine's split below it, up the channel to the
+# middle of its registers. The splits stand at the channels' middles, since every
+# lane's clock pin sits at the same place in the lane.
+set splits [list [lindex $pair_nets 0] $middle_net [lindex $pair_nets 1]]
+foreach channel $::infl_fp(channels) sinks $channel_sinks split $splits index {0 1 2} {
+  if {$sinks eq {}} continue
+  set channel_x [expr {round(([lindex $channel 0] + [lindex $channel 2]) / 2.0 * $dbu)}]
+  set total 0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr total [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set channel_y [expr {max($leg_y, $total / [llength $sinks])}]
+  set up [clock_chain clk_channel${index}_up $split $channel_x $spine_y $channel_x $channel_y]
+  lappend roots [clock_buffer clk_channel${index}_root clk_channel$index $up $channel_x $channel_y] $sinks
+}
+foreach {net sinks} $roots {
   foreach iterm $sinks {
     $iterm connect $net
   }
   puts "Clock root [$net getName]: [llength $sinks] sinks"
 }
 
-# Build trees only below the region roots and on the clock gates' outputs, and leave the
+# Build trees only below the roots and on the clock gates' outputs, and leave the
 # spine as it is
-set tree_nets [list [$west_net getName] [$east_net getName]]
+set tree_nets [lmap {net sinks} $roots {$net getName}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(INFL_CLOCK_GATE_CELL)} continue
   set gated [[$inst findITerm GCLK] getNet]
