@@ -156,6 +156,18 @@ this OpenROAD release can string thirty of them on one path (3 to 4 ns).
 ``flow/scripts/repair_chains.tcl`` removes them, and repair runs again without
 the buffer move.
 
+Before global routing, ``flow/scripts/edge_diodes.tcl`` puts an
+``sg13g2_antennanp`` diode beside every pin whose gate or driver the router's
+antenna check cannot see, because OpenROAD's abstract of the lane and the SRAMs'
+views carry no antenna values. In the lane these are the input ports (but the
+clock) and every SRAM input, placed clear of the macro's keep-out on the pin's
+side. At the top they are every lane input and every gate that a lane output
+drives, since the top's wires join the lane's drivers only on ``Metal3`` or
+``Metal5``. A diode joined on ``Metal1`` protects its gate whatever the wire
+above. The reshaped layout took 1,720 in the lane and 4,695 at the top. Run
+"Top 11", without them, had 4 gate shapes in lane 0 over the strict check's
+bar of 220.
+
 Global routing reserves 65% of ``Metal2``, 50% of ``Metal3`` and 15% of the
 layers above for the detailed router, which spends most of its time on pin
 access in the two lower layers. Filler uses ``sg13g2_fill_1`` and
@@ -175,14 +187,11 @@ and ``make top-eco`` run the rounds as the ``eco``, ``eco2`` and ``eco3``
 variants, each a file target of its own, and the lane's final views are the
 third round's.
 
-The top has a fourth round, ``eco4``, for the clock of registers that arrive
-more than 0.40 ns after the mean of the top's registers, since sign-off holds
-port registers to 0.50 ns. On each such register's clock path, the wire with
-the most delay gets a repeater at its middle, and the buffer that drives the
-wire moves one level up the tree where that net has fewer than seven loads.
-On run "Top 11" this was needed for a few registers in the channel between
-lanes 0 and 1, which hang from the west region's tree by 1.3 mm of wire, and
-``u_merger/bytes_out[2]`` reached sign-off 0.525 ns after the mean.
+Run "Top 11" had a fourth round at the top for the clock of a few status
+registers in the channel between lanes 0 and 1, which hung from the west
+region's tree by 1.3 mm of wire and reached sign-off 0.525 ns after the mean
+(bar 0.50 ns). The top's tree script now gives registers between the regions a
+root of their own in the nearest channel (Top clock), so the round is gone.
 
 In the ECO, ``repair_design`` sizes the buffers that it adds on wire-load
 models (EST-0027), which see no wire, and it put a drive-1 buffer on 6 mm of a
@@ -216,13 +225,22 @@ chain of small delay buffers scales with the cells alone and left the west
 region 0.5 ns ahead of the lanes at the fast corner. The east root is fed from
 the east split along the corridor and up to the middle of the east region.
 
-The tree builder then makes only the trees below the two region roots, the clock
-gates and ``reg_clk`` (``-clk_nets``, set by the same script), and leaves the
-spine alone. After the tree, ``flow/scripts/top_clock_balance.tcl`` compares each
-region's mean register latency at the slow corner with the lanes' registers,
-which see the pin's latency plus the lane's own clock tree path from its Liberty
-view, and puts ``sg13g2_buf_4`` delay buffers in front of a region root that
-arrives earlier.
+The placer puts a few top registers between the regions, in a channel or the
+corridor (14 status registers of the merger and the register port in channel 0
+on the reshaped outline). Each such register goes to a root of its own in the
+nearest channel, fed from the spine's split below that channel and placed at
+the middle of its registers. The splits stand exactly below the channels'
+middles, since every lane's clock pin lies at the same place in the lane. Hung
+from the west region's tree instead, such registers reached sign-off 0.525 ns
+after the mean on run "Top 11".
+
+The tree builder then makes only the trees below the region and channel roots,
+the clock gates and ``reg_clk`` (``-clk_nets``, set by the same script), and
+leaves the spine alone. After the tree, ``flow/scripts/top_clock_balance.tcl``
+compares each root's mean register latency at the slow corner with the lanes'
+registers, which see the pin's latency plus the lane's own clock tree path from
+its Liberty view, and puts ``sg13g2_buf_4`` delay buffers in front of a root
+that arrives earlier.
 
 Built as one tree by the tree builder, the clock spanned the strip from a root
 in the middle of the lane row, with 11.1 to 14.9 ns of latency and 3.7 ns of
@@ -267,9 +285,12 @@ utilization, not the outline, and the floorplan check still holds it within
 In the lane, the four 2048x64 banks form two rows. The north row is upright
 with its pins facing south, and the south row is mirrored (MX) with its pins
 facing north, so that both face the logic band between them. The 512x16 sits in
-the band against the north row. Keep-outs of 20 um lie on the band side of
-every macro, and the strips beside the banks are blocked, so utilization counts
-over the band less the table SRAM's keep-out. The band is sized for 52% of it.
+the band against the north row. A column of rows 122 um wide runs beside the
+banks along the west and east edges and joins the band at both ends. Keep-outs
+of 20 um lie on the band side of every macro and between each bank and its
+column, and the gap between the banks of a row is blocked, so utilization
+counts over the band and the columns less the table SRAM's keep-out. The band
+is sized for 52% of it.
 Ring ports are on the west (``w_*``) and east (``e_*``) edges at band height,
 grouped by bus and alternating between ``Metal3`` and ``Metal5``, with each bit
 at the same height on both edges, so that the next lane's input lies straight
@@ -303,7 +324,14 @@ after the floorplan, before the power grid, and connects its scan enable.
 ``flow/scripts/scan_stitch.tcl`` stitches the chains after global placement,
 along a serpentine over 50 um strips, with one clock domain to a chain. A
 synchronizer's first stage is always followed by its own second stage, so that
-no chain ends on it.
+no chain ends on it. In the lane the serpentine runs by region: the band in
+upright strips from west to east, and each column as a pocket of the band's end
+strip beside it, entered from the band, down its outer half and back up its
+inner half (up and down in the north). A chain therefore never passes over a
+bank, where a strip that crossed the lane would hop 1.64 mm between the columns
+and load a drive-1 scan output with about 0.31 pF (limit 0.30 pF). The script
+reports the longest scan net between flops, and the floorplan check holds it to
+500 um. At the top, flops more than 200 um apart in x form separate regions.
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +361,12 @@ Floorplan check
 settings to the targets above: utilization at the floorplan (52%, within two
 points), keep-outs and cells inside them, pin edges and layers, macro
 orientation, lane order and channel width, chains from each ``scan_in`` to its
-``scan_out`` on one clock, and the routing and supply layers. It prints one line
-per item and ends with ``N passed, N failed``, and exits non-zero on any
-failure or on anything it can't read.
+``scan_out`` on one clock, the lane's scan nets between flops (none spanning a
+bank, the longest within 500 um), the die area of each level (lane 4.0 mm2,
+top 18.2 mm2), the top's aspect ratio (3.8:1 to 4.2:1), and the routing and
+supply layers. It prints one line per item and ends with ``N passed, N
+failed``, and exits non-zero on any failure or on anything it can't read. With
+``--outline FILE`` it checks only the die area and aspect ratio in a floorplan
+script's ``floorplan.mk``, before any database: ``make top-outline``, which
+CI runs, derives the top's outline from the placed lane's LEF and checks it.
+It fails on the frozen outline (3.01:1).

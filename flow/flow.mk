@@ -22,7 +22,7 @@ TOP_BUILD = $(INFL_BUILD)/infl
 LANE_RESULTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/infl/base
 LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco3
-TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco4
+TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco3
 
 ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl_lane/config.mk NUM_CORES=$(LANE_CORES)
@@ -75,13 +75,12 @@ TOP_ECO_LIBS = INFL_ECO_SLOW_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08
                INFL_ECO_FAST_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_BUILD)/infl_lane_fast.lib"
 
 # One round: $(1) level, $(2) its ORFS make, $(3) its libraries, $(4) input variant,
-# $(5) output variant, $(6) setup margin, $(7) 0 to leave out repair_design, $(8) more
-# settings
+# $(5) output variant, $(6) setup margin, $(7) 0 to leave out repair_design
 define ECO_ROUND
 	ln -sfn results/ihp-sg13g2/$(1)/$(4)/6_final.odb $(INFL_BUILD)/$(1)/final.odb
 	signoff run signoff/$(1).toml -j 8 --only parasitics --out $(INFL_BUILD)/eco/$(1)-$(5)
 	rm -f $(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5)/6_1_fill.odb
-	env INFL_ECO_SETUP_MARGIN=$(6) INFL_ECO_HOLD_MARGIN=0.05 INFL_ECO_REPAIR_DESIGN=$(if $(7),$(7),1) $(3) $(8) \
+	env INFL_ECO_SETUP_MARGIN=$(6) INFL_ECO_HOLD_MARGIN=0.05 INFL_ECO_REPAIR_DESIGN=$(if $(7),$(7),1) $(3) \
 	  INFL_ECO_IN=$(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4) \
 	  INFL_ECO_OUT=$(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5) \
 	  INFL_ECO_SPEF=$(INFL_BUILD)/eco/$(1)-$(5)/parasitics INFL_ECO_SDC=$(INFL_ROOT)/flow/$(1)/flow.sdc \
@@ -197,8 +196,8 @@ top-route: top-place
 
 top-eco: top-route lane-abstract
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_FINAL)/6_final.odb
-	ln -sfn results/ihp-sg13g2/infl/eco4/6_final.odb $(TOP_BUILD)/final.odb
-	ln -sfn results/ihp-sg13g2/infl/eco4/6_final.gds $(TOP_BUILD)/final.gds
+	ln -sfn results/ihp-sg13g2/infl/eco3/6_final.odb $(TOP_BUILD)/final.odb
+	ln -sfn results/ihp-sg13g2/infl/eco3/6_final.gds $(TOP_BUILD)/final.gds
 
 $(TOP_VARIANTS)/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.05)
@@ -208,11 +207,6 @@ $(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
 
 $(TOP_VARIANTS)/eco3/6_final.odb: $(TOP_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco2,eco3,0.0,0)
-
-# A fourth round at the top speeds up the clock of registers more than 0.40 ns late,
-# under sign-off's 0.50 ns bar for port registers, and repairs what that moves.
-$(TOP_VARIANTS)/eco4/6_final.odb: $(TOP_VARIANTS)/eco3/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco3,eco4,0.0,0,INFL_ECO_LATE_CLOCK=0.40 INFL_ECO_CLOCK_CELL=sg13g2_buf_16)
 
 # own floorplan and scan check on both placed levels
 check-floorplan:
