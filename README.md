@@ -88,9 +88,9 @@ The test command, which CI runs on every landing, is:
 It runs the reference model against every case, the sign-off command's lock,
 design, bench, mutants and coverage checks on the top and lock, design and bench
 on the lane, the lane flow through detailed placement, the sign-off command's
-early constraint checks on the placed lane and the synthesized top, the
-floorplan check and the equivalence proofs of two lane mutants. It takes about
-half an hour on seven cores.
+early constraint checks on the placed lane and the synthesized top, the lane's
+floorplan check, the top's outline check and the equivalence proofs of the lane
+mutants that no test catches. It takes about half an hour on seven cores.
 
 | Target | What it does |
 |---|---|
@@ -100,7 +100,7 @@ half an hour on seven cores.
 | `make function` | Sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | Each level through detailed placement |
 | `make lane-route`, `make top-route` | Each level through clock tree, routing, filler and GDS |
-| `make lane-eco`, `make top-eco` | The timing ECO rounds on sign-off's extraction (three at the lane, four at the top); the level's final views |
+| `make lane-eco`, `make top-eco` | The timing ECO rounds on sign-off's extraction (three at each level); the level's final views |
 | `make lane-abstract` | The lane's LEF and Liberty views from its final database, one corner a run |
 | `make early` | Sign-off's early constraint checks of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then the own checks |
