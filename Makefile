@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 
 .PHONY: help test ci cases check-model model function lane-function mutants early early-lane early-top \
-        signoff signoff-lane signoff-top handoff coverage xcheck scan-shift own-checks antenna-strict \
+        signoff signoff-lane signoff-top handoff test-steps coverage xcheck scan-shift own-checks antenna-strict \
         physical-lane physical-top flat-timing mutant-proofs
 
 help:
@@ -76,9 +76,14 @@ early-top: top-synth lane-views-placed
 # Make stops at the first step that fails, so reaching the count means all eight
 # steps (model, two function runs, two early runs, mutant proofs, the lane's floorplan
 # check and the top's outline check) passed.
-test: check-model function early mutant-proofs top-outline
+# The function checks, the lane's flow and the mutant proofs are independent, so they
+# run side by side.
+test:
+	$(MAKE) -j4 test-steps
 	python3 flow/check_floorplan.py --level infl_lane --build $(INFL_BUILD)
 	@echo "test: 8 passed, 0 failed"
+
+test-steps: check-model function early mutant-proofs top-outline
 
 ci: test
 
