@@ -5,11 +5,12 @@ INFL_BUILD ?= $(INFL_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 INFL_PYTHON ?= python3
 
-# The outlines declared at RTL freeze (specification, RTL freeze and outline). The
-# floorplan scripts derived them from the synthesized area at 52% utilization; a later
-# synthesis keeps them, and the band and regions take what they leave.
-INFL_LANE_DIE_HEIGHT = 2388.96
-INFL_TOP_DIE_WIDTH = 7313.76
+# The outlines declared at closure (specification, RTL freeze and outline). The
+# floorplan scripts derived them from the frozen RTL's synthesized area at 52%
+# utilization, with the lane's columns beside its banks; a later synthesis keeps them,
+# and the band and regions take what they leave.
+INFL_LANE_DIE_HEIGHT = 2086.56
+INFL_TOP_DIE_WIDTH = 8475.84
 
 # Threads of each level's OpenROAD runs, pinned so that runs repeat exactly
 LANE_CORES ?= 7
@@ -21,7 +22,7 @@ TOP_BUILD = $(INFL_BUILD)/infl
 LANE_RESULTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/infl/base
 LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco3
-TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco4
+TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco3
 
 ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl_lane/config.mk NUM_CORES=$(LANE_CORES)
@@ -29,7 +30,7 @@ TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl/config.mk NUM_CORES=$(TO
 # the top's stages up to routing, on the routed lane's views (lane-views-routed)
 TOP_MAKE_ROUTED = $(TOP_MAKE) INFL_LANE_VIEWS=$(INFL_BUILD)/infl_lane/routed
 
-.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract lane-views-routed lane-views-placed top-synth top-place top-route top-eco check-floorplan
+.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract lane-views-routed lane-views-placed top-synth top-outline top-place top-route top-eco check-floorplan
 
 # derived platform
 platform: $(INFL_PLATFORM)/config.mk
@@ -74,13 +75,12 @@ TOP_ECO_LIBS = INFL_ECO_SLOW_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08
                INFL_ECO_FAST_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_BUILD)/infl_lane_fast.lib"
 
 # One round: $(1) level, $(2) its ORFS make, $(3) its libraries, $(4) input variant,
-# $(5) output variant, $(6) setup margin, $(7) 0 to leave out repair_design, $(8) more
-# settings
+# $(5) output variant, $(6) setup margin, $(7) 0 to leave out repair_design
 define ECO_ROUND
 	ln -sfn results/ihp-sg13g2/$(1)/$(4)/6_final.odb $(INFL_BUILD)/$(1)/final.odb
 	signoff run signoff/$(1).toml -j 8 --only parasitics --out $(INFL_BUILD)/eco/$(1)-$(5)
 	rm -f $(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5)/6_1_fill.odb
-	env INFL_ECO_SETUP_MARGIN=$(6) INFL_ECO_HOLD_MARGIN=0.05 INFL_ECO_REPAIR_DESIGN=$(if $(7),$(7),1) $(3) $(8) \
+	env INFL_ECO_SETUP_MARGIN=$(6) INFL_ECO_HOLD_MARGIN=0.05 INFL_ECO_REPAIR_DESIGN=$(if $(7),$(7),1) $(3) \
 	  INFL_ECO_IN=$(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4) \
 	  INFL_ECO_OUT=$(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5) \
 	  INFL_ECO_SPEF=$(INFL_BUILD)/eco/$(1)-$(5)/parasitics INFL_ECO_SDC=$(INFL_ROOT)/flow/$(1)/flow.sdc \
@@ -116,7 +116,7 @@ $(LANE_VARIANTS)/eco3/6_final.odb: $(LANE_VARIANTS)/eco2/6_final.odb $(ECO_SCRIP
 # Write the lane's abstract from its routed database and extracted wires, one corner per
 # run, because with both corners loaded the fast view gets the slow clock-to-output. The
 # flow's own script leaves out the port drivers, which write_timing_model would count
-# into every arc. LANE_ABSTRACT_SOURCE=4_1_cts writes views from the tree stage, with
+# into every arc. LANE_ABSTRACT_SOURCE=4_cts writes views from the tree stage, with
 # estimated wires, so that the top can start before the lane is routed, and
 # LANE_ABSTRACT_SOURCE=3_place writes them from placement with an ideal clock.
 LANE_ABSTRACT_SOURCE ?= 6_final
@@ -175,6 +175,14 @@ $(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_2_yosys.v $(LANE_ROUTED_VIEWS)/infl_
 	  --synth-stat $(TOP_BUILD)/reports/ihp-sg13g2/infl/base/synth_stat.txt --out $(TOP_BUILD) \
 	  --die-width $(INFL_TOP_DIE_WIDTH)
 
+# The top's outline from the placed lane's views, checked before any top database
+top-outline: top-synth lane-views-placed
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/floorplan/top.py --platform $(INFL_PLATFORM) \
+	  --lane-lef $(LANE_RESULTS)/infl_lane.lef \
+	  --synth-stat $(TOP_BUILD)/reports/ihp-sg13g2/infl/base/synth_stat.txt --out $(INFL_BUILD)/outline \
+	  --die-width $(INFL_TOP_DIE_WIDTH)
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/check_floorplan.py --level infl --outline $(INFL_BUILD)/outline/floorplan.mk
+
 top-place: top-synth lane-views-routed
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_BUILD)/floorplan.mk
 	$(TOP_MAKE_ROUTED) place
@@ -188,8 +196,8 @@ top-route: top-place
 
 top-eco: top-route lane-abstract
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_FINAL)/6_final.odb
-	ln -sfn results/ihp-sg13g2/infl/eco4/6_final.odb $(TOP_BUILD)/final.odb
-	ln -sfn results/ihp-sg13g2/infl/eco4/6_final.gds $(TOP_BUILD)/final.gds
+	ln -sfn results/ihp-sg13g2/infl/eco3/6_final.odb $(TOP_BUILD)/final.odb
+	ln -sfn results/ihp-sg13g2/infl/eco3/6_final.gds $(TOP_BUILD)/final.gds
 
 $(TOP_VARIANTS)/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.05)
@@ -199,11 +207,6 @@ $(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
 
 $(TOP_VARIANTS)/eco3/6_final.odb: $(TOP_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco2,eco3,0.0,0)
-
-# A fourth round at the top speeds up the clock of registers more than 0.40 ns late,
-# under sign-off's 0.50 ns bar for port registers, and repairs what that moves.
-$(TOP_VARIANTS)/eco4/6_final.odb: $(TOP_VARIANTS)/eco3/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco3,eco4,0.0,0,INFL_ECO_LATE_CLOCK=0.40 INFL_ECO_CLOCK_CELL=sg13g2_buf_16)
 
 # own floorplan and scan check on both placed levels
 check-floorplan:
