@@ -184,6 +184,12 @@ of the top's (worst ``TopMetal1`` C on run "Top 11"). The lane's dense wiring
 carries 48% more capacitance a micron than the top's on ``Metal5`` and 9% more
 on ``Metal4``, so one table can't serve both levels.
 
+Each via cut is estimated at OpenRCX's own value with the kit's rules: 20 ohm
+for ``Via1`` to ``Via4`` and 4 ohm for ``TopVia1``, on every database above
+(``VIA_RESISTANCE`` in ``flow/platform/derive_platform.py``). The stock table
+gives a tenth of that. The check prints the via values beside the table's but
+does not judge them.
+
 Measurement
 ~~~~~~~~~~~
 

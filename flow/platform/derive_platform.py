@@ -304,10 +304,22 @@ def level_rows(level, layers, stock_layers):
     return rows
 
 
+# Via resistance in kohm a cut, as OpenRCX extracts it with the kit's rules on every
+# routed database of runs "Lane 5", "Lane 6", "Top 10" and "Top 11"
+# (scripts/rc_correlation.py prints it). The stock table gives a tenth of it, and vias
+# hold most of a net's resistance at the top (7.1 of 8.3 Mohm on run "Top 11").
+# TopVia2 carries no signal and keeps the stock value.
+VIA_RESISTANCE = {"Via1": 20.0e-3, "Via2": 20.0e-3, "Via3": 20.0e-3, "Via4": 20.0e-3, "TopVia1": 4.0e-3}
+
+
 def write_rc(out, layers, stock_layers, wires, vias):
     if set(CORRELATED) != set(LEVEL_LAYERS):
         fail(f"RC tables for {sorted(CORRELATED)} but routing layers for {sorted(LEVEL_LAYERS)}")
     tables = {level: level_rows(level, layers, stock_layers) for level in LEVEL_LAYERS}
+    missing = set(VIA_RESISTANCE) - {via for via, _ in vias}
+    if missing:
+        fail(f"no stock via resistance for {sorted(missing)}")
+    vias = [(via, f"{VIA_RESISTANCE[via]:.1E}" if via in VIA_RESISTANCE else res) for via, res in vias]
 
     with open(out / "rc_table.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
