@@ -9,7 +9,7 @@
 proc infl_diode {block master net x y index} {
   set inst [odb::dbInst_create $block $master "edge_diode_$index"]
   if {$inst eq "NULL"} {
-    utl::error FLW 960 "Cannot add edge_diode_$index: the name is taken."
+    utl::error FLW 970 "Cannot add edge_diode_$index: the name is taken."
   }
   [$inst findITerm A] connect $net
   set core [$block getCoreArea]
@@ -27,7 +27,7 @@ proc infl_add_edge_diodes {} {
   set block [ord::get_db_block]
   set master [[$block getDataBase] findMaster $::env(INFL_EDGE_DIODE_CELL)]
   if {$master eq "NULL"} {
-    utl::error FLW 961 "no master $::env(INFL_EDGE_DIODE_CELL)"
+    utl::error FLW 971 "no master $::env(INFL_EDGE_DIODE_CELL)"
   }
   set targets {}
 
@@ -79,7 +79,7 @@ proc infl_add_edge_diodes {} {
     dict set seen $key 1
     infl_diode $block $master $net $x $y [incr index]
   }
-  utl::info FLW 962 "Added $index edge diodes."
+  utl::info FLW 972 "Added $index edge diodes."
   global_connect
   detailed_placement
   check_placement -verbose
