@@ -84,6 +84,7 @@ export INFL_SDC_FILE := $(SDC_FILE)
 # The banks take their clock 0.25 ns ahead of their capture registers (bank_clock.tcl),
 # which the read adds to the 1.98 ns that it leaves.
 export INFL_BANK_CLOCK_LEAD = 0.25
+export INFL_BANK_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.10
 # Repair at global route aims for that stage's margin
 export SETUP_SLACK_MARGIN = $(INFL_SETUP_MARGIN_GRT)
