@@ -334,7 +334,12 @@ delay cells freed. In the lane, it first moves each bank's clock pin up the chai
 buffers that the tree builder added to delay it, to the first tap that arrives
 ``INFL_BANK_CLOCK_LEAD`` (0.25 ns) ahead of the mean of the registers that capture
 the bank's read data, at the slow corner with estimated wires, and removes the
-buffers below the tap (``flow/scripts/bank_clock.tcl``). The read then gains the
+buffers below the tap (``flow/scripts/bank_clock.tcl``). The builder shares one
+chain between the two banks of a row, whose clock pins lie 800 um apart, so each
+bank gets an ``sg13g2_buf_8`` of its own beside its pin, fed from the tap
+(``INFL_BANK_CLOCK_BUFFER``). Without it, bank 3 of run "Outline 1" took its
+clock through 660 um of the shared wire, with 1.3 ns of slew, and at sign-off's
+extraction arrived 0.66 ns after its capture registers. The read then gains the
 lead, and the bank's inputs, which keep at least 1.45 ns on run "Lane 6", lose it.
 Global routing repairs to its own margin with the stock ORFS step.
 
