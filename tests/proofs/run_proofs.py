@@ -19,8 +19,12 @@ TABLE_BUILD = "rtl/lane/infl_table_build.sv"
 TABLE_LINE = "distance_read = distance_limit_q[l];"
 INPUT_READER = "rtl/lane/infl_lane_input_reader.sv"
 INPUT_LINE = "assign req_ready = !queue_full && !clear;"
+DECODER = "rtl/lane/infl_decoder.sv"
+RESTART_LINE = "skip_to_block_q <= start_kind == START_BLOCK;"
+DECODER_EXTRA = ["decoder.black", "decoder_watch.sv", "table_store_box.sv"]
 
-# Each mutant is the frozen module with its name changed and one line replaced. The reader pair
+# Each mutant is the frozen module with its name changed and one line replaced. The sign-off command numbers
+# its mutants by draw, so each proof names its mutant by place and change. The reader pair
 # gets the same treatment so that the mutant pair instantiates the mutant reader.
 PAIR_EDIT = {
     "source": "tests/proofs/infl_reader_pair.sv",
@@ -32,6 +36,7 @@ PAIR_EDIT = {
 PROOFS = [
     {
         "name": "survivor 7",
+        "mutant": "input reader req_ready with '!clear' stuck at 1",
         "expect": "equivalent",
         "script": "input_reader.sby",
         "extra": ["infl_reader_pair.sv"],
@@ -44,6 +49,7 @@ PROOFS = [
     },
     {
         "name": "survivor 0",
+        "mutant": "table build distance_read bit 9 inverted for length 2",
         "expect": "equivalent",
         "script": "table_build.ys",
         "extra": ["table_build.black"],
@@ -56,6 +62,7 @@ PROOFS = [
     },
     {
         "name": "control 0",
+        "mutant": "table build distance_read bit 8 inverted for length 2",
         "expect": "different",
         "script": "table_build.ys",
         "extra": ["table_build.black"],
@@ -68,6 +75,7 @@ PROOFS = [
     },
     {
         "name": "control 7",
+        "mutant": "input reader req_ready without '!queue_full'",
         "expect": "different",
         "script": "input_reader.sby",
         "extra": ["infl_reader_pair.sv"],
@@ -77,6 +85,32 @@ PROOFS = [
             "old": INPUT_LINE,
             "new": "assign req_ready = !clear;",
         }, PAIR_EDIT],
+    },
+    {
+        "name": "survivor 20",
+        "mutant": "decoder fixed_q stuck at 0 in the restart branch",
+        "expect": "equivalent",
+        "script": "decoder.ys",
+        "extra": DECODER_EXTRA,
+        "edits": [{
+            "source": DECODER,
+            "module": "infl_decoder",
+            "old": RESTART_LINE,
+            "new": RESTART_LINE + " fixed_q <= 1'b0;",
+        }],
+    },
+    {
+        "name": "control 20",
+        "mutant": "decoder fixed_loaded_q stuck at 1 in the restart branch",
+        "expect": "different",
+        "script": "decoder.ys",
+        "extra": DECODER_EXTRA,
+        "edits": [{
+            "source": DECODER,
+            "module": "infl_decoder",
+            "old": RESTART_LINE,
+            "new": RESTART_LINE + " fixed_loaded_q <= 1'b1;",
+        }],
     },
 ]
 
@@ -172,7 +206,7 @@ def run_proof(root, build, proof):
         work.mkdir(parents=True)
         (work / "rtl").symlink_to(root / "rtl")
         places = [make_mutant(root, edit, work) for edit in proof["edits"]]
-        print(f"{proof['name']}: mutant made at {places[0]}", flush=True)
+        print(f"{proof['name']}: {proof['mutant']}, made at {places[0]}", flush=True)
         for name in [proof["script"]] + proof["extra"]:
             shutil.copy(PROOF_DIR / name, work / name)
         script = work / proof["script"]
