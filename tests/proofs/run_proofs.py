@@ -19,19 +19,37 @@ TABLE_BUILD = "rtl/lane/infl_table_build.sv"
 TABLE_LINE = "distance_read = distance_limit_q[l];"
 INPUT_READER = "rtl/lane/infl_lane_input_reader.sv"
 INPUT_LINE = "assign req_ready = !queue_full && !clear;"
-DECODER = "rtl/lane/infl_decoder.sv"
 RESTART_LINE = "skip_to_block_q <= start_kind == START_BLOCK;"
-DECODER_EXTRA = ["decoder.black", "decoder_watch.sv", "table_store_box.sv"]
 
-# Each mutant is the frozen module with its name changed and one line replaced. The sign-off command numbers
-# its mutants by draw, so each proof names its mutant by place and change. The reader pair
-# gets the same treatment so that the mutant pair instantiates the mutant reader.
+# Each mutant is the frozen module with its name changed and one line replaced. The reader pair
+# gets the same treatment so that the mutant pair instantiates the mutant reader. The sign-off
+# command numbers its mutants by draw, which moves when the RTL does, so each proof also names
+# its mutant by place and change.
 PAIR_EDIT = {
     "source": "tests/proofs/infl_reader_pair.sv",
     "module": "infl_reader_pair",
     "old": "infl_lane_input_reader u_input (",
     "new": "infl_lane_input_reader_mutant u_input (",
 }
+
+
+# a register stuck in the decoder's restart branch
+def decoder_restart(name, expect, statement):
+    register, value = statement.rstrip(";").split(" <= ")
+    return {
+        "name": name,
+        "mutant": f"decoder {register} stuck at {value[-1]} in the restart branch",
+        "expect": expect,
+        "script": "decoder.ys",
+        "extra": ["decoder.black", "decoder_watch.sv", "table_store_box.sv"],
+        "edits": [{
+            "source": "rtl/lane/infl_decoder.sv",
+            "module": "infl_decoder",
+            "old": RESTART_LINE,
+            "new": f"{RESTART_LINE} {statement}",
+        }],
+    }
+
 
 PROOFS = [
     {
@@ -86,32 +104,8 @@ PROOFS = [
             "new": "assign req_ready = !clear;",
         }, PAIR_EDIT],
     },
-    {
-        "name": "survivor 20",
-        "mutant": "decoder fixed_q stuck at 0 in the restart branch",
-        "expect": "equivalent",
-        "script": "decoder.ys",
-        "extra": DECODER_EXTRA,
-        "edits": [{
-            "source": DECODER,
-            "module": "infl_decoder",
-            "old": RESTART_LINE,
-            "new": RESTART_LINE + " fixed_q <= 1'b0;",
-        }],
-    },
-    {
-        "name": "control 20",
-        "mutant": "decoder fixed_loaded_q stuck at 1 in the restart branch",
-        "expect": "different",
-        "script": "decoder.ys",
-        "extra": DECODER_EXTRA,
-        "edits": [{
-            "source": DECODER,
-            "module": "infl_decoder",
-            "old": RESTART_LINE,
-            "new": RESTART_LINE + " fixed_loaded_q <= 1'b1;",
-        }],
-    },
+    decoder_restart("survivor 20", "equivalent", "fixed_q <= 1'b0;"),
+    decoder_restart("control 20", "different", "fixed_loaded_q <= 1'b1;"),
 ]
 
 
