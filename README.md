@@ -134,7 +134,7 @@ to fail once on a bad input.
 | Slack lost from each stage to extraction | `scripts/stage_margins.py` | the real margins on an earlier run |
 | Flat timing across the hierarchy | `scripts/flat_timing.py` (`make flat-timing`) | a SPEF of the wrong block, a missing lane netlist |
 | Antenna ratios of the top's flat GDS with no diode counted, which shows nets across the lane's edge that neither level's router check sees | `scripts/antenna_strict.py` (`make antenna-strict`) | the kit's bar of 200 on run "Top 10"'s report (8 gate shapes over it), a missing GDS |
-| Equivalence of the lane mutants 0 and 7, which the sign-off command's prover leaves undecided | `tests/proofs/run_proofs.py` (`make mutant-proofs`) | its two negative controls on every run, a wrong substitution, a time-out, missing tools |
+| Equivalence of the lane mutants 0, 7 and 20, which the sign-off command's prover leaves undecided | `tests/proofs/run_proofs.py` (`make mutant-proofs`) | its three negative controls on every run, a wrong substitution, a time-out, missing tools |
 
 `make own-checks` runs the scripts on the routed levels, and `make signoff`
 runs them after the sign-off command.
@@ -145,9 +145,19 @@ Every miss of a sign-off check that has run stands in `signoff/pending` with its
 figure and cause. The main open items:
 
 - The lane's mutants check caught 25 of 30 (bar 85%). The command's prover
-  leaves survivors 0 and 7 undecided; `make mutant-proofs` proves both
-  equivalent. Survivors 14, 20 and 25 are argued unobservable at the ports (the
-  pending row gives each reason), not proved, and no test catches them.
+  leaves survivors 0, 7 and 20 undecided, with patience 20 and 100 alike, since
+  it stops at its own conflict limit; `make mutant-proofs` proves all three
+  equivalent. Survivors 14 (the decoder's clock gate held open) and 25
+  (`current_kind` bit 1 after recovery) can change the lane's outputs, so
+  neither has a proof, and no test catches them (the pending row gives each
+  case).
+- Survivor 14 shows a lane defect, seen in a decoder-level testbench only: a
+  FREE within the first steps of a code-table walk stops the decoder's clock
+  with the walk half done, and a block start assigned at once resumes the walk,
+  which overwrites the new block's code-length counts. The lane then abandons a
+  true block start, so the bytes stay right, one more candidate is counted as
+  abandoned, and resolution is slower. No bench run reaches it. Keeping the
+  decoder's clock on while the walk runs would remove it.
 - The top's levels check stays open until the lane passes its own run.
 - The stage-margin check fails at both levels. The margins were raised to the
   worst losses of runs "Lane 5" and "Top 10", and on runs "Lane 6" and
