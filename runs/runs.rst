@@ -127,3 +127,23 @@ is beside this table.
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.
+   * - 6a19d76 (RTL 9121e6d)
+     - lane
+     - placement, tree, global and detailed route (run "Outline 1")
+     - +0.99 placed, +0.83 tree, -0.27 routed globally
+     - 0
+     - +0.09 at the tree
+     - 0
+     - 0 after detailed routing
+     - 0.99 mm2 placed, 57.0%
+     - outline_closure
+   * - 6a19d76 (RTL 9121e6d)
+     - top
+     - placement, tree, global and detailed route (run "Outline 1")
+     - +0.37 placed, +0.98 routed globally
+     - 0
+     - +0.10 at the tree
+     - 0
+     - 0 after detailed routing
+     - 18.0 mm2 die with the lanes
+     - outline_closure
