@@ -30,7 +30,7 @@ TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl/config.mk NUM_CORES=$(TO
 # the top's stages up to routing, on the routed lane's views (lane-views-routed)
 TOP_MAKE_ROUTED = $(TOP_MAKE) INFL_LANE_VIEWS=$(INFL_BUILD)/infl_lane/routed
 
-.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract lane-views-routed lane-views-placed top-synth top-outline top-place top-route top-eco check-floorplan
+.PHONY: platform lane-synth lane-place lane-route lane-eco lane-abstract lane-views-routed lane-views-placed top-synth top-outline top-place top-route top-eco top-abstract check-floorplan
 
 # derived platform
 platform: $(INFL_PLATFORM)/config.mk
@@ -123,24 +123,37 @@ LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_ABSTRACT_RESULTS = $(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL),$(LANE_RESULTS))
 LANE_ABSTRACT_SPEF = $(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_FINAL)/6_final.spef)
 
-# The three corner views and the LEF: $(1) folder of the database, $(2) its stage,
-# $(3) its SPEF (empty before routing), $(4) output folder
-define LANE_VIEWS
+# Libraries of one corner, for the corner loop of LEVEL_VIEWS: $$1 is the corner's short
+# name, $$2 the cells' corner and $$3 the SRAMs'. The top reads the lane's view of the corner.
+LANE_CORNER_LIBS = $(INFL_PLATFORM)/lib/sg13g2_stdcell_$$2.lib \
+  $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$$3.lib $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$$3.lib
+TOP_CORNER_LIBS = $(INFL_PLATFORM)/lib/sg13g2_stdcell_$$2.lib $(LANE_FINAL)/infl_lane_$$1.lib
+
+# LEFs that give the antenna areas of the cells on each level's port nets
+LANE_ANTENNA_LEFS = $(INFL_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(INFL_PLATFORM)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef $(INFL_PLATFORM)/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+TOP_ANTENNA_LEFS = $(INFL_PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_FINAL)/infl_lane.lef
+
+# The three corner views and the LEF with its pin antenna values: $(1) level, $(2) folder of
+# the database, $(3) its stage, $(4) its SPEF (empty before routing), $(5) output folder,
+# $(6) libraries of a corner, $(7) antenna LEFs, $(8) threads
+define LEVEL_VIEWS
 	for corner in "slow slow_1p08V_125C slow_1p08V_125C" "fast fast_1p32V_m40C fast_1p32V_m55C" \
 	              "typ typ_1p20V_25C typ_1p20V_25C"; do set -- $$corner; \
-	  env INFL_ROOT=$(INFL_ROOT) PLATFORM_DIR=$(INFL_PLATFORM) INFL_ABSTRACT_DIR=$(4) \
-	    INFL_ABSTRACT_ODB=$(1)/$(2).odb INFL_ABSTRACT_SDC=$(1)/$(2).sdc INFL_ABSTRACT_SPEF=$(3) \
-	    INFL_ABSTRACT_CORNER=$$1 \
-	    INFL_ABSTRACT_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_$$2.lib $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$$3.lib $(INFL_PLATFORM)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_$$3.lib" \
-	    openroad -threads $(LANE_CORES) -no_init -exit $(INFL_ROOT)/flow/scripts/lane_abstract.tcl || exit 1; \
+	  env INFL_ROOT=$(INFL_ROOT) PLATFORM_DIR=$(INFL_PLATFORM) INFL_ABSTRACT_DESIGN=$(1) INFL_ABSTRACT_DIR=$(5) \
+	    INFL_ABSTRACT_ODB=$(2)/$(3).odb INFL_ABSTRACT_SDC=$(2)/$(3).sdc INFL_ABSTRACT_SPEF=$(4) \
+	    INFL_ABSTRACT_CORNER=$$1 INFL_ABSTRACT_LIBS="$(6)" INFL_ANTENNA_LEFS="$(7)" \
+	    openroad -threads $(8) -no_init -exit $(INFL_ROOT)/flow/scripts/abstract.tcl || exit 1; \
 	done
 endef
 
 lane-abstract: lane-eco
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_ABSTRACT_RESULTS)/infl_lane.lef
 
-$(LANE_ABSTRACT_RESULTS)/infl_lane.lef: $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
-	$(call LANE_VIEWS,$(LANE_ABSTRACT_RESULTS),$(LANE_ABSTRACT_SOURCE),$(LANE_ABSTRACT_SPEF),$(LANE_ABSTRACT_RESULTS))
+ABSTRACT_SCRIPTS = $(INFL_ROOT)/flow/scripts/abstract.tcl $(INFL_ROOT)/flow/scripts/pin_antenna.tcl
+
+$(LANE_ABSTRACT_RESULTS)/infl_lane.lef: $(LANE_ABSTRACT_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(ABSTRACT_SCRIPTS)
+	$(call LEVEL_VIEWS,infl_lane,$(LANE_ABSTRACT_RESULTS),$(LANE_ABSTRACT_SOURCE),$(LANE_ABSTRACT_SPEF),$(LANE_ABSTRACT_RESULTS),$(LANE_CORNER_LIBS),$(LANE_ANTENNA_LEFS),$(LANE_CORES))
 	for view in infl_lane.lef infl_lane_slow.lib infl_lane_fast.lib; do \
 	  ln -sfn $(LANE_ABSTRACT_RESULTS)/$$view $(LANE_BUILD)/$$view; done
 	ln -sfn $(LANE_ABSTRACT_RESULTS)/infl_lane_typ.lib $(LANE_BUILD)/infl_lane_typical.lib
@@ -154,9 +167,9 @@ LANE_ROUTED_VIEWS = $(LANE_BUILD)/routed
 lane-views-routed: lane-route
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_ROUTED_VIEWS)/infl_lane.lef
 
-$(LANE_ROUTED_VIEWS)/infl_lane.lef: $(LANE_RESULTS)/6_final.odb $(INFL_ROOT)/flow/scripts/lane_abstract.tcl
+$(LANE_ROUTED_VIEWS)/infl_lane.lef: $(LANE_RESULTS)/6_final.odb $(ABSTRACT_SCRIPTS)
 	mkdir -p $(LANE_ROUTED_VIEWS)
-	$(call LANE_VIEWS,$(LANE_RESULTS),6_final,$(LANE_RESULTS)/6_final.spef,$(LANE_ROUTED_VIEWS))
+	$(call LEVEL_VIEWS,infl_lane,$(LANE_RESULTS),6_final,$(LANE_RESULTS)/6_final.spef,$(LANE_ROUTED_VIEWS),$(LANE_CORNER_LIBS),$(LANE_ANTENNA_LEFS),$(LANE_CORES))
 	ln -sfn $(LANE_RESULTS)/6_final.gds $(LANE_ROUTED_VIEWS)/infl_lane.gds
 
 # Views from the placed lane, for the top's early checks in CI
@@ -198,6 +211,13 @@ top-eco: top-route lane-abstract
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_FINAL)/6_final.odb
 	ln -sfn results/ihp-sg13g2/infl/eco3/6_final.odb $(TOP_BUILD)/final.odb
 	ln -sfn results/ihp-sg13g2/infl/eco3/6_final.gds $(TOP_BUILD)/final.gds
+
+# The top's own abstract, for the hand-off, from its final database and the lane's final views
+top-abstract: top-eco lane-abstract
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(TOP_FINAL)/infl.lef
+
+$(TOP_FINAL)/infl.lef: $(TOP_FINAL)/6_final.odb $(LANE_FINAL)/infl_lane.lef $(ABSTRACT_SCRIPTS)
+	$(call LEVEL_VIEWS,infl,$(TOP_FINAL),6_final,$(TOP_FINAL)/6_final.spef,$(TOP_FINAL),$(TOP_CORNER_LIBS),$(TOP_ANTENNA_LEFS),$(TOP_CORES))
 
 $(TOP_VARIANTS)/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.05)

@@ -1,8 +1,9 @@
-# Lane abstract views
+# Abstract views of a level
 
-# Write one Liberty view of the lane for the corner in INFL_ABSTRACT_CORNER, and its LEF,
-# from the database in INFL_ABSTRACT_ODB. One corner per session, since with several
-# loaded the fast view gets the slow corner's clock-to-output.
+# Write one Liberty view of the level INFL_ABSTRACT_DESIGN for the corner in
+# INFL_ABSTRACT_CORNER, and its LEF, from the database in INFL_ABSTRACT_ODB. One corner per
+# session, since with several loaded the fast view gets the slow corner's clock-to-output.
+set design $::env(INFL_ABSTRACT_DESIGN)
 set corner $::env(INFL_ABSTRACT_CORNER)
 set out $::env(INFL_ABSTRACT_DIR)
 foreach lib $::env(INFL_ABSTRACT_LIBS) {
@@ -10,8 +11,8 @@ foreach lib $::env(INFL_ABSTRACT_LIBS) {
 }
 read_db $::env(INFL_ABSTRACT_ODB)
 
-# Choose the lane's layer RC table, since make runs this outside ORFS without DESIGN_NAME
-set ::env(DESIGN_NAME) infl_lane
+# Choose the level's layer RC table, since make runs this outside ORFS without DESIGN_NAME
+set ::env(DESIGN_NAME) $design
 
 set routed [expr {[info exists ::env(INFL_ABSTRACT_SPEF)] && $::env(INFL_ABSTRACT_SPEF) ne ""}]
 set tree [string match "*4_cts*" [file tail $::env(INFL_ABSTRACT_ODB)]]
@@ -35,7 +36,7 @@ set source [open $::env(INFL_ABSTRACT_SDC)]
 set lines [split [read $source] "\n"]
 close $source
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}]
-set copy [file join $out infl_lane_abstract_$corner.sdc]
+set copy [file join $out ${design}_abstract_$corner.sdc]
 set sink [open $copy w]
 puts $sink [join $kept "\n"]
 close $sink
@@ -59,9 +60,15 @@ if {$routed || $tree} {
   }
 }
 
-write_timing_model -library_name infl_lane_$corner $out/infl_lane_$corner.lib
-puts "Wrote $out/infl_lane_$corner.lib"
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+puts "Wrote $out/${design}_$corner.lib"
+
+# Write the LEF under a name of its own until its pins carry their antenna values, which
+# write_abstract_lef leaves out, so that make never takes a LEF without them
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/infl_lane.lef
-  puts "Wrote $out/infl_lane.lef"
+  write_abstract_lef -bloat_occupied_layers $out/${design}_bare.lef
+  set ::env(INFL_ANTENNA_ABSTRACT) $out/${design}_bare.lef
+  source $::env(INFL_ROOT)/flow/scripts/pin_antenna.tcl
+  file rename -force $out/${design}_bare.lef $out/$design.lef
+  puts "Wrote $out/$design.lef"
 }
