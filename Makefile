@@ -25,7 +25,7 @@ help:
 	@echo "make early        sign-off constraint checks on the placed lane and the synthesized top"
 	@echo "make lane-route   lane partition to GDS, top-route the top level to GDS"
 	@echo "make signoff      both levels to GDS, the sign-off command on each, and the own checks"
-	@echo "make handoff      hand-off views of both levels in build/handoff"
+	@echo "make handoff      hand-off views of both levels in build/handoff (HANDOFF_RUN names the run)"
 	@echo "make coverage     line and branch coverage of the bench"
 	@echo "make xcheck       four-state run: no control output unknown after reset"
 	@echo "make scan-shift   shift a pattern through every scan chain of both routed levels"
@@ -146,14 +146,53 @@ own-checks:
 	$(MAKE) -k scan-shift physical-lane physical-top flat-timing xcheck antenna-strict
 
 # hand-off views
+# Each level's views come from its final database, so name the run that built them:
+# make handoff HANDOFF_RUN="..." writes build/handoff, with index.txt naming each file's source.
 HANDOFF = $(INFL_BUILD)/handoff
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifeq ($(HANDOFF_RUN),)
+$(error make handoff needs HANDOFF_RUN, the name of the run that built the final databases)
+endif
+endif
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LANE_HANDOFF_LIBS = INFL_HANDOFF_LIBS_SLOW="$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)" \
+                    INFL_HANDOFF_LIBS_TYP="$(call ECO_LIBS,typ_1p20V_25C,typ_1p20V_25C)" \
+                    INFL_HANDOFF_LIBS_FAST="$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)"
+TOP_HANDOFF_LIBS = INFL_HANDOFF_LIBS_SLOW="$(INFL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(LANE_FINAL)/infl_lane_slow.lib" \
+                   INFL_HANDOFF_LIBS_TYP="$(INFL_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(LANE_FINAL)/infl_lane_typ.lib" \
+                   INFL_HANDOFF_LIBS_FAST="$(INFL_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(LANE_FINAL)/infl_lane_fast.lib"
 
-handoff: lane-abstract top-eco
-	mkdir -p $(HANDOFF)/infl_lane $(HANDOFF)/infl
-	cp -L $(LANE_FINAL)/6_final.gds $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef \
-	  $(LANE_FINAL)/6_final.sdc $(LANE_FINAL)/infl_lane.lef $(LANE_FINAL)/infl_lane_*.lib $(HANDOFF)/infl_lane/
-	cp -L $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef \
-	  $(TOP_FINAL)/6_final.sdc $(HANDOFF)/infl/
-	cp constraints/infl_lane_func.sdc constraints/infl_lane_shift.sdc $(HANDOFF)/infl_lane/
-	cp constraints/infl_func.sdc constraints/infl_shift.sdc $(HANDOFF)/infl/
-	@echo "hand-off views in $(HANDOFF)"
+# Copy a view into the hand-off and list it: $(1) source, $(2) name in the hand-off
+HANDOFF_COPY = cp -L $(1) $(HANDOFF)/$(2) && echo "$(2)  $(1)" >> $(HANDOFF)/index.txt
+
+# One level: $(1) level, $(2) folder of its final views, $(3) its libraries by corner.
+# The SPEF of each corner is sign-off's own extraction, and the SDC of each mode is the
+# committed one with its port budgets' reference registers named on this layout.
+define HANDOFF_LEVEL
+	mkdir -p $(HANDOFF)/$(1)
+	test "$$(readlink -f $(INFL_BUILD)/$(1)/final.odb)" = "$$(readlink -f $(2)/6_final.odb)" || \
+	  { echo "$(INFL_BUILD)/$(1)/final.odb, which sign-off extracts, is not $(2)/6_final.odb"; exit 1; }
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --only parasitics --out $(HANDOFF)/extraction/$(1)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call HANDOFF_COPY,$(HANDOFF)/extraction/$(1)/parasitics/$$corner.spef,$(1)/$(1)_$$corner.spef) || exit 1; done
+	for mode in func shift; do \
+	  env INFL_HANDOFF_ODB=$(2)/6_final.odb INFL_HANDOFF_SDC=constraints/$(1)_$$mode.sdc \
+	    INFL_HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc INFL_HANDOFF_RUN="$(HANDOFF_RUN)" $(3) \
+	    INFL_HANDOFF_SPEF_SLOW=$(HANDOFF)/$(1)/$(1)_slow_1p08V_125C.spef \
+	    INFL_HANDOFF_SPEF_TYP=$(HANDOFF)/$(1)/$(1)_typ_1p20V_25C.spef \
+	    INFL_HANDOFF_SPEF_FAST=$(HANDOFF)/$(1)/$(1)_fast_1p32V_m40C.spef \
+	    openroad -threads $(SIGNOFF_CORES) -no_init -exit flow/scripts/handoff_sdc.tcl || exit 1; \
+	  echo "$(1)/$(1)_$$mode.sdc  constraints/$(1)_$$mode.sdc on $(2)/6_final.odb" >> $(HANDOFF)/index.txt; done
+	$(call HANDOFF_COPY,$(2)/6_final.gds,$(1)/$(1).gds)
+	$(call HANDOFF_COPY,$(2)/6_final.v,$(1)/$(1).v)
+	$(call HANDOFF_COPY,$(2)/$(1).lef,$(1)/$(1).lef)
+	for corner in slow typ fast; do $(call HANDOFF_COPY,$(2)/$(1)_$$corner.lib,$(1)/$(1)_$$corner.lib) || exit 1; done
+endef
+
+handoff: lane-abstract top-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	echo "Hand-off views of run \"$(HANDOFF_RUN)\" (commit $$(git rev-parse --short HEAD)); each file and its source" > $(HANDOFF)/index.txt
+	$(call HANDOFF_LEVEL,infl_lane,$(LANE_FINAL),$(LANE_HANDOFF_LIBS))
+	$(call HANDOFF_LEVEL,infl,$(TOP_FINAL),$(TOP_HANDOFF_LIBS))
+	@echo "hand-off views in $(HANDOFF), listed in $(HANDOFF)/index.txt"
