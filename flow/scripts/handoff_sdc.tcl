@@ -30,18 +30,18 @@ foreach call $calls {
   regexp {at_mean_arrival (\w+)} $call -> clock
   set words [at_mean_arrival $clock]
   if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
-    utl::error FLW 975 "at_mean_arrival $clock gave '$words', not a reference register; is the tree built?"
+    utl::error FLW 985 "at_mean_arrival $clock gave '$words', not a reference register; is the tree built?"
   }
   set pin [get_full_name [lindex $words 3]]
   if {[llength [get_pins $pin]] != 1} {
-    utl::error FLW 976 "Reference pin $pin of $clock does not name one pin."
+    utl::error FLW 986 "Reference pin $pin of $clock does not name one pin."
   }
   puts "Hand-off SDC: $clock counts from $pin"
   set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
 }
 set text [regsub -line {^source /opt/signoff/sdc\.tcl\n\n?} $text ""]
 if {[regexp {/opt/signoff|mean_arrival} $text]} {
-  utl::error FLW 977 "$sdc still needs the sign-off helper after its calls were replaced."
+  utl::error FLW 987 "$sdc still needs the sign-off helper after its calls were replaced."
 }
 
 # Write the file with the run it comes from

@@ -29,7 +29,7 @@ proc infl_library_antennas {paths} {
     }
     close $source
     if {[dict size $values] == $before} {
-      utl::error FLW 970 "$path gives no antenna areas."
+      utl::error FLW 980 "$path gives no antenna areas."
     }
   }
   return $values
@@ -45,7 +45,7 @@ proc infl_port_antennas {block library} {
     set name [$bterm getName]
     set net [$bterm getNet]
     if {$net eq "NULL"} {
-      utl::error FLW 971 "Port $name has no net, so its antenna values are unknown."
+      utl::error FLW 981 "Port $name has no net, so its antenna values are unknown."
     }
     set gate 0.0
     set diff 0.0
@@ -59,11 +59,11 @@ proc infl_port_antennas {block library} {
         incr found
       }
       if {!$found} {
-        utl::error FLW 972 "Port $name: no LEF gives an antenna area for $master pin $pin\
+        utl::error FLW 982 "Port $name: no LEF gives an antenna area for $master pin $pin\
           ([[$iterm getInst] getName]), so the port can't be resolved."
       }
       if {[$iterm isOutputSignal] && ![dict exists $library $master $pin diff]} {
-        utl::error FLW 973 "Port $name: driver $master pin $pin has no diffusion area in its LEF."
+        utl::error FLW 983 "Port $name: driver $master pin $pin has no diffusion area in its LEF."
       }
     }
     dict set ports $name [list $gate $diff]
@@ -102,7 +102,7 @@ proc infl_write_pin_antennas {path ports} {
     if {![dict exists $written $name]} { lappend missing $name }
   }
   if {[llength $missing]} {
-    utl::error FLW 974 "$path has no PIN with a PORT for [llength $missing] ports, first [lindex $missing 0]."
+    utl::error FLW 984 "$path has no PIN with a PORT for [llength $missing] ports, first [lindex $missing 0]."
   }
   set sink [open $path w]
   puts -nonewline $sink [join $result "\n"]
