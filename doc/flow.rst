@@ -35,10 +35,10 @@ The targets below are defined in ``flow/flow.mk``, which the top-level
        views are the third round's.
    * - ``lane-abstract``
      - Writes the lane's LEF and its slow, fast and typical Liberty views from
-       the final lane and its extracted wires (``flow/scripts/lane_abstract.tcl``),
-       one corner per run. ``LANE_ABSTRACT_SOURCE=3_place`` writes them from the
-       placed lane with an ideal clock instead, for the top's early checks; the
-       top's timing on those views is an estimate.
+       the final lane and its extracted wires (Abstract views below).
+       ``LANE_ABSTRACT_SOURCE=3_place`` writes them from the placed lane with an
+       ideal clock instead, for the top's early checks. The top's timing on
+       those views is an estimate.
    * - ``lane-views-routed``
      - Writes the same views from the routed lane before its ECO rounds, into
        ``build/infl_lane/routed``.
@@ -50,8 +50,11 @@ The targets below are defined in ``flow/flow.mk``, which the top-level
      - Takes the top through clock tree, routing, filler and GDS, on the same
        views.
    * - ``top-eco``
-     - Runs the top's four ECO rounds on the lane's final views, and streams
+     - Runs the top's three ECO rounds on the lane's final views, and streams
        the top's GDS with the final lane's GDS.
+   * - ``top-abstract``
+     - Writes the top's own LEF and Liberty views in the same way, from its
+       final database and the lane's final views, for the hand-off.
    * - ``check-floorplan``
      - Runs ``flow/check_floorplan.py`` on both placed levels.
 
@@ -86,12 +89,10 @@ removes what the stock platform allows, with the exceptions noted below.
      - Derivation
    * - Don't-use list
      - The stock list, plus every ``sg13g2_dlygate*`` cell found in the slow
-       Liberty. Hold repair lifts the bar for its own step only.
+       Liberty (Cell lists below).
    * - Clock-tree cells
      - ``sg13g2_buf`` and ``sg13g2_inv`` of drive 2 and above, found in the
-       Liberty. The drive-1 cells never reach a clock net, since only these
-       build the tree. The clock gates are ``sg13g2_slgcp_1``, the kit's only
-       gate with a test enable, instantiated in the RTL.
+       slow Liberty (Cell lists below).
    * - Routing layers
      - ``Metal2`` to ``Metal5`` for the lane, with its grid on ``Metal5`` and
        ``TopMetal1``. ``Metal2`` to ``TopMetal1`` for the top, with
@@ -129,6 +130,121 @@ removes what the stock platform allows, with the exceptions noted below.
        as ``6.4e-14`` under a picofarad unit, which reads as zero and stops the
        resizer. The copy restates it as 0.064 pF, the value that the other
        views of the same macros carry.
+
+Cell lists
+~~~~~~~~~~
+
+The derived ``config.mk`` and the two level configurations
+(``flow/infl_lane/config.mk``, ``flow/infl/config.mk``) fix the cells below.
+The derivation finds the delay and clock-tree cells by name and drive in the
+slow Liberty, so a kit release with other drives is taken as it stands, and it
+stops when it finds none of a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Group
+     - Cells
+     - Reason
+   * - Don't-use, stock clock gates
+     - ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``
+     - Synthesis and repair must not make clock gates of their own. Every gate
+       is an ``infl_clock_gate``, which instantiates ``sg13g2_slgcp_1``, the
+       kit's only gate with a test enable.
+   * - Don't-use, other stock cells
+     - ``sg13g2_sighold``, ``sg13g2_dfrbp_2``
+     - Kept as the stock platform bars them, since the set-up only tightens.
+       No function of the design needs a bus keeper.
+   * - Don't-use, delay cells
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+       ``sg13g2_dlygate4sd3_1`` (``INFL_DELAY_CELLS``)
+     - Kept for hold repair. ``flow/scripts/cts_repair.tcl`` and
+       ``flow/scripts/eco.tcl`` lift the bar for their hold step and set it
+       again after it, so setup and electrical repair never use them as slow
+       buffers.
+   * - Clock-tree buffers
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
+       (``CTS_BUF_LIST``)
+     - The tree builder takes only these, so no drive-1 cell reaches a clock
+       net. The builder's dummy loads are off, because it took
+       ``sg13g2_inv_1`` for them.
+   * - Clock-tree inverters
+     - ``sg13g2_inv_2`` to ``sg13g2_inv_16`` (``INFL_CLOCK_INVERTERS``)
+     - Listed under the same rule. The tree builder builds with buffers only,
+       and no step reads this list.
+   * - Bank clock buffers
+     - ``sg13g2_buf_8`` (``INFL_BANK_CLOCK_BUFFER``)
+     - One beside each bank's clock pin, fed from the bank's tap, so that the
+       two banks of a row no longer share one long wire (Repair and routing
+       stages).
+   * - Top clock spine and root delay
+     - ``sg13g2_buf_16`` (``INFL_CLOCK_SPINE_CELL``), ``sg13g2_buf_4``
+       (``INFL_CLOCK_DELAY_CELL``)
+     - The spine's repeaters, at most 550 um apart, and the buffers that
+       delay a region's root to the lanes' latency (Top clock).
+   * - Tie cells
+     - ``sg13g2_tiehi`` (``L_HI``), ``sg13g2_tielo`` (``L_LO``)
+     - The stock choice. Synthesis ties constants with them, and each
+       ``scan_out`` is tied low until the scan chains are stitched.
+   * - Filler
+     - ``sg13g2_fill_1``, ``sg13g2_fill_2`` (``FILL_CELLS``)
+     - The stock list also has ``sg13g2_decap_4`` and ``sg13g2_decap_8``, which
+       placed as filler after routing break ``Metal1`` rules.
+   * - Tap cells
+     - none
+     - The kit has no tap or end-cap cell. ``flow/scripts/tapcell.tcl`` only
+       cuts the rows under the macros and their halos.
+   * - Antenna cell
+     - ``sg13g2_antennanp`` (``INFL_EDGE_DIODE_CELL``, ``ANTENNADIFFAREA``
+       2.0154 um\ :sup:`2` on ``Metal1``)
+     - The kit's only antenna cell, taken by the edge diodes and by the
+       router's antenna repair. The clock pins get no edge diode
+       (``INFL_EDGE_DIODE_SKIP``).
+   * - Port and SRAM output buffers
+     - ``sg13g2_buf_4``
+     - The scan port buffers (``flow/scripts/port_buffers.tcl``) and the ECO's
+       buffers on long SRAM outputs (``INFL_ECO_MACRO_BUFFER``). It is also
+       the driver that the constraints put on every input.
+   * - Scan flops
+     - ``sg13g2_sdfrbp_1``, ``sg13g2_sdfrbp_2``, ``sg13g2_sdfrbpq_1``,
+       ``sg13g2_sdfrbpq_2``
+     - The scan twin of each flop that synthesis uses, swapped in after the
+       floorplan (``flow/scripts/scan_swap.tcl``).
+
+Correlation record
+~~~~~~~~~~~~~~~~~~
+
+The specification holds the set-up to two correlation results, the layer RC
+table against OpenRCX and the stage margins, on the final full run of both
+levels. This record is filled from that run, which has not been made yet. The
+latest figures, from runs "Lane 6" and "Top 11" on the frozen outline, are
+given in Layer RC table and in the stage margins of Technology set-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 40
+
+   * - Result
+     - Level
+     - Run
+     - Figure
+   * - Layer RC within 5% of OpenRCX
+     - ``infl_lane``
+     - final full run
+     - not yet run
+   * - Layer RC within 5% of OpenRCX
+     - ``infl``
+     - final full run
+     - not yet run
+   * - Stage losses within their margins
+     - ``infl_lane``
+     - final full run
+     - not yet run
+   * - Stage losses within their margins
+     - ``infl``
+     - final full run
+     - not yet run
 
 Layer RC table
 --------------
@@ -351,10 +467,12 @@ the buffer move.
 
 Before global routing, ``flow/scripts/edge_diodes.tcl`` puts an
 ``sg13g2_antennanp`` diode beside every pin whose gate or driver the router's
-antenna check cannot see, because OpenROAD's abstract of the lane and the SRAMs'
-views carry no antenna values. In the lane these are the input ports (but the
-clock) and every SRAM input, placed clear of the macro's keep-out on the pin's
-side. At the top they are every lane input and every gate that a lane output
+antenna check cannot see, because OpenROAD's abstract of the lane carries no
+antenna values of its own (the abstract step now adds them, Abstract views). In
+the lane these are the input ports (but the clock) and every SRAM input, placed
+clear of the macro's keep-out on the pin's side. The SRAM LEFs do give a gate
+area for every input, but the strict check found bank inputs over its bar on
+run "Top 11". At the top they are every lane input and every gate that a lane output
 drives, since the top's wires join the lane's drivers only on ``Metal3`` or
 ``Metal5``. A diode joined on ``Metal1`` protects its gate whatever the wire
 above. The reshaped layout took 1,720 in the lane and 4,695 at the top. Run
@@ -402,6 +520,83 @@ slow corner passes 51.2 fF, the SRAM's 64 fF limit less the 20% repair margin.
 wire estimate, which puts a long bank output under the limit that extraction
 shows it over. The buffer is placed at the SRAM pin and drives the rest of the
 net.
+
+Abstract views
+--------------
+
+``flow/scripts/abstract.tcl`` writes a level's LEF and one Liberty view a
+session, at the slow, fast and typical corners, from its final database and the
+flow's extraction of it (``6_final.spef``). With several corners loaded in one
+session, ``write_timing_model`` gave the fast view the slow corner's
+clock-to-output. The constraints are the flow's own (``6_final.sdc``), read
+without their driving cells, which the model would count into every arc. The
+LEF is written by ``write_abstract_lef -bloat_occupied_layers``, which
+obstructs every layer that the level uses over the whole outline.
+
+``write_abstract_lef`` writes no antenna values, so the slow session then runs
+``flow/scripts/pin_antenna.tcl`` on the LEF before it takes its final name. For
+each signal pin, the script sums over the cells on the pin's net inside the
+level, with the areas read from the cell and SRAM LEFs (for the top, the lane's
+own LEF):
+
+- ``ANTENNADIFFAREA``: the edge diode beside an input, 2.0154 um\ :sup:`2`, and
+  the output diffusion of the cell that drives an output,
+- ``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``: the gates that the pin
+  drives.
+
+A cell pin that lists its area on several layers counts its largest, as
+OpenROAD's antenna checker does. The script stops with an error on a port
+without a net, on a cell pin whose LEF gives neither area, and on a driver
+without diffusion, and the LEF then keeps its ``_bare`` name. It was seen to fail
+on the lane of run "Outline 1" with the diode's ``ANTENNADIFFAREA`` taken out of
+the cell LEF (``[ERROR FLW-0982] Port e_bc_stall: no LEF gives an antenna area for
+sg13g2_antennanp pin A``). On that lane it gave 959 of the 960 signal pins a
+diffusion area and every input a gate area, for example::
+
+    PIN w_bc[0]
+      DIRECTION INPUT ;
+      USE SIGNAL ;
+      ANTENNADIFFAREA 2.0154 ;
+      ANTENNAMODEL OXIDE1 ;
+        ANTENNAGATEAREA 0.1092 ;
+
+The lane's ``clk`` has gate area only (2.9016 um\ :sup:`2`, the tree's first
+buffers), and so have the top's ``clk`` and ``reg_clk``. The same step on the
+routed top of run "Outline 1" gave 259 of its 262 signal pins a diffusion area. The top's
+``reg_wdata[2]`` drives no cell and gets no value. Each pin's values carry no
+layer, so they hold for the wire on every layer, and the LEF gives no partial
+metal area for the wire inside the level.
+
+Note that the top's Liberty view states the wrong clock insertion. Written on
+the routed top of run "Outline 1" (before any ECO round) with the lane's views of
+that run, its ``clk`` pin gives a clock tree path of 2.38 to 2.56 ns at the slow
+corner, about the spine's delay to the lanes' clock pins, without the lanes' own
+trees (2.18 to 2.21 ns in their view) and below the top's own registers (5.24 ns
+at ``u_dispatcher`` in the same session). The timing arcs of the ports do count
+the registers' latency. The view is written as ``write_timing_model`` gives it.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN="..."`` collects both levels' views in
+``build/handoff`` and lists each file with its source in ``index.txt``, under
+the run's name and the commit. It needs the final databases of both levels and
+their abstracts (``lane-abstract``, ``top-abstract``), and adds for each level:
+
+- the SPEF of each extraction corner, from the sign-off command's own extraction
+  of the final database (``signoff run ... --only parasitics``): slow with
+  maximum RC, typical, and fast with minimum RC,
+- the SDC of each mode, written by ``flow/scripts/handoff_sdc.tcl``: the committed
+  file of the mode, with each ``at_mean_arrival`` call replaced by the clock and
+  reference register that it names on the final layout with the three corners
+  loaded, and without the sign-off helper that defines it.
+
+On the lane of run "Outline 1", before its ECO rounds, the hand-off SDC of
+``func`` read in a session without the helper and gave the same worst slack at
+the slow corner as the committed file (-0.61 ns setup, -0.51 ns hold), with the
+port paths within 0.01 ns, since the reference register chosen over three
+corners differs from the one chosen at the slow corner alone. The views
+themselves and their files are listed in the integration notes.
 
 Top clock
 ---------

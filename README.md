@@ -100,12 +100,12 @@ mutants that no test catches. It takes about half an hour on seven cores.
 | `make lane-place`, `make top-place` | Each level through detailed placement |
 | `make lane-route`, `make top-route` | Each level through clock tree, routing, filler and GDS |
 | `make lane-eco`, `make top-eco` | The timing ECO rounds on sign-off's extraction (three at each level); the level's final views |
-| `make lane-abstract` | The lane's LEF and Liberty views from its final database, one corner a run |
+| `make lane-abstract`, `make top-abstract` | Each level's LEF, with its pins' antenna areas, and Liberty views from its final database, one corner a run |
 | `make early` | Sign-off's early constraint checks of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each, then the own checks |
 | `make own-checks` | Scan shift, clock trees, RC correlation, stage margins, flat timing, four-state run, strict antennas |
 | `make coverage`, `make xcheck`, `make scan-shift`, `make flat-timing`, `make antenna-strict`, `make mutant-proofs` | Each own check alone |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff HANDOFF_RUN=...` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, listed with their sources and the run in `index.txt` |
 
 ## Documents
 
