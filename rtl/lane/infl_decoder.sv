@@ -9,6 +9,7 @@ module infl_decoder
   input  logic                    start_valid,
   input  logic [1:0]              start_kind,
   input  logic [POS_W-1:0]        start_pos,
+  input  logic                    start_search,
   input  logic                    abort,
   input  logic                    req_flush,
   input  logic                    stop_valid,
@@ -35,6 +36,7 @@ module infl_decoder
   output logic [3:0]              cmd_code,
 
   output logic                    busy,
+  output logic                    searching,
   output logic [POS_W-1:0]        pos,
   output logic                    waiting_word
 );
@@ -234,9 +236,10 @@ module infl_decoder
   logic [STATES-1:0] state_q;
   logic [STATES-1:0] state_next;
   logic              strict_q;
-  logic [4:0]        skip_q;
+  logic [5:0]        skip_q;
   logic              skip_to_block_q;
   logic [3:0]        header_index_q;
+  logic              search_q;
   logic [4:1]        flags_q;
   logic [15:0]       field_q;
   logic              final_q;
@@ -363,6 +366,9 @@ module infl_decoder
   logic [3:0]        error_code_now;
   logic              match_error;
   logic              at_stop;
+  logic              before_stop;
+  logic              search_end;
+  logic [3:0]        search_index;
   logic [2:0]        align;
   logic [7:0]        byte_value;
   logic [8:0]        total_symbols;
@@ -509,6 +515,7 @@ module infl_decoder
   assign total_symbols = litlen_symbols_q + {3'd0, distance_symbols_q};
   assign last_symbol = (symbol_q == total_symbols - 9'd1);
   assign at_stop = stop_valid && (position == stop_pos);
+  assign before_stop = !stop_valid || (position < stop_pos);
   assign loop_credit = ({1'b0, fifo_count_q} + 4'(literal_read_q) + 4'(literal_ready_q) + 4'(match_valid_q) + 4'(distance_pending_q)) < 4'(FIFO_DEPTH);
   assign push_room = (fifo_count_q < 3'(FIFO_DEPTH)) && !literal_ready_q && !match_valid_q;
   assign entry_code = entry_q[15:14] == ENTRY_CODE;
@@ -519,7 +526,7 @@ module infl_decoder
   always_comb begin
     field_width = 5'd0;
     if (state_q[S_SKIP]) begin
-      field_width = skip_q[4] ? 5'd16 : skip_q;
+      field_width = (skip_q[5:4] != 2'd0) ? 5'd16 : {1'b0, skip_q[3:0]};
     end
     if (state_q[S_MEMBER] || state_q[S_EXTRA] || state_q[S_NAME] || state_q[S_COMMENT] || state_q[S_STORED_DATA]) begin
       field_width = 5'd8;
@@ -563,7 +570,7 @@ module infl_decoder
   // header and stored block checks
   always_comb begin
     header_error = 1'b0;
-    if (take && state_q[S_MEMBER]) begin
+    if (take && state_q[S_MEMBER] && !search_q) begin
       if ((header_index_q == 4'd0 && byte_value != 8'h1f) || (header_index_q == 4'd1 && byte_value != 8'h8b) || (header_index_q == 4'd2 && byte_value != 8'h08) || (header_index_q == 4'd3 && byte_value[7:5] != 3'd0)) begin
         header_error = 1'b1;
       end
@@ -572,6 +579,24 @@ module infl_decoder
       header_error = 1'b1;
     end
   end
+
+  // Search for 1F 8B 08 and a flag byte with its reserved bits clear, one byte a cycle. A byte that breaks a
+  // partial match starts a new one only if it is 1F, because 1F occurs nowhere else in the first three bytes.
+  always_comb begin
+    search_index = ((byte_value == 8'h1f) && before_stop) ? 4'd1 : 4'd0;
+    if ((header_index_q == 4'd1) && (byte_value == 8'h8b)) begin
+      search_index = 4'd2;
+    end
+    if ((header_index_q == 4'd2) && (byte_value == 8'h08)) begin
+      search_index = 4'd3;
+    end
+    if ((header_index_q == 4'd3) && (byte_value[7:5] == 3'd0)) begin
+      search_index = 4'd4;
+    end
+  end
+
+  // A header may start only before the stop, and the stream may end first.
+  assign search_end = search_q && ((state_q[S_MEMBER] && (header_index_q == 4'd0) && !before_stop) || (hungry && exhausted));
 
   // code length symbol runs
   assign code_symbol = code_length_table[code_index_q];
@@ -880,7 +905,7 @@ module infl_decoder
       error_now = 1'b1;
       error_code_now = ERR_CODE;
     end
-    if (hungry && exhausted && !state_q[S_ERROR]) begin
+    if (hungry && exhausted && !state_q[S_ERROR] && !search_q) begin
       error_now = 1'b1;
       error_code_now = ERR_TRUNCATED;
     end
@@ -987,7 +1012,7 @@ module infl_decoder
   // next state
   always_comb begin
     state_next = state_q;
-    if (state_q[S_SKIP] && take && !skip_q[4]) begin
+    if (state_q[S_SKIP] && take && (skip_q[5:4] == 2'd0)) begin
       state_next = skip_to_block_q ? state_bit(S_BLOCK) : state_bit(S_MEMBER);
     end
     if (state_q[S_MEMBER] && take && header_index_q == 4'd9) begin
@@ -1102,6 +1127,9 @@ module infl_decoder
     if (error_now && !state_q[S_IDLE]) begin
       state_next = state_bit(S_ERROR);
     end
+    if (search_end) begin
+      state_next = state_bit(S_IDLE);
+    end
   end
 
   // decoder sequence
@@ -1109,9 +1137,10 @@ module infl_decoder
     if (!rst_n) begin
       state_q <= state_bit(S_IDLE);
       strict_q <= 1'b0;
-      skip_q <= 5'd0;
+      skip_q <= 6'd0;
       skip_to_block_q <= 1'b0;
       header_index_q <= 4'd0;
+      search_q <= 1'b0;
       flags_q <= 4'd0;
       field_q <= 16'd0;
       final_q <= 1'b0;
@@ -1140,9 +1169,10 @@ module infl_decoder
     end else if (restart) begin
       state_q <= start ? state_bit(S_SKIP) : state_bit(S_IDLE);
       strict_q <= start_kind != START_BLOCK;
-      skip_q <= start_pos[4:0];
+      skip_q <= start_search ? {{1'b0, start_pos[4:3]} + 3'd1, 3'd0} : {1'b0, start_pos[4:0]};
       skip_to_block_q <= start_kind == START_BLOCK;
       header_index_q <= 4'd0;
+      search_q <= start && start_search;
       skip_pending_q <= 1'b0;
       distance_pending_q <= 1'b0;
     end else begin
@@ -1150,13 +1180,18 @@ module infl_decoder
 
       // header fields
       if (state_q[S_SKIP] && take) begin
-        skip_q <= skip_q - field_width;
+        skip_q <= skip_q - {1'b0, field_width};
       end
       if (state_q[S_MEMBER] && take) begin
-        header_index_q <= header_index_q + 4'd1;
+        header_index_q <= search_q ? search_index : header_index_q + 4'd1;
         if (header_index_q == 4'd3) begin
           flags_q <= byte_value[4:1];
         end
+      end
+
+      // a search ends at a whole header test or with no header before the stop
+      if ((state_q[S_MEMBER] && take && (search_index == 4'd4)) || search_end) begin
+        search_q <= 1'b0;
       end
       if ((state_q[S_EXTRA_LENGTH] || state_q[S_STORED_LENGTH]) && take) begin
         field_q <= view;
@@ -1292,6 +1327,7 @@ module infl_decoder
 
   // status
   assign busy = !state_q[S_IDLE] || (fifo_count_q != 3'd0);
+  assign searching = search_q;
   assign pos = position;
 
 endmodule

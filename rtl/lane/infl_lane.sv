@@ -168,6 +168,7 @@ module infl_lane
   logic                    start_valid;
   logic [1:0]              start_kind;
   logic [POS_W-1:0]        start_pos;
+  logic                    start_search;
   logic                    abort;
   logic                    flush;
   logic                    stop_valid;
@@ -189,6 +190,7 @@ module infl_lane
   logic [31:0]             cmd_isize;
   logic [3:0]              cmd_code;
   logic                    decoder_busy;
+  logic                    decoder_searching;
   logic [POS_W-1:0]        decoder_pos;
   logic                    decoder_waiting;
 
@@ -324,6 +326,7 @@ module infl_lane
     .start_valid(start_valid),
     .start_kind(start_kind),
     .start_pos(start_pos),
+    .start_search(start_search),
     .abort(abort),
     .flush(flush),
     .stop_valid(stop_valid),
@@ -332,6 +335,7 @@ module infl_lane
     .stream_end_pos(stream_end_pos),
     .decoder_pos(decoder_pos),
     .decoder_busy(decoder_busy),
+    .decoder_searching(decoder_searching),
     .decoder_waiting(decoder_waiting),
     .decoder_cmd_valid(cmd_valid),
     .clear(clear),
@@ -409,6 +413,7 @@ module infl_lane
     .start_valid(start_valid),
     .start_kind(start_kind),
     .start_pos(start_pos),
+    .start_search(start_search),
     .abort(abort),
     .req_flush(flush),
     .stop_valid(stop_valid),
@@ -432,6 +437,7 @@ module infl_lane
     .cmd_isize(cmd_isize),
     .cmd_code(cmd_code),
     .busy(decoder_busy),
+    .searching(decoder_searching),
     .pos(decoder_pos),
     .waiting_word(decoder_waiting)
   );

@@ -52,11 +52,7 @@ module infl_lane_capture
   // four registers to the dispatcher and eight beats sit in the dispatcher register and the
   // seven ring stops before this capture. Words wait here only while the move bus holds the bank.
   localparam int DEPTH = 12;
-  localparam int CANDIDATES = 8;
-
-  // A chunk that starts confirmed lists member candidates only and stalls the bus once CANDIDATES wait.
-  // The extra entries take the DEPTH words of the same round trip, one member candidate each.
-  localparam int ENTRIES = CANDIDATES + DEPTH;
+  localparam int ENTRIES = 8;
 
   logic        own;
   logic        take_word;
@@ -68,8 +64,6 @@ module infl_lane_capture
   logic        fifo_push;
   logic        first_word;
   logic [5:0]  start_bit;
-  logic        first_start;
-  logic        list_stall;
 
   assign own = bc_valid && (bc.lane == lane_index);
   assign assign_valid = own && (bc.kind == BC_ASSIGN) && lane_free;
@@ -103,7 +97,7 @@ module infl_lane_capture
   );
 
   // Raise the stall as soon as one word waits, so only the round trip can fill the queue.
-  assign almost_full = fifo_not_empty || fifo_push || list_stall;
+  assign almost_full = fifo_not_empty || fifo_push;
 
   // Words of a chunk arrive in order from the start word, so a counter gives each slot.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,17 +206,6 @@ module infl_lane_capture
     end
   end
 
-  // note a chunk that starts confirmed
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_start <= 1'b0;
-    end else if (clear) begin
-      first_start <= 1'b0;
-    end else if (assign_valid) begin
-      first_start <= (assign_kind == START_FIRST);
-    end
-  end
-
   // find the candidates of a captured word
   logic             member_found;
   logic [2:0]       member_byte;
@@ -240,7 +223,7 @@ module infl_lane_capture
       end
     end
     member_bit = {member_byte, 3'b000};
-    block_found = bc.block_valid && !first_start && (!first_word || (bc.block_bit > start_bit));
+    block_found = bc.block_valid && (!first_word || (bc.block_bit > start_bit));
     block_first = (bc.block_bit < member_bit);
   end
 
@@ -251,7 +234,6 @@ module infl_lane_capture
   logic [ENTRIES-1:0][POS_W-1:0] list_pos;
   logic [COUNT_W-1:0]            list_count;
   logic [COUNT_W-1:0]            kept_count;
-  logic [COUNT_W-1:0]            list_limit;
   logic [1:0]                    new_block;
   logic [1:0][5:0]               new_bit;
   logic [1:0]                    new_valid;
@@ -278,13 +260,9 @@ module infl_lane_capture
       new_bit[0] = bc.block_bit;
     end
     kept_count = list_count - COUNT_W'(candidate_pop && (list_count != 0));
-    list_limit = first_start ? COUNT_W'(ENTRIES) : COUNT_W'(CANDIDATES);
-    new_fits[0] = new_valid[0] && (kept_count < list_limit);
-    new_fits[1] = new_valid[1] && (kept_count < list_limit - 1'b1);
+    new_fits[0] = new_valid[0] && (kept_count < COUNT_W'(ENTRIES));
+    new_fits[1] = new_valid[1] && (kept_count < COUNT_W'(ENTRIES - 1));
   end
-
-  // Hold the bus rather than drop a member header, because a confirmed start goes on at the header after a failed member.
-  assign list_stall = first_start && capturing && (list_count >= COUNT_W'(CANDIDATES));
 
   // Write the new candidates at and above the kept count. Entries past the count are never read.
   always_ff @(posedge clk or negedge rst_n) begin

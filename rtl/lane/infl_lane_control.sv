@@ -33,6 +33,7 @@ module infl_lane_control
   output logic                    start_valid,
   output logic [1:0]              start_kind,
   output logic [POS_W-1:0]        start_pos,
+  output logic                    start_search,
   output logic                    abort,
   output logic                    flush,
   output logic                    stop_valid,
@@ -41,6 +42,7 @@ module infl_lane_control
   input  logic [POS_W-1:0]        stream_end_pos,
   input  logic [POS_W-1:0]        decoder_pos,
   input  logic                    decoder_busy,
+  input  logic                    decoder_searching,
   input  logic                    decoder_waiting,
   input  logic                    decoder_cmd_valid,
 
@@ -112,7 +114,8 @@ module infl_lane_control
     DECODE_WAIT,
     DECODE_STOPPED,
     DECODE_FAILED,
-    DECODE_RESTART
+    DECODE_RESTART,
+    DECODE_SEARCH
   } decode_state_t;
 
   localparam logic [POS_W-1:0] STOP_CLEAR = '1;
@@ -217,47 +220,36 @@ module infl_lane_control
   logic take_marker;
   logic marker_needs_boundary;
   logic candidate_usable;
-  logic candidate_passed;
-  logic member_failed;
-  logic recover_skip;
-  logic recover_wait;
-  logic recover;
+  logic search_done;
+  logic found;
+  logic search_end_push;
+  logic abandon;
 
   assign candidate_usable = candidate_valid && (!stop_valid || (candidate_pos < stop_pos));
 
-  // Pop the candidates that a confirmed decoder has read past, because the lane restarts only after a member
-  // error, which lies beyond them. The compare is registered and skips the cycle after each pop.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      candidate_passed <= 1'b0;
-    end else begin
-      candidate_passed <= confirmed && ((decode_state == DECODE_RUN) || (decode_state == DECODE_STOPPED)) &&
-                          candidate_valid && !candidate_pop && (candidate_pos < decoder_pos);
-    end
-  end
-
-  // A member that fails in a confirmed lane is closed, and decoding goes on at the next member header in the chunk.
-  assign member_failed = marker_valid && (marker_kind == CMD_ERROR) && confirmed;
-  assign recover_skip = candidate_valid && ((candidate_kind == START_BLOCK) || (candidate_pos <= marker_pos));
-  assign recover_wait = !candidate_valid && (lane_state == LANE_CAPTURING);
-  assign recover = member_failed && candidate_usable && !recover_skip;
+  // A member that fails in a confirmed lane is closed at once, and the decoder then searches the lane's input for
+  // the next member header. A search that finds none before the stop ends the lane's output with an empty segment.
+  assign search_done = (decode_state == DECODE_SEARCH) && !decoder_searching;
+  assign found = decoder_busy;
+  assign search_end_push = search_done && !found && boundary_ready && !pending[P_ERROR];
   assign marker_needs_boundary = ((marker_kind == CMD_BLOCK_END) && marker_stop_hit) ||
                                  (marker_kind == CMD_MEMBER_END) ||
                                  ((marker_kind == CMD_ERROR) && confirmed);
   assign member_restart = assign_valid ||
-                          ((decode_state == DECODE_RUN) && take_marker && ((marker_kind == CMD_MEMBER_END) || recover)) ||
+                          ((decode_state == DECODE_RUN) && take_marker &&
+                           ((marker_kind == CMD_MEMBER_END) || (marker_kind == CMD_ERROR))) ||
                           (((decode_state == DECODE_SELECT) || (decode_state == DECODE_WAIT)) && candidate_usable);
 
   assign take_marker = marker_valid && !marker_events && (!marker_needs_boundary || boundary_ready) &&
-                       (decode_state == DECODE_RUN) && !(op_valid && (op == ME_FREE)) &&
-                       !(member_failed && (recover_skip || recover_wait));
+                       (decode_state == DECODE_RUN) && !(op_valid && (op == ME_FREE));
   assign marker_pop = take_marker;
+  assign abandon = take_marker && (marker_kind == CMD_ERROR) && !confirmed;
 
-  assign boundary_push = take_marker && marker_needs_boundary;
+  assign boundary_push = (take_marker && marker_needs_boundary) || search_end_push;
   assign boundary_pos = marker_element;
-  assign boundary_member_end = (marker_kind != CMD_BLOCK_END);
-  assign boundary_last = marker_stop_hit || ((marker_kind == CMD_ERROR) && !recover);
-  assign boundary_error = (marker_kind == CMD_ERROR);
+  assign boundary_member_end = !search_end_push && (marker_kind != CMD_BLOCK_END);
+  assign boundary_last = search_end_push || marker_stop_hit;
+  assign boundary_error = !search_end_push && (marker_kind == CMD_ERROR);
   assign boundary_crc = marker_crc;
   assign boundary_isize = marker_isize;
 
@@ -267,6 +259,7 @@ module infl_lane_control
   assign resume_pos = op_arg[15:0];
 
   assign start_valid = (decode_state == DECODE_START) || (decode_state == DECODE_RESTART);
+  assign start_search = (decode_state == DECODE_RESTART);
   assign start_kind = (current_kind == START_BLOCK) ? START_BLOCK : START_MEMBER;
   assign start_pos = current_pos;
   assign clear_token_mode = (current_kind == START_BLOCK);
@@ -302,24 +295,12 @@ module infl_lane_control
           flush = 1'b1;
         end
         DECODE_RUN: begin
-          if (candidate_passed) begin
-            candidate_pop = 1'b1;
-          end
-          if (member_failed && recover_skip && !marker_events) begin
-            candidate_pop = 1'b1;
-          end
-          if (take_marker && (marker_kind == CMD_ERROR) && !confirmed) begin
+          if (abandon) begin
             clear = 1'b1;
             abort = 1'b1;
             flush = 1'b1;
             pending_set[P_ABANDON] = 1'b1;
-          end else if (take_marker && recover) begin
-            abort = 1'b1;
-            flush = 1'b1;
-            candidate_pop = 1'b1;
-            pending_set[P_ERROR] = 1'b1;
           end else if (take_marker && (marker_kind == CMD_ERROR)) begin
-            abort = 1'b1;
             pending_set[P_ERROR] = 1'b1;
           end else if (take_marker && marker_stop_hit) begin
             pending_set[P_STOP] = 1'b1;
@@ -334,9 +315,9 @@ module infl_lane_control
             pending_set[P_CONTINUATION] = 1'b1;
           end
         end
-        DECODE_STOPPED: begin
-          if (candidate_passed) begin
-            candidate_pop = 1'b1;
+        DECODE_SEARCH: begin
+          if (search_end_push) begin
+            pending_set[P_ERROR] = 1'b1;
           end
         end
         default: begin
@@ -452,7 +433,16 @@ module infl_lane_control
       // decode sequence
       case (decode_state)
         DECODE_KILL: decode_state <= DECODE_START;
-        DECODE_RESTART: decode_state <= DECODE_RUN;
+        DECODE_RESTART: decode_state <= DECODE_SEARCH;
+        DECODE_SEARCH: begin
+          if (search_done && found) begin
+            decode_state <= DECODE_RUN;
+          end
+          if (search_end_push) begin
+            marker_arg[39] <= 1'b0;
+            decode_state <= DECODE_FAILED;
+          end
+        end
         DECODE_START: begin
           decode_state <= DECODE_RUN;
           need_reported <= 1'b0;
@@ -463,14 +453,12 @@ module infl_lane_control
             marker_arg <= {29'd0, marker_pos};
             case (marker_kind)
               CMD_ERROR: begin
-                marker_arg <= {24'd0, recover, marker_code, marker_pos};
-                if (recover) begin
+                if (confirmed) begin
+                  marker_arg <= {24'd0, 1'b1, marker_code, marker_pos};
                   current_kind <= START_MEMBER;
-                  current_pos <= candidate_pos;
+                  current_pos <= marker_pos;
                   member_start <= marker_element;
                   decode_state <= DECODE_RESTART;
-                end else if (confirmed) begin
-                  decode_state <= DECODE_FAILED;
                 end else begin
                   abandon_arg <= {marker_code, current_pos};
                   decode_state <= DECODE_SELECT;
