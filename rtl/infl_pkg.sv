@@ -117,7 +117,8 @@ package infl_pkg;
     EV_CAPTURE_STALL = 4'd10,
     EV_HALTED = 4'd11,
     EV_FREED = 4'd12,
-    EV_CAPTURED = 4'd13
+    EV_CAPTURED = 4'd13,
+    EV_CONFIRMED = 4'd14
   } ev_code_t;
 
   typedef struct packed {

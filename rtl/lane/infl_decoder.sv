@@ -30,7 +30,7 @@ module infl_decoder
   output logic [8:0]              cmd_len,
   output logic [15:0]             cmd_dist,
   output logic [POS_W-1:0]        cmd_pos,
-  output logic                    cmd_final,
+  output logic                    cmd_stop,
   output logic [31:0]             cmd_crc,
   output logic [31:0]             cmd_isize,
   output logic [3:0]              cmd_code,
@@ -864,12 +864,12 @@ module infl_decoder
     if (state_q[S_BLOCK_END]) begin
       fsm_push = push_room && drop_empty;
       fsm_push_kind = CMD_BLOCK_END;
-      fsm_push_payload = {4'd0, final_q, position};
+      fsm_push_payload = {4'd0, at_stop, position};
     end
     if (state_q[S_MEMBER_END]) begin
       fsm_push = push_room && drop_empty;
       fsm_push_kind = CMD_MEMBER_END;
-      fsm_push_payload = {5'd0, position};
+      fsm_push_payload = {4'd0, at_stop, position};
     end
     if (state_q[S_ERROR]) begin
       fsm_push = push_room && !literal_read_q && drop_empty;
@@ -1320,7 +1320,7 @@ module infl_decoder
   assign cmd_len = head[8:0];
   assign cmd_dist = head[24:9];
   assign cmd_pos = head[POS_W-1:0];
-  assign cmd_final = head[35];
+  assign cmd_stop = head[35];
   assign cmd_code = head[39:36];
   assign cmd_crc = crc_q;
   assign cmd_isize = isize_q;

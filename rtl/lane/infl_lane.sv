@@ -185,7 +185,7 @@ module infl_lane
   logic [8:0]              cmd_len;
   logic [15:0]             cmd_dist;
   logic [POS_W-1:0]        cmd_pos;
-  logic                    cmd_final;
+  logic                    cmd_stop;
   logic [31:0]             cmd_crc;
   logic [31:0]             cmd_isize;
   logic [3:0]              cmd_code;
@@ -432,7 +432,7 @@ module infl_lane
     .cmd_len(cmd_len),
     .cmd_dist(cmd_dist),
     .cmd_pos(cmd_pos),
-    .cmd_final(cmd_final),
+    .cmd_stop(cmd_stop),
     .cmd_crc(cmd_crc),
     .cmd_isize(cmd_isize),
     .cmd_code(cmd_code),
@@ -485,6 +485,7 @@ module infl_lane
     .cmd_len(cmd_len),
     .cmd_dist(cmd_dist),
     .cmd_pos(cmd_pos),
+    .cmd_stop(cmd_stop),
     .cmd_crc(cmd_crc),
     .cmd_isize(cmd_isize),
     .cmd_code(cmd_code),

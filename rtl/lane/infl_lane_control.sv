@@ -150,6 +150,7 @@ module infl_lane_control
     P_FREED,
     P_ABANDON,
     P_START,
+    P_CONFIRMED,
     P_CONTINUATION,
     P_STOP,
     P_PASSED,
@@ -223,7 +224,12 @@ module infl_lane_control
   logic search_done;
   logic found;
   logic search_end_push;
+  logic error_hold;
   logic abandon;
+  logic start_live;
+  logic command_current;
+  logic command_stale;
+  logic answer_pending;
 
   assign candidate_usable = candidate_valid && (!stop_valid || (candidate_pos < stop_pos));
 
@@ -235,15 +241,23 @@ module infl_lane_control
   assign marker_needs_boundary = ((marker_kind == CMD_BLOCK_END) && marker_stop_hit) ||
                                  (marker_kind == CMD_MEMBER_END) ||
                                  ((marker_kind == CMD_ERROR) && confirmed);
-  assign member_restart = assign_valid ||
+  assign member_restart = assign_valid || command_stale ||
                           ((decode_state == DECODE_RUN) && take_marker &&
                            ((marker_kind == CMD_MEMBER_END) || (marker_kind == CMD_ERROR))) ||
                           (((decode_state == DECODE_SELECT) || (decode_state == DECODE_WAIT)) && candidate_usable);
 
+  // A halted start is true, so an error found under HALT waits for RESUME and is then a member failure.
+  assign error_hold = hold && (marker_kind == CMD_ERROR);
   assign take_marker = marker_valid && !marker_events && (!marker_needs_boundary || boundary_ready) &&
-                       (decode_state == DECODE_RUN) && !(op_valid && (op == ME_FREE));
+                       (decode_state == DECODE_RUN) && !error_hold && !(op_valid && (op == ME_FREE));
   assign marker_pop = take_marker;
   assign abandon = take_marker && (marker_kind == CMD_ERROR) && !confirmed;
+
+  // CONFIRM and HALT name the start that the resolver has found true. If they cross the abandon of that start,
+  // the lane decodes it again from its store as named, so the member there fails where it really fails.
+  assign start_live = (decode_state != DECODE_IDLE) && (decode_state != DECODE_SELECT) && (decode_state != DECODE_WAIT);
+  assign command_current = start_live && !abandon && (op_arg == current_pos);
+  assign command_stale = op_valid && ((op == ME_CONFIRM) || (op == ME_HALT)) && !command_current;
 
   assign boundary_push = (take_marker && marker_needs_boundary) || search_end_push;
   assign boundary_pos = marker_element;
@@ -280,6 +294,9 @@ module infl_lane_control
       if (assign_valid && (assign_kind == START_CONTINUATION)) begin
         pending_set[P_CONTINUATION] = 1'b1;
       end
+      if (op_valid && (op == ME_CONFIRM) && command_current) begin
+        pending_set[P_CONFIRMED] = 1'b1;
+      end
       case (decode_state)
         DECODE_KILL: begin
           clear = 1'b1;
@@ -290,6 +307,7 @@ module infl_lane_control
           clear = 1'b1;
           flush = 1'b1;
           pending_set[P_START] = 1'b1;
+          pending_set[P_CONFIRMED] = answer_pending && confirmed;
         end
         DECODE_RESTART: begin
           flush = 1'b1;
@@ -361,6 +379,7 @@ module infl_lane_control
       marker_arg <= '0;
       abandon_arg <= '0;
       need_arg <= '0;
+      answer_pending <= 1'b0;
     end else if (op_valid && (op == ME_FREE)) begin
       lane_state <= LANE_FREE;
       decode_state <= DECODE_IDLE;
@@ -372,6 +391,7 @@ module infl_lane_control
       full_reported <= 1'b0;
       need_reported <= 1'b0;
       capture_reported <= 1'b0;
+      answer_pending <= 1'b0;
     end else begin
       // chunk commands
       if (assign_valid) begin
@@ -408,8 +428,10 @@ module infl_lane_control
           ME_INPUT_MORE: need_reported <= 1'b0;
           ME_DRAIN_GO: drain_go <= 1'b1;
           ME_HALT: begin
-            hold <= 1'b1;
-            halting <= 1'b1;
+            if (command_current) begin
+              hold <= 1'b1;
+              halting <= 1'b1;
+            end
           end
           default: begin
           end
@@ -447,6 +469,11 @@ module infl_lane_control
           decode_state <= DECODE_RUN;
           need_reported <= 1'b0;
           full_reported <= 1'b0;
+          answer_pending <= 1'b0;
+          if (answer_pending && !confirmed) begin
+            hold <= 1'b1;
+            halting <= 1'b1;
+          end
         end
         DECODE_RUN: begin
           if (take_marker) begin
@@ -470,8 +497,9 @@ module infl_lane_control
               default: begin
               end
             endcase
+            // A stop at a member end reports all ones for the byte count, which is never otherwise sent.
             if ((marker_kind != CMD_ERROR) && marker_stop_hit) begin
-              marker_arg <= {member_bytes, marker_element, marker_pos[31:0]};
+              marker_arg <= {(marker_kind == CMD_MEMBER_END) ? 16'hFFFF : member_bytes, marker_element, marker_pos[31:0]};
               decode_state <= DECODE_STOPPED;
             end
           end
@@ -491,6 +519,15 @@ module infl_lane_control
         default: begin
         end
       endcase
+
+      // go back to a start that the resolver names, over any decode step above
+      if (command_stale) begin
+        current_kind <= (op == ME_HALT) ? START_BLOCK : START_MEMBER;
+        current_pos <= op_arg;
+        member_start <= '0;
+        answer_pending <= 1'b1;
+        decode_state <= DECODE_KILL;
+      end
     end
   end
 
@@ -516,6 +553,11 @@ module infl_lane_control
       event_code = EV_START;
       event_arg = {27'd0, current_kind, current_pos};
       pending_sent[P_START] = event_ready;
+    end else if (pending[P_CONFIRMED]) begin
+      event_valid = 1'b1;
+      event_code = EV_CONFIRMED;
+      event_arg = {29'd0, current_pos};
+      pending_sent[P_CONFIRMED] = event_ready;
     end else if (pending[P_CONTINUATION]) begin
       event_valid = 1'b1;
       event_code = EV_CONTINUATION;

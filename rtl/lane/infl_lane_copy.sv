@@ -14,6 +14,7 @@ module infl_lane_copy
   input  logic [8:0]              cmd_len,
   input  logic [15:0]             cmd_dist,
   input  logic [POS_W-1:0]        cmd_pos,
+  input  logic                    cmd_stop,
   input  logic [31:0]             cmd_crc,
   input  logic [31:0]             cmd_isize,
   input  logic [3:0]              cmd_code,
@@ -197,7 +198,7 @@ module infl_lane_copy
       marker_crc <= cmd_crc;
       marker_isize <= cmd_isize;
       marker_code <= cmd_code;
-      marker_stop_hit <= (cmd_kind != CMD_ERROR) && stop_valid && (cmd_pos == stop_pos);
+      marker_stop_hit <= (cmd_kind != CMD_ERROR) && cmd_stop;
       marker_passed <= (cmd_kind != CMD_ERROR) && stop_valid && (cmd_pos > stop_pos);
     end else if (marker_pop) begin
       marker_busy <= 1'b0;

@@ -203,10 +203,6 @@ module infl
     .gated_clk(engine_clk)
   );
 
-  logic close_valid;
-  dr_t  close_beat;
-  logic close_stall;
-
   infl_resolver u_resolver (
     .clk(clk),
     .rst_n(west_rst_n),
@@ -231,9 +227,6 @@ module infl
     .me(me),
     .mw_valid(mw_valid),
     .mw(mw),
-    .close_valid(close_valid),
-    .close(close_beat),
-    .close_stall(close_stall),
     .abandoned(abandoned),
     .lane_busy(lane_busy)
   );
@@ -255,9 +248,8 @@ module infl
   logic            east_dr_stall;
 
   assign ring_index[0] = 2'd0;
-  assign ring_dr_valid[0] = close_valid;
-  assign ring_dr[0] = close_beat;
-  assign close_stall = ring_dr_stall[0];
+  assign ring_dr_valid[0] = 1'b0;
+  assign ring_dr[0] = '0;
   assign ring_bc_valid[0] = bc_valid;
   assign ring_bc[0] = bc;
   assign bc_stall = ring_bc_stall[0];

@@ -91,6 +91,8 @@ module infl_dispatcher
   logic                    send;
   bc_t                     beat;
   logic [11:0]             split_min;
+  logic                    kill_here;
+  start_kind_t             new_kind;
   logic [7:0]              old_member_flags;
   logic                    old_block_valid;
 
@@ -127,6 +129,10 @@ module infl_dispatcher
       end
     end
   end
+
+  // A member split in the chunk that a resynchronization kills is where decoding restarts, so it starts confirmed.
+  assign kill_here = kill_pending && (kill_chunk == chunk);
+  assign new_kind = kill_here ? START_FIRST : plan_new_kind;
 
   // use CHUNK_MIN where BLOCK_SPLIT is below it
   assign split_min = (block_split < chunk_min) ? chunk_min : block_split;
@@ -217,8 +223,8 @@ module infl_dispatcher
         beat.kind = BC_ASSIGN;
         beat.lane = free_lane;
         beat.chunk = chunk + 3'd1;
-        beat.data = {27'd0, plan_new_kind, plan_new_pos};
-        send = can_send && free_found && !(kill_pending && (kill_chunk == chunk) && (plan_new_kind != START_MEMBER));
+        beat.data = {27'd0, new_kind, plan_new_pos};
+        send = can_send && free_found && !(kill_here && (plan_new_kind != START_MEMBER));
       end
       STEP_WORD_NEW: begin
         send = can_send;
@@ -330,14 +336,14 @@ module infl_dispatcher
           end
         end
         STEP_ASSIGN: begin
-          if (kill_pending && (kill_chunk == chunk) && (plan_new_kind != START_MEMBER)) begin
+          if (kill_here && (plan_new_kind != START_MEMBER)) begin
             // drop a split inside the failed member and hunt for the next header
             kill_pending <= 1'b0;
             hunting <= 1'b1;
             index <= index + 1'b1;
             step <= STEP_DECIDE;
           end else if (send) begin
-            if (kill_pending && (kill_chunk == chunk)) begin
+            if (kill_here) begin
               kill_pending <= 1'b0;
             end
             open <= 1'b1;
@@ -386,7 +392,7 @@ module infl_dispatcher
         in_ready = send && (plan_end_kind == END_STREAM);
       end
       STEP_ASSIGN: begin
-        in_ready = kill_pending && (kill_chunk == chunk) && (plan_new_kind != START_MEMBER);
+        in_ready = kill_here && (plan_new_kind != START_MEMBER);
       end
       STEP_WORD_NEW: begin
         in_ready = send && !in_last;
@@ -431,7 +437,7 @@ module infl_dispatcher
       if (send && (step == STEP_ASSIGN)) begin
         assign_lane <= free_lane;
         assign_chunk <= chunk + 3'd1;
-        assign_kind <= plan_new_kind;
+        assign_kind <= new_kind;
         assign_pos <= plan_new_pos;
       end
       end_valid <= send && ((step == STEP_CUT) || (step == STEP_KILL) || (step == STEP_END) || (step == STEP_END_STREAM));

@@ -30,10 +30,6 @@ module infl_resolver
   input  logic                    mw_valid,
   input  mw_t                     mw,
 
-  output logic                    close_valid,
-  output dr_t                     close,
-  input  logic                    close_stall,
-
   output logic                    abandoned,
   output logic [3:0]              lane_busy
 );
@@ -51,8 +47,7 @@ module infl_resolver
     CONTROL_HALT_WAIT,
     CONTROL_CONFIRM,
     CONTROL_RESOLVE,
-    CONTROL_RESUME,
-    CONTROL_CLOSE
+    CONTROL_RESUME
   } control_t;
 
   // chunk table, one entry for each lane
@@ -71,6 +66,7 @@ module infl_resolver
   logic                    entry_resolved [4];
   logic                    entry_stopped [4];
   logic [31:0]             entry_stop_pos [4];
+  logic                    entry_stop_member [4];
   logic [15:0]             entry_end_pointer [4];
   logic [15:0]             entry_bytes [4];
   logic [15:0]             entry_base [4];
@@ -85,12 +81,11 @@ module infl_resolver
   logic [15:0]             entry_tokens [4];
   logic                    entry_drain_go [4];
   logic                    entry_drained [4];
-  logic                    entry_confirm_op [4];
+  logic                    entry_confirming [4];
   logic                    entry_kill [4];
   logic [POS_W-1:0]        entry_reached [4];
   logic                    entry_abandoned [4];
   logic                    entry_searching [4];
-  logic                    entry_close_failed [4];
 
   // lanes in stream order
   logic [1:0]              order [4];
@@ -112,6 +107,7 @@ module infl_resolver
   logic                    pair_move_ready;
   logic                    pair_input_covered;
   logic                    pair_stop_met;
+  logic                    pair_stop_borrow;
   logic                    pair_passed;
 
   logic                    op_valid;
@@ -265,16 +261,14 @@ module infl_resolver
       pair_move_ready <= 1'b0;
       pair_input_covered <= 1'b0;
       pair_stop_met <= 1'b0;
+      pair_stop_borrow <= 1'b0;
       pair_passed <= 1'b0;
       window_held <= '0;
-      close_valid <= 1'b0;
-      close <= '0;
     end else begin
       op_valid <= 1'b0;
       engine_start <= 1'b0;
       remove <= 1'b0;
       resync <= 1'b0;
-      close_valid <= 1'b0;
       if (assign_valid && recovering && ((assign_kind == START_MEMBER) || (assign_kind == START_FIRST))) begin
         recovering <= 1'b0;
       end
@@ -300,6 +294,7 @@ module infl_resolver
           pair_move_ready <= move_ready;
           pair_input_covered <= (entry_input_high[x] >= entry_last_word[y]);
           pair_stop_met <= (entry_stop_pos[x] == entry_start[y][31:0]);
+          pair_stop_borrow <= (entry_stop_pos[x] > entry_start[y][31:0]);
           pair_passed <= (entry_reached[x] > entry_start[y]);
           load_stale <= assign_valid || end_valid || ev_valid;
           control <= CONTROL_EVALUATE;
@@ -317,49 +312,45 @@ module infl_resolver
             remove <= 1'b1;
             remove_index <= pair;
             pair <= pair;
-          end else if (entry_confirm_op[x]) begin
-            op_valid <= 1'b1;
-            op <= message(x, ME_CONFIRM, '0);
           end else if (entry_error[x]) begin
             control <= CONTROL_ERROR;
             pair <= pair;
           end else if ((pair == 2'd0) && entry_confirmed[x] && entry_resolved[x] && !entry_drain_go[x]) begin
             op_valid <= 1'b1;
             op <= message(x, ME_DRAIN_GO, '0);
-          end else if ((pair == 2'd0) && entry_close_failed[x] && entry_drain_go[x] && entry_drained[x]) begin
-            control <= CONTROL_CLOSE;
-            pair <= pair;
           end else if (entry_stop_dirty[x]) begin
             op_valid <= 1'b1;
             op <= message(x, ME_SET_STOP, stop_value);
           end else if (has_y && entry_confirmed[x] && !entry_failed[x] && !entry_confirmed[y] && !entry_continuation[y]
                        && pair_passed) begin
             // drop the passed start in the table and send the new stop on the next visit
-          end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
-                       && !entry_close_failed[x] && !entry_confirmed[y] && !entry_continuation[y] && entry_abandoned[y]
-                       && (entry_searching[y] || !pair_stop_met)) begin
-            // The successor has abandoned the start where this lane stopped, so the member there failed. Close
-            // it after this lane's drain and go on at the next member start.
           end else if (pair_move_ready) begin
             engine_start <= 1'b1;
             engine_start_move <= 1'b1;
             control <= CONTROL_MOVE;
             pair <= pair;
           end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y]
-                       && !entry_continuation[x] && pair_input_covered) begin
+                       && !entry_continuation[x] && pair_input_covered && !(entry_stopped[x] && pair_stop_met)) begin
             op_valid <= 1'b1;
             op <= message(y, ME_FREE, '0);
             remove <= 1'b1;
             remove_index <= 2'(pair + 2'd1);
             pair <= pair;
           end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
-                       && !entry_confirmed[y] && !entry_continuation[y]
+                       && !entry_confirmed[y] && !entry_confirming[y] && entry_abandoned[y] && !pair_stop_met) begin
+            // The successor has left the start where this lane stopped. Point it back there in the table, so that
+            // the next visit sends it the command that makes it decode that start again.
+          end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
+                       && !entry_confirmed[y] && !entry_confirming[y] && (!entry_continuation[y] || entry_abandoned[y])
                        && pair_stop_met) begin
+            // Send the command now, so that it names the start that this lane stopped at.
+            op_valid <= 1'b1;
             if (entry_kind[y] == START_BLOCK) begin
-              op_valid <= 1'b1;
-              op <= message(y, ME_HALT, '0);
+              op <= message(y, ME_HALT, entry_start[y]);
               control <= CONTROL_HALT_WAIT;
               pair <= pair;
+            end else begin
+              op <= message(y, ME_CONFIRM, entry_start[y]);
             end
           end else if ((pair == 2'd0) && entry_drain_go[x] && entry_drained[x]
                        && (has_y ? (entry_confirmed[y] && entry_resolved[y])
@@ -371,7 +362,8 @@ module infl_resolver
           end
         end
 
-        // free later parts of a failed member up to the next member start
+        // Free later parts of a failed member up to the next member start, which is confirmed once its lane
+        // answers.
         CONTROL_ERROR: begin
           if (!remove && !assign_valid) begin
             if (!has_y) begin
@@ -384,14 +376,15 @@ module infl_resolver
                 recovering <= 1'b1;
                 control <= CONTROL_PICK;
               end
-            end else if (entry_searching[y]) begin
-              // wait for the lane to report its next start or that it has none
-            end else if (!entry_continuation[y] && (entry_kind[y] == START_FIRST)) begin
+            end else if (entry_confirming[y]) begin
+              // wait for the lane to answer the confirmation
+            end else if (entry_confirmed[y]) begin
               control <= CONTROL_PICK;
             end else if (!entry_continuation[y] && (entry_kind[y] == START_MEMBER)) begin
               op_valid <= 1'b1;
-              op <= message(y, ME_CONFIRM, '0);
-              control <= CONTROL_PICK;
+              op <= message(y, ME_CONFIRM, entry_start[y]);
+            end else if (entry_searching[y]) begin
+              // wait for the lane to report its next start or that it has none
             end else begin
               op_valid <= 1'b1;
               op <= message(y, ME_FREE, '0);
@@ -417,7 +410,7 @@ module infl_resolver
         CONTROL_HALT_WAIT: begin
           if (entry_halted[y]) begin
             op_valid <= 1'b1;
-            op <= message(y, ME_CONFIRM, POS_W'(1));
+            op <= message(y, ME_CONFIRM, entry_start[y]);
             control <= CONTROL_CONFIRM;
           end
         end
@@ -433,17 +426,6 @@ module infl_resolver
         CONTROL_RESOLVE: begin
           if (!engine_start && !engine_busy) begin
             control <= CONTROL_RESUME;
-          end
-        end
-
-        // Close the failed member with an error segment ahead of the ring. Lanes pass a beat from the west on
-        // at once and send their own only into empty slots, and the next drain order leaves after this beat
-        // on a ring as fast, so the segment reaches the merger ahead of the next lane's beats.
-        CONTROL_CLOSE: begin
-          if (!close_stall) begin
-            close_valid <= 1'b1;
-            close <= '{kind: DR_SEGMENT, count: 4'd0, data: 64'd0, member_end: 1'b1, error: 1'b1, member_first: 1'b1};
-            control <= CONTROL_PICK;
           end
         end
 
@@ -528,6 +510,7 @@ module infl_resolver
         entry_resolved[k] <= 1'b0;
         entry_stopped[k] <= 1'b0;
         entry_stop_pos[k] <= '0;
+        entry_stop_member[k] <= 1'b0;
         entry_end_pointer[k] <= '0;
         entry_bytes[k] <= '0;
         entry_base[k] <= '0;
@@ -542,12 +525,11 @@ module infl_resolver
         entry_tokens[k] <= '0;
         entry_drain_go[k] <= 1'b0;
         entry_drained[k] <= 1'b0;
-        entry_confirm_op[k] <= 1'b0;
+        entry_confirming[k] <= 1'b0;
         entry_kill[k] <= 1'b0;
         entry_reached[k] <= '0;
         entry_abandoned[k] <= 1'b0;
         entry_searching[k] <= 1'b0;
-        entry_close_failed[k] <= 1'b0;
       end
       abandoned <= 1'b0;
     end else begin
@@ -563,9 +545,9 @@ module infl_resolver
         entry_first_word[assign_lane] <= assign_pos[POS_W-1:6];
         entry_ended[assign_lane] <= 1'b0;
         entry_input_high[assign_lane] <= assign_pos[POS_W-1:6];
-        entry_confirmed[assign_lane] <= (assign_kind == START_FIRST) || (recovering && (assign_kind == START_MEMBER));
-        entry_resolved[assign_lane] <= (assign_kind == START_FIRST) || (recovering && (assign_kind == START_MEMBER));
-        entry_confirm_op[assign_lane] <= recovering && (assign_kind == START_MEMBER);
+        entry_confirmed[assign_lane] <= (assign_kind == START_FIRST);
+        entry_resolved[assign_lane] <= (assign_kind == START_FIRST);
+        entry_confirming[assign_lane] <= 1'b0;
         entry_kill[assign_lane] <= recovering && ((assign_kind == START_BLOCK) || (assign_kind == START_CONTINUATION));
         entry_stopped[assign_lane] <= 1'b0;
         entry_bytes[assign_lane] <= '0;
@@ -583,7 +565,6 @@ module infl_resolver
         entry_reached[assign_lane] <= '0;
         entry_abandoned[assign_lane] <= 1'b0;
         entry_searching[assign_lane] <= 1'b0;
-        entry_close_failed[assign_lane] <= 1'b0;
         if ((order_count != 3'd0) && (assign_kind == START_CONTINUATION)) begin
           entry_stop_dirty[order[2'(order_count - 3'd1)]] <= 1'b1;
         end
@@ -612,56 +593,45 @@ module infl_resolver
         if (entry_kill[x]) begin
           entry_kill[x] <= 1'b0;
           entry_freeing[x] <= 1'b1;
-        end else if (entry_confirm_op[x]) begin
-          entry_confirm_op[x] <= 1'b0;
         end else if (entry_error[x]) begin
           entry_error[x] <= 1'b0;
           entry_failed[x] <= 1'b1;
         end else if ((pair == 2'd0) && entry_confirmed[x] && entry_resolved[x] && !entry_drain_go[x]) begin
           entry_drain_go[x] <= 1'b1;
-        end else if ((pair == 2'd0) && entry_close_failed[x] && entry_drain_go[x] && entry_drained[x]) begin
         end else if (entry_stop_dirty[x]) begin
           entry_stop_dirty[x] <= 1'b0;
         end else if (has_y && entry_confirmed[x] && !entry_failed[x] && !entry_confirmed[y] && !entry_continuation[y]
                      && pair_passed) begin
           entry_continuation[y] <= 1'b1;
           entry_stop_dirty[x] <= 1'b1;
-        end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
-                     && !entry_close_failed[x] && !entry_confirmed[y] && !entry_continuation[y] && entry_abandoned[y]
-                     && (entry_searching[y] || !pair_stop_met)) begin
-          entry_close_failed[x] <= 1'b1;
         end else if (pair_move_ready) begin
           entry_need_input[x] <= 1'b0;
         end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y]
-                     && !entry_continuation[x] && pair_input_covered) begin
+                     && !entry_continuation[x] && pair_input_covered && !(entry_stopped[x] && pair_stop_met)) begin
           entry_freeing[y] <= 1'b1;
           entry_end_kind[x] <= entry_end_kind[y];
           entry_end_pos[x] <= entry_end_pos[y];
           entry_last_word[x] <= entry_last_word[y];
           entry_stop_dirty[x] <= 1'b1;
         end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
-                     && !entry_confirmed[y] && !entry_continuation[y]
+                     && !entry_confirmed[y] && !entry_confirming[y] && entry_abandoned[y] && !pair_stop_met) begin
+          entry_start[y] <= {entry_start[y][POS_W-1:32] - 3'(pair_stop_borrow), entry_stop_pos[x]};
+          entry_kind[y] <= entry_stop_member[x] ? START_MEMBER : START_BLOCK;
+        end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
+                     && !entry_confirmed[y] && !entry_confirming[y] && (!entry_continuation[y] || entry_abandoned[y])
                      && pair_stop_met) begin
-          if (entry_kind[y] != START_BLOCK) begin
-            entry_confirmed[y] <= 1'b1;
-            entry_resolved[y] <= 1'b1;
-            entry_confirm_op[y] <= 1'b1;
-          end
+          entry_continuation[y] <= 1'b0;
+          entry_confirming[y] <= (entry_kind[y] != START_BLOCK);
         end else if ((pair == 2'd0) && entry_drain_go[x] && entry_drained[x]
                      && (has_y ? (entry_confirmed[y] && entry_resolved[y])
                                : (entry_ended[x] && ((entry_end_kind[x] == END_STREAM) || entry_failed[x])))) begin
           entry_freeing[x] <= 1'b1;
         end
       end
-      if (control == CONTROL_CLOSE && !close_stall) begin
-        entry_close_failed[x] <= 1'b0;
-        entry_error[x] <= 1'b1;
-      end
-      if (control == CONTROL_ERROR && !remove && !assign_valid && has_y && !entry_searching[y]) begin
+      if (control == CONTROL_ERROR && !remove && !assign_valid && has_y && !entry_confirming[y] && !entry_confirmed[y]) begin
         if (!entry_continuation[y] && (entry_kind[y] == START_MEMBER)) begin
-          entry_confirmed[y] <= 1'b1;
-          entry_resolved[y] <= 1'b1;
-        end else if (!(!entry_continuation[y] && (entry_kind[y] == START_FIRST))) begin
+          entry_confirming[y] <= 1'b1;
+        end else if (!entry_searching[y]) begin
           entry_freeing[y] <= 1'b1;
         end
       end
@@ -710,11 +680,19 @@ module infl_resolver
             entry_abandoned[ev.lane] <= 1'b1;
             entry_searching[ev.lane] <= 1'b1;
           end
+          EV_CONFIRMED: begin
+            if (entry_confirming[ev.lane]) begin
+              entry_confirming[ev.lane] <= 1'b0;
+              entry_confirmed[ev.lane] <= 1'b1;
+              entry_resolved[ev.lane] <= 1'b1;
+            end
+          end
           // A lane whose own start has been dropped goes on decoding, and its decoder reports are ignored.
           EV_STOP: begin
             if (!entry_continuation[ev.lane]) begin
               entry_stopped[ev.lane] <= 1'b1;
               entry_stop_pos[ev.lane] <= ev_pos[31:0];
+              entry_stop_member[ev.lane] <= (ev_bytes == 16'hFFFF);
               entry_end_pointer[ev.lane] <= ev_pointer;
               entry_bytes[ev.lane] <= ev_bytes;
             end
