@@ -174,47 +174,80 @@ error before it is confirmed, the lane abandons its start, discards its output
 and restarts at the next listed candidate after the failed one, in byte mode for
 a member candidate and in token mode for a block candidate. With no candidate
 left, it reports that its chunk is a continuation and stops decoding. The input
-before its final start belongs to its predecessor.
+before its final start belongs to its predecessor. The input stays in the store
+after an abandon, so the lane can decode an abandoned start again when the
+resolver finds it true (see Resolver).
 
-Once a lane is confirmed, it removes from the list every candidate that its
-decoder has read past, and after a member error it goes on at the next listed
-member header. A lane whose chunk starts confirmed (FIRST) lists member
-candidates only and drops none. While eight are listed and the chunk is still
-being captured, it raises the broadcast stall, and twelve further entries take
-the words already on their way (see Flow control). A lane that is confirmed
-later keeps the rule of eight entries. A member header that it dropped before
-its confirmation is not found after a failed member, and the members from there
-to its next listed header, or to the end of its chunk, are lost.
+The list serves only these retries. A confirmed lane does not read it, because
+a list of eight drops headers and a lane that is confirmed late may hold more
+than eight before its confirmation. At a member error, a confirmed lane closes
+the member at once, and its decoder then searches the lane's input for the next
+member header. The search starts at the first byte after the error position and
+applies the scanner's member test (bytes 1F 8B 08 and a flag byte with its
+reserved bits clear) at one byte per cycle. It counts only a header that starts
+before the lane's stop, and it waits for input where the decoder would, so it
+also covers input that the resolver moves in from a continuation. The lane goes
+on at the first header found. If there is none before the stop or the end of
+the stream, the lane ends its output with an empty segment and reports the
+member error as final (see Errors). Every member header in the lane's input is
+therefore found, however many were flagged before the confirmation, and a chunk
+that starts confirmed needs no list and never holds the broadcast bus for one.
 
 A lane decodes only its own captured input, and stops when it reaches its stop
-position, the start of its successor, at the end of a block or member. It sends
-its events west on the event bus.
+position, the start of its successor, at the end of a block or member. The
+decoder decides the stop as it ends the block or member, and the decision
+travels with that end through the copy engine, so the lane reports exactly the
+stops at which its decoder went idle, even if the stop moves in between. It
+sends its events west on the event bus.
 
 Resolver
 ~~~~~~~~
 
 When a lane that is confirmed and holds only bytes stops exactly at its
-successor's start, the successor is confirmed and the predecessor's window is
-final. Confirmation moves strictly in stream order.
+successor's start, that start is true and the predecessor's window is final.
+The resolver sends the successor CONFIRM or HALT with the start's position in
+``arg``, and marks the successor confirmed only when its lane answers, because
+the lane may abandon the start while the command is on its way. Confirmation
+moves strictly in stream order.
 
 A successor that started at a member header is already in byte mode. It is sent
-CONFIRM and goes on as it is.
+CONFIRM, answers CONFIRMED, and goes on as it is.
 
 A successor in token mode is resolved in these steps:
 
-1. The resolver sends CONFIRM and then HALT. The lane finishes every copy in
-   flight, empties its copy pipeline and its write assembly buffer, and reports
-   HALTED. Nothing in the lane writes its store from then until RESUME.
-2. The resolver reads the successor's tokens, looks up each pending one in the
-   predecessor's store, and writes the resolved bytes back into the successor's
-   store, packed eight to a word.
+1. The resolver sends HALT. The lane finishes every copy in flight, empties its
+   copy pipeline and its write assembly buffer, and reports HALTED. Nothing in
+   the lane writes its store from then until RESUME. A decode error that the
+   lane meets after HALT waits until RESUME and is then a member failure,
+   because a halted start is true.
+2. The resolver sends CONFIRM, reads the successor's tokens, looks up each
+   pending one in the predecessor's store, and writes the resolved bytes back
+   into the successor's store, packed eight to a word.
 3. Ahead of the successor's first byte, it copies the part of the predecessor's
    final 32 KB that the successor's own output does not cover. Every resolved
    lane then holds a full window (or all output of the member so far), and every
    pending token of the next lane is found in one store.
-4. The resolver sends RESUME with the new byte write position. The lane reloads
-   its history buffer from the last 32 resolved bytes in its store and goes on
-   in byte mode.
+4. The resolver sends RESUME with the new byte write position and marks the
+   successor confirmed. The lane reloads its history buffer from the last 32
+   resolved bytes in its store and goes on in byte mode.
+
+A lane whose live start is the one that CONFIRM or HALT names takes the command
+as above. A lane that has abandoned the named start, whether it now decodes a
+later candidate, waits for one or holds its chunk as a continuation, drops what
+it is decoding and decodes the named start again from its store. CONFIRM makes
+it a confirmed member start, and HALT a token-mode start that is halted from
+its first cycle. The lane then reports START and answers with CONFIRMED or
+HALTED as usual. The member at that start thus fails where its data fails, with
+its bytes up to the error, whichever of the abandon and the command came first.
+
+A predecessor can also stop at a start that its successor has already left,
+because the decoder runs ahead of the copy engine and decides a stop before the
+resolver has moved it. The resolver then sets the successor's start in the
+chunk table back to the predecessor's stop and sends CONFIRM or HALT as above.
+A stop at a member end means a member start and a stop at a block end a block
+start. STOP carries only the low 32 bits of the position, so the upper bits are
+taken from the successor's current start, which lies less than 2\ :sup:`32`
+bits later.
 
 Captured input that lies before the successor's final start is moved into the
 predecessor's store, and the predecessor continues from there in byte mode. All
@@ -237,22 +270,37 @@ Errors
 Three events end a member in error: a decode error in a confirmed lane, a
 trailer whose CRC32 or ISIZE does not match, and ``s_axis_tlast`` inside a
 member. The merger closes the member with ``tlast`` and ``tuser`` set, and the
-member's bytes are those decoded before the error. The lanes that hold later
-parts of that member are freed, and the first held chunk that starts at a later
-member header is confirmed as a new start. If no such chunk is held, the
-dispatcher resynchronizes at the next member header in the stream, and the input
-before it is discarded. No error leaves a lane waiting.
+member's bytes are those decoded before the error. Every failed member ends with
+this closing beat.
+
+A confirmed lane that meets a decode error closes the member itself and then
+searches its own input for the next member header (see Lane). It reports ERROR
+with bit 39 set when it closes the member, and the resolver takes no action
+beyond restarting the member's byte count. Only when the search finds no header
+before the lane's stop does the lane report ERROR again, with bit 39 clear. The
+lanes that hold later parts of that member are then freed, and the first held
+chunk that starts at a later member header is confirmed as a new start once its
+lane answers CONFIRMED. If no such chunk is held, the dispatcher resynchronizes
+at the next member header in the stream and assigns the chunk that starts there
+as FIRST, and the input before it is discarded. No error leaves a lane waiting.
 
 A lane that is not confirmed abandons its start at a decode error and looks for
-its next candidate, since the start may be false. If the predecessor later stops
-exactly at that abandoned start, the start was true and the member there failed.
-Once the predecessor has drained, the resolver sends one error segment into the
-drain ring ahead of lane 0, and the merger closes that member with no bytes.
-Lanes pass a beat from the west on at once and send their own beats only into
-empty slots, and the next lane's drain order leaves after the segment on a ring
-that is as fast, so the segment reaches the merger ahead of the next member's
-bytes. The resolver then waits until the searching lane reports its next start
-or that it has none, and frees or confirms it by the rule above.
+its next candidate, since the start may be false. If its predecessor stops
+exactly at that start, the start was true. The resolver names it in CONFIRM or
+HALT, the lane decodes it again from its store as a true start, and the member
+there fails at its real failure point with the bytes decoded before it (see
+Resolver). The output is the same whichever of the abandon and the stop reaches
+the resolver first.
+
+Two cases are not covered, and both lose data without a hang. A confirmed lane
+whose search for the next member header ends at its stop reports the error as
+final, and the resolver then confirms its successor at the successor's current
+start. If the successor has meanwhile abandoned a member start at that stop and
+gone on to a later candidate, the member at the stop gets no closing beat and
+its bytes are lost. A successor that starts at a block candidate inside a
+failed member is freed with its input, so member headers in its chunk are not
+searched, and the members there are lost up to the next chunk that starts at a
+member header.
 
 A member header that does not parse is a decode error of that member, so bytes
 after a trailer that do not begin a valid member give one failed member with no
@@ -415,9 +463,8 @@ Flow control
 
 The two eastward data buses stop at their source. Each stall bit is registered
 once per lane on its way west, and a ring stop never holds a beat. A lane raises
-the broadcast stall when its own capture buffer is almost full, when its chunk
-started confirmed and eight candidates are listed, or passes on the stall from
-its east side. The merger raises the drain stall. A receiver raises
+the broadcast stall when its own capture buffer is almost full, or passes on the
+stall from its east side. The merger raises the drain stall. A receiver raises
 its stall while fewer than 16 entries of its buffer are free. From the far end,
 lane 3, the stall reaches the west end through four registers, and at most eight
 beats are in the ring stops between, so at most 13 beats arrive after the stall
@@ -551,11 +598,13 @@ Move buses
    * - WRITE
      - Write the bytes that ``mask`` selects
    * - CONFIRM
-     - The lane is confirmed. ``arg`` 0: it is in byte mode already, 1: it
-       will be resolved
+     - The start at ``arg`` is true, and the lane is confirmed there and
+       reports CONFIRMED. A lane that has left that start decodes it again
+       first (see Resolver)
    * - HALT
-     - Finish every copy in flight, empty the copy pipeline and the write
-       assembly buffer, report HALTED and hold
+     - The start at ``arg`` is true. Finish every copy in flight, empty the
+       copy pipeline and the write assembly buffer, report HALTED and hold. A
+       lane that has left that start decodes it again in token mode, halted
    * - RESUME
      - Reload the history buffer from the last 32 resolved bytes and continue in
        byte mode. ``arg[15:0]`` is the new byte write position
@@ -596,7 +645,7 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
      - The decoder stops at its stop position at a block or member end
      - Bits 31 to 0: the position's low 32 bits. Bits 47 to 32: the output
        ring's byte write position. Bits 63 to 48: the member's bytes before the
-       stop, saturated at 32768
+       stop, saturated at 32768, or all ones at a member end
    * - NEED_INPUT
      - After END, the decoder waits for a word beyond its captured input
      - The position it waits at
@@ -607,9 +656,10 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
      - The token store is full
      - none
    * - ERROR
-     - A decode error after confirmation
-     - ``{code[3:0], pos[34:0]}``, and bit 39 set when the lane closes the
-       member itself and goes on at the next member header in its own chunk
+     - A decode error after confirmation, when the lane closes the member, and
+       again if its search finds no member header before the stop
+     - ``{code[3:0], pos[34:0]}`` of the error. Bit 39 is set in the first
+       report, while the lane searches on, and clear in the second
    * - CONSUMED
      - Every 256 input words read
      - The last word index read
@@ -629,6 +679,10 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
      - Once per chunk, when END has been taken and every captured word is
        written to the store. The resolver moves a lane's input only after it.
      - none
+   * - CONFIRMED
+     - The lane has taken CONFIRM, or has gone back to the start that CONFIRM
+       names
+     - The confirmed start's position
 
 STOP sends only the low 32 bits of its position so that the ring position and
 the byte count fit. The resolver knows the stop it set, and live positions lie
@@ -731,10 +785,9 @@ Sizes
      - 4 KiB, 12 KiB
      - Reset values. A workload member is about 6 KB, so each chunk is one member.
    * - Candidate list
-     - 8 entries, 20 for a FIRST start
-     - One false block candidate per 140 bytes, retried in order. A FIRST
-       start adds an entry for each of the 12 words that can reach lane 3
-       from the cycle its stall source rises.
+     - 8 entries
+     - One false block candidate per 140 bytes, retried in order until the
+       lane is confirmed
    * - History buffer
      - 32 bytes
      - Write-to-read turnaround of the store, slip included
@@ -809,12 +862,26 @@ models, Findings) gives each sequence step by step.
        confirmed.
      - no
    * - HALT crosses an ERROR and the failed lane is held for good.
-     - An error does not cancel a resolution. The lane is resolved and drained,
-       and the member is then closed with ``tuser``.
+     - An error does not cancel a resolution. An error met after HALT waits for
+       RESUME, the lane is resolved and drained, and the member is then closed
+       with ``tuser``.
      - no
    * - CONFIRM crosses an abandon at a truncation, and the bytes before it
        depend on timing.
-     - An abandoning lane keeps its output until the resolver answers.
+     - An abandoning lane keeps its input. CONFIRM and HALT name their start,
+       and a lane that has left that start decodes it again from its store, so
+       the bytes before the error come out in either order.
+     - no
+   * - CONFIRM reaches a lane after it has abandoned the start that the
+       resolver confirms, the lane is confirmed with no start, and the failed
+       member gets no closing beat.
+     - The resolver marks a member start confirmed only when the lane answers
+       CONFIRMED, and the lane goes back to the named start first.
+     - no
+   * - HALT reaches a lane after it has abandoned the start, and the
+       resolution confirms a lane with no start.
+     - HALT names its start, and a lane that has left it decodes it again in
+       token mode, halted, before it reports HALTED.
      - no
    * - One wait for input is reported twice and input is moved twice.
      - NEED_INPUT names the chunk that it waits for.
@@ -827,7 +894,22 @@ models, Findings) gives each sequence step by step.
        header in a freed chunk.
      - A lane that holds a member candidate after the failure restarts there as
        a confirmed start.
-     - partly (a confirmed lane goes on at its next member header)
+     - partly (a confirmed lane searches all of its input, a continuation moved
+       into it included, but a successor that starts at a block candidate is
+       still freed with its input)
+   * - (reasoning) A lane confirmed after its start drops member headers past
+       eight before its confirmation, and the good members after a failed one
+       are lost.
+     - A confirmed lane does not use the candidate list. It searches its input
+       for the next member header after a failed member.
+     - no
+   * - (simulation) A predecessor's decoder stops at a start that its successor
+       has just abandoned, the stop moves before the copy engine passes the
+       block or member end on, and the lane goes idle without a STOP.
+     - The decoder's stop decision travels with the block or member end. A
+       successor that has left the start where its predecessor stopped is
+       pointed back there and decodes it again.
+     - no
    * - (simulation) A lane on a false start passes its successor's start. The
        successor is dropped but decodes on and takes over the chunk after it,
        so the lane before it stops for good at the old end.
@@ -1016,6 +1098,47 @@ where the resolver confirmed a lane that had already abandoned its start (see
 Errors), and the STATUS busy bit, which read 0 while output beats waited on
 ``m_axis_tready``. The lane's RTL is the same at both commits, so its layout
 stands, and the top was built again from synthesis.
+
+Two commits change the RTL of both levels after the freeze. Each removes a
+fault against the function that stood as an open item of the error path, and
+neither changes a port of either level. Both change the synthesized
+netlists, so both layouts must be run again from synthesis, which has not been
+done on them.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+   :widths: 10 42 30 18
+
+   * - Commit
+     - Change
+     - Reason
+     - Logic cells, lane and top
+   * - 36afa50
+     - A confirmed lane searches its own input for the next member header
+       after a failed member. The candidate list serves only the retries of an
+       unconfirmed lane, and a chunk that starts confirmed no longer has twenty
+       entries or stalls the broadcast bus.
+     - A lane confirmed after its start kept eight candidates, so it lost the
+       good members after a failed one whose headers it had dropped (Lane).
+     - 38,031 and 33,891
+   * - 07bf6e3
+     - CONFIRM and HALT name their start, and a lane that has left that start
+       decodes it again. CONFIRMED answers CONFIRM. An error under HALT waits
+       for RESUME. The decoder's stop decision travels with the block or
+       member end, and a successor that has left the start where its
+       predecessor stopped is pointed back there. The resolver's error segment
+       is gone, and a resynchronization assigns its first chunk as FIRST.
+     - A confirmation, HALT or stop that crossed a lane's abandon of the same
+       start could leave a failed member without its closing beat or hang the
+       lane (Resolver, Errors).
+     - 37,673 and 33,572
+
+The cell counts come from sign-off's size check (``signoff run
+signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,
+buffers and ties aside. At the freeze they were 40,023 and 33,891. On both
+commits every run of the bench passes in the top's and the lane's
+configurations, and the workload gives 6.162 output bytes per cycle, as at the
+freeze.
 
 The outlines below are derived from the frozen RTL as the flow synthesizes it,
 at 52% utilization of the core less macros and halos. The lane's core is
