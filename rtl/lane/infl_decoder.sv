@@ -36,6 +36,7 @@ module infl_decoder
   output logic [3:0]              cmd_code,
 
   output logic                    busy,
+  output logic                    table_busy,
   output logic                    searching,
   output logic [POS_W-1:0]        pos,
   output logic                    waiting_word
@@ -338,6 +339,7 @@ module infl_decoder
   logic              code_length_place;
   logic              compute_start;
   logic              compute_done;
+  logic              compute_busy;
   logic              litlen_complete;
   logic              litlen_single;
   logic              distance_complete;
@@ -487,6 +489,7 @@ module infl_decoder
     .code_length_symbol(code_place_symbol),
     .compute_start(compute_start),
     .compute_done(compute_done),
+    .compute_busy(compute_busy),
     .litlen_complete(litlen_complete),
     .litlen_single(litlen_single),
     .distance_complete(distance_complete),
@@ -1327,6 +1330,7 @@ module infl_decoder
 
   // status
   assign busy = !state_q[S_IDLE] || (fifo_count_q != 3'd0);
+  assign table_busy = compute_busy;
   assign searching = search_q;
   assign pos = position;
 

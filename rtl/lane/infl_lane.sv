@@ -190,6 +190,7 @@ module infl_lane
   logic [31:0]             cmd_isize;
   logic [3:0]              cmd_code;
   logic                    decoder_busy;
+  logic                    decoder_table_busy;
   logic                    decoder_searching;
   logic [POS_W-1:0]        decoder_pos;
   logic                    decoder_waiting;
@@ -388,7 +389,9 @@ module infl_lane
   logic decoder_activity;
   logic decoder_enable_last;
 
-  assign decoder_activity = decoder_busy || cmd_valid || start_valid || abort || flush || word_valid || input_busy;
+  // The code-table walk runs on its own for up to 15 cycles after the decoder has left it (a FREE may
+  // come in the middle), so the gate stays open until the walk ends.
+  assign decoder_activity = decoder_busy || decoder_table_busy || cmd_valid || start_valid || abort || flush || word_valid || input_busy;
   assign decoder_enable = decoder_activity || decoder_enable_last;
 
   // Keep the clock one cycle past the last activity so the decoder settles into idle.
@@ -437,6 +440,7 @@ module infl_lane
     .cmd_isize(cmd_isize),
     .cmd_code(cmd_code),
     .busy(decoder_busy),
+    .table_busy(decoder_table_busy),
     .searching(decoder_searching),
     .pos(decoder_pos),
     .waiting_word(decoder_waiting)

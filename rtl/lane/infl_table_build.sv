@@ -19,6 +19,7 @@ module infl_table_build (
 
   input  logic              compute_start,
   output logic              compute_done,
+  output logic              compute_busy,
   output logic              litlen_complete,
   output logic              litlen_single,
   output logic              distance_complete,
@@ -247,6 +248,9 @@ module infl_table_build (
         distance_code_q <= 16'd0;
         litlen_base_q <= 9'd0;
         distance_base_q <= DISTANCE_BASE;
+      end else if (clear) begin
+        // a new table ends a walk that an abandoned block left unfinished
+        step_q <= 4'd0;
       end else if (step_q != 4'd0) begin
         litlen_code_q <= {litlen_end[14:0], 1'b0};
         distance_code_q <= {distance_end[14:0], 1'b0};
@@ -271,6 +275,8 @@ module infl_table_build (
 
   // completeness of both codes
   assign compute_done = done_q;
+  // The walk runs on its own once started, so the decoder's clock gate must stay open until it ends.
+  assign compute_busy = step_q != 4'd0;
   assign litlen_complete = !litlen_over_q && litlen_full_q;
   assign litlen_single = !litlen_over_q && litlen_half_q && litlen_one_q;
   assign distance_complete = !distance_over_q && distance_full_q;
