@@ -72,6 +72,12 @@ export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(INFL_FLOW)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(INFL_FLOW)/scripts/place_repair.tcl
+# Weak drivers on long nets: after setup repair at placement and after the tree, a
+# drive-1 driver on a path under 3.0 ns of slack gets at least one unit of drive for
+# each 0.04 pF of estimated load (implementation flow, "Weak drivers on long nets")
+export INFL_WEAK_DRIVER_LOAD = 0.04
+export INFL_WEAK_DRIVER_SLACK = 3.0
+export INFL_WEAK_DRIVER_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export INFL_SCAN_CHAINS = 8 clk 9 clk 10 reg_clk
 export INFL_LANE_MASTER = infl_lane
 export INFL_BLOCK_CHAINS = $(INFL_LANE_MASTER) 2
@@ -93,6 +99,10 @@ export PRE_CTS_TCL = $(INFL_FLOW)/scripts/top_clock.tcl
 export POST_CTS_TCL = $(INFL_FLOW)/scripts/cts_repair.tcl
 export INFL_SDC_FILE := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.10
+# Hold repair after the tree takes only the shortest delay cell. With all three it put
+# an sg13g2_dlygate4sd3_1 (0.86 ns at the slow corner) on m_axis_tready's trunk for a
+# 25 ps need at the fast corner, in front of every merger output register.
+export INFL_HOLD_CELLS = sg13g2_dlygate4sd1_1
 # Repair at global route aims for that stage's margin
 export SETUP_SLACK_MARGIN = $(INFL_SETUP_MARGIN_GRT)
 
@@ -109,7 +119,7 @@ $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOOR
     $(PLATFORM_DIR)/config.mk
 $(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
-    $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
-$(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/top_clock.tcl \
+    $(INFL_FLOW)/scripts/weak_drivers.tcl $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
+$(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/weak_drivers.tcl $(INFL_FLOW)/scripts/top_clock.tcl \
     $(INFL_FLOW)/scripts/top_clock_balance.tcl $(SDC_FILE)
 $(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl

@@ -69,6 +69,12 @@ export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(INFL_FLOW)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(INFL_FLOW)/scripts/place_repair.tcl
+# Weak drivers on long nets: after setup repair at placement and after the tree, a
+# drive-1 driver on a path under 3.0 ns of slack gets at least one unit of drive for
+# each 0.04 pF of estimated load (implementation flow, "Weak drivers on long nets")
+export INFL_WEAK_DRIVER_LOAD = 0.04
+export INFL_WEAK_DRIVER_SLACK = 3.0
+export INFL_WEAK_DRIVER_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export INFL_SCAN_CHAINS = 0 clk 1 clk
 
 # clock tree
@@ -100,6 +106,6 @@ $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOOR
     $(INFL_FLOW)/scripts/scan_swap.tcl $(INFL_FLOW)/scripts/lane_pins.tcl $(PLATFORM_DIR)/config.mk
 $(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
-    $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
-$(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(SDC_FILE)
+    $(INFL_FLOW)/scripts/weak_drivers.tcl $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
+$(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/weak_drivers.tcl $(SDC_FILE)
 $(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl

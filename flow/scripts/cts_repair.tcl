@@ -30,7 +30,17 @@ infl_remove_buffer_chains
 estimate_parasitics -placement
 repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone,split"
 set ::env(SETUP_SLACK_MARGIN) $saved_margin
-unset_dont_use $::env(INFL_DELAY_CELLS)
+
+# Size up weak drivers on long nets before hold repair, which reads their delay
+source $::env(INFL_FLOW)/scripts/weak_drivers.tcl
+estimate_parasitics -placement
+infl_size_weak_drivers $::env(INFL_WEAK_DRIVER_LOAD) $::env(INFL_WEAK_DRIVER_SLACK) \
+  $::env(INFL_WEAK_DRIVER_BUFFERS) cts
+set hold_cells $::env(INFL_DELAY_CELLS)
+if {[info exists ::env(INFL_HOLD_CELLS)]} {
+  set hold_cells $::env(INFL_HOLD_CELLS)
+}
+unset_dont_use $hold_cells
 repair_timing_helper -hold
 set_dont_use $::env(INFL_DELAY_CELLS)
 

@@ -13,6 +13,12 @@ infl_remove_buffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(INFL_SETUP_MARGIN_PLACE) -repair_tns 100 \
   -skip_last_gasp -sequence "unbuffer,sizeup,swap,clone,split"
+
+# Size up weak drivers on long nets
+source $::env(INFL_FLOW)/scripts/weak_drivers.tcl
+estimate_parasitics -placement
+infl_size_weak_drivers $::env(INFL_WEAK_DRIVER_LOAD) $::env(INFL_WEAK_DRIVER_SLACK) \
+  $::env(INFL_WEAK_DRIVER_BUFFERS) place
 detailed_placement
 optimize_mirroring
 utl::info FLW 930 "Placement violations [check_placement -verbose]."
