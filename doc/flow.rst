@@ -113,22 +113,8 @@ removes what the stock platform allows, with the exceptions noted below.
        directions (0.48 um by 0.42 um, from the site and the LEF pitches), in
        place of the stock tracks, which miss the pins.
    * - Stage margins
-     - Setup margins of each level, in ns:
-
-       ========  =========  ==========  ==============
-       Level     Placement  Clock tree  Global routing
-       ========  =========  ==========  ==============
-       Lane      1.55       0.70        0.35
-       Top       1.20       0.90        0.95
-       ========  =========  ==========  ==============
-
-       Each is the slack that its stage may still lose before extraction
-       after routing, so repair at that stage works to it. Each is the worst
-       loss over the 500 worst endpoints of runs "Lane 5" and "Top 10"
-       (``scripts/stage_margins.py``), rounded up with about 0.1 ns to spare.
-       Placement loses most, because the tree's skew and the hold repair's
-       delay cells come after it. On the top, the long wires that cross the
-       strip lose up to 0.85 ns between global and detailed routing.
+     - The setup margin of each level and stage (``SETUP_MARGINS``), derived
+       from its parts under Stage margins below.
    * - SRAM Liberty
      - About a third of the kit's SRAM views give the output capacitance limit
        as ``6.4e-14`` under a picofarad unit, which reads as zero and stops the
@@ -142,7 +128,9 @@ Placement repairs setup to the placement margin (``flow/scripts/place_repair.tcl
 After the clock tree, ``flow/scripts/cts_repair.tcl`` reads the constraints again
 with the tree built, so that port budgets count from the measured mean clock
 arrival, repairs setup to the tree stage's margin, and then repairs hold with the
-delay cells freed. In the lane, it first moves each bank's clock pin up the chain of
+delay cells freed (at the top only the shortest, see Merger output registers).
+Both stages size weak drivers on long nets after their setup repair (see Weak
+drivers on long nets). In the lane, it first moves each bank's clock pin up the chain of
 buffers that the tree builder added to delay it, to the first tap that arrives
 ``INFL_BANK_CLOCK_LEAD`` (0.25 ns) ahead of the mean of the registers that capture
 the bank's read data, at the slow corner with estimated wires, and removes the
@@ -161,6 +149,362 @@ layers above for the detailed router, which spends most of its time on pin
 access in the two lower layers. Filler uses ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` only, since decap cells placed as filler after routing break
 ``Metal1`` rules.
+
+Stage margins
+-------------
+
+Each stage's repair works to a setup margin, the slack that the stage may still
+lose before extraction after routing. A path repaired to its margin at placement,
+at the tree stage or at global routing then still meets timing on the extracted
+block. ``scripts/stage_margins.py`` compares each stage's slack on the 500 worst
+endpoints of the extracted block with their final slack, and fails where any of
+them lost more than its stage's margin (specification, Technology set-up).
+
+A margin is the sum of three parts that its stage cannot see:
+
+- **Clock skew and insertion spread.** Placement times ideal clocks, so a path
+  can lose up to the tree's skew, launched by a late register and captured by an
+  early one. Port paths count from the mean clock arrival, so they lose the
+  spread between the mean and the earliest register. The tree stage and global
+  routing time the built tree on estimated clock wires, and lose only where a
+  clock wire is long and unrepeated.
+- **Hold delay cells.** Hold repair runs after setup repair at the tree stage,
+  and it puts a delay cell on any path that keeps setup slack beyond the
+  global-route margin. A path with slack to spare can therefore carry a whole
+  delay cell that placement never saw. The tree stage's database holds the
+  cells, so this part counts at placement only.
+- **Wire estimate.** Placement and the tree stage estimate each net from its
+  placement, global routing from its routes with the layer RC table. The table
+  holds every layer within 1.3% of OpenRCX in the lane and within 6.0% at the
+  top (runs "Lane 6" and "Top 11"), but single nets scatter further: on
+  nets over 400 um the extracted load is up to 45% above the placement estimate
+  and 33% above the global-route estimate (99th percentile, run "Lane 6"). A
+  drive-1 gate turns that into delay at about 9 ns/pF, so a weak driver on a long
+  net carries most of the part (Weak drivers on long nets below). With the weak
+  drivers sized, a driver at the bar of 0.04 pF loses at most 0.17 ns at
+  placement and 0.12 ns at global routing, and the table's layer error adds at
+  most 0.02 ns at that load. Deep paths gather smaller errors over many stages:
+  the bit reader's window, 27 stages on nets under 160 um, lost 0.43 ns from the
+  tree stage on run "Lane W1".
+
+Each part below is the largest that any of the 500 worst endpoints carried on the
+runs named, found by splitting each endpoint's loss into the change of its
+launch and capture clock arrival, the delay of the hold cells on its path, and
+the change of its data path. The wire part of the lane is taken from run
+"Lane W1", the first with weak drivers sized, and at global routing from the
+bound above, which is larger than the 0.06 ns measured there. The margin is the
+sum rounded up to 0.05 ns, in ns.
+
+.. list-table:: Lane
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - Placement
+     - Clock tree
+     - Global routing
+   * - Clock skew and insertion spread ("Lane 6", "Lane W1")
+     - 0.68
+     - 0.05
+     - 0.03
+   * - Hold delay cells (one ``sg13g2_dlygate4sd3_1`` at a table SRAM address)
+     - 0.74
+     - 0
+     - 0
+   * - Wire estimate
+     - 0.53
+     - 0.44
+     - 0.12
+   * - Margin
+     - 1.95
+     - 0.50
+     - 0.15
+   * - Worst loss, run "Lane 6" (margins 1.55, 0.70, 0.35, weak drivers as left)
+     - 1.225
+     - 0.976
+     - 0.716
+   * - Worst loss, run "Lane W1" (same margins, weak drivers sized)
+     - 1.022
+     - 0.427
+     - 0.057
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - Placement
+     - Clock tree
+     - Global routing
+   * - Clock skew and insertion spread ("Top 10", "Top 11")
+     - 0.76
+     - 0.84
+     - 0.01
+   * - Hold delay cells (``sg13g2_dlygate4sd1_1`` only, estimate)
+     - 0.56
+     - 0
+     - 0
+   * - Wire estimate ("Top 10", "Top 11", weak drivers as left)
+     - 0.60
+     - 0.23
+     - 0.86
+   * - Margin
+     - 1.95
+     - 1.10
+     - 0.90
+   * - Worst loss, run "Top 10" (margins 0.60, 0.45, 0.35)
+     - 1.109
+     - 0.785
+     - 0.854
+   * - Worst loss, run "Top 11" (margins 1.20, 0.90, 0.95)
+     - 1.289
+     - 0.282
+     - 0.457
+
+The lane's skew is 0.57 ns at the slow corner by the own clock-tree check, and
+single paths lost up to 0.68 ns to the tree (``u_decoder/cmd_isize[16]``, run
+"Lane 6"). The top's tree-stage clock part comes from the few merger registers in
+the channel between lanes 0 and 1, which the west region's tree reaches by
+1.3 mm of unrepeated wire (0.84 ns on run "Top 10"). Its global-route wire part
+is the merger's ``member_closed`` register, placed in the west region beside the
+register port that reads it, 6.9 mm from the merger's ready input. Both parts
+fall once the tree serves those registers from the spine and the registers sit
+near their logic, and the margins should then be derived again. The top's hold
+part is the delay that hold repair with the shortest delay cell put in front of
+``m_axis_tdata[48]`` in a separate session on run "Top 11"'s tree-stage
+database (Merger output registers below). No top run has yet used the weak-driver
+rule or that hold setting.
+
+Note that the sum is larger than any single endpoint's loss, because one path
+rarely carries the worst of every part. They do meet, though: the merger's
+output data lost all three on run "Top 11".
+
+What the placement margin buys
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A placement margin of 1.55 ns (13% of the 11.76 ns period) against 0.60 ns asks
+placement repair to work on every path under it. Runs "Lane 5" and "Lane 6"
+differ in that margin (and in the RC table and the banks' clock), and "Top 10"
+and "Top 11" in theirs (0.60 and 1.20 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Lane 5
+     - Lane 6
+     - Top 10
+     - Top 11
+   * - Placement margin (ns)
+     - 0.60
+     - 1.55
+     - 0.60
+     - 1.20
+   * - Placed slack (ns)
+     - +0.59
+     - +0.99
+     - +0.61
+     - +1.12
+   * - Buffers added by placement repair
+     - 33
+     - 231
+     - 0
+     - 6
+   * - Cells resized by placement repair
+     - 10
+     - 273
+     - 5
+     - 42
+   * - Cell area added at placement (um2)
+     - base
+     - +2,584 (+0.26%)
+     - base
+     - +2,801
+   * - Placement repair step (seconds, seven threads)
+     - 51
+     - 88
+     - 57
+     - 57
+   * - Cell area at sign-off (um2)
+     - 1,080,551
+     - 1,081,348
+     - 886,416
+     - 895,238
+   * - Power at sign-off (mW)
+     - 66.94
+     - 66.88
+     - 305.2
+     - 306.1
+   * - Setup slack at sign-off (ns)
+     - +0.002
+     - +0.067
+     - +0.245
+     - +0.484
+
+The larger margin bought 0.4 to 0.5 ns of placed slack on the worst paths and
+cost a quarter of a percent of cell area, no measurable power and half a minute
+of run time. It could not be met (266 lane endpoints stayed under 1.55 ns), and
+slack at sign-off is set by the ECO rounds, so it buys room for the later stages
+rather than slack at the end. The top ended with 1.0% more cell area, which these
+runs cannot separate from their other changes. The derived 1.95 ns (17% of the period) asks for more of
+the same on run "Lane W2".
+
+Weak drivers on long nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair never looks at a path that meets its margin, and synthesis maps nearly
+every gate at drive 1 (48,042 of the 50,896 signal drivers in the placed lane). Such a
+path keeps whatever drive-1 gate drives a long net, and that gate carries the
+wire estimate's error in full. The worst loss of run "Lane 6" was the copy
+engine's write entries, whose path from ``u_copy/s3[4]`` held six such drivers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 12 12 10 14
+
+   * - Driver
+     - Cell
+     - Load at placement (pF)
+     - Load at global route (pF)
+     - Extracted load (pF)
+     - Routed net (um)
+     - Delay at placement, global route, extracted (ns)
+   * - ``u_copy/s3[4]``
+     - ``sg13g2_sdfrbpq_1``
+     - 0.121
+     - 0.127
+     - 0.151
+     - 664
+     - 0.81, 0.88, 0.97
+   * - ``fanout28661``
+     - ``sg13g2_buf_1``
+     - 0.172
+     - 0.181
+     - 0.171
+     - 885
+     - 1.00, 1.10, 1.08
+   * - ``u_copy/_09316_``
+     - ``sg13g2_mux4_1``
+     - 0.098
+     - 0.107
+     - 0.117
+     - 524
+     - 0.67, 0.73, 0.77
+   * - ``u_copy/_09441_``
+     - ``sg13g2_a21oi_1``
+     - 0.093
+     - 0.100
+     - 0.137
+     - 521
+     - 0.96, 1.05, 1.37
+   * - ``u_copy/_09445_``
+     - ``sg13g2_a221oi_1``
+     - 0.063
+     - 0.065
+     - 0.070
+     - 293
+     - 1.15, 1.17, 1.39
+   * - ``u_copy/_09898_``
+     - ``sg13g2_o21ai_1``
+     - 0.045
+     - 0.047
+     - 0.052
+     - 210
+     - 0.63, 0.66, 0.71
+
+The tree stage estimates the same loads as placement to within 0.01 pF. The
+``a21oi_1`` net is routed at its pin-box length, and its extra 0.04 pF is
+coupling to the dense wiring around it. That gate and the ``a221oi_1`` that its
+1.2 ns slew feeds lost 0.64 ns between them, most of the 0.72 ns that the
+endpoint lost from global routing. Of the 1,979 drive-1 drivers in the placed
+lane that drive more than 0.04 pF on a path under 3.0 ns, the longest drove
+1,125 um (0.204 pF).
+
+Placement and the tree stage therefore size such drivers after their setup repair
+(``flow/scripts/weak_drivers.tcl``, settings ``INFL_WEAK_DRIVER_*`` in each level's
+``config.mk``). Every drive-1 driver on a path with less than 3.0 ns of setup
+slack gets at least one unit of drive for each 0.04 pF of estimated load: it
+is sized up to the smallest twin of enough drive, or to the strongest twin there
+is, and a cell without a stronger twin (``mux4``, ``o21ai``, ``a221oi``, ``a22oi``
+and a few more) gets a buffer at its output that drives the net. The bars come
+from the figures above:
+
+- 0.04 pF for each unit of drive keeps a weak stage's error within about 0.17 ns
+  at the estimate's 99th percentile, against 0.6 ns for the ``a21oi_1`` above. It
+  is a load, not a length, so it holds on any outline.
+- 3.0 ns of slack covers every endpoint that ended among the lane's 500 worst
+  on run "Lane 6" (2.42 ns at most at placement) with room for the largest
+  loss. Paths with more slack cannot fall among the worst, and leaving them
+  alone keeps the change to about 2,000 cells.
+- Nets into a register's clock pin, delay cells and held cells are left alone.
+
+On run "Lane W1" the rule sized 1,819 drivers and buffered 160 at placement
+(5,850 um2, 0.6% of the cell area), and sized 80 and buffered 5 after the tree
+(221 um2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Lane figure
+     - Run "Lane 6"
+     - Run "Lane W1"
+   * - Drive-1 drivers over 0.04 pF on paths under 3.0 ns, placement
+     - 1,979
+     - 15
+   * - The same after the tree
+     - 2,232
+     - 5
+   * - Longest drive-1 net on such a path, placement
+     - 1,125 um, 0.204 pF
+     - 213 um, 0.040 pF
+   * - Placed slack (ns)
+     - +0.99
+     - +1.00
+   * - Design area at placement, with macros (um2)
+     - 2,994,320
+     - 3,000,169
+   * - Tree stage slack, setup and hold (ns)
+     - +0.79, +0.10
+     - +0.80, +0.10
+   * - Global route slack (ns)
+     - +0.355
+     - +0.356
+   * - Slack on the extracted block before the ECO rounds (ns)
+     - +0.499
+     - +0.726
+   * - Worst loss, placement, tree stage, global routing (ns)
+     - 1.225, 0.976, 0.716
+     - 1.022, 0.427, 0.057
+
+Merger output registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top, placement lost 1.289 ns on the merger's output data
+(``u_merger/m_axis_tdata[48]``, run "Top 11"). Its path starts at
+``m_axis_tready`` on the east edge, next to the merger, and its drivers are
+strong (``sg13g2_buf_8`` and ``sg13g2_buf_16`` at the port, ``sg13g2_buf_4`` on
+the 1,180 um net to the data registers). The wire to the east ports lost only
+0.10 ns, and the scan port buffers are not on it. The loss is 0.40 ns of clock,
+since these registers are clocked 0.4 to 0.5 ns before the mean arrival that the
+port budget counts from, and 0.82 ns from one ``sg13g2_dlygate4sd3_1`` that hold
+repair put on the port's trunk in front of every output register. Without it
+``u_merger/state[1]``, whose minimum input delay of 0.0 ns counts from the mean
+arrival, kept 0.075 ns of hold slack at the fast corner, 25 ps short of the
+flow's hold margin, and the cell that closed those 25 ps costs 0.86 ns at the
+slow corner.
+
+The hold repair after the tree therefore takes only ``sg13g2_dlygate4sd1_1`` at
+the top (``INFL_HOLD_CELLS``). Repeated on run "Top 11"'s tree-stage database with
+its hold cells removed, it used 527 cells (7,650 um2) in place of 208
+(4,915 um2), met the same hold margin, and gave ``m_axis_tdata[48]`` 1.82 ns of
+tree-stage slack in place of 1.43 ns, and ``u_merger/carry[7]`` 1.15 in place of
+0.73 ns. The lane keeps all three delay cells: there the shortest alone doubled
+the hold cells (1,888 against 849, 13,500 um2 more) in the same kind of session
+on run "Lane 6", and changed the setup slack of neither worst-loss endpoint
+checked (the copy engine's write entries and the bit reader's window).
+
 
 Timing ECO
 ----------

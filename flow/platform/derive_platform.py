@@ -31,17 +31,13 @@ import re
 import sys
 from pathlib import Path
 
-# Margin that timing repair keeps in hand at each stage of each level, in ns. Each
-# is the setup slack that the stage may still lose before extraction after routing,
-# so repair at that stage aims for this much positive slack. The values are the worst
-# loss over the 500 worst endpoints of runs "Lane 5" and "Top 10"
-# (scripts/stage_margins.py), rounded up with about 0.1 ns to spare. Placement loses
-# most, because the tree's skew and the hold repair's delay cells come after it.
-# The top's long wires across the strip lose up to 0.85 ns between global and
-# detailed routing.
+# Setup margin that timing repair keeps at each stage of each level, in ns: the slack
+# that the stage may still lose before extraction after routing. Each is the sum of
+# its parts (clock skew and insertion spread, hold delay cells, wire estimate), derived
+# in the implementation flow, "Stage margins".
 SETUP_MARGINS = {
-    "infl_lane": {"place": 1.55, "cts": 0.70, "grt": 0.35},
-    "infl": {"place": 1.20, "cts": 0.90, "grt": 0.95},
+    "infl_lane": {"place": 1.95, "cts": 0.50, "grt": 0.15},
+    "infl": {"place": 1.95, "cts": 1.10, "grt": 0.90},
 }
 
 # Layer R (kohm/um) and C (pF/um) of each level, measured by scripts/rc_correlation.py
