@@ -120,83 +120,106 @@ removes what the stock platform allows, with the exceptions noted below.
 Cell lists
 ~~~~~~~~~~
 
-The derived ``config.mk`` and the two level configurations
-(``flow/infl_lane/config.mk``, ``flow/infl/config.mk``) fix the cells below.
-The derivation finds the delay and clock-tree cells by name and drive in the
-slow Liberty, so a kit release with other drives is taken as it stands, and it
-stops when it finds none of a group.
+The cells below are fixed by the stock ``config.mk``, the derived one and the
+two level configurations (``flow/infl_lane/config.mk``, ``flow/infl/config.mk``).
+Each row names the variable that holds the list. The derivation finds the delay
+and clock-tree cells by name and drive in the slow Liberty, so a kit release
+with other drives is taken as it stands, and it stops when it finds none of a
+group.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 30 50
 
    * - Group
-     - Cells
+     - Cells (variable)
      - Reason
-   * - Don't-use, stock clock gates
-     - ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1``
+   * - Don't-use, clock gates
+     - ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1`` (stock ``DONT_USE_CELLS``)
      - Synthesis and repair must not make clock gates of their own. Every gate
        is an ``infl_clock_gate``, which instantiates ``sg13g2_slgcp_1``, the
-       kit's only gate with a test enable.
+       kit's only gate with a test enable. The top's tree script finds the
+       gates by that name (``INFL_CLOCK_GATE_CELL``).
    * - Don't-use, other stock cells
-     - ``sg13g2_sighold``, ``sg13g2_dfrbp_2``
+     - ``sg13g2_sighold``, ``sg13g2_dfrbp_2`` (stock ``DONT_USE_CELLS``)
      - Kept as the stock platform bars them, since the set-up only tightens.
        No function of the design needs a bus keeper.
    * - Don't-use, delay cells
      - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
-       ``sg13g2_dlygate4sd3_1`` (``INFL_DELAY_CELLS``)
-     - Kept for hold repair. ``flow/scripts/cts_repair.tcl`` and
-       ``flow/scripts/eco.tcl`` lift the bar for their hold step and set it
-       again after it, so setup and electrical repair never use them as slow
-       buffers.
+       ``sg13g2_dlygate4sd3_1`` (``INFL_DELAY_CELLS``, added to
+       ``DONT_USE_CELLS``)
+     - Kept for hold repair, so that setup and electrical repair never use
+       them as slow buffers. Each hold step lifts the bar for its own cells
+       and sets it again after it.
+   * - Hold repair after the tree, lane
+     - all three delay cells (``INFL_DELAY_CELLS``)
+     - ``flow/scripts/cts_repair.tcl`` takes ``INFL_HOLD_CELLS`` where a level
+       sets it, and ``INFL_DELAY_CELLS`` otherwise. The lane does not set it.
+   * - Hold repair after the tree, top
+     - ``sg13g2_dlygate4sd1_1`` (``INFL_HOLD_CELLS``)
+     - With all three, the repair put an ``sg13g2_dlygate4sd3_1`` (0.86 ns at
+       the slow corner) on ``m_axis_tready``'s trunk for a 25 ps need at the
+       fast corner, in front of every merger output register.
+   * - Hold repair in the ECO rounds, both levels
+     - all three delay cells (``INFL_DELAY_CELLS``)
+     - ``flow/scripts/eco.tcl`` reads ``INFL_DELAY_CELLS`` only, so the top's
+       ECO rounds may still place the two longer cells.
    * - Clock-tree buffers
      - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
-       (``CTS_BUF_LIST``)
-     - The tree builder takes only these, so no drive-1 cell reaches a clock
-       net. The builder's dummy loads are off, because it took
-       ``sg13g2_inv_1`` for them.
+       (``CTS_BUF_LIST``, ``CTS_BUF_CELL`` = ``sg13g2_buf_2``)
+     - The tree builder takes only these (``CTS_ARGS -buf_list``), so no
+       drive-1 cell reaches a clock net. Its dummy loads are off
+       (``-dont_use_dummy_load``), because it took ``sg13g2_inv_1`` for them.
    * - Clock-tree inverters
      - ``sg13g2_inv_2`` to ``sg13g2_inv_16`` (``INFL_CLOCK_INVERTERS``)
      - Listed under the same rule. The tree builder builds with buffers only,
        and no step reads this list.
-   * - Bank clock buffers
+   * - Bank clock buffers, lane
      - ``sg13g2_buf_8`` (``INFL_BANK_CLOCK_BUFFER``)
      - One beside each bank's clock pin, fed from the bank's tap, so that the
-       two banks of a row no longer share one long wire (Repair and routing
+       two banks of a row do not share one long wire (Repair and routing
        stages).
-   * - Top clock spine and root delay
+   * - Clock spine and root delay, top
      - ``sg13g2_buf_16`` (``INFL_CLOCK_SPINE_CELL``), ``sg13g2_buf_4``
        (``INFL_CLOCK_DELAY_CELL``)
-     - The spine's repeaters, at most 550 um apart, and the buffers that
-       delay a region's root to the lanes' latency (Top clock).
+     - The spine's repeaters, at most 550 um apart (``INFL_CLOCK_STEP``), and
+       the buffers that delay a region's root to the lanes' latency (Top
+       clock).
+   * - Weak-driver sizing
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+       (``INFL_WEAK_DRIVER_BUFFERS``)
+     - ``flow/scripts/weak_drivers.tcl`` sizes a drive-1 driver on a long net
+       up to its stronger twin, and puts one of these at the output of a
+       driver that has none (Weak drivers on long nets).
+   * - Port and SRAM output buffers
+     - ``sg13g2_buf_4`` (``INFL_ECO_MACRO_BUFFER``)
+     - The scan port buffers (``flow/scripts/port_buffers.tcl``, by name) and
+       the ECO's buffers on long SRAM outputs. It is also the driver that the
+       constraints put on every input.
    * - Tie cells
-     - ``sg13g2_tiehi`` (``L_HI``), ``sg13g2_tielo`` (``L_LO``)
+     - ``sg13g2_tiehi``, ``sg13g2_tielo`` (stock ``TIEHI_CELL_AND_PORT``,
+       ``TIELO_CELL_AND_PORT``)
      - The stock choice. Synthesis ties constants with them, and each
        ``scan_out`` is tied low until the scan chains are stitched.
    * - Filler
      - ``sg13g2_fill_1``, ``sg13g2_fill_2`` (``FILL_CELLS``)
      - The stock list also has ``sg13g2_decap_4`` and ``sg13g2_decap_8``, which
        placed as filler after routing break ``Metal1`` rules.
-   * - Tap cells
-     - none
-     - The kit has no tap or end-cap cell. ``flow/scripts/tapcell.tcl`` only
-       cuts the rows under the macros and their halos.
+   * - Tap and end-cap cells
+     - none (``TAPCELL_TCL`` = ``flow/scripts/tapcell.tcl``)
+     - The kit has none. The script only cuts the rows under the macros and
+       their halos.
    * - Antenna cell
-     - ``sg13g2_antennanp`` (``INFL_EDGE_DIODE_CELL``, ``ANTENNADIFFAREA``
-       2.0154 um\ :sup:`2` on ``Metal1``)
+     - ``sg13g2_antennanp`` (``INFL_EDGE_DIODE_CELL``), ``ANTENNADIFFAREA``
+       2.0154 um\ :sup:`2` on ``Metal1``
      - The kit's only antenna cell, taken by the edge diodes and by the
        router's antenna repair. The clock pins get no edge diode
        (``INFL_EDGE_DIODE_SKIP``).
-   * - Port and SRAM output buffers
-     - ``sg13g2_buf_4``
-     - The scan port buffers (``flow/scripts/port_buffers.tcl``) and the ECO's
-       buffers on long SRAM outputs (``INFL_ECO_MACRO_BUFFER``). It is also
-       the driver that the constraints put on every input.
    * - Scan flops
      - ``sg13g2_sdfrbp_1``, ``sg13g2_sdfrbp_2``, ``sg13g2_sdfrbpq_1``,
        ``sg13g2_sdfrbpq_2``
-     - The scan twin of each flop that synthesis uses, swapped in after the
-       floorplan (``flow/scripts/scan_swap.tcl``).
+     - The scan twin of each flop, found by name and drive and swapped in
+       after the floorplan (``flow/scripts/scan_swap.tcl``).
 
 Correlation record
 ~~~~~~~~~~~~~~~~~~
