@@ -226,9 +226,11 @@ Correlation record
 
 The specification holds the set-up to two correlation results, the layer RC
 table against OpenRCX and the stage margins, on the final full run of both
-levels. This record is filled from that run, which has not been made yet. The
-latest figures, from runs "Lane 6" and "Top 11" on the frozen outline, are
-given in Layer RC table and in the stage margins of Technology set-up.
+levels. This record is filled from that run, which has not been made yet, so
+each figure is a placeholder naming the report and item that it comes from
+(``make physical-lane`` and ``make physical-top`` write both reports). The
+latest figures, from runs "Lane 6" and "Top 11" on the frozen outline and runs
+"Lane W1" and "Lane W2", are given under Layer RC table and Stage margins.
 
 .. list-table::
    :header-rows: 1
@@ -241,19 +243,19 @@ given in Layer RC table and in the stage margins of Technology set-up.
    * - Layer RC within 5% of OpenRCX
      - ``infl_lane``
      - final full run
-     - not yet run
+     - ``FINAL_RUN: rc_correlation.csv infl_lane worst r_error and c_error over the judged layers``
    * - Layer RC within 5% of OpenRCX
      - ``infl``
      - final full run
-     - not yet run
+     - ``FINAL_RUN: rc_correlation.csv infl worst r_error and c_error over the judged layers``
    * - Stage losses within their margins
      - ``infl_lane``
      - final full run
-     - not yet run
+     - ``FINAL_RUN: stage_margins.csv infl_lane worst_loss_ns against margin_ns of each stage``
    * - Stage losses within their margins
      - ``infl``
      - final full run
-     - not yet run
+     - ``FINAL_RUN: stage_margins.csv infl worst_loss_ns against margin_ns of each stage``
 
 Layer RC table
 --------------
