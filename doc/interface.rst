@@ -217,7 +217,8 @@ the next access, which starts at the following edge.
 
 While both domains are out of reset, ``reg_ack`` comes within 16 cycles of
 ``reg_clk`` after the access starts. Every access, to any address, is
-acknowledged.
+acknowledged. On a write, ``reg_rdata`` carries the register's value from
+before the write. No register changes when it is read.
 
 Register map
 ~~~~~~~~~~~~
@@ -288,13 +289,16 @@ ignore writes. Counters wrap at 2\ :sup:`32`.
      - Cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low
 
 CTRL bit 0 set lets the block take input. When you clear it, ``s_axis_tready``
-goes low after the current beat, and the block goes on decoding and draining
-what it holds. CTRL bit 1 set clears all five counters at once.
+goes low before ``reg_ack``, and the block goes on decoding and draining what
+it holds. CTRL bit 1 set clears all five counters at once. Every write to CTRL
+also sets bit 0 from the written value, so write 0x3 to clear the counters and
+keep input enabled. A write of 0x2 clears them and stops input.
 
 CHUNK_MIN and BLOCK_SPLIT hold bits 14 to 3. The whole 32-bit written value is
 clamped to the range 1024 to 16376 and then rounded down to a multiple of 8, so
-a write of 0x80000000 reads back 16376, and reads return the value held. They change only how the stream is shared among the lanes,
-never the output.
+a write of 0x80000000 reads back 16376, and reads return the value held. Where
+BLOCK_SPLIT is below CHUNK_MIN, CHUNK_MIN serves for both. They change only how
+the stream is shared among the lanes, never the output.
 
 STATUS bit 0 is high while any lane is busy, any input word is held, or any
 output beat is not yet taken. Bit 4 + *k* is high while lane *k* holds a chunk.
@@ -363,28 +367,46 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - A counter event in the ``clk`` cycle in which a clear takes effect
-     - The clear wins. The counter reads 0 and counts events from the next
-       cycle.
+   * - A transfer on ``m_axis`` or ``s_axis`` while a CTRL write clears the
+       counters
+     - A transfer before the access starts is counted and then cleared, and
+       every transfer from the ``reg_ack`` cycle on is counted after the clear.
+       A transfer during the access falls on either side (order free).
    * - A counter or STATUS read while it changes
-     - The read returns all 32 bits from one ``clk`` cycle, before or after the
-       change (order free).
+     - The read returns all 32 bits from one ``clk`` cycle between the start of
+       the access and ``reg_ack``, before or after the change (order free).
    * - A write to a read-only register while the core updates it
-     - The write is ignored and the core's value stands. The clear bit of CTRL
-       is the only bit that both the port and the core change.
+     - The write is ignored and the core's value stands. No register is
+       written by both the port and the core.
    * - CHUNK_MIN or BLOCK_SPLIT written while a chunk is open
-     - The open chunk keeps the old value. A chunk that opens after ``reg_ack``
-       uses the new value, and one that opens during the access uses either
-       (order free). The output is the same in every case.
+     - Every input word is judged against the value that the core holds when
+       the word passes the dispatcher, so the new value applies to the rest of
+       the open chunk from a ``clk`` cycle before ``reg_ack``. A word that has
+       already passed is not judged again. Which chunk first uses the new value
+       is order free, and the output is the same in every case.
    * - CTRL enable cleared while a beat is offered
-     - A beat transferred at or before the edge at which the write takes effect
-       is kept and decoded. From that edge ``s_axis_tready`` is low, and it is
-       low before ``reg_ack``, so no beat is taken after ``reg_ack``. A beat
-       offered but not taken waits for the enable.
+     - ``s_axis_tready`` falls one ``clk`` edge after the core applies the
+       write, and before ``reg_ack``, so no beat is taken after ``reg_ack``. A
+       beat taken before that is kept and decoded. A beat offered but not taken
+       waits for the enable, and STALLS counts those cycles.
+   * - ``m_axis_tready`` held low while a chunk starts or a member ends
+     - The beats, their order and ``tlast`` and ``tuser`` are the same as with
+       ``m_axis_tready`` high. The block stops taking input once its stores are
+       full, and the cycle at which ``s_axis_tready`` falls is order free.
+   * - A start that the lane abandons while the command that confirms it
+       (CONFIRM or HALT) is on its way, or while its predecessor's stop at it
+       is on its way
+     - The member at that start fails at its own error with the bytes decoded
+       before it, and ends with a ``tlast`` beat with ``tuser`` set, whichever
+       comes first. ABANDONED counts the start once if the lane abandoned it
+       before the command reached it, and not otherwise (order free). MEMBERS
+       and FAILED count the member once either way.
    * - ``rst_n`` asserted during an access
-     - The access completes with ``reg_ack``. A read returns the value before
-       the reset or the reset value, and a write is applied or lost (order
-       free).
+     - The access completes with ``reg_ack``. The request is still held on the
+       ``reg_clk`` side, so the core may serve it before the reset, after the
+       release, or both. A read returns the value before the reset or a value
+       after the release. A write is applied before the reset and lost with it,
+       or applied after the release and kept (order free).
    * - ``reg_rst_n`` asserted during an access
      - The access may still complete in the core, so a write may be applied,
        but its ``reg_ack`` is not given. The next access after release works
@@ -392,6 +414,16 @@ Where requests meet
    * - A new stream's beats while the previous stream is still decoding
      - The new stream is decoded behind the old one, and its members come out
        after the old stream's.
+
+Two cases of a failed member are not covered, and both lose data without a
+hang (specification, Errors). A confirmed lane whose search for the next member
+header ends at its stop makes the resolver confirm the successor at the
+successor's current start. If the successor has meanwhile abandoned a member
+start at that stop and gone on to a later candidate, that member gets no
+``tlast`` beat and its bytes are lost, so MEMBERS and FAILED do not count it. A
+chunk that starts at a block candidate inside a failed member is freed with its
+input, and the members whose headers lie in it are lost up to the next chunk
+that starts at a member header.
 
 Lane partition ports
 --------------------
