@@ -5,17 +5,23 @@ The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets, and again in a second review of the plan. The
 table holds every fault that the plan review found, and each case of the second
 review of the plan that held for the plan. Each fix is a rule of the
-specification. The last column names the testbench run, model or flow check
-that covers the case. The table was written before any of them had run.
+specification. The fourth column names the testbench run, model or flow check
+that covers the case, and was written before any of them had run. The last
+column says whether that check passes now and on which run. "Both benches"
+are the bench in the sign-off runs "Lane 6" and "Top 11" on the frozen RTL
+(9121e6d), and the bench of the top configuration (``signoff run
+signoff/infl.toml --only bench``) on the RTL of commit f629e19, which has no
+layout yet. Where only the final full run can say, the column says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 9 33 22
+   :widths: 28 8 26 18 20
 
    * - Failing case
      - Severity
      - Fix, or the reason for none
      - Covered by
+     - Status
    * - The block test passes about one random bit offset in 1,100. Chunks ended
        at the first block candidate past 4 KiB split nearly every 32 KiB log
        member at a false offset. Each successor then abandons and swallows the
@@ -29,6 +35,7 @@ that covers the case. The table was written before any of them had run.
        candidate in its own input.
      - ``test=workload`` (``FIGURE out_bytes_per_cycle`` at 4.0 or more),
        ``test=large`` (candidates abandoned), ``test=false_candidates``
+     - Passes: 6.162 bytes per cycle in both benches
    * - A token-mode lane that fills at 24,576 tokens holds only its own bytes
        after resolution. A match at distance 26,754 then reads 1,982 bytes
        before its start, and with 28 KiB blocks a pending token of the next
@@ -40,6 +47,7 @@ that covers the case. The table was written before any of them had run.
        resolved lane holds a full window.
      - ``test=large`` (blocks below 32 KiB, matches longer than a chunk's own
        output), ``make model`` (every confirmed lane holds its window)
+     - Passes: ``test=large`` in both benches, ``make model`` at 47247fd
    * - A bit error in the first member makes lane 0 abandon its start. No lane
        can then be confirmed, the other lanes fill and wait, and
        ``s_axis_tready`` stays low. ``tlast`` inside a member hangs the same way.
@@ -49,6 +57,8 @@ that covers the case. The table was written before any of them had run.
        member header.
      - ``test=errors`` (flipped bit, CRC32 and ISIZE mismatch, ``tlast`` inside
        a member, each followed by a member that must decode exactly)
+     - Passes: ``test=errors`` in both benches. Two failed-member cases still
+       lose data (specification, Errors)
    * - ``s_axis_tready`` followed the ``rst_n`` pin, so a beat offered at the
        first edge after release entered logic still in reset and was lost. The
        first ``reg_ack`` had the same fault.
@@ -56,12 +66,14 @@ that covers the case. The table was written before any of them had run.
      - ``s_axis_tready`` and ``reg_ack`` stay low until the last reset stage
        releases, and the interface specification gives the edge counts.
      - ``test=reset_core``, ``test=reset_reg``, ``test=reset_min``
+     - Passes in both benches
    * - With the whole input limited to ``SCAN_OFFSETS``/8 bytes per cycle, 4
        and 5 offsets cap the workload at 3.0 and 3.75 bytes per cycle.
      - minor
      - The member test covers a whole word per cycle, and the stream slows to
        the block test's rate only while a block candidate is sought.
      - ``test=workload``, ``test=large`` (figure reported)
+     - Passes: 6.162 and 2.691 bytes per cycle in both benches
    * - In token mode a copy reads and writes one word per cycle at a fixed bank
        offset, so one distance in four meets the same single-port bank in
        every cycle and runs at half rate.
@@ -70,6 +82,7 @@ that covers the case. The table was written before any of them had run.
        buffer covers the slip.
      - ``make model`` (store pipeline), ``test=blocks`` (copies at every
        distance from 1 to 64)
+     - Passes: ``make model`` at 47247fd, ``test=blocks`` in both benches
    * - The locked cell ceilings (34,000 and 26,000) are twice the estimates,
        so a lane of 51,000 cells would pass the size check and not fit.
      - serious as reported
@@ -79,6 +92,8 @@ that covers the case. The table was written before any of them had run.
        by the outline fixed at RTL freeze.
      - Cell count of the first synthesis by level and unit, sign-off's size
        check
+     - Passes: 40,023 and 33,891 logic cells in runs "Lane 6" and "Top 11",
+       37,673 and 33,572 on RTL 07bf6e3 (sign-off's size check)
    * - A top grid on TopMetal2 alone cannot reach the top's own cells, because
        Metal1 rails and TopMetal2 both run east to west and few rails lie under
        a strap. The west and east regions and the corridor would be unpowered.
@@ -86,12 +101,15 @@ that covers the case. The table was written before any of them had run.
      - Metal1 rails and TopMetal1 straps in the top's own regions and the
        corridor, TopMetal2 across the strip, and no top signal on TopMetal2.
      - Floorplan check in CI, sign-off's grid and ir checks at the top
+     - Passes on the frozen outline (run "Top 11", grid and ir). The reshaped
+       outline needs the final run
    * - The lane reaches 52% utilization only with halos of about 20 um or less.
        With the kit's default halo of 40 um it is at 60%.
      - minor
      - The outline is derived at RTL freeze with the halos actually used, and
        utilization is taken over the core less macros and halos.
      - Floorplan check in CI
+     - Passes on run "Outline 1" (floorplan check, both levels)
    * - A member of stored blocks longer than 64 KiB has no usable block start.
        Lanes 1 to 3 hold continuations, hand their input to lane 0 and become
        free, and round-robin assignment then picks lane 0, which is still
@@ -100,6 +118,8 @@ that covers the case. The table was written before any of them had run.
      - The dispatcher assigns the next free lane and skips busy ones.
        Predecessor, successor and drain order come only from the chunk table.
      - ``test=stored_long``, ``make model`` (deadlock)
+     - Passes: ``test=stored_long`` in both benches, ``make model`` at
+       47247fd
    * - The resolver rewrites a token-mode lane's store but not its history
        buffer. A short copy after resolution reads pending pointers from the
        buffer and spreads them as data, and a good member fails its CRC.
@@ -108,6 +128,8 @@ that covers the case. The table was written before any of them had run.
        resolution (HALT), and reloads its history buffer from the last resolved
        bytes on RESUME.
      - ``test=resolve_short``, ``make model`` (store pipeline)
+     - Passes: ``test=resolve_short`` in both benches, ``make model`` at
+       47247fd
    * - On the workload a chunk ended at a member header only while a lane was
        free. With all lanes busy, the open chunk ran past several headers to
        16 KiB, the next lanes captured continuations, and one lane decoded
@@ -116,6 +138,7 @@ that covers the case. The table was written before any of them had run.
      - A chunk ends at the first member header after ``CHUNK_MIN`` whether a
        lane is free or not, and the stream is held there until one is.
      - ``test=workload``, ``make model`` (chunk protocol)
+     - Passes: ``test=workload`` in both benches, ``make model`` at 47247fd
    * - A block that uses one distance sends a single one-bit distance code, and
        a block of literals sends none. Both codes are incomplete, were rejected,
        and closed a valid member with ``tuser``. zlib never writes such blocks,
@@ -126,6 +149,7 @@ that covers the case. The table was written before any of them had run.
        code.
      - ``test=blocks`` (blocks with one distance code and with none, from the
        project's own generator)
+     - Passes: ``test=blocks`` in both benches
    * - Ring pins spread along the columns beside the banks would put about 302
        of the 476 pins of an edge beside a bank row. Each such net gains up to
        650 um of wire down a 120 um column that has about 300 usable upright
@@ -136,6 +160,8 @@ that covers the case. The table was written before any of them had run.
        routing only.
      - Floorplan check (ring ports at band height), the lane's congestion at
        global routing
+     - Passes on run "Outline 1": floorplan check, no global routing
+       overflow in the lane
    * - The scan stitcher splits regions only at x gaps over 200 um. In the
        reshaped lane the flops beside the bank rows sit only in the two
        columns, so each 50 um strip hops over a bank: 26 hops of about 1.64 mm a
@@ -146,12 +172,15 @@ that covers the case. The table was written before any of them had run.
        bank row, each entered and left once.
      - Floorplan check (no scan net between flops spans a bank, longest scan
        net between flops within 500 um), scan-shift check of the lane
+     - Floorplan check passes on run "Outline 1" (longest 333.3 um, none over a
+       bank). The scan-shift check needs the final run
    * - Nothing checks the aspect ratio. The die-area limits pass the frozen
        3.0:1 outline and a 4.4:1 one alike.
      - serious
      - The floorplan check holds the top's die to 3.8:1 to 4.2:1, and fails on
        the frozen outline (3.01:1).
      - Floorplan check in CI (``make top-outline``)
+     - Passes on run "Outline 1" (3.99:1), seen failing on the frozen outline
    * - A die 2,068 um tall leaves the lane's core off the 3.78 um row grid, and
        the frozen band is 1,088 um, not 1,095 um. The strip grows longer, not
        shorter.
@@ -160,6 +189,7 @@ that covers the case. The table was written before any of them had run.
        core up to the row grid, and stops on a declared die height off the
        grid.
      - Lane floorplan script (specification, Outline at closure)
+     - Passes on run "Outline 1" (lane die 2,086.56 um, 550 rows)
    * - The channel between lanes 0 and 1 moves east by about 350 um, so the
        fourth ECO round's clock repeater for the top registers there no longer
        fits, and the layer tables and stage margins fitted on the frozen
@@ -169,3 +199,5 @@ that covers the case. The table was written before any of them had run.
        a root in the nearest channel, fed from the spine. The layer table and
        the stage margins are fitted again on the reshaped layout.
      - Clock-tree, layer RC and stage-margin checks on the final run
+     - Needs the final run. At the tree stage of run "Outline 1" the channel
+       registers arrive within 0.21 ns of the mean (estimate)
