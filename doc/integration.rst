@@ -127,8 +127,7 @@ join the top's TopMetal1 straps, which feed its Metal1 rails, and the lanes'
 TopMetal1 supply pins. The SRAM supplies (``VDD!``, ``VDDARRAY!`` and ``VSS!``)
 are joined to ``VDD`` and ``VSS`` inside the lanes.
 
-``FINAL_RUN: build/handoff/infl/infl.lef count of VDD and VSS pin shapes on
-TopMetal2``
+Strap count: ``FINAL_RUN: build/handoff/infl/infl.lef VDD and VSS pin shapes on TopMetal2``
 
 TopMetal2 is the kit's highest layer, so your grid joins the straps on
 TopMetal2 itself, at their west and east ends. Join every strap, because the
