@@ -10,7 +10,7 @@ that covers the case, and was written before any of them had run. The last
 column says whether that check passes now and on which run. "Both benches"
 are the bench in the sign-off runs "Lane 6" and "Top 11" on the frozen RTL
 (9121e6d), and the bench of the top and the lane configurations (``signoff
-run signoff/NAME.toml --only bench``, 16 of 16 items each) on the RTL of commit
+run signoff/NAME.toml --only bench``, 16 of 16 and 15 of 15 items) on the RTL of commit
 f629e19, which has no layout yet. Where only the final full run can say, the column says so.
 
 .. list-table::
