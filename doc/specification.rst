@@ -1101,11 +1101,11 @@ Errors), and the STATUS busy bit, which read 0 while output beats waited on
 ``m_axis_tready``. The lane's RTL is the same at both commits, so its layout
 stands, and the top was built again from synthesis.
 
-Two commits change the RTL of both levels after the freeze. Each removes a
-fault against the function that stood as an open item of the error path, and
-neither changes a port of either level. Both change the synthesized
-netlists, so both layouts must be run again from synthesis, which has not been
-done on them.
+Three commits change the RTL after the freeze, the first two at both levels
+and the third in the lane only. Each removes a fault against the function that
+stood as an open item, and none changes a port of either level. Each changes
+the synthesized netlists, so both levels are built again from synthesis on the
+last of them (run "Closure 1", implementation runs).
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -1134,11 +1134,18 @@ done on them.
        start could leave a failed member without its closing beat or hang the
        lane (Resolver, Errors).
      - 37,673 and 33,572
+   * - f629e19
+     - The code-table walk ends at a new table clear, and the decoder's clock
+       gate stays open while the walk runs.
+     - A FREE early in a walk stopped the decoder's clock with the walk half
+       done, and a block start given at once resumed it over the new block's
+       code-length counts, so the lane abandoned a true block start (Lane).
+     - 37,351 and 33,572 (the top's logic is unchanged)
 
 The cell counts come from sign-off's size check (``signoff run
 signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,
-buffers and ties aside. At the freeze they were 40,023 and 33,891. On both
-commits every run of the bench passes in the top's and the lane's
+buffers and ties aside. At the freeze they were 40,023 and 33,891. On each
+commit every run of the bench passes in the top's and the lane's
 configurations, and the workload gives 6.162 output bytes per cycle, as at the
 freeze.
 
