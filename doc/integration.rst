@@ -13,8 +13,9 @@ Figures that depend on a layout come from three kinds of run, each named where
 it is used: run "Outline 1", the shakedown of the reshaped outline on the frozen
 RTL (placed, clocked and routed, with no ECO round and no sign-off run), runs
 "Lane 6" and "Top 11", the whole sign-off runs of the earlier 3.0:1 outline,
-and the final full run, which has not been made. A figure that only the final
-run can give stands as a placeholder of the form::
+and the final full run on the RTL after the freeze (run "Closure 1"), which has
+not been made. A figure that only the final run can give stands as a
+placeholder of the form::
 
     FINAL_RUN: <report or command> <item>
 
@@ -422,8 +423,8 @@ Open items
 
 - The block is not signed off. The RTL has changed since the freeze (commits
   36afa50, 07bf6e3 and f629e19 of the error path and the decoder's clock gate,
-  no port changed), and no layout has been built on it. The final full run will
-  fill every placeholder above.
+  no port changed), and no layout has been built on it. The final full run
+  (run "Closure 1") will fill every placeholder above.
 - The TopMetal2 supply straps end 4.80 um inside the die's west and east edges,
   and the LEF obstructs TopMetal2 over the whole outline, so a grid that joins
   a strap at its end crosses that obstruction. Either the straps must reach the
