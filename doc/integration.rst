@@ -38,14 +38,14 @@ area, so it and the lane positions can move by a few sites on the final run.
    * - Item
      - Value
    * - Die
-     - 8,475.84 x 2,124.36 um, 18.006 mm\ :sup:`2`
+     - 8,475.84 x 2,075.22 um, 17.589 mm\ :sup:`2`
    * - Aspect ratio
-     - 3.99:1 (the specification asks for 3.8:1 to 4.2:1)
+     - 4.08:1 (the specification asks for 3.8:1 to 4.2:1)
    * - Core inside the die
      - 4.80 um from the west and east edges, 3.78 um from the south and north
        edges
    * - Lanes 0 to 3
-     - 1,892.64 x 2,086.56 um each, R0, at y 34.02 um, 39.84 um apart
+     - 1,892.64 x 2,037.42 um each, R0, at y 34.02 um, 39.84 um apart
    * - Corridor along the south edge (clock spine)
      - y 3.78 to 34.02 um
    * - West region (top logic, clock and reset roots)

@@ -1205,7 +1205,11 @@ The band's height is derived as before, from the synthesized area at 52% of the
 free area, with the columns counted as free area, and rounded up to the row
 grid. The top follows from the lane and the regions' areas, and its width is
 declared with the lane's height in the flow, so that a later synthesis keeps
-the outline.
+the outline. The table gives the outline derived again from the RTL of commit
+f629e19, which synthesizes 5.0% less standard-cell area than the frozen RTL,
+so that the lane's band stays at 52%. The frozen RTL gave a lane of
+1,892.64 x 2,086.56 um (550 rows, band 785.6 um) and a top of
+8,475.84 x 2,124.36 um (3.99:1). The top's width is kept.
 
 .. list-table:: Outlines at closure
    :header-rows: 1
@@ -1215,23 +1219,23 @@ the outline.
      - Lane ``infl_lane``
      - Top ``infl``
    * - Standard-cell area with scan, from synthesis
-     - 0.894 mm\ :sup:`2`
-     - 0.753 mm\ :sup:`2` (0.854 mm\ :sup:`2` expected at placement)
+     - 0.849 mm\ :sup:`2`
+     - 0.753 mm\ :sup:`2` at the freeze
    * - Core width: 2 x (122 + 20) + 2 x 784.48 + 30 um
      - 1,883.04 um
      -
    * - Band height
-     - 785.6 um
+     - 736.5 um
      -
    * - Utilization of the free area at the floorplan
-     - 51.8%
-     - 52% in the regions
+     - 51.7%
+     - from the run, see Implementation runs
    * - Die
-     - 1,892.64 x 2,086.56 um (550 rows)
-     - 8,475.84 x 2,124.36 um
+     - 1,892.64 x 2,037.42 um (537 rows)
+     - 8,475.84 x 2,075.22 um
    * - Die area (limit)
-     - 3,949,107 um\ :sup:`2` (4.0 mm\ :sup:`2`)
-     - 18,005,735 um\ :sup:`2` (18.2 mm\ :sup:`2`)
+     - 3,856,103 um\ :sup:`2` (4.0 mm\ :sup:`2`)
+     - 17,589,233 um\ :sup:`2` (18.2 mm\ :sup:`2`)
    * - West and east regions
      -
      - 608.2 um and 168.0 um wide
@@ -1239,8 +1243,8 @@ the outline.
      -
      - 39.84 um
    * - Aspect ratio (target)
-     - 0.91:1
-     - 3.99:1 (3.8:1 to 4.2:1)
+     - 0.93:1
+     - 4.08:1 (3.8:1 to 4.2:1)
 
 The project's floorplan check holds the top's aspect ratio to 3.8:1 to 4.2:1 and
 both dies to their limits, besides the lane's utilization and the channels.

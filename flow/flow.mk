@@ -6,10 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 INFL_PYTHON ?= python3
 
 # The outlines declared at closure (specification, RTL freeze and outline). The
-# floorplan scripts derived them from the frozen RTL's synthesized area at 52%
+# floorplan scripts derived them from the synthesized area of RTL f629e19 at 52%
 # utilization, with the lane's columns beside its banks; a later synthesis keeps them,
 # and the band and regions take what they leave.
-INFL_LANE_DIE_HEIGHT = 2086.56
+INFL_LANE_DIE_HEIGHT = 2037.42
 INFL_TOP_DIE_WIDTH = 8475.84
 
 # Threads of each level's OpenROAD runs, pinned so that runs repeat exactly
