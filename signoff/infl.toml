@@ -33,6 +33,13 @@ synth = "build/infl/synth.v"
 odb = "build/infl/final.odb"
 gds = "build/infl/final.gds"
 
+# bench runs past the twelve of design.json
+[[extra_bench]]
+top = "infl_tb"
+files = ["tb/infl_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=header_drop"]
+
 # coverage exclusions
 [[coverage.exclude]]
 module = "infl_crc_combiner"

@@ -2121,6 +2121,76 @@ module infl_tb;
     check_counters("blocks after enable");
   endtask
 
+  // Lane 0 decodes a member of 96 KiB that cannot end while the output is held, so lane 1 captures its chunk of
+  // fourteen members long before it is confirmed and lists only eight of their headers. A member past the eighth
+  // fails after the confirmation, and every member behind it must still come out.
+  task automatic test_header_drop();
+    int headers[$];
+    int chunk_start[3];
+    int listed;
+    int failed_member;
+    int member;
+    longint first_bytes;
+    logic [7:0] data[4];
+    logic [31:0] status;
+
+    ready_mode = READY_BURSTY;
+    ready_percent = 100;
+    ready_low_left = 1 << 30;
+    source_percent = 100;
+    power_up();
+    load_case("header_drop");
+
+    // find the member headers and the chunks that the default CHUNK_MIN gives
+    for (int p = 0; p + 4 <= 8 * source_queue.size(); p++) begin
+      for (int i = 0; i < 4; i++) data[i] = source_queue[(p + i) / 8][8 * ((p + i) % 8) +: 8];
+      if (data[0] == 8'h1F && data[1] == 8'h8B && data[2] == 8'h08 && data[3][7:5] == 3'd0) headers.push_back(p);
+    end
+    chunk_start[0] = 0;
+    for (int c = 1; c < 3; c++) begin
+      chunk_start[c] = -1;
+      foreach (headers[i]) begin
+        if (chunk_start[c] < 0 && headers[i] / 8 >= chunk_start[c - 1] / 8 + int'(CHUNK_MIN_RESET) / 8)
+          chunk_start[c] = headers[i];
+      end
+    end
+    listed = 0;
+    foreach (headers[i]) listed += int'(headers[i] > chunk_start[1] && headers[i] < chunk_start[2]);
+
+    // the failed member and the bytes of member 0
+    first_bytes = 0;
+    member = 0;
+    failed_member = -1;
+    foreach (expect_queue[i]) begin
+      if (member == 0) first_bytes += count_keep(expect_queue[i][71:64]);
+      if (expect_queue[i][76]) failed_member = member;
+      member += int'(expect_queue[i][72]);
+    end
+    if (chunk_start[1] != headers[1] || first_bytes <= 2 * 32768 || listed <= 8 || failed_member < 0 ||
+        failed_member - 1 <= 8 || headers[failed_member] >= chunk_start[2])
+      fail("bench error: header_drop does not give a lane 1 with more than eight headers ahead of a failed member");
+    $display("[%s] member 0 gives %0d bytes; lane 1's chunk holds %0d member headers after its start", test_name,
+             first_bytes, listed);
+    $display("[%s] member %0d, the %0dth header after that start, fails", test_name, failed_member, failed_member - 1);
+
+    // Lane 0 holds at most 48 KiB undrained, so member 0 cannot end, and lane 1 cannot be confirmed, until the
+    // output moves.
+    while (source_queue.size() != 0) @(posedge clk);
+    core_cycles(2000);
+    reg_read(ADDR_STATUS, status);
+    if (out_beats != 0 || status[6:4] !== 3'b111)
+      fail($sformatf("chunks 0 to 2 not all held with the output stopped (STATUS 0x%08h, %0d beats out)", status,
+                     out_beats));
+    $display("[%s] cycle %0d: stream taken, lanes 0 to 2 busy, no output, so lane 1's list is full unconfirmed",
+             test_name, cycle);
+
+    ready_low_left = 0;
+    ready_mode = READY_ALWAYS;
+    wait_streams("header_drop");
+    check_counters("header_drop");
+    reg_expect(ADDR_ABANDONED, 32'd0, "ABANDONED after header_drop");
+  endtask
+
   // run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2146,6 +2216,7 @@ module infl_tb;
       "reset_reg": test_reset_reg();
       "reset_min": test_reset_min();
       "registers": test_registers();
+      "header_drop": test_header_drop();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -395,9 +395,12 @@ class Case:
         self.streams = [bytearray()]
         self.plains = []
         self.failing = []
+        self.members = []
+        self.oracle = "model"
 
     def add(self, data, plain, fails=False):
         self.streams[-1] += data
+        self.members.append(bytes(data))
         self.plains.append(plain)
         self.failing.append(fails)
 
@@ -698,42 +701,156 @@ def case_false_headers():
     return case
 
 
+def member_header_words(data):
+    # word of every member header the scanner flags
+    words = []
+    offset = data.find(b"\x1f\x8b\x08")
+    while offset >= 0:
+        if offset + 4 <= len(data) and data[offset + 3] & 0xE0 == 0:
+            words.append(offset >> 3)
+        offset = data.find(b"\x1f\x8b\x08", offset + 1)
+    return words
+
+
+def case_header_drop():
+    case = Case("header_drop", "a lane confirmed after its start lists eight of thirteen member headers, "
+                               "and a member past the eighth fails once it is confirmed")
+    case.oracle = "zlib"
+    writer = LogWriter(1001)
+    chunk_words = model.CHUNK_MIN // 8
+
+    # Member 0 is 96 KiB of repeated log text, 5.5 KB compressed, so that chunk 0 is that member alone and its
+    # lane needs the output port to move before it can reach the member's end.
+    unique = writer.text(24 * 1024)
+    members = [(unique * 4, False)]
+
+    # Lane 1's first member writes 56 KiB, more than its undrained output ring holds, so the lane waits before
+    # it reaches the failed member until it is confirmed and drains.
+    members.append((writer.text(2048) * 28, False))
+    for size in (150, 200, 250, 180, 220, 160, 240, 210):
+        members.append((writer.text(size), False))
+    members.append((None, True))
+    for size in (700, 800, 600):
+        members.append((writer.text(size), False))
+    tail = [(writer.text(3000), False), (writer.text(2500), False)]
+
+    # size the last member of chunk 1 so that the next header is the first one past CHUNK_MIN
+    for size in range(300, 4000, 16):
+        trial = members + [(writer.text(size), False)] + tail
+        data = b"".join(zlib_member(plain) if not fails else gzip_header() + b"\x07" + bytes(8)
+                        for plain, fails in trial)
+        words = member_header_words(data)
+        chunk_1 = [w for w in words if w >= chunk_words][0]
+        chunk_2 = [w for w in words if w >= chunk_1 + chunk_words][0]
+        if chunk_2 - chunk_1 >= chunk_words + 2 and words.index(chunk_2) == len(members) + 1:
+            members = trial
+            break
+    else:
+        raise SystemExit("header_drop: no size put the split of chunk 1 at the member after the last short one")
+
+    # check the alignment the case is built for
+    listed = [w for w in words if chunk_1 < w < chunk_2]
+    if len(words) != len(members):
+        raise SystemExit("header_drop: %d member headers for %d members" % (len(words), len(members)))
+    failed = [i for i, (_, fails) in enumerate(members) if fails][0]
+    if words.index(chunk_1) != 1 or len(listed) < 12 or failed - 1 <= 8:
+        raise SystemExit("header_drop: chunk 1 holds %d headers after its start, failed member %d" % (
+            len(listed), failed))
+    if chunk_1 >= model.BLOCK_SPLIT // 8 or len(members[0][0]) <= 2 * model.WINDOW_BYTES:
+        raise SystemExit("header_drop: member 0 does not fill chunk 0 alone")
+    if sum(len(plain) for plain, _ in members[1:failed]) <= 49152:
+        raise SystemExit("header_drop: lane 1 could reach the failed member before it drains")
+    print("  header_drop: chunk 1 at word %d, %d headers after its start, member %d fails as the %dth, "
+          "chunk 2 at word %d" % (chunk_1, len(listed), failed, failed - 1, chunk_2))
+
+    for plain, fails in members:
+        if fails:
+            case.add(gzip_header() + b"\x07" + bytes(8), b"", fails=True)
+        else:
+            case.add(zlib_member(plain), plain)
+    return case
+
+
 CASES = [case_workload, case_large, case_blocks, case_false_candidates, case_errors, case_stored_long,
-         case_resolve_short, case_small, case_false_headers]
+         case_resolve_short, case_small, case_false_headers, case_header_drop]
+
+
+# expected members straight from zlib, for cases whose output the reference model does not give
+def zlib_members(case):
+    results = []
+    for index, data in enumerate(case.members):
+        decompressor = zlib.decompressobj(31)
+        out = bytearray()
+        failed = False
+        for i in range(len(data)):
+            try:
+                out += decompressor.decompress(data[i:i + 1])
+            except zlib.error:
+                failed = True
+                break
+            if decompressor.eof:
+                break
+        failed = failed or not decompressor.eof or decompressor.unused_data != b""
+        if failed != case.failing[index]:
+            raise SystemExit("%s: zlib gives member %d failed=%s" % (case.name, index, failed))
+        if not failed and bytes(out) != case.plains[index]:
+            raise SystemExit("%s: zlib decodes member %d to other bytes" % (case.name, index))
+        results.append((bytes(out), failed))
+    return results
+
+
+def zlib_beats(results):
+    beats = []
+    for data, failed in results:
+        if not data:
+            beats.append((int(failed), 1, 0, 0))
+        for offset in range(0, len(data), 8):
+            piece = data[offset:offset + 8]
+            last = offset + 8 >= len(data)
+            beats.append((int(failed and last), int(last), (1 << len(piece)) - 1, int.from_bytes(piece, "little")))
+    return beats
 
 
 def write_case(case):
     beats = case.beats()
-    members = model.decode_sequential(beats)
+    if case.oracle == "zlib":
+        results = zlib_members(case)
+        out = zlib_beats(results)
+        output_bytes = sum(len(data) for data, _ in results)
+        failed = sum(fails for _, fails in results)
+        count = len(results)
+    else:
+        members = model.decode_sequential(beats)
 
-    # check the expected output against the data put in
-    if len(members) != len(case.plains):
-        raise SystemExit("%s: %d members decoded, %d written" % (case.name, len(members), len(case.plains)))
-    for index, member in enumerate(members):
-        if member.failed != case.failing[index]:
-            raise SystemExit("%s: member %d failed=%s, expected %s (%s)" % (
-                case.name, index, member.failed, case.failing[index], member.reason))
-        plain = case.plains[index]
-        if not member.failed and plain is not None and bytes(member.data) != plain:
-            raise SystemExit("%s: member %d decodes to other bytes" % (case.name, index))
+        # check the expected output against the data put in
+        if len(members) != len(case.plains):
+            raise SystemExit("%s: %d members decoded, %d written" % (case.name, len(members), len(case.plains)))
+        for index, member in enumerate(members):
+            if member.failed != case.failing[index]:
+                raise SystemExit("%s: member %d failed=%s, expected %s (%s)" % (
+                    case.name, index, member.failed, case.failing[index], member.reason))
+            plain = case.plains[index]
+            if not member.failed and plain is not None and bytes(member.data) != plain:
+                raise SystemExit("%s: member %d decodes to other bytes" % (case.name, index))
+        out = model.output_beats(members)
+        output_bytes = sum(len(member.data) for member in members)
+        failed = sum(member.failed for member in members)
+        count = len(members)
 
-    out = model.output_beats(members)
     base = os.path.join(CASES_DIR, case.name)
     model.write_input_hex(base + ".in.hex", beats)
     model.write_output_hex(base + ".out.hex", out)
     input_bytes = sum(len(stream) for stream in case.streams)
-    output_bytes = sum(len(member.data) for member in members)
-    failed = sum(member.failed for member in members)
     with open(base + ".txt", "w") as handle:
         handle.write(GENERATED_NOTE + "\n")
-        handle.write("members %d\n" % len(members))
+        handle.write("members %d\n" % count)
         handle.write("failed_members %d\n" % failed)
         handle.write("input_bytes %d\n" % input_bytes)
         handle.write("output_bytes %d\n" % output_bytes)
         handle.write("input_beats %d\n" % len(beats))
         handle.write("output_beats %d\n" % len(out))
     print("%-17s %2d members (%d failed), %7d input bytes, %7d output bytes, %6d + %6d beats" % (
-        case.name, len(members), failed, input_bytes, output_bytes, len(beats), len(out)))
+        case.name, count, failed, input_bytes, output_bytes, len(beats), len(out)))
 
 
 def main():
