@@ -17,6 +17,12 @@ const
   FALSE_STARTS: 1;
   PASSED_STARTS: 1;
   CUTS: 1;
+  MEMBER_SPLITS: 1;
+  BLOCK_SPLITS: 1;
+
+  -- 1: a lane abandons a start as the frozen RTL does, with ABANDON and a search for a later candidate, and the
+  -- resolver halts a block start before it confirms it
+  SEARCH: 0;
 
 type
   lane_t: scalarset(LANES);
@@ -50,7 +56,7 @@ type
   end;
 
   ev_code_t: enum { EV_CONTINUATION, EV_STOP, EV_NEED_INPUT, EV_PASSED, EV_ERROR,
-                    EV_DRAINED, EV_HALTED, EV_FREED };
+                    EV_DRAINED, EV_HALTED, EV_FREED, EV_ABANDON };
   ev_t: record
     code: ev_code_t;
     chunk: chunk_end_t;
@@ -67,7 +73,7 @@ type
   end;
 
   cap_t: enum { CAP_FREE, CAP_HOLDING };
-  dec_t: enum { DEC_RUN, DEC_FULL, DEC_NEED, DEC_STOPPED, DEC_DONE, DEC_ERROR, DEC_NONE };
+  dec_t: enum { DEC_RUN, DEC_FULL, DEC_NEED, DEC_STOPPED, DEC_DONE, DEC_ERROR, DEC_NONE, DEC_SEARCH };
 
   lane_state_t: record
     cap: cap_t;
@@ -117,6 +123,7 @@ type
     confirm_wanted: boolean;
     free_wanted: boolean;
     free_sent: boolean;
+    abandoned: boolean;
   end;
 
   job_t: enum { JOB_NONE, JOB_HALT, JOB_TOKENS, JOB_WINDOW, JOB_RESUME };
@@ -221,7 +228,7 @@ begin
   assert ev[l].n < EV_DEPTH "event queue overflow";
   ev[l].q[ev[l].n].code := code;
   if code = EV_STOP | code = EV_PASSED | code = EV_CONTINUATION | code = EV_ERROR |
-     code = EV_DRAINED | code = EV_NEED_INPUT then
+     code = EV_DRAINED | code = EV_NEED_INPUT | code = EV_ABANDON then
     ev[l].q[ev[l].n].chunk := c;
   endif;
   if code = EV_HALTED | code = EV_DRAINED then ev[l].q[ev[l].n].pos := p; endif;
@@ -489,6 +496,9 @@ ruleset l: lane_t; n: count_t; e: boolean; err: boolean; cut: boolean; f: fate_t
     (next_chunk = CHUNKS - 1 | e | cut -> f = FATE_REAL) &
     (e -> !cut) &
     (cut -> CUTS = 1) &
+    (next_chunk < CHUNKS - 1 & !cut & e -> MEMBER_SPLITS = 1) &
+    (next_chunk < CHUNKS - 1 & !cut & !e -> BLOCK_SPLITS = 1) &
+    (next_chunk = CHUNKS - 1 & !e -> SEARCH = 0) &
     (f = FATE_ABANDON -> FALSE_STARTS = 1) &
     (f = FATE_PASSED -> PASSED_STARTS = 1)
   ==>
@@ -526,6 +536,7 @@ ruleset l: lane_t; n: count_t; e: boolean; err: boolean; cut: boolean; f: fate_t
     hosts[l].confirm_wanted := false;
     hosts[l].free_wanted := false;
     hosts[l].free_sent := false;
+    hosts[l].abandoned := false;
     table[c].lane := l;
     table[c].host := l;
     if s = ST_CONT then table[c].state := CS_CONT; else table[c].state := CS_LIVE; endif;
@@ -571,13 +582,14 @@ ruleset l: lane_t do
     case ME_CONFIRM:
       assert !lane[l].confirmed & (lane[l].start = ST_MEMBER | lane[l].start = ST_BLOCK) "unexpected CONFIRM";
       lane[l].confirmed := true;
-      if lane[l].dec = DEC_NONE then
+      -- the frozen lane takes a CONFIRM after its abandon as it comes
+      if SEARCH = 0 & lane[l].dec = DEC_NONE then
         -- the start was abandoned before the confirm came, so it is a decode error
         lane[l].dec := DEC_ERROR;
         send_ev(l, EV_ERROR, lane[l].fail_point, 0);
       endif;
     case ME_HALT:
-      assert lane[l].confirmed & !lane[l].halted "unexpected HALT";
+      assert (lane[l].confirmed | SEARCH = 1) & !lane[l].halted "unexpected HALT";
       lane[l].halted := true;
       send_ev(l, EV_HALTED, 0, lane[l].write_pos);
     case ME_RESUME:
@@ -652,9 +664,18 @@ end;
 -- the output is kept until the resolver answers, because a CONFIRM may be on its way
 procedure abandon(l: lane_t; at: chunk_end_t);
 begin
-  lane[l].dec := DEC_NONE;
-  lane[l].fail_point := at;
-  send_ev(l, EV_CONTINUATION, lane[l].chunk, 0);
+  if SEARCH = 1 then
+    -- the frozen lane drops its output at once and reports the abandon before it searches on
+    clear_store(l);
+    lane[l].write_pos := FIRST_POS;
+    lane[l].produced := 0;
+    lane[l].dec := DEC_SEARCH;
+    send_ev(l, EV_ABANDON, lane[l].chunk, 0);
+  else
+    lane[l].dec := DEC_NONE;
+    lane[l].fail_point := at;
+    send_ev(l, EV_CONTINUATION, lane[l].chunk, 0);
+  endif;
 end;
 
 ruleset l: lane_t do
@@ -707,6 +728,15 @@ ruleset l: lane_t do
                lane[l].produced + 1 = units[x] & member_end[x]);
     lane[l].write_pos := lane[l].write_pos + 1;
     lane[l].produced := lane[l].produced + 1;
+  end;
+
+  -- members start only at chunk boundaries here, so a search finds no later candidate
+  rule "lane ends its search"
+    holding(l) & lane[l].dec = DEC_SEARCH
+  ==>
+  begin
+    lane[l].dec := DEC_NONE;
+    send_ev(l, EV_CONTINUATION, lane[l].chunk, 0);
   end;
 
   rule "lane ends its input"
@@ -872,8 +902,17 @@ ruleset l: lane_t do
         else
           hosts[l].drained := (m.chunk = hosts[l].stop);
         endif;
+      case EV_ABANDON:
+        -- the frozen resolver notes an abandon only while the start is unconfirmed
+        assert SEARCH = 1 & m.chunk = hosts[l].own "unexpected ABANDON";
+        if hosts[l].host & !hosts[l].confirmed then hosts[l].abandoned := true; endif;
       case EV_HALTED:
         assert job = JOB_HALT & job_lane = l "unexpected HALTED";
+        if SEARCH = 1 then
+          -- the frozen resolver confirms a halted successor whatever it has reported meanwhile
+          send_me(l, ME_CONFIRM, 0, 0);
+          hosts[l].confirmed := true;
+        endif;
         job := JOB_TOKENS;
         job_pos := FIRST_POS;
         job_end := m.pos;
@@ -1015,6 +1054,7 @@ begin
     !isundefined(table[hosts[l].stop].state) &
     table[hosts[l].stop].state = CS_LIVE & !hosts[table[hosts[l].stop].lane].confirmed &
     hosts[table[hosts[l].stop].lane].started & room(table[hosts[l].stop].lane) &
+    !hosts[table[hosts[l].stop].lane].abandoned &
     (kind[hosts[l].stop] = ST_BLOCK -> job = JOB_NONE);
 end;
 
@@ -1022,6 +1062,14 @@ procedure do_confirms_successor(l: lane_t);
   var s: lane_t;
 begin
   s := table[hosts[l].stop].lane;
+  if kind[hosts[l].stop] = ST_BLOCK & SEARCH = 1 then
+    -- the frozen resolver sends CONFIRM only once the lane has halted
+    send_me(s, ME_HALT, 0, 0);
+    job := JOB_HALT;
+    job_lane := s;
+    job_pred := l;
+    return;
+  endif;
   send_me(s, ME_CONFIRM, 0, 0);
   hosts[s].confirmed := true;
   if kind[hosts[l].stop] = ST_BLOCK then
@@ -1030,6 +1078,36 @@ begin
     job_lane := s;
     job_pred := l;
   endif;
+end;
+
+-- closes a member whose start the successor abandoned where this lane stopped
+function can_closes_an_abandoned_start(l: lane_t): boolean;
+var c: chunk_end_t;
+begin
+  if SEARCH = 0 | !hosts[l].busy | hosts[l].free_wanted | !hosts[l].host | !hosts[l].confirmed |
+     !hosts[l].resolved | !hosts[l].stopped | hosts[l].failed | !hosts[l].drain_sent | !hosts[l].drained then
+    return false;
+  endif;
+  c := hosts[l].stop;
+  if c = CHUNKS then return false; endif;
+  if isundefined(table[c].state) then return false; endif;
+  if table[c].state != CS_LIVE then return false; endif;
+  return hosts[table[c].lane].abandoned & !hosts[table[c].lane].confirmed;
+end;
+
+-- The error segment goes into the drain ring ahead of lane 0 once this lane has drained, so the merger takes it
+-- next, and the member's bytes in the abandoning lane are lost.
+procedure do_closes_an_abandoned_start(l: lane_t);
+var c: chunk_t; b: beat_t;
+begin
+  c := hosts[l].stop;
+  undefine b;
+  b.kind := DR_SEGMENT;
+  b.seg := SEG_FAILED;
+  merger_takes(b);
+  member_error(l, c);
+  table[c].state := CS_DROPPED;
+  drop_lane(table[c].lane);
 end;
 
 -- moves a stop
@@ -1144,23 +1222,26 @@ begin
   hosts[l].confirm_wanted := false;
 end;
 
--- highest-priority action the resolver has, 10 when it has none
-function resolver_rank(): 0..10;
+-- highest-priority action the resolver has, 11 when it has none
+function resolver_rank(): 0..11;
 begin
+  -- the frozen resolver does nothing else while it waits for HALTED
+  if SEARCH = 1 & job = JOB_HALT then return 11; endif;
   if job = JOB_TOKENS then return 0; endif;
   if can_resumes_successor() then return 1; endif;
   if exists l: lane_t do can_drops_a_passed_start(l) endexists then return 2; endif;
   if exists l: lane_t do can_confirms_successor(l) endexists then return 3; endif;
+  if exists l: lane_t do can_closes_an_abandoned_start(l) endexists then return 10; endif;
   if exists l: lane_t do can_moves_a_stop(l) endexists then return 4; endif;
   if exists x: chunk_t do can_moves_input(x) endexists then return 5; endif;
   if exists l: lane_t do can_starts_drain(l) endexists then return 6; endif;
   if exists l: lane_t do can_frees_a_drained_lane(l) endexists then return 7; endif;
   if exists l: lane_t do can_send_free(l) endexists then return 8; endif;
   if exists l: lane_t do can_send_confirm(l) endexists then return 9; endif;
-  return 10;
+  return 11;
 end;
 
-function lane_action(r: 0..10; l: lane_t): boolean;
+function lane_action(r: 0..11; l: lane_t): boolean;
 begin
   switch r
   case 2: return can_drops_a_passed_start(l);
@@ -1170,6 +1251,7 @@ begin
   case 7: return can_frees_a_drained_lane(l);
   case 8: return can_send_free(l);
   case 9: return can_send_confirm(l);
+  case 10: return can_closes_an_abandoned_start(l);
   else return false;
   endswitch;
 end;
@@ -1204,6 +1286,7 @@ ruleset l: lane_t do
     case 6: do_starts_drain(l);
     case 7: do_frees_a_drained_lane(l);
     case 8: do_send_free(l);
+    case 10: do_closes_an_abandoned_start(l);
     else do_send_confirm(l);
     endswitch;
   end;
@@ -1268,7 +1351,7 @@ invariant "confirmed lane holds its window"
   forall l: lane_t do
     lane[l].cap = CAP_HOLDING &
     lane[l].confirmed & !lane[l].token_mode & !lane[l].halted &
-    lane[l].dec != DEC_ERROR & lane[l].dec != DEC_NONE
+    lane[l].dec != DEC_ERROR & lane[l].dec != DEC_NONE & lane[l].dec != DEC_SEARCH
     ->
     (history_end(l) < 0 | history_held(l, history_end(l))) &
     (history_end(l) < 0 | prev_unit(history_end(l)) < 0 |
@@ -1281,7 +1364,7 @@ invariant "one confirmed decoder per input"
     lane[a].cap = CAP_HOLDING &
     lane[b].cap = CAP_HOLDING &
     lane[a].confirmed & lane[b].confirmed &
-    lane[a].dec != DEC_NONE & lane[a].dec != DEC_ERROR &
-    lane[b].dec != DEC_NONE & lane[b].dec != DEC_ERROR
+    lane[a].dec != DEC_NONE & lane[a].dec != DEC_ERROR & lane[a].dec != DEC_SEARCH &
+    lane[b].dec != DEC_NONE & lane[b].dec != DEC_ERROR & lane[b].dec != DEC_SEARCH
     -> lane[a].current != lane[b].current
   endforall endforall;
