@@ -852,6 +852,14 @@ models, Findings) gives each sequence step by step.
    * - A history buffer of two positions suffices at the model's scale.
      - None. The RTL keeps 32 positions, because it copies four tokens a cycle.
      - not applicable
+   * - CONFIRM crosses a lane's abandon of the same member start. The lane takes the CONFIRM with no start,
+       the resolver drops its ABANDON, and the failed member is never closed (frozen abandon, listed miss).
+     - Open until the RTL fix. A member's failure must always end with its closing beat.
+     - ``test=confirm_abandon`` (fails on the frozen RTL)
+   * - HALT crosses a lane's abandon of a block start. The lane halts, the resolver confirms and resolves it on
+       HALTED, and the failed member is never closed (frozen abandon, listed miss).
+     - Open until the RTL fix, as above.
+     - ``test=halt_abandon`` (fails on the frozen RTL)
 
 The rows marked no are open. Each becomes a testbench case where the top-level
 ports can provoke it, and otherwise a lane-level assertion.

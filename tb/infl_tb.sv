@@ -27,6 +27,9 @@ module infl_tb;
   localparam logic [31:0] ID_VALUE = 32'h494E464C;
   localparam logic [31:0] CHUNK_MIN_RESET = 32'd4096;
   localparam logic [31:0] BLOCK_SPLIT_RESET = 32'd12288;
+  localparam logic [31:0] RACE_SPLIT = 32'd1024;
+  localparam int RACE_COPIES = 20;
+  localparam int RACE_DELAY_MAX = 4096;
 
   typedef enum int {
     READY_ALWAYS,
@@ -109,6 +112,8 @@ module infl_tb;
   int source_start_edge = CORE_RELEASE_EDGES;
   int pause_after_last = 0;
   int pause_left = 0;
+  int delay_beat = -1;
+  int delay_left = 0;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   int ready_low_left = 0;
@@ -735,9 +740,14 @@ module infl_tb;
         if (first_in_cycle < 0) first_in_cycle = cycle;
         if (first_accept_edge < 0) first_accept_edge = core_edges;
         if (s_axis_tlast) pause_left = pause_after_last;
+        if (delay_beat >= 0 && in_beats == longint'(delay_beat) + 1)
+          $display("[%s] held beat %0d taken at cycle %0d", test_name, delay_beat, cycle);
       end else if (pause_left > 0) begin
         pause_left--;
       end
+
+      // hold back one beat, counted from the last clear of the totals
+      if (!s_fire && delay_left > 0 && in_beats == longint'(delay_beat)) delay_left--;
 
       // check an output beat
       if (m_fire) begin
@@ -761,6 +771,8 @@ module infl_tb;
         out_beats++;
         out_bytes += count_keep(m_axis_tkeep);
         if (m_axis_tlast) out_members++;
+        if (m_axis_tlast && delay_beat >= 0)
+          $display("[%s] member %0d closed at cycle %0d, tuser %0d", test_name, out_members - 1, cycle, m_axis_tuser);
         if (m_axis_tuser) out_failed++;
         last_out_cycle = cycle;
       end
@@ -779,6 +791,7 @@ module infl_tb;
       // drive the source
       if (s_fire || !s_axis_tvalid || !rst_n) begin
         if (source_queue.size() != 0 && !source_hold && pause_left == 0 && core_was_reset &&
+            !(delay_left > 0 && in_beats == longint'(delay_beat)) &&
             ((rst_n && core_edges >= source_start_edge) || source_offer_in_reset) && chance(source_percent)) begin
           s_axis_tvalid = 1'b1;
           {s_axis_tlast, s_axis_tkeep, s_axis_tdata} = {source_queue[0][72], source_queue[0][71:0]};
@@ -2191,6 +2204,212 @@ module infl_tb;
     reg_expect(ADDR_ABANDONED, 32'd0, "ABANDONED after header_drop");
   endtask
 
+  // bits of a byte list from a bit position, zero past its end
+  function automatic int list_bits(input byte_list_t data, input int position, input int count);
+    int value;
+    value = 0;
+    for (int i = 0; i < count; i++) begin
+      if ((position + i) / 8 < data.size()) value |= int'(data[(position + i) / 8][(position + i) % 8]) << i;
+    end
+    return value;
+  endfunction
+
+  // the scanner's block test: BTYPE 2, HLIT and HDIST at most 29, a complete code-length code
+  function automatic bit block_candidate(input byte_list_t data, input int position);
+    int kraft;
+    int length;
+    if (list_bits(data, position + 1, 2) != 2 || list_bits(data, position + 3, 5) > 29 ||
+        list_bits(data, position + 8, 5) > 29)
+      return 1'b0;
+    kraft = 0;
+    for (int i = 0; i < list_bits(data, position + 13, 4) + 4; i++) begin
+      length = list_bits(data, position + 17 + 3 * i, 3);
+      if (length != 0) kraft += 1 << (7 - length);
+    end
+    return kraft == 128;
+  endfunction
+
+  // first block candidate from one bit position up to another, or -1
+  function automatic int first_block_candidate(input byte_list_t data, input int from, input int to);
+    for (int p = from; p < to; p++) begin
+      if (block_candidate(data, p)) return p;
+    end
+    return -1;
+  endfunction
+
+  // A dynamic block of literals, then long matches at distance 1, which keep the copy engine busy for about 65
+  // cycles each after the decoder has read them.
+  function automatic void put_slow_block(ref byte_list_t data, ref byte_list_t plain, input int literals,
+                                        input bit final_block);
+    lz_list_t items;
+    for (int i = 0; i < literals; i++) add_literal(items, plain, 8'(32 + random_below(95)));
+    repeat (RACE_COPIES) add_match(items, plain, 258, 1);
+    put_dynamic(data, items, final_block);
+  endfunction
+
+  // A dynamic block header that passes the scanner's test but gives 257 literal/length codes of 8 bits, which
+  // over-subscribe the code. The code-length code has the symbols 1 and 8, a bit each.
+  function automatic void put_bad_dynamic(ref byte_list_t data);
+    put_bits(data, 0, 1);
+    put_bits(data, 2, 2);
+    put_bits(data, 0, 5);
+    put_bits(data, 0, 5);
+    put_bits(data, 14, 4);
+    for (int i = 0; i < 18; i++) put_bits(data, (CODE_LENGTH_ORDER[i] == 1 || CODE_LENGTH_ORDER[i] == 8) ? 1 : 0, 3);
+    repeat (257) put_code(data, 1, 1);
+    put_code(data, 0, 1);
+    flush_bits(data);
+  endfunction
+
+  // race stream, its members and the beat that the bench holds back
+  byte_list_t race_stream;
+  byte_list_t race_plain[3];
+  bit race_failed[3];
+  int race_beat;
+
+  // Chunk 0 is one member in lane 0 that ends in long copies, and chunk 1 in lane 1 starts at a member header
+  // whose first block has the reserved type. The member header has an extra field, so the block lies four words
+  // past the split word, and the bench holds that word back.
+  task automatic build_member_race();
+    byte_list_t member;
+    byte_list_t plain;
+    int literals;
+
+    literals = 1100;
+    do begin
+      plain.delete();
+      member = gzip_header(8'h00, 0);
+      put_slow_block(member, plain, literals, 1'b1);
+      member = {member, gzip_trailer(plain)};
+      literals += 8;
+    end while (member.size() < int'(RACE_SPLIT) + 8 || holds_false_header(member));
+    race_plain[0] = plain;
+    race_stream = {member, gzip_header(8'h04, 24), 8'h07};
+    race_beat = (race_stream.size() - 1) / 8;
+    race_stream = {race_stream, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    race_plain[1].delete();
+    race_plain[2] = text_bytes(40);
+    race_stream = {race_stream, stored_member(gzip_header(8'h00, 0), race_plain[2])};
+    race_failed = '{1'b0, 1'b1, 1'b0};
+    $display("[%s] member start at byte %0d, its first block in beat %0d", test_name, member.size(), race_beat);
+  endtask
+
+  // Chunk 0 is the first block of a member, in lane 0, ending in long copies. Chunk 1 in lane 1 starts at the
+  // member's second block, the first block candidate past BLOCK_SPLIT, whose codes are over-subscribed, and
+  // holds the next member. The bench holds back the word that ends that block's code lengths.
+  task automatic build_block_race();
+    byte_list_t member;
+    byte_list_t plain;
+    int literals;
+    int block_at;
+    int scan_from;
+    int attempts;
+    bit clean;
+
+    // Grow the first block until the second starts past BLOCK_SPLIT, then draw new text until the scanner
+    // finds no other block candidate from where it starts seeking.
+    literals = 1000;
+    attempts = 0;
+    scan_from = 64 * (int'(RACE_SPLIT) / 8 - 4);
+    do begin
+      plain.delete();
+      member = gzip_header(8'h00, 0);
+      put_slow_block(member, plain, literals, 1'b0);
+      block_at = 8 * member.size() + build_bit_count;
+      put_bad_dynamic(member);
+      race_beat = (block_at + 17 + 18 * 3 + 258 - 1) / 64;
+      race_plain[1] = text_bytes(40);
+      race_stream = {member, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+                     stored_member(gzip_header(8'h00, 0), race_plain[1])};
+      clean = 1'b0;
+      if (block_at < 8 * int'(RACE_SPLIT) + 64) begin
+        literals += 4;
+      end else begin
+        clean = !holds_false_header(member) &&
+                first_block_candidate(race_stream, scan_from, block_at + 1) == block_at &&
+                first_block_candidate(race_stream, block_at + 1, 8 * race_stream.size()) < 0;
+        attempts++;
+        if (attempts > 200) begin
+          fail("bench error: no text gave a single block candidate past BLOCK_SPLIT");
+          return;
+        end
+      end
+    end while (!clean);
+    race_plain[0] = plain;
+    race_plain[2].delete();
+    race_failed = '{1'b1, 1'b0, 1'b0};
+    $display("[%s] block start at bit %0d, the only block candidate from bit %0d on; its codes end in beat %0d",
+             test_name, block_at, scan_from, race_beat);
+  endtask
+
+  // one race stream after a core reset, with the chosen beat held back for a number of cycles
+  task automatic race_once(input int delay, input int members, output bit abandoned);
+    logic [31:0] value;
+
+    core_reset(RESET_MIN_NS);
+    clear_totals();
+    reg_write(ADDR_CHUNK_MIN, RACE_SPLIT);
+    reg_write(ADDR_BLOCK_SPLIT, RACE_SPLIT);
+    delay_beat = race_beat;
+    delay_left = delay;
+    name_stream($sformatf("race with beat %0d held %0d cycles", race_beat, delay));
+    push_stream(race_stream);
+    for (int m = 0; m < members; m++) expect_member(race_plain[m], race_failed[m]);
+    while (source_queue.size() != 0 || expect_queue.size() != 0) @(posedge clk);
+    #(SKEW_NS);
+    reg_read(ADDR_ABANDONED, value);
+    abandoned = (value != 0);
+    if (abandoned)
+      $display("[%s] beat %0d held %0d cycles: lane 1 abandoned its start", test_name, race_beat, delay);
+    else
+      $display("[%s] beat %0d held %0d cycles: lane 1 failed after its confirmation", test_name, race_beat, delay);
+  endtask
+
+  // Sweep the held beat's delay. With no delay lane 1 fails long before lane 0 stops, and with the longest it
+  // fails long after lane 1 is confirmed. A search finds the delay at which that turns, and every delay from
+  // eight below it to eight above is run, one cycle apart, so that the failure meets the CONFIRM or HALT on its
+  // way in some run.
+  task automatic run_abandon_race(input bit block_start, input string message);
+    bit abandoned;
+    int low;
+    int high;
+    int middle;
+    int members;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    if (block_start) begin
+      build_block_race();
+      members = 2;
+    end else begin
+      build_member_race();
+      members = 3;
+    end
+
+    low = 0;
+    high = RACE_DELAY_MAX;
+    race_once(low, members, abandoned);
+    if (!abandoned) fail("bench error: lane 1 does not abandon its start with no delay");
+    race_once(high, members, abandoned);
+    if (abandoned) fail($sformatf("bench error: lane 1 abandons its start with a delay of %0d cycles", high));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      race_once(middle, members, abandoned);
+      if (abandoned) low = middle;
+      else high = middle;
+    end
+    $display("[%s] lane 1 abandons with delays up to %0d cycles and is confirmed first from %0d: %s", test_name,
+             low, high, message);
+    for (int delay = low - 8; delay <= high + 8; delay++) begin
+      if (delay >= 0) race_once(delay, members, abandoned);
+    end
+    $display("[%s] every delay from %0d to %0d run, each failed member closed in place", test_name, low - 8,
+             high + 8);
+    delay_beat = -1;
+    check_counters("last race stream");
+  endtask
+
   // run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2217,6 +2436,8 @@ module infl_tb;
       "reset_min": test_reset_min();
       "registers": test_registers();
       "header_drop": test_header_drop();
+      "confirm_abandon": run_abandon_race(1'b0, "CONFIRM crosses the abandon in the runs around the turn");
+      "halt_abandon": run_abandon_race(1'b1, "HALT crosses the abandon in the runs around the turn");
       default: fail({"unknown test ", test_name});
     endcase
 
