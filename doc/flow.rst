@@ -35,10 +35,10 @@ The targets below are defined in ``flow/flow.mk``, which the top-level
        views are the third round's.
    * - ``lane-abstract``
      - Writes the lane's LEF and its slow, fast and typical Liberty views from
-       the final lane and its extracted wires (``flow/scripts/lane_abstract.tcl``),
-       one corner per run. ``LANE_ABSTRACT_SOURCE=3_place`` writes them from the
-       placed lane with an ideal clock instead, for the top's early checks; the
-       top's timing on those views is an estimate.
+       the final lane and its extracted wires (Abstract views below).
+       ``LANE_ABSTRACT_SOURCE=3_place`` writes them from the placed lane with an
+       ideal clock instead, for the top's early checks. The top's timing on
+       those views is an estimate.
    * - ``lane-views-routed``
      - Writes the same views from the routed lane before its ECO rounds, into
        ``build/infl_lane/routed``.
@@ -50,8 +50,11 @@ The targets below are defined in ``flow/flow.mk``, which the top-level
      - Takes the top through clock tree, routing, filler and GDS, on the same
        views.
    * - ``top-eco``
-     - Runs the top's four ECO rounds on the lane's final views, and streams
+     - Runs the top's three ECO rounds on the lane's final views, and streams
        the top's GDS with the final lane's GDS.
+   * - ``top-abstract``
+     - Writes the top's own LEF and Liberty views in the same way, from its
+       final database and the lane's final views, for the hand-off.
    * - ``check-floorplan``
      - Runs ``flow/check_floorplan.py`` on both placed levels.
 
@@ -86,54 +89,366 @@ removes what the stock platform allows, with the exceptions noted below.
      - Derivation
    * - Don't-use list
      - The stock list, plus every ``sg13g2_dlygate*`` cell found in the slow
-       Liberty. Hold repair lifts the bar for its own step only.
+       Liberty (Cell lists below).
    * - Clock-tree cells
      - ``sg13g2_buf`` and ``sg13g2_inv`` of drive 2 and above, found in the
-       Liberty. The drive-1 cells never reach a clock net, since only these
-       build the tree. The clock gates are ``sg13g2_slgcp_1``, the kit's only
-       gate with a test enable, instantiated in the RTL.
+       slow Liberty (Cell lists below).
    * - Routing layers
      - ``Metal2`` to ``Metal5`` for the lane, with its grid on ``Metal5`` and
        ``TopMetal1``. ``Metal2`` to ``TopMetal1`` for the top, with
        ``TopMetal2`` for supply only.
    * - RC table
      - Each level has its own table, which ``setRC.tcl`` chooses by
-       ``DESIGN_NAME``. ``Metal2`` to ``Metal5`` of the lane, and ``Metal2``
-       to ``TopMetal1`` of the top, take the R and C that
-       ``scripts/rc_correlation.py`` measured against OpenRCX extraction of
-       that level's routed block on runs "Lane 5" and "Top 10". The lane's
-       dense wiring carries 6% to 52% more capacitance a micron than the
-       top's sparse wires on ``Metal2``, ``Metal3`` and ``Metal5``, so one
-       table can't serve both. ``Metal1`` keeps the stock resistance with the
-       technology LEF's area and edge capacitance at minimum width, and
-       layers that a level does not route on keep the LEF's values.
-       ``rc_table.csv`` beside the platform lists the source of each row.
+       ``DESIGN_NAME`` (Layer RC table below). ``Metal1`` keeps the stock
+       resistance with the technology LEF's area and edge capacitance at
+       minimum width, and layers that a level does not route on keep the
+       LEF's values. ``rc_table.csv`` beside the platform lists the source of
+       each row.
    * - Tracks
      - ``Metal1`` to ``Metal5`` carry tracks on the cells' grid in both
        directions (0.48 um by 0.42 um, from the site and the LEF pitches), in
        place of the stock tracks, which miss the pins.
    * - Stage margins
-     - Setup margins of each level, in ns:
-
-       ========  =========  ==========  ==============
-       Level     Placement  Clock tree  Global routing
-       ========  =========  ==========  ==============
-       Lane      1.55       0.70        0.35
-       Top       1.20       0.90        0.95
-       ========  =========  ==========  ==============
-
-       Each is the slack that its stage may still lose before extraction
-       after routing, so repair at that stage works to it. Each is the worst
-       loss over the 500 worst endpoints of runs "Lane 5" and "Top 10"
-       (``scripts/stage_margins.py``), rounded up with about 0.1 ns to spare.
-       Placement loses most, because the tree's skew and the hold repair's
-       delay cells come after it. On the top, the long wires that cross the
-       strip lose up to 0.85 ns between global and detailed routing.
+     - The setup margin of each level and stage (``SETUP_MARGINS``), derived
+       from its parts under Stage margins below.
    * - SRAM Liberty
      - About a third of the kit's SRAM views give the output capacitance limit
        as ``6.4e-14`` under a picofarad unit, which reads as zero and stops the
        resizer. The copy restates it as 0.064 pF, the value that the other
        views of the same macros carry.
+
+Cell lists
+~~~~~~~~~~
+
+The cells below are fixed by the stock ``config.mk``, the derived one and the
+two level configurations (``flow/infl_lane/config.mk``, ``flow/infl/config.mk``).
+Each row names the variable that holds the list. The derivation finds the delay
+and clock-tree cells by name and drive in the slow Liberty, so a kit release
+with other drives is taken as it stands, and it stops when it finds none of a
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Group
+     - Cells (variable)
+     - Reason
+   * - Don't-use, clock gates
+     - ``sg13g2_lgcp_1``, ``sg13g2_slgcp_1`` (stock ``DONT_USE_CELLS``)
+     - Synthesis and repair must not make clock gates of their own. Every gate
+       is an ``infl_clock_gate``, which instantiates ``sg13g2_slgcp_1``, the
+       kit's only gate with a test enable. The top's tree script finds the
+       gates by that name (``INFL_CLOCK_GATE_CELL``).
+   * - Don't-use, other stock cells
+     - ``sg13g2_sighold``, ``sg13g2_dfrbp_2`` (stock ``DONT_USE_CELLS``)
+     - Kept as the stock platform bars them, since the set-up only tightens.
+       No function of the design needs a bus keeper.
+   * - Don't-use, delay cells
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+       ``sg13g2_dlygate4sd3_1`` (``INFL_DELAY_CELLS``, added to
+       ``DONT_USE_CELLS``)
+     - Kept for hold repair, so that setup and electrical repair never use
+       them as slow buffers. Each hold step lifts the bar for its own cells
+       and sets it again after it.
+   * - Hold repair after the tree, lane
+     - all three delay cells (``INFL_DELAY_CELLS``)
+     - ``flow/scripts/cts_repair.tcl`` takes ``INFL_HOLD_CELLS`` where a level
+       sets it, and ``INFL_DELAY_CELLS`` otherwise. The lane does not set it.
+   * - Hold repair after the tree, top
+     - ``sg13g2_dlygate4sd1_1`` (``INFL_HOLD_CELLS``)
+     - With all three, the repair put an ``sg13g2_dlygate4sd3_1`` (0.86 ns at
+       the slow corner) on ``m_axis_tready``'s trunk for a 25 ps need at the
+       fast corner, in front of every merger output register.
+   * - Hold repair in the ECO rounds, both levels
+     - all three delay cells (``INFL_DELAY_CELLS``)
+     - ``flow/scripts/eco.tcl`` reads ``INFL_DELAY_CELLS`` only, so the top's
+       ECO rounds may still place the two longer cells.
+   * - Clock-tree buffers
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
+       (``CTS_BUF_LIST``, ``CTS_BUF_CELL`` = ``sg13g2_buf_2``)
+     - The tree builder takes only these (``CTS_ARGS -buf_list``), so no
+       drive-1 cell reaches a clock net. Its dummy loads are off
+       (``-dont_use_dummy_load``), because it took ``sg13g2_inv_1`` for them.
+   * - Clock-tree inverters
+     - ``sg13g2_inv_2`` to ``sg13g2_inv_16`` (``INFL_CLOCK_INVERTERS``)
+     - Listed under the same rule. The tree builder builds with buffers only,
+       and no step reads this list.
+   * - Bank clock buffers, lane
+     - ``sg13g2_buf_8`` (``INFL_BANK_CLOCK_BUFFER``)
+     - One beside each bank's clock pin, fed from the bank's tap, so that the
+       two banks of a row do not share one long wire (Repair and routing
+       stages).
+   * - Clock spine and root delay, top
+     - ``sg13g2_buf_16`` (``INFL_CLOCK_SPINE_CELL``), ``sg13g2_buf_4``
+       (``INFL_CLOCK_DELAY_CELL``)
+     - The spine's repeaters, at most 550 um apart (``INFL_CLOCK_STEP``), and
+       the buffers that delay a region's root to the lanes' latency (Top
+       clock).
+   * - Weak-driver sizing
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+       (``INFL_WEAK_DRIVER_BUFFERS``)
+     - ``flow/scripts/weak_drivers.tcl`` sizes a drive-1 driver on a long net
+       up to its stronger twin, and puts one of these at the output of a
+       driver that has none (Weak drivers on long nets).
+   * - Port and SRAM output buffers
+     - ``sg13g2_buf_4`` (``INFL_ECO_MACRO_BUFFER``)
+     - The scan port buffers (``flow/scripts/port_buffers.tcl``, by name) and
+       the ECO's buffers on long SRAM outputs. It is also the driver that the
+       constraints put on every input.
+   * - Tie cells
+     - ``sg13g2_tiehi``, ``sg13g2_tielo`` (stock ``TIEHI_CELL_AND_PORT``,
+       ``TIELO_CELL_AND_PORT``)
+     - The stock choice. Synthesis ties constants with them, and each
+       ``scan_out`` is tied low until the scan chains are stitched.
+   * - Filler
+     - ``sg13g2_fill_1``, ``sg13g2_fill_2`` (``FILL_CELLS``)
+     - The stock list also has ``sg13g2_decap_4`` and ``sg13g2_decap_8``, which
+       placed as filler after routing break ``Metal1`` rules.
+   * - Tap and end-cap cells
+     - none (``TAPCELL_TCL`` = ``flow/scripts/tapcell.tcl``)
+     - The kit has none. The script only cuts the rows under the macros and
+       their halos.
+   * - Antenna cell
+     - ``sg13g2_antennanp`` (``INFL_EDGE_DIODE_CELL``), ``ANTENNADIFFAREA``
+       2.0154 um\ :sup:`2` on ``Metal1``
+     - The kit's only antenna cell, taken by the edge diodes and by the
+       router's antenna repair. The clock pins get no edge diode
+       (``INFL_EDGE_DIODE_SKIP``).
+   * - Scan flops
+     - ``sg13g2_sdfrbp_1``, ``sg13g2_sdfrbp_2``, ``sg13g2_sdfrbpq_1``,
+       ``sg13g2_sdfrbpq_2``
+     - The scan twin of each flop, found by name and drive and swapped in
+       after the floorplan (``flow/scripts/scan_swap.tcl``).
+
+Correlation record
+~~~~~~~~~~~~~~~~~~
+
+The specification holds the set-up to two correlation results, the layer RC
+table against OpenRCX and the stage margins, on the final full run of both
+levels. This record is filled from that run, which has not been made yet, so
+each figure is a placeholder naming the report and item that it comes from
+(``make physical-lane`` and ``make physical-top`` write both reports). The
+latest figures, from runs "Lane 6" and "Top 11" on the frozen outline and runs
+"Lane W1" and "Lane W2", are given under Layer RC table and Stage margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 40
+
+   * - Result
+     - Level
+     - Run
+     - Figure
+   * - Layer RC within 5% of OpenRCX
+     - ``infl_lane``
+     - final full run
+     - ``FINAL_RUN: rc_correlation.csv infl_lane worst r_error and c_error over the judged layers``
+   * - Layer RC within 5% of OpenRCX
+     - ``infl``
+     - final full run
+     - ``FINAL_RUN: rc_correlation.csv infl worst r_error and c_error over the judged layers``
+   * - Stage losses within their margins
+     - ``infl_lane``
+     - final full run
+     - ``FINAL_RUN: stage_margins.csv infl_lane worst_loss_ns against margin_ns of each stage``
+   * - Stage losses within their margins
+     - ``infl``
+     - final full run
+     - ``FINAL_RUN: stage_margins.csv infl worst_loss_ns against margin_ns of each stage``
+
+Layer RC table
+--------------
+
+Before extraction, the flow estimates each net's resistance and capacitance
+from the layers that its route uses: R and C per micron of each routing layer
+times the net's length on that layer, plus a resistance for each via. This
+estimate drives repair at placement, after the tree and after global routing.
+Each level has its own table, written into ``setRC.tcl`` from ``CORRELATED`` in
+``flow/platform/derive_platform.py``. The requirements hold each value within 5%
+of OpenRCX extraction on the routed block.
+
+.. list-table:: Layer values (R in ohm/um, C in fF/um)
+   :header-rows: 1
+   :widths: 16 14 14 14 14
+
+   * - Layer
+     - Lane R
+     - Lane C
+     - Top R
+     - Top C
+   * - ``Metal2``
+     - 0.4558
+     - 0.1481
+     - 0.4549
+     - 0.1459
+   * - ``Metal3``
+     - 0.4500
+     - 0.1766
+     - 0.4507
+     - 0.1699
+   * - ``Metal4``
+     - 0.4380
+     - 0.1704
+     - 0.4378
+     - 0.1563
+   * - ``Metal5``
+     - 0.4409
+     - 0.1843
+     - 0.4423
+     - 0.1243
+   * - ``TopMetal1``
+     - not routed
+     - not routed
+     - 0.01107
+     - 0.1312
+
+The lane's values come from the final databases of runs "Lane 5" and "Lane 6"
+(1.8 to 2.5 m of wire a layer), and the top's from those of runs "Top 10" and
+"Top 11" (0.04 m on ``TopMetal1``, 0.39 to 1.9 m on the others). On each of these
+databases every value lies within 0.2% of the lane's measurement and within 1.7%
+of the top's (worst ``TopMetal1`` C on run "Top 11"). The lane's dense wiring
+carries 48% more capacitance a micron than the top's on ``Metal5`` and 9% more
+on ``Metal4``, so one table can't serve both levels.
+
+Each via cut is estimated at OpenRCX's own value with the kit's rules: 20 ohm
+for ``Via1`` to ``Via4`` and 4 ohm for ``TopVia1``, on every database above
+(``VIA_RESISTANCE`` in ``flow/platform/derive_platform.py``). The stock table
+gives a tenth of that. The check prints the via values beside the table's but
+does not judge them.
+
+Measurement
+~~~~~~~~~~~
+
+``scripts/rc_correlation.py`` extracts a routed database twice with OpenRCX, the
+second time with one RC segment a shape (``-max_res 0 -no_merge_via_res``). On
+each layer it sums the resistance and the capacitance (to ground, plus coupling
+counted in full) of the segments that lie on that layer alone, and divides each
+by their summed centerline length. Every micron of a layer therefore weighs the
+same, so a table built from these values gives each layer's total right over the
+whole block. OpenRCX puts no capacitance on via segments and extracts none for
+pins, so the layers carry all of the extracted capacitance. On run "Top 11" the
+354,962 via segments hold 7.10 Mohm of the nets' 8.33 Mohm and no capacitance.
+
+The check, run by ``make own-checks`` on each level's final database, fails when
+any judged value of the table lies more than 5% from the measurement on any
+database that it is given. It also fails when a layer's own segments cover less
+than 99% of its routed length, when the segments do not add up to the nets'
+extracted totals, and when more than 1% of the capacitance lies on via or
+untraced segments. It was seen to fail on the top's table with ``Metal3`` C
+raised 6% (+6.1% and +5.9% on runs "Top 10" and "Top 11").
+
+Refitting a table
+~~~~~~~~~~~~~~~~~
+
+Refit a level's table on the final databases of its latest runs with one
+command, for example::
+
+    taskset -c 13,14 make rc-fit RC_LEVEL=infl RC_RUNS="runs Top 12 and Top 13" \
+      RC_ODBS="a/infl/eco4/6_final.odb b/infl/eco4/6_final.odb"
+
+It extracts each database on two threads (about a minute each), pools the
+segments of all of them, judges the pooled values on each database, writes them
+into the level's entry in ``derive_platform.py`` with ``RC_RUNS`` as the source,
+and derives the platform again. It writes nothing when a pooled value misses on
+one of the databases, or when its standard error is over 2%. Give at least two
+databases, because ``TopMetal1`` on one top run alone has a standard error of
+2.5%. Commit the new entry. The level's stages from placement on then run again,
+since they depend on the level's own copy of the table (``rc_LEVEL.tcl``).
+
+Movement between runs
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's table was first fitted by least squares to the extracted capacitance of
+whole nets, on their lengths on each layer. Fitted on run "Top 10", it missed
+on run "Top 11" by -6.0% on ``Metal2`` C (0.1427 against 0.1517 fF/um) and +5.1%
+on ``Metal5`` C (0.1224 against 0.1165). Measured on the segments, the wiring
+of the two runs hardly differs, as the table below shows. The whole block's
+capacitance over its length is 0.1559 and 0.1554 fF/um.
+
+.. list-table:: Top layers on runs "Top 10" and "Top 11" (C in fF/um)
+   :header-rows: 1
+   :widths: 14 18 18 16 18 18
+
+   * - Layer
+     - Nets
+     - Length (um)
+     - Coupling share
+     - C on segments
+     - C by whole-net fit
+   * - ``Metal2``
+     - 42,665 / 42,938
+     - 780,636 / 794,920
+     - 26% / 27%
+     - 0.1458 / 0.1460
+     - 0.1427 / 0.1517
+   * - ``Metal3``
+     - 35,678 / 35,882
+     - 954,298 / 960,019
+     - 44% / 44%
+     - 0.1698 / 0.1701
+     - 0.1524 / 0.1528
+   * - ``Metal4``
+     - 8,705 / 8,839
+     - 811,404 / 810,255
+     - 40% / 39%
+     - 0.1575 / 0.1550
+     - 0.1684 / 0.1636
+   * - ``Metal5``
+     - 3,027 / 3,003
+     - 193,477 / 194,823
+     - 31% / 33%
+     - 0.1237 / 0.1249
+     - 0.1224 / 0.1165
+   * - ``TopMetal1``
+     - 90 / 73
+     - 22,769 / 18,646
+     - 34% / 30%
+     - 0.1329 / 0.1290
+     - 0.1360 / 0.1339
+
+The movement came from the fit, for the reasons below.
+
+- **The fit rests on a few long nets.** An unweighted fit of whole nets minimises
+  squared errors, which grow with a net's length. The 1% longest nets of the top
+  make 63% of the sum of squared lengths. The twelve longest run 3.4 to 5.9 mm
+  each, and their capacitance ranges from 0.087 to 0.198 fF/um with what runs
+  beside them.
+  Leaving out the 10 longest nets of run "Top 11", 1.4% of its wire, moves the
+  fitted ``Metal2`` C by 6.7%, and on run "Top 10" the same moves ``Metal5`` C by
+  7.8%. Fitted again on 200 resamplings of the nets, the fit spreads by 5.4% to
+  9.3% on ``Metal2`` and 6.4% to 7.5% on ``Metal5``, where it reported a
+  standard error of 0.4% to 0.6%.
+- **Layers that share nets are traded against each other.** 77% of the top's
+  nets on ``Metal2`` also run on ``Metal3``, and 72% of those on ``Metal5`` also
+  run on ``Metal4``. The fitted ``Metal2`` and ``Metal3`` values are correlated by
+  -0.57 to -0.64, so the fit can raise one and lower the other at little cost.
+  It put ``Metal3`` 10% under the capacitance that OpenRCX puts on that layer,
+  and ``Metal4`` 5.5% to 6.9% over, on both runs.
+- **Sparse wiring on the upper layers.** At the top only ``Metal5`` and
+  ``TopMetal1`` are sparse: 3,003 nets and 7% of the wire on ``Metal5`` against
+  26% in the lane, with 31% to 33% of its capacitance from coupling against 59%
+  in the lane, so its capacitance a micron is 0.124 against 0.184 fF/um. On
+  ``Metal2`` and ``Metal3`` the coupling shares match the lane's (26% and 44%).
+  A sparse layer carries few nets and a wide spread between them, so the fit
+  resolves it worst. Note that OpenRCX grounds couplings under 0.1 fF, so these
+  shares are lower bounds.
+- **Short pieces.** Short wire carries more capacitance a micron, through its end
+  fringe: on the top's ``Metal2`` 0.155 fF/um on pieces under 2 um against 0.120
+  to 0.124 fF/um on pieces of 50 um and more. Pin and via capacitance plays no
+  part, since OpenRCX extracts none. A constant per layer can't follow this, and
+  the whole-net fit leaves the nets under 20 um 7% to 11% short of their
+  capacitance in total, which the segment measurement counts in.
+
+The segment measurement weighs every micron alike, needs no fit between layers,
+and moved by 0.1% on ``Metal2``, 1.0% on ``Metal5`` and 3.0% on ``TopMetal1``
+from run "Top 10" to run "Top 11". The check still prints the whole-net fit, not
+judged, as a cross-check.
+
+Note that the top's table now carries 11% more capacitance on ``Metal3`` and 7%
+less on ``Metal4`` than in runs "Top 10" and "Top 11", so the top's estimates
+change from the next run on. The stage margins (Technology set-up) were measured
+with the earlier tables.
 
 Repair and routing stages
 -------------------------
@@ -142,11 +457,18 @@ Placement repairs setup to the placement margin (``flow/scripts/place_repair.tcl
 After the clock tree, ``flow/scripts/cts_repair.tcl`` reads the constraints again
 with the tree built, so that port budgets count from the measured mean clock
 arrival, repairs setup to the tree stage's margin, and then repairs hold with the
-delay cells freed. In the lane, it first moves each bank's clock pin up the chain of
+delay cells freed (at the top only the shortest, see Merger output registers).
+Both stages size weak drivers on long nets after their setup repair (see Weak
+drivers on long nets). In the lane, it first moves each bank's clock pin up the chain of
 buffers that the tree builder added to delay it, to the first tap that arrives
 ``INFL_BANK_CLOCK_LEAD`` (0.25 ns) ahead of the mean of the registers that capture
 the bank's read data, at the slow corner with estimated wires, and removes the
-buffers below the tap (``flow/scripts/bank_clock.tcl``). The read then gains the
+buffers below the tap (``flow/scripts/bank_clock.tcl``). The builder shares one
+chain between the two banks of a row, whose clock pins lie 800 um apart, so each
+bank gets an ``sg13g2_buf_8`` of its own beside its pin, fed from the tap
+(``INFL_BANK_CLOCK_BUFFER``). Without it, bank 3 of run "Outline 1" took its
+clock through 660 um of the shared wire, with 1.3 ns of slew, and at sign-off's
+extraction arrived 0.66 ns after its capture registers. The read then gains the
 lead, and the bank's inputs, which keep at least 1.45 ns on run "Lane 6", lose it.
 Global routing repairs to its own margin with the stock ORFS step.
 
@@ -156,11 +478,381 @@ this OpenROAD release can string thirty of them on one path (3 to 4 ns).
 ``flow/scripts/repair_chains.tcl`` removes them, and repair runs again without
 the buffer move.
 
+Before global routing, ``flow/scripts/edge_diodes.tcl`` puts an
+``sg13g2_antennanp`` diode beside every pin whose gate or driver the router's
+antenna check cannot see, because OpenROAD's abstract of the lane carries no
+antenna values of its own (the abstract step now adds them, Abstract views). In
+the lane these are the input ports (but the clock) and every SRAM input, placed
+clear of the macro's keep-out on the pin's side. The SRAM LEFs do give a gate
+area for every input, but the strict check found bank inputs over its bar on
+run "Top 11". At the top they are every lane input and every gate that a lane output
+drives, since the top's wires join the lane's drivers only on ``Metal3`` or
+``Metal5``. A diode joined on ``Metal1`` protects its gate whatever the wire
+above. The reshaped layout took 1,720 in the lane and 4,695 at the top. Run
+"Top 11", without them, had 4 gate shapes in lane 0 over the strict check's
+bar of 220.
+
 Global routing reserves 65% of ``Metal2``, 50% of ``Metal3`` and 15% of the
 layers above for the detailed router, which spends most of its time on pin
 access in the two lower layers. Filler uses ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` only, since decap cells placed as filler after routing break
 ``Metal1`` rules.
+
+Stage margins
+-------------
+
+Each stage's repair works to a setup margin, the slack that the stage may still
+lose before extraction after routing. A path repaired to its margin at placement,
+at the tree stage or at global routing then still meets timing on the extracted
+block. ``scripts/stage_margins.py`` compares each stage's slack on the 500 worst
+endpoints of the extracted block with their final slack, and fails where any of
+them lost more than its stage's margin (specification, Technology set-up).
+
+A margin is the sum of three parts that its stage cannot see:
+
+- **Clock skew and insertion spread.** Placement times ideal clocks, so a path
+  can lose up to the tree's skew, launched by a late register and captured by an
+  early one. Port paths count from the mean clock arrival, so they lose the
+  spread between the mean and the earliest register. The tree stage and global
+  routing time the built tree on estimated clock wires, and lose only where a
+  clock wire is long and unrepeated.
+- **Hold delay cells.** Hold repair runs after setup repair at the tree stage,
+  and it puts a delay cell on any path that keeps setup slack beyond the
+  global-route margin. A path with slack to spare can therefore carry a whole
+  delay cell that placement never saw. The tree stage's database holds the
+  cells, so this part counts at placement only.
+- **Wire estimate.** Placement and the tree stage estimate each net from its
+  placement, global routing from its routes with the layer RC table. The table
+  holds every layer within 1.3% of OpenRCX in the lane and within 6.0% at the
+  top (runs "Lane 6" and "Top 11"), but single nets scatter further: on
+  nets over 400 um the extracted load is up to 45% above the placement estimate
+  and 33% above the global-route estimate (99th percentile, run "Lane 6"). A
+  drive-1 gate turns that into delay at about 9 ns/pF, so a weak driver on a long
+  net carries most of the part (Weak drivers on long nets below). With the weak
+  drivers sized, a driver at the bar of 0.04 pF loses at most 0.17 ns at
+  placement and 0.12 ns at global routing, and the table's layer error adds at
+  most 0.02 ns at that load. Deep paths gather smaller errors over many stages:
+  the bit reader's window, 27 stages on nets under 160 um, lost 0.43 ns from the
+  tree stage on run "Lane W1".
+
+Each part below is the largest that any of the 500 worst endpoints carried on the
+runs named, found by splitting each endpoint's loss into the change of its
+launch and capture clock arrival, the delay of the hold cells on its path, and
+the change of its data path. The wire part of the lane is taken from run
+"Lane W1", the first with weak drivers sized, and at global routing from the
+bound above, which is larger than the 0.06 ns measured there. The margin is the
+sum rounded up to 0.05 ns, in ns.
+
+.. list-table:: Lane
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - Placement
+     - Clock tree
+     - Global routing
+   * - Clock skew and insertion spread ("Lane 6", "Lane W1")
+     - 0.68
+     - 0.05
+     - 0.03
+   * - Hold delay cells (one ``sg13g2_dlygate4sd3_1`` at a table SRAM address)
+     - 0.74
+     - 0
+     - 0
+   * - Wire estimate
+     - 0.53
+     - 0.44
+     - 0.12
+   * - Margin
+     - 1.95
+     - 0.50
+     - 0.15
+   * - Worst loss, run "Lane 6" (margins 1.55, 0.70, 0.35, weak drivers as left)
+     - 1.225
+     - 0.976
+     - 0.716
+   * - Worst loss, run "Lane W1" (same margins, weak drivers sized)
+     - 1.022
+     - 0.427
+     - 0.057
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - Placement
+     - Clock tree
+     - Global routing
+   * - Clock skew and insertion spread ("Top 10", "Top 11")
+     - 0.76
+     - 0.84
+     - 0.01
+   * - Hold delay cells (``sg13g2_dlygate4sd1_1`` only, estimate)
+     - 0.56
+     - 0
+     - 0
+   * - Wire estimate ("Top 10", "Top 11", weak drivers as left)
+     - 0.60
+     - 0.23
+     - 0.86
+   * - Margin
+     - 1.95
+     - 1.10
+     - 0.90
+   * - Worst loss, run "Top 10" (margins 0.60, 0.45, 0.35)
+     - 1.109
+     - 0.785
+     - 0.854
+   * - Worst loss, run "Top 11" (margins 1.20, 0.90, 0.95)
+     - 1.289
+     - 0.282
+     - 0.457
+
+The lane's skew is 0.57 ns at the slow corner by the own clock-tree check, and
+single paths lost up to 0.68 ns to the tree (``u_decoder/cmd_isize[16]``, run
+"Lane 6"). The top's tree-stage clock part comes from the few merger registers in
+the channel between lanes 0 and 1, which the west region's tree reaches by
+1.3 mm of unrepeated wire (0.84 ns on run "Top 10"). Its global-route wire part
+is the merger's ``member_closed`` register, placed in the west region beside the
+register port that reads it, 6.9 mm from the merger's ready input. Both parts
+fall once the tree serves those registers from the spine and the registers sit
+near their logic, and the margins should then be derived again. The top's hold
+part is the delay that hold repair with the shortest delay cell put in front of
+``m_axis_tdata[48]`` in a separate session on run "Top 11"'s tree-stage
+database (Merger output registers below). No top run has yet used the weak-driver
+rule or that hold setting.
+
+Note that the sum is larger than any single endpoint's loss, because one path
+rarely carries the worst of every part. They do meet, though: the merger's
+output data lost all three on run "Top 11".
+
+What the placement margin buys
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A placement margin of 1.55 ns (13% of the 11.76 ns period) against 0.60 ns asks
+placement repair to work on every path under it. Runs "Lane 5" and "Lane 6"
+differ in that margin (and in the RC table and the banks' clock), and "Top 10"
+and "Top 11" in theirs (0.60 and 1.20 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Lane 5
+     - Lane 6
+     - Top 10
+     - Top 11
+   * - Placement margin (ns)
+     - 0.60
+     - 1.55
+     - 0.60
+     - 1.20
+   * - Placed slack (ns)
+     - +0.59
+     - +0.99
+     - +0.61
+     - +1.12
+   * - Buffers added by placement repair
+     - 33
+     - 231
+     - 0
+     - 6
+   * - Cells resized by placement repair
+     - 10
+     - 273
+     - 5
+     - 42
+   * - Cell area added at placement (um2)
+     - base
+     - +2,584 (+0.26%)
+     - base
+     - +2,801
+   * - Placement repair step (seconds, seven threads)
+     - 51
+     - 88
+     - 57
+     - 57
+   * - Cell area at sign-off (um2)
+     - 1,080,551
+     - 1,081,348
+     - 886,416
+     - 895,238
+   * - Power at sign-off (mW)
+     - 66.94
+     - 66.88
+     - 305.2
+     - 306.1
+   * - Setup slack at sign-off (ns)
+     - +0.002
+     - +0.067
+     - +0.245
+     - +0.484
+
+The larger margin bought 0.4 to 0.5 ns of placed slack on the worst paths and
+cost a quarter of a percent of cell area, no measurable power and half a minute
+of run time. It could not be met (266 lane endpoints stayed under 1.55 ns), and
+slack at sign-off is set by the ECO rounds, so it buys room for the later stages
+rather than slack at the end. The top ended with 1.0% more cell area, which these
+runs cannot separate from their other changes. The derived 1.95 ns (17% of the period) asks for more of
+the same on run "Lane W2".
+
+Weak drivers on long nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair never looks at a path that meets its margin, and synthesis maps nearly
+every gate at drive 1 (48,042 of the 50,896 signal drivers in the placed lane). Such a
+path keeps whatever drive-1 gate drives a long net, and that gate carries the
+wire estimate's error in full. The worst loss of run "Lane 6" was the copy
+engine's write entries, whose path from ``u_copy/s3[4]`` held six such drivers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 12 12 10 14
+
+   * - Driver
+     - Cell
+     - Load at placement (pF)
+     - Load at global route (pF)
+     - Extracted load (pF)
+     - Routed net (um)
+     - Delay at placement, global route, extracted (ns)
+   * - ``u_copy/s3[4]``
+     - ``sg13g2_sdfrbpq_1``
+     - 0.121
+     - 0.127
+     - 0.151
+     - 664
+     - 0.81, 0.88, 0.97
+   * - ``fanout28661``
+     - ``sg13g2_buf_1``
+     - 0.172
+     - 0.181
+     - 0.171
+     - 885
+     - 1.00, 1.10, 1.08
+   * - ``u_copy/_09316_``
+     - ``sg13g2_mux4_1``
+     - 0.098
+     - 0.107
+     - 0.117
+     - 524
+     - 0.67, 0.73, 0.77
+   * - ``u_copy/_09441_``
+     - ``sg13g2_a21oi_1``
+     - 0.093
+     - 0.100
+     - 0.137
+     - 521
+     - 0.96, 1.05, 1.37
+   * - ``u_copy/_09445_``
+     - ``sg13g2_a221oi_1``
+     - 0.063
+     - 0.065
+     - 0.070
+     - 293
+     - 1.15, 1.17, 1.39
+   * - ``u_copy/_09898_``
+     - ``sg13g2_o21ai_1``
+     - 0.045
+     - 0.047
+     - 0.052
+     - 210
+     - 0.63, 0.66, 0.71
+
+The tree stage estimates the same loads as placement to within 0.01 pF. The
+``a21oi_1`` net is routed at its pin-box length, and its extra 0.04 pF is
+coupling to the dense wiring around it. That gate and the ``a221oi_1`` that its
+1.2 ns slew feeds lost 0.64 ns between them, most of the 0.72 ns that the
+endpoint lost from global routing. Of the 1,979 drive-1 drivers in the placed
+lane that drive more than 0.04 pF on a path under 3.0 ns, the longest drove
+1,125 um (0.204 pF).
+
+Placement and the tree stage therefore size such drivers after their setup repair
+(``flow/scripts/weak_drivers.tcl``, settings ``INFL_WEAK_DRIVER_*`` in each level's
+``config.mk``). Every drive-1 driver on a path with less than 3.0 ns of setup
+slack gets at least one unit of drive for each 0.04 pF of estimated load: it
+is sized up to the smallest twin of enough drive, or to the strongest twin there
+is, and a cell without a stronger twin (``mux4``, ``o21ai``, ``a221oi``, ``a22oi``
+and a few more) gets a buffer at its output that drives the net. The bars come
+from the figures above:
+
+- 0.04 pF for each unit of drive keeps a weak stage's error within about 0.17 ns
+  at the estimate's 99th percentile, against 0.6 ns for the ``a21oi_1`` above. It
+  is a load, not a length, so it holds on any outline.
+- 3.0 ns of slack covers every endpoint that ended among the lane's 500 worst
+  on run "Lane 6" (2.42 ns at most at placement) with room for the largest
+  loss. Paths with more slack cannot fall among the worst, and leaving them
+  alone keeps the change to about 2,000 cells.
+- Nets into a register's clock pin, delay cells and held cells are left alone.
+
+On run "Lane W1" the rule sized 1,819 drivers and buffered 160 at placement
+(5,850 um2, 0.6% of the cell area), and sized 80 and buffered 5 after the tree
+(221 um2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Lane figure
+     - Run "Lane 6"
+     - Run "Lane W1"
+   * - Drive-1 drivers over 0.04 pF on paths under 3.0 ns, placement
+     - 1,979
+     - 15
+   * - The same after the tree
+     - 2,232
+     - 5
+   * - Longest drive-1 net on such a path, placement
+     - 1,125 um, 0.204 pF
+     - 213 um, 0.040 pF
+   * - Placed slack (ns)
+     - +0.99
+     - +1.00
+   * - Design area at placement, with macros (um2)
+     - 2,994,320
+     - 3,000,169
+   * - Tree stage slack, setup and hold (ns)
+     - +0.79, +0.10
+     - +0.80, +0.10
+   * - Global route slack (ns)
+     - +0.355
+     - +0.356
+   * - Slack on the extracted block before the ECO rounds (ns)
+     - +0.499
+     - +0.726
+   * - Worst loss, placement, tree stage, global routing (ns)
+     - 1.225, 0.976, 0.716
+     - 1.022, 0.427, 0.057
+
+Merger output registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top, placement lost 1.289 ns on the merger's output data
+(``u_merger/m_axis_tdata[48]``, run "Top 11"). Its path starts at
+``m_axis_tready`` on the east edge, next to the merger, and its drivers are
+strong (``sg13g2_buf_8`` and ``sg13g2_buf_16`` at the port, ``sg13g2_buf_4`` on
+the 1,180 um net to the data registers). The wire to the east ports lost only
+0.10 ns, and the scan port buffers are not on it. The loss is 0.40 ns of clock,
+since these registers are clocked 0.4 to 0.5 ns before the mean arrival that the
+port budget counts from, and 0.82 ns from one ``sg13g2_dlygate4sd3_1`` that hold
+repair put on the port's trunk in front of every output register. Without it
+``u_merger/state[1]``, whose minimum input delay of 0.0 ns counts from the mean
+arrival, kept 0.075 ns of hold slack at the fast corner, 25 ps short of the
+flow's hold margin, and the cell that closed those 25 ps costs 0.86 ns at the
+slow corner.
+
+The hold repair after the tree therefore takes only ``sg13g2_dlygate4sd1_1`` at
+the top (``INFL_HOLD_CELLS``). Repeated on run "Top 11"'s tree-stage database with
+its hold cells removed, it used 527 cells (7,650 um2) in place of 208
+(4,915 um2), met the same hold margin, and gave ``m_axis_tdata[48]`` 1.82 ns of
+tree-stage slack in place of 1.43 ns, and ``u_merger/carry[7]`` 1.15 in place of
+0.73 ns. The lane keeps all three delay cells: there the shortest alone doubled
+the hold cells (1,888 against 849, 13,500 um2 more) in the same kind of session
+on run "Lane 6", and changed the setup slack of neither worst-loss endpoint
+checked (the copy engine's write entries and the bit reader's window).
+
 
 Timing ECO
 ----------
@@ -175,14 +867,11 @@ and ``make top-eco`` run the rounds as the ``eco``, ``eco2`` and ``eco3``
 variants, each a file target of its own, and the lane's final views are the
 third round's.
 
-The top has a fourth round, ``eco4``, for the clock of registers that arrive
-more than 0.40 ns after the mean of the top's registers, since sign-off holds
-port registers to 0.50 ns. On each such register's clock path, the wire with
-the most delay gets a repeater at its middle, and the buffer that drives the
-wire moves one level up the tree where that net has fewer than seven loads.
-On run "Top 11" this was needed for a few registers in the channel between
-lanes 0 and 1, which hang from the west region's tree by 1.3 mm of wire, and
-``u_merger/bytes_out[2]`` reached sign-off 0.525 ns after the mean.
+Run "Top 11" had a fourth round at the top for the clock of a few status
+registers in the channel between lanes 0 and 1, which hung from the west
+region's tree by 1.3 mm of wire and reached sign-off 0.525 ns after the mean
+(bar 0.50 ns). The top's tree script now gives registers between the regions a
+root of their own in the nearest channel (Top clock), so the round is gone.
 
 In the ECO, ``repair_design`` sizes the buffers that it adds on wire-load
 models (EST-0027), which see no wire, and it put a drive-1 buffer on 6 mm of a
@@ -201,6 +890,83 @@ wire estimate, which puts a long bank output under the limit that extraction
 shows it over. The buffer is placed at the SRAM pin and drives the rest of the
 net.
 
+Abstract views
+--------------
+
+``flow/scripts/abstract.tcl`` writes a level's LEF and one Liberty view a
+session, at the slow, fast and typical corners, from its final database and the
+flow's extraction of it (``6_final.spef``). With several corners loaded in one
+session, ``write_timing_model`` gave the fast view the slow corner's
+clock-to-output. The constraints are the flow's own (``6_final.sdc``), read
+without their driving cells, which the model would count into every arc. The
+LEF is written by ``write_abstract_lef -bloat_occupied_layers``, which
+obstructs every layer that the level uses over the whole outline.
+
+``write_abstract_lef`` writes no antenna values, so the slow session then runs
+``flow/scripts/pin_antenna.tcl`` on the LEF before it takes its final name. For
+each signal pin, the script sums over the cells on the pin's net inside the
+level, with the areas read from the cell and SRAM LEFs (for the top, the lane's
+own LEF):
+
+- ``ANTENNADIFFAREA``: the edge diode beside an input, 2.0154 um\ :sup:`2`, and
+  the output diffusion of the cell that drives an output,
+- ``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``: the gates that the pin
+  drives.
+
+A cell pin that lists its area on several layers counts its largest, as
+OpenROAD's antenna checker does. The script stops with an error on a port
+without a net, on a cell pin whose LEF gives neither area, and on a driver
+without diffusion, and the LEF then keeps its ``_bare`` name. It was seen to fail
+on the lane of run "Outline 1" with the diode's ``ANTENNADIFFAREA`` taken out of
+the cell LEF (``[ERROR FLW-0982] Port e_bc_stall: no LEF gives an antenna area for
+sg13g2_antennanp pin A``). On that lane it gave 959 of the 960 signal pins a
+diffusion area and every input a gate area, for example::
+
+    PIN w_bc[0]
+      DIRECTION INPUT ;
+      USE SIGNAL ;
+      ANTENNADIFFAREA 2.0154 ;
+      ANTENNAMODEL OXIDE1 ;
+        ANTENNAGATEAREA 0.1092 ;
+
+The lane's ``clk`` has gate area only (2.9016 um\ :sup:`2`, the tree's first
+buffers), and so have the top's ``clk`` and ``reg_clk``. The same step on the
+routed top of run "Outline 1" gave 259 of its 262 signal pins a diffusion area. The top's
+``reg_wdata[2]`` drives no cell and gets no value. Each pin's values carry no
+layer, so they hold for the wire on every layer, and the LEF gives no partial
+metal area for the wire inside the level.
+
+Note that the top's Liberty view states the wrong clock insertion. Written on
+the routed top of run "Outline 1" (before any ECO round) with the lane's views of
+that run, its ``clk`` pin gives a clock tree path of 2.38 to 2.56 ns at the slow
+corner, about the spine's delay to the lanes' clock pins, without the lanes' own
+trees (2.18 to 2.21 ns in their view) and below the top's own registers (5.24 ns
+at ``u_dispatcher`` in the same session). The timing arcs of the ports do count
+the registers' latency. The view is written as ``write_timing_model`` gives it.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN="..."`` collects both levels' views in
+``build/handoff`` and lists each file with its source in ``index.txt``, under
+the run's name and the commit. It needs the final databases of both levels and
+their abstracts (``lane-abstract``, ``top-abstract``), and adds for each level:
+
+- the SPEF of each extraction corner, from the sign-off command's own extraction
+  of the final database (``signoff run ... --only parasitics``): slow with
+  maximum RC, typical, and fast with minimum RC,
+- the SDC of each mode, written by ``flow/scripts/handoff_sdc.tcl``: the committed
+  file of the mode, with each ``at_mean_arrival`` call replaced by the clock and
+  reference register that it names on the final layout with the three corners
+  loaded, and without the sign-off helper that defines it.
+
+On the lane of run "Outline 1", before its ECO rounds, the hand-off SDC of
+``func`` read in a session without the helper and gave the same worst slack at
+the slow corner as the committed file (-0.61 ns setup, -0.51 ns hold), with the
+port paths within 0.01 ns, since the reference register chosen over three
+corners differs from the one chosen at the slow corner alone. The views
+themselves and their files are listed in the integration notes.
+
 Top clock
 ---------
 
@@ -216,13 +982,22 @@ chain of small delay buffers scales with the cells alone and left the west
 region 0.5 ns ahead of the lanes at the fast corner. The east root is fed from
 the east split along the corridor and up to the middle of the east region.
 
-The tree builder then makes only the trees below the two region roots, the clock
-gates and ``reg_clk`` (``-clk_nets``, set by the same script), and leaves the
-spine alone. After the tree, ``flow/scripts/top_clock_balance.tcl`` compares each
-region's mean register latency at the slow corner with the lanes' registers,
-which see the pin's latency plus the lane's own clock tree path from its Liberty
-view, and puts ``sg13g2_buf_4`` delay buffers in front of a region root that
-arrives earlier.
+The placer puts a few top registers between the regions, in a channel or the
+corridor (14 status registers of the merger and the register port in channel 0
+on the reshaped outline). Each such register goes to a root of its own in the
+nearest channel, fed from the spine's split below that channel and placed at
+the middle of its registers. The splits stand exactly below the channels'
+middles, since every lane's clock pin lies at the same place in the lane. Hung
+from the west region's tree instead, such registers reached sign-off 0.525 ns
+after the mean on run "Top 11".
+
+The tree builder then makes only the trees below the region and channel roots,
+the clock gates and ``reg_clk`` (``-clk_nets``, set by the same script), and
+leaves the spine alone. After the tree, ``flow/scripts/top_clock_balance.tcl``
+compares each root's mean register latency at the slow corner with the lanes'
+registers, which see the pin's latency plus the lane's own clock tree path from
+its Liberty view, and puts ``sg13g2_buf_4`` delay buffers in front of a root
+that arrives earlier.
 
 Built as one tree by the tree builder, the clock spanned the strip from a root
 in the middle of the lane row, with 11.1 to 14.9 ns of latency and 3.7 ns of
@@ -267,9 +1042,12 @@ utilization, not the outline, and the floorplan check still holds it within
 In the lane, the four 2048x64 banks form two rows. The north row is upright
 with its pins facing south, and the south row is mirrored (MX) with its pins
 facing north, so that both face the logic band between them. The 512x16 sits in
-the band against the north row. Keep-outs of 20 um lie on the band side of
-every macro, and the strips beside the banks are blocked, so utilization counts
-over the band less the table SRAM's keep-out. The band is sized for 52% of it.
+the band against the north row. A column of rows 122 um wide runs beside the
+banks along the west and east edges and joins the band at both ends. Keep-outs
+of 20 um lie on the band side of every macro and between each bank and its
+column, and the gap between the banks of a row is blocked, so utilization
+counts over the band and the columns less the table SRAM's keep-out. The band
+is sized for 52% of it.
 Ring ports are on the west (``w_*``) and east (``e_*``) edges at band height,
 grouped by bus and alternating between ``Metal3`` and ``Metal5``, with each bit
 at the same height on both edges, so that the next lane's input lies straight
@@ -303,7 +1081,14 @@ after the floorplan, before the power grid, and connects its scan enable.
 ``flow/scripts/scan_stitch.tcl`` stitches the chains after global placement,
 along a serpentine over 50 um strips, with one clock domain to a chain. A
 synchronizer's first stage is always followed by its own second stage, so that
-no chain ends on it.
+no chain ends on it. In the lane the serpentine runs by region: the band in
+upright strips from west to east, and each column as a pocket of the band's end
+strip beside it, entered from the band, down its outer half and back up its
+inner half (up and down in the north). A chain therefore never passes over a
+bank, where a strip that crossed the lane would hop 1.64 mm between the columns
+and load a drive-1 scan output with about 0.31 pF (limit 0.30 pF). The script
+reports the longest scan net between flops, and the floorplan check holds it to
+500 um. At the top, flops more than 200 um apart in x form separate regions.
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +1118,12 @@ Floorplan check
 settings to the targets above: utilization at the floorplan (52%, within two
 points), keep-outs and cells inside them, pin edges and layers, macro
 orientation, lane order and channel width, chains from each ``scan_in`` to its
-``scan_out`` on one clock, and the routing and supply layers. It prints one line
-per item and ends with ``N passed, N failed``, and exits non-zero on any
-failure or on anything it can't read.
+``scan_out`` on one clock, the lane's scan nets between flops (none spanning a
+bank, the longest within 500 um), the die area of each level (lane 4.0 mm2,
+top 18.2 mm2), the top's aspect ratio (3.8:1 to 4.2:1), and the routing and
+supply layers. It prints one line per item and ends with ``N passed, N
+failed``, and exits non-zero on any failure or on anything it can't read. With
+``--outline FILE`` it checks only the die area and aspect ratio in a floorplan
+script's ``floorplan.mk``, before any database: ``make top-outline``, which
+CI runs, derives the top's outline from the placed lane's LEF and checks it.
+It fails on the frozen outline (3.01:1).

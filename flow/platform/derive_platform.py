@@ -31,45 +31,42 @@ import re
 import sys
 from pathlib import Path
 
-# Margin that timing repair keeps in hand at each stage of each level, in ns. Each
-# is the setup slack that the stage may still lose before extraction after routing,
-# so repair at that stage aims for this much positive slack. The values are the worst
-# loss over the 500 worst endpoints of runs "Lane 5" and "Top 10"
-# (scripts/stage_margins.py), rounded up with about 0.1 ns to spare. Placement loses
-# most, because the tree's skew and the hold repair's delay cells come after it.
-# The top's long wires across the strip lose up to 0.85 ns between global and
-# detailed routing.
+# Setup margin that timing repair keeps at each stage of each level, in ns: the slack
+# that the stage may still lose before extraction after routing. Each is the sum of
+# its parts (clock skew and insertion spread, hold delay cells, wire estimate), derived
+# in the implementation flow, "Stage margins".
 SETUP_MARGINS = {
-    "infl_lane": {"place": 1.55, "cts": 0.70, "grt": 0.35},
-    "infl": {"place": 1.20, "cts": 0.90, "grt": 0.95},
+    "infl_lane": {"place": 1.95, "cts": 0.50, "grt": 0.15},
+    "infl": {"place": 1.95, "cts": 1.10, "grt": 0.90},
 }
 
-# Layer R (kohm/um) and C (pF/um) of each level, measured by scripts/rc_correlation.py
-# against OpenRCX extraction of that level's routed block: C fitted over every net's
-# total, R summed over OpenRCX's segments on each layer. The stock table was 1.5 to
-# 5.8 times the lane's extracted resistance on Metal2 to Metal5 and half its
-# capacitance on Metal5. The lane's dense wiring puts its capacitance 6% to 52% above
-# the top's sparse wires on Metal2, Metal3 and Metal5, so each level has its own
+# Layer R (kohm/um) and C (pF/um) of each level: OpenRCX's RC segments on each layer
+# of that level's routed block, their resistance and capacitance summed over the
+# databases that the entry names and divided by their length (scripts/rc_correlation.py).
+# make rc-fit writes each entry. The stock table was 1.5 to 5.8 times the lane's
+# extracted resistance on Metal2 to Metal5. The lane's dense wiring carries about half
+# as much again capacitance a micron as the top's on Metal5, so each level has its own
 # values. Layers that a level does not route on keep the LEF's values.
 CORRELATED = {
     "infl_lane": {
-        # R from the net fit, which lies within 4% of the segment sums
-        "source": "OpenRCX on the routed lane of run Lane 5, eco3 database, 0.9 to 1.2 m of wire a layer (scripts/rc_correlation.py)",
+        # Written by scripts/rc_correlation.py --refit (make rc-fit)
+        "source": "OpenRCX segments of routed infl_lane, runs Lane 5 and Lane 6 (final databases), 1.80 to 2.46 m of wire a layer (make rc-fit)",
         "layers": {
-            "Metal2": (4.390e-04, 1.510e-04),
-            "Metal3": (4.404e-04, 1.700e-04),
-            "Metal4": (4.349e-04, 1.688e-04),
-            "Metal5": (4.396e-04, 1.864e-04),
+            "Metal2": (4.558e-04, 1.481e-04),
+            "Metal3": (4.500e-04, 1.766e-04),
+            "Metal4": (4.380e-04, 1.704e-04),
+            "Metal5": (4.409e-04, 1.843e-04),
         },
     },
     "infl": {
-        "source": "OpenRCX on the routed top of run Top 10, eco3 database (scripts/rc_correlation.py)",
+        # Written by scripts/rc_correlation.py --refit (make rc-fit)
+        "source": "OpenRCX segments of routed infl, runs Top 10 and Top 11 (final databases), 0.04 to 1.91 m of wire a layer (make rc-fit)",
         "layers": {
-            "Metal2": (4.549e-04, 1.427e-04),
-            "Metal3": (4.508e-04, 1.524e-04),
-            "Metal4": (4.377e-04, 1.684e-04),
-            "Metal5": (4.423e-04, 1.224e-04),
-            "TopMetal1": (1.107e-05, 1.360e-04),
+            "Metal2": (4.549e-04, 1.459e-04),
+            "Metal3": (4.507e-04, 1.699e-04),
+            "Metal4": (4.378e-04, 1.563e-04),
+            "Metal5": (4.423e-04, 1.243e-04),
+            "TopMetal1": (1.107e-05, 1.312e-04),
         },
     },
 }
@@ -303,10 +300,22 @@ def level_rows(level, layers, stock_layers):
     return rows
 
 
+# Via resistance in kohm a cut, as OpenRCX extracts it with the kit's rules on every
+# routed database of runs "Lane 5", "Lane 6", "Top 10" and "Top 11"
+# (scripts/rc_correlation.py prints it). The stock table gives a tenth of it, and vias
+# hold most of a net's resistance at the top (7.1 of 8.3 Mohm on run "Top 11").
+# TopVia2 carries no signal and keeps the stock value.
+VIA_RESISTANCE = {"Via1": 20.0e-3, "Via2": 20.0e-3, "Via3": 20.0e-3, "Via4": 20.0e-3, "TopVia1": 4.0e-3}
+
+
 def write_rc(out, layers, stock_layers, wires, vias):
     if set(CORRELATED) != set(LEVEL_LAYERS):
         fail(f"RC tables for {sorted(CORRELATED)} but routing layers for {sorted(LEVEL_LAYERS)}")
     tables = {level: level_rows(level, layers, stock_layers) for level in LEVEL_LAYERS}
+    missing = set(VIA_RESISTANCE) - {via for via, _ in vias}
+    if missing:
+        fail(f"no stock via resistance for {sorted(missing)}")
+    vias = [(via, f"{VIA_RESISTANCE[via]:.1E}" if via in VIA_RESISTANCE else res) for via, res in vias]
 
     with open(out / "rc_table.csv", "w", newline="") as handle:
         writer = csv.writer(handle)

@@ -168,6 +168,7 @@ module infl_lane
   logic                    start_valid;
   logic [1:0]              start_kind;
   logic [POS_W-1:0]        start_pos;
+  logic                    start_search;
   logic                    abort;
   logic                    flush;
   logic                    stop_valid;
@@ -184,11 +185,13 @@ module infl_lane
   logic [8:0]              cmd_len;
   logic [15:0]             cmd_dist;
   logic [POS_W-1:0]        cmd_pos;
-  logic                    cmd_final;
+  logic                    cmd_stop;
   logic [31:0]             cmd_crc;
   logic [31:0]             cmd_isize;
   logic [3:0]              cmd_code;
   logic                    decoder_busy;
+  logic                    decoder_table_busy;
+  logic                    decoder_searching;
   logic [POS_W-1:0]        decoder_pos;
   logic                    decoder_waiting;
 
@@ -324,6 +327,7 @@ module infl_lane
     .start_valid(start_valid),
     .start_kind(start_kind),
     .start_pos(start_pos),
+    .start_search(start_search),
     .abort(abort),
     .flush(flush),
     .stop_valid(stop_valid),
@@ -332,6 +336,7 @@ module infl_lane
     .stream_end_pos(stream_end_pos),
     .decoder_pos(decoder_pos),
     .decoder_busy(decoder_busy),
+    .decoder_searching(decoder_searching),
     .decoder_waiting(decoder_waiting),
     .decoder_cmd_valid(cmd_valid),
     .clear(clear),
@@ -384,7 +389,9 @@ module infl_lane
   logic decoder_activity;
   logic decoder_enable_last;
 
-  assign decoder_activity = decoder_busy || cmd_valid || start_valid || abort || flush || word_valid || input_busy;
+  // The code-table walk runs on its own for up to 15 cycles after the decoder has left it (a FREE may
+  // come in the middle), so the gate stays open until the walk ends.
+  assign decoder_activity = decoder_busy || decoder_table_busy || cmd_valid || start_valid || abort || flush || word_valid || input_busy;
   assign decoder_enable = decoder_activity || decoder_enable_last;
 
   // Keep the clock one cycle past the last activity so the decoder settles into idle.
@@ -409,6 +416,7 @@ module infl_lane
     .start_valid(start_valid),
     .start_kind(start_kind),
     .start_pos(start_pos),
+    .start_search(start_search),
     .abort(abort),
     .req_flush(flush),
     .stop_valid(stop_valid),
@@ -427,11 +435,13 @@ module infl_lane
     .cmd_len(cmd_len),
     .cmd_dist(cmd_dist),
     .cmd_pos(cmd_pos),
-    .cmd_final(cmd_final),
+    .cmd_stop(cmd_stop),
     .cmd_crc(cmd_crc),
     .cmd_isize(cmd_isize),
     .cmd_code(cmd_code),
     .busy(decoder_busy),
+    .table_busy(decoder_table_busy),
+    .searching(decoder_searching),
     .pos(decoder_pos),
     .waiting_word(decoder_waiting)
   );
@@ -479,6 +489,7 @@ module infl_lane
     .cmd_len(cmd_len),
     .cmd_dist(cmd_dist),
     .cmd_pos(cmd_pos),
+    .cmd_stop(cmd_stop),
     .cmd_crc(cmd_crc),
     .cmd_isize(cmd_isize),
     .cmd_code(cmd_code),

@@ -19,9 +19,12 @@ TABLE_BUILD = "rtl/lane/infl_table_build.sv"
 TABLE_LINE = "distance_read = distance_limit_q[l];"
 INPUT_READER = "rtl/lane/infl_lane_input_reader.sv"
 INPUT_LINE = "assign req_ready = !queue_full && !clear;"
+RESTART_LINE = "skip_to_block_q <= start_kind == START_BLOCK;"
 
 # Each mutant is the frozen module with its name changed and one line replaced. The reader pair
-# gets the same treatment so that the mutant pair instantiates the mutant reader.
+# gets the same treatment so that the mutant pair instantiates the mutant reader. The sign-off
+# command numbers its mutants by draw, which moves when the RTL does, so each proof also names
+# its mutant by place and change.
 PAIR_EDIT = {
     "source": "tests/proofs/infl_reader_pair.sv",
     "module": "infl_reader_pair",
@@ -29,9 +32,29 @@ PAIR_EDIT = {
     "new": "infl_lane_input_reader_mutant u_input (",
 }
 
+
+# a register stuck in the decoder's restart branch
+def decoder_restart(name, expect, statement):
+    register, value = statement.rstrip(";").split(" <= ")
+    return {
+        "name": name,
+        "mutant": f"decoder {register} stuck at {value[-1]} in the restart branch",
+        "expect": expect,
+        "script": "decoder.ys",
+        "extra": ["decoder.black", "decoder_watch.sv", "table_store_box.sv"],
+        "edits": [{
+            "source": "rtl/lane/infl_decoder.sv",
+            "module": "infl_decoder",
+            "old": RESTART_LINE,
+            "new": f"{RESTART_LINE} {statement}",
+        }],
+    }
+
+
 PROOFS = [
     {
         "name": "survivor 7",
+        "mutant": "input reader req_ready with '!clear' stuck at 1",
         "expect": "equivalent",
         "script": "input_reader.sby",
         "extra": ["infl_reader_pair.sv"],
@@ -44,6 +67,7 @@ PROOFS = [
     },
     {
         "name": "survivor 0",
+        "mutant": "table build distance_read bit 9 inverted for length 2",
         "expect": "equivalent",
         "script": "table_build.ys",
         "extra": ["table_build.black"],
@@ -56,6 +80,7 @@ PROOFS = [
     },
     {
         "name": "control 0",
+        "mutant": "table build distance_read bit 8 inverted for length 2",
         "expect": "different",
         "script": "table_build.ys",
         "extra": ["table_build.black"],
@@ -68,6 +93,7 @@ PROOFS = [
     },
     {
         "name": "control 7",
+        "mutant": "input reader req_ready without '!queue_full'",
         "expect": "different",
         "script": "input_reader.sby",
         "extra": ["infl_reader_pair.sv"],
@@ -78,6 +104,8 @@ PROOFS = [
             "new": "assign req_ready = !clear;",
         }, PAIR_EDIT],
     },
+    decoder_restart("survivor 20", "equivalent", "fixed_q <= 1'b0;"),
+    decoder_restart("control 20", "different", "fixed_loaded_q <= 1'b1;"),
 ]
 
 
@@ -172,7 +200,7 @@ def run_proof(root, build, proof):
         work.mkdir(parents=True)
         (work / "rtl").symlink_to(root / "rtl")
         places = [make_mutant(root, edit, work) for edit in proof["edits"]]
-        print(f"{proof['name']}: mutant made at {places[0]}", flush=True)
+        print(f"{proof['name']}: {proof['mutant']}, made at {places[0]}", flush=True)
         for name in [proof["script"]] + proof["extra"]:
             shutil.copy(PROOF_DIR / name, work / name)
         script = work / proof["script"]
