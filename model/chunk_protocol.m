@@ -24,6 +24,11 @@ const
   -- resolver halts a block start before it confirms it
   SEARCH: 0;
 
+  -- 1 (with SEARCH): the fixed protocol, in which CONFIRM and HALT name their start, a lane that has left that
+  -- start decodes it again, CONFIRMED answers CONFIRM and a STOP at a start that the successor has left points
+  -- the successor back there
+  NAMED: 0;
+
 type
   lane_t: scalarset(LANES);
   chunk_t: 0..CHUNKS-1;
@@ -56,7 +61,7 @@ type
   end;
 
   ev_code_t: enum { EV_CONTINUATION, EV_STOP, EV_NEED_INPUT, EV_PASSED, EV_ERROR,
-                    EV_DRAINED, EV_HALTED, EV_FREED, EV_ABANDON };
+                    EV_DRAINED, EV_HALTED, EV_FREED, EV_ABANDON, EV_CONFIRMED };
   ev_t: record
     code: ev_code_t;
     chunk: chunk_end_t;
@@ -124,6 +129,7 @@ type
     free_wanted: boolean;
     free_sent: boolean;
     abandoned: boolean;
+    confirm_sent: boolean;
   end;
 
   job_t: enum { JOB_NONE, JOB_HALT, JOB_TOKENS, JOB_WINDOW, JOB_RESUME };
@@ -211,7 +217,9 @@ procedure send_me(l: lane_t; op: me_op_t; c: chunk_end_t; p: pos_t);
 begin
   assert me[l].n < ME_DEPTH "move-east queue overflow";
   me[l].q[me[l].n].op := op;
-  if op = ME_SET_STOP | op = ME_INPUT_MORE then me[l].q[me[l].n].chunk := c; endif;
+  if op = ME_SET_STOP | op = ME_INPUT_MORE | NAMED = 1 & (op = ME_CONFIRM | op = ME_HALT) then
+    me[l].q[me[l].n].chunk := c;
+  endif;
   if op = ME_RESUME then me[l].q[me[l].n].pos := p; endif;
   me[l].n := me[l].n + 1;
 end;
@@ -228,7 +236,7 @@ begin
   assert ev[l].n < EV_DEPTH "event queue overflow";
   ev[l].q[ev[l].n].code := code;
   if code = EV_STOP | code = EV_PASSED | code = EV_CONTINUATION | code = EV_ERROR |
-     code = EV_DRAINED | code = EV_NEED_INPUT | code = EV_ABANDON then
+     code = EV_DRAINED | code = EV_NEED_INPUT | code = EV_ABANDON | code = EV_CONFIRMED then
     ev[l].q[ev[l].n].chunk := c;
   endif;
   if code = EV_HALTED | code = EV_DRAINED then ev[l].q[ev[l].n].pos := p; endif;
@@ -374,7 +382,7 @@ begin
         found := true;
         if table[c].state = CS_LIVE then
           hosts[table[c].lane].confirm_wanted := true;
-          hosts[table[c].lane].confirmed := true;
+          if NAMED = 0 then hosts[table[c].lane].confirmed := true; endif;
           hosts[table[c].lane].resolved := true;
         endif;
       elsif table[c].state != CS_DONE then
@@ -537,6 +545,7 @@ ruleset l: lane_t; n: count_t; e: boolean; err: boolean; cut: boolean; f: fate_t
     hosts[l].free_wanted := false;
     hosts[l].free_sent := false;
     hosts[l].abandoned := false;
+    hosts[l].confirm_sent := false;
     table[c].lane := l;
     table[c].host := l;
     if s = ST_CONT then table[c].state := CS_CONT; else table[c].state := CS_LIVE; endif;
@@ -569,6 +578,20 @@ end;
 -------------------------------------------------------------------------------
 -- lane: commands on the move-east bus
 
+-- go back to the chunk's own start, whose input is still in the store
+procedure restart(l: lane_t; token: boolean);
+begin
+  clear_store(l);
+  lane[l].dec := DEC_RUN;
+  lane[l].token_mode := token;
+  lane[l].current := lane[l].chunk;
+  lane[l].input := lane[l].chunk;
+  lane[l].produced := 0;
+  lane[l].consumed := false;
+  lane[l].write_pos := FIRST_POS;
+  lane[l].drain_pos := FIRST_POS;
+end;
+
 ruleset l: lane_t do
   rule "lane takes command"
     me[l].n > 0
@@ -581,6 +604,11 @@ ruleset l: lane_t do
     switch m.op
     case ME_CONFIRM:
       assert !lane[l].confirmed & (lane[l].start = ST_MEMBER | lane[l].start = ST_BLOCK) "unexpected CONFIRM";
+      if NAMED = 1 then
+        assert m.chunk = lane[l].chunk "CONFIRM names another start";
+        if lane[l].dec = DEC_SEARCH | lane[l].dec = DEC_NONE then restart(l, false); endif;
+        send_ev(l, EV_CONFIRMED, lane[l].chunk, 0);
+      endif;
       lane[l].confirmed := true;
       -- the frozen lane takes a CONFIRM after its abandon as it comes
       if SEARCH = 0 & lane[l].dec = DEC_NONE then
@@ -590,6 +618,10 @@ ruleset l: lane_t do
       endif;
     case ME_HALT:
       assert (lane[l].confirmed | SEARCH = 1) & !lane[l].halted "unexpected HALT";
+      if NAMED = 1 then
+        assert m.chunk = lane[l].chunk & lane[l].start = ST_BLOCK & !lane[l].confirmed "HALT names another start";
+        if lane[l].dec = DEC_SEARCH | lane[l].dec = DEC_NONE then restart(l, true); endif;
+      endif;
       lane[l].halted := true;
       send_ev(l, EV_HALTED, 0, lane[l].write_pos);
     case ME_RESUME:
@@ -875,7 +907,8 @@ ruleset l: lane_t do
         c := hosts[l].own;
         -- a PASSED from the predecessor may have dropped this start already
         assert m.chunk = c "CONTINUATION for another chunk";
-        if hosts[l].host & !hosts[l].confirmed & table[c].state = CS_LIVE then
+        -- a lane named in CONFIRM or HALT goes back to its start, so its search's end is ignored
+        if hosts[l].host & !hosts[l].confirmed & (NAMED = 1 -> !hosts[l].confirm_sent) & table[c].state = CS_LIVE then
           table[c].state := CS_CONT;
           hosts[l].host := false;
         endif;
@@ -883,6 +916,16 @@ ruleset l: lane_t do
         assert hosts[l].host "STOP from a lane that is not decoding";
         if m.chunk = hosts[l].stop then
           hosts[l].stopped := true;
+        elsif NAMED = 1 & m.chunk < CHUNKS then
+          -- the successor has left the start where this lane stopped, so it is pointed back there
+          if m.chunk = hosts[l].last + 1 & !isundefined(table[m.chunk].state) then
+            if table[m.chunk].state = CS_CONT & !isundefined(table[m.chunk].lane) &
+               kind[m.chunk] != ST_CONT then
+              assert hosts[table[m.chunk].lane].abandoned "STOP at a start that was never abandoned";
+              table[m.chunk].state := CS_LIVE;
+              hosts[table[m.chunk].lane].host := true;
+            endif;
+          endif;
         endif;
       case EV_PASSED:
         -- only a confirmed lane proves that the start it passed is false
@@ -906,9 +949,14 @@ ruleset l: lane_t do
         -- the frozen resolver notes an abandon only while the start is unconfirmed
         assert SEARCH = 1 & m.chunk = hosts[l].own "unexpected ABANDON";
         if hosts[l].host & !hosts[l].confirmed then hosts[l].abandoned := true; endif;
+      case EV_CONFIRMED:
+        assert NAMED = 1 & hosts[l].confirm_sent & m.chunk = hosts[l].own & !hosts[l].confirmed "unexpected CONFIRMED";
+        hosts[l].confirmed := true;
       case EV_HALTED:
         assert job = JOB_HALT & job_lane = l "unexpected HALTED";
-        if SEARCH = 1 then
+        if NAMED = 1 then
+          send_me(l, ME_CONFIRM, hosts[l].own, 0);
+        elsif SEARCH = 1 then
           -- the frozen resolver confirms a halted successor whatever it has reported meanwhile
           send_me(l, ME_CONFIRM, 0, 0);
           hosts[l].confirmed := true;
@@ -1054,7 +1102,8 @@ begin
     !isundefined(table[hosts[l].stop].state) &
     table[hosts[l].stop].state = CS_LIVE & !hosts[table[hosts[l].stop].lane].confirmed &
     hosts[table[hosts[l].stop].lane].started & room(table[hosts[l].stop].lane) &
-    !hosts[table[hosts[l].stop].lane].abandoned &
+    (NAMED = 1 -> !hosts[table[hosts[l].stop].lane].confirm_sent) &
+    (NAMED = 0 -> !hosts[table[hosts[l].stop].lane].abandoned) &
     (kind[hosts[l].stop] = ST_BLOCK -> job = JOB_NONE);
 end;
 
@@ -1062,6 +1111,19 @@ procedure do_confirms_successor(l: lane_t);
   var s: lane_t;
 begin
   s := table[hosts[l].stop].lane;
+  hosts[s].confirm_sent := true;
+  if NAMED = 1 then
+    -- the start counts as confirmed only when the lane answers, because it may be abandoned meanwhile
+    if kind[hosts[l].stop] = ST_BLOCK then
+      send_me(s, ME_HALT, hosts[l].stop, 0);
+      job := JOB_HALT;
+      job_lane := s;
+      job_pred := l;
+    else
+      send_me(s, ME_CONFIRM, hosts[l].stop, 0);
+    endif;
+    return;
+  endif;
   if kind[hosts[l].stop] = ST_BLOCK & SEARCH = 1 then
     -- the frozen resolver sends CONFIRM only once the lane has halted
     send_me(s, ME_HALT, 0, 0);
@@ -1084,7 +1146,7 @@ end;
 function can_closes_an_abandoned_start(l: lane_t): boolean;
 var c: chunk_end_t;
 begin
-  if SEARCH = 0 | !hosts[l].busy | hosts[l].free_wanted | !hosts[l].host | !hosts[l].confirmed |
+  if SEARCH = 0 | NAMED = 1 | !hosts[l].busy | hosts[l].free_wanted | !hosts[l].host | !hosts[l].confirmed |
      !hosts[l].resolved | !hosts[l].stopped | hosts[l].failed | !hosts[l].drain_sent | !hosts[l].drained then
     return false;
   endif;
@@ -1218,7 +1280,8 @@ end;
 
 procedure do_send_confirm(l: lane_t);
 begin
-  send_me(l, ME_CONFIRM, 0, 0);
+  send_me(l, ME_CONFIRM, hosts[l].own, 0);
+  hosts[l].confirm_sent := true;
   hosts[l].confirm_wanted := false;
 end;
 
@@ -1308,7 +1371,7 @@ rule "stream done, restart"
 begin
   merger_skip();
   assert out_chunk = CHUNKS "output incomplete at the end of the stream";
-  assert !stream_fails | failed_closed "failed member never closed";
+  assert !stream_fails | failed_closed "failed member ends without its closing beat";
   stream_fails := false;
   fail_at := CHUNKS;
   undefine kind;

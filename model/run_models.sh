@@ -108,16 +108,30 @@ if [[ $broken -eq 0 && $traces -eq 0 ]]; then
   check store_pipeline "$store" pass || failed=1
 fi
 
+# the two races at the smallest size at which the messages meet
+race="LANES=2 CHUNKS=2 MAX_UNITS=1 FALSE_STARTS=0 PASSED_STARTS=0 CUTS=0 SEARCH=1"
+
 if [[ $broken -eq 0 ]]; then
   # The frozen lane abandons with ABANDON and a search, and the frozen resolver neither takes back a CONFIRM nor
-  # cancels a HALT that meets the abandon. Both give a counterexample until the fixed protocol is modelled.
-  configure "$work/chunk_confirm_abandon.m" "$chunk" \
-    LANES=2 CHUNKS=2 MAX_UNITS=1 FALSE_STARTS=0 PASSED_STARTS=0 CUTS=0 BLOCK_SPLITS=0 SEARCH=1
-  configure "$work/chunk_halt_abandon.m" "$chunk" \
-    LANES=2 CHUNKS=2 MAX_UNITS=1 FALSE_STARTS=0 PASSED_STARTS=0 CUTS=0 MEMBER_SPLITS=0 SEARCH=1
+  # cancels a HALT that meets the abandon. Both stay listed misses of the frozen protocol.
+  configure "$work/chunk_confirm_abandon.m" "$chunk" $race BLOCK_SPLITS=0
+  configure "$work/chunk_halt_abandon.m" "$chunk" $race MEMBER_SPLITS=0
   check chunk_confirm_abandon "$work/chunk_confirm_abandon.m" miss || failed=1
   check chunk_halt_abandon "$work/chunk_halt_abandon.m" miss || failed=1
-else
+fi
+
+if [[ $broken -eq 0 && $traces -eq 0 ]]; then
+  # the fixed protocol at the size of each race, then both starts with three lanes
+  configure "$work/chunk_confirm_named.m" "$chunk" $race BLOCK_SPLITS=0 NAMED=1
+  configure "$work/chunk_halt_named.m" "$chunk" $race MEMBER_SPLITS=0 NAMED=1
+  configure "$work/chunk_named.m" "$chunk" \
+    CHUNKS=3 MAX_UNITS=1 FALSE_STARTS=0 PASSED_STARTS=0 CUTS=0 SEARCH=1 NAMED=1
+  check chunk_confirm_named "$work/chunk_confirm_named.m" pass || failed=1
+  check chunk_halt_named "$work/chunk_halt_named.m" pass || failed=1
+  check chunk_named "$work/chunk_named.m" pass || failed=1
+fi
+
+if [[ $broken -eq 1 ]]; then
   # round-robin lane order instead of the next free lane
   configure "$work/chunk_round_robin.m" "$chunk" \
     MAX_UNITS=1 ERRORS=0 PASSED_STARTS=0 CUTS=0
@@ -134,8 +148,20 @@ else
     || { echo "FAIL: broken variant of the chunk protocol was not made"; exit 1; }
   grep -q '      p := p;' "$work/store_no_reload.m" \
     || { echo "FAIL: broken variant of the store pipeline was not made"; exit 1; }
+  # fixed protocol whose lane never goes back to a start that CONFIRM or HALT names
+  configure "$work/chunk_confirm_no_restart.m" "$chunk" $race BLOCK_SPLITS=0 NAMED=1
+  configure "$work/chunk_halt_no_restart.m" "$chunk" $race MEMBER_SPLITS=0 NAMED=1
+  for name in chunk_confirm_no_restart chunk_halt_no_restart; do
+    sed -i -e 's/then restart(l, \(false\|true\)); endif;/then lane[l].dec := lane[l].dec; endif;/' \
+        "$work/$name.m"
+    [[ $(grep -c 'lane\[l\]\.dec := lane\[l\]\.dec;' "$work/$name.m") -eq 2 ]] \
+      || { echo "FAIL: broken variant $name of the fixed protocol was not made"; exit 1; }
+  done
+
   check chunk_round_robin "$work/chunk_round_robin.m" fail || failed=1
   check store_no_reload "$work/store_no_reload.m" fail || failed=1
+  check chunk_confirm_no_restart "$work/chunk_confirm_no_restart.m" fail || failed=1
+  check chunk_halt_no_restart "$work/chunk_halt_no_restart.m" fail || failed=1
 fi
 
 if [[ $failed -ne 0 ]]; then
