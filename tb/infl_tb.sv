@@ -2346,6 +2346,8 @@ module infl_tb;
   task automatic race_once(input int delay, input int members, output bit abandoned);
     logic [31:0] value;
 
+    // Keep the assertion clear of a clock edge too, because the previous run ends on a register-port edge.
+    clear_of_edges(0.0, RESET_MIN_NS);
     core_reset(RESET_MIN_NS);
     clear_totals();
     reg_write(ADDR_CHUNK_MIN, RACE_SPLIT);
