@@ -664,6 +664,7 @@ class Lane:
         self.free_at = 0
         self.finish_time = 0
         self.ended = False
+        self.search_pos = None
 
     def assign(self, chunk, now):
         self.release()
@@ -686,6 +687,7 @@ class Lane:
         self.emitted = 0
         self.resume_index = None
         self.stale = None
+        self.search_pos = None
         if kind == START_CONTINUATION:
             self.status = "idle"
             self.decoder = None
@@ -708,8 +710,9 @@ class Lane:
             block = stream.block_candidate(word)
             if block is not None and block > self.chunk.start_pos:
                 found.append((block, START_BLOCK))
+        # only an unconfirmed lane lists candidates, for its retries
         for entry in sorted(found):
-            if len(self.candidates) < CANDIDATE_SLOTS:
+            if not self.confirmed and len(self.candidates) < CANDIDATE_SLOTS:
                 self.candidates.append(entry)
         if self.status == "wait_capture":
             self.set_status("run")
@@ -795,9 +798,42 @@ class Lane:
             out.append(value)
             self.origin.append(where)
 
+    # After a member error a confirmed lane applies the member test to its own input, one byte a cycle from the
+    # byte after the error, and counts only a header before its stop.
+    def search(self, now):
+        stream = self.model.stream
+        limit = self.avail_end
+        if self.stop is not None:
+            limit = min(limit, self.stop[0])
+        found = None
+        for candidate in stream.member_list:
+            if candidate >= self.search_pos:
+                found = candidate
+                break
+        if found is not None and found < limit and found + 32 <= self.avail_end:
+            self.time += (found - self.search_pos) // 8 + COST_RESTART
+            self.search_pos = None
+            self.decoder = Inflater(stream.data, found, START_MEMBER, self.model.strict_codes)
+            self.window = b""
+            self.model.stats["member_searches_found"] += 1
+            return
+        at_stop = self.stop is not None and self.avail_end >= self.stop[0]
+        if at_stop or self.final:
+            self.time += max(0, limit - self.search_pos) // 8
+            self.set_status("done")
+            self.finish_time = self.time
+            self.model.member_failed(self, self.error_pos, now)
+            return
+        self.time += max(0, limit - self.search_pos) // 8
+        self.search_pos = max(self.search_pos, limit - 24)
+        self.set_status("need_input" if self.ended else "wait_capture")
+
     # decode one item
     def step(self, now):
         model = self.model
+        if self.search_pos is not None:
+            self.search(now)
+            return
         if self.backlog is not None:
             backlog = self.backlog
             self.backlog = None
@@ -847,9 +883,9 @@ class Lane:
         elif kind == "error":
             if self.confirmed:
                 self.marks.append(("error", len(self.out), event[1], event[2]))
-                self.set_status("done")
-                self.finish_time = self.time
-                model.member_failed(self, event[1], now)
+                model.stats["member_errors"] += 1
+                self.error_pos = event[1]
+                self.search_pos = ((event[1] >> 3) + 1) * 8
             else:
                 model.stats["abandoned_error_" + ERROR_NAMES[event[2]].split()[0]] += 1
                 self.abandon(now, "error")
@@ -962,11 +998,25 @@ class Model:
             self.dirty = True
         return True
 
-    # member error: close it and restart at the next member header
+    # A failed member whose lane found no later header: free the lanes after it up to the first that starts at a
+    # member header, which is confirmed, or else resynchronize at the next member header not yet dispatched.
     def member_failed(self, lane, pos, now):
-        self.stats["member_errors"] += 1
         index = self.chunks.index(lane.chunk)
-        for chunk in self.chunks[index + 1:]:
+        later = self.chunks[index + 1:]
+        for number, chunk in enumerate(later):
+            if chunk.lane.start_kind == START_MEMBER and chunk.lane.decoder is not None:
+                for freed in later[:number]:
+                    freed.lane.release()
+                    self.chunks.remove(freed)
+                    self.stats["freed_after_error"] += 1
+                chunk.lane.confirmed = True
+                chunk.lane.token_mode = False
+                self.stats["confirmed_after_error"] += 1
+                self.dirty = True
+                self.log(now, "lane %d: member error at bit %d, lane %d confirmed" % (lane.index, pos,
+                                                                                     chunk.lane.index))
+                return
+        for chunk in later:
             chunk.lane.release()
             self.stats["freed_after_error"] += 1
         del self.chunks[index + 1:]
@@ -976,7 +1026,12 @@ class Model:
             lane.ended = True
             self.current = None
         number = self.stream.word_stream[lane.chunk.start_word]
-        resume = self.stream.next_member_candidate(pos, number)
+        floor = pos
+        if self.current is None and self.pending[0] > pos:
+            floor = self.pending[0] - 1
+        elif self.next_word * 64 - 1 > pos:
+            floor = self.next_word * 64 - 1
+        resume = self.stream.next_member_candidate(floor, number)
         if resume is None:
             number += 1
             if number < len(self.stream.bounds):
