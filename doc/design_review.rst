@@ -57,8 +57,10 @@ f629e19, which has no layout yet. Where only the final full run can say, the col
        member header.
      - ``test=errors`` (flipped bit, CRC32 and ISIZE mismatch, ``tlast`` inside
        a member, each followed by a member that must decode exactly)
-     - Passes: ``test=errors`` in both benches. Two failed-member cases still
-       lose data (specification, Errors)
+     - Passes: ``test=errors`` in both benches, and ``test=header_drop``,
+       ``test=confirm_abandon`` and ``test=halt_abandon`` run on their own
+       (specification, Bench plan). Two failed-member cases still lose data
+       (specification, Errors)
    * - ``s_axis_tready`` followed the ``rst_n`` pin, so a beat offered at the
        first edge after release entered logic still in reset and was lost. The
        first ``reg_ack`` had the same fault.

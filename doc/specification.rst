@@ -823,6 +823,19 @@ and freedom from deadlock. They also check that every confirmed lane holds
 far. A model that runs longer than five minutes is cut down, and this section
 then says what it leaves out. Each counterexample becomes a testbench case.
 
+The frozen RTL's abandon is modelled too, at two lanes and two chunks, the
+smallest size at which an abandon meets a CONFIRM or a HALT. Its two
+counterexamples stay listed as expected misses, and their traces are kept in
+``model/counterexamples/`` as ``make model`` generates them. The fixed
+protocol of this specification (CONFIRM and HALT that name their start,
+CONFIRMED, an error under HALT that waits for RESUME, and a stop that is
+reported where the decoder ends) passes at that size and with three lanes and
+three chunks. ``make model`` fails if a run of the fixed protocol gives a
+counterexample, or if an expected miss gives none. The checks at the end of
+every stream include that a failed member ends with its closing beat. The runs
+of the fixed protocol leave out truncation, false and passed starts, cuts and a
+lane's search for a later member header.
+
 Model findings
 ~~~~~~~~~~~~~~
 
@@ -877,12 +890,14 @@ models, Findings) gives each sequence step by step.
        member gets no closing beat.
      - The resolver marks a member start confirmed only when the lane answers
        CONFIRMED, and the lane goes back to the named start first.
-     - no
+     - ``test=confirm_abandon`` (fails on the frozen RTL), model run
+       ``chunk_confirm_named``
    * - HALT reaches a lane after it has abandoned the start, and the
        resolution confirms a lane with no start.
      - HALT names its start, and a lane that has left it decodes it again in
        token mode, halted, before it reports HALTED.
-     - no
+     - ``test=halt_abandon`` (fails on the frozen RTL), model run
+       ``chunk_halt_named``
    * - One wait for input is reported twice and input is moved twice.
      - NEED_INPUT names the chunk that it waits for.
      - no
@@ -902,7 +917,7 @@ models, Findings) gives each sequence step by step.
        are lost.
      - A confirmed lane does not use the candidate list. It searches its input
        for the next member header after a failed member.
-     - no
+     - ``test=header_drop`` (fails on the frozen RTL)
    * - (simulation) A predecessor's decoder stops at a start that its successor
        has just abandoned, the stop moves before the copy engine passes the
        block or member end on, and the lane goes idle without a STOP.
@@ -934,17 +949,68 @@ models, Findings) gives each sequence step by step.
    * - A history buffer of two positions suffices at the model's scale.
      - None. The RTL keeps 32 positions, because it copies four tokens a cycle.
      - not applicable
-   * - CONFIRM crosses a lane's abandon of the same member start. The lane takes the CONFIRM with no start,
-       the resolver drops its ABANDON, and the failed member is never closed (frozen abandon, listed miss).
-     - Open until the RTL fix. A member's failure must always end with its closing beat.
-     - ``test=confirm_abandon`` (fails on the frozen RTL)
-   * - HALT crosses a lane's abandon of a block start. The lane halts, the resolver confirms and resolves it on
-       HALTED, and the failed member is never closed (frozen abandon, listed miss).
-     - Open until the RTL fix, as above.
-     - ``test=halt_abandon`` (fails on the frozen RTL)
 
 The rows marked no are open. Each becomes a testbench case where the top-level
 ports can provoke it, and otherwise a lane-level assertion.
+
+Verification
+------------
+
+The testbench ``tb/infl_tb.sv`` checks every output beat against the expected
+output of its case, and the counters against the beats it has seen. The twelve
+runs in ``design.json`` are the bench check of sign-off at both levels. The
+three runs of the error path after the freeze are extra runs of the top's
+configuration (``signoff/infl.toml``), so they count for coverage and mutants
+and are not part of the bench check. You run one of them on its own with the
+bench binary that sign-off builds and ``+test=NAME``.
+
+Bench plan
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 53 25
+
+   * - Run
+     - What it provokes from the ports
+     - Result
+   * - ``test=header_drop``
+     - Lane 1 is confirmed after its start with thirteen member headers in its
+       chunk, and the member at the ninth fails. Every member after it must
+       decode exactly.
+     - Fails on the frozen RTL (output beat 19,661 holds member 15's bytes,
+       members 11 to 14 are lost). Passes on the RTL after the freeze, 17
+       members in 48,163 cycles.
+   * - ``test=confirm_abandon``
+     - Lane 0 decodes one member that ends in twenty copies of 258 bytes. Lane
+       1 starts at the next member header, whose first block has the reserved
+       type. The bench holds back the input beat with that block and sweeps
+       its delay: a search finds the delay at which lane 1 turns from
+       abandoning its start (``ABANDONED`` is 1) to failing after its
+       confirmation, and every delay from 8 below the turn to 8 above it is
+       run. Each stream must close the failed member with ``tuser`` and then
+       decode the next member.
+     - Fails on the frozen RTL (no transfer for 60,000 cycles at a delay of
+       3,072 cycles, after lane 0 closed its member). Passes on the RTL after
+       the freeze, turn between 3,157 and 3,158 cycles, 32 streams.
+   * - ``test=halt_abandon``
+     - As ``test=confirm_abandon``, but lane 1 starts at the member's second
+       block, the only block candidate past ``BLOCK_SPLIT``, whose codes are
+       over-subscribed. The held beat ends that block's code lengths.
+     - Fails on the frozen RTL (no transfer for 60,000 cycles at a delay of
+       2,560 cycles). Passes on the RTL after the freeze, turn between 3,000
+       and 3,001 cycles, 32 streams.
+
+The ports show the turn, but not the alignment of the model's
+counterexamples, in which the ABANDON of lane 1 is still on the event bus when
+the resolver takes lane 0's STOP and sends CONFIRM or HALT. The bench cannot
+see either bus, so it cannot tell which of the runs around the turn meet that
+alignment. The runs show that no delay near the turn leaves a failed member
+without its closing beat, and the model runs ``chunk_confirm_named`` and
+``chunk_halt_named`` cover the alignment itself. The figures above are from
+sign-off's bench binary, run in a scratch checkout with these three runs in
+place of the twelve, on commit 3b0e141 for the frozen RTL and on the merge of
+the fixed RTL.
 
 Clocks, resets and test
 -----------------------
