@@ -937,6 +937,16 @@ models, Findings) gives each sequence step by step.
      - The old chunk's copy of a split word carries no candidate at or after
        the split.
      - no
+   * - (reasoning) A lane's CONTINUATION is still on the event bus when the
+       resolver confirms the start that the lane abandoned. The resolver
+       marks the chunk a continuation again while the lane goes back to the
+       start, and once the lane is confirmed its STOP and NEED_INPUT are
+       ignored, so a lane whose search after the failure finds a later member
+       header never stops or takes moved input.
+     - The resolver ignores a CONTINUATION from a lane that it has named in
+       CONFIRM or HALT. The chunk protocol model does this. The RTL resolver
+       sets its continuation flag on every CONTINUATION, so the case is open.
+     - no
    * - Round-robin assignment deadlocks on a long member without block starts.
      - The next free lane is assigned.
      - ``test=stored_long``
