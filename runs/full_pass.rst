@@ -237,7 +237,7 @@ The final figures of both levels are in their sign-off runs
 
 
 Own checks on runs "Lane 6" and "Top 11"
----------------------------------------
+----------------------------------------
 
 - Clock trees (rcx): lane skew 0.57 ns slow and 0.30 ns fast, port registers
   within 0.18 ns of the mean, only ``sg13g2_buf_16`` in the tree, and the banks
@@ -281,7 +281,7 @@ Own checks on runs "Lane 6" and "Top 11"
   registers), tree 0.282 ns and global routing 0.457 ns (both pass).
 
 Own checks on runs "Lane 5" and "Top 10"
----------------------------------------
+----------------------------------------
 
 - Clock trees (rcx): lane skew 0.56 ns slow and 0.28 ns fast, port registers
   within 0.16 ns of the mean, only ``sg13g2_buf_16`` in the tree; top skew

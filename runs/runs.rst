@@ -124,9 +124,6 @@ is beside this table.
      - 0
      - 0.90 mm2 of cells; 17.7 mm2 die with the lanes
      - full_pass
-
-The first synthesis, with cell counts by unit and the choice of
-``SCAN_OFFSETS``, is recorded in first_synthesis.
    * - 6a19d76 (RTL 9121e6d)
      - lane
      - placement, tree, global and detailed route (run "Outline 1")
@@ -147,3 +144,6 @@ The first synthesis, with cell counts by unit and the choice of
      - 0 after detailed routing
      - 18.0 mm2 die with the lanes
      - outline_closure
+
+The first synthesis, with cell counts by unit and the choice of
+``SCAN_OFFSETS``, is recorded in first_synthesis.
