@@ -131,6 +131,9 @@ module infl_resolver
   logic                    ev_has_pred;
   logic [1:0]              ev_pred;
   logic                    ev_live;
+  logic                    ev_named;
+  logic                    halt_job;
+  logic                    continuation_arriving;
 
   assign ev_pos = ev.arg[POS_W-1:0];
   assign ev_kind = start_kind_t'(ev.arg[36:35]);
@@ -149,6 +152,12 @@ module infl_resolver
     ev_has_pred = (ev_index != 2'd0);
     ev_pred = order[2'(ev_index - 2'd1)];
     ev_live = ev_valid && entry_valid[ev.lane] && !entry_freeing[ev.lane];
+    continuation_arriving = ev_valid && (ev.code == EV_CONTINUATION);
+
+    // lanes named in CONFIRM or HALT
+    halt_job = (control == CONTROL_HALT_WAIT) || (control == CONTROL_CONFIRM) || (control == CONTROL_RESOLVE)
+            || (control == CONTROL_RESUME);
+    ev_named = entry_confirming[ev.lane] || entry_confirmed[ev.lane] || (halt_job && (y == ev.lane));
   end
 
   // pair under evaluation
@@ -303,7 +312,8 @@ module infl_resolver
         CONTROL_EVALUATE: begin
           control <= CONTROL_PICK;
           pair <= pair + 2'd1;
-          if (assign_valid || end_valid || load_stale) begin
+          // A CONTINUATION that arrives now would cross a CONFIRM or HALT sent now, so it enters the table first.
+          if (assign_valid || end_valid || load_stale || continuation_arriving) begin
             // look again once the table has settled
             pair <= pair;
           end else if (entry_kill[x]) begin
@@ -365,7 +375,7 @@ module infl_resolver
         // Free later parts of a failed member up to the next member start, which is confirmed once its lane
         // answers.
         CONTROL_ERROR: begin
-          if (!remove && !assign_valid) begin
+          if (!remove && !assign_valid && !continuation_arriving) begin
             if (!has_y) begin
               if ((3'(pair) + 3'd1) < order_count) begin
                 y <= order[2'(pair + 2'd1)];
@@ -589,7 +599,7 @@ module infl_resolver
       end
 
       // control actions
-      if (control == CONTROL_EVALUATE && !assign_valid && !end_valid && !load_stale) begin
+      if (control == CONTROL_EVALUATE && !assign_valid && !end_valid && !load_stale && !continuation_arriving) begin
         if (entry_kill[x]) begin
           entry_kill[x] <= 1'b0;
           entry_freeing[x] <= 1'b1;
@@ -628,7 +638,8 @@ module infl_resolver
           entry_freeing[x] <= 1'b1;
         end
       end
-      if (control == CONTROL_ERROR && !remove && !assign_valid && has_y && !entry_confirming[y] && !entry_confirmed[y]) begin
+      if (control == CONTROL_ERROR && !remove && !assign_valid && !continuation_arriving && has_y
+          && !entry_confirming[y] && !entry_confirmed[y]) begin
         if (!entry_continuation[y] && (entry_kind[y] == START_MEMBER)) begin
           entry_confirming[y] <= 1'b1;
         end else if (!entry_searching[y]) begin
@@ -668,11 +679,15 @@ module infl_resolver
               entry_stop_dirty[ev_pred] <= 1'b1;
             end
           end
+          // A lane named in CONFIRM or HALT goes back to its start and never ends a search after that, so a
+          // CONTINUATION from it crossed the command and is dropped.
           EV_CONTINUATION: begin
-            entry_searching[ev.lane] <= 1'b0;
-            entry_continuation[ev.lane] <= 1'b1;
-            if (ev_has_pred) begin
-              entry_stop_dirty[ev_pred] <= 1'b1;
+            if (!ev_named) begin
+              entry_searching[ev.lane] <= 1'b0;
+              entry_continuation[ev.lane] <= 1'b1;
+              if (ev_has_pred) begin
+                entry_stop_dirty[ev_pred] <= 1'b1;
+              end
             end
           end
           EV_ABANDON: begin
