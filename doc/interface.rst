@@ -400,7 +400,10 @@ Where requests meet
        before it, and ends with a ``tlast`` beat with ``tuser`` set, whichever
        comes first. ABANDONED counts the start once if the lane abandoned it
        before the command reached it, and not otherwise (order free). MEMBERS
-       and FAILED count the member once either way.
+       and FAILED count the member once either way. The same holds when the
+       lane had found no later candidate and reported its chunk as a
+       continuation before the command reached it, and decoding then goes on
+       at the next member header as after any failed member.
    * - ``rst_n`` asserted during an access
      - The access completes with ``reg_ack``. The request is still held on the
        ``reg_clk`` side, so the core may serve it before the reset, after the

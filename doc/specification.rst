@@ -240,6 +240,15 @@ its first cycle. The lane then reports START and answers with CONFIRMED or
 HALTED as usual. The member at that start thus fails where its data fails, with
 its bytes up to the error, whichever of the abandon and the command came first.
 
+The lane may have reported its chunk as a continuation before the command
+reached it, and that CONTINUATION can still be on the event bus after the
+command has left. The resolver ignores a CONTINUATION from a lane that it has
+named in CONFIRM or HALT, from the cycle in which it sends the command until the
+lane is freed, so the named start stays live in the chunk table and the lane's
+STOP and NEED_INPUT count. A CONTINUATION that arrives in the cycle in which the
+resolver would decide on the command is entered in the chunk table first, and
+the decision is taken again.
+
 A predecessor can also stop at a start that its successor has already left,
 because the decoder runs ahead of the copy engine and decides a stop before the
 resolver has moved it. The resolver then sets the successor's start in the
@@ -1141,11 +1150,26 @@ last of them (run "Closure 1", implementation runs).
        done, and a block start given at once resumed it over the new block's
        code-length counts, so the lane abandoned a true block start (Lane).
      - 37,351 and 33,572 (the top's logic is unchanged)
+   * - 5c0b0c8
+     - The resolver ignores a CONTINUATION from a lane that it has named in
+       CONFIRM or HALT. A CONTINUATION that arrives in the cycle in which the
+       resolver would decide on such a command enters the chunk table first.
+     - A CONTINUATION that crossed the CONFIRM of an abandoned start marked
+       the chunk a continuation again, so the confirmed lane's STOP and
+       NEED_INPUT were ignored, and a lane whose search after the failed member
+       found a later member header never stopped or took moved input
+       (Resolver).
+     - 37,351 and 33,508 (the lane is unchanged)
 
 The cell counts come from sign-off's size check (``signoff run
 signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,
-buffers and ties aside. At the freeze they were 40,023 and 33,891. On each
-commit every run of the bench passes in the top's and the lane's
+buffers and ties aside. At the freeze they were 40,023 and 33,891. The size
+check of the top needs the lane's Liberty, which no current build holds, so the
+top's count for 5c0b0c8 was taken with Yosys ``stat`` on the flow's synthesized
+netlist, with buffers, ties and the four lanes left out. The same count gives
+33,572 on the synthesis of f629e19. The top falls by 64 cells because synthesis
+maps the changed resolver differently, and not because logic was removed. On
+each commit every run of the bench passes in the top's and the lane's
 configurations, and the workload gives 6.162 output bytes per cycle, as at the
 freeze.
 
