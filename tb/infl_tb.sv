@@ -2121,6 +2121,21 @@ module infl_tb;
     check_counters("blocks after enable");
   endtask
 
+  // a member that fails early while its later chunks are still being cut
+  // Lanes that hold the failed member's later chunks are freed, one of them while it still captures, and
+  // every chunk cut from the rest of the member is freed as soon as it is assigned. Their words and END still
+  // reach those lanes, which must ignore them and take their next ASSIGN. In large_error the next member
+  // follows in the same stream, and in large_error_end it starts the next stream.
+  task automatic test_large_error(input string name);
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    run_case(name);
+    check_counters({name, " in 1 KiB chunks"});
+  endtask
+
   // run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2146,6 +2161,8 @@ module infl_tb;
       "reset_reg": test_reset_reg();
       "reset_min": test_reset_min();
       "registers": test_registers();
+      "large_error": test_large_error("large_error");
+      "large_error_end": test_large_error("large_error_end");
       default: fail({"unknown test ", test_name});
     endcase
 

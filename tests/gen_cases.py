@@ -698,8 +698,56 @@ def case_false_headers():
     return case
 
 
+def large_error_case(name, summary, own_stream):
+    case = Case(name, summary)
+    writer = LogWriter(1010)
+    plains = [writer.text(size) for size in (48 * 1024, 6000, 20 * 1024)]
+    members = [zlib_member(p) for p in plains]
+
+    # Flip a bit between 10% and 20% into member 0, where the decoder reports an error inside the member.
+    # At least 6 KiB of its data must follow the error, so that chunks of 1 KiB are still cut from it.
+    rng = random.Random(1011)
+    original = members[0]
+    for attempt in range(500):
+        bit = rng.randrange(len(original) * 8 // 10, len(original) * 8 // 5)
+        flipped = bytearray(original)
+        flipped[bit >> 3] ^= 1 << (bit & 7)
+        trial = Case("trial", "")
+        trial.add(bytes(flipped), plains[0])
+        if own_stream:
+            trial.new_stream()
+        for index in (1, 2):
+            trial.add(members[index], plains[index])
+        decoded = model.decode_sequential(trial.beats())
+        failed = [m.failed for m in decoded]
+        if (len(decoded) == 3 and failed == [True, False, False] and "at bit" in decoded[0].reason
+                and decoded[0].end < decoded[1].start - 6 * 8192):
+            print("  %s: flipped bit %d of member 0 (attempt %d): %s" % (name, bit, attempt + 1,
+                                                                       decoded[0].reason))
+            members[0] = bytes(flipped)
+            break
+    else:
+        raise SystemExit("%s: no bit flip gave a decode error early in member 0" % name)
+    for index, data in enumerate(members):
+        case.add(data, plains[index], fails=index == 0)
+        if own_stream and index == 0:
+            case.new_stream()
+    return case
+
+
+def case_large_error():
+    return large_error_case("large_error", "a large member with a flipped bit early in its data, so that many "
+                                           "chunks of it are cut after its failure, then members that decode", False)
+
+
+def case_large_error_end():
+    return large_error_case("large_error_end", "large_error with the failed member alone in its stream",
+                            True)
+
+
 CASES = [case_workload, case_large, case_blocks, case_false_candidates, case_errors, case_stored_long,
-         case_resolve_short, case_small, case_false_headers]
+         case_resolve_short, case_small, case_false_headers, case_large_error,
+         case_large_error_end]
 
 
 def write_case(case):
