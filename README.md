@@ -19,9 +19,9 @@ ring pins on the west and east edges.
 
 **Status: not signed off.** Both levels are routed to GDS, and the sign-off
 command has run whole on both (runs "Lane 6" and "Top 11"). Every check of the
-lane passes but mutants, where the command's prover leaves two survivors
-undecided that the project's own proofs show equivalent (25 of 30 caught, bar
-85%; a `tool:` row in `signoff/pending`). Every check of the top passes but levels, which waits for the lane to pass (SIGNOFF OPEN), DRC included after 132 minutes. The RTL is frozen at
+lane passed but mutants (25 of 30 caught, bar 85%). On the RTL since then the
+lane's function run catches 26 of 30 with an extra bench run that a release
+does not count (see open items). Every check of the top passes but levels, which waits for the lane to pass (SIGNOFF OPEN), DRC included after 132 minutes. The RTL is frozen at
 9121e6d (specification, RTL freeze and outline). Two of the project's own
 checks miss and are listed in `signoff/pending`: stage margins at both levels,
 and the strict antenna ratio at two gates in lane 0.
@@ -40,8 +40,8 @@ sign-off command in `runs/signoff.csv` (`--record`).
 | One large member (reported, no target) | none | 2.691 bytes a cycle | same, `test=large` |
 | Bench | every run passes | 12 of 12 | both sign-off runs |
 | Coverage of lines and branches, all runs | 90% each | top 98.3% and 97.1%; lane 99.4% and 99.3% | both sign-off runs |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | "Top 11" sign-off run |
-| Mutants caught, lane | 85% of 30 | 25 of 30 (83.3%; miss, `tool:` row), 20 of 20 in control | "Lane 6" sign-off run |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); 27 of 30, 14 of 20 (70%) | "Top 11" sign-off run; function run on 33e423b |
+| Mutants caught, lane | 85% of 30 | 25 of 30 (83.3%, miss), 20 of 20 in control; 26 of 30 (86.7%), 19 of 20 in control with the extra run `test=large_error_end` | "Lane 6" sign-off run; function run on 8d50204 |
 | Lane logic cells | at most 1.5 x 34,000 | 40,023 | "Lane 6" sign-off run |
 | Top logic cells without lanes | at most 1.5 x 26,000 | 33,891 | "Top 11" sign-off run |
 | Lane setup after placement | WNS -0.59 ns or better | +0.99 ns (estimate) | run "Lane 6" |
@@ -144,20 +144,30 @@ runs them after the sign-off command.
 Every miss of a sign-off check that has run stands in `signoff/pending` with its
 figure and cause. The main open items:
 
-- The lane's mutants check caught 25 of 30 (bar 85%). The command's prover
-  leaves survivors 0, 7 and 20 undecided, with patience 20 and 100 alike, since
-  it stops at its own conflict limit; `make mutant-proofs` proves all three
-  equivalent. Survivors 14 (the decoder's clock gate held open) and 25
-  (`current_kind` bit 1 after recovery) can change the lane's outputs, so
-  neither has a proof, and no test catches them (the pending row gives each
-  case).
-- Survivor 14 shows a lane defect, seen in a decoder-level testbench only: a
-  FREE within the first steps of a code-table walk stops the decoder's clock
-  with the walk half done, and a block start assigned at once resumes the walk,
-  which overwrites the new block's code-length counts. The lane then abandons a
-  true block start, so the bytes stay right, one more candidate is counted as
-  abandoned, and resolution is slower. No bench run reaches it. Keeping the
-  decoder's clock on while the walk runs would remove it.
+- The lane's mutants check catches 26 of 30 (86.7%, bar 85%) and 19 of 20 in
+  control logic, in a function run (`--only lock,design,bench,mutants`) on
+  8d50204. Mutant 28 (`capturing` stuck at 1) is caught only by the extra
+  bench run `test=large_error_end`, which a release does not count, so the
+  design's own twelve runs catch 25 of 30 (83.3%) and the release bar is not
+  met until that case joins one of them. The command's prover leaves survivors
+  0, 7 and 20 undecided, and `make mutant-proofs` proves all three equivalent.
+  Survivor 14 (the decoder's clock gate held open by its test pin) has neither
+  a test nor a proof. Since f629e19 the gate stays open while the table walk
+  runs, so it should change no output, but a proof must model the table SRAM,
+  which runs on the gated clock, and none was written. Control survivor 92
+  (entry 3 of the candidate list kept on a pop) shows only when a chunk lists
+  five or more candidates with the true start among them, which no case does
+  (argued, not tested).
+- `test=large_error` hangs on the RTL (`signoff/pending`). A member fails while
+  a later lane still captures one of its chunks. The resolver frees that lane
+  and then resynchronizes naming the newest chunk it still holds, which is older
+  than the open one, so the dispatcher neither cuts the open chunk nor hunts for
+  the next member header. Every later chunk of the failed member is freed as it
+  is assigned, a member header less than `CHUNK_MIN` into such a chunk starts
+  no chunk, and the members after it are lost. In a trial with 2 KiB of zero
+  bytes ahead of the next header, so that its chunk started there, that chunk
+  was never confirmed either. The run is in no sign-off configuration, because
+  the mutants check needs every run to pass with no mutant on.
 - The top's levels check stays open until the lane passes its own run.
 - The stage-margin check fails at both levels. The margins were raised to the
   worst losses of runs "Lane 5" and "Top 10", and on runs "Lane 6" and
