@@ -17,14 +17,18 @@ The picture shows the lane `infl_lane` after routing, filler and its timing ECO
 2048x64 banks in two rows, the logic band between them with the 512x16, and the
 ring pins on the west and east edges.
 
-**Status: not signed off.** Both levels are routed to GDS, and the sign-off
-command has run whole on both (runs "Lane 6" and "Top 11"). Every check of the
-lane passed but mutants (25 of 30 caught, bar 85%). On the RTL since then the
-lane's function run catches 26 of 30 with an extra bench run that a release
-does not count (see open items). Every check of the top passes but levels, which waits for the lane to pass (SIGNOFF OPEN), DRC included after 132 minutes. The RTL is frozen at
-9121e6d (specification, RTL freeze and outline). Two of the project's own
-checks miss and are listed in `signoff/pending`: stage margins at both levels,
-and the strict antenna ratio at two gates in lane 0.
+**Status: not signed off.** The last whole sign-off runs are runs "Lane 6" and
+"Top 11", on the RTL frozen at 9121e6d and the old 3.0:1 outline: every check of
+the lane passed but mutants (25 of 30 caught, bar 85%), and every check of the
+top but levels, which waits for the lane (SIGNOFF OPEN). Since then the RTL has
+changed at five commits to remove faults of the error path (specification, RTL
+freeze and outline), and the floorplan has been reshaped into a strip of
+4.08:1. Neither level has yet been built to GDS and signed off on that RTL and
+outline. Run "Closure 1" (`runs/closure_1.rst`) builds them from a clean
+checkout of ba38440 with `make signoff`; at this landing its lane is placed
+and in its later stages, and its top has not started. The table below keeps
+the figures of runs "Lane 6" and "Top 11" where no later run has one, and
+names the run of every figure.
 
 ## Targets and results
 
@@ -42,9 +46,9 @@ sign-off command in `runs/signoff.csv` (`--record`).
 | Coverage of lines and branches, all runs | 90% each | top 98.3% and 97.1%; lane 99.4% and 99.3% | both sign-off runs |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); 27 of 30, 14 of 20 (70%) | "Top 11" sign-off run; function run on 33e423b |
 | Mutants caught, lane | 85% of 30 | 25 of 30 (83.3%, miss), 20 of 20 in control; 26 of 30 (86.7%), 19 of 20 in control with the extra run `test=large_error_end` | "Lane 6" sign-off run; function run on 8d50204 |
-| Lane logic cells | at most 1.5 x 34,000 | 40,023 | "Lane 6" sign-off run |
-| Top logic cells without lanes | at most 1.5 x 26,000 | 33,891 | "Top 11" sign-off run |
-| Lane setup after placement | WNS -0.59 ns or better | +0.99 ns (estimate) | run "Lane 6" |
+| Lane logic cells | at most 1.5 x 34,000 | 37,351 | sign-off's size check on the synthesis of run "Closure 1" |
+| Top logic cells without lanes | at most 1.5 x 26,000 | 33,508 | Yosys `stat` on the flow's synthesis of 5c0b0c8, buffers and ties aside (the size check needs the lane's Liberty, which no build had) |
+| Lane setup after placement | WNS -0.59 ns or better | +0.94 ns, TNS 0 (estimate) | run "Closure 1" (ba38440) |
 | Top setup after placement | WNS -0.59 ns or better | +1.12 ns (estimate) | run "Top 11" |
 | Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.067 / +0.054 ns; top +0.484 / +0.060 ns | both sign-off runs |
 | Routing, LVS, antennas | no violations | pass at both levels | both sign-off runs |
@@ -60,7 +64,7 @@ sign-off command in `runs/signoff.csv` (`--record`).
 | Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 228.8 on 4 gate shapes in lane 0 (miss); 12 over the kit's 200 | run "Top 11" before its fourth ECO round, `scripts/antenna_strict.py` |
 | Layer RC against OpenRCX (own check) | within 5% | lane: every layer within 0.2%; top: every layer within 1.7% (C measured on OpenRCX's segments, tables refitted on these runs, which the flow built with the earlier tables) | runs "Lane 5", "Lane 6", "Top 10" and "Top 11", `scripts/rc_correlation.py` |
 | Stage margins (own check) | loss within each stage's margin | lane: placement within its 1.55 ns, tree 0.976 ns (margin 0.70), global route 0.716 ns (0.35); top: placement 1.289 ns (1.20), tree and global route within theirs (misses) | runs "Lane 6" and "Top 11", `scripts/stage_margins.py` |
-| Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,628.64 x 2,388.96 um; top 7,313.76 x 2,426.76 um (17,748,740 um2, 3.0:1); channels 39.84 um | 9121e6d, specification "RTL freeze and outline" |
+| Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,892.64 x 2,037.42 um, 52.0% at the floorplan, 3.856 mm2 (goal 4.0); top 8,475.84 x 2,075.22 um, 4.08:1, 17.589 mm2 (goal 18.2) by its outline, channels 39.84 um | lane: run "Closure 1", `flow/check_floorplan.py`; top: specification "Outline at closure" (not yet placed on this outline) |
 | Protocol models | no error within five minutes | every configuration passes | 47247fd, `make model` |
 
 The top after routing (run "Top 11"), with the lanes, the west and east
@@ -169,71 +173,57 @@ figure and cause. The main open items:
   was never confirmed either. The run is in no sign-off configuration, because
   the mutants check needs every run to pass with no mutant on.
 - The top's levels check stays open until the lane passes its own run.
-- The stage-margin check fails at both levels. The margins were raised to the
-  worst losses of runs "Lane 5" and "Top 10", and on runs "Lane 6" and
-  "Top 11" the worst losses moved to other endpoints: the lane's tree stage
-  lost 0.976 ns (margin 0.70) and its global-route stage 0.716 ns (0.35), on
-  copy-engine paths that keep 1.18 ns of final slack, where a drive-1 gate
-  drives 0.10 pF by the estimate and 0.14 pF after extraction; the top's
-  placement lost 1.289 ns (1.20) on 10 of the merger's output registers. Paths
-  with a nanosecond to spare are never repaired, so their weak drivers carry
-  the estimates' error in full.
+- The stage-margin check failed at both levels on runs "Lane 6" and "Top 11".
+  The margins are now derived from their parts (implementation flow, Stage
+  margins), and drive-1 drivers on long nets are sized at placement and after
+  the tree, which brought the lane's worst losses to 1.022, 0.427 and
+  0.057 ns on run "Lane W1" (frozen outline, before its ECO rounds). No run has
+  yet judged the derived margins through sign-off. On run "Closure 1" the
+  lane's placement repair at the derived 1.95 ns took 80 of the step's 89
+  minutes at seven threads (3,898 endpoints under the margin, 423 left). The
+  same script on the same database, legalized again in a session of its own,
+  took 5 to 7 minutes at four threads; the cause is not found.
 - The layer RC tables were refitted on OpenRCX's segments after runs "Top 11"
-  and "Lane 6", which the flow built with the earlier tables. The top's table
-  now carries 11% more capacitance on Metal3 and 7% less on Metal4, so the
-  top's estimates and stage losses will move on its next run. Both tables must
-  be refitted on the reshaped layout (`make rc-fit`, implementation flow,
-  Layer RC table).
-- The strict antenna check of the top's GDS finds 4 gate shapes in lane 0 over
-  its bar of 220 (worst 228.8): an input gate of bank 2 by its `A_DIN[52]`
-  and `A_BM[53]` pins, and the hold delay cell at lane 0's west input
-  `w_me[124]`. It ran on the GDS of the top's third ECO round; the fourth
-  rerouted 4 of the top's clock nets and was not checked again.
-- The top's tree reaches a few registers in the channel between lanes 0 and 1
-  from the west region by 1.3 mm of wire. The fourth ECO round puts a
-  repeater on that wire and brings them within sign-off's bar (0.38 ns from
-  the mean by the own check, bar 0.50 ns); the tree script does not yet serve
-  them from the spine.
-- No test catches the top's six mutants survivors, although the check passes.
-  Read against the RTL (argued, not proved), five of them change no output in
-  any cycle, and one changes only the output's timing:
-  - 6, the resolver's item mask without its group end: an item then also takes
-    the slots behind a second new predecessor word, with bytes of the first
-    word, but the next item of the same group writes those slots again before
-    the packed word is sent.
-  - 8, lane 3's decode state kept through `rst_n`: the kept state can only
-    raise START or CONTINUATION in the first cycles after release, which the
-    resolver drops while lane 3 holds no chunk, and start the decoder at
-    position 0, where it waits for a word that lane 3 has not captured. Lane 3
-    gets its first chunk at least three chunks later (42 cycles after `rst_n`
-    rises in `test=reset_core`), and its ASSIGN sets the state again. That run
-    now resets with lane 3 waiting for a candidate after an abandoned start,
-    and passes with the mutant.
-  - 93, the dispatcher's `assign_pos` loaded outside its ASSIGN cycle: a FIRST
-    chunk sent in the first cycle of its ASSIGN step is entered with the previous
-    chunk's start. The lane's START replaces it a few cycles later, and in between
-    it is read only as the stop of a predecessor that holds a failed member and
-    by confirmation rules that skip a confirmed chunk.
-  - 101, the dispatcher's `bc` without reset: `bc` is loaded with every beat
-    sent, and the lanes read it only with `bc_valid`.
-  - 104, lane 0's `fixed_q` set at a restart: every block header writes it
-    before the table placement reads it, as for the lane's survivor 20.
-  - 4, lane 2's copy engine idle without its three stages: HALTED can leave a
-    few cycles early, but the resolver's first read reaches lane 2 17 cycles
-    after HALTED is raised (9 cycles for lane 0, 4 more for each lane east, in
-    `test=resolve_short`), when the stages have written the store, so only the
-    output's timing moves, which the specification leaves free. The
-    data differs only if a decode error is in the copy pipeline as HALT arrives,
-    the race of HALT and abandon below, which no run reaches.
-- A lane confirmed after its start still drops member headers past eight before
-  its confirmation, so a good member after a failed one can be lost in that case
-  (specification, Lane).
-- Two races in the error path are argued, not tested: a confirmation that
-  crosses a lane's abandon of the same start, and a lane that abandons its start
-  while a HALT is on its way to it. Either can leave a member's failure without
-  its closing beat.
-- The strip is 3.0:1, not the planned 4:1, because the lane's height follows
-  from its banks and the area at 52% (specification, RTL freeze and outline).
+  and "Lane 6", which the flow built with the earlier tables, and must be
+  refitted on the reshaped layout (`make rc-fit`, implementation flow, Layer RC
+  table) once it is routed.
+- The strict antenna check of the top's GDS found 4 gate shapes in lane 0 over
+  its bar of 220 (worst 228.8) on run "Top 11": an input gate of bank 2 by its
+  `A_DIN[52]` and `A_BM[53]` pins, and the hold delay cell at lane 0's west
+  input `w_me[124]`. Both levels now put a diode beside every input of the
+  lane, every bank input and every gate that a lane output drives at the top
+  (implementation flow, Edge diodes), and the lane's LEF gives each pin its
+  antenna areas. The check has not yet run on a GDS with them.
+- The top's tree now serves the registers in the channels between lanes from
+  the spine (`flow/scripts/top_clock.tcl`), and the fourth ECO round that
+  patched them is gone. On run "Outline 1" (frozen RTL) the own clock-tree
+  check passed after the tree stage (slow skew 0.406 ns, worst port register
+  0.208 ns from the mean, bar 0.50 ns); it has not run on a routed top since.
+- The top's mutants check passes on the RTL of 33e423b (function run, 27 of 30
+  and 14 of 20 in control logic, exactly at that bar of 70%), with redraws for
+  8 and 11, which its prover showed equivalent, and 26, set aside. No test
+  catches survivors 4 (lane 2's copy engine idle without its three stages), 6
+  (the resolve engine's group end), 7 (lane 0's `answer_pending` stuck at 0),
+  and in control logic 92 (the dispatcher's `kill_here` compare stuck at 1), 93
+  (lane 1's `decoder_activity` stuck at 1), 94 (the dispatcher's `assign_pos`
+  condition inverted), 102 (the dispatcher's `bc` without reset), 104 (lane 3's
+  `fire` stuck at 1 for `code_index_q`) and 105 (lane 0's `fixed_q` set at a
+  restart). They have not been read against the RTL since the freeze, and the
+  resolver's change at 5c0b0c8 came after this run.
+- The error-path faults listed at the freeze are fixed in the RTL: the header
+  drop (36afa50), a confirmation or HALT that crosses a lane's abandon of the
+  same start (07bf6e3), the decoder's code-table walk under its clock gate
+  (f629e19), and a CONTINUATION that crosses CONFIRM (5c0b0c8). Bench runs
+  `test=header_drop`, `test=confirm_abandon` and `test=halt_abandon` fail on the
+  frozen RTL and pass now, and the chunk-protocol model keeps the frozen races
+  as listed misses and passes with the fix (`make model`). These runs are extra
+  bench runs, which count for the mutants and coverage checks but not at a
+  release. No bench run reaches the CONTINUATION crossing yet, and the bench
+  cannot show the model's exact alignment of messages from the ports
+  (specification, Bench plan).
+- The strip's outline is 4.08:1 (specification, Outline at closure), but the
+  top has not been placed on it with the RTL since the freeze; run "Outline 1"
+  placed and routed both levels at 3.99:1 on the frozen RTL.
 - The top was placed, clocked and routed on the lane's views from before its
   ECO rounds (`lane-views-routed`); the top's own ECO rounds and sign-off read
   the final views. On run "Lane 5" the two sets differ by up to 0.89 ns in
