@@ -454,6 +454,13 @@ Repair and routing stages
 -------------------------
 
 Placement repairs setup to the placement margin (``flow/scripts/place_repair.tcl``).
+Its first pass leaves out the buffer-removal move. For each candidate buffer that
+move estimates the slew of the whole fanout cone behind it, and on run
+"Closure 1", with 3,898 endpoints under the 1.95 ns margin, it took 80 of the
+placement step's 89 minutes at seven threads and removed no buffer. The same
+script without it, on the same database in a session of its own at four threads,
+resized, inserted and left exactly as many (487, 297 and 526 endpoints, then 146,
+297 and 423 after the second pass) in 7 minutes.
 After the clock tree, ``flow/scripts/cts_repair.tcl`` reads the constraints again
 with the tree built, so that port budgets count from the measured mean clock
 arrival, repairs setup to the tree stage's margin, and then repairs hold with the

@@ -1,12 +1,14 @@
 # Placement timing repair
 
 # Repair setup to the placement stage's margin, then legalize again. Delay cells stay
-# barred here, because they serve hold repair only.
+# barred here, because they serve hold repair only. The first pass leaves out buffer
+# removal: on run "Closure 1" it removed no buffer and took 80 of the step's 89 minutes,
+# estimating the slew of every fanout cone behind each candidate.
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(INFL_FLOW)/scripts/repair_chains.tcl
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(INFL_SETUP_MARGIN_PLACE) -repair_tns 100 \
-  -skip_last_gasp
+  -skip_last_gasp -sequence "sizeup,swap,buffer,clone,split"
 
 # Take out series buffers, then repair again without new buffers
 infl_remove_buffer_chains

@@ -180,9 +180,10 @@ figure and cause. The main open items:
   0.057 ns on run "Lane W1" (frozen outline, before its ECO rounds). No run has
   yet judged the derived margins through sign-off. On run "Closure 1" the
   lane's placement repair at the derived 1.95 ns took 80 of the step's 89
-  minutes at seven threads (3,898 endpoints under the margin, 423 left). The
-  same script on the same database, legalized again in a session of its own,
-  took 5 to 7 minutes at four threads; the cause is not found.
+  minutes at seven threads in its first pass, in buffer removal, which removed
+  no buffer; the first pass now leaves that move out (same result in 7 minutes
+  at four threads on the same database, implementation flow, Repair and routing
+  stages).
 - The layer RC tables were refitted on OpenRCX's segments after runs "Top 11"
   and "Lane 6", which the flow built with the earlier tables, and must be
   refitted on the reshaped layout (`make rc-fit`, implementation flow, Layer RC
