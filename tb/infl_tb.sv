@@ -2410,6 +2410,8 @@ module infl_tb;
              high + 8);
     delay_beat = -1;
     check_counters("last race stream");
+  endtask
+
   // a member that fails early while its later chunks are still being cut
   // Lanes that hold the failed member's later chunks are freed, one of them while it still captures, and
   // every chunk cut from the rest of the member is freed as soon as it is assigned. Their words and END still
