@@ -144,6 +144,16 @@ is beside this table.
      - 0 after detailed routing
      - 18.0 mm2 die with the lanes
      - outline_closure
+   * - ba38440
+     - lane
+     - placement, tree, global route stopped with overflow (run "Closure 1")
+     - +0.94 placed, +0.76 tree
+     - 0
+     - +0.03 at the tree
+     - 38
+     - not run
+     - 0.578 placed, 3.856 mm2 die
+     - closure_1
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

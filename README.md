@@ -24,9 +24,10 @@ top but levels, which waits for the lane (SIGNOFF OPEN). Since then the RTL has
 changed at five commits to remove faults of the error path (specification, RTL
 freeze and outline), and the floorplan has been reshaped into a strip of
 4.08:1. Neither level has yet been built to GDS and signed off on that RTL and
-outline. Run "Closure 1" (`runs/closure_1.rst`) builds them from a clean
-checkout of ba38440 with `make signoff`; at this landing its lane is placed
-and in its later stages, and its top has not started. The table below keeps
+outline. Run "Closure 1" (`runs/closure_1.rst`) built them from a clean
+checkout of ba38440 with `make signoff`: its lane was placed (+0.94 ns) and
+given its tree (+0.76 ns, hold +0.03 ns), and global routing stopped with 38
+overflows beside the table SRAM, so neither level reached detailed routing. The table below keeps
 the figures of runs "Lane 6" and "Top 11" where no later run has one, and
 names the run of every figure.
 
@@ -222,6 +223,12 @@ figure and cause. The main open items:
   release. No bench run reaches the CONTINUATION crossing yet, and the bench
   cannot show the model's exact alignment of messages from the ports
   (specification, Bench plan).
+- The lane's global routing overflows on run "Closure 1" (38, at most one
+  track a tile, 35 tiles), all by the table SRAM at the lane's centre, where
+  the table and its keep-out reach the band's north halo and the ring nets
+  must pass below it in a band 49 um lower than on run "Outline 1", which had
+  no overflow. The fix is open (`runs/closure_1.rst`) and must be judged at
+  global routing before the full run.
 - The strip's outline is 4.08:1 (specification, Outline at closure), but the
   top has not been placed on it with the RTL since the freeze; run "Outline 1"
   placed and routed both levels at 3.99:1 on the frozen RTL.
