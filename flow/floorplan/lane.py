@@ -4,8 +4,8 @@
 
 Four store banks sit in two rows, the north row upright with its pins facing
 south and the south row mirrored with its pins facing north. The logic band
-runs between them across the full width, and the table SRAM sits in the band
-against the north row. A column of rows beside each bank, on the west and east
+runs between them across the full width, and the table SRAM sits at its
+middle. A column of rows beside each bank, on the west and east
 edges, joins the band and widens the lane towards a square. The band is made
 tall enough to put the synthesized standard cells, with their scan flops, at the
 target utilization of the core less macros and halos. Writes floorplan.mk (die
@@ -59,7 +59,7 @@ def main():
     # Size the band for the target utilization
     side = COLUMN + HALO
     core_w = geometry.snap_up(2 * bank_w + BANK_GAP + 2 * side, site_w)
-    table_keepout = (table_w + 2 * HALO) * (table_h + HALO)
+    table_keepout = (table_w + 2 * HALO) * (table_h + 2 * HALO)
     columns = 4 * COLUMN * bank_h
     band_free = cell_area / UTILIZATION - columns
     band_h = (band_free + table_keepout) / core_w
@@ -93,11 +93,13 @@ def main():
         ("north_east", east_x, north_y, "R0"),
     ]
 
-    # Band between the halos, table against the north halo at mid-width
+    # Band between the halos, table at its middle. Against the north halo the table
+    # and its keep-out covered the banks' pins above it, which then reached the band
+    # only along the halo strip, and global routing overflowed there (run "Closure 1").
     band_y0 = south_y + bank_h + HALO
     band_y1 = north_y - HALO
     table_x = geometry.snap(core_x0 + (core_w - table_w) / 2, site_w)
-    table_y = geometry.snap(band_y1 - table_h, 0.01)
+    table_y = geometry.snap(band_y0 + (band_y1 - band_y0 - table_h) / 2, 0.01)
 
     # Keep-outs: halos on the band side and between each bank and its column, and
     # the gap between the banks of a row. The halo strips across the columns stay
@@ -107,7 +109,7 @@ def main():
     keepouts = [
         ("halo_south", west_column, south_y + bank_h, east_column, band_y0),
         ("halo_north", west_column, band_y1, east_column, north_y),
-        ("halo_table", table_x - HALO, table_y - HALO, table_x + table_w + HALO, band_y1),
+        ("halo_table", table_x - HALO, table_y - HALO, table_x + table_w + HALO, table_y + table_h + HALO),
     ]
     for row, y0, y1 in (("south", core_y0, south_y + bank_h), ("north", north_y, core_y1)):
         keepouts += [

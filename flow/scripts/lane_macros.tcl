@@ -39,6 +39,7 @@ foreach keepout $::infl_fp(keepouts) {
     set x0 [expr {[$table_box xMin] / double($dbu) - $::infl_fp(halo)}]
     set y0 [expr {[$table_box yMin] / double($dbu) - $::infl_fp(halo)}]
     set x1 [expr {[$table_box xMax] / double($dbu) + $::infl_fp(halo)}]
+    set y1 [expr {[$table_box yMax] / double($dbu) + $::infl_fp(halo)}]
   }
   set blockage [odb::dbBlockage_create $block \
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
