@@ -24,7 +24,10 @@ TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/infl/base
 LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco3
 TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco3
 
-ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) --no-print-directory -C $(FLOW_HOME)
+# ORFS runs its steps one at a time. Its steps of a level form one chain, and under
+# make test's -j4 the lane's ORFS make stopped after the floorplan's first step with
+# no message.
+ORFS = env INFL_BUILD=$(INFL_BUILD) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME)
 LANE_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl_lane/config.mk NUM_CORES=$(LANE_CORES)
 TOP_MAKE = $(ORFS) DESIGN_CONFIG=$(INFL_ROOT)/flow/infl/config.mk NUM_CORES=$(TOP_CORES)
 # the top's stages up to routing, on the routed lane's views (lane-views-routed)
