@@ -53,7 +53,6 @@ module infl_resolver
   // chunk table, one entry for each lane
   logic                    entry_valid [4];
   logic                    entry_freeing [4];
-  logic [2:0]              entry_chunk [4];
   start_kind_t             entry_kind [4];
   logic [POS_W-1:0]        entry_start [4];
   logic [WORD_INDEX_W-1:0] entry_first_word [4];
@@ -93,6 +92,8 @@ module infl_resolver
   logic                    remove;
   logic [1:0]              remove_index;
   logic                    recovering;
+  logic [2:0]              newest_chunk;
+  logic [1:0]              settle;
 
   control_t                control;
   logic [1:0]              pair;
@@ -264,6 +265,8 @@ module infl_resolver
       resync <= 1'b0;
       resync_chunk <= '0;
       recovering <= 1'b0;
+      newest_chunk <= '0;
+      settle <= '0;
       moved_from <= '0;
       moved_to <= '0;
       load_stale <= 1'b0;
@@ -280,6 +283,9 @@ module infl_resolver
       resync <= 1'b0;
       if (assign_valid && recovering && ((assign_kind == START_MEMBER) || (assign_kind == START_FIRST))) begin
         recovering <= 1'b0;
+      end
+      if (assign_valid) begin
+        newest_chunk <= assign_chunk;
       end
 
       case (control)
@@ -380,10 +386,19 @@ module infl_resolver
               if ((3'(pair) + 3'd1) < order_count) begin
                 y <= order[2'(pair + 2'd1)];
                 has_y <= 1'b1;
-              end else begin
+                settle <= '0;
+              end else if (settle == 2'd0) begin
+                // Name the newest chunk assigned, because the open chunk may be one that was just freed.
                 resync <= 1'b1;
-                resync_chunk <= entry_chunk[order[2'(order_count - 3'd1)]];
+                resync_chunk <= newest_chunk;
                 recovering <= 1'b1;
+                settle <= 2'd3;
+              end else if (settle != 2'd1) begin
+                // An ASSIGN sent as the resynchronization left reaches the table two cycles later. Wait for it,
+                // so that its chunk is confirmed or freed here.
+                settle <= settle - 2'd1;
+              end else begin
+                settle <= '0;
                 control <= CONTROL_PICK;
               end
             end else if (entry_confirming[y]) begin
@@ -507,7 +522,6 @@ module infl_resolver
       for (int k = 0; k < 4; k++) begin
         entry_valid[k] <= 1'b0;
         entry_freeing[k] <= 1'b0;
-        entry_chunk[k] <= '0;
         entry_kind[k] <= START_FIRST;
         entry_start[k] <= '0;
         entry_first_word[k] <= '0;
@@ -549,7 +563,6 @@ module infl_resolver
       if (assign_valid) begin
         entry_valid[assign_lane] <= 1'b1;
         entry_freeing[assign_lane] <= 1'b0;
-        entry_chunk[assign_lane] <= assign_chunk;
         entry_kind[assign_lane] <= assign_kind;
         entry_start[assign_lane] <= assign_pos;
         entry_first_word[assign_lane] <= assign_pos[POS_W-1:6];
