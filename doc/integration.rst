@@ -422,9 +422,10 @@ Open items
 ----------
 
 - The block is not signed off. The RTL has changed since the freeze (commits
-  36afa50, 07bf6e3, f629e19 and 5c0b0c8 of the error path, the decoder's clock
-  gate and the resolver's handling of a late CONTINUATION, no port changed),
-  and no layout has been built on it. The final full run
+  36afa50, 07bf6e3, f629e19, 5c0b0c8 and 87aa259 of the error path, the
+  decoder's clock gate, the resolver's handling of a late CONTINUATION and the
+  resynchronization after a failed member, no port changed), and no layout has
+  been built on it. The final full run
   (run "Closure 1") will fill every placeholder above.
 - The TopMetal2 supply straps end 4.80 um inside the die's west and east edges,
   and the LEF obstructs TopMetal2 over the whole outline, so a grid that joins

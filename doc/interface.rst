@@ -424,9 +424,11 @@ header ends at its stop makes the resolver confirm the successor at the
 successor's current start. If the successor has meanwhile abandoned a member
 start at that stop and gone on to a later candidate, that member gets no
 ``tlast`` beat and its bytes are lost, so MEMBERS and FAILED do not count it. A
-chunk that starts at a block candidate inside a failed member is freed with its
-input, and the members whose headers lie in it are lost up to the next chunk
-that starts at a member header.
+chunk that starts at a block candidate inside a failed member is freed with the
+input that its lane has captured. The members whose headers lie in that input
+are lost up to the next held chunk that starts at a member header, or else up
+to the first member header in the stream after the input that the freed lanes
+captured.
 
 Lane partition ports
 --------------------

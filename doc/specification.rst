@@ -289,9 +289,19 @@ beyond restarting the member's byte count. Only when the search finds no header
 before the lane's stop does the lane report ERROR again, with bit 39 clear. The
 lanes that hold later parts of that member are then freed, and the first held
 chunk that starts at a later member header is confirmed as a new start once its
-lane answers CONFIRMED. If no such chunk is held, the dispatcher resynchronizes
-at the next member header in the stream and assigns the chunk that starts there
-as FIRST, and the input before it is discarded. No error leaves a lane waiting.
+lane answers CONFIRMED. If no such chunk is held, the resolver tells the
+dispatcher to resynchronize and names the newest chunk assigned, which may be
+one whose lane has just been freed while it still captures. If that chunk is
+still open, the dispatcher cuts it, and if it has ended at a block candidate
+that no lane has taken yet, the dispatcher drops that split. In both cases it
+then hunts for the next member header in the stream and assigns the chunk that
+starts there as FIRST, and the input before it is discarded. If the chunk has
+ended at a member header that no lane has taken yet, the chunk that starts
+there is assigned as FIRST. An ASSIGN can be on its way to the resolver as the
+resynchronization leaves, so the resolver waits at least two cycles for it and
+treats that chunk as a held one: a member start is confirmed, and a block start
+is freed and the resynchronization is sent again. No error leaves a lane
+waiting.
 
 A lane that is not confirmed abandons its start at a decode error and looks for
 its next candidate, since the start may be false. If its predecessor stops
@@ -307,9 +317,10 @@ final, and the resolver then confirms its successor at the successor's current
 start. If the successor has meanwhile abandoned a member start at that stop and
 gone on to a later candidate, the member at the stop gets no closing beat and
 its bytes are lost. A successor that starts at a block candidate inside a
-failed member is freed with its input, so member headers in its chunk are not
-searched, and the members there are lost up to the next chunk that starts at a
-member header.
+failed member is freed with the input that its lane has captured, so member
+headers in that input are not searched. The members there are lost up to the
+next held chunk that starts at a member header, or else up to the first member
+header that the dispatcher reads after the resynchronization.
 
 A member header that does not parse is a decode error of that member, so bytes
 after a trailer that do not begin a valid member give one failed member with no
@@ -957,6 +968,14 @@ models, Findings) gives each sequence step by step.
        resolver does it since commit 5c0b0c8. No bench run reaches the
        crossing yet.
      - no
+   * - (simulation) A member fails while a later lane still captures one of
+       its chunks. The resolver frees that lane and names in its
+       resynchronization the newest chunk that it still holds, which is older
+       than the open one, so the dispatcher neither cuts the open chunk nor
+       hunts for the next member header, and the members after it are lost.
+     - A resynchronization names the newest chunk assigned, and the resolver
+       takes an ASSIGN that crosses it as a held chunk (Errors).
+     - ``test=large_error``
    * - Round-robin assignment deadlocks on a long member without block starts.
      - The next free lane is assigned.
      - ``test=stored_long``
@@ -979,9 +998,10 @@ Verification
 The testbench ``tb/infl_tb.sv`` checks every output beat against the expected
 output of its case, and the counters against the beats it has seen. The twelve
 runs in ``design.json`` are the bench check of sign-off at both levels. The
-three runs of the error path after the freeze are extra runs of the top's
-configuration (``signoff/infl.toml``), so they count for coverage and mutants
-and are not part of the bench check. You run one of them on its own with the
+runs of the error path added after the freeze are extra runs, ``large_error_end``
+of the lane's configuration (``signoff/infl_lane.toml``) and the others of the
+top's (``signoff/infl.toml``), so they count for coverage and mutants and are
+not part of the bench check. You run one of them on its own with the
 bench binary that sign-off builds and ``+test=NAME``.
 
 Bench plan
@@ -1020,6 +1040,18 @@ Bench plan
      - Fails on the frozen RTL (no transfer for 60,000 cycles at a delay of
        2,560 cycles). Passes on the RTL after the freeze, turn between 3,000
        and 3,001 cycles, 32 streams.
+   * - ``test=large_error``
+     - With ``CHUNK_MIN`` and ``BLOCK_SPLIT`` at 1 KiB, a member of 48 KiB
+       fails 1,057 bytes in while a later lane still captures one of its
+       chunks, and two members that decode follow in the same stream. Both
+       must decode exactly after the failed member's closing beat.
+     - Fails on the RTL of 5c0b0c8 (no transfer for 60,000 cycles, 382 of
+       3,692 output beats). Passes on the RTL of the resynchronization fix,
+       3,692 beats in 18,256 cycles.
+   * - ``test=large_error_end``
+     - As ``test=large_error``, with the failed member alone in its stream and
+       the two good members in the next stream.
+     - Passes on the RTL of 5c0b0c8 and of the resynchronization fix.
 
 The ports show the turn, but not the alignment of the model's
 counterexamples, in which the ABANDON of lane 1 is still on the event bus when
@@ -1195,8 +1227,8 @@ Errors), and the STATUS busy bit, which read 0 while output beats waited on
 ``m_axis_tready``. The lane's RTL is the same at both commits, so its layout
 stands, and the top was built again from synthesis.
 
-Three commits change the RTL after the freeze, the first two at both levels
-and the third in the lane only. Each removes a fault against the function that
+Five commits change the RTL after the freeze, the first two at both levels,
+the third in the lane only and the last two in the top only. Each removes a fault against the function that
 stood as an open item, and none changes a port of either level. Each changes
 the synthesized netlists, so both levels are built again from synthesis on the
 last of them (run "Closure 1", implementation runs).
@@ -1245,6 +1277,16 @@ last of them (run "Closure 1", implementation runs).
        found a later member header never stopped or took moved input
        (Resolver).
      - 37,351 and 33,508 (the lane is unchanged)
+   * - 87aa259
+     - A resynchronization after a failed member names the newest chunk
+       assigned, and the resolver waits at least two cycles for an ASSIGN that
+       crosses it and takes that chunk as a held one.
+     - The resynchronization named the newest chunk still held. When the lane
+       of the open chunk had just been freed, the dispatcher neither cut that
+       chunk nor hunted, so every later block chunk was freed as it was
+       assigned and the members after the failed one were lost, and a member
+       chunk assigned then was never confirmed (Errors, ``test=large_error``).
+     - 37,351 and 33,865 (the lane is unchanged)
 
 The cell counts come from sign-off's size check (``signoff run
 signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,
@@ -1253,7 +1295,11 @@ check of the top needs the lane's Liberty, which no current build holds, so the
 top's count for 5c0b0c8 was taken with Yosys ``stat`` on the flow's synthesized
 netlist, with buffers, ties and the four lanes left out. The same count gives
 33,572 on the synthesis of f629e19. The top falls by 64 cells because synthesis
-maps the changed resolver differently, and not because logic was removed. On
+maps the changed resolver differently, and not because logic was removed. The
+count for 87aa259 was taken the same way. Against the synthesis of f629e19 the
+resolver grows by 199 cells, and the units that 87aa259 leaves unchanged (the
+scanner with its block tests, the dispatcher and the resolve engine) move by 94
+cells in all, which again comes from the mapping. On
 each commit every run of the bench passes in the top's and the lane's
 configurations, and the workload gives 6.162 output bytes per cycle, as at the
 freeze.
