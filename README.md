@@ -158,16 +158,6 @@ figure and cause. The main open items:
   (entry 3 of the candidate list kept on a pop) shows only when a chunk lists
   five or more candidates with the true start among them, which no case does
   (argued, not tested).
-- `test=large_error` hangs on the RTL (`signoff/pending`). A member fails while
-  a later lane still captures one of its chunks. The resolver frees that lane
-  and then resynchronizes naming the newest chunk it still holds, which is older
-  than the open one, so the dispatcher neither cuts the open chunk nor hunts for
-  the next member header. Every later chunk of the failed member is freed as it
-  is assigned, a member header less than `CHUNK_MIN` into such a chunk starts
-  no chunk, and the members after it are lost. In a trial with 2 KiB of zero
-  bytes ahead of the next header, so that its chunk started there, that chunk
-  was never confirmed either. The run is in no sign-off configuration, because
-  the mutants check needs every run to pass with no mutant on.
 - The top's levels check stays open until the lane passes its own run.
 - The stage-margin check fails at both levels. The margins were raised to the
   worst losses of runs "Lane 5" and "Top 10", and on runs "Lane 6" and
