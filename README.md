@@ -25,7 +25,8 @@ changed at five commits to remove faults of the error path (specification, RTL
 freeze and outline), and the floorplan has been reshaped into a strip of
 4.08:1. Neither level has yet been built to GDS and signed off on that RTL and
 outline. Run "Closure 1" (`runs/closure_1.rst`) built them from a clean
-checkout of ba38440 with `make signoff`: its lane was placed (+0.94 ns) and
+checkout of ba38440, which has the first three of those commits, with
+`make signoff`: its lane was placed (+0.94 ns) and
 given its tree (+0.76 ns, hold +0.03 ns), and global routing stopped with 38
 overflows beside the table SRAM, so neither level reached detailed routing. The table below keeps
 the figures of runs "Lane 6" and "Top 11" where no later run has one, and
@@ -205,7 +206,9 @@ figure and cause. The main open items:
 - The error-path faults listed at the freeze are fixed in the RTL: the header
   drop (36afa50), a confirmation or HALT that crosses a lane's abandon of the
   same start (07bf6e3), the decoder's code-table walk under its clock gate
-  (f629e19), and a CONTINUATION that crosses CONFIRM (5c0b0c8). Bench runs
+  (f629e19), a CONTINUATION that crosses CONFIRM (5c0b0c8), and the
+  resynchronization after a member that fails while its later chunks are still
+  being cut (87aa259, `test=large_error`). Bench runs
   `test=header_drop`, `test=confirm_abandon` and `test=halt_abandon` fail on the
   frozen RTL and pass now, and the chunk-protocol model keeps the frozen races
   as listed misses and passes with the fix (`make model`). These runs are extra
