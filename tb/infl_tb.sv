@@ -30,6 +30,9 @@ module infl_tb;
   localparam logic [31:0] RACE_SPLIT = 32'd1024;
   localparam int RACE_COPIES = 20;
   localparam int RACE_DELAY_MAX = 4096;
+  localparam int RACE_MEMBER = 0;
+  localparam int RACE_BLOCK = 1;
+  localparam int RACE_CONTINUATION = 2;
 
   typedef enum int {
     READY_ALWAYS,
@@ -2263,14 +2266,13 @@ module infl_tb;
 
   // race stream, its members and the beat that the bench holds back
   byte_list_t race_stream;
-  byte_list_t race_plain[3];
-  bit race_failed[3];
+  byte_list_t race_plain[4];
+  bit race_failed[4];
   int race_beat;
+  logic [31:0] race_block_split;
 
-  // Chunk 0 is one member in lane 0 that ends in long copies, and chunk 1 in lane 1 starts at a member header
-  // whose first block has the reserved type. The member header has an extra field, so the block lies four words
-  // past the split word, and the bench holds that word back.
-  task automatic build_member_race();
+  // Lane 0's member, which ends in long copies and fills chunk 0 past CHUNK_MIN
+  task automatic build_slow_member();
     byte_list_t member;
     byte_list_t plain;
     int literals;
@@ -2284,14 +2286,25 @@ module infl_tb;
       literals += 8;
     end while (member.size() < int'(RACE_SPLIT) + 8 || holds_false_header(member));
     race_plain[0] = plain;
-    race_stream = {member, gzip_header(8'h04, 24), 8'h07};
+    race_stream = member;
+  endtask
+
+  // Chunk 0 is one member in lane 0 that ends in long copies, and chunk 1 in lane 1 starts at a member header
+  // whose first block has the reserved type. The member header has an extra field, so the block lies four words
+  // past the split word, and the bench holds that word back.
+  task automatic build_member_race();
+    int start;
+
+    build_slow_member();
+    start = race_stream.size();
+    race_stream = {race_stream, gzip_header(8'h04, 24), 8'h07};
     race_beat = (race_stream.size() - 1) / 8;
     race_stream = {race_stream, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
     race_plain[1].delete();
     race_plain[2] = text_bytes(40);
     race_stream = {race_stream, stored_member(gzip_header(8'h00, 0), race_plain[2])};
-    race_failed = '{1'b0, 1'b1, 1'b0};
-    $display("[%s] member start at byte %0d, its first block in beat %0d", test_name, member.size(), race_beat);
+    race_failed = '{1'b0, 1'b1, 1'b0, 1'b0};
+    $display("[%s] member start at byte %0d, its first block in beat %0d", test_name, start, race_beat);
   endtask
 
   // Chunk 0 is the first block of a member, in lane 0, ending in long copies. Chunk 1 in lane 1 starts at the
@@ -2337,13 +2350,59 @@ module infl_tb;
     end while (!clean);
     race_plain[0] = plain;
     race_plain[2].delete();
-    race_failed = '{1'b1, 1'b0, 1'b0};
+    race_failed = '{1'b1, 1'b0, 1'b0, 1'b0};
     $display("[%s] block start at bit %0d, the only block candidate from bit %0d on; its codes end in beat %0d",
              test_name, block_at, scan_from, race_beat);
   endtask
 
+  // Chunk 0 is one member in lane 0 that ends in long copies. Chunk 1 in lane 1 starts at a member header with
+  // an extra field of about 1 KiB, which ends with the bytes of a member header at the start of a word. The held
+  // beat holds that header, the first block of the member, which has the reserved type, and the next member's
+  // header three bytes later. Lane 1 lists only the first header of a word, so after both abandons it holds no
+  // candidate and reports CONTINUATION, while a confirmed lane searches from the failed block and finds the next
+  // member. The false header's own first block is that member's second MTIME byte, again the reserved type.
+  // Chunk 2 starts at the member after it, so lane 1 must report its STOP there.
+  task automatic build_continuation_race();
+    byte_list_t header;
+    byte_list_t next_member;
+    int start;
+    int extra_length;
+
+    build_slow_member();
+
+    // failed member and its extra field, which ends four bytes into the held beat
+    start = race_stream.size();
+    race_beat = start / 8 + int'(RACE_SPLIT) / 8 - 4;
+    extra_length = 8 * race_beat + 4 - (start + 12);
+    header = '{8'h1F, 8'h8B, 8'h08, 8'h04, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hFF};
+    append_word(header, 32'(extra_length), 2);
+    repeat (extra_length - 4) header.push_back(8'h00);
+    header = {header, 8'h1F, 8'h8B, 8'h08, 8'h00, 8'h07};
+    race_stream = {race_stream, header};
+    race_plain[1].delete();
+
+    // the member that the search finds, then the first member of chunk 2
+    do begin
+      race_plain[2] = text_bytes(40);
+      header = gzip_header(8'h00, 0);
+      header[5] = 8'h07;
+      next_member = stored_member(header, race_plain[2]);
+    end while (holds_false_header(next_member));
+    race_stream = {race_stream, next_member};
+    do begin
+      race_plain[3] = text_bytes(40);
+      next_member = stored_member(gzip_header(8'h00, 0), race_plain[3]);
+    end while (holds_false_header(next_member));
+    if (race_stream.size() / 8 < start / 8 + int'(RACE_SPLIT) / 8)
+      fail("bench error: the continuation race puts chunk 2's member inside CHUNK_MIN");
+    race_stream = {race_stream, next_member};
+    race_failed = '{1'b0, 1'b1, 1'b0, 1'b0};
+    $display("[%s] member start at byte %0d, its failed block and the next member in beat %0d, chunk 2 at byte %0d",
+             test_name, start, race_beat, race_stream.size() - next_member.size());
+  endtask
+
   // one race stream after a core reset, with the chosen beat held back for a number of cycles
-  task automatic race_once(input int delay, input int members, output bit abandoned);
+  task automatic race_once(input int delay, input int members, output int abandons);
     logic [31:0] value;
 
     // Keep the assertion clear of a clock edge too, because the previous run ends on a register-port edge.
@@ -2351,7 +2410,7 @@ module infl_tb;
     core_reset(RESET_MIN_NS);
     clear_totals();
     reg_write(ADDR_CHUNK_MIN, RACE_SPLIT);
-    reg_write(ADDR_BLOCK_SPLIT, RACE_SPLIT);
+    reg_write(ADDR_BLOCK_SPLIT, race_block_split);
     delay_beat = race_beat;
     delay_left = delay;
     name_stream($sformatf("race with beat %0d held %0d cycles", race_beat, delay));
@@ -2360,19 +2419,16 @@ module infl_tb;
     while (source_queue.size() != 0 || expect_queue.size() != 0) @(posedge clk);
     #(SKEW_NS);
     reg_read(ADDR_ABANDONED, value);
-    abandoned = (value != 0);
-    if (abandoned)
-      $display("[%s] beat %0d held %0d cycles: lane 1 abandoned its start", test_name, race_beat, delay);
-    else
-      $display("[%s] beat %0d held %0d cycles: lane 1 failed after its confirmation", test_name, race_beat, delay);
+    abandons = int'(value);
+    $display("[%s] beat %0d held %0d cycles: %0d abandoned starts", test_name, race_beat, delay, abandons);
   endtask
 
-  // Sweep the held beat's delay. With no delay lane 1 fails long before lane 0 stops, and with the longest it
-  // fails long after lane 1 is confirmed. A search finds the delay at which that turns, and every delay from
-  // eight below it to eight above is run, one cycle apart, so that the failure meets the CONFIRM or HALT on its
-  // way in some run.
-  task automatic run_abandon_race(input bit block_start, input string message);
-    bit abandoned;
+  // Sweep the held beat's delay. With no delay lane 1 abandons at least as many starts as the threshold, long
+  // before lane 0 stops, and with the longest it fails after its confirmation. A search finds the delay at which
+  // the count falls below the threshold, and every delay from eight below it to eight above is run, one cycle
+  // apart, so that the failure meets the command or event under test on its way in some run.
+  task automatic run_abandon_race(input int kind, input int threshold, input string message);
+    int abandons;
     int low;
     int high;
     int middle;
@@ -2380,31 +2436,41 @@ module infl_tb;
 
     ready_mode = READY_ALWAYS;
     source_percent = 100;
+    race_block_split = RACE_SPLIT;
     power_up();
-    if (block_start) begin
-      build_block_race();
-      members = 2;
-    end else begin
-      build_member_race();
-      members = 3;
-    end
+    case (kind)
+      RACE_BLOCK: begin
+        build_block_race();
+        members = 2;
+      end
+      RACE_CONTINUATION: begin
+        build_continuation_race();
+        race_block_split = BLOCK_SPLIT_RESET;
+        members = 4;
+      end
+      default: begin
+        build_member_race();
+        members = 3;
+      end
+    endcase
 
     low = 0;
     high = RACE_DELAY_MAX;
-    race_once(low, members, abandoned);
-    if (!abandoned) fail("bench error: lane 1 does not abandon its start with no delay");
-    race_once(high, members, abandoned);
-    if (abandoned) fail($sformatf("bench error: lane 1 abandons its start with a delay of %0d cycles", high));
+    race_once(low, members, abandons);
+    if (abandons < threshold)
+      fail($sformatf("bench error: lane 1 abandons %0d starts with no delay, fewer than %0d", abandons, threshold));
+    race_once(high, members, abandons);
+    if (abandons != 0) fail($sformatf("bench error: lane 1 abandons its start with a delay of %0d cycles", high));
     while (high - low > 1) begin
       middle = (low + high) / 2;
-      race_once(middle, members, abandoned);
-      if (abandoned) low = middle;
+      race_once(middle, members, abandons);
+      if (abandons >= threshold) low = middle;
       else high = middle;
     end
-    $display("[%s] lane 1 abandons with delays up to %0d cycles and is confirmed first from %0d: %s", test_name,
-             low, high, message);
+    $display("[%s] ABANDONED reaches %0d with delays up to %0d cycles and stays below from %0d: %s", test_name,
+             threshold, low, high, message);
     for (int delay = low - 8; delay <= high + 8; delay++) begin
-      if (delay >= 0) race_once(delay, members, abandoned);
+      if (delay >= 0) race_once(delay, members, abandons);
     end
     $display("[%s] every delay from %0d to %0d run, each failed member closed in place", test_name, low - 8,
              high + 8);
@@ -2438,8 +2504,10 @@ module infl_tb;
       "reset_min": test_reset_min();
       "registers": test_registers();
       "header_drop": test_header_drop();
-      "confirm_abandon": run_abandon_race(1'b0, "CONFIRM crosses the abandon in the runs around the turn");
-      "halt_abandon": run_abandon_race(1'b1, "HALT crosses the abandon in the runs around the turn");
+      "confirm_abandon": run_abandon_race(RACE_MEMBER, 1, "CONFIRM crosses the abandon in the runs around the turn");
+      "halt_abandon": run_abandon_race(RACE_BLOCK, 1, "HALT crosses the abandon in the runs around the turn");
+      "continuation_confirm":
+        run_abandon_race(RACE_CONTINUATION, 2, "CONFIRM crosses the CONTINUATION in the runs around the turn");
       default: fail({"unknown test ", test_name});
     endcase
 
