@@ -58,7 +58,8 @@ f629e19, which has no layout yet. Where only the final full run can say, the col
      - ``test=errors`` (flipped bit, CRC32 and ISIZE mismatch, ``tlast`` inside
        a member, each followed by a member that must decode exactly)
      - Passes: ``test=errors`` in both benches, and ``test=header_drop``,
-       ``test=confirm_abandon`` and ``test=halt_abandon`` run on their own
+       ``test=confirm_abandon``, ``test=halt_abandon`` and
+       ``test=continuation_confirm`` run on their own
        (specification, Bench plan). Two failed-member cases still lose data
        (specification, Errors)
    * - ``s_axis_tready`` followed the ``rst_n`` pin, so a beat offered at the

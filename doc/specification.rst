@@ -954,9 +954,8 @@ models, Findings) gives each sequence step by step.
        header never stops or takes moved input.
      - The resolver ignores a CONTINUATION from a lane that it has named in
        CONFIRM or HALT. The chunk protocol model does this, and the RTL
-       resolver does it since commit 5c0b0c8. No bench run reaches the
-       crossing yet.
-     - no
+       resolver does it since commit 5c0b0c8.
+     - ``test=continuation_confirm`` (fails on the RTL before 5c0b0c8)
    * - Round-robin assignment deadlocks on a long member without block starts.
      - The next free lane is assigned.
      - ``test=stored_long``
@@ -979,7 +978,7 @@ Verification
 The testbench ``tb/infl_tb.sv`` checks every output beat against the expected
 output of its case, and the counters against the beats it has seen. The twelve
 runs in ``design.json`` are the bench check of sign-off at both levels. The
-three runs of the error path after the freeze are extra runs of the top's
+four runs of the error path after the freeze are extra runs of the top's
 configuration (``signoff/infl.toml``), so they count for coverage and mutants
 and are not part of the bench check. You run one of them on its own with the
 bench binary that sign-off builds and ``+test=NAME``.
@@ -1020,6 +1019,22 @@ Bench plan
      - Fails on the frozen RTL (no transfer for 60,000 cycles at a delay of
        2,560 cycles). Passes on the RTL after the freeze, turn between 3,000
        and 3,001 cycles, 32 streams.
+   * - ``test=continuation_confirm``
+     - As ``test=confirm_abandon``, but the extra field of lane 1's member
+       header ends with the bytes of a false member header at the start of the
+       held beat, and the next member's header follows three bytes after the
+       failed block in the same beat. A lane lists only the first member
+       header of a word, so after abandoning its start and the false header
+       lane 1 holds no candidate and reports CONTINUATION. Chunk 2 starts at
+       the member after the next one. The delay search finds the turn from
+       two abandoned starts to fewer. The failed member must close with ``tuser``
+       and both members after it must decode exactly, the second only if
+       lane 1 reports its STOP.
+     - Fails on the RTL before commit 5c0b0c8 (no transfer for 60,000 cycles
+       at a delay of 3,026 cycles, after the member that the search found, so
+       the last member never comes out).
+       Passes on the RTL of 5c0b0c8, turn between 3,027 and 3,028 cycles, 32
+       streams.
 
 The ports show the turn, but not the alignment of the model's
 counterexamples, in which the ABANDON of lane 1 is still on the event bus when
@@ -1027,10 +1042,25 @@ the resolver takes lane 0's STOP and sends CONFIRM or HALT. The bench cannot
 see either bus, so it cannot tell which of the runs around the turn meet that
 alignment. The runs show that no delay near the turn leaves a failed member
 without its closing beat, and the model runs ``chunk_confirm_named`` and
-``chunk_halt_named`` cover the alignment itself. The figures above are from
-sign-off's bench binary, run in a scratch checkout with these three runs in
-place of the twelve, on commit 3b0e141 for the frozen RTL and on the merge of
-the fixed RTL.
+``chunk_halt_named`` cover the alignment itself. The figures of these two runs
+and of ``test=header_drop`` are from sign-off's bench binary, run in a scratch
+checkout with these runs in place of the twelve, on commit 3b0e141 for the
+frozen RTL and on the merge of the fixed RTL.
+
+``test=continuation_confirm`` does reach its crossing from the ports, because
+the RTL before commit 5c0b0c8 hangs in one of its runs and differs from the RTL
+of 5c0b0c8 only in the resolver's handling of CONTINUATION. The bench still
+cannot tell which runs meet it. Two alignments are left. A CONTINUATION that
+reaches the resolver in the very cycle in which it decides on CONFIRM or HALT
+is entered in the chunk table first, and no run is known to meet that cycle.
+The chunk protocol model has no cycles, so it has no such case either, and
+this alignment is covered by neither. The crossing with HALT, where lane 1
+starts at a block candidate, has no bench run. The model run
+``chunk_halt_named`` covers that crossing, but not a search that then finds a
+later member header. The figures of ``test=continuation_confirm`` are from a
+Verilator build of the bench with sign-off's Verilator options, with the RTL of
+commit 226af03 in a scratch checkout and with the RTL of commit 7a934b5. It
+was not run on the frozen RTL.
 
 Clocks, resets and test
 -----------------------
