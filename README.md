@@ -25,7 +25,8 @@ changed at five commits to remove faults of the error path (specification, RTL
 freeze and outline), and the floorplan has been reshaped into a strip of
 4.08:1. Neither level has yet been built to GDS and signed off on that RTL and
 outline. Run "Closure 1" (`runs/closure_1.rst`) built them from a clean
-checkout of ba38440 with `make signoff`: its lane was placed (+0.94 ns) and
+checkout of ba38440, which has the first three of those commits, with
+`make signoff`: its lane was placed (+0.94 ns) and
 given its tree (+0.76 ns, hold +0.03 ns), and global routing stopped with 38
 overflows beside the table SRAM, so neither level reached detailed routing. The table below keeps
 the figures of runs "Lane 6" and "Top 11" where no later run has one, and
@@ -163,16 +164,6 @@ figure and cause. The main open items:
   (entry 3 of the candidate list kept on a pop) shows only when a chunk lists
   five or more candidates with the true start among them, which no case does
   (argued, not tested).
-- `test=large_error` hangs on the RTL (`signoff/pending`). A member fails while
-  a later lane still captures one of its chunks. The resolver frees that lane
-  and then resynchronizes naming the newest chunk it still holds, which is older
-  than the open one, so the dispatcher neither cuts the open chunk nor hunts for
-  the next member header. Every later chunk of the failed member is freed as it
-  is assigned, a member header less than `CHUNK_MIN` into such a chunk starts
-  no chunk, and the members after it are lost. In a trial with 2 KiB of zero
-  bytes ahead of the next header, so that its chunk started there, that chunk
-  was never confirmed either. The run is in no sign-off configuration, because
-  the mutants check needs every run to pass with no mutant on.
 - The top's levels check stays open until the lane passes its own run.
 - The stage-margin check failed at both levels on runs "Lane 6" and "Top 11".
   The margins are now derived from their parts (implementation flow, Stage
@@ -215,7 +206,9 @@ figure and cause. The main open items:
 - The error-path faults listed at the freeze are fixed in the RTL: the header
   drop (36afa50), a confirmation or HALT that crosses a lane's abandon of the
   same start (07bf6e3), the decoder's code-table walk under its clock gate
-  (f629e19), and a CONTINUATION that crosses CONFIRM (5c0b0c8). Bench runs
+  (f629e19), a CONTINUATION that crosses CONFIRM (5c0b0c8), and the
+  resynchronization after a member that fails while its later chunks are still
+  being cut (87aa259, `test=large_error`). Bench runs
   `test=header_drop`, `test=confirm_abandon` and `test=halt_abandon` fail on the
   frozen RTL and pass now, and the chunk-protocol model keeps the frozen races
   as listed misses and passes with the fix (`make model`). These runs are extra
