@@ -1,5 +1,5 @@
-Run "Closure 1"
-===============
+Runs "Closure 1" and "Closure 2"
+================================
 
 The first full build on the RTL after the freeze (five commits, specification,
 RTL freeze and outline) and the outline derived again from it. ``make signoff``
@@ -108,3 +108,56 @@ Detailed routing, the ECO rounds, the lane's views, the top and both sign-off
 runs. The layout picture of the placed lane is ``closure_lane_place.png``.
 
 .. image:: closure_lane_place.png
+
+Table SRAM at the band's middle (run "Closure 2")
+--------------------------------------------------
+
+The lane was placed again from synthesis, given its tree and routed globally at
+four threads in a build of its own, on main's flow with the table SRAM moved to
+the middle of the band and given a keep-out all round (a6576e8), so that no bank
+pin lies under it. The placement step, with the repair's first pass now without
+buffer removal, took 3:28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (slow corner)
+     - Run "Closure 1"
+     - Run "Closure 2"
+   * - Table SRAM (lower left), keep-out
+     - (828.00, 1,195.60) um, to the band's north edge
+     - (828.00, 923.04) um, 20 um all round
+   * - Utilization at the floorplan, placed
+     - 0.520, 0.578
+     - 0.522, 0.574
+   * - WNS and TNS after placement repair
+     - +0.94 ns, 0
+     - +0.84 ns, 0
+   * - WNS after the tree, hold
+     - +0.76 ns, +0.03 ns, 177 hold cells
+     - +0.76 ns, +0.10 ns, 107 hold cells
+   * - Longest scan net between flops
+     - 330.5 um
+     - 318.2 um
+   * - Global routing demand, usage Metal2 to Metal5
+     - 677,168 units; 64.7, 67.0, 41.2, 44.7%
+     - 593,584 units; 58.8, 59.9, 33.8, 39.7%
+   * - Global routing wire length
+     - 6,205,701 um
+     - 5,484,650 um
+   * - Global routing overflow
+     - 38, by the table SRAM
+     - 43 (Metal2 20, Metal3 11, Metal4 9, Metal5 3), at the south-east corner
+
+The overflow at the table is gone, and the demand fell by 12%. All 39 tiles
+that now overflow lie at the south-east corner of the band, x 1,724 to
+1,868 um and y 587 to 644 um: over the east end of the south-east bank's pin
+row, the keep-out between that bank and its column, and the column where it
+joins the band. The layout picture shows the band full and the columns' far
+ends empty, so the placer keeps the column's cells near the band, and the
+lowest east ring pins, the bank's last pins and the column's logic meet in
+that corner. The fix for it is open. Global routing still stops with overflow,
+so neither run reached detailed routing.
+
+.. image:: closure_2_lane_place.png

@@ -154,6 +154,16 @@ is beside this table.
      - not run
      - 0.578 placed, 3.856 mm2 die
      - closure_1
+   * - a6576e8
+     - lane
+     - placement, tree, global route stopped with overflow (run "Closure 2")
+     - +0.84 placed, +0.76 tree
+     - 0
+     - +0.10 at the tree
+     - 43
+     - not run
+     - 0.574 placed, 3.856 mm2 die
+     - closure_1
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

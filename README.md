@@ -28,7 +28,9 @@ outline. Run "Closure 1" (`runs/closure_1.rst`) built them from a clean
 checkout of ba38440, which has the first three of those commits, with
 `make signoff`: its lane was placed (+0.94 ns) and
 given its tree (+0.76 ns, hold +0.03 ns), and global routing stopped with 38
-overflows beside the table SRAM, so neither level reached detailed routing. The table below keeps
+overflows beside the table SRAM, so neither level reached detailed routing.
+Run "Closure 2", with the table SRAM moved, removed that overflow and stopped
+at 43 in another corner of the lane. The table below keeps
 the figures of runs "Lane 6" and "Top 11" where no later run has one, and
 names the run of every figure.
 
@@ -216,12 +218,14 @@ figure and cause. The main open items:
   release. No bench run reaches the CONTINUATION crossing yet, and the bench
   cannot show the model's exact alignment of messages from the ports
   (specification, Bench plan).
-- The lane's global routing overflows on run "Closure 1" (38, at most one
-  track a tile, 35 tiles), all by the table SRAM at the lane's centre, where
-  the table and its keep-out reach the band's north halo and the ring nets
-  must pass below it in a band 49 um lower than on run "Outline 1", which had
-  no overflow. The fix is open (`runs/closure_1.rst`) and must be judged at
-  global routing before the full run.
+- The lane's global routing overflows. On run "Closure 1" it stopped at 38
+  overflows by the table SRAM, whose keep-out reached the band's north halo and
+  covered about 70 bank pins. The table now sits at the band's middle with a
+  keep-out all round (run "Closure 2"): the overflow there is gone and the
+  demand fell by 12%, but 43 overflows remain at the band's south-east corner,
+  where the south-east bank's last pins, the lowest east ring pins and the east
+  column's logic meet (`runs/closure_1.rst`). The fix is open and must be
+  judged at global routing before the full run.
 - The strip's outline is 4.08:1 (specification, Outline at closure), but the
   top has not been placed on it with the RTL since the freeze; run "Outline 1"
   placed and routed both levels at 3.99:1 on the frozen RTL.
