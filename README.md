@@ -97,7 +97,7 @@ design, bench, mutants and coverage checks on the top and lock, design and bench
 on the lane, the lane flow through detailed placement, the sign-off command's
 early constraint checks on the placed lane and the synthesized top, the lane's
 floorplan check, the top's outline check and the equivalence proofs of the lane
-mutants that no test catches. It took 1,170 seconds (about 20 minutes) on a clean clone of 5987a0f on this 15-core machine.
+mutants that no test catches. It took 1,170 seconds (about 20 minutes) on a clean clone of 5987a0f on a 15-core build machine.
 
 | Target | What it does |
 |---|---|
