@@ -164,6 +164,16 @@ is beside this table.
      - not run
      - 0.574 placed, 3.856 mm2 die
      - closure_1
+   * - a6576e8 and the lane's layer adjustments
+     - lane
+     - global route only, on run "Closure 2" after the tree (run "Closure 3")
+     - +0.42 routed globally
+     - 0
+     - not run
+     - 0
+     - not run
+     - 0.574 placed, 3.856 mm2 die
+     - closure_3
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

@@ -1505,6 +1505,16 @@ module infl_tb;
     check_counters("failed member after nine");
 
     run_failure_behind_long_copies();
+
+    // A member that fails while its later chunks are still being cut, with the next member starting the
+    // next stream (the lane's capture must free those chunks as they are assigned), as in test_large_error
+    // but without a new power-up, so that the counters keep their totals
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    run_case("large_error_end");
+    check_counters("large_error_end in 1 KiB chunks");
   endtask
 
   // stored blocks as a case, then in chunks cut at 16 KiB

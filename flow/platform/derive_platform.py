@@ -71,15 +71,29 @@ CORRELATED = {
     },
 }
 
-# Share of each layer's global-routing capacity kept back for the detailed router
+# Share of each layer's global-routing capacity kept back for the detailed router, by
+# level. The lane keeps back less of Metal2 and Metal3: every wire between the band and
+# a column crosses the column's 146 um neck beside its bank, and at 0.65 and 0.50 its
+# global routing overflowed there by one track a tile (run "Closure 2", 43 overflows);
+# at 0.55 and 0.45 the same database routes with none, at the same share of each layer
+# in use (runs/closure_3.rst)
 ROUTE_ADJUSTMENTS = {
-    "Metal1": 0.65,
-    "Metal2": 0.65,
-    "Metal3": 0.5,
-    "Metal4": 0.15,
-    "Metal5": 0.15,
-    "TopMetal1": 0.15,
-    "TopMetal2": 0.15,
+    "infl_lane": {
+        "Metal1": 0.65,
+        "Metal2": 0.55,
+        "Metal3": 0.45,
+        "Metal4": 0.15,
+        "Metal5": 0.15,
+    },
+    "infl": {
+        "Metal1": 0.65,
+        "Metal2": 0.65,
+        "Metal3": 0.5,
+        "Metal4": 0.15,
+        "Metal5": 0.15,
+        "TopMetal1": 0.15,
+        "TopMetal2": 0.15,
+    },
 }
 
 # Top routing layer of each level, and the supply layer above it
@@ -424,8 +438,14 @@ def write_fastroute(out, layers):
         "set infl_layers [list " + " ".join(layers) + "]",
         "set infl_lowest [lsearch $infl_layers $::env(MIN_ROUTING_LAYER)]",
         "set infl_highest [lsearch $infl_layers $::env(MAX_ROUTING_LAYER)]",
+        "set infl_adjustments [dict create " + " ".join(
+            f"{level} {{" + " ".join(f"{k} {v}" for k, v in table.items()) + "}"
+            for level, table in ROUTE_ADJUSTMENTS.items()) + "]",
+        "if {![dict exists $infl_adjustments $::env(DESIGN_NAME)]} {",
+        "  error \"route_adjustments.tcl: no layer adjustments for level $::env(DESIGN_NAME)\"",
+        "}",
         "foreach layer [lrange $infl_layers $infl_lowest $infl_highest] {",
-        "  set adjustment [dict get {" + " ".join(f"{k} {v}" for k, v in ROUTE_ADJUSTMENTS.items()) + "} $layer]",
+        "  set adjustment [dict get $infl_adjustments $::env(DESIGN_NAME) $layer]",
         "  set_global_routing_layer_adjustment $layer $adjustment",
         "}",
         "",
