@@ -107,7 +107,7 @@ export INFL_HOLD_CELLS = sg13g2_dlygate4sd1_1
 export SETUP_SLACK_MARGIN = $(INFL_SETUP_MARGIN_GRT)
 
 # routing and finishing
-export PRE_GLOBAL_ROUTE_TCL = $(INFL_FLOW)/scripts/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(INFL_FLOW)/scripts/top_grt.tcl
 export INFL_EDGE_DIODE_CELL = sg13g2_antennanp
 export INFL_EDGE_DIODE_SKIP = clk reg_clk
 # Filler without decap, since decap cells as filler after routing break Metal1 rules
@@ -124,5 +124,5 @@ $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_F
     $(INFL_FLOW)/scripts/weak_drivers.tcl $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
 $(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/weak_drivers.tcl $(INFL_FLOW)/scripts/top_clock.tcl \
     $(INFL_FLOW)/scripts/top_clock_balance.tcl $(SDC_FILE)
-$(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl $(INFL_FLOW)/scripts/pre_global_route.tcl \
+$(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl $(INFL_FLOW)/scripts/pre_global_route.tcl $(INFL_FLOW)/scripts/top_grt.tcl \
     $(INFL_FLOW)/scripts/edge_diodes.tcl
