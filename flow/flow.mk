@@ -99,7 +99,7 @@ endef
 # left, so that it changes as few nets as it can.
 LANE_VARIANTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane
 TOP_VARIANTS = $(TOP_BUILD)/results/ihp-sg13g2/infl
-ECO_SCRIPT = $(INFL_ROOT)/flow/scripts/eco.tcl
+ECO_SCRIPT = $(INFL_ROOT)/flow/scripts/eco.tcl $(INFL_ROOT)/flow/scripts/eco_electrical.tcl
 
 lane-eco: lane-route
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_FINAL)/6_final.odb

@@ -6,6 +6,7 @@
 # flow/flow.mk passes.
 source $::env(INFL_FLOW)/scripts/repair_chains.tcl
 source $::env(INFL_FLOW)/scripts/port_buffers.tcl
+source $::env(INFL_FLOW)/scripts/eco_electrical.tcl
 
 # corners and libraries
 define_corners slow fast
@@ -165,6 +166,9 @@ foreach net $port_nets { $net setDoNotTouch 1 }
 unset_dont_use $::env(INFL_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(INFL_ECO_HOLD_MARGIN)
 set_dont_use $::env(INFL_DELAY_CELLS)
+# Electrical misses on the extraction that the repair above leaves, with the port nets
+# still held
+infl_mend_electrical $block sg13g2_buf_4 "[file tail $::env(INFL_ECO_OUT)]_mend"
 foreach net $port_nets { $net setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose
