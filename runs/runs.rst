@@ -174,6 +174,26 @@ is beside this table.
      - not run
      - 0.574 placed, 3.856 mm2 die
      - closure_3
+   * - 0842f8a
+     - lane
+     - routed, three ECO rounds, sign-off (run "Closure 4")
+     - +0.84 placed, +0.42 routed globally, +0.41 after the ECO
+     - 0
+     - +0.05 after the ECO
+     - 0
+     - 0 after detailed routing
+     - 0.574 placed, 3.856 mm2 die
+     - closure_4
+   * - 6c8980b
+     - top
+     - routed (run "Closure 4"; placement and tree at 0842f8a)
+     - +2.10 placed, +1.41 tree
+     - 0
+     - +0.10 at the tree
+     - 0
+     - 0 after detailed routing
+     - 17.589 mm2 die with the lanes
+     - closure_4
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

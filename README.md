@@ -12,27 +12,28 @@ Settings and status go through a request/acknowledge register port on its own
 
 ![Lane after routing](runs/infl_lane_route.png)
 
-The picture shows the lane `infl_lane` after routing, filler and its timing ECO
-(RTL 9121e6d, flow 4b8cc5f, run "Lane 6" in `runs/full_pass.rst`): the four
-2048x64 banks in two rows, the logic band between them with the 512x16, and the
-ring pins on the west and east edges.
+The picture shows the lane `infl_lane` after routing, filler and its three ECO
+rounds on the reshaped outline (0842f8a, run "Closure 4" in
+`runs/closure_4.rst`): the four 2048x64 banks in two rows, the logic band
+between them with the 512x16 at its middle, the columns beside the banks, and
+the ring pins on the west and east edges.
 
-**Status: not signed off.** The last whole sign-off runs are runs "Lane 6" and
-"Top 11", on the RTL frozen at 9121e6d and the old 3.0:1 outline: every check of
-the lane passed but mutants (25 of 30 caught, bar 85%), and every check of the
-top but levels, which waits for the lane (SIGNOFF OPEN). Since then the RTL has
-changed at five commits to remove faults of the error path (specification, RTL
-freeze and outline), and the floorplan has been reshaped into a strip of
-4.08:1. Neither level has yet been built to GDS and signed off on that RTL and
-outline. Run "Closure 1" (`runs/closure_1.rst`) built them from a clean
-checkout of ba38440, which has the first three of those commits, with
-`make signoff`: its lane was placed (+0.94 ns) and
-given its tree (+0.76 ns, hold +0.03 ns), and global routing stopped with 38
-overflows beside the table SRAM, so neither level reached detailed routing.
-Run "Closure 2", with the table SRAM moved, removed that overflow and stopped
-at 43 in another corner of the lane. The table below keeps
-the figures of runs "Lane 6" and "Top 11" where no later run has one, and
-names the run of every figure.
+**Status: not signed off.** The last whole sign-off runs of both levels are
+runs "Lane 6" and "Top 11", on the RTL frozen at 9121e6d and the old 3.0:1
+outline. Since then the RTL has changed at five commits to remove faults of
+the error path (specification, RTL freeze and outline), and the floorplan has
+been reshaped into a strip of 4.08:1. Run "Closure 4" is the first to route
+both levels on that RTL and outline: `make -j2 signoff` from a clean checkout
+of 0842f8a, moved to 6c8980b after the top stopped at global routing (a repair
+buffer over a lane, fixed in the top's global-routing hook), so its figures
+come from two commits and it is not the single clean run the closure needs.
+Its lane was routed with no violation and passed every sign-off check that
+has reported but `electrical` (one and2_1 at 308.7 fF against 300 fF), and its
+mutants check passes on the design's own twelve runs (26 of 30). The ECO now
+mends such misses on the extraction (c589987); the lane's ECO rounds and
+sign-off are running again on that commit (run "Closure 5"). The top is in its
+ECO rounds. The table below keeps the figures of runs "Lane 6" and "Top 11"
+where no later run has one, and names the run of every figure.
 
 ## Targets and results
 
@@ -49,10 +50,10 @@ sign-off command in `runs/signoff.csv` (`--record`).
 | Bench | every run passes | 12 of 12 | both sign-off runs |
 | Coverage of lines and branches, all runs | 90% each | top 98.3% and 97.1%; lane 99.4% and 99.3% | both sign-off runs |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); 27 of 30, 14 of 20 (70%) | "Top 11" sign-off run; function run on 33e423b |
-| Mutants caught, lane | 85% of 30 | 25 of 30 (83.3%, miss), 20 of 20 in control; 26 of 30 (86.7%), 19 of 20 in control with the extra run `test=large_error_end` | "Lane 6" sign-off run; function run on 8d50204 |
+| Mutants caught, lane | 85% of 30 | 26 of 30 (86.7%) by the design's own twelve runs, 19 of 20 in control (95%) | run "Closure 4" lane sign-off (0842f8a) |
 | Lane logic cells | at most 1.5 x 34,000 | 37,351 | sign-off's size check on the synthesis of run "Closure 1" |
 | Top logic cells without lanes | at most 1.5 x 26,000 | 33,508 | Yosys `stat` on the flow's synthesis of 5c0b0c8, buffers and ties aside (the size check needs the lane's Liberty, which no build had) |
-| Lane setup after placement | WNS -0.59 ns or better | +0.94 ns, TNS 0 (estimate) | run "Closure 1" (ba38440) |
+| Lane setup after placement | WNS -0.59 ns or better | +0.84 ns, TNS 0 (estimate) | run "Closure 4" (0842f8a) |
 | Top setup after placement | WNS -0.59 ns or better | +1.12 ns (estimate) | run "Top 11" |
 | Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.067 / +0.054 ns; top +0.484 / +0.060 ns | both sign-off runs |
 | Routing, LVS, antennas | no violations | pass at both levels | both sign-off runs |
@@ -61,13 +62,13 @@ sign-off command in `runs/signoff.csv` (`--record`).
 | Power on the sustained workload | reported | lane 66.9 mW; top 306.1 mW with four lanes, each counted at the lane run's 66.9 mW | both sign-off runs (typical corner) |
 | Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | both sign-off runs |
 | Top clock tree (own check) | port registers within sign-off's bar | skew 0.71 ns (slow), 0.37 ns (fast); port registers within 0.38 ns of the mean (bar 0.50 ns) | run "Top 11", `scripts/clock_tree.py` |
-| Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.57 ns (slow), 0.30 ns (fast); port registers within 0.18 ns; banks 147 to 277 ps ahead of their capture registers at the slow corner, 82 to 131 ps at the fast one | run "Lane 6", `scripts/clock_tree.py` |
+| Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.81 ns (slow), 0.45 ns (fast); port registers within 0.24 ns of the mean; banks 143 to 286 ps ahead of their capture registers at the slow corner, 71 to 130 ps at the fast one | run "Closure 4" (0842f8a), `scripts/clock_tree.py` |
 | Flat timing (own check) | no negative slack | slow +0.608 / +0.199 ns, fast +2.997 / +0.075 ns (setup / hold) | runs "Top 11" and "Lane 6", `scripts/flat_timing.py` |
 | Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | runs "Lane 6" and "Top 11", `scripts/scan_shift.py` |
 | Four-state run (own check) | no control output unknown after reset | pass | 9121e6d, `make xcheck` |
 | Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 228.8 on 4 gate shapes in lane 0 (miss); 12 over the kit's 200 | run "Top 11" before its fourth ECO round, `scripts/antenna_strict.py` |
-| Layer RC against OpenRCX (own check) | within 5% | lane: every layer within 0.2%; top: every layer within 1.7% (C measured on OpenRCX's segments, tables refitted on these runs, which the flow built with the earlier tables) | runs "Lane 5", "Lane 6", "Top 10" and "Top 11", `scripts/rc_correlation.py` |
-| Stage margins (own check) | loss within each stage's margin | lane: placement within its 1.55 ns, tree 0.976 ns (margin 0.70), global route 0.716 ns (0.35); top: placement 1.289 ns (1.20), tree and global route within theirs (misses) | runs "Lane 6" and "Top 11", `scripts/stage_margins.py` |
+| Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8% (Metal3) on run "Closure 4"'s one database; top: every layer within 1.7% on runs "Top 10" and "Top 11" (tables refitted on those runs) | lane: run "Closure 4"; top: runs "Top 10" and "Top 11"; `scripts/rc_correlation.py` |
+| Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 ns (0.50), global route 0.044 ns (0.15), pass; top: placement 1.289 ns (1.20) on run "Top 11" with the earlier margins (miss) | lane: run "Closure 4"; top: run "Top 11"; `scripts/stage_margins.py` |
 | Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,892.64 x 2,037.42 um, 52.0% at the floorplan, 3.856 mm2 (goal 4.0); top 8,475.84 x 2,075.22 um, 4.08:1, 17.589 mm2 (goal 18.2) by its outline, channels 39.84 um | lane: run "Closure 1", `flow/check_floorplan.py`; top: specification "Outline at closure" (not yet placed on this outline) |
 | Protocol models | no error within five minutes | every configuration passes | 47247fd, `make model` |
 
@@ -152,12 +153,10 @@ runs them after the sign-off command.
 Every miss of a sign-off check that has run stands in `signoff/pending` with its
 figure and cause. The main open items:
 
-- The lane's mutants check catches 26 of 30 (86.7%, bar 85%) and 19 of 20 in
-  control logic, in a function run (`--only lock,design,bench,mutants`) on
-  8d50204. Mutant 28 (`capturing` stuck at 1) is caught only by the extra
-  bench run `test=large_error_end`, which a release does not count, so the
-  design's own twelve runs catch 25 of 30 (83.3%) and the release bar is not
-  met until that case joins one of them. The command's prover leaves survivors
+- The lane's mutants check passes on the design's own twelve runs on run
+  "Closure 4" (0842f8a): 26 of 30 (86.7%, bar 85%) and 19 of 20 in control,
+  since `test=errors` ends with the case `large_error_end`, which catches
+  mutant 28 (`capturing` stuck at 1). The command's prover leaves survivors
   0, 7 and 20 undecided, and `make mutant-proofs` proves all three equivalent.
   Survivor 14 (the decoder's clock gate held open by its test pin) has neither
   a test nor a proof. Since f629e19 the gate stays open while the table walk
@@ -167,21 +166,16 @@ figure and cause. The main open items:
   five or more candidates with the true start among them, which no case does
   (argued, not tested).
 - The top's levels check stays open until the lane passes its own run.
-- The stage-margin check failed at both levels on runs "Lane 6" and "Top 11".
-  The margins are now derived from their parts (implementation flow, Stage
-  margins), and drive-1 drivers on long nets are sized at placement and after
-  the tree, which brought the lane's worst losses to 1.022, 0.427 and
-  0.057 ns on run "Lane W1" (frozen outline, before its ECO rounds). No run has
-  yet judged the derived margins through sign-off. On run "Closure 1" the
-  lane's placement repair at the derived 1.95 ns took 80 of the step's 89
-  minutes at seven threads in its first pass, in buffer removal, which removed
-  no buffer; the first pass now leaves that move out (same result in 7 minutes
-  at four threads on the same database, implementation flow, Repair and routing
-  stages).
+- Stage margins: the lane's losses on run "Closure 4" lie within the margins
+  derived from their parts (implementation flow, Stage margins): placement
+  1.369 ns of 1.95 ns, tree 0.394 ns of 0.50 ns, global route 0.044 ns of
+  0.15 ns. The top's have not been measured on a routed top since run
+  "Top 11", where placement lost 1.289 ns against the earlier 1.20 ns.
 - The layer RC tables were refitted on OpenRCX's segments after runs "Top 11"
-  and "Lane 6", which the flow built with the earlier tables, and must be
-  refitted on the reshaped layout (`make rc-fit`, implementation flow, Layer RC
-  table) once it is routed.
+  and "Lane 6". On run "Closure 4", the first routed lane of the reshaped
+  layout, the lane's table holds (R within 0.2%, C within 3.8% on Metal3, bar
+  5%). The refit over two routed reshaped databases of each level
+  (`make rc-fit`) has not been done, since only one of each exists.
 - The strict antenna check of the top's GDS found 4 gate shapes in lane 0 over
   its bar of 220 (worst 228.8) on run "Top 11": an input gate of bank 2 by its
   `A_DIN[52]` and `A_BM[53]` pins, and the hold delay cell at lane 0's west
@@ -218,14 +212,25 @@ figure and cause. The main open items:
   release. No bench run reaches the CONTINUATION crossing yet, and the bench
   cannot show the model's exact alignment of messages from the ports
   (specification, Bench plan).
-- The lane's global routing overflows. On run "Closure 1" it stopped at 38
-  overflows by the table SRAM, whose keep-out reached the band's north halo and
-  covered about 70 bank pins. The table now sits at the band's middle with a
-  keep-out all round (run "Closure 2"): the overflow there is gone and the
-  demand fell by 12%, but 43 overflows remain at the band's south-east corner,
-  where the south-east bank's last pins, the lowest east ring pins and the east
-  column's logic meet (`runs/closure_1.rst`). The fix is open and must be
-  judged at global routing before the full run.
+- The lane's global routing overflowed at the south-east column's neck on run
+  "Closure 2" (43 overflows, one track a tile), where every wire between the
+  band and the column crosses 146 um. The lane's global routing now keeps back
+  55% of Metal2 and 45% of Metal3 instead of 65% and 50%, and the same
+  database routes with none (run "Closure 3", `runs/closure_3.rst`); on run
+  "Closure 4" the lane routed in detail with no violation.
+- On run "Closure 4" the top's global routing stopped in detailed placement
+  (DPL-0036): the repair put a buffer on `merger_busy` at a corner of its
+  route in the rowless 3.78 um strip above lane 3. The top's global-routing
+  hook now blocks signal routing in that strip above each lane, so such nets
+  take the south corridor, where the buffers have rows (6c8980b,
+  `runs/closure_4.rst`).
+- The lane's sign-off on run "Closure 4" failed `electrical` on one gate:
+  u_control's and2_1 on `boundary_error`, 308.7 fF against 300 fF at the slow
+  corner, which the ECO's repair_design cannot see because it works on
+  wire-load models there. The ECO now mends what the timer lists on the
+  extraction (`flow/scripts/eco_electrical.tcl`, c589987); on that database it
+  sized the gate to and2_2. Run "Closure 5" repeats the lane's ECO rounds and
+  sign-off with it.
 - The strip's outline is 4.08:1 (specification, Outline at closure), but the
   top has not been placed on it with the RTL since the freeze; run "Outline 1"
   placed and routed both levels at 3.99:1 on the frozen RTL.
