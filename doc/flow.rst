@@ -499,9 +499,24 @@ above. The reshaped layout took 1,720 in the lane and 4,695 at the top. Run
 "Top 11", without them, had 4 gate shapes in lane 0 over the strict check's
 bar of 220.
 
-Global routing reserves 65% of ``Metal2``, 50% of ``Metal3`` and 15% of the
-layers above for the detailed router, which spends most of its time on pin
-access in the two lower layers. Filler uses ``sg13g2_fill_1`` and
+Global routing reserves part of each layer for the detailed router, which
+spends most of its time on pin access in the two lower layers: at the top 65%
+of ``Metal2``, 50% of ``Metal3`` and 15% of the layers above, in the lane 55%
+of ``Metal2``, 45% of ``Metal3`` and 15% above (``ROUTE_ADJUSTMENTS`` of the
+derived platform, one row a level). With the top's reserve the lane overflowed
+by one track a tile at the south-east column's neck on run "Closure 2" (43
+overflows): every wire between the band and a column crosses the column's
+146 um beside its bank. With the lane's own row the same database routed with
+none, at the same share of each layer in use (run "Closure 3"), and run
+"Closure 4" routed in detail with no violation.
+
+Before the top's global routing, ``flow/scripts/top_grt.tcl`` also blocks
+signal routing in the strip between each lane's north edge and the die's
+(3.78 um, no rows). On run "Closure 4" a net that hops over lane 3 was routed
+around the lane's north end through that strip, and the repair after global
+routing put its buffer at the route's corner over the lane, where no row lay
+within detailed placement's reach (DPL-0036 on ``merger_busy``). Blocked
+there, such nets take the south corridor, whose rows take the buffers. Filler uses ``sg13g2_fill_1`` and
 ``sg13g2_fill_2`` only, since decap cells placed as filler after routing break
 ``Metal1`` rules.
 
@@ -889,6 +904,17 @@ missing scan port buffer is put back first. Hold repair, which only adds cells,
 runs with the port cells free and the port nets held instead, because with a
 port buffer held it tried to buffer the port itself and stopped (RSZ-3009 on
 ``scan_in[0]``, run "Lane 6").
+
+After hold repair, ``flow/scripts/eco_electrical.tcl`` mends what the timer's
+own checks list on the extraction (``report_check_types`` for capacitance, slew
+and fanout), because ``repair_design`` here sees no wire and counts no edge
+diode: it sizes a driver over its capacitance or slew limit to the next drive
+of its family, or buffers it at its pin at the strongest, and moves the farther
+half of a fanout miss's loads behind a buffer at their middle, each diode with
+the gate beside it. On run "Closure 4" the lane's sign-off failed on one and2_1
+at 308.7 fF against 300 fF, which the ECO had not seen; on that database the
+step sized it to and2_2. Port cells and nets that the round holds are left, and
+named.
 
 Before repair, the round buffers every SRAM output whose extracted load at the
 slow corner passes 51.2 fF, the SRAM's 64 fF limit less the 20% repair margin.
