@@ -164,8 +164,11 @@ f629e19, which has no layout yet. Where only the final full run can say, the col
        routing only.
      - Floorplan check (ring ports at band height), the lane's congestion at
        global routing
-     - Passes on run "Outline 1": floorplan check, no global routing
-       overflow in the lane
+     - Passes on run "Closure 4" (0842f8a): floorplan check and sign-off's
+       pin items, and the lane routed with no global-routing overflow and no
+       detailed-routing violation once its global routing kept back less of
+       ``Metal2`` and ``Metal3`` (run "Closure 3"; run "Closure 2" overflowed
+       at a column's neck)
    * - The scan stitcher splits regions only at x gaps over 200 um. In the
        reshaped lane the flops beside the bank rows sit only in the two
        columns, so each 50 um strip hops over a bank: 26 hops of about 1.64 mm a
@@ -176,8 +179,9 @@ f629e19, which has no layout yet. Where only the final full run can say, the col
        bank row, each entered and left once.
      - Floorplan check (no scan net between flops spans a bank, longest scan
        net between flops within 500 um), scan-shift check of the lane
-     - Floorplan check passes on run "Outline 1" (longest 333.3 um, none over a
-       bank). The scan-shift check needs the final run
+     - Floorplan check and sign-off's scan items pass on run "Closure 4"
+       (longest 318.2 um, none over a bank). The scan-shift check needs the
+       final run
    * - Nothing checks the aspect ratio. The die-area limits pass the frozen
        3.0:1 outline and a 4.4:1 one alike.
      - serious
@@ -193,7 +197,8 @@ f629e19, which has no layout yet. Where only the final full run can say, the col
        core up to the row grid, and stops on a declared die height off the
        grid.
      - Lane floorplan script (specification, Outline at closure)
-     - Passes on run "Outline 1" (lane die 2,086.56 um, 550 rows)
+     - Passes on run "Closure 4" (lane die 2,037.42 um, 537 rows, derived
+       again from the fixed RTL)
    * - The channel between lanes 0 and 1 moves east by about 350 um, so the
        fourth ECO round's clock repeater for the top registers there no longer
        fits, and the layer tables and stage margins fitted on the frozen
@@ -204,4 +209,6 @@ f629e19, which has no layout yet. Where only the final full run can say, the col
        the stage margins are fitted again on the reshaped layout.
      - Clock-tree, layer RC and stage-margin checks on the final run
      - Needs the final run. At the tree stage of run "Outline 1" the channel
-       registers arrive within 0.21 ns of the mean (estimate)
+       registers arrive within 0.21 ns of the mean (estimate). The lane's layer
+       RC and stage-margin checks pass on run "Closure 4"; the top's have not
+       run on a routed top of this outline
