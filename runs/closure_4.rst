@@ -140,7 +140,10 @@ none. The lane's ECO rounds and sign-off run again on c589987 as run
 Top
 ---
 
-At the time of this record the top was in its ECO rounds (6c8980b): setup
-+2.10 ns after placement and +1.41 ns, hold +0.10 ns after the tree (estimates),
-229 hold cells, 3,826 edge diodes before global routing. Its sign-off runs
-after the lane's.
+The top (6c8980b): setup +2.10 ns after placement and +1.41 ns, hold +0.10 ns
+after the tree (estimates), 229 hold cells, 3,826 edge diodes before global
+routing. On sign-off's extraction before the ECO, setup +1.24 ns and hold
+-0.06 ns; round 1 added 104 hold cells (hold +0.05 ns, 277 nets rerouted),
+round 2 rerouted 8 nets and round 3 added 1 hold cell (11 nets), leaving setup
++1.24 ns and hold +0.05 ns. Its sign-off runs after the lane's, since its
+levels check reads the lane's report.
