@@ -114,14 +114,18 @@ with no violation (34 minutes).
 Lane sign-off
 -------------
 
-The lane's sign-off ran whole on its final database (0842f8a). At the time of
-this record every check that had reported passed but ``electrical``: design,
-size, structure, placement, parasitics, equiv, antenna, crossings, bench (15 of
-15), slack (42 of 42), corners, routing, grid, coverage (lines and branches
-98.5% by the design's own runs), exceptions, clocks, constrained, sdc, power,
-lvs, ir, macros, gatesim, mutants and rtl. ``drc``, ``levels`` and the rest
-were still running.
+The lane's sign-off ran whole on its final database (0842f8a), in 86 minutes, DRC
+the last check to finish: **SIGNOFF FAIL**, 27 checks passed, ``electrical`` and
+``record`` failed, and lock, frozen, rebuilt, levels and faults were not
+applicable (lock because the checkout sat outside the project's folder).
+Setup +0.409 ns and hold +0.053 ns over both modes and all corners, power
+64.7 mW, 43,332 cells in the size check's count, coverage of lines and
+branches 98.5% by the design's own runs.
 
+- ``record``: 12 of 17; cell area, power, setup slack, synthesized cells and
+  timed endpoints moved more than 2% from ``runs/signoff.csv``, which holds run
+  "Lane 6" on the frozen RTL and outline. The record is renewed with
+  ``--record`` on the run that closes.
 - ``electrical``: 17 of 19; u_control's and2_1 on ``boundary_error`` at
   308.7 fF against 300 fF at the slow corner, in both modes. The ECO's
   repair_design works on wire-load models (EST-0027) and did not see the wire.
@@ -147,3 +151,28 @@ routing. On sign-off's extraction before the ECO, setup +1.24 ns and hold
 round 2 rerouted 8 nets and round 3 added 1 hold cell (11 nets), leaving setup
 +1.24 ns and hold +0.05 ns. Its sign-off runs after the lane's, since its
 levels check reads the lane's report.
+
+Own checks on the top's final database
+--------------------------------------
+
+``make physical-top`` ran on the top's final database while the lane's
+sign-off was running and before the top's:
+
+- clock tree: FAIL on one item. At the slow corner lane 1's clock pin plus the
+  lane's own tree (mean of the view's early and late paths, 2.608 ns) arrives
+  +0.516 ns from the mean of the top's 6,395 registers (bar 0.50 ns); lanes 0,
+  2 and 3 at +0.487, +0.412 and +0.383 ns. Fast corner +0.343 ns at worst,
+  typical +0.422 ns. The tree script balanced the regions to the lanes at the
+  tree stage (lane registers at 6.114 ns, regions from 5.48 and 5.73 to
+  6.14 ns, estimates), but on the extraction the regions' registers arrive at
+  4.70 ns on average and the lanes' at 5.08 to 5.21 ns: the estimate overstates
+  the regions' trees more than the spine's branches to the lanes. On run "Top
+  11" the worst was 0.38 ns.
+- layer RC: FAIL on two layers of this one database, C of ``Metal4`` +5.1% and
+  of ``TopMetal1`` +5.8% (40 nets, 6.3 mm) against OpenRCX; R within 0.4%, and
+  ``Metal2``, ``Metal3`` and ``Metal5`` C within 3.4%. The table was fitted on
+  runs "Top 10" and "Top 11" on the old outline.
+- stage margins on the worst 500 endpoints: PASS, placement lost at most
+  1.095 ns against 1.95 ns, the tree 0.170 ns against 1.10 ns and global
+  routing 0.190 ns against 0.90 ns (worst endpoints in the merger's carry
+  register).

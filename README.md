@@ -27,12 +27,16 @@ both levels on that RTL and outline: `make -j2 signoff` from a clean checkout
 of 0842f8a, moved to 6c8980b after the top stopped at global routing (a repair
 buffer over a lane, fixed in the top's global-routing hook), so its figures
 come from two commits and it is not the single clean run the closure needs.
-Its lane was routed with no violation and passed every sign-off check that
-has reported but `electrical` (one and2_1 at 308.7 fF against 300 fF), and its
-mutants check passes on the design's own twelve runs (26 of 30). The ECO now
-mends such misses on the extraction (c589987); the lane's ECO rounds and
-sign-off are running again on that commit (run "Closure 5"). The top is in its
-ECO rounds. The table below keeps the figures of runs "Lane 6" and "Top 11"
+Its lane was routed with no violation, and its whole sign-off gave SIGNOFF
+FAIL on two checks: `electrical` (one and2_1 at 308.7 fF against 300 fF) and
+`record` (its figures moved from run "Lane 6"'s record); its mutants check
+passes on the design's own twelve runs (26 of 30). The ECO now mends such
+electrical misses on the extraction (c589987), and the lane's ECO rounds and
+sign-off are running again on that commit (run "Closure 5"). The top was routed
+with no violation and through its ECO rounds (setup +1.24 ns, hold +0.05 ns on
+sign-off's extraction); its own clock-tree check misses by 16 ps (a lane's
+clock +0.516 ns from the mean, bar 0.50 ns) and its layer RC by two layers, and
+its sign-off had not finished when this was written. The table below keeps the figures of runs "Lane 6" and "Top 11"
 where no later run has one, and names the run of every figure.
 
 ## Targets and results
@@ -61,14 +65,14 @@ sign-off command in `runs/signoff.csv` (`--record`).
 | IR drop (static) | 1.5% each level | lane 0.118%; top 0.24% | both sign-off runs |
 | Power on the sustained workload | reported | lane 66.9 mW; top 306.1 mW with four lanes, each counted at the lane run's 66.9 mW | both sign-off runs (typical corner) |
 | Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | both sign-off runs |
-| Top clock tree (own check) | port registers within sign-off's bar | skew 0.71 ns (slow), 0.37 ns (fast); port registers within 0.38 ns of the mean (bar 0.50 ns) | run "Top 11", `scripts/clock_tree.py` |
+| Top clock tree (own check) | port registers within sign-off's bar | skew 0.73 ns (slow), 0.23 ns (fast); lane 1's clock +0.516 ns from the mean at the slow corner (bar 0.50 ns, miss), +0.343 ns at the fast one | run "Closure 4" (6c8980b), `scripts/clock_tree.py` |
 | Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.81 ns (slow), 0.45 ns (fast); port registers within 0.24 ns of the mean; banks 143 to 286 ps ahead of their capture registers at the slow corner, 71 to 130 ps at the fast one | run "Closure 4" (0842f8a), `scripts/clock_tree.py` |
 | Flat timing (own check) | no negative slack | slow +0.608 / +0.199 ns, fast +2.997 / +0.075 ns (setup / hold) | runs "Top 11" and "Lane 6", `scripts/flat_timing.py` |
 | Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | runs "Lane 6" and "Top 11", `scripts/scan_shift.py` |
 | Four-state run (own check) | no control output unknown after reset | pass | 9121e6d, `make xcheck` |
 | Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 228.8 on 4 gate shapes in lane 0 (miss); 12 over the kit's 200 | run "Top 11" before its fourth ECO round, `scripts/antenna_strict.py` |
-| Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8% (Metal3) on run "Closure 4"'s one database; top: every layer within 1.7% on runs "Top 10" and "Top 11" (tables refitted on those runs) | lane: run "Closure 4"; top: runs "Top 10" and "Top 11"; `scripts/rc_correlation.py` |
-| Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 ns (0.50), global route 0.044 ns (0.15), pass; top: placement 1.289 ns (1.20) on run "Top 11" with the earlier margins (miss) | lane: run "Closure 4"; top: run "Top 11"; `scripts/stage_margins.py` |
+| Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8% (Metal3), pass; top: C of Metal4 +5.1% and TopMetal1 +5.8% (miss), the rest within 3.4%, on the table fitted on runs "Top 10" and "Top 11" | run "Closure 4" (one database a level), `scripts/rc_correlation.py` |
+| Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 ns (0.50), global route 0.044 ns (0.15); top: 1.095 ns (1.95), 0.170 ns (1.10), 0.190 ns (0.90); pass at both levels | run "Closure 4", `scripts/stage_margins.py` |
 | Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,892.64 x 2,037.42 um, 52.0% at the floorplan, 3.856 mm2 (goal 4.0); top 8,475.84 x 2,075.22 um, 4.08:1, 17.589 mm2 (goal 18.2) by its outline, channels 39.84 um | lane: run "Closure 1", `flow/check_floorplan.py`; top: specification "Outline at closure" (not yet placed on this outline) |
 | Protocol models | no error within five minutes | every configuration passes | 47247fd, `make model` |
 
@@ -166,16 +170,23 @@ figure and cause. The main open items:
   five or more candidates with the true start among them, which no case does
   (argued, not tested).
 - The top's levels check stays open until the lane passes its own run.
-- Stage margins: the lane's losses on run "Closure 4" lie within the margins
-  derived from their parts (implementation flow, Stage margins): placement
-  1.369 ns of 1.95 ns, tree 0.394 ns of 0.50 ns, global route 0.044 ns of
-  0.15 ns. The top's have not been measured on a routed top since run
-  "Top 11", where placement lost 1.289 ns against the earlier 1.20 ns.
+- Stage margins: both levels' losses on run "Closure 4" lie within the
+  margins derived from their parts (implementation flow, Stage margins): the
+  lane's placement 1.369 ns of 1.95 ns, tree 0.394 ns of 0.50 ns, global route
+  0.044 ns of 0.15 ns; the top's 1.095 ns of 1.95 ns, 0.170 ns of 1.10 ns and
+  0.190 ns of 0.90 ns.
 - The layer RC tables were refitted on OpenRCX's segments after runs "Top 11"
-  and "Lane 6". On run "Closure 4", the first routed lane of the reshaped
-  layout, the lane's table holds (R within 0.2%, C within 3.8% on Metal3, bar
-  5%). The refit over two routed reshaped databases of each level
+  and "Lane 6". On run "Closure 4", the first routed layout of the reshaped
+  outline, the lane's table holds (R within 0.2%, C within 3.8% on Metal3, bar
+  5%) and the top's misses on C of Metal4 (+5.1%) and TopMetal1 (+5.8%, 40
+  nets). The refit over two routed reshaped databases of each level
   (`make rc-fit`) has not been done, since only one of each exists.
+- The top's own clock-tree check misses on run "Closure 4": lane 1's clock
+  arrives +0.516 ns from the mean of the top's registers at the slow corner
+  (bar 0.50 ns). The tree script balances the regions to the lanes at the tree
+  stage on placement estimates, which overstate the regions' trees more than
+  the spine's branches to the lanes; a balance on the extraction is not yet
+  written.
 - The strict antenna check of the top's GDS found 4 gate shapes in lane 0 over
   its bar of 220 (worst 228.8) on run "Top 11": an input gate of bank 2 by its
   `A_DIN[52]` and `A_BM[53]` pins, and the hold delay cell at lane 0's west
@@ -187,7 +198,9 @@ figure and cause. The main open items:
   the spine (`flow/scripts/top_clock.tcl`), and the fourth ECO round that
   patched them is gone. On run "Outline 1" (frozen RTL) the own clock-tree
   check passed after the tree stage (slow skew 0.406 ns, worst port register
-  0.208 ns from the mean, bar 0.50 ns); it has not run on a routed top since.
+  0.208 ns from the mean, bar 0.50 ns). On the routed top of run "Closure 4"
+  the channel registers pass, and the check misses on a lane's clock pin
+  (above).
 - The top's mutants check passes on the RTL of 33e423b (function run, 27 of 30
   and 14 of 20 in control logic, exactly at that bar of 70%), with redraws for
   8 and 11, which its prover showed equivalent, and 26, set aside. No test
