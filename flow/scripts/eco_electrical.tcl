@@ -5,7 +5,9 @@
 # capacitance limit, and an edge diode counts as a load for the timer but not for the
 # repair, which leaves a fanout buffer with nine loads (run "Closure 4": u_control's
 # and2 on boundary_error at 308.7 fF against 300 fF, and a fanout buffer with 8 loads
-# and a diode). The timer's own checks, on the extraction, list them here.
+# and a diode; at the top a drive-1 buffer on 2.3 mm of a net across lane 3, at
+# 660 fF against its 300 fF). The timer's
+# own checks, on the extraction, list them here.
 
 # Violating pins of one check, parsed from the timer's report
 proc infl_electrical_violators {kind} {
@@ -41,51 +43,60 @@ proc infl_mend_electrical {block buffer_cell prefix} {
   set dbu [$block getDbUnitsPerMicron]
   set sized 0
   set buffered 0
-  # Capacitance and slew: the driver gets the next drive, or a buffer at its pin
-  set drivers {}
-  foreach kind {max_capacitance max_slew} {
-    foreach pin [infl_electrical_violators $kind] {
-      set p [get_pins -quiet $pin]
-      if {$p eq "" || [get_property $p direction] ne "output"} {
-        # a load pin with a slow slew: mend its net's driver
-        if {$p eq ""} { continue }
-        set net [get_nets -quiet -of_objects $p]
-        if {$net eq ""} continue
-        set p [get_pins -quiet -of_objects $net -filter "direction == output"]
+  # Capacitance and slew: the driver steps up its family's drives until the timer
+  # lists it no more, and gets a buffer at its pin once it is the strongest
+  set buffered_drivers {}
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set drivers {}
+    foreach kind {max_capacitance max_slew} {
+      foreach pin [infl_electrical_violators $kind] {
+        set p [get_pins -quiet $pin]
         if {$p eq ""} continue
+        if {[get_property $p direction] ne "output"} {
+          # a load pin with a slow slew: mend its net's driver
+          set net [get_nets -quiet -of_objects $p]
+          if {$net eq ""} continue
+          set p [get_pins -quiet -of_objects $net -filter "direction == output"]
+          if {$p eq ""} continue
+        }
+        set name [get_full_name $p]
+        if {[lsearch -exact $drivers $name] < 0} { lappend drivers $name }
       }
-      set name [get_full_name $p]
-      if {[lsearch -exact $drivers $name] < 0} { lappend drivers $name }
     }
-  }
-  foreach name $drivers {
-    set pin [get_pins $name]
-    set inst [get_cells -of_objects $pin]
-    set dbinst [$block findInst [get_full_name $inst]]
-    if {$dbinst eq "NULL" || [[$dbinst getMaster] isBlock]} continue
-    if {[$dbinst isDoNotTouch]} {
-      utl::warn FLW 994 "Electrical mend leaves $name: its cell is held."
-      continue
-    }
-    set master [get_property $inst ref_name]
-    set stronger [infl_stronger_master $master]
-    if {$stronger ne ""} {
-      replace_cell $inst $stronger
-      utl::info FLW 990 "Sized [get_full_name $inst] from $master to $stronger for $name."
-      incr sized
-    } else {
-      set net [get_nets -of_objects $pin]
-      if {[[$block findNet [get_full_name $net]] isDoNotTouch]} {
-        utl::warn FLW 994 "Electrical mend leaves $name: its net is held."
+    set changed 0
+    foreach name $drivers {
+      set pin [get_pins $name]
+      set inst [get_cells -of_objects $pin]
+      set dbinst [$block findInst [get_full_name $inst]]
+      if {$dbinst eq "NULL" || [[$dbinst getMaster] isBlock]} continue
+      if {[$dbinst isDoNotTouch]} {
+        if {$pass == 0} { utl::warn FLW 994 "Electrical mend leaves $name: its cell is held." }
         continue
       }
-      set loc [$dbinst getLocation]
-      insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] \
-        -buffer_name "${prefix}_$buffered" -net_name "${prefix}_$buffered" \
-        -location [list [expr {double([lindex $loc 0]) / $dbu}] [expr {double([lindex $loc 1]) / $dbu}]]
-      utl::info FLW 991 "Buffered $name, $master has no stronger drive."
-      incr buffered
+      set master [get_property $inst ref_name]
+      set stronger [infl_stronger_master $master]
+      if {$stronger ne ""} {
+        replace_cell $inst $stronger
+        utl::info FLW 990 "Sized [get_full_name $inst] from $master to $stronger for $name."
+        incr sized
+        incr changed
+      } elseif {[lsearch -exact $buffered_drivers $name] < 0} {
+        lappend buffered_drivers $name
+        set net [get_nets -of_objects $pin]
+        if {[[$block findNet [get_full_name $net]] isDoNotTouch]} {
+          utl::warn FLW 994 "Electrical mend leaves $name: its net is held."
+          continue
+        }
+        set loc [$dbinst getLocation]
+        insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] \
+          -buffer_name "${prefix}_$buffered" -net_name "${prefix}_$buffered" \
+          -location [list [expr {double([lindex $loc 0]) / $dbu}] [expr {double([lindex $loc 1]) / $dbu}]]
+        utl::info FLW 991 "Buffered $name, $master has no stronger drive."
+        incr buffered
+        incr changed
+      }
     }
+    if {$changed == 0} break
   }
   # Fanout: the farther half of the loads move behind a buffer at their middle
   foreach name [infl_electrical_violators max_fanout] {
