@@ -176,3 +176,48 @@ sign-off was running and before the top's:
   1.095 ns against 1.95 ns, the tree 0.170 ns against 1.10 ns and global
   routing 0.190 ns against 0.90 ns (worst endpoints in the merger's carry
   register).
+- scan shift (``make scan-shift``): PASS, the lane's 2 chains and the top's
+  11 chains shift through on both final databases.
+- strict antennas on the top's final GDS (``make antenna-strict``, 55 minutes):
+  PASS, worst cumulative ratio 200.9 against the bar of 220, 2 gate shapes
+  over the kit's 200 (run "Top 11": 228.8 on 4 shapes), with the edge diodes.
+
+Flat timing and the four-state run were not run on these databases.
+
+Top sign-off
+------------
+
+``make -j2 signoff`` stopped when the lane's sign-off failed, before the top's.
+The top's whole sign-off then ran alone (``signoff run signoff/infl.toml -j 8``
+in the same checkout at 6c8980b, into its default folder, where its levels
+check reads the lane's failed report). At the time of this record it had
+passed design, size, structure, equiv, antenna, placement, bench (16 of 16),
+crossings, parasitics, slack (39 of 39), grid, corners, macros, clocks,
+constrained, exceptions, sdc, coverage, routing, gatesim, power, ir, lvs and
+mutants (27 of 30 and 14 of 20 in control, by the design's own runs), and
+failed ``electrical`` on 9 of 19 items:
+
+- one net, a hop of ``merger_busy`` across lane 3 from the east region to the
+  channel between lanes 2 and 3 through the south corridor (2.3 mm), driven by
+  ``wire21049``, an ``sg13g2_buf_1`` from the repair at global routing: 660 fF
+  against its 300 fF at the slow corner, and 4.4 ns of slew at its four loads
+  (limit 2.51 ns).
+
+On that database, with the sign-off extraction, the ECO's electrical mend as
+changed at a74f980 sizes the buffer to ``sg13g2_buf_4`` in two steps and the
+timer then lists no capacitance, slew or fanout miss (the ECO was not run
+again). DRC, levels, goals and record had not reported.
+
+Run "Closure 5": the lane's ECO rounds and sign-off on c589987
+---------------------------------------------------------------
+
+In a build of its own, the lane's databases of run "Closure 4" up to routing
+were kept and ``make signoff-lane`` ran the three ECO rounds with the
+electrical mend and the lane's sign-off. Round 1 sized ``u_control/_2954_`` to
+``sg13g2_and2_2`` (356 nets rerouted, setup +0.44 ns, hold +0.05 ns), rounds 2
+and 3 rerouted 54 and 2 nets. At the time of this record the sign-off had
+passed every check that had reported, ``electrical`` among them (19 of 19):
+design, size, structure, crossings, antenna, placement, parasitics, grid,
+equiv, slack (42 of 42), corners, routing, bench, macros, exceptions,
+constrained, clocks, sdc, power, coverage, lvs, gatesim and ir. Mutants, DRC,
+rtl, levels, goals and record had not reported.

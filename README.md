@@ -30,13 +30,17 @@ come from two commits and it is not the single clean run the closure needs.
 Its lane was routed with no violation, and its whole sign-off gave SIGNOFF
 FAIL on two checks: `electrical` (one and2_1 at 308.7 fF against 300 fF) and
 `record` (its figures moved from run "Lane 6"'s record); its mutants check
-passes on the design's own twelve runs (26 of 30). The ECO now mends such
-electrical misses on the extraction (c589987), and the lane's ECO rounds and
-sign-off are running again on that commit (run "Closure 5"). The top was routed
-with no violation and through its ECO rounds (setup +1.24 ns, hold +0.05 ns on
-sign-off's extraction); its own clock-tree check misses by 16 ps (a lane's
-clock +0.516 ns from the mean, bar 0.50 ns) and its layer RC by two layers, and
-its sign-off had not finished when this was written. The table below keeps the figures of runs "Lane 6" and "Top 11"
+passes on the design's own twelve runs (26 of 30). The top was routed with no
+violation and through its ECO rounds; its sign-off, which ran alone after the
+lane's had failed, had passed every check that had reported but `electrical`
+(one drive-1 buffer on a 2.3 mm net across lane 3, 660 fF against 300 fF)
+when this was written, with DRC, levels and record still running. The ECO now
+mends such misses from the timer's own checks on the extraction (c589987,
+a74f980): run "Closure 5", the lane's ECO rounds and sign-off again with it,
+passes `electrical` and every other check that had reported, and on the top's
+database the mend clears its miss. Of the own checks, scan shift, strict
+antennas and stage margins pass at both levels, and the top's clock tree
+(16 ps over its bar) and layer RC (two layers) miss. The table below keeps the figures of runs "Lane 6" and "Top 11"
 where no later run has one, and names the run of every figure.
 
 ## Targets and results
@@ -53,7 +57,7 @@ sign-off command in `runs/signoff.csv` (`--record`).
 | One large member (reported, no target) | none | 2.691 bytes a cycle | same, `test=large` |
 | Bench | every run passes | 12 of 12 | both sign-off runs |
 | Coverage of lines and branches, all runs | 90% each | top 98.3% and 97.1%; lane 99.4% and 99.3% | both sign-off runs |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%); 27 of 30, 14 of 20 (70%) | "Top 11" sign-off run; function run on 33e423b |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 14 of 20 in control (70%), by the design's own runs | run "Closure 4" top sign-off (6c8980b) |
 | Mutants caught, lane | 85% of 30 | 26 of 30 (86.7%) by the design's own twelve runs, 19 of 20 in control (95%) | run "Closure 4" lane sign-off (0842f8a) |
 | Lane logic cells | at most 1.5 x 34,000 | 37,351 | sign-off's size check on the synthesis of run "Closure 1" |
 | Top logic cells without lanes | at most 1.5 x 26,000 | 33,508 | Yosys `stat` on the flow's synthesis of 5c0b0c8, buffers and ties aside (the size check needs the lane's Liberty, which no build had) |
@@ -68,9 +72,9 @@ sign-off command in `runs/signoff.csv` (`--record`).
 | Top clock tree (own check) | port registers within sign-off's bar | skew 0.73 ns (slow), 0.23 ns (fast); lane 1's clock +0.516 ns from the mean at the slow corner (bar 0.50 ns, miss), +0.343 ns at the fast one | run "Closure 4" (6c8980b), `scripts/clock_tree.py` |
 | Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.81 ns (slow), 0.45 ns (fast); port registers within 0.24 ns of the mean; banks 143 to 286 ps ahead of their capture registers at the slow corner, 71 to 130 ps at the fast one | run "Closure 4" (0842f8a), `scripts/clock_tree.py` |
 | Flat timing (own check) | no negative slack | slow +0.608 / +0.199 ns, fast +2.997 / +0.075 ns (setup / hold) | runs "Top 11" and "Lane 6", `scripts/flat_timing.py` |
-| Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | runs "Lane 6" and "Top 11", `scripts/scan_shift.py` |
+| Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | run "Closure 4", `scripts/scan_shift.py` |
 | Four-state run (own check) | no control output unknown after reset | pass | 9121e6d, `make xcheck` |
-| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 228.8 on 4 gate shapes in lane 0 (miss); 12 over the kit's 200 | run "Top 11" before its fourth ECO round, `scripts/antenna_strict.py` |
+| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9 on the top's final GDS, 2 gate shapes over the kit's 200, pass | run "Closure 4" (6c8980b), `scripts/antenna_strict.py` |
 | Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8% (Metal3), pass; top: C of Metal4 +5.1% and TopMetal1 +5.8% (miss), the rest within 3.4%, on the table fitted on runs "Top 10" and "Top 11" | run "Closure 4" (one database a level), `scripts/rc_correlation.py` |
 | Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 ns (0.50), global route 0.044 ns (0.15); top: 1.095 ns (1.95), 0.170 ns (1.10), 0.190 ns (0.90); pass at both levels | run "Closure 4", `scripts/stage_margins.py` |
 | Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,892.64 x 2,037.42 um, 52.0% at the floorplan, 3.856 mm2 (goal 4.0); top 8,475.84 x 2,075.22 um, 4.08:1, 17.589 mm2 (goal 18.2) by its outline, channels 39.84 um | lane: run "Closure 1", `flow/check_floorplan.py`; top: specification "Outline at closure" (not yet placed on this outline) |
@@ -187,13 +191,12 @@ figure and cause. The main open items:
   stage on placement estimates, which overstate the regions' trees more than
   the spine's branches to the lanes; a balance on the extraction is not yet
   written.
-- The strict antenna check of the top's GDS found 4 gate shapes in lane 0 over
-  its bar of 220 (worst 228.8) on run "Top 11": an input gate of bank 2 by its
-  `A_DIN[52]` and `A_BM[53]` pins, and the hold delay cell at lane 0's west
-  input `w_me[124]`. Both levels now put a diode beside every input of the
-  lane, every bank input and every gate that a lane output drives at the top
+- The strict antenna check passes on the top's final GDS of run "Closure 4"
+  (worst cumulative ratio 200.9, bar 220; run "Top 11" had 228.8 on 4 gate
+  shapes in lane 0). Both levels put a diode beside every input of the lane,
+  every bank input and every gate that a lane output drives at the top
   (implementation flow, Edge diodes), and the lane's LEF gives each pin its
-  antenna areas. The check has not yet run on a GDS with them.
+  antenna areas. It must run again on the final run's GDS.
 - The top's tree now serves the registers in the channels between lanes from
   the spine (`flow/scripts/top_clock.tcl`), and the fourth ECO round that
   patched them is gone. On run "Outline 1" (frozen RTL) the own clock-tree
@@ -239,11 +242,16 @@ figure and cause. The main open items:
   `runs/closure_4.rst`).
 - The lane's sign-off on run "Closure 4" failed `electrical` on one gate:
   u_control's and2_1 on `boundary_error`, 308.7 fF against 300 fF at the slow
-  corner, which the ECO's repair_design cannot see because it works on
+  corner, and the top's on one net: a drive-1 buffer on a 2.3 mm hop of
+  `merger_busy` across lane 3, 660 fF against 300 fF and 4.4 ns of slew at its
+  loads. The ECO's repair_design cannot see either, because it works on
   wire-load models there. The ECO now mends what the timer lists on the
-  extraction (`flow/scripts/eco_electrical.tcl`, c589987); on that database it
-  sized the gate to and2_2. Run "Closure 5" repeats the lane's ECO rounds and
-  sign-off with it.
+  extraction, stepping a driver up its family until the timer lists it no
+  more (`flow/scripts/eco_electrical.tcl`, c589987 and a74f980). Run
+  "Closure 5" repeated the lane's ECO rounds and sign-off with it and passes
+  `electrical`; its whole sign-off had not finished. On the top's database the
+  mend sizes the buffer to `sg13g2_buf_4` and the timer lists no miss; the
+  top's ECO has not run again.
 - The strip's outline is 4.08:1 (specification, Outline at closure), but the
   top has not been placed on it with the RTL since the freeze; run "Outline 1"
   placed and routed both levels at 3.99:1 on the frozen RTL.
