@@ -194,6 +194,16 @@ is beside this table.
      - 0 after detailed routing
      - 17.589 mm2 die with the lanes
      - closure_4
+   * - c589987
+     - lane
+     - ECO rounds with the electrical mend on run "Closure 4"'s routing, sign-off (run "Closure 5", unfinished)
+     - +0.44 before the ECO
+     - 0
+     - +0.05 after round 1
+     - 0
+     - not reported
+     - 3.856 mm2 die
+     - closure_4
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

@@ -204,8 +204,9 @@ figure and cause. The main open items:
   0.208 ns from the mean, bar 0.50 ns). On the routed top of run "Closure 4"
   the channel registers pass, and the check misses on a lane's clock pin
   (above).
-- The top's mutants check passes on the RTL of 33e423b (function run, 27 of 30
-  and 14 of 20 in control logic, exactly at that bar of 70%), with redraws for
+- The top's mutants check passes on run "Closure 4" (6c8980b) as on the RTL
+  of 33e423b (27 of 30 and 14 of 20 in control logic, exactly at that bar of
+  70%), with redraws for
   8 and 11, which its prover showed equivalent, and 26, set aside. No test
   catches survivors 4 (lane 2's copy engine idle without its three stages), 6
   (the resolve engine's group end), 7 (lane 0's `answer_pending` stuck at 0),
