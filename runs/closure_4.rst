@@ -194,8 +194,8 @@ check reads the lane's failed report). At the time of this record it had
 passed design, size, structure, equiv, antenna, placement, bench (16 of 16),
 crossings, parasitics, slack (39 of 39), grid, corners, macros, clocks,
 constrained, exceptions, sdc, coverage, routing, gatesim, power, ir, lvs and
-mutants (27 of 30 and 14 of 20 in control, by the design's own runs), and
-failed ``electrical`` on 9 of 19 items:
+mutants (27 of 30 and 14 of 20 in control, by the design's own runs) and rtl,
+and failed ``electrical`` on 9 of 19 items:
 
 - one net, a hop of ``merger_busy`` across lane 3 from the east region to the
   channel between lanes 2 and 3 through the south corridor (2.3 mm), driven by
@@ -219,5 +219,6 @@ and 3 rerouted 54 and 2 nets. At the time of this record the sign-off had
 passed every check that had reported, ``electrical`` among them (19 of 19):
 design, size, structure, crossings, antenna, placement, parasitics, grid,
 equiv, slack (42 of 42), corners, routing, bench, macros, exceptions,
-constrained, clocks, sdc, power, coverage, lvs, gatesim and ir. Mutants, DRC,
-rtl, levels, goals and record had not reported.
+constrained, clocks, sdc, power, coverage, lvs, gatesim, ir, mutants and rtl.
+DRC, levels, goals and record had not reported when the session closed; record
+will fail until the figures are renewed with ``--record``.
