@@ -13,8 +13,8 @@ run (``make signoff`` from a clean clone of 0857015), unless another run is
 named where the figure is used: run "Outline 1", the shakedown of the reshaped
 outline on the frozen RTL, or runs "Lane 6" and "Top 11", the whole sign-off
 runs of the earlier 3.0:1 outline. The lane is signed off on run "Closure 6".
-The top is signed off on the same run; its release run has not been made
-whole.
+The top is signed off on the same run, and both levels pass the sign-off
+command's release bars on its build (release 1.0, tag ``v1.0``).
 
 Outline
 -------
@@ -412,9 +412,11 @@ GDS.
 Open items
 ----------
 
-- Both levels are signed off on run "Closure 6", and ``make handoff
-  HANDOFF_RUN="Closure 6"`` builds the views above from it, but release 1.0 is
-  not yet made: the top's release run has not been made whole.
+- Neither level's GDS holds metal fill, since the flow runs without the kit's
+  density fill, and no run checked the metal density rules (the sign-off
+  command does not). The chip's fill step must fill the block, and its density
+  rules must be run on the chip. The block's timing counts no fill
+  capacitance.
 - The corridor's ``VDD`` strap on TopMetal2 ends 584.3 um and 102.5 um inside
   the die's west and east edges, under the LEF's TopMetal2 obstruction, so a
   grid that joins straps at their ends cannot reach it. The block's IR-drop

@@ -232,8 +232,26 @@ the project's own checkout at 957e0d1 on this build, into a folder of its own)
 gave SIGNOFF PASS, 30 checks passed, the lock and the record among them. Its
 first attempt failed only ``record``, because the project's checkout still held
 run "Lane 6"'s figures; ``runs/signoff.csv`` was then copied from the run's
-checkout. The top's release run started at 09:03 on the same build and was stopped after
-25 minutes, with 23 checks passed and none failed, because its DRC alone takes
-over two hours; it has to run whole before release 1.0. In the run's own
-sign-off the lock check was not applicable, since the build's checkout lay
-outside the project's folder.
+checkout. A first attempt at the top's release run was stopped after 25
+minutes. The whole run (``signoff run signoff/infl.toml --release -j 8``, from
+the project's checkout at 044f575 on this build) took 55 minutes and gave
+SIGNOFF PASS with 31 checks passed, the lock, the levels check (on the lane's
+release report) and the record among them. Its DRC ended 38 minutes into the
+run, against 131 minutes in the sign-off run, because it ran 590 of the deck's
+rules where the sign-off runs of both levels ran all 862.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2297 s
+   PASS  mutants      2 of 2 items passed, 2753 s
+   PASS  rtl          7 of 7 items passed, 3260 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS infl: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both release runs note that the kit's extra DRC rules were not run, since the
+command leaves them out of a release of over 10,000 cells, and that density
+was not checked. The extra rules ran, with no violation, in the sign-off runs
+of both levels. Density was checked in neither. In the sign-off run itself the
+lock check was not applicable, since the build's checkout lay outside the
+project's folder.

@@ -17,18 +17,39 @@ rounds (run "Closure 6", `runs/closure_6.rst`): the four 2048x64 banks in two
 rows, the logic band between them with the 512x16 at its middle, the columns
 beside the banks, and the ring pins on the west and east edges.
 
-**Status: signed off at both levels.** Run "Closure 6" built both levels from
-a clean clone of 0857015 with `make signoff SIGNOFF_ARGS=--record`, and the
-sign-off command gave **SIGNOFF PASS** on the lane (28 checks passed) and on
-the top (29 passed, DRC and levels among them), with every own check passing
-(`make signoff` exit 0). The first invocation failed only on rows of
-`signoff/pending` that the run had cleared; once they were removed (fa43aed,
-no flow input changed), the second invocation remade none of the flow's
-stages and ran both sign-offs and the own checks again (`runs/closure_6.rst`).
-At the release bars (`signoff run ... --release`, from the project's own
-checkout on the same build) the lane gives **SIGNOFF PASS** (30 passed); the
-top's release run was stopped unfinished (its DRC alone takes over two
-hours), so release 1.0 is not yet made.
+**Status: signed off at both levels, released as 1.0.** Run "Closure 6" built
+both levels from a clean clone of 0857015 with `make signoff
+SIGNOFF_ARGS=--record`, and the sign-off command gave **SIGNOFF PASS** on the
+lane (28 checks passed) and on the top (29 passed, DRC and levels among them),
+with every own check passing (`make signoff` exit 0). The first invocation
+failed only on rows of `signoff/pending` that the run had cleared; once they
+were removed (fa43aed, no flow input changed), the second invocation remade
+none of the flow's stages and ran both sign-offs and the own checks again
+(`runs/closure_6.rst`).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow are
+those of 0857015, and its figures come from run "Closure 6". At the release
+bars (`signoff run signoff/NAME.toml --release`, from the project's checkout on
+run "Closure 6"'s build, each level into a folder of its own) both levels give
+**SIGNOFF PASS**:
+
+| Level | Release run | Verdict | Checks passed | Not applicable |
+|---|---|---|---|---|
+| `infl_lane` | at 957e0d1, 2026-12-25 08:24 to 08:41 | SIGNOFF PASS | 30, lock and record among them | frozen, rebuilt, levels (the lane hardens no block), faults |
+| `infl` | at 044f575, 2026-12-25 10:15 to 11:10 | SIGNOFF PASS | 31, lock, levels and record among them | frozen, rebuilt, faults |
+
+The top's levels check read the lane's release report. Both release runs say
+in their notes that the kit's extra DRC rules were not run (the command leaves
+them out of a release of over 10,000 cells, so 590 of the deck's 862 rules
+ran) and that density was not checked. The sign-off runs of run "Closure 6"
+ran all 862 rules with no violation at either level. Density was checked in
+no run.
+The commits after 0857015 up to `v1.0` change no flow input, only documents,
+run records, `signoff/pending` and the mutant proofs of `make mutant-proofs`.
+`make handoff HANDOFF_RUN="Closure 6"` builds the hand-off views of both
+levels from the run's build (integration notes, Hand-off views).
 
 ## Targets and results
 
@@ -145,15 +166,13 @@ runs them beside the sign-off command.
 ## Open items
 
 Rows of `signoff/pending` stand for what a sign-off run may miss, each with its
-figure and cause; after run "Closure 6" only the early run's row is left. The
-open items:
+figure and cause; after run "Closure 6" only the early run's row is left.
+Release 1.0 goes out with these open items:
 
-- The top's release run (`signoff run signoff/infl.toml --release`) on run
-  "Closure 6"'s build was started and stopped unfinished after 25 minutes,
-  every check that had reported passing, since its DRC alone takes over two
-  hours (131 minutes in the sign-off run). Release 1.0 and its tag wait for a
-  whole run. `make handoff HANDOFF_RUN="Closure 6"` builds the hand-off views
-  from the run.
+- Neither level's GDS holds metal fill (the flow runs without the kit's
+  density fill), and no run checked the metal density rules, which the
+  sign-off command leaves out ("density was not checked"). The chip's fill
+  step must fill the block; the block's timing counts no fill capacitance.
 - The lane's mutants check passes, 26 of 30 (86.7%, bar 85%) and 19 of 20 in
   control. The command's prover leaves survivors 0, 7, 14 and 20 undecided,
   and `make mutant-proofs` proves all four equivalent. The proof of survivor 14
