@@ -38,7 +38,8 @@ gds = "build/infl/final.gds"
 top = "infl_tb"
 files = ["tb/infl_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=header_drop", "+test=confirm_abandon", "+test=halt_abandon", "+test=continuation_confirm", "+test=large_error"]
+plusargs = ["+test=header_drop", "+test=confirm_abandon", "+test=halt_abandon", "+test=continuation_confirm", "+test=large_error",
+            "+test=code_length_stall"]
 
 # coverage exclusions
 [[coverage.exclude]]

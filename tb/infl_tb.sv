@@ -115,6 +115,8 @@ module infl_tb;
   int source_start_edge = CORE_RELEASE_EDGES;
   int pause_after_last = 0;
   int pause_left = 0;
+  int source_gap = 0;
+  int gap_left = 0;
   int delay_beat = -1;
   int delay_left = 0;
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -743,10 +745,12 @@ module infl_tb;
         if (first_in_cycle < 0) first_in_cycle = cycle;
         if (first_accept_edge < 0) first_accept_edge = core_edges;
         if (s_axis_tlast) pause_left = pause_after_last;
+        gap_left = source_gap;
         if (delay_beat >= 0 && in_beats == longint'(delay_beat) + 1)
           $display("[%s] held beat %0d taken at cycle %0d", test_name, delay_beat, cycle);
-      end else if (pause_left > 0) begin
-        pause_left--;
+      end else begin
+        if (pause_left > 0) pause_left--;
+        if (gap_left > 0) gap_left--;
       end
 
       // hold back one beat, counted from the last clear of the totals
@@ -793,7 +797,7 @@ module infl_tb;
 
       // drive the source
       if (s_fire || !s_axis_tvalid || !rst_n) begin
-        if (source_queue.size() != 0 && !source_hold && pause_left == 0 && core_was_reset &&
+        if (source_queue.size() != 0 && !source_hold && pause_left == 0 && gap_left == 0 && core_was_reset &&
             !(delay_left > 0 && in_beats == longint'(delay_beat)) &&
             ((rst_n && core_edges >= source_start_edge) || source_offer_in_reset) && chance(source_percent)) begin
           s_axis_tvalid = 1'b1;
@@ -2488,6 +2492,27 @@ module infl_tb;
     check_counters("last race stream");
   endtask
 
+  // Dynamic blocks whose code lengths hold many repeat codes, one member to a chunk of 1 KiB in each lane, with a
+  // word every 200 cycles, so that a lane waits for every word of a dynamic header. Some of those waits fall
+  // between a repeat code and its extra bits, and the lane must keep the code it has read while it waits.
+  task automatic test_code_length_stall();
+    logic [31:0] abandoned;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    source_gap = 200;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    run_case("code_length_stall");
+    check_counters("code_length_stall with the input slow");
+
+    // Every start is a true member header, so a start that fails shows a fault in a lane.
+    reg_read(ADDR_ABANDONED, abandoned);
+    if (abandoned !== 32'd0)
+      fail($sformatf("code_length_stall: %0d starts abandoned at true member headers", abandoned));
+    $display("[%s] code_length_stall: no start abandoned", test_name);
+  endtask
+
   // a member that fails early while its later chunks are still being cut
   // Lanes that hold the failed member's later chunks are freed, one of them while it still captures, and
   // every chunk cut from the rest of the member is freed as soon as it is assigned. Their words and END still
@@ -2535,6 +2560,7 @@ module infl_tb;
         run_abandon_race(RACE_CONTINUATION, 2, "CONFIRM crosses the CONTINUATION in the runs around the turn");
       "large_error": test_large_error("large_error");
       "large_error_end": test_large_error("large_error_end");
+      "code_length_stall": test_code_length_stall();
       default: fail({"unknown test ", test_name});
     endcase
 

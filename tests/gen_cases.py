@@ -240,7 +240,7 @@ def fixed_token_bits(token):
     return bits + 5 + model.DIST_EXTRA[distance_symbol(distance)]
 
 
-def dynamic_block(writer, tokens, final):
+def dynamic_block(writer, tokens, final, repeats=None):
     literal_frequency = [0] * 286
     distance_frequency = [0] * 30
     literal_frequency[256] = 1
@@ -307,8 +307,11 @@ def dynamic_block(writer, tokens, final):
     writer.bits(count - 4, 4)
     for i in range(count):
         writer.bits(length_lengths[model.CLEN_ORDER[i]], 3)
+    order = sorted((length, symbol) for symbol, length in enumerate(length_lengths) if length)
     for symbol, extra, extra_bits in runs:
         writer.code(length_codes[symbol], length_lengths[symbol])
+        if repeats is not None and extra_bits:
+            repeats.append((writer.count, extra_bits, order.index((length_lengths[symbol], symbol))))
         writer.bits(extra, extra_bits)
     distance_lengths = distance_lengths + [0] * (30 - len(distance_lengths))
     literal_lengths = literal_lengths + [0] * (286 - len(literal_lengths))
@@ -852,9 +855,70 @@ def case_large_error_end():
                             True)
 
 
+def case_code_length_stall():
+    case = Case("code_length_stall", "members of dynamic blocks whose code lengths hold many repeat codes with "
+                                     "extra bits, each block followed by a stored block, one member to a chunk "
+                                     "of 1 KiB")
+    rng = random.Random(1111)
+    writer_text = LogWriter(1112)
+    chunk_words = 1024 // 8
+    stream_bits = 0
+    stalls = []
+
+    # Each dynamic block uses each of 31 literal values once, so that with end-of-block every literal/length
+    # code is 5 bits long, and its code lengths alternate between 5 and a short zero run (code 17, three extra
+    # bits). Length 5 is then at least as frequent as code 17 and comes first in the code length code. The
+    # stored block after it lets a lane that waits for input catch up before the next dynamic header.
+    for index in range(4):
+        for attempt in range(100):
+            writer = BitWriter()
+            plain = bytearray()
+            repeats = []
+            blocks = []
+            while len(writer.data()) < 1040:
+                alphabet = [rng.randrange(4)]
+                while len(alphabet) < 31:
+                    alphabet.append(alphabet[-1] + rng.randrange(4, 9))
+                rng.shuffle(alphabet)
+                start = writer.count
+                dynamic_block(writer, alphabet, False, repeats)
+                blocks.append((start, writer.count))
+                plain += bytes(alphabet)
+                text = writer_text.text(rng.randrange(60, 120))
+                stored_block(writer, text, False)
+                plain += text
+            dynamic_block(writer, [], True)
+            writer.align()
+            header = gzip_header()
+            data = header + writer.data() + gzip_trailer(bytes(plain))
+            if member_header_words(data) == [0]:
+                break
+        else:
+            raise SystemExit("code_length_stall: member %d holds a false member header" % index)
+
+        # A lane that runs out of input between a repeat code and its extra bits decodes zeros meanwhile,
+        # which is the first code of the code length code. Count the word boundaries where that differs.
+        first = stream_bits + 8 * len(header)
+        hits = sum(1 for bit, width, order in repeats
+                   if order != 0 and (first + bit + width - 1) // 64 > (first + bit - 1) // 64)
+        stalls.append(hits)
+        case.add(data, bytes(plain))
+        stream_bits += 8 * len(data)
+
+    # one member to a chunk
+    words = member_header_words(bytes(case.streams[0]))
+    if any(b - a < chunk_words for a, b in zip(words, words[1:])):
+        raise SystemExit("code_length_stall: a member shorter than CHUNK_MIN shares its chunk")
+    if min(stalls) < 8:
+        raise SystemExit("code_length_stall: member with %d word boundaries inside extra bits" % min(stalls))
+    print("  code_length_stall: %d to %d word boundaries inside the extra bits of repeat codes per member" % (
+        min(stalls), max(stalls)))
+    return case
+
+
 CASES = [case_workload, case_large, case_blocks, case_false_candidates, case_errors, case_stored_long,
          case_resolve_short, case_small, case_false_headers, case_header_drop, case_large_error,
-         case_large_error_end]
+         case_large_error_end, case_code_length_stall]
 
 
 def write_case(case):
