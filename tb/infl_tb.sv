@@ -2285,6 +2285,11 @@ module infl_tb;
   int race_beat;
   logic [31:0] race_block_split;
 
+  // short streams ahead of the race stream, one lane each
+  byte_list_t race_lead_plain[3];
+  int race_leads = 0;
+  int race_lead_beats = 0;
+
   // Lane 0's member, which ends in long copies and fills chunk 0 past CHUNK_MIN
   task automatic build_slow_member();
     byte_list_t member;
@@ -2425,8 +2430,13 @@ module infl_tb;
     clear_totals();
     reg_write(ADDR_CHUNK_MIN, RACE_SPLIT);
     reg_write(ADDR_BLOCK_SPLIT, race_block_split);
-    delay_beat = race_beat;
+    delay_beat = race_lead_beats + race_beat;
     delay_left = delay;
+    for (int i = 0; i < race_leads; i++) begin
+      name_stream($sformatf("short stream %0d ahead of the race", i));
+      push_stream(stored_member(gzip_header(8'h00, 0), race_lead_plain[i]));
+      expect_member(race_lead_plain[i], 1'b0);
+    end
     name_stream($sformatf("race with beat %0d held %0d cycles", race_beat, delay));
     push_stream(race_stream);
     for (int m = 0; m < members; m++) expect_member(race_plain[m], race_failed[m]);
@@ -2437,11 +2447,13 @@ module infl_tb;
     $display("[%s] beat %0d held %0d cycles: %0d abandoned starts", test_name, race_beat, delay, abandons);
   endtask
 
-  // Sweep the held beat's delay. With no delay lane 1 abandons at least as many starts as the threshold, long
-  // before lane 0 stops, and with the longest it fails after its confirmation. A search finds the delay at which
-  // the count falls below the threshold, and every delay from eight below it to eight above is run, one cycle
-  // apart, so that the failure meets the command or event under test on its way in some run.
-  task automatic run_abandon_race(input int kind, input int threshold, input string message);
+  // Sweep the held beat's delay. With no delay the second chunk's lane abandons at least as many starts as the
+  // threshold, long before the first chunk's lane stops, and with the longest it fails after its confirmation. A
+  // search finds the delay at which the count falls below the threshold, and every delay from eight below it to
+  // eight above is run, one cycle apart, so that the failure meets the command or event under test on its way in
+  // some run. With leading streams the race runs in lanes 3 and 0 instead of lanes 0 and 1.
+  task automatic run_abandon_race(input int kind, input int threshold, input string message, input int leads = 0);
+    byte_list_t lead;
     int abandons;
     int low;
     int high;
@@ -2452,6 +2464,15 @@ module infl_tb;
     source_percent = 100;
     race_block_split = RACE_SPLIT;
     power_up();
+
+    // give lanes 0 to 2 a short stream each, so that the race falls to lanes 3 and 0
+    race_leads = leads;
+    race_lead_beats = 0;
+    for (int i = 0; i < leads; i++) begin
+      race_lead_plain[i] = text_bytes(16 + random_below(32));
+      lead = stored_member(gzip_header(8'h00, 0), race_lead_plain[i]);
+      race_lead_beats += (lead.size() + 7) / 8;
+    end
     case (kind)
       RACE_BLOCK: begin
         build_block_race();
@@ -2472,9 +2493,11 @@ module infl_tb;
     high = RACE_DELAY_MAX;
     race_once(low, members, abandons);
     if (abandons < threshold)
-      fail($sformatf("bench error: lane 1 abandons %0d starts with no delay, fewer than %0d", abandons, threshold));
+      fail($sformatf("bench error: the second chunk's lane abandons %0d starts with no delay, fewer than %0d",
+                     abandons, threshold));
     race_once(high, members, abandons);
-    if (abandons != 0) fail($sformatf("bench error: lane 1 abandons its start with a delay of %0d cycles", high));
+    if (abandons != 0)
+      fail($sformatf("bench error: the second chunk's lane abandons its start with a delay of %0d cycles", high));
     while (high - low > 1) begin
       middle = (low + high) / 2;
       race_once(middle, members, abandons);
@@ -2555,6 +2578,8 @@ module infl_tb;
       "registers": test_registers();
       "header_drop": test_header_drop();
       "confirm_abandon": run_abandon_race(RACE_MEMBER, 1, "CONFIRM crosses the abandon in the runs around the turn");
+      "confirm_abandon_wrap":
+        run_abandon_race(RACE_MEMBER, 1, "CONFIRM crosses lane 0's abandon in the runs around the turn", 3);
       "halt_abandon": run_abandon_race(RACE_BLOCK, 1, "HALT crosses the abandon in the runs around the turn");
       "continuation_confirm":
         run_abandon_race(RACE_CONTINUATION, 2, "CONFIRM crosses the CONTINUATION in the runs around the turn");
