@@ -65,7 +65,7 @@ files = [
   "tb/infl_tb.sv"
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=large_error_end"]
+plusargs = ["+test=large_error_end", "+test=false_headers_five"]
 
 [files]
 synth = "build/infl_lane/synth.v"

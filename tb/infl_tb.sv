@@ -13,6 +13,7 @@ module infl_tb;
   localparam int STALL_LIMIT = 60000;
   localparam int REG_ACK_CYCLES = 16;
   localparam logic [31:0] FALSE_HEADER_STARTS = 32'd20;
+  localparam logic [31:0] FALSE_HEADER_FIVE_STARTS = 32'd25;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -1563,6 +1564,22 @@ module infl_tb;
     run_failure_after_dense_headers();
   endtask
 
+  // Each of five chunks starts at a false header and lists four more ahead of the real one, which is then the
+  // fifth entry of the candidate list. Every lane must abandon each false start once and start at the real one.
+  task automatic test_false_headers_five();
+    logic [31:0] abandoned;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    run_case("false_headers_five");
+    check_counters("false_headers_five");
+    reg_read(ADDR_ABANDONED, abandoned);
+    if (abandoned !== FALSE_HEADER_FIVE_STARTS)
+      fail($sformatf("false_headers_five: ABANDONED reads %0d, expected %0d", abandoned, FALSE_HEADER_FIVE_STARTS));
+    $display("[%s] false_headers_five: %0d starts abandoned", test_name, abandoned);
+  endtask
+
   // the blocks case, then dynamic members in every lane with input slow enough that the decoders wait for words
   task automatic test_blocks();
     logic [31:0] abandoned;
@@ -2586,6 +2603,7 @@ module infl_tb;
       "large_error": test_large_error("large_error");
       "large_error_end": test_large_error("large_error_end");
       "code_length_stall": test_code_length_stall();
+      "false_headers_five": test_false_headers_five();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -650,28 +650,24 @@ def case_small():
     return case
 
 
-def case_false_headers():
-    case = Case("false_headers", "false member headers that fail to parse ahead of a real one in the same chunk, "
-                                 "then members that carry headers with reserved flag bits set")
-    writer = LogWriter(909)
-    flags = (0x20, 0x40, 0x80)
-    bad_block = b"\x07\x07"
+FALSE_BLOCK = b"\x07\x07"
 
-    # Four parsable headers past CHUNK_MIN, then the real header of the next member less than CHUNK_MIN
-    # after the first of them. The first false member opens with a stored block that runs into the next
-    # member's data, where its next block has the reserved type, so that it fails only once the lane has
-    # listed the other four headers. The other three fail at their first block. A block of long matches
-    # ahead of them keeps the lane before them about 2,500 cycles behind the input, so that the lane that
-    # starts there fails at all four before its predecessor passes them. Five such members give every lane
-    # a chunk that starts at a false header.
+
+# Parsable headers past CHUNK_MIN, then the real header of the next member less than CHUNK_MIN after the first of
+# them. The first false member opens with a stored block that runs into the next member's data, where its next
+# block has the reserved type, so that it fails only once the lane has listed the other false headers and the
+# real one. The others fail at their first block. A block of long matches ahead of them keeps the lane before
+# them about 2,500 cycles behind the input, so that the lane that starts there fails at all of them before its
+# predecessor passes them. Five such members give every lane a chunk that starts at a false header.
+def false_header_members(case, writer, offsets):
     stream_offset = 0
     for number in range(5):
         head = bytearray(writer.text(4400))
         if number > 0:
             head[100] = 0x07
         tail = bytearray(writer.text(3600))
-        for offset in (700, 1300, 1900):
-            later_false = gzip_header() + bad_block
+        for offset in offsets:
+            later_false = gzip_header() + FALSE_BLOCK
             tail[offset:offset + len(later_false)] = later_false
         for stored_length in (0, None):
             if stored_length is None:
@@ -685,6 +681,18 @@ def case_false_headers():
             next_start = stream_offset + len(data)
         case.add(data, result)
         stream_offset += len(data)
+    return stream_offset
+
+
+def case_false_headers():
+    case = Case("false_headers", "false member headers that fail to parse ahead of a real one in the same chunk, "
+                                 "then members that carry headers with reserved flag bits set")
+    writer = LogWriter(909)
+    flags = (0x20, 0x40, 0x80)
+    bad_block = FALSE_BLOCK
+
+    # four false headers ahead of the real one, which is the fourth entry of the lane's candidate list
+    stream_offset = false_header_members(case, writer, (700, 1300, 1900))
 
     # eight headers with reserved flag bits per member past CHUNK_MIN, one at each byte of a word, each
     # followed by a block of the reserved type so that a start there fails at once even if the flags were ignored
@@ -701,6 +709,16 @@ def case_false_headers():
         data, result = own_member([("stored", bytes(plain))])
         case.add(data, result)
         stream_offset += len(data)
+    return case
+
+
+def case_false_headers_five():
+    case = Case("false_headers_five", "five false member headers that fail to parse ahead of a real one in the "
+                                      "same chunk, so that the real one is the fifth entry of the candidate list")
+    writer = LogWriter(910)
+    false_header_members(case, writer, (700, 1300, 1900, 2500))
+    text = writer.text(3000)
+    case.add(zlib_member(text), text)
     return case
 
 
@@ -918,7 +936,7 @@ def case_code_length_stall():
 
 CASES = [case_workload, case_large, case_blocks, case_false_candidates, case_errors, case_stored_long,
          case_resolve_short, case_small, case_false_headers, case_header_drop, case_large_error,
-         case_large_error_end, case_code_length_stall]
+         case_large_error_end, case_code_length_stall, case_false_headers_five]
 
 
 def write_case(case):
