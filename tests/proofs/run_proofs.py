@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Lane mutant equivalence proofs
+# Mutant equivalence proofs
 
 import argparse
 import concurrent.futures
@@ -24,6 +24,8 @@ ACTIVITY_LINE = ("assign decoder_activity = decoder_busy || decoder_table_busy |
                  "flush || word_valid || input_busy;")
 INPUT_LINE = "assign req_ready = !queue_full && !clear;"
 RESTART_LINE = "skip_to_block_q <= start_kind == START_BLOCK;"
+DISPATCHER = "rtl/top/infl_dispatcher.sv"
+KILL_LINE = "assign kill_here = kill_pending && (kill_chunk == chunk);"
 
 # Each mutant is the frozen module with its name changed and one line replaced. The reader pair
 # gets the same treatment so that the mutant pair instantiates the mutant reader. The sign-off
@@ -35,6 +37,49 @@ PAIR_EDIT = {
     "old": "infl_lane_input_reader u_input (",
     "new": "infl_lane_input_reader_mutant u_input (",
 }
+DISPATCHER_PAIR_EDIT = {
+    "source": "tests/proofs/infl_dispatcher_pair.sv",
+    "module": "infl_dispatcher_pair",
+    "old": "infl_dispatcher u_dispatcher (",
+    "new": "infl_dispatcher_mutant u_dispatcher (",
+}
+
+
+# a dispatcher mutant against the original, both fed by the resolver's resynchronization
+def dispatcher(name, expect, mutant, old, new):
+    return {
+        "name": name,
+        "mutant": mutant,
+        "expect": expect,
+        "script": "dispatcher.sby",
+        "extra": ["infl_dispatcher_pair.sv"],
+        "edits": [{"source": DISPATCHER, "module": "infl_dispatcher", "old": old, "new": new}, DISPATCHER_PAIR_EDIT],
+    }
+
+
+# A decoder clock gate held open by its enable is compared with one held open by its test pin, which
+# survivor 14 proves equal to the original lane.
+def gate_open(name, expect, mutant, activity):
+    return {
+        "name": name,
+        "mutant": mutant,
+        "expect": expect,
+        "script": "gate_open.ys",
+        "extra": ["gate_open.black", "clock_gate_cell.sv", "table_store_box.sv", "store_bank_box.sv"],
+        "edits": [{
+            "source": LANE,
+            "module": "infl_lane",
+            "old": ACTIVITY_LINE,
+            "new": f"assign decoder_activity = {activity};",
+        }, {
+            "source": LANE,
+            "module": "infl_lane",
+            "suffix": "_reference",
+            "after": "infl_clock_gate u_decoder_gate (",
+            "old": ".test_enable(test_mode),",
+            "new": ".test_enable(1'b1),",
+        }],
+    }
 
 
 # a register stuck in the decoder's restart branch
@@ -142,6 +187,17 @@ PROOFS = [
     },
     decoder_restart("survivor 20", "equivalent", "fixed_q <= 1'b0;"),
     decoder_restart("control 20", "different", "fixed_loaded_q <= 1'b1;"),
+    # The top's survivor 105 is lane 0's fixed_q stuck at 1 in the same branch, so control 20 serves it too.
+    decoder_restart("top 105", "equivalent", "fixed_q <= 1'b1;"),
+    gate_open("top 93", "equivalent", "decoder_activity stuck at 1", "1'b1"),
+    gate_open("top control 93", "different", "decoder_activity stuck at 0", "1'b0"),
+    dispatcher("top 92", "equivalent", "dispatcher kill_here without 'kill_chunk == chunk'", KILL_LINE,
+               "assign kill_here = kill_pending;"),
+    dispatcher("top control 92", "different", "dispatcher kill_here without 'kill_pending'", KILL_LINE,
+               "assign kill_here = (kill_chunk == chunk);"),
+    dispatcher("top 102", "equivalent", "dispatcher bc never reset", "bc <= '0;", "// bc keeps its value"),
+    dispatcher("top control 102", "different", "dispatcher bc_valid never reset", "bc_valid <= 1'b0;",
+               "// bc_valid keeps its value"),
 ]
 
 
@@ -172,12 +228,13 @@ def replace_line(lines, old, new, where, after=None):
 def make_mutant(root, edit, work):
     lines = (root / edit["source"]).read_text().splitlines(keepends=True)
     module = edit["module"]
+    variant = module + edit.get("suffix", "_mutant")
     header = [line.strip() for line in lines if re.match(rf"module\s+{module}\b", line.strip())]
     if len(header) != 1:
         raise ProofError(f"{edit['source']}: module {module} is declared {len(header)} times")
-    replace_line(lines, header[0], header[0].replace(module, module + "_mutant", 1), edit["source"])
+    replace_line(lines, header[0], header[0].replace(module, variant, 1), edit["source"])
     number = replace_line(lines, edit["old"], edit["new"], edit["source"], edit.get("after"))
-    (work / f"{module}_mutant.sv").write_text("".join(lines))
+    (work / f"{variant}.sv").write_text("".join(lines))
     return f"{edit['source']}:{number}"
 
 
