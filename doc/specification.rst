@@ -999,8 +999,9 @@ Verification
 The testbench ``tb/infl_tb.sv`` checks every output beat against the expected
 output of its case, and the counters against the beats it has seen. The twelve
 runs in ``design.json`` are the bench check of sign-off at both levels. The
-runs of the error path added after the freeze are extra runs, ``large_error_end``
-of the lane's configuration (``signoff/infl_lane.toml``) and the others of the
+runs added after the freeze, for the error path and for mutants that survived
+the twelve, are extra runs, ``large_error_end`` and ``false_headers_five`` of
+the lane's configuration (``signoff/infl_lane.toml``) and the others of the
 top's (``signoff/infl.toml``), so they count for coverage and mutants and are
 not part of the bench check. You run one of them on its own with the
 bench binary that sign-off builds and ``+test=NAME``.
@@ -1069,6 +1070,25 @@ Bench plan
        the last member never comes out).
        Passes on the RTL of 5c0b0c8, turn between 3,027 and 3,028 cycles, 32
        streams.
+   * - ``test=confirm_abandon_wrap``
+     - As ``test=confirm_abandon``, after three short streams, so that the
+       member that ends in long copies falls to lane 3 and the failed start
+       to lane 0, across the wrap of the ring.
+     - Passes, turn between 3,172 and 3,173 cycles. Hangs when lane 0 does
+       not answer a CONFIRM that names a start it has left.
+   * - ``test=false_headers_five``
+     - Each of five chunks starts at a false member header and lists four
+       more ahead of the real one, which is then the fifth entry of the
+       candidate list. ABANDONED must read 25.
+     - Passes. Reads 30 when an entry of the list is not moved up on a
+       retry. A run of the lane's configuration.
+   * - ``test=code_length_stall``
+     - With ``CHUNK_MIN`` at 1 KiB, four members of dynamic blocks, one to a
+       lane, with one input word every 200 cycles, so that each lane waits for
+       every word of a dynamic header. Some of the waits fall between a repeat
+       code of the code length code and its extra bits.
+     - Passes, 458 output beats in 113,356 cycles. Fails when lane 3 forgets
+       the repeat code it has read while it waits.
 
 The ports show the turn, but not the alignment of the model's
 counterexamples, in which the ABANDON of lane 1 is still on the event bus when
@@ -1095,6 +1115,115 @@ later member header. The figures of ``test=continuation_confirm`` are from a
 Verilator build of the bench with sign-off's Verilator options, with the RTL of
 commit 226af03 in a scratch checkout and with the RTL of commit 7a934b5. It
 was not run on the frozen RTL.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Sign-off's mutants check draws its mutants from the RTL, so a number names the
+same mutant only while the RTL stays as it is. The table lists the survivors of
+the top's check on the RTL of run "Closure 6", and the lane's control survivor
+92, with the answer to each. Each run named there fails with its mutant applied
+by hand to a scratch copy of the RTL, and passes on the RTL. The proofs are run
+by ``make mutant-proofs``, and each kind of proof has a control that must come
+out different.
+
+.. list-table:: Survivors and their answers
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Answer
+   * - top 4
+     - Lane 2's copy engine reports idle without looking at its three
+       pipeline stages
+     - Argued unobservable (below)
+   * - top 6
+     - An item of the resolve engine marks every active slot, not only those
+       before the second new predecessor word
+     - Argued equivalent (below)
+   * - top 7
+     - Lane 0's ``answer_pending`` stuck at 0
+     - ``test=confirm_abandon_wrap`` hangs
+   * - top 92
+     - The dispatcher's ``kill_here`` without its chunk compare
+     - Proved equivalent (``top 92``)
+   * - top 93
+     - Lane 1's ``decoder_activity`` stuck at 1, so that the decoder's clock
+       gate stays open
+     - Proved equal to the lane with the gate held open by its test pin
+       (``top 93``), which survivor 14 proves equal to the lane
+   * - top 94
+     - The dispatcher loads ``assign_pos`` in every cycle except the one that
+       sends ASSIGN
+     - Argued unobservable (below)
+   * - top 102
+     - The dispatcher's ``bc`` has no reset
+     - Proved equal wherever ``bc_valid`` is high (``top 102``). Every lane
+       takes the beat only with ``bc_valid``
+   * - top 104
+     - Lane 3 loads ``code_index_q`` in every cycle of the code lengths, not
+       only when it reads a code
+     - ``test=code_length_stall`` fails its output check
+   * - top 105
+     - Lane 0's ``fixed_q`` set at a restart
+     - Proved equivalent (``top 105``)
+   * - lane 92
+     - Entry 3 of the candidate list is not moved up on a retry
+     - ``test=false_headers_five``, ABANDONED reads 30
+
+The dispatcher proofs compare two dispatchers on the same free inputs, with the
+resynchronization from a model of the resolver's rules: it is sent only after a
+chunk has been assigned, because a member fails only in a lane that holds one,
+never in a cycle with an ASSIGN, and it names the newest chunk assigned. Under
+these rules the dispatcher never holds the kill of a chunk other than its own
+while it assigns, which is the only step in which the compare of mutant 92 is
+read. With the resynchronization and its chunk left free, the comparison of
+mutant 92 fails at step 3.
+
+Mutant 94 changes the position that the resolver enters for a new chunk only
+when the dispatcher goes from a decision straight to an ASSIGN. It does so only
+for a FIRST chunk, after ``s_axis_tlast`` or a hunt for a member header,
+because every other ASSIGN follows an END or CUT step, in which ``assign_pos``
+is loaded. The ASSIGN on the broadcast bus carries the right position. A FIRST
+entry is confirmed at once, so its start serves none of CONFIRM, HALT, the pass
+test or the start correction, which all need an unconfirmed entry, and the
+lane's START event, which every ASSIGN draws, writes the start again. The first
+word serves only an unconfirmed entry, and the highest input word is raised to
+the chunk's last word at END, before any move into the lane. Before START
+arrives, the start could reach the predecessor only as its stop. After
+``s_axis_tlast`` the predecessor stops at its stream end instead, and after a
+hunt the predecessor is the lane whose member has failed for good, which no
+longer reads its stop. No port shows the difference.
+
+Mutant 4 lets lane 2 report HALTED while its copy pipeline still holds up to
+three beats. HALT has already stopped new beats, and the positions that HALTED
+reports are the same. The beats left reach the store within a few cycles,
+because the pipeline has three stages and its store accesses wait only behind
+the lane's own capture writes and input reads, at most one of each a cycle. The
+first access of the resolution comes much later, because the event, then
+CONFIRM and then the resolver's first read each cross two registers in every
+lane up to lane 2. The late beats therefore land before the resolver reads
+them, and the output is the same. A monitor in a scratch copy of the bench
+measured both. In ``test=halt_abandon`` the pipeline was still busy at five
+halts, all in lane 1, and emptied at most 3 cycles after the mutant's early
+HALTED, and in ``test=resolve_short`` the first access reached lane 2 no
+sooner than 17 cycles after HALTED.
+
+Mutant 6 changes only the mask of an item that ends where a second new
+predecessor word is needed, which then also marks the slots from that word on.
+Those slots take bytes from the wrong word into the packing register, but the
+next items of the same group mark them again with the right bytes, and a word
+is written only after the last item of its group, with the same mask. The
+words written, their masks and every other output are therefore the same.
+
+The arguments for mutants 4, 6 and 94 rest on reading the RTL. A proof of 94
+or 4 would need the dispatcher or the copy engine together with the resolver
+and the ring. A proof of 6 on the resolve engine alone fails with free inputs,
+because it then restarts a busy engine and answers reads that were never sent.
+With the resolver's rules on those inputs (one job at a time, and answers only
+to reads sent), ``abc pdr`` had not decided it after 10 minutes, so it is not
+part of ``make mutant-proofs``.
 
 Clocks, resets and test
 -----------------------

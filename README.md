@@ -91,8 +91,11 @@ It runs the reference model against every case, the sign-off command's lock,
 design, bench, mutants and coverage checks on the top and lock, design and bench
 on the lane, the lane flow through detailed placement, the sign-off command's
 early constraint checks on the placed lane and the synthesized top, the lane's
-floorplan check, the top's outline check and the equivalence proofs of the lane
+floorplan check, the top's outline check and the equivalence proofs of the
 mutants that no test catches. It took 1,090 seconds (about 18 minutes) with an empty HOME on a clean clone of f9945b9 on a 15-core build machine.
+It has not been run since. The proofs of the top's mutants added since then
+take about 1,600 seconds of CPU, and the two extra bench runs add to the top's
+mutants check.
 
 | Target | What it does |
 |---|---|
@@ -137,7 +140,7 @@ to fail once on a bad input.
 | Slack lost from each stage to extraction | `scripts/stage_margins.py` | the real margins on an earlier run |
 | Flat timing across the hierarchy | `scripts/flat_timing.py` (`make flat-timing`) | a SPEF of the wrong block, a missing lane netlist |
 | Antenna ratios of the top's flat GDS with no diode counted, which shows nets across the lane's edge that neither level's router check sees | `scripts/antenna_strict.py` (`make antenna-strict`) | the kit's bar of 200 on run "Top 10"'s report (8 gate shapes over it), a missing GDS |
-| Equivalence of the lane mutants 0, 7, 14 and 20, which the sign-off command's prover leaves undecided and no test catches | `tests/proofs/run_proofs.py` (`make mutant-proofs`) | its four negative controls on every run, a wrong substitution, a time-out, missing tools, a one-step induction for mutant 14 |
+| Equivalence of the lane mutants 0, 7, 14 and 20 and of the top's mutants 92, 93, 102 and 105, which the sign-off command's prover leaves undecided and no test catches | `tests/proofs/run_proofs.py` (`make mutant-proofs`) | its seven negative controls on every run, a wrong substitution, a time-out, missing tools, a one-step induction for mutant 14, free inputs in place of the resolver's rules for mutant 92 |
 
 `make own-checks` runs the scripts on the routed levels, and `make signoff`
 runs them beside the sign-off command.
@@ -154,8 +157,11 @@ open items:
   hours (131 minutes in the sign-off run). Release 1.0 and its tag wait for a
   whole run. `make handoff HANDOFF_RUN="Closure 6"` builds the hand-off views
   from the run.
-- The lane's mutants check passes, 26 of 30 (86.7%, bar 85%) and 19 of 20 in
-  control. The command's prover leaves survivors 0, 7, 14 and 20 undecided,
+- The lane's mutants check (`signoff run signoff/infl_lane.toml --only
+  lock,design,bench,mutants -j 3`, 12 minutes) passes, 26 of 30 (86.7%, bar
+  85%) and 20 of 20 in control, the last by the extra run
+  `test=false_headers_five`; by the design's own twelve runs alone, control is
+  19 of 20 (95%). The command's prover leaves survivors 0, 7, 14 and 20 undecided,
   and `make mutant-proofs` proves all four equivalent. The proof of survivor 14
   (the decoder's clock gate held open by its test pin) compares two lanes cut
   at the capture, copy, drain and store units, with the table SRAM's accesses
@@ -164,21 +170,25 @@ open items:
   length-store write registers do change; the proof compares them, and the bit
   reader, only where the decoder reads them again. Whether the bit reader can
   differ in a reachable state was not shown, and the result rests on ABC's
-  induction alone. Control survivor 92 (entry 3 of the candidate list kept on
-  a pop) shows only when a chunk lists five or more candidates with the true
-  start among them, which no case does (argued, not tested).
-- The top's mutants check passes, 27 of 30 (90%) and 14 of 20 in control
-  logic (70%, exactly at the bar), by the design's own runs, with 8 and 11
-  proved equivalent by the command's prover and 26 set aside by its rule. No
-  test catches survivors 4 (lane 2's copy engine idle without its three
-  stages), 6 (the resolve engine's group end), 7 (lane 0's `answer_pending`
-  stuck at 0), and in control logic 92 (the dispatcher's `kill_here` compare
-  stuck at 1), 93 (lane 1's `decoder_activity` stuck at 1), 94 (the
-  dispatcher's `assign_pos` condition inverted), 102 (the dispatcher's `bc`
-  without reset), 104 (lane 3's `fire` stuck at 1 for `code_index_q`) and 105
-  (lane 0's `fixed_q` set at a restart). None has been read against the RTL
-  since the freeze or given a proof; one more survivor in control logic would
-  fail the check.
+  induction alone. Control mutant 92 (entry 3 of the candidate list kept on a
+  pop) shows only when a chunk lists five or more candidates with the true
+  start among them; `test=false_headers_five` gives every lane such a chunk and
+  reads ABANDONED 30 instead of 25 with it.
+- The top's mutants check (`signoff run signoff/infl.toml --only
+  lock,design,bench,mutants -j 2`, 42 minutes, 2,522 s in the mutants check)
+  passes, 28 of 30 (93.3%) and 15 of 20 in control logic (75%), with 8 and 11
+  proved equivalent by the command's prover and 26 set aside by its rule. The
+  extra runs `test=confirm_abandon_wrap` and `test=code_length_stall` catch
+  survivors 7 (lane 0's `answer_pending` stuck at 0) and 104 (lane 3's
+  `code_index_q` loaded while the decoder waits for extra bits). By the
+  design's own twelve runs alone, which is what binds at a release, the figures
+  stay at 90.0% and 70.0%, so one more survivor in control logic there would
+  fail a release. `make mutant-proofs` proves survivors 92, 93, 102 and 105
+  equivalent, which the command's prover leaves undecided. Survivors 4 (lane
+  2's copy engine idle without its three stages), 6 (the resolve engine's group
+  end) and 94 (the dispatcher's `assign_pos` condition inverted) are argued
+  unobservable from the RTL in the specification (Verification, Mutant
+  survivors), not proved.
 - The error-path faults listed at the freeze are fixed in the RTL: the header
   drop (36afa50), a confirmation or HALT that crosses a lane's abandon of the
   same start (07bf6e3), the decoder's code-table walk under its clock gate
