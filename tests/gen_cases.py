@@ -892,15 +892,12 @@ def case_code_length_stall():
             writer = BitWriter()
             plain = bytearray()
             repeats = []
-            blocks = []
             while len(writer.data()) < 1040:
                 alphabet = [rng.randrange(4)]
                 while len(alphabet) < 31:
                     alphabet.append(alphabet[-1] + rng.randrange(4, 9))
                 rng.shuffle(alphabet)
-                start = writer.count
                 dynamic_block(writer, alphabet, False, repeats)
-                blocks.append((start, writer.count))
                 plain += bytes(alphabet)
                 text = writer_text.text(rng.randrange(60, 120))
                 stored_block(writer, text, False)
