@@ -94,9 +94,9 @@ early constraint checks on the placed lane and the synthesized top, the lane's
 floorplan check, the top's outline check and the equivalence proofs of the
 mutants that no test catches. It took 1,090 seconds (about 18 minutes) with an empty HOME on a clean clone of f9945b9 on a 15-core build machine.
 It has not been run since. The proofs of the top's mutants added since then
-take about 1,550 seconds of CPU (`make mutant-proofs` alone took 14 minutes 50
-seconds with three proofs at a time), and the two extra bench runs add to the
-top's mutants check.
+take about 1,550 seconds of CPU (all fifteen proofs took 14 minutes 50
+seconds with `tests/proofs/run_proofs.py --jobs 3`), and the two extra bench
+runs add to the top's mutants check.
 
 | Target | What it does |
 |---|---|
