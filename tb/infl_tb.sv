@@ -13,6 +13,7 @@ module infl_tb;
   localparam int STALL_LIMIT = 60000;
   localparam int REG_ACK_CYCLES = 16;
   localparam logic [31:0] FALSE_HEADER_STARTS = 32'd20;
+  localparam logic [31:0] FALSE_HEADER_FIVE_STARTS = 32'd25;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -115,6 +116,8 @@ module infl_tb;
   int source_start_edge = CORE_RELEASE_EDGES;
   int pause_after_last = 0;
   int pause_left = 0;
+  int source_gap = 0;
+  int gap_left = 0;
   int delay_beat = -1;
   int delay_left = 0;
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -743,10 +746,12 @@ module infl_tb;
         if (first_in_cycle < 0) first_in_cycle = cycle;
         if (first_accept_edge < 0) first_accept_edge = core_edges;
         if (s_axis_tlast) pause_left = pause_after_last;
+        gap_left = source_gap;
         if (delay_beat >= 0 && in_beats == longint'(delay_beat) + 1)
           $display("[%s] held beat %0d taken at cycle %0d", test_name, delay_beat, cycle);
-      end else if (pause_left > 0) begin
-        pause_left--;
+      end else begin
+        if (pause_left > 0) pause_left--;
+        if (gap_left > 0) gap_left--;
       end
 
       // hold back one beat, counted from the last clear of the totals
@@ -793,7 +798,7 @@ module infl_tb;
 
       // drive the source
       if (s_fire || !s_axis_tvalid || !rst_n) begin
-        if (source_queue.size() != 0 && !source_hold && pause_left == 0 && core_was_reset &&
+        if (source_queue.size() != 0 && !source_hold && pause_left == 0 && gap_left == 0 && core_was_reset &&
             !(delay_left > 0 && in_beats == longint'(delay_beat)) &&
             ((rst_n && core_edges >= source_start_edge) || source_offer_in_reset) && chance(source_percent)) begin
           s_axis_tvalid = 1'b1;
@@ -1559,6 +1564,22 @@ module infl_tb;
     run_failure_after_dense_headers();
   endtask
 
+  // Each of five chunks starts at a false header and lists four more ahead of the real one, which is then the
+  // fifth entry of the candidate list. Every lane must abandon each false start once and start at the real one.
+  task automatic test_false_headers_five();
+    logic [31:0] abandoned;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    run_case("false_headers_five");
+    check_counters("false_headers_five");
+    reg_read(ADDR_ABANDONED, abandoned);
+    if (abandoned !== FALSE_HEADER_FIVE_STARTS)
+      fail($sformatf("false_headers_five: ABANDONED reads %0d, expected %0d", abandoned, FALSE_HEADER_FIVE_STARTS));
+    $display("[%s] false_headers_five: %0d starts abandoned", test_name, abandoned);
+  endtask
+
   // the blocks case, then dynamic members in every lane with input slow enough that the decoders wait for words
   task automatic test_blocks();
     logic [31:0] abandoned;
@@ -2281,6 +2302,11 @@ module infl_tb;
   int race_beat;
   logic [31:0] race_block_split;
 
+  // short streams ahead of the race stream, one lane each
+  byte_list_t race_lead_plain[3];
+  int race_leads = 0;
+  int race_lead_beats = 0;
+
   // Lane 0's member, which ends in long copies and fills chunk 0 past CHUNK_MIN
   task automatic build_slow_member();
     byte_list_t member;
@@ -2421,8 +2447,13 @@ module infl_tb;
     clear_totals();
     reg_write(ADDR_CHUNK_MIN, RACE_SPLIT);
     reg_write(ADDR_BLOCK_SPLIT, race_block_split);
-    delay_beat = race_beat;
+    delay_beat = race_lead_beats + race_beat;
     delay_left = delay;
+    for (int i = 0; i < race_leads; i++) begin
+      name_stream($sformatf("short stream %0d ahead of the race", i));
+      push_stream(stored_member(gzip_header(8'h00, 0), race_lead_plain[i]));
+      expect_member(race_lead_plain[i], 1'b0);
+    end
     name_stream($sformatf("race with beat %0d held %0d cycles", race_beat, delay));
     push_stream(race_stream);
     for (int m = 0; m < members; m++) expect_member(race_plain[m], race_failed[m]);
@@ -2433,11 +2464,13 @@ module infl_tb;
     $display("[%s] beat %0d held %0d cycles: %0d abandoned starts", test_name, race_beat, delay, abandons);
   endtask
 
-  // Sweep the held beat's delay. With no delay lane 1 abandons at least as many starts as the threshold, long
-  // before lane 0 stops, and with the longest it fails after its confirmation. A search finds the delay at which
-  // the count falls below the threshold, and every delay from eight below it to eight above is run, one cycle
-  // apart, so that the failure meets the command or event under test on its way in some run.
-  task automatic run_abandon_race(input int kind, input int threshold, input string message);
+  // Sweep the held beat's delay. With no delay the second chunk's lane abandons at least as many starts as the
+  // threshold, long before the first chunk's lane stops, and with the longest it fails after its confirmation. A
+  // search finds the delay at which the count falls below the threshold, and every delay from eight below it to
+  // eight above is run, one cycle apart, so that the failure meets the command or event under test on its way in
+  // some run. With leading streams the race runs in lanes 3 and 0 instead of lanes 0 and 1.
+  task automatic run_abandon_race(input int kind, input int threshold, input string message, input int leads = 0);
+    byte_list_t lead;
     int abandons;
     int low;
     int high;
@@ -2448,6 +2481,15 @@ module infl_tb;
     source_percent = 100;
     race_block_split = RACE_SPLIT;
     power_up();
+
+    // give lanes 0 to 2 a short stream each, so that the race falls to lanes 3 and 0
+    race_leads = leads;
+    race_lead_beats = 0;
+    for (int i = 0; i < leads; i++) begin
+      race_lead_plain[i] = text_bytes(16 + random_below(32));
+      lead = stored_member(gzip_header(8'h00, 0), race_lead_plain[i]);
+      race_lead_beats += (lead.size() + 7) / 8;
+    end
     case (kind)
       RACE_BLOCK: begin
         build_block_race();
@@ -2468,9 +2510,11 @@ module infl_tb;
     high = RACE_DELAY_MAX;
     race_once(low, members, abandons);
     if (abandons < threshold)
-      fail($sformatf("bench error: lane 1 abandons %0d starts with no delay, fewer than %0d", abandons, threshold));
+      fail($sformatf("bench error: the second chunk's lane abandons %0d starts with no delay, fewer than %0d",
+                     abandons, threshold));
     race_once(high, members, abandons);
-    if (abandons != 0) fail($sformatf("bench error: lane 1 abandons its start with a delay of %0d cycles", high));
+    if (abandons != 0)
+      fail($sformatf("bench error: the second chunk's lane abandons its start with a delay of %0d cycles", high));
     while (high - low > 1) begin
       middle = (low + high) / 2;
       race_once(middle, members, abandons);
@@ -2486,6 +2530,27 @@ module infl_tb;
              high + 8);
     delay_beat = -1;
     check_counters("last race stream");
+  endtask
+
+  // Dynamic blocks whose code lengths hold many repeat codes, one member to a chunk of 1 KiB in each lane, with a
+  // word every 200 cycles, so that a lane waits for every word of a dynamic header. Some of those waits fall
+  // between a repeat code and its extra bits, and the lane must keep the code it has read while it waits.
+  task automatic test_code_length_stall();
+    logic [31:0] abandoned;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    source_gap = 200;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    run_case("code_length_stall");
+    check_counters("code_length_stall with the input slow");
+
+    // Every start is a true member header, so a start that fails shows a fault in a lane.
+    reg_read(ADDR_ABANDONED, abandoned);
+    if (abandoned !== 32'd0)
+      fail($sformatf("code_length_stall: %0d starts abandoned at true member headers", abandoned));
+    $display("[%s] code_length_stall: no start abandoned", test_name);
   endtask
 
   // a member that fails early while its later chunks are still being cut
@@ -2530,11 +2595,15 @@ module infl_tb;
       "registers": test_registers();
       "header_drop": test_header_drop();
       "confirm_abandon": run_abandon_race(RACE_MEMBER, 1, "CONFIRM crosses the abandon in the runs around the turn");
+      "confirm_abandon_wrap":
+        run_abandon_race(RACE_MEMBER, 1, "CONFIRM crosses lane 0's abandon in the runs around the turn", 3);
       "halt_abandon": run_abandon_race(RACE_BLOCK, 1, "HALT crosses the abandon in the runs around the turn");
       "continuation_confirm":
         run_abandon_race(RACE_CONTINUATION, 2, "CONFIRM crosses the CONTINUATION in the runs around the turn");
       "large_error": test_large_error("large_error");
       "large_error_end": test_large_error("large_error_end");
+      "code_length_stall": test_code_length_stall();
+      "false_headers_five": test_false_headers_five();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -240,7 +240,7 @@ def fixed_token_bits(token):
     return bits + 5 + model.DIST_EXTRA[distance_symbol(distance)]
 
 
-def dynamic_block(writer, tokens, final):
+def dynamic_block(writer, tokens, final, repeats=None):
     literal_frequency = [0] * 286
     distance_frequency = [0] * 30
     literal_frequency[256] = 1
@@ -307,8 +307,11 @@ def dynamic_block(writer, tokens, final):
     writer.bits(count - 4, 4)
     for i in range(count):
         writer.bits(length_lengths[model.CLEN_ORDER[i]], 3)
+    order = sorted((length, symbol) for symbol, length in enumerate(length_lengths) if length)
     for symbol, extra, extra_bits in runs:
         writer.code(length_codes[symbol], length_lengths[symbol])
+        if repeats is not None and extra_bits:
+            repeats.append((writer.count, extra_bits, order.index((length_lengths[symbol], symbol))))
         writer.bits(extra, extra_bits)
     distance_lengths = distance_lengths + [0] * (30 - len(distance_lengths))
     literal_lengths = literal_lengths + [0] * (286 - len(literal_lengths))
@@ -647,28 +650,24 @@ def case_small():
     return case
 
 
-def case_false_headers():
-    case = Case("false_headers", "false member headers that fail to parse ahead of a real one in the same chunk, "
-                                 "then members that carry headers with reserved flag bits set")
-    writer = LogWriter(909)
-    flags = (0x20, 0x40, 0x80)
-    bad_block = b"\x07\x07"
+FALSE_BLOCK = b"\x07\x07"
 
-    # Four parsable headers past CHUNK_MIN, then the real header of the next member less than CHUNK_MIN
-    # after the first of them. The first false member opens with a stored block that runs into the next
-    # member's data, where its next block has the reserved type, so that it fails only once the lane has
-    # listed the other four headers. The other three fail at their first block. A block of long matches
-    # ahead of them keeps the lane before them about 2,500 cycles behind the input, so that the lane that
-    # starts there fails at all four before its predecessor passes them. Five such members give every lane
-    # a chunk that starts at a false header.
+
+# Parsable headers past CHUNK_MIN, then the real header of the next member less than CHUNK_MIN after the first of
+# them. The first false member opens with a stored block that runs into the next member's data, where its next
+# block has the reserved type, so that it fails only once the lane has listed the other false headers and the
+# real one. The others fail at their first block. A block of long matches ahead of them keeps the lane before
+# them about 2,500 cycles behind the input, so that the lane that starts there fails at all of them before its
+# predecessor passes them. Five such members give every lane a chunk that starts at a false header.
+def false_header_members(case, writer, offsets):
     stream_offset = 0
     for number in range(5):
         head = bytearray(writer.text(4400))
         if number > 0:
             head[100] = 0x07
         tail = bytearray(writer.text(3600))
-        for offset in (700, 1300, 1900):
-            later_false = gzip_header() + bad_block
+        for offset in offsets:
+            later_false = gzip_header() + FALSE_BLOCK
             tail[offset:offset + len(later_false)] = later_false
         for stored_length in (0, None):
             if stored_length is None:
@@ -682,6 +681,18 @@ def case_false_headers():
             next_start = stream_offset + len(data)
         case.add(data, result)
         stream_offset += len(data)
+    return stream_offset
+
+
+def case_false_headers():
+    case = Case("false_headers", "false member headers that fail to parse ahead of a real one in the same chunk, "
+                                 "then members that carry headers with reserved flag bits set")
+    writer = LogWriter(909)
+    flags = (0x20, 0x40, 0x80)
+    bad_block = FALSE_BLOCK
+
+    # four false headers ahead of the real one, which is the fourth entry of the lane's candidate list
+    stream_offset = false_header_members(case, writer, (700, 1300, 1900))
 
     # eight headers with reserved flag bits per member past CHUNK_MIN, one at each byte of a word, each
     # followed by a block of the reserved type so that a start there fails at once even if the flags were ignored
@@ -698,6 +709,16 @@ def case_false_headers():
         data, result = own_member([("stored", bytes(plain))])
         case.add(data, result)
         stream_offset += len(data)
+    return case
+
+
+def case_false_headers_five():
+    case = Case("false_headers_five", "five false member headers that fail to parse ahead of a real one in the "
+                                      "same chunk, so that the real one is the fifth entry of the candidate list")
+    writer = LogWriter(910)
+    false_header_members(case, writer, (700, 1300, 1900, 2500))
+    text = writer.text(3000)
+    case.add(zlib_member(text), text)
     return case
 
 
@@ -852,9 +873,67 @@ def case_large_error_end():
                             True)
 
 
+def case_code_length_stall():
+    case = Case("code_length_stall", "members of dynamic blocks whose code lengths hold many repeat codes with "
+                                     "extra bits, each block followed by a stored block, one member to a chunk "
+                                     "of 1 KiB")
+    rng = random.Random(1111)
+    writer_text = LogWriter(1112)
+    chunk_words = 1024 // 8
+    stream_bits = 0
+    stalls = []
+
+    # Each dynamic block uses each of 31 literal values once, so that with end-of-block every literal/length
+    # code is 5 bits long, and its code lengths alternate between 5 and a short zero run (code 17, three extra
+    # bits). Length 5 is then at least as frequent as code 17 and comes first in the code length code. The
+    # stored block after it lets a lane that waits for input catch up before the next dynamic header.
+    for index in range(4):
+        for attempt in range(100):
+            writer = BitWriter()
+            plain = bytearray()
+            repeats = []
+            while len(writer.data()) < 1040:
+                alphabet = [rng.randrange(4)]
+                while len(alphabet) < 31:
+                    alphabet.append(alphabet[-1] + rng.randrange(4, 9))
+                rng.shuffle(alphabet)
+                dynamic_block(writer, alphabet, False, repeats)
+                plain += bytes(alphabet)
+                text = writer_text.text(rng.randrange(60, 120))
+                stored_block(writer, text, False)
+                plain += text
+            dynamic_block(writer, [], True)
+            writer.align()
+            header = gzip_header()
+            data = header + writer.data() + gzip_trailer(bytes(plain))
+            if member_header_words(data) == [0]:
+                break
+        else:
+            raise SystemExit("code_length_stall: member %d holds a false member header" % index)
+
+        # A lane that runs out of input between a repeat code and its extra bits decodes zeros meanwhile,
+        # which is the first code of the code length code. Count the word boundaries where that differs.
+        first = stream_bits + 8 * len(header)
+        hits = sum(1 for bit, width, order in repeats
+                   if order != 0 and (first + bit + width - 1) // 64 > (first + bit - 1) // 64)
+        stalls.append(hits)
+        case.add(data, bytes(plain))
+        stream_bits += 8 * len(data)
+
+    # one member to a chunk
+    words = member_header_words(bytes(case.streams[0]))
+    if any(b - a < chunk_words for a, b in zip(words, words[1:])):
+        raise SystemExit("code_length_stall: a member shorter than CHUNK_MIN shares its chunk")
+    if min(stalls) < 8:
+        raise SystemExit("code_length_stall: member with %d word boundaries inside extra bits" % min(stalls))
+    print("  code_length_stall: %d to %d word boundaries inside the extra bits of repeat codes per member" % (
+        min(stalls), max(stalls)))
+    return case
+
+
 CASES = [case_workload, case_large, case_blocks, case_false_candidates, case_errors, case_stored_long,
          case_resolve_short, case_small, case_false_headers, case_header_drop, case_large_error,
-         case_large_error_end]
+         case_large_error_end, case_code_length_stall, case_false_headers_five]
 
 
 def write_case(case):
