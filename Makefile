@@ -12,7 +12,7 @@ include flow/flow.mk
 
 .PHONY: help test ci cases check-model model function lane-function mutants early early-lane early-top \
         signoff signoff-lane signoff-top own-checks-after-eco handoff test-steps coverage xcheck scan-shift own-checks antenna-strict \
-        physical-lane physical-top flat-timing mutant-proofs rc-fit
+        physical-lane physical-top flat-timing mutant-proofs rc-fit density
 
 help:
 	@echo "make test         checks that CI runs on every landing"
@@ -30,6 +30,7 @@ help:
 	@echo "make xcheck       four-state run: no control output unknown after reset"
 	@echo "make scan-shift   shift a pattern through every scan chain of both routed levels"
 	@echo "make own-checks   scan shift, clock trees, RC correlation, stage margins, flat timing, X check, strict antennas"
+	@echo "make density      metal and active density of both routed levels (fails until they carry fill)"
 	@echo "make rc-fit       refit a level's layer RC table on routed databases (RC_LEVEL, RC_ODBS, RC_RUNS)"
 
 # bench inputs
@@ -157,6 +158,14 @@ flat-timing:
 # antenna ratios across the lane's edge, on the top's flat GDS (about 45 minutes)
 antenna-strict:
 	python3 scripts/antenna_strict.py --gds $(TOP_FINAL)/6_final.gds --out $(INFL_BUILD)/antenna_strict
+
+# metal and active density of both routed levels, the kit's density deck; it fails
+# until the levels carry fill, so it is not one of the own checks
+density:
+	python3 scripts/density.py --gds $(LANE_FINAL)/6_final.gds --topcell infl_lane --out $(INFL_BUILD)/density/infl_lane; \
+	  lane=$$?; \
+	  python3 scripts/density.py --gds $(TOP_FINAL)/6_final.gds --topcell infl --out $(INFL_BUILD)/density/infl; \
+	  top=$$?; test $$lane = 0 && test $$top = 0
 
 # own checks after routing; -k runs every one after a failure
 own-checks:

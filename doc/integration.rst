@@ -413,10 +413,58 @@ Open items
 ----------
 
 - Neither level's GDS holds metal fill, since the flow runs without the kit's
-  density fill, and no run checked the metal density rules (the sign-off
-  command does not). The chip's fill step must fill the block, and its density
-  rules must be run on the chip. The block's timing counts no fill
-  capacitance.
+  density fill, and the sign-off command does not check density. The kit's
+  density deck (``make density``) on the lane of run "Closure 6" finds every
+  global minimum missed but that of GatPoly, and local minima missed in 40
+  windows of 800 um on Metal2 to Metal5 (table below). The chip's fill step
+  must fill the block, and the density rules must be run on the chip. The
+  block's timing counts no fill capacitance.
+
+.. list-table:: Global density of the lane without fill (run "Closure 6")
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Layer
+     - Density
+     - Minimum
+     - Maximum
+   * - Activ
+     - 32.5%
+     - 35%
+     - 55%
+   * - GatPoly
+     - 18.7%
+     - 15%
+     -
+   * - Metal1
+     - 32.8%
+     - 35%
+     - 60%
+   * - Metal2
+     - 25.6%
+     - 35%
+     - 60%
+   * - Metal3
+     - 29.1%
+     - 35%
+     - 60%
+   * - Metal4
+     - 29.7%
+     - 35%
+     - 60%
+   * - Metal5
+     - 16.9%
+     - 35%
+     - 60%
+   * - TopMetal1
+     - 5.8%
+     - 25%
+     - 70%
+   * - TopMetal2
+     - 0.0%
+     - 25%
+     - 70%
+
 - The corridor's ``VDD`` strap on TopMetal2 ends 584.3 um and 102.5 um inside
   the die's west and east edges, under the LEF's TopMetal2 obstruction, so a
   grid that joins straps at their ends cannot reach it. The block's IR-drop

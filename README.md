@@ -163,6 +163,7 @@ to fail once on a bad input.
 | Flat timing across the hierarchy | `scripts/flat_timing.py` (`make flat-timing`) | a SPEF of the wrong block, a missing lane netlist |
 | Antenna ratios of the top's flat GDS with no diode counted, which shows nets across the lane's edge that neither level's router check sees | `scripts/antenna_strict.py` (`make antenna-strict`) | the kit's bar of 200 on run "Top 10"'s report (8 gate shapes over it), a missing GDS |
 | Equivalence of the lane mutants 0, 7, 14 and 20 and of the top's mutants 92, 93, 102 and 105, which the sign-off command's prover leaves undecided and no test catches | `tests/proofs/run_proofs.py` (`make mutant-proofs`) | its seven negative controls on every run, a wrong substitution, a time-out, missing tools, a one-step induction for mutant 14, free inputs in place of the resolver's rules for mutant 92 |
+| Metal and active density by the kit's density deck, which the sign-off command leaves out (`make density`, not one of `make own-checks` while the levels carry no fill) | `scripts/density.py` | the lane of run "Closure 6" (12 rules with markers), a missing GDS, a report without its log |
 
 `make own-checks` runs the scripts on the routed levels, and `make signoff`
 runs them beside the sign-off command.
@@ -177,9 +178,13 @@ tag; at release 1.0 the top's survivors 7, 92, 93, 102, 104 and 105 and the
 lane's control survivor 92 had no test or proof.
 
 - Neither level's GDS holds metal fill (the flow runs without the kit's
-  density fill), and no run checked the metal density rules, which the
-  sign-off command leaves out ("density was not checked"). The chip's fill
-  step must fill the block; the block's timing counts no fill capacitance.
+  density fill), and the sign-off command leaves density out ("density was not
+  checked"). `make density` runs the kit's density deck: on the lane of run
+  "Closure 6" it fails 12 rules, with global densities from 0% (TopMetal2) and
+  5.8% (TopMetal1) to 32.8% (Metal1) against minima of 25% and 35%, and 40
+  local windows under 25% on Metal2 to Metal5 (integration notes, Open items).
+  The chip's fill step must fill the block; the block's timing counts no fill
+  capacitance.
 - The lane's mutants check (`signoff run signoff/infl_lane.toml --only
   lock,design,bench,mutants -j 3`, 12 minutes) passes, 26 of 30 (86.7%, bar
   85%) and 20 of 20 in control, the last by the extra run
