@@ -416,7 +416,9 @@ Open items
   density fill, and the sign-off command does not check density. The kit's
   density deck (``make density``) on the lane of run "Closure 6" finds every
   global minimum missed but that of GatPoly, and local minima missed in 40
-  windows of 800 um on Metal2 to Metal5 (table below). The chip's fill step
+  windows of 800 um on Metal2 to Metal5 (table below). On the top the deck
+  was stopped unfinished in its local window rules, so the top has no
+  figures. The chip's fill step
   must fill the block, and the density rules must be run on the chip. The
   block's timing counts no fill capacitance.
 

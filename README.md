@@ -183,6 +183,8 @@ lane's control survivor 92 had no test or proof.
   "Closure 6" it fails 12 rules, with global densities from 0% (TopMetal2) and
   5.8% (TopMetal1) to 32.8% (Metal1) against minima of 25% and 35%, and 40
   local windows under 25% on Metal2 to Metal5 (integration notes, Open items).
+  On the top the deck was stopped unfinished after 80 minutes in its local
+  window rules (Metal2's alone took 54 minutes), so the top has no figures.
   The chip's fill step must fill the block; the block's timing counts no fill
   capacitance.
 - The lane's mutants check (`signoff run signoff/infl_lane.toml --only
