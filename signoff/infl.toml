@@ -39,7 +39,7 @@ top = "infl_tb"
 files = ["tb/infl_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=header_drop", "+test=confirm_abandon", "+test=halt_abandon", "+test=continuation_confirm", "+test=large_error",
-            "+test=code_length_stall", "+test=confirm_abandon_wrap"]
+            "+test=code_length_stall", "+test=confirm_abandon_wrap", "+test=status_end", "+test=keep_partial", "+test=reg_held"]
 
 # coverage exclusions
 [[coverage.exclude]]

@@ -152,6 +152,9 @@ module infl_tb;
   bit reg_pending = 1'b0;
   bit reg_prev_ack = 1'b0;
   longint reg_acks = 0;
+  bit reg_late_ack = 1'b0;
+  longint reg_ack_cycle = 0;
+  longint reg_ack_stalls = 0;
 
   // set by the first failure, so that a run that goes on before $finish takes effect never ends in a pass
   bit bench_failed = 1'b0;
@@ -845,11 +848,15 @@ module infl_tb;
       if (reg_was_reset && reg_rst_n) begin
         if (reg_edges <= REG_RELEASE_EDGES && reg_ack)
           fail($sformatf("reg_ack high at edge %0d after reg_rst_n rose", reg_edges));
-        if (reg_ack && !reg_req) fail("reg_ack without reg_req");
-        if (reg_ack && !reg_pending) fail("reg_ack with no access outstanding");
+        if (reg_ack && !reg_req && !reg_late_ack) fail("reg_ack without reg_req");
+        if (reg_ack && !reg_pending && !reg_late_ack) fail("reg_ack with no access outstanding");
         if (reg_ack && reg_prev_ack) fail("reg_ack longer than one cycle");
         if (reg_ack && $isunknown(reg_rdata) && !reg_we) fail("reg_rdata unknown at reg_ack");
-        if (reg_ack) reg_acks++;
+        if (reg_ack) begin
+          reg_acks++;
+          reg_ack_cycle = cycle;
+          reg_ack_stalls = stall_cycles;
+        end
       end
       reg_prev_ack = reg_ack;
     end
@@ -2568,6 +2575,335 @@ module infl_tb;
     check_counters({name, " in 1 KiB chunks"});
   endtask
 
+  // STATUS polled through the end of short streams
+  bit status_polling = 1'b0;
+  longint status_reads = 0;
+  longint status_reads_held = 0;
+  longint status_end_cycle = -1;
+  bit status_idle_seen = 1'b0;
+  logic [3:0] status_lanes_seen = '0;
+  longint status_held_acks[$];
+
+  // Read STATUS back to back with reg_req kept high, from just after a reg_clk edge. Bit 0 must read 1 when the
+  // stream's first beat was taken two cycles before the access started and a beat of its output is still to come
+  // at reg_ack.
+  task automatic poll_status();
+    logic [31:0] value;
+    bit acked;
+    bit held;
+    longint start_cycle;
+
+    reg_we = 1'b0;
+    reg_addr = ADDR_STATUS;
+    reg_pending = 1'b1;
+    reg_req = 1'b1;
+    start_cycle = cycle;
+    while (status_polling) begin
+      wait_reg_ack(1'b0, ADDR_STATUS, value, acked);
+      if (!acked) fail("STATUS poll abandoned");
+      status_reads++;
+      held = first_in_cycle >= 0 && first_in_cycle + 2 <= start_cycle && expect_queue.size() != 0;
+      if (held) begin
+        status_reads_held++;
+        status_lanes_seen |= value[7:4];
+        status_held_acks.push_back(cycle);
+        if (value[0] !== 1'b1)
+          fail($sformatf("STATUS 0x%08h reads idle with %0d output beats to come, first input beat at cycle %0d, %s",
+                         value, expect_queue.size(), first_in_cycle,
+                         $sformatf("access after cycle %0d, m_axis_tvalid %0d", start_cycle, m_axis_tvalid)));
+      end
+      if (status_end_cycle >= 0 && start_cycle > status_end_cycle + 4 && value == 32'd0) status_idle_seen = 1'b1;
+      start_cycle = cycle;
+      #(SKEW_NS);
+    end
+    reg_req = 1'b0;
+    reg_pending = 1'b0;
+  endtask
+
+  // one short stream: 0 an empty member, 1 text then an empty member, 2 two empty members, 3 a member that fails
+  // with no byte out, 4 text alone, 5 text past CHUNK_MIN then an empty member in the next chunk
+  task automatic load_status_stream(input int pattern);
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t none;
+
+    name_stream($sformatf("built stream of pattern %0d for STATUS polls", pattern));
+    case (pattern)
+      0: begin
+        stream = stored_member(gzip_header(8'h00, 0), none);
+        expect_member(none, 1'b0);
+      end
+      1, 5: begin
+        plain = text_bytes((pattern == 5) ? 1100 : 8 + random_below(60));
+        stream = {stored_member(gzip_header(8'h00, 0), plain), stored_member(gzip_header(8'h00, 0), none)};
+        expect_member(plain, 1'b0);
+        expect_member(none, 1'b0);
+      end
+      2: begin
+        stream = {stored_member(gzip_header(8'h00, 0), none), stored_member(gzip_header(8'h00, 0), none)};
+        expect_member(none, 1'b0);
+        expect_member(none, 1'b0);
+      end
+      3: begin
+        stream = failing_member(0);
+        expect_member(none, 1'b1);
+      end
+      default: begin
+        plain = text_bytes(8 + random_below(60));
+        stream = stored_member(gzip_header(8'h00, 0), plain);
+        expect_member(plain, 1'b0);
+      end
+    endcase
+    push_stream(stream);
+  endtask
+
+  // lanes of the streams so far, and the streams whose last lane showed busy
+  int status_next_lane = 0;
+  int status_streams = 0;
+  int status_near_end = 0;
+  int status_lanes_shown = 0;
+
+  // One stream with STATUS polled from a reg_clk edge until an idle read after its last beat. The stream is
+  // offered a number of clk cycles after the first poll starts. The output is ready always (mode 0), at random
+  // (mode 1), or held from the first input beat until 250 cycles after the last (mode 2), which lets the lanes
+  // finish while the last beat waits at the port.
+  task automatic status_stream(input int pattern, input int mode, input int delay);
+    int chunks;
+    int last_lane;
+    logic [3:0] used;
+
+    // lanes that the stream takes in turn
+    chunks = (pattern == 5) ? 2 : 1;
+    used = '0;
+    for (int c = 0; c < chunks; c++) used[(status_next_lane + c) % 4] = 1'b1;
+    last_lane = (status_next_lane + chunks - 1) % 4;
+    status_next_lane = (status_next_lane + chunks) % 4;
+
+    // start the polls, then the stream
+    ready_mode = (mode == 1) ? READY_RANDOM : READY_ALWAYS;
+    ready_percent = 50;
+    if (mode == 2) begin
+      ready_mode = READY_BURSTY;
+      ready_percent = 100;
+      ready_low_left = 1 << 30;
+    end
+    first_in_cycle = -1;
+    status_end_cycle = -1;
+    status_idle_seen = 1'b0;
+    status_lanes_seen = '0;
+    status_held_acks.delete();
+    source_hold = 1'b1;
+    load_status_stream(pattern);
+    reg_cycles(6);
+    status_polling = 1'b1;
+    fork
+      poll_status();
+    join_none
+    #(delay * clk_period_ns);
+    source_hold = 1'b0;
+    if (mode == 2) begin
+      while (source_queue.size() != 0) @(posedge clk);
+      core_cycles(250);
+      ready_low_left = 0;
+      ready_mode = READY_ALWAYS;
+    end
+    while (expect_queue.size() != 0) @(posedge clk);
+
+    // wait for an idle read that started after the last beat, then stop the polls
+    status_end_cycle = last_out_cycle;
+    while (!status_idle_seen) @(posedge clk);
+    status_polling = 1'b0;
+    while (reg_pending) @(posedge reg_clk);
+    foreach (status_held_acks[i]) status_near_end += int'(status_held_acks[i] + 40 >= last_out_cycle);
+    if ((status_lanes_seen & ~used) != 4'd0)
+      fail($sformatf("STATUS showed lanes %04b busy for a stream in lanes %04b", status_lanes_seen, used));
+    status_lanes_shown += int'(status_lanes_seen[last_lane]);
+    status_streams++;
+  endtask
+
+  // Short streams end one after another in every lane, most with an empty last member, while STATUS is polled as
+  // fast as the port allows. A read samples about one clk cycle in 25. The streams with the output held are
+  // therefore offered at every delay from 0 to 31 cycles after the polls start, and together their reads sample
+  // every cycle around the moment at which the last lane lets go.
+  task automatic test_status_end();
+    int sweep_patterns[3] = '{0, 1, 3};
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+
+    // every pattern in every lane, at random delays, with each output mode
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int s = 0; s < 24; s++) status_stream(s % 6, mode, random_below(32));
+    end
+    $display("[%s] random delays: %0d streams, %0d STATUS reads, %0d of them while output was held", test_name,
+             status_streams, status_reads, status_reads_held);
+
+    // every delay, with the output held, for the patterns that end in an empty member in one lane
+    for (int delay = 0; delay < 32; delay++) begin
+      for (int s = 0; s < 12; s++) status_stream(sweep_patterns[s % 3], 2, delay);
+      if (delay % 8 == 7)
+        $display("[%s] delays up to %0d with the output held: %0d streams, %0d STATUS reads, %0d while output was held",
+                 test_name, delay, status_streams, status_reads, status_reads_held);
+    end
+
+    $display("[%s] %0d STATUS reads acknowledged in the 40 cycles before a stream's last beat", test_name,
+             status_near_end);
+    $display("[%s] the lane of the last member showed busy in %0d of %0d streams", test_name, status_lanes_shown,
+             status_streams);
+    if (status_lanes_shown < status_streams / 2) fail("STATUS polls missed the lane of the last member in most streams");
+    check_counters("streams ending in an empty member");
+  endtask
+
+  // set a byte of the queued input and clear its tkeep bit
+  task automatic clear_keep(input int first_beat, input int position, input logic [7:0] value);
+    logic [75:0] word;
+    word = source_queue[first_beat + position / 8];
+    if (word[72]) fail("bench error: a tkeep bit cleared on a tlast beat");
+    word[8 * (position % 8) +: 8] = value;
+    word[64 + position % 8] = 1'b0;
+    source_queue[first_beat + position / 8] = word;
+  endtask
+
+  // Beats without tlast with some tkeep bits clear. The bytes under them become zero bytes of the stream, in
+  // member data and in a member header alike.
+  task automatic test_keep_partial();
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t zeroed;
+    byte_list_t none;
+    byte_list_t header;
+    int first_beat;
+    int cleared[3] = '{40, 41, 45};
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    source_percent = 100;
+    power_up();
+
+    // stored data with three bytes cleared, trailer of the original text: zero bytes out, then the CRC fails
+    for (int variant = 0; variant < 2; variant++) begin
+      name_stream(variant == 0 ? "cleared data bytes, original trailer" : "cleared data bytes, trailer of the zeros");
+      plain = text_bytes(60);
+      zeroed = plain;
+      foreach (cleared[i]) zeroed[cleared[i] - 15] = 8'h00;
+      header = gzip_header(8'h00, 0);
+      stream = {header, 8'h01};
+      append_word(stream, {~16'(plain.size()), 16'(plain.size())}, 4);
+      stream = {stream, plain, gzip_trailer(variant == 0 ? plain : zeroed)};
+      first_beat = source_queue.size();
+      push_stream(stream);
+      foreach (cleared[i]) clear_keep(first_beat, cleared[i], stream[cleared[i]]);
+      expect_member(zeroed, variant == 0);
+    end
+
+    // the flag byte of the second member's header cleared over 0xE0, which a header may not hold
+    for (int variant = 0; variant < 2; variant++) begin
+      name_stream(variant == 0 ? "cleared header flag byte after a member" :
+                                 "cleared header flag byte after a failed member");
+      if (variant == 0) begin
+        plain = text_bytes(30);
+        stream = stored_member(gzip_header(8'h00, 0), plain);
+        expect_member(plain, 1'b0);
+      end else begin
+        stream = failing_member(0);
+        expect_member(none, 1'b1);
+      end
+      first_beat = source_queue.size();
+      plain = text_bytes(20);
+      zeroed = stored_member(gzip_header(8'h00, 0), plain);
+      expect_member(plain, 1'b0);
+      header = stream;
+      stream = {stream, zeroed};
+      plain = text_bytes(20);
+      stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+      expect_member(plain, 1'b0);
+      push_stream(stream);
+      clear_keep(first_beat, header.size() + 3, 8'hE0);
+    end
+
+    wait_streams("partial tkeep");
+    check_counters("partial tkeep");
+  endtask
+
+  // CTRL written with the clear bit, input disabled and a beat offered, so that STALLS counts every cycle, and
+  // reg_req kept high for a number of reg_clk edges past the one at which reg_ack is seen
+  task automatic held_clear(input int extra_edges);
+    logic [31:0] value;
+    bit acked;
+    longint acks_before;
+    longint stalls_request;
+    longint stalls_resample;
+    longint stalls_last_ack;
+    longint stalls_before_read;
+    longint lower;
+    longint upper;
+    int repeats;
+
+    acks_before = reg_acks;
+    @(posedge reg_clk);
+    #(SKEW_NS);
+    stalls_request = stall_cycles;
+    reg_we = 1'b1;
+    reg_addr = ADDR_CTRL;
+    reg_wdata = 32'h2;
+    reg_pending = 1'b1;
+    reg_req = 1'b1;
+    wait_reg_ack(1'b1, ADDR_CTRL, value, acked);
+    if (!acked) fail("held CTRL write abandoned");
+
+    // keep the request, then drop it; an access that started meanwhile is acknowledged later
+    reg_late_ack = 1'b1;
+    stalls_resample = -1;
+    for (int edge_count = 1; edge_count <= extra_edges; edge_count++) begin
+      @(posedge reg_clk);
+      if (edge_count == 3) stalls_resample = stall_cycles;
+    end
+    #(SKEW_NS);
+    reg_req = 1'b0;
+    reg_pending = 1'b0;
+    reg_cycles(12);
+    reg_late_ack = 1'b0;
+    repeats = int'(reg_acks - acks_before) - 1;
+    stalls_last_ack = reg_ack_stalls;
+
+    // the port samples reg_req again at the 3rd or 4th edge after reg_ack
+    if ((extra_edges <= 2 && repeats != 0) || (extra_edges >= 4 && repeats != 1) || repeats < 0 || repeats > 1)
+      fail($sformatf("reg_req held %0d edges past reg_ack gave %0d repeated accesses", extra_edges, repeats));
+
+    // STALLS counts from the last clear
+    stalls_before_read = stall_cycles;
+    reg_read(ADDR_STALLS, value);
+    lower = stalls_before_read - 2 - stalls_last_ack - 3;
+    upper = stall_cycles - ((repeats == 1) ? stalls_resample : stalls_request);
+    if (longint'(value) < lower || longint'(value) > upper)
+      fail($sformatf("STALLS reads %0d after %0d clears, expected %0d to %0d", value, repeats + 1, lower, upper));
+    $display("[%s] reg_req held %0d edges past reg_ack: %0d repeated access, STALLS %0d (%0d to %0d)", test_name,
+             extra_edges, repeats, value, lower, upper);
+  endtask
+
+  // register accesses held past reg_ack
+  task automatic test_reg_held();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CTRL, 32'h0);
+    load_case("small");
+    core_cycles(20);
+    for (int round = 0; round < 4; round++) begin
+      for (int extra_edges = 0; extra_edges <= 6; extra_edges++) held_clear(extra_edges);
+    end
+
+    // the input again, then the counters from a clear while idle
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_streams("small after the held clears");
+    clear_totals();
+    reg_write(ADDR_CTRL, 32'h3);
+    run_case("small");
+    check_counters("small after the held clears");
+  endtask
+
   // run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2604,6 +2940,9 @@ module infl_tb;
       "large_error_end": test_large_error("large_error_end");
       "code_length_stall": test_code_length_stall();
       "false_headers_five": test_false_headers_five();
+      "status_end": test_status_end();
+      "keep_partial": test_keep_partial();
+      "reg_held": test_reg_held();
       default: fail({"unknown test ", test_name});
     endcase
 
