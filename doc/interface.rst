@@ -169,8 +169,14 @@ Every beat carries eight bytes, except the ``tlast`` beat, whose ``tkeep`` is a
 run of ones from bit 0 with at least one byte. A ``tlast`` beat with ``tkeep``
 zero, or with a gap in its run, is not allowed, and its outcome is not
 specified. On a beat without ``tlast`` you must set all eight ``tkeep`` bits.
-The block takes a byte whose bit is clear as a zero byte of the stream, and
-does not find a member header that overlaps it.
+The block takes a byte whose bit is clear as a zero byte of the stream, at its
+place, whatever ``s_axis_tdata`` holds there. In a stored block the byte comes
+out as zero, and the member then fails at its trailer unless the trailer's
+CRC32 was computed over the zero. A member header that overlaps such a byte
+starts no chunk, but a lane that reaches it inside its own chunk, after a
+member or while it searches after a failed one, reads it with the zero byte.
+A header whose flag byte is cleared is therefore decoded as a header without
+flags.
 
 ``s_axis_tlast`` ends the stream. The next beat starts a new stream, whose first
 byte must begin a gzip member. A stream should end with a member's trailer.

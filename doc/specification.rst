@@ -1089,6 +1089,39 @@ Bench plan
        code of the code length code and its extra bits.
      - Passes, 458 output beats in 113,356 cycles. Fails when lane 3 forgets
        the repeat code it has read while it waits.
+   * - ``test=status_end``
+     - Short streams, one chunk each in lanes 0 to 3 in turn, end one after
+       another while STATUS is read back to back with ``reg_req`` kept high.
+       Most end in an empty member (alone, after text, after another empty
+       member, or in the next chunk after 1,100 bytes of text), some in a
+       member that fails with no byte, some in text. The output is ready
+       always, at random, or held from the first input beat until 250 cycles
+       after the last. With the output held the stream is offered at every
+       delay from 0 to 31 cycles after the reads start, so the reads sample
+       every cycle around the moment at which the last lane lets go. Bit 0 must
+       not read 0 while a beat of the stream is still to come.
+     - Passes, 456 streams, 6,868 reads, 780 of them acknowledged in the 40
+       cycles before a stream's last beat. Fails when the output side reaches
+       bit 0 five cycles later than in the RTL (a gap of two cycles), and when
+       it is left out.
+   * - ``test=keep_partial``
+     - Beats without ``tlast`` with some ``tkeep`` bits clear over nonzero
+       data: three bytes of a stored block, with a trailer of the original
+       text and with one of the zeros, and the flag byte of a member header
+       (0xE0 under a clear bit) after a good member and after a failed one.
+     - Passes, 8 members, 2 failed (the original trailer and the failed
+       member). The header with the cleared flag byte decodes in both cases.
+       Fails when the cleared bytes keep their data. Whether a chunk starts
+       at such a header is not visible at the ports and is not checked.
+   * - ``test=reg_held``
+     - With input disabled and a beat offered, so that STALLS counts every
+       cycle, CTRL is written with the clear bit and ``reg_req`` is kept high
+       for 0 to 6 ``reg_clk`` edges past the one at which ``reg_ack`` is seen,
+       four times each. The run counts the acknowledges and reads STALLS.
+     - Passes. Held 2 edges or fewer, the write is made once. Held 3 edges or
+       more, it is made twice (the port sampled ``reg_req`` again at the 3rd
+       edge in every try), and STALLS counts from the second clear. Fails when
+       the port waits for ``reg_req`` to fall before the next access.
 
 The ports show the turn, but not the alignment of the model's
 counterexamples, in which the ABANDON of lane 1 is still on the event bus when

@@ -243,16 +243,34 @@ lane's control survivor 92 had no test or proof.
   ECO rounds (`lane-views-routed`); the top's own ECO rounds and sign-off read
   the final views. The rounds touch no clock net and hold every cell on a port
   net.
-- A reading of the interface specification against the final RTL (no
-  simulation) found behaviour that an integrator may not expect, left as it
-  is and stated in the interface specification: a partial `s_axis_tkeep` on a
-  beat without `tlast` turns the cleared bytes into zero bytes of the stream,
-  which only the member's CRC then shows; a register master that holds
-  `reg_req` a few `reg_clk` cycles past `reg_ack` repeats the access; there is
-  no soft reset, so abandoning a stream needs `rst_n`, which also resets the
-  settings; and the reset pipeline's own stages follow the reset pins in
-  `test_mode`. The same reading suspects, without having shown it, that STATUS
-  bit 0 can read 0 for a cycle or two at the end of a stream whose last member
-  is empty and drained by lane 0; no bench run checks it.
+- A reading of the interface specification against the final RTL found
+  behaviour that an integrator may not expect. It is left as it is and stated
+  in the interface specification: there is no soft reset, so abandoning a
+  stream needs `rst_n`, which also resets the settings, and the reset
+  pipeline's own stages follow the reset pins in `test_mode`. Three more
+  findings were then simulated with extra runs of the top, and the RTL does
+  what the specification states in each. `test=status_end` reads STATUS back
+  to back through 456 stream ends in every lane, most of them ending in an
+  empty member, with the output ready, random or held, and never reads bit 0
+  as idle while a beat is still to come. The gap that the reading suspected at
+  the end of a stream whose empty last member lane 0 drains does not occur. A
+  scratch build whose bench watched the core's busy term in every cycle (not
+  committed, because a bench of the sign-off command may not reach inside the
+  design) saw it low in none of 123,454 cycles with output to come, and the
+  output side reached it 3 cycles before lane 0 let go (11, 19 and 27 cycles
+  for lanes 1 to 3). Three cycles is therefore the whole margin for lane 0.
+  `test=keep_partial` shows that a cleared `tkeep` bit on a beat without
+  `tlast` turns its byte into a zero byte, which in a stored block only the
+  member's CRC then shows, and that a member header whose flag byte is
+  cleared is still decoded by the lane that reaches it. The interface
+  specification said that no member header over a cleared byte is found. It
+  now says that such a header starts no chunk (from the RTL, not visible at
+  the ports) but is read by a lane that reaches it. `test=reg_held` shows that a
+  `reg_req` held 3 or more `reg_clk` edges past `reg_ack` repeats the access
+  once (a write that clears the counters clears them again) and that one held
+  2 edges or fewer does not. No register clears on a read, so a repeated read
+  changes nothing. The three runs count for the mutants and coverage checks,
+  but not at a release, and the top's mutants check has not been run with
+  them.
 - The integration notes list what the chip's integration must still settle
   (integration notes, Open items).
