@@ -116,8 +116,12 @@ floorplan check, the top's outline check and the equivalence proofs of the
 mutants that no test catches. It took 1,090 seconds (about 18 minutes) with an empty HOME on a clean clone of f9945b9 on a 15-core build machine.
 It has not been run since. The proofs of the top's mutants added since then
 take about 1,550 seconds of CPU (all fifteen proofs took 14 minutes 50
-seconds with `tests/proofs/run_proofs.py --jobs 3`), and the two extra bench
-runs add to the top's mutants check.
+seconds with `tests/proofs/run_proofs.py --jobs 3`), and the extra bench
+runs added since then add to the top's mutants check. Of the three interface
+runs, `test=status_end` takes 2.0 s, `test=reg_held` 0.3 s and
+`test=keep_partial` under 0.1 s in the coverage build of the sign-off command
+(`signoff run signoff/infl.toml --only lock,design,bench,coverage -j 3`, which
+passed with lines at 97.9% and branches at 96.7%).
 
 | Target | What it does |
 |---|---|
