@@ -215,11 +215,17 @@ module infl_tb;
     logic [79:0] out_word;
 
     handle = $fopen({"tests/cases/", name, ".in.hex"}, "r");
-    if (handle == 0) fail({"cannot open tests/cases/", name, ".in.hex"});
+    if (handle == 0) begin
+      fail({"cannot open tests/cases/", name, ".in.hex"});
+      return;
+    end
     beats = 0;
     forever begin
       code = $fscanf(handle, "%h\n", in_word);
-      if (code != 1) fail({"no closing line in tests/cases/", name, ".in.hex"});
+      if (code != 1) begin
+        fail({"no closing line in tests/cases/", name, ".in.hex"});
+        return;
+      end
       if (in_word == '1) break;
       source_queue.push_back(in_word);
       beats++;
@@ -229,11 +235,17 @@ module infl_tb;
     stream = stream_names.size();
     stream_names.push_back(name);
     handle = $fopen({"tests/cases/", name, ".out.hex"}, "r");
-    if (handle == 0) fail({"cannot open tests/cases/", name, ".out.hex"});
+    if (handle == 0) begin
+      fail({"cannot open tests/cases/", name, ".out.hex"});
+      return;
+    end
     beats = 0;
     forever begin
       code = $fscanf(handle, "%h\n", out_word);
-      if (code != 1) fail({"no closing line in tests/cases/", name, ".out.hex"});
+      if (code != 1) begin
+        fail({"no closing line in tests/cases/", name, ".out.hex"});
+        return;
+      end
       if (out_word == '1) break;
       expect_queue.push_back(out_word);
       expect_stream.push_back(stream);
