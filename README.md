@@ -113,15 +113,15 @@ design, bench, mutants and coverage checks on the top and lock, design and bench
 on the lane, the lane flow through detailed placement, the sign-off command's
 early constraint checks on the placed lane and the synthesized top, the lane's
 floorplan check, the top's outline check and the equivalence proofs of the
-mutants that no test catches. It took 1,090 seconds (about 18 minutes) with an empty HOME on a clean clone of f9945b9 on a 15-core build machine.
-It has not been run since. The proofs of the top's mutants added since then
-take about 1,550 seconds of CPU (all fifteen proofs took 14 minutes 50
-seconds with `tests/proofs/run_proofs.py --jobs 3`), and the extra bench
-runs added since then add to the top's mutants check. Of the three interface
-runs, `test=status_end` takes 2.0 s, `test=reg_held` 0.3 s and
-`test=keep_partial` under 0.1 s in the coverage build of the sign-off command
-(`signoff run signoff/infl.toml --only lock,design,bench,coverage -j 3`, which
-passed with lines at 97.9% and branches at 96.7%).
+mutants that no test catches. On a clean clone with an empty HOME (`.ci/run`)
+it passed in 1,090 seconds at `v1.0`, and in 1,503 seconds at 2f50b6e, which
+adds the proofs of the top's mutants and two extra bench runs and shared the
+15-core build machine with a sign-off run. The three extra runs of the
+interface findings came after 2f50b6e. Of those, `test=status_end` takes 2.0 s,
+`test=reg_held` 0.3 s and `test=keep_partial` under 0.1 s in the coverage
+build of the sign-off command (`signoff run signoff/infl.toml --only
+lock,design,bench,coverage -j 3`, which passed with lines at 97.9% and
+branches at 96.7%).
 
 | Target | What it does |
 |---|---|
