@@ -116,8 +116,8 @@ floorplan check, the top's outline check and the equivalence proofs of the
 mutants that no test catches. On a clean clone with an empty HOME (`.ci/run`)
 it passed in 1,090 seconds at `v1.0`, and in 1,503 seconds at 2f50b6e, which
 adds the proofs of the top's mutants and two extra bench runs and shared the
-15-core build machine with a sign-off run. The three extra runs of the
-interface findings came after 2f50b6e. Of those, `test=status_end` takes 2.0 s,
+15-core build machine with a sign-off run. At 3240248, with the three extra
+runs of the interface findings, it passed in 1,701 seconds. Of those runs, `test=status_end` takes 2.0 s,
 `test=reg_held` 0.3 s and `test=keep_partial` under 0.1 s in the coverage
 build of the sign-off command (`signoff run signoff/infl.toml --only
 lock,design,bench,coverage -j 3`, which passed with lines at 97.9% and
