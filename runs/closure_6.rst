@@ -255,3 +255,27 @@ was not checked. The extra rules ran, with no violation, in the sign-off runs
 of both levels. Density was checked in neither. In the sign-off run itself the
 lock check was not applicable, since the build's checkout lay outside the
 project's folder.
+
+Clean checkout of v1.0
+----------------------
+
+``make signoff`` from a clean clone of ``v1.0`` (eb5bd01), with a build folder
+of its own, ran from 11:12 to 16:33 on 2026-12-25 and exited 0. It shared the
+machine with a top release run, two ``.ci/run`` checks and bench work, so its
+wall time says little. The flow remade every stage from the committed files.
+
+.. code-block:: text
+
+   SIGNOFF PASS infl_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS infl: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   signoff: infl_lane passed
+   signoff: infl passed
+   signoff: own-checks passed
+
+The record check passed at both levels, so every figure of
+``runs/signoff.csv`` lies within 2% of this run; read against the file, the
+largest difference is 0.0003% (the top's setup slack, 1.252086 against
+1.25209 ns as rounded in the file). The top's DRC ran all 862 rules with no
+violation. The clock tree script gave the same worst port registers, +0.198 ns
+at the top and 0.242 ns in the lane. The lock check was not applicable, since
+the clone lay outside the project's folder.

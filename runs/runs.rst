@@ -224,6 +224,26 @@ is beside this table.
      - 0
      - 0.905 mm2 cells, 17.589 mm2 die with the lanes
      - closure_6
+   * - eb5bd01 (``v1.0``)
+     - lane
+     - signed off (run "Release 1.0 check", ``make signoff`` from a clean clone)
+     - +0.399 at sign-off
+     - 0
+     - +0.053 at sign-off
+     - 0
+     - 0
+     - 1.052 mm2 cells, 3.856 mm2 die
+     - closure_6
+   * - eb5bd01 (``v1.0``)
+     - top
+     - signed off (run "Release 1.0 check", ``make signoff`` from a clean clone)
+     - +1.252 at sign-off
+     - 0
+     - +0.053 at sign-off
+     - 0
+     - 0
+     - 0.905 mm2 cells, 17.589 mm2 die with the lanes
+     - closure_6
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

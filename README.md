@@ -51,6 +51,13 @@ run records, `signoff/pending` and the mutant proofs of `make mutant-proofs`.
 `make handoff HANDOFF_RUN="Closure 6"` builds the hand-off views of both
 levels from the run's build (integration notes, Hand-off views).
 
+`make signoff` from a clean checkout of `v1.0` (run "Release 1.0 check",
+2026-12-25 11:12 to 16:33, beside other work on the same machine) exited 0:
+the lane gave SIGNOFF PASS with 29 checks and the top SIGNOFF PASS with 30,
+the record check among them at each level, and every own check passed. Every
+figure of `runs/signoff.csv` came out equal to run "Closure 6" within 0.001%,
+and the own checks gave the same clock tree figures (`runs/closure_6.rst`).
+
 ## Targets and results
 
 Every figure below comes from run "Closure 6": `make signoff
