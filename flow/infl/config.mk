@@ -100,6 +100,9 @@ export INFL_CLOCK_GATE_CELL = sg13g2_slgcp_1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(INFL_FLOW)/scripts/top_clock.tcl
 export POST_CTS_TCL = $(INFL_FLOW)/scripts/cts_repair.tcl
+# A register that the tree builder hangs on a trunk net of the tree gets a leaf buffer
+# of this cell beside its clock pin (flow/scripts/trunk_registers.tcl)
+export INFL_TRUNK_REGISTER_BUFFER = sg13g2_buf_4
 export INFL_SDC_FILE := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.10
 # Hold repair after the tree takes only the shortest delay cell. With all three it put

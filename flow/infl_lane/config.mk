@@ -88,6 +88,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list "$(CTS_BUF_LIST)" -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(INFL_FLOW)/scripts/cts_repair.tcl
+# A register that the tree builder hangs on a trunk net of the tree gets a leaf buffer
+# of this cell beside its clock pin (flow/scripts/trunk_registers.tcl)
+export INFL_TRUNK_REGISTER_BUFFER = sg13g2_buf_4
 export INFL_SDC_FILE := $(SDC_FILE)
 # The banks take their clock 0.25 ns ahead of their capture registers (bank_clock.tcl),
 # which the read adds to the 1.98 ns that it leaves.

@@ -267,10 +267,54 @@ if {$routed || $tree} {
 }
 puts "Wrote $out/${design}_$corner.lib"
 
+# write_abstract_lef -bloat_occupied_layers obstructs each layer up to the level's
+# highest shape, which in the lane stops 3.15 um below the outline's top edge: the top
+# then routed Metal3 over lanes 2 and 3 in that strip, where the lane's own fill may
+# lie (run "Trial 1.1"). Each obstructed layer is obstructed over the whole outline, in
+# one rectangle; the top's TopMetal2 strap gaps are cut afterwards (lef_straps.py).
+proc infl_obstruct_outline {path} {
+  set source [open $path]
+  set lines [split [read $source] "\n"]
+  close $source
+  set size [lsearch -inline -regexp $lines {^\s*SIZE\s}]
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $size -> width height]} {
+    utl::error FLW 966 "No SIZE line in $path."
+  }
+  set out {}
+  set in_obs 0
+  set layers 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      incr layers
+      lappend out $line
+      lappend out "     RECT  0 0 $width $height ;"
+      continue
+    } elseif {$in_obs && [regexp {^\s*RECT\s} $line]} {
+      continue
+    } elseif {$in_obs} {
+      utl::error FLW 967 "Unread line in the obstructions of $path: $line"
+    }
+    lappend out $line
+  }
+  if {$layers == 0} {
+    utl::error FLW 968 "No obstructed layer in $path."
+  }
+  set sink [open $path w]
+  puts -nonewline $sink [join $out "\n"]
+  close $sink
+  utl::info FLW 969 "Obstructed $layers layers over the outline of $width by $height um in $path."
+}
+
 # Write the LEF under a name of its own until its pins carry their antenna values, which
 # write_abstract_lef leaves out, so that make never takes a LEF without them
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/${design}_bare.lef
+  infl_obstruct_outline $out/${design}_bare.lef
   set ::env(INFL_ANTENNA_ABSTRACT) $out/${design}_bare.lef
   source $::env(INFL_ROOT)/flow/scripts/pin_antenna.tcl
   file rename -force $out/${design}_bare.lef $out/$design.lef

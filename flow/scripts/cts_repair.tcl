@@ -10,6 +10,11 @@ source $::env(INFL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Give each register that hangs on a trunk net of the tree a leaf buffer of its own
+source $::env(INFL_FLOW)/scripts/trunk_registers.tcl
+infl_buffer_trunk_registers
+estimate_parasitics -placement
+
 # Clock the lane's banks ahead of their capture registers
 if {[info exists ::env(INFL_BANK_CLOCK_LEAD)]} {
   source $::env(INFL_FLOW)/scripts/bank_clock.tcl
