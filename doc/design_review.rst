@@ -274,8 +274,11 @@ wide-metal spacing. It ran no flow. The table holds the cases that it found.
        window, since it has no TopMetal2.
      - minor
      - The lane runs with density off. Its density is judged in the top's run,
-       where its four copies sit at different window offsets (the lane pitch
-       of 1,932.48 um is not a multiple of the 100 um window step).
+       where its four copies sit at different window offsets. The kit's
+       density deck takes windows of 800 um stepped by 400 um (not the 100 um
+       step first assumed); the lane pitch of 1,932.48 um is not a multiple of
+       400 um either, so the four copies sit 0, 332.48, 264.96 and 197.44 um
+       off the window grid relative to one another.
      - The top's density at sign-off
      - The lane runs with density off (its DRC notes "density was not
        checked"). On run "Trial 1.1" the top's density deck, with the four
@@ -289,4 +292,9 @@ wide-metal spacing. It ran no flow. The table holds the cases that it found.
      - The floorplan check on the hand-off LEF
      - Passes on run "Trial 1.1": the floorplan check of the top's LEF
        (69 strap pins from edge to edge, 70 obstructions, none over a pin),
-       seen failing on the released 1.0 LEF
+       seen failing on the released 1.0 LEF. The same run showed a fault of
+       the same kind one level down: the lane's LEF obstructed its layers only
+       up to 3.15 um below the lane's top edge, and the top routed two Metal3
+       wires over lanes 2 and 3 in that strip, where the lane's fill may lie.
+       The abstract now obstructs every layer over the whole outline, and the
+       floorplan check holds each LEF's obstructions to the outline

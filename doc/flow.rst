@@ -509,6 +509,23 @@ extraction arrived 0.66 ns after its capture registers. The read then gains the
 lead, and the bank's inputs, which keep at least 1.45 ns on run "Lane 6", lose it.
 Global routing repairs to its own margin with the stock ORFS step.
 
+Before all of that, ``cts_repair.tcl`` gives a leaf buffer of its own to each
+register that the tree builder hung on a trunk net of the tree
+(``flow/scripts/trunk_registers.tcl``). With sink clustering, a register that
+forms a cluster alone is wired straight to a branch net of the tree, beside the
+leaf buffers that the branch feeds. Such a net runs for hundreds of micrometres
+to ``sg13g2_buf_16`` inputs, and the register's clock pin takes its slew. On run
+"Trial 1.1" the lane had 47 such nets, and its eight worst clock pins at the
+typical corner were all such registers, the worst 163.09 ps at a register 440 um
+from its tree buffer on a 533 um branch (sign-off's clock slew limit is
+150 ps). A trunk net here is a clock net driven by a tree buffer that also feeds
+a tree buffer; each standard-cell register on it (clock gates and macros
+excepted) gets an ``sg13g2_buf_4`` (``INFL_TRUNK_REGISTER_BUFFER``) at its clock
+pin, named ``trunk_buffer_N_*``, and the detailed placement after repair
+legalizes it. On the tree stage's database of run "Trial 1.1" the script
+buffered 53 lane registers, moving no cell more than 13 um. The register then
+arrives through one buffer more, as the registers behind leaf buffers do.
+
 Both repair hooks take out repair buffers that ``repair_timing`` strings in
 series. A rebuffer cell whose input net feeds nothing else isolates no load, and
 this OpenROAD release can string thirty of them on one path (3 to 4 ns).
@@ -1094,8 +1111,11 @@ fill rises most. The test wires give at most the rules' figure, and up to
 - TopMetal2 carries no signal and no fill. A net on a layer without a bound
   fails the check.
 
-``fill_capacitance.py`` also writes ``flow/fill_keepaway.json``, which the fill
-script reads. For each fill layer it gives the distance to keep from protected
+``fill_capacitance.py`` also writes ``flow/fill_keepaway.json``. No script of
+the flow reads it: the fill script (``scripts/metal_fill.py``) keeps no distance
+from protected wires, since the default fill-timing check times the drawn fill.
+The file records the keep-away that the protected-net alternative below would
+need. For each fill layer it gives the distance to keep from protected
 wires on that layer and on the layers directly below and above, each at the
 wire's own layer's keep-away, measured from edge to edge.
 
@@ -1511,6 +1531,14 @@ gives every one of the 960 signal pins its wire, for example::
       ANTENNADIFFAREA 2.0154 ;
       ANTENNAMODEL OXIDE1 ;
         ANTENNAGATEAREA 0.1092 ;
+
+``write_abstract_lef -bloat_occupied_layers`` obstructs each layer only up to
+the level's highest shape. In the lane that stopped 3.15 um below the top edge,
+and the top of run "Trial 1.1" routed two ``Metal3`` wires over lanes 2 and 3 in
+that strip, where the lane's own fill may lie. ``abstract.tcl`` therefore
+rewrites each obstructed layer as one rectangle over the whole outline
+(``infl_obstruct_outline``), and stops on any obstruction line that it can't
+read.
 
 ``write_abstract_lef`` also obstructs ``TopMetal2`` over the top's supply
 straps. ``flow/scripts/lef_straps.py`` runs after the abstract scripts and
@@ -2247,9 +2275,12 @@ It fails on the frozen outline (3.01:1).
 On the top it also holds the ``TopMetal2`` straps: every strap from the west to
 the east die edge, 15 um wide, ``VDD`` and ``VSS`` alternating, at least 5 um
 apart, each a supply pin from edge to edge, and ``signoff/infl_supply.toml``
-true of them. ``--lef FILE`` checks only the top's LEF, that its strap pins run
-from edge to edge and that ``TopMetal2`` is obstructed everywhere else, and
-``make top-abstract`` runs it. On run "Closure 6", whose straps stop 4.80 um
+true of them. ``--lef FILE`` checks only a level's LEF: that ``Metal1`` to
+``TopMetal1`` are obstructed over the whole outline, and on the top that its
+strap pins run from edge to edge and that ``TopMetal2`` is obstructed everywhere
+else. ``make lane-abstract`` and ``make top-abstract`` run it. The lane's LEF of
+run "Trial 1.1", whose obstructions stop 3.15 um below the lane's top edge,
+fails the obstruction item on all six layers. On run "Closure 6", whose straps stop 4.80 um
 inside the edges, the placed database fails four strap items and the released
 LEF two. The same placed database with the straps rebuilt by the current
 ``top_pdn.tcl`` passes all 44 items.

@@ -531,14 +531,46 @@ def check_straps(check, block):
                f"{path.name} {'matches' if same else 'differs; make top-sources writes it again'}")
 
 
+OBSTRUCTED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+
+
+def lef_obstructions(text):
+    """{layer: [(x0, y0, x1, y1)]} of the OBS section, or None without one."""
+    section = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
+    if not section:
+        return None
+    blocked, layer = {}, None
+    for line in section.group(1).splitlines():
+        found = re.match(r"\s+LAYER (\S+) ;", line)
+        if found:
+            layer = found.group(1)
+            blocked.setdefault(layer, [])
+            continue
+        found = re.match(r"\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+        if found and layer:
+            blocked[layer].append(tuple(map(float, found.groups())))
+            continue
+        blocked.setdefault("unread", []).append(line)
+    return blocked
+
+
 def run_lef(arguments):
-    """Strap items alone, on the top's LEF."""
+    """LEF items alone: obstructions over the outline, and the top's straps."""
     check = Check()
     text = arguments.lef.read_text() if arguments.lef.exists() else ""
     size = re.search(r"^  SIZE (\S+) BY (\S+) ;", text, re.M)
     check.item(f"LEF: macro size in {arguments.lef}", bool(size))
     if size:
         width, height = map(float, size.groups())
+        blocked = lef_obstructions(text) or {}
+        short = [layer for layer in OBSTRUCTED_LAYERS
+                 if not blocked.get(layer) or not covered((0.0, 0.0, width, height), blocked[layer])]
+        unread = blocked.get("unread", [])
+        check.item(f"LEF: {OBSTRUCTED_LAYERS[0]} to {OBSTRUCTED_LAYERS[-1]} obstructed over the whole outline",
+                   not short and not unread,
+                   f"{width:g} by {height:g} um" + (f"; not covered: {', '.join(short)}" if short else "")
+                   + (f"; unread line {unread[0].strip()!r}" if unread else ""))
+    if size and arguments.level == "infl":
         shapes = lef_straps.supply_rects(text)
         pins = [(x0, y0, x1, y1) for _, x0, y0, x1, y1 in shapes]
         straps = lef_straps.join_straps(shapes, width)
@@ -613,7 +645,7 @@ def main():
     parser.add_argument("--build", type=Path, default=Path(__file__).resolve().parents[1] / "build")
     parser.add_argument("--odb", type=Path, help="a placed database in place of the flow's")
     parser.add_argument("--outline", type=Path, help="check only the outline in this floorplan.mk")
-    parser.add_argument("--lef", type=Path, help="check only the supply straps in the top's LEF")
+    parser.add_argument("--lef", type=Path, help="check only the level's LEF: obstructions, and the top's straps")
     arguments = parser.parse_args()
     if arguments.outline:
         return run_outline(arguments)

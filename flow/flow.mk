@@ -164,6 +164,7 @@ endef
 
 lane-abstract: lane-eco
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_ABSTRACT_RESULTS)/infl_lane.lef
+	$(INFL_PYTHON) $(INFL_ROOT)/flow/check_floorplan.py --level infl_lane --lef $(LANE_ABSTRACT_RESULTS)/infl_lane.lef
 
 ABSTRACT_SCRIPTS = $(INFL_ROOT)/flow/scripts/abstract.tcl $(INFL_ROOT)/flow/scripts/pin_antenna.tcl
 
