@@ -54,9 +54,13 @@ committed, but the run itself was not repeated from the start after each one.
        ``u_decoder/u_table_build/distance_limit[49]``'s clock pin (limit
        150 ps, 1 of 7,414 pins)
      - The tree's level-6 buffer ``clkbuf_6_42_0_decoder_clk_regs``
-       (``sg13g2_buf_16``) drives four registers over 533 um of the column
-       beside the banks
-     - Not fixed. It is open for the release run
+       (``sg13g2_buf_16``) drives three leaf buffers and, straight on the same
+       branch net, this one register, 440 um away, over 533 um of the column
+       beside the banks. The lane has 47 such trunk nets, and its eight worst
+       clock pins at the typical corner (163, 116, 107, 101, 93, 93, 80 and
+       79 ps) are all registers on them
+     - Each register on a trunk net gets a leaf buffer of its own after the
+       tree (``flow/scripts/trunk_registers.tcl``), in the release run
 
 The lane was placed at 77e2c62, with the tie-net fix but before the supply fix, routed and
 taken through its three ECO rounds, and its final database was then patched as
