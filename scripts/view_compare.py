@@ -135,6 +135,15 @@ def view_arcs(path, load):
     clock_paths = {}
     for pin in pins:
         port = pin[1][0]
+        # An output's tables take the whole net's capacitance, and the view gives the
+        # block's own wire to the pin as the pin's capacitance, which a timing tool adds
+        # to the load that it is given (OpenSTA does); read the tables so.
+        own = 0.0
+        if pin[2].get("direction") == "output":
+            try:
+                own = float(pin[2].get("capacitance", "0"))
+            except ValueError:
+                raise ViewError(f"{path}: pin {port} has an unreadable capacitance")
         for timing in (group for group in pin[3] if group[0] == "timing"):
             kind = timing[2].get("timing_type", "")
             if kind.endswith("clock_tree_path"):
@@ -152,7 +161,7 @@ def view_arcs(path, load):
             for table in timing[3]:
                 if table[0] in tables:
                     arcs[(port, KINDS[kind], clock, tables[table[0]])] = \
-                        table_value(table, load, path, f"{port} {kind} {table[0]}")
+                        table_value(table, load + own, path, f"{port} {kind} {table[0]}")
                     found += 1
             if found == 0:
                 raise ViewError(f"{path}: pin {port} {kind} has no delay or constraint table")

@@ -175,60 +175,6 @@ proc infl_check_arc {record pin related type sense table} {
   return [format %.5f [lindex $timed 0]]
 }
 
-# Value of a load table at x, linear between its points and beyond its ends
-proc infl_table_at {index values x} {
-  set last [expr {[llength $index] - 2}]
-  for {set i 0} {$i < $last && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
-  set x0 [lindex $index $i]
-  set x1 [lindex $index [expr {$i + 1}]]
-  set y0 [lindex $values $i]
-  set y1 [lindex $values [expr {$i + 1}]]
-  return [expr {$y0 + ($x - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
-}
-
-# write_timing_model takes an output's delay at the whole load of its port net and
-# swaps the driver's delay at that load for its delay at the chip's load alone, so the
-# driver's delay into the block's own wire is lost (0.35 ns on a 0.08 pF wire at the
-# slow corner). Read each load table at the chip's load plus the block's own wire.
-proc infl_shift_output_tables {path wires} {
-  set lines [infl_read_lines $path]
-  set pin ""
-  set table ""
-  set index {}
-  set shifted 0
-  set result {}
-  foreach line $lines {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
-      set table ""
-    }
-    if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\)} $line -> table]} {
-      set index {}
-    }
-    if {$table ne "" && [regexp {index_1\("([^"]*)"\)} $line -> text]} {
-      set index [regsub -all {[\s,]+} [string trim $text] " "]
-    }
-    if {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head text tail]} {
-      if {[dict exists $wires $pin] && [llength $index] > 1} {
-        set values [regsub -all {[\s,]+} [string trim $text] " "]
-        if {[llength $values] != [llength $index]} {
-          utl::error FLW 991 "Pin $pin $table has [llength $values] values on [llength $index] loads."
-        }
-        set wire [dict get $wires $pin]
-        set moved {}
-        foreach x $index {
-          lappend moved [format %.5f [infl_table_at $index $values [expr {$x + $wire}]]]
-        }
-        set line "$head[join $moved {,}]$tail"
-        incr shifted
-      }
-      set table ""
-    }
-    lappend result $line
-  }
-  infl_write_lines $path $result
-  return $shifted
-}
-
 if {$routed || $tree} {
   source $::env(INFL_ROOT)/flow/scripts/port_margins.tcl
   sta::set_analysis_type_cmd on_chip_variation
@@ -239,15 +185,12 @@ if {$routed || $tree} {
   set changed [infl_patch_liberty $out/${design}_$corner.lib {infl_check_arc 0}]
   puts "Timed [llength $::infl_check_arcs] setup and hold values again with the derates"
 
-  # Read each output's own wire, in pF
-  set wires [dict create]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-    set net [get_nets [[$bterm getNet] getName]]
-    dict set wires [$bterm getName] [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e12}]
-  }
-  set shifted [infl_shift_output_tables $out/${design}_$corner.lib $wires]
-  puts "Read $shifted output tables at the chip's load plus the block's own wire"
+  # The output tables stand as write_timing_model gives them: each takes the whole
+  # capacitance of the port's net, and the pin's capacitance is the block's own wire to
+  # the pin, which a timing tool adds to the chip's load (OpenSTA does). On run
+  # "Trial 1.1"'s top, OpenSTA timing the view with 0.010 pF on reg_rdata[0] gave
+  # 1.0104 ns against sign-off's 1.0111 ns. Reading the tables again at the chip's load
+  # plus the wire, as earlier views did, counted part of the wire twice (+20 ps there).
 
   # Take the insertion delays without derates, as the other arcs of the view are
   set_timing_derate -early 1.0
