@@ -1489,10 +1489,18 @@ view it has written:
   arc restores. The script times every setup and hold arc again from its port,
   with the derates, on-chip variation and recovery checks as sign-off sets
   them (``flow/scripts/port_margins.tcl``), and writes the result in place.
-- An output's load table holds the driver's delay at the chip's load alone,
-  so the driver's delay into the block's own wire on the port net is lost. The
-  script reads each output table at the chip's load plus that wire's
-  capacitance.
+- An output's load tables take the whole capacitance of the port's net, and
+  the model gives the pin the block's own wire to the pin as its capacitance,
+  which a timing tool adds to the load that the chip gives it. OpenSTA does:
+  timing the top's slow view of run "Trial 1.1" with 0.010 pF on
+  ``reg_rdata[0]`` gave 1.0104 ns, and sign-off's own timing of the block gave
+  1.0111 ns. The tables are therefore left as written. Views up to run "Trial
+  1.1" read each table again at the chip's load plus the wire; a timing tool
+  then counted part of the wire twice, up to +421 ps at the top's
+  ``m_axis_tkeep[7]`` (slow corner). The same fault was in the lane's views
+  that the top's flow and sign-off read, where it made the lanes' outputs late
+  (pessimistic for setup, optimistic for hold at the top; the flat timing check,
+  which reads no view, passed on run "Closure 6").
 
 ``write_abstract_lef`` writes no antenna values, so the slow session then runs
 ``flow/scripts/pin_antenna.tcl`` on the LEF before it takes its final name. For
@@ -1588,7 +1596,8 @@ without the drivers, which the views leave to the chip. Every port is launched
 at its clock's edge with no delay, and each arc of the views is timed:
 setup and hold at the inputs, and the latest and earliest clock-to-output at
 the outputs, which it compares with the view's arc times the late and early
-derates (1.05 and 0.95). An arc more than 20 ps or 2% away, whichever is
+derates (1.05 and 0.95). An output's arc is read at the constraints' load
+(0.010 pF) plus the pin's capacitance in the view, as a timing tool reads it. An arc more than 20 ps or 2% away, whichever is
 larger, or one that sign-off does not time, must have its cause in
 ``scripts/view_compare_causes.tsv``. The check fails on such an arc without a
 cause, and on a missing view, corner or SPEF, an unread Liberty group or an arc
@@ -1636,8 +1645,13 @@ with their causes are these:
   ``u_reset/east_q``. A chip's hold check at its receiver is that much
   optimistic on the views.
 - The top's ``reg_rdata`` and ``reg_ack`` on ``reg_clk``, 20 to 49 ps (4 to 5%)
-  below sign-off at every corner, latest and earliest alike. The cause was not
-  found.
+  below sign-off at every corner, latest and earliest alike. The cause was the
+  comparison's own: it read the arcs at the constraints' load alone, without
+  the pin's capacitance. Read as a timing tool reads them, every clock-to-output
+  arc of the top's views of run "Trial 1.1" written without the second table
+  reading (slow corner) agreed with sign-off within 1.3 ps, but
+  ``s_axis_tready``'s earliest. The figures in the table above come from the
+  comparison before that correction.
 
 The check was seen to fail with the lane's slow view given as its fast view
 (3,823 arcs without a cause, the worst +3,421 ps at ``e_bc[15]``), with the

@@ -557,9 +557,11 @@ Open items
   ``s_axis_tready`` the earliest path is up to 322 ps (slow) and 122 ps (fast)
   shorter than the latest (derated as sign-off derates them), so your hold check
   at its receiver needs that margin.
-- ``reg_rdata`` and ``reg_ack`` on ``reg_clk`` read 20 to 49 ps (4 to 5%) below
-  sign-off's clock-to-output at every corner, and the cause has not been found.
-  Their budget at 25 MHz is 20 ns.
+- Each output pin's capacitance in the views is the block's own wire from its
+  driver to the pin, and the output's tables take the whole net's capacitance.
+  Your timing tool adds the pin's capacitance to the load on the net, as
+  OpenSTA does; a tool that does not reads each clock-to-output arc short by
+  the driver's delay into that wire.
 - The views are written from the flow's constraints, so they carry hold arcs
   at ``scan_en`` and clock-to-output arcs at ``scan_out``, which sign-off does
   not time in ``func``. Time scan by the ``shift`` SDC.
