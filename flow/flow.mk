@@ -83,14 +83,19 @@ TOP_ECO_LIBS = INFL_ECO_SLOW_LIBS="$(INFL_PLATFORM)/lib/sg13g2_stdcell_slow_1p08
 # capacitance bound).
 ECO_HOLD_MARGIN_infl_lane = 0.05
 ECO_HOLD_MARGIN_infl = 0.15
+# Buffers that repair_design may not add in an ECO round, since it sizes them without
+# wire there (eco.tcl)
+ECO_WEAK_BUFFERS = sg13g2_buf_1 sg13g2_buf_2
 
 # One round: $(1) level, $(2) its ORFS make, $(3) its libraries, $(4) input variant,
-# $(5) output variant, $(6) setup margin, $(7) 0 to leave out repair_design
+# $(5) output variant, $(6) setup margin, $(7) 0 to leave out repair_design, $(8) more
+# settings
 define ECO_ROUND
 	ln -sfn results/ihp-sg13g2/$(1)/$(4)/6_final.odb $(INFL_BUILD)/$(1)/final.odb
 	signoff run signoff/$(1).toml -j 8 --only parasitics --out $(INFL_BUILD)/eco/$(1)-$(5)
 	rm -f $(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5)/6_1_fill.odb
-	env INFL_ECO_SETUP_MARGIN=$(6) INFL_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) INFL_ECO_REPAIR_DESIGN=$(if $(7),$(7),1) $(3) \
+	env INFL_ECO_SETUP_MARGIN=$(6) INFL_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) INFL_ECO_REPAIR_DESIGN=$(if $(7),$(7),1) $(3) $(8) \
+	  INFL_ECO_WEAK_BUFFERS="$(ECO_WEAK_BUFFERS)" \
 	  INFL_ECO_IN=$(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4) \
 	  INFL_ECO_OUT=$(INFL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(5) \
 	  INFL_ECO_SPEF=$(INFL_BUILD)/eco/$(1)-$(5)/parasitics INFL_ECO_SDC=$(INFL_ROOT)/flow/$(1)/flow.sdc \
@@ -120,8 +125,11 @@ $(LANE_VARIANTS)/eco/6_final.odb: $(LANE_RESULTS)/6_final.odb $(ECO_SCRIPT)
 $(LANE_VARIANTS)/eco2/6_final.odb: $(LANE_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco,eco2,0.2)
 
+# The lane's last round also speeds up the clock of registers more than 0.40 ns after the
+# mean (derated, slow corner), under sign-off's 0.50 ns bar for port registers
+# (eco.tcl, infl_speed_late_clocks), and repairs what that moves.
 $(LANE_VARIANTS)/eco3/6_final.odb: $(LANE_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco2,eco3,0.0,0)
+	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco2,eco3,0.0,0,INFL_ECO_LATE_CLOCK=0.40 INFL_ECO_CLOCK_CELL=sg13g2_buf_16)
 
 # Write the lane's abstract from its routed database and sign-off's extraction of it, one
 # corner per run, because with both corners loaded the fast view gets the slow

@@ -120,8 +120,100 @@ proc infl_strengthen_macro_inputs {block masters bound cell prefix} {
   utl::info FLW 946 "Strengthened $count macro input drivers over $bound ns."
 }
 
+# Speed up the clock of registers that arrive late, each on its own: the longest wire on
+# its clock path gets a repeater at its middle, and the buffer that drives that wire
+# moves one level up the tree. A few top registers in the channel between lanes 0
+# and 1 hung from the west region's tree by 1.3 mm of wire and arrived 0.52 ns after
+# the mean (run "Top 11"); in the lane, eight u_copy/u_writes registers behind a
+# 0.3 pF branch of the copy clock's tree in the column beside the banks arrived
+# 0.513 ns after the mean of the port registers at sign-off's slow corner (bar 0.50;
+# release 1.1's first clean run), where earlier runs had them 0.44 to 0.46 ns late.
+# Lateness is taken from the mean of the clock pins of every register on clk, with
+# the constraints' late derate, at the slow corner of sign-off's extraction.
+proc infl_late_clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc infl_clock_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  return [get_pins -of_objects $net -filter "direction == output"]
+}
+
+proc infl_speed_late_clocks {block bar cell prefix} {
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    lappend pins $pin
+  }
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [infl_late_clock_arrival $pin]}] }
+  set mean [expr {$total / [llength $pins]}]
+  set done {}
+  set count 0
+  foreach pin $pins {
+    set late [expr {[infl_late_clock_arrival $pin] - $mean}]
+    if {$late <= $bar} continue
+
+    # find the clock path's longest wire
+    set load $pin
+    set worst_delay 0.0
+    set worst_load {}
+    while 1 {
+      set driver [infl_clock_driver $load]
+      if {$driver eq "" || [$driver is_top_level_port]} break
+      set delay [expr {[infl_late_clock_arrival $load] - [infl_late_clock_arrival $driver]}]
+      if {$delay > $worst_delay} {
+        set worst_delay $delay
+        set worst_load $load
+      }
+      set input [get_pins -quiet [get_full_name [$driver instance]]/A]
+      if {$input eq ""} break
+      set load $input
+    }
+    if {$worst_load eq ""} continue
+    set driver [infl_clock_driver $worst_load]
+    set driver_name [get_full_name [$driver instance]]
+    if {[dict exists $done $driver_name]} continue
+    dict set done $driver_name 1
+
+    # repeater at the wire's middle
+    set driver_inst [sta::sta_to_db_inst [$driver instance]]
+    set load_inst [sta::sta_to_db_inst [$worst_load instance]]
+    lassign [$driver_inst getLocation] x0 y0
+    lassign [$load_inst getLocation] x1 y1
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins $worst_load -buffer_name "${prefix}_$count" \
+      -net_name "${prefix}_$count" -location [list $x $y]
+
+    # the wire's driver one level up, where that net has room
+    set input [$driver_inst findITerm A]
+    set upper [infl_clock_driver [get_pins $driver_name/A]]
+    set moved "stays"
+    if {$upper ne "" && ![$upper is_top_level_port]} {
+      set upper_inst [sta::sta_to_db_inst [$upper instance]]
+      set upper_net [[$upper_inst findITerm A] getNet]
+      if {$upper_net ne "NULL" && [llength [$upper_net getITerms]] < 8} {
+        $input disconnect
+        $input connect $upper_net
+        set moved "moves to [$upper_net getName]"
+      }
+    }
+    utl::info FLW 977 [format "Clock of %s %.0f ps late: repeater %s_%d on %.0f ps of wire to %s; %s %s" \
+      [get_full_name $pin] [expr {$late * 1000}] $prefix $count [expr {$worst_delay * 1000}] \
+      [get_full_name $worst_load] $driver_name $moved]
+    incr count
+  }
+  utl::info FLW 978 "Sped up $count clock paths of registers over [format %.0f [expr {$bar * 1000}]] ps late."
+}
+
 # repair
 remove_fillers
+if {[info exists ::env(INFL_ECO_LATE_CLOCK)]} {
+  infl_speed_late_clocks $block $::env(INFL_ECO_LATE_CLOCK) $::env(INFL_ECO_CLOCK_CELL) \
+    "[file tail $::env(INFL_ECO_OUT)]_clock"
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Put back any missing scan port buffer, and keep every cell on a port net out of the
@@ -150,8 +242,14 @@ if {[info exists ::env(INFL_ECO_MACROS)]} {
 # repair_design sizes the buffers that it adds on wire-load models here (EST-0027), which
 # see no wire: it put a drive-1 buffer on 6 mm of a merger net of the top (run "Top 9").
 # The last round leaves it out and mends such a net by sizing on the extraction.
+# It still put an sg13g2_buf_1 on a 0.63 pF merger net of the top in a second round
+# (3.99 ns of slew, -0.35 ns at bytes_west[6] on the next extraction; release 1.1's
+# first clean run), so it adds none of INFL_ECO_WEAK_BUFFERS.
 if {$::env(INFL_ECO_REPAIR_DESIGN)} {
+  set weak [get_lib_cells $::env(INFL_ECO_WEAK_BUFFERS)]
+  set_dont_use $weak
   repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+  unset_dont_use $weak
 }
 repair_timing -setup -setup_margin $::env(INFL_ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 infl_remove_buffer_chains
