@@ -264,6 +264,46 @@ is beside this table.
      - not finished
      - 0.913 mm2 cells, 17.589 mm2 die with the lanes
      - trial_1_1
+   * - e6b322c, moved to b33df8e before any view step (clean clone)
+     - lane
+     - sign-off, SIGNOFF FAIL on one item (port-register skew at slow, 0.513 ns), run "Candidate 1.1"
+     - +0.257 at sign-off
+     - 0
+     - +0.045 at sign-off
+     - 0
+     - 0
+     - 1.059 mm2 cells, 3.856 mm2 die
+     - candidate_1_1
+   * - e6b322c, moved to b33df8e (clean clone)
+     - top
+     - ECO round 3, stopped by an OpenROAD crash, run "Candidate 1.1"
+     - -0.351 at sign-off's extraction before round 3
+     - not taken
+     - +0.15 at sign-off's extraction before round 3
+     - 0
+     - 0 after detailed routing
+     - not taken
+     - candidate_1_1
+   * - 869b82d on run "Candidate 1.1"'s build (lane round 3, top rounds 2 and 3 again)
+     - lane
+     - ECO round 3, sign-off's timing groups
+     - +0.255 at sign-off
+     - 0
+     - +0.045 at sign-off
+     - 0
+     - not run
+     - not taken
+     - candidate_1_1
+   * - 869b82d on run "Candidate 1.1"'s build
+     - top
+     - ECO rounds 2 and 3, sign-off's timing groups
+     - +0.521 at sign-off
+     - 0
+     - +0.150 at sign-off
+     - 0
+     - not run
+     - not taken
+     - candidate_1_1
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.
