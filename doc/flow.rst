@@ -942,10 +942,33 @@ region's tree by 1.3 mm of wire and reached sign-off 0.525 ns after the mean
 (bar 0.50 ns). The top's tree script now gives registers between the regions a
 root of their own in the nearest channel (Top clock), so the round is gone.
 
+The same repair now runs in the lane's third round (``INFL_ECO_LATE_CLOCK``
+0.40 ns, ``INFL_ECO_CLOCK_CELL`` ``sg13g2_buf_16``). Run "Candidate 1.1"'s lane
+failed sign-off's port-register skew at the slow corner, 0.513 ns: eight
+``u_copy/u_writes`` registers behind a 0.3 pF branch of the copy clock's tree
+in the column beside the banks, the latest registers of runs "Closure 6" and
+"Trial 1.1" too (0.439 and 0.457 ns), moved about 50 ps by routing alone. The
+round takes the clock pins of every register on ``clk`` with the slow corner
+of sign-off's extraction and the constraints' late derate, and for each
+register more than 0.40 ns after their mean it puts a repeater at the middle
+of the longest wire on its clock path and moves that wire's driver one level up
+the tree, where the upper net has fewer than eight pins
+(``infl_speed_late_clocks``). On that run's databases it changed one path,
+moving ``clkbuf_5_21_0_copy_clk`` up a level, and sign-off's skew fell to
+0.366 ns (``runs/candidate_1_1.rst``).
+
 In the ECO, ``repair_design`` sizes the buffers that it adds on wire-load
 models (EST-0027), which see no wire, and it put a drive-1 buffer on 6 mm of a
 merger net of the top (run "Top 9"). The third round therefore leaves it out
-and mends such nets by ``repair_timing``, which sizes on the extraction. Every
+and mends such nets by ``repair_timing``, which sizes on the extraction. In
+run "Candidate 1.1" the second round still put an ``sg13g2_buf_1`` on 0.632 pF
+of a merger-to-west net (3.99 ns of slew, -0.351 ns at ``bytes_west[6]`` on
+the next extraction), and the third round's first size-up move on that path
+crashed OpenROAD (signal 11 in ``GlobalRouter::addDirtyNet`` under
+``dbInst::swapMaster``; not explained). ``repair_design`` in an ECO round may
+therefore add no ``sg13g2_buf_1`` or ``sg13g2_buf_2`` (``ECO_WEAK_BUFFERS``);
+the same round then added that buffer as ``sg13g2_buf_8``, and the third round
+had nothing to size. Every
 cell on a port net is held out of the setup and electrical repair, and a
 missing scan port buffer is put back first. Hold repair, which only adds cells,
 runs with the port cells free and the port nets held instead, because with a

@@ -25,10 +25,15 @@ the top (29 passed, DRC and levels among them), with every own check passing
 (`runs/closure_6.rst`). That is release 1.0 (below). The changes of release 1.1
 (spare cells, supply straps fed from their ends, metal fill with the top's
 density rules on, views on sign-off's extraction, the post-freeze tests in the
-design's own runs) are in the flow, and run "Trial 1.1" built both levels with
-them on the working checkout (`runs/trial_1_1.rst`). No clean `make signoff`
-of release 1.1 has run yet, so no figure below comes from release 1.1 unless
-it names run "Trial 1.1".
+design's own runs) are in the flow. Run "Trial 1.1" built both levels with
+them on the working checkout (`runs/trial_1_1.rst`), and run "Candidate 1.1",
+the first clean `make signoff` of release 1.1, failed one lane item (the
+port-register clock skew at the slow corner, 0.513 ns against 0.50) and stopped
+in the top's third ECO round on an OpenROAD crash (`runs/candidate_1_1.rst`).
+Both causes are fixed in the flow and the fixes passed the sign-off command's
+timing groups on that run's databases, but no clean `make signoff` of release
+1.1 has passed yet, so no figure below comes from release 1.1 unless it names
+one of those runs.
 
 ## Release 1.1 (in progress)
 
@@ -41,36 +46,40 @@ items are in the flow and the documents, each with the run that last tried it:
 | Metal and `Activ` fill in each level's final GDS, kept back from the lane outline and out of the SRAMs' obstructions; the top's sign-off runs the kit's density rules | `scripts/metal_fill.py`, `make lane-fill top-fill`; implementation flow, Metal fill | Lane of run "Trial 1.1" with fill: the sign-off command's DRC (3 of 3, all 862 rules, density off at the lane), LVS and routing pass. The kit's density deck, as the top's sign-off DRC runs it, passes on the filled top of run "Trial 1.1" before its ECO rounds with no marker: `Activ` 35.12%, `Metal2` 36.18% (the closest to their 35% minima), `TopMetal2` 49.87%; the top's other DRC rules did not finish |
 | Fill capacitance on timing, on the pessimistic side of each check | `make fill-bound` (drawn fill by extraction); implementation flow, Fill capacitance bound | Lane of run "Trial 1.1": setup 0.408 to 0.195 ns, hold 0.055 to 0.030 ns with its drawn fill (60.8 pF added, 8.0%). Top: 62.1 pF added, setup 0.964 to 0.290 ns, hold 0.053 to -0.056 ns at lane 0's ring inputs, a miss that the flow now closes with a 0.15 ns hold margin in the top's ECO rounds, not yet run |
 | Spare cells, about 1% of each level's logic cells, fixed, tied, open, off the chains | `flow/scripts/spare_cells.tcl`; implementation flow, Spare cells; integration notes, Spare cells | Run "Trial 1.1": lane 47 groups (376 gates, 94 tie cells, 7,334 um2), top 43 groups (344 gates, 86 tie cells, 6,710 um2); not in the size check's logic cells (lane 37,351, as at run "Closure 6"). The lane passes equivalence, LVS and the grid check with them |
-| Views timed on sign-off's extraction at each corner, clock insertion with the lanes' trees, arc-by-arc comparison with sign-off, pin antenna data with the block's own wire | `flow/scripts/abstract.tcl`, `flow/scripts/pin_antenna.tcl`, `make view-compare`; integration notes, Hand-off views | On run "Closure 6": every arc within the bar but listed causes (worst clock to output -49.5 ps at the lane, -49.1 ps at the top) |
+| Views timed on sign-off's extraction at each corner, clock insertion with the lanes' trees, arc-by-arc comparison with sign-off, pin antenna data with the block's own wire | `flow/scripts/abstract.tcl`, `flow/scripts/pin_antenna.tcl`, `make view-compare`; integration notes, Hand-off views | The views' output tables now stand as `write_timing_model` writes them: earlier views, release 1.0's among them, read up to 421 ps late at the slow corner as a timing tool reads them (part of each output's own wire counted twice). On run "Trial 1.1"'s top, slow corner, the views so written agree with sign-off within 1.3 ps on every clock-to-output arc but `s_axis_tready`'s earliest (a listed cause). Not yet run on a whole release build |
 | The tests added after the freeze in the design's own runs | `design.json`, `designs/infl_lane.json` | Mutants at the release bars' runs: top 28 of 30, 15 of 20 in control; lane 26 of 30, 20 of 20 (function runs at 46cbb95; lane sign-off of run "Trial 1.1": mutants pass) |
 | `busy_west[1]` without its own delay chain | `flow/scripts/region_registers.tcl` | Run "Trial 1.1": moved to the west region after global placement, no channel root, at most 7 delay buffers on a root |
 | Releases named by commit hash | this README | Release 1.0 is eb5bd01 |
+| Registers that the tree builder hangs on a trunk net get a leaf buffer of their own | `flow/scripts/trunk_registers.tcl` | Run "Candidate 1.1": 53 lane registers on 45 trunk nets, 11 top registers; the lane's worst clock slew at typical 34.54 ps (163.09 ps in run "Trial 1.1", limit 150) |
+| Each level's LEF obstructs every layer over its whole outline | `flow/scripts/abstract.tcl`, floorplan check `--lef` | Run "Candidate 1.1": the lane's LEF obstructs up to its top edge (2,037.42 um), where run "Trial 1.1"'s stopped at 2,034.27 um and its top routed two `Metal3` wires over lanes 2 and 3; the check fails on that LEF |
+| The lane's last ECO round speeds up the clock of registers over 0.40 ns late; ECO rounds add no `sg13g2_buf_1` or `buf_2` | `flow/scripts/eco.tcl`, `flow/flow.mk` | On run "Candidate 1.1"'s databases: lane port-register skew 0.366 ns at slow (0.513 ns in the run), top setup +0.521 / hold +0.150 ns at sign-off's timing groups, where the run had -0.351 ns and a crash |
 
 ![Top of run Trial 1.1](runs/trial_1_1_top.png)
 
 The top of run "Trial 1.1" after its ECO rounds: the four lanes under the 69
 TopMetal2 straps, which now run from the west die edge to the east.
 
-What stands between the trial and the release:
+What stands between these runs and the release:
 
-- The lane of run "Trial 1.1" gives SIGNOFF FAIL on one item, the clock-pin
-  slew at the typical corner (163.09 ps at one register, limit 150 ps; Open
-  items). Every other check passed, 29 in all: setup +0.408 ns and hold
-  +0.055 ns at sign-off, IR drop 0.145%, power 64.6 mW.
-- The top of run "Trial 1.1" passed the sign-off command's timing checks (setup
-  +0.964 ns, hold +0.053 ns, clocks, electrical, constraints), grid, power
-  (294.4 mW) and IR (0.670%), placement, macros, equivalence and antennas,
-  each group run on its own; and with its fill, the routing check (6 of 6) and LVS
-  (10 of 10) pass. The top's
-  own clock tree check and scan shift pass (worst port register +0.306 ns,
-  11 of 11 chains). Its fill-timing check fails on hold (above).
-- No clean `make signoff` of release 1.1 has run, and no release run. Run
-  "Trial 1.1" patched the lane's final database once (the spare cells' supply
-  pins) and restarted the top from global placement after two flow faults
-  (`runs/trial_1_1.rst`).
-- `make test` takes about 30 to 35 minutes on four or five cores (2,108 s at
-  74cc729 on four, 1,778 s at 35ac59f on five), not the 20 minutes asked for:
-  the top's function run alone takes 26 minutes at `-j 4`.
+- No clean `make signoff` of release 1.1 has passed. Run "Candidate 1.1"
+  (`runs/candidate_1_1.rst`) failed the lane's port-register skew at the slow
+  corner (0.513 ns, bar 0.50) with every other lane check passing, 27 in all
+  (setup +0.257 ns, hold +0.045 ns, clock slew 34.54 ps, IR drop 0.145%, DRC
+  and LVS with fill), and stopped in the top's third ECO round, where OpenROAD
+  crashed while sizing a cell for a -0.351 ns path that a drive-1 buffer from
+  round 2 had made. The top of that run was not signed off.
+- The fixes were tried on that run's databases by running the lane's third ECO
+  round and the top's second and third again: the sign-off command's timing
+  groups pass at both levels (lane skew 0.366 ns, top setup +0.521 ns and hold
+  +0.150 ns). The rest of sign-off, the own checks, the fill-timing check and
+  the views were not run on them.
+- Next: a clean `make signoff SIGNOFF_ARGS=--record` from a clean clone, then
+  the release runs, `make handoff` and the tag. The clean run takes about five
+  hours on the build machine (the top's DRC with the kit's extra rules and
+  density, about two hours, is its longest step).
+- `make test` took 1,090 s in CI at the last landing (9fa0cd0); on four or five
+  cores of the build machine it took 2,108 s at 74cc729 and 1,778 s at 35ac59f.
+  The top's function run alone takes 26 minutes at `-j 4`.
 
 ## Release 1.0
 
