@@ -530,9 +530,17 @@ The setup and hold arcs of the views carry the block's 5% derates as sign-off
 applies them. The clock-to-output arcs and the clock tree path are nominal, so
 apply your own late and early derates to the block's cell arcs (1.05 and 0.95
 reproduce sign-off's latest and earliest arrival). On run "Closure 6" the views
-agree with sign-off's timing of the same ports within 20 ps or 2% on every arc
+agreed with sign-off's timing of the same ports within 20 ps or 2% on every arc
 but those listed in the comparison file: setup and hold exactly, clock to
-output within 49.5 ps at the slow corner.
+output within 49.5 ps at the slow corner, as the comparison then read them, at
+the chip's load alone. Read as a timing tool reads them, with each output pin's
+capacitance added to the load, those views were up to 421 ps late on outputs
+with a long wire inside the block (``m_axis_tkeep[7]``, slow corner), since the
+flow had counted part of that wire into the tables a second time; release 1.0's
+views have this fault. The views are now written without it: on run "Trial
+1.1"'s top at the slow corner they agree with sign-off within 1.3 ps on every
+clock-to-output arc but ``s_axis_tready``'s earliest (below). The release
+run's comparison is not yet made.
 
 The SDC sets the clocks, their uncertainty, the derates and the port budgets
 above. Each budget counts from the clock pin of one named register, the one
