@@ -1517,13 +1517,14 @@ view it has written:
   which a timing tool adds to the load that the chip gives it. OpenSTA does:
   timing the top's slow view of run "Trial 1.1" with 0.010 pF on
   ``reg_rdata[0]`` gave 1.0104 ns, and sign-off's own timing of the block gave
-  1.0111 ns. The tables are therefore left as written. Views up to run "Trial
-  1.1" read each table again at the chip's load plus the wire; a timing tool
-  then counted part of the wire twice, up to +421 ps at the top's
-  ``m_axis_tkeep[7]`` (slow corner). The same fault was in the lane's views
-  that the top's flow and sign-off read, where it made the lanes' outputs late
-  (pessimistic for setup, optimistic for hold at the top; the flat timing check,
-  which reads no view, passed on run "Closure 6").
+  1.0111 ns. The tables are therefore left as written. The views written from
+  f3ceda4 to b33df8e (run "Trial 1.1"'s) read each table again at the chip's
+  load plus the wire; a timing tool then counted part of the wire twice, up to
+  +421 ps at the top's ``m_axis_tkeep[7]`` (slow corner). In run "Trial 1.1"
+  the lane's views, which the top's flow and sign-off read, had the same fault,
+  which made the lanes' outputs late there (pessimistic for setup, optimistic
+  for hold at the top). The comparison had read the arcs at the chip's load
+  alone, which is why the first views seemed up to 350 ps early.
 
 ``write_abstract_lef`` writes no antenna values, so the slow session then runs
 ``flow/scripts/pin_antenna.tcl`` on the LEF before it takes its final name. For

@@ -534,11 +534,11 @@ agreed with sign-off's timing of the same ports within 20 ps or 2% on every arc
 but those listed in the comparison file: setup and hold exactly, clock to
 output within 49.5 ps at the slow corner, as the comparison then read them, at
 the chip's load alone. Read as a timing tool reads them, with each output pin's
-capacitance added to the load, those views were up to 421 ps late on outputs
-with a long wire inside the block (``m_axis_tkeep[7]``, slow corner), since the
-flow had counted part of that wire into the tables a second time; release 1.0's
-views have this fault. The views are now written without it: on run "Trial
-1.1"'s top at the slow corner they agree with sign-off within 1.3 ps on every
+capacitance added to the load, they agree as well. Views written later during
+release 1.1's work (run "Trial 1.1"'s) were up to 421 ps late on outputs with
+a long wire inside the block (``m_axis_tkeep[7]``, slow corner), since the
+flow counted part of that wire into the tables a second time. The views are
+now written without it: on run "Trial 1.1"'s top at the slow corner they agree with sign-off within 1.3 ps on every
 clock-to-output arc but ``s_axis_tready``'s earliest (below). The release
 run's comparison is not yet made.
 

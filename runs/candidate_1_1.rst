@@ -63,9 +63,9 @@ What the run showed
        ``repair_design`` (``ECO_WEAK_BUFFERS`` in ``flow/flow.mk``). The crash
        itself is not explained; with the weak buffer gone, round 3 had no
        setup miss to repair
-   * - The top's hand-off views read up to 421 ps late at the slow corner, as a
-       timing tool reads them (found on run "Trial 1.1"'s databases while this
-       run started)
+   * - The views written since f3ceda4 read up to 421 ps late at the slow
+       corner, as a timing tool reads them (found on run "Trial 1.1"'s top
+       while this run started; release 1.0's views came before that change)
      - ``write_timing_model`` gives each output pin the block's own wire as its
        capacitance, with tables over the net's whole capacitance, which a
        timing tool adds up correctly. The flow read the tables again at the

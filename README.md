@@ -46,7 +46,7 @@ items are in the flow and the documents, each with the run that last tried it:
 | Metal and `Activ` fill in each level's final GDS, kept back from the lane outline and out of the SRAMs' obstructions; the top's sign-off runs the kit's density rules | `scripts/metal_fill.py`, `make lane-fill top-fill`; implementation flow, Metal fill | Lane of run "Trial 1.1" with fill: the sign-off command's DRC (3 of 3, all 862 rules, density off at the lane), LVS and routing pass. The kit's density deck, as the top's sign-off DRC runs it, passes on the filled top of run "Trial 1.1" before its ECO rounds with no marker: `Activ` 35.12%, `Metal2` 36.18% (the closest to their 35% minima), `TopMetal2` 49.87%; the top's other DRC rules did not finish |
 | Fill capacitance on timing, on the pessimistic side of each check | `make fill-bound` (drawn fill by extraction); implementation flow, Fill capacitance bound | Lane of run "Trial 1.1": setup 0.408 to 0.195 ns, hold 0.055 to 0.030 ns with its drawn fill (60.8 pF added, 8.0%). Top: 62.1 pF added, setup 0.964 to 0.290 ns, hold 0.053 to -0.056 ns at lane 0's ring inputs, a miss that the flow now closes with a 0.15 ns hold margin in the top's ECO rounds, not yet run |
 | Spare cells, about 1% of each level's logic cells, fixed, tied, open, off the chains | `flow/scripts/spare_cells.tcl`; implementation flow, Spare cells; integration notes, Spare cells | Run "Trial 1.1": lane 47 groups (376 gates, 94 tie cells, 7,334 um2), top 43 groups (344 gates, 86 tie cells, 6,710 um2); not in the size check's logic cells (lane 37,351, as at run "Closure 6"). The lane passes equivalence, LVS and the grid check with them |
-| Views timed on sign-off's extraction at each corner, clock insertion with the lanes' trees, arc-by-arc comparison with sign-off, pin antenna data with the block's own wire | `flow/scripts/abstract.tcl`, `flow/scripts/pin_antenna.tcl`, `make view-compare`; integration notes, Hand-off views | The views' output tables now stand as `write_timing_model` writes them: earlier views, release 1.0's among them, read up to 421 ps late at the slow corner as a timing tool reads them (part of each output's own wire counted twice). On run "Trial 1.1"'s top, slow corner, the views so written agree with sign-off within 1.3 ps on every clock-to-output arc but `s_axis_tready`'s earliest (a listed cause). Not yet run on a whole release build |
+| Views timed on sign-off's extraction at each corner, clock insertion with the lanes' trees, arc-by-arc comparison with sign-off, pin antenna data with the block's own wire | `flow/scripts/abstract.tcl`, `flow/scripts/pin_antenna.tcl`, `make view-compare`; integration notes, Hand-off views | The views' output tables now stand as `write_timing_model` writes them: the views written from f3ceda4 (during this release's work) to b33df8e, run "Trial 1.1"'s among them, read up to 421 ps late at the slow corner as a timing tool reads them (part of each output's own wire counted twice); release 1.0's views were written before that change. On run "Trial 1.1"'s top, slow corner, the views so written agree with sign-off within 1.3 ps on every clock-to-output arc but `s_axis_tready`'s earliest (a listed cause). Not yet run on a whole release build |
 | The tests added after the freeze in the design's own runs | `design.json`, `designs/infl_lane.json` | Mutants at the release bars' runs: top 28 of 30, 15 of 20 in control; lane 26 of 30, 20 of 20 (function runs at 46cbb95; lane sign-off of run "Trial 1.1": mutants pass) |
 | `busy_west[1]` without its own delay chain | `flow/scripts/region_registers.tcl` | Run "Trial 1.1": moved to the west region after global placement, no channel root, at most 7 delay buffers on a root |
 | Releases named by commit hash | this README | Release 1.0 is eb5bd01 |
