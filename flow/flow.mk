@@ -281,14 +281,19 @@ $(TOP_FINAL)/infl.lef: $(TOP_FINAL)/6_final.odb $(LANE_FINAL)/infl_lane.lef $(AB
 	$(call LEVEL_VIEWS,infl,$(TOP_FINAL),6_final,$(INFL_BUILD)/views/infl,$(TOP_FINAL),$(TOP_CORNER_LIBS),$(TOP_ANTENNA_LEFS),$(TOP_CORES))
 	$(INFL_PYTHON) $(INFL_ROOT)/flow/scripts/lef_straps.py --lef $@ || { rm -f $@; exit 1; }
 
+# The top's rounds keep setup margins above the 0.41 ns that the metal fill adds to the
+# capture clock of the merger's registers at the east end, which the fill-timing check
+# does not credit (on the capture clock, fill only helps setup): run "Candidate 1.1"'s
+# top had +0.521 ns at sign-off and -0.107 ns at u_merger/pending[61] with the fill
+# bound (implementation flow, Fill capacitance bound).
 $(TOP_VARIANTS)/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.05)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.6)
 
 $(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco,eco2,0.2)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco,eco2,0.7)
 
 $(TOP_VARIANTS)/eco3/6_final.odb: $(TOP_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco2,eco3,0.0,0)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco2,eco3,0.5,0)
 
 # own floorplan and scan check on both placed levels
 check-floorplan:
