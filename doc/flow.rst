@@ -930,11 +930,22 @@ Timing ECO
 extraction at its slow and fast corners (``signoff run --only parasitics``),
 routes again every net whose pins changed, repairs antennas and refills. The
 first round reroutes the nets that it adds, whose parasitics it only estimated,
-so a second round on the new extraction follows, and a third with no setup
-margin repairs only what the second round's rerouting left. ``make lane-eco``
-and ``make top-eco`` run the rounds as the ``eco``, ``eco2`` and ``eco3``
-variants, each a file target of its own, and the lane's final views are the
-third round's.
+so a second round on the new extraction follows, and a third, without
+``repair_design``, repairs only what the second round's rerouting left.
+``make lane-eco`` and ``make top-eco`` run the rounds as the ``eco``, ``eco2``
+and ``eco3`` variants, each a file target of its own, and the lane's final
+views are the third round's.
+
+The rounds' setup margins leave room for the metal fill, which sign-off's
+extraction leaves out (Fill capacitance bound). In run "Candidate 1.1" the
+lane's rounds at 0.05, 0.2 and 0 ns left +0.255 ns at sign-off and +0.027 ns
+with the fill bound (the bit reader's window, 0.23 ns lost to fill on the
+data), and the top's at 0.05, 0.2 and 0 ns left +0.521 ns and -0.107 ns at
+``u_merger/pending[61]``: fill adds 0.41 ns to the capture clock of the
+merger's registers at the east end, which the check does not credit. The lane
+now repairs to 0.05, 0.35 and 0.25 ns and the top to 0.6, 0.7 and 0.5 ns.
+The top's hold margin is 0.15 ns in every round, for the fill's 0.10 ns on the
+lanes' capture clocks at their ring inputs; the lane's 0.05 ns.
 
 Run "Top 11" had a fourth round at the top for the clock of a few status
 registers in the channel between lanes 0 and 1, which hung from the west

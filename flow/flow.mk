@@ -107,7 +107,7 @@ define ECO_ROUND
 	ln -sfn results/ihp-sg13g2/$(1)/$(5)/6_final.gds $(INFL_BUILD)/$(1)/final.gds
 endef
 
-# A third round with no setup margin repairs only what the second round's rerouting
+# A third round, without repair_design, repairs only what the second round's rerouting
 # left, so that it changes as few nets as it can.
 LANE_VARIANTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane
 TOP_VARIANTS = $(TOP_BUILD)/results/ihp-sg13g2/infl
@@ -122,14 +122,17 @@ lane-eco: lane-route
 $(LANE_VARIANTS)/eco/6_final.odb: $(LANE_RESULTS)/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),base,eco,0.05)
 
+# The lane's second and third rounds keep setup margins of 0.35 and 0.25 ns for the
+# metal fill, which cost the lane of run "Candidate 1.1" 0.23 ns of setup on the
+# bit reader's window (+0.255 ns at sign-off, +0.027 ns with the fill bound).
 $(LANE_VARIANTS)/eco2/6_final.odb: $(LANE_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco,eco2,0.2)
+	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco,eco2,0.35)
 
 # The lane's last round also speeds up the clock of registers more than 0.40 ns after the
 # mean (derated, slow corner), under sign-off's 0.50 ns bar for port registers
 # (eco.tcl, infl_speed_late_clocks), and repairs what that moves.
 $(LANE_VARIANTS)/eco3/6_final.odb: $(LANE_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco2,eco3,0.0,0,INFL_ECO_LATE_CLOCK=0.40 INFL_ECO_CLOCK_CELL=sg13g2_buf_16)
+	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco2,eco3,0.25,0,INFL_ECO_LATE_CLOCK=0.40 INFL_ECO_CLOCK_CELL=sg13g2_buf_16)
 
 # Write the lane's abstract from its routed database and sign-off's extraction of it, one
 # corner per run, because with both corners loaded the fast view gets the slow
