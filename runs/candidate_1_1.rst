@@ -172,3 +172,29 @@ top's rounds read the lane's views of the failed run.
   that top (``--only parasitics,corners,slack,clocks,electrical``, on the
   failed run's lane views) all pass: setup +0.521 ns, hold +0.150 ns, clocks
   16 of 16.
+
+Then, on the same build (lane views written again from the new lane, both
+levels filled): the lane's views agree with sign-off's timing of the same ports
+within 1.6 ps on every arc at every corner (``make view-compare``'s lane part,
+3,826 arcs a corner; the 6 listed arcs are ``scan_en`` hold, a listed cause),
+where the comparison of run "Closure 6" read up to -49.5 ps. Flat timing with
+the lane's netlist and parasitics in every copy passes: slow +0.571 / +0.202 ns,
+fast +3.925 / +0.065 ns. The fill-timing check passes at the lane (setup
++0.027 ns, hold +0.028 ns with the bound; +0.255 and +0.045 ns without fill)
+and fails at the top:
+
+.. code-block:: text
+
+   FAIL func setup at the slow corner with the bound -0.107 ns (3 endpoints negative),
+     worst setup u_merger/pending[61]$_DFFE_PN0P_/D
+   -0.107  no fill 0.521  all filled 0.305  branch gain 0.412  setup u_merger/pending[61]
+    0.051  no fill 0.149  all filled 0.180  branch gain 0.098  hold u_lane0/w_me[77]
+
+The top's hold with the bound now passes (+0.051 ns, where run "Trial 1.1" had
+-0.056 ns), from the 0.15 ns hold margin of its ECO rounds. Its setup fails:
+fill adds 0.41 ns to the capture clock of the merger's registers at the east
+end, which the check does not credit, and the top's rounds had repaired setup
+only to 0.2 ns. The top's rounds now repair to 0.6, 0.7 and 0.5 ns, and the
+lane's, whose margin with fill was 27 ps, to 0.05, 0.35 and 0.25 ns (4b3ef5b,
+961f447).
+
