@@ -48,17 +48,6 @@ proc eco_report {label} {
 }
 eco_report before
 
-# repair_timing estimates the nets that it changes. With no estimate made, this
-# OpenROAD takes them from incremental global routing, started on the routed database,
-# and its first size-up move stopped in GlobalRouter::addDirtyNet with a segmentation
-# fault (the top's rounds in run "Candidate 1.1"; earlier runs' rounds had no setup miss
-# to size for). Make the placement estimate the source, then read the SPEF again, so
-# that every unchanged net keeps sign-off's extraction.
-estimate_parasitics -placement
-read_spef -corner slow $::env(INFL_ECO_SPEF)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(INFL_ECO_SPEF)/fast_1p32V_m40C.spef
-eco_report "on the extraction again"
-
 # Note each net's pins with their cells' masters and places, to find the nets that the
 # repair touches: added, resized or moved cells, and nets joined by a removed buffer
 proc eco_signature {net} {
