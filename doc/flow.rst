@@ -936,16 +936,24 @@ so a second round on the new extraction follows, and a third, without
 and ``eco3`` variants, each a file target of its own, and the lane's final
 views are the third round's.
 
-The rounds' setup margins leave room for the metal fill, which sign-off's
-extraction leaves out (Fill capacitance bound). In run "Candidate 1.1" the
-lane's rounds at 0.05, 0.2 and 0 ns left +0.255 ns at sign-off and +0.027 ns
-with the fill bound (the bit reader's window, 0.23 ns lost to fill on the
-data), and the top's at 0.05, 0.2 and 0 ns left +0.521 ns and -0.107 ns at
-``u_merger/pending[61]``: fill adds 0.41 ns to the capture clock of the
-merger's registers at the east end, which the check does not credit. The lane
-now repairs to 0.05, 0.35 and 0.25 ns and the top to 0.6, 0.7 and 0.5 ns.
-The top's hold margin is 0.15 ns in every round, for the fill's 0.10 ns on the
-lanes' capture clocks at their ring inputs; the lane's 0.05 ns.
+The rounds leave room for the metal fill, which sign-off's extraction leaves
+out (Fill capacitance bound). In run "Candidate 1.1" the top's first round,
+whose hold repair (0.15 ns margin) could spend setup down to zero, took the
+merger's paths from +1.22 ns to +0.30 ns. The top ended at +0.521 ns at
+sign-off and -0.107 ns with the fill bound at ``u_merger/pending[61]``: fill
+adds 0.41 ns to the capture clock of the merger's registers at the east end,
+which the check does not credit. The top's hold repair therefore keeps 0.6 ns
+of setup (``INFL_ECO_HOLD_SETUP_MARGIN``). Raising the setup repair's own
+margins instead is not possible here: in the same run, each size-up move of
+``repair_timing`` on the routed top stopped OpenROAD with a segmentation
+fault in ``GlobalRouter::addDirtyNet`` (incremental global routing, which the
+resizer starts for its parasitics once a SPEF is read). Setting the placement
+estimate as the source first and reading the SPEF again stopped repair with
+EST-0104 (inconsistent parasitics state). Setup repair in the rounds keeps its
+small margins, and in runs "Closure 6", "Trial 1.1" and "Candidate 1.1" it
+never had a miss to size for until the crash. The lane's margin with fill is
+thin: +0.027 ns in run "Candidate 1.1" (+0.255 ns at sign-off, the bit
+reader's window losing 0.23 ns to fill on its data).
 
 Run "Top 11" had a fourth round at the top for the clock of a few status
 registers in the channel between lanes 0 and 1, which hung from the west

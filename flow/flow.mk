@@ -122,17 +122,14 @@ lane-eco: lane-route
 $(LANE_VARIANTS)/eco/6_final.odb: $(LANE_RESULTS)/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),base,eco,0.05)
 
-# The lane's second and third rounds keep setup margins of 0.35 and 0.25 ns for the
-# metal fill, which cost the lane of run "Candidate 1.1" 0.23 ns of setup on the
-# bit reader's window (+0.255 ns at sign-off, +0.027 ns with the fill bound).
 $(LANE_VARIANTS)/eco2/6_final.odb: $(LANE_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco,eco2,0.35)
+	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco,eco2,0.2)
 
 # The lane's last round also speeds up the clock of registers more than 0.40 ns after the
 # mean (derated, slow corner), under sign-off's 0.50 ns bar for port registers
 # (eco.tcl, infl_speed_late_clocks), and repairs what that moves.
 $(LANE_VARIANTS)/eco3/6_final.odb: $(LANE_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco2,eco3,0.25,0,INFL_ECO_LATE_CLOCK=0.40 INFL_ECO_CLOCK_CELL=sg13g2_buf_16)
+	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco2,eco3,0.0,0,INFL_ECO_LATE_CLOCK=0.40 INFL_ECO_CLOCK_CELL=sg13g2_buf_16)
 
 # Write the lane's abstract from its routed database and sign-off's extraction of it, one
 # corner per run, because with both corners loaded the fast view gets the slow
@@ -284,19 +281,22 @@ $(TOP_FINAL)/infl.lef: $(TOP_FINAL)/6_final.odb $(LANE_FINAL)/infl_lane.lef $(AB
 	$(call LEVEL_VIEWS,infl,$(TOP_FINAL),6_final,$(INFL_BUILD)/views/infl,$(TOP_FINAL),$(TOP_CORNER_LIBS),$(TOP_ANTENNA_LEFS),$(TOP_CORES))
 	$(INFL_PYTHON) $(INFL_ROOT)/flow/scripts/lef_straps.py --lef $@ || { rm -f $@; exit 1; }
 
-# The top's rounds keep setup margins above the 0.41 ns that the metal fill adds to the
-# capture clock of the merger's registers at the east end, which the fill-timing check
-# does not credit (on the capture clock, fill only helps setup): run "Candidate 1.1"'s
-# top had +0.521 ns at sign-off and -0.107 ns at u_merger/pending[61] with the fill
-# bound (implementation flow, Fill capacitance bound).
+# The top's hold repair keeps 0.6 ns of setup (INFL_ECO_HOLD_SETUP_MARGIN), above the
+# 0.41 ns that the metal fill adds to the capture clock of the merger's registers at the
+# east end, which the fill-timing check does not credit. In run "Candidate 1.1" the
+# first round's hold repair, which could spend setup down to zero, took the merger's
+# paths from +1.22 ns to +0.30 ns, and the top ended at +0.521 ns at sign-off and
+# -0.107 ns at u_merger/pending[61] with the fill bound (implementation flow, Fill
+# capacitance bound). Setup repair keeps its small margins: its size-up moves crash
+# this OpenROAD on the routed top (eco.tcl).
 $(TOP_VARIANTS)/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.6)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.05,,INFL_ECO_HOLD_SETUP_MARGIN=0.6)
 
 $(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco,eco2,0.7)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco,eco2,0.2,,INFL_ECO_HOLD_SETUP_MARGIN=0.6)
 
 $(TOP_VARIANTS)/eco3/6_final.odb: $(TOP_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco2,eco3,0.5,0)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco2,eco3,0.0,0,INFL_ECO_HOLD_SETUP_MARGIN=0.6)
 
 # own floorplan and scan check on both placed levels
 check-floorplan:

@@ -261,8 +261,14 @@ repair_timing -setup -setup_margin $::env(INFL_ECO_SETUP_MARGIN) -repair_tns 100
 # stopped (RSZ-3009 on scan_in[0], run "Lane 6").
 foreach inst $port_cells { $inst setDoNotTouch 0 }
 foreach net $port_nets { $net setDoNotTouch 1 }
+# Hold repair may spend setup down to INFL_ECO_HOLD_SETUP_MARGIN (default 0); the top
+# keeps room there for the fill on its capture clocks (flow/flow.mk).
+set hold_setup_margin 0.0
+if {[info exists ::env(INFL_ECO_HOLD_SETUP_MARGIN)]} {
+  set hold_setup_margin $::env(INFL_ECO_HOLD_SETUP_MARGIN)
+}
 unset_dont_use $::env(INFL_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(INFL_ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(INFL_ECO_HOLD_MARGIN) -setup_margin $hold_setup_margin
 set_dont_use $::env(INFL_DELAY_CELLS)
 # Electrical misses on the extraction that the repair above leaves, with the port nets
 # still held
