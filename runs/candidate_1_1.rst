@@ -193,8 +193,21 @@ and fails at the top:
 The top's hold with the bound now passes (+0.051 ns, where run "Trial 1.1" had
 -0.056 ns), from the 0.15 ns hold margin of its ECO rounds. Its setup fails:
 fill adds 0.41 ns to the capture clock of the merger's registers at the east
-end, which the check does not credit, and the top's rounds had repaired setup
-only to 0.2 ns. The top's rounds now repair to 0.6, 0.7 and 0.5 ns, and the
-lane's, whose margin with fill was 27 ps, to 0.05, 0.35 and 0.25 ns (4b3ef5b,
-961f447).
+end, which the check does not credit. The routed top had +1.22 ns before its
+first ECO round; that round's hold repair, free to spend setup down to zero,
+left the merger's paths at +0.30 ns on the next extraction.
+
+Raising the top's setup-repair margins (4b3ef5b: 0.6, 0.7 and 0.5 ns) was tried
+on the same build from the routed top: the second round's first size-up move
+crashed OpenROAD again in ``GlobalRouter::addDirtyNet``. The crash comes with
+any size-up move of ``repair_timing`` in these sessions, which once a SPEF is
+read take the changed nets' parasitics from incremental global routing on the
+routed database; no round of runs "Closure 6", "Trial 1.1" or "Candidate 1.1"
+had a setup miss to size for before. Making the placement estimate the source
+and reading the SPEF again (29016a9) stopped repair with EST-0104
+(inconsistent parasitics state), and was reverted. The flow now keeps the
+setup repair's small margins and lets the top's hold repair spend setup only
+down to 0.6 ns (``INFL_ECO_HOLD_SETUP_MARGIN``, adee353). The lane's margins
+were raised and put back without a run (961f447, adee353); its margin with fill
+stays thin (+0.027 ns).
 
