@@ -249,9 +249,9 @@ wide-metal spacing. It ran no flow. The table holds the cases that it found.
        both levels and is not used (implementation flow, Fill capacitance
        bound). On run "Candidate 1.1" with the fixes of 869b82d the lane
        passes (+0.027 / +0.028 ns) and the top's hold passes (+0.051 ns), but
-       its setup misses by 0.107 ns at ``u_merger/pending[61]``; the ECO
-       rounds' setup margins are raised for it (4b3ef5b, 961f447), not yet
-       run
+       its setup misses by 0.107 ns at ``u_merger/pending[61]``, where fill
+       adds 0.41 ns to the capture clock; the top's hold repair now keeps
+       0.6 ns of setup for it (adee353)
    * - The lane fills up to its outline and the top from the outline outward,
        each spaced only from wires and pins, so the two levels' fill can stand
        0.1 um apart along the whole lane outline.
