@@ -52,7 +52,7 @@ items are in the flow and the documents, each with the run that last tried it:
 | Releases named by commit hash | this README | Release 1.0 is eb5bd01 |
 | Registers that the tree builder hangs on a trunk net get a leaf buffer of their own | `flow/scripts/trunk_registers.tcl` | Run "Candidate 1.1": 53 lane registers on 45 trunk nets, 11 top registers; the lane's worst clock slew at typical 34.54 ps (163.09 ps in run "Trial 1.1", limit 150) |
 | Each level's LEF obstructs every layer over its whole outline | `flow/scripts/abstract.tcl`, floorplan check `--lef` | Run "Candidate 1.1": the lane's LEF obstructs up to its top edge (2,037.42 um), where run "Trial 1.1"'s stopped at 2,034.27 um and its top routed two `Metal3` wires over lanes 2 and 3; the check fails on that LEF |
-| The lane's last ECO round speeds up the clock of registers over 0.40 ns late; ECO rounds add no `sg13g2_buf_1` or `buf_2` | `flow/scripts/eco.tcl`, `flow/flow.mk` | On run "Candidate 1.1"'s databases: lane port-register skew 0.366 ns at slow (0.513 ns in the run), top setup +0.521 / hold +0.150 ns at sign-off's timing groups, where the run had -0.351 ns and a crash |
+| The lane's last ECO round speeds up the clock of registers over 0.40 ns late; ECO rounds add no `sg13g2_buf_1` or `buf_2`; the top's hold repair keeps 0.6 ns of setup for the fill on its capture clocks | `flow/scripts/eco.tcl`, `flow/flow.mk`; implementation flow, Timing ECO | On run "Candidate 1.1"'s databases: lane port-register skew 0.366 ns at slow (0.513 ns in the run), top setup +0.521 / hold +0.150 ns at sign-off's timing groups, where the run had -0.351 ns and a crash. The fill-timing check then passed at the lane (+0.027 / +0.028 ns) and missed the top's setup by 0.107 ns at the merger, which the setup floor of the top's hold repair addresses |
 
 ![Top of run Trial 1.1](runs/trial_1_1_top.png)
 
@@ -71,8 +71,13 @@ What stands between these runs and the release:
 - The fixes were tried on that run's databases by running the lane's third ECO
   round and the top's second and third again: the sign-off command's timing
   groups pass at both levels (lane skew 0.366 ns, top setup +0.521 ns and hold
-  +0.150 ns). The rest of sign-off, the own checks, the fill-timing check and
-  the views were not run on them.
+  +0.150 ns), the lane's views agree with sign-off within 1.6 ps, and flat
+  timing passes. The fill-timing check passes at the lane with 27 ps of setup
+  to spare and misses the top's setup by 0.107 ns at `u_merger/pending[61]`:
+  fill slows the merger's capture clock by 0.41 ns, which the check does not
+  credit. Raising the ECO's setup-repair margins for it crashed OpenROAD (any
+  size-up move on the routed top); the top's hold repair now keeps 0.6 ns of
+  setup instead. The rest of sign-off was not run on these databases.
 - Next: a clean `make signoff SIGNOFF_ARGS=--record` from a clean clone, then
   the release runs, `make handoff` and the tag. The clean run takes about five
   hours on the build machine (the top's DRC with the kit's extra rules and
