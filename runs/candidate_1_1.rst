@@ -211,3 +211,13 @@ down to 0.6 ns (``INFL_ECO_HOLD_SETUP_MARGIN``, adee353). The lane's margins
 were raised and put back without a run (961f447, adee353); its margin with fill
 stays thin (+0.027 ns).
 
+The top's three rounds were then run again from the routed top with adee353
+(on the lane's views of the tried lane). On sign-off's extraction before each
+round the top read +1.22 / -0.03 ns, then +0.57 / +0.15 ns before rounds 2
+and 3, where the first attempt read +0.30 ns before round 2. No round crashed.
+The fill-timing check was not run on this top: its fill step began to rebuild
+the top's routing (the top's ORFS make judged a stage out of date) and was
+stopped at the session's end. With the merger's 0.41 ns capture-clock gain the
+bound would leave about +0.16 ns there (an estimate from these figures, not a
+run).
+

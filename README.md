@@ -77,7 +77,9 @@ What stands between these runs and the release:
   fill slows the merger's capture clock by 0.41 ns, which the check does not
   credit. Raising the ECO's setup-repair margins for it crashed OpenROAD (any
   size-up move on the routed top); the top's hold repair now keeps 0.6 ns of
-  setup instead. The rest of sign-off was not run on these databases.
+  setup instead, and the top's rounds run again with it read +0.57 / +0.15 ns
+  on sign-off's extraction (+0.30 ns before). The fill-timing check and the
+  rest of sign-off were not run on those databases.
 - Next: a clean `make signoff SIGNOFF_ARGS=--record` from a clean clone, then
   the release runs, `make handoff` and the tag. The clean run takes about five
   hours on the build machine (the top's DRC with the kit's extra rules and
