@@ -84,8 +84,10 @@ What stands between these runs and the release:
   the release runs, `make handoff` and the tag. The clean run takes about five
   hours on the build machine (the top's DRC with the kit's extra rules and
   density, about two hours, is its longest step).
-- `make test` took 1,090 s in CI at the last landing (9fa0cd0); on four or five
-  cores of the build machine it took 2,108 s at 74cc729 and 1,778 s at 35ac59f.
+- `make test` took 1,090 s in CI at the last landing (9fa0cd0), and 1,421 s
+  (`.ci/run` from a clean clone of 3313301 with an empty HOME, six cores of the
+  build machine beside other runs); on four or five cores it took 2,108 s at
+  74cc729 and 1,778 s at 35ac59f.
   The top's function run alone takes 26 minutes at `-j 4`.
 
 ## Release 1.0
