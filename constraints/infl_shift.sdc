@@ -9,8 +9,9 @@ set_clock_uncertainty -setup 0.33 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk reg_clk}]
 
 # test controls
-# Select the scan path and open the clock gates, as the tester does throughout shift.
-set_case_analysis 1 [get_ports scan_en]
+# Open the clock gates, as the tester does throughout shift. Leave scan_en free, so that
+# its paths to every scan register are timed against its half-period budget, and the
+# registers' data paths with it.
 set_case_analysis 1 [get_ports test_mode]
 
 # derates
