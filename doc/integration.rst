@@ -345,8 +345,9 @@ synchronizers inside the block. Assert both together at power-up with both
 clocks running, and hold each for at least its minimum length. You may release
 them in either order. The number of edges after release before each port takes
 a transfer, and what a reset of one domain alone does, are given in the
-interface specification, section Resets. While ``test_mode`` is high neither
-reset pin has any effect.
+interface specification, section Resets. While ``test_mode`` is high, the
+reset pins reset only the reset synchronizers and the core reset pipeline, and
+``rst_n`` still holds ``s_axis_tready`` low (interface specification, Resets).
 
 Modes and test
 --------------

@@ -237,6 +237,10 @@ again at the 3rd or 4th edge after the one at which you see ``reg_ack``. You may
 drop ``reg_req`` at the edge at which you see ``reg_ack``, or keep it high and
 present the next access, which then starts at that 3rd or 4th edge.
 
+You may stop ``reg_clk`` while the port is idle, that is from the 4th edge after
+the one at which you see ``reg_ack``, with ``reg_req`` low. The core runs on
+meanwhile.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -326,7 +330,10 @@ dispatcher), while the dispatcher looks for the next member header after a
 failed member, while any lane holds a chunk, and while the output side holds
 bytes or a beat not yet taken. The output side reaches bit 0 three ``clk``
 cycles late, and a stream that you have not ended with ``s_axis_tlast`` keeps
-bit 0 high. Bit 4 + *k* is high while lane *k* holds a chunk.
+bit 0 high. With no further input, bit 0 falls within 70,000 ``clk`` cycles of
+the last output beat, the time of a search at one byte per cycle over all the
+input that the lanes hold (four input regions of 16 KiB). Bit 4 + *k* is high
+while lane *k* holds a chunk.
 
 STATUS bit 8 is high while the dispatcher is seeking a block candidate, so the
 input is slowed to the block test's rate. That is the case from 32 bytes before
@@ -485,8 +492,9 @@ Two cases of a failed member are not covered, and both lose data without a
 hang (specification, Errors). A confirmed lane whose search for the next member
 header ends at its stop makes the resolver confirm the successor at the
 successor's current start. If the successor has meanwhile abandoned a member
-start at that stop and gone on to a later candidate, that member gets no
-``tlast`` beat and its bytes are lost, so MEMBERS and FAILED do not count it. A
+start at that stop and gone on to a later candidate, the members from that stop
+up to the successor's current start get no ``tlast`` beat and their bytes are
+lost, so MEMBERS and FAILED do not count them. A
 chunk that starts at a block candidate inside a failed member is freed with the
 input that its lane has captured. The members whose headers lie in that input
 are lost up to the next held chunk that starts at a member header, or else up

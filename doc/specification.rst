@@ -130,8 +130,8 @@ either way. Where ``BLOCK_SPLIT`` is below ``CHUNK_MIN``, the dispatcher
 uses ``CHUNK_MIN`` in its place.
 
 The dispatcher gives each new chunk to the next free lane. It searches from the
-lane after the one it assigned last, in the order 0, 1, 2, 3, 0, and skips every
-lane that is not free. A lane counts as free from its FREED event, and all four
+lane after the one it assigned last, from lane 0 after reset, in the order 0, 1,
+2, 3, 0, and skips every lane that is not free. A lane counts as free from its FREED event, and all four
 are free after reset.
 
 The first chunk after reset, after ``s_axis_tlast`` or after a resynchronization
@@ -165,8 +165,9 @@ Every block is decoded by the same code rules, in every lane and for every kind
 of start. A code with over-subscribed lengths is an error. An incomplete code is
 an error, with two exceptions that RFC 1951 (section 3.2.7) allows: a distance
 code that is empty or holds a single one-bit code, and a literal/length code
-that holds a single code. Such a block is an error only if its data uses a code
-that is missing.
+that holds a single one-bit code. Such a block is an error only if its data uses
+a code that is missing. A literal/length code without the end-of-block code is
+an error at the block header.
 
 A block candidate is kept only if its whole header parses, the codes meet the
 rules above, and the literal/length code holds the end-of-block code. The lane
@@ -317,8 +318,9 @@ Two cases are not covered, and both lose data without a hang. A confirmed lane
 whose search for the next member header ends at its stop reports the error as
 final, and the resolver then confirms its successor at the successor's current
 start. If the successor has meanwhile abandoned a member start at that stop and
-gone on to a later candidate, the member at the stop gets no closing beat and
-its bytes are lost. A successor that starts at a block candidate inside a
+gone on to a later candidate, the members from that stop up to the successor's
+current start get no closing beat and their bytes are lost, so MEMBERS and
+FAILED do not count them. A successor that starts at a block candidate inside a
 failed member is freed with the input that its lane has captured, so member
 headers in that input are not searched. The members there are lost up to the
 next held chunk that starts at a member header, or else up to the first member
