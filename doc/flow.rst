@@ -2087,7 +2087,10 @@ Each level has one SDC file per mode (``func`` and ``shift``) under
 registers (``at_mean_arrival``). The flow reads the functional file with
 ``scan_en`` free again (``flow/<level>/flow.sdc``), so that hold repair also
 sees the shift paths. Setup from ``scan_en`` itself is dropped there, because
-it is judged in ``shift`` at 40 ns.
+it is judged in ``shift`` at 40 ns. The ``shift`` files hold only ``test_mode``
+by case analysis and leave ``scan_en`` free, so its half-period budget (20 ns
+of input delay) is timed to every scan register for setup and hold, and the
+registers' functional data paths are timed at 40 ns with it.
 
 Every lane port on the ring is registered inside the lane, and the lane on the
 other side of a 40 um channel registers it again. A hop therefore has the whole
