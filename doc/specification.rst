@@ -294,12 +294,14 @@ chunk that starts at a later member header is confirmed as a new start once its
 lane answers CONFIRMED. If no such chunk is held, the resolver tells the
 dispatcher to resynchronize and names the newest chunk assigned, which may be
 one whose lane has just been freed while it still captures. If that chunk is
-still open, the dispatcher cuts it, and if it has ended at a block candidate
-that no lane has taken yet, the dispatcher drops that split. In both cases it
-then hunts for the next member header in the stream and assigns the chunk that
-starts there as FIRST, and the input before it is discarded. If the chunk has
-ended at a member header that no lane has taken yet, the chunk that starts
-there is assigned as FIRST. An ASSIGN can be on its way to the resolver as the
+still open, the dispatcher cuts it, and if it has ended at a block candidate or
+a CUT that no lane has taken yet, the dispatcher drops that split. In both cases
+it then hunts for the next member header in the stream and assigns the chunk
+that starts there as FIRST, and the input before it is discarded. If the chunk
+has ended at a member header that no lane has taken yet, the chunk that starts
+there is assigned as FIRST. If it has ended at ``s_axis_tlast``, nothing is
+dropped, and the next stream's first chunk is assigned as FIRST once a lane is
+free. An ASSIGN can be on its way to the resolver as the
 resynchronization leaves, so the resolver waits at least two cycles for it and
 treats that chunk as a held one: a member start is confirmed, and a block start
 is freed and the resynchronization is sent again. No error leaves a lane

@@ -92,6 +92,7 @@ module infl_dispatcher
   bc_t                     beat;
   logic [11:0]             split_min;
   logic                    kill_here;
+  logic                    drop_split;
   start_kind_t             new_kind;
   logic [7:0]              old_member_flags;
   logic                    old_block_valid;
@@ -133,6 +134,10 @@ module infl_dispatcher
   // A member split in the chunk that a resynchronization kills is where decoding restarts, so it starts confirmed.
   assign kill_here = kill_pending && (kill_chunk == chunk);
   assign new_kind = kill_here ? START_FIRST : plan_new_kind;
+
+  // Drop a block or continuation split in the killed chunk, which lies inside the failed member. A FIRST start
+  // follows s_axis_tlast or a hunt, so it lies in no failed member and is assigned.
+  assign drop_split = kill_here && ((plan_new_kind == START_BLOCK) || (plan_new_kind == START_CONTINUATION));
 
   // use CHUNK_MIN where BLOCK_SPLIT is below it
   assign split_min = (block_split < chunk_min) ? chunk_min : block_split;
@@ -224,7 +229,7 @@ module infl_dispatcher
         beat.lane = free_lane;
         beat.chunk = chunk + 3'd1;
         beat.data = {27'd0, new_kind, plan_new_pos};
-        send = can_send && free_found && !(kill_here && (plan_new_kind != START_MEMBER));
+        send = can_send && free_found && !drop_split;
       end
       STEP_WORD_NEW: begin
         send = can_send;
@@ -336,7 +341,7 @@ module infl_dispatcher
           end
         end
         STEP_ASSIGN: begin
-          if (kill_here && (plan_new_kind != START_MEMBER)) begin
+          if (drop_split) begin
             // drop a split inside the failed member and hunt for the next header
             kill_pending <= 1'b0;
             hunting <= 1'b1;
@@ -392,7 +397,7 @@ module infl_dispatcher
         in_ready = send && (plan_end_kind == END_STREAM);
       end
       STEP_ASSIGN: begin
-        in_ready = kill_here && (plan_new_kind != START_MEMBER);
+        in_ready = drop_split;
       end
       STEP_WORD_NEW: begin
         in_ready = send && !in_last;
