@@ -474,9 +474,9 @@ Where requests meet
        after the release. A write is applied before the reset and lost with it,
        or applied after the release and kept (order free).
    * - ``reg_rst_n`` asserted during an access
-     - The access may still complete in the core, so a write may be applied,
-       but its ``reg_ack`` is not given, and a ``reg_ack`` already high falls at
-       once. The next access after release works normally.
+     - The access may still complete in the core, so a write is applied as
+       issued or not at all, but its ``reg_ack`` is not given, and a ``reg_ack``
+       already high falls at once. The next access after release works normally.
    * - A new stream's beats while the previous stream is still decoding
      - The new stream is decoded behind the old one, and its members come out
        after the old stream's.

@@ -88,7 +88,7 @@ reason = "the register port's request and acknowledge are level toggles, each th
 scheme = "qualified"
 from = ["u_reg_port.request_address", "u_reg_port.request_data", "u_reg_port.request_write"]
 modes = ["func"]
-reason = "the request's address, data and direction are held from before the request toggles until it is acknowledged, and the core takes them on the synchronized request"
+reason = "the request's address, data and direction have no reset and change only at the reg_clk edge that raises the request, never while the port is in reset, so they are steady at every clk edge at which the core takes them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

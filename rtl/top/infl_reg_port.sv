@@ -29,6 +29,7 @@ module infl_reg_port (
   logic  release_n;
   logic  port_rst_n;
   logic  acknowledge_sync;
+  logic  start;
   port_t state;
 
   // synchronize the port reset release
@@ -52,25 +53,31 @@ module infl_reg_port (
     .q(acknowledge_sync)
   );
 
+  assign start = (state == PORT_IDLE) && reg_req && !acknowledge_sync;
+
+  // The core may still take the held fields under its synchronized request after reg_rst_n has cleared the
+  // request, so the fields have no reset and load only at a start outside reset.
+  always_ff @(posedge reg_clk) begin
+    if (start && port_rst_n) begin
+      request_write <= reg_we;
+      request_address <= reg_addr;
+      request_data <= reg_wdata;
+    end
+  end
+
   // hold the request until the core acknowledges, then wait for the handshake to close
   always_ff @(posedge reg_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       state <= PORT_IDLE;
       request <= 1'b0;
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_data <= '0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
       reg_ack <= 1'b0;
       case (state)
         PORT_IDLE: begin
-          if (reg_req && !acknowledge_sync) begin
+          if (start) begin
             request <= 1'b1;
-            request_write <= reg_we;
-            request_address <= reg_addr;
-            request_data <= reg_wdata;
             state <= PORT_WAIT;
           end
         end
