@@ -2,10 +2,13 @@
 
 source $::env(INFL_ROOT)/constraints/infl_func.sdc
 
-# Free the scan enable again so that repair sees the shift paths for hold. Its own
-# setup is judged in shift mode at 40 ns, so drop it here, where the clock is 11.76 ns.
+# Free the scan enable again so that repair sees its paths and the shift paths. It
+# changes only in shift mode, where sign-off times it against 20 ns of a 40 ns period,
+# so give its setup two functional periods here (17.2 ns after its 5.88 ns budget),
+# less than shift allows, and keep its hold at the same edge.
 unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
 
 # Free test_mode too, because repair leaves a held net as it is, and this one runs from
 # the south edge to the clock gates and the reset logic (2.7 ns of slew at sign-off

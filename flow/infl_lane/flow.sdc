@@ -2,11 +2,10 @@
 
 source $::env(INFL_ROOT)/constraints/infl_lane_func.sdc
 
-# Free the scan enable again so that repair sees the shift paths for hold. Its own
-# setup is judged in shift mode at 40 ns, so drop it here, where the clock is 11.76 ns.
-# test_mode stays held, since it is constant in both modes.
+# Free the scan enable again so that repair sees its paths and the shift paths. Its
+# setup here, at the functional 6.0 ns budget, keeps the lane's share of the top's
+# 20 ns shift budget small. test_mode stays held, since it is constant in both modes.
 unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
 
 # Repair hold against the shift mode's minimum input delay of 0.0 ns, the smaller of the
 # two modes', because the functional 0.1 ns left shift-mode hold misses at the ring inputs.

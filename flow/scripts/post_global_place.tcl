@@ -9,3 +9,9 @@ if {[info exists ::env(INFL_REGION_REGISTERS)]} {
 # Stitch the scan chains first, so that no chain reaches a spare flop
 source $::env(INFL_FLOW)/scripts/scan_stitch.tcl
 source $::env(INFL_FLOW)/scripts/spare_cells.tcl
+
+# Rebuild the buffering of the scan enable as a tree
+source $::env(INFL_FLOW)/scripts/fanout_tree.tcl
+foreach port $::env(INFL_FANOUT_TREE_PORTS) {
+  infl_build_fanout_tree $port
+}
