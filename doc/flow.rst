@@ -2256,6 +2256,25 @@ reports the longest scan net between flops, and the floorplan check holds it to
      - 10
      - The top's ``reg_clk`` flops.
 
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches the scan enable of every scan flop, 7,414 pins in the lane.
+Timing-driven global placement buffers such a net against the cells' fanout
+limit of 8 by hanging one buffer on every few loads in a row, which gave the
+lane a chain of about 60 drive-1 buffers, 23 ns at the slow corner against the
+20 ns that ``shift`` leaves it. ``flow/scripts/fanout_tree.tcl`` therefore
+takes the buffers off the net after global placement and builds a tree: it
+halves the loads' bounding box along its longer side until each group holds at
+most 8 loads, gives each group a ``sg13g2_buf_4`` at its centre, and repeats
+the same with ``sg13g2_buf_8`` on those buffers until the port's input buffer
+drives at most 8. On the lane's placement this gave 1,170 buffers in four
+levels and 3.3 ns from the port. Repair then sizes the tree, since the flow
+times ``scan_en`` setup: at the lane's functional budget of 6.0 ns, which keeps
+the lane's share of the top's shift budget small, and at the top over two
+functional periods (17.2 ns after its 5.88 ns budget), less than the 20 ns that
+``shift`` allows.
+
 Spare cells
 -----------
 
