@@ -319,7 +319,8 @@ module infl_lane_copy
   end
 
   assign s0_issue = beat_ok && s1_accept;
-  assign fifo_pop = fifo_not_empty && (!cur_valid || (s0_issue && beat_last && (reload_left == 0)));
+  // Hold the queue in the RESUME cycle, whose branch below loads no command.
+  assign fifo_pop = fifo_not_empty && !resume && (!cur_valid || (s0_issue && beat_last && (reload_left == 0)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
