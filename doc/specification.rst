@@ -166,7 +166,8 @@ of start. A code with over-subscribed lengths is an error. An incomplete code is
 an error, with two exceptions that RFC 1951 (section 3.2.7) allows: a distance
 code that is empty or holds a single one-bit code, and a literal/length code
 that holds a single code. Such a block is an error only if its data uses a code
-that is missing.
+that is missing. A dynamic header may declare up to 32 distance codes, and a
+distance symbol of 30 or 31 in the data is an error.
 
 A block candidate is kept only if its whole header parses, the codes meet the
 rules above, and the literal/length code holds the end-of-block code. The lane

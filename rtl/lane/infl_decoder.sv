@@ -578,7 +578,7 @@ module infl_decoder
         header_error = 1'b1;
       end
     end
-    if (take && state_q[S_DYNAMIC] && (view[4:0] > 5'd29 || view[9:5] > 5'd29)) begin
+    if (take && state_q[S_DYNAMIC] && (view[4:0] > 5'd29)) begin
       header_error = 1'b1;
     end
   end
