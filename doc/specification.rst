@@ -187,9 +187,12 @@ than eight before its confirmation. At a member error, a confirmed lane closes
 the member at once, and its decoder then searches the lane's input for the next
 member header. The search starts at the first byte after the error position and
 applies the scanner's member test (bytes 1F 8B 08 and a flag byte with its
-reserved bits clear) at one byte per cycle. It counts only a header that starts
-before the lane's stop, and it waits for input where the decoder would, so it
-also covers input that the resolver moves in from a continuation. The lane goes
+reserved bits clear) at one byte per cycle. The error position of a member
+header that does not parse is its first byte, so the search also finds a header
+that overlaps the failed one (1F 1F 8B 08, for example). It counts only a
+header that starts before the lane's stop, and it waits for input where the
+decoder would, so it also covers input that the resolver moves in from a
+continuation. The lane goes
 on at the first header found. If there is none before the stop or the end of
 the stream, the lane ends its output with an empty segment and reports the
 member error as final (see Errors). Every member header in the lane's input is
@@ -197,11 +200,16 @@ therefore found, however many were flagged before the confirmation, and a chunk
 that starts confirmed needs no list and never holds the broadcast bus for one.
 
 A lane decodes only its own captured input, and stops when it reaches its stop
-position, the start of its successor, at the end of a block or member. The
+position, the start of its successor, at a member end or at the end of a block
+that is not final. Only the trailer follows a final block, and no chunk starts
+at a block after ``s_axis_tlast``, so neither of these block ends is a stop. A
+member end at the end of the stream stops the lane wherever its stop lies. The
 decoder decides the stop as it ends the block or member, and the decision
 travels with that end through the copy engine, so the lane reports exactly the
-stops at which its decoder went idle, even if the stop moves in between. It
-sends its events west on the event bus.
+stops at which its decoder went idle, even if the stop moves in between. If the
+stop moves onto a block or member end that the decoder has left while it still
+waits there for the next header, the decoder stops there as well. It sends its
+events west on the event bus.
 
 Resolver
 ~~~~~~~~
@@ -665,7 +673,8 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
      - A start fails before confirmation
      - The failed start's position
    * - STOP
-     - The decoder stops at its stop position at a block or member end
+     - The decoder stops at its stop position at a member end or at the end of
+       a block that is not final, or at a member end at the end of the stream
      - Bits 31 to 0: the position's low 32 bits. Bits 47 to 32: the output
        ring's byte write position. Bits 63 to 48: the member's bytes before the
        stop, saturated at 32768, or all ones at a member end

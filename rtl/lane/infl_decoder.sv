@@ -273,6 +273,8 @@ module infl_decoder
   logic [31:0]       crc_q;
   logic [31:0]       isize_q;
   logic [1:0]        trailer_index_q;
+  logic              header_failed_q;
+  logic              boundary_q;
 
   // command queue
   logic [42:0]       fifo_q [FIFO_DEPTH];
@@ -368,6 +370,11 @@ module infl_decoder
   logic [3:0]        error_code_now;
   logic              match_error;
   logic              at_stop;
+  logic              at_stream_end;
+  logic              block_stop;
+  logic              member_stop;
+  logic              wait_stop;
+  logic [POS_W-1:0]  error_position;
   logic              before_stop;
   logic              search_end;
   logic [3:0]        search_index;
@@ -518,6 +525,7 @@ module infl_decoder
   assign total_symbols = litlen_symbols_q + {3'd0, distance_symbols_q};
   assign last_symbol = (symbol_q == total_symbols - 9'd1);
   assign at_stop = stop_valid && (position == stop_pos);
+  assign at_stream_end = end_valid && (position == end_pos);
   assign before_stop = !stop_valid || (position < stop_pos);
   assign loop_credit = ({1'b0, fifo_count_q} + 4'(literal_read_q) + 4'(literal_ready_q) + 4'(match_valid_q) + 4'(distance_pending_q)) < 4'(FIFO_DEPTH);
   assign push_room = (fifo_count_q < 3'(FIFO_DEPTH)) && !literal_ready_q && !match_valid_q;
@@ -856,6 +864,18 @@ module infl_decoder
   assign distance_value = distance_base(entry_q[4:0]) + {3'd0, window_low[12:0] & distance_mask};
   assign match_error = match_valid_q && strict_q && (match_distance_q > out_bytes_q);
 
+  // A successor starts only at a block end that a block follows, or at a member end. After the stream's end
+  // no chunk starts at a block, and a member end there ends the lane's work.
+  assign block_stop = at_stop && !final_q && !at_stream_end;
+  assign member_stop = at_stop || at_stream_end;
+
+  // The stop can move onto a block or member end that the decoder has already left. Take it there while the
+  // decoder still waits for the next header.
+  assign wait_stop = boundary_q && hungry && (state_q[S_MEMBER] ? member_stop : (state_q[S_BLOCK] && block_stop));
+
+  // A member header that does not parse fails at its first byte, so that the search covers a header overlapping it.
+  assign error_position = header_failed_q ? (position - POS_W'({header_index_q, 3'b000})) : position;
+
   // commands from the sequence
   always_comb begin
     fsm_push = 1'b0;
@@ -867,17 +887,25 @@ module infl_decoder
     if (state_q[S_BLOCK_END]) begin
       fsm_push = push_room && drop_empty;
       fsm_push_kind = CMD_BLOCK_END;
-      fsm_push_payload = {4'd0, at_stop, position};
+      fsm_push_payload = {4'd0, block_stop, position};
     end
     if (state_q[S_MEMBER_END]) begin
       fsm_push = push_room && drop_empty;
       fsm_push_kind = CMD_MEMBER_END;
-      fsm_push_payload = {4'd0, at_stop, position};
+      fsm_push_payload = {4'd0, member_stop, position};
+    end
+
+    // A stop taken while waiting goes out as an empty block end. After a member end it carries code 1, so that
+    // the lane reports a member stop without closing the member twice.
+    if (wait_stop) begin
+      fsm_push = push_room && drop_empty;
+      fsm_push_kind = CMD_BLOCK_END;
+      fsm_push_payload = {3'd0, state_q[S_MEMBER], 1'b1, position};
     end
     if (state_q[S_ERROR]) begin
       fsm_push = push_room && !literal_read_q && drop_empty;
       fsm_push_kind = CMD_ERROR;
-      fsm_push_payload = {error_code_q, 1'b0, position};
+      fsm_push_payload = {error_code_q, 1'b0, error_position};
     end
   end
 
@@ -908,7 +936,7 @@ module infl_decoder
       error_now = 1'b1;
       error_code_now = ERR_CODE;
     end
-    if (hungry && exhausted && !state_q[S_ERROR] && !search_q) begin
+    if (hungry && exhausted && !state_q[S_ERROR] && !search_q && !wait_stop) begin
       error_now = 1'b1;
       error_code_now = ERR_TRUNCATED;
     end
@@ -1111,7 +1139,7 @@ module infl_decoder
       state_next = state_bit(S_LITLEN);
     end
     if (state_q[S_BLOCK_END] && fsm_push) begin
-      state_next = at_stop ? state_bit(S_IDLE) : final_q ? state_bit(S_TRAILER_ALIGN) : state_bit(S_BLOCK);
+      state_next = block_stop ? state_bit(S_IDLE) : final_q ? state_bit(S_TRAILER_ALIGN) : state_bit(S_BLOCK);
     end
     if (state_q[S_TRAILER_ALIGN] && take) begin
       state_next = state_bit(S_TRAILER);
@@ -1120,7 +1148,10 @@ module infl_decoder
       state_next = state_bit(S_MEMBER_END);
     end
     if (state_q[S_MEMBER_END] && fsm_push) begin
-      state_next = at_stop ? state_bit(S_IDLE) : state_bit(S_MEMBER);
+      state_next = member_stop ? state_bit(S_IDLE) : state_bit(S_MEMBER);
+    end
+    if (wait_stop && fsm_push) begin
+      state_next = state_bit(S_IDLE);
     end
     if (state_q[S_ERROR] && fsm_push) begin
       state_next = state_bit(S_IDLE);
@@ -1169,6 +1200,8 @@ module infl_decoder
       crc_q <= 32'd0;
       isize_q <= 32'd0;
       trailer_index_q <= 2'd0;
+      header_failed_q <= 1'b0;
+      boundary_q <= 1'b0;
     end else if (restart) begin
       state_q <= start ? state_bit(S_SKIP) : state_bit(S_IDLE);
       strict_q <= start_kind != START_BLOCK;
@@ -1178,8 +1211,17 @@ module infl_decoder
       search_q <= start && start_search;
       skip_pending_q <= 1'b0;
       distance_pending_q <= 1'b0;
+      header_failed_q <= 1'b0;
+      boundary_q <= 1'b0;
     end else begin
       state_q <= state_next;
+
+      // no bit read since the last block or member end
+      if (state_q[S_BLOCK_END] || state_q[S_MEMBER_END]) begin
+        boundary_q <= 1'b1;
+      end else if (take) begin
+        boundary_q <= 1'b0;
+      end
 
       // header fields
       if (state_q[S_SKIP] && take) begin
@@ -1307,6 +1349,7 @@ module infl_decoder
       // any error ends the run
       if (error_now && !state_q[S_IDLE]) begin
         error_code_q <= error_code_now;
+        header_failed_q <= state_q[S_MEMBER];
         skip_pending_q <= 1'b0;
         distance_pending_q <= 1'b0;
       end

@@ -497,9 +497,11 @@ module infl_lane_control
               default: begin
               end
             endcase
-            // A stop at a member end reports all ones for the byte count, which is never otherwise sent.
+            // A stop at a member end reports all ones for the byte count, which is never otherwise sent. Bit 0 of
+            // the code marks a stop that the decoder took while it waited after a member end.
             if ((marker_kind != CMD_ERROR) && marker_stop_hit) begin
-              marker_arg <= {(marker_kind == CMD_MEMBER_END) ? 16'hFFFF : member_bytes, marker_element, marker_pos[31:0]};
+              marker_arg <= {((marker_kind == CMD_MEMBER_END) || marker_code[0]) ? 16'hFFFF : member_bytes,
+                             marker_element, marker_pos[31:0]};
               decode_state <= DECODE_STOPPED;
             end
           end
