@@ -2917,6 +2917,74 @@ module infl_tb;
     check_counters("small after the held clears");
   endtask
 
+  // one member of printable text in a single dynamic block, added to a stream and to the expected output
+  task automatic add_text_member(ref byte_list_t stream, input int length);
+    byte_list_t member;
+    byte_list_t plain;
+    lz_list_t items;
+
+    do begin
+      member = gzip_header(8'h00, 0);
+      plain.delete();
+      items.delete();
+      for (int i = 0; i < length; i++) add_literal(items, plain, 8'(32 + random_below(95)));
+      put_dynamic(member, items, 1'b1);
+      member = {member, gzip_trailer(plain)};
+    end while (holds_false_header(member));
+    stream = {stream, member};
+    expect_member(plain, 1'b0);
+  endtask
+
+  // Three streams of one member take lanes 0 to 2 after a reset, and a stream whose only member fails takes
+  // lane 3, so that the next stream's first chunk waits for a free lane when lane 3 reports its final error.
+  // The failed member is an empty fixed block cut one byte short of its trailer, or with block type 3.
+  task automatic stream_after_failed_lane(input bit cut, input int members);
+    byte_list_t stream;
+    byte_list_t failed;
+    byte_list_t none;
+    string what;
+
+    what = $sformatf("stream of %0d members after a %s in lane 3", members,
+                     cut ? "member cut by tlast" : "block of type 3");
+    core_reset(RESET_MIN_NS);
+    clear_totals();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    name_stream(what);
+    for (int i = 0; i < 3; i++) begin
+      stream.delete();
+      add_text_member(stream, 50);
+      push_stream(stream);
+    end
+
+    // header, empty fixed block and a trailer for no data
+    failed = {gzip_header(8'h00, 0), 8'h03, 8'h00};
+    append_word(failed, 32'd0, 4);
+    append_word(failed, 32'd0, 4);
+    if (cut) void'(failed.pop_back());
+    else failed[10] = 8'h07;
+    push_stream(failed);
+    expect_member(none, 1'b1);
+
+    stream.delete();
+    for (int i = 0; i < members; i++) add_text_member(stream, 300);
+    push_stream(stream);
+    $display("[%s] %s loaded", test_name, what);
+    wait_streams(what);
+    check_counters(what);
+  endtask
+
+  // A stream after one whose last member fails in its lane comes out whole.
+  task automatic test_stream_after_failure();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    for (int members = 1; members <= 2; members++) begin
+      stream_after_failed_lane(1'b1, members);
+      stream_after_failed_lane(1'b0, members);
+    end
+  endtask
+
   // bench state back to where a run starts, for the next test of the same run
   task automatic restart_bench();
     drop_streams();
@@ -2969,6 +3037,7 @@ module infl_tb;
       "status_end": test_status_end();
       "keep_partial": test_keep_partial();
       "reg_held": test_reg_held();
+      "stream_after_failure": test_stream_after_failure();
       default: fail({"unknown test ", name});
     endcase
   endtask
