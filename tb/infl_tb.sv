@@ -2985,6 +2985,21 @@ module infl_tb;
     end
   endtask
 
+  // A copy from before the member's first byte ends the member there, in a chunk that starts at a block and in
+  // one that starts at the member's header.
+  task automatic test_distance_before_member();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd8192);
+    run_case("distance_before_member");
+    check_counters("distance_before_member, chunk at the dynamic block");
+    reg_write(ADDR_BLOCK_SPLIT, 32'd16376);
+    run_case("distance_before_member");
+    check_counters("distance_before_member, chunk at the member header");
+  endtask
+
   // bench state back to where a run starts, for the next test of the same run
   task automatic restart_bench();
     drop_streams();
@@ -3038,6 +3053,7 @@ module infl_tb;
       "keep_partial": test_keep_partial();
       "reg_held": test_reg_held();
       "stream_after_failure": test_stream_after_failure();
+      "distance_before_member": test_distance_before_member();
       default: fail({"unknown test ", name});
     endcase
   endtask

@@ -936,6 +936,57 @@ CASES = [case_workload, case_large, case_blocks, case_false_candidates, case_err
          case_large_error_end, case_code_length_stall, case_false_headers_five]
 
 
+# A member whose copy reaches before its first byte fails at that copy with the bytes before it, in every kind of
+# chunk. The first member is 40,000 bytes of log text, so that the 32 KB before the failed member hold bytes
+# that a copy could wrongly take. The second member is a stored block of 12,000 zeros and a dynamic block whose
+# 51st symbol copies from 20,000 bytes back. At a CHUNK_MIN of 1 KiB and a BLOCK_SPLIT of 8 KiB the chunk of
+# the second member ends at that dynamic block, the first block candidate after the split point, so the copy
+# lies in a chunk that starts at a block. At a BLOCK_SPLIT of 16376 the whole member lies in one chunk.
+BEFORE_MEMBER_SPLIT = 8192
+BEFORE_MEMBER_DISTANCE = 20000
+
+
+def case_distance_before_member():
+    case = Case("distance_before_member", "a member whose dynamic block, in a chunk of its own at a BLOCK_SPLIT "
+                                          "of 8 KiB, copies from before the member's first byte")
+    writer = LogWriter(1201)
+    plain = writer.text(40000)
+    case.add(zlib_member(plain), plain)
+
+    # stored zeros, then 50 literals, the copy and more literals in one dynamic block
+    text = writer.text(400)
+    tokens = list(text[:50]) + [(20, BEFORE_MEMBER_DISTANCE)] + list(text[50:])
+    block_writer = BitWriter()
+    stored_block(block_writer, bytes(12000), False)
+    block_bit = block_writer.count
+    dynamic_block(block_writer, tokens, True)
+    block_writer.align()
+    header = gzip_header()
+    failed = header + block_writer.data() + gzip_trailer(bytes(12000) + text)
+    case.add(failed, None, fails=True)
+    text = writer.text(3000)
+    case.add(zlib_member(text), text)
+
+    # check the chunks that the dispatcher cuts
+    stream = bytes(case.streams[0])
+    first = len(case.members[0])
+    block = 8 * (first + len(header)) + block_bit
+    trial = model.Stream(model.input_beats([stream]))
+    words = member_header_words(stream)
+    if words != [0, first >> 3, (first + len(failed)) >> 3] or first >= BEFORE_MEMBER_SPLIT - 64:
+        raise SystemExit("distance_before_member: member headers at words %s" % words)
+    seek = (first + BEFORE_MEMBER_SPLIT - 64) >> 3
+    hits = [trial.block_candidate(word) for word in range(seek, (block >> 6) + 1)]
+    hits = [pos for pos in hits if pos is not None]
+    if hits != [block]:
+        raise SystemExit("distance_before_member: block candidates %s before the block at bit %d" % (hits, block))
+    print("  distance_before_member: second member at byte %d, its dynamic block at bit %d" % (first, block))
+    return case
+
+
+CASES += [case_distance_before_member]
+
+
 def write_case(case):
     beats = case.beats()
     if case.oracle == "zlib":
