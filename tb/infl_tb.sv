@@ -3000,6 +3000,67 @@ module infl_tb;
     check_counters("distance_before_member, chunk at the member header");
   endtask
 
+  // The second member of resume_first_literal is decoded while its lane is halted and resolved, and its header's
+  // extra field puts its first literal into the copy engine's command queue one cycle before RESUME. Each byte
+  // added to or taken from the field moves that literal by one cycle, so the case runs once for every length
+  // within RESUME_SWEEP bytes of its own, each after a reset.
+  localparam int RESUME_SWEEP = 24;
+
+  task automatic test_resume_first_literal();
+    byte_list_t stream;
+    byte_list_t changed;
+    logic [79:0] expected[$];
+    int expected_streams[$];
+    int expected_beats[$];
+    int header_at;
+    int extra;
+    string what;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    load_case("resume_first_literal");
+    foreach (source_queue[i]) begin
+      for (int b = 0; b < 8; b++) begin
+        if (source_queue[i][64 + b]) stream.push_back(source_queue[i][8*b +: 8]);
+      end
+    end
+    expected = expect_queue;
+    expected_streams = expect_stream;
+    expected_beats = expect_beat;
+    drop_streams();
+
+    // the member header with an extra field
+    header_at = -1;
+    for (int p = 1; p + 12 <= stream.size(); p++) begin
+      if (stream[p] == 8'h1F && stream[p + 1] == 8'h8B && stream[p + 2] == 8'h08 && stream[p + 3] == 8'h04)
+        header_at = p;
+    end
+    if (header_at < 0) begin
+      fail("bench error: resume_first_literal holds no member header with an extra field");
+      return;
+    end
+    extra = int'({stream[header_at + 11], stream[header_at + 10]});
+
+    for (int delta = -RESUME_SWEEP; delta <= RESUME_SWEEP; delta++) begin
+      changed = stream[0:header_at + 9];
+      append_word(changed, 32'(extra + delta), 2);
+      repeat (extra + delta) changed.push_back(8'h41);
+      changed = {changed, stream[header_at + 12 + extra:$]};
+      core_reset(RESET_MIN_NS);
+      clear_totals();
+      reg_write(ADDR_CHUNK_MIN, 32'd1024);
+      reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+      push_stream(changed);
+      expect_queue = expected;
+      expect_stream = expected_streams;
+      expect_beat = expected_beats;
+      what = $sformatf("resume_first_literal with an extra field of %0d bytes", extra + delta);
+      wait_streams(what);
+      check_counters(what);
+    end
+  endtask
+
   // bench state back to where a run starts, for the next test of the same run
   task automatic restart_bench();
     drop_streams();
@@ -3054,6 +3115,7 @@ module infl_tb;
       "reg_held": test_reg_held();
       "stream_after_failure": test_stream_after_failure();
       "distance_before_member": test_distance_before_member();
+      "resume_first_literal": test_resume_first_literal();
       default: fail({"unknown test ", name});
     endcase
   endtask

@@ -984,7 +984,52 @@ def case_distance_before_member():
     return case
 
 
-CASES += [case_distance_before_member]
+# The first chunk ends at the second block of a member, a dynamic block just past BLOCK_SPLIT of 1 KiB, and the
+# next chunk holds the rest of that member and all of the next. Its lane decodes the next member's header and
+# code tables while it is halted and resolved. That member's header carries an extra field of
+# RESUME_EXTRA_LENGTH bytes, which puts its first literal into the copy engine's command queue one cycle before
+# RESUME. The bench moves the literal by changing the field's length.
+RESUME_EXTRA_LENGTH = 77
+
+
+def case_resume_first_literal():
+    case = Case("resume_first_literal", "a member whose first literal is decoded in the cycle before its lane "
+                                        "resumes, in a chunk that starts at a block of the member before it")
+    writer = LogWriter(1401)
+    rng = random.Random(1402)
+    header = gzip_header()
+
+    # stored text, long matches, then the dynamic block where the chunk starts
+    text = writer.text(1012)
+    block_writer = BitWriter()
+    stored_block(block_writer, text, False)
+    plain = bytearray(text)
+    tokens = [(258, 1 + rng.randrange(200))]
+    fixed_block(block_writer, tokens, False)
+    apply_tokens(plain, tokens)
+    block = 8 * len(header) + block_writer.count
+    tokens = match_tokens(plain, writer.text(30))
+    dynamic_block(block_writer, tokens, True)
+    apply_tokens(plain, tokens)
+    block_writer.align()
+    first = header + block_writer.data() + gzip_trailer(bytes(plain))
+    case.add(first, bytes(plain))
+
+    extra = bytes(rng.randrange(65, 91) for _ in range(RESUME_EXTRA_LENGTH))
+    text = writer.text(2000)
+    case.add(gzip_header(extra=extra) + raw_deflate(text) + gzip_trailer(text), text)
+
+    # check the layout
+    stream = bytes(case.streams[0])
+    trial = model.Stream(model.input_beats([stream]))
+    hits = [trial.block_candidate(word) for word in range(1024 // 8, (block >> 6) + 1)]
+    hits = [pos for pos in hits if pos is not None]
+    if hits != [block] or member_header_words(stream) != [0, len(first) >> 3] or len(first) - block // 8 >= 1024:
+        raise SystemExit("resume_first_literal: block candidates %s before the block at bit %d" % (hits, block))
+    print("  resume_first_literal: chunk at bit %d, next member at byte %d" % (block, len(first)))
+    return case
+
+CASES += [case_distance_before_member, case_resume_first_literal]
 
 
 def write_case(case):
