@@ -3061,6 +3061,17 @@ module infl_tb;
     end
   endtask
 
+  // A member header inside a member that fails after it starts a chunk. The lane before it closes the failed
+  // member, and decoding goes on at the next member header, not at the one inside the failed member.
+  task automatic test_false_header_in_failure();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    run_case("false_header_in_failure");
+    check_counters("false_header_in_failure");
+  endtask
+
   // bench state back to where a run starts, for the next test of the same run
   task automatic restart_bench();
     drop_streams();
@@ -3116,6 +3127,7 @@ module infl_tb;
       "stream_after_failure": test_stream_after_failure();
       "distance_before_member": test_distance_before_member();
       "resume_first_literal": test_resume_first_literal();
+      "false_header_in_failure": test_false_header_in_failure();
       default: fail({"unknown test ", name});
     endcase
   endtask

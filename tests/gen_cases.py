@@ -1029,7 +1029,90 @@ def case_resume_first_literal():
     print("  resume_first_literal: chunk at bit %d, next member at byte %d" % (block, len(first)))
     return case
 
-CASES += [case_distance_before_member, case_resume_first_literal]
+def bit_reverse(value, width):
+    return int(format(value, "0%db" % width)[::-1], 2)
+
+
+# A member header inside a failed member starts a chunk, and the member fails after it, so the lane that starts
+# there holds a start inside the failed member when the lane before it reports the failure. The failed member
+# has one dynamic block whose literals 0 to 248 have 8-bit codes equal to their values, so that a literal writes
+# its code's bits as one byte of the stream. Its literals spell a member header at a word boundary past
+# CHUNK_MIN, and the next match uses a distance code that the block's single one-bit distance code lacks, inside
+# the same word. The bytes after it form that false header's fixed block of long matches, which fills an
+# unconfirmed lane's output. A good member follows, in a chunk of its own in the first stream and in the chunk
+# of the false header in the second.
+FALSE_HEADER_AT = 1200
+
+
+def false_header_failure(writer, matches):
+    literal_lengths = [8] * 249 + [9] * 14
+    distance_lengths = [1]
+    length_lengths = [0] * 19
+    length_lengths[8] = 1
+    length_lengths[9] = 2
+    length_lengths[1] = 2
+    length_codes = canonical_codes(length_lengths)
+    block_writer = BitWriter()
+    header = gzip_header()
+
+    # block header with every code length sent as itself
+    block_writer.bits(1, 1)
+    block_writer.bits(2, 2)
+    block_writer.bits(len(literal_lengths) - 257, 5)
+    block_writer.bits(len(distance_lengths) - 1, 5)
+    block_writer.bits(18 - 4, 4)
+    for i in range(18):
+        block_writer.bits(length_lengths[model.CLEN_ORDER[i]], 3)
+    for length in literal_lengths + distance_lengths:
+        block_writer.code(length_codes[length], length_lengths[length])
+
+    # two 9-bit literals put the text on byte boundaries, and the text puts the false header on a word boundary
+    start = 8 * len(header) + block_writer.count + 18
+    if start % 8:
+        raise SystemExit("false_header_in_failure: literals start at bit %d" % start)
+    text = writer.text(FALSE_HEADER_AT - start // 8)
+    plain = bytes([249, 250]) + text + bytes(bit_reverse(byte, 8) for byte in b"\x1f\x8b\x08\x00")
+    literal_codes = canonical_codes(literal_lengths + [0] * (286 - len(literal_lengths)))
+    for symbol in plain:
+        block_writer.code(literal_codes[symbol], literal_lengths[symbol])
+    block_writer.code(literal_codes[257], literal_lengths[257])
+    block_writer.bits(1, 1)
+
+    # the false header's own fixed block, after its ten bytes
+    block_writer.count = 8 * (FALSE_HEADER_AT + 10 - len(header))
+    fixed_block(block_writer, [0x61] + [(258, 1)] * matches, True)
+    block_writer.align()
+    return header + block_writer.data() + gzip_trailer(b"a" * (1 + 258 * matches))
+
+
+def case_false_header_in_failure():
+    case = Case("false_header_in_failure", "a member header inside a member that fails after it, where a chunk "
+                                           "starts, then a good member in the next chunk or in the same")
+    writer = LogWriter(1301)
+    for matches in (640, 250):
+        failed = false_header_failure(writer, matches)
+        case.add(failed, None, fails=True)
+        text = writer.text(2000)
+        case.add(zlib_member(text), text)
+
+        # check the layout
+        stream = bytes(case.streams[-1])
+        if stream[FALSE_HEADER_AT:FALSE_HEADER_AT + 4] != b"\x1f\x8b\x08\x00" or FALSE_HEADER_AT % 8:
+            raise SystemExit("false_header_in_failure: no false header at byte %d" % FALSE_HEADER_AT)
+        words = member_header_words(stream)
+        if words != [0, FALSE_HEADER_AT >> 3, len(failed) >> 3]:
+            raise SystemExit("false_header_in_failure: member headers at words %s" % words)
+        if (len(failed) - FALSE_HEADER_AT >= 1024) != (matches == 640):
+            raise SystemExit("false_header_in_failure: good member %d bytes after the false header" % (
+                len(failed) - FALSE_HEADER_AT))
+        print("  false_header_in_failure: false header at byte %d, good member at byte %d" % (FALSE_HEADER_AT,
+                                                                                             len(failed)))
+        if matches == 640:
+            case.new_stream()
+    return case
+
+
+CASES += [case_distance_before_member, case_resume_first_literal, case_false_header_in_failure]
 
 
 def write_case(case):
