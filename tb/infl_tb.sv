@@ -2917,6 +2917,161 @@ module infl_tb;
     check_counters("small after the held clears");
   endtask
 
+  // one member of printable text in a single dynamic block, added to a stream and to the expected output
+  task automatic add_text_member(ref byte_list_t stream, input int length);
+    byte_list_t member;
+    byte_list_t plain;
+    lz_list_t items;
+
+    do begin
+      member = gzip_header(8'h00, 0);
+      plain.delete();
+      items.delete();
+      for (int i = 0; i < length; i++) add_literal(items, plain, 8'(32 + random_below(95)));
+      put_dynamic(member, items, 1'b1);
+      member = {member, gzip_trailer(plain)};
+    end while (holds_false_header(member));
+    stream = {stream, member};
+    expect_member(plain, 1'b0);
+  endtask
+
+  // Three streams of one member take lanes 0 to 2 after a reset, and a stream whose only member fails takes
+  // lane 3, so that the next stream's first chunk waits for a free lane when lane 3 reports its final error.
+  // The failed member is an empty fixed block cut one byte short of its trailer, or with block type 3.
+  task automatic stream_after_failed_lane(input bit cut, input int members);
+    byte_list_t stream;
+    byte_list_t failed;
+    byte_list_t none;
+    string what;
+
+    what = $sformatf("stream of %0d members after a %s in lane 3", members,
+                     cut ? "member cut by tlast" : "block of type 3");
+    core_reset(RESET_MIN_NS);
+    clear_totals();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    name_stream(what);
+    for (int i = 0; i < 3; i++) begin
+      stream.delete();
+      add_text_member(stream, 50);
+      push_stream(stream);
+    end
+
+    // header, empty fixed block and a trailer for no data
+    failed = {gzip_header(8'h00, 0), 8'h03, 8'h00};
+    append_word(failed, 32'd0, 4);
+    append_word(failed, 32'd0, 4);
+    if (cut) void'(failed.pop_back());
+    else failed[10] = 8'h07;
+    push_stream(failed);
+    expect_member(none, 1'b1);
+
+    stream.delete();
+    for (int i = 0; i < members; i++) add_text_member(stream, 300);
+    push_stream(stream);
+    $display("[%s] %s loaded", test_name, what);
+    wait_streams(what);
+    check_counters(what);
+  endtask
+
+  // A stream after one whose last member fails in its lane comes out whole.
+  task automatic test_stream_after_failure();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    for (int members = 1; members <= 2; members++) begin
+      stream_after_failed_lane(1'b1, members);
+      stream_after_failed_lane(1'b0, members);
+    end
+  endtask
+
+  // A copy from before the member's first byte ends the member there, in a chunk that starts at a block and in
+  // one that starts at the member's header.
+  task automatic test_distance_before_member();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd8192);
+    run_case("distance_before_member");
+    check_counters("distance_before_member, chunk at the dynamic block");
+    reg_write(ADDR_BLOCK_SPLIT, 32'd16376);
+    run_case("distance_before_member");
+    check_counters("distance_before_member, chunk at the member header");
+  endtask
+
+  // The second member of resume_first_literal is decoded while its lane is halted and resolved, and its header's
+  // extra field puts its first literal into the copy engine's command queue one cycle before RESUME. Each byte
+  // added to or taken from the field moves that literal by one cycle, so the case runs once for every length
+  // within RESUME_SWEEP bytes of its own, each after a reset.
+  localparam int RESUME_SWEEP = 24;
+
+  task automatic test_resume_first_literal();
+    byte_list_t stream;
+    byte_list_t changed;
+    logic [79:0] expected[$];
+    int expected_streams[$];
+    int expected_beats[$];
+    int header_at;
+    int extra;
+    string what;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    load_case("resume_first_literal");
+    foreach (source_queue[i]) begin
+      for (int b = 0; b < 8; b++) begin
+        if (source_queue[i][64 + b]) stream.push_back(source_queue[i][8*b +: 8]);
+      end
+    end
+    expected = expect_queue;
+    expected_streams = expect_stream;
+    expected_beats = expect_beat;
+    drop_streams();
+
+    // the member header with an extra field
+    header_at = -1;
+    for (int p = 1; p + 12 <= stream.size(); p++) begin
+      if (stream[p] == 8'h1F && stream[p + 1] == 8'h8B && stream[p + 2] == 8'h08 && stream[p + 3] == 8'h04)
+        header_at = p;
+    end
+    if (header_at < 0) begin
+      fail("bench error: resume_first_literal holds no member header with an extra field");
+      return;
+    end
+    extra = int'({stream[header_at + 11], stream[header_at + 10]});
+
+    for (int delta = -RESUME_SWEEP; delta <= RESUME_SWEEP; delta++) begin
+      changed = stream[0:header_at + 9];
+      append_word(changed, 32'(extra + delta), 2);
+      repeat (extra + delta) changed.push_back(8'h41);
+      changed = {changed, stream[header_at + 12 + extra:$]};
+      core_reset(RESET_MIN_NS);
+      clear_totals();
+      reg_write(ADDR_CHUNK_MIN, 32'd1024);
+      reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+      push_stream(changed);
+      expect_queue = expected;
+      expect_stream = expected_streams;
+      expect_beat = expected_beats;
+      what = $sformatf("resume_first_literal with an extra field of %0d bytes", extra + delta);
+      wait_streams(what);
+      check_counters(what);
+    end
+  endtask
+
+  // A member header inside a member that fails after it starts a chunk. The lane before it closes the failed
+  // member, and decoding goes on at the next member header, not at the one inside the failed member.
+  task automatic test_false_header_in_failure();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    run_case("false_header_in_failure");
+    check_counters("false_header_in_failure");
+  endtask
+
   // bench state back to where a run starts, for the next test of the same run
   task automatic restart_bench();
     drop_streams();
@@ -2969,6 +3124,10 @@ module infl_tb;
       "status_end": test_status_end();
       "keep_partial": test_keep_partial();
       "reg_held": test_reg_held();
+      "stream_after_failure": test_stream_after_failure();
+      "distance_before_member": test_distance_before_member();
+      "resume_first_literal": test_resume_first_literal();
+      "false_header_in_failure": test_false_header_in_failure();
       default: fail({"unknown test ", name});
     endcase
   endtask

@@ -936,6 +936,185 @@ CASES = [case_workload, case_large, case_blocks, case_false_candidates, case_err
          case_large_error_end, case_code_length_stall, case_false_headers_five]
 
 
+# A member whose copy reaches before its first byte fails at that copy with the bytes before it, in every kind of
+# chunk. The first member is 40,000 bytes of log text, so that the 32 KB before the failed member hold bytes
+# that a copy could wrongly take. The second member is a stored block of 12,000 zeros and a dynamic block whose
+# 51st symbol copies from 20,000 bytes back. At a CHUNK_MIN of 1 KiB and a BLOCK_SPLIT of 8 KiB the chunk of
+# the second member ends at that dynamic block, the first block candidate after the split point, so the copy
+# lies in a chunk that starts at a block. At a BLOCK_SPLIT of 16376 the whole member lies in one chunk.
+BEFORE_MEMBER_SPLIT = 8192
+BEFORE_MEMBER_DISTANCE = 20000
+
+
+def case_distance_before_member():
+    case = Case("distance_before_member", "a member whose dynamic block, in a chunk of its own at a BLOCK_SPLIT "
+                                          "of 8 KiB, copies from before the member's first byte")
+    writer = LogWriter(1201)
+    plain = writer.text(40000)
+    case.add(zlib_member(plain), plain)
+
+    # stored zeros, then 50 literals, the copy and more literals in one dynamic block
+    text = writer.text(400)
+    tokens = list(text[:50]) + [(20, BEFORE_MEMBER_DISTANCE)] + list(text[50:])
+    block_writer = BitWriter()
+    stored_block(block_writer, bytes(12000), False)
+    block_bit = block_writer.count
+    dynamic_block(block_writer, tokens, True)
+    block_writer.align()
+    header = gzip_header()
+    failed = header + block_writer.data() + gzip_trailer(bytes(12000) + text)
+    case.add(failed, None, fails=True)
+    text = writer.text(3000)
+    case.add(zlib_member(text), text)
+
+    # check the chunks that the dispatcher cuts
+    stream = bytes(case.streams[0])
+    first = len(case.members[0])
+    block = 8 * (first + len(header)) + block_bit
+    trial = model.Stream(model.input_beats([stream]))
+    words = member_header_words(stream)
+    if words != [0, first >> 3, (first + len(failed)) >> 3] or first >= BEFORE_MEMBER_SPLIT - 64:
+        raise SystemExit("distance_before_member: member headers at words %s" % words)
+    seek = (first + BEFORE_MEMBER_SPLIT - 64) >> 3
+    hits = [trial.block_candidate(word) for word in range(seek, (block >> 6) + 1)]
+    hits = [pos for pos in hits if pos is not None]
+    if hits != [block]:
+        raise SystemExit("distance_before_member: block candidates %s before the block at bit %d" % (hits, block))
+    print("  distance_before_member: second member at byte %d, its dynamic block at bit %d" % (first, block))
+    return case
+
+
+# The first chunk ends at the second block of a member, a dynamic block just past BLOCK_SPLIT of 1 KiB, and the
+# next chunk holds the rest of that member and all of the next. Its lane decodes the next member's header and
+# code tables while it is halted and resolved. That member's header carries an extra field of
+# RESUME_EXTRA_LENGTH bytes, which puts its first literal into the copy engine's command queue one cycle before
+# RESUME. The bench moves the literal by changing the field's length.
+RESUME_EXTRA_LENGTH = 77
+
+
+def case_resume_first_literal():
+    case = Case("resume_first_literal", "a member whose first literal is decoded in the cycle before its lane "
+                                        "resumes, in a chunk that starts at a block of the member before it")
+    writer = LogWriter(1401)
+    rng = random.Random(1402)
+    header = gzip_header()
+
+    # stored text, long matches, then the dynamic block where the chunk starts
+    text = writer.text(1012)
+    block_writer = BitWriter()
+    stored_block(block_writer, text, False)
+    plain = bytearray(text)
+    tokens = [(258, 1 + rng.randrange(200))]
+    fixed_block(block_writer, tokens, False)
+    apply_tokens(plain, tokens)
+    block = 8 * len(header) + block_writer.count
+    tokens = match_tokens(plain, writer.text(30))
+    dynamic_block(block_writer, tokens, True)
+    apply_tokens(plain, tokens)
+    block_writer.align()
+    first = header + block_writer.data() + gzip_trailer(bytes(plain))
+    case.add(first, bytes(plain))
+
+    extra = bytes(rng.randrange(65, 91) for _ in range(RESUME_EXTRA_LENGTH))
+    text = writer.text(2000)
+    case.add(gzip_header(extra=extra) + raw_deflate(text) + gzip_trailer(text), text)
+
+    # check the layout
+    stream = bytes(case.streams[0])
+    trial = model.Stream(model.input_beats([stream]))
+    hits = [trial.block_candidate(word) for word in range(1024 // 8, (block >> 6) + 1)]
+    hits = [pos for pos in hits if pos is not None]
+    if hits != [block] or member_header_words(stream) != [0, len(first) >> 3] or len(first) - block // 8 >= 1024:
+        raise SystemExit("resume_first_literal: block candidates %s before the block at bit %d" % (hits, block))
+    print("  resume_first_literal: chunk at bit %d, next member at byte %d" % (block, len(first)))
+    return case
+
+def bit_reverse(value, width):
+    return int(format(value, "0%db" % width)[::-1], 2)
+
+
+# A member header inside a failed member starts a chunk, and the member fails after it, so the lane that starts
+# there holds a start inside the failed member when the lane before it reports the failure. The failed member
+# has one dynamic block whose literals 0 to 248 have 8-bit codes equal to their values, so that a literal writes
+# its code's bits as one byte of the stream. Its literals spell a member header at a word boundary past
+# CHUNK_MIN, and the next match uses a distance code that the block's single one-bit distance code lacks, inside
+# the same word. The bytes after it form that false header's fixed block of long matches, which fills an
+# unconfirmed lane's output. A good member follows, in a chunk of its own in the first stream and in the chunk
+# of the false header in the second.
+FALSE_HEADER_AT = 1200
+
+
+def false_header_failure(writer, matches):
+    literal_lengths = [8] * 249 + [9] * 14
+    distance_lengths = [1]
+    length_lengths = [0] * 19
+    length_lengths[8] = 1
+    length_lengths[9] = 2
+    length_lengths[1] = 2
+    length_codes = canonical_codes(length_lengths)
+    block_writer = BitWriter()
+    header = gzip_header()
+
+    # block header with every code length sent as itself
+    block_writer.bits(1, 1)
+    block_writer.bits(2, 2)
+    block_writer.bits(len(literal_lengths) - 257, 5)
+    block_writer.bits(len(distance_lengths) - 1, 5)
+    block_writer.bits(18 - 4, 4)
+    for i in range(18):
+        block_writer.bits(length_lengths[model.CLEN_ORDER[i]], 3)
+    for length in literal_lengths + distance_lengths:
+        block_writer.code(length_codes[length], length_lengths[length])
+
+    # two 9-bit literals put the text on byte boundaries, and the text puts the false header on a word boundary
+    start = 8 * len(header) + block_writer.count + 18
+    if start % 8:
+        raise SystemExit("false_header_in_failure: literals start at bit %d" % start)
+    text = writer.text(FALSE_HEADER_AT - start // 8)
+    plain = bytes([249, 250]) + text + bytes(bit_reverse(byte, 8) for byte in b"\x1f\x8b\x08\x00")
+    literal_codes = canonical_codes(literal_lengths + [0] * (286 - len(literal_lengths)))
+    for symbol in plain:
+        block_writer.code(literal_codes[symbol], literal_lengths[symbol])
+    block_writer.code(literal_codes[257], literal_lengths[257])
+    block_writer.bits(1, 1)
+
+    # the false header's own fixed block, after its ten bytes
+    block_writer.count = 8 * (FALSE_HEADER_AT + 10 - len(header))
+    fixed_block(block_writer, [0x61] + [(258, 1)] * matches, True)
+    block_writer.align()
+    return header + block_writer.data() + gzip_trailer(b"a" * (1 + 258 * matches))
+
+
+def case_false_header_in_failure():
+    case = Case("false_header_in_failure", "a member header inside a member that fails after it, where a chunk "
+                                           "starts, then a good member in the next chunk or in the same")
+    writer = LogWriter(1301)
+    for matches in (640, 250):
+        failed = false_header_failure(writer, matches)
+        case.add(failed, None, fails=True)
+        text = writer.text(2000)
+        case.add(zlib_member(text), text)
+
+        # check the layout
+        stream = bytes(case.streams[-1])
+        if stream[FALSE_HEADER_AT:FALSE_HEADER_AT + 4] != b"\x1f\x8b\x08\x00" or FALSE_HEADER_AT % 8:
+            raise SystemExit("false_header_in_failure: no false header at byte %d" % FALSE_HEADER_AT)
+        words = member_header_words(stream)
+        if words != [0, FALSE_HEADER_AT >> 3, len(failed) >> 3]:
+            raise SystemExit("false_header_in_failure: member headers at words %s" % words)
+        if (len(failed) - FALSE_HEADER_AT >= 1024) != (matches == 640):
+            raise SystemExit("false_header_in_failure: good member %d bytes after the false header" % (
+                len(failed) - FALSE_HEADER_AT))
+        print("  false_header_in_failure: false header at byte %d, good member at byte %d" % (FALSE_HEADER_AT,
+                                                                                             len(failed)))
+        if matches == 640:
+            case.new_stream()
+    return case
+
+
+CASES += [case_distance_before_member, case_resume_first_literal, case_false_header_in_failure]
+
+
 def write_case(case):
     beats = case.beats()
     if case.oracle == "zlib":
