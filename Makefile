@@ -70,7 +70,7 @@ coverage:
 xcheck:
 	bash scripts/xcheck.sh
 
-# equivalence proofs of the mutants that no test can catch
+# equivalence proofs of the mutants that no test can catch, and the register port's hold property
 mutant-proofs:
 	python3 tests/proofs/run_proofs.py --build $(INFL_BUILD)/mutant_proofs
 

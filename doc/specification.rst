@@ -362,6 +362,15 @@ crosses to ``clk`` by a synchronized request and acknowledge with held data, and
 the registers themselves are kept in the ``clk`` domain. The register map and
 the handshake are given in the interface specification.
 
+The core samples the held address, data and direction in every ``clk`` cycle in
+which its synchronized request is high and it has not yet acknowledged. They
+must keep the values issued with the request all that time, under any
+``reg_rst_n``, because a field that changes there can reach the capture edge
+with some bits old and some new. The proof ``register hold`` of ``make
+mutant-proofs`` checks this on the port and the core together, with both
+resets and the requester free and with at least three ``clk`` edges in every
+``reg_clk`` period.
+
 Store and modes
 ---------------
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Mutant equivalence proofs
+# Mutant equivalence and register port proofs
 
 import argparse
 import concurrent.futures
@@ -200,6 +200,16 @@ PROOFS = [
     },
     dispatcher("top control 102", "different", "dispatcher bc_valid never reset", "bc_valid <= 1'b0;",
                "// bc_valid keeps its value"),
+    # A property of the RTL as it stands, with no mutant. Its counterexample shows the held request fields
+    # cleared by reg_rst_n while the core still samples them.
+    {
+        "name": "register hold",
+        "property": "held request fields keep their issued values while the core samples them, under any reg_rst_n",
+        "expect": "holds",
+        "script": "register_hold.sby",
+        "extra": ["register_hold_watch.sv"],
+        "edits": [],
+    },
 ]
 
 
@@ -328,7 +338,10 @@ def run_proof(root, build, proof):
         work.mkdir(parents=True)
         (work / "rtl").symlink_to(root / "rtl")
         places = [make_mutant(root, edit, work) for edit in proof["edits"]]
-        sys.stdout.write(f"{proof['name']}: {proof['mutant']}, made at {places[0]}\n")
+        if places:
+            sys.stdout.write(f"{proof['name']}: {proof['mutant']}, made at {places[0]}\n")
+        else:
+            sys.stdout.write(f"{proof['name']}: {proof['property']}, on the RTL as it stands\n")
         sys.stdout.flush()
         for name in [proof["script"]] + proof["extra"]:
             shutil.copy(PROOF_DIR / name, work / name)
@@ -345,6 +358,9 @@ def run_proof(root, build, proof):
             # sby stops the engine at its own limit, and gets one more minute to report that.
             code, text = run_tool(["sby", "-f", "-d", "run", script.name] + task, work, sby_limit(script) + 60)
             outcome, detail = judge_sby(code, text, "induction" in proof)
+            if "property" in proof:
+                outcome = {"equivalent": "holds", "different": "fails"}[outcome]
+                detail = detail.replace("miter", "property")
             if outcome == "equivalent" and "induction" in proof:
                 step = induction_step(work, proof["induction"])
                 detail = f"{detail}, {step}"

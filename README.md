@@ -274,6 +274,7 @@ to fail once on a bad input.
 | Flat timing across the hierarchy | `scripts/flat_timing.py` (`make flat-timing`) | a SPEF of the wrong block, a missing lane netlist |
 | Antenna ratios of the top's flat GDS with no diode counted, which shows nets across the lane's edge that neither level's router check sees | `scripts/antenna_strict.py` (`make antenna-strict`) | the kit's bar of 200 on run "Top 10"'s report (8 gate shapes over it), a missing GDS |
 | Equivalence of the lane mutants 0, 7, 14 and 20 and of the top's mutants 92, 93, 102 and 105, which the sign-off command's prover leaves undecided and no test catches | `tests/proofs/run_proofs.py` (`make mutant-proofs`) | its seven negative controls on every run, a wrong substitution, a time-out, missing tools, a one-step induction for mutant 14, free inputs in place of the resolver's rules for mutant 92 |
+| The register port's held request fields (address, data, direction) keep the values issued with the request while the core samples them, under any `reg_rst_n`, with at least three `clk` edges in each `reg_clk` period | `tests/proofs/run_proofs.py` (`make mutant-proofs`, proof `register hold`) | the RTL as it stands, whose `reg_rst_n` clears the fields while the synchronized request is still high, and a trial port that loads the fields while it is in reset |
 | Setup at the slow corner with the fill capacitance bound of each net's class on the launch clock and data, and hold at the fast corner with it on the capture clock alone, on sign-off's extraction (implementation flow, Fill capacitance bound); the protected nets come first from `make fill-protect`. With `FILL_BOUND=extracted` each net takes instead the capacitance of the drawn fill, extracted as sign-off extracts | `scripts/fill_protect.py`, `scripts/fill_extract.py`, `scripts/fill_bound.py` (`make fill-bound`) | the top of run "Closure 6" with its drawn fill and no keep-away (hold -0.090 ns); `fill_extract.py` on an unfilled GDS, on another level's GDS, against another level's sign-off SPEF and with a loss limit of 0.01 fF; an extraction file from another database; a missing SPEF folder, a SPEF cut short inside a net, the minimum-spacing bound on every net of run "Closure 6" (lane setup -4.936 ns, top -5.916 ns), a missing protected list, a list from another database, a list with a net that the lane does not hold; `fill_protect.py` on an empty SPEF folder |
 | Liberty views against sign-off's timing of the same ports, arc by arc at each corner: no arc more than 20 ps or 2% away without a listed cause (`scripts/view_compare_causes.tsv`); worst on run "Closure 6" -49.5 ps (lane) and -49.1 ps (top) clock to output outside the listed arcs | `scripts/view_compare.py` (`make view-compare`) | the lane's slow view given as its fast view (3,823 arcs without a cause), a slow view under the fast view's name, a missing view |
 
