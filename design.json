@@ -78,9 +78,9 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers,status_end,reg_held",
+      "+test=registers,status_end,reg_held,stop_after_start",
       "+test=stored_long,keep_partial",
-      "+test=resolve_short"
+      "+test=resolve_short,stop_in_successor"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1035,12 +1035,16 @@ runs, are placed in the run of their subject:
    * - ``test=errors,header_drop,large_error``
      - failed members behind a full candidate list and in a member still being
        cut
-   * - ``test=registers,status_end,reg_held``
-     - STATUS at stream ends and a held ``reg_req``
+   * - ``test=registers,status_end,reg_held,stop_after_start``
+     - STATUS at stream ends, a held ``reg_req``, and a lane that stops at
+       the end of the next chunk before its last word has been moved
    * - ``test=stored_long,keep_partial``
      - stored members with cleared ``tkeep`` bits
+   * - ``test=resolve_short,stop_in_successor``
+     - a lane stopped at a member header whose member the next lane then
+       abandons
    * - ``test=backpressure``, ``test=reset_core``, ``test=reset_reg``,
-       ``test=reset_min``, ``test=resolve_short``
+       ``test=reset_min``
      - none
 
 ``test=errors`` ends with the case of ``large_error_end``, so that test is not
@@ -1163,6 +1167,28 @@ Bench plan
        more, it is made twice (the port sampled ``reg_req`` again at the 3rd
        edge in every try), and STALLS counts from the second clear. Fails when
        the port waits for ``reg_req`` to fall before the next access.
+   * - ``test=stop_in_successor``
+     - With ``CHUNK_MIN`` at 1 KiB and ``BLOCK_SPLIT`` at 2 KiB, lanes 1 and 2
+       start at false block candidates and restart at member headers. Lane 1
+       decodes member 2 to its end, where lane 2 has restarted at member 3,
+       and stops there while lane 0 is still decoding. Lane 2, not yet
+       confirmed, then abandons member 3 at a distance that reaches before the
+       member's first byte and reports its chunk as a continuation. Member 3
+       must fail with the bytes before its error, and the three members after
+       it must decode.
+     - Fails on the RTL of commit d266e40 (no transfer for 60,000 cycles after
+       2,777 of 3,754 output beats: lane 2 is freed while lane 1 stays stopped
+       at member 3).
+   * - ``test=stop_after_start``
+     - With ``CHUNK_MIN`` and ``BLOCK_SPLIT`` at 1 KiB, chunk 1 starts at a
+       false block candidate in member 0 and ends at member 1's header, 257
+       words after the word of its start, at byte 0 of a word. Lane 0 decodes
+       member 0 through the input moved from chunk 1 and stops at member 1
+       after the first batch of 256 words, while the header's word is still to
+       be moved. The three members must come out as they are.
+     - Fails on the RTL of commit d266e40 (output beat 385 is a failed member
+       with no bytes in place of member 1's first beat: lane 1 is pointed back
+       2\ :sup:`32` bits before lane 0's stop and confirmed there).
 
 The figures in the Result column come from each test run alone. Within its
 run of ``design.json`` a test starts at another phase of ``reg_clk``, so its

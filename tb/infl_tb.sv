@@ -2918,6 +2918,33 @@ module infl_tb;
   endtask
 
   // bench state back to where a run starts, for the next test of the same run
+  // resolver stops inside or past a successor's chunk
+
+  // Lane 1 stops at member 3's header, where lane 2, not yet confirmed, abandons member 3 at its far distance
+  // and reports its chunk as a continuation. Member 3 must fail with the bytes before its error, and every member
+  // after it must decode.
+  task automatic test_stop_in_successor();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd2048);
+    run_case("stop_in_successor_a");
+    check_counters("stop_in_successor_a");
+  endtask
+
+  // Lane 0 decodes member 0 through the moved input of the next chunk and stops at the chunk's end, member 1's
+  // header, while the word that holds that header has not been moved. The members must come out as they are.
+  task automatic test_stop_after_start();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    run_case("stop_after_start");
+    check_counters("stop_after_start");
+  endtask
+
   task automatic restart_bench();
     drop_streams();
     stream_names.delete();
@@ -2969,6 +2996,8 @@ module infl_tb;
       "status_end": test_status_end();
       "keep_partial": test_keep_partial();
       "reg_held": test_reg_held();
+      "stop_in_successor": test_stop_in_successor();
+      "stop_after_start": test_stop_after_start();
       default: fail({"unknown test ", name});
     endcase
   endtask

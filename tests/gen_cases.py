@@ -931,9 +931,133 @@ def case_code_length_stall():
     return case
 
 
+# Resolver stop cases. The chunk plan below follows the dispatcher's rule for one stream that starts at byte 0:
+# a chunk ends at the first member header at least CHUNK_MIN bytes in, or at the first block candidate (the
+# first hit in its word) at least BLOCK_SPLIT bytes in, whichever comes first. The cases are built on it, and
+# the bench sets the same two values.
+def chunk_starts(data, chunk_min, block_split):
+    stream = model.Stream(model.input_beats([bytes(data)]))
+    end = 8 * len(data)
+    starts = [0]
+    while True:
+        start = starts[-1]
+        member = next((pos for pos in stream.member_list if pos >= start + 8 * chunk_min), None)
+        block = None
+        for word in range((start + 8 * block_split) >> 6, end >> 6):
+            found = stream.block_candidate(word)
+            if found is not None and found >= start + 8 * block_split:
+                block = found
+                break
+        ends = [pos for pos in (member, block) if pos is not None]
+        if not ends:
+            return starts
+        starts.append(min(ends))
+
+
+def member_starts(case):
+    starts = [0]
+    for data in case.members[:-1]:
+        starts.append(starts[-1] + len(data))
+    return starts
+
+
+# a member of fixed blocks whose distance reaches before the member's first byte three quarters in
+def far_distance_member(rng, text):
+    tokens = match_tokens(b"", text)
+    cut = len(tokens) * 3 // 4
+    done = len(apply_tokens(bytearray(), tokens[:cut]))
+    writer = BitWriter()
+    fixed_block(writer, tokens[:cut] + [(3, done + rng.randrange(1, 200))] + tokens[cut:], True)
+    writer.align()
+    return gzip_header() + writer.data() + gzip_trailer(text)
+
+
+def crc_failure_member(rng, text):
+    data, plain = own_member([("stored", text)])
+    data = bytearray(data)
+    data[rng.randrange(20, len(data) - 10)] ^= 1 << rng.randrange(8)
+    return bytes(data), plain
+
+
+# With CHUNK_MIN 1 KiB and BLOCK_SPLIT 2 KiB, chunk 1 starts at a false block candidate inside member 1 and
+# restarts at member 2's header, chunk 2 starts at a false block candidate inside member 2 and holds member 3's
+# header, and chunk 3 starts at member 4. Member 0 makes 20 KiB of output from a few hundred bytes, so lane 0
+# is still decoding while lane 1 decodes member 2 up to its stop at member 3. Member 3 is fixed blocks only, so
+# it holds no true block start, and lane 2 abandons it at its far distance after lane 1 has stopped there.
+# The seed is one at which lane 2 abandons member 3 only after lane 1 has stopped there, which the chunk plan
+# alone does not decide.
+STOP_SUCCESSOR_CHUNK_MIN = 1024
+STOP_SUCCESSOR_BLOCK_SPLIT = 2048
+STOP_SUCCESSOR_SEED = 2
+
+
+def case_stop_in_successor_a():
+    case = Case("stop_in_successor_a", "a lane stopped at the member header where the next lane abandons its start")
+    rng = random.Random(STOP_SUCCESSOR_SEED)
+    writer = LogWriter(STOP_SUCCESSOR_SEED)
+    unit = writer.text(rng.randrange(200, 400))
+    plain = (unit * 100)[:rng.randrange(16000, 24000)]
+    case.add(zlib_member(plain), plain)
+    plain = word_salad(STOP_SUCCESSOR_SEED, rng.randrange(3500, 4500))
+    case.add(zlib_member(plain), plain)
+    case.add(*crc_failure_member(rng, writer.text(rng.randrange(1500, 2200))), fails=True)
+    text = writer.text(rng.randrange(1500, 3000))
+    case.add(far_distance_member(rng, text), text, fails=True)
+    plain = writer.text(rng.randrange(3000, 5000))
+    case.add(zlib_member(plain), plain)
+    case.add(*crc_failure_member(rng, writer.text(rng.randrange(300, 600))), fails=True)
+    plain = writer.text(rng.randrange(1000, 3000))
+    case.add(zlib_member(plain), plain)
+
+    # check the chunk plan the case is built for
+    members = [8 * start for start in member_starts(case)]
+    chunks = chunk_starts(case.streams[0], STOP_SUCCESSOR_CHUNK_MIN, STOP_SUCCESSOR_BLOCK_SPLIT)
+    if not (members[1] < chunks[1] < members[2] < chunks[2] < members[3] < chunks[3] == members[4]):
+        raise SystemExit("stop_in_successor_a: chunks at %s, members at %s" % (chunks, members))
+    print("  stop_in_successor_a: chunks at bytes %s, members at %s" % (
+        ", ".join("%d.%d" % (pos >> 3, pos & 7) for pos in chunks[:5]),
+        ", ".join("%d" % (pos >> 3) for pos in members)))
+    return case
+
+
+# With CHUNK_MIN and BLOCK_SPLIT at 1 KiB, chunk 1 starts at the first block candidate past 1 KiB in member 0's
+# stored random bytes and ends at member 1's header, because the stored zeros after the random bytes hold no
+# candidate. The resolver moves chunk 1 into lane 0 in batches of 256 words from the word after chunk 0's last,
+# and member 0 is sized so that it ends at byte 0 of the first word past the first batch. Lane 0 then stops at
+# the end of chunk 1 before that word, which chunk 1 still holds, is moved.
+STOP_AFTER_SPLIT = 1024
+MOVE_BATCH_WORDS = 256
+
+
+def case_stop_after_start():
+    case = Case("stop_after_start", "a member that ends at its lane's stop past the next chunk's start")
+    rng = random.Random(1301)
+    head = bytes(rng.randrange(256) for _ in range(1200))
+
+    def first_member(zeros):
+        return own_member([("stored", head), ("stored", bytes(zeros))])
+
+    data, _ = first_member(0)
+    chunks = chunk_starts(data, STOP_AFTER_SPLIT, STOP_AFTER_SPLIT)
+    end = 8 * ((chunks[1] >> 6) + MOVE_BATCH_WORDS + 1)
+    data, plain = first_member(end - len(data))
+    case.add(data, plain)
+    plain = LogWriter(1302).text(300)
+    case.add(zlib_member(plain), plain)
+    plain = LogWriter(1303).text(2000)
+    case.add(zlib_member(plain), plain)
+
+    # check the chunk plan the case is built for
+    chunks = chunk_starts(case.streams[0], STOP_AFTER_SPLIT, STOP_AFTER_SPLIT)
+    if len(data) != end or chunks[2] != 8 * end:
+        raise SystemExit("stop_after_start: chunks at %s, member 1 at byte %d" % (chunks, len(data)))
+    print("  stop_after_start: chunk 1 at byte %d.%d, member 1 at byte %d" % (chunks[1] >> 3, chunks[1] & 7, end))
+    return case
+
 CASES = [case_workload, case_large, case_blocks, case_false_candidates, case_errors, case_stored_long,
          case_resolve_short, case_small, case_false_headers, case_header_drop, case_large_error,
-         case_large_error_end, case_code_length_stall, case_false_headers_five]
+         case_large_error_end, case_code_length_stall, case_false_headers_five, case_stop_in_successor_a,
+         case_stop_after_start]
 
 
 def write_case(case):
