@@ -2917,7 +2917,6 @@ module infl_tb;
     check_counters("small after the held clears");
   endtask
 
-  // bench state back to where a run starts, for the next test of the same run
   // resolver stops inside or past a successor's chunk
 
   // Lane 1 stops at member 3's header, where lane 2, not yet confirmed, abandons member 3 at its far distance
@@ -2945,6 +2944,7 @@ module infl_tb;
     check_counters("stop_after_start");
   endtask
 
+  // bench state back to where a run starts, for the next test of the same run
   task automatic restart_bench();
     drop_streams();
     stream_names.delete();
