@@ -931,9 +931,168 @@ def case_code_length_stall():
     return case
 
 
+# chunk starts of one stream as the dispatcher cuts it, in bits from the stream's start: a member header at
+# CHUNK_MIN bytes or more from the chunk's start, else the first block candidate of a word if it lies at
+# BLOCK_SPLIT bytes or more
+def chunk_starts(data, chunk_min, block_split):
+    stream = model.Stream(model.input_beats([bytes(data)]))
+    split_min = max(chunk_min, block_split)
+    starts = [(0, "FIRST")]
+    start = 0
+    word = 0
+    while word * 64 < stream.bounds[0][1]:
+        members = [pos for pos in stream.member_candidates.get(word, ()) if pos - start >= 8 * chunk_min]
+        block = stream.block_candidate(word)
+        if members:
+            start = members[0]
+            starts.append((start, "MEMBER"))
+        elif block is not None and block - start >= 8 * split_min:
+            start = block
+            starts.append((start, "BLOCK"))
+        else:
+            word += 1
+    return starts
+
+
+def case_trailing_garbage():
+    case = Case("trailing_garbage", "bytes after a trailer that begin no valid member header, some of them the "
+                                    "start of the next header, at every byte of a word")
+    writer = LogWriter(1201)
+    garbage = (b"\x00", b"\x00\x00", b"\x00\x00\x00", b"\x1f\x8b\x09", b"\x1f\x8b\x08\x20", b"\x1f",
+               b"\x1f\x8b")
+
+    # One stream for each string and byte of a word, so that a confirmed lane meets the string. The first
+    # member's length sets the byte.
+    first = True
+    for junk in garbage:
+        for offset in range(8):
+            if not first:
+                case.new_stream()
+            first = False
+            while True:
+                plain = writer.text(290 + len(case.plains) % 20)
+                data = zlib_member(plain)
+                if len(data) % 8 == offset and member_header_words(data) == [0]:
+                    break
+            case.add(data, plain)
+            case.add(junk, b"", fails=True)
+            for size in (200, 100):
+                while True:
+                    plain = writer.text(size)
+                    data = zlib_member(plain)
+                    if member_header_words(data) == [0]:
+                        break
+                case.add(data, plain)
+    return case
+
+
+def case_late_candidate():
+    case = Case("late_candidate", "stored members whose last chunk starts at a false block candidate a few "
+                                  "bytes before the trailer, with CHUNK_MIN and BLOCK_SPLIT at 1 KiB")
+    writer = LogWriter(1301)
+
+    # Cut the text so that the member ends the given number of bytes after its last chunk's start.
+    for number, tail in enumerate((19, 12, 24, 31, 40, 64)):
+        if number:
+            case.new_stream()
+        while True:
+            text = writer.text(3000)
+            data, _ = own_member([("stored", text)])
+            starts = chunk_starts(data, 1024, 1024)
+            if len(starts) < 3:
+                continue
+            last = starts[2][0]
+            length = last // 8 + tail - 23
+            data, plain = own_member([("stored", text[:length])])
+            starts = chunk_starts(data, 1024, 1024)
+            if starts[-1] == (last, "BLOCK") and len(starts) == 3 and member_header_words(data) == [0]:
+                break
+        print("  late_candidate: member of %d bytes, last chunk at byte %d bit %d" % (
+            len(data), last // 8, last % 8))
+        case.add(data, plain)
+    return case
+
+
+def case_trailer_candidate():
+    case = Case("trailer_candidate", "a member whose final block ends on a byte boundary with a block candidate "
+                                     "at its trailer, where the next chunk starts, with CHUNK_MIN and BLOCK_SPLIT "
+                                     "at 1 KiB")
+    rng = random.Random(1401)
+    writer = LogWriter(1402)
+
+    def follow():
+        members = []
+        for size in (900, 300):
+            while True:
+                plain = writer.text(size)
+                data = zlib_member(plain)
+                if member_header_words(data) == [0]:
+                    break
+            members.append((data, plain))
+        return members
+
+    def starts_at_trailer(data, after):
+        stream = data + b"".join(member for member, _ in after)
+        trailer = model.Stream(model.input_beats([stream[len(data) - 8:]]))
+        if not model.block_test(trailer, 0, trailer.bounds[0][1]):
+            return False
+        return chunk_starts(stream, 1024, 1024)[1] == (8 * (len(data) - 8), "BLOCK")
+
+    # Keep the trailer off a word boundary, so that the word that holds the end of the final block also holds
+    # the candidate, and the chunk's end follows that word to the lane.
+    source = writer.text(4000)
+
+    # final stored block: change the last bytes of its text until the trailer holds a candidate
+    after = follow()
+    text = bytearray(writer.text(1012))
+    while True:
+        for i in range(1, 5):
+            text[-i] = rng.randrange(32, 127)
+        data, plain = own_member([("stored", bytes(text))])
+        if starts_at_trailer(data, after):
+            break
+    if len(data) % 8 == 0:
+        raise SystemExit("trailer_candidate: the stored member's trailer starts a word")
+    print("  trailer_candidate: stored member of %d bytes, trailer at byte %d" % (len(data), len(data) - 8))
+    case.add(data, plain)
+    for data, plain in after:
+        case.add(data, plain)
+
+    # Final dynamic block whose end-of-block code ends on a byte boundary. Its last match keeps its length and
+    # distance codes, so the block keeps its size, while their extra bits change the bytes and the trailer.
+    case.new_stream()
+    after = follow()
+    for size in range(3300, 3600):
+        tokens = match_tokens(b"", source[:size])
+        writer_bits = BitWriter()
+        dynamic_block(writer_bits, tokens + [(240, 1300)], True)
+        if writer_bits.count % 64 in (0, 48) or writer_bits.count % 8 != 0:
+            continue
+        if not 1024 <= 10 + writer_bits.count // 8 < 1060:
+            continue
+        for distance in range(1025, 1537):
+            for length in range(227, 258):
+                data, plain = own_member([("dynamic", tokens + [(length, distance)])])
+                if starts_at_trailer(data, after):
+                    break
+            else:
+                continue
+            break
+        else:
+            continue
+        break
+    else:
+        raise SystemExit("trailer_candidate: no final dynamic block gave a candidate at its trailer")
+    print("  trailer_candidate: dynamic member of %d bytes, trailer at byte %d" % (len(data), len(data) - 8))
+    case.add(data, plain)
+    for data, plain in after:
+        case.add(data, plain)
+    return case
+
 CASES = [case_workload, case_large, case_blocks, case_false_candidates, case_errors, case_stored_long,
          case_resolve_short, case_small, case_false_headers, case_header_drop, case_large_error,
-         case_large_error_end, case_code_length_stall, case_false_headers_five]
+         case_large_error_end, case_code_length_stall, case_false_headers_five, case_trailing_garbage,
+         case_late_candidate, case_trailer_candidate]
 
 
 def write_case(case):
