@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=large,halt_abandon,continuation_confirm",
-      "+test=blocks,code_length_stall",
+      "+test=blocks,code_length_stall,trailing_garbage,distance_codes",
       "+test=false_candidates,false_headers_five,confirm_abandon,confirm_abandon_wrap",
       "+test=errors,header_drop,large_error",
       "+test=backpressure",
@@ -79,7 +79,7 @@
       "+test=reset_reg",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers,status_end,reg_held",
-      "+test=stored_long,keep_partial",
+      "+test=stored_long,keep_partial,stream_end_member,block_end_cut,trailer_candidate",
       "+test=resolve_short"
     ]
   },

@@ -1018,8 +1018,9 @@ runs, are placed in the run of their subject:
    * - ``test=large,halt_abandon,continuation_confirm``
      - the HALT and CONTINUATION races, which need block candidates and
        continuation chunks
-   * - ``test=blocks,code_length_stall``
-     - dynamic headers read one word at a time
+   * - ``test=blocks,code_length_stall,trailing_garbage,distance_codes``
+     - dynamic headers read one word at a time, bytes after a trailer that
+       begin no member header, and blocks with 31 or 32 distance codes
    * - ``test=false_candidates,false_headers_five,confirm_abandon,confirm_abandon_wrap``
      - abandoned starts, and the CONFIRM races in lanes 0 and 1 and across the
        ring's wrap
@@ -1028,8 +1029,9 @@ runs, are placed in the run of their subject:
        cut
    * - ``test=registers,status_end,reg_held``
      - STATUS at stream ends and a held ``reg_req``
-   * - ``test=stored_long,keep_partial``
-     - stored members with cleared ``tkeep`` bits
+   * - ``test=stored_long,keep_partial,stream_end_member,block_end_cut,trailer_candidate``
+     - stored members with cleared ``tkeep`` bits, member and block ends at
+       the end of a stream, and a block candidate at a trailer
    * - ``test=backpressure``, ``test=reset_core``, ``test=reset_reg``,
        ``test=reset_min``, ``test=resolve_short``
      - none
@@ -1154,6 +1156,50 @@ Bench plan
        more, it is made twice (the port sampled ``reg_req`` again at the 3rd
        edge in every try), and STALLS counts from the second clear. Fails when
        the port waits for ``reg_req`` to fall before the next access.
+
+   * - ``test=trailing_garbage``
+     - In 56 streams, a member of about 300 bytes is followed by ``00``,
+       ``00 00``, ``00 00 00``, ``1F 8B 09``, ``1F 8B 08 20``, ``1F`` or
+       ``1F 8B``, each string at every byte of a word, and at the very next
+       byte by members of 200 and 100 bytes. Each string must come out as one
+       failed member with no bytes, and both members after it must decode.
+     - Fails on the RTL of d266e40 (output beat 39, the second member is
+       lost and the third comes in its place).
+   * - ``test=distance_codes``
+     - Between good members, a member of one dynamic block that declares
+       HDIST 30 (31 distance codes of 4, 5 and 6 bits) or HDIST 31 (32 codes
+       of 5 bits) and 286 literal/length codes, with 100 literals, a copy of
+       3 bytes at distance 1 and the end-of-block code. It runs in the first
+       chunk of a stream, and with ``CHUNK_MIN`` at 1 KiB at a member header
+       that starts a chunk of its own. The member must decode to its 103 bytes.
+     - Fails on the RTL of d266e40 (output beat 5, the member fails with no
+       bytes).
+   * - ``test=stream_end_member``
+     - With ``CHUNK_MIN`` and ``BLOCK_SPLIT`` at 1 KiB: the case
+       ``late_candidate``. Then, with a beat every 100 cycles, three streams
+       of two stored members of random bytes and a dynamic member of text,
+       whose header starts a word and the stream's last chunk. Then two
+       members whose last chunk starts at a true final block, which its lane
+       decodes to the stream's end long before the lane before it arrives.
+       Every member must decode, with no failed member after it.
+     - Fails on the RTL of d266e40 in the streams with slow input (a failed
+       member with no bytes after the first stream's members). The case
+       ``late_candidate`` and the members with a last chunk at a final block
+       pass on that RTL.
+   * - ``test=block_end_cut``
+     - Streams that end exactly at the end of a non-final block (stored with
+       100 bytes, fixed, and dynamic) inside a member, each followed by a
+       stream of one good member. Then such a stream with no stream behind
+       it, after which STATUS must read idle.
+     - Fails on the RTL of d266e40 (output beat 12, the cut member goes on
+       with the next member's bytes and has no ``tlast`` of its own).
+   * - ``test=trailer_candidate``
+     - With ``CHUNK_MIN`` and ``BLOCK_SPLIT`` at 1 KiB, the case
+       ``trailer_candidate`` at full rate and then with a beat every 100
+       cycles. Every member must decode.
+     - Passes at full rate and fails with the slow input on the RTL of
+       d266e40 (output beat 126, the member before the candidate ends with
+       every byte right and ``tuser`` set).
 
 The figures in the Result column come from each test run alone. Within its
 run of ``design.json`` a test starts at another phase of ``reg_clk``, so its

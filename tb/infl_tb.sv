@@ -2917,6 +2917,364 @@ module infl_tb;
     check_counters("small after the held clears");
   endtask
 
+  // The block test at one bit of a stream, as block_candidate, with the bytes taken by reference because the
+  // chunk searches below call it at every bit of long streams.
+  function automatic bit block_test_at(const ref byte_list_t data, input int position);
+    logic [87:0] bits;
+    int kraft;
+    for (int i = 0; i < 11; i++) bits[8 * i +: 8] = (position / 8 + i < data.size()) ? data[position / 8 + i] : 8'h00;
+    bits = bits >> (position % 8);
+    if (bits[2:1] != 2'd2 || bits[7:3] > 5'd29 || bits[12:8] > 5'd29) return 1'b0;
+    kraft = 0;
+    for (int i = 0; i < int'(bits[16:13]) + 4; i++) begin
+      if (bits[17 + 3 * i +: 3] != 3'd0) kraft += 1 << (7 - int'(bits[17 + 3 * i +: 3]));
+    end
+    return kraft == 128;
+  endfunction
+
+  // Where the next chunk starts, in bits, for a chunk that starts at a bit of a stream, with CHUNK_MIN at 1 KiB:
+  // a member header 1 KiB or more from the start, else the first block candidate of a word if it lies
+  // BLOCK_SPLIT bytes or more from the start. -1 when the chunk ends with the stream.
+  function automatic int next_chunk_start(const ref byte_list_t data, input int from, input int block_split = 1024);
+    int first;
+    int candidate;
+    first = from + 8 * 1024 - 64;
+    for (int word = first / 64; 64 * word < 8 * data.size(); word++) begin
+      for (int b = 0; b < 8 && 8 * word + b + 4 <= data.size(); b++) begin
+        candidate = 8 * (8 * word + b);
+        if (candidate - from >= 8192 && data[8 * word + b] == 8'h1F && data[8 * word + b + 1] == 8'h8B &&
+            data[8 * word + b + 2] == 8'h08 && data[8 * word + b + 3][7:5] == 3'd0)
+          return candidate;
+      end
+      if (64 * word + 64 - from >= 8 * block_split) begin
+        candidate = -1;
+        for (int p = 64 * word; p < 64 * word + 64 && candidate < 0; p++) begin
+          if (block_test_at(data, p)) candidate = p;
+        end
+        if (candidate >= 0 && candidate - from >= 8 * block_split) return candidate;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic byte_list_t random_bytes(input int length);
+    byte_list_t data;
+    for (int i = 0; i < length; i++) data.push_back(8'(random_below(256)));
+    return data;
+  endfunction
+
+  // a dynamic block of text literals only
+  function automatic void put_text_block(ref byte_list_t data, ref byte_list_t plain, input int literals,
+                                         input bit final_block);
+    lz_list_t items;
+    for (int i = 0; i < literals; i++) add_literal(items, plain, 8'(32 + random_below(95)));
+    put_dynamic(data, items, final_block);
+  endfunction
+
+  // Three members, two of random bytes in stored blocks and one of text in a dynamic block, whose header is the
+  // first split past 1 KiB, so that the stream's last chunk starts there. The header starts a word, so the
+  // word before it ends the second member and reaches its lane ahead of the chunk's end.
+  task automatic load_last_member_chunk();
+    byte_list_t stream;
+    byte_list_t first;
+    byte_list_t second;
+    byte_list_t plain;
+    byte_list_t last;
+    int split;
+    int attempts;
+
+    attempts = 0;
+    do begin
+      attempts++;
+      if (attempts > 200) begin
+        fail("bench error: no member sizes put the last chunk at the third member header");
+        return;
+      end
+      first = random_bytes(300 + random_below(201));
+      second = random_bytes(700 + random_below(201));
+      while ((first.size() + second.size() + 46) % 8 != 0) second.push_back(8'(random_below(256)));
+      stream = {stored_member(gzip_header(8'h00, 0), first), stored_member(gzip_header(8'h00, 0), second)};
+      plain.delete();
+      last = gzip_header(8'h00, 0);
+      put_text_block(last, plain, 50 + random_below(451), 1'b1);
+      last = {last, gzip_trailer(plain)};
+      split = 8 * stream.size();
+      stream = {stream, last};
+    end while (holds_false_header(last) || next_chunk_start(stream, 0) != split ||
+               next_chunk_start(stream, split) >= 0);
+    name_stream($sformatf("last chunk at the member header at byte %0d", split / 8));
+    expect_member(first, 1'b0);
+    expect_member(second, 1'b0);
+    expect_member(plain, 1'b0);
+    push_stream(stream);
+    $display("[%s] stream of %0d bytes loaded after %0d draws, its last chunk at the member header at byte %0d",
+             test_name, stream.size(), attempts, split / 8);
+  endtask
+
+  // One member whose second and final block is the first split past 1 KiB. Its first block ends in long copies,
+  // so the lane of the last chunk decodes the short final block to the member's end at the stream's end long
+  // before the lane before it reaches the block.
+  task automatic load_last_block_chunk();
+    byte_list_t member;
+    byte_list_t plain;
+    int literals;
+    int block_at;
+    int attempts;
+
+    literals = 1000;
+    attempts = 0;
+    forever begin
+      plain.delete();
+      member = gzip_header(8'h00, 0);
+      put_slow_block(member, plain, literals, 1'b0);
+      block_at = 8 * member.size() + build_bit_count;
+      put_text_block(member, plain, 100 + random_below(100), 1'b1);
+      member = {member, gzip_trailer(plain)};
+      if (block_at < 8 * 1024 + 64) begin
+        literals += 4;
+      end else begin
+        if (!holds_false_header(member) && next_chunk_start(member, 0) == block_at &&
+            next_chunk_start(member, block_at) < 0)
+          break;
+        attempts++;
+        if (attempts > 200) begin
+          fail("bench error: no text put the last chunk at the final block");
+          return;
+        end
+      end
+    end
+    name_stream($sformatf("last chunk at the final block at byte %0d bit %0d", block_at / 8, block_at % 8));
+    expect_member(plain, 1'b0);
+    push_stream(member);
+    $display("[%s] member of %0d bytes loaded, its last chunk at the final block at byte %0d bit %0d", test_name,
+             member.size(), block_at / 8, block_at % 8);
+  endtask
+
+  // A member end at the stream's end that is no lane's stop: stored members whose last chunk starts at a false
+  // candidate just before the trailer, then streams whose last chunk starts at a true member header or block
+  // with the input slow, so that the stop reaches the lane after its decoder has passed the member end
+  task automatic test_stream_end_member();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    run_case("late_candidate");
+    check_counters("late_candidate in 1 KiB chunks");
+
+    source_gap = 100;
+    for (int i = 0; i < 3; i++) load_last_member_chunk();
+    wait_streams("last chunks at a member header, a beat every 100 cycles");
+    check_counters("last chunks at a member header");
+    source_gap = 0;
+
+    for (int i = 0; i < 2; i++) load_last_block_chunk();
+    wait_streams("last chunks at a final block");
+    check_counters("last chunks at a final block");
+  endtask
+
+  // A stream that ends exactly at the end of a non-final block, stored, fixed or dynamic, then a stream of
+  // one good member. Last, such a stream with none behind it, which must still close its member.
+  task automatic test_block_end_cut();
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t next;
+    lz_list_t items;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+
+    // stored block of 100 bytes
+    name_stream("stream cut after a stored block");
+    plain = text_bytes(100);
+    stream = {gzip_header(8'h00, 0), 8'h00};
+    append_word(stream, {~16'd100, 16'd100}, 4);
+    stream = {stream, plain};
+    expect_member(plain, 1'b1);
+    push_stream(stream);
+
+    // fixed block of six 9-bit and some 8-bit literals, which ends on a byte boundary
+    name_stream("stream cut after a fixed block");
+    next = text_bytes(50 + random_below(251));
+    push_stream(stored_member(gzip_header(8'h00, 0), next));
+    expect_member(next, 1'b0);
+    name_stream("stream cut after a fixed block");
+    plain.delete();
+    for (int i = 0; i < 6; i++) plain.push_back(8'(8'h90 + random_below(112)));
+    plain = {plain, text_bytes(40 + random_below(40))};
+    stream = gzip_header(8'h00, 0);
+    put_bits(stream, 0, 1);
+    put_bits(stream, 1, 2);
+    foreach (plain[i]) put_fixed(stream, int'(plain[i]));
+    put_fixed(stream, 256);
+    if (build_bit_count != 0) fail("bench error: the fixed block does not end on a byte boundary");
+    expect_member(plain, 1'b1);
+    push_stream(stream);
+
+    // dynamic block, drawn until its end-of-block code ends on a byte boundary
+    name_stream("stream cut after a dynamic block");
+    next = text_bytes(50 + random_below(251));
+    push_stream(stored_member(gzip_header(8'h00, 0), next));
+    expect_member(next, 1'b0);
+    name_stream("stream cut after a dynamic block");
+    do begin
+      build_bit_count = 0;
+      plain.delete();
+      stream = gzip_header(8'h00, 0);
+      items.delete();
+      for (int i = 0; i < 200; i++) begin
+        if (plain.size() > 8 && chance(10)) add_match(items, plain, 3 + random_below(20), 1 + random_below(8));
+        else add_literal(items, plain, 8'(32 + random_below(95)));
+      end
+      put_dynamic(stream, items, 1'b0);
+    end while (build_bit_count != 0 || holds_false_header(stream));
+    expect_member(plain, 1'b1);
+    push_stream(stream);
+    name_stream("good member after a cut stream");
+    next = text_bytes(50 + random_below(251));
+    push_stream(stored_member(gzip_header(8'h00, 0), next));
+    expect_member(next, 1'b0);
+    wait_streams("streams cut at block ends");
+    check_counters("streams cut at block ends");
+
+    // the same stored block cut with no stream behind it
+    name_stream("last stream cut after a stored block");
+    plain = text_bytes(100);
+    stream = {gzip_header(8'h00, 0), 8'h00};
+    append_word(stream, {~16'd100, 16'd100}, 4);
+    stream = {stream, plain};
+    expect_member(plain, 1'b1);
+    push_stream(stream);
+    wait_streams("last stream cut at a block end");
+    check_counters("last stream cut at a block end");
+  endtask
+
+  // One dynamic block with every code length given: 286 literal/length codes and 31 or 32 distance codes
+  function automatic byte_list_t wide_distance_member(input int distance_codes, output byte_list_t plain);
+    byte_list_t member;
+    int_list_t litlen_length;
+    int_list_t distance_length;
+    int_list_t litlen_code;
+    int_list_t distance_code;
+    int_list_t symbols;
+    int_list_t extras;
+    int_list_t clen_count;
+    int_list_t clen_length;
+    int_list_t clen_code;
+    int clen_total;
+    int symbol;
+
+    // 226 codes of 8 bits and 60 of 9, then 2 + 27 + 2 distance codes of 4, 5 and 6 bits, or 32 of 5
+    for (int i = 0; i < 286; i++) litlen_length.push_back((i >= 196 && i < 256) ? 9 : 8);
+    for (int i = 0; i < distance_codes; i++) begin
+      if (distance_codes == 32) distance_length.push_back(5);
+      else distance_length.push_back((i < 2) ? 4 : (i < 29) ? 5 : 6);
+    end
+    litlen_code = canonical_codes(litlen_length);
+    distance_code = canonical_codes(distance_length);
+    run_lengths(symbols, extras, litlen_length);
+    run_lengths(symbols, extras, distance_length);
+    for (int i = 0; i < 19; i++) clen_count.push_back(0);
+    foreach (symbols[i]) begin
+      symbol = symbols[i];
+      clen_count[symbol] = clen_count[symbol] + 1;
+    end
+    clen_length = complete_lengths(clen_count);
+    clen_code = canonical_codes(clen_length);
+    clen_total = 4;
+    for (int i = 0; i < 19; i++) begin
+      if (clen_length[CODE_LENGTH_ORDER[i]] != 0 && i >= clen_total) clen_total = i + 1;
+    end
+
+    // header with HLIT 29 and HDIST 30 or 31
+    member = gzip_header(8'h00, 0);
+    put_bits(member, 1, 1);
+    put_bits(member, 2, 2);
+    put_bits(member, 29, 5);
+    put_bits(member, distance_codes - 1, 5);
+    put_bits(member, clen_total - 4, 4);
+    for (int i = 0; i < clen_total; i++) put_bits(member, clen_length[CODE_LENGTH_ORDER[i]], 3);
+    foreach (symbols[i]) begin
+      put_code(member, clen_code[symbols[i]], clen_length[symbols[i]]);
+      if (symbols[i] == 16) put_bits(member, extras[i], 2);
+      if (symbols[i] == 17) put_bits(member, extras[i], 3);
+      if (symbols[i] == 18) put_bits(member, extras[i], 7);
+    end
+
+    // 100 literals, a copy of 3 bytes at distance 1 and the end of block
+    plain = text_bytes(100);
+    foreach (plain[i]) put_code(member, litlen_code[plain[i]], litlen_length[plain[i]]);
+    put_code(member, litlen_code[257], litlen_length[257]);
+    put_code(member, distance_code[0], distance_length[0]);
+    put_code(member, litlen_code[256], litlen_length[256]);
+    flush_bits(member);
+    repeat (3) plain.push_back(plain[99]);
+    return {member, gzip_trailer(plain)};
+  endfunction
+
+  // A block that declares 31 or 32 distance codes and uses neither code 30 nor 31, between good members: in
+  // the first chunk of a stream, then at a member header that starts a chunk in the next lane
+  task automatic test_distance_codes();
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t wide;
+    byte_list_t both;
+    string where;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) reg_write(ADDR_CHUNK_MIN, 32'd1024);
+      for (int codes = 31; codes <= 32; codes++) begin
+        where = (round == 1) ? "a chunk of its own" : "the first chunk";
+        name_stream($sformatf("%0d distance codes in %s", codes, where));
+        plain = text_bytes((round == 1) ? 1100 : 40);
+        stream = stored_member(gzip_header(8'h00, 0), plain);
+        expect_member(plain, 1'b0);
+        wide = wide_distance_member(codes, plain);
+        both = {stream, wide};
+        if (round == 1 && next_chunk_start(both, 0, int'(BLOCK_SPLIT_RESET)) != 8 * stream.size())
+          fail("bench error: the member with wide distance codes does not start a chunk");
+        stream = {stream, wide};
+        expect_member(plain, 1'b0);
+        plain = text_bytes(40);
+        stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+        expect_member(plain, 1'b0);
+        push_stream(stream);
+      end
+      wait_streams("members with 31 and 32 distance codes");
+      check_counters("members with 31 and 32 distance codes");
+    end
+  endtask
+
+  // bytes after a trailer that begin no valid member header, each followed at once by a good member
+  task automatic test_trailing_garbage();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    run_case("trailing_garbage");
+    check_counters("trailing_garbage");
+  endtask
+
+  // a block candidate at the trailer of a member whose final block ends on a byte boundary
+  task automatic test_trailer_candidate();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    run_case("trailer_candidate");
+    check_counters("trailer_candidate in 1 KiB chunks");
+
+    // With a beat every 100 cycles the lane waits at the word that ends the final block, and the chunk's end
+    // reaches it first.
+    source_gap = 100;
+    run_case("trailer_candidate");
+    check_counters("trailer_candidate with a beat every 100 cycles");
+  endtask
+
   // bench state back to where a run starts, for the next test of the same run
   task automatic restart_bench();
     drop_streams();
@@ -2969,6 +3327,11 @@ module infl_tb;
       "status_end": test_status_end();
       "keep_partial": test_keep_partial();
       "reg_held": test_reg_held();
+      "trailing_garbage": test_trailing_garbage();
+      "stream_end_member": test_stream_end_member();
+      "block_end_cut": test_block_end_cut();
+      "trailer_candidate": test_trailer_candidate();
+      "distance_codes": test_distance_codes();
       default: fail({"unknown test ", name});
     endcase
   endtask
