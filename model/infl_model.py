@@ -429,7 +429,8 @@ class Inflater:
         literals = reader.take(5) + 257
         distances = reader.take(5) + 1
         count = reader.take(4) + 4
-        if literals > 286 or distances > 30:
+        # HDIST may declare 32 codes (RFC 1951, 3.2.7); symbols 30 and 31 fail where the data uses them
+        if literals > 286:
             raise DecodeError(ERR_HEADER)
         lengths = [0] * 19
         for i in range(count):
