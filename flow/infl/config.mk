@@ -75,6 +75,7 @@ export POST_GLOBAL_PLACE_TCL = $(INFL_FLOW)/scripts/post_global_place.tcl
 export INFL_SPARE_SHARE = 0.01
 # Buffer tree of the scan enable, within the cells' fanout limit of 8 (implementation
 # flow, "Scan enable tree")
+export PRE_RESIZE_TCL = $(INFL_FLOW)/scripts/pre_resize.tcl
 export INFL_FANOUT_TREE_PORTS = scan_en
 export INFL_FANOUT_TREE_FANOUT = 8
 export INFL_FANOUT_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
@@ -132,7 +133,8 @@ INFL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIAN
 $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOORPLAN_TCL) \
     $(INFL_FLOW)/scripts/scan_swap.tcl $(INFL_FLOW)/scripts/top_pins.tcl $(INFL_FLOW)/scripts/top_macros.tcl \
     $(PLATFORM_DIR)/config.mk
-$(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/post_global_place.tcl $(INFL_FLOW)/scripts/fanout_tree.tcl $(INFL_FLOW)/scripts/region_registers.tcl $(INFL_FLOW)/scripts/spare_cells.tcl $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
+$(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/post_global_place.tcl $(INFL_FLOW)/scripts/region_registers.tcl $(INFL_FLOW)/scripts/spare_cells.tcl $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
+$(INFL_RESULTS)/3_4_place_resized.odb: $(INFL_FLOW)/scripts/pre_resize.tcl $(INFL_FLOW)/scripts/fanout_tree.tcl
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
     $(INFL_FLOW)/scripts/weak_drivers.tcl $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
 $(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/weak_drivers.tcl $(INFL_FLOW)/scripts/top_clock.tcl \

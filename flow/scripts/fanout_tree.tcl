@@ -60,17 +60,27 @@ proc infl_build_fanout_tree {port} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isOutputSignal] && [infl_is_buffer $inst]} {
-        lappend buffers [$inst getName]
+        lappend buffers $inst
         lappend pending [[$inst findITerm X] getNet]
       }
     }
   }
 
-  # Take them out, which hangs their loads on one net again
-  if {[llength $buffers] > 0} {
-    remove_buffers {*}$buffers
+  # Take them out and hang their loads on the root net. This edits the database
+  # directly, so it must run before any parasitics are estimated: remove_buffers, in
+  # the global placement step, took every buffer of the lane.
+  foreach inst $buffers {
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $root
+      }
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
   }
-  set root [infl_tree_root $block $port]
   set level_loads {}
   foreach pin [get_pins -of_objects [get_nets [$root getName]]] {
     if {[get_property $pin direction] ne "input"} continue
