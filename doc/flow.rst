@@ -2264,7 +2264,9 @@ Timing-driven global placement buffers such a net against the cells' fanout
 limit of 8 by hanging one buffer on every few loads in a row, which gave the
 lane a chain of about 60 drive-1 buffers, 23 ns at the slow corner against the
 20 ns that ``shift`` leaves it. ``flow/scripts/fanout_tree.tcl`` therefore
-takes the buffers off the net after global placement and builds a tree: it
+takes the buffers off the net at the start of the resizer step that follows
+global placement (``flow/scripts/pre_resize.tcl``), before any parasitics are
+estimated, since it edits the netlist in the database, and builds a tree: it
 halves the loads' bounding box along its longer side until each group holds at
 most 8 loads, gives each group a ``sg13g2_buf_4`` at its centre, and repeats
 the same with ``sg13g2_buf_8`` on those buffers until the port's input buffer
