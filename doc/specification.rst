@@ -253,21 +253,30 @@ the decision is taken again.
 
 A predecessor can also stop at a start that its successor has already left,
 because the decoder runs ahead of the copy engine and decides a stop before the
-resolver has moved it. The resolver then sets the successor's start in the
-chunk table back to the predecessor's stop and sends CONFIRM or HALT as above.
-A stop at a member end means a member start and a stop at a block end a block
-start. STOP carries only the low 32 bits of the position, so the upper bits are
-taken from the successor's current start, which lies less than 2\ :sup:`32`
-bits later.
+resolver has moved it. If the stop lies in the successor's captured input, which
+begins with the word that holds its chunk's start, the resolver sets the
+successor's start in the chunk table back to the predecessor's stop and sends
+CONFIRM or HALT as above. A stop at a member end means a member start and a stop
+at a block end a block start. A stop after the successor's current start is a
+pass of that start (see below), or the end of a continuation. STOP carries only
+the low 32 bits of the position, so the resolver places the stop by the sign of
+its 32-bit difference from the successor's current start and takes the upper
+bits from that start.
 
 Captured input that lies before the successor's final start is moved into the
 predecessor's store, and the predecessor continues from there in byte mode. All
 of the successor's input is moved, and the successor is freed, when the
 successor holds a continuation, or when a confirmed predecessor has passed the
 successor's start, which shows that start to be false. The predecessor has
-passed it when it reports a block end beyond it (PASSED), or when it waits for
+passed it when it reports a block end beyond it (PASSED), when it waits for
 input at a position beyond it (NEED_INPUT), as it does when the start lies in a
-block that runs past the end of the successor's input. The resolver keeps the
+block that runs past the end of the successor's input, or when it stops beyond
+it, as it does at a member end at the end of the stream. A continuation is freed
+only once its predecessor can no longer stop inside it, which is when the
+predecessor has stopped after the continuation's last start or before its input,
+or waits for input beyond all of it. Until then a stop that the predecessor
+decided before the resolver moved it can still arrive, and the continuation's
+lane, which holds that input, must decode on from it. The resolver keeps the
 last position that each lane reports and compares it with the successor's
 current start only once the lane is confirmed, because a lane that is not
 confirmed may itself hold a false start. A lane whose start has been dropped
@@ -290,8 +299,11 @@ with bit 39 set when it closes the member, and the resolver takes no action
 beyond restarting the member's byte count. Only when the search finds no header
 before the lane's stop does the lane report ERROR again, with bit 39 clear. The
 lanes that hold later parts of that member are then freed, and the first held
-chunk that starts at a later member header is confirmed as a new start once its
-lane answers CONFIRMED. If no such chunk is held, the resolver tells the
+chunk whose current start is a member header after the error position is
+confirmed as a new start once its lane answers CONFIRMED. A start at or before
+the error position lies inside the failed member, so its chunk is freed, unless
+its lane has just abandoned a start and is still choosing the next one, for
+which the resolver waits. If no such chunk is held, the resolver tells the
 dispatcher to resynchronize and names the newest chunk assigned, which may be
 one whose lane has just been freed while it still captures. If that chunk is
 still open, the dispatcher cuts it, and if it has ended at a block candidate
@@ -318,11 +330,12 @@ whose search for the next member header ends at its stop reports the error as
 final, and the resolver then confirms its successor at the successor's current
 start. If the successor has meanwhile abandoned a member start at that stop and
 gone on to a later candidate, the member at the stop gets no closing beat and
-its bytes are lost. A successor that starts at a block candidate inside a
-failed member is freed with the input that its lane has captured, so member
-headers in that input are not searched. The members there are lost up to the
-next held chunk that starts at a member header, or else up to the first member
-header that the dispatcher reads after the resynchronization.
+its bytes are lost. A successor whose start lies inside a failed member, at a
+block candidate or at a member header before the error position, is freed with
+the input that its lane has captured, so member headers in that input after the
+error are not searched. The members there are lost up to the next held chunk
+that starts at a member header, or else up to the first member header that the
+dispatcher reads after the resynchronization.
 
 A member header that does not parse is a decode error of that member, so bytes
 after a trailer that do not begin a valid member give one failed member with no
@@ -708,7 +721,7 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
 
 STOP sends only the low 32 bits of its position so that the ring position and
 the byte count fit. The resolver knows the stop it set, and live positions lie
-far closer together than 2\ :sup:`32` bits.
+far closer together than 2\ :sup:`31` bits.
 
 Throughput and timing budgets
 -----------------------------

@@ -108,8 +108,13 @@ module infl_resolver
   logic                    pair_move_ready;
   logic                    pair_input_covered;
   logic                    pair_stop_met;
+  logic                    pair_stop_before;
   logic                    pair_stop_borrow;
+  logic                    pair_stop_inside;
+  logic                    pair_stop_after;
+  logic                    pair_stop_held;
   logic                    pair_passed;
+  logic                    start_after_error;
 
   logic                    op_valid;
   me_t                     op;
@@ -170,6 +175,8 @@ module infl_resolver
   logic                    batch_first;
   logic [POS_W-1:0]        stop_value;
   logic [16:0]             bytes_sum;
+  logic [32:0]             stop_offset;
+  logic [31:0]             input_offset;
 
   always_comb begin
     bytes_sum = {1'b0, entry_base[x]} + {1'b0, entry_bytes[x]};
@@ -213,7 +220,18 @@ module infl_resolver
     end else begin
       stop_value = STOP_CLEAR;
     end
+
+    // Place the 32-bit stop against the successor's start and input by the sign of the difference.
+    stop_offset = {1'b0, entry_stop_pos[x]} - {1'b0, entry_start[y][31:0]};
+    input_offset = entry_stop_pos[x] - {entry_first_word[y][25:0], 6'd0};
+
+    // A start at or before the error position lies inside the failed member.
+    start_after_error = (entry_start[y] > entry_reached[x]);
   end
+
+  // A stop after the successor's start passes it. One before it, inside its input, is a start that it has left.
+  assign pair_stop_after = !pair_stop_met && !pair_stop_before;
+  assign pair_stop_held = pair_stop_inside && !pair_stop_after && entry_abandoned[y];
 
   // engine on its own gated clock
   infl_resolve_engine u_engine (
@@ -273,7 +291,9 @@ module infl_resolver
       pair_move_ready <= 1'b0;
       pair_input_covered <= 1'b0;
       pair_stop_met <= 1'b0;
+      pair_stop_before <= 1'b0;
       pair_stop_borrow <= 1'b0;
+      pair_stop_inside <= 1'b0;
       pair_passed <= 1'b0;
       window_held <= '0;
     end else begin
@@ -309,7 +329,9 @@ module infl_resolver
           pair_move_ready <= move_ready;
           pair_input_covered <= (entry_input_high[x] >= entry_last_word[y]);
           pair_stop_met <= (entry_stop_pos[x] == entry_start[y][31:0]);
-          pair_stop_borrow <= (entry_stop_pos[x] > entry_start[y][31:0]);
+          pair_stop_before <= stop_offset[31];
+          pair_stop_borrow <= stop_offset[31] && !stop_offset[32];
+          pair_stop_inside <= !input_offset[31];
           pair_passed <= (entry_reached[x] > entry_start[y]);
           load_stale <= assign_valid || end_valid || ev_valid;
           control <= CONTROL_EVALUATE;
@@ -338,22 +360,26 @@ module infl_resolver
             op_valid <= 1'b1;
             op <= message(x, ME_SET_STOP, stop_value);
           end else if (has_y && entry_confirmed[x] && !entry_failed[x] && !entry_confirmed[y] && !entry_continuation[y]
-                       && pair_passed) begin
+                       && (pair_passed || (entry_stopped[x] && pair_stop_after))) begin
             // drop the passed start in the table and send the new stop on the next visit
           end else if (pair_move_ready) begin
             engine_start <= 1'b1;
             engine_start_move <= 1'b1;
             control <= CONTROL_MOVE;
             pair <= pair;
-          end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y]
-                       && !entry_continuation[x] && pair_input_covered && !(entry_stopped[x] && pair_stop_met)) begin
+          end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y] && !entry_continuation[x]
+                       && (entry_stopped[x] ? !pair_stop_held
+                                            : (pair_input_covered && (entry_need_input[x] || entry_failed[x])))) begin
+            // Free a continuation only once its predecessor can no longer stop inside it. A stop decided before the
+            // stop moved reaches the table late, and the lane that holds that input must decode on from it.
             op_valid <= 1'b1;
             op <= message(y, ME_FREE, '0);
             remove <= 1'b1;
             remove_index <= 2'(pair + 2'd1);
             pair <= pair;
           end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
-                       && !entry_confirmed[y] && !entry_confirming[y] && entry_abandoned[y] && !pair_stop_met) begin
+                       && !entry_confirmed[y] && !entry_confirming[y] && entry_abandoned[y] && pair_stop_before
+                       && pair_stop_inside) begin
             // The successor has left the start where this lane stopped. Point it back there in the table, so that
             // the next visit sends it the command that makes it decode that start again.
           end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
@@ -405,7 +431,7 @@ module infl_resolver
               // wait for the lane to answer the confirmation
             end else if (entry_confirmed[y]) begin
               control <= CONTROL_PICK;
-            end else if (!entry_continuation[y] && (entry_kind[y] == START_MEMBER)) begin
+            end else if (!entry_continuation[y] && (entry_kind[y] == START_MEMBER) && start_after_error) begin
               op_valid <= 1'b1;
               op <= message(y, ME_CONFIRM, entry_start[y]);
             end else if (entry_searching[y]) begin
@@ -624,20 +650,22 @@ module infl_resolver
         end else if (entry_stop_dirty[x]) begin
           entry_stop_dirty[x] <= 1'b0;
         end else if (has_y && entry_confirmed[x] && !entry_failed[x] && !entry_confirmed[y] && !entry_continuation[y]
-                     && pair_passed) begin
+                     && (pair_passed || (entry_stopped[x] && pair_stop_after))) begin
           entry_continuation[y] <= 1'b1;
           entry_stop_dirty[x] <= 1'b1;
         end else if (pair_move_ready) begin
           entry_need_input[x] <= 1'b0;
-        end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y]
-                     && !entry_continuation[x] && pair_input_covered && !(entry_stopped[x] && pair_stop_met)) begin
+        end else if (has_y && entry_continuation[y] && entry_ended[y] && !entry_confirmed[y] && !entry_continuation[x]
+                     && (entry_stopped[x] ? !pair_stop_held
+                                          : (pair_input_covered && (entry_need_input[x] || entry_failed[x])))) begin
           entry_freeing[y] <= 1'b1;
           entry_end_kind[x] <= entry_end_kind[y];
           entry_end_pos[x] <= entry_end_pos[y];
           entry_last_word[x] <= entry_last_word[y];
           entry_stop_dirty[x] <= 1'b1;
         end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
-                     && !entry_confirmed[y] && !entry_confirming[y] && entry_abandoned[y] && !pair_stop_met) begin
+                     && !entry_confirmed[y] && !entry_confirming[y] && entry_abandoned[y] && pair_stop_before
+                     && pair_stop_inside) begin
           entry_start[y] <= {entry_start[y][POS_W-1:32] - 3'(pair_stop_borrow), entry_stop_pos[x]};
           entry_kind[y] <= entry_stop_member[x] ? START_MEMBER : START_BLOCK;
         end else if (has_y && entry_confirmed[x] && entry_resolved[x] && entry_stopped[x] && !entry_failed[x]
@@ -653,7 +681,7 @@ module infl_resolver
       end
       if (control == CONTROL_ERROR && !remove && !assign_valid && !continuation_arriving && has_y
           && !entry_confirming[y] && !entry_confirmed[y]) begin
-        if (!entry_continuation[y] && (entry_kind[y] == START_MEMBER)) begin
+        if (!entry_continuation[y] && (entry_kind[y] == START_MEMBER) && start_after_error) begin
           entry_confirming[y] <= 1'b1;
         end else if (!entry_searching[y]) begin
           entry_freeing[y] <= 1'b1;
@@ -731,19 +759,23 @@ module infl_resolver
             if (!entry_continuation[ev.lane]) begin
               entry_need_input[ev.lane] <= 1'b1;
               entry_need_word[ev.lane] <= ev_pos[POS_W-1:6];
-              entry_reached[ev.lane] <= ev_pos;
+              if (!entry_error[ev.lane] && !entry_failed[ev.lane]) begin
+                entry_reached[ev.lane] <= ev_pos;
+              end
             end
           end
           EV_PASSED: begin
-            if (!entry_continuation[ev.lane]) begin
+            if (!entry_continuation[ev.lane] && !entry_error[ev.lane] && !entry_failed[ev.lane]) begin
               entry_reached[ev.lane] <= ev_pos;
             end
           end
+          // Keep the error position of the final report, because a NEED_INPUT queued behind it is older.
           EV_ERROR: begin
             if (ev.arg[39]) begin
               entry_base[ev.lane] <= '0;
             end else if (entry_confirmed[ev.lane]) begin
               entry_error[ev.lane] <= 1'b1;
+              entry_reached[ev.lane] <= ev_pos;
             end
           end
           EV_DRAINED: begin
