@@ -74,6 +74,7 @@ module infl_decoder_gate_invariants (
   input  logic        count_compute,
   input  logic [15:0] out_bytes,
   input  logic        search,
+  input  logic        boundary,
   input  logic        skip_to_block,
   input  logic [3:0]  header_index,
   input  logic [3:0]  step,
@@ -102,6 +103,7 @@ module infl_decoder_gate_invariants (
     if (search) begin
       assert ((state[S_SKIP] && !skip_to_block) || state[S_MEMBER]);
       assert (header_index <= 4'd3);
+      assert (!boundary);
     end
     if (decode_state == DECODE_RESTART) begin
       assert (current_kind != START_BLOCK);
@@ -150,6 +152,7 @@ bind infl_lane infl_decoder_gate_invariants u_invariants (
   .count_compute(u_decoder.count_compute_q),
   .out_bytes(u_decoder.out_bytes_q),
   .search(u_decoder.search_q),
+  .boundary(u_decoder.boundary_q),
   .skip_to_block(u_decoder.skip_to_block_q),
   .header_index(u_decoder.header_index_q),
   .step(u_decoder.u_table_build.step_q),
