@@ -217,8 +217,10 @@ CONFIRM, answers CONFIRMED, and goes on as it is.
 
 A successor in token mode is resolved in these steps:
 
-1. The resolver sends HALT. The lane finishes every copy in flight, empties its
-   copy pipeline and its write assembly buffer, and reports HALTED. Nothing in
+1. The resolver sends HALT with the member's bytes before the successor's start,
+   which the predecessor's STOP reports. The lane finishes every copy in flight,
+   empties its copy pipeline and its write assembly buffer, and reports HALTED.
+   Nothing in
    the lane writes its store from then until RESUME. A decode error that the
    lane meets after HALT waits until RESUME and is then a member failure,
    because a halted start is true.
@@ -601,7 +603,8 @@ Move buses
      - Store word address
    * - ``me.data``, ``me.mask``
      - 64, 8
-     - WRITE: the word and its byte write mask
+     - WRITE: the word and its byte write mask. HALT: the member's bytes before
+       the start in ``data[15:0]``, saturated at 32768
    * - ``me.arg``
      - 35
      - Argument of a command

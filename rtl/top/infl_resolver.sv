@@ -363,6 +363,7 @@ module infl_resolver
             op_valid <= 1'b1;
             if (entry_kind[y] == START_BLOCK) begin
               op <= message(y, ME_HALT, entry_start[y]);
+              op.data <= 64'(x_bytes);
               control <= CONTROL_HALT_WAIT;
               pair <= pair;
             end else begin
@@ -683,6 +684,7 @@ module infl_resolver
         case (ev.code)
           EV_START: begin
             entry_searching[ev.lane] <= 1'b0;
+            entry_need_input[ev.lane] <= 1'b0;
             entry_start[ev.lane] <= ev_pos;
             entry_kind[ev.lane] <= ev_kind;
             entry_stopped[ev.lane] <= 1'b0;
