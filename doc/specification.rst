@@ -158,8 +158,15 @@ continuation is not decoded.
 A lane that starts inside a member cannot resolve a distance that reaches before
 its start. It writes a pending token for each such byte, and a copy of a pending
 token copies the pointer unchanged. A distance beyond 32,768 bytes is an error.
-For a FIRST or MEMBER start, a distance beyond the bytes decoded since the start
-is an error too.
+For every start, a distance that reaches before the member's first byte is an
+error too. A FIRST or MEMBER start counts the member's bytes from its start. A
+BLOCK start learns the member's bytes before it from HALT (see Resolver), and
+from then on it checks each distance against that count plus its own output. It
+also keeps the furthest reach before its start of the distances decoded until
+then. If that reach exceeds the count, the lane drops its output and decodes the
+start again from its store, halted and with the count known, so the member fails
+at the first such distance with the bytes before it. The resolver then finds no
+pending token to resolve.
 
 Every block is decoded by the same code rules, in every lane and for every kind
 of start. A code with over-subscribed lengths is an error. An incomplete code is
@@ -219,8 +226,8 @@ A successor in token mode is resolved in these steps:
 
 1. The resolver sends HALT with the member's bytes before the successor's start,
    which the predecessor's STOP reports. The lane finishes every copy in flight,
-   empties its copy pipeline and its write assembly buffer, and reports HALTED.
-   Nothing in
+   empties its copy pipeline and its write assembly buffer, and reports HALTED
+   (or first decodes its start again, see Lane). Nothing in
    the lane writes its store from then until RESUME. A decode error that the
    lane meets after HALT waits until RESUME and is then a member failure,
    because a halted start is true.
@@ -629,7 +636,8 @@ Move buses
    * - HALT
      - The start at ``arg`` is true. Finish every copy in flight, empty the
        copy pipeline and the write assembly buffer, report HALTED and hold. A
-       lane that has left that start decodes it again in token mode, halted
+       lane that has left that start, or whose distances reach further back
+       than ``data[15:0]``, decodes it again in token mode, halted
    * - RESUME
      - Reload the history buffer from the last 32 resolved bytes and continue in
        byte mode. ``arg[15:0]`` is the new byte write position

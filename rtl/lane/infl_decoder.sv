@@ -16,6 +16,10 @@ module infl_decoder
   input  logic [POS_W-1:0]        stop_pos,
   input  logic                    end_valid,
   input  logic [POS_W-1:0]        end_pos,
+  input  logic                    prior_load,
+  input  logic                    prior_valid,
+  input  logic [15:0]             prior_bytes,
+  output logic                    prior_exceeded,
 
   output logic                    req_valid,
   output logic [WORD_INDEX_W-1:0] req_index,
@@ -269,6 +273,7 @@ module infl_decoder
   logic [8:0]        match_length_q;
   logic [15:0]       match_distance_q;
   logic [15:0]       out_bytes_q;
+  logic [15:0]       reach_q;
   logic [3:0]        error_code_q;
   logic [31:0]       crc_q;
   logic [31:0]       isize_q;
@@ -400,7 +405,12 @@ module infl_decoder
   logic [8:0]        length_value;
   logic [15:0]       distance_value;
   logic [16:0]       out_bytes_sum;
+  logic [17:0]       out_bytes_prior;
   logic [8:0]        out_bytes_add;
+  logic              prior_apply;
+  logic              match_before;
+  logic [15:0]       match_reach;
+  logic [15:0]       reach_next;
 
   assign start = start_valid;
   assign restart = start_valid || abort || req_flush;
@@ -854,7 +864,15 @@ module infl_decoder
   assign distance_mask = low_mask(entry_q[12:9]);
   assign length_value = {1'b0, entry_q[7:0]} + 9'd3 + {4'd0, window_low[4:0] & length_mask};
   assign distance_value = distance_base(entry_q[4:0]) + {3'd0, window_low[12:0] & distance_mask};
-  assign match_error = match_valid_q && strict_q && (match_distance_q > out_bytes_q);
+  assign match_before = match_valid_q && (match_distance_q > out_bytes_q);
+  assign match_error = match_before && strict_q;
+
+  // Until a block start learns the member's bytes before it, keep the furthest reach before the start. An idle
+  // decoder takes the count only at its next start, because its clock gate may be shut in the HALT cycle.
+  assign match_reach = match_distance_q - out_bytes_q;
+  assign reach_next = (match_before && !strict_q && (match_reach > reach_q)) ? match_reach : reach_q;
+  assign prior_exceeded = (reach_q > prior_bytes) || (match_before && !strict_q && (match_reach > prior_bytes));
+  assign prior_apply = prior_load && !strict_q && busy;
 
   // commands from the sequence
   always_comb begin
@@ -949,6 +967,7 @@ module infl_decoder
       out_bytes_add = match_length_q;
     end
     out_bytes_sum = {1'b0, out_bytes_q} + {8'd0, out_bytes_add};
+    out_bytes_prior = {1'b0, out_bytes_sum} + {2'd0, prior_bytes};
   end
 
   // command queue storage
@@ -964,6 +983,7 @@ module infl_decoder
       fifo_read_q <= 2'd0;
       fifo_count_q <= 3'd0;
       out_bytes_q <= 16'd0;
+      reach_q <= 16'd0;
       entry_q <= 16'd0;
       read_fire_q <= 1'b0;
       literal_read_q <= 1'b0;
@@ -974,7 +994,8 @@ module infl_decoder
       fifo_write_q <= 2'd0;
       fifo_read_q <= 2'd0;
       fifo_count_q <= 3'd0;
-      out_bytes_q <= 16'd0;
+      out_bytes_q <= (prior_valid && (start_kind == START_BLOCK)) ? (prior_bytes[15] ? 16'd32768 : prior_bytes) : 16'd0;
+      reach_q <= 16'd0;
       read_fire_q <= 1'b0;
       literal_read_q <= 1'b0;
       literal_ready_q <= 1'b0;
@@ -987,8 +1008,13 @@ module infl_decoder
         fifo_read_q <= fifo_read_q + 2'd1;
       end
       fifo_count_q <= fifo_count_q + 3'(push) - 3'(pop);
+      reach_q <= reach_next;
       if (push && push_entry[42:40] == CMD_MEMBER_END) begin
         out_bytes_q <= 16'd0;
+      end else if (prior_apply && (out_bytes_prior > 18'd32768)) begin
+        out_bytes_q <= 16'd32768;
+      end else if (prior_apply) begin
+        out_bytes_q <= out_bytes_prior[15:0];
       end else if (out_bytes_sum > 17'd32768) begin
         out_bytes_q <= 16'd32768;
       end else begin
@@ -1171,7 +1197,7 @@ module infl_decoder
       trailer_index_q <= 2'd0;
     end else if (restart) begin
       state_q <= start ? state_bit(S_SKIP) : state_bit(S_IDLE);
-      strict_q <= start_kind != START_BLOCK;
+      strict_q <= (start_kind != START_BLOCK) || prior_valid;
       skip_q <= start_search ? {{1'b0, start_pos[4:3]} + 3'd1, 3'd0} : {1'b0, start_pos[4:0]};
       skip_to_block_q <= start_kind == START_BLOCK;
       header_index_q <= 4'd0;
@@ -1180,6 +1206,11 @@ module infl_decoder
       distance_pending_q <= 1'b0;
     end else begin
       state_q <= state_next;
+
+      // check every later distance once the member's bytes before the start are known
+      if (prior_apply) begin
+        strict_q <= 1'b1;
+      end
 
       // header fields
       if (state_q[S_SKIP] && take) begin

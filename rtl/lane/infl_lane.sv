@@ -173,6 +173,10 @@ module infl_lane
   logic                    flush;
   logic                    stop_valid;
   logic [POS_W-1:0]        stop_pos;
+  logic                    prior_load;
+  logic                    prior_valid;
+  logic [15:0]             prior_bytes;
+  logic                    prior_exceeded;
   logic                    req_valid;
   logic [WORD_INDEX_W-1:0] req_index;
   logic                    req_ready;
@@ -308,6 +312,7 @@ module infl_lane
     .op_valid(control_op),
     .op(me.op),
     .op_arg(me.arg),
+    .op_bytes(me.data[15:0]),
     .assign_valid(assign_valid),
     .assign_kind(assign_kind),
     .assign_pos(assign_pos),
@@ -332,6 +337,10 @@ module infl_lane
     .flush(flush),
     .stop_valid(stop_valid),
     .stop_pos(stop_pos),
+    .prior_load(prior_load),
+    .prior_valid(prior_valid),
+    .prior_bytes(prior_bytes),
+    .prior_exceeded(prior_exceeded),
     .stream_end_valid(stream_end_valid),
     .stream_end_pos(stream_end_pos),
     .decoder_pos(decoder_pos),
@@ -423,6 +432,10 @@ module infl_lane
     .stop_pos(stop_pos),
     .end_valid(stream_end_valid),
     .end_pos(stream_end_pos),
+    .prior_load(prior_load),
+    .prior_valid(prior_valid),
+    .prior_bytes(prior_bytes),
+    .prior_exceeded(prior_exceeded),
     .req_valid(req_valid),
     .req_index(req_index),
     .req_ready(req_ready),

@@ -10,6 +10,7 @@ module infl_lane_control
   input  logic                    op_valid,
   input  me_op_t                  op,
   input  logic [POS_W-1:0]        op_arg,
+  input  logic [15:0]             op_bytes,
 
   // chunk commands and candidates
   input  logic                    assign_valid,
@@ -38,6 +39,10 @@ module infl_lane_control
   output logic                    flush,
   output logic                    stop_valid,
   output logic [POS_W-1:0]        stop_pos,
+  output logic                    prior_load,
+  output logic                    prior_valid,
+  output logic [15:0]             prior_bytes,
+  input  logic                    prior_exceeded,
   input  logic                    stream_end_valid,
   input  logic [POS_W-1:0]        stream_end_pos,
   input  logic [POS_W-1:0]        decoder_pos,
@@ -136,6 +141,8 @@ module infl_lane_control
   logic [63:0]      marker_arg;
   logic [38:0]      abandon_arg;
   logic [POS_W-1:0] need_arg;
+  logic             prior_known;
+  logic [15:0]      prior_held;
 
   // The end of the stream stops the lane when no other stop is set.
   assign stop_valid = stop_set || stream_end_valid;
@@ -166,6 +173,7 @@ module infl_lane_control
   logic [P_COUNT-1:0] pending;
   logic [P_COUNT-1:0] pending_set;
   logic [P_COUNT-1:0] pending_sent;
+  logic [P_COUNT-1:0] pending_drop;
   logic               marker_events;
 
   assign marker_events = pending[P_STOP] || pending[P_PASSED] || pending[P_ERROR] || pending[P_ABANDON];
@@ -229,6 +237,7 @@ module infl_lane_control
   logic start_live;
   logic command_current;
   logic command_stale;
+  logic command_again;
   logic answer_pending;
 
   assign candidate_usable = candidate_valid && (!stop_valid || (candidate_pos < stop_pos));
@@ -241,7 +250,7 @@ module infl_lane_control
   assign marker_needs_boundary = ((marker_kind == CMD_BLOCK_END) && marker_stop_hit) ||
                                  (marker_kind == CMD_MEMBER_END) ||
                                  ((marker_kind == CMD_ERROR) && confirmed);
-  assign member_restart = assign_valid || command_stale ||
+  assign member_restart = assign_valid || command_again ||
                           ((decode_state == DECODE_RUN) && take_marker &&
                            ((marker_kind == CMD_MEMBER_END) || (marker_kind == CMD_ERROR))) ||
                           (((decode_state == DECODE_SELECT) || (decode_state == DECODE_WAIT)) && candidate_usable);
@@ -258,6 +267,13 @@ module infl_lane_control
   assign start_live = (decode_state != DECODE_IDLE) && (decode_state != DECODE_SELECT) && (decode_state != DECODE_WAIT);
   assign command_current = start_live && !abandon && (op_arg == current_pos);
   assign command_stale = op_valid && ((op == ME_CONFIRM) || (op == ME_HALT)) && !command_current;
+
+  // HALT gives the member's bytes before the start. If a distance decoded before it reached further back, the
+  // lane decodes the start again from its store with that count, so the member fails at that distance.
+  assign prior_load = op_valid && (op == ME_HALT);
+  assign prior_valid = prior_known || prior_load;
+  assign prior_bytes = prior_load ? op_bytes : prior_held;
+  assign command_again = command_stale || (prior_load && command_current && prior_exceeded);
 
   assign boundary_push = (take_marker && marker_needs_boundary) || search_end_push;
   assign boundary_pos = marker_element;
@@ -285,6 +301,7 @@ module infl_lane_control
     flush = 1'b0;
     candidate_pop = 1'b0;
     pending_set = '0;
+    pending_drop = '0;
     if (op_valid && (op == ME_FREE)) begin
       clear = 1'b1;
       abort = 1'b1;
@@ -296,6 +313,13 @@ module infl_lane_control
       end
       if (op_valid && (op == ME_CONFIRM) && command_current) begin
         pending_set[P_CONFIRMED] = 1'b1;
+      end
+
+      // drop the decoder reports of a run that is decoded again
+      if (command_again) begin
+        pending_drop[P_STOP] = 1'b1;
+        pending_drop[P_PASSED] = 1'b1;
+        pending_drop[P_NEED_INPUT] = 1'b1;
       end
       case (decode_state)
         DECODE_KILL: begin
@@ -380,6 +404,8 @@ module infl_lane_control
       abandon_arg <= '0;
       need_arg <= '0;
       answer_pending <= 1'b0;
+      prior_known <= 1'b0;
+      prior_held <= '0;
     end else if (op_valid && (op == ME_FREE)) begin
       lane_state <= LANE_FREE;
       decode_state <= DECODE_IDLE;
@@ -392,6 +418,7 @@ module infl_lane_control
       need_reported <= 1'b0;
       capture_reported <= 1'b0;
       answer_pending <= 1'b0;
+      prior_known <= 1'b0;
     end else begin
       // chunk commands
       if (assign_valid) begin
@@ -403,6 +430,7 @@ module infl_lane_control
         stop_set <= 1'b0;
         capture_reported <= 1'b0;
         member_start <= '0;
+        prior_known <= 1'b0;
         decode_state <= (assign_kind == START_CONTINUATION) ? DECODE_IDLE : DECODE_KILL;
       end else if (end_valid) begin
         lane_state <= LANE_HOLDING;
@@ -428,7 +456,9 @@ module infl_lane_control
           ME_INPUT_MORE: need_reported <= 1'b0;
           ME_DRAIN_GO: drain_go <= 1'b1;
           ME_HALT: begin
-            if (command_current) begin
+            prior_known <= 1'b1;
+            prior_held <= op_bytes;
+            if (command_current && !prior_exceeded) begin
               hold <= 1'b1;
               halting <= 1'b1;
             end
@@ -521,7 +551,7 @@ module infl_lane_control
       endcase
 
       // go back to a start that the resolver names, over any decode step above
-      if (command_stale) begin
+      if (command_again) begin
         current_kind <= (op == ME_HALT) ? START_BLOCK : START_MEMBER;
         current_pos <= op_arg;
         member_start <= '0;
@@ -623,7 +653,7 @@ module infl_lane_control
       pending <= '0;
       pending[P_FREED] <= 1'b1;
     end else begin
-      pending <= (pending & ~pending_sent) | pending_set;
+      pending <= ((pending & ~pending_sent) | pending_set) & ~pending_drop;
     end
   end
 
