@@ -240,7 +240,9 @@ A successor in token mode is resolved in these steps:
    pending token of the next lane is found in one store.
 4. The resolver sends RESUME with the new byte write position and marks the
    successor confirmed. The lane reloads its history buffer from the last 32
-   resolved bytes in its store and goes on in byte mode.
+   resolved bytes in its store and goes on in byte mode. If the successor had
+   stopped before HALT with no member end since its start (HALTED bit 17), the
+   resolver adds the member's bytes before the start to the count of its STOP.
 
 A lane whose live start is the one that CONFIRM or HALT names takes the command
 as above. A lane that has abandoned the named start, whether it now decodes a
@@ -295,8 +297,8 @@ this closing beat.
 
 A confirmed lane that meets a decode error closes the member itself and then
 searches its own input for the next member header (see Lane). It reports ERROR
-with bit 39 set when it closes the member, and the resolver takes no action
-beyond restarting the member's byte count. Only when the search finds no header
+with bit 39 set when it closes the member, and the resolver takes no action on
+that report. Only when the search finds no header
 before the lane's stop does the lane report ERROR again, with bit 39 clear. The
 lanes that hold later parts of that member are then freed, and the first held
 chunk that starts at a later member header is confirmed as a new start once its
@@ -678,7 +680,8 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
      - The decoder stops at its stop position at a block or member end
      - Bits 31 to 0: the position's low 32 bits. Bits 47 to 32: the output
        ring's byte write position. Bits 63 to 48: the member's bytes before the
-       stop, saturated at 32768, or all ones at a member end
+       stop, saturated at 32768, or all ones at a member end. A block start
+       counts them from its own start until HALT has given the bytes before it
    * - NEED_INPUT
      - After END, the decoder waits for a word beyond its captured input
      - The position it waits at
@@ -704,7 +707,8 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
      - Cycles of that stall
    * - HALTED
      - After HALT, the copy pipeline and assembly buffer are empty
-     - Bits 15 to 0: the tokens held
+     - Bits 15 to 0: the tokens held. Bit 17: no member has ended since the
+       lane's start
    * - FREED
      - After FREE, the lane is free
      - none

@@ -143,6 +143,7 @@ module infl_lane_control
   logic [POS_W-1:0] need_arg;
   logic             prior_known;
   logic [15:0]      prior_held;
+  logic             member_before;
 
   // The end of the stream stops the lane when no other stop is set.
   assign stop_valid = stop_set || stream_end_valid;
@@ -182,6 +183,8 @@ module infl_lane_control
   logic [16:0] member_diff;
   logic [16:0] member_written;
   logic [15:0] member_bytes;
+  logic [16:0] member_sum;
+  logic [15:0] member_total;
   logic        member_long;
   logic        member_restart;
 
@@ -195,6 +198,13 @@ module infl_lane_control
       member_written = member_written + RING;
     end
     member_bytes = (member_long || (member_diff[15:0] > 16'd32768)) ? 16'd32768 : member_diff[15:0];
+
+    // add the member's bytes before a block start once HALT has given them
+    member_sum = {1'b0, member_bytes} + {1'b0, prior_bytes};
+    member_total = member_bytes;
+    if (member_before && prior_valid) begin
+      member_total = (member_sum > 17'd32768) ? 16'd32768 : member_sum[15:0];
+    end
   end
 
   // The ring offset wraps at 48 KiB, so a member that has once been a window long stays saturated. Only the
@@ -406,6 +416,7 @@ module infl_lane_control
       answer_pending <= 1'b0;
       prior_known <= 1'b0;
       prior_held <= '0;
+      member_before <= 1'b0;
     end else if (op_valid && (op == ME_FREE)) begin
       lane_state <= LANE_FREE;
       decode_state <= DECODE_IDLE;
@@ -497,6 +508,7 @@ module infl_lane_control
         end
         DECODE_START: begin
           decode_state <= DECODE_RUN;
+          member_before <= (current_kind == START_BLOCK);
           need_reported <= 1'b0;
           full_reported <= 1'b0;
           answer_pending <= 1'b0;
@@ -511,6 +523,7 @@ module infl_lane_control
             case (marker_kind)
               CMD_ERROR: begin
                 if (confirmed) begin
+                  member_before <= 1'b0;
                   marker_arg <= {24'd0, 1'b1, marker_code, marker_pos};
                   current_kind <= START_MEMBER;
                   current_pos <= marker_pos;
@@ -523,13 +536,14 @@ module infl_lane_control
               end
               CMD_MEMBER_END: begin
                 member_start <= marker_element;
+                member_before <= 1'b0;
               end
               default: begin
               end
             endcase
             // A stop at a member end reports all ones for the byte count, which is never otherwise sent.
             if ((marker_kind != CMD_ERROR) && marker_stop_hit) begin
-              marker_arg <= {(marker_kind == CMD_MEMBER_END) ? 16'hFFFF : member_bytes, marker_element, marker_pos[31:0]};
+              marker_arg <= {(marker_kind == CMD_MEMBER_END) ? 16'hFFFF : member_total, marker_element, marker_pos[31:0]};
               decode_state <= DECODE_STOPPED;
             end
           end
@@ -621,7 +635,7 @@ module infl_lane_control
     end else if (pending[P_HALTED]) begin
       event_valid = 1'b1;
       event_code = EV_HALTED;
-      event_arg = {47'd0, copy_token_mode, copy_position};
+      event_arg = {46'd0, member_before, copy_token_mode, copy_position};
       pending_sent[P_HALTED] = event_ready;
     end else if (pending[P_DRAINED]) begin
       event_valid = 1'b1;

@@ -68,7 +68,7 @@ module infl_resolver
   logic                    entry_stop_member [4];
   logic [15:0]             entry_end_pointer [4];
   logic [15:0]             entry_bytes [4];
-  logic [15:0]             entry_base [4];
+  logic                    entry_member_before [4];
   logic                    entry_need_input [4];
   logic                    entry_captured [4];
   logic [WORD_INDEX_W-1:0] entry_need_word [4];
@@ -170,10 +170,12 @@ module infl_resolver
   logic                    batch_first;
   logic [POS_W-1:0]        stop_value;
   logic [16:0]             bytes_sum;
+  logic [15:0]             resume_bytes;
 
   always_comb begin
-    bytes_sum = {1'b0, entry_base[x]} + {1'b0, entry_bytes[x]};
-    x_bytes = (bytes_sum > {1'b0, WINDOW}) ? WINDOW : bytes_sum[15:0];
+    x_bytes = (entry_bytes[x] > WINDOW) ? WINDOW : entry_bytes[x];
+    bytes_sum = {1'b0, x_bytes} + {1'b0, entry_tokens[y]};
+    resume_bytes = (bytes_sum > {1'b0, WINDOW}) ? WINDOW : bytes_sum[15:0];
     if (entry_tokens[y] >= WINDOW) begin
       window_count = '0;
     end else if ((WINDOW - entry_tokens[y]) < x_bytes) begin
@@ -538,7 +540,7 @@ module infl_resolver
         entry_stop_member[k] <= 1'b0;
         entry_end_pointer[k] <= '0;
         entry_bytes[k] <= '0;
-        entry_base[k] <= '0;
+        entry_member_before[k] <= 1'b0;
         entry_need_input[k] <= 1'b0;
         entry_captured[k] <= 1'b0;
         entry_need_word[k] <= '0;
@@ -575,7 +577,7 @@ module infl_resolver
         entry_kill[assign_lane] <= recovering && ((assign_kind == START_BLOCK) || (assign_kind == START_CONTINUATION));
         entry_stopped[assign_lane] <= 1'b0;
         entry_bytes[assign_lane] <= '0;
-        entry_base[assign_lane] <= '0;
+        entry_member_before[assign_lane] <= 1'b0;
         entry_need_input[assign_lane] <= 1'b0;
         entry_captured[assign_lane] <= 1'b0;
         entry_continuation[assign_lane] <= (assign_kind == START_CONTINUATION);
@@ -666,10 +668,12 @@ module infl_resolver
       if (control == CONTROL_RESUME) begin
         entry_confirmed[y] <= 1'b1;
         entry_resolved[y] <= 1'b1;
-        entry_base[y] <= x_bytes;
+        // A STOP sent before HALT counts the member's bytes from the lane's start only.
         if (entry_stopped[y]) begin
           entry_end_pointer[y] <= entry_tokens[y];
-          entry_bytes[y] <= entry_tokens[y];
+          if (entry_member_before[y]) begin
+            entry_bytes[y] <= resume_bytes;
+          end
         end
       end
 
@@ -742,9 +746,7 @@ module infl_resolver
             end
           end
           EV_ERROR: begin
-            if (ev.arg[39]) begin
-              entry_base[ev.lane] <= '0;
-            end else if (entry_confirmed[ev.lane]) begin
+            if (!ev.arg[39] && entry_confirmed[ev.lane]) begin
               entry_error[ev.lane] <= 1'b1;
             end
           end
@@ -757,6 +759,7 @@ module infl_resolver
           EV_HALTED: begin
             entry_halted[ev.lane] <= 1'b1;
             entry_tokens[ev.lane] <= ev_tokens;
+            entry_member_before[ev.lane] <= ev.arg[17];
           end
           default: begin
           end
