@@ -158,8 +158,15 @@ continuation is not decoded.
 A lane that starts inside a member cannot resolve a distance that reaches before
 its start. It writes a pending token for each such byte, and a copy of a pending
 token copies the pointer unchanged. A distance beyond 32,768 bytes is an error.
-For a FIRST or MEMBER start, a distance beyond the bytes decoded since the start
-is an error too.
+For every start, a distance that reaches before the member's first byte is an
+error too. A FIRST or MEMBER start counts the member's bytes from its start. A
+BLOCK start learns the member's bytes before it from HALT (see Resolver), and
+from then on it checks each distance against that count plus its own output. It
+also keeps the furthest reach before its start of the distances decoded until
+then. If that reach exceeds the count, the lane drops its output and decodes the
+start again from its store, halted and with the count known, so the member fails
+at the first such distance with the bytes before it. The resolver then finds no
+pending token to resolve.
 
 Every block is decoded by the same code rules, in every lane and for every kind
 of start. A code with over-subscribed lengths is an error. An incomplete code is
@@ -227,8 +234,10 @@ CONFIRM, answers CONFIRMED, and goes on as it is.
 
 A successor in token mode is resolved in these steps:
 
-1. The resolver sends HALT. The lane finishes every copy in flight, empties its
-   copy pipeline and its write assembly buffer, and reports HALTED. Nothing in
+1. The resolver sends HALT with the member's bytes before the successor's start,
+   which the predecessor's STOP reports. The lane finishes every copy in flight,
+   empties its copy pipeline and its write assembly buffer, and reports HALTED
+   (or first decodes its start again, see Lane). Nothing in
    the lane writes its store from then until RESUME. A decode error that the
    lane meets after HALT waits until RESUME and is then a member failure,
    because a halted start is true.
@@ -241,7 +250,9 @@ A successor in token mode is resolved in these steps:
    pending token of the next lane is found in one store.
 4. The resolver sends RESUME with the new byte write position and marks the
    successor confirmed. The lane reloads its history buffer from the last 32
-   resolved bytes in its store and goes on in byte mode.
+   resolved bytes in its store and goes on in byte mode. If the successor had
+   stopped before HALT with no member end since its start (HALTED bit 17), the
+   resolver adds the member's bytes before the start to the count of its STOP.
 
 A lane whose live start is the one that CONFIRM or HALT names takes the command
 as above. A lane that has abandoned the named start, whether it now decodes a
@@ -305,8 +316,8 @@ this closing beat.
 
 A confirmed lane that meets a decode error closes the member itself and then
 searches its own input for the next member header (see Lane). It reports ERROR
-with bit 39 set when it closes the member, and the resolver takes no action
-beyond restarting the member's byte count. Only when the search finds no header
+with bit 39 set when it closes the member, and the resolver takes no action on
+that report. Only when the search finds no header
 before the lane's stop does the lane report ERROR again, with bit 39 clear. The
 lanes that hold later parts of that member are then freed, and the first held
 chunk whose current start is a member header after the error position is
@@ -636,7 +647,8 @@ Move buses
      - Store word address
    * - ``me.data``, ``me.mask``
      - 64, 8
-     - WRITE: the word and its byte write mask
+     - WRITE: the word and its byte write mask. HALT: the member's bytes before
+       the start in ``data[15:0]``, saturated at 32768
    * - ``me.arg``
      - 35
      - Argument of a command
@@ -661,7 +673,8 @@ Move buses
    * - HALT
      - The start at ``arg`` is true. Finish every copy in flight, empty the
        copy pipeline and the write assembly buffer, report HALTED and hold. A
-       lane that has left that start decodes it again in token mode, halted
+       lane that has left that start, or whose distances reach further back
+       than ``data[15:0]``, decodes it again in token mode, halted
    * - RESUME
      - Reload the history buffer from the last 32 resolved bytes and continue in
        byte mode. ``arg[15:0]`` is the new byte write position
@@ -703,7 +716,8 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
        a block that is not final, or at a member end at the end of the stream
      - Bits 31 to 0: the position's low 32 bits. Bits 47 to 32: the output
        ring's byte write position. Bits 63 to 48: the member's bytes before the
-       stop, saturated at 32768, or all ones at a member end
+       stop, saturated at 32768, or all ones at a member end. A block start
+       counts them from its own start until HALT has given the bytes before it
    * - NEED_INPUT
      - After END, the decoder waits for a word beyond its captured input
      - The position it waits at
@@ -729,7 +743,8 @@ argument that needs fewer bits is placed from bit 0, and the rest is zero.
      - Cycles of that stall
    * - HALTED
      - After HALT, the copy pipeline and assembly buffer are empty
-     - Bits 15 to 0: the tokens held
+     - Bits 15 to 0: the tokens held. Bit 17: no member has ended since the
+       lane's start
    * - FREED
      - After FREE, the lane is free
      - none

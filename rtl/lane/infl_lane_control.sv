@@ -10,6 +10,7 @@ module infl_lane_control
   input  logic                    op_valid,
   input  me_op_t                  op,
   input  logic [POS_W-1:0]        op_arg,
+  input  logic [15:0]             op_bytes,
 
   // chunk commands and candidates
   input  logic                    assign_valid,
@@ -38,6 +39,10 @@ module infl_lane_control
   output logic                    flush,
   output logic                    stop_valid,
   output logic [POS_W-1:0]        stop_pos,
+  output logic                    prior_load,
+  output logic                    prior_valid,
+  output logic [15:0]             prior_bytes,
+  input  logic                    prior_exceeded,
   input  logic                    stream_end_valid,
   input  logic [POS_W-1:0]        stream_end_pos,
   input  logic [POS_W-1:0]        decoder_pos,
@@ -136,6 +141,9 @@ module infl_lane_control
   logic [63:0]      marker_arg;
   logic [38:0]      abandon_arg;
   logic [POS_W-1:0] need_arg;
+  logic             prior_known;
+  logic [15:0]      prior_held;
+  logic             member_before;
 
   // The end of the stream stops the lane when no other stop is set.
   assign stop_valid = stop_set || stream_end_valid;
@@ -166,6 +174,7 @@ module infl_lane_control
   logic [P_COUNT-1:0] pending;
   logic [P_COUNT-1:0] pending_set;
   logic [P_COUNT-1:0] pending_sent;
+  logic [P_COUNT-1:0] pending_drop;
   logic               marker_events;
 
   assign marker_events = pending[P_STOP] || pending[P_PASSED] || pending[P_ERROR] || pending[P_ABANDON];
@@ -174,6 +183,8 @@ module infl_lane_control
   logic [16:0] member_diff;
   logic [16:0] member_written;
   logic [15:0] member_bytes;
+  logic [16:0] member_sum;
+  logic [15:0] member_total;
   logic        member_long;
   logic        member_restart;
 
@@ -187,6 +198,13 @@ module infl_lane_control
       member_written = member_written + RING;
     end
     member_bytes = (member_long || (member_diff[15:0] > 16'd32768)) ? 16'd32768 : member_diff[15:0];
+
+    // add the member's bytes before a block start once HALT has given them
+    member_sum = {1'b0, member_bytes} + {1'b0, prior_bytes};
+    member_total = member_bytes;
+    if (member_before && prior_valid) begin
+      member_total = (member_sum > 17'd32768) ? 16'd32768 : member_sum[15:0];
+    end
   end
 
   // The ring offset wraps at 48 KiB, so a member that has once been a window long stays saturated. Only the
@@ -229,6 +247,7 @@ module infl_lane_control
   logic start_live;
   logic command_current;
   logic command_stale;
+  logic command_again;
   logic answer_pending;
 
   assign candidate_usable = candidate_valid && (!stop_valid || (candidate_pos < stop_pos));
@@ -241,7 +260,7 @@ module infl_lane_control
   assign marker_needs_boundary = ((marker_kind == CMD_BLOCK_END) && marker_stop_hit) ||
                                  (marker_kind == CMD_MEMBER_END) ||
                                  ((marker_kind == CMD_ERROR) && confirmed);
-  assign member_restart = assign_valid || command_stale ||
+  assign member_restart = assign_valid || command_again ||
                           ((decode_state == DECODE_RUN) && take_marker &&
                            ((marker_kind == CMD_MEMBER_END) || (marker_kind == CMD_ERROR))) ||
                           (((decode_state == DECODE_SELECT) || (decode_state == DECODE_WAIT)) && candidate_usable);
@@ -258,6 +277,13 @@ module infl_lane_control
   assign start_live = (decode_state != DECODE_IDLE) && (decode_state != DECODE_SELECT) && (decode_state != DECODE_WAIT);
   assign command_current = start_live && !abandon && (op_arg == current_pos);
   assign command_stale = op_valid && ((op == ME_CONFIRM) || (op == ME_HALT)) && !command_current;
+
+  // HALT gives the member's bytes before the start. If a distance decoded before it reached further back, the
+  // lane decodes the start again from its store with that count, so the member fails at that distance.
+  assign prior_load = op_valid && (op == ME_HALT);
+  assign prior_valid = prior_known || prior_load;
+  assign prior_bytes = prior_load ? op_bytes : prior_held;
+  assign command_again = command_stale || (prior_load && command_current && prior_exceeded);
 
   assign boundary_push = (take_marker && marker_needs_boundary) || search_end_push;
   assign boundary_pos = marker_element;
@@ -285,6 +311,7 @@ module infl_lane_control
     flush = 1'b0;
     candidate_pop = 1'b0;
     pending_set = '0;
+    pending_drop = '0;
     if (op_valid && (op == ME_FREE)) begin
       clear = 1'b1;
       abort = 1'b1;
@@ -296,6 +323,13 @@ module infl_lane_control
       end
       if (op_valid && (op == ME_CONFIRM) && command_current) begin
         pending_set[P_CONFIRMED] = 1'b1;
+      end
+
+      // drop the decoder reports of a run that is decoded again
+      if (command_again) begin
+        pending_drop[P_STOP] = 1'b1;
+        pending_drop[P_PASSED] = 1'b1;
+        pending_drop[P_NEED_INPUT] = 1'b1;
       end
       case (decode_state)
         DECODE_KILL: begin
@@ -380,6 +414,9 @@ module infl_lane_control
       abandon_arg <= '0;
       need_arg <= '0;
       answer_pending <= 1'b0;
+      prior_known <= 1'b0;
+      prior_held <= '0;
+      member_before <= 1'b0;
     end else if (op_valid && (op == ME_FREE)) begin
       lane_state <= LANE_FREE;
       decode_state <= DECODE_IDLE;
@@ -392,6 +429,7 @@ module infl_lane_control
       need_reported <= 1'b0;
       capture_reported <= 1'b0;
       answer_pending <= 1'b0;
+      prior_known <= 1'b0;
     end else begin
       // chunk commands
       if (assign_valid) begin
@@ -403,6 +441,7 @@ module infl_lane_control
         stop_set <= 1'b0;
         capture_reported <= 1'b0;
         member_start <= '0;
+        prior_known <= 1'b0;
         decode_state <= (assign_kind == START_CONTINUATION) ? DECODE_IDLE : DECODE_KILL;
       end else if (end_valid) begin
         lane_state <= LANE_HOLDING;
@@ -428,7 +467,9 @@ module infl_lane_control
           ME_INPUT_MORE: need_reported <= 1'b0;
           ME_DRAIN_GO: drain_go <= 1'b1;
           ME_HALT: begin
-            if (command_current) begin
+            prior_known <= 1'b1;
+            prior_held <= op_bytes;
+            if (command_current && !prior_exceeded) begin
               hold <= 1'b1;
               halting <= 1'b1;
             end
@@ -467,6 +508,7 @@ module infl_lane_control
         end
         DECODE_START: begin
           decode_state <= DECODE_RUN;
+          member_before <= (current_kind == START_BLOCK);
           need_reported <= 1'b0;
           full_reported <= 1'b0;
           answer_pending <= 1'b0;
@@ -481,6 +523,7 @@ module infl_lane_control
             case (marker_kind)
               CMD_ERROR: begin
                 if (confirmed) begin
+                  member_before <= 1'b0;
                   marker_arg <= {24'd0, 1'b1, marker_code, marker_pos};
                   current_kind <= START_MEMBER;
                   current_pos <= marker_pos;
@@ -493,6 +536,7 @@ module infl_lane_control
               end
               CMD_MEMBER_END: begin
                 member_start <= marker_element;
+                member_before <= 1'b0;
               end
               default: begin
               end
@@ -500,7 +544,7 @@ module infl_lane_control
             // A stop at a member end reports all ones for the byte count, which is never otherwise sent. Bit 0 of
             // the code marks a stop that the decoder took while it waited after a member end.
             if ((marker_kind != CMD_ERROR) && marker_stop_hit) begin
-              marker_arg <= {((marker_kind == CMD_MEMBER_END) || marker_code[0]) ? 16'hFFFF : member_bytes,
+              marker_arg <= {((marker_kind == CMD_MEMBER_END) || marker_code[0]) ? 16'hFFFF : member_total,
                              marker_element, marker_pos[31:0]};
               decode_state <= DECODE_STOPPED;
             end
@@ -523,7 +567,7 @@ module infl_lane_control
       endcase
 
       // go back to a start that the resolver names, over any decode step above
-      if (command_stale) begin
+      if (command_again) begin
         current_kind <= (op == ME_HALT) ? START_BLOCK : START_MEMBER;
         current_pos <= op_arg;
         member_start <= '0;
@@ -593,7 +637,7 @@ module infl_lane_control
     end else if (pending[P_HALTED]) begin
       event_valid = 1'b1;
       event_code = EV_HALTED;
-      event_arg = {47'd0, copy_token_mode, copy_position};
+      event_arg = {46'd0, member_before, copy_token_mode, copy_position};
       pending_sent[P_HALTED] = event_ready;
     end else if (pending[P_DRAINED]) begin
       event_valid = 1'b1;
@@ -625,7 +669,7 @@ module infl_lane_control
       pending <= '0;
       pending[P_FREED] <= 1'b1;
     end else begin
-      pending <= (pending & ~pending_sent) | pending_set;
+      pending <= ((pending & ~pending_sent) | pending_set) & ~pending_drop;
     end
   end
 
