@@ -379,6 +379,7 @@ module infl_decoder
   logic              block_stop;
   logic              member_stop;
   logic              wait_stop;
+  logic              header_hungry;
   logic [POS_W-1:0]  error_position;
   logic              before_stop;
   logic              search_end;
@@ -889,7 +890,10 @@ module infl_decoder
 
   // The stop can move onto a block or member end that the decoder has already left. Take it there while the
   // decoder still waits for the next header.
-  assign wait_stop = boundary_q && hungry && (state_q[S_MEMBER] ? member_stop : (state_q[S_BLOCK] && block_stop));
+  // The wait is judged on the header field alone: hungry also holds the decode loop's miss, which cannot occur in
+  // these states but put the loop on this path.
+  assign header_hungry = (field_width != 5'd0 && !field_ready) || !skip_done;
+  assign wait_stop = boundary_q && header_hungry && (state_q[S_MEMBER] ? member_stop : (state_q[S_BLOCK] && block_stop));
 
   // A member header that does not parse fails at its first byte, so that the search covers a header overlapping it.
   assign error_position = header_failed_q ? (position - POS_W'({header_index_q, 3'b000})) : position;
