@@ -280,6 +280,8 @@ module infl_decoder
   logic [1:0]        trailer_index_q;
   logic              header_failed_q;
   logic              boundary_q;
+  logic              member_stop_q;
+  logic              block_stop_q;
 
   // command queue
   logic [42:0]       fifo_q [FIFO_DEPTH];
@@ -379,6 +381,7 @@ module infl_decoder
   logic              block_stop;
   logic              member_stop;
   logic              wait_stop;
+  logic              wait_stop_now;
   logic              header_hungry;
   logic [POS_W-1:0]  error_position;
   logic              before_stop;
@@ -586,6 +589,11 @@ module infl_decoder
     end
     if (state_q[S_LENGTHS] && code_fresh_q) begin
       take = field_ready;
+    end
+
+    // hold at a boundary whose stop is being taken
+    if (wait_stop) begin
+      take = 1'b0;
     end
   end
 
@@ -891,9 +899,13 @@ module infl_decoder
   // The stop can move onto a block or member end that the decoder has already left. Take it there while the
   // decoder still waits for the next header.
   // The wait is judged on the header field alone: hungry also holds the decode loop's miss, which cannot occur in
-  // these states but put the loop on this path.
+  // these states. The stop goes out in the cycle after the waiting position meets it, from registered decisions,
+  // to keep the bit reader's position off the command push. The decoder still stands at the boundary then, and
+  // the truncation error is held off from the cycle in which the position meets the stop.
   assign header_hungry = (field_width != 5'd0 && !field_ready) || !skip_done;
-  assign wait_stop = boundary_q && header_hungry && (state_q[S_MEMBER] ? member_stop : (state_q[S_BLOCK] && block_stop));
+  assign wait_stop_now = boundary_q && header_hungry &&
+                         (state_q[S_MEMBER] ? member_stop : (state_q[S_BLOCK] && block_stop));
+  assign wait_stop = boundary_q && (state_q[S_MEMBER] ? member_stop_q : (state_q[S_BLOCK] && block_stop_q));
 
   // A member header that does not parse fails at its first byte, so that the search covers a header overlapping it.
   assign error_position = header_failed_q ? (position - POS_W'({header_index_q, 3'b000})) : position;
@@ -958,7 +970,7 @@ module infl_decoder
       error_now = 1'b1;
       error_code_now = ERR_CODE;
     end
-    if (hungry && exhausted && !state_q[S_ERROR] && !search_q && !wait_stop) begin
+    if (hungry && exhausted && !state_q[S_ERROR] && !search_q && !wait_stop_now && !wait_stop) begin
       error_now = 1'b1;
       error_code_now = ERR_TRUNCATED;
     end
@@ -1232,6 +1244,8 @@ module infl_decoder
       trailer_index_q <= 2'd0;
       header_failed_q <= 1'b0;
       boundary_q <= 1'b0;
+      member_stop_q <= 1'b0;
+      block_stop_q <= 1'b0;
     end else if (restart) begin
       state_q <= start ? state_bit(S_SKIP) : state_bit(S_IDLE);
       strict_q <= (start_kind != START_BLOCK) || prior_valid;
@@ -1243,6 +1257,8 @@ module infl_decoder
       distance_pending_q <= 1'b0;
       header_failed_q <= 1'b0;
       boundary_q <= 1'b0;
+      member_stop_q <= 1'b0;
+      block_stop_q <= 1'b0;
     end else begin
       state_q <= state_next;
 
@@ -1251,6 +1267,10 @@ module infl_decoder
         boundary_q <= 1'b1;
       end else if (take) begin
         boundary_q <= 1'b0;
+      end
+      if (!state_q[S_IDLE]) begin
+        member_stop_q <= boundary_q && header_hungry && member_stop;
+        block_stop_q <= boundary_q && header_hungry && block_stop;
       end
 
       // check every later distance once the member's bytes before the start are known
