@@ -304,6 +304,26 @@ is beside this table.
      - not run
      - not taken
      - candidate_1_1
+   * - d266e40 (working checkout)
+     - lane
+     - routing, sign-off's timing groups (no ECO)
+     - -2.939 in shift, ``scan_en`` to a scan enable
+     - -367.2 in shift
+     - +0.018 at sign-off
+     - 0
+     - not run
+     - not taken
+     - mend_1
+   * - 7211f3b (working checkout)
+     - lane
+     - global routing, stopped (GRT-0116)
+     - +0.65 after the tree
+     - 0
+     - +0.10 after the tree
+     - 809
+     - not run
+     - not taken
+     - mend_1
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

@@ -1,0 +1,97 @@
+Run "Mend 1"
+============
+
+Run "Mend 1" built the lane alone from the RTL that mends the decoder,
+chunk-protocol and register-port faults (issue 24), on the working checkout, to
+see what the mends and the shift constraints that now time ``scan_en`` do to
+the lane's layout. It is a trial, not a sign-off run: it stopped in global
+routing, and the lane's RTL has changed again since (below). The top was not
+built.
+
+What the run showed
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 36 32
+
+   * - Found
+     - Cause
+     - Fix
+   * - On the routed lane of d266e40's RTL, with ``scan_en`` free in the
+       shift constraints: ``fail setup/shift/slow_1p08V_125C: -2.939 ns (at
+       least 0), scan_en to u_copy/u_commands/entries[120]$_DFFE_PN0P_/SCE;
+       337 of 22839 endpoints miss``
+     - Timing-driven global placement had buffered the 7,414 scan enable pins
+       against the fanout limit as a chain of about 60 ``sg13g2_buf_1``
+       (1,129 buffers), 23 ns from the port at the slow corner. The flow
+       false-pathed ``scan_en`` setup, so no repair looked at it
+     - ``flow/scripts/fanout_tree.tcl`` rebuilds the net as a tree of fanout 8
+       at the start of the resizer step (1,170 buffers in four levels, 3.3 ns
+       from the port on that placement), and the flow times ``scan_en`` setup
+       (implementation flow, Scan enable tree)
+   * - In the global placement step's hook, ``remove_buffers`` on the chain's
+       1,259 buffers took 18,819 buffers of the lane, and the next resizer
+       command stopped with ``[ERROR EST-0104] inconsistent parasitics state``
+     - The hook runs after the step has estimated parasitics, and scan
+       stitching there destroys port buffers through the database
+     - The tree moved to the resizer step's ``PRE_RESIZE_TCL``, before any
+       estimate, and takes the chain out through the database
+   * - Placement at e47c95b: ``worst slack max -2.60``, from the bit window
+       through the decode loop's code length into ``out_bytes_q``
+     - The stop taken while the decoder waits (fault 3) used ``hungry``,
+       whose decode-loop term put the loop on the command push
+     - 5c7f04d judges that wait on the header field alone
+   * - Placement at 5c7f04d: ``worst slack max -2.27``, from the bit reader's
+       position through the 35-bit stop compares into the command push and
+       ``out_bytes_q``
+     - The same stop decision compared the live position
+     - 7211f3b registers the decision while the decoder waits at the boundary
+       and takes the stop in the next cycle, with the boundary held
+   * - Placement at 7211f3b: ``worst slack max 0.82``, ``tns max 0.00``; after
+       the tree 0.65 / hold 0.10 ns (estimates). Global routing then failed:
+       ``[ERROR GRT-0116] Global routing finished with congestion``, total
+       overflow 809 (``Metal3`` 517, ``Metal2`` 158, ``Metal4`` 128)
+     - 801 congested cells, 414 of them on nets of
+       ``u_decoder/u_table_build``, between 1,000 and 1,800 um in x and 200
+       to 450 um in y, over the south-east bank. Of the table builder's 4,572
+       cells, 1,194 were placed in the bottom 600 um of the east column and
+       beside it, far from the code-table SRAM at the band's middle, so their
+       nets cross the bank where only ``Metal5`` is free
+     - Not fixed in this run. The lane has 38,352 logic cells (37,351 in run
+       "Closure 6"), and the table builder's placement is the next thing to
+       mend before the lane is built again
+
+Cells and scan enable
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run "Closure 6"
+     - Run "Mend 1" (7211f3b)
+   * - Lane logic cells (spare-cell script's count)
+     - 37,351
+     - 38,352
+   * - Spare cells
+     - none
+     - 48 groups, 480 cells, 7,489.8 um2
+   * - ``scan_en`` buffering
+     - chain (not timed)
+     - 1,351 buffers off 7,452 loads, tree of 1,170 buffers in four levels
+   * - Setup after placement (estimate)
+     - +0.84 ns
+     - +0.82 ns
+   * - Global routing
+     - no overflow
+     - overflow 809, stopped
+
+What was not run
+----------------
+
+The lane was not routed, so no sign-off check ran on it. The shift-mode timing
+of ``scan_en`` with the tree has been seen only at placement, on the flow's
+functional constraints. The top was not built. The lane's RTL changed after
+7211f3b (fault 8), so this run's placement is not the lane's final one either.
