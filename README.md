@@ -17,12 +17,28 @@ rounds (run "Closure 6", `runs/closure_6.rst`): the four 2048x64 banks in two
 rows, the logic band between them with the 512x16 at its middle, the columns
 beside the banks, and the ring pins on the west and east edges.
 
-**Status: release 1.0 is signed off at both levels. Release 1.1 is built in
+**Status: release 1.0 is signed off at both levels, but the RTL has changed
+since, so no layout of the current RTL is signed off. Release 1.1 is built in
 the flow but not yet signed off or released.** Run "Closure 6" built both levels
 from a clean clone of 0857015 with `make signoff SIGNOFF_ARGS=--record`, and
 the sign-off command gave **SIGNOFF PASS** on the lane (28 checks passed) and on
 the top (29 passed, DRC and levels among them), with every own check passing
-(`runs/closure_6.rst`). That is release 1.0 (below). The changes of release 1.1
+(`runs/closure_6.rst`). That is release 1.0 (below), and every figure of the
+table of targets comes from it, on the RTL of 0857015.
+
+The RTL now mends thirteen faults of the decoder, the chunk protocol and the
+register port that lost, joined or corrupted members (issue 24, section RTL
+changes after the freeze in the specification), each with a bench test or, for
+the register port, a proof that fails on the RTL before the mend. The shift
+constraints of both levels now leave `scan_en` free, so its 20 ns budget is
+timed. Every bench run passes at the commit named in the status table below
+except where it says otherwise. Run "Mend 1" built the lane of the mended RTL
+(`runs/mend_1.rst`): the scan enable now has a buffer tree, and the mends'
+two new paths of the decoder were cut to reach +0.82 ns at placement, but
+global routing stopped with an overflow of 809 over the south-east bank, and
+the top was not built. Both levels need a new run from synthesis.
+
+The changes of release 1.1
 (spare cells, supply straps fed from their ends, metal fill with the top's
 density rules on, views on sign-off's extraction, the post-freeze tests in the
 design's own runs) are in the flow. Run "Trial 1.1" built both levels with
@@ -124,7 +140,8 @@ and the own checks gave the same clock tree figures (`runs/closure_6.rst`).
 
 ## Targets and results
 
-Every figure below comes from run "Closure 6": `make signoff
+Every figure below is of release 1.0's RTL, not the current RTL, and comes from
+run "Closure 6": `make signoff
 SIGNOFF_ARGS=--record` from a clean clone (flow and RTL of 0857015, sign-off at
 fa43aed, which only removed cleared rows from `signoff/pending`), recorded by
 the sign-off command in `runs/signoff.csv`, except the coverage and mutants
