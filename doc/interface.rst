@@ -494,12 +494,11 @@ header ends at its stop makes the resolver confirm the successor at the
 successor's current start. If the successor has meanwhile abandoned a member
 start at that stop and gone on to a later candidate, the members from that stop
 up to the successor's current start get no ``tlast`` beat and their bytes are
-lost, so MEMBERS and FAILED do not count them. A
-chunk that starts inside a failed member, at a block candidate or at a member
-header before the error, is freed with the input that its lane has captured.
-The members whose headers lie in that input after the error are lost up to the next held chunk that starts at a member header, or else up
-to the first member header in the stream after the input that the freed lanes
-captured.
+lost, so MEMBERS and FAILED do not count them. A chunk that starts at a block
+candidate after the error is freed with the input that its lane has captured.
+The members whose headers lie in that input are lost up to the next held chunk
+that starts at a member header, or else up to the first member header in the
+stream after the input that the freed lanes captured.
 
 Lane partition ports
 --------------------

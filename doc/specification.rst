@@ -191,12 +191,14 @@ applies the scanner's member test (bytes 1F 8B 08 and a flag byte with its
 reserved bits clear) at one byte per cycle. The error position of a member
 header that does not parse is its first byte, so the search also finds a header
 that overlaps the failed one (1F 1F 8B 08, for example). It counts only a
-header that starts before the lane's stop, and it waits for input where the
-decoder would, so it also covers input that the resolver moves in from a
-continuation. The lane goes
-on at the first header found. If there is none before the stop or the end of
-the stream, the lane ends its output with an empty segment and reports the
-member error as final (see Errors). Every member header in the lane's input is
+header that starts before the lane's stop. A stop at or before the error
+position is the start of a successor inside the failed member, and the search
+goes on past it. The search waits for input where the decoder would, so it also
+covers input that the resolver moves in from a continuation or from a successor
+whose start it has passed. The lane goes on at the first header found. If there
+is none before a stop after the error position or the end of the stream, the
+lane ends its output with an empty segment and reports the member error as
+final (see Errors). Every member header in the lane's input is
 therefore found, however many were flagged before the confirmation, and a chunk
 that starts confirmed needs no list and never holds the broadcast bus for one.
 
@@ -306,9 +308,12 @@ this closing beat.
 A confirmed lane that meets a decode error closes the member itself and then
 searches its own input for the next member header (see Lane). It reports ERROR
 with bit 39 set when it closes the member, and the resolver takes no action
-beyond restarting the member's byte count. Only when the search finds no header
-before the lane's stop does the lane report ERROR again, with bit 39 clear. The
-lanes that hold later parts of that member are then freed, and the first held
+beyond restarting the member's byte count. A search that passes a successor's
+start inside the failed member (see Lane) waits for input beyond it, so the
+resolver drops that start and moves the successor's input in as for a
+continuation (see Resolver). Only when the search ends without a header does the
+lane report ERROR again, with bit 39 clear. The lanes that hold later parts of
+that member are then freed, and the first held
 chunk whose current start is a member header after the error position is
 confirmed as a new start once its lane answers CONFIRMED. A start at or before
 the error position lies inside the failed member, so its chunk is freed, unless
@@ -343,12 +348,11 @@ final, and the resolver then confirms its successor at the successor's current
 start. If the successor has meanwhile abandoned a member start at that stop and
 gone on to a later candidate, the members from that stop up to the successor's
 current start get no closing beat and their bytes are lost, so MEMBERS and
-FAILED do not count them. A successor whose start lies inside a failed member,
-at a block candidate or at a member header before the error position, is freed
-with the input that its lane has captured, so member headers in that input
-after the error are not searched. The members there are lost up to the next
-held chunk that starts at a member header, or else up to the first member
-header that the dispatcher reads after the resynchronization.
+FAILED do not count them. A successor that starts at a block candidate after
+the error position is freed with the input that its lane has captured, so
+member headers in that input are not searched. The members there are lost up to
+the next held chunk that starts at a member header, or else up to the first
+member header that the dispatcher reads after the resynchronization.
 
 A member header that does not parse is a decode error of that member, so bytes
 after a trailer that do not begin a valid member give one failed member with no

@@ -376,6 +376,7 @@ module infl_decoder
   logic              wait_stop;
   logic [POS_W-1:0]  error_position;
   logic              before_stop;
+  logic              stop_in_failure;
   logic              search_end;
   logic [3:0]        search_index;
   logic [2:0]        align;
@@ -526,7 +527,7 @@ module infl_decoder
   assign last_symbol = (symbol_q == total_symbols - 9'd1);
   assign at_stop = stop_valid && (position == stop_pos);
   assign at_stream_end = end_valid && (position == end_pos);
-  assign before_stop = !stop_valid || (position < stop_pos);
+  assign before_stop = !stop_valid || (position < stop_pos) || stop_in_failure;
   assign loop_credit = ({1'b0, fifo_count_q} + 4'(literal_read_q) + 4'(literal_ready_q) + 4'(match_valid_q) + 4'(distance_pending_q)) < 4'(FIFO_DEPTH);
   assign push_room = (fifo_count_q < 3'(FIFO_DEPTH)) && !literal_ready_q && !match_valid_q;
   assign entry_code = entry_q[15:14] == ENTRY_CODE;
@@ -605,6 +606,10 @@ module infl_decoder
       search_index = 4'd4;
     end
   end
+
+  // A search starts at the error position and passes a stop at or before it, because that start lies inside the
+  // failed member. It then waits for the input that the resolver moves in from that start's chunk.
+  assign stop_in_failure = search_q && (stop_pos <= start_pos);
 
   // A header may start only before the stop, and the stream may end first.
   assign search_end = search_q && ((state_q[S_MEMBER] && (header_index_q == 4'd0) && !before_stop) || (hungry && exhausted));
