@@ -1076,12 +1076,14 @@ runs, are placed in the run of their subject:
    * - ``test=blocks,code_length_stall,trailing_garbage,distance_codes``
      - dynamic headers read one word at a time, bytes after a trailer that
        begin no member header, and blocks with 31 or 32 distance codes
-   * - ``test=false_candidates,false_headers_five,confirm_abandon,confirm_abandon_wrap``
-     - abandoned starts, and the CONFIRM races in lanes 0 and 1 and across the
-       ring's wrap
-   * - ``test=errors,header_drop,large_error``
+   * - ``test=false_candidates,false_headers_five,confirm_abandon,confirm_abandon_wrap,distance_before_member,resume_first_literal``
+     - abandoned starts, the CONFIRM races in lanes 0 and 1 and across the
+       ring's wrap, a copy from before a member's first byte in a chunk that
+       starts at a block, and a member's first literal in the RESUME cycle
+   * - ``test=errors,header_drop,large_error,stream_after_failure,false_header_in_failure``
      - failed members behind a full candidate list and in a member still being
-       cut
+       cut, a new stream behind a stream whose last member fails in lane 3,
+       and a false member header inside a failed member
    * - ``test=registers,status_end,reg_held,stop_after_start``
      - STATUS at stream ends, a held ``reg_req``, and a lane that stops at
        the end of the next chunk before its last word has been moved
@@ -1215,6 +1217,34 @@ Bench plan
        more, it is made twice (the port sampled ``reg_req`` again at the 3rd
        edge in every try), and STALLS counts from the second clear. Fails when
        the port waits for ``reg_req`` to fall before the next access.
+   * - ``test=stream_after_failure``
+     - With ``CHUNK_MIN`` and ``BLOCK_SPLIT`` at 1 KiB, three streams of one
+       member take lanes 0 to 2, a stream whose member is cut in its trailer
+       or has block type 3 takes lane 3, and a last stream of one or two
+       members follows. The failed member must come out, then every member of
+       the last stream.
+     - Fails on the RTL of d266e40 (no transfer for 60,000 cycles, the last
+       stream's member is lost).
+   * - ``test=distance_before_member``
+     - The case ``distance_before_member`` with ``BLOCK_SPLIT`` at 8 KiB, where
+       a chunk starts at the member's dynamic block, and at 16,376, where the
+       member lies in one chunk. The member must fail at the copy with the
+       12,050 bytes before it.
+     - Fails on the RTL of d266e40 (output beat 6,506, the member runs on past
+       the copy).
+   * - ``test=resume_first_literal``
+     - The case ``resume_first_literal`` with the second member's extra field
+       at every length from 53 to 101 bytes, each after a reset. Every member
+       must decode.
+     - Fails on the RTL of d266e40 at 77 bytes (output beat 163, the member
+       comes out from its second byte).
+   * - ``test=false_header_in_failure``
+     - The case ``false_header_in_failure``: a false member header inside a
+       failed member starts a chunk, and a good member follows in a chunk of
+       its own and then inside the false header's chunk. Only the failed
+       member and the good members may come out.
+     - Fails on the RTL of d266e40 (output beat 144, bytes decoded from the
+       false header come out).
    * - ``test=stop_in_successor``
      - With ``CHUNK_MIN`` at 1 KiB and ``BLOCK_SPLIT`` at 2 KiB, lanes 1 and 2
        start at false block candidates and restart at member headers. Lane 1
@@ -1597,7 +1627,12 @@ Five commits change the RTL after the freeze, the first two at both levels,
 the third in the lane only and the last two in the top only. Each removes a fault against the function that
 stood as an open item, and none changes a port of either level. Each changes
 the synthesized netlists, so both levels are built again from synthesis on the
-last of them (run "Closure 1", implementation runs).
+last of them (run "Closure 1", implementation runs). Release 1.0 (run "Closure
+6") stands on the RTL of 87aa259. The changes of issue 24 after it, in the table
+below from 960f085 on, mend faults that lost, joined or corrupted members and a
+register write under ``reg_rst_n``, each with a test of the bench or the proof
+``register hold`` that fails on the RTL before it. They change no port either,
+and both levels must be built again from synthesis on them.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1
@@ -1653,6 +1688,57 @@ last of them (run "Closure 1", implementation runs).
        assigned and the members after the failed one were lost, and a member
        chunk assigned then was never confirmed (Errors, ``test=large_error``).
      - 37,351 and 33,865 (the lane is unchanged)
+   * - 960f085
+     - A FIRST start after ``s_axis_tlast`` is assigned under a kill.
+     - The dispatcher dropped the next stream's first chunk behind a stream
+       whose last member failed in its lane (Dispatcher).
+     - not counted
+   * - f5127d9
+     - The held request fields of the register port have no reset and load
+       only at the port's issue edge.
+     - ``reg_rst_n`` cleared them while the core sampled them, so a write could
+       be applied with some bits cleared (Register port).
+     - not counted
+   * - fd37a9d, 1971624, b535a55
+     - The copy engine holds its command queue in the RESUME cycle. Dynamic
+       headers may declare 32 distance codes. A stop is taken only at a
+       non-final block end or a member end, a member end at the stream's end
+       stops the lane, a stop is also met where the decoder waits, and a
+       header that does not parse fails at its first byte.
+     - A member lost its first byte, a block with 31 or 32 distance codes
+       failed, members were joined across streams or lost after a false
+       candidate or a trailer, and a header overlapping a failed one was
+       missed (Lane).
+     - not counted
+   * - 9e4958b
+     - The resolver frees a continuation only once its predecessor cannot stop
+       inside it, points a successor back only into its own input, takes a
+       stop after the successor's start as a pass, and after a final error
+       confirms only a member start after the error position.
+     - A stop inside a freed successor's chunk was never decoded on, a point
+       back borrowed 2\ :sup:`32` bits, and a false header inside a failed
+       member was confirmed (Resolver, Errors).
+     - not counted
+   * - fd0dbe1, f46dd20, 68b4e5e
+     - HALT carries the member's bytes before a block start, the lane checks
+       its distances against them and decodes the start again when an earlier
+       distance reached further back, and the lane counts the member's bytes
+       before a STOP itself.
+     - A distance before the member's first byte in a chunk that starts at a
+       block was filled from store words never written (Lane, Resolver).
+     - not counted
+   * - 5c7f04d, 7211f3b
+     - A stop met while the decoder waits is decided on the header field and
+       taken a cycle later from registered decisions.
+     - The first form put the decode loop and the bit reader's position on the
+       command push (-2.60 and -2.27 ns at placement, run "Mend 1").
+     - 38,352 and not counted
+   * - 466c240
+     - A search after a member error passes a stop at or before the error
+       position.
+     - The members in a successor's input after the error were lost when its
+       start lay inside the failed member (Errors).
+     - not counted
 
 The cell counts come from sign-off's size check (``signoff run
 signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,
@@ -1665,8 +1751,11 @@ maps the changed resolver differently, and not because logic was removed. The
 count for 87aa259 was taken the same way. Against the synthesis of f629e19 the
 resolver grows by 199 cells, and the units that 87aa259 leaves unchanged (the
 scanner with its block tests, the dispatcher and the resolve engine) move by 94
-cells in all, which again comes from the mapping. On
-each commit every run of the bench passes in the top's and the lane's
+cells in all, which again comes from the mapping. The commits of issue 24 were
+not counted one by one. The lane's count at 7211f3b is the spare-cell script's
+count of logic cells on the flow's synthesis in run "Mend 1", not the size
+check's. On
+each commit up to 87aa259 every run of the bench passes in the top's and the lane's
 configurations, and the workload gives 6.162 output bytes per cycle, as at the
 freeze.
 

@@ -357,6 +357,36 @@ survivor 92 had no test or proof.
   dispatcher's `assign_pos` condition inverted) are argued unobservable from
   the RTL in the specification (Verification, Mutant survivors), not proved,
   so no test was written for them.
+- Issue 24's mends (specification, RTL changes after the freeze) leave these
+  points open. No layout of the mended RTL is signed off: the lane of run
+  "Mend 1" stopped in global routing, and the top was not built. The bench
+  reproduces most of the issue's cases with inputs of its own, but not these:
+  fault 3's input A as given (with `CHUNK_MIN` and `BLOCK_SPLIT` at 1 KiB no
+  chunk can start 19 bytes before a member's end, so `test=stream_end_member`
+  runs a nearby case, which passes on the RTL before the mend too), fault 3's
+  unconfirmed lane and fault 8's input, which need `SCAN_OFFSETS` 16 (the bench
+  may not override a parameter), fault 5 at the full input rate (it is reached
+  with a beat every 100 cycles), and fault 9's inputs B and C (42 and 40 streams
+  tried). `test=resume_first_literal` and `test=stop_in_successor` reach their
+  faults only at one timing, which a later change of lane or resolver timing
+  can move; both still check the whole output. Found while mending and not
+  mended: a search after a member error at the stream's end that must read on
+  into a continuation neither reports NEED_INPUT nor ends (lanes stay busy,
+  the output is right; seen on the RTL before the mends too); a continuation
+  that ended at a CUT gives its predecessor a stop at that word boundary, where
+  a block end can stop the lane and hang the stream (by reasoning, not seen); a
+  successor that starts at a block candidate after a member error is still
+  freed with its input, so the members whose headers lie there are lost (the
+  specification lists it); RESUME reloads the history from the last 32 bytes of
+  the ring, and after a block start whose member had fewer than 32 bytes
+  before it some of those words were never written (the values are not used);
+  the register port's held fields can still mix old and new values if
+  `reg_rst_n` falls inside the setup window of the edge that starts an access.
+  The chunk-protocol model (`make model`) was not changed with the resolver:
+  its chunk has one start and its lane goes on from a moved stop, which the
+  RTL's lane cannot, so it cannot hold faults 8 to 10. The proof of survivor 14
+  gained the invariant that `boundary_q` is clear during a header search,
+  which has not been seen to fail on a bad input.
 - The error-path faults listed at the freeze are fixed in the RTL: the header
   drop (36afa50), a confirmation or HALT that crosses a lane's abandon of the
   same start (07bf6e3), the decoder's code-table walk under its clock gate
