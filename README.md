@@ -360,14 +360,14 @@ survivor 92 had no test or proof.
 - Issue 24's mends (specification, RTL changes after the freeze) leave these
   points open. No layout of the mended RTL is signed off: the lane of run
   "Mend 1" stopped in global routing, and the top was not built. The bench
-  reproduces most of the issue's cases with inputs of its own, but not these:
-  fault 3's input A as given (with `CHUNK_MIN` and `BLOCK_SPLIT` at 1 KiB no
-  chunk can start 19 bytes before a member's end, so `test=stream_end_member`
-  runs a nearby case, which passes on the RTL before the mend too), fault 3's
-  unconfirmed lane and fault 8's input, which need `SCAN_OFFSETS` 16 (the bench
-  may not override a parameter), fault 5 at the full input rate (it is reached
-  with a beat every 100 cycles), and fault 9's inputs B and C (42 and 40 streams
-  tried). `test=resume_first_literal` and `test=stop_in_successor` reach their
+  reaches every fault with inputs of its own (fault 8's at `SCAN_OFFSETS` 4,
+  since the bench may not override a parameter), but not these cases of the
+  issue: fault 3's input A as given (with `CHUNK_MIN` and `BLOCK_SPLIT` at
+  1 KiB no chunk can start 19 bytes before a member's end, so
+  `test=stream_end_member` runs a nearby case, which passes on the RTL before
+  the mend too), fault 3's unconfirmed lane, which needs `SCAN_OFFSETS` 16,
+  fault 5 at the full input rate (it is reached with a beat every 100 cycles),
+  and fault 9's inputs B and C (42 and 40 streams tried). `test=resume_first_literal` and `test=stop_in_successor` reach their
   faults only at one timing, which a later change of lane or resolver timing
   can move; both still check the whole output. Found while mending and not
   mended: a search after a member error at the stream's end that must read on
