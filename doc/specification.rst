@@ -1224,27 +1224,27 @@ Bench plan
        members follows. The failed member must come out, then every member of
        the last stream.
      - Fails on the RTL of d266e40 (no transfer for 60,000 cycles, the last
-       stream's member is lost).
+       stream's member is lost). Passes on the RTL of f4726ce.
    * - ``test=distance_before_member``
      - The case ``distance_before_member`` with ``BLOCK_SPLIT`` at 8 KiB, where
        a chunk starts at the member's dynamic block, and at 16,376, where the
        member lies in one chunk. The member must fail at the copy with the
        12,050 bytes before it.
      - Fails on the RTL of d266e40 (output beat 6,506, the member runs on past
-       the copy).
+       the copy). Passes on the RTL of f4726ce.
    * - ``test=resume_first_literal``
      - The case ``resume_first_literal`` with the second member's extra field
        at every length from 53 to 101 bytes, each after a reset. Every member
        must decode.
      - Fails on the RTL of d266e40 at 77 bytes (output beat 163, the member
-       comes out from its second byte).
+       comes out from its second byte). Passes on the RTL of f4726ce.
    * - ``test=false_header_in_failure``
      - The case ``false_header_in_failure``: a false member header inside a
        failed member starts a chunk, and a good member follows in a chunk of
        its own and then inside the false header's chunk. Only the failed
        member and the good members may come out.
      - Fails on the RTL of d266e40 (output beat 144, bytes decoded from the
-       false header come out).
+       false header come out). Passes on the RTL of f4726ce.
    * - ``test=stop_in_successor``
      - With ``CHUNK_MIN`` at 1 KiB and ``BLOCK_SPLIT`` at 2 KiB, lanes 1 and 2
        start at false block candidates and restart at member headers. Lane 1
@@ -1256,7 +1256,7 @@ Bench plan
        it must decode.
      - Fails on the RTL of commit d266e40 (no transfer for 60,000 cycles after
        2,777 of 3,754 output beats: lane 2 is freed while lane 1 stays stopped
-       at member 3).
+       at member 3). Passes on the RTL of f4726ce.
    * - ``test=stop_after_start``
      - With ``CHUNK_MIN`` and ``BLOCK_SPLIT`` at 1 KiB, chunk 1 starts at a
        false block candidate in member 0 and ends at member 1's header, 257
@@ -1266,7 +1266,7 @@ Bench plan
        be moved. The three members must come out as they are.
      - Fails on the RTL of commit d266e40 (output beat 385 is a failed member
        with no bytes in place of member 1's first beat: lane 1 is pointed back
-       2\ :sup:`32` bits before lane 0's stop and confirmed there).
+       2\ :sup:`32` bits before lane 0's stop and confirmed there). Passes on the RTL of f4726ce.
 
    * - ``test=trailing_garbage``
      - In 56 streams, a member of about 300 bytes is followed by ``00``,
@@ -1275,7 +1275,7 @@ Bench plan
        byte by members of 200 and 100 bytes. Each string must come out as one
        failed member with no bytes, and both members after it must decode.
      - Fails on the RTL of d266e40 (output beat 39, the second member is
-       lost and the third comes in its place).
+       lost and the third comes in its place). Passes on the RTL of f4726ce.
    * - ``test=distance_codes``
      - Between good members, a member of one dynamic block that declares
        HDIST 30 (31 distance codes of 4, 5 and 6 bits) or HDIST 31 (32 codes
@@ -1284,7 +1284,7 @@ Bench plan
        chunk of a stream, and with ``CHUNK_MIN`` at 1 KiB at a member header
        that starts a chunk of its own. The member must decode to its 103 bytes.
      - Fails on the RTL of d266e40 (output beat 5, the member fails with no
-       bytes).
+       bytes). Passes on the RTL of f4726ce.
    * - ``test=stream_end_member``
      - With ``CHUNK_MIN`` and ``BLOCK_SPLIT`` at 1 KiB: the case
        ``late_candidate``. Then, with a beat every 100 cycles, three streams
@@ -1296,21 +1296,21 @@ Bench plan
      - Fails on the RTL of d266e40 in the streams with slow input (a failed
        member with no bytes after the first stream's members). The case
        ``late_candidate`` and the members with a last chunk at a final block
-       pass on that RTL.
+       pass on that RTL. Passes on the RTL of f4726ce.
    * - ``test=block_end_cut``
      - Streams that end exactly at the end of a non-final block (stored with
        100 bytes, fixed, and dynamic) inside a member, each followed by a
        stream of one good member. Then such a stream with no stream behind
        it, after which STATUS must read idle.
      - Fails on the RTL of d266e40 (output beat 12, the cut member goes on
-       with the next member's bytes and has no ``tlast`` of its own).
+       with the next member's bytes and has no ``tlast`` of its own). Passes on the RTL of f4726ce.
    * - ``test=trailer_candidate``
      - With ``CHUNK_MIN`` and ``BLOCK_SPLIT`` at 1 KiB, the case
        ``trailer_candidate`` at full rate and then with a beat every 100
        cycles. Every member must decode.
      - Passes at full rate and fails with the slow input on the RTL of
        d266e40 (output beat 126, the member before the candidate ends with
-       every byte right and ``tuser`` set).
+       every byte right and ``tuser`` set). Passes on the RTL of f4726ce.
 
 The figures in the Result column come from each test run alone. Within its
 run of ``design.json`` a test starts at another phase of ``reg_clk``, so its
@@ -1738,7 +1738,7 @@ and both levels must be built again from synthesis on them.
        position.
      - The members in a successor's input after the error were lost when its
        start lay inside the failed member (Errors).
-     - not counted
+     - 38,413 and not counted (the merge f4726ce)
 
 The cell counts come from sign-off's size check (``signoff run
 signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,
@@ -1752,9 +1752,9 @@ count for 87aa259 was taken the same way. Against the synthesis of f629e19 the
 resolver grows by 199 cells, and the units that 87aa259 leaves unchanged (the
 scanner with its block tests, the dispatcher and the resolve engine) move by 94
 cells in all, which again comes from the mapping. The commits of issue 24 were
-not counted one by one. The lane's count at 7211f3b is the spare-cell script's
-count of logic cells on the flow's synthesis in run "Mend 1", not the size
-check's. On
+not counted one by one. The lane's counts at 7211f3b and f4726ce are the
+spare-cell script's count of logic cells on the flow's synthesis in run "Mend
+1", not the size check's. On
 each commit up to 87aa259 every run of the bench passes in the top's and the lane's
 configurations, and the workload gives 6.162 output bytes per cycle, as at the
 freeze.

@@ -4,9 +4,12 @@ Run "Mend 1"
 Run "Mend 1" built the lane alone from the RTL that mends the decoder,
 chunk-protocol and register-port faults (issue 24), on the working checkout, to
 see what the mends and the shift constraints that now time ``scan_en`` do to
-the lane's layout. It is a trial, not a sign-off run: it stopped in global
-routing, and the lane's RTL has changed again since (below). The top was not
-built.
+the lane's layout. It is a trial, not a sign-off run, in three attempts: on
+d266e40's RTL (routed, timed by sign-off), on 7211f3b (stopped in global
+routing) and on f4726ce, the RTL as it now stands, which was in detailed
+routing when this record was written. The last attempt ran with four threads
+(``LANE_CORES=4``) beside ``make test``, where the others ran with the flow's
+seven, so it does not repeat them exactly. The top was not built.
 
 What the run showed
 -------------------
@@ -58,9 +61,11 @@ What the run showed
        cells, 1,194 were placed in the bottom 600 um of the east column and
        beside it, far from the code-table SRAM at the band's middle, so their
        nets cross the bank where only ``Metal5`` is free
-     - Not fixed in this run. The lane has 38,352 logic cells (37,351 in run
-       "Closure 6"), and the table builder's placement is the next thing to
-       mend before the lane is built again
+     - Not mended. On f4726ce (fault 8's one-line decoder change, four
+       threads) the lane placed at +0.86 ns and global routing ended with no
+       overflow, ``[INFO FLW-0009] Clock clk slack 0.388``, so the overflow is
+       not a fixed property of the mended RTL. The table builder's spread into
+       the east column is still to be watched in the next run
 
 Cells and scan enable
 ---------------------
@@ -71,27 +76,27 @@ Cells and scan enable
 
    * - Figure
      - Run "Closure 6"
-     - Run "Mend 1" (7211f3b)
+     - Run "Mend 1" (7211f3b; f4726ce)
    * - Lane logic cells (spare-cell script's count)
      - 37,351
-     - 38,352
+     - 38,352; 38,413
    * - Spare cells
      - none
-     - 48 groups, 480 cells, 7,489.8 um2
+     - 48 groups, 480 cells, 7,489.8 um2; 49 groups, 490 cells, 7,645.9 um2
    * - ``scan_en`` buffering
      - chain (not timed)
-     - 1,351 buffers off 7,452 loads, tree of 1,170 buffers in four levels
+     - 1,351 and 1,244 buffers off 7,452 loads, each a tree of 1,170
+       buffers in four levels
    * - Setup after placement (estimate)
      - +0.84 ns
-     - +0.82 ns
+     - +0.82 ns; +0.86 ns
    * - Global routing
      - no overflow
-     - overflow 809, stopped
+     - overflow 809, stopped; no overflow, clock slack +0.388 ns
 
 What was not run
 ----------------
 
-The lane was not routed, so no sign-off check ran on it. The shift-mode timing
-of ``scan_en`` with the tree has been seen only at placement, on the flow's
-functional constraints. The top was not built. The lane's RTL changed after
-7211f3b (fault 8), so this run's placement is not the lane's final one either.
+No sign-off check ran on a lane of the mended RTL. The shift-mode timing of
+``scan_en`` with the tree has been seen only at placement and global routing,
+on the flow's functional constraints. The top was not built.

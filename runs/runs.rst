@@ -324,6 +324,16 @@ is beside this table.
      - not run
      - not taken
      - mend_1
+   * - f4726ce (working checkout, four threads)
+     - lane
+     - global routing (detailed routing not finished in the record)
+     - +0.388 at global route
+     - 0
+     - not taken
+     - 0
+     - not run
+     - not taken
+     - mend_1
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

@@ -31,12 +31,18 @@ register port that lost, joined or corrupted members (issue 24, section RTL
 changes after the freeze in the specification), each with a bench test or, for
 the register port, a proof that fails on the RTL before the mend. The shift
 constraints of both levels now leave `scan_en` free, so its 20 ns budget is
-timed. Every bench run passes at the commit named in the status table below
-except where it says otherwise. Run "Mend 1" built the lane of the mended RTL
+timed. Run "Mend 1" built the lane of the mended RTL
 (`runs/mend_1.rst`): the scan enable now has a buffer tree, and the mends'
-two new paths of the decoder were cut to reach +0.82 ns at placement, but
-global routing stopped with an overflow of 809 over the south-east bank, and
-the top was not built. Both levels need a new run from synthesis.
+two new paths of the decoder were cut. At 7211f3b global routing stopped with
+an overflow of 809 over the south-east bank; at f4726ce, the RTL as it stands,
+the lane placed at +0.86 ns and routed globally with no overflow (clock slack
++0.388 ns, an estimate before extraction). No sign-off check has run on it,
+and the top was not built. Both levels need a new run from synthesis.
+`make test` at f4726ce (`.ci/run` from a clean clone with an empty HOME,
+beside that lane run on four threads) passed in 1,719 s: bench 12 of 12 runs
+at both levels, the top's coverage 98.4% of lines and 97.1% of branches, its
+mutants 27 of 30 (90.0%) and 15 of 20 in control (75.0%), and the 16 proofs
+of `make mutant-proofs`. The lane's mutants and coverage were not run.
 
 The changes of release 1.1
 (spare cells, supply straps fed from their ends, metal fill with the top's
