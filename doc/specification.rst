@@ -1087,9 +1087,10 @@ runs, are placed in the run of their subject:
    * - ``test=registers,status_end,reg_held,stop_after_start``
      - STATUS at stream ends, a held ``reg_req``, and a lane that stops at
        the end of the next chunk before its last word has been moved
-   * - ``test=stored_long,keep_partial,stream_end_member,block_end_cut,trailer_candidate``
+   * - ``test=stored_long,keep_partial,stream_end_member,block_end_cut,trailer_candidate,block_start_slow``
      - stored members with cleared ``tkeep`` bits, member and block ends at
-       the end of a stream, and a block candidate at a trailer
+       the end of a stream, a block candidate at a trailer, and a stop at a
+       block end where the lane already waits
    * - ``test=resolve_short,stop_in_successor``
      - a lane stopped at a member header whose member the next lane then
        abandons
@@ -1311,6 +1312,14 @@ Bench plan
      - Passes at full rate and fails with the slow input on the RTL of
        d266e40 (output beat 126, the member before the candidate ends with
        every byte right and ``tuser`` set). Passes on the RTL of f4726ce.
+   * - ``test=block_start_slow``
+     - With ``CHUNK_MIN`` and ``BLOCK_SPLIT`` at 1 KiB and a beat every 100
+       cycles, three members of a dynamic block, a stored block that ends at
+       byte 1,024, 1,032, 1,040 or 1,048, and a final dynamic block, which
+       starts the member's last chunk. The lane before it decodes to the stored
+       block's end and waits there for the next word before the chunk's end
+       arrives. Every member must decode.
+     - Passes on the RTL of f4726ce.
 
 The figures in the Result column come from each test run alone. Within its
 run of ``design.json`` a test starts at another phase of ``reg_clk``, so its

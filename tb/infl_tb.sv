@@ -3457,6 +3457,63 @@ module infl_tb;
     check_counters("trailer_candidate with a beat every 100 cycles");
   endtask
 
+  // One member of three blocks: text, stored text that ends at a word end 1 KiB or more into the member, and a
+  // final text block, which is the first split past 1 KiB and starts the member's last chunk at byte 0 of a word.
+  task automatic load_block_start_member();
+    byte_list_t member;
+    byte_list_t plain;
+    byte_list_t stored;
+    int split;
+    int attempts;
+
+    attempts = 0;
+    do begin
+      attempts++;
+      if (attempts > 200) begin
+        fail("bench error: no text put the last chunk at the word after the stored block");
+        return;
+      end
+      plain.delete();
+      build_bit_count = 0;
+      member = gzip_header(8'h00, 0);
+      put_text_block(member, plain, 200 + random_below(200), 1'b0);
+
+      // stored block up to the chosen word end
+      put_bits(member, 0, 3);
+      flush_bits(member);
+      split = 8 * (128 + random_below(4));
+      stored = text_bytes(split - member.size() - 4);
+      append_word(member, {~16'(stored.size()), 16'(stored.size())}, 4);
+      member = {member, stored};
+      plain = {plain, stored};
+
+      put_text_block(member, plain, 150 + random_below(150), 1'b1);
+      member = {member, gzip_trailer(plain)};
+    end while (holds_false_header(member) || next_chunk_start(member, 0) != 8 * split ||
+               next_chunk_start(member, 8 * split) >= 0);
+    name_stream($sformatf("last chunk at the final block at byte %0d", split));
+    expect_member(plain, 1'b0);
+    push_stream(member);
+    $display("[%s] member of %0d bytes loaded after %0d draws, its last chunk at the final block at byte %0d",
+             test_name, member.size(), attempts, split);
+  endtask
+
+  // With a beat every 100 cycles, the lane before the last chunk decodes the stored block to its end and waits
+  // there for the next word, which belongs to the next chunk, until the chunk's end arrives with its stop.
+  task automatic test_block_start_slow();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    source_gap = 100;
+    for (int i = 0; i < 3; i++) begin
+      load_block_start_member();
+      wait_streams($sformatf("member %0d with its last chunk at a block, a beat every 100 cycles", i));
+    end
+    check_counters("last chunks at a block after a stored block");
+  endtask
+
   // bench state back to where a run starts, for the next test of the same run
   task automatic restart_bench();
     drop_streams();
@@ -3513,6 +3570,7 @@ module infl_tb;
       "stream_end_member": test_stream_end_member();
       "block_end_cut": test_block_end_cut();
       "trailer_candidate": test_trailer_candidate();
+      "block_start_slow": test_block_start_slow();
       "distance_codes": test_distance_codes();
       "stream_after_failure": test_stream_after_failure();
       "distance_before_member": test_distance_before_member();
