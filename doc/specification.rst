@@ -1318,8 +1318,12 @@ Bench plan
        byte 1,024, 1,032, 1,040 or 1,048, and a final dynamic block, which
        starts the member's last chunk. The lane before it decodes to the stored
        block's end and waits there for the next word before the chunk's end
-       arrives. Every member must decode.
-     - Passes on the RTL of f4726ce.
+       arrives. With the output held, STATUS must show both lanes of the
+       member holding their chunks 3,000 cycles after the last input beat.
+       Every member must then decode.
+     - Passes on the RTL of f4726ce, 485 output beats in 58,245 cycles.
+       Fails when that lane misses the stop, passes the start and decodes the
+       next chunk itself from the moved input (STATUS shows only its own lane).
 
 The figures in the Result column come from each test run alone. Within its
 run of ``design.json`` a test starts at another phase of ``reg_clk``, so its

@@ -3499,8 +3499,13 @@ module infl_tb;
   endtask
 
   // With a beat every 100 cycles, the lane before the last chunk decodes the stored block to its end and waits
-  // there for the next word, which belongs to the next chunk, until the chunk's end arrives with its stop.
+  // there for the next word, which belongs to the next chunk, until the chunk's end arrives with its stop. The
+  // lane must stop at the block end, so both chunks stay in their own lanes. The output is held until STATUS has
+  // shown that, because a lane that passes the stop and decodes on through the moved input gives the same bytes.
   task automatic test_block_start_slow();
+    logic [31:0] value;
+    logic [3:0] used;
+
     ready_mode = READY_ALWAYS;
     source_percent = 100;
     power_up();
@@ -3508,7 +3513,24 @@ module infl_tb;
     reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
     source_gap = 100;
     for (int i = 0; i < 3; i++) begin
+      ready_mode = READY_BURSTY;
+      ready_low_left = 1 << 30;
       load_block_start_member();
+      while (source_queue.size() != 0) @(posedge clk);
+      core_cycles(3000);
+
+      // lanes of the member's two chunks, in round-robin order
+      used = '0;
+      used[(2 * i) % 4] = 1'b1;
+      used[(2 * i + 1) % 4] = 1'b1;
+      reg_read(ADDR_STATUS, value);
+      if (value[7:4] != used)
+        fail($sformatf("member %0d: STATUS 0x%08h shows lanes %04b holding chunks with the output held, not %04b", i,
+                       value, value[7:4], used));
+      $display("[%s] member %0d: STATUS 0x%08h with the output held, lanes %04b", test_name, i, value, value[7:4]);
+
+      ready_low_left = 0;
+      ready_mode = READY_ALWAYS;
       wait_streams($sformatf("member %0d with its last chunk at a block, a beat every 100 cycles", i));
     end
     check_counters("last chunks at a block after a stored block");
