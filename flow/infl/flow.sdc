@@ -10,6 +10,11 @@ unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]
 
+# Bound scan_en into the register port's scan registers by the same two periods. The
+# crossing bound would apply there, which ignores the capture clock's latency while the
+# port's delay counts from the mean clk arrival, and no buffering can meet that.
+set_max_delay 23.52 -from [get_ports scan_en] -to [get_clocks reg_clk]
+
 # Free test_mode too, because repair leaves a held net as it is, and this one runs from
 # the south edge to the clock gates and the reset logic (2.7 ns of slew at sign-off
 # unbuffered). It is constant in both modes, so none of its paths is timed.
