@@ -2085,9 +2085,14 @@ Constraints
 Each level has one SDC file per mode (``func`` and ``shift``) under
 ``constraints/``. Port budgets count from the mean clock arrival at the
 registers (``at_mean_arrival``). The flow reads the functional file with
-``scan_en`` free again (``flow/<level>/flow.sdc``), so that hold repair also
-sees the shift paths. Setup from ``scan_en`` itself is dropped there, because
-it is judged in ``shift`` at 40 ns. The ``shift`` files hold only ``test_mode``
+``scan_en`` free again (``flow/<level>/flow.sdc``), so that repair also sees
+the shift paths, and times ``scan_en`` setup over the budgets given under Scan
+enable tree below. At the top, ``scan_en`` also reaches the register port's
+scan registers on ``reg_clk``. The crossing bound of one period would apply
+there, and it ignores the capture clock's latency while the port's delay counts
+from the mean ``clk`` arrival, so no buffering could meet it (-6.33 ns after
+the tree). The top's flow file bounds those paths by two periods, as for the
+rest of ``scan_en``. The ``shift`` files hold only ``test_mode``
 by case analysis and leave ``scan_en`` free, so its half-period budget (20 ns
 of input delay) is timed to every scan register for setup and hold, and the
 registers' functional data paths are timed at 40 ns with it.
