@@ -66,32 +66,34 @@ names = ["reg_wdata[2]"]
 reason = "CHUNK_MIN and BLOCK_SPLIT hold bits 14 to 3 of a write clamped to 1024 to 16376, and CTRL reads bits 0 and 1, so bit 2 never changes a register; synthesis removes its request flop"
 
 # crossings
+# The shift constraints leave scan_en free, so the functional paths and their crossings
+# stand in shift mode too, through the same synchronizers.
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the register port's reset is asserted asynchronously and released through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core reset is asserted asynchronously and released through the top's two-flop synchronizer before its pipeline"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_core.acknowledge", "u_reg_port.request"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the register port's request and acknowledge are level toggles, each through a two-flop synchronizer on the other side"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.request_address", "u_reg_port.request_data", "u_reg_port.request_write"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the request's address, data and direction have no reset and change only at the reg_clk edge that raises the request, never while the port is in reset, so they are steady at every clk edge at which the core takes them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_core.acknowledge_data"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the read data is held from before the acknowledge toggles until the next request, and the port takes it on the synchronized acknowledge"
