@@ -942,8 +942,12 @@ whose hold repair (0.15 ns margin) could spend setup down to zero, took the
 merger's paths from +1.22 ns to +0.30 ns. The top ended at +0.521 ns at
 sign-off and -0.107 ns with the fill bound at ``u_merger/pending[61]``: fill
 adds 0.41 ns to the capture clock of the merger's registers at the east end,
-which the check does not credit. The top's hold repair therefore keeps 0.6 ns
-of setup (``INFL_ECO_HOLD_SETUP_MARGIN``). Raising the setup repair's own
+which the check does not credit. The top's hold repair therefore keeps setup
+above a floor (``INFL_ECO_HOLD_SETUP_MARGIN``). At 0.6 ns, in run "Mend 2",
+the top ended at +0.601 ns at sign-off and -0.009 ns with the fill bound at
+``u_merger/carry[0]``, where fill on the launch clock and the data costs
+0.61 ns and the 0.45 ns on the capture clock is not credited, so the floor is
+now 0.7 ns. Raising the setup repair's own
 margins instead is not possible here: in the same run, each size-up move of
 ``repair_timing`` on the routed top stopped OpenROAD with a segmentation
 fault in ``GlobalRouter::addDirtyNet`` (incremental global routing, which the

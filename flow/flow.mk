@@ -281,22 +281,22 @@ $(TOP_FINAL)/infl.lef: $(TOP_FINAL)/6_final.odb $(LANE_FINAL)/infl_lane.lef $(AB
 	$(call LEVEL_VIEWS,infl,$(TOP_FINAL),6_final,$(INFL_BUILD)/views/infl,$(TOP_FINAL),$(TOP_CORNER_LIBS),$(TOP_ANTENNA_LEFS),$(TOP_CORES))
 	$(INFL_PYTHON) $(INFL_ROOT)/flow/scripts/lef_straps.py --lef $@ || { rm -f $@; exit 1; }
 
-# The top's hold repair keeps 0.6 ns of setup (INFL_ECO_HOLD_SETUP_MARGIN), above the
-# 0.41 ns that the metal fill adds to the capture clock of the merger's registers at the
-# east end, which the fill-timing check does not credit. In run "Candidate 1.1" the
-# first round's hold repair, which could spend setup down to zero, took the merger's
-# paths from +1.22 ns to +0.30 ns, and the top ended at +0.521 ns at sign-off and
-# -0.107 ns at u_merger/pending[61] with the fill bound (implementation flow, Fill
-# capacitance bound). Setup repair keeps its small margins: its size-up moves crash
-# this OpenROAD on the routed top (eco.tcl).
+# The top's hold repair keeps 0.7 ns of setup (INFL_ECO_HOLD_SETUP_MARGIN), above what the
+# fill-timing check takes from the merger's registers at the east end, where the metal
+# fill on the launch clock and the data costs 0.61 ns and its 0.45 ns on the capture
+# clock is not credited. In run "Mend 2" a floor of 0.6 ns left u_merger/carry[0] at
+# +0.601 ns at sign-off and -0.009 ns with the fill bound; in run "Candidate 1.1" hold
+# repair with no floor had taken the merger's paths from +1.22 ns to +0.30 ns
+# (implementation flow, Fill capacitance bound). Setup repair keeps its small margins:
+# its size-up moves crash this OpenROAD on the routed top (eco.tcl).
 $(TOP_VARIANTS)/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.05,,INFL_ECO_HOLD_SETUP_MARGIN=0.6)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),base,eco,0.05,,INFL_ECO_HOLD_SETUP_MARGIN=0.7)
 
 $(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco,eco2,0.2,,INFL_ECO_HOLD_SETUP_MARGIN=0.6)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco,eco2,0.2,,INFL_ECO_HOLD_SETUP_MARGIN=0.7)
 
 $(TOP_VARIANTS)/eco3/6_final.odb: $(TOP_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
-	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco2,eco3,0.0,0,INFL_ECO_HOLD_SETUP_MARGIN=0.6)
+	$(call ECO_ROUND,infl,$(TOP_MAKE),$(TOP_ECO_LIBS),eco2,eco3,0.0,0,INFL_ECO_HOLD_SETUP_MARGIN=0.7)
 
 # own floorplan and scan check on both placed levels
 check-floorplan:
