@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 
 .PHONY: help test ci cases check-model model function function-top function-lane lane-function mutants early early-lane early-top \
-        signoff signoff-lane signoff-top own-checks-after-eco handoff test-steps coverage xcheck scan-shift own-checks antenna-strict \
+        signoff signoff-lane signoff-top own-checks-after-eco antenna-after-signoff handoff test-steps coverage xcheck scan-shift own-checks antenna-strict \
         physical-lane physical-top flat-timing mutant-proofs rc-fit density fill-protect fill-extract fill-bound view-compare
 
 help:
@@ -104,16 +104,17 @@ ci: test
 # full sign-off
 # Each level runs whole into its default folder, where the top's levels check finds the
 # lane's report, so the top's run follows the lane's, whatever its verdict. The own
-# checks read only the final databases and run beside both. Each of the three writes
-# its exit status into build/signoff-status, and the target fails after all three
-# have run if any failed. SIGNOFF_ARGS=--record renews runs/signoff.csv with the run's
-# figures, after a change that moves them (commit the file).
+# checks read only the final databases and run beside both, but for the strict antenna
+# deck, which follows the top's run. Each part writes its exit status into
+# build/signoff-status, and the target fails after all have run if any failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv with the run's figures, after a change
+# that moves them (commit the file).
 SIGNOFF_STATUS = $(INFL_BUILD)/signoff-status
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) -j3 signoff-top own-checks-after-eco
-	@status=0; for part in infl_lane infl own-checks; do \
+	$(MAKE) -j3 signoff-top own-checks-after-eco antenna-after-signoff
+	@status=0; for part in infl_lane infl own-checks antenna-strict; do \
 	  if [ ! -f $(SIGNOFF_STATUS)/$$part ]; then echo "signoff: $$part did not run"; status=1; \
 	  elif [ "$$(cat $(SIGNOFF_STATUS)/$$part)" != 0 ]; then \
 	    echo "signoff: $$part failed (exit $$(cat $(SIGNOFF_STATUS)/$$part))"; status=1; \
@@ -128,7 +129,13 @@ signoff-top: top-fill signoff-lane
 
 own-checks-after-eco: lane-eco top-eco
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) own-checks; echo $$? > $(SIGNOFF_STATUS)/own-checks
+	$(MAKE) -k $(OWN_CHECKS_BESIDE); echo $$? > $(SIGNOFF_STATUS)/own-checks
+
+# Run the strict antenna deck (5 GB) only once the top's sign-off has ended. That run's
+# own process holds about 30 GB while its density deck runs, and with the antenna deck
+# beside it the build machine's 47 GB ran out (run "Mend 2").
+antenna-after-signoff: signoff-top
+	$(MAKE) antenna-strict; echo $$? > $(SIGNOFF_STATUS)/antenna-strict
 
 # scan shift through every chain of both routed levels
 scan-shift:
@@ -204,8 +211,9 @@ fill-bound: $(if $(filter extracted,$(FILL_BOUND)),fill-extract,fill-protect)
 	exit $$status
 
 # own checks after routing; -k runs every one after a failure
+OWN_CHECKS_BESIDE = scan-shift physical-lane physical-top flat-timing xcheck fill-bound
 own-checks:
-	$(MAKE) -k scan-shift physical-lane physical-top flat-timing xcheck antenna-strict fill-bound
+	$(MAKE) -k $(OWN_CHECKS_BESIDE) antenna-strict
 
 # Each level's Liberty views against sign-off's timing of the same ports, on the SPEF that
 # the views were timed on; the target fails after both levels if either failed
