@@ -1641,7 +1641,7 @@ the third in the lane only and the last two in the top only. Each removes a faul
 stood as an open item, and none changes a port of either level. Each changes
 the synthesized netlists, so both levels are built again from synthesis on the
 last of them (run "Closure 1", implementation runs). Release 1.0 (run "Closure
-6") stands on the RTL of 87aa259. The changes of issue 24 after it, in the table
+6") stands on the RTL of 87aa259. The changes after it, in the table
 below from 960f085 on, mend faults that lost, joined or corrupted members and a
 register write under ``reg_rst_n``, each with a test of the bench or the proof
 ``register hold`` that fails on the RTL before it. They change no port either,
@@ -1751,7 +1751,7 @@ and both levels must be built again from synthesis on them.
        position.
      - The members in a successor's input after the error were lost when its
        start lay inside the failed member (Errors).
-     - 38,413 and not counted (the merge f4726ce)
+     - 38,413 and not counted (the merge f4726ce); 38,415 by the size check in run "Mend 2", on the same RTL at d7be696
 
 The cell counts come from sign-off's size check (``signoff run
 signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,
@@ -1764,7 +1764,7 @@ maps the changed resolver differently, and not because logic was removed. The
 count for 87aa259 was taken the same way. Against the synthesis of f629e19 the
 resolver grows by 199 cells, and the units that 87aa259 leaves unchanged (the
 scanner with its block tests, the dispatcher and the resolve engine) move by 94
-cells in all, which again comes from the mapping. The commits of issue 24 were
+cells in all, which again comes from the mapping. The commits from 960f085 on were
 not counted one by one. The lane's counts at 7211f3b and f4726ce are the
 spare-cell script's count of logic cells on the flow's synthesis in run "Mend
 1", not the size check's. On

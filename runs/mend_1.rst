@@ -2,7 +2,7 @@ Run "Mend 1"
 ============
 
 Run "Mend 1" built the lane alone from the RTL that mends the decoder,
-chunk-protocol and register-port faults (issue 24), on the working checkout, to
+chunk-protocol and register-port faults found after the freeze, on the working checkout, to
 see what the mends and the shift constraints that now time ``scan_en`` do to
 the lane's layout. It is a trial, not a sign-off run, in three attempts: on
 d266e40's RTL (routed, timed by sign-off), on 7211f3b (stopped in global
@@ -100,3 +100,5 @@ What was not run
 No sign-off check ran on a lane of the mended RTL. The shift-mode timing of
 ``scan_en`` with the tree has been seen only at placement and global routing,
 on the flow's functional constraints. The top was not built.
+Run "Mend 2" (``runs/mend_2.rst``) later built both levels of this RTL from
+a clean clone and signed off the lane.

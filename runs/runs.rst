@@ -334,6 +334,26 @@ is beside this table.
      - not run
      - not taken
      - mend_1
+   * - d7be696 (clean clone, moved from 5ff51e7 in the top's tree step)
+     - lane
+     - signed off (run "Mend 2", ``make signoff``)
+     - +0.86 placed, +0.388 routed globally, +0.254 at sign-off
+     - 0
+     - +0.10 at the tree, +0.060 at sign-off
+     - 0
+     - 0
+     - 1.080 mm2 cells, 3.856 mm2 die
+     - mend_2
+   * - d7be696 (clean clone)
+     - top
+     - sign-off failed (crossings in shift, entries added since) and killed for want of memory in DRC (run "Mend 2")
+     - +1.98 placed, +1.35 tree, +0.601 on sign-off's extraction (fill-bound check) at sign-off
+     - 0
+     - +0.09 at the tree, +0.150 on the same at sign-off
+     - 0
+     - 0 after detailed routing; sign-off's DRC not ended
+     - 0.928 mm2 cells (flow report), 17.589 mm2 die with the lanes
+     - mend_2
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

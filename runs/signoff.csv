@@ -18,15 +18,15 @@ infl,wire_length_um,2.59416e+06
 infl_lane,bench_cycles,42545
 infl_lane,bench_large_out_bytes_per_cycle,2.691
 infl_lane,bench_out_bytes_per_cycle,6.162
-infl_lane,cell_area_um2,1.05172e+06
+infl_lane,cell_area_um2,1.08003e+06
 infl_lane,core_area_um2,3.82231e+06
 infl_lane,die_area_um2,3.8561e+06
 infl_lane,excepted_endpoints,0
-infl_lane,exceptions,4
-infl_lane,hold_slack_ns,0.05346
+infl_lane,exceptions,3
+infl_lane,hold_slack_ns,0.059745
 infl_lane,period_ns,11.76
-infl_lane,power_mw,64.7042
-infl_lane,setup_slack_ns,0.398662
-infl_lane,synth_cells,43332
-infl_lane,timed_endpoints,46042
-infl_lane,wire_length_um,4.29286e+06
+infl_lane,power_mw,65.539
+infl_lane,setup_slack_ns,0.253564
+infl_lane,synth_cells,44553
+infl_lane,timed_endpoints,53722
+infl_lane,wire_length_um,4.52108e+06

@@ -10,107 +10,84 @@ merger returns the bytes in stream order on a 64-bit AXI4-Stream at the east end
 Settings and status go through a request/acknowledge register port on its own
 25 MHz clock.
 
-![Lane after routing](runs/infl_lane_route.png)
+![Lane after routing](runs/mend_2_lane_route.png)
 
-The picture shows the lane `infl_lane` after routing, filler and its three ECO
-rounds (run "Closure 6", `runs/closure_6.rst`): the four 2048x64 banks in two
-rows, the logic band between them with the 512x16 at its middle, the columns
-beside the banks, and the ring pins on the west and east edges.
+The picture shows the lane `infl_lane` after detailed routing, before its ECO
+rounds (run "Mend 2", `runs/mend_2.rst`, from the flow's final report): the
+four 2048x64 banks in two rows, the logic band between them with the 512x16
+at its middle, the columns beside the banks, and the ring pins on the west and
+east edges.
 
-**Status: release 1.0 is signed off at both levels, but the RTL has changed
-since, so no layout of the current RTL is signed off. Release 1.1 is built in
-the flow but not yet signed off or released.** Run "Closure 6" built both levels
-from a clean clone of 0857015 with `make signoff SIGNOFF_ARGS=--record`, and
-the sign-off command gave **SIGNOFF PASS** on the lane (28 checks passed) and on
-the top (29 passed, DRC and levels among them), with every own check passing
-(`runs/closure_6.rst`). That is release 1.0 (below), and every figure of the
-table of targets comes from it, on the RTL of 0857015.
+**Status: the lane of the current RTL is signed off (run "Mend 2"), the top is not, and no release holds the current RTL.**
 
-The RTL now mends thirteen faults of the decoder, the chunk protocol and the
-register port that lost, joined or corrupted members (issue 24, section RTL
-changes after the freeze in the specification), each with a bench test or, for
-the register port, a proof that fails on the RTL before the mend. The shift
-constraints of both levels now leave `scan_en` free, so its 20 ns budget is
-timed. Run "Mend 1" built the lane of the mended RTL
-(`runs/mend_1.rst`): the scan enable now has a buffer tree, and the mends'
-two new paths of the decoder were cut. At 7211f3b global routing stopped with
-an overflow of 809 over the south-east bank; at f4726ce, the RTL as it stands,
-the lane placed at +0.86 ns and routed globally with no overflow (clock slack
-+0.388 ns, an estimate before extraction). No sign-off check has run on it,
-and the top was not built. Both levels need a new run from synthesis.
-`make test` at f4726ce (`.ci/run` from a clean clone with an empty HOME,
-beside that lane run on four threads) passed in 1,719 s: bench 12 of 12 runs
-at both levels, the top's coverage 98.4% of lines and 97.1% of branches, its
-mutants 27 of 30 (90.0%) and 15 of 20 in control (75.0%), and the 16 proofs
-of `make mutant-proofs`. The lane's mutants and coverage were not run.
+Run "Mend 2" built both levels of the current RTL, which mends the thirteen
+decoder, chunk-protocol and register-port faults found after the freeze
+(specification, RTL changes after the freeze), with `make signoff SIGNOFF_ARGS=--record` from
+a clean clone (`runs/mend_2.rst`). The clone was moved once, from 5ff51e7 to
+d7be696, when the top's clock-tree repair met a path that the top's flow
+constraints had made impossible (`scan_en` into the register port's scan
+registers); d7be696 bounds it by two periods, adds the bench test
+`block_start_slow` and changes documents, and the top was then rebuilt from
+synthesis. No input of the lane's layout differs between the two commits.
 
-The changes of release 1.1
-(spare cells, supply straps fed from their ends, metal fill with the top's
-density rules on, views on sign-off's extraction, the post-freeze tests in the
-design's own runs) are in the flow. Run "Trial 1.1" built both levels with
-them on the working checkout (`runs/trial_1_1.rst`), and run "Candidate 1.1",
-the first clean `make signoff` of release 1.1, failed one lane item (the
-port-register clock skew at the slow corner, 0.513 ns against 0.50) and stopped
-in the top's third ECO round on an OpenROAD crash (`runs/candidate_1_1.rst`).
-Both causes are fixed in the flow and the fixes passed the sign-off command's
-timing groups on that run's databases, but no clean `make signoff` of release
-1.1 has passed yet, so no figure below comes from release 1.1 unless it names
-one of those runs.
+The lane gave **SIGNOFF PASS** with 28 checks passed: setup +0.254 ns and
+hold +0.060 ns over both modes and all corners, `scan_en` timed in shift
+(+15.874 ns), mutants 26 of 30 and 18 of 20 in control, DRC 0, IR drop 0.170%.
+The top's sign-off in the same run passed 20 checks, slack (39 of 39 items), electrical, routing, antennas, equivalence, bench (16 of 16 items) and coverage among them, and failed `crossings`. With `scan_en` free in the shift constraints, the functional crossings stand in shift mode too (4,304, the same as in `func`), and the crossing entries named only `func`. They now name both modes, and the check passes on that run's top (`signoff run signoff/infl.toml --only crossings`, 9 of 9). The kernel then killed the run for want of memory during its DRC, so its mutants, gate-level simulation, RTL comparison, IR drop, LVS and DRC gave no verdict. A second sign-off run of the top on the same build, with those entries, started at 08:15 with nothing else on the machine. It had not ended when this record was written, and its result is not known.
+Three own checks missed, and each stands in `signoff/pending` with its
+figure: the lane's tree-stage margin (0.801 ns lost at the table SRAM's
+address pin `A_ADDR[8]` against 0.50 ns, from two hold buffers that global
+routing added; +0.955 ns at sign-off), the top's layer RC table (`Metal5` and
+`TopMetal1` capacitance 8.4% and 7.1% under extraction, below the 15 um
+TopMetal2 straps) and the top's setup with the fill bound (-0.009 ns at
+`u_merger/carry[0]`). Every other own check passed at both levels. So `make signoff` does
+not pass as a whole, and the current RTL is not signed off. Release 1.0
+(eb5bd01) is the last release; its figures are of the RTL of 0857015.
 
 ## Release 1.1 (in progress)
 
-Issue 17 asks for release 1.1, which fixes what the chip sees of the block. Its
-items are in the flow and the documents, each with the run that last tried it:
+Release 1.1 fixes what the chip sees of the block. Its items are in the flow and the documents, each with the run that last tried it:
 
 | Item | Where | State |
 |---|---|---|
-| TopMetal2 straps 15 um wide at 60 um per net, from the west die edge to the east, fed only at their ends in the top's IR analysis (`signoff/infl_supply.toml`, written by `flow/supply_sources.py`); the LEF gives each strap as a pin and obstructs TopMetal2 between them | `flow/scripts/top_pdn.tcl`, `flow/scripts/lef_straps.py`, floorplan check; implementation flow, Top supply straps; integration notes, Supply | Run "Closure 6"'s grid fed at its strap ends drops 1.716% (`VDD`) and 1.700% (`VSS`), over the top's 1.5% share (`runs/supply_straps.rst`); run "Trial 1.1"'s top drops 0.670% (8.04 mV) fed only at its 138 strap ends, and its LEF passes the floorplan check (69 strap pins, 70 obstructions) |
-| Metal and `Activ` fill in each level's final GDS, kept back from the lane outline and out of the SRAMs' obstructions; the top's sign-off runs the kit's density rules | `scripts/metal_fill.py`, `make lane-fill top-fill`; implementation flow, Metal fill | Lane of run "Trial 1.1" with fill: the sign-off command's DRC (3 of 3, all 862 rules, density off at the lane), LVS and routing pass. The kit's density deck, as the top's sign-off DRC runs it, passes on the filled top of run "Trial 1.1" before its ECO rounds with no marker: `Activ` 35.12%, `Metal2` 36.18% (the closest to their 35% minima), `TopMetal2` 49.87%; the top's other DRC rules did not finish |
-| Fill capacitance on timing, on the pessimistic side of each check | `make fill-bound` (drawn fill by extraction); implementation flow, Fill capacitance bound | Lane of run "Trial 1.1": setup 0.408 to 0.195 ns, hold 0.055 to 0.030 ns with its drawn fill (60.8 pF added, 8.0%). Top: 62.1 pF added, setup 0.964 to 0.290 ns, hold 0.053 to -0.056 ns at lane 0's ring inputs, a miss that the flow now closes with a 0.15 ns hold margin in the top's ECO rounds, not yet run |
-| Spare cells, about 1% of each level's logic cells, fixed, tied, open, off the chains | `flow/scripts/spare_cells.tcl`; implementation flow, Spare cells; integration notes, Spare cells | Run "Trial 1.1": lane 47 groups (376 gates, 94 tie cells, 7,334 um2), top 43 groups (344 gates, 86 tie cells, 6,710 um2); not in the size check's logic cells (lane 37,351, as at run "Closure 6"). The lane passes equivalence, LVS and the grid check with them |
-| Views timed on sign-off's extraction at each corner, clock insertion with the lanes' trees, arc-by-arc comparison with sign-off, pin antenna data with the block's own wire | `flow/scripts/abstract.tcl`, `flow/scripts/pin_antenna.tcl`, `make view-compare`; integration notes, Hand-off views | The views' output tables now stand as `write_timing_model` writes them: the views written from f3ceda4 (during this release's work) to b33df8e, run "Trial 1.1"'s among them, read up to 421 ps late at the slow corner as a timing tool reads them (part of each output's own wire counted twice); release 1.0's views were written before that change. On run "Trial 1.1"'s top, slow corner, the views so written agree with sign-off within 1.3 ps on every clock-to-output arc but `s_axis_tready`'s earliest (a listed cause). Not yet run on a whole release build |
-| The tests added after the freeze in the design's own runs | `design.json`, `designs/infl_lane.json` | Mutants at the release bars' runs: top 28 of 30, 15 of 20 in control; lane 26 of 30, 20 of 20 (function runs at 46cbb95; lane sign-off of run "Trial 1.1": mutants pass) |
+| TopMetal2 straps 15 um wide at 60 um per net, from the west die edge to the east, fed only at their ends in the top's IR analysis (`signoff/infl_supply.toml`, written by `flow/supply_sources.py`); the LEF gives each strap as a pin and obstructs TopMetal2 between them | `flow/scripts/top_pdn.tcl`, `flow/scripts/lef_straps.py`, floorplan check; implementation flow, Top supply straps; integration notes, Supply | Run "Closure 6"'s grid fed at its strap ends drops 1.716% (`VDD`) and 1.700% (`VSS`), over the top's 1.5% share (`runs/supply_straps.rst`); run "Trial 1.1"'s top drops 0.670% (8.04 mV) fed only at its 138 strap ends, and its LEF passes the floorplan check (69 strap pins, 70 obstructions). Run "Mend 2"'s top: IR drop not reported (its sign-off was killed); its placed database passes the floorplan check's strap items (69 straps, 15 um, every strap from x 0.00 to 8,475.84 um) |
+| Metal and `Activ` fill in each level's final GDS, kept back from the lane outline and out of the SRAMs' obstructions; the top's sign-off runs the kit's density rules | `scripts/metal_fill.py`, `make lane-fill top-fill`; implementation flow, Metal fill | Lane of run "Trial 1.1" with fill: the sign-off command's DRC (3 of 3, all 862 rules, density off at the lane), LVS and routing pass. The kit's density deck, as the top's sign-off DRC runs it, passes on the filled top of run "Trial 1.1" before its ECO rounds with no marker: `Activ` 35.12%, `Metal2` 36.18% (the closest to their 35% minima), `TopMetal2` 49.87%; the top's other DRC rules did not finish. Run "Mend 2": the lane's sign-off DRC (862 rules), LVS and routing pass with fill; the top's sign-off DRC with density was killed before it ended |
+| Fill capacitance on timing, on the pessimistic side of each check | `make fill-bound` (drawn fill by extraction); implementation flow, Fill capacitance bound | Run "Mend 2", drawn fill by extraction: lane setup +0.254 to +0.035 ns and hold +0.060 to +0.074 ns (62.4 pF added, 7.8%); top setup +0.601 to -0.009 ns at `u_merger/carry[0]`, a miss (the top's hold repair now keeps 0.7 ns of setup, not yet run), and hold +0.150 to +0.012 ns (61.3 pF added, 14.5%) |
+| Spare cells, about 1% of each level's logic cells, fixed, tied, open, off the chains | `flow/scripts/spare_cells.tcl`; implementation flow, Spare cells; integration notes, Spare cells | Run "Mend 2": lane 49 groups (392 gates, 98 tie cells, 7,645.9 um2), top 42 groups (336 gates, 84 tie cells, 6,553.6 um2), 1.02% and 1.00% of the logic cells; not in the size check's logic cells (lane 38,415, top 33,487 by the spare-cell script's count). Both levels pass equivalence and scan shift with them, the lane LVS and the grid check too (the top's LVS gave no verdict) |
+| Views timed on sign-off's extraction at each corner, clock insertion with the lanes' trees, arc-by-arc comparison with sign-off, pin antenna data with the block's own wire | `flow/scripts/abstract.tcl`, `flow/scripts/pin_antenna.tcl`, `make view-compare`; integration notes, Hand-off views | The views' output tables now stand as `write_timing_model` writes them: the views written from f3ceda4 (during this release's work) to b33df8e, run "Trial 1.1"'s among them, read up to 421 ps late at the slow corner as a timing tool reads them (part of each output's own wire counted twice); release 1.0's views were written before that change. On run "Trial 1.1"'s top, slow corner, the views so written agree with sign-off within 1.3 ps on every clock-to-output arc but `s_axis_tready`'s earliest (a listed cause). Not run on run "Mend 2" |
+| The tests added after the freeze in the design's own runs | `design.json`, `designs/infl_lane.json` | Run "Mend 2"'s sign-off, by the design's own twelve runs: lane 26 of 30, 18 of 20 in control; top no verdict (run killed) |
 | `busy_west[1]` without its own delay chain | `flow/scripts/region_registers.tcl` | Run "Trial 1.1": moved to the west region after global placement, no channel root, at most 7 delay buffers on a root |
 | Releases named by commit hash | this README | Release 1.0 is eb5bd01 |
-| Registers that the tree builder hangs on a trunk net get a leaf buffer of their own | `flow/scripts/trunk_registers.tcl` | Run "Candidate 1.1": 53 lane registers on 45 trunk nets, 11 top registers; the lane's worst clock slew at typical 34.54 ps (163.09 ps in run "Trial 1.1", limit 150) |
-| Each level's LEF obstructs every layer over its whole outline | `flow/scripts/abstract.tcl`, floorplan check `--lef` | Run "Candidate 1.1": the lane's LEF obstructs up to its top edge (2,037.42 um), where run "Trial 1.1"'s stopped at 2,034.27 um and its top routed two `Metal3` wires over lanes 2 and 3; the check fails on that LEF |
-| The lane's last ECO round speeds up the clock of registers over 0.40 ns late; ECO rounds add no `sg13g2_buf_1` or `buf_2`; the top's hold repair keeps 0.6 ns of setup for the fill on its capture clocks | `flow/scripts/eco.tcl`, `flow/flow.mk`; implementation flow, Timing ECO | On run "Candidate 1.1"'s databases: lane port-register skew 0.366 ns at slow (0.513 ns in the run), top setup +0.521 / hold +0.150 ns at sign-off's timing groups, where the run had -0.351 ns and a crash. The fill-timing check then passed at the lane (+0.027 / +0.028 ns) and missed the top's setup by 0.107 ns at the merger, which the setup floor of the top's hold repair addresses |
+| Registers that the tree builder hangs on a trunk net get a leaf buffer of their own | `flow/scripts/trunk_registers.tcl` | Run "Candidate 1.1": 53 lane registers on 45 trunk nets, 11 top registers; the lane's worst clock slew at typical 34.54 ps (163.09 ps in run "Trial 1.1", limit 150); run "Mend 2": 31.0 ps |
+| Each level's LEF obstructs every layer over its whole outline | `flow/scripts/abstract.tcl`, floorplan check `--lef` | Run "Candidate 1.1": the lane's LEF obstructs up to its top edge (2,037.42 um), where run "Trial 1.1"'s stopped at 2,034.27 um and its top routed two `Metal3` wires over lanes 2 and 3; the check fails on that LEF. Run "Mend 2": the lane's LEF passes (every layer up to `TopMetal1` obstructed over 1,892.64 by 2,037.42 um) |
+| The lane's last ECO round speeds up the clock of registers over 0.40 ns late; ECO rounds add no `sg13g2_buf_1` or `buf_2`; the top's hold repair keeps 0.7 ns of setup for the fill on its capture clocks | `flow/scripts/eco.tcl`, `flow/flow.mk`; implementation flow, Timing ECO | On run "Candidate 1.1"'s databases: lane port-register skew 0.366 ns at slow (0.513 ns in the run), top setup +0.521 / hold +0.150 ns at sign-off's timing groups, where the run had -0.351 ns and a crash. The fill-timing check then passed at the lane (+0.027 / +0.028 ns) and missed the top's setup by 0.107 ns at the merger, which the setup floor of the top's hold repair addresses. Run "Mend 2": lane port-register skew 0.272 ns at sign-off; the top's floor of 0.6 ns left the fill-bound miss above |
 
-![Top of run Trial 1.1](runs/trial_1_1_top.png)
+![Top of run Mend 2](runs/mend_2_top_route.png)
 
-The top of run "Trial 1.1" after its ECO rounds: the four lanes under the 69
-TopMetal2 straps, which now run from the west die edge to the east.
+The top of run "Mend 2" after detailed routing, before its ECO rounds (from the
+flow's final report): the west and east regions with their routing, and the
+four lanes, with the clock and scan channels between them.
 
 What stands between these runs and the release:
 
-- No clean `make signoff` of release 1.1 has passed. Run "Candidate 1.1"
-  (`runs/candidate_1_1.rst`) failed the lane's port-register skew at the slow
-  corner (0.513 ns, bar 0.50) with every other lane check passing, 27 in all
-  (setup +0.257 ns, hold +0.045 ns, clock slew 34.54 ps, IR drop 0.145%, DRC
-  and LVS with fill), and stopped in the top's third ECO round, where OpenROAD
-  crashed while sizing a cell for a -0.351 ns path that a drive-1 buffer from
-  round 2 had made. The top of that run was not signed off.
-- The fixes were tried on that run's databases by running the lane's third ECO
-  round and the top's second and third again: the sign-off command's timing
-  groups pass at both levels (lane skew 0.366 ns, top setup +0.521 ns and hold
-  +0.150 ns), the lane's views agree with sign-off within 1.6 ps, and flat
-  timing passes. The fill-timing check passes at the lane with 27 ps of setup
-  to spare and misses the top's setup by 0.107 ns at `u_merger/pending[61]`:
-  fill slows the merger's capture clock by 0.41 ns, which the check does not
-  credit. Raising the ECO's setup-repair margins for it crashed OpenROAD (any
-  size-up move on the routed top); the top's hold repair now keeps 0.6 ns of
-  setup instead, and the top's rounds run again with it read +0.57 / +0.15 ns
-  on sign-off's extraction (+0.30 ns before). The fill-timing check and the
-  rest of sign-off were not run on those databases.
-- Next: a clean `make signoff SIGNOFF_ARGS=--record` from a clean clone, then
-  the release runs, `make handoff` and the tag. The clean run takes about five
-  hours on the build machine (the top's DRC with the kit's extra rules and
-  density, about two hours, is its longest step).
-- `make test` took 1,090 s in CI at the last landing (9fa0cd0), and 1,421 s
-  (`.ci/run` from a clean clone of 3313301 with an empty HOME, six cores of the
-  build machine beside other runs); on four or five cores it took 2,108 s at
-  74cc729 and 1,778 s at 35ac59f.
-  The top's function run alone takes 26 minutes at `-j 4`.
+- Run "Mend 2" is the first clean `make signoff` with every item above and
+  the mended RTL. The lane passed whole. The top failed `crossings` (no entries for the shift mode, now added) and was then killed for want of memory in its DRC, with mutants, gate-level simulation, RTL comparison, IR drop, LVS and DRC still to report, and three own
+  checks missed (`signoff/pending`): the lane's tree-stage margin, the top's
+  layer RC table and the top's setup with the fill bound (-0.009 ns at
+  `u_merger/carry[0]`, where the hold repair's floor of 0.6 ns was 10 ps
+  short; the flow now keeps 0.7 ns). The crossing entries now name the shift
+  mode as well, which the crossings check passes on that run's top
+  (`signoff run signoff/infl.toml --only crossings`, 9 of 9).
+- Next: the top's ECO rounds again with the new floor, its sign-off, a refit
+  of the top's layer RC table on a second routed top, a mend of the table
+  SRAM's hold buffers, then a clean `make signoff`, the release runs,
+  `make handoff` and the tag. Run "Mend 2" had both levels through their ECO
+  rounds about three hours after its start, and the top's sign-off had run 74
+  minutes when it was killed in its DRC, which took 131 minutes without
+  density in run "Closure 6".
+- `make test` at ae4be7a (`.ci/run` from a clean clone with an empty HOME,
+  beside run "Mend 2"'s top sign-off) passed in 1,769 s. The top's function
+  run alone takes 26 minutes at `-j 4`.
 
 ## Release 1.0
 
@@ -146,45 +123,45 @@ and the own checks gave the same clock tree figures (`runs/closure_6.rst`).
 
 ## Targets and results
 
-Every figure below is of release 1.0's RTL, not the current RTL, and comes from
-run "Closure 6": `make signoff
-SIGNOFF_ARGS=--record` from a clean clone (flow and RTL of 0857015, sign-off at
-fa43aed, which only removed cleared rows from `signoff/pending`), recorded by
-the sign-off command in `runs/signoff.csv`, except the coverage and mutants
-rows. Those come from the function runs of both levels at 46cbb95 (`signoff
-run signoff/NAME.toml --only lock,design,bench,mutants,coverage -j 4`), whose
-twelve runs hold the tests added after the freeze. No extra bench run is
-left, so these checks count the same runs as at a release. Estimates are
-marked.
+The column for release 1.0 holds run "Closure 6" (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone, flow and RTL of 0857015), with its
+coverage and mutant rows from the function runs of both levels at 46cbb95. The
+column for the current RTL holds run "Mend 2" (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone, at d7be696), in which the lane is
+signed off and the top is not (above). The sign-off command recorded each
+run's figures in `runs/signoff.csv`, which now holds run "Mend 2"'s for the
+lane and still run "Closure 6"'s for the top, whose sign-off in run "Mend 2"
+did not end. Estimates are marked.
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | bench run `test=workload`, both sign-offs |
-| One large member (reported, no target) | none | 2.691 bytes a cycle | `test=large` |
-| Bench | every run passes | lane 15 of 15 items; top 16 of 16 | both sign-offs |
-| Coverage of lines and branches, all runs | 90% each | lane 98.7% and 98.8%; top 97.9% and 96.7% | function runs at 46cbb95 (run "Closure 6": lane 98.5% and 98.5%, top the same) |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 in control (75%) | top function run at 46cbb95 (run "Closure 6": 27 of 30, 14 of 20) |
-| Mutants caught, lane | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 in control (100%) | lane function run at 46cbb95 (run "Closure 6": 26 of 30, 19 of 20) |
-| Lane logic cells | at most 1.5 x 34,000 | 37,351 | size check |
-| Top logic cells without lanes | at most 1.5 x 26,000 | 33,865 | size check |
-| Lane setup after placement | WNS -0.59 ns or better | +0.84 ns, TNS 0 (estimate) | flow, `3_place` |
-| Top setup after placement | WNS -0.59 ns or better | +2.10 ns, TNS 0 (estimate) | flow, `3_place` |
-| Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.399 / +0.053 ns; top +1.252 / +0.053 ns | both sign-offs |
-| Routing, LVS, antennas | no violations | pass at both levels | both sign-offs |
-| DRC | no violations | lane 0; top 0 | both sign-offs |
-| IR drop (static) | 1.5% each level | lane 0.155%; top 0.365% | both sign-offs |
-| Power on the sustained workload | reported | lane 64.7 mW; top 294.9 mW with four lanes, each counted at the lane run's figure | both sign-offs (typical corner) |
-| Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | both sign-offs |
-| Top clock tree (own check) | port registers within 0.50 ns of the mean | skew 0.439 ns (slow), 0.208 ns (fast); worst port register +0.198 ns (lane 0's pin) | `scripts/clock_tree.py` |
-| Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.808 ns (slow), 0.451 ns (fast); port registers within 0.242 ns of the mean; banks 0.14 to 0.29 ns ahead at the slow corner | `scripts/clock_tree.py` |
-| Flat timing (own check) | no negative slack | slow +0.795 / +0.183 ns, fast +4.254 / +0.028 ns (setup / hold) | `scripts/flat_timing.py` |
-| Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | `scripts/scan_shift.py` |
-| Four-state run (own check) | no control output unknown after reset | pass | `make xcheck` |
-| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9, 2 gate shapes over the kit's 200 | `scripts/antenna_strict.py` |
-| Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8%; top: R within 0.3%, C within 2.4% | `scripts/rc_correlation.py`, one database a level |
-| Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 (0.50), global route 0.044 (0.15); top: 1.046 (1.95), 0.582 (1.10), 0.369 (0.90) | `scripts/stage_margins.py` |
-| Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,892.64 x 2,037.42 um, 52.2% at the floorplan, 3.856 mm2 (goal 4.0); top 8,475.84 x 2,075.22 um, 4.08:1, 17.589 mm2 (goal 18.2), channels 39.84 um | sign-off's placement items, `flow/check_floorplan.py` |
-| Protocol models | no error within five minutes | every configuration passes | 47247fd, `make model` (not part of `make signoff`) |
+| Target | Required | Release 1.0 (run "Closure 6") | Current RTL (run "Mend 2") | Source |
+|---|---|---|---|---|
+| Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | 6.162 | bench run `test=workload`, both sign-offs |
+| One large member (reported, no target) | none | 2.691 bytes a cycle | 2.691 bytes a cycle | `test=large` |
+| Bench | every run passes | lane 15 of 15 items; top 16 of 16 | lane 15 of 15; top 16 of 16 | both sign-offs |
+| Coverage of lines and branches, all runs | 90% each | lane 98.7% and 98.8%; top 97.9% and 96.7% | lane 99.5% and 99.3%; top pass (7 of 7 items; figures lost with the run) | both sign-offs |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%) | no verdict (run killed) | top sign-off |
+| Mutants caught, lane | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 (100%) | 26 of 30 (86.7%), 18 of 20 (90%) | lane sign-off |
+| Lane logic cells | at most 1.5 x 34,000 | 37,351 | 38,415 | size check |
+| Top logic cells without lanes | at most 1.5 x 26,000 | 33,865 | 33,487 (spare-cell script's count; size check passed) | size check |
+| Lane setup after placement | WNS -0.59 ns or better | +0.84 ns, TNS 0 (estimate) | +0.86 ns, TNS 0 (estimate) | flow, `3_place` |
+| Top setup after placement | WNS -0.59 ns or better | +2.10 ns, TNS 0 (estimate) | +1.98 ns, TNS 0 (estimate) | flow, `3_place` |
+| Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.399 / +0.053 ns; top +1.252 / +0.053 ns | lane +0.254 / +0.060 ns; top top +0.601 / +0.150 ns on sign-off's extraction (the fill-bound check without fill), slack check passed | both sign-offs |
+| Routing, LVS, antennas | no violations | pass at both levels | lane pass; top routing and antennas pass, LVS no verdict | both sign-offs |
+| DRC | no violations | lane 0; top 0 (density not run) | lane 0; top no verdict (run killed in DRC) | both sign-offs |
+| IR drop (static) | 1.5% each level | lane 0.155%; top 0.365% (every strap point held at the supply) | lane 0.170%; top not reported, fed at the strap ends | both sign-offs |
+| Power on the sustained workload | reported | lane 64.7 mW; top 294.9 mW with four lanes | lane 65.5 mW; top not reported | both sign-offs (typical corner) |
+| Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | lane pass; top equivalence, clocks and electrical pass; crossings failed in shift mode, pass with the entries since added; RTL comparison and gate-level simulation no verdict | both sign-offs |
+| Top clock tree (own check) | port registers within 0.50 ns of the mean | skew 0.439 ns (slow), 0.208 ns (fast); worst port register +0.198 ns | skew 0.344 ns (slow), 0.175 ns (fast); worst port register +0.195 ns | `scripts/clock_tree.py` |
+| Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.808 ns (slow), 0.451 ns (fast); port registers within 0.242 ns; banks 0.14 to 0.29 ns ahead | skew 0.493 ns (slow), 0.238 ns (fast); port registers within 0.251 ns; banks 0.19 to 0.27 ns ahead at the slow corner | `scripts/clock_tree.py` |
+| Flat timing (own check) | no negative slack | slow +0.795 / +0.183 ns, fast +4.254 / +0.028 ns | slow +0.708 / +0.209 ns, fast +4.027 / +0.069 ns (setup / hold) | `scripts/flat_timing.py` |
+| Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | lane 2 of 2; top 11 of 11 | `scripts/scan_shift.py` |
+| Four-state run (own check) | no control output unknown after reset | pass | pass | `make xcheck` |
+| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9, 2 gate shapes over the kit's 200 | 0 markers, no gate shape over 200 | `scripts/antenna_strict.py` |
+| Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8%; top: R within 0.3%, C within 2.4% | lane: R within 0.2%, C within 4.9%; top: R within 0.4%, **C of `Metal5` 8.4% and `TopMetal1` 7.1% off (miss)** | `scripts/rc_correlation.py`, one database a level |
+| Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 (0.50), global route 0.044 (0.15); top: 1.046 (1.95), 0.582 (1.10), 0.369 (0.90) | lane: 1.117 (1.95), **tree 0.801 (0.50, miss)**, 0.051 (0.15); top: 1.439 (1.95), 0.451 (1.10), 0.349 (0.90) | `scripts/stage_margins.py` |
+| Fill capacitance bound (own check) | no negative slack | not run (no fill in release 1.0) | lane +0.035 / +0.074 ns; **top setup -0.009 ns (miss)**, hold +0.012 ns | `scripts/fill_bound.py` |
+| Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,892.64 x 2,037.42 um, 52.2% at the floorplan, 3.856 mm2 (goal 4.0); top 8,475.84 x 2,075.22 um, 4.08:1, 17.589 mm2 (goal 18.2), channels 39.84 um | the same, but the lane at 52.9% at the floorplan | sign-off's placement items, `flow/check_floorplan.py` |
+| Protocol models | no error within five minutes | every configuration passes | not run on the current RTL, whose chunk model was not changed | 47247fd, `make model` (not part of `make signoff`) |
 
 The top after routing, with the lanes, the west and east regions and the clock
 spine in the corridor along the south edge (run "Closure 6"):
@@ -262,7 +239,7 @@ sign-off command.
 | `make lane-fill`, `make top-fill` | Metal and Activ fill in each level's final GDS, which sign-off and the hand-off read (`6_final_fill.gds`) |
 | `make density` | The kit's density deck on the filled top, for the density of each layer (sign-off's DRC of the top judges density) |
 | `make early` | Sign-off's early constraint checks of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on the lane and then on the top, with the own checks beside them; it fails at the end if any of the three failed (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on the lane and then on the top, with the own checks beside them and the strict antenna deck after the top's run; it fails at the end if any of the three failed (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | Scan shift, clock trees, RC correlation, stage margins, flat timing, four-state run, strict antennas, fill bound |
 | `make coverage`, `make xcheck`, `make scan-shift`, `make flat-timing`, `make antenna-strict`, `make fill-bound`, `make mutant-proofs` | Each own check alone |
 | `make fill-extract` | Capacitance that each level's drawn fill adds to each net, by extraction with and without it, in `build/fill_extract/LEVEL/added.tsv` |
@@ -326,13 +303,20 @@ survivor 92 had no test or proof.
   the straps. On the filled lane of run "Closure 6" the sign-off
   command's DRC (862 rules), LVS and routing check pass, and its DRC of the
   filled top with density on (8,027 s) fails on those two global rules alone.
-- The lane's mutants check (`signoff run signoff/infl_lane.toml --only
-  lock,design,bench,mutants,coverage -j 4` at 46cbb95, 13 minutes, 777 s in
-  the mutants check) passes, 26 of 30 (86.7%, bar 85%) and 20 of 20 in control
-  (bar 70%), by the design's own twelve runs, which is what binds at a release
-  now that no extra bench run is left. The command's prover leaves survivors
-  0, 7, 14 and 20 undecided, and `make mutant-proofs` proves all four
-  equivalent. The proof of survivor 14
+- The lane's mutants check in run "Mend 2"'s sign-off (2,956 s) passes, 26
+  of 30 (86.7%, bar 85%) and 18 of 20 in control (bar 70%), by the design's
+  own twelve runs, which is what binds at a release now that no extra bench run
+  is left. On the mended RTL the draw moved: at 5ff51e7 the check failed with
+  25 of 30, since survivor 20 (`state_q[S_BLOCK_END]` stuck at 0 in the term
+  that sets `boundary_q`) changes only which lane holds a chunk and when, and
+  `test=block_start_slow` now catches it through STATUS. That test relies on
+  the dispatcher's round-robin order of lanes across streams. The survivors
+  are 0, 7, 14 and 21, the same changes as the survivors 0, 7, 14 and 20 that
+  `make mutant-proofs` proves equivalent under their old numbers (20 being
+  `fixed_q` in the restart branch). The command's prover itself proved mutant
+  28 equivalent (`member_stop_q` never set), so the registered member stop
+  that a lane takes while it waits has no effect at the ports as the RTL
+  stands; why was not analysed. The proof of survivor 14
   (the decoder's clock gate held open by its test pin) compares two lanes cut
   at the capture, copy, drain and store units, with the table SRAM's accesses
   compared on its own clock, and shows by two-step induction that no output and
@@ -363,12 +347,12 @@ survivor 92 had no test or proof.
   dispatcher's `assign_pos` condition inverted) are argued unobservable from
   the RTL in the specification (Verification, Mutant survivors), not proved,
   so no test was written for them.
-- Issue 24's mends (specification, RTL changes after the freeze) leave these
-  points open. No layout of the mended RTL is signed off: the lane of run
-  "Mend 1" stopped in global routing, and the top was not built. The bench
+- The mends after the freeze (specification, RTL changes after the freeze) leave these
+  points open. Run "Mend 2" signs off the lane of the mended RTL, not the
+  top (above). The bench
   reaches every fault with inputs of its own (fault 8's at `SCAN_OFFSETS` 4,
   since the bench may not override a parameter), but not these cases of the
-  issue: fault 3's input A as given (with `CHUNK_MIN` and `BLOCK_SPLIT` at
+  faults as first seen: fault 3's input A as given (with `CHUNK_MIN` and `BLOCK_SPLIT` at
   1 KiB no chunk can start 19 bytes before a member's end, so
   `test=stream_end_member` runs a nearby case, which passes on the RTL before
   the mend too), fault 3's unconfirmed lane, which needs `SCAN_OFFSETS` 16,
@@ -414,18 +398,21 @@ survivor 92 had no test or proof.
   and no root needs more than 7 delay buffers (run "Trial 1.1": west 7, east
   6). Its input net from the merger now crosses the strip, buffered by the
   placement repair.
-- On run "Trial 1.1" the lane's clock check fails at the typical corner: one
-  register clock pin, `u_decoder/u_table_build/distance_limit[49]`, has
-  163.09 ps of slew (limit 150 ps), behind a tree buffer that drives four
-  registers over 533 um of the column beside the banks. Run "Closure 6"
-  passed this check with the same tree settings; the spare cells moved the
-  placement. It is not fixed in the flow yet.
-- The layer RC tables hold on run "Closure 6" at both levels, but each was
-  judged on one routed database of the reshaped outline. The top's
-  `Metal4` and `TopMetal1` C are the mean of the old outline's fit and run
-  "Closure 4"'s measurement (implementation flow, Layer RC table); a refit on
-  runs "Closure 4" and "Closure 6" was not possible, since run "Closure 4"'s
-  database was not kept.
+- On run "Trial 1.1" the lane's clock check failed at the typical corner: one
+  register clock pin, `u_decoder/u_table_build/distance_limit[49]`, had
+  163.09 ps of slew (limit 150 ps), behind a tree buffer that drove four
+  registers over 533 um of the column beside the banks. Registers that the
+  tree builder hangs on a trunk net now get a leaf buffer of their own
+  (`flow/scripts/trunk_registers.tcl`), and the lane's worst clock slew was
+  34.54 ps in run "Candidate 1.1" and 31.0 ps in run "Mend 2".
+- The layer RC tables were fitted before release 1.1's 15 um TopMetal2 straps.
+  In run "Mend 2" the lane's table holds (C within 4.9%, `Metal5` the
+  closest to the bar), and the top's misses on `Metal5` and `TopMetal1` C
+  (8.4% and 7.1% under extraction). `make rc-fit` on that one routed top
+  knows `Metal5` C only to 2.1% and stops, so the refit waits for a second
+  routed top of this grid. The top's `Metal4` and `TopMetal1` C are still the
+  mean of the old outline's fit and run "Closure 4"'s measurement
+  (implementation flow, Layer RC table).
 - The top was placed, clocked and routed on the lane's views from before its
   ECO rounds (`lane-views-routed`); the top's own ECO rounds and sign-off read
   the final views. The rounds touch no clock net and hold every cell on a port
