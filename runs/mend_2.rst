@@ -126,7 +126,17 @@ The top's sign-off started at 07:00, after the lane's. It passed 20 checks and f
            fail unlisted/shift: 4304 crossings with no [[crossing]] entry: reg_rst_n (asynchronous) to u_reg_port.u_reset_sync.q (reg_clk), rst_n (asynchronous) to u_reset.u_sync.q (clk), ...
    /bin/bash: line 1: 14809 Killed                  signoff run signoff/infl.toml -j 8 --record
 
-The crossings check had searched the shift mode with the scan muxes held, and now finds there the same functional crossings as in ``func``, since the shift constraints leave ``scan_en`` free. The crossing entries now name both modes (ae4be7a), and the check passes on this run's top (``signoff run signoff/infl.toml --only crossings``, 9 of 9). Mutants, gate-level simulation, the RTL comparison, IR drop, LVS and DRC gave no verdict. A second sign-off run of the top on this build, with the crossing entries of ae4be7a (``signoff run signoff/infl.toml -j 8 --record``, from a copy of the project's checkout, into a folder of its own), started at 08:15 with nothing else on the machine. It had not ended when this record was written, and its result is not known.
+The crossings check had searched the shift mode with the scan muxes held, and now finds there the same functional crossings as in ``func``, since the shift constraints leave ``scan_en`` free. The crossing entries now name both modes (ae4be7a), and the check passes on this run's top (``signoff run signoff/infl.toml --only crossings``, 9 of 9). Mutants, gate-level simulation, the RTL comparison, IR drop, LVS and DRC gave no verdict. A second sign-off run of the top on this build, with the crossing entries of ae4be7a (``signoff run signoff/infl.toml -j 8 --record``, from a copy of the project's checkout, into a folder of its own), started at 08:15 with nothing else on the machine. By 09:12 it had passed 25 checks and had not ended:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed, 2285 s
+   PASS  gatesim      24 of 24 items passed, 2301 s
+   PASS  ir           2 of 2 items passed, 2532 s
+   PASS  lvs          10 of 10 items passed, 2730 s
+   PASS  rtl          7 of 7 items passed, 3222 s
+
+Its mutants and DRC were still running, so the top has no verdict from either run.
 
 Own checks at the top: scan shift 11 of 11 chains, the clock tree, the stage
 margins (place 1.439 ns, tree 0.451 ns, global route 0.349 ns, within 1.95,
@@ -190,18 +200,21 @@ Against run "Closure 6"
      - -0.009 / +0.012 ns
    * - Top IR drop
      - 0.365%, every strap point held at the supply
-     - not reported (run killed)
+     - passes in the second sign-off run (its figure was not yet written)
    * - Top layer RC, worst C
      - 2.4%
      - 8.4% (``Metal5``)
    * - Top sign-off
      - SIGNOFF PASS, 29 checks
-     - 20 passed, crossings failed, killed in DRC
+     - 20 passed, crossings failed, killed in DRC; a second run passed 25, mutants and DRC not ended
 
 What was not run
 ----------------
 
-The release runs (``signoff run --release``), ``make handoff`` and the
-comparison of the views with sign-off (``make view-compare``) were not run on
-this build. The lane's RC table was not refitted, though ``Metal5`` C lies
+The top's mutants and DRC have no verdict from either sign-off run, and its
+gate-level simulation, RTL comparison, IR drop and LVS passed only in the
+second. The top's ECO rounds were not run again with
+the setup floor of 0.7 ns, so the fill-bound miss stands. The release runs
+(``signoff run --release``), ``make handoff`` and the comparison of the views
+with sign-off (``make view-compare``) were not run on this build. The lane's RC table was not refitted, though ``Metal5`` C lies
 4.9% from extraction.

@@ -346,7 +346,7 @@ is beside this table.
      - mend_2
    * - d7be696 (clean clone)
      - top
-     - sign-off failed (crossings in shift, entries added since) and killed for want of memory in DRC (run "Mend 2")
+     - sign-off failed (crossings in shift, entries added since) and killed for want of memory in DRC (run "Mend 2"); a second sign-off run passed 25 checks, mutants and DRC not ended
      - +1.98 placed, +1.35 tree, +0.601 on sign-off's extraction (fill-bound check) at sign-off
      - 0
      - +0.09 at the tree, +0.150 on the same at sign-off

@@ -33,7 +33,7 @@ synthesis. No input of the lane's layout differs between the two commits.
 The lane gave **SIGNOFF PASS** with 28 checks passed: setup +0.254 ns and
 hold +0.060 ns over both modes and all corners, `scan_en` timed in shift
 (+15.874 ns), mutants 26 of 30 and 18 of 20 in control, DRC 0, IR drop 0.170%.
-The top's sign-off in the same run passed 20 checks, slack (39 of 39 items), electrical, routing, antennas, equivalence, bench (16 of 16 items) and coverage among them, and failed `crossings`. With `scan_en` free in the shift constraints, the functional crossings stand in shift mode too (4,304, the same as in `func`), and the crossing entries named only `func`. They now name both modes, and the check passes on that run's top (`signoff run signoff/infl.toml --only crossings`, 9 of 9). The kernel then killed the run for want of memory during its DRC, so its mutants, gate-level simulation, RTL comparison, IR drop, LVS and DRC gave no verdict. A second sign-off run of the top on the same build, with those entries, started at 08:15 with nothing else on the machine. It had not ended when this record was written, and its result is not known.
+The top's sign-off in the same run passed 20 checks, slack (39 of 39 items), electrical, routing, antennas, equivalence, bench (16 of 16 items) and coverage among them, and failed `crossings`. With `scan_en` free in the shift constraints, the functional crossings stand in shift mode too (4,304, the same as in `func`), and the crossing entries named only `func`. They now name both modes, and the check passes on that run's top (`signoff run signoff/infl.toml --only crossings`, 9 of 9). The kernel then killed the run for want of memory during its DRC, so its mutants, gate-level simulation, RTL comparison, IR drop, LVS and DRC gave no verdict. Its own process held 30 GB then, beside the density deck and the own checks' strict antenna deck, so `make signoff` now runs that deck after the top's sign-off. A second sign-off run of the top on the same build, with those entries, started at 08:15 with nothing else on the machine. By 09:12 it had passed 25 checks, crossings (9 of 9), gate-level simulation, the RTL comparison, IR drop and LVS among them, with mutants and DRC still running, and it had not ended at this landing, so the top has no verdict.
 Three own checks missed, and each stands in `signoff/pending` with its
 figure: the lane's tree-stage margin (0.801 ns lost at the table SRAM's
 address pin `A_ADDR[8]` against 0.50 ns, from two hold buffers that global
@@ -50,12 +50,12 @@ Release 1.1 fixes what the chip sees of the block. Its items are in the flow and
 
 | Item | Where | State |
 |---|---|---|
-| TopMetal2 straps 15 um wide at 60 um per net, from the west die edge to the east, fed only at their ends in the top's IR analysis (`signoff/infl_supply.toml`, written by `flow/supply_sources.py`); the LEF gives each strap as a pin and obstructs TopMetal2 between them | `flow/scripts/top_pdn.tcl`, `flow/scripts/lef_straps.py`, floorplan check; implementation flow, Top supply straps; integration notes, Supply | Run "Closure 6"'s grid fed at its strap ends drops 1.716% (`VDD`) and 1.700% (`VSS`), over the top's 1.5% share (`runs/supply_straps.rst`); run "Trial 1.1"'s top drops 0.670% (8.04 mV) fed only at its 138 strap ends, and its LEF passes the floorplan check (69 strap pins, 70 obstructions). Run "Mend 2"'s top: IR drop not reported (its sign-off was killed); its placed database passes the floorplan check's strap items (69 straps, 15 um, every strap from x 0.00 to 8,475.84 um) |
+| TopMetal2 straps 15 um wide at 60 um per net, from the west die edge to the east, fed only at their ends in the top's IR analysis (`signoff/infl_supply.toml`, written by `flow/supply_sources.py`); the LEF gives each strap as a pin and obstructs TopMetal2 between them | `flow/scripts/top_pdn.tcl`, `flow/scripts/lef_straps.py`, floorplan check; implementation flow, Top supply straps; integration notes, Supply | Run "Closure 6"'s grid fed at its strap ends drops 1.716% (`VDD`) and 1.700% (`VSS`), over the top's 1.5% share (`runs/supply_straps.rst`); run "Trial 1.1"'s top drops 0.670% (8.04 mV) fed only at its 138 strap ends, and its LEF passes the floorplan check (69 strap pins, 70 obstructions). Run "Mend 2"'s top: the IR check passes fed only at the strap ends (second sign-off run, figure not yet written); its placed database passes the floorplan check's strap items (69 straps, 15 um, every strap from x 0.00 to 8,475.84 um) |
 | Metal and `Activ` fill in each level's final GDS, kept back from the lane outline and out of the SRAMs' obstructions; the top's sign-off runs the kit's density rules | `scripts/metal_fill.py`, `make lane-fill top-fill`; implementation flow, Metal fill | Lane of run "Trial 1.1" with fill: the sign-off command's DRC (3 of 3, all 862 rules, density off at the lane), LVS and routing pass. The kit's density deck, as the top's sign-off DRC runs it, passes on the filled top of run "Trial 1.1" before its ECO rounds with no marker: `Activ` 35.12%, `Metal2` 36.18% (the closest to their 35% minima), `TopMetal2` 49.87%; the top's other DRC rules did not finish. Run "Mend 2": the lane's sign-off DRC (862 rules), LVS and routing pass with fill; the top's sign-off DRC with density was killed before it ended |
 | Fill capacitance on timing, on the pessimistic side of each check | `make fill-bound` (drawn fill by extraction); implementation flow, Fill capacitance bound | Run "Mend 2", drawn fill by extraction: lane setup +0.254 to +0.035 ns and hold +0.060 to +0.074 ns (62.4 pF added, 7.8%); top setup +0.601 to -0.009 ns at `u_merger/carry[0]`, a miss (the top's hold repair now keeps 0.7 ns of setup, not yet run), and hold +0.150 to +0.012 ns (61.3 pF added, 14.5%) |
-| Spare cells, about 1% of each level's logic cells, fixed, tied, open, off the chains | `flow/scripts/spare_cells.tcl`; implementation flow, Spare cells; integration notes, Spare cells | Run "Mend 2": lane 49 groups (392 gates, 98 tie cells, 7,645.9 um2), top 42 groups (336 gates, 84 tie cells, 6,553.6 um2), 1.02% and 1.00% of the logic cells; not in the size check's logic cells (lane 38,415, top 33,487 by the spare-cell script's count). Both levels pass equivalence and scan shift with them, the lane LVS and the grid check too (the top's LVS gave no verdict) |
+| Spare cells, about 1% of each level's logic cells, fixed, tied, open, off the chains | `flow/scripts/spare_cells.tcl`; implementation flow, Spare cells; integration notes, Spare cells | Run "Mend 2": lane 49 groups (392 gates, 98 tie cells, 7,645.9 um2), top 42 groups (336 gates, 84 tie cells, 6,553.6 um2), 1.02% and 1.00% of the logic cells; not in the size check's logic cells (lane 38,415, top 33,487 by the spare-cell script's count). Both levels pass equivalence and scan shift with them, and LVS and the grid check too (the top's LVS in the second sign-off run) |
 | Views timed on sign-off's extraction at each corner, clock insertion with the lanes' trees, arc-by-arc comparison with sign-off, pin antenna data with the block's own wire | `flow/scripts/abstract.tcl`, `flow/scripts/pin_antenna.tcl`, `make view-compare`; integration notes, Hand-off views | The views' output tables now stand as `write_timing_model` writes them: the views written from f3ceda4 (during this release's work) to b33df8e, run "Trial 1.1"'s among them, read up to 421 ps late at the slow corner as a timing tool reads them (part of each output's own wire counted twice); release 1.0's views were written before that change. On run "Trial 1.1"'s top, slow corner, the views so written agree with sign-off within 1.3 ps on every clock-to-output arc but `s_axis_tready`'s earliest (a listed cause). Not run on run "Mend 2" |
-| The tests added after the freeze in the design's own runs | `design.json`, `designs/infl_lane.json` | Run "Mend 2"'s sign-off, by the design's own twelve runs: lane 26 of 30, 18 of 20 in control; top no verdict (run killed) |
+| The tests added after the freeze in the design's own runs | `design.json`, `designs/infl_lane.json` | Run "Mend 2"'s sign-off, by the design's own twelve runs: lane 26 of 30, 18 of 20 in control; top no verdict (not ended in either sign-off run) |
 | `busy_west[1]` without its own delay chain | `flow/scripts/region_registers.tcl` | Run "Trial 1.1": moved to the west region after global placement, no channel root, at most 7 delay buffers on a root |
 | Releases named by commit hash | this README | Release 1.0 is eb5bd01 |
 | Registers that the tree builder hangs on a trunk net get a leaf buffer of their own | `flow/scripts/trunk_registers.tcl` | Run "Candidate 1.1": 53 lane registers on 45 trunk nets, 11 top registers; the lane's worst clock slew at typical 34.54 ps (163.09 ps in run "Trial 1.1", limit 150); run "Mend 2": 31.0 ps |
@@ -71,7 +71,7 @@ four lanes, with the clock and scan channels between them.
 What stands between these runs and the release:
 
 - Run "Mend 2" is the first clean `make signoff` with every item above and
-  the mended RTL. The lane passed whole. The top failed `crossings` (no entries for the shift mode, now added) and was then killed for want of memory in its DRC, with mutants, gate-level simulation, RTL comparison, IR drop, LVS and DRC still to report, and three own
+  the mended RTL. The lane passed whole. The top failed `crossings` (no entries for the shift mode, now added) and was then killed for want of memory in its DRC, with mutants, gate-level simulation, RTL comparison, IR drop, LVS and DRC still to report (a second run passed all but mutants and DRC, which had not ended), and three own
   checks missed (`signoff/pending`): the lane's tree-stage margin, the top's
   layer RC table and the top's setup with the fill bound (-0.009 ns at
   `u_merger/carry[0]`, where the hold repair's floor of 0.6 ns was 10 ps
@@ -139,18 +139,18 @@ did not end. Estimates are marked.
 | One large member (reported, no target) | none | 2.691 bytes a cycle | 2.691 bytes a cycle | `test=large` |
 | Bench | every run passes | lane 15 of 15 items; top 16 of 16 | lane 15 of 15; top 16 of 16 | both sign-offs |
 | Coverage of lines and branches, all runs | 90% each | lane 98.7% and 98.8%; top 97.9% and 96.7% | lane 99.5% and 99.3%; top pass (7 of 7 items; figures lost with the run) | both sign-offs |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%) | no verdict (run killed) | top sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%) | no verdict (not ended in either sign-off run) | top sign-off |
 | Mutants caught, lane | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 (100%) | 26 of 30 (86.7%), 18 of 20 (90%) | lane sign-off |
 | Lane logic cells | at most 1.5 x 34,000 | 37,351 | 38,415 | size check |
 | Top logic cells without lanes | at most 1.5 x 26,000 | 33,865 | 33,487 (spare-cell script's count; size check passed) | size check |
 | Lane setup after placement | WNS -0.59 ns or better | +0.84 ns, TNS 0 (estimate) | +0.86 ns, TNS 0 (estimate) | flow, `3_place` |
 | Top setup after placement | WNS -0.59 ns or better | +2.10 ns, TNS 0 (estimate) | +1.98 ns, TNS 0 (estimate) | flow, `3_place` |
 | Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.399 / +0.053 ns; top +1.252 / +0.053 ns | lane +0.254 / +0.060 ns; top top +0.601 / +0.150 ns on sign-off's extraction (the fill-bound check without fill), slack check passed | both sign-offs |
-| Routing, LVS, antennas | no violations | pass at both levels | lane pass; top routing and antennas pass, LVS no verdict | both sign-offs |
-| DRC | no violations | lane 0; top 0 (density not run) | lane 0; top no verdict (run killed in DRC) | both sign-offs |
-| IR drop (static) | 1.5% each level | lane 0.155%; top 0.365% (every strap point held at the supply) | lane 0.170%; top not reported, fed at the strap ends | both sign-offs |
+| Routing, LVS, antennas | no violations | pass at both levels | lane pass; top pass (LVS in the second sign-off run) | both sign-offs |
+| DRC | no violations | lane 0; top 0 (density not run) | lane 0; top no verdict (DRC had not ended in either sign-off run) | both sign-offs |
+| IR drop (static) | 1.5% each level | lane 0.155%; top 0.365% (every strap point held at the supply) | lane 0.170%; top passes fed at the strap ends (second sign-off run; its figure was not yet written) | both sign-offs |
 | Power on the sustained workload | reported | lane 64.7 mW; top 294.9 mW with four lanes | lane 65.5 mW; top not reported | both sign-offs (typical corner) |
-| Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | lane pass; top equivalence, clocks and electrical pass; crossings failed in shift mode, pass with the entries since added; RTL comparison and gate-level simulation no verdict | both sign-offs |
+| Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | lane pass; top pass, crossings only with the entries since added (second sign-off run) | both sign-offs |
 | Top clock tree (own check) | port registers within 0.50 ns of the mean | skew 0.439 ns (slow), 0.208 ns (fast); worst port register +0.198 ns | skew 0.344 ns (slow), 0.175 ns (fast); worst port register +0.195 ns | `scripts/clock_tree.py` |
 | Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.808 ns (slow), 0.451 ns (fast); port registers within 0.242 ns; banks 0.14 to 0.29 ns ahead | skew 0.493 ns (slow), 0.238 ns (fast); port registers within 0.251 ns; banks 0.19 to 0.27 ns ahead at the slow corner | `scripts/clock_tree.py` |
 | Flat timing (own check) | no negative slack | slow +0.795 / +0.183 ns, fast +4.254 / +0.028 ns | slow +0.708 / +0.209 ns, fast +4.027 / +0.069 ns (setup / hold) | `scripts/flat_timing.py` |
