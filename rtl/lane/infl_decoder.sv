@@ -386,6 +386,7 @@ module infl_decoder
   logic [POS_W-1:0]  error_position;
   logic              before_stop;
   logic              stop_in_failure;
+  logic              search_next_byte;
   logic              search_end;
   logic [3:0]        search_index;
   logic [2:0]        align;
@@ -626,8 +627,13 @@ module infl_decoder
     end
   end
 
-  // A search starts at the error position and passes a stop at or before it, because that start lies inside the
-  // failed member. It then waits for the input that the resolver moves in from that start's chunk.
+  // A search starts at the first byte that begins at or after the error position, and after a member header that does
+  // not parse at the byte after that header's first byte, so that it also finds a header that overlaps the failed
+  // one. header_failed_q keeps the kind of the last error until the restart.
+  assign search_next_byte = header_failed_q || (start_pos[2:0] != 3'd0);
+
+  // A search passes a stop at or before the error position, because that start lies inside the failed member. It
+  // then waits for the input that the resolver moves in from that start's chunk.
   assign stop_in_failure = search_q && (stop_pos <= start_pos);
 
   // A header may start only before the stop, and the stream may end first.
@@ -1254,7 +1260,7 @@ module infl_decoder
     end else if (restart) begin
       state_q <= start ? state_bit(S_SKIP) : state_bit(S_IDLE);
       strict_q <= (start_kind != START_BLOCK) || prior_valid;
-      skip_q <= start_search ? {{1'b0, start_pos[4:3]} + 3'd1, 3'd0} : {1'b0, start_pos[4:0]};
+      skip_q <= start_search ? {{1'b0, start_pos[4:3]} + {2'd0, search_next_byte}, 3'd0} : {1'b0, start_pos[4:0]};
       skip_to_block_q <= start_kind == START_BLOCK;
       header_index_q <= 4'd0;
       search_q <= start && start_search;

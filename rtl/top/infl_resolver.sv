@@ -213,7 +213,8 @@ module infl_resolver
       stop_value = entry_end_pos[x];
     end else if (has_y) begin
       if (entry_continuation[y]) begin
-        stop_value = entry_ended[y] ? entry_end_pos[y] : STOP_CLEAR;
+        // A continuation cut at its length limit is followed only by another continuation, so no lane stops there.
+        stop_value = (entry_ended[y] && (entry_end_kind[y] != END_CUT)) ? entry_end_pos[y] : STOP_CLEAR;
       end else begin
         stop_value = entry_start[y];
       end
