@@ -193,11 +193,14 @@ The list serves only these retries. A confirmed lane does not read it, because
 a list of eight drops headers and a lane that is confirmed late may hold more
 than eight before its confirmation. At a member error, a confirmed lane closes
 the member at once, and its decoder then searches the lane's input for the next
-member header. The search starts at the first byte after the error position and
-applies the scanner's member test (bytes 1F 8B 08 and a flag byte with its
-reserved bits clear) at one byte per cycle. The error position of a member
-header that does not parse is its first byte, so the search also finds a header
-that overlaps the failed one (1F 1F 8B 08, for example). It counts only a
+member header. It applies the scanner's member test (bytes 1F 8B 08 and a flag
+byte with its reserved bits clear) at one byte per cycle. The error position of
+a member header that does not parse is its first byte, and the search starts at
+the byte after it, so it also finds a header that overlaps the failed one (1F
+1F 8B 08, for example). For any other error it is the first bit after the
+header field or code in which the decoder finds the error, so a member header
+that starts among the bits read for it is not found. The search then starts at
+the first byte that begins at or after the error position. It counts only a
 header that starts before the lane's stop. A stop at or before the error
 position is the start of a successor inside the failed member, and the search
 goes on past it. The search waits for input where the decoder would, so it also
@@ -211,7 +214,10 @@ that starts confirmed needs no list and never holds the broadcast bus for one.
 
 A lane decodes only its own captured input, and stops when it reaches its stop
 position, the start of its successor, at a member end or at the end of a block
-that is not final. Only the trailer follows a final block, and no chunk starts
+that is not final. Where the successor holds a continuation, the stop is the
+end of that continuation if a chunk starts there or the stream ends there. A
+continuation that ends at a CUT is followed only by another continuation, so it
+gives no stop. Only the trailer follows a final block, and no chunk starts
 at a block after ``s_axis_tlast``, so neither of these block ends is a stop. A
 member end at the end of the stream stops the lane wherever its stop lies. The
 decoder decides the stop as it ends the block or member, and the decision
