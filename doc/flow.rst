@@ -555,7 +555,12 @@ by one track a tile at the south-east column's neck on run "Closure 2" (43
 overflows): every wire between the band and a column crosses the column's
 146 um beside its bank. With the lane's own row the same database routed with
 none, at the same share of each layer in use (run "Closure 3"), and run
-"Closure 4" routed in detail with no violation.
+"Closure 4" routed in detail with no violation. On the RTL of run "Mend 3" the
+lane's global routing still left 6 overflows at that neck after the stock 30
+rounds of congestion repair, down from 54 after 5 rounds, and none after 54
+rounds. The lane's flow therefore allows 100 rounds (``GLOBAL_ROUTE_ARGS``).
+The rounds run only while overflow remains, so a database that routes within
+30 rounds comes out the same.
 
 Before the top's global routing, ``flow/scripts/top_grt.tcl`` also blocks
 signal routing in the strip between each lane's north edge and the die's

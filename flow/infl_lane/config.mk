@@ -108,6 +108,10 @@ export SETUP_SLACK_MARGIN = $(INFL_SETUP_MARGIN_GRT)
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(INFL_FLOW)/scripts/pre_global_route.tcl
+# Allow 100 rounds of congestion repair in place of the stock 30, since the south-east
+# column's neck can need more (implementation flow, Global routing). Rounds run only
+# while overflow remains.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export INFL_EDGE_DIODE_CELL = sg13g2_antennanp
 export INFL_EDGE_DIODE_SKIP = clk reg_clk
 # Filler without decap, since decap cells as filler after routing break Metal1 rules.
