@@ -127,9 +127,11 @@ signoff-lane: lane-fill
 signoff-top: top-fill signoff-lane
 	signoff run signoff/infl.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/infl
 
+# Give the own checks two job slots of their own. On the shared slots of make -j3 they
+# took all three, and the top's sign-off waited for them after the lane's had ended.
 own-checks-after-eco: lane-eco top-eco
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) -k $(OWN_CHECKS_BESIDE); echo $$? > $(SIGNOFF_STATUS)/own-checks
+	$(MAKE) -k -j2 $(OWN_CHECKS_BESIDE); echo $$? > $(SIGNOFF_STATUS)/own-checks
 
 # Run the strict antenna deck (5 GB) only once the top's sign-off has ended. That run's
 # own process holds about 30 GB while its density deck runs, and with the antenna deck
