@@ -73,14 +73,14 @@
       "+test=large,halt_abandon,continuation_confirm",
       "+test=blocks,code_length_stall,trailing_garbage,distance_codes",
       "+test=false_candidates,false_headers_five,confirm_abandon,confirm_abandon_wrap,distance_before_member,resume_first_literal",
-      "+test=errors,header_drop,large_error,stream_after_failure,false_header_in_failure",
+      "+test=errors,header_drop,large_error,stream_after_failure,false_header_in_failure,header_at_error",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers,status_end,reg_held,stop_after_start",
       "+test=stored_long,keep_partial,stream_end_member,block_end_cut,trailer_candidate,block_start_slow",
-      "+test=resolve_short,stop_in_successor"
+      "+test=resolve_short,stop_in_successor,continuation_block_end,continuation_member_header,continuation_search"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1053,10 +1053,13 @@ Verification
 
 The testbench ``tb/infl_tb.sv`` checks every output beat against the expected
 output of its case, and the counters against the beats it has seen. The twelve
-runs in ``design.json`` are the bench of sign-off at both levels (the lane's
-configuration runs the same twelve through the top), and each of them counts
-for the bench, coverage and mutants checks, at a release too. A run names one
-test or several, separated by commas (``+test=errors,header_drop``). Each test
+runs in ``design.json`` are the bench of sign-off at both levels, and each of
+them counts for the bench, coverage and mutants checks, at a release too. The
+lane's configuration runs the same twelve through the top, but its run
+``test=resolve_short,stop_in_successor`` leaves out the three tests of a stop
+at a continuation cut at 16 KiB, because the top's resolver sets that stop. A
+run names one test or several, separated by commas
+(``+test=errors,header_drop``). Each test
 after the first starts from a power-up with the bench's state cleared and with
 the seed of its own name, so it runs as it would alone. The tests added after
 the freeze, for the error path and for mutants that survived the first twelve
@@ -1080,10 +1083,11 @@ runs, are placed in the run of their subject:
      - abandoned starts, the CONFIRM races in lanes 0 and 1 and across the
        ring's wrap, a copy from before a member's first byte in a chunk that
        starts at a block, and a member's first literal in the RESUME cycle
-   * - ``test=errors,header_drop,large_error,stream_after_failure,false_header_in_failure``
+   * - ``test=errors,header_drop,large_error,stream_after_failure,false_header_in_failure,header_at_error``
      - failed members behind a full candidate list and in a member still being
        cut, a new stream behind a stream whose last member fails in lane 3,
-       and a false member header inside a failed member
+       a false member header inside a failed member, and a member header that
+       starts at the error position
    * - ``test=registers,status_end,reg_held,stop_after_start``
      - STATUS at stream ends, a held ``reg_req``, and a lane that stops at
        the end of the next chunk before its last word has been moved
@@ -1091,9 +1095,10 @@ runs, are placed in the run of their subject:
      - stored members with cleared ``tkeep`` bits, member and block ends at
        the end of a stream, a block candidate at a trailer, and a stop at a
        block end where the lane already waits
-   * - ``test=resolve_short,stop_in_successor``
+   * - ``test=resolve_short,stop_in_successor,continuation_block_end,continuation_member_header,continuation_search``
      - a lane stopped at a member header whose member the next lane then
-       abandons
+       abandons, and a block end, a member header and a search at the end of
+       a continuation cut at 16 KiB
    * - ``test=backpressure``, ``test=reset_core``, ``test=reset_reg``,
        ``test=reset_min``
      - none
@@ -1324,6 +1329,51 @@ Bench plan
      - Passes on the RTL of f4726ce, 485 output beats in 58,245 cycles.
        Fails when that lane misses the stop, passes the start and decodes the
        next chunk itself from the moved input (STATUS shows only its own lane).
+   * - ``test=continuation_block_end``
+     - With ``CHUNK_MIN`` and ``BLOCK_SPLIT`` at 16,376, a member of two
+       stored blocks of zero bytes whose first, non-final block ends at byte
+       32,768, where chunk 1, a continuation, is cut, then a text member in
+       the same stream and a stream of one text member. The same with the
+       block end at byte 49,152 and one beat every 2 to 9 cycles, and at byte
+       32,768 with both settings at 1 KiB and a final block long enough that
+       the text member starts a chunk of its own. Every member must decode
+       whole, with its own closing beat.
+     - Fails on the RTL of e528c05 (output beat 4,094: the first block's zero
+       bytes are followed at once by text). Copies of the test that load one
+       stream each fail there too: the block end at byte 49,152 at output
+       beat 6,142, and the one with the 1 KiB settings with no transfer for
+       60,000 cycles after 4,094 output beats. Passes on the RTL of 5f15a11,
+       14,868 output beats in 196,691 cycles.
+   * - ``test=continuation_member_header``
+     - With both settings at 16,376, a stored member of zero bytes whose
+       trailer ends at byte 32,767, so that the next member's header starts
+       the continuation after the second cut, then a stream of one member.
+       Every member must decode.
+     - Fails on the RTL of e528c05 (output beat 4,094, the first beat of the
+       member at byte 32,768, differs). Passes on the RTL of 5f15a11, 4,370
+       output beats in 41,102 cycles.
+   * - ``test=continuation_search``
+     - With both settings at 16,376, a good member, then a member whose
+       non-final stored block of 100 zero bytes is followed by a block of type
+       3 and zero bytes up to byte 39,456, two good members in chunk 2, a
+       continuation, and a stream of one member. The failed member must close
+       with its 100 bytes, and every good member must decode.
+     - Fails on the RTL of e528c05 (output beat 76, the first beat of the
+       member at byte 39,457, differs). Passes on the RTL of 5f15a11, 489
+       output beats in 53,404 cycles.
+   * - ``test=header_at_error``
+     - With the default settings, streams of a stored text member, a member
+       that fails at a position that is the first bit of a byte, and two text
+       members, the first of which starts at that byte. The failure is a
+       stored block whose NLEN has one bit flipped, or a block of type 3 in
+       the last three bits of a byte after a fixed block, each with the
+       member header at every byte of a word. The failed member must close
+       with the bytes before its error, and both members after it must
+       decode.
+     - Fails on the RTL of e528c05 (output beat 10, the first beat of the
+       member at the error position, differs). A copy of the test with the
+       block of type 3 alone fails at its first stream in the same way. Passes
+       on the RTL of 5f15a11, 64 members (16 failed) in 11,583 cycles.
 
 The figures in the Result column come from each test run alone. Within its
 run of ``design.json`` a test starts at another phase of ``reg_clk``, so its

@@ -118,6 +118,7 @@ module infl_tb;
   int pause_after_last = 0;
   int pause_left = 0;
   int source_gap = 0;
+  int source_gap_spread = 0;
   int gap_left = 0;
   int delay_beat = -1;
   int delay_left = 0;
@@ -763,6 +764,7 @@ module infl_tb;
         if (first_accept_edge < 0) first_accept_edge = core_edges;
         if (s_axis_tlast) pause_left = pause_after_last;
         gap_left = source_gap;
+        if (source_gap_spread > 0) gap_left += random_below(source_gap_spread + 1);
         if (delay_beat >= 0 && in_beats == longint'(delay_beat) + 1)
           $display("[%s] held beat %0d taken at cycle %0d", test_name, delay_beat, cycle);
       end else begin
@@ -2917,10 +2919,9 @@ module infl_tb;
     check_counters("small after the held clears");
   endtask
 
-  // one member of printable text in a single dynamic block, added to a stream and to the expected output
-  task automatic add_text_member(ref byte_list_t stream, input int length);
+  // one member of printable text in a single dynamic block
+  function automatic byte_list_t text_member(input int length, output byte_list_t plain);
     byte_list_t member;
-    byte_list_t plain;
     lz_list_t items;
 
     do begin
@@ -2931,7 +2932,13 @@ module infl_tb;
       put_dynamic(member, items, 1'b1);
       member = {member, gzip_trailer(plain)};
     end while (holds_false_header(member));
-    stream = {stream, member};
+    return member;
+  endfunction
+
+  // the same, added to a stream and to the expected output
+  task automatic add_text_member(ref byte_list_t stream, input int length);
+    byte_list_t plain;
+    stream = {stream, text_member(length, plain)};
     expect_member(plain, 1'b0);
   endtask
 
@@ -3536,6 +3543,215 @@ module infl_tb;
     check_counters("last chunks at a block after a stored block");
   endtask
 
+  // zero bytes in one stored block, added to a member and to its text
+  function automatic void put_stored_zeros(ref byte_list_t data, ref byte_list_t plain, input int length,
+                                           input bit final_block);
+    data.push_back(8'(final_block));
+    append_word(data, {~16'(length), 16'(length)}, 4);
+    repeat (length) begin
+      data.push_back(8'h00);
+      plain.push_back(8'h00);
+    end
+  endfunction
+
+  // A member whose first stored block of zero bytes ends at a multiple of 16 KiB, then a final stored block and a
+  // text member, then a stream of one text member. Zero bytes start no member header or block candidate, so
+  // every chunk of the first member is cut at 16 KiB, and a continuation starts at the block end. With both
+  // settings at 1 KiB the final block is long enough that the text member starts a chunk of its own, and the
+  // stream is drawn again until no block candidate in the trailer splits the continuation first.
+  task automatic load_block_end_at_cut(input int block_end, input bit member_chunk);
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t text;
+    byte_list_t member;
+    byte_list_t next;
+    int member_at;
+
+    do begin
+      plain.delete();
+      stream = gzip_header(8'h00, 0);
+      put_stored_zeros(stream, plain, block_end - stream.size() - 5, 1'b0);
+      put_stored_zeros(stream, plain, member_chunk ? 1100 + random_below(300) : 100 + random_below(300), 1'b1);
+      stream = {stream, gzip_trailer(plain)};
+      member_at = stream.size();
+      member = text_member(300, text);
+      stream = {stream, member};
+    end while (member_chunk && (next_chunk_start(stream, 8 * block_end) != 8 * member_at ||
+                                next_chunk_start(stream, 8 * member_at) >= 0));
+    name_stream($sformatf("block end at the cut at byte %0d", block_end));
+    expect_member(plain, 1'b0);
+    expect_member(text, 1'b0);
+    push_stream(stream);
+
+    name_stream($sformatf("stream after a block end at the cut at byte %0d", block_end));
+    add_text_member(next, 600);
+    push_stream(next);
+    $display("[%s] %0d bytes with a block end at the cut at byte %0d and a member at byte %0d loaded, then %0d bytes",
+             test_name, stream.size(), block_end, member_at, next.size());
+  endtask
+
+  // A non-final block end where a continuation is cut at 16 KiB is no lane's stop, because only another
+  // continuation follows it. The lane of the first chunk must decode on through the moved input to the member's
+  // end. The block ends at byte 32,768 with both settings at 16,376, at byte 49,152 with a beat every 2 to 9
+  // cycles, and at byte 32,768 again with both settings at 1 KiB, where the next member starts a chunk.
+  task automatic test_continuation_block_end();
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd16376);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd16376);
+    load_block_end_at_cut(32768, 1'b0);
+    wait_streams("block end at the second cut");
+    check_counters("block end at the second cut");
+
+    source_gap = 1;
+    source_gap_spread = 7;
+    load_block_end_at_cut(49152, 1'b0);
+    wait_streams("block end at the third cut, a beat every 2 to 9 cycles");
+    check_counters("block end at the third cut");
+    source_gap = 0;
+    source_gap_spread = 0;
+
+    reg_write(ADDR_CHUNK_MIN, 32'd1024);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd1024);
+    load_block_end_at_cut(32768, 1'b1);
+    wait_streams("block end at the second cut in 1 KiB settings");
+    check_counters("block end at the second cut in 1 KiB settings");
+  endtask
+
+  // A stored member of zero bytes whose trailer ends at byte 32,767, so that the next member's header starts the
+  // continuation after the second cut, which no lane decodes. The lane of the first chunk must decode on into
+  // that continuation's moved input and give both members, and then the next stream's member.
+  task automatic test_continuation_member_header();
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t next;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd16376);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd16376);
+    name_stream("member header at the cut at byte 32768");
+    repeat (32768 - 23) plain.push_back(8'h00);
+    stream = stored_member(gzip_header(8'h00, 0), plain);
+    expect_member(plain, 1'b0);
+    add_text_member(stream, 1500);
+    push_stream(stream);
+    name_stream("stream after a member header at a cut");
+    add_text_member(next, 700);
+    push_stream(next);
+    $display("[%s] %0d bytes with a member header at byte 32768 loaded, then a stream of %0d bytes", test_name,
+             stream.size(), next.size());
+    wait_streams("member header at the second cut");
+    check_counters("member header at the second cut");
+  endtask
+
+  // A member fails at a block of type 3 early in chunk 0, and zero bytes run on through two chunks cut at 16 KiB
+  // to two good members in chunk 2, a continuation, then a stream of one member. The search for the next member
+  // header must pass the end of chunk 1, which is no lane's stop, and go on at the first of them.
+  task automatic test_continuation_search();
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t next;
+    int error_at;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd16376);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd16376);
+    name_stream("member error with the next member header past two cuts");
+    add_text_member(stream, 500);
+
+    // stored block of 100 zero bytes, then block type 3 and zero bytes up to the next member
+    stream = {stream, gzip_header(8'h00, 0)};
+    put_stored_zeros(stream, plain, 100, 1'b0);
+    expect_member(plain, 1'b1);
+    error_at = stream.size();
+    stream.push_back(8'h06);
+    while (stream.size() < 39457) stream.push_back(8'h00);
+
+    add_text_member(stream, 1200);
+    add_text_member(stream, 1400);
+    push_stream(stream);
+    name_stream("stream after a member error with the next member header past two cuts");
+    add_text_member(next, 700);
+    push_stream(next);
+    $display("[%s] %0d bytes with a member error at byte %0d loaded, then a stream of %0d bytes", test_name,
+             stream.size(), error_at, next.size());
+    wait_streams("member error with the next member header past two cuts");
+    check_counters("member error with the next member header past two cuts");
+  endtask
+
+  // A member that fails where a byte begins: at a stored block whose NLEN has one bit flipped (kind 0), or at a
+  // block of type 3 in the last three bits of a byte, after a fixed block (kind 1). The text is what the member
+  // gives before its error.
+  function automatic byte_list_t failure_at_byte(input int kind, output byte_list_t plain);
+    byte_list_t member;
+    int length;
+
+    member = gzip_header(8'h00, 0);
+    plain = '{};
+    if (kind == 0) begin
+      length = 1 + random_below(60000);
+      member.push_back(8'(random_below(2)));
+      append_word(member, {~16'(length) ^ (16'd1 << random_below(16)), 16'(length)}, 4);
+    end else begin
+      // Three 9-bit literals put the end of the block five bits into a byte.
+      put_bits(member, 0, 1);
+      put_bits(member, 1, 2);
+      plain = text_bytes(20 + random_below(40));
+      repeat (3) plain.push_back(8'(144 + random_below(112)));
+      foreach (plain[i]) put_fixed(member, int'(plain[i]));
+      put_fixed(member, 256);
+      put_bits(member, random_below(2), 1);
+      put_bits(member, 3, 2);
+      if (build_bit_count != 0) fail("bench error: the block of type 3 does not end on a byte boundary");
+    end
+    return member;
+  endfunction
+
+  // After a member error whose position is the first bit of a byte, the next member's header starts at that very
+  // byte, which the search must test. Each kind of failure runs with that byte at every byte of a word, in a
+  // stream of its own after a good member, and both members after the failure must decode.
+  task automatic test_header_at_error();
+    byte_list_t stream;
+    byte_list_t failed;
+    byte_list_t plain;
+    byte_list_t lost;
+    string what;
+    int length;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 0) what = "a flipped NLEN bit";
+      else what = "a block of type 3";
+      for (int offset = 0; offset < 8; offset++) begin
+        name_stream($sformatf("member header at %s, at byte %0d of a word", what, offset));
+        do failed = failure_at_byte(kind, lost); while (holds_false_header(failed));
+
+        // stored text, its length chosen so that the member after the failure starts at the offset
+        length = 50 + random_below(243);
+        while ((length + 23 + failed.size()) % 8 != offset) length++;
+        plain = text_bytes(length);
+        stream = stored_member(gzip_header(8'h00, 0), plain);
+        expect_member(plain, 1'b0);
+
+        stream = {stream, failed};
+        expect_member(lost, 1'b1);
+        add_text_member(stream, 100 + random_below(200));
+        add_text_member(stream, 100 + random_below(200));
+        push_stream(stream);
+      end
+      $display("[%s] 8 streams loaded, each with a member header at %s", test_name, what);
+      wait_streams({"member headers at ", what});
+      check_counters({"member headers at ", what});
+    end
+  endtask
+
   // bench state back to where a run starts, for the next test of the same run
   task automatic restart_bench();
     drop_streams();
@@ -3548,6 +3764,7 @@ module infl_tb;
     pause_after_last = 0;
     pause_left = 0;
     source_gap = 0;
+    source_gap_spread = 0;
     gap_left = 0;
     delay_beat = -1;
     delay_left = 0;
@@ -3600,6 +3817,10 @@ module infl_tb;
       "false_header_in_failure": test_false_header_in_failure();
       "stop_in_successor": test_stop_in_successor();
       "stop_after_start": test_stop_after_start();
+      "continuation_block_end": test_continuation_block_end();
+      "continuation_member_header": test_continuation_member_header();
+      "continuation_search": test_continuation_search();
+      "header_at_error": test_header_at_error();
       default: fail({"unknown test ", name});
     endcase
   endtask
