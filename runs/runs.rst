@@ -354,6 +354,36 @@ is beside this table.
      - 0 after detailed routing; sign-off's DRC not ended
      - 0.928 mm2 cells (flow report), 17.589 mm2 die with the lanes
      - mend_2
+   * - 5f15a11 (clean clone)
+     - lane
+     - global routing stopped (GRT-0116, 6 overflows after 30 rounds; run "Mend 3")
+     - +0.86 placed, +0.68 tree
+     - 0
+     - +0.10 at the tree
+     - 6
+     - not run
+     - not run
+     - mend_3
+   * - 09f33f1 (the same clone, moved at global routing)
+     - lane
+     - signed off (run "Mend 3", ``make signoff``)
+     - +0.86 placed, +0.68 tree, +0.253 at sign-off
+     - 0
+     - +0.10 at the tree, +0.055 at sign-off
+     - 0 (after 54 rounds)
+     - 0
+     - 1.082 mm2 cells, 3.856 mm2 die
+     - mend_3
+   * - 09f33f1 (the same clone)
+     - top
+     - signed off (run "Mend 3", ``make signoff``)
+     - +0.99 placed, +0.16 tree, +1.136 at sign-off
+     - 0
+     - +0.10 at the tree, +0.150 at sign-off
+     - 0
+     - 0, density included
+     - 0.928 mm2 cells, 17.589 mm2 die with the lanes
+     - mend_3
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.
