@@ -1808,6 +1808,16 @@ and both levels must be built again from synthesis on them.
      - The members in a successor's input after the error were lost when its
        start lay inside the failed member (Errors).
      - 38,413 and not counted (the merge f4726ce); 38,415 by the size check in run "Mend 2", on the same RTL at d7be696
+   * - 5f15a11
+     - The resolver gives a lane no stop at a continuation that ended at a
+       CUT, and a search after a member error starts at the first byte at or
+       after the error position, one byte after a failed member header's
+       first byte.
+     - A block end, a member end or a search at the end of a continuation cut
+       at 16 KiB stopped the lane there, so members were joined, lost or hung,
+       and a member header at a byte-aligned error position was skipped
+       (Lane).
+     - 38,327 by the size check in run "Mend 3"
 
 The cell counts come from sign-off's size check (``signoff run
 signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,
