@@ -280,7 +280,8 @@ runs them beside the sign-off command.
 ## Open items
 
 Rows of `signoff/pending` stand for what a sign-off run may miss, each with its
-figure and cause; after run "Closure 6" only the early run's row is left.
+figure and cause; after run "Mend 3" the early run's row and the own stage-margin
+check's row are left.
 These items are open. Release 1.0 went out with each of them, but the tests
 and the four proofs named in the mutants items came after the tag; at release
 1.0 the top's survivors 7, 92, 93, 102, 104 and 105 and the lane's control
