@@ -84,8 +84,9 @@ What stands between these runs and the release:
 - Next: a mend of the two stage-margin causes or a reasoned change of the
   margins, a clean `make signoff` with the tests in both levels' runs, the
   release runs, `make handoff` and the tag.
-- `make test` at ae4be7a (`.ci/run` from a clean clone with an empty HOME)
-  passed in 1,769 s, and CI passed at e528c05 in 1,915 s.
+- `make test` at 9f4a85b, with the four new tests (`.ci/run` from a clean
+  clone with an empty HOME, after run "Mend 3" on an idle machine), passed in
+  1,602 s; the commits after it change only documents.
 
 ## Release 1.0
 
