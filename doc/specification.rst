@@ -198,8 +198,9 @@ byte with its reserved bits clear) at one byte per cycle. The error position of
 a member header that does not parse is its first byte, and the search starts at
 the byte after it, so it also finds a header that overlaps the failed one (1F
 1F 8B 08, for example). For any other error it is the first bit after the
-header field or code in which the decoder finds the error, so a member header
-that starts among the bits read for it is not found. The search then starts at
+header field or code in which the decoder finds the error, and for a distance
+that reaches too far, the first bit after its extra bits. A member header that
+starts among the bits read for that field or code is not found. The search then starts at
 the first byte that begins at or after the error position. It counts only a
 header that starts before the lane's stop. A stop at or before the error
 position is the start of a successor inside the failed member, and the search

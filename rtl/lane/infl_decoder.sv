@@ -272,6 +272,7 @@ module infl_decoder
   logic              match_valid_q;
   logic [8:0]        match_length_q;
   logic [15:0]       match_distance_q;
+  logic [POS_W-1:0]  match_position_q;
   logic [15:0]       out_bytes_q;
   logic [15:0]       reach_q;
   logic [3:0]        error_code_q;
@@ -919,7 +920,16 @@ module infl_decoder
   assign wait_stop = boundary_q && (state_q[S_MEMBER] ? member_stop_q : (state_q[S_BLOCK] && block_stop_q));
 
   // A member header that does not parse fails at its first byte, so that the search covers a header overlapping it.
-  assign error_position = header_failed_q ? (position - POS_W'({header_index_q, 3'b000})) : position;
+  // A distance is judged a cycle after its extra bits, when the next code may already be read, so its error
+  // takes the position kept with the match.
+  always_comb begin
+    error_position = position;
+    if (header_failed_q) begin
+      error_position = position - POS_W'({header_index_q, 3'b000});
+    end else if (error_code_q == ERR_DISTANCE) begin
+      error_position = match_position_q;
+    end
+  end
 
   // commands from the sequence
   always_comb begin
@@ -1045,6 +1055,7 @@ module infl_decoder
       literal_ready_q <= 1'b0;
       match_valid_q <= 1'b0;
       match_distance_q <= 16'd0;
+      match_position_q <= '0;
     end else if (restart) begin
       fifo_write_q <= 2'd0;
       fifo_read_q <= 2'd0;
@@ -1089,6 +1100,7 @@ module infl_decoder
       if (state_q[S_LITLEN] && distance_pending_q && skip_done && !entry_invalid && !match_error) begin
         match_valid_q <= 1'b1;
         match_distance_q <= distance_value;
+        match_position_q <= position;
       end
     end
   end
