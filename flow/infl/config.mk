@@ -81,6 +81,10 @@ export INFL_FANOUT_TREE_FANOUT = 8
 export INFL_FANOUT_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export INFL_REGION_REGISTERS = 1
 export POST_DETAIL_PLACE_TCL = $(INFL_FLOW)/scripts/place_repair.tcl
+# Repeaters of nets that reach over 1,000 um go from the channels to the corridor, at
+# drive 8 or more (implementation flow, "Nets across the strip")
+export INFL_CORRIDOR_SPAN = 1000
+export INFL_CORRIDOR_DRIVE = 8
 # Weak drivers on long nets: after setup repair at placement and after the tree, a
 # drive-1 driver on a path under 3.0 ns of slack gets at least one unit of drive for
 # each 0.04 pF of estimated load (implementation flow, "Weak drivers on long nets")
@@ -136,7 +140,7 @@ $(INFL_RESULTS)/2_1_floorplan.odb: $(INFL_LEVEL_BUILD)/floorplan.mk $(INFL_FLOOR
 $(INFL_RESULTS)/3_3_place_gp.odb: $(INFL_FLOW)/scripts/post_global_place.tcl $(INFL_FLOW)/scripts/region_registers.tcl $(INFL_FLOW)/scripts/spare_cells.tcl $(INFL_FLOW)/scripts/scan_stitch.tcl $(INFL_FLOW)/scripts/port_buffers.tcl
 $(INFL_RESULTS)/3_4_place_resized.odb: $(INFL_FLOW)/scripts/pre_resize.tcl $(INFL_FLOW)/scripts/fanout_tree.tcl
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
-    $(INFL_FLOW)/scripts/weak_drivers.tcl $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
+    $(INFL_FLOW)/scripts/weak_drivers.tcl $(INFL_FLOW)/scripts/corridor_repeaters.tcl $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
 $(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/weak_drivers.tcl $(INFL_FLOW)/scripts/top_clock.tcl \
     $(INFL_FLOW)/scripts/top_clock_balance.tcl $(INFL_FLOW)/scripts/region_registers.tcl $(INFL_FLOW)/scripts/clock_wire_rc.tcl $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl \
     $(SDC_FILE)

@@ -36,7 +36,7 @@ from pathlib import Path
 # its parts (clock skew and insertion spread, hold delay cells, wire estimate), derived
 # in the implementation flow, "Stage margins".
 SETUP_MARGINS = {
-    "infl_lane": {"place": 1.95, "cts": 0.50, "grt": 0.15},
+    "infl_lane": {"place": 1.95, "cts": 0.90, "grt": 0.15},
     "infl": {"place": 1.95, "cts": 1.10, "grt": 0.90},
 }
 

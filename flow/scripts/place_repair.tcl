@@ -6,6 +6,13 @@
 # estimating the slew of every fanout cone behind each candidate.
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(INFL_FLOW)/scripts/repair_chains.tcl
+
+# Put the top's repeaters of nets across the strip in the corridor
+if {[info exists ::env(INFL_CORRIDOR_SPAN)]} {
+  source $::env(INFL_FLOW)/scripts/corridor_repeaters.tcl
+  infl_move_corridor_repeaters $::env(INFL_CORRIDOR_SPAN) $::env(INFL_CORRIDOR_DRIVE)
+  detailed_placement
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(INFL_SETUP_MARGIN_PLACE) -repair_tns 100 \
   -skip_last_gasp -sequence "sizeup,swap,buffer,clone,split"
