@@ -635,11 +635,11 @@ sum rounded up to 0.05 ns, in ns.
      - 0
    * - Wire estimate
      - 0.53
-     - 0.44
+     - 0.85
      - 0.12
    * - Margin
      - 1.95
-     - 0.50
+     - 0.90
      - 0.15
    * - Worst loss, run "Lane 6" (margins 1.55, 0.70, 0.35, weak drivers as left)
      - 1.225
@@ -649,6 +649,10 @@ sum rounded up to 0.05 ns, in ns.
      - 1.022
      - 0.427
      - 0.057
+   * - Worst loss, run "Mend 3" (margins 1.95, 0.50, 0.15)
+     - 1.074
+     - 0.847
+     - 0.061
 
 .. list-table:: Top
    :header-rows: 1
@@ -682,6 +686,25 @@ sum rounded up to 0.05 ns, in ns.
      - 1.289
      - 0.282
      - 0.457
+   * - Worst loss, run "Mend 3" (margins 1.95, 1.10, 0.90, repeaters in the
+       channels)
+     - 2.006
+     - 1.472
+     - 1.543
+
+The lane's wire part at the tree stage is the whole loss of
+``u_decoder/out_bytes_q[14]`` on run "Mend 3". Two nets of that path, driven
+by an ``sg13g2_nor4_2`` and an ``sg13g2_nor2_2``, have their pins on either
+side of the table SRAM, 415 um apart. Global routing gave them 0.101 and 0.107
+pF, where the tree stage estimates the straight length, and the ``nor4_2`` then
+took 1.14 ns with a 1.36 ns slew. The weak-driver rule below passes both,
+because they have drive 2. Only 20 of that run's tree-stage endpoints lay under
+the new margin of 0.90 ns, all of them bank reads, so the margin asks little
+more of the tree stage's repair.
+
+The top's losses on run "Mend 3" all lie on the status pipeline across the
+strip, whose repeaters stood in the channels (Nets across the strip below).
+Its margins were not derived again from that run.
 
 The lane's skew is 0.57 ns at the slow corner by the own clock-tree check, and
 single paths lost up to 0.68 ns to the tree (``u_decoder/cmd_isize[16]``, run
@@ -899,6 +922,55 @@ On run "Lane W1" the rule sized 1,819 drivers and buffered 160 at placement
    * - Worst loss, placement, tree stage, global routing (ns)
      - 1.225, 0.976, 0.716
      - 1.022, 0.427, 0.057
+
+Nets across the strip
+~~~~~~~~~~~~~~~~~~~~~
+
+The lanes leave a top net no room over them, so a net from the east region to
+the west region crosses each lane in the corridor. Placement repair still buffers
+such a net along its straight line, and on run "Mend 3" it left the status
+pipeline's repeaters (``bytes_west``, ``failed_west``) in the channels at about
+half the lanes' height. Each hop then climbed the channel on ``Metal4``, ran
+along the corridor on ``Metal5`` and climbed back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Net of ``bytes_west[2]``'s path
+     - Routed ``Metal4`` (um)
+     - Routed ``Metal5`` (um)
+     - Global route (pF)
+     - Extracted (pF)
+   * - Behind ``place19017`` (``sg13g2_buf_4``)
+     - 2,099
+     - 1,905
+     - 0.560
+     - 0.756
+   * - Behind ``place19015`` (``sg13g2_buf_2``)
+     - 1,482
+     - 1,914
+     - 0.470
+     - 0.674
+
+Global routing follows the same tracks (guides within 4% of the routed length on each layer),
+so the difference is coupling in the channel's and the corridor's dense wiring,
+which the layer table, an average over the whole top, does not hold. The
+endpoint lost 2.006 ns from placement, whose estimate took the straight line,
+and 1.543 ns from global routing.
+
+The top's placement repair therefore moves every buffer and inverter that stands
+in a channel above the corridor, on a net that reaches more than 1,000 um, to
+the corridor right under it, and sizes it to drive 8 or more
+(``flow/scripts/corridor_repeaters.tcl``, settings ``INFL_CORRIDOR_SPAN`` and
+``INFL_CORRIDOR_DRIVE``). A ring bus between two lanes spans one channel, so it
+is never moved. Drive 8 follows the weak-driver bar of 0.04 pF a unit of drive for
+a lane's length of corridor wire (about 0.3 pF). The move comes ahead of the
+placement's setup repair, so that repair and every later estimate see the
+corridor route. On run "Mend 3"'s placed database the step moved 60 repeaters
+and sized up 31 of them. In a timing session of that database at the slow
+corner alone, the estimated slack of ``bytes_west[2]`` went from +4.07 ns to
++4.29 ns, and the worst slack from +1.54 to +1.91 ns.
 
 Merger output registers
 ~~~~~~~~~~~~~~~~~~~~~~~
