@@ -62,7 +62,7 @@
       "+test=large,halt_abandon,continuation_confirm",
       "+test=blocks,code_length_stall,trailing_garbage,distance_codes",
       "+test=false_candidates,false_headers_five,confirm_abandon,confirm_abandon_wrap,distance_before_member,resume_first_literal",
-      "+test=errors,header_drop,large_error,stream_after_failure,false_header_in_failure,header_at_error",
+      "+test=errors,header_drop,large_error,stream_after_failure,false_header_in_failure,header_at_error,distance_error_header",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_reg",

@@ -1089,11 +1089,12 @@ runs, are placed in the run of their subject:
      - abandoned starts, the CONFIRM races in lanes 0 and 1 and across the
        ring's wrap, a copy from before a member's first byte in a chunk that
        starts at a block, and a member's first literal in the RESUME cycle
-   * - ``test=errors,header_drop,large_error,stream_after_failure,false_header_in_failure,header_at_error``
+   * - ``test=errors,header_drop,large_error,stream_after_failure,false_header_in_failure,header_at_error,distance_error_header``
      - failed members behind a full candidate list and in a member still being
        cut, a new stream behind a stream whose last member fails in lane 3,
        a false member header inside a failed member, and a member header that
-       starts at the error position
+       starts at the error position, also right after a distance that reaches
+       before its member's first byte
    * - ``test=registers,status_end,reg_held,stop_after_start``
      - STATUS at stream ends, a held ``reg_req``, and a lane that stops at
        the end of the next chunk before its last word has been moved
@@ -1380,6 +1381,23 @@ Bench plan
        member at the error position, differs). A copy of the test with the
        block of type 3 alone fails at its first stream in the same way. Passes
        on the RTL of 5f15a11, 64 members (16 failed) in 11,583 cycles.
+   * - ``test=distance_error_header``
+     - With both settings at 16,376, streams of a text member, a member whose
+       fixed block fails at a match with distance code 29 beyond every byte
+       decoded, and two text members, the first of which starts at the byte
+       after the distance's extra bits. The failing block holds three or four
+       9-bit literals and 0 to 60 literals ``a`` to ``z``, so that the extra
+       bits end on the last bit of a byte. Then the same with a non-final
+       stored block of ``CHUNK_MIN`` + 100 or more zero bytes ahead of the
+       fixed block and ``CHUNK_MIN`` at 1,024 to 4,096, so that a MEMBER chunk
+       starts at that header. Each runs with the member header at every byte
+       of a word. The failed member must close with its bytes before the
+       match, and both members after it must decode.
+     - Fails on the RTL of 476d775 (output beat 16, the first beat of the
+       member after the distance, differs). A copy of the test with the
+       stored zero bytes alone fails at its first stream in the same way
+       (output beat 427). Passes on the RTL of 3df444d, 64 members (16
+       failed) in 38,422 cycles.
 
 The figures in the Result column come from each test run alone. Within its
 run of ``design.json`` a test starts at another phase of ``reg_clk``, so its

@@ -3752,6 +3752,99 @@ module infl_tb;
     end
   endtask
 
+  // A fixed block that fails at a match of distance code 29 beyond every byte decoded, its extra bits ending on
+  // the last bit of a byte, after an optional non-final stored block of zero bytes. The match length is 3
+  // (code 257) after four 9-bit literals, or 258 (code 285, a bit longer) after three, so that the bits before
+  // the literals a to z come to a whole number of bytes. The text is what the member gives before its error.
+  function automatic byte_list_t distance_failure(input int zeros, input int literals, input bit long_length,
+                                                  output byte_list_t plain);
+    byte_list_t member;
+    logic [7:0] value;
+
+    member = gzip_header(8'h00, 0);
+    plain = '{};
+    if (zeros > 0) put_stored_zeros(member, plain, zeros, 1'b0);
+    put_bits(member, 1, 1);
+    put_bits(member, 1, 2);
+    repeat (long_length ? 3 : 4) begin
+      value = 8'(144 + random_below(112));
+      plain.push_back(value);
+      put_fixed(member, int'(value));
+    end
+    repeat (literals) begin
+      value = 8'(8'h61 + random_below(26));
+      plain.push_back(value);
+      put_fixed(member, int'(value));
+    end
+    put_fixed(member, long_length ? 285 : 257);
+    put_code(member, 29, 5);
+    put_bits(member, random_below(8192), 13);
+    if (build_bit_count != 0) fail("bench error: the extra bits of the far distance do not end on a byte boundary");
+    return member;
+  endfunction
+
+  // A good member, a member that fails at a distance that reaches before its first byte, with the next member's
+  // header at the byte after the distance's extra bits, then a second good member. The literal count puts that
+  // header at the given byte of a word. With zeros above 0 the failing member starts with a stored block of that
+  // many zero bytes, long enough that a MEMBER chunk starts at that header.
+  task automatic load_distance_failure(input int offset, input int zeros, input int chunk_min);
+    byte_list_t first;
+    byte_list_t failed;
+    byte_list_t lost;
+    byte_list_t stream;
+    bit long_length;
+    int literals;
+    int header_at;
+
+    name_stream($sformatf("member header after a far distance, at byte %0d of a word, %0d zero bytes", offset,
+                          zeros));
+    add_text_member(first, 50 + random_below(251));
+    long_length = chance(50);
+    literals = random_below(61);
+    do begin
+      failed = distance_failure(zeros, literals, long_length, lost);
+      literals = (literals + 1) % 61;
+    end while ((first.size() + failed.size()) % 8 != offset || holds_false_header({failed, 8'h1F}));
+    header_at = first.size() + failed.size();
+    if (zeros > 0 && header_at < chunk_min)
+      fail($sformatf("bench error: the member header at byte %0d starts no chunk with CHUNK_MIN at %0d", header_at,
+                     chunk_min));
+
+    stream = {first, failed};
+    expect_member(lost, 1'b1);
+    add_text_member(stream, 100 + random_below(201));
+    add_text_member(stream, 100 + random_below(201));
+    push_stream(stream);
+    $display("[%s] %0d bytes loaded, failing member at byte %0d with %0d literals, next member at byte %0d",
+             test_name, stream.size(), first.size(), lost.size() - zeros, header_at);
+  endtask
+
+  // The search after a distance that reaches before the member's first byte must start at the byte after the
+  // distance's extra bits, where the next member's header starts. It runs in one chunk with both settings at
+  // 16,376, then with a stored block of zero bytes ahead of the failure and CHUNK_MIN at 1,024 to 4,096, so that
+  // a MEMBER chunk starts at that header. Each runs with the header at every byte of a word.
+  task automatic test_distance_error_header();
+    int chunk_min;
+
+    ready_mode = READY_ALWAYS;
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd16376);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd16376);
+    for (int offset = 0; offset < 8; offset++) load_distance_failure(offset, 0, 16376);
+    wait_streams("member headers after a far distance");
+    check_counters("member headers after a far distance");
+
+    // Change CHUNK_MIN only between streams, because a write applies from the next input word.
+    for (int offset = 0; offset < 8; offset++) begin
+      chunk_min = 1024 + random_below(3073);
+      reg_write(ADDR_CHUNK_MIN, 32'(chunk_min));
+      load_distance_failure(offset, chunk_min + 100 + random_below(300), chunk_min);
+      wait_streams($sformatf("member chunk after a far distance, CHUNK_MIN %0d", chunk_min));
+    end
+    check_counters("member chunks after a far distance");
+  endtask
+
   // bench state back to where a run starts, for the next test of the same run
   task automatic restart_bench();
     drop_streams();
@@ -3821,6 +3914,7 @@ module infl_tb;
       "continuation_member_header": test_continuation_member_header();
       "continuation_search": test_continuation_search();
       "header_at_error": test_header_at_error();
+      "distance_error_header": test_distance_error_header();
       default: fail({"unknown test ", name});
     endcase
   endtask
