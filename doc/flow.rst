@@ -549,7 +549,7 @@ bar of 220.
 Global routing reserves part of each layer for the detailed router, which
 spends most of its time on pin access in the two lower layers: at the top 65%
 of ``Metal2``, 50% of ``Metal3`` and 15% of the layers above, in the lane 55%
-of ``Metal2``, 45% of ``Metal3`` and 15% above (``ROUTE_ADJUSTMENTS`` of the
+of ``Metal2``, 45% of ``Metal3`` and 5% above (``ROUTE_ADJUSTMENTS`` of the
 derived platform, one row a level). With the top's reserve the lane overflowed
 by one track a tile at the south-east column's neck on run "Closure 2" (43
 overflows): every wire between the band and a column crosses the column's
@@ -560,7 +560,14 @@ lane's global routing still left 6 overflows at that neck after the stock 30
 rounds of congestion repair, down from 54 after 5 rounds, and none after 54
 rounds. The lane's flow therefore allows 100 rounds (``GLOBAL_ROUTE_ARGS``).
 The rounds run only while overflow remains, so a database that routes within
-30 rounds comes out the same.
+30 rounds comes out the same. On run "Mend 4" the neck overflowed again: the
+router stopped after 60 rounds with 63 overflows in 55 tiles of the same spot
+(GRT-0230, the overflow could no longer rise), 33 of them on ``Metal4``. The
+decoder again held 1,860 cells of the south-east column, with 341 nets across
+its edge (1,851 and 327 on run "Mend 3"). The lane now keeps back 5% of
+``Metal4`` and ``Metal5``, which carry no pin access, in place of 15%. The same
+tree-stage database then routed with no overflow after 5 rounds, and after 33
+rounds with 10%.
 
 Before the top's global routing, ``flow/scripts/top_grt.tcl`` also blocks
 signal routing in the strip between each lane's north edge and the die's

@@ -144,5 +144,5 @@ $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_F
 $(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/weak_drivers.tcl $(INFL_FLOW)/scripts/top_clock.tcl \
     $(INFL_FLOW)/scripts/top_clock_balance.tcl $(INFL_FLOW)/scripts/region_registers.tcl $(INFL_FLOW)/scripts/clock_wire_rc.tcl $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl \
     $(SDC_FILE)
-$(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl $(INFL_FLOW)/scripts/pre_global_route.tcl $(INFL_FLOW)/scripts/top_grt.tcl \
+$(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl $(PLATFORM_DIR)/route_adjustments.tcl $(INFL_FLOW)/scripts/pre_global_route.tcl $(INFL_FLOW)/scripts/top_grt.tcl \
     $(INFL_FLOW)/scripts/edge_diodes.tcl

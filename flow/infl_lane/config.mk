@@ -129,5 +129,5 @@ $(INFL_RESULTS)/3_4_place_resized.odb: $(INFL_FLOW)/scripts/pre_resize.tcl $(INF
 $(INFL_RESULTS)/3_5_place_dp.odb: $(INFL_FLOW)/scripts/place_repair.tcl $(INFL_FLOW)/scripts/repair_chains.tcl \
     $(INFL_FLOW)/scripts/weak_drivers.tcl $(PLATFORM_DIR)/rc_$(DESIGN_NAME).tcl
 $(INFL_RESULTS)/4_1_cts.odb: $(INFL_FLOW)/scripts/cts_repair.tcl $(INFL_FLOW)/scripts/weak_drivers.tcl $(SDC_FILE)
-$(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl $(INFL_FLOW)/scripts/pre_global_route.tcl \
+$(INFL_RESULTS)/5_1_grt.odb: $(PLATFORM_DIR)/fastroute.tcl $(PLATFORM_DIR)/route_adjustments.tcl $(INFL_FLOW)/scripts/pre_global_route.tcl \
     $(INFL_FLOW)/scripts/edge_diodes.tcl

@@ -82,14 +82,16 @@ CORRELATED = {
 # a column crosses the column's 146 um neck beside its bank, and at 0.65 and 0.50 its
 # global routing overflowed there by one track a tile (run "Closure 2", 43 overflows);
 # at 0.55 and 0.45 the same database routes with none, at the same share of each layer
-# in use (runs/closure_3.rst)
+# in use (runs/closure_3.rst). It also keeps back 5% of Metal4 and Metal5, which carry
+# no pin access: at 15% the neck overflowed again on run "Mend 4" (63, 33 of them on
+# Metal4, after 60 rounds), and at 5% the same database routed with none after 5.
 ROUTE_ADJUSTMENTS = {
     "infl_lane": {
         "Metal1": 0.65,
         "Metal2": 0.55,
         "Metal3": 0.45,
-        "Metal4": 0.15,
-        "Metal5": 0.15,
+        "Metal4": 0.05,
+        "Metal5": 0.05,
     },
     "infl": {
         "Metal1": 0.65,
