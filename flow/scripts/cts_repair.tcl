@@ -41,6 +41,10 @@ source $::env(INFL_FLOW)/scripts/weak_drivers.tcl
 estimate_parasitics -placement
 infl_size_weak_drivers $::env(INFL_WEAK_DRIVER_LOAD) $::env(INFL_WEAK_DRIVER_SLACK) \
   $::env(INFL_WEAK_DRIVER_BUFFERS) cts
+
+# Estimate again, because hold repair stops on the parasitics that the resized cells
+# leave stale (EST-0104 on a trial of the top with corridor repeaters)
+estimate_parasitics -placement
 set hold_cells $::env(INFL_DELAY_CELLS)
 if {[info exists ::env(INFL_HOLD_CELLS)]} {
   set hold_cells $::env(INFL_HOLD_CELLS)
