@@ -1103,10 +1103,10 @@ runs, are placed in the run of their subject:
      - stored members with cleared ``tkeep`` bits, member and block ends at
        the end of a stream, a block candidate at a trailer, and a stop at a
        block end where the lane already waits
-   * - ``test=resolve_short,stop_in_successor,continuation_block_end,continuation_member_header,continuation_search``
+   * - ``test=resolve_short,stop_in_successor,continuation_block_end,continuation_member_header,continuation_search,resync_at_drop``
      - a lane stopped at a member header whose member the next lane then
-       abandons, and a block end, a member header and a search at the end of
-       a continuation cut at 16 KiB
+       abandons, a block end, a member header and a search at the end of
+       a continuation cut at 16 KiB, and a split that the dispatcher drops
    * - ``test=backpressure``, ``test=reset_core``, ``test=reset_reg``,
        ``test=reset_min``
      - none
@@ -1399,6 +1399,28 @@ Bench plan
        stored zero bytes alone fails at its first stream in the same way
        (output beat 427). Passes on the RTL of 3df444d, 64 members (16
        failed) in 38,422 cycles.
+   * - ``test=resync_at_drop``
+     - Three stored members fill three lanes while the output is held, and
+       the member in the fourth lane fails at its second stored block. A
+       dynamic block header in its data ends its chunk past ``BLOCK_SPLIT``
+       at a block candidate while no lane is free, so the resynchronization
+       finds that split untaken and the dispatcher drops it. Three failure
+       points. Every member after the failed one must decode.
+     - Passes on the RTL of 3df444d and with top mutant 3 (below) alike,
+       with the same member ends. Reaches the dispatcher's drop, which none
+       of the other tests does.
+   * - ``test=drop_at_cut``
+     - With both settings at 16,376, lanes 0 and 1 hold a stream each while
+       the output is held. The third stream's member fails at its first
+       block, and a dynamic block header at byte 16,376 starts chunk 3 in
+       lane 3, which decodes zero bytes to the cut at byte 32,760 with no
+       lane free. The dispatcher drops the cut. The next member starts at
+       byte 32,768, then at byte 32,760, the first byte after the cut, and it
+       must decode, and so must the one after it.
+     - **Fails** on the RTL of 3df444d with the member at byte 32,760
+       (output beat 1 of that case, the first beat of the member after it,
+       differs), and passes with the member at byte 32,768. Not in a run of
+       ``design.json``, because the RTL does not meet it yet
 
 The figures in the Result column come from each test run alone. Within its
 run of ``design.json`` a test starts at another phase of ``reg_clk``, so its
@@ -1452,6 +1474,9 @@ different.
    * - Mutant
      - Change
      - Answer
+   * - top 3 (run "Mend 3")
+     - The dispatcher keeps ``kill_pending`` set when it drops a split
+     - Argued equivalent at the ports up to one cycle (below)
    * - top 4
      - Lane 2's copy engine reports idle without looking at its three
        pipeline stages
@@ -1538,7 +1563,21 @@ change is exercised: in ``test=resolve_short`` 4,237 items end at a second new
 word and leave 7,403 active slots to the next item, and every run passes with
 the mutant.
 
-The arguments for mutants 4, 6 and 94 rest on reading the RTL. A proof of 94
+Mutant 3 of run "Mend 3" keeps ``kill_pending`` set where the dispatcher drops a
+block or continuation split in the killed chunk. The drop leaves no chunk open,
+so the next decision with a word waiting only clears the kill, one cycle in
+which ``s_axis_tready`` stays low, and the hunt then runs as without the
+mutant. A resynchronization in the cycle of the drop is kept by the mutant and
+lost without it. It cannot arrive then, because the resolver sends one only
+from a failed member, at least five cycles after the last, and a second one
+names either a chunk that an ASSIGN has already moved past or a FIRST chunk
+after the drop. It would name the chunk being dropped in any case. No test
+reached the drop until ``test=resync_at_drop``, which passes with the mutant
+and without it with the same member ends. The one cycle is absorbed there,
+because the next ASSIGN waits for a free lane, and no port rule fixes the
+hunt's cycle count.
+
+The arguments for mutants 3, 4, 6 and 94 rest on reading the RTL. A proof of 94
 or 4 would need the dispatcher or the copy engine together with the resolver
 and the ring. A proof of 6 on the resolve engine alone fails with free inputs,
 because it then restarts a busy engine and answers reads that were never sent.

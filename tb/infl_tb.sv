@@ -1270,9 +1270,10 @@ module infl_tb;
   endtask
 
   // Three members fill three lanes while the output is held, and the member in the fourth lane fails at its
-  // second stored block. Its chunk ends past 12 KiB with no lane free for the next, so the dispatcher drops that
-  // chunk and looks for the next member header, in the same stream or after tlast. A short first block fails
-  // before the fourth lane is confirmed instead, and the lane before it meets the error.
+  // second stored block. Its chunk is cut at 16 KiB while no lane is free for the next, and the fourth lane's
+  // search after the error goes on through the input that the resolver moves in from the continuation, to the
+  // next member header in the same stream or after tlast. A short first block fails before the fourth lane is
+  // confirmed instead, and the lane before it meets the error.
   task automatic run_failure_without_free_lane(input bit same_stream, input int first_length, input int hold_cycles);
     byte_list_t stream;
     byte_list_t plain;
@@ -1318,6 +1319,144 @@ module infl_tb;
       end
     join
     check_counters(what);
+  endtask
+
+  // Three members fill three lanes while the output is held, and the member in the fourth lane fails at its
+  // second stored block. A dynamic block header in the failed member's data ends its chunk past BLOCK_SPLIT at a
+  // block candidate while no lane is free for the next chunk. The resynchronization then finds that split still
+  // untaken, so the dispatcher drops it and looks for the next member header, which follows the failed member.
+  task automatic run_drop_without_free_lane(input int first_length, input int candidate_offset, input int hold_cycles);
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t first;
+    byte_list_t second;
+    byte_list_t header;
+    byte_list_t member;
+    int candidate;
+    string what;
+
+    what = $sformatf("failure %0d bytes in, split at byte %0d with no free lane", first_length, candidate_offset);
+    name_stream(what);
+    for (int i = 0; i < 3; i++) begin
+      plain = text_bytes(5000);
+      stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+      expect_member(plain, 1'b0);
+    end
+
+    // NLEN of the second block equals LEN instead of its complement
+    first = text_bytes(first_length);
+    second = text_bytes(20000 - first_length);
+    put_bad_dynamic(header);
+    foreach (header[i]) second[candidate_offset - first_length - 20 + i] = header[i];
+    member = {gzip_header(8'h00, 0), 8'h00};
+    append_word(member, {~16'(first_length), 16'(first_length)}, 4);
+    member = {member, first, 8'h01};
+    append_word(member, {16'(20000 - first_length), 16'(20000 - first_length)}, 4);
+    member = {member, second, gzip_trailer({first, second})};
+    candidate = first_block_candidate(member, 8 * 12288, 8 * 16384);
+    if (candidate < 0 || candidate > 8 * candidate_offset)
+      fail($sformatf("%s: no block candidate from byte 12288 to %0d", what, candidate_offset));
+    $display("[%s] %s: first candidate past BLOCK_SPLIT at bit %0d of the failed member", test_name, what, candidate);
+    stream = {stream, member};
+    expect_member(first, 1'b1);
+    plain = text_bytes(3000);
+    stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+    expect_member(plain, 1'b0);
+    plain = text_bytes(700);
+    stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+    expect_member(plain, 1'b0);
+    push_stream(stream);
+
+    ready_mode = READY_BURSTY;
+    ready_percent = 100;
+    ready_low_left = hold_cycles;
+    fork
+      wait_streams(what);
+      begin
+        while (ready_low_left > 0) @(posedge clk);
+        ready_mode = READY_ALWAYS;
+      end
+    join
+    check_counters(what);
+  endtask
+
+  task automatic test_resync_at_drop();
+    source_percent = 100;
+    power_up();
+    run_drop_without_free_lane(6000, 12500, 20000);
+    run_drop_without_free_lane(8000, 15000, 20000);
+    run_drop_without_free_lane(11000, 12400, 20000);
+  endtask
+
+  // With both settings at 16,376, a stream of one member in each of lanes 0 and 1 keeps them while the output is
+  // held. The third stream's member fails at its first block, and a dynamic block header at byte 16,376 starts
+  // chunk 3 in lane 3. That header gives literal 0 the one-bit code 0, so the zero bytes after it decode without
+  // end and lane 3 holds its start. Chunk 3 is cut 2,048 words later with no lane free for the continuation, whose
+  // first word starts the next member. Lane 2's search ends at lane 3's start, the resynchronization finds the cut
+  // untaken, and the dispatcher drops it. The member in the first word after the cut must decode, and so must the
+  // one after it.
+  task automatic run_drop_at_cut(input int next_offset);
+    byte_list_t stream;
+    byte_list_t plain;
+    byte_list_t none;
+    byte_list_t zeros;
+    lz_list_t items;
+    logic [63:0] next_first;
+    logic [63:0] after_first;
+    string what;
+
+    for (int i = 0; i < 2; i++) begin
+      name_stream($sformatf("held stream %0d", i));
+      plain = text_bytes(5000);
+      push_stream(stored_member(gzip_header(8'h00, 0), plain));
+      expect_member(plain, 1'b0);
+    end
+
+    what = $sformatf("member at byte %0d after a dropped cut at byte 32760", next_offset);
+    name_stream(what);
+    stream = {gzip_header(8'h00, 0), 8'h07};
+    while (stream.size() < 16376) stream.push_back(8'h00);
+    for (int i = 0; i < 30000; i++) add_literal(items, zeros, 8'h00);
+    put_dynamic(stream, items, 1'b0);
+    flush_bits(stream);
+    if (!block_candidate(stream, 8 * 16376)) fail($sformatf("%s: no block candidate at byte 16376", what));
+    if (stream.size() > next_offset) fail($sformatf("%s: lane 3's block runs past byte 32760", what));
+    while (stream.size() < next_offset) stream.push_back(8'h00);
+    expect_member(none, 1'b1);
+    plain = text_bytes(200);
+    stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+    expect_member(plain, 1'b0);
+    plain = text_bytes(300);
+    stream = {stream, stored_member(gzip_header(8'h00, 0), plain)};
+    expect_member(plain, 1'b0);
+    push_stream(stream);
+    for (int i = 0; i < 8; i++) begin
+      next_first[8 * i +: 8] = stream[next_offset + 15 + i];
+      after_first[8 * i +: 8] = stream[next_offset + 238 + i];
+    end
+    $display("[%s] %s: %0d bytes, first beats of the two members after it %016h and %016h", test_name, what,
+             stream.size(), next_first, after_first);
+
+    ready_mode = READY_BURSTY;
+    ready_percent = 100;
+    ready_low_left = 40000;
+    fork
+      wait_streams(what);
+      begin
+        while (ready_low_left > 0) @(posedge clk);
+        ready_mode = READY_ALWAYS;
+      end
+    join
+    check_counters(what);
+  endtask
+
+  task automatic test_drop_at_cut();
+    source_percent = 100;
+    power_up();
+    reg_write(ADDR_CHUNK_MIN, 32'd16376);
+    reg_write(ADDR_BLOCK_SPLIT, 32'd16376);
+    run_drop_at_cut(32768);
+    run_drop_at_cut(32760);
   endtask
 
   // Members of two dynamic blocks each, one to a chunk at a CHUNK_MIN of 1 KiB, so that every lane builds codes
@@ -3914,6 +4053,8 @@ module infl_tb;
       "continuation_member_header": test_continuation_member_header();
       "continuation_search": test_continuation_search();
       "header_at_error": test_header_at_error();
+      "resync_at_drop": test_resync_at_drop();
+      "drop_at_cut": test_drop_at_cut();
       "distance_error_header": test_distance_error_header();
       default: fail({"unknown test ", name});
     endcase
