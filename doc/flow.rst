@@ -297,38 +297,51 @@ of OpenRCX extraction on the routed block.
    * - ``Metal2``
      - 0.4558
      - 0.1481
-     - 0.4549
-     - 0.1459
+     - 0.4552
+     - 0.1463
    * - ``Metal3``
      - 0.4500
      - 0.1766
-     - 0.4507
-     - 0.1699
+     - 0.4508
+     - 0.1674
    * - ``Metal4``
      - 0.4380
      - 0.1704
-     - 0.4378
-     - 0.1525
+     - 0.4376
+     - 0.1529
    * - ``Metal5``
      - 0.4409
      - 0.1843
-     - 0.4423
-     - 0.1243
+     - 0.4421
+     - 0.1315
    * - ``TopMetal1``
      - not routed
      - not routed
-     - 0.01107
-     - 0.1276
+     - 0.01108
+     - 0.1363
 
 The lane's values come from the final databases of runs "Lane 5" and "Lane 6"
-(1.8 to 2.5 m of wire a layer), and the top's from those of runs "Top 10" and
-"Top 11" (0.04 m on ``TopMetal1``, 0.39 to 1.9 m on the others). On each of these
-databases every value lies within 0.2% of the lane's measurement and within 1.7%
-of the top's (worst ``TopMetal1`` C on run "Top 11"). The lane's dense wiring
-carries 48% more capacitance a micron than the top's on ``Metal5`` and 9% more
-on ``Metal4``, so one table can't serve both levels.
+(1.8 to 2.5 m of wire a layer), and the top's from those of runs "Mend 3" and
+"Mend 4" (0.03 m on ``TopMetal1``, 0.40 to 1.9 m on the others), both on the
+release 1.1 grid. On each of these databases every value lies within 0.2% of
+the lane's measurement and within 2.2% of the top's (``Metal5`` C). The lane's
+dense wiring carries 40% more capacitance a micron than the top's on
+``Metal5`` and 11% more on ``Metal4``, so one table can't serve both levels.
 
-On the reshaped outline (run "Closure 4", one routed database) the top's table
+Run "Mend 4" was built with the top's earlier table, the fit of runs "Top 10"
+and "Top 11" below, and on its final database that table missed by -7.5% on
+``Metal5`` C (OpenRCX 0.1344 fF/um against 0.1243) and on ``TopMetal1`` C
+(0.1379 against 0.1276), with the other layers within 2.0%. In run "Mend 3"
+it had held within 4.7%. Run "Mend 4" put the repeaters of the nets across the
+strip in the corridor (Nets across the strip), where those nets now run their
+whole length on ``Metal5`` beside each other: 71% of the top's ``Metal5`` lies in
+segments of 50 um and over, at 0.1455 fF/um. The refit of both runs lies 2.2%
+under run "Mend 4" and 2.2% over run "Mend 3" on ``Metal5``. No run has yet been
+built with it.
+
+The earlier table came from the final databases of runs "Top 10" and "Top 11"
+(0.04 m on ``TopMetal1``, 0.39 to 1.9 m on the others), within 1.7% of each. On
+the reshaped outline (run "Closure 4", one routed database) the top's table
 missed by +5.1% on ``Metal4`` C and +5.8% on ``TopMetal1`` C (40 nets, 6.3 mm),
 with every other value within 3.4%. Between runs "Top 10" and "Top 11" on one
 outline the segment measurement had moved under 1.7% on every layer, so the
@@ -338,8 +351,7 @@ kept. ``TopMetal1`` carries so few nets that one long net more or less moves
 its value by percents. The two values are the mean of the old pooled fit and
 run "Closure 4"'s measurement, each outline weighing the same, which lies
 within 2.6% (``Metal4``) and 2.9% (``TopMetal1``) of both; the rest of the
-top's table is the pooled fit of runs "Top 10" and "Top 11". ``make rc-fit`` on
-two routed databases of the reshaped outline replaces them.
+top's table was the pooled fit of runs "Top 10" and "Top 11".
 
 Each via cut is estimated at OpenRCX's own value with the kit's rules: 20 ohm
 for ``Via1`` to ``Via4`` and 4 ohm for ``TopVia1``, on every database above

@@ -452,8 +452,14 @@ def refit_table(pooled, judged, table):
 def write_table(level, table, judged, runs, pooled):
     """Replace the level's entry of CORRELATED in derive_platform.py."""
     text = session.require(DERIVE, "platform script").read_text()
+
+    # Look for the entry inside CORRELATED only, since other tables of the script have
+    # entries of the same form
+    block = re.search(r"^CORRELATED = \{\n.*?^\}\n", text, re.S | re.M)
+    if block is None:
+        raise CheckError(f"{DERIVE} has no CORRELATED table")
     entry = re.compile(rf'^    "{re.escape(level)}": \{{\n.*?^    \}},\n', re.S | re.M)
-    if len(entry.findall(text)) != 1:
+    if len(entry.findall(block.group(0))) != 1:
         raise CheckError(f"{DERIVE} has no single entry for {level} in CORRELATED")
     layers, _, length = pooled
     meters = [length[layer] / 1e6 for layer in judged]
@@ -465,7 +471,8 @@ def write_table(level, table, judged, runs, pooled):
              '        "layers": {']
     lines += [f'            "{layer}": ({table[layer][0]:.3e}, {table[layer][1]:.3e}),' for layer in judged]
     lines += ["        },", "    },", ""]
-    DERIVE.write_text(entry.sub(lambda _: "\n".join(lines), text))
+    table_text = entry.sub(lambda _: "\n".join(lines), block.group(0))
+    DERIVE.write_text(text[:block.start()] + table_text + text[block.end():])
     print(f"rc_correlation: wrote the {level} table into {DERIVE} ({source})")
 
 

@@ -59,20 +59,14 @@ CORRELATED = {
         },
     },
     "infl": {
-        # Written by scripts/rc_correlation.py --refit (make rc-fit) on runs Top 10 and
-        # Top 11, on the old outline. On the reshaped outline (run Closure 4, one routed
-        # database, which was not kept) the check measured C of Metal4 at 1.487e-04 and of
-        # TopMetal1 at 1.240e-04 (the table +5.1% and +5.8%), the other layers within 3.4%.
-        # Those two values are the mean of the pooled fit and run Closure 4's measurement,
-        # each outline weighing the same, so that the table lies within 2.6% and 2.9% of
-        # both; a refit on two routed databases of the reshaped outline replaces them.
-        "source": "OpenRCX segments of routed infl, runs Top 10 and Top 11 (final databases), 0.04 to 1.91 m of wire a layer (make rc-fit); C of Metal4 and TopMetal1 the mean of that fit and run Closure 4's measurement",
+        # Written by scripts/rc_correlation.py --refit (make rc-fit)
+        "source": "OpenRCX segments of routed infl, runs Mend 3 and Mend 4, 0.03 to 1.90 m of wire a layer (make rc-fit)",
         "layers": {
-            "Metal2": (4.549e-04, 1.459e-04),
-            "Metal3": (4.507e-04, 1.699e-04),
-            "Metal4": (4.378e-04, 1.525e-04),
-            "Metal5": (4.423e-04, 1.243e-04),
-            "TopMetal1": (1.107e-05, 1.276e-04),
+            "Metal2": (4.552e-04, 1.463e-04),
+            "Metal3": (4.508e-04, 1.674e-04),
+            "Metal4": (4.376e-04, 1.529e-04),
+            "Metal5": (4.421e-04, 1.315e-04),
+            "TopMetal1": (1.108e-05, 1.363e-04),
         },
     },
 }
