@@ -1876,6 +1876,13 @@ and both levels must be built again from synthesis on them.
        and a member header at a byte-aligned error position was skipped
        (Lane).
      - 38,327 by the size check in run "Mend 3"
+   * - 3df444d
+     - A distance that reaches before its member's first byte is reported
+       at the end of its extra bits. Each match keeps that position.
+     - The decoder judges a distance a cycle after its extra bits, when the
+       next code may already be read, so the search skipped a member header
+       that started right after the extra bits (Lane).
+     - 38,519 and 33,939 by the size checks in run "Mend 4"
 
 The cell counts come from sign-off's size check (``signoff run
 signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,

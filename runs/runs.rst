@@ -384,6 +384,36 @@ is beside this table.
      - 0, density included
      - 0.928 mm2 cells, 17.589 mm2 die with the lanes
      - mend_3
+   * - e7d2a40 (clean clone)
+     - lane
+     - global routing stopped (GRT-0230 after 60 rounds, then GRT-0116 with 63 overflows; run "Mend 4")
+     - +0.80 placed, +0.59 tree
+     - 0
+     - +0.10 at the tree
+     - 63
+     - not run
+     - not run
+     - mend_4
+   * - 7fd7f9c (the same clone, moved at global routing)
+     - lane
+     - SIGNOFF PASS (run "Mend 4", ``make signoff``)
+     - +0.80 placed, +0.59 tree, +0.575 at sign-off
+     - 0
+     - +0.10 at the tree, +0.045 at sign-off
+     - 0 (after 5 rounds)
+     - 0
+     - 1.090 mm2 cells, 3.856 mm2 die
+     - mend_4
+   * - d3fa560 (the same clone, moved before the top's tree stage)
+     - top
+     - SIGNOFF FAIL on ``rtl`` alone (run "Mend 4", ``make signoff``)
+     - -0.96 placed (``u_lane2/scan_en``), -1.66 tree, +0.627 at sign-off
+     - -1.64 placed, -4.82 tree
+     - +0.10 at the tree, +0.150 at sign-off
+     - 0 (after 4 rounds)
+     - 0, density included
+     - 0.930 mm2 cells, 17.589 mm2 die with the lanes
+     - mend_4
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

@@ -10,44 +10,59 @@ merger returns the bytes in stream order on a 64-bit AXI4-Stream at the east end
 Settings and status go through a request/acknowledge register port on its own
 25 MHz clock.
 
-![Lane after routing](runs/mend_3_lane_route.png)
+![Lane after routing](runs/mend_4_lane_route.png)
 
 The picture shows the lane `infl_lane` after detailed routing, before its ECO
-rounds (run "Mend 3", `runs/mend_3.rst`, from the flow's final report): the
+rounds (run "Mend 4", `runs/mend_4.rst`, from the flow's final report): the
 four 2048x64 banks in two rows, the logic band between them with the 512x16
 at its middle, the columns beside the banks, and the ring pins on the west and
 east edges.
 
-**Status: both levels of the current RTL are signed off (run "Mend 3"), but one own check missed at each level, and no release holds the current RTL.**
+**Status: the current RTL is not signed off. In run "Mend 4" the lane gives SIGNOFF PASS, the top's sign-off failed its RTL check alone, and the top's layer RC check missed. No release holds the current RTL.**
 
-Run "Mend 3" built both levels of the RTL with every mend after the freeze
-(specification, RTL changes after the freeze), among them the two latest: no
-stop at a continuation that ended at a CUT, and a search after a member error
-that starts at the first byte at or after the error position. It ran `make
-signoff SIGNOFF_ARGS=--record` from a clean clone of 5f15a11 (`runs/mend_3.rst`).
-The lane's global routing stopped it once, with 6 overflows after the stock 30
-rounds of congestion repair; the clone was moved to 09f33f1, which allows 100
-rounds, and the run went on from that step. No other input of either layout
-differs between the two commits.
+Run "Mend 4" built both levels of the RTL with every mend after the freeze
+(specification, RTL changes after the freeze), the latest being that a
+distance that reaches before its member's first byte reports the position at
+the end of its extra bits (3df444d). It ran `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of e7d2a40 (`runs/mend_4.rst`). The
+lane's global routing stopped it once with 63 overflows at the south-east
+column's neck; the clone was moved to 7fd7f9c, which keeps back 5% of `Metal4`
+and `Metal5` in the lane's global routing, and the run went on from that step.
+It was moved twice more while it ran: to d3fa560 (the tree stage's script
+estimates the parasitics again before hold repair; the lane kept its tree
+stage from before, the top's was built with it) and to 9c6ce93 (bench and
+documents), before either sign-off started.
 
-Both levels gave **SIGNOFF PASS**: the lane with 28 checks passed, the top with
-29, the levels check among them. Setup and hold over both modes and all
-corners read +0.253 / +0.055 ns at the lane and +1.136 / +0.150 ns at the top,
-mutants 26 of 30 and 18 of 20 in control at the lane and 27 of 30 and 15 of 20
-at the top, DRC 0 at both levels (the top's with the kit's density rules), IR
-drop 0.119% and 0.677%. The bench of both sign-off runs held the design's own
-twelve runs as they stood at 5f15a11, without the four tests of the two latest
-mends, which came in while the run went on (53e7184). Function runs of both
-levels with those tests are in `runs/mend_3.rst`.
+The lane gave **SIGNOFF PASS** with 28 checks passed. The top gave **SIGNOFF
+FAIL**: 28 checks passed, the levels check among them, and `rtl` failed
+(`signoff/pending`). That check compares the final netlist with the RTL. In
+this run the command read the RTL a second way, which runs its own `synth
+-run coarse:fine` and `opt -full` on it (`read_slang-optimised`, a read that
+run "Mend 3" did not make), and then found 4,455 of 6,339 registers' next
+states, 2,771 resets, `s_axis_tready` and the lanes' `rst_n` different. The
+top's RTL has not changed since run "Mend 3", whose `rtl` check passed 7 of 7,
+and in this run the netlist matches its synthesis (`equiv`, 6 of 6) and the
+bench passes on the netlist (`gatesim`, 24 of 24) and on the RTL (`bench`, 16
+of 16). Run alone afterwards on the same build, the check failed again with
+the same figures, and so did the same check run alone on run "Mend 3"'s build,
+whose sign-off had passed it on the same version of the command; the cause was
+not found. Setup and hold over both modes and all corners read +0.575 /
++0.045 ns at the lane and +0.627 / +0.150 ns at the top, mutants 26 of 30 and
+18 of 20 in control at the lane and 27 of 30 and 15 of 20 at the top, DRC 0 at
+both levels (the top's with the kit's density rules), IR drop 0.161% and
+0.679% (fed only at the strap ends). The benches of both sign-offs held the
+design's own twelve runs with every test of the mends, `distance_error_header`
+among them.
 
-Every own check passed at both levels but the stage margins, which missed at
-each (`signoff/pending`): the lane's tree stage lost 0.847 ns at
-`u_decoder/out_bytes_q[14]` against 0.50 ns, on two nets that global routing
-takes round the table SRAM, and the top lost 2.006, 1.472 and 1.543 ns at
-`bytes_west[2]` from placement, the tree and global routing against 1.95, 1.10
-and 0.90 ns, on two long nets of the status pipeline that detailed routing
-made 35% and 43% heavier than global routing had them. Both endpoints keep
-positive slack at sign-off. So `make signoff` does not pass as a whole.
+Every own check passed at both levels but one: the stage margins now pass at
+both (lane worst losses 1.027, 0.410 and 0.016 ns against 1.95, 0.90 and
+0.15; top 0.975, 0.108 and -0.090 ns against 1.95, 1.10 and 0.90), and the
+top's layer RC table missed on `Metal5` and `TopMetal1` C, 7.5% under
+OpenRCX, where the check allows 5% (`signoff/pending`). The corridor
+repeaters that mended the top's stage margins put the nets across the strip
+side by side on `Metal5`. fb53dbe refits the top's table on runs "Mend 3"
+and "Mend 4" (each within 2.2%), after the run, so no layout has been built
+with it yet.
 Release 1.0 (eb5bd01) is the last release; its figures are of the RTL of
 0857015.
 
@@ -57,36 +72,37 @@ Release 1.1 fixes what the chip sees of the block. Its items are in the flow and
 
 | Item | Where | State |
 |---|---|---|
-| TopMetal2 straps 15 um wide at 60 um per net, from the west die edge to the east, fed only at their ends in the top's IR analysis (`signoff/infl_supply.toml`, written by `flow/supply_sources.py`); the LEF gives each strap as a pin and obstructs TopMetal2 between them | `flow/scripts/top_pdn.tcl`, `flow/scripts/lef_straps.py`, floorplan check; implementation flow, Top supply straps; integration notes, Supply | Run "Closure 6"'s grid fed at its strap ends drops 1.716% (`VDD`) and 1.700% (`VSS`), over the top's 1.5% share (`runs/supply_straps.rst`); run "Trial 1.1"'s top drops 0.670% (8.04 mV) fed only at its 138 strap ends, and its LEF passes the floorplan check (69 strap pins, 70 obstructions). Run "Mend 3"'s top drops 0.677% (8.12 mV) fed only at the strap ends |
-| Metal and `Activ` fill in each level's final GDS, kept back from the lane outline and out of the SRAMs' obstructions; the top's sign-off runs the kit's density rules | `scripts/metal_fill.py`, `make lane-fill top-fill`; implementation flow, Metal fill | Lane of run "Trial 1.1" with fill: the sign-off command's DRC (3 of 3, all 862 rules, density off at the lane), LVS and routing pass. The kit's density deck, as the top's sign-off DRC runs it, passes on the filled top of run "Trial 1.1" before its ECO rounds with no marker: `Activ` 35.12%, `Metal2` 36.18% (the closest to their 35% minima), `TopMetal2` 49.87%; the top's other DRC rules did not finish. Run "Mend 3": the sign-off DRC, LVS and routing pass with fill at both levels, the top's DRC with the kit's density rules (4,033 s) |
-| Fill capacitance on timing, on the pessimistic side of each check | `make fill-bound` (drawn fill by extraction); implementation flow, Fill capacitance bound | Run "Mend 3", drawn fill by extraction: lane setup +0.253 to +0.054 ns and hold +0.055 to +0.068 ns at the slow and fast corners (61.0 pF added); top setup +1.136 to +0.888 ns and hold +0.150 to +0.150 ns (63.2 pF added). Run "Mend 2"'s top, whose hold repair kept 0.6 ns of setup, missed setup by 0.009 ns |
-| Spare cells, about 1% of each level's logic cells, fixed, tied, open, off the chains | `flow/scripts/spare_cells.tcl`; implementation flow, Spare cells; integration notes, Spare cells | Run "Mend 3": lane 48 groups (480 cells, 7,489.8 um2) for 38,325 logic cells, top 43 groups (430 cells, 6,709.7 um2) for 33,883, by the spare-cell script's count; not in the size check's logic cells (lane 38,327, top 33,939). Both levels pass equivalence, scan shift, LVS and the grid check with them |
+| TopMetal2 straps 15 um wide at 60 um per net, from the west die edge to the east, fed only at their ends in the top's IR analysis (`signoff/infl_supply.toml`, written by `flow/supply_sources.py`); the LEF gives each strap as a pin and obstructs TopMetal2 between them | `flow/scripts/top_pdn.tcl`, `flow/scripts/lef_straps.py`, floorplan check; implementation flow, Top supply straps; integration notes, Supply | Run "Closure 6"'s grid fed at its strap ends drops 1.716% (`VDD`) and 1.700% (`VSS`), over the top's 1.5% share (`runs/supply_straps.rst`); run "Trial 1.1"'s top drops 0.670% (8.04 mV) fed only at its 138 strap ends, and its LEF passes the floorplan check (69 strap pins, 70 obstructions). Run "Mend 3"'s top drops 0.677% (8.12 mV) fed only at the strap ends, run "Mend 4"'s 0.679% (8.14 mV) |
+| Metal and `Activ` fill in each level's final GDS, kept back from the lane outline and out of the SRAMs' obstructions; the top's sign-off runs the kit's density rules | `scripts/metal_fill.py`, `make lane-fill top-fill`; implementation flow, Metal fill | Lane of run "Trial 1.1" with fill: the sign-off command's DRC (3 of 3, all 862 rules, density off at the lane), LVS and routing pass. The kit's density deck, as the top's sign-off DRC runs it, passes on the filled top of run "Trial 1.1" before its ECO rounds with no marker: `Activ` 35.12%, `Metal2` 36.18% (the closest to their 35% minima), `TopMetal2` 49.87%; the top's other DRC rules did not finish. Runs "Mend 3" and "Mend 4": the sign-off DRC, LVS and routing pass with fill at both levels, the top's DRC with the kit's density rules (4,200 s in run "Mend 4") |
+| Fill capacitance on timing, on the pessimistic side of each check | `make fill-bound` (drawn fill by extraction); implementation flow, Fill capacitance bound | Run "Mend 4", drawn fill by extraction: lane setup +0.238 ns and hold +0.019 ns (62.2 pF added), top setup +0.048 ns and hold +0.070 ns (60.3 pF added). Run "Mend 3": lane setup +0.253 to +0.054 ns and hold +0.055 to +0.068 ns at the slow and fast corners (61.0 pF added); top setup +1.136 to +0.888 ns and hold +0.150 to +0.150 ns (63.2 pF added). Run "Mend 2"'s top, whose hold repair kept 0.6 ns of setup, missed setup by 0.009 ns |
+| Spare cells, about 1% of each level's logic cells, fixed, tied, open, off the chains | `flow/scripts/spare_cells.tcl`; implementation flow, Spare cells; integration notes, Spare cells | Run "Mend 4": lane 49 groups (490 cells, 7,645.9 um2) for 38,517 logic cells. Run "Mend 3": lane 48 groups (480 cells, 7,489.8 um2) for 38,325 logic cells, top 43 groups (430 cells, 6,709.7 um2) for 33,883, by the spare-cell script's count; not in the size check's logic cells (lane 38,327, top 33,939). Both levels pass equivalence, scan shift, LVS and the grid check with them |
 | Views timed on sign-off's extraction at each corner, clock insertion with the lanes' trees, arc-by-arc comparison with sign-off, pin antenna data with the block's own wire | `flow/scripts/abstract.tcl`, `flow/scripts/pin_antenna.tcl`, `make view-compare`; integration notes, Hand-off views | The views' output tables now stand as `write_timing_model` writes them: the views written from f3ceda4 (during this release's work) to b33df8e, run "Trial 1.1"'s among them, read up to 421 ps late at the slow corner as a timing tool reads them (part of each output's own wire counted twice); release 1.0's views were written before that change. On run "Trial 1.1"'s top, slow corner, the views so written agree with sign-off within 1.3 ps on every clock-to-output arc but `s_axis_tready`'s earliest (a listed cause). Not run on runs "Mend 2" and "Mend 3" |
-| The tests added after the freeze in the design's own runs | `design.json`, `designs/infl_lane.json` | Run "Mend 3"'s sign-off, by the design's own twelve runs as at 5f15a11: lane 26 of 30, 18 of 20 in control; top 27 of 30, 15 of 20 |
+| The tests added after the freeze in the design's own runs | `design.json`, `designs/infl_lane.json` | Run "Mend 4"'s sign-off, by the design's own twelve runs as at 9c6ce93, every test of the mends among them: lane 26 of 30, 18 of 20 in control; top 27 of 30 (90.0%), 15 of 20 (75%) |
 | `busy_west[1]` without its own delay chain | `flow/scripts/region_registers.tcl` | Run "Trial 1.1": moved to the west region after global placement, no channel root, at most 7 delay buffers on a root |
 | Releases named by commit hash | this README | Release 1.0 is eb5bd01 |
 | Registers that the tree builder hangs on a trunk net get a leaf buffer of their own | `flow/scripts/trunk_registers.tcl` | Run "Candidate 1.1": 53 lane registers on 45 trunk nets, 11 top registers; the lane's worst clock slew at typical 34.54 ps (163.09 ps in run "Trial 1.1", limit 150); run "Mend 3": 34.1 ps |
 | Each level's LEF obstructs every layer over its whole outline | `flow/scripts/abstract.tcl`, floorplan check `--lef` | Run "Candidate 1.1": the lane's LEF obstructs up to its top edge (2,037.42 um), where run "Trial 1.1"'s stopped at 2,034.27 um and its top routed two `Metal3` wires over lanes 2 and 3; the check fails on that LEF. Runs "Mend 2" and "Mend 3": the lane's LEF passes (every layer up to `TopMetal1` obstructed over 1,892.64 by 2,037.42 um) |
 | The lane's last ECO round speeds up the clock of registers over 0.40 ns late; ECO rounds add no `sg13g2_buf_1` or `buf_2`; the top's hold repair keeps 0.7 ns of setup for the fill on its capture clocks | `flow/scripts/eco.tcl`, `flow/flow.mk`; implementation flow, Timing ECO | On run "Candidate 1.1"'s databases: lane port-register skew 0.366 ns at slow (0.513 ns in the run), top setup +0.521 / hold +0.150 ns at sign-off's timing groups, where the run had -0.351 ns and a crash. The fill-timing check then passed at the lane (+0.027 / +0.028 ns) and missed the top's setup by 0.107 ns at the merger, which the setup floor of the top's hold repair addresses. Run "Mend 2": the top's floor of 0.6 ns left a fill-bound miss of 0.009 ns. Run "Mend 3", with 0.7 ns: lane port-register skew 0.264 ns at sign-off, and the top's fill bound passes (above) |
 
-![Top of run Mend 3](runs/mend_3_top_route.png)
+![Top of run Mend 4](runs/mend_4_top_route.png)
 
-The top of run "Mend 3" after detailed routing, before its ECO rounds (from the
+The top of run "Mend 4" after detailed routing, before its ECO rounds (from the
 flow's final report): the west and east regions with their routing, and the
 four lanes, with the clock and scan channels between them.
 
 What stands between these runs and the release:
 
-- Run "Mend 3" is the first clean `make signoff` in which both levels of the
-  mended RTL are signed off with every item above. Its own stage-margin check
-  missed at both levels (above), and its bench did not hold the four tests of
-  the two latest mends.
-- Next: a mend of the two stage-margin causes or a reasoned change of the
-  margins, a clean `make signoff` with the tests in both levels' runs, the
+- Run "Mend 4" built both levels of the mended RTL with every item above,
+  every test of the mends in the sign-off benches and both levels' stage
+  margins met. The top's sign-off failed its `rtl` check and the top's layer
+  RC check missed (above), so the run does not pass as a whole.
+- Next: a clean `make signoff` with the refitted top table (fb53dbe), which
+  reruns the top from placement, with the top's `rtl` check watched, then the
   release runs, `make handoff` and the tag.
-- `make test` at 9f4a85b, with the four new tests (`.ci/run` from a clean
-  clone with an empty HOME, after run "Mend 3" on an idle machine), passed in
-  1,602 s; the commits after it change only documents.
+- `make test` at 9c6ce93 (`.ci/run` from a clean clone with an empty HOME,
+  beside run "Mend 4" at a lower priority) passed in 2,353 s; the commits
+  after it change the top's RC table, `scripts/rc_correlation.py`'s refit
+  writer and documents.
 
 ## Release 1.0
 
@@ -125,38 +141,39 @@ and the own checks gave the same clock tree figures (`runs/closure_6.rst`).
 The column for release 1.0 holds run "Closure 6" (`make signoff
 SIGNOFF_ARGS=--record` from a clean clone, flow and RTL of 0857015), with its
 coverage and mutant rows from the function runs of both levels at 46cbb95. The
-column for the current RTL holds run "Mend 3" (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone, at 5f15a11 and then 09f33f1), in
-which both levels are signed off (above). The sign-off command recorded both
+column for the current RTL holds run "Mend 4" (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone, at e7d2a40 and then 7fd7f9c,
+d3fa560 and 9c6ce93), in which the lane gives SIGNOFF PASS and the top fails
+its `rtl` check alone (above). The sign-off command recorded both
 levels' figures of that run in `runs/signoff.csv`. Estimates are marked.
 
-| Target | Required | Release 1.0 (run "Closure 6") | Current RTL (run "Mend 3") | Source |
+| Target | Required | Release 1.0 (run "Closure 6") | Current RTL (run "Mend 4") | Source |
 |---|---|---|---|---|
 | Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | 6.162 | bench run `test=workload`, both sign-offs |
 | One large member (reported, no target) | none | 2.691 bytes a cycle | 2.691 bytes a cycle | `test=large` |
-| Bench | every run passes | lane 15 of 15 items; top 16 of 16 | lane 15 of 15; top 16 of 16 (the runs as at 5f15a11) | both sign-offs |
-| Coverage of lines and branches, all runs | 90% each | lane 98.7% and 98.8%; top 97.9% and 96.7% | lane 99.5% and 99.3%; top 98.4% and 97.1% | both sign-offs |
+| Bench | every run passes | lane 15 of 15 items; top 16 of 16 | lane 15 of 15; top 16 of 16 (the runs as at 9c6ce93) | both sign-offs |
+| Coverage of lines and branches, all runs | 90% each | lane 98.7% and 98.8%; top 97.9% and 96.7% | lane 99.5% and 99.3%; top 98.5% and 97.2% | both sign-offs |
 | Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%) | 27 of 30 (90.0%), 15 of 20 (75%) | top sign-off |
 | Mutants caught, lane | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 (100%) | 26 of 30 (86.7%), 18 of 20 (90%) | lane sign-off |
-| Lane logic cells | at most 1.5 x 34,000 | 37,351 | 38,327 | size check |
+| Lane logic cells | at most 1.5 x 34,000 | 37,351 | 38,519 | size check |
 | Top logic cells without lanes | at most 1.5 x 26,000 | 33,865 | 33,939 | size check |
-| Lane setup after placement | WNS -0.59 ns or better | +0.84 ns, TNS 0 (estimate) | +0.86 ns, TNS 0 (estimate) | flow, `3_place` |
-| Top setup after placement | WNS -0.59 ns or better | +2.10 ns, TNS 0 (estimate) | +0.99 ns, TNS 0 (estimate) | flow, `3_place` |
-| Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.399 / +0.053 ns; top +1.252 / +0.053 ns | lane +0.253 / +0.055 ns; top +1.136 / +0.150 ns | both sign-offs |
+| Lane setup after placement | WNS -0.59 ns or better | +0.84 ns, TNS 0 (estimate) | +0.80 ns, TNS 0 (estimate) | flow, `3_place` |
+| Top setup after placement | WNS -0.59 ns or better | +2.10 ns, TNS 0 (estimate) | **-0.96 ns, TNS -1.64 ns (estimate, miss)**, all at the lanes' `scan_en`, which the flow's constraints time over two cycles; +2.09 ns by the functional constraints (stage-margin check) | flow, `3_place` |
+| Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.399 / +0.053 ns; top +1.252 / +0.053 ns | lane +0.575 / +0.045 ns; top +0.627 / +0.150 ns | both sign-offs |
 | Routing, LVS, antennas | no violations | pass at both levels | pass at both levels | both sign-offs |
 | DRC | no violations | lane 0; top 0 (density not run) | lane 0; top 0 (density run) | both sign-offs |
-| IR drop (static) | 1.5% each level | lane 0.155%; top 0.365% (every strap point held at the supply) | lane 0.119%; top 0.677% (fed only at the strap ends) | both sign-offs |
-| Power on the sustained workload | reported | lane 64.7 mW; top 294.9 mW with four lanes | lane 65.2 mW; top 296.5 mW with four lanes | both sign-offs (typical corner) |
-| Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | pass at both levels | both sign-offs |
-| Top clock tree (own check) | port registers within 0.50 ns of the mean | skew 0.439 ns (slow), 0.208 ns (fast); worst port register +0.198 ns | skew 0.312 ns (slow), 0.157 ns (fast); worst port register +0.281 ns | `scripts/clock_tree.py` |
-| Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.808 ns (slow), 0.451 ns (fast); port registers within 0.242 ns; banks 0.14 to 0.29 ns ahead | skew 0.500 ns (slow), 0.280 ns (fast); port registers within 0.231 ns; banks 0.18 to 0.24 ns ahead at the slow corner | `scripts/clock_tree.py` |
-| Flat timing (own check) | no negative slack | slow +0.795 / +0.183 ns, fast +4.254 / +0.028 ns | slow +0.641 / +0.226 ns, fast +4.040 / +0.055 ns (setup / hold) | `scripts/flat_timing.py` |
+| IR drop (static) | 1.5% each level | lane 0.155%; top 0.365% (every strap point held at the supply) | lane 0.161%; top 0.679% (8.14 mV) (fed only at the strap ends) | both sign-offs |
+| Power on the sustained workload | reported | lane 64.7 mW; top 294.9 mW with four lanes | lane 65.4 mW; top 297.6 mW with four lanes | both sign-offs (typical corner) |
+| Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | pass at both levels but the top's RTL check, **which failed** (above; it now fails on run "Mend 3"'s build too) | both sign-offs |
+| Top clock tree (own check) | port registers within 0.50 ns of the mean | skew 0.439 ns (slow), 0.208 ns (fast); worst port register +0.198 ns | skew 0.344 ns (slow), 0.212 ns (fast); worst port register +0.414 ns | `scripts/clock_tree.py` |
+| Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.808 ns (slow), 0.451 ns (fast); port registers within 0.242 ns; banks 0.14 to 0.29 ns ahead | skew 0.498 ns (slow), 0.276 ns (fast); port registers within 0.245 ns; banks 0.17 to 0.22 ns ahead of their capture registers at the slow corner | `scripts/clock_tree.py` |
+| Flat timing (own check) | no negative slack | slow +0.795 / +0.183 ns, fast +4.254 / +0.028 ns | slow +0.478 / +0.249 ns, fast +3.914 / +0.046 ns (setup / hold) | `scripts/flat_timing.py` |
 | Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | lane 2 of 2; top 11 of 11 | `scripts/scan_shift.py` |
 | Four-state run (own check) | no control output unknown after reset | pass | pass | `make xcheck` |
-| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9, 2 gate shapes over the kit's 200 | 0 markers, no gate shape over 200 | `scripts/antenna_strict.py` |
-| Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8%; top: R within 0.3%, C within 2.4% | lane: R within 0.2%, C within 4.3%; top: R within 0.3%, C within 4.7% (`TopMetal1`, 58 nets) | `scripts/rc_correlation.py`, one database a level |
-| Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 (0.50), global route 0.044 (0.15); top: 1.046 (1.95), 0.582 (1.10), 0.369 (0.90) | lane: 1.092 (1.95), **tree 0.847 (0.50, miss)**, 0.061 (0.15); top: **2.006 (1.95, miss)**, **1.472 (1.10, miss)**, **1.543 (0.90, miss)** | `scripts/stage_margins.py` |
-| Fill capacitance bound (own check) | no negative slack | not run (no fill in release 1.0) | lane +0.054 / +0.068 ns; top +0.888 / +0.150 ns | `scripts/fill_bound.py` |
+| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9, 2 gate shapes over the kit's 200 | run, not ended when this table was written | `scripts/antenna_strict.py` |
+| Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8%; top: R within 0.3%, C within 2.4% | lane: R within 0.1%, C within 4.8% (`Metal5`); top: R within 0.2%, **C 7.5% under OpenRCX on `Metal5` and `TopMetal1` (miss)**, the other layers within 2.0% | `scripts/rc_correlation.py`, one database a level |
+| Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 (0.50), global route 0.044 (0.15); top: 1.046 (1.95), 0.582 (1.10), 0.369 (0.90) | lane: 1.027 (1.95), 0.410 (0.90), 0.016 (0.15); top: 0.975 (1.95), 0.108 (1.10), -0.090 (0.90) | `scripts/stage_margins.py` |
+| Fill capacitance bound (own check) | no negative slack | not run (no fill in release 1.0) | lane +0.238 / +0.019 ns; top +0.048 / +0.070 ns | `scripts/fill_bound.py` |
 | Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,892.64 x 2,037.42 um, 52.2% at the floorplan, 3.856 mm2 (goal 4.0); top 8,475.84 x 2,075.22 um, 4.08:1, 17.589 mm2 (goal 18.2), channels 39.84 um | the same as run "Mend 2" | sign-off's placement items, `flow/check_floorplan.py` |
 | Protocol models | no error within five minutes | every configuration passes | not run on the current RTL, whose chunk model was not changed | 47247fd, `make model` (not part of `make signoff`) |
 
@@ -281,8 +298,8 @@ runs them beside the sign-off command.
 ## Open items
 
 Rows of `signoff/pending` stand for what a sign-off run may miss, each with its
-figure and cause; after run "Mend 3" the early run's row and the own stage-margin
-check's row are left.
+figure and cause; after run "Mend 4" the early run's row, the top's layer RC row
+and the top's `rtl` rows are left.
 These items are open. Release 1.0 went out with each of them, but the tests
 and the four proofs named in the mutants items came after the tag; at release
 1.0 the top's survivors 7, 92, 93, 102, 104 and 105 and the lane's control
@@ -301,7 +318,7 @@ survivor 92 had no test or proof.
   the straps. On the filled lane of run "Closure 6" the sign-off
   command's DRC (862 rules), LVS and routing check pass, and its DRC of the
   filled top with density on (8,027 s) fails on those two global rules alone.
-- The lane's mutants check in runs "Mend 2" and "Mend 3" passes, 26
+- The lane's mutants check in runs "Mend 2", "Mend 3" and "Mend 4" passes, 26
   of 30 (86.7%, bar 85%) and 18 of 20 in control (bar 70%), by the design's
   own twelve runs, which is what binds at a release now that no extra bench run
   is left. On the mended RTL the draw moved: at 5ff51e7 the check failed with
@@ -309,7 +326,7 @@ survivor 92 had no test or proof.
   that sets `boundary_q`) changes only which lane holds a chunk and when, and
   `test=block_start_slow` now catches it through STATUS. That test relies on
   the dispatcher's round-robin order of lanes across streams. The survivors
-  are 0, 7, 14 and 21 in both runs, the same changes as the survivors 0, 7, 14 and 20 that
+  are 0, 7, 14 and 21 in all three runs, the same changes as the survivors 0, 7, 14 and 20 that
   `make mutant-proofs` proves equivalent under their old numbers (20 being
   `fixed_q` in the restart branch). The command's prover itself proved mutant
   28 equivalent (`member_stop_q` never set), so the registered member stop
@@ -385,22 +402,36 @@ survivor 92 had no test or proof.
   byte 49,152, the 1 KiB settings, the block of type 3 alone) were shown
   failing there with copies of the bench that load one stream each, not
   committed, and `header_at_error`'s offsets 1 to 7 were not shown failing
-  one by one. No test builds an error whose code or extra bits end on a
-  byte's last bit. With 1 KiB settings the continuation cases run slower,
+  one by one. `distance_error_header` builds an error whose extra bits end
+  on a byte's last bit only for a distance that reaches too far; no test
+  builds one for the other errors inside the Deflate data, and the bench does
+  not run `SCAN_OFFSETS` at 16, at which the distance fault was also seen.
+  With 1 KiB settings the continuation cases run slower,
   not faster, since the scanner's block test then sets the input rate over
-  each 16 KiB of zero bytes. Run "Mend 3"'s sign-off benches did not hold
-  these tests (they came in while it ran); the lane's run list now holds
-  `header_at_error` as well. The top's mutant 3 of that run (a constant
-  inverted in the dispatcher's `drop_split` term of `kill_pending`) survived
-  the design's runs as they stood, and no test or proof covers it yet. By
-  reasoning, not simulated: the mutant keeps `kill_pending` set after a
-  dropped split, which delays the hunt for the next header by one cycle, and
-  keeps a resynchronization that arrives in the cycle of the drop. The RTL
-  as it stands clears `kill_pending` in that cycle (the step's assignment
-  comes after the resynchronization's), and does the same where it clears
-  `kill_pending` in STEP_DECIDE and on a send at `kill_here`, so a
-  resynchronization that arrives in such a cycle is lost. Whether the
-  resolver can send one then was not analysed.
+  each 16 KiB of zero bytes. The top's mutant 3 of run "Mend 3" (the
+  dispatcher keeps `kill_pending` set at a dropped split) is argued
+  equivalent at the ports up to one cycle (specification, Mutant survivors),
+  not proved; `test=resync_at_drop`, in the top's run of resolver stops,
+  reaches the drop and passes with it and without it.
+- Found while testing the dispatcher's drop and not mended:
+  `test=drop_at_cut` fails on the RTL of 9c6ce93. When the dispatcher drops a
+  continuation after a cut because its chunk lies inside a failed member, it
+  pops the continuation's first word without testing it for a member header,
+  so a member whose header is in that word is lost (MEMBERS one short). The
+  test stays in the bench as a listed miss and is not in a run of
+  `design.json`, so neither sign-off runs it. By reasoning only, not
+  simulated: the dispatcher's STEP_DECIDE clears `kill_pending` in the same
+  statement order, so a resynchronization sent again after a crossing ASSIGN
+  would be lost if the next input word arrived in exactly that cycle, which
+  could leave a freed lane's chunk open and hang the block.
+- The top's scan enable tree (`flow/scripts/fanout_tree.tcl`) crosses the
+  strip three times on its way to lane 2: `scan_en` in the west, a level-2
+  buffer in the east region, a level-1 buffer in the west region, then the
+  lane. With the repeaters in the corridor the flow's estimate sees that
+  route, and the top's placement read -0.96 ns at `u_lane2/scan_en` against
+  its two-cycle budget (run "Mend 4", -1.66 ns after the tree; global routing
+  met its 0.90 ns margin). Sign-off holds `scan_en` constant in both modes,
+  so it never times the scan enable's switching.
 - The error-path faults listed at the freeze are fixed in the RTL: the header
   drop (36afa50), a confirmation or HALT that crosses a lane's abandon of the
   same start (07bf6e3), the decoder's code-table walk under its clock gate
@@ -429,16 +460,15 @@ survivor 92 had no test or proof.
   tree builder hangs on a trunk net now get a leaf buffer of their own
   (`flow/scripts/trunk_registers.tcl`), and the lane's worst clock slew was
   34.54 ps in run "Candidate 1.1" and 34.1 ps in run "Mend 3".
-- The layer RC tables were fitted before release 1.1's 15 um TopMetal2 straps.
-  In run "Mend 3" both tables hold: the lane's C within 4.3% (`Metal5`), the
-  top's within 4.7% (`TopMetal1`, on 58 nets and 11.6 mm of wire) and 3.3%
-  (`Metal5`). In run "Mend 2" the top's had missed on `Metal5` and
-  `TopMetal1` C (8.4% and 7.1% under extraction), so the top's table sits
-  near the bar and moves with the routing under the straps. `make rc-fit`
-  needs two routed tops of this grid to refit it, and only one has been kept
-  at a time. The top's `Metal4` and `TopMetal1` C are still the
-  mean of the old outline's fit and run "Closure 4"'s measurement
-  (implementation flow, Layer RC table).
+- The lane's layer RC table was fitted before release 1.1's 15 um TopMetal2
+  straps and holds in run "Mend 4" (C within 4.8%, `Metal5`). The top's table
+  missed in run "Mend 4" (`Metal5` and `TopMetal1` C 7.5% under OpenRCX), as
+  it had in run "Mend 2" (8.4% and 7.1%), and held within 4.7% in run "Mend
+  3", so it moves with the routing of the nets across the strip. It is now
+  refitted on the final tops of runs "Mend 3" and "Mend 4" (fb53dbe), within
+  2.2% of each; that fit is judged on the same two databases it came from,
+  and no layout has been built with it yet (implementation flow, Layer RC
+  table).
 - The top was placed, clocked and routed on the lane's views from before its
   ECO rounds (`lane-views-routed`); the top's own ECO rounds and sign-off read
   the final views. The rounds touch no clock net and hold every cell on a port
