@@ -54,7 +54,9 @@ both levels (the top's with the kit's density rules), IR drop 0.161% and
 design's own twelve runs with every test of the mends, `distance_error_header`
 among them.
 
-Every own check passed at both levels but one: the stage margins now pass at
+Every own check that has ended passed at both levels but one (the strict
+antenna deck, which follows the top's sign-off, had not ended when this was
+written): the stage margins now pass at
 both (lane worst losses 1.027, 0.410 and 0.016 ns against 1.95, 0.90 and
 0.15; top 0.975, 0.108 and -0.090 ns against 1.95, 1.10 and 0.90), and the
 top's layer RC table missed on `Metal5` and `TopMetal1` C, 7.5% under
