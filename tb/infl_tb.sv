@@ -1269,6 +1269,21 @@ module infl_tb;
     $display("[%s] member headers cut by tlast loaded", test_name);
   endtask
 
+  // Hold the output for the given cycles, then wait for the streams loaded and check the counters
+  task automatic wait_held_output(input string what, input int hold_cycles);
+    ready_mode = READY_BURSTY;
+    ready_percent = 100;
+    ready_low_left = hold_cycles;
+    fork
+      wait_streams(what);
+      begin
+        while (ready_low_left > 0) @(posedge clk);
+        ready_mode = READY_ALWAYS;
+      end
+    join
+    check_counters(what);
+  endtask
+
   // Three members fill three lanes while the output is held, and the member in the fourth lane fails at its
   // second stored block. Its chunk is cut at 16 KiB while no lane is free for the next, and the fourth lane's
   // search after the error goes on through the input that the resolver moves in from the continuation, to the
@@ -1308,17 +1323,7 @@ module infl_tb;
     expect_member(plain, 1'b0);
     push_stream(stream);
 
-    ready_mode = READY_BURSTY;
-    ready_percent = 100;
-    ready_low_left = hold_cycles;
-    fork
-      wait_streams(what);
-      begin
-        while (ready_low_left > 0) @(posedge clk);
-        ready_mode = READY_ALWAYS;
-      end
-    join
-    check_counters(what);
+    wait_held_output(what, hold_cycles);
   endtask
 
   // Three members fill three lanes while the output is held, and the member in the fourth lane fails at its
@@ -1367,17 +1372,7 @@ module infl_tb;
     expect_member(plain, 1'b0);
     push_stream(stream);
 
-    ready_mode = READY_BURSTY;
-    ready_percent = 100;
-    ready_low_left = hold_cycles;
-    fork
-      wait_streams(what);
-      begin
-        while (ready_low_left > 0) @(posedge clk);
-        ready_mode = READY_ALWAYS;
-      end
-    join
-    check_counters(what);
+    wait_held_output(what, hold_cycles);
   endtask
 
   task automatic test_resync_at_drop();
@@ -1437,17 +1432,7 @@ module infl_tb;
     $display("[%s] %s: %0d bytes, first beats of the two members after it %016h and %016h", test_name, what,
              stream.size(), next_first, after_first);
 
-    ready_mode = READY_BURSTY;
-    ready_percent = 100;
-    ready_low_left = 40000;
-    fork
-      wait_streams(what);
-      begin
-        while (ready_low_left > 0) @(posedge clk);
-        ready_mode = READY_ALWAYS;
-      end
-    join
-    check_counters(what);
+    wait_held_output(what, 40000);
   endtask
 
   task automatic test_drop_at_cut();
