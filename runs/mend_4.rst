@@ -206,7 +206,8 @@ sign-off, and the strict antenna deck after it.
      - setup +0.048 ns, hold +0.070 ns (60.3 pF)
    * - Strict antennas, the top's flat GDS
      - (in the top's)
-     - run after the top's sign-off, not ended when this record was written
+     - pass, 8 markers, 2 gate shapes over the kit's 200, worst cumulative
+       ratio 200.2 against 220 (2,338 s)
 
 Both stage-margin causes of run "Mend 3" are gone. The top's worst endpoint
 after placement is now the merger's ``carry[23]`` (0.975 ns), and
@@ -229,8 +230,14 @@ top's table on the final tops of runs "Mend 3" and "Mend 4" (``Metal5`` C
 is judged on the databases that it came from; no layout has been built with
 it.
 
-``make signoff`` had not ended when this record was written: the strict
-antenna deck was still running after the top's sign-off.
+``make signoff`` ended at 21:41:
+
+.. code-block:: text
+
+   signoff: infl_lane passed
+   signoff: infl failed (exit 1)
+   signoff: own-checks failed (exit 2)
+   signoff: antenna-strict passed
 
 ``make test`` at 9c6ce93 (``.ci/run`` from a clean clone with an empty HOME,
 at a lower priority beside the run) passed in 2,353 s.

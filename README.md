@@ -54,9 +54,9 @@ both levels (the top's with the kit's density rules), IR drop 0.161% and
 design's own twelve runs with every test of the mends, `distance_error_header`
 among them.
 
-Every own check that has ended passed at both levels but one (the strict
-antenna deck, which follows the top's sign-off, had not ended when this was
-written): the stage margins now pass at
+Every own check passed at both levels but one, the strict antenna deck on the
+top's flat GDS among them (worst cumulative ratio 200.2 against 220): the
+stage margins now pass at
 both (lane worst losses 1.027, 0.410 and 0.016 ns against 1.95, 0.90 and
 0.15; top 0.975, 0.108 and -0.090 ns against 1.95, 1.10 and 0.90), and the
 top's layer RC table missed on `Metal5` and `TopMetal1` C, 7.5% under
@@ -172,7 +172,7 @@ levels' figures of that run in `runs/signoff.csv`. Estimates are marked.
 | Flat timing (own check) | no negative slack | slow +0.795 / +0.183 ns, fast +4.254 / +0.028 ns | slow +0.478 / +0.249 ns, fast +3.914 / +0.046 ns (setup / hold) | `scripts/flat_timing.py` |
 | Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | lane 2 of 2; top 11 of 11 | `scripts/scan_shift.py` |
 | Four-state run (own check) | no control output unknown after reset | pass | pass | `make xcheck` |
-| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9, 2 gate shapes over the kit's 200 | run, not ended when this table was written | `scripts/antenna_strict.py` |
+| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9, 2 gate shapes over the kit's 200 | worst 200.2, 2 gate shapes over the kit's 200 (8 markers) | `scripts/antenna_strict.py` |
 | Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8%; top: R within 0.3%, C within 2.4% | lane: R within 0.1%, C within 4.8% (`Metal5`); top: R within 0.2%, **C 7.5% under OpenRCX on `Metal5` and `TopMetal1` (miss)**, the other layers within 2.0% | `scripts/rc_correlation.py`, one database a level |
 | Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 (0.50), global route 0.044 (0.15); top: 1.046 (1.95), 0.582 (1.10), 0.369 (0.90) | lane: 1.027 (1.95), 0.410 (0.90), 0.016 (0.15); top: 0.975 (1.95), 0.108 (1.10), -0.090 (0.90) | `scripts/stage_margins.py` |
 | Fill capacitance bound (own check) | no negative slack | not run (no fill in release 1.0) | lane +0.238 / +0.019 ns; top +0.048 / +0.070 ns | `scripts/fill_bound.py` |
