@@ -104,7 +104,8 @@ What stands between these runs and the release:
 - `make test` at 9c6ce93 (`.ci/run` from a clean clone with an empty HOME,
   beside run "Mend 4" at a lower priority) passed in 2,353 s; the commits
   after it change the top's RC table, `scripts/rc_correlation.py`'s refit
-  writer and documents.
+  writer, one shared task of the bench (the three tests that use it were run
+  again alone with the same results) and documents.
 
 ## Release 1.0
 
