@@ -12,10 +12,11 @@ include flow/flow.mk
 
 .PHONY: help test ci cases check-model model function function-top function-lane lane-function mutants early early-lane early-top \
         signoff signoff-lane signoff-top own-checks-after-eco antenna-after-signoff handoff test-steps coverage xcheck scan-shift own-checks antenna-strict \
-        physical-lane physical-top flat-timing mutant-proofs rc-fit density fill-protect fill-extract fill-bound view-compare
+        physical-lane physical-top eco-names flat-timing mutant-proofs rc-fit density fill-protect fill-extract fill-bound view-compare
 
 help:
 	@echo "make test         checks that CI runs on every landing"
+	@echo "make eco-names    the ECO rounds' electrical mend on escaped names (tests/eco_names.tcl)"
 	@echo "make cases        regenerate the bench inputs in tests/cases"
 	@echo "make check-model  reference model against every case and zlib"
 	@echo "make model        Murphi models of the chunk protocol and store pipeline"
@@ -86,18 +87,22 @@ early-top: top-synth lane-views-placed
 	signoff run signoff/infl.toml -j $(SIGNOFF_CORES) --early build/infl/synth.v --out build/signoff-early/infl
 
 # landing checks
-# Make stops at the first step that fails, so reaching the count means all eight
+# Make stops at the first step that fails, so reaching the count means all nine
 # steps (model, two function runs, two early runs, mutant proofs, the lane's floorplan
-# check and the top's outline check) passed.
+# check, the top's outline check and the ECO electrical-mend test) passed.
 # The function checks, the lane's flow and the mutant proofs are independent, so they
 # run side by side, the longest first. Six jobs start all of them at once, and the
 # top's synthesis beside the lane's.
 test:
 	$(MAKE) -j6 test-steps
 	python3 flow/check_floorplan.py --level infl_lane --build $(INFL_BUILD)
-	@echo "test: 8 passed, 0 failed"
+	@echo "test: 9 passed, 0 failed"
 
-test-steps: function-top early mutant-proofs function-lane top-outline check-model
+test-steps: function-top early mutant-proofs function-lane top-outline check-model eco-names
+
+# The ECO rounds' electrical mend on names that the database keeps with escapes
+eco-names:
+	INFL_ROOT=$(INFL_ROOT) openroad -threads 1 -no_init -exit tests/eco_names.tcl
 
 ci: test
 

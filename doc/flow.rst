@@ -1103,7 +1103,13 @@ half of a fanout miss's loads behind a buffer at their middle, each diode with
 the gate beside it. On run "Closure 4" the lane's sign-off failed on one and2_1
 at 308.7 fF against 300 fF, which the ECO had not seen; on that database the
 step sized it to and2_2. Port cells and nets that the round holds are left, and
-named.
+named, as is a miss on a port or on a pin that a port drives; a name in the
+timer's report that is neither a pin nor a port stops the round. The step takes
+each cell, net and pin from the timer to the database by handle, since the
+database keeps the escapes of a netlist name (``u_dec.state_q\[3\]``) that the
+timer drops. ``make eco-names`` (part of ``make test``) runs the step on a small
+netlist of such names with one fanout, one capacitance and one port-driven
+slew miss.
 
 Before repair, the round buffers every SRAM output whose extracted load at the
 slow corner passes 51.2 fF, the SRAM's 64 fF limit less the 20% repair margin.

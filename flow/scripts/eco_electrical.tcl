@@ -9,6 +9,39 @@
 # 660 fF against its 300 fF). The timer's
 # own checks, on the extraction, list them here.
 
+# The timer and the database spell names differently: the database keeps the escapes of a
+# netlist name (u_dec.state_q\[3\]), the timer drops them (u_dec.state_q[3]). Objects
+# therefore go from the timer to the database by handle (sta::sta_to_db_*), never by name.
+proc infl_db_inst {inst} {
+  set dbinst [sta::sta_to_db_inst $inst]
+  if {$dbinst eq "NULL"} { utl::error FLW 999 "No database cell for [get_full_name $inst]." }
+  return $dbinst
+}
+
+proc infl_db_net {net} {
+  set dbnet [sta::sta_to_db_net $net]
+  if {$dbnet eq "NULL"} { utl::error FLW 999 "No database net for [get_full_name $net]." }
+  return $dbnet
+}
+
+proc infl_db_iterm {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} { utl::error FLW 999 "No database pin for [get_full_name $pin]." }
+  return $iterm
+}
+
+# A violator that is no cell pin is a level port: the round holds its net, so it is left,
+# and named. A name that is neither stops the round.
+proc infl_violator_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} { return $pin }
+  if {[get_ports -quiet $name] ne ""} {
+    utl::warn FLW 979 "Electrical mend leaves $name: it is a port."
+    return ""
+  }
+  utl::error FLW 974 "Electrical mend found no pin or port $name in the timer's report."
+}
+
 # Violating pins of one check, parsed from the timer's report
 proc infl_electrical_violators {kind} {
   sta::redirect_string_begin
@@ -50,14 +83,16 @@ proc infl_mend_electrical {block buffer_cell prefix} {
     set drivers {}
     foreach kind {max_capacitance max_slew} {
       foreach pin [infl_electrical_violators $kind] {
-        set p [get_pins -quiet $pin]
+        set p [infl_violator_pin $pin]
         if {$p eq ""} continue
         if {[get_property $p direction] ne "output"} {
           # a load pin with a slow slew: mend its net's driver
-          set net [get_nets -quiet -of_objects $p]
-          if {$net eq ""} continue
+          set net [get_nets -of_objects $p]
           set p [get_pins -quiet -of_objects $net -filter "direction == output"]
-          if {$p eq ""} continue
+          if {$p eq ""} {
+            if {$pass == 0} { utl::warn FLW 979 "Electrical mend leaves $pin: a port drives it." }
+            continue
+          }
         }
         set name [get_full_name $p]
         if {[lsearch -exact $drivers $name] < 0} { lappend drivers $name }
@@ -67,8 +102,11 @@ proc infl_mend_electrical {block buffer_cell prefix} {
     foreach name $drivers {
       set pin [get_pins $name]
       set inst [get_cells -of_objects $pin]
-      set dbinst [$block findInst [get_full_name $inst]]
-      if {$dbinst eq "NULL" || [[$dbinst getMaster] isBlock]} continue
+      set dbinst [infl_db_inst $inst]
+      if {[[$dbinst getMaster] isBlock]} {
+        if {$pass == 0} { utl::warn FLW 994 "Electrical mend leaves $name: its cell is a block." }
+        continue
+      }
       if {[$dbinst isDoNotTouch]} {
         if {$pass == 0} { utl::warn FLW 994 "Electrical mend leaves $name: its cell is held." }
         continue
@@ -83,7 +121,7 @@ proc infl_mend_electrical {block buffer_cell prefix} {
       } elseif {[lsearch -exact $buffered_drivers $name] < 0} {
         lappend buffered_drivers $name
         set net [get_nets -of_objects $pin]
-        if {[[$block findNet [get_full_name $net]] isDoNotTouch]} {
+        if {[[infl_db_net $net] isDoNotTouch]} {
           utl::warn FLW 994 "Electrical mend leaves $name: its net is held."
           continue
         }
@@ -100,25 +138,23 @@ proc infl_mend_electrical {block buffer_cell prefix} {
   }
   # Fanout: the farther half of the loads move behind a buffer at their middle
   foreach name [infl_electrical_violators max_fanout] {
-    set pin [get_pins -quiet $name]
+    set pin [infl_violator_pin $name]
     if {$pin eq ""} continue
     set net [get_nets -of_objects $pin]
-    set dbnet [$block findNet [get_full_name $net]]
+    set dbnet [infl_db_net $net]
     if {[$dbnet isDoNotTouch]} {
       utl::warn FLW 994 "Electrical mend leaves $name: its net is held."
       continue
     }
-    lassign [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm \
-      [get_property $pin lib_pin_name]] getAvgXY] ok dx dy
+    lassign [[infl_db_iterm $pin] getAvgXY] ok dx dy
     # Diodes stay with the gate beside them: the farther half of the other loads moves,
     # with each diode within 20 um of a moved load
     set loads {}
     set diodes {}
-    foreach iterm [$dbnet getITerms] {
-      if {![$iterm isInputSignal]} continue
+    foreach load_pin [get_pins -of_objects $net -filter "direction == input"] {
+      set iterm [infl_db_iterm $load_pin]
       lassign [$iterm getAvgXY] ok x y
-      set load [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y \
-        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set load [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $load_pin]
       if {[string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
         lappend diodes $load
       } else {
@@ -139,15 +175,15 @@ proc infl_mend_electrical {block buffer_cell prefix} {
     set total [expr {[llength $loads] + [llength $diodes]}]
     set sx 0
     set sy 0
-    set names {}
+    set pins {}
     foreach load $moved {
-      lassign $load d x y n
+      lassign $load d x y load_pin
       set sx [expr {$sx + $x}]
       set sy [expr {$sy + $y}]
-      lappend names $n
+      lappend pins $load_pin
     }
     set count [llength $moved]
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $names] \
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
       -buffer_name "${prefix}_$buffered" -net_name "${prefix}_$buffered" \
       -location [list [expr {$sx / $count / double($dbu)}] [expr {$sy / $count / double($dbu)}]]
     utl::info FLW 992 "Buffered $count of $total loads of $name."

@@ -205,8 +205,10 @@ It runs the reference model against every case, the sign-off command's lock,
 design, bench, mutants and coverage checks on the top and lock, design and bench
 on the lane, the lane flow through detailed placement, the sign-off command's
 early constraint checks on the placed lane and the synthesized top, the lane's
-floorplan check, the top's outline check and the equivalence proofs of the
-mutants that no test catches. The top's function run, the lane's function run,
+floorplan check, the top's outline check, the equivalence proofs of the
+mutants that no test catches, and a test of the ECO rounds' electrical mend on
+a small netlist whose names the database keeps with escapes
+(`tests/eco_names.tcl`, a few seconds). The top's function run, the lane's function run,
 the lane's flow with the early checks and the proofs run side by side, longest
 first. On a clean clone with an empty HOME (`.ci/run`) it passed in 1,090
 seconds at eb5bd01 (`v1.0`), and in 1,503 seconds at 2f50b6e, which adds the
