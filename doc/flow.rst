@@ -31,8 +31,8 @@ The targets below are defined in ``flow/flow.mk``, which the top-level
      - Builds the lane's clock tree, routes it, repairs antennas, adds filler
        and streams the GDS (``build/infl_lane/final.odb``, ``final.gds``).
    * - ``lane-eco``
-     - Runs the lane's three timing ECO rounds (Timing ECO below); its final
-       views are the third round's.
+     - Runs the lane's four timing ECO rounds (Timing ECO below); its final
+       views are the fourth round's.
    * - ``lane-abstract``
      - Writes the lane's LEF and its slow, fast and typical Liberty views from
        the final lane and its extracted wires (Abstract views below).
@@ -1029,8 +1029,11 @@ first round reroutes the nets that it adds, whose parasitics it only estimated,
 so a second round on the new extraction follows, and a third, without
 ``repair_design``, repairs only what the second round's rerouting left.
 ``make lane-eco`` and ``make top-eco`` run the rounds as the ``eco``, ``eco2``
-and ``eco3`` variants, each a file target of its own, and the lane's final
-views are the third round's.
+and ``eco3`` variants, each a file target of its own. Each round's electrical
+mend (below) follows its hold repair, so a buffer that it adds can leave a hold
+miss that only a later round repairs. The lane therefore has a fourth round,
+``eco4``, like the third but without the late clocks, and its final views are
+the fourth round's; the top's final views are its third round's.
 
 The rounds leave room for the metal fill, which sign-off's extraction leaves
 out (Fill capacitance bound). In run "Candidate 1.1" the top's first round,
@@ -1868,8 +1871,8 @@ limits). The lane runs with density off, since it has no ``TopMetal2``.
 ``scripts/metal_fill.py`` runs after the last ECO round, with the klayout
 Python module:
 
-- ``make lane-fill`` fills ``eco3/6_final.gds`` of the lane into
-  ``eco3/6_final_fill.gds`` and links ``build/infl_lane/final.gds`` and
+- ``make lane-fill`` fills ``eco4/6_final.gds`` of the lane into
+  ``eco4/6_final_fill.gds`` and links ``build/infl_lane/final.gds`` and
   ``infl_lane.gds`` to it. It needs the lane's abstract, whose obstructions
   bound the fill.
 - ``make top-fill`` does the same for the top, outside the lanes. It first

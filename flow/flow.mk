@@ -21,7 +21,7 @@ LANE_BUILD = $(INFL_BUILD)/infl_lane
 TOP_BUILD = $(INFL_BUILD)/infl
 LANE_RESULTS = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/infl/base
-LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco3
+LANE_FINAL = $(LANE_BUILD)/results/ihp-sg13g2/infl_lane/eco4
 TOP_FINAL = $(TOP_BUILD)/results/ihp-sg13g2/infl/eco3
 
 # ORFS runs its steps one at a time. Its steps of a level form one chain, and under
@@ -115,9 +115,9 @@ ECO_SCRIPT = $(INFL_ROOT)/flow/scripts/eco.tcl $(INFL_ROOT)/flow/scripts/eco_ele
 
 lane-eco: lane-route
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_FINAL)/6_final.odb
-	ln -sfn results/ihp-sg13g2/infl_lane/eco3/6_final.odb $(LANE_BUILD)/final.odb
-	ln -sfn results/ihp-sg13g2/infl_lane/eco3/6_final.gds $(LANE_BUILD)/final.gds
-	ln -sfn results/ihp-sg13g2/infl_lane/eco3/6_final.gds $(LANE_BUILD)/infl_lane.gds
+	ln -sfn results/ihp-sg13g2/infl_lane/eco4/6_final.odb $(LANE_BUILD)/final.odb
+	ln -sfn results/ihp-sg13g2/infl_lane/eco4/6_final.gds $(LANE_BUILD)/final.gds
+	ln -sfn results/ihp-sg13g2/infl_lane/eco4/6_final.gds $(LANE_BUILD)/infl_lane.gds
 
 $(LANE_VARIANTS)/eco/6_final.odb: $(LANE_RESULTS)/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),base,eco,0.05)
@@ -130,6 +130,13 @@ $(LANE_VARIANTS)/eco2/6_final.odb: $(LANE_VARIANTS)/eco/6_final.odb $(ECO_SCRIPT
 # (eco.tcl, infl_speed_late_clocks), and repairs what that moves.
 $(LANE_VARIANTS)/eco3/6_final.odb: $(LANE_VARIANTS)/eco2/6_final.odb $(ECO_SCRIPT)
 	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco2,eco3,0.0,0,INFL_ECO_LATE_CLOCK=0.40 INFL_ECO_CLOCK_CELL=sg13g2_buf_16)
+
+# A round's electrical mend follows its hold repair, so buffers that it adds can leave
+# hold misses, and the lane's last round has no round after it to repair them. A fourth
+# round, like the third but without the late clocks, repairs what the third left; the
+# lane's final database and views are its.
+$(LANE_VARIANTS)/eco4/6_final.odb: $(LANE_VARIANTS)/eco3/6_final.odb $(ECO_SCRIPT)
+	$(call ECO_ROUND,infl_lane,$(LANE_MAKE),$(LANE_ECO_LIBS),eco3,eco4,0.0,0)
 
 # Write the lane's abstract from its routed database and sign-off's extraction of it, one
 # corner per run, because with both corners loaded the fast view gets the slow
@@ -193,8 +200,8 @@ LANE_SRAM_LEFS = $(INFL_PLATFORM)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
 
 lane-fill: lane-abstract
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) $(LANE_FINAL)/6_final_fill.gds
-	ln -sfn results/ihp-sg13g2/infl_lane/eco3/6_final_fill.gds $(LANE_BUILD)/final.gds
-	ln -sfn results/ihp-sg13g2/infl_lane/eco3/6_final_fill.gds $(LANE_BUILD)/infl_lane.gds
+	ln -sfn results/ihp-sg13g2/infl_lane/eco4/6_final_fill.gds $(LANE_BUILD)/final.gds
+	ln -sfn results/ihp-sg13g2/infl_lane/eco4/6_final_fill.gds $(LANE_BUILD)/infl_lane.gds
 
 $(LANE_FINAL)/6_final_fill.gds: $(LANE_FINAL)/6_final.gds $(LANE_FINAL)/infl_lane.lef $(FILL_SCRIPT)
 	$(INFL_PYTHON) $(FILL_SCRIPT) --gds $(LANE_FINAL)/6_final.gds --def $(LANE_FINAL)/6_final.def \

@@ -252,7 +252,7 @@ sign-off command.
 | `make function` | Sign-off function checks of both levels |
 | `make lane-place`, `make top-place` | Each level through detailed placement |
 | `make lane-route`, `make top-route` | Each level through clock tree, routing, filler and GDS |
-| `make lane-eco`, `make top-eco` | The timing ECO rounds on sign-off's extraction (three at each level); the level's final views |
+| `make lane-eco`, `make top-eco` | The timing ECO rounds on sign-off's extraction (four at the lane, three at the top); the level's final views |
 | `make lane-abstract`, `make top-abstract` | Each level's LEF, with its pins' antenna values, and Liberty views from its final database, one corner a run, each timed on the sign-off command's extraction of that corner |
 | `make view-compare` | Each level's Liberty views against the sign-off set-up's timing of the same ports on the same SPEF (run by `make handoff`) |
 | `make lane-fill`, `make top-fill` | Metal and Activ fill in each level's final GDS, which sign-off and the hand-off read (`6_final_fill.gds`) |
