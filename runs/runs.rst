@@ -414,6 +414,36 @@ is beside this table.
      - 0, density included
      - 0.930 mm2 cells, 17.589 mm2 die with the lanes
      - mend_4
+   * - 0bf3f77 (clean clone), moved to 2aea9a8 before the ECO rounds
+     - lane
+     - SIGNOFF FAIL on ``slack`` alone, hold at one SRAM input after the third ECO round (run "Mend 5", ``make signoff``)
+     - +0.80 placed, +0.59 tree, +0.607 at sign-off
+     - 0
+     - +0.10 at the tree, -0.0352 at sign-off
+     - 0 (after 4 extra rounds)
+     - 0
+     - 1.090 mm2 cells, 3.856 mm2 die
+     - mend_5
+   * - 928e492 (a copy of that build, fourth ECO round only)
+     - lane
+     - SIGNOFF PASS (run "Mend 5", ``make signoff-lane``)
+     - +0.607 at sign-off
+     - 0
+     - +0.040 at sign-off
+     - as above
+     - 0
+     - 1.090 mm2 cells, 3.856 mm2 die
+     - mend_5
+   * - 2aea9a8 (the clone of the first lane row)
+     - top
+     - SIGNOFF FAIL on ``levels`` alone, on the lane of the third ECO round (run "Mend 5", ``make signoff``)
+     - -0.08 placed, -0.83 tree, +1.250 at sign-off
+     - -0.08 placed, -1.41 tree
+     - +0.09 at the tree, +0.150 at sign-off
+     - 0 (after 4 extra rounds)
+     - 0, density included
+     - 0.929 mm2 cells, 17.589 mm2 die with the lanes
+     - mend_5
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.
