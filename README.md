@@ -42,7 +42,7 @@ Why it failed in run "Mend 4" and afterwards on run "Mend 3"'s build was not
 found. Every own check passed but two, both on the third round's lane and
 on the path above: flat timing (fast corner hold -0.001 ns) and the lane's fill
 bound (hold -0.066 ns); on the fourth round's lane they were run again
-(`runs/mend_5.rst`). The top's layer RC table refitted in fb53dbe passes
+(`runs/mend_5.rst`), and the strict antenna deck's ratio of 0.0 was not examined (open items). The top's layer RC table refitted in fb53dbe passes
 (5 layers within 5%).
 Release 1.0 (eb5bd01) is the last release; its figures are of the RTL of
 0857015.
