@@ -80,7 +80,7 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers,status_end,reg_held,stop_after_start",
       "+test=stored_long,keep_partial,stream_end_member,block_end_cut,trailer_candidate,block_start_slow",
-      "+test=resolve_short,stop_in_successor,continuation_block_end,continuation_member_header,continuation_search,resync_at_drop"
+      "+test=resolve_short,stop_in_successor,continuation_block_end,continuation_member_header,continuation_search,resync_at_drop,drop_at_cut"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1063,7 +1063,7 @@ output of its case, and the counters against the beats it has seen. The twelve
 runs in ``design.json`` are the bench of sign-off at both levels, and each of
 them counts for the bench, coverage and mutants checks, at a release too. The
 lane's configuration runs the same twelve through the top, but its run
-``test=resolve_short,stop_in_successor`` leaves out the three tests of a stop
+``test=resolve_short,stop_in_successor,drop_at_cut`` leaves out the three tests of a stop
 at a continuation cut at 16 KiB, because the top's resolver sets that stop. A
 run names one test or several, separated by commas
 (``+test=errors,header_drop``). Each test
@@ -1103,10 +1103,11 @@ runs, are placed in the run of their subject:
      - stored members with cleared ``tkeep`` bits, member and block ends at
        the end of a stream, a block candidate at a trailer, and a stop at a
        block end where the lane already waits
-   * - ``test=resolve_short,stop_in_successor,continuation_block_end,continuation_member_header,continuation_search,resync_at_drop``
+   * - ``test=resolve_short,stop_in_successor,continuation_block_end,continuation_member_header,continuation_search,resync_at_drop,drop_at_cut``
      - a lane stopped at a member header whose member the next lane then
        abandons, a block end, a member header and a search at the end of
-       a continuation cut at 16 KiB, and a split that the dispatcher drops
+       a continuation cut at 16 KiB, a split that the dispatcher drops, and
+       a dropped continuation whose first word holds a member header
    * - ``test=backpressure``, ``test=reset_core``, ``test=reset_reg``,
        ``test=reset_min``
      - none
@@ -1415,12 +1416,13 @@ Bench plan
        block, and a dynamic block header at byte 16,376 starts chunk 3 in
        lane 3, which decodes zero bytes to the cut at byte 32,760 with no
        lane free. The dispatcher drops the cut. The next member starts at
-       byte 32,768, then at byte 32,760, the first byte after the cut, and it
-       must decode, and so must the one after it.
-     - **Fails** on the RTL of 3df444d with the member at byte 32,760
-       (output beat 1 of that case, the first beat of the member after it,
-       differs), and passes with the member at byte 32,768. Not in a run of
-       ``design.json``, because the RTL does not meet it yet
+       byte 32,768, then at byte 32,760, the first byte after the cut, then
+       at byte 32,767, its first word's last byte, and each must decode, and
+       so must the one after it.
+     - Fails on the RTL of 17bcd3c with the member at byte 32,760 (MEMBERS
+       one short) and passes with the member at byte 32,768. Passes on the
+       RTL that hunts in the continuation's first word, all three cases in
+       124,973 cycles.
 
 The figures in the Result column come from each test run alone. Within its
 run of ``design.json`` a test starts at another phase of ``reg_clk``, so its

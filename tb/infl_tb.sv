@@ -1388,8 +1388,8 @@ module infl_tb;
   // chunk 3 in lane 3. That header gives literal 0 the one-bit code 0, so the zero bytes after it decode without
   // end and lane 3 holds its start. Chunk 3 is cut 2,048 words later with no lane free for the continuation, whose
   // first word starts the next member. Lane 2's search ends at lane 3's start, the resynchronization finds the cut
-  // untaken, and the dispatcher drops it. The member in the first word after the cut must decode, and so must the
-  // one after it.
+  // untaken, and the dispatcher drops it. A member in the first word after the cut, at its first or last byte, must
+  // decode, and so must the one after it.
   task automatic run_drop_at_cut(input int next_offset);
     byte_list_t stream;
     byte_list_t plain;
@@ -1442,6 +1442,7 @@ module infl_tb;
     reg_write(ADDR_BLOCK_SPLIT, 32'd16376);
     run_drop_at_cut(32768);
     run_drop_at_cut(32760);
+    run_drop_at_cut(32767);
   endtask
 
   // Members of two dynamic blocks each, one to a chunk at a CHUNK_MIN of 1 KiB, so that every lane builds codes

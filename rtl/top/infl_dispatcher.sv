@@ -342,10 +342,15 @@ module infl_dispatcher
         end
         STEP_ASSIGN: begin
           if (drop_split) begin
-            // drop a split inside the failed member and hunt for the next header
+            // Drop a split inside the failed member and hunt for the next header. A continuation's first word lies
+            // wholly after the cut, so the hunt tests it. A block split's word holds no member flag at or after the
+            // candidate, since a header there would have been a member split, which STEP_DECIDE takes first; that
+            // word goes and the hunt starts at the next.
             kill_pending <= 1'b0;
             hunting <= 1'b1;
-            index <= index + 1'b1;
+            if (plan_new_kind == START_BLOCK) begin
+              index <= index + 1'b1;
+            end
             step <= STEP_DECIDE;
           end else if (send) begin
             if (kill_here) begin
@@ -397,7 +402,7 @@ module infl_dispatcher
         in_ready = send && (plan_end_kind == END_STREAM);
       end
       STEP_ASSIGN: begin
-        in_ready = drop_split;
+        in_ready = drop_split && (plan_new_kind == START_BLOCK);
       end
       STEP_WORD_NEW: begin
         in_ready = send && !in_last;

@@ -397,13 +397,16 @@ survivor 92 had no test or proof.
   equivalent at the ports up to one cycle (specification, Mutant survivors),
   not proved; `test=resync_at_drop`, in the top's run of resolver stops,
   reaches the drop and passes with it and without it.
-- Found while testing the dispatcher's drop and not mended:
-  `test=drop_at_cut` fails on the RTL of 9c6ce93. When the dispatcher drops a
-  continuation after a cut because its chunk lies inside a failed member, it
-  pops the continuation's first word without testing it for a member header,
-  so a member whose header is in that word is lost (MEMBERS one short). The
-  test stays in the bench as a listed miss and is not in a run of
-  `design.json`, so neither sign-off runs it. By reasoning only, not
+- When the dispatcher drops a continuation after a cut because its chunk lies
+  inside a failed member, the hunt for the next member header now starts at
+  the continuation's first word; at a dropped block split it starts at the
+  next word, since a member header at or after the candidate in the split
+  word would have been a member split, which the dispatcher takes first (by
+  reasoning from the RTL). `test=drop_at_cut` puts the next member's header
+  at the first, the last and no byte of the continuation's first word, and
+  is in the top's and the lane's run of resolver stops. No test builds a
+  dropped block split with a header in the split word, because by the
+  reasoning above the RTL cannot make one. By reasoning only, not
   simulated: the dispatcher's STEP_DECIDE clears `kill_pending` in the same
   statement order, so a resynchronization sent again after a crossing ASSIGN
   would be lost if the next input word arrived in exactly that cycle, which
