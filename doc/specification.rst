@@ -1885,6 +1885,13 @@ and both levels must be built again from synthesis on them.
        next code may already be read, so the search skipped a member header
        that started right after the extra bits (Lane).
      - 38,519 and 33,939 by the size checks in run "Mend 4"
+   * - 3b1a40c
+     - On a dropped continuation the hunt for the next member header starts
+       at the continuation's first word.
+     - The dispatcher popped that word before the hunt tested it, so a
+       member whose header lay in the first eight bytes after a 16 KiB cut
+       that it dropped was lost (Errors, ``test=drop_at_cut``).
+     - the lane is unchanged; the top's by the size check in run "Mend 6"
 
 The cell counts come from sign-off's size check (``signoff run
 signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,
