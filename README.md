@@ -18,32 +18,27 @@ four 2048x64 banks in two rows, the logic band between them with the 512x16
 at its middle, the columns beside the banks, and the ring pins on the west and
 east edges.
 
-**Status: the current RTL is not signed off. In run "Mend 5" the lane, with its fourth ECO round, gives SIGNOFF PASS; the top's sign-off passed every check but `levels`, because it read the lane of the third round, whose sign-off failed hold by 0.0352 ns. No top sign-off has read the lane of the fourth round, and no release holds the current RTL.**
+**Status: the current RTL (3b1a40c) is not signed off. Run "Mend 6", `make signoff SIGNOFF_ARGS=--record` from a clean clone of 3b1a40c, is the run that decides it; until it ends, the last layout that finished is run "Mend 5"'s, on the RTL of 17bcd3c, and no release holds the current RTL.**
 
-Run "Mend 5" (`runs/mend_5.rst`) ran `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of 0bf3f77, moved before any ECO round to 2aea9a8, whose ECO
-electrical mend no longer stops on cell and net names with brackets (at
-0bf3f77 the lane's third ECO round stopped with `invalid command name "NULL"`,
-and `make signoff` with it), and then to 53e8c66 (`signoff/pending` only). Both
-levels went through their ECO rounds. The lane's sign-off then failed `slack`
-alone: hold -0.0352 ns at the fast corner, at one SRAM data input whose net the
-third round's electrical mend had lightened after its hold repair. 928e492
-adds a fourth lane ECO round, which was run on a copy of the build (`make
-signoff-lane SIGNOFF_ARGS=--record`, only the new round and what follows it),
-and the lane gave **SIGNOFF PASS** with 28 checks: setup +0.607 ns, hold
-+0.040 ns. The top's sign-off, which had started on the third round's lane,
-passed 28 checks, `rtl` among them (7 of 7 items), and failed `levels`, which
-reads the lane's report of that run. A top sign-off after the fourth round's
-lane, which `make signoff` at 928e492 runs, is still to be run.
+3b1a40c mends the dispatcher. When it dropped a continuation after a 16 KiB
+cut because the chunk lay inside a failed member, it popped the
+continuation's first word before its hunt for the next member header had
+tested it, so a member whose header lay in that word was lost.
+`test=drop_at_cut` fails on the RTL before the mend and passes on it, and it
+is now in the run of resolver stops of both levels' sign-off, so the top's
+bench has 16 items and the lane's 15 (`signoff run ... --only
+lock,design,bench` at 3b1a40c). The mend changes the top only, so the lane's
+layout is the same as in run "Mend 5", and `make signoff` builds both levels
+again from a clean clone. `make test` at 3b1a40c (`.ci/run`, clean clone,
+empty HOME, seven cores beside run "Mend 6") passed in 2,241 s.
 
-The top's `rtl` check, which failed in run "Mend 4", passes in this run on the
-same RTL; it also passed, alone, on the top's synthesized netlist at 2aea9a8.
-Why it failed in run "Mend 4" and afterwards on run "Mend 3"'s build was not
-found. Every own check passed but two, both on the third round's lane and
-on the path above: flat timing (fast corner hold -0.001 ns) and the lane's fill
-bound (hold -0.066 ns); on the fourth round's lane they were run again
-(`runs/mend_5.rst`), and the strict antenna deck's ratio of 0.0 was not examined (open items). The top's layer RC table refitted in fb53dbe passes
-(5 layers within 5%).
+In run "Mend 5" (`runs/mend_5.rst`) the lane of the fourth ECO round gave
+SIGNOFF PASS (on a copy of the build), and the top's sign-off, which read the
+third round's lane, failed `levels` alone. The strict antenna deck's result
+of that run, 0 markers, was examined with the deck's marking floor lowered to
+100 (0b4f878): 1,501 gate shapes reach a cumulative ratio of 100 or more,
+and the worst is 199.2, below the kit's 200, so the earlier worst ratio of
+0.0 was the script's default for an empty report.
 Release 1.0 (eb5bd01) is the last release; its figures are of the RTL of
 0857015.
 
@@ -153,7 +148,7 @@ second in `runs/signoff.csv`. Estimates are marked.
 | Flat timing (own check) | no negative slack | slow +0.795 / +0.183 ns, fast +4.254 / +0.028 ns | slow +0.639 / +0.232 ns, fast +4.199 / +0.045 ns (setup / hold), fourth round's lane; on the third round's lane fast hold **-0.001 ns** at the sign-off miss's path | `scripts/flat_timing.py` |
 | Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | lane 2 of 2 (third and fourth rounds); top 11 of 11 | `scripts/scan_shift.py` |
 | Four-state run (own check) | no control output unknown after reset | pass | pass | `make xcheck` |
-| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9, 2 gate shapes over the kit's 200 | deck passed, 0 markers and worst cumulative ratio 0.0 on the top GDS with the third round's lane (2,367 s), where run "Mend 4" had 8 markers and 200.2; a ratio of 0.0 everywhere was not examined and may mean the deck saw no gate, so it does not stand as a pass (open items) | `scripts/antenna_strict.py` |
+| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9, 2 gate shapes over the kit's 200 | 0 markers at the kit's 200 on the top GDS with the third round's lane (2,367 s); with the marking floor at 100 (0b4f878, 2,517 s), 1,501 gate shapes at 100 or more, worst 199.2 | `scripts/antenna_strict.py` |
 | Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8%; top: R within 0.3%, C within 2.4% | lane: 4 layers within 5% (fourth round); top: 5 layers within 5%, with the table of fb53dbe | `scripts/rc_correlation.py`, one database a level |
 | Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 (0.50), global route 0.044 (0.15); top: 1.046 (1.95), 0.582 (1.10), 0.369 (0.90) | lane: 1.026 (1.95), 0.406 (0.90), 0.089 (0.15); top: 0.885 (1.95), 0.077 (1.10), -0.246 (0.90) | `scripts/stage_margins.py` |
 | Fill capacitance bound (own check) | no negative slack | not run (no fill in release 1.0) | lane +0.467 / +0.008 ns (62.3 pF added, fourth round; hold -0.066 ns on the third); top +0.856 / +0.098 ns (61.1 pF added) | `scripts/fill_bound.py` |
@@ -465,11 +460,6 @@ survivor 92 had no test or proof.
   last round's mend safe for hold. Moving the mend ahead of hold repair, and
   counting fanout without diodes, would change every round at both levels and
   was not done.
-- The strict antenna deck on run "Mend 5"'s top reported 0 markers and a
-  worst cumulative ratio of 0.0, where run "Mend 4" had 8 markers and 200.2
-  on the same kind of GDS. Its script passed, but a ratio of 0.0 on every gate
-  was not examined and may mean that the deck read no gate, so the result
-  does not stand as a pass until it is checked.
 - The top's mutants check in run "Mend 5" passed 26 of 30 (86.7%, bar 85%) and
   15 of 20 in control: survivor 26 (`~write_enable` of a 512x16 SRAM model
   stuck at 1, reported in lane 3's bit reader) survived, where run "Mend 4",
