@@ -1891,7 +1891,8 @@ and both levels must be built again from synthesis on them.
      - The dispatcher popped that word before the hunt tested it, so a
        member whose header lay in the first eight bytes after a 16 KiB cut
        that it dropped was lost (Errors, ``test=drop_at_cut``).
-     - the lane is unchanged; the top's by the size check in run "Mend 6"
+     - 38,519 and 34,023 by the size checks in run "Mend 6" (the lane is
+       unchanged)
 
 The cell counts come from sign-off's size check (``signoff run
 signoff/NAME.toml --only lock,size``) on the flow's synthesis of each commit,

@@ -444,6 +444,26 @@ is beside this table.
      - 0, density included
      - 0.929 mm2 cells, 17.589 mm2 die with the lanes
      - mend_5
+   * - 3b1a40c (clean clone), moved to 0b4f878 before any sign-off step
+     - lane
+     - SIGNOFF PASS (run "Mend 6", ``make signoff``)
+     - +0.80 placed, +0.59 tree, +0.607 at sign-off
+     - 0
+     - +0.10 at the tree, +0.040 at sign-off
+     - 0 (after 4 extra rounds)
+     - 0
+     - 1.090 mm2 cells, 3.856 mm2 die
+     - mend_6
+   * - the same clone
+     - top
+     - SIGNOFF PASS (run "Mend 6", ``make signoff``)
+     - -2.29 placed (``u_lane0/scan_en``), -3.05 tree, +0.879 at sign-off
+     - -12.07 placed
+     - +0.10 at the tree, +0.150 at sign-off
+     - 0 (after 1 extra round)
+     - 0, density included
+     - 0.934 mm2 cells, 17.589 mm2 die with the lanes
+     - mend_6
 
 The first synthesis, with cell counts by unit and the choice of
 ``SCAN_OFFSETS``, is recorded in first_synthesis.

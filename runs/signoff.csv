@@ -2,19 +2,19 @@ name,figure,value
 infl,bench_cycles,42545
 infl,bench_large_out_bytes_per_cycle,2.691
 infl,bench_out_bytes_per_cycle,6.162
-infl,cell_area_um2,928751
+infl,cell_area_um2,933919
 infl,core_area_um2,1.75053e+07
 infl,die_area_um2,1.75892e+07
 infl,excepted_endpoints,1217
 infl,exceptions,16
-infl,hold_slack_ns,0.150075
+infl,hold_slack_ns,0.150016
 infl,max_delays_ns,51.76
 infl,period_ns,11.76
-infl,power_mw,297.495
-infl,setup_slack_ns,1.24977
-infl,synth_cells,38842
+infl,power_mw,297.382
+infl,setup_slack_ns,0.878691
+infl,synth_cells,38997
 infl,timed_endpoints,39125
-infl,wire_length_um,2.66988e+06
+infl,wire_length_um,2.68655e+06
 infl_lane,bench_cycles,42545
 infl_lane,bench_large_out_bytes_per_cycle,2.691
 infl_lane,bench_out_bytes_per_cycle,6.162

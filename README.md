@@ -10,35 +10,29 @@ merger returns the bytes in stream order on a 64-bit AXI4-Stream at the east end
 Settings and status go through a request/acknowledge register port on its own
 25 MHz clock.
 
-![Lane after routing](runs/mend_5_lane_route.png)
+![Lane after routing](runs/mend_6_lane_route.png)
 
 The picture shows the lane `infl_lane` after detailed routing, before its ECO
-rounds (run "Mend 5", `runs/mend_5.rst`, from the flow's final report): the
+rounds (run "Mend 6", `runs/mend_6.rst`, from the flow's final report): the
 four 2048x64 banks in two rows, the logic band between them with the 512x16
 at its middle, the columns beside the banks, and the ring pins on the west and
 east edges.
 
-**Status: the current RTL (3b1a40c) is not signed off. Run "Mend 6", `make signoff SIGNOFF_ARGS=--record` from a clean clone of 3b1a40c, is the run that decides it; until it ends, the last layout that finished is run "Mend 5"'s, on the RTL of 17bcd3c, and no release holds the current RTL.**
+**Status: the design is signed off at 3b1a40c. Run "Mend 6", `make signoff SIGNOFF_ARGS=--record` from a clean clone of 3b1a40c (moved before any sign-off step to 0b4f878, which changes only the strict antenna script and the specification), gave SIGNOFF PASS at both levels, and every own check passed, the layer RC and stage-margin correlations at both levels among them. No release holds this RTL yet.**
 
-3b1a40c mends the dispatcher. When it dropped a continuation after a 16 KiB
+The lane gave SIGNOFF PASS with 28 checks (setup +0.607 ns, hold +0.040 ns)
+and the top SIGNOFF PASS with 29, `levels` on that lane's report among them
+(setup +0.879 ns, hold +0.150 ns, DRC 0 with the kit's density rules, IR drop
+0.678%). `make signoff` ran from 16:07 to 21:40 on 2026-12-28 and exited 0 (`runs/mend_6.rst`).
+3b1a40c mends the dispatcher: when it dropped a continuation after a 16 KiB
 cut because the chunk lay inside a failed member, it popped the
 continuation's first word before its hunt for the next member header had
 tested it, so a member whose header lay in that word was lost.
 `test=drop_at_cut` fails on the RTL before the mend and passes on it, and it
-is now in the run of resolver stops of both levels' sign-off, so the top's
-bench has 16 items and the lane's 15 (`signoff run ... --only
-lock,design,bench` at 3b1a40c). The mend changes the top only, so the lane's
-layout is the same as in run "Mend 5", and `make signoff` builds both levels
-again from a clean clone. `make test` at 3b1a40c (`.ci/run`, clean clone,
-empty HOME, seven cores beside run "Mend 6") passed in 2,241 s.
-
-In run "Mend 5" (`runs/mend_5.rst`) the lane of the fourth ECO round gave
-SIGNOFF PASS (on a copy of the build), and the top's sign-off, which read the
-third round's lane, failed `levels` alone. The strict antenna deck's result
-of that run, 0 markers, was examined with the deck's marking floor lowered to
-100 (0b4f878): 1,501 gate shapes reach a cumulative ratio of 100 or more,
-and the worst is 199.2, below the kit's 200, so the earlier worst ratio of
-0.0 was the script's default for an empty report.
+is in the run of resolver stops of both levels. The lane's layout came out
+the same as in run "Mend 5". One figure misses the README's own targets: the
+top's setup after placement, -2.29 ns against -0.59 ns, an estimate on the
+scan enable's path, which sign-off does not time (open items).
 Release 1.0 (eb5bd01) is the last release; its figures are of the RTL of
 0857015.
 
@@ -48,38 +42,34 @@ Release 1.1 fixes what the chip sees of the block. Its items are in the flow and
 
 | Item | Where | State |
 |---|---|---|
-| TopMetal2 straps 15 um wide at 60 um per net, from the west die edge to the east, fed only at their ends in the top's IR analysis (`signoff/infl_supply.toml`, written by `flow/supply_sources.py`); the LEF gives each strap as a pin and obstructs TopMetal2 between them | `flow/scripts/top_pdn.tcl`, `flow/scripts/lef_straps.py`, floorplan check; implementation flow, Top supply straps; integration notes, Supply | Run "Closure 6"'s grid fed at its strap ends drops 1.716% (`VDD`) and 1.700% (`VSS`), over the top's 1.5% share (`runs/supply_straps.rst`); run "Trial 1.1"'s top drops 0.670% (8.04 mV) fed only at its 138 strap ends, and its LEF passes the floorplan check (69 strap pins, 70 obstructions). Run "Mend 3"'s top drops 0.677% (8.12 mV) fed only at the strap ends, run "Mend 4"'s 0.679% (8.14 mV), run "Mend 5"'s 0.679% (8.14 mV) |
-| Metal and `Activ` fill in each level's final GDS, kept back from the lane outline and out of the SRAMs' obstructions; the top's sign-off runs the kit's density rules | `scripts/metal_fill.py`, `make lane-fill top-fill`; implementation flow, Metal fill | Lane of run "Trial 1.1" with fill: the sign-off command's DRC (3 of 3, all 862 rules, density off at the lane), LVS and routing pass. The kit's density deck, as the top's sign-off DRC runs it, passes on the filled top of run "Trial 1.1" before its ECO rounds with no marker: `Activ` 35.12%, `Metal2` 36.18% (the closest to their 35% minima), `TopMetal2` 49.87%; the top's other DRC rules did not finish. Runs "Mend 3" and "Mend 4": the sign-off DRC, LVS and routing pass with fill at both levels, the top's DRC with the kit's density rules (4,200 s in run "Mend 4") |
-| Fill capacitance on timing, on the pessimistic side of each check | `make fill-bound` (drawn fill by extraction); implementation flow, Fill capacitance bound | Run "Mend 5", drawn fill by extraction: lane (fourth ECO round) setup +0.467 ns and hold +0.008 ns (62.3 pF added), on the third round's lane hold -0.066 ns at the SRAM input that missed sign-off; top setup +0.856 ns and hold +0.098 ns (61.1 pF added). Run "Mend 4", drawn fill by extraction: lane setup +0.238 ns and hold +0.019 ns (62.2 pF added), top setup +0.048 ns and hold +0.070 ns (60.3 pF added). Run "Mend 3": lane setup +0.253 to +0.054 ns and hold +0.055 to +0.068 ns at the slow and fast corners (61.0 pF added); top setup +1.136 to +0.888 ns and hold +0.150 to +0.150 ns (63.2 pF added). Run "Mend 2"'s top, whose hold repair kept 0.6 ns of setup, missed setup by 0.009 ns |
+| TopMetal2 straps 15 um wide at 60 um per net, from the west die edge to the east, fed only at their ends in the top's IR analysis (`signoff/infl_supply.toml`, written by `flow/supply_sources.py`); the LEF gives each strap as a pin and obstructs TopMetal2 between them | `flow/scripts/top_pdn.tcl`, `flow/scripts/lef_straps.py`, floorplan check; implementation flow, Top supply straps; integration notes, Supply | Run "Closure 6"'s grid fed at its strap ends drops 1.716% (`VDD`) and 1.700% (`VSS`), over the top's 1.5% share (`runs/supply_straps.rst`); run "Trial 1.1"'s top drops 0.670% (8.04 mV) fed only at its 138 strap ends, and its LEF passes the floorplan check (69 strap pins, 70 obstructions). Run "Mend 3"'s top drops 0.677% (8.12 mV) fed only at the strap ends, run "Mend 4"'s 0.679% (8.14 mV), run "Mend 5"'s 0.679% (8.14 mV), run "Mend 6"'s 0.678% (8.14 mV) |
+| Metal and `Activ` fill in each level's final GDS, kept back from the lane outline and out of the SRAMs' obstructions; the top's sign-off runs the kit's density rules | `scripts/metal_fill.py`, `make lane-fill top-fill`; implementation flow, Metal fill | Lane of run "Trial 1.1" with fill: the sign-off command's DRC (3 of 3, all 862 rules, density off at the lane), LVS and routing pass. The kit's density deck, as the top's sign-off DRC runs it, passes on the filled top of run "Trial 1.1" before its ECO rounds with no marker: `Activ` 35.12%, `Metal2` 36.18% (the closest to their 35% minima), `TopMetal2` 49.87%; the top's other DRC rules did not finish. Runs "Mend 3" to "Mend 6": the sign-off DRC, LVS and routing pass with fill at both levels, the top's DRC with the kit's density rules (4,333 s in run "Mend 6") |
+| Fill capacitance on timing, on the pessimistic side of each check | `make fill-bound` (drawn fill by extraction); implementation flow, Fill capacitance bound | Run "Mend 6", drawn fill by extraction: lane setup +0.467 ns and hold +0.008 ns (62.3 pF added), top setup +0.169 ns and hold +0.074 ns (61.9 pF added). Run "Mend 5", drawn fill by extraction: lane (fourth ECO round) setup +0.467 ns and hold +0.008 ns (62.3 pF added), on the third round's lane hold -0.066 ns at the SRAM input that missed sign-off; top setup +0.856 ns and hold +0.098 ns (61.1 pF added). Run "Mend 4", drawn fill by extraction: lane setup +0.238 ns and hold +0.019 ns (62.2 pF added), top setup +0.048 ns and hold +0.070 ns (60.3 pF added). Run "Mend 3": lane setup +0.253 to +0.054 ns and hold +0.055 to +0.068 ns at the slow and fast corners (61.0 pF added); top setup +1.136 to +0.888 ns and hold +0.150 to +0.150 ns (63.2 pF added). Run "Mend 2"'s top, whose hold repair kept 0.6 ns of setup, missed setup by 0.009 ns |
 | Spare cells, about 1% of each level's logic cells, fixed, tied, open, off the chains | `flow/scripts/spare_cells.tcl`; implementation flow, Spare cells; integration notes, Spare cells | Run "Mend 4": lane 49 groups (490 cells, 7,645.9 um2) for 38,517 logic cells. Run "Mend 3": lane 48 groups (480 cells, 7,489.8 um2) for 38,325 logic cells, top 43 groups (430 cells, 6,709.7 um2) for 33,883, by the spare-cell script's count; not in the size check's logic cells (lane 38,327, top 33,939). Both levels pass equivalence, scan shift, LVS and the grid check with them |
 | Views timed on sign-off's extraction at each corner, clock insertion with the lanes' trees, arc-by-arc comparison with sign-off, pin antenna data with the block's own wire | `flow/scripts/abstract.tcl`, `flow/scripts/pin_antenna.tcl`, `make view-compare`; integration notes, Hand-off views | The views' output tables now stand as `write_timing_model` writes them: the views written from f3ceda4 (during this release's work) to b33df8e, run "Trial 1.1"'s among them, read up to 421 ps late at the slow corner as a timing tool reads them (part of each output's own wire counted twice); release 1.0's views were written before that change. On run "Trial 1.1"'s top, slow corner, the views so written agree with sign-off within 1.3 ps on every clock-to-output arc but `s_axis_tready`'s earliest (a listed cause). Not run on runs "Mend 2" and "Mend 3" |
-| The tests added after the freeze in the design's own runs | `design.json`, `designs/infl_lane.json` | Run "Mend 5"'s sign-offs, by the runs as at 53e8c66: lane 26 of 30, 18 of 20 in control; top 26 of 30 (86.7%, survivor 26 new, open items), 15 of 20 (75%). Run "Mend 4"'s sign-off, by the design's own twelve runs as at 9c6ce93, every test of the mends among them: lane 26 of 30, 18 of 20 in control; top 27 of 30 (90.0%), 15 of 20 (75%) |
+| The tests added after the freeze in the design's own runs | `design.json`, `designs/infl_lane.json` | Run "Mend 6"'s sign-offs, by the runs as at 3b1a40c, `test=drop_at_cut` among them: lane 26 of 30, 18 of 20 in control; top 27 of 30 (90.0%), 15 of 20 (75%). Run "Mend 5"'s sign-offs, by the runs as at 53e8c66: lane 26 of 30, 18 of 20 in control; top 26 of 30 (86.7%), 15 of 20 (75%). Run "Mend 4"'s sign-off, by the design's own twelve runs as at 9c6ce93, every test of the mends among them: lane 26 of 30, 18 of 20 in control; top 27 of 30 (90.0%), 15 of 20 (75%) |
 | `busy_west[1]` without its own delay chain | `flow/scripts/region_registers.tcl` | Run "Trial 1.1": moved to the west region after global placement, no channel root, at most 7 delay buffers on a root |
 | Releases named by commit hash | this README | Release 1.0 is eb5bd01 |
 | Registers that the tree builder hangs on a trunk net get a leaf buffer of their own | `flow/scripts/trunk_registers.tcl` | Run "Candidate 1.1": 53 lane registers on 45 trunk nets, 11 top registers; the lane's worst clock slew at typical 34.54 ps (163.09 ps in run "Trial 1.1", limit 150); run "Mend 3": 34.1 ps |
 | Each level's LEF obstructs every layer over its whole outline | `flow/scripts/abstract.tcl`, floorplan check `--lef` | Run "Candidate 1.1": the lane's LEF obstructs up to its top edge (2,037.42 um), where run "Trial 1.1"'s stopped at 2,034.27 um and its top routed two `Metal3` wires over lanes 2 and 3; the check fails on that LEF. Runs "Mend 2" and "Mend 3": the lane's LEF passes (every layer up to `TopMetal1` obstructed over 1,892.64 by 2,037.42 um) |
 | The lane's last ECO round speeds up the clock of registers over 0.40 ns late; ECO rounds add no `sg13g2_buf_1` or `buf_2`; the top's hold repair keeps 0.7 ns of setup for the fill on its capture clocks | `flow/scripts/eco.tcl`, `flow/flow.mk`; implementation flow, Timing ECO | On run "Candidate 1.1"'s databases: lane port-register skew 0.366 ns at slow (0.513 ns in the run), top setup +0.521 / hold +0.150 ns at sign-off's timing groups, where the run had -0.351 ns and a crash. The fill-timing check then passed at the lane (+0.027 / +0.028 ns) and missed the top's setup by 0.107 ns at the merger, which the setup floor of the top's hold repair addresses. Run "Mend 2": the top's floor of 0.6 ns left a fill-bound miss of 0.009 ns. Run "Mend 3", with 0.7 ns: lane port-register skew 0.264 ns at sign-off, and the top's fill bound passes (above) |
 
-![Top of run Mend 5](runs/mend_5_top_route.png)
+![Top of run Mend 6](runs/mend_6_top_route.png)
 
-The top of run "Mend 5" after detailed routing, before its ECO rounds (from the
+The top of run "Mend 6" after detailed routing, before its ECO rounds (from the
 flow's final report): the west and east regions with their routing, and the
 four lanes, with the clock and scan channels between them.
 
-What stands between these runs and the release:
+What stands between this run and the release:
 
-- Run "Mend 5" built both levels of the mended RTL with every item above and
-  the refitted top RC table. The lane of the fourth ECO round gives SIGNOFF
-  PASS; the top's sign-off failed `levels` alone, on the third round's lane
-  (above), so the run does not pass as a whole.
-- Next: a top sign-off that reads the fourth round's lane (a clean `make
-  signoff` at 928e492 or later), with the strict antenna deck on the top GDS
-  that holds that lane, then the release runs, `make handoff` and the tag.
-- `make test` at 2aea9a8 (`.ci/run` from a clean clone with an empty HOME,
-  beside run "Mend 5") passed in 1,815 s with its nine steps, the ECO
-  electrical-mend test among them; the commits after it change
-  `signoff/pending`, the lane's ECO rounds in `flow/flow.mk`, which CI does not
-  reach, run records and documents.
+- Run "Mend 6" built both levels with every item above and passed as a
+  whole. Next are the release runs (`signoff run signoff/NAME.toml
+  --release` on the run's build), `make handoff HANDOFF_RUN="Mend 6"` and the
+  tag.
+- `make test` at 3b1a40c (`.ci/run` from a clean clone with an empty HOME,
+  on seven cores beside run "Mend 6") passed in 2,241 s with its nine steps;
+  the commits after it change the strict antenna script, which CI does not
+  run, run records and documents.
 
 ## Release 1.0
 
@@ -118,40 +108,38 @@ and the own checks gave the same clock tree figures (`runs/closure_6.rst`).
 The column for release 1.0 holds run "Closure 6" (`make signoff
 SIGNOFF_ARGS=--record` from a clean clone, flow and RTL of 0857015), with its
 coverage and mutant rows from the function runs of both levels at 46cbb95. The
-column for the current RTL holds run "Mend 5" (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone, at 0bf3f77 and then 2aea9a8 and
-53e8c66; the lane's fourth ECO round at 928e492 on a copy of the build), in
-which the lane gives SIGNOFF PASS and the top fails `levels` alone (above). The
-sign-off command recorded the top's figures of the first and the lane's of the
-second in `runs/signoff.csv`. Estimates are marked.
+column for the current RTL holds run "Mend 6" (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone of 3b1a40c, moved to 0b4f878 before
+any sign-off step), in which both levels give SIGNOFF PASS; the sign-off
+command recorded its figures in `runs/signoff.csv`. Estimates are marked.
 
-| Target | Required | Release 1.0 (run "Closure 6") | Current RTL (run "Mend 5") | Source |
+| Target | Required | Release 1.0 (run "Closure 6") | Current RTL (run "Mend 6") | Source |
 |---|---|---|---|---|
 | Throughput on the sustained workload | 4.0 bytes a cycle or more | 6.162 | 6.162 | bench run `test=workload`, both sign-offs |
 | One large member (reported, no target) | none | 2.691 bytes a cycle | 2.691 bytes a cycle | `test=large` |
-| Bench | every run passes | lane 15 of 15 items; top 16 of 16 | lane 15 of 15; top 16 of 16 (the runs as at 53e8c66) | both sign-offs |
+| Bench | every run passes | lane 15 of 15 items; top 16 of 16 | lane 15 of 15; top 16 of 16 (the runs as at 3b1a40c) | both sign-offs |
 | Coverage of lines and branches, all runs | 90% each | lane 98.7% and 98.8%; top 97.9% and 96.7% | lane 99.5% and 99.3%; top 98.5% and 97.2% | both sign-offs |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%) | 26 of 30 (86.7%), 15 of 20 (75%); survivor 26 new (open items) | top sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 15 of 20 (75%) | 27 of 30 (90.0%), 15 of 20 (75%) | top sign-off |
 | Mutants caught, lane | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 (100%) | 26 of 30 (86.7%), 18 of 20 (90%) | lane sign-off |
 | Lane logic cells | at most 1.5 x 34,000 | 37,351 | 38,519 | size check |
-| Top logic cells without lanes | at most 1.5 x 26,000 | 33,865 | 33,939 | size check |
+| Top logic cells without lanes | at most 1.5 x 26,000 | 33,865 | 34,023 | size check |
 | Lane setup after placement | WNS -0.59 ns or better | +0.84 ns, TNS 0 (estimate) | +0.80 ns, TNS 0 (estimate) | flow, `3_place` |
-| Top setup after placement | WNS -0.59 ns or better | +2.10 ns, TNS 0 (estimate) | -0.08 ns, TNS -0.08 ns (estimate), a recovery check from `u_reset/east_q`; the lanes' `scan_en` is no longer the worst path (open items) | flow, `3_place` |
-| Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.399 / +0.053 ns; top +1.252 / +0.053 ns | lane +0.607 / +0.040 ns (fourth ECO round; +0.607 / -0.035 ns after the third); top +1.250 / +0.150 ns, on the third round's lane views | both sign-offs |
+| Top setup after placement | WNS -0.59 ns or better | +2.10 ns, TNS 0 (estimate) | **-2.29 ns**, TNS -12.07 ns (estimate), `scan_en` to `u_lane0/scan_en`, a path that sign-off holds constant (open items) | flow, `3_place` |
+| Setup and hold at sign-off, both modes, all corners | no negative slack | lane +0.399 / +0.053 ns; top +1.252 / +0.053 ns | lane +0.607 / +0.040 ns; top +0.879 / +0.150 ns | both sign-offs |
 | Routing, LVS, antennas | no violations | pass at both levels | pass at both levels | both sign-offs |
 | DRC | no violations | lane 0; top 0 (density not run) | lane 0; top 0 (density run) | both sign-offs |
-| IR drop (static) | 1.5% each level | lane 0.155%; top 0.365% (every strap point held at the supply) | lane 0.161%; top 0.679% (8.14 mV) (fed only at the strap ends) | both sign-offs |
-| Power on the sustained workload | reported | lane 64.7 mW; top 294.9 mW with four lanes | lane 65.4 mW; top 297.5 mW with four lanes | both sign-offs (typical corner) |
-| Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | pass at both levels, the top's `rtl` check among them; the top's `levels` check **failed**, on the third round's lane (above) | both sign-offs |
-| Top clock tree (own check) | port registers within 0.50 ns of the mean | skew 0.439 ns (slow), 0.208 ns (fast); worst port register +0.198 ns | skew 0.422 ns (slow), 0.243 ns (fast); worst port register +0.424 ns | `scripts/clock_tree.py` |
-| Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.808 ns (slow), 0.451 ns (fast); port registers within 0.242 ns; banks 0.14 to 0.29 ns ahead | skew 0.488 ns (slow), 0.262 ns (fast); port registers within 0.201 ns; pass (fourth ECO round) | `scripts/clock_tree.py` |
-| Flat timing (own check) | no negative slack | slow +0.795 / +0.183 ns, fast +4.254 / +0.028 ns | slow +0.639 / +0.232 ns, fast +4.199 / +0.045 ns (setup / hold), fourth round's lane; on the third round's lane fast hold **-0.001 ns** at the sign-off miss's path | `scripts/flat_timing.py` |
-| Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | lane 2 of 2 (third and fourth rounds); top 11 of 11 | `scripts/scan_shift.py` |
+| IR drop (static) | 1.5% each level | lane 0.155%; top 0.365% (every strap point held at the supply) | lane 0.161%; top 0.678% (8.14 mV) (fed only at the strap ends) | both sign-offs |
+| Power on the sustained workload | reported | lane 64.7 mW; top 294.9 mW with four lanes | lane 65.4 mW; top 297.4 mW with four lanes | both sign-offs (typical corner) |
+| Equivalence, RTL, gate-level simulation, crossings, clocks, electrical | pass | pass at both levels | pass at both levels; the top's `levels` check passes on the lane's report | both sign-offs |
+| Top clock tree (own check) | port registers within 0.50 ns of the mean | skew 0.439 ns (slow), 0.208 ns (fast); worst port register +0.198 ns | skew 0.360 ns (slow), 0.198 ns (fast); worst port register +0.476 ns | `scripts/clock_tree.py` |
+| Lane clock tree (own check) | the same; no drive-1 cells; banks ahead of their capture registers | skew 0.808 ns (slow), 0.451 ns (fast); port registers within 0.242 ns; banks 0.14 to 0.29 ns ahead | skew 0.488 ns (slow), 0.262 ns (fast); port registers within 0.201 ns; pass | `scripts/clock_tree.py` |
+| Flat timing (own check) | no negative slack | slow +0.795 / +0.183 ns, fast +4.254 / +0.028 ns | slow +0.639 / +0.232 ns, fast +4.015 / +0.032 ns (setup / hold) | `scripts/flat_timing.py` |
+| Scan shift (own check) | every chain passes | lane 2 of 2; top 11 of 11 | lane 2 of 2; top 11 of 11 | `scripts/scan_shift.py` |
 | Four-state run (own check) | no control output unknown after reset | pass | pass | `make xcheck` |
-| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9, 2 gate shapes over the kit's 200 | 0 markers at the kit's 200 on the top GDS with the third round's lane (2,367 s); with the marking floor at 100 (0b4f878, 2,517 s), 1,501 gate shapes at 100 or more, worst 199.2 | `scripts/antenna_strict.py` |
-| Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8%; top: R within 0.3%, C within 2.4% | lane: 4 layers within 5% (fourth round); top: 5 layers within 5%, with the table of fb53dbe | `scripts/rc_correlation.py`, one database a level |
-| Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 (0.50), global route 0.044 (0.15); top: 1.046 (1.95), 0.582 (1.10), 0.369 (0.90) | lane: 1.026 (1.95), 0.406 (0.90), 0.089 (0.15); top: 0.885 (1.95), 0.077 (1.10), -0.246 (0.90) | `scripts/stage_margins.py` |
-| Fill capacitance bound (own check) | no negative slack | not run (no fill in release 1.0) | lane +0.467 / +0.008 ns (62.3 pF added, fourth round; hold -0.066 ns on the third); top +0.856 / +0.098 ns (61.1 pF added) | `scripts/fill_bound.py` |
+| Strict antennas across the lane's edge (own check) | cumulative ratio 220 or less | worst 200.9, 2 gate shapes over the kit's 200 | 0 gate shapes over the kit's 200; 1,464 gate shapes at 100 or more, worst 199.3 (marking floor 100, 2,603 s) | `scripts/antenna_strict.py` |
+| Layer RC against OpenRCX (own check) | within 5% | lane: R within 0.2%, C within 3.8%; top: R within 0.3%, C within 2.4% | lane: 4 layers within 5% (R within 0.1%, C within 4.4%); top: 5 layers within 5% (R within 0.1%, C within 4.1%) | `scripts/rc_correlation.py`, one database a level |
+| Stage margins (own check) | loss within each stage's margin on the worst 500 endpoints | lane: placement 1.369 ns (margin 1.95), tree 0.394 (0.50), global route 0.044 (0.15); top: 1.046 (1.95), 0.582 (1.10), 0.369 (0.90) | lane: 1.026 (1.95), 0.406 (0.90), 0.089 (0.15); top: 1.032 (1.95), 0.259 (1.10), 0.064 (0.90) | `scripts/stage_margins.py` |
+| Fill capacitance bound (own check) | no negative slack | not run (no fill in release 1.0) | lane +0.467 / +0.008 ns (62.3 pF added); top +0.169 / +0.074 ns (61.9 pF added) | `scripts/fill_bound.py` |
 | Outline | 52% utilization, about 4:1, channels 40 um at most | lane 1,892.64 x 2,037.42 um, 52.2% at the floorplan, 3.856 mm2 (goal 4.0); top 8,475.84 x 2,075.22 um, 4.08:1, 17.589 mm2 (goal 18.2), channels 39.84 um | the same as run "Mend 2" | sign-off's placement items, `flow/check_floorplan.py` |
 | Protocol models | no error within five minutes | every configuration passes | not run on the current RTL, whose chunk model was not changed | 47247fd, `make model` (not part of `make signoff`) |
 
@@ -278,7 +266,7 @@ runs them beside the sign-off command.
 ## Open items
 
 Rows of `signoff/pending` stand for what a sign-off run may miss, each with its
-figure and cause; after run "Mend 5" only the early run's row is left.
+figure and cause; after run "Mend 6" only the early run's row is left.
 These items are open. Release 1.0 went out with each of them, but the tests
 and the four proofs named in the mutants items came after the tag; at release
 1.0 the top's survivors 7, 92, 93, 102, 104 and 105 and the lane's control
@@ -297,7 +285,7 @@ survivor 92 had no test or proof.
   the straps. On the filled lane of run "Closure 6" the sign-off
   command's DRC (862 rules), LVS and routing check pass, and its DRC of the
   filled top with density on (8,027 s) fails on those two global rules alone.
-- The lane's mutants check in runs "Mend 2" to "Mend 5" passes, 26
+- The lane's mutants check in runs "Mend 2" to "Mend 6" passes, 26
   of 30 (86.7%, bar 85%) and 18 of 20 in control (bar 70%), by the design's
   own twelve runs, which is what binds at a release now that no extra bench run
   is left. On the mended RTL the draw moved: at 5ff51e7 the check failed with
@@ -412,9 +400,13 @@ survivor 92 had no test or proof.
   lane. With the repeaters in the corridor the flow's estimate sees that
   route: the top's placement read -0.96 ns at `u_lane2/scan_en` against
   its two-cycle budget in run "Mend 4" (-1.66 ns after the tree; global
-  routing met its 0.90 ns margin), and -0.08 ns in run "Mend 5", whose worst
-  placement path is a recovery check from `u_reset/east_q`. Sign-off holds `scan_en` constant in both modes,
-  so it never times the scan enable's switching.
+  routing met its 0.90 ns margin), -0.08 ns in run "Mend 5", whose worst
+  placement path is a recovery check from `u_reset/east_q`, and -2.29 ns at
+  `u_lane0/scan_en` in run "Mend 6" (TNS -12.07 ns, seven paths, all from
+  `scan_en`; -3.05 ns after the tree), which misses the README's placement
+  target of -0.59 ns. Sign-off holds `scan_en` constant in both modes,
+  so it never times the scan enable's switching, and the top's stage margins
+  on sign-off's worst 500 endpoints pass.
 - The error-path faults listed at the freeze are fixed in the RTL: the header
   drop (36afa50), a confirmation or HALT that crosses a lane's abandon of the
   same start (07bf6e3), the decoder's code-table walk under its clock gate
@@ -444,28 +436,23 @@ survivor 92 had no test or proof.
   (`flow/scripts/trunk_registers.tcl`), and the lane's worst clock slew was
   34.54 ps in run "Candidate 1.1" and 34.1 ps in run "Mend 3".
 - The lane's layer RC table was fitted before release 1.1's 15 um TopMetal2
-  straps and holds in runs "Mend 4" and "Mend 5" (within 5%). The top's table
+  straps and holds in runs "Mend 4" to "Mend 6" (within 5%). The top's table
   missed in runs "Mend 2" and "Mend 4" and held in run "Mend 3", so it moves
   with the routing of the nets across the strip. Refitted on the final tops of
-  runs "Mend 3" and "Mend 4" (fb53dbe), it held on run "Mend 5"'s top, the
-  first layout built with it (5 layers within 5%; implementation flow, Layer
-  RC table).
+  runs "Mend 3" and "Mend 4" (fb53dbe), it held on the tops of runs "Mend 5"
+  and "Mend 6", the first layouts built with it (5 layers within 5%;
+  implementation flow, Layer RC table).
 - Each ECO round's electrical mend runs after its hold repair, and it counts
   antenna diodes as fanout, as the timer does, where the sign-off command
-  counts them as capacitance only. In run "Mend 5" the mend of the lane's
-  third and fourth rounds moved loads of nets with 15 diodes and of nets with
-  9 gates behind buffers after hold repair, and after the third round one SRAM
-  input missed hold by 0.0352 ns at sign-off. The fourth lane round (928e492)
-  repaired it, and its own mend left no miss at sign-off, but nothing makes the
-  last round's mend safe for hold. Moving the mend ahead of hold repair, and
+  counts them as capacitance only. In runs "Mend 5" and "Mend 6" the mend of
+  the lane's third and fourth rounds moved loads of nets with 15 diodes and of
+  nets with 9 gates behind buffers after hold repair, and after the third
+  round one SRAM input missed hold by 0.0352 ns at sign-off (run "Mend 5").
+  The fourth lane round (928e492) repairs it, and its own mend left no miss at
+  sign-off in either run, but nothing makes the last round's mend safe for
+  hold. Moving the mend ahead of hold repair, and
   counting fanout without diodes, would change every round at both levels and
   was not done.
-- The top's mutants check in run "Mend 5" passed 26 of 30 (86.7%, bar 85%) and
-  15 of 20 in control: survivor 26 (`~write_enable` of a 512x16 SRAM model
-  stuck at 1, reported in lane 3's bit reader) survived, where run "Mend 4",
-  whose bench was that of 9c6ce93, caught it; 6982e94 changed one shared task
-  of the bench since. Why it survives now was not analysed, and no test was
-  written for it.
 - The top was placed, clocked and routed on the lane's views from before its
   ECO rounds (`lane-views-routed`); the top's own ECO rounds and sign-off read
   the final views. The rounds touch no clock net and hold every cell on a port
